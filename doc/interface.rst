@@ -1,0 +1,237 @@
+Interface specification
+=======================
+
+This document gives what is seen at the subsystem's ports and registers:
+the pins, the register map, the host command framing, the frame
+descriptor and the output link format. A receiver for the panel decoder
+and a verification environment can be built from it alone. The coding of
+the payload is given in the specification (section Coding).
+
+Frame descriptor
+----------------
+
+Capture builds a 64-bit descriptor from the published frame settings when
+it arms. The descriptor is stored with the frame's slot and travels with
+the frame to the encoders, the interleaver, the packer and the link
+header. No unit reads a live register for a per-frame value.
+
+=========  =============  ==============================================
+bits       field          meaning
+=========  =============  ==============================================
+63:48      frame_number   count of committed frames since power-on, modulo 2^16
+47:36      width          frame width in pixels
+35:24      height         frame height in lines
+23:12      slice_height   lines per slice, never 0 (0 in the register is resolved to the height)
+11         chroma         0 for 4:2:2, 1 for 4:2:0
+10:7       bpp            8 or 6
+6:5        rc_set         rate-control parameter set
+4:0        reserved       0
+=========  =============  ==============================================
+
+Register map
+------------
+
+The register bus is 32 bits wide with byte addresses, and every register
+is word aligned. It runs in the core clock domain. Status from the video,
+memory and link domains is read from core-domain copies, so a read always
+completes, whether or not the other clocks run. Unmapped addresses read
+as 0 and ignore writes. The register file is cleared only by the power-on
+reset.
+
+=======  ==================  ======  ====================================================
+address  name                access  contents
+=======  ==================  ======  ====================================================
+0x0000   ID                  RO      0x5342_4453
+0x0004   VERSION             RO      0x0001_0000
+0x0008   CONTROL             RW      bit 0 capture enable, bit 1 trace probes enable
+0x000C   SOFT_RESET          WO      bit 0 vid, 1 mem, 2 core, 3 link, 4 usb; self-clearing
+0x0010   FRAME_WIDTH         RW      bits 11:0, shadow
+0x0014   FRAME_HEIGHT        RW      bits 11:0, shadow
+0x0018   FORMAT              RW      bit 0 chroma (1 = 4:2:0), bits 11:8 bpp, shadow
+0x001C   SLICE_HEIGHT        RW      bits 11:0, 0 = frame height, shadow
+0x0020   RC_SET              RW      bits 1:0, shadow
+0x0024   SETTINGS_COMMIT     WO      write 1 to check and publish the shadow settings
+0x0028   SETTINGS_STATUS     RO      see below
+0x002C   PUBLISHED_LO        RO      published settings, descriptor bits 31:0 (frame number 0)
+0x0030   PUBLISHED_HI        RO      published settings, descriptor bits 63:32
+0x0034   STATUS              RO      see below
+0x0038   FAULT_STICKY        RW1C    see below
+0x003C   FAULT_COUNT         RC      frames dropped for a source fault, 16 bits
+0x0040   FRAMES_COMMITTED    RO      committed frames, 32 bits
+0x0044   FRAMES_ENCODED      RO      frames whose last packet entered the link FIFO, 32 bits
+0x0048   FREQ_WINDOW         RW      bits 15:0 low limit, 31:16 high limit, clk_vid cycles per 1,024 clk_osc cycles
+0x004C   FREQ_MEASURED       RO      last clk_vid count per 1,024 clk_osc cycles
+0x0050   BAL_PEAK_01         RO      peak balance FIFO fill in bits, slice 0 (15:0) and 1 (31:16)
+0x0054   BAL_PEAK_23         RO      the same for slices 2 and 3
+0x0058   EBUF_PEAK_01        RO      peak encoder buffer fill in 48-bit words, slices 0 and 1
+0x005C   EBUF_PEAK_23        RO      the same for slices 2 and 3
+0x0060   PEAK_CLEAR          WO      write 1 to clear the four peak registers
+0x0100   TRACE_*             --      trace capture, see the specification (section Trace)
+=======  ==================  ======  ====================================================
+
+The power-on values of the shadow settings are 3840, 2160, 4:2:2 at
+8 bpp, slice height 0 and set 0, and they are published at power-on.
+FREQ_WINDOW resets to 5,900 to 6,300 (148.5 MHz gives 6,083).
+
+SETTINGS_COMMIT checks the five shadow registers together against the
+legal settings of the specification (section Coding, Slices). A legal set
+is published as one unit, and capture copies only the last published set
+when it arms, never the shadow registers being written. An illegal set is
+not published, and the previous set stays in force.
+
+SETTINGS_STATUS bits: 0 a published set exists, 1 the last commit was
+refused, 2 width illegal, 3 height illegal, 4 slice height illegal, 5 bpp
+or parameter set illegal, 31:16 count of accepted commits.
+
+STATUS bits: 0 PLLs locked, 1 capture armed, 2 capture active, 3 readout
+active, 4 slot 0 holds a committed frame, 5 slot 1 holds a committed
+frame, 6 source clock present, 7 source frequency inside the window,
+8 memory initialized, 9 link idle.
+
+FAULT_STICKY bits: 0 source clock lost, 1 frequency outside the window,
+2 line length error, 3 line count error, 4 sync order error, 5 capture
+FIFO overflow, 6 balance FIFO request found no whole word, 7 encoder
+buffer overflow, 8 link FIFO overflow, 9 host command CRC error,
+10 host command timeout.
+
+Collisions on one register:
+
+- A host write of 1 to a FAULT_STICKY bit in the same cycle as a
+  hardware set of that bit leaves it set.
+- A read of FAULT_COUNT in the same cycle as an increment returns the
+  value before the increment and clears the counter to 1, so no event is
+  lost.
+- A commit in the same cycle as a capture arm is ordered after the arm.
+  The arming capture takes the previous set.
+- SOFT_RESET bits written together reset their domains together. A write
+  of SOFT_RESET bit 4 completes its reply before the host bridge resets.
+
+Host command framing
+--------------------
+
+The host bridge speaks the synchronous FIFO mode of a USB 2.0 bridge chip
+at 60 MHz. Bytes from the host form framed commands.
+
+====  =========================================================
+byte  command
+====  =========================================================
+0     sync, 0xA5
+1     length n of the bytes that follow, before the CRC: 4 for a read, 8 for a write
+2     opcode: 0x01 read, 0x02 write
+3     tag, returned in the reply
+4, 5  register address, high byte first
+6-9   write data, most significant byte first (writes only)
+last  CRC-8 over bytes 1 to last-1
+====  =========================================================
+
+The CRC-8 has polynomial 0x07, initial value 0x00, no reflection and no
+final XOR. A command executes only after its CRC checks, so a command
+cut anywhere, header or payload, never executes. The parser looks for a
+sync byte, checks the length and opcode, then collects the frame. A bad
+length, opcode or CRC discards the frame and the search restarts at the
+byte after its sync. A gap of more than 4,096 clk_usb cycles (68 µs)
+between two bytes of one command discards the partial command and sets
+FAULT_STICKY bit 10. A host must stay idle for that time before its first
+command, so bytes left by a previous host are never joined to a new
+command.
+
+Every executed command gets one reply, in command order:
+
+====  ==================================================
+byte  reply
+====  ==================================================
+0     sync, 0x5A
+1     length, 6
+2     status: 0x00 done, 0x01 address not mapped
+3     tag of the command
+4-7   read data, or the written data for a write, most significant byte first
+8     CRC-8 over bytes 1 to 7
+====  ==================================================
+
+Output link
+-----------
+
+The link has four data lanes and a clock lane. Every 150 MHz link clock
+carries one 16-bit link word, 4 bits per lane. Lane ``l`` carries bits
+``4l+3`` down to ``4l`` of the word, in that order in time. The clock lane
+sends 1, 1, 0, 0 in the same four bit times, so its rising edge marks the
+first bit of every nibble.
+
+Between packets the link sends idle, the words 0xFFFF and 0x0000
+alternately. Each lane then shows 1111 0000, from which a receiver finds
+its nibble boundary. After any link reset, and after power-on, the
+transmitter sends at least 64 idle words before its first packet.
+
+A packet is, in link words:
+
+=======  ==========================================================
+words    contents
+=======  ==========================================================
+1        sync 0x1111
+1        sync 0xBBBB
+8        header, two 64-bit words, most significant 16 bits first
+n        payload, the output line as 64-bit words, most significant 16 bits first
+2        CRC-32, high half first
+=======  ==========================================================
+
+Every lane shows nibble 0001 then 1011 at the start of a packet, which a
+receiver uses to align the lanes to each other. At least 4 idle words
+follow every packet. A packet is sent only when the whole packet is in
+the link FIFO, so idle never falls inside a packet.
+
+The CRC-32 is the IEEE 802.3 polynomial 0x04C11DB7, initial value
+0xFFFFFFFF, computed most significant bit first over the header and
+payload words, without reflection, with the result inverted. A packet cut
+by a link or core reset is closed at once with an inverted CRC and
+followed by idle.
+
+Header word 0:
+
+=======  ================  ====================================
+bits     field             meaning
+=======  ================  ====================================
+63:48    frame_number      from the descriptor
+47:36    line              output line, 0 to height-1
+35       last_of_frame     line = height-1
+34       first_of_frame    line = 0
+33       last_of_slice     last line of a slice
+32       first_of_slice    first line of a slice
+31:20    width             from the descriptor
+19:8     height            from the descriptor
+7:0      magic             0xD5
+=======  ================  ====================================
+
+Header word 1:
+
+=======  ================  ====================================
+bits     field             meaning
+=======  ================  ====================================
+63:52    slice_height      from the descriptor
+51:40    chunk_bytes       slice width x bpp / 8
+39       chroma            from the descriptor
+38:35    bpp               from the descriptor
+34:33    rc_set            from the descriptor
+32:0     reserved          0
+=======  ================  ====================================
+
+The payload is ``4 * chunk_bytes / 8`` 64-bit words: chunk L of slices 0,
+1, 2 and 3 as one bit string, most significant bit first.
+
+Exchange files
+--------------
+
+The model and the testbench share three plain-text formats.
+
+Frame file. The first line is ``SBF1 <width> <height>``. Each following
+line is one pixel in raster order, as five hex digits holding
+``Y << 10 | C`` (Y and C 10 bits each, C being Cb on even columns and Cr on
+odd ones).
+
+Packet file. The first line is ``SBP1``. Each following line is one 64-bit
+word as 16 hex digits: each packet's two header words and its payload
+words, packet after packet, without sync, CRC or idle.
+
+Case file. One ``key = value`` per line, ``#`` starts a comment. Keys:
+``class`` (gradient, noise, text, flat, edges), ``width``, ``height``,
+``chroma`` (422 or 420), ``bpp``, ``slice_height``, ``rc_set``, ``seed``,
+``frames`` (number of frames, default 1).
