@@ -1,3 +1,4 @@
+=======================
 Interface specification
 =======================
 
@@ -8,7 +9,7 @@ and a verification environment can be built from it alone. The coding of
 the payload is given in the specification (section Coding).
 
 Frame descriptor
-----------------
+================
 
 Capture builds a 64-bit descriptor from the published frame settings when
 it arms. The descriptor is stored with the frame's slot and travels with
@@ -29,7 +30,7 @@ bits       field          meaning
 =========  =============  ==============================================
 
 Register map
-------------
+============
 
 The register bus is 32 bits wide with byte addresses, and every register
 is word aligned. It runs in the core clock domain. Status from the video,
@@ -107,7 +108,7 @@ Collisions on one register:
   of SOFT_RESET bit 4 completes its reply before the host bridge resets.
 
 Host command framing
---------------------
+====================
 
 The host bridge speaks the synchronous FIFO mode of a USB 2.0 bridge chip
 at 60 MHz. Bytes from the host form framed commands.
@@ -149,7 +150,7 @@ byte  reply
 ====  ==================================================
 
 Output link
------------
+===========
 
 The link has four data lanes and a clock lane. Every 150 MHz link clock
 carries one 16-bit link word, 4 bits per lane. Lane ``l`` carries bits
@@ -218,7 +219,7 @@ The payload is ``4 * chunk_bytes / 8`` 64-bit words: chunk L of slices 0,
 1, 2 and 3 as one bit string, most significant bit first.
 
 Exchange files
---------------
+==============
 
 The model and the testbench share three plain-text formats.
 

@@ -1,0 +1,17 @@
+# Aggregate targets. Each listed target prints RESULT lines of its own.
+CI_FIRST  := refmodel-check docs-check
+CI_CHECKS := lint pincheck unit-lib unit-encoder unit-core unit-bridge unit-periph model-selftest model-test tb-short mutation
+CI_IMPL   := impl-ci
+
+.PHONY: test full docs-check refmodel-check
+test:
+	python3 tests/run_suite.py --log-dir $(BUILD)/ci $(CI_FIRST) --then $(CI_CHECKS) $(CI_IMPL)
+
+docs-check:
+	@fail=0; for f in doc/*.rst; do \
+	  if /usr/bin/python3 -m docutils --report=2 --halt=2 $$f /dev/null 2>$(BUILD)/docs.err; \
+	  then echo "RESULT PASS docs:$$f"; else echo "RESULT FAIL docs:$$f $$(head -c 300 $(BUILD)/docs.err)"; fail=1; fi; \
+	done; exit $$fail
+
+refmodel-check: refmodel
+	@test -x $(BUILD)/model/sbdsc && echo "RESULT PASS refmodel-build" || { echo "RESULT FAIL refmodel-build"; exit 1; }
