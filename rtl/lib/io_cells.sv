@@ -1,0 +1,137 @@
+// I/O registers and output gearboxes placed in the ECP5 IOLOGIC.
+
+// The I/O cells share one file by project convention.
+/* verilator lint_off DECLFILENAME */
+
+// INPUT REGISTER
+module io_in_reg #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] pad,
+  output logic [WIDTH-1:0] q
+);
+
+`ifdef SIMULATION
+  always_ff @(posedge clk) q <= pad;
+`else
+  for (genvar i = 0; i < WIDTH; i++) begin : g_bit
+    IFS1P3DX u_ff (.SCLK(clk), .SP(1'b1), .CD(1'b0), .D(pad[i]), .Q(q[i]));
+  end
+`endif
+
+endmodule
+
+
+// OUTPUT REGISTER
+module io_out_reg #(
+  parameter int          WIDTH       = 1,
+  parameter logic [63:0] RESET_VALUE = '0   // bit i is the reset level of pad[i]
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] pad
+);
+
+`ifdef SIMULATION
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) pad <= RESET_VALUE[WIDTH-1:0];
+    else        pad <= d;
+  end
+`else
+  for (genvar i = 0; i < WIDTH; i++) begin : g_bit
+    if (RESET_VALUE[i]) begin : g_set
+      OFS1P3BX u_ff (.SCLK(clk), .SP(1'b1), .PD(!rst_n), .D(d[i]), .Q(pad[i]));
+    end else begin : g_clear
+      OFS1P3DX u_ff (.SCLK(clk), .SP(1'b1), .CD(!rst_n), .D(d[i]), .Q(pad[i]));
+    end
+  end
+`endif
+
+endmodule
+
+
+// BIDIRECTIONAL REGISTERS
+module io_bidir_reg #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  input  logic             oe,
+  output logic [WIDTH-1:0] q,
+  inout  wire  [WIDTH-1:0] pad
+);
+
+`ifdef SIMULATION
+  logic [WIDTH-1:0] out_q;
+  logic             oe_q;
+
+  always_ff @(posedge clk) begin
+    out_q <= d;
+    oe_q  <= oe;
+    q     <= pad;
+  end
+
+  assign pad = oe_q ? out_q : 'z;
+`else
+  for (genvar i = 0; i < WIDTH; i++) begin : g_bit
+    logic out_q;
+    logic tristate_q;
+    logic in_d;
+
+    OFS1P3DX u_out (.SCLK(clk), .SP(1'b1), .CD(1'b0), .D(d[i]), .Q(out_q));
+    OFS1P3DX u_oe  (.SCLK(clk), .SP(1'b1), .CD(1'b0), .D(!oe), .Q(tristate_q));
+    IFS1P3DX u_in  (.SCLK(clk), .SP(1'b1), .CD(1'b0), .D(in_d), .Q(q[i]));
+    BB       u_pad (.I(out_q), .T(tristate_q), .O(in_d), .B(pad[i]));
+  end
+`endif
+
+endmodule
+
+
+// FORWARDED CLOCK
+module io_clk_fwd (
+  input  logic clk,
+  input  logic rst_n,
+  output logic pad
+);
+
+`ifdef SIMULATION
+  assign pad = rst_n & clk;
+`else
+  ODDRX1F u_oddr (.SCLK(clk), .RST(!rst_n), .D0(1'b1), .D1(1'b0), .Q(pad));
+`endif
+
+endmodule
+
+
+// 4:1 OUTPUT GEARBOX
+// d[3] leaves the pin first and d[0] last, so a link nibble maps straight across.
+module io_oddrx2 (
+  input  logic       sclk,
+  input  logic       eclk,
+  input  logic       rst,
+  input  logic [3:0] d,
+  output logic       pad
+);
+
+`ifdef SIMULATION
+  // Behavioural view without the gearbox latency. sclk rises with eclk, so the
+  // two clock levels name the bit time within the word.
+  logic [3:0] word;
+
+  always_ff @(posedge sclk or posedge rst) begin
+    if (rst) word <= '0;
+    else     word <= d;
+  end
+
+  assign pad = word[{sclk, eclk}];
+`else
+  ODDRX2F u_oddr (.SCLK(sclk), .ECLK(eclk), .RST(rst),
+                  .D0(d[3]), .D1(d[2]), .D2(d[1]), .D3(d[0]), .Q(pad));
+`endif
+
+endmodule
+
+/* verilator lint_on DECLFILENAME */
