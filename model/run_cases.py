@@ -124,6 +124,7 @@ def selftest(runner, cases):
                     error = f"trace holds {found} group lines, expected {expected}"
             runner.result(f"model:{name}", error is None, error or "")
     negative_checks(runner, cases[0])
+    guard_check(runner, [case for case in cases if "_sh1" in case and "noise" in case])
 
 
 # Each check below feeds a bad input and passes only when the model refuses it.
@@ -169,6 +170,17 @@ def negative_checks(runner, case_path):
     runner.result("model-detect:header_magic", code == 4, f"decode exit {code}, expected 4")
 
 
+# Without the end-of-slice guard a noise slice of one line overruns its stream.
+def guard_check(runner, cases):
+    if not cases:
+        runner.result("model-refuse:slice_overrun", False, "no one-line noise case to run")
+        return
+    name = os.path.basename(cases[0])[:-len(".case")]
+    code, text = run([runner.binary, "encode", "--in", runner.path(name, ".sbf"), "--case", cases[0],
+                      "--out", runner.path("bad", ".sbp"), "--no-guard"])
+    runner.result("model-refuse:slice_overrun", code == 3, f"exit {code}, expected 3")
+
+
 def full(runner, cases, summary):
     rows = []
     for case_path in cases:
@@ -182,6 +194,9 @@ def full(runner, cases, summary):
         with open(runner.path(name, "_decode.txt")) as handle:
             quality = parse_quality(handle.read())
         rows.append((name, settings, quality, parse_report(runner.path(name, "_encode.txt"))))
+        # full-size frame files are about 50 MB each
+        for suffix in (".sbf", "_recon.sbf", "_decoded.sbf", ".sbp"):
+            os.remove(runner.path(name, suffix))
     write_summary(summary, rows)
 
 
@@ -190,13 +205,22 @@ def write_summary(path, rows):
                             text=True).stdout.strip() or "unknown"
     status = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
                             stdout=subprocess.PIPE, text=True)
-    clean = status.returncode == 0 and not status.stdout.strip()
+    changed = [line[3:] for line in status.stdout.splitlines()]
+    own = [path for path in changed
+           if path.startswith(("model/", "tests/cases/")) or path == "mk/model.mk"]
+    if status.returncode != 0:
+        tree = "The state of the working tree could not be read."
+    elif not changed:
+        tree = "The working tree was clean."
+    else:
+        tree = (f"The working tree was not clean: {len(changed)} tracked files had local changes, "
+                + (f"among them {', '.join(own)}." if own else
+                   "none of them under model/, tests/cases/ or mk/model.mk."))
     lines = [
         "Model full-size run",
         "===================",
         "",
-        f"Run on commit {commit}. The working tree was "
-        + ("clean." if clean else "not clean (tracked files had local changes)."),
+        f"Run on commit {commit}. {tree}",
         "",
         "PSNR is in dB from the decoder output against the generated frame. Balance figures are "
         "the peak fill in bits over all slices and substreams (bound 4278, capacity 6144). "
