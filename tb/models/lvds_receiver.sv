@@ -1,0 +1,202 @@
+`timescale 1ps/1fs
+module lvds_receiver (
+  input logic [3:0] lvds_data,
+  input logic       lvds_clk
+);
+  import tb_pkg::*;
+
+  localparam logic [3:0] SYNC_FIRST  = 4'b0001;
+  localparam logic [3:0] SYNC_SECOND = 4'b1011;
+  localparam int HEADER_WORDS = 8;
+  localparam int RESET_IDLE = 64;
+  localparam int PACKET_IDLE = 4;
+
+  // Counters read by the testbench
+  int packets_good = 0;
+  int packets_cut = 0;
+  int packets_bad = 0;
+  int idle_errors = 0;
+  int link_words = 0;
+  realtime last_activity = 0.0;
+  logic quiet = 1'b0;                 // set by the testbench around a link or core reset
+
+  string out_path = "";
+  int    out_file = 0;
+
+  // NIBBLE RECOVERY
+  realtime last_rise = -1.0;
+  realtime period = 0.0;
+  localparam realtime NOMINAL = 1.0e6 / 150.0;
+
+  logic [3:0] lane_queue [4][$];
+
+  initial begin
+    if ($value$plusargs("rx_packets=%s", out_path)) begin
+      out_file = $fopen(out_path, "w");
+      if (out_file == 0) tb_error("lvds receiver", {"cannot write ", out_path});
+      else $fdisplay(out_file, "SBP1");
+    end
+  end
+
+  // Bits are taken in the middle of each quarter of the clock lane period. After a pause of the
+  // clock lane the nominal period is used, so the first word after a restart is not lost.
+  always @(posedge lvds_clk) begin
+    realtime now;
+    now = $realtime;
+    period = (last_rise >= 0.0) ? now - last_rise : NOMINAL;
+    last_rise = now;
+    if (period < NOMINAL * 0.9) begin
+      if (!quiet) tb_error("lvds receiver", $sformatf("clock lane period %0.3f ns", period / 1000.0));
+    end else
+      sample_word(period < NOMINAL * 1.1 ? period : NOMINAL);
+  end
+
+  task automatic sample_word(realtime word_period);
+    logic [3:0] nibble [4];
+    logic [3:0] clock_bits;
+    #(word_period / 8.0);
+    for (int bit_index = 3; bit_index >= 0; bit_index--) begin
+      for (int l = 0; l < 4; l++) nibble[l][bit_index] = lvds_data[l];
+      clock_bits[bit_index] = lvds_clk;
+      if (bit_index > 0) #(word_period / 4.0);
+    end
+    if (clock_bits != 4'b1100 && !quiet)
+      tb_error("lvds receiver", $sformatf("clock lane shows %b, 1100 expected", clock_bits));
+    for (int l = 0; l < 4; l++) lane_queue[l].push_back(nibble[l]);
+    link_words++;
+    decode();
+  endtask
+
+  // LANE ALIGNMENT AND PACKETS
+  logic        lane_synced [4] = '{default: 1'b0};
+  int          lane_idle [4] = '{default: 0};
+  logic [3:0]  lane_last_idle [4] = '{default: 4'b0000};
+  logic        in_packet = 1'b0;
+  logic        need_reset_idle = 1'b1;
+  logic [15:0] packet_words[$];
+  logic [31:0] crc_history[$];
+  logic [31:0] crc = '1;
+  int          packet_length = 0;
+
+  function automatic void expect_reset_idle();
+    need_reset_idle = 1'b1;
+  endfunction
+
+  function automatic void restart_hunt();
+    in_packet = 1'b0;
+    for (int l = 0; l < 4; l++) begin
+      lane_synced[l] = 1'b0;
+      lane_idle[l] = 0;
+    end
+    packet_words.delete();
+    crc_history.delete();
+  endfunction
+
+  function automatic void decode();
+    logic [15:0] word;
+    // Hunt each lane for its sync nibbles
+    for (int l = 0; l < 4; l++)
+      while (!lane_synced[l] && lane_queue[l].size() >= 2) begin
+        if (lane_queue[l][0] == SYNC_FIRST && lane_queue[l][1] == SYNC_SECOND) begin
+          void'(lane_queue[l].pop_front());
+          void'(lane_queue[l].pop_front());
+          lane_synced[l] = 1'b1;
+        end else begin
+          logic [3:0] nibble;
+          nibble = lane_queue[l].pop_front();
+          if (nibble != 4'b1111 && nibble != 4'b0000) begin
+            if (!quiet) begin
+              idle_errors++;
+              tb_error("lvds receiver", $sformatf("lane %0d shows %b between packets", l, nibble));
+            end
+            lane_idle[l] = 0;
+          end else begin
+            if (lane_idle[l] > 0 && nibble == lane_last_idle[l] && !quiet) begin
+              idle_errors++;
+              tb_error("lvds receiver", $sformatf("lane %0d idle does not alternate", l));
+            end
+            lane_idle[l]++;
+            lane_last_idle[l] = nibble;
+          end
+        end
+      end
+
+    if (!in_packet && lane_synced[0] && lane_synced[1] && lane_synced[2] && lane_synced[3]) begin
+      int minimum;
+      minimum = need_reset_idle ? RESET_IDLE : PACKET_IDLE;
+      for (int l = 0; l < 4; l++)
+        if (lane_idle[l] < minimum) begin
+          idle_errors++;
+          tb_error("lvds receiver", $sformatf("lane %0d sent %0d idle words before a packet, %0d required",
+                                              l, lane_idle[l], minimum));
+        end
+      need_reset_idle = 1'b0;
+      in_packet = 1'b1;
+      packet_words.delete();
+      crc_history.delete();
+      crc = '1;
+      crc_history.push_back(crc);
+      packet_length = 0;
+    end
+
+    while (in_packet && lane_queue[0].size() > 0 && lane_queue[1].size() > 0 &&
+           lane_queue[2].size() > 0 && lane_queue[3].size() > 0) begin
+      for (int l = 0; l < 4; l++) word[4 * l +: 4] = lane_queue[l].pop_front();
+      packet_words.push_back(word);
+      last_activity = $realtime;
+      if (packet_words.size() == HEADER_WORDS) begin
+        logic [11:0] chunk_bytes;
+        chunk_bytes = {packet_words[4][3:0], packet_words[5][15:8]};
+        packet_length = HEADER_WORDS + 4 * (4 * chunk_bytes / 8) + 2;
+        if ((4 * chunk_bytes) % 8 != 0 || packet_words[3][7:0] != 8'hD5)
+          packet_length = 0;
+      end
+      // A cut packet ends on the complement of its running CRC
+      if (packet_words.size() >= 3 &&
+          {packet_words[packet_words.size() - 2], packet_words[packet_words.size() - 1]} ==
+          crc_history[packet_words.size() - 2]) begin
+        packets_cut++;
+        tb_note("lvds receiver", $sformatf("packet closed after %0d words with an inverted CRC", packet_words.size()));
+        restart_hunt();
+        break;
+      end
+      crc = crc32_word(crc, word);
+      crc_history.push_back(crc);
+      if (packet_words.size() == HEADER_WORDS && packet_length == 0) begin
+        packets_bad++;
+        tb_error("lvds receiver", "header with a bad magic byte or payload length");
+        restart_hunt();
+        break;
+      end
+      if (packet_length != 0 && packet_words.size() == packet_length) begin
+        finish_packet();
+        restart_hunt();
+        break;
+      end
+    end
+  endfunction
+
+  function automatic void finish_packet();
+    logic [31:0] received;
+    logic [31:0] expected;
+    rx_packet    packet;
+    received = {packet_words[packet_length - 2], packet_words[packet_length - 1]};
+    expected = ~crc_history[packet_length - 2];
+    if (received != expected) begin
+      packets_bad++;
+      tb_error("lvds receiver", $sformatf("CRC %08h, expected %08h", received, expected));
+      return;
+    end
+    packet = new();
+    for (int w = 0; w + 3 < packet_length - 2; w += 4)
+      packet.words.push_back({packet_words[w], packet_words[w + 1], packet_words[w + 2], packet_words[w + 3]});
+    packet.done_time = $realtime;
+    packet_queue.push_back(packet);
+    packets_good++;
+    if (out_file != 0)
+      foreach (packet.words[w]) $fdisplay(out_file, "%016h", packet.words[w]);
+  endfunction
+
+  final if (out_file != 0) $fclose(out_file);
+
+endmodule

@@ -1,0 +1,31 @@
+`timescale 1ps/1fs
+module sdram_model (
+  input  logic [1:0]  sd_clk,
+  input  logic        sd_cke,
+  input  logic        sd_cs_n,
+  input  logic        sd_ras_n,
+  input  logic        sd_cas_n,
+  input  logic        sd_we_n,
+  input  logic [1:0]  sd_ba,
+  input  logic [12:0] sd_a,
+  input  logic [7:0]  sd_dqm,
+  inout  wire  [63:0] sd_dq,
+  input  logic        expect_deselect
+);
+
+  // Parts 0 and 1 run on sd_clk[0], parts 2 and 3 on sd_clk[1]
+  for (genvar p = 0; p < 4; p++) begin : part
+    sdram_part #(.INDEX(p)) device (
+      .clk(sd_clk[p / 2]), .cke(sd_cke), .cs_n(sd_cs_n), .ras_n(sd_ras_n), .cas_n(sd_cas_n), .we_n(sd_we_n),
+      .ba(sd_ba), .a(sd_a), .dqm(sd_dqm[2 * p +: 2]), .dq(sd_dq[16 * p +: 16]),
+      .expect_deselect(expect_deselect));
+  end
+
+  function automatic void expect_reinit();
+    part[0].device.expect_reinit();
+    part[1].device.expect_reinit();
+    part[2].device.expect_reinit();
+    part[3].device.expect_reinit();
+  endfunction
+
+endmodule

@@ -1,0 +1,192 @@
+`timescale 1ps/1fs
+module sdram_selftest;
+  import tb_pkg::*;
+
+  localparam realtime PERIOD = 7500.0;
+
+  logic        clk = 1'b0;
+  logic        cke = 1'b1;
+  logic        cs_n = 1'b1, ras_n = 1'b1, cas_n = 1'b1, we_n = 1'b1;
+  logic [1:0]  ba = '0;
+  logic [12:0] a = '0;
+  logic [7:0]  dqm = '0;
+  logic [63:0] dq_out = '0;
+  logic        dq_oe = 1'b0;
+  logic        in_reset = 1'b0;
+  wire  [63:0] dq;
+
+  assign dq = dq_oe ? dq_out : 'z;
+
+  sdram_model memory (
+    .sd_clk({clk, clk}), .sd_cke(cke), .sd_cs_n(cs_n), .sd_ras_n(ras_n), .sd_cas_n(cas_n), .sd_we_n(we_n),
+    .sd_ba(ba), .sd_a(a), .sd_dqm(dqm), .sd_dq(dq), .expect_deselect(in_reset));
+
+  always #(PERIOD / 2) clk = ~clk;
+
+  string test_case;
+  string expected;
+  int    mismatches = 0;
+
+  // Commands change on the falling edge, mid-way between device edges
+  task automatic issue(logic [3:0] command, logic [1:0] bank = 2'b00, logic [12:0] address = '0);
+    @(negedge clk);
+    {cs_n, ras_n, cas_n, we_n} = command;
+    ba = bank;
+    a = address;
+  endtask
+
+  task automatic nop(int count = 1);
+    repeat (count) issue(4'b0111);
+  endtask
+
+  task automatic initialize(realtime wait_time = 200.0e6);
+    nop(int'(wait_time / PERIOD) + 2);
+    issue(4'b0010, 2'b00, 13'h400);
+    nop(3);
+    repeat (8) begin
+      issue(4'b0001);
+      nop(9);
+    end
+    issue(4'b0000, 2'b00, 13'b000_0_00_011_0_011);   // CL 3, sequential, BL 8
+    nop(2);
+  endtask
+
+  task automatic refresh();
+    issue(4'b0001);
+    nop(9);
+  endtask
+
+  task automatic write_burst(logic [1:0] bank, int col, logic [63:0] seed);
+    issue(4'b0100, bank, 13'(col));
+    dq_oe = 1'b1;
+    dq_out = seed;
+    for (int i = 1; i < 8; i++) begin
+      nop();
+      dq_out = seed + 64'(i) * 64'h0101_0101_0101_0101;
+    end
+    @(negedge clk);
+    {cs_n, ras_n, cas_n, we_n} = 4'b0111;
+    dq_oe = 1'b0;
+  endtask
+
+  task automatic read_check(logic [1:0] bank, int col, logic [63:0] seed);
+    issue(4'b0101, bank, 13'(col));
+    @(posedge clk);
+    @(negedge clk) {cs_n, ras_n, cas_n, we_n} = 4'b0111;
+    repeat (2) @(posedge clk);
+    for (int i = 0; i < 8; i++) begin
+      @(posedge clk);
+      if (dq !== seed + 64'(i) * 64'h0101_0101_0101_0101) mismatches++;
+    end
+  endtask
+
+  initial begin
+    if (!$value$plusargs("case=%s", test_case)) test_case = "good";
+    if (!$value$plusargs("expect=%s", expected)) expected = "";
+
+    in_reset = 1'b1;
+    repeat (20) @(posedge clk);
+    @(negedge clk) in_reset = 1'b0;
+
+    case (test_case)
+      "good": begin
+        initialize();
+        issue(4'b0011, 2'd1, 13'd77);
+        nop(2);
+        write_burst(2'd1, 8, 64'h0123_4567_89AB_CDEF);
+        nop(2);
+        issue(4'b0010, 2'd1);
+        nop(2);
+        issue(4'b0011, 2'd1, 13'd77);
+        nop(2);
+        read_check(2'd1, 8, 64'h0123_4567_89AB_CDEF);
+        nop(4);
+        issue(4'b0010, 2'd0, 13'h400);
+        nop(3);
+        repeat (12) begin
+          refresh();
+          nop(int'(7.0e6 / PERIOD));
+        end
+      end
+      "trcd": begin
+        initialize();
+        issue(4'b0011, 2'd2, 13'd5);
+        nop(1);
+        issue(4'b0101, 2'd2, 13'd0);
+        nop(12);
+      end
+      "tras": begin
+        initialize();
+        issue(4'b0011, 2'd0, 13'd5);
+        nop(3);
+        issue(4'b0010, 2'd0);
+        nop(12);
+      end
+      "trp": begin
+        initialize();
+        issue(4'b0011, 2'd3, 13'd5);
+        nop(8);
+        issue(4'b0010, 2'd3);
+        nop(1);
+        issue(4'b0011, 2'd3, 13'd6);
+        nop(12);
+      end
+      "noinit": begin
+        nop(20);
+        issue(4'b0011, 2'd0, 13'd1);
+        nop(4);
+      end
+      "powerup": initialize(100.0e6);
+      "refresh": begin
+        initialize();
+        nop(int'(20.0e6 / PERIOD));
+      end
+      "deselect": begin
+        @(negedge clk) in_reset = 1'b1;
+        issue(4'b0111);
+        nop(2);
+      end
+      "cas": begin
+        nop(int'(200.0e6 / PERIOD) + 2);
+        issue(4'b0010, 2'b00, 13'h400);
+        nop(3);
+        repeat (8) refresh();
+        issue(4'b0000, 2'b00, 13'b000_0_00_010_0_011);
+        nop(4);
+      end
+      "setup": begin
+        initialize();
+        @(posedge clk);
+        {cs_n, ras_n, cas_n, we_n} = 4'b0011;
+        nop(4);
+      end
+      "wrdata": begin
+        initialize();
+        issue(4'b0011, 2'd1, 13'd77);
+        nop(2);
+        write_burst(2'd1, 8, 64'h0123_4567_89AB_CDEF);
+        nop(2);
+        issue(4'b0010, 2'd1);
+        nop(2);
+        issue(4'b0011, 2'd1, 13'd77);
+        nop(2);
+        read_check(2'd1, 8, 64'h0123_4567_89AB_CDEE);
+      end
+      default: tb_error("selftest", {"unknown case ", test_case});
+    endcase
+
+    if (mismatches != 0) tb_error("selftest", $sformatf("%0d read words differ", mismatches));
+
+    if (expected == "") begin
+      if (error_count == 0) $display("RESULT PASS sdram_model_%s", test_case);
+      else $display("RESULT FAIL sdram_model_%s %s", test_case, first_error);
+    end else begin
+      if (error_count != 0 && contains(first_error, expected))
+        $display("RESULT PASS sdram_model_rejects_%s", test_case);
+      else
+        $display("RESULT FAIL sdram_model_rejects_%s expected an error on %s, got '%s'", test_case, expected, first_error);
+    end
+    $finish;
+  end
+
+endmodule
