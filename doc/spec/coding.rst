@@ -268,6 +268,13 @@ By induction ``F(g) <= L0 + CAP(g)`` holds after every group, and
 ``L0 + CAP(-1) >= 0``, which the legal slice sizes meet for both
 parameter sets.
 
+Fullness bound. Above ``T[6]`` every group is coded at QP 15 and costs at
+most 15 bits, and below it a group adds at most ``MAXG`` bits. Before group
+X nothing drains, so F can still grow by 15 bits a group in the top range.
+F therefore never exceeds ``T[6] + MAXG + 15 * X``, which is 3,637 bits for
+set 0 and 4,373 bits for set 1. The encoder buffer is sized from this bound
+(specification, section Substream mux).
+
 Parameter sets
 ~~~~~~~~~~~~~~
 
