@@ -25,7 +25,8 @@ module async_fifo #(
   // The flag drops once the ack is back and the peer pointer reads zero, and
   // each side re-opens when the ack has dropped again. Pointers cross with one
   // stage more than the flags, so a pointer cleared by an asynchronous reset is
-  // never seen before the flag that closes the port.
+  // never seen before the flag that closes the port. The peer reset itself also
+  // closes each port at once through a local reset synchronizer.
 
   function automatic logic [AW:0] to_gray(input logic [AW:0] bin);
     return bin ^ (bin >> 1);
@@ -48,10 +49,13 @@ module async_fifo #(
   logic        wr_ack;          // follows the read-side flush flag
   logic        rd_flush_w;
   logic        rd_ack_w;
+  logic        rd_rst_w_n;      // read reset, asserted at once in this domain
   logic        wr_closed;
   logic        wr_push;
 
-  always_comb wr_closed = wr_flush || wr_flush_wait || rd_flush_w || wr_ack;
+  reset_sync u_rd_rst_w (.clk(wr_clk), .arst_n(rd_rst_n), .rst_n(rd_rst_w_n));
+
+  always_comb wr_closed = wr_flush || wr_flush_wait || rd_flush_w || wr_ack || !rd_rst_w_n;
 
   assign rd_ptr_w = to_bin(rd_ptr_gray_w);
   assign wr_level = wr_closed ? '0 : wr_ptr - rd_ptr_w;
@@ -95,11 +99,14 @@ module async_fifo #(
   logic        rd_ack;          // follows the write-side flush flag
   logic        wr_flush_r;
   logic        wr_ack_r;
+  logic        wr_rst_r_n;      // write reset, asserted at once in this domain
   logic        rd_closed;
   logic        out_valid;       // output word present
   logic        fetch;
 
-  always_comb rd_closed = rd_flush || rd_flush_wait || wr_flush_r || rd_ack;
+  reset_sync u_wr_rst_r (.clk(rd_clk), .arst_n(wr_rst_n), .rst_n(wr_rst_r_n));
+
+  always_comb rd_closed = rd_flush || rd_flush_wait || wr_flush_r || rd_ack || !wr_rst_r_n;
 
   assign wr_ptr_r = to_bin(wr_ptr_gray_r);
   assign fetch    = !rd_closed && wr_ptr_gray_r != rd_ptr_gray && (!out_valid || rd_en);

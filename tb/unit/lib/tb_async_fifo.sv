@@ -1,0 +1,198 @@
+// Randomized testbench of async_fifo, including resets of either side in mid-traffic.
+`timescale 1ps / 1ps
+
+module tb_async_fifo #(
+  parameter int WIDTH = 20,
+  parameter int DEPTH = 16
+);
+
+  localparam int AW = $clog2(DEPTH);
+
+  logic             wr_clk = 1'b0;
+  logic             rd_clk = 1'b0;
+  logic             wr_rst_n = 1'b0;
+  logic             rd_rst_n = 1'b0;
+  logic             wr_en = 1'b0;
+  logic [WIDTH-1:0] wr_data = '0;
+  logic             wr_full;
+  logic [AW:0]      wr_level;
+  logic             rd_en = 1'b0;
+  logic [WIDTH-1:0] rd_data;
+  logic             rd_empty;
+  logic [AW:0]      rd_level;
+
+  async_fifo #(.WIDTH(WIDTH), .DEPTH(DEPTH)) dut (.*);
+
+  // CLOCKS
+  int wr_half = 5000;
+  int rd_half = 13500;
+
+  always #(wr_half) wr_clk = ~wr_clk;
+  always #(rd_half) rd_clk = ~rd_clk;
+
+  // STIMULUS KNOBS
+  int wr_permille = 700;
+  int rd_permille = 700;
+
+  // SCOREBOARD
+  // Every word read must be the next one expected. A reset on either side
+  // flushes the FIFO, so the next word expected becomes the next one written.
+  int  wr_count = 0;
+  int  expected = 0;
+  int  reads = 0;
+  int  errors = 0;
+  int  case_errors = 0;
+  string first_error = "";
+
+  task automatic fail(input string message);
+    errors++;
+    if (first_error == "") first_error = message;
+  endtask
+
+  always @(posedge wr_clk) begin
+    if (wr_en && !wr_full) wr_count <= wr_count + 1;
+    if ((!wr_rst_n || !rd_rst_n) && !wr_full) fail("write port open during a reset");
+    if (wr_level > DEPTH) fail("wr_level above DEPTH");
+    wr_en   <= ($urandom_range(999) < wr_permille);
+    wr_data <= WIDTH'(wr_en && !wr_full ? wr_count + 1 : wr_count);
+  end
+
+  always @(posedge rd_clk) begin
+    if (rd_en && !rd_empty) begin
+      if (int'(rd_data) != (expected & ((1 << WIDTH) - 1)))
+        fail($sformatf("read %0d, expected %0d", rd_data, expected));
+      expected <= expected + 1;
+      reads    <= reads + 1;
+    end
+    if ((!wr_rst_n || !rd_rst_n) && !rd_empty) fail("read port open during a reset");
+    if (rd_level > DEPTH + 1) fail("rd_level above DEPTH + 1");
+    rd_en <= ($urandom_range(999) < rd_permille);
+  end
+
+  // RESET CONTROL
+  // Assert between clock edges, release just after an edge of the own clock.
+  task automatic reset_write(input int cycles);
+    #($urandom_range(wr_half) + 1);
+    wr_rst_n = 1'b0;
+    expected = wr_count;
+    repeat (cycles) @(posedge wr_clk);
+    #1 wr_rst_n = 1'b1;
+  endtask
+
+  task automatic reset_read(input int cycles);
+    #($urandom_range(rd_half) + 1);
+    rd_rst_n = 1'b0;
+    expected = wr_count;
+    repeat (cycles) @(posedge rd_clk);
+    #1 rd_rst_n = 1'b1;
+  endtask
+
+  task automatic run_for(input int slow_cycles);
+    if (wr_half > rd_half) repeat (slow_cycles) @(posedge wr_clk);
+    else                   repeat (slow_cycles) @(posedge rd_clk);
+  endtask
+
+  // Data must flow again after every reset.
+  task automatic check_flow(input int slow_cycles);
+    int reads_before;
+    reads_before = reads;
+    run_for(slow_cycles);
+    if (reads - reads_before < 4) fail("no data after reset");
+  endtask
+
+  task automatic report(input string name);
+    if (errors == 0) $display("RESULT PASS %s", name);
+    else begin
+      $display("RESULT FAIL %s %0d errors, first: %s", name, errors, first_error);
+      case_errors++;
+    end
+    errors = 0;
+    first_error = "";
+  endtask
+
+  // CASES
+  initial begin
+    string tag;
+    tag = $sformatf("w%0d_d%0d", WIDTH, DEPTH);
+
+    #20000;
+    fork
+      begin @(posedge wr_clk); #1 wr_rst_n = 1'b1; end
+      begin @(posedge rd_clk); #1 rd_rst_n = 1'b1; end
+    join
+    expected = 0;
+
+    // Fast writer, slow reader
+    run_for(3000);
+    if (reads < 1000) fail("too few words");
+    report({"fifo_stream_fast_write_", tag});
+
+    // Fast reader, slow writer
+    wr_half = 16000;
+    rd_half = 4100;
+    run_for(3000);
+    report({"fifo_stream_fast_read_", tag});
+
+    // Fill to full, then drain
+    wr_half = 5000;
+    rd_half = 7300;
+    rd_permille = 0;
+    wr_permille = 1000;
+    run_for(4 * DEPTH + 20);
+    if (!wr_full) fail("not full after filling");
+    if (wr_level != DEPTH) fail($sformatf("wr_level %0d when full", wr_level));
+    wr_permille = 0;
+    rd_permille = 1000;
+    run_for(4 * DEPTH + 20);
+    if (!rd_empty) fail("not empty after draining");
+    if (wr_level != 0 || rd_level != 0) fail("levels not zero when empty");
+    report({"fifo_full_empty_", tag});
+
+    // Write reset alone in mid-traffic, both clock ratios
+    wr_permille = 700;
+    rd_permille = 700;
+    for (int i = 0; i < 20; i++) begin
+      if (i == 10) begin wr_half = 14000; rd_half = 4700; end
+      run_for($urandom_range(40, 5));
+      reset_write($urandom_range(20, 1));
+      check_flow(80);
+    end
+    report({"fifo_write_reset_", tag});
+
+    // Read reset alone in mid-traffic
+    wr_half = 5000;
+    rd_half = 11900;
+    for (int i = 0; i < 20; i++) begin
+      if (i == 10) begin wr_half = 15000; rd_half = 4300; end
+      run_for($urandom_range(40, 5));
+      reset_read($urandom_range(20, 1));
+      check_flow(80);
+    end
+    report({"fifo_read_reset_", tag});
+
+    // Overlapping resets of both sides
+    wr_half = 6100;
+    rd_half = 8900;
+    for (int i = 0; i < 20; i++) begin
+      fork
+        reset_write($urandom_range(12, 1));
+        begin #($urandom_range(60000)); reset_read($urandom_range(12, 1)); end
+      join
+      check_flow(80);
+    end
+    report({"fifo_both_resets_", tag});
+
+    // A write offered in the first cycle after a write reset ends
+    wr_permille = 1000;
+    for (int i = 0; i < 10; i++) begin
+      run_for(20);
+      reset_write(3);
+      check_flow(80);
+    end
+    report({"fifo_first_cycle_write_", tag});
+
+    if (case_errors != 0) $fatal(1, "%0d cases failed", case_errors);
+    $finish;
+  end
+
+endmodule
