@@ -1,0 +1,344 @@
+// Frame DMA: capture words into the slot, slot back out as four slice pixel streams.
+module frame_dma
+  import dsc_pkg::*;
+  import bridge_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_write_n,     // vid crossing group
+  input  logic                rst_read_n,      // core crossing group
+  input  logic                mem_ready,
+
+  // CAPTURE FIFO READ PORT
+  input  logic                cf_valid,
+  input  logic [CF_WIDTH-1:0] cf_data,
+  output logic                cf_pop,
+
+  // CAPTURE SIDE OF THE SLOT CONTROLLER
+  input  logic                writing_valid,   // a slot is WRITING
+  input  logic [1:0]          writing_tag,
+  input  logic                writing_slot,
+  output logic                marker_valid,    // FS or EOF at the FIFO head
+  output logic                marker_eof,
+  output logic [1:0]          marker_tag,
+  output logic                marker_request,
+  output logic                marker_ok,       // EOF passes the count and tag checks
+  input  logic                marker_take,
+  output desc_t               frame_desc,
+
+  // READOUT SIDE OF THE SLOT CONTROLLER
+  input  logic                read_start,
+  input  logic                read_slot,
+  input  logic [11:0]         read_frame_width,
+  input  logic [11:0]         read_frame_height,
+  output logic                read_done,
+
+  // READOUT FIFO WRITE PORTS
+  output logic [3:0]          ro_wr,
+  output logic [3:0][21:0]    ro_data,
+  input  logic [3:0]          ro_full,
+
+  // SDRAM CONTROLLER
+  output logic [3:0]          req_valid,
+  output logic [3:0]          req_write,
+  output logic [3:0][12:0]    req_row,
+  output logic [3:0][8:0]     req_col,
+  output logic [63:0]         wr_data,
+  input  logic [3:0]          grant,
+  input  logic                rd_valid,
+  input  logic [1:0]          rd_bank,
+  input  logic [63:0]         rd_data
+);
+
+  localparam logic [SLOT_WORD_BITS-1:0] SLOT_LAST = '1;
+
+  // CAPTURE FIFO HEAD
+  cf_word_t head;
+  assign head = cf_word_t'(cf_data);
+
+  // WRITE QUEUE
+  // Two entries, so the FIFO pop never waits on a grant in the same cycle.
+  typedef struct packed {
+    logic [1:0]  bank;
+    logic [12:0] row;
+    logic [8:0]  col;
+    logic [63:0] data;
+  } write_t;
+
+  write_t [1:0] queue;
+  logic   [1:0] queue_count;
+  logic         queue_grant;
+
+  assign queue_grant = queue_count != '0 && grant[queue[0].bank] && req_write[queue[0].bank];
+
+  // WRITE FRAME STATE
+  logic                               in_frame;
+  logic [1:0]                         frame_tag;
+  logic                               clamped;
+  logic                               frame_slot;
+  logic [8:0]                         write_segment;   // words per slice line
+  logic [11:0]                        write_height;
+  logic [3:0][SLOT_WORD_BITS-1:0]     write_word;
+  logic [3:0][8:0]                    write_column;    // word within the slice line
+  logic [3:0][11:0]                   write_line;
+  logic [23:0]                        write_count;
+
+  // The frame ends as soon as its slot stops being WRITING under its tag
+  wire slot_owned = in_frame && writing_valid && writing_tag == frame_tag;
+
+  wire       head_data  = cf_valid && head.kind == CF_DATA;
+  wire       head_desc  = cf_valid && head.kind == CF_DESC;
+  wire [1:0] head_slice = head.info[1:0];
+
+  wire push = mem_ready && head_data && slot_owned && queue_count != 2'd2;
+  wire drop = mem_ready && ((head_data && !slot_owned) || head_desc);
+
+  assign marker_valid   = mem_ready && cf_valid && (head.kind == CF_FS || head.kind == CF_EOF) &&
+                          queue_count == '0;
+  assign marker_eof     = head.kind == CF_EOF;
+  assign marker_tag     = head.info[1:0];
+  assign marker_request = head.info[0];
+  assign cf_pop         = push || drop || (marker_valid && marker_take);
+
+  // Words past the end of the slot are dropped, so the other slot is never hit
+  wire [SLOT_WORD_BITS-1:0] push_word = write_word[head_slice];
+  wire                      push_kept = push && push_word != SLOT_LAST;
+  wire                      push_slot = queue_count == 2'd2 || (queue_count == 2'd1 && !queue_grant);
+
+  write_t push_entry;
+
+  always_comb begin
+    push_entry.bank = head_slice;
+    push_entry.row  = {frame_slot, push_word[SLOT_WORD_BITS-1:COL_BITS]};
+    push_entry.col  = push_word[COL_BITS-1:0];
+    push_entry.data = head.data;
+  end
+
+  // Every slice must end on a whole line for the frame to count
+  always_comb begin
+    marker_ok = slot_owned && marker_tag == frame_tag && !clamped &&
+                write_count == head.data[23:0];
+    for (int s = 0; s < 4; s++)
+      if (write_line[s] != write_height || write_column[s] != '0)
+        marker_ok = 1'b0;
+  end
+
+  always_ff @(posedge clk or negedge rst_write_n) begin
+    if (!rst_write_n) begin
+      queue         <= '0;
+      queue_count   <= '0;
+      in_frame      <= 1'b0;
+      frame_tag     <= '0;
+      clamped       <= 1'b0;
+      frame_slot    <= 1'b0;
+      write_segment <= '0;
+      write_height  <= '0;
+      write_word    <= '0;
+      write_column  <= '0;
+      write_line    <= '0;
+      write_count   <= '0;
+      frame_desc    <= '0;
+    end else begin
+      // queue
+      if (queue_grant)
+        queue[0] <= queue[1];
+      if (push_kept)
+        queue[push_slot] <= push_entry;
+      queue_count <= queue_count + 2'(push_kept) - 2'(queue_grant);
+
+      // address walk
+      if (push) begin
+        write_count <= write_count + 24'd1;
+        if (push_kept)
+          write_word[head_slice] <= push_word + 1'b1;
+        else
+          clamped <= 1'b1;
+        if (write_column[head_slice] + 9'd1 == write_segment) begin
+          write_column[head_slice] <= '0;
+          write_line[head_slice]   <= write_line[head_slice] + 12'd1;
+        end else begin
+          write_column[head_slice] <= write_column[head_slice] + 9'd1;
+        end
+      end
+
+      // lost ownership, queued words of the frame are not written
+      if (in_frame && !slot_owned) begin
+        in_frame    <= 1'b0;
+        queue_count <= '0;
+      end
+
+      // descriptor word opens the frame
+      if (head_desc && mem_ready) begin
+        in_frame <= 1'b0;
+        if (writing_valid && head.info[1:0] == writing_tag) begin
+          in_frame      <= 1'b1;
+          frame_tag     <= writing_tag;
+          frame_slot    <= writing_slot;
+          frame_desc    <= desc_t'(head.data);
+          clamped       <= 1'b0;
+          write_segment <= 9'(({2'b00, head.data[47:36]} * 14'd5) >> 6);
+          write_height  <= head.data[35:24];
+          write_word    <= '0;
+          write_column  <= '0;
+          write_line    <= '0;
+          write_count   <= '0;
+        end
+      end
+
+      if (marker_valid && marker_take && marker_eof)
+        in_frame <= 1'b0;
+    end
+  end
+
+  // READ STATE
+  logic                           read_slot_held;
+  logic                           reading;
+  logic [8:0]                     read_segment;
+  logic [11:0]                    read_height;
+  logic [9:0]                     read_width;       // pixels per slice line
+  logic [3:0][SLOT_WORD_BITS-1:0] read_word;
+  logic [3:0][8:0]                read_column;
+  logic [3:0][11:0]               read_line;
+  logic [3:0][2:0]                reserved;         // words in flight or queued
+  logic [3:0][1:0]                spacing;
+  logic [3:0]                     slice_done;
+
+  wire [3:0] issue_left;
+  for (genvar s = 0; s < 4; s++) begin : g_left
+    assign issue_left[s] = read_line[s] != read_height;
+  end
+
+  // REQUESTS
+  // A slice gets at most one word every four clocks, which its unpacker
+  // (20 bits a clock) always keeps up with.
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      req_valid[s] = reading && issue_left[s] && reserved[s] < 3'd4 && spacing[s] == '0;
+      req_write[s] = 1'b0;
+      req_row[s]   = {read_slot_held, read_word[s][SLOT_WORD_BITS-1:COL_BITS]};
+      req_col[s]   = read_word[s][COL_BITS-1:0];
+    end
+    if (queue_count != '0) begin
+      req_valid[queue[0].bank] = 1'b1;
+      req_write[queue[0].bank] = 1'b1;
+      req_row[queue[0].bank]   = queue[0].row;
+      req_col[queue[0].bank]   = queue[0].col;
+    end
+  end
+
+  assign wr_data = queue[0].data;
+
+  wire [3:0] read_grant = grant & ~req_write;
+
+  // WORD QUEUES AND UNPACKERS
+  logic [3:0][3:0][63:0] words;
+  logic [3:0][1:0]       words_head;
+  logic [3:0][2:0]       words_count;
+  logic [3:0][83:0]      bits;
+  logic [3:0][6:0]       fill;
+  logic [3:0][9:0]       pixel_x;
+  logic [3:0][11:0]      pixel_y;
+
+  logic [3:0]            emit, load, arrive;
+  logic [3:0][6:0]       fill_after;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      arrive[s]     = rd_valid && rd_bank == 2'(s) && reading;
+      emit[s]       = reading && fill[s] >= 7'd20 && !ro_full[s];
+      fill_after[s] = emit[s] ? fill[s] - 7'd20 : fill[s];
+      load[s]       = reading && words_count[s] != '0 && fill_after[s] < 7'd20;
+      ro_wr[s]      = emit[s];
+      ro_data[s]    = {pixel_x[s] == '0 && pixel_y[s] == '0, pixel_x[s] == '0, bits[s][19:0]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_read_n) begin
+    if (!rst_read_n) begin
+      reading        <= 1'b0;
+      read_done      <= 1'b0;
+      read_slot_held <= 1'b0;
+      read_segment   <= '0;
+      read_height    <= '0;
+      read_width     <= '0;
+      read_word      <= '0;
+      read_column    <= '0;
+      read_line      <= '0;
+      reserved       <= '0;
+      spacing        <= '0;
+      slice_done     <= '0;
+      words          <= '0;
+      words_head     <= '0;
+      words_count    <= '0;
+      bits           <= '0;
+      fill           <= '0;
+      pixel_x        <= '0;
+      pixel_y        <= '0;
+    end else begin
+      read_done <= 1'b0;
+
+      for (int s = 0; s < 4; s++) begin
+        // address walk
+        if (spacing[s] != '0) spacing[s] <= spacing[s] - 2'd1;
+        if (read_grant[s]) begin
+          spacing[s]   <= 2'd3;
+          read_word[s] <= read_word[s] + 1'b1;
+          if (read_column[s] + 9'd1 == read_segment) begin
+            read_column[s] <= '0;
+            read_line[s]   <= read_line[s] + 12'd1;
+          end else begin
+            read_column[s] <= read_column[s] + 9'd1;
+          end
+        end
+        reserved[s] <= reserved[s] + 3'(read_grant[s]) - 3'(load[s]);
+
+        // word queue
+        if (arrive[s])
+          words[s][2'(words_head[s] + words_count[s][1:0])] <= rd_data;
+        if (load[s])
+          words_head[s] <= words_head[s] + 2'd1;
+        words_count[s] <= words_count[s] + 3'(arrive[s]) - 3'(load[s]);
+
+        // unpack
+        bits[s] <= (emit[s] ? bits[s] >> 20 : bits[s]) |
+                   (load[s] ? {20'd0, words[s][words_head[s]]} << fill_after[s] : 84'd0);
+        fill[s] <= fill_after[s] + (load[s] ? 7'd64 : 7'd0);
+        if (emit[s]) begin
+          if (pixel_x[s] + 10'd1 == read_width) begin
+            pixel_x[s] <= '0;
+            pixel_y[s] <= pixel_y[s] + 12'd1;
+            if (pixel_y[s] + 12'd1 == read_height)
+              slice_done[s] <= 1'b1;
+          end else begin
+            pixel_x[s] <= pixel_x[s] + 10'd1;
+          end
+        end
+      end
+
+      if (reading && slice_done == 4'hF) begin
+        reading   <= 1'b0;
+        read_done <= 1'b1;
+      end
+
+      if (read_start && mem_ready) begin
+        reading        <= 1'b1;
+        read_slot_held <= read_slot;
+        read_segment   <= 9'(({2'b00, read_frame_width} * 14'd5) >> 6);
+        read_height    <= read_frame_height;
+        read_width     <= read_frame_width[11:2];
+        read_word      <= '0;
+        read_column    <= '0;
+        read_line      <= '0;
+        reserved       <= '0;
+        spacing        <= '0;
+        slice_done     <= '0;
+        words_head     <= '0;
+        words_count    <= '0;
+        bits           <= '0;
+        fill           <= '0;
+        pixel_x        <= '0;
+        pixel_y        <= '0;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,255 @@
+// Slot controller: grant, commit, offer and release of the two SDRAM frame slots.
+module slot_ctrl
+  import dsc_pkg::*;
+  import bridge_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        mem_ready,
+  input  logic        vid_flush,        // vid crossing group in reset
+  input  logic        core_flush,       // core crossing group in reset
+
+  // CAPTURE
+  input  logic        marker_valid,
+  input  logic        marker_eof,
+  input  logic [1:0]  marker_tag,
+  input  logic        marker_request,
+  input  logic        marker_ok,
+  output logic        marker_take,
+  input  desc_t       frame_desc,
+  input  logic        abort,            // ABORT message
+  input  logic [1:0]  abort_tag,
+  output logic        arm,              // ARM message
+  output logic [1:0]  arm_tag,
+  output logic [15:0] arm_frame_number,
+  output logic        writing_valid,
+  output logic [1:0]  writing_tag,
+  output logic        writing_slot,
+
+  // COMMIT COUNT
+  input  logic        count_update,     // power-on copy of the count arrived
+  input  logic [31:0] count_copy,
+  output logic        commit,
+
+  // READOUT
+  output logic        ready,            // READY message
+  output desc_t       ready_desc,
+  input  logic        ack,
+  input  logic        read_done,
+  input  logic        done,
+  output logic        read_start,
+  output logic        read_slot,
+  output logic [11:0] read_width,
+  output logic [11:0] read_height,
+
+  // STATUS
+  output logic [1:0]  slot_held,        // slot holds a committed frame
+  output logic        readout_active
+);
+
+  // SLOT TABLE
+  slot_state_t [1:0] state;
+  logic [1:0][1:0]   tag;
+  desc_t [1:0]       desc;
+  logic              oldest;
+  logic              offered;
+  logic [1:0]        cadence;
+  logic [1:0]        next_tag;
+  logic [31:0]       commit_count;
+
+  // PENDING MESSAGES
+  logic       abort_pending, ack_pending, read_done_pending, done_pending;
+  logic [1:0] abort_pending_tag;
+
+  // TABLE VIEWS
+  logic [1:0] is_free, is_writing, is_committed, is_reading, is_read_done;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      is_free[k]      = state[k] == SLOT_FREE;
+      is_writing[k]   = state[k] == SLOT_WRITING;
+      is_committed[k] = state[k] == SLOT_COMMITTED;
+      is_reading[k]   = state[k] == SLOT_READING;
+      is_read_done[k] = state[k] == SLOT_READ_DONE;
+      slot_held[k]    = is_committed[k] || is_reading[k] || is_read_done[k];
+    end
+  end
+
+  assign writing_valid  = is_writing != '0;
+  assign writing_slot   = is_writing[1];
+  assign writing_tag    = tag[writing_slot];
+  assign readout_active = is_reading != '0;
+
+  wire free_slot  = !is_free[0];
+  wire offer_slot = oldest;
+
+  // EVENT CHOICE
+  // One event a cycle. Flushes and messages go ahead of the capture FIFO,
+  // which simply holds its marker until it is taken.
+  wire take_vid_flush  = vid_flush && (is_writing != '0 || abort_pending);
+  wire take_core_flush = !take_vid_flush && core_flush &&
+                         (is_reading != '0 || is_read_done != '0 || offered ||
+                          ack_pending || done_pending || read_done_pending);
+  wire take_abort      = !take_vid_flush && !take_core_flush && abort_pending;
+  wire take_ack        = !take_vid_flush && !take_core_flush && !take_abort && ack_pending;
+  wire take_read_done  = !take_vid_flush && !take_core_flush && !take_abort && !take_ack &&
+                         read_done_pending;
+  wire take_done       = !take_vid_flush && !take_core_flush && !take_abort && !take_ack &&
+                         !take_read_done && done_pending;
+  wire event_busy      = take_vid_flush || take_core_flush || take_abort || take_ack ||
+                         take_read_done || take_done;
+
+  assign marker_take = marker_valid && !event_busy;
+
+  wire take_offer = !event_busy && !marker_take && is_writing == '0 && is_reading == '0 &&
+                    is_committed[offer_slot] && !offered;
+
+  // GRANT AND COMMIT RULES
+  wire [1:0] cadence_next = cadence == 2'd3 ? 2'd3 : cadence + 2'd1;
+  wire       grant_ok     = cadence_next == 2'd3 && is_writing == '0 && is_committed == '0 &&
+                            is_reading == '0 && is_free != '0;
+  wire       eof_owner    = writing_valid && marker_tag == writing_tag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state             <= {SLOT_FREE, SLOT_FREE};
+      tag               <= '0;
+      desc              <= '0;
+      oldest            <= 1'b0;
+      offered           <= 1'b0;
+      cadence           <= 2'd3;
+      next_tag          <= '0;
+      commit_count      <= '0;
+      abort_pending     <= 1'b0;
+      abort_pending_tag <= '0;
+      ack_pending       <= 1'b0;
+      read_done_pending <= 1'b0;
+      done_pending      <= 1'b0;
+      arm               <= 1'b0;
+      arm_tag           <= '0;
+      arm_frame_number  <= '0;
+      commit            <= 1'b0;
+      ready             <= 1'b0;
+      ready_desc        <= '0;
+      read_start        <= 1'b0;
+      read_slot         <= 1'b0;
+      read_width        <= '0;
+      read_height       <= '0;
+    end else begin
+      arm        <= 1'b0;
+      commit     <= 1'b0;
+      ready      <= 1'b0;
+      read_start <= 1'b0;
+
+      if (count_update)
+        commit_count <= count_copy;
+
+      // message arrivals
+      if (abort) begin
+        abort_pending     <= 1'b1;
+        abort_pending_tag <= abort_tag;
+      end
+      if (ack)       ack_pending       <= 1'b1;
+      if (read_done) read_done_pending <= 1'b1;
+      if (done)      done_pending      <= 1'b1;
+
+      // vid group flush
+      if (take_vid_flush) begin
+        for (int k = 0; k < 2; k++)
+          if (is_writing[k]) state[k] <= SLOT_FREE;
+        abort_pending <= 1'b0;
+      end
+
+      // core group flush, a frame in readout is read again whole
+      if (take_core_flush) begin
+        for (int k = 0; k < 2; k++)
+          if (is_reading[k] || is_read_done[k]) state[k] <= SLOT_COMMITTED;
+        offered           <= 1'b0;
+        ack_pending       <= 1'b0;
+        read_done_pending <= 1'b0;
+        done_pending      <= 1'b0;
+      end
+
+      if (take_abort) begin
+        abort_pending <= 1'b0;
+        if (writing_valid && abort_pending_tag == writing_tag) begin
+          state[writing_slot] <= SLOT_FREE;
+        end
+      end
+
+      if (take_ack) begin
+        ack_pending <= 1'b0;
+        offered     <= 1'b0;
+        if (is_committed[offer_slot]) begin
+          state[offer_slot] <= SLOT_READING;
+          read_start        <= 1'b1;
+          read_slot         <= offer_slot;
+          read_width        <= desc[offer_slot].width;
+          read_height       <= desc[offer_slot].height;
+        end
+      end
+
+      if (take_read_done) begin
+        read_done_pending <= 1'b0;
+        for (int k = 0; k < 2; k++)
+          if (is_reading[k]) state[k] <= SLOT_READ_DONE;
+      end
+
+      if (take_done) begin
+        done_pending <= 1'b0;
+        for (int k = 0; k < 2; k++)
+          if (is_read_done[k]) begin
+            state[k] <= SLOT_FREE;
+            if (slot_held[1-k]) oldest <= 1'(1 - k);
+          end
+      end
+
+      // frame start or end of frame from the capture FIFO
+      if (marker_take) begin
+        cadence <= cadence_next;
+        if (marker_eof) begin
+          if (eof_owner) begin
+            if (marker_ok) begin
+              state[writing_slot] <= SLOT_COMMITTED;
+              desc[writing_slot]  <= frame_desc;
+              if (!slot_held[!writing_slot]) oldest <= writing_slot;
+              cadence             <= 2'd1;
+              commit_count        <= commit_count + 32'd1;
+              commit              <= 1'b1;
+            end else begin
+              state[writing_slot] <= SLOT_FREE;
+            end
+          end
+        end else if (marker_request && mem_ready && grant_ok) begin
+          state[free_slot]  <= SLOT_WRITING;
+          tag[free_slot]    <= next_tag;
+          next_tag          <= next_tag + 2'd1;
+          arm               <= 1'b1;
+          arm_tag           <= next_tag;
+          arm_frame_number  <= commit_count[15:0];
+        end
+      end
+
+      if (take_offer) begin
+        offered    <= 1'b1;
+        ready      <= 1'b1;
+        ready_desc <= desc[offer_slot];
+      end
+    end
+  end
+
+`ifdef SIMULATION
+  // Messages that no state expects
+  always_ff @(posedge clk) begin
+    if (take_abort && !(writing_valid && abort_pending_tag == writing_tag))
+      $error("slot_ctrl: ABORT tag %0d matches no WRITING slot", abort_pending_tag);
+    if (marker_take && marker_eof && !eof_owner)
+      $error("slot_ctrl: EOF tag %0d matches no WRITING slot", marker_tag);
+    if (take_ack && !is_committed[offer_slot])
+      $error("slot_ctrl: ACK without a committed slot");
+    if (take_done && is_read_done == '0)
+      $error("slot_ctrl: DONE without a READ_DONE slot");
+  end
+`endif
+
+endmodule

@@ -1,0 +1,453 @@
+// Speed bridge: video capture, SDRAM frame slots and readout to the core.
+module speed_bridge
+  import dsc_pkg::*;
+  import bridge_pkg::*;
+#(
+  parameter int INIT_CYCLES    = 26_667,
+  parameter int REFRESH_CYCLES = 1_000,
+  parameter int READ_LATENCY   = 4
+) (
+  input  logic              clk_vid,
+  input  logic              rst_vid_n,
+  input  logic              clk_mem,
+  input  logic              rst_mem_n,
+  input  logic              clk_sdram,
+  input  logic              clk_osc,
+  input  logic              rst_osc_n,
+  input  logic              clk_core,
+  input  logic              rst_core_n,
+  input  logic [39:0]       vid_data,
+  input  logic              vid_hs,
+  input  logic              vid_vs,
+  input  logic              vid_de,
+  output logic [1:0]        sd_clk,
+  output logic              sd_cke,
+  output logic              sd_cs_n,
+  output logic              sd_ras_n,
+  output logic              sd_cas_n,
+  output logic              sd_we_n,
+  output logic [1:0]        sd_ba,
+  output logic [12:0]       sd_a,
+  output logic [7:0]        sd_dqm,
+  inout  wire  [63:0]       sd_dq,
+  output logic [3:0]        rd_valid,
+  output logic [3:0][21:0]  rd_data,
+  input  logic [3:0]        rd_pop,
+  output logic              desc_req,
+  output desc_t             desc,
+  input  logic              desc_ack,
+  input  logic              frame_done,
+  // The port name is fixed by the core interface
+  /* verilator lint_off SYMRSVDWORD */
+  output logic              abort,
+  /* verilator lint_on SYMRSVDWORD */
+  input  logic              capture_enable,
+  input  desc_t             published,
+  input  logic              published_valid,
+  input  logic [31:0]       freq_window,
+  output logic [15:0]       status,
+  output logic [5:0]        fault_set,
+  output logic [31:0]       frames_committed,
+  output logic [15:0]       freq_measured
+);
+
+  localparam logic [31:0] WINDOW_DEFAULT = {16'd6300, 16'd5900};
+
+  // Status outputs of the crossings that nothing here needs are left open
+  /* verilator lint_off PINCONNECTEMPTY */
+
+  // CROSSING GROUP RESETS
+  // Both ends of the vid-mem and mem-core groups are reset together, so no
+  // message sent before a reset of either side is delivered after it.
+  logic capture_hold;
+  logic rst_cap_n, rst_vgroup_n, rst_cgroup_mem_n, rst_cgroup_core_n;
+
+  wire vgroup_arst_n = rst_vid_n && rst_mem_n && !capture_hold;
+  wire cgroup_arst_n = rst_mem_n && rst_core_n;
+
+  reset_sync u_rst_cap      (.clk(clk_vid),  .arst_n(vgroup_arst_n), .rst_n(rst_cap_n));
+  reset_sync u_rst_vgroup   (.clk(clk_mem),  .arst_n(vgroup_arst_n), .rst_n(rst_vgroup_n));
+  reset_sync u_rst_cgroup_m (.clk(clk_mem),  .arst_n(cgroup_arst_n), .rst_n(rst_cgroup_mem_n));
+  reset_sync u_rst_cgroup_c (.clk(clk_core), .arst_n(cgroup_arst_n), .rst_n(rst_cgroup_core_n));
+
+  // SOURCE WATCHDOG
+  logic [31:0] window_osc;
+  logic        window_valid;
+  logic        clock_present, freq_ok, clock_lost, off_window;
+  logic [15:0] measured_osc;
+
+  clock_watchdog u_watchdog (
+    .clk_vid       (clk_vid),
+    .rst_vid_n     (rst_vid_n),
+    .clk_osc       (clk_osc),
+    .rst_osc_n     (rst_osc_n),
+    .freq_window   (window_valid ? window_osc : WINDOW_DEFAULT),
+    .capture_hold  (capture_hold),
+    .clock_present (clock_present),
+    .freq_ok       (freq_ok),
+    .freq_measured (measured_osc),
+    .lost          (clock_lost),
+    .off_window    (off_window)
+  );
+
+  // SETTINGS INTO CAPTURE
+  desc_t settings_vid;
+  logic  settings_valid_vid;
+  logic  enable_vid;
+  logic  settings_load;
+  logic  window_load;
+
+  change_loader #(.WIDTH(64)) u_settings_load (
+    .clk (clk_core), .rst_n (rst_core_n), .valid (published_valid), .data (published),
+    .load (settings_load)
+  );
+
+  handshake_reg #(.WIDTH(64)) u_settings (
+    .src_clk (clk_core), .src_rst_n (rst_core_n), .src_load (settings_load),
+    .src_data (published), .src_busy (),
+    .dst_clk (clk_vid), .dst_rst_n (rst_cap_n), .dst_data (settings_vid),
+    .dst_valid (settings_valid_vid), .dst_update ()
+  );
+
+  sync_bit u_enable (.clk(clk_vid), .rst_n(rst_cap_n), .d(capture_enable), .q(enable_vid));
+
+  change_loader #(.WIDTH(32)) u_window_load (
+    .clk (clk_core), .rst_n (rst_core_n), .valid (1'b1), .data (freq_window),
+    .load (window_load)
+  );
+
+  handshake_reg #(.WIDTH(32)) u_window (
+    .src_clk (clk_core), .src_rst_n (rst_core_n), .src_load (window_load),
+    .src_data (freq_window), .src_busy (),
+    .dst_clk (clk_osc), .dst_rst_n (rst_osc_n), .dst_data (window_osc),
+    .dst_valid (window_valid), .dst_update ()
+  );
+
+  // CAPTURE
+  logic                arm_vid, abort_vid;
+  logic [1:0]          arm_tag_vid, abort_tag_vid;
+  logic [15:0]         arm_number_vid;
+  logic                cf_wr, cf_full;
+  logic [CF_WIDTH-1:0] cf_wr_data;
+  logic [3:0]          capture_fault;
+  logic                capture_armed, capture_active;
+
+  video_capture u_capture (
+    .clk              (clk_vid),
+    .rst_n            (rst_cap_n),
+    .vid_data         (vid_data),
+    .vid_hs           (vid_hs),
+    .vid_vs           (vid_vs),
+    .vid_de           (vid_de),
+    .capture_enable   (enable_vid),
+    .settings_valid   (settings_valid_vid),
+    .settings         (settings_vid),
+    .arm              (arm_vid),
+    .arm_tag          (arm_tag_vid),
+    .arm_frame_number (arm_number_vid),
+    .abort            (abort_vid),
+    .abort_tag        (abort_tag_vid),
+    .fifo_wr          (cf_wr),
+    .fifo_data        (cf_wr_data),
+    .fifo_full        (cf_full),
+    .fault            (capture_fault),
+    .armed            (capture_armed),
+    .active           (capture_active)
+  );
+
+  // VID-MEM GROUP
+  logic                cf_empty, cf_pop;
+  logic [CF_WIDTH-1:0] cf_rd_data;
+  logic                arm_mem, abort_mem;
+  logic [1:0]          arm_tag_mem, abort_tag_mem;
+  logic [15:0]         arm_number_mem;
+  logic [17:0]         arm_word_vid;
+
+  async_fifo #(.WIDTH(CF_WIDTH), .DEPTH(512)) u_capture_fifo (
+    .wr_clk (clk_vid), .wr_rst_n (rst_cap_n), .wr_en (cf_wr), .wr_data (cf_wr_data),
+    .wr_full (cf_full), .wr_level (),
+    .rd_clk (clk_mem), .rd_rst_n (rst_vgroup_n), .rd_en (cf_pop), .rd_data (cf_rd_data),
+    .rd_empty (cf_empty), .rd_level ()
+  );
+
+  // Capture has no use for the slot, so ARM crosses without it
+  handshake_reg #(.WIDTH(18)) u_arm (
+    .src_clk (clk_mem), .src_rst_n (rst_vgroup_n), .src_load (arm_mem),
+    .src_data ({arm_tag_mem, arm_number_mem}), .src_busy (),
+    .dst_clk (clk_vid), .dst_rst_n (rst_cap_n), .dst_data (arm_word_vid),
+    .dst_valid (), .dst_update (arm_vid)
+  );
+
+  assign {arm_tag_vid, arm_number_vid} = arm_word_vid;
+
+  handshake_reg #(.WIDTH(2)) u_abort (
+    .src_clk (clk_vid), .src_rst_n (rst_cap_n), .src_load (abort_vid),
+    .src_data (abort_tag_vid), .src_busy (),
+    .dst_clk (clk_mem), .dst_rst_n (rst_vgroup_n), .dst_data (abort_tag_mem),
+    .dst_valid (), .dst_update (abort_mem)
+  );
+
+  // SDRAM
+  logic             mem_ready;
+  logic [3:0]       req_valid, req_write, grant;
+  logic [3:0][12:0] req_row;
+  logic [3:0][8:0]  req_col;
+  logic [63:0]      wr_data, mem_rd_data;
+  logic             mem_rd_valid;
+  logic [1:0]       mem_rd_bank;
+
+  sdram_ctrl #(
+    .INIT_CYCLES    (INIT_CYCLES),
+    .REFRESH_CYCLES (REFRESH_CYCLES),
+    .READ_LATENCY   (READ_LATENCY)
+  ) u_sdram (
+    .clk       (clk_mem),
+    .rst_n     (rst_mem_n),
+    .clk_sdram (clk_sdram),
+    .ready     (mem_ready),
+    .req_valid (req_valid),
+    .req_write (req_write),
+    .req_row   (req_row),
+    .req_col   (req_col),
+    .wr_data   (wr_data),
+    .grant     (grant),
+    .rd_valid  (mem_rd_valid),
+    .rd_bank   (mem_rd_bank),
+    .rd_data   (mem_rd_data),
+    .sd_clk    (sd_clk),
+    .sd_cke    (sd_cke),
+    .sd_cs_n   (sd_cs_n),
+    .sd_ras_n  (sd_ras_n),
+    .sd_cas_n  (sd_cas_n),
+    .sd_we_n   (sd_we_n),
+    .sd_ba     (sd_ba),
+    .sd_a      (sd_a),
+    .sd_dqm    (sd_dqm),
+    .sd_dq     (sd_dq)
+  );
+
+  // FRAME DMA AND SLOTS
+  logic            writing_valid, writing_slot;
+  logic [1:0]      writing_tag;
+  logic            marker_valid, marker_eof, marker_request, marker_ok, marker_take;
+  logic [1:0]      marker_tag;
+  desc_t           frame_desc;
+  logic            read_start, read_slot, read_done;
+  logic [11:0]     read_width, read_height;
+  logic [3:0]      ro_wr, ro_full;
+  logic [3:0][21:0] ro_data;
+  logic            ready_mem, ack_mem, done_mem;
+  desc_t           ready_desc_mem;
+  logic            commit_mem, count_update;
+  logic [31:0]     count_mem;
+  logic [1:0]      slot_held;
+  logic            readout_active;
+
+  frame_dma u_dma (
+    .clk            (clk_mem),
+    .rst_write_n    (rst_vgroup_n),
+    .rst_read_n     (rst_cgroup_mem_n),
+    .mem_ready      (mem_ready),
+    .cf_valid       (!cf_empty),
+    .cf_data        (cf_rd_data),
+    .cf_pop         (cf_pop),
+    .writing_valid  (writing_valid),
+    .writing_tag    (writing_tag),
+    .writing_slot   (writing_slot),
+    .marker_valid   (marker_valid),
+    .marker_eof     (marker_eof),
+    .marker_tag     (marker_tag),
+    .marker_request (marker_request),
+    .marker_ok      (marker_ok),
+    .marker_take    (marker_take),
+    .frame_desc     (frame_desc),
+    .read_start     (read_start),
+    .read_slot      (read_slot),
+    .read_frame_width  (read_width),
+    .read_frame_height (read_height),
+    .read_done      (read_done),
+    .ro_wr          (ro_wr),
+    .ro_data        (ro_data),
+    .ro_full        (ro_full),
+    .req_valid      (req_valid),
+    .req_write      (req_write),
+    .req_row        (req_row),
+    .req_col        (req_col),
+    .wr_data        (wr_data),
+    .grant          (grant),
+    .rd_valid       (mem_rd_valid),
+    .rd_bank        (mem_rd_bank),
+    .rd_data        (mem_rd_data)
+  );
+
+  slot_ctrl u_slots (
+    .clk              (clk_mem),
+    .rst_n            (rst_mem_n),
+    .mem_ready        (mem_ready),
+    .vid_flush        (!rst_vgroup_n),
+    .core_flush       (!rst_cgroup_mem_n),
+    .marker_valid     (marker_valid),
+    .marker_eof       (marker_eof),
+    .marker_tag       (marker_tag),
+    .marker_request   (marker_request),
+    .marker_ok        (marker_ok),
+    .marker_take      (marker_take),
+    .frame_desc       (frame_desc),
+    .abort            (abort_mem),
+    .abort_tag        (abort_tag_mem),
+    .arm              (arm_mem),
+    .arm_tag          (arm_tag_mem),
+    .arm_frame_number (arm_number_mem),
+    .writing_valid    (writing_valid),
+    .writing_tag      (writing_tag),
+    .writing_slot     (writing_slot),
+    .count_update     (count_update),
+    .count_copy       (count_mem),
+    .commit           (commit_mem),
+    .ready            (ready_mem),
+    .ready_desc       (ready_desc_mem),
+    .ack              (ack_mem),
+    .read_done        (read_done),
+    .done             (done_mem),
+    .read_start       (read_start),
+    .read_slot        (read_slot),
+    .read_width       (read_width),
+    .read_height      (read_height),
+    .slot_held        (slot_held),
+    .readout_active   (readout_active)
+  );
+
+  // MEM-CORE GROUP
+  logic  ready_core, ack_core, done_core;
+  desc_t ready_desc_core;
+
+  for (genvar s = 0; s < 4; s++) begin : g_readout
+    logic empty;
+
+    async_fifo #(.WIDTH(22), .DEPTH(512)) u_fifo (
+      .wr_clk (clk_mem), .wr_rst_n (rst_cgroup_mem_n), .wr_en (ro_wr[s]), .wr_data (ro_data[s]),
+      .wr_full (ro_full[s]), .wr_level (),
+      .rd_clk (clk_core), .rd_rst_n (rst_cgroup_core_n), .rd_en (rd_pop[s]), .rd_data (rd_data[s]),
+      .rd_empty (empty), .rd_level ()
+    );
+
+    assign rd_valid[s] = !empty;
+  end
+
+  handshake_reg #(.WIDTH(64)) u_ready (
+    .src_clk (clk_mem), .src_rst_n (rst_cgroup_mem_n), .src_load (ready_mem),
+    .src_data (ready_desc_mem), .src_busy (),
+    .dst_clk (clk_core), .dst_rst_n (rst_cgroup_core_n), .dst_data (ready_desc_core),
+    .dst_valid (), .dst_update (ready_core)
+  );
+
+  pulse_sync u_ack (
+    .src_clk (clk_core), .src_rst_n (rst_cgroup_core_n), .src_pulse (ack_core),
+    .dst_clk (clk_mem), .dst_rst_n (rst_cgroup_mem_n), .dst_pulse (ack_mem)
+  );
+
+  pulse_sync u_done (
+    .src_clk (clk_core), .src_rst_n (rst_cgroup_core_n), .src_pulse (done_core),
+    .dst_clk (clk_mem), .dst_rst_n (rst_cgroup_mem_n), .dst_pulse (done_mem)
+  );
+
+  readout_port u_port (
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .flush      (!rst_cgroup_core_n),
+    .ready      (ready_core),
+    .ready_desc (ready_desc_core),
+    .desc_req   (desc_req),
+    .desc       (desc),
+    .desc_ack   (desc_ack),
+    .frame_done (frame_done),
+    .ack        (ack_core),
+    .done       (done_core),
+    .abort      (abort)
+  );
+
+  // COMMIT COUNT
+  // Kept on clk_osc, which only the power-on reset clears, and copied back
+  // to mem for frame_number and to core for FRAMES_COMMITTED.
+  logic        commit_osc;
+  logic [31:0] count_osc;
+  logic        count_started;
+
+  pulse_sync u_commit (
+    .src_clk (clk_mem), .src_rst_n (rst_mem_n), .src_pulse (commit_mem),
+    .dst_clk (clk_osc), .dst_rst_n (rst_osc_n), .dst_pulse (commit_osc)
+  );
+
+  always_ff @(posedge clk_osc or negedge rst_osc_n) begin
+    if (!rst_osc_n) count_osc <= '0;
+    else if (commit_osc) count_osc <= count_osc + 32'd1;
+  end
+
+  handshake_reg #(.WIDTH(32)) u_count_mem (
+    .src_clk (clk_osc), .src_rst_n (rst_osc_n), .src_load (commit_osc || !count_started),
+    .src_data (count_osc), .src_busy (),
+    .dst_clk (clk_mem), .dst_rst_n (rst_mem_n), .dst_data (count_mem),
+    .dst_valid (), .dst_update (count_update)
+  );
+
+  always_ff @(posedge clk_osc or negedge rst_osc_n) begin
+    if (!rst_osc_n) count_started <= 1'b0;
+    else            count_started <= 1'b1;
+  end
+
+  handshake_reg #(.WIDTH(32)) u_count_core (
+    .src_clk (clk_osc), .src_rst_n (rst_osc_n), .src_load (commit_osc || !count_started),
+    .src_data (count_osc), .src_busy (),
+    .dst_clk (clk_core), .dst_rst_n (rst_core_n), .dst_data (frames_committed),
+    .dst_valid (), .dst_update ()
+  );
+
+  // STATUS INTO CORE
+  logic [8:1] status_core;
+
+  sync_bit u_st_armed   (.clk(clk_core), .rst_n(rst_core_n), .d(capture_armed),  .q(status_core[1]));
+  sync_bit u_st_active  (.clk(clk_core), .rst_n(rst_core_n), .d(capture_active), .q(status_core[2]));
+  sync_bit u_st_readout (.clk(clk_core), .rst_n(rst_core_n), .d(readout_active), .q(status_core[3]));
+  sync_bit u_st_slot0   (.clk(clk_core), .rst_n(rst_core_n), .d(slot_held[0]),   .q(status_core[4]));
+  sync_bit u_st_slot1   (.clk(clk_core), .rst_n(rst_core_n), .d(slot_held[1]),   .q(status_core[5]));
+  sync_bit u_st_clock   (.clk(clk_core), .rst_n(rst_core_n), .d(clock_present),  .q(status_core[6]));
+  sync_bit u_st_window  (.clk(clk_core), .rst_n(rst_core_n), .d(freq_ok),        .q(status_core[7]));
+  sync_bit u_st_memory  (.clk(clk_core), .rst_n(rst_core_n), .d(mem_ready),      .q(status_core[8]));
+
+  assign status = {7'd0, status_core, 1'b0};
+
+  logic measured_load;
+
+  change_loader #(.WIDTH(16)) u_measured_load (
+    .clk (clk_osc), .rst_n (rst_osc_n), .valid (1'b1), .data (measured_osc),
+    .load (measured_load)
+  );
+
+  handshake_reg #(.WIDTH(16)) u_measured (
+    .src_clk (clk_osc), .src_rst_n (rst_osc_n), .src_load (measured_load),
+    .src_data (measured_osc), .src_busy (),
+    .dst_clk (clk_core), .dst_rst_n (rst_core_n), .dst_data (freq_measured),
+    .dst_valid (), .dst_update ()
+  );
+
+  // FAULT PULSES INTO CORE
+  for (genvar f = 0; f < 4; f++) begin : g_capture_fault
+    pulse_sync u_fault (
+      .src_clk (clk_vid), .src_rst_n (rst_cap_n), .src_pulse (capture_fault[f]),
+      .dst_clk (clk_core), .dst_rst_n (rst_core_n), .dst_pulse (fault_set[2 + f])
+    );
+  end
+
+  pulse_sync u_fault_lost (
+    .src_clk (clk_osc), .src_rst_n (rst_osc_n), .src_pulse (clock_lost),
+    .dst_clk (clk_core), .dst_rst_n (rst_core_n), .dst_pulse (fault_set[0])
+  );
+
+  pulse_sync u_fault_window (
+    .src_clk (clk_osc), .src_rst_n (rst_osc_n), .src_pulse (off_window),
+    .dst_clk (clk_core), .dst_rst_n (rst_core_n), .dst_pulse (fault_set[1])
+  );
+
+  /* verilator lint_on PINCONNECTEMPTY */
+
+endmodule
