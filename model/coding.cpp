@@ -135,15 +135,15 @@ RateControl::RateControl(const RcParams& params, int groups_total)
 
 int RateControl::choose_qp(int group, bool flat, bool* forced) {
   int qp_rc = params_.initial_qp;
+  int range = 0;
   if (group > 0) {
-    int range = 0;
     while (range < 7 && fullness_ >= params_.threshold[range]) ++range;
     int difference = previous_bits_ - (budget_ + params_.offset[range]);
     int step = difference > params_.hi ? 2 : difference > 0 ? 1 : difference == 0 ? 0
              : difference >= -params_.hi ? -1 : -2;
     qp_rc = std::clamp(previous_qp_ + step, params_.min_qp[range], params_.max_qp[range]);
   }
-  int qp = flat ? std::min(qp_rc, params_.flat_qp) : qp_rc;
+  int qp = flat && range < 7 ? std::min(qp_rc, params_.flat_qp) : qp_rc;
   // capacity_ is offset by one so that CAP(-1) has a slot
   *forced = guard_ && fullness_ > end_limit_ + capacity_[group + 1] - kMaxGroupBits + drain(group);
   if (*forced) qp = 15;

@@ -348,7 +348,7 @@ void encode_frame(const Frame& frame, const Settings& settings, const EncodeOpti
   FILE* report = fopen(options.report_path.c_str(), "w");
   if (!report) throw Failure{kExitUsage, "cannot write " + options.report_path};
   const RcParams& params = *rc_params(settings.rc_set);
-  long fullness_bound = params.threshold[6] + kMaxGroupBits;
+  long fullness_bound = params.threshold[6] + kMaxGroupBits + long(kQp15Bits) * params.initial_delay;
   fprintf(report, "frame %d width %d height %d slice_height %d chroma %d bpp %d rc_set %d\n",
           settings.frame_number, settings.width, settings.height, settings.slice_height,
           settings.chroma420 ? 420 : 422, settings.bpp, settings.rc_set);

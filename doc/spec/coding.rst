@@ -249,8 +249,11 @@ QP of group g. For g = 0, ``QP_rc = INIT_QP``. For g > 0:
    ``d = 0``, -1 for ``-HI <= d < 0`` and -2 for ``d < -HI``.
 4. ``QP_rc = clamp(QP(g-1) + step, MINQP[j], MAXQP[j])``.
 
-Then ``QP(g) = min(QP_rc, FLAT_QP)`` for a flat group, and ``QP_rc``
-otherwise. The end-of-slice guard below overrides both with 15.
+Then ``QP(g) = min(QP_rc, FLAT_QP)`` for a flat group with ``j < 7``, and
+``QP_rc`` otherwise, where j is 0 for group 0. Flatness is ignored in the
+top range, because a flat group can still have large residuals and the
+top range must bound the cost of every group. The end-of-slice guard below
+overrides both with 15.
 
 End-of-slice guard. The slice must end with the whole stream, mux-word
 padding included, inside its ``G_total * BPG`` bits. A substream's last
