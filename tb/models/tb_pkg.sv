@@ -37,6 +37,21 @@ package tb_pkg;
     return value;
   endfunction
 
+  // One source frame: raster, clock and planted faults
+  typedef struct {
+    string path;
+    int    h_total, h_active, h_sync, h_back;
+    int    v_total, v_active, v_sync, v_back;
+    real   mhz;                  // 0 keeps the running frequency
+    real   ppm;
+    int    extra_lines;
+    int    short_line, short_clocks;
+    int    long_line, long_clocks;
+    logic  stuck_vs;
+    int    stop_line, stop_clock_index;
+    real   stop_us;
+  } video_frame_t;
+
   // Packets from the link receiver to the scoreboard
   class rx_packet;
     logic [63:0] words[$];
