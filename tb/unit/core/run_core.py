@@ -1,0 +1,220 @@
+#!/usr/bin/env python3
+"""Unit tests of the compression core back end against the C++ model."""
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+
+def read_case(path):
+    settings = {"frames": "1", "slice_height": "0"}
+    with open(path) as f:
+        for raw in f:
+            line = raw.split("#", 1)[0].strip()
+            if line:
+                key, value = (part.strip() for part in line.split("=", 1))
+                settings[key] = value
+    return settings
+
+
+def run(command, timeout=600):
+    result = subprocess.run(command, capture_output=True, text=True, timeout=timeout)
+    return result.returncode, result.stdout + result.stderr
+
+
+def pack_group(fields, comps, flags):
+    # grp_rec_t, most significant field first
+    value = 0
+
+    def put(number, width):
+        nonlocal value
+        value = (value << width) | (number & ((1 << width) - 1))
+
+    for flag in flags:
+        put(flag, 1)
+    put(fields["flat"], 1)
+    put(fields["mode"], 2)
+    put(fields["vi"], 3)
+    put(fields["stuff"], 1)
+    put(fields["bits"], 8)
+    put(fields["qp"], 4)
+    for comp in reversed(comps):
+        if comp is None:
+            put(0, 46)
+            continue
+        ql, pred, size, q0, q1, q2 = comp
+        put(1, 1)
+        put(ql, 4)
+        put(pred, 4)
+        put(size, 4)
+        for q in (q2, q1, q0):
+            put(q, 11)
+    return value
+
+
+def parse_trace_line(text):
+    tokens = text.split()
+    fields = {}
+    for i in range(0, 20, 2):
+        fields[tokens[i]] = int(tokens[i + 1])
+    comps = []
+    i = 20
+    for _ in range(4):
+        if tokens[i + 1] == "-":
+            comps.append(None)
+            i += 2
+        else:
+            comps.append(tuple(int(t) for t in tokens[i + 1:i + 7]))
+            i += 7
+    return fields, comps
+
+
+def trace_to_hex(trace_paths, settings, out_base):
+    width = int(settings["width"])
+    height = int(settings["height"])
+    slice_height = int(settings["slice_height"]) or height
+    gpl = width // 24
+    total = slice_height * gpl
+    rows = height // slice_height
+    files = [open(f"{out_base}{s}.hex", "w") for s in range(4)]
+    counts = [0, 0, 0, 0]
+    for trace in trace_paths:
+        row_of = [-1, -1, -1, -1]
+        with open(trace) as f:
+            for text in f:
+                fields, comps = parse_trace_line(text)
+                s, g = fields["s"], fields["g"]
+                if g == 0:
+                    row_of[s] += 1
+                slice_last = g == total - 1
+                flags = (g == 0, slice_last, slice_last and row_of[s] == rows - 1, g % gpl == gpl - 1)
+                files[s].write(f"{pack_group(fields, comps, flags):052x}\n")
+                counts[s] += 1
+    for f in files:
+        f.close()
+    return counts
+
+
+def read_words(path):
+    with open(path) as f:
+        lines = [l.strip() for l in f if l.strip()]
+    if not lines or lines[0] != "SBP1":
+        raise ValueError(f"{path} is not a packet file")
+    return lines[1:]
+
+
+def compare(expected, got):
+    for i, (a, b) in enumerate(zip(expected, got)):
+        if a != b:
+            return f"word {i} expected {a} got {b}"
+    if len(expected) != len(got):
+        return f"{len(got)} words, expected {len(expected)}"
+    return None
+
+
+def model_frames(args, case, settings, work):
+    frames = int(settings["frames"])
+    traces, words = [], []
+    for n in range(frames):
+        frame = os.path.join(work, f"frame{n}.sbf")
+        packets = os.path.join(work, f"model{n}.sbp")
+        trace = os.path.join(work, f"trace{n}.txt")
+        code, text = run([args.model, "gen", "--case", case, "--out", frame, "--frame", str(n)])
+        if code:
+            raise RuntimeError(f"model gen exit {code}: {text.strip()[:200]}")
+        code, text = run([args.model, "encode", "--in", frame, "--case", case, "--frame-number", str(n),
+                          "--out", packets, "--trace", trace])
+        if code:
+            raise RuntimeError(f"model encode exit {code}: {text.strip()[:200]}")
+        traces.append(trace)
+        words += read_words(packets)
+    return traces, words
+
+
+def plusargs(settings, seed):
+    height = int(settings["height"])
+    return [f"+width={settings['width']}", f"+height={height}",
+            f"+slice_height={int(settings['slice_height']) or height}", f"+bpp={settings['bpp']}",
+            f"+chroma={1 if settings['chroma'] == '420' else 0}", f"+rc={settings['rc_set']}",
+            f"+frames={settings['frames']}", f"+seed={seed}"]
+
+
+def test_back_end(args, case):
+    name = "core_a:" + os.path.basename(case).removesuffix(".case")
+    settings = read_case(case)
+    work = os.path.join(args.work, "a", os.path.basename(case).removesuffix(".case"))
+    os.makedirs(work, exist_ok=True)
+    try:
+        traces, expected = model_frames(args, case, settings, work)
+        counts = trace_to_hex(traces, settings, os.path.join(work, "grp"))
+    except (RuntimeError, ValueError, OSError, IndexError, KeyError) as error:
+        return name, str(error), ""
+    if len(set(counts)) != 1:
+        return name, f"trace holds unequal group counts {counts}", ""
+    if args.inject:
+        # flip the low bit of sample 0 of Y0 in group 5 of slice 0
+        path = os.path.join(work, "grp0.hex")
+        with open(path) as f:
+            records = f.readlines()
+        records[5] = f"{int(records[5], 16) ^ 1:052x}\n"
+        with open(path, "w") as f:
+            f.writelines(records)
+    out = os.path.join(work, "rtl.sbp")
+    if os.path.exists(out):
+        os.remove(out)
+    command = [args.sim_a, f"+grp={os.path.join(work, 'grp')}", f"+out={out}"] + plusargs(settings, args.seed)
+    command += [f"+en_permille={args.en_permille}", f"+full_permille={args.full_permille}"]
+    code, text = run(command)
+    with open(os.path.join(work, "sim.log"), "w") as f:
+        f.write(text)
+    summary = re.search(r"cycles (\d+) errors (\d+) faults (\d+) frames_sent (\d+)", text)
+    if code or not summary:
+        return name, f"simulation exit {code}: {text.strip()[-300:]}", text
+    if "timeout" in text or "%Error" in text or "Assertion failed" in text:
+        return name, "simulation reported " + text.strip().splitlines()[-1][:200], text
+    if int(summary.group(2)) or int(summary.group(3)):
+        return name, f"{summary.group(2)} framing errors, {summary.group(3)} fault pulses", text
+    if int(summary.group(4)) != int(settings["frames"]):
+        return name, f"{summary.group(4)} frames sent", text
+    try:
+        got = read_words(out)
+    except (ValueError, OSError) as error:
+        return name, str(error), text
+    difference = compare(expected, got)
+    return name, difference, text
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("test", choices=["a"])
+    parser.add_argument("cases", nargs="+")
+    parser.add_argument("--model", required=True)
+    parser.add_argument("--sim-a")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--en-permille", type=int, default=800)
+    parser.add_argument("--full-permille", type=int, default=300)
+    parser.add_argument("--figures", help="write fill figures to this file")
+    parser.add_argument("--inject", action="store_true", help="corrupt one group record")
+    args = parser.parse_args()
+
+    failed = 0
+    figures = []
+    for case in args.cases:
+        name, error, text = test_back_end(args, case)
+        if error:
+            print(f"RESULT FAIL {name} {error}")
+            failed += 1
+        else:
+            print(f"RESULT PASS {name}")
+        peaks = re.findall(r"slice (\d) bal_peak (\d+) ebuf_peak (\d+)", text)
+        figures.append(f"{name} " + " ".join(f"s{s}:{b}/{e}" for s, b, e in peaks))
+    if args.figures:
+        with open(args.figures, "w") as f:
+            f.write("\n".join(figures) + "\n")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
