@@ -1,0 +1,597 @@
+// Slice encoder: prediction, quantization, sizes and rate control of one slice column.
+module slice_encoder
+  import dsc_pkg::*;
+(
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       en,
+  input  logic       pix_valid,
+  input  logic       pix_sof,
+  input  logic       pix_sol,
+  input  logic [9:0] pix_y,
+  input  logic [9:0] pix_c,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  desc_t      cfg,                  // frame number and bpp are not needed here
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic       grp_valid,
+  output grp_rec_t   grp
+);
+
+  // FRAME CONSTANTS
+  // These registers run without en. cfg is stable for 16 clocks before the
+  // first pixel, so they settle before any enabled clock uses them.
+  rc_set_t            set;
+  logic [7:0]         budget;
+  logic [7:0]         gpl;
+  logic [7:0]         gpl_last;
+  logic [11:0]        sh_last;
+  logic [11:0]        h_last;
+  logic               chroma420;
+  logic [19:0]        groups_total;
+  logic signed [25:0] guard_start;
+  logic [16:0]        width_third;
+
+  assign width_third = 17'(cfg.width[11:3]) * 17'd171;   // W/8 * 171 / 512 = W/24 for W/8 < 512
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      set          <= '0;
+      budget       <= '0;
+      gpl          <= '0;
+      gpl_last     <= '0;
+      sh_last      <= '0;
+      h_last       <= '0;
+      chroma420    <= 1'b0;
+      groups_total <= '0;
+      guard_start  <= '0;
+    end else begin
+      set          <= rc_set(cfg.rc_set);
+      budget       <= 8'(rc_set(cfg.rc_set).bpp) * 8'd6;
+      gpl          <= 8'(width_third >> 9);
+      gpl_last     <= 8'(width_third >> 9) - 8'd1;
+      sh_last      <= cfg.slice_height - 12'd1;
+      h_last       <= cfg.height - 12'd1;
+      chroma420    <= cfg.chroma;
+      groups_total <= 20'(cfg.slice_height) * 20'(gpl);
+      if (set.bpp == 4'd8)
+        guard_start <= $signed((26'(groups_total) << 5) + 26'(groups_total)) - 26'sd474;
+      else
+        guard_start <= $signed((26'(groups_total) << 4) + (26'(groups_total) << 2) + 26'(groups_total)) - 26'sd474;
+    end
+  end
+
+  // INPUT PIXELS AND PHASE
+  logic              take;
+  logic [2:0]        phase;                // pixel of the group now in pixels[0]
+  logic              in_valid;
+  logic [26:0][19:0] pixels;               // {y, c}, newest first
+
+  assign take = en && pix_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase    <= 3'd5;
+      in_valid <= 1'b0;
+      pixels   <= '0;
+    end else if (en) begin
+      phase    <= (take && pix_sol) || phase == 3'd5 ? 3'd0 : phase + 3'd1;
+      in_valid <= pix_valid;
+      pixels   <= {pixels[25:0], pix_y, pix_c};
+    end
+  end
+
+  // LINE AND GROUP COUNTERS
+  logic [11:0] frame_line;
+  logic [11:0] slice_line;
+  logic [7:0]  line_group;
+  logic [8:0]  base_pixel;                 // first container pixel of the group
+  logic [7:0]  group_index;                // index in slice, saturating
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_line <= '0;
+      slice_line <= '0;
+      line_group <= '0;
+      base_pixel <= '0;
+    end else if (take) begin
+      if (pix_sol) begin
+        line_group <= '0;
+        base_pixel <= '0;
+        if (pix_sof) begin
+          frame_line <= '0;
+          slice_line <= '0;
+        end else begin
+          frame_line <= frame_line + 12'd1;
+          slice_line <= (slice_line == sh_last) ? 12'd0 : slice_line + 12'd1;
+        end
+      end else if (phase == 3'd5) begin
+        line_group <= line_group + 8'd1;
+        base_pixel <= base_pixel + 9'd3;
+      end
+    end
+  end
+
+  // GROUP LOAD
+  typedef struct packed {
+    logic       valid;
+    logic       first;
+    logic       slice_last;
+    logic       frame_last;
+    logic       line_last;
+    logic       line_start;
+    logic       bp_allowed;
+    logic       above_luma;
+    logic       above_chroma;
+    logic       odd;
+    logic       draining;
+    logic [8:0] base;
+  } meta_t;
+
+  meta_t                 meta;             // group in the coding front end
+  /* verilator lint_off UNUSEDSIGNAL */
+  meta_t                 meta_back;        // the same group in the back end
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:0][2:0][9:0]  x;                // originals by component slot
+  logic [1:0][19:0]      left_pixel;       // odd and even pixel of the container before the group
+  logic                  load;
+  logic                  is_first;
+  logic [7:0]            next_index;
+
+  assign load       = en && phase == 3'd5;
+  assign is_first   = slice_line == 12'd0 && line_group == 8'd0;
+  assign next_index = is_first ? 8'd0 : (group_index == 8'hFF ? group_index : group_index + 8'd1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meta        <= '0;
+      meta_back   <= '0;
+      x           <= '0;
+      left_pixel  <= '0;
+      group_index <= '0;
+    end else if (load) begin
+      meta.valid        <= in_valid;
+      meta.first        <= is_first;
+      meta.slice_last   <= slice_line == sh_last && line_group == gpl_last;
+      meta.frame_last   <= frame_line == h_last && line_group == gpl_last;
+      meta.line_last    <= line_group == gpl_last;
+      meta.line_start   <= line_group == 8'd0;
+      meta.bp_allowed   <= line_group >= 8'd5;
+      meta.above_luma   <= slice_line != 12'd0;
+      meta.above_chroma <= chroma420 ? slice_line >= 12'd2 : slice_line != 12'd0;
+      meta.odd          <= slice_line[0];
+      meta.draining     <= next_index >= set.init_delay;
+      meta.base         <= base_pixel;
+      meta_back         <= meta;
+      if (in_valid) group_index <= next_index;
+      for (int i = 0; i < 3; i++) begin
+        x[COMP_Y0][i] <= pixels[5-2*i][19:10];
+        x[COMP_Y1][i] <= pixels[4-2*i][19:10];
+        x[COMP_CB][i] <= (chroma420 && slice_line[0]) ? pixels[4-2*i][9:0] : pixels[5-2*i][9:0];
+        x[COMP_CR][i] <= pixels[4-2*i][9:0];
+      end
+      left_pixel <= {pixels[6], pixels[7]};
+    end
+  end
+
+  function automatic logic is_active(input int c, input logic c420);
+    return !(c == COMP_CR && c420);
+  endfunction
+
+  function automatic logic is_luma(input int c);
+    return c == COMP_Y0 || c == COMP_Y1;
+  endfunction
+
+  // FLATNESS
+  logic flat_now;                          // valid from phase 1
+  logic flat;                              // held for the group in the back end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flat_now <= 1'b0;
+    end else if (en && phase == 3'd0) begin
+      logic all_flat;
+      all_flat = 1'b1;
+      for (int c = 0; c < 4; c++) begin
+        logic [9:0] lo, hi;
+        lo = x[c][0];
+        hi = x[c][0];
+        for (int i = 1; i < 3; i++) begin
+          if (x[c][i] < lo) lo = x[c][i];
+          if (x[c][i] > hi) hi = x[c][i];
+        end
+        if (is_active(c, chroma420) && (hi - lo) > 10'(set.flat_thr)) all_flat = 1'b0;
+      end
+      flat_now <= all_flat;
+    end
+  end
+
+  // LINE ABOVE BUFFER
+  // Luma holds {Y1, Y0} per container pixel. Chroma holds one sample per
+  // address {pixel, plane}, so the 4:2:0 planes are written line by line
+  // without a read-modify-write.
+  logic [2:0]            read_slot;
+  logic [8:0]            read_base;
+  logic                  read_odd;
+  logic [8:0]            read_pixel;
+  logic                  luma_rd_en;
+  logic [19:0]           luma_rd_data;
+  logic [9:0]            chroma_rd_data;
+  logic [2:0]            fetch_slot;
+  logic [2:0][19:0]      luma_pre;
+  logic [5:0][9:0]       chroma_pre;
+  logic [3:0][2:0][9:0]  up;               // line above of the group in the front end
+  logic [3:0][9:0]       up_left;          // line above, last pixel of the previous group
+
+  always_comb begin
+    read_slot  = (phase >= 3'd4) ? phase - 3'd4 : phase + 3'd2;
+    fetch_slot = (phase == 3'd5) ? 3'd0 : phase + 3'd1;
+    read_pixel = read_base + 9'(read_slot >> 1);
+    luma_rd_en = en && read_slot < 3'd3;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_base  <= '0;
+      read_odd   <= 1'b0;
+      luma_pre   <= '0;
+      chroma_pre <= '0;
+      up         <= '0;
+      up_left    <= '0;
+    end else if (en) begin
+      if (phase == 3'd3) begin
+        if (line_group == gpl_last) begin
+          read_base <= '0;
+          read_odd  <= (slice_line == sh_last) ? 1'b0 : !slice_line[0];
+        end else begin
+          read_base <= base_pixel + 9'd3;
+          read_odd  <= slice_line[0];
+        end
+      end
+      if (fetch_slot < 3'd3) luma_pre[fetch_slot] <= luma_rd_data;
+      chroma_pre[fetch_slot] <= chroma_rd_data;
+      if (phase == 3'd5) begin
+        for (int i = 0; i < 3; i++) begin
+          up[COMP_Y0][i] <= luma_pre[i][9:0];
+          up[COMP_Y1][i] <= luma_pre[i][19:10];
+          up[COMP_CB][i] <= chroma_pre[2*i];
+          up[COMP_CR][i] <= chroma_pre[2*i+1];
+        end
+        for (int c = 0; c < 4; c++) up_left[c] <= up[c][2];
+      end
+    end
+  end
+
+  logic [3:0][3:0][2:0][9:0] recon;        // last four groups, newest first
+  logic [2:0]                write_slot;
+  logic                      write_valid;
+  logic [8:0]                write_base;
+  logic                      write_odd;
+  logic [8:0]                write_pixel;
+
+  always_comb begin
+    write_slot  = (phase >= 3'd2) ? phase - 3'd2 : phase + 3'd4;
+    write_pixel = write_base + 9'(write_slot >> 1);
+  end
+
+  ram_sdp #(.WIDTH(20), .DEPTH(512), .READ_OLD(1'b0)) u_luma_above (
+    .clk     (clk),
+    .wr_en   (en && write_valid && write_slot < 3'd3),
+    .wr_addr (write_base + 9'(write_slot)),
+    .wr_data ({recon[0][COMP_Y1][write_slot[1:0]], recon[0][COMP_Y0][write_slot[1:0]]}),
+    .rd_en   (luma_rd_en),
+    .rd_addr (read_base + 9'(read_slot)),
+    .rd_data (luma_rd_data)
+  );
+
+  ram_sdp #(.WIDTH(10), .DEPTH(1024), .READ_OLD(1'b0)) u_chroma_above (
+    .clk     (clk),
+    .wr_en   (en && write_valid),
+    .wr_addr ({write_pixel, chroma420 ? write_odd : write_slot[0]}),
+    .wr_data ((chroma420 || !write_slot[0]) ? recon[0][COMP_CB][write_slot[2:1]]
+                                             : recon[0][COMP_CR][write_slot[2:1]]),
+    .rd_en   (en),
+    .rd_addr ({read_pixel, chroma420 ? read_odd : read_slot[0]}),
+    .rd_data (chroma_rd_data)
+  );
+
+  // BLOCK PREDICTION SEARCH
+  logic [7:0][9:0] ref_y, ref_c;
+  logic [1:0]      search_pixel;
+  logic            search_odd;
+  logic            use_bp;
+  logic [2:0]      bp_vector;
+
+  always_comb begin
+    search_pixel = 2'(phase >> 1);
+    search_odd   = phase[0];
+    for (int v = 0; v < 8; v++) begin
+      ref_y[v] = pixels[12+2*v][19:10];
+      ref_c[v] = pixels[12+2*v][9:0];
+    end
+  end
+
+  enc_bp_search u_search (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .en           (en),
+    .phase        (phase),
+    .chroma420    (chroma420),
+    .line_odd     (meta.odd),
+    .above_luma   (meta.above_luma),
+    .above_chroma (meta.above_chroma),
+    .cur_y        (pixels[6][19:10]),
+    .cur_c        (pixels[6][9:0]),
+    .ref_y        (ref_y),
+    .ref_c        (ref_c),
+    .left_y       (left_pixel[search_odd][19:10]),
+    .left_c       (left_pixel[search_odd][9:0]),
+    .up_b_y       (up[search_odd ? COMP_Y1 : COMP_Y0][search_pixel]),
+    .up_c_y       (search_pixel == 2'd0 ? up_left[search_odd ? COMP_Y1 : COMP_Y0]
+                                        : up[search_odd ? COMP_Y1 : COMP_Y0][search_pixel - 2'd1]),
+    .up_b_c       (up[search_odd ? COMP_CR : COMP_CB][search_pixel]),
+    .up_c_c       (search_pixel == 2'd0 ? up_left[search_odd ? COMP_CR : COMP_CB]
+                                        : up[search_odd ? COMP_CR : COMP_CB][search_pixel - 2'd1]),
+    .use_bp       (use_bp),
+    .vector       (bp_vector)
+  );
+
+  // PREDICTION, PHASE 2
+  logic [3:0][2:0][9:0] pred;
+  logic                 mode_bp;
+  logic [2:0]           vector;
+
+  function automatic logic [9:0] median_pred(input logic [9:0] a, input logic [9:0] b, input logic [9:0] c);
+    logic signed [11:0] grad;
+    logic [9:0] lo, hi;
+    grad = $signed({2'b00, a}) + $signed({2'b00, b}) - $signed({2'b00, c});
+    lo = (a < b) ? a : b;
+    hi = (a < b) ? b : a;
+    if (grad <= $signed({2'b00, lo})) return lo;
+    if (grad >= $signed({2'b00, hi})) return hi;
+    return grad[9:0];
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pred    <= '0;
+      mode_bp <= 1'b0;
+      vector  <= '0;
+    end else if (en && phase == 3'd2) begin
+      logic bp;
+      bp = use_bp && meta.bp_allowed;
+      mode_bp <= bp;
+      vector  <= bp ? bp_vector : 3'd0;
+      for (int c = 0; c < 4; c++) begin
+        logic       above;
+        logic [9:0] left;
+        above = is_luma(c) ? meta.above_luma : meta.above_chroma;
+        if (!meta.line_start)
+          left = recon[0][c][2];
+        else
+          left = above ? up[c][0] : 10'd512;
+        for (int i = 0; i < 3; i++) begin
+          logic [9:0] up_c;
+          logic [9:0] block;
+          int         back;
+          up_c = (i == 0) ? (meta.line_start ? up[c][0] : up_left[c]) : up[c][i == 0 ? 0 : i - 1];
+          block = '0;
+          for (int v = 0; v < 8; v++) begin
+            back = 2 + v - i;              // container pixels before the group, less one
+            if (bp_vector == 3'(v)) block = recon[back / 3][c][2 - back % 3];
+          end
+          if (bp)
+            pred[c][i] <= block;
+          else if (above)
+            pred[c][i] <= median_pred(left, up[c][i], up_c);
+          else
+            pred[c][i] <= left;
+        end
+      end
+    end
+  end
+
+  // RATE CONTROL
+  logic [3:0]         qp;
+  logic               stuff;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [25:0] fullness;            // read only by the unit testbench
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [7:0]         bits;
+  logic               choose;
+
+  assign choose = en && phase == 3'd3 && meta.valid;
+
+  enc_rate u_rate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .prep0       (choose),
+    .prep1       (en && phase == 3'd4 && meta.valid),
+    .choose      (choose),
+    .finish      (en && phase == 3'd2 && meta_back.valid),
+    .set         (set),
+    .budget      (budget),
+    .guard_start (guard_start),
+    .first       (meta.first),
+    .flat        (flat_now),
+    .draining    (meta.draining),
+    .bits        (bits),
+    .qp          (qp),
+    .stuff       (stuff),
+    .fullness    (fullness)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      flat <= 1'b0;
+    else if (en && phase == 3'd3)
+      flat <= flat_now;
+  end
+
+  // QUANTIZERS, PHASES 3 TO 5
+  logic [3:0]                  ql_luma_now, ql_chroma_now;
+  logic [3:0][3:0]             ql;
+  logic [3:0][2:0][10:0]       q_reg;
+  logic [3:0][2:0][9:0]        r_reg;
+  logic [3:0][2:0][3:0]        need;
+  logic [3:0][2:0][9:0]        q_mpp;
+  logic [3:0][2:0][9:0]        r_mpp;
+
+  always_comb begin
+    ql_luma_now   = ql_luma(qp);
+    ql_chroma_now = ql_chroma(qp);
+    for (int c = 0; c < 4; c++) ql[c] = is_luma(c) ? ql_luma_now : ql_chroma_now;
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_comp
+    for (genvar i = 0; i < 3; i++) begin : g_sample
+      enc_quant u_quant (
+        .clk    (clk),
+        .rst_n  (rst_n),
+        .stage0 (en && phase == 3'd3),
+        .stage1 (en && phase == 3'd4),
+        .stage2 (en && phase == 3'd5),
+        .x      (x[c][i]),
+        .pred   (pred[c][i]),
+        .ql     (ql[c]),
+        .q_reg  (q_reg[c][i]),
+        .r_reg  (r_reg[c][i]),
+        .size   (need[c][i]),
+        .q_mpp  (q_mpp[c][i]),
+        .r_mpp  (r_mpp[c][i])
+      );
+    end
+  end
+
+  // SIZES
+  logic [3:0][3:0] state;                  // size state by component, Cb and Cr apart
+  logic [3:0][3:0] predicted;              // Q
+  logic [3:0][3:0] size_limit;             // S(ql)
+  logic [7:0]      mpp_bits;
+
+  function automatic int state_of(input int c, input logic c420, input logic odd);
+    if (c == COMP_CB && c420 && odd) return COMP_CR;
+    return c;
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mpp_bits   <= '0;
+      predicted  <= '0;
+      size_limit <= '0;
+    end else begin
+      if (en && phase == 3'd4)
+        mpp_bits <= 8'd3 + 8'd6 * (8'd10 - 8'(ql_luma_now))
+                  + (chroma420 ? 8'd3 : 8'd6) * (8'd10 - 8'(ql_chroma_now));
+      if (en && phase == 3'd5)
+        for (int c = 0; c < 4; c++) begin
+          logic [4:0] st;
+          st = meta.first ? 5'd0 : 5'(state[state_of(c, chroma420, meta.odd)]);
+          size_limit[c] <= size_max(ql[c]);
+          if (st <= 5'(ql[c]))
+            predicted[c] <= 4'd0;
+          else if (st - 5'(ql[c]) > 5'(size_max(ql[c])))
+            predicted[c] <= size_max(ql[c]);
+          else
+            predicted[c] <= 4'(st - 5'(ql[c]));
+        end
+    end
+  end
+
+  logic [3:0][3:0] required;               // R
+  logic [3:0][3:0] coded;                  // s
+  logic [3:0][5:0] length;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      required <= '0;
+      coded    <= '0;
+      length   <= '0;
+    end else if (en && phase == 3'd0) begin
+      for (int c = 0; c < 4; c++) begin
+        logic [3:0] r, s;
+        r = need[c][0];
+        if (need[c][1] > r) r = need[c][1];
+        if (need[c][2] > r) r = need[c][2];
+        s = (r > predicted[c]) ? r : predicted[c];
+        required[c] <= r;
+        coded[c]    <= s;
+        length[c]   <= 6'd3 * 6'(s) + 6'(s - predicted[c]) + ((s != size_limit[c]) ? 6'd1 : 6'd0);
+      end
+    end
+  end
+
+  // MODE DECISION, PHASE 1
+  logic       mpp;
+  logic [7:0] regular_bits;
+
+  always_comb begin
+    regular_bits = mode_bp ? 8'd6 : 8'd2;
+    for (int c = 0; c < 4; c++)
+      if (is_active(c, chroma420)) regular_bits = regular_bits + 8'(length[c]);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mpp         <= 1'b0;
+      bits        <= '0;
+      state       <= '0;
+      recon       <= '0;
+      write_valid <= 1'b0;
+      write_base  <= '0;
+      write_odd   <= 1'b0;
+    end else if (en && phase == 3'd1) begin
+      logic choose_mpp;
+      choose_mpp = regular_bits > mpp_bits;
+      mpp  <= choose_mpp;
+      bits <= choose_mpp ? mpp_bits : regular_bits;
+      for (int c = 0; c < 4; c++)
+        for (int i = 0; i < 3; i++)
+          recon[0][c][i] <= choose_mpp ? r_mpp[c][i] : r_reg[c][i];
+      recon[3:1] <= recon[2:0];
+      write_valid <= meta_back.valid;
+      write_base  <= meta_back.base;
+      write_odd   <= meta_back.odd;
+      if (meta_back.valid) begin
+        for (int p = 0; p < 4; p++)
+          if (meta_back.first) state[p] <= 4'd0;
+        for (int c = 0; c < 4; c++)
+          if (is_active(c, chroma420) && !choose_mpp)
+            state[state_of(c, chroma420, meta_back.odd)] <= required[c] + ql[c];
+      end
+    end
+  end
+
+  // GROUP RECORD, PHASE 2
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grp_valid <= 1'b0;
+      grp       <= '0;
+    end else if (en) begin
+      grp_valid <= phase == 3'd2 && meta_back.valid;
+      if (phase == 3'd2) begin
+        grp.slice_first <= meta_back.first;
+        grp.slice_last  <= meta_back.slice_last;
+        grp.frame_last  <= meta_back.frame_last;
+        grp.line_last   <= meta_back.line_last;
+        grp.flat        <= flat;
+        grp.mode        <= mpp ? MODE_MPP : (mode_bp ? MODE_BP : MODE_MMAP);
+        grp.vi          <= mpp ? 3'd0 : vector;
+        grp.stuff       <= stuff && meta_back.valid;
+        grp.bits        <= bits;
+        grp.qp          <= qp;
+        for (int c = 0; c < 4; c++) begin
+          grp.comp[c] <= '0;
+          if (is_active(c, chroma420)) begin
+            grp.comp[c].active    <= 1'b1;
+            grp.comp[c].ql        <= ql[c];
+            grp.comp[c].pred_size <= mpp ? 4'd0 : predicted[c];
+            grp.comp[c].size      <= mpp ? 4'd10 - ql[c] : coded[c];
+            for (int i = 0; i < 3; i++)
+              grp.comp[c].q[i] <= mpp ? 11'($signed(q_mpp[c][i])) : q_reg[c][i];
+          end
+        end
+      end
+    end
+  end
+
+endmodule
