@@ -13,7 +13,10 @@ $(MODEL_BIN): $(MODEL_SOURCES) $(MODEL_HEADERS)
 	g++ $(MODEL_FLAGS) -o $@ $(MODEL_SOURCES)
 
 model-selftest: $(MODEL_BIN)
-	python3 model/run_cases.py selftest --bin $(MODEL_BIN) --work $(MODEL_DIR)/selftest tests/cases/ci_*.case
+	@status=0; \
+	python3 model/run_cases.py selftest --bin $(MODEL_BIN) --work $(MODEL_DIR)/selftest tests/cases/ci_*.case || status=1; \
+	python3 model/crosscheck.py --bin $(MODEL_BIN) --work $(MODEL_DIR)/crosscheck tests/cases/ci_*.case || status=1; \
+	exit $$status
 
 model-full: $(MODEL_BIN)
 	python3 model/run_cases.py full --bin $(MODEL_BIN) --work $(MODEL_DIR)/full \

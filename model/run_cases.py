@@ -2,6 +2,7 @@
 import argparse
 import os
 import re
+import shutil
 import subprocess
 import sys
 
@@ -182,6 +183,7 @@ def guard_check(runner, cases):
 
 
 def full(runner, cases, summary):
+    commit = git_commit()
     rows = []
     for case_path in cases:
         settings = read_case(case_path)
@@ -197,12 +199,15 @@ def full(runner, cases, summary):
         # full-size frame files are about 50 MB each
         for suffix in (".sbf", "_recon.sbf", "_decoded.sbf", ".sbp"):
             os.remove(runner.path(name, suffix))
-    write_summary(summary, rows)
+    write_summary(summary, rows, commit)
 
 
-def write_summary(path, rows):
-    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], stdout=subprocess.PIPE,
-                            text=True).stdout.strip() or "unknown"
+def git_commit():
+    return subprocess.run(["git", "rev-parse", "--short", "HEAD"], stdout=subprocess.PIPE,
+                          text=True).stdout.strip() or "unknown"
+
+
+def write_summary(path, rows, commit):
     status = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
                             stdout=subprocess.PIPE, text=True)
     changed = [line[3:] for line in status.stdout.splitlines()]
@@ -224,7 +229,7 @@ def write_summary(path, rows):
         "",
         "PSNR is in dB from the decoder output against the generated frame. Balance figures are "
         "the peak fill in bits over all slices and substreams (bound 4278, capacity 6144). "
-        "F is the peak rate-buffer fullness over all slices against T[6] + MAXG.",
+        "F is the peak rate-buffer fullness over all slices against T[6] + MAXG + 15 * X.",
         "",
         "| case | class | format | bpp | SH | PSNR Y | PSNR Cb | PSNR Cr | max err | bytes | balance peak | F peak / bound | stuffing | MPP groups |",
         "|---|---|---|---|---|---|---|---|---|---|---|---|---|---|",
@@ -267,7 +272,11 @@ def main():
     if not args.cases or not os.path.exists(args.cases[0]):
         print("RESULT FAIL model-cases no case files found")
         return 1
-    runner = Runner(args.bin, args.work)
+    # Run a private copy, because another make can relink the binary during a long run.
+    os.makedirs(args.work, exist_ok=True)
+    binary = os.path.join(args.work, "sbdsc")
+    shutil.copy2(args.bin, binary)
+    runner = Runner(binary, args.work)
     if args.mode == "selftest":
         selftest(runner, sorted(args.cases))
     else:
