@@ -1,0 +1,28 @@
+MURPHI_DIR   := formal/murphi
+MURPHI_BUILD := $(BUILD)/murphi
+MURPHI_CHECK := bash $(MURPHI_DIR)/check.sh
+
+.PHONY: model murphi-tools
+
+murphi-tools:
+	@command -v rumur >/dev/null || { apt-get update -qq && DEBIAN_FRONTEND=noninteractive apt-get install -y -qq rumur >/dev/null; }
+	@command -v rumur >/dev/null || { echo "RESULT FAIL murphi:tools rumur not installed"; exit 1; }
+
+# Each planted bug must make its model stop on the named property.
+model: murphi-tools
+	@fail=0; \
+	$(MURPHI_CHECK) murphi:messages $(MURPHI_DIR)/handoff_messages.m $(MURPHI_BUILD) pass || fail=1; \
+	$(MURPHI_CHECK) murphi:cadence $(MURPHI_DIR)/handoff_cadence.m $(MURPHI_BUILD) pass || fail=1; \
+	$(MURPHI_CHECK) murphi:messages:planted-readout $(MURPHI_DIR)/handoff_messages.m $(MURPHI_BUILD) \
+	  'invariant "no capture during readout" failed' '/^ *& no_readout()$$/d' || fail=1; \
+	$(MURPHI_CHECK) murphi:messages:planted-offer $(MURPHI_DIR)/handoff_messages.m $(MURPHI_BUILD) \
+	  'liveness property "a frame can still be delivered" violated' \
+	  '/^rule "mem sees core group flush"/,/^end;/{/^  offered := false;$$/d}' || fail=1; \
+	$(MURPHI_CHECK) murphi:cadence:planted-readout $(MURPHI_DIR)/handoff_cadence.m $(MURPHI_BUILD) \
+	  'invariant "no capture during readout" failed' '/^ *& no_readout()$$/d' || fail=1; \
+	$(MURPHI_CHECK) murphi:cadence:planted-vid-counter $(MURPHI_DIR)/handoff_cadence.m $(MURPHI_BUILD) \
+	  'grant less than three frame starts' 's/^  vid_held := true;$$/  vid_held := true;\n  cadence := 3;/' || fail=1; \
+	$(MURPHI_CHECK) murphi:cadence:planted-abort-restart $(MURPHI_DIR)/handoff_cadence.m $(MURPHI_BUILD) \
+	  'eligible frame start without a grant' \
+	  '/^rule "source fault"/,/^end;/s/^  free_writing();$$/  free_writing();\n  cadence := 0;/' || fail=1; \
+	exit $$fail
