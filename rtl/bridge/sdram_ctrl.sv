@@ -241,7 +241,7 @@ module sdram_ctrl #(
       // power-up wait with a running clock
       if (phase == INIT_WAIT) begin
         init_timer <= init_timer + 15'd1;
-        if (init_timer == 15'(INIT_CYCLES - 1))
+        if (init_timer == 15'(INIT_CYCLES + 1))
           phase <= INIT_PRE;
       end
 

@@ -371,7 +371,7 @@ module speed_bridge
   // to mem for frame_number and to core for FRAMES_COMMITTED.
   logic        commit_osc;
   logic [31:0] count_osc;
-  logic        count_started;
+  logic        count_load;
 
   pulse_sync u_commit (
     .src_clk (clk_mem), .src_rst_n (rst_mem_n), .src_pulse (commit_mem),
@@ -383,20 +383,19 @@ module speed_bridge
     else if (commit_osc) count_osc <= count_osc + 32'd1;
   end
 
+  change_loader #(.WIDTH(32)) u_count_load (
+    .clk (clk_osc), .rst_n (rst_osc_n), .valid (1'b1), .data (count_osc), .load (count_load)
+  );
+
   handshake_reg #(.WIDTH(32)) u_count_mem (
-    .src_clk (clk_osc), .src_rst_n (rst_osc_n), .src_load (commit_osc || !count_started),
+    .src_clk (clk_osc), .src_rst_n (rst_osc_n), .src_load (count_load),
     .src_data (count_osc), .src_busy (),
     .dst_clk (clk_mem), .dst_rst_n (rst_mem_n), .dst_data (count_mem),
     .dst_valid (), .dst_update (count_update)
   );
 
-  always_ff @(posedge clk_osc or negedge rst_osc_n) begin
-    if (!rst_osc_n) count_started <= 1'b0;
-    else            count_started <= 1'b1;
-  end
-
   handshake_reg #(.WIDTH(32)) u_count_core (
-    .src_clk (clk_osc), .src_rst_n (rst_osc_n), .src_load (commit_osc || !count_started),
+    .src_clk (clk_osc), .src_rst_n (rst_osc_n), .src_load (count_load),
     .src_data (count_osc), .src_busy (),
     .dst_clk (clk_core), .dst_rst_n (rst_core_n), .dst_data (frames_committed),
     .dst_valid (), .dst_update ()

@@ -219,8 +219,6 @@ module video_capture
         ARMED: begin
           if (first_pixel) begin
             state       <= CAPTURE;
-            line        <= '0;
-            lines_done  <= 1'b0;
             word_count  <= '0;
           end
         end
@@ -247,6 +245,8 @@ module video_capture
           frame.frame_number <= arm_frame_number;
           if (settings.slice_height == '0)
             frame.slice_height <= settings.height;
+          line               <= '0;
+          lines_done         <= 1'b0;
           half_width         <= settings.width[11:1];
           segment_words      <= 9'(({2'b00, settings.width} * 14'd5) >> 6);
           pack_bits          <= '0;

@@ -1,0 +1,35 @@
+UNIT_BRIDGE_DIR := $(BUILD)/unit_bridge
+UNIT_BRIDGE_RTL := rtl/pkg/dsc_pkg.sv rtl/bridge/bridge_pkg.sv \
+                   rtl/lib/sync_bit.sv rtl/lib/reset_sync.sv rtl/lib/pulse_sync.sv rtl/lib/handshake_reg.sv \
+                   rtl/lib/ram_dp2c.sv rtl/lib/async_fifo.sv rtl/lib/io_cells.sv \
+                   rtl/bridge/change_loader.sv rtl/bridge/clock_watchdog.sv rtl/bridge/video_capture.sv \
+                   rtl/bridge/sdram_ctrl.sv rtl/bridge/frame_dma.sv rtl/bridge/slot_ctrl.sv \
+                   rtl/bridge/readout_port.sv rtl/bridge/speed_bridge.sv
+UNIT_BRIDGE_TB  := tb/unit/bridge/sdram_model.sv tb/unit/bridge/tb_bridge.sv
+UNIT_BRIDGE_SIM := $(UNIT_BRIDGE_DIR)/obj/Vtb_bridge
+
+.PHONY: unit-bridge unit-bridge-lint
+
+unit-bridge: unit-bridge-lint $(UNIT_BRIDGE_SIM)
+	@python3 tb/unit/bridge/run_bridge.py --sim $(UNIT_BRIDGE_SIM) --log-dir $(UNIT_BRIDGE_DIR)
+
+unit-bridge-lint:
+	@mkdir -p $(UNIT_BRIDGE_DIR)
+	@status=0; for view in technology simulation; do \
+	  define=$$( [ $$view = simulation ] && echo -DSIMULATION ); \
+	  files="$(UNIT_BRIDGE_RTL) $$( [ $$view = technology ] && echo rtl/lib/ecp5_cells.sv )"; \
+	  if verilator --lint-only -Wall --timing $$define tb/unit/bridge/lint.vlt $$files \
+	       --top-module speed_bridge > $(UNIT_BRIDGE_DIR)/lint_$$view.log 2>&1; then \
+	    echo "RESULT PASS bridge_lint_$$view"; \
+	  else \
+	    echo "RESULT FAIL bridge_lint_$$view $$(grep -c '^%' $(UNIT_BRIDGE_DIR)/lint_$$view.log) messages"; \
+	    status=1; \
+	  fi; \
+	done; exit $$status
+
+$(UNIT_BRIDGE_SIM): $(UNIT_BRIDGE_RTL) $(UNIT_BRIDGE_TB)
+	@mkdir -p $(UNIT_BRIDGE_DIR)
+	@verilator --binary --timing --timescale 1ps/1ps -O2 -DSIMULATION --assert -Wno-fatal -Wno-lint -Wno-style \
+	  --Mdir $(UNIT_BRIDGE_DIR)/obj --top-module tb_bridge -o Vtb_bridge \
+	  $(UNIT_BRIDGE_RTL) $(UNIT_BRIDGE_TB) > $(UNIT_BRIDGE_DIR)/build.log 2>&1 \
+	  || { tail -20 $(UNIT_BRIDGE_DIR)/build.log; echo "RESULT FAIL bridge_build see $(UNIT_BRIDGE_DIR)/build.log"; exit 1; }

@@ -1,0 +1,341 @@
+// Unit testbench of the speed bridge with a small raster and a behavioural SDRAM.
+`timescale 1ps/1ps
+module tb_bridge;
+  import dsc_pkg::*;
+
+  // RASTER
+  localparam int WIDTH        = 384;
+  localparam int HEIGHT       = 8;
+  localparam int LINE_CLOCKS  = 232;
+  localparam int DE_START     = 24;
+  localparam int HS_CLOCKS    = 8;
+  localparam int BLANK_LINES  = 4;
+  localparam int SLICE_WIDTH  = WIDTH / 4;
+  localparam int INIT_CYCLES  = 2_000;
+
+  // CLOCKS
+  logic clk_vid = 0, clk_mem = 0, clk_sdram = 0, clk_osc = 0, clk_core = 0;
+  bit   vid_running = 1;
+  int   vid_half_ps = 3367;               // 148.5 MHz
+
+  always begin
+    #(vid_half_ps);
+    if (vid_running) clk_vid = !clk_vid;
+    else             clk_vid = 1'b0;
+  end
+
+  // clk_sdram leads clk_mem by 2.5 ns
+  initial begin
+    #1000;
+    forever begin
+      clk_sdram = 1; #2500; clk_mem = 1; #1250; clk_sdram = 0; #2500; clk_mem = 0; #1250;
+    end
+  end
+
+  always #9091  clk_core = !clk_core;     // 55 MHz
+  always #20000 clk_osc  = !clk_osc;      // 25 MHz
+
+  // RESETS
+  logic rst_vid_n = 0, rst_mem_n = 0, rst_osc_n = 0, rst_core_n = 0;
+
+  initial begin
+    #200_000;
+    @(posedge clk_vid)  rst_vid_n  <= 1;
+    @(posedge clk_mem)  rst_mem_n  <= 1;
+    @(posedge clk_osc)  rst_osc_n  <= 1;
+    @(posedge clk_core) rst_core_n <= 1;
+  end
+
+  // DUT
+  logic [39:0]      vid_data = '0;
+  logic             vid_hs = 0, vid_vs = 0, vid_de = 0;
+  wire  [1:0]       sd_clk;
+  wire              sd_cke, sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n;
+  wire  [1:0]       sd_ba;
+  wire  [12:0]      sd_a;
+  wire  [7:0]       sd_dqm;
+  wire  [63:0]      sd_dq;
+  logic [3:0]       rd_valid;
+  logic [3:0][21:0] rd_data;
+  logic [3:0]       rd_pop;
+  logic             desc_req;
+  desc_t            desc;
+  logic             desc_ack = 0, frame_done = 0, abort;
+  desc_t            published;
+  logic [15:0]      status;
+  logic [5:0]       fault_set;
+  logic [31:0]      frames_committed;
+  logic [15:0]      freq_measured;
+
+  always_comb begin
+    published              = '0;
+    published.width        = 12'(WIDTH);
+    published.height       = 12'(HEIGHT);
+    published.slice_height = 12'd0;
+    published.bpp          = 4'd8;
+  end
+
+  speed_bridge #(.INIT_CYCLES(INIT_CYCLES), .REFRESH_CYCLES(1_000), .READ_LATENCY(4)) dut (
+    .clk_vid, .rst_vid_n, .clk_mem, .rst_mem_n, .clk_sdram, .clk_osc, .rst_osc_n, .clk_core, .rst_core_n,
+    .vid_data, .vid_hs, .vid_vs, .vid_de,
+    .sd_clk, .sd_cke, .sd_cs_n, .sd_ras_n, .sd_cas_n, .sd_we_n, .sd_ba, .sd_a, .sd_dqm, .sd_dq,
+    .rd_valid, .rd_data, .rd_pop,
+    .desc_req, .desc, .desc_ack, .frame_done, .abort,
+    .capture_enable (1'b1), .published, .published_valid (1'b1),
+    .freq_window ({16'd6300, 16'd5900}),
+    .status, .fault_set, .frames_committed, .freq_measured
+  );
+
+  sdram_model #(.INIT_CYCLES(INIT_CYCLES)) u_sdram (
+    .clk (sd_clk[0]), .cke (sd_cke), .cs_n (sd_cs_n), .ras_n (sd_ras_n), .cas_n (sd_cas_n),
+    .we_n (sd_we_n), .ba (sd_ba), .a (sd_a), .dqm (sd_dqm), .dq (sd_dq)
+  );
+
+  // PIXEL PATTERN
+  // Y of pixel (0, 0) is 97 f mod 1024, which names the source frame f.
+  function automatic logic [9:0] pattern_y(input int f, input int x, input int y);
+    return 10'((f * 97 + x * 3 + y * 7) % 1024);
+  endfunction
+
+  function automatic logic [9:0] pattern_c(input int f, input int x, input int y);
+    return 10'((f * 13 + x + y * 5 + (x % 2) * 512) % 1024);
+  endfunction
+
+  function automatic int frame_of(input logic [9:0] y00);
+    for (int f = 0; f < 1024; f++)
+      if (pattern_y(f, 0, 0) == y00) return f;
+    return -1;
+  endfunction
+
+  // SOURCE
+  int  source_frame = 0;
+  int  extra_first = -1, extra_last = -1;  // frames sent with two extra lines
+  int  stopped_frame = -1;
+  bit  source_bad [int];
+
+  initial begin
+    forever begin
+      int lines;
+      lines = (source_frame >= extra_first && source_frame <= extra_last) ? HEIGHT + 2 : HEIGHT;
+      if (lines != HEIGHT) source_bad[source_frame] = 1;
+      for (int l = 0; l < BLANK_LINES + lines; l++) begin
+        for (int c = 0; c < LINE_CLOCKS; c++) begin
+          @(posedge clk_vid);
+          vid_vs <= (l < 2);
+          vid_hs <= (c < HS_CLOCKS);
+          if (l >= BLANK_LINES && c >= DE_START && c < DE_START + WIDTH / 2) begin
+            int x, y;
+            x = (c - DE_START) * 2;
+            y = l - BLANK_LINES;
+            vid_de   <= 1'b1;
+            vid_data <= {pattern_c(source_frame, x + 1, y), pattern_y(source_frame, x + 1, y),
+                         pattern_c(source_frame, x, y),     pattern_y(source_frame, x, y)};
+          end else begin
+            vid_de   <= 1'b0;
+            vid_data <= '0;
+          end
+        end
+      end
+      source_frame++;
+    end
+  end
+
+  // CORE SIDE
+  typedef struct {
+    int    frame;
+    int    number;
+    int    errors;
+    desc_t desc;
+  } delivered_t;
+
+  delivered_t delivered [$];
+  bit         in_frame = 0;
+  int         pixel_x = 0, pixel_y = 0;
+  int         current_frame, current_errors;
+  desc_t      current_desc;
+  int         aborts = 0;
+  bit         core_stall;
+  int         stall_permille = 0;
+  logic [5:0] faults_seen = '0;
+
+  assign rd_pop = {4{in_frame && rd_valid == 4'hF && !core_stall}};
+
+  always @(posedge clk_core) begin
+    desc_ack   <= 1'b0;
+    frame_done <= 1'b0;
+    core_stall <= stall_permille > 0 && $urandom_range(999) < stall_permille;
+    faults_seen <= faults_seen | fault_set;
+
+    if (abort) begin
+      in_frame <= 1'b0;
+      aborts++;
+    end else if (!in_frame && desc_req && !desc_ack) begin
+      desc_ack       <= 1'b1;
+      in_frame       <= 1'b1;
+      current_desc   = desc;
+      current_errors = 0;
+      current_frame  = -1;
+      pixel_x        = 0;
+      pixel_y        = 0;
+    end else if (rd_pop[0]) begin
+      if (pixel_x == 0 && pixel_y == 0)
+        current_frame = frame_of(rd_data[0][19:10]);
+      for (int s = 0; s < 4; s++) begin
+        logic [21:0] expect_word;
+        int x;
+        x = s * SLICE_WIDTH + pixel_x;
+        expect_word = {pixel_x == 0 && pixel_y == 0, pixel_x == 0,
+                       pattern_y(current_frame, x, pixel_y), pattern_c(current_frame, x, pixel_y)};
+        if (rd_data[s] !== expect_word) begin
+          if (current_errors < 4)
+            $display("pixel mismatch frame %0d slice %0d x %0d y %0d: %h, expected %h",
+                     current_frame, s, pixel_x, pixel_y, rd_data[s], expect_word);
+          current_errors++;
+        end
+      end
+      pixel_x++;
+      if (pixel_x == SLICE_WIDTH) begin
+        pixel_x = 0;
+        pixel_y++;
+        if (pixel_y == HEIGHT) begin
+          delivered.push_back('{current_frame, int'(current_desc.frame_number), current_errors,
+                                current_desc});
+          in_frame   <= 1'b0;
+          frame_done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // RESULTS
+  int failures = 0;
+
+  string run_name = "base";
+
+  task automatic result(input string check, input bit pass, input string reason);
+    if (pass) $display("RESULT PASS bridge_%s_%s", run_name, check);
+    else begin
+      $display("RESULT FAIL bridge_%s_%s %s", run_name, check, reason);
+      failures++;
+    end
+  endtask
+
+  task automatic wait_delivered(input int count, input int limit_us);
+    int start;
+    start = delivered.size();
+    for (int t = 0; t < limit_us && delivered.size() < start + count; t++)
+      #1_000_000;
+  endtask
+
+  // SCENARIO
+  initial begin
+    int first_clean, before_stop, before_extra;
+    bit cadence_ok, numbers_ok, exact_ok, clean_ok;
+    string reason;
+
+    void'($value$plusargs("core_stall_permille=%d", stall_permille));
+    void'($value$plusargs("run=%s", run_name));
+
+    // clean frames
+    wait_delivered(4, 600);
+    first_clean = delivered.size();
+
+    // source clock stopped in a captured frame
+    before_stop = delivered.size();
+    wait (status[2] == 1'b1);
+    repeat (4 * LINE_CLOCKS) @(posedge clk_vid);
+    stopped_frame = source_frame;
+    source_bad[stopped_frame] = 1;
+    vid_running = 0;
+    #3_000_000;
+    vid_running = 1;
+    wait_delivered(2, 600);
+
+    // two extra lines on four frames in a row
+    before_extra = delivered.size();
+    extra_first  = source_frame + 1;
+    extra_last   = source_frame + 4;
+    wait (source_frame > extra_last);
+    wait_delivered(2, 600);
+
+    // checks
+    exact_ok = first_clean >= 4 && delivered[0].errors == 0 &&
+               delivered[0].desc.width == 12'(WIDTH) && delivered[0].desc.height == 12'(HEIGHT) &&
+               delivered[0].desc.slice_height == 12'(HEIGHT) && delivered[0].desc.bpp == 4'd8;
+    result("frame_exact", exact_ok,
+           $sformatf("delivered %0d, first frame %0d errors", first_clean,
+                     first_clean > 0 ? delivered[0].errors : -1));
+
+    cadence_ok = first_clean >= 4;
+    numbers_ok = first_clean >= 4;
+    for (int i = 1; i < first_clean; i++) begin
+      if (delivered[i].frame != delivered[i-1].frame + 3) cadence_ok = 0;
+      if (delivered[i].number != delivered[i-1].number + 1) numbers_ok = 0;
+    end
+    reason = "";
+    foreach (delivered[i]) reason = {reason, $sformatf(" %0d/%0d", delivered[i].frame, delivered[i].number)};
+    result("cadence", cadence_ok && numbers_ok, {"source/number:", reason});
+
+    clean_ok = 1;
+    foreach (delivered[i])
+      if (delivered[i].errors != 0 || delivered[i].frame < 0 || source_bad.exists(delivered[i].frame))
+        clean_ok = 0;
+    result("no_bad_frame", clean_ok, {"delivered source/number:", reason});
+
+    result("clock_stop",
+           faults_seen[0] && delivered.size() >= before_extra && before_extra >= before_stop + 2 &&
+           delivered[before_stop].frame > stopped_frame,
+           $sformatf("lost flag %0d, stopped frame %0d, delivered after %0d",
+                     faults_seen[0], stopped_frame, before_extra - before_stop));
+
+    result("extra_lines",
+           faults_seen[3] && delivered.size() >= before_extra + 2 &&
+           delivered[before_extra].frame > extra_last,
+           $sformatf("count flag %0d, extra frames %0d..%0d, delivered after %0d",
+                     faults_seen[3], extra_first, extra_last, delivered.size() - before_extra));
+
+    result("sdram_protocol", u_sdram.errors == 0 && u_sdram.refreshes > 0,
+           $sformatf("%0d errors, %0d refreshes", u_sdram.errors, u_sdram.refreshes));
+
+    $display("bridge: %0d frames delivered, %0d committed, %0d aborts, max refresh gap %0d clocks",
+             delivered.size(), frames_committed, aborts, u_sdram.max_refresh_gap);
+    $finish;
+  end
+
+`ifdef BRIDGE_TRACE
+  // EVENT TRACE
+  logic vs_last;
+
+  always @(posedge clk_mem) begin
+    if (dut.u_slots.marker_take)
+      $display("%0t marker eof %0d tag %0d request %0d ok %0d cadence %0d slots %0d %0d", $time,
+               dut.u_slots.marker_eof, dut.u_slots.marker_tag, dut.u_slots.marker_request,
+               dut.u_slots.marker_ok, dut.u_slots.cadence, dut.u_slots.state[0], dut.u_slots.state[1]);
+    if (dut.u_slots.arm)
+      $display("%0t ARM tag %0d number %0d", $time, dut.u_slots.arm_tag, dut.u_slots.arm_frame_number);
+    if (dut.u_slots.take_abort)  $display("%0t ABORT", $time);
+    if (dut.u_slots.take_ack)    $display("%0t ACK", $time);
+    if (dut.u_slots.take_done)   $display("%0t DONE", $time);
+    if (dut.u_slots.take_read_done) $display("%0t READ DONE", $time);
+    if (dut.u_slots.count_update) $display("%0t count copy %0d", $time, dut.u_slots.count_copy);
+  end
+
+  always @(posedge clk_vid) begin
+    vs_last <= vid_vs;
+    if (vid_vs && !vs_last) $display("%0t VS source %0d", $time, source_frame);
+    if (dut.u_capture.abort)
+      $display("%0t capture abort tag %0d state %0d fault %b", $time, dut.u_capture.abort_tag,
+               dut.u_capture.state, dut.u_capture.fault);
+    if (dut.u_capture.arm)
+      $display("%0t capture ARM in state %0d", $time, dut.u_capture.state);
+  end
+`endif
+
+  // WATCHDOG ON THE TESTBENCH
+  initial begin
+    #4_000_000_000;
+    $display("RESULT FAIL bridge_%s_timeout simulation did not finish", run_name);
+    $finish;
+  end
+
+endmodule
