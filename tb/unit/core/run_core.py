@@ -113,14 +113,16 @@ def compare(expected, got):
     return None
 
 
-def model_frames(args, case, settings, work):
-    frames = int(settings["frames"])
+def model_frames(args, case, settings, work, frames=None):
+    frames = frames or int(settings["frames"])
     traces, words = [], []
     for n in range(frames):
         frame = os.path.join(work, f"frame{n}.sbf")
         packets = os.path.join(work, f"model{n}.sbp")
         trace = os.path.join(work, f"trace{n}.txt")
-        code, text = run([args.model, "gen", "--case", case, "--out", frame, "--frame", str(n)])
+        # a case with fewer frames repeats its own frames under new frame numbers
+        source = n % int(settings["frames"])
+        code, text = run([args.model, "gen", "--case", case, "--out", frame, "--frame", str(source)])
         if code:
             raise RuntimeError(f"model gen exit {code}: {text.strip()[:200]}")
         code, text = run([args.model, "encode", "--in", frame, "--case", case, "--frame-number", str(n),
@@ -185,12 +187,90 @@ def test_back_end(args, case):
     return name, difference, text
 
 
+def split_packets(words, packet_length):
+    packets = {}
+    order = []
+    if len(words) % packet_length:
+        raise ValueError(f"{len(words)} words is not a whole number of {packet_length}-word packets")
+    for i in range(0, len(words), packet_length):
+        header = int(words[i], 16)
+        key = (header >> 48, (header >> 36) & 0xFFF)
+        packets[key] = words[i:i + packet_length]
+        order.append(key)
+    return packets, order
+
+
+def test_core(args, case, cut, index):
+    base = os.path.basename(case).removesuffix(".case")
+    name = ("core_b_abort:" if cut else "core_b:") + base
+    settings = read_case(case)
+    frames = 2 if cut else int(settings["frames"])
+    work = os.path.join(args.work, "b_abort" if cut else "b", base)
+    os.makedirs(work, exist_ok=True)
+    try:
+        _, expected = model_frames(args, case, settings, work, frames)
+        settings = dict(settings, frames=str(frames))
+    except (RuntimeError, ValueError, OSError) as error:
+        return name, str(error), ""
+    width, height = int(settings["width"]), int(settings["height"])
+    gpl = width // 24
+    chunk_words = gpl * 3 // 4 if settings["bpp"] == "6" else gpl
+    packet_length = 2 + 3 * chunk_words
+    out = os.path.join(work, "rtl.sbp")
+    if os.path.exists(out):
+        os.remove(out)
+    command = [args.sim_b, f"+frame={os.path.join(work, 'frame')}", f"+out={out}"]
+    command += plusargs(settings, args.seed)
+    command += [f"+gap_permille={args.gap_permille}", f"+full_permille={args.full_permille}"]
+    if cut:
+        # cut after 4/8 to 7/8 of the frame's pixels, by case order
+        command.append(f"+abort_at={width * height // 4 * (4 + index % 4) // 8}")
+    code, text = run(command)
+    with open(os.path.join(work, "sim.log"), "w") as f:
+        f.write(text)
+    summary = re.search(r"cycles (\d+) errors (\d+) faults (\d+) frame_done (\d+) drops (\d+) busy (\d)", text)
+    if code or not summary:
+        return name, f"simulation exit {code}: {text.strip()[-300:]}", text
+    if "timeout" in text or "%Error" in text or "Assertion failed" in text:
+        return name, "simulation reported " + text.strip().splitlines()[-1][:200], text
+    if int(summary.group(2)) or int(summary.group(3)):
+        return name, f"{summary.group(2)} errors, {summary.group(3)} fault pulses", text
+    clean = frames - 1 if cut else frames
+    if int(summary.group(4)) != clean:
+        return name, f"frame_done {summary.group(4)} times, expected {clean}", text
+    if summary.group(6) != "0":
+        return name, "core still busy at the end", text
+    try:
+        model, _ = split_packets(expected, packet_length)
+        got, order = split_packets(read_words(out), packet_length)
+    except (ValueError, OSError) as error:
+        return name, str(error), text
+    wanted = [(f, line) for f in range(1 if cut else 0, frames) for line in range(height)]
+    if cut:
+        # frame 0 may leave any whole prefix of its packets
+        prefix = [key for key in order if key[0] == 0]
+        if prefix != [(0, line) for line in range(len(prefix))]:
+            return name, f"cut frame left packets {prefix[:4]}...", text
+        wanted = prefix + wanted
+    if order != wanted:
+        return name, f"packet order {order[:4]}..., expected {wanted[:4]}...", text
+    for key in order:
+        difference = compare(model[key], got[key])
+        if difference:
+            return name, f"frame {key[0]} line {key[1]}: {difference}", text
+    if cut:
+        print(f"{name}: cut frame left {len(prefix)} whole packets and {summary.group(5)} dropped")
+    return name, None, text
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("test", choices=["a"])
+    parser.add_argument("test", choices=["a", "b", "b-abort"])
     parser.add_argument("cases", nargs="+")
     parser.add_argument("--model", required=True)
     parser.add_argument("--sim-a")
+    parser.add_argument("--sim-b")
+    parser.add_argument("--gap-permille", type=int, default=200)
     parser.add_argument("--work", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--en-permille", type=int, default=800)
@@ -202,7 +282,10 @@ def main():
     failed = 0
     figures = []
     for case in args.cases:
-        name, error, text = test_back_end(args, case)
+        if args.test == "a":
+            name, error, text = test_back_end(args, case)
+        else:
+            name, error, text = test_core(args, case, args.test == "b-abort", args.cases.index(case))
         if error:
             print(f"RESULT FAIL {name} {error}")
             failed += 1

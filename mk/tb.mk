@@ -1,0 +1,75 @@
+TB_DIR      := $(BUILD)/tb
+TB_BIN      := $(TB_DIR)/obj/Vtb_top
+TB_MODELS   := tb/models/tb_pkg.sv $(filter-out tb/models/tb_pkg.sv,$(wildcard tb/models/*.sv))
+TB_RTL      := rtl/pkg/dsc_pkg.sv $(filter-out rtl/pkg/dsc_pkg.sv,$(sort $(wildcard rtl/*/*.sv)))
+TB_VFLAGS   := --binary --timing -j 8 -DSIMULATION -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY \
+               -MAKEFLAGS OPT_FAST=-O2
+TB_RUN      := python3 tb/top/run_scenario.py --binary $(TB_BIN) --model $(BUILD)/model/sbdsc --work $(TB_DIR)/run
+TB_SELFTEST := $(TB_DIR)/selftest
+TB_SHORT    := $(sort $(wildcard tests/cases/tb/ci_*.txt))
+TB_LONG     := $(sort $(wildcard tests/cases/tb/full_*.txt))
+
+.PHONY: tb-build tb-models tb-short tb-full
+
+tb-build: $(TB_BIN)
+
+$(TB_BIN): $(TB_MODELS) tb/top/tb_top.sv $(TB_RTL)
+	@mkdir -p $(TB_DIR)
+	@verilator $(TB_VFLAGS) --top-module tb_top -Mdir $(TB_DIR)/obj $(TB_RTL) $(TB_MODELS) tb/top/tb_top.sv \
+	  > $(TB_DIR)/build.log 2>&1 || { echo "RESULT FAIL tb:build see $(TB_DIR)/build.log: \
+	  $$(grep -m1 '%Error' $(TB_DIR)/build.log)"; exit 1; }
+
+# Model self-tests: each checker against a small counterpart, then once on a bad input
+define tb_selftest_build
+$(TB_SELFTEST)/$(1)/V$(1): tb/models/tb_pkg.sv $(2) tb/models/selftest/$(1).sv
+	@mkdir -p $(TB_SELFTEST)
+	@verilator $(TB_VFLAGS) --top-module $(1) -Mdir $(TB_SELFTEST)/$(1) tb/models/tb_pkg.sv $(2) \
+	  tb/models/selftest/$(1).sv > $(TB_SELFTEST)/$(1).log 2>&1 || { echo "RESULT FAIL tb:selftest-build-$(1)"; exit 1; }
+endef
+$(eval $(call tb_selftest_build,sdram_selftest,tb/models/sdram_part.sv tb/models/sdram_model.sv))
+$(eval $(call tb_selftest_build,link_selftest,tb/models/lvds_receiver.sv))
+$(eval $(call tb_selftest_build,usb_selftest,tb/models/usb_host.sv))
+$(eval $(call tb_selftest_build,video_selftest,tb/models/video_source.sv))
+$(eval $(call tb_selftest_build,scoreboard_selftest,tb/models/scoreboard.sv))
+
+TB_SELFTESTS     := sdram_selftest link_selftest usb_selftest video_selftest scoreboard_selftest
+TB_SELFTEST_BINS := $(foreach t,$(TB_SELFTESTS),$(TB_SELFTEST)/$(t)/V$(t))
+
+tb-models: $(TB_SELFTEST_BINS) refmodel
+	@mkdir -p $(TB_SELFTEST)
+	@$(BUILD)/model/sbdsc gen --case tests/cases/tb/selftest.case --out $(TB_SELFTEST)/frame.sbf
+	@$(BUILD)/model/sbdsc encode --in $(TB_SELFTEST)/frame.sbf --case tests/cases/tb/selftest.case \
+	  --frame-number 5 --out $(TB_SELFTEST)/frame.sbp
+	@{ \
+	for c in good trcd:tRCD tras:tRAS trp:tRP noinit:ACTIVE powerup:power-up refresh:REFRESH \
+	         deselect:DESELECT cas:CAS setup:time wrdata:differ; do \
+	  name=$${c%%:*}; want=$$(echo $$c | sed -n 's/.*://p'); \
+	  $(TB_SELFTEST)/sdram_selftest/Vsdram_selftest +case=$$name $${want:++expect=$$want} | grep '^RESULT' \
+	    || echo "RESULT FAIL sdram_model_$$name no verdict"; \
+	done; \
+	for c in good cut bad_crc short_idle reset_idle; do \
+	  $(TB_SELFTEST)/link_selftest/Vlink_selftest +case=$$c +packets=$(TB_SELFTEST)/frame.sbp \
+	    +rx_packets=$(TB_SELFTEST)/rx_$$c.sbp | grep '^RESULT' || echo "RESULT FAIL link_receiver_$$c no verdict"; \
+	done; \
+	if cmp -s $(TB_SELFTEST)/rx_good.sbp $(TB_SELFTEST)/frame.sbp; then echo "RESULT PASS link_receiver_packet_file"; \
+	else echo "RESULT FAIL link_receiver_packet_file received file differs from the sent one"; fi; \
+	for c in good bad_crc bad_tag; do \
+	  $(TB_SELFTEST)/usb_selftest/Vusb_selftest +case=$$c | grep '^RESULT' || echo "RESULT FAIL usb_host_$$c no verdict"; \
+	done; \
+	for c in good long_line; do \
+	  $(TB_SELFTEST)/video_selftest/Vvideo_selftest +case=$$c +frame=$(TB_SELFTEST)/frame.sbf | grep '^RESULT' \
+	    || echo "RESULT FAIL video_source_$$c no verdict"; \
+	done; \
+	for c in good bit_flip frame_number missing_line; do \
+	  $(TB_SELFTEST)/scoreboard_selftest/Vscoreboard_selftest +case=$$c +packets=$(TB_SELFTEST)/frame.sbp \
+	    | grep '^RESULT' || echo "RESULT FAIL scoreboard_$$c no verdict"; \
+	done; \
+	} > $(TB_SELFTEST)/results.txt
+	@cat $(TB_SELFTEST)/results.txt
+	@! grep -q '^RESULT FAIL' $(TB_SELFTEST)/results.txt
+
+tb-short: tb-models tb-build refmodel
+	@$(TB_RUN) --jobs 15 $(TB_SHORT)
+
+tb-full: tb-build refmodel
+	@$(TB_RUN) --jobs 2 --wall-limit 36000 $(TB_LONG)

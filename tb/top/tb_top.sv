@@ -1,0 +1,337 @@
+`timescale 1ps/1fs
+module tb_top;
+  import tb_pkg::*;
+
+  // BOARD CLOCK AND RESET
+  real     osc_mhz = 25.0;
+  realtime osc_start = 0.0;
+  longint  osc_half_cycles = 0;
+  logic    clk_osc = 1'b0;
+  logic    rst_n = 1'b1;
+
+  always begin
+    realtime target;
+    osc_half_cycles++;
+    target = osc_start + osc_half_cycles * (1.0e6 / osc_mhz / 2.0);
+    if (target > $realtime) #(target - $realtime);
+    clk_osc = ~clk_osc;
+  end
+
+  // DEVICE PINS
+  logic        vid_clk, vid_hs, vid_vs, vid_de;
+  logic [39:0] vid_data;
+  logic [1:0]  sd_clk;
+  logic        sd_cke, sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n;
+  logic [1:0]  sd_ba;
+  logic [12:0] sd_a;
+  logic [7:0]  sd_dqm;
+  wire  [63:0] sd_dq;
+  logic        usb_clk, usb_rxf_n, usb_txe_n, usb_rd_n, usb_wr_n, usb_oe_n;
+  wire  [7:0]  usb_data;
+  logic [3:0]  lvds_data;
+  logic        lvds_clk;
+  logic [3:0]  status_led;
+
+  swingbridge_top dut (
+    .clk_osc(clk_osc), .rst_n(rst_n),
+    .vid_clk(vid_clk), .vid_data(vid_data), .vid_hs(vid_hs), .vid_vs(vid_vs), .vid_de(vid_de),
+    .sd_clk(sd_clk), .sd_cke(sd_cke), .sd_cs_n(sd_cs_n), .sd_ras_n(sd_ras_n), .sd_cas_n(sd_cas_n),
+    .sd_we_n(sd_we_n), .sd_ba(sd_ba), .sd_a(sd_a), .sd_dqm(sd_dqm), .sd_dq(sd_dq),
+    .usb_clk(usb_clk), .usb_data(usb_data), .usb_rxf_n(usb_rxf_n), .usb_txe_n(usb_txe_n),
+    .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n), .usb_oe_n(usb_oe_n),
+    .lvds_data(lvds_data), .lvds_clk(lvds_clk), .status_led(status_led));
+
+  // MODELS
+  logic in_reset = 1'b0;
+
+  video_source video (.vid_clk(vid_clk), .vid_data(vid_data), .vid_hs(vid_hs), .vid_vs(vid_vs), .vid_de(vid_de));
+
+  sdram_model sdram (
+    .sd_clk(sd_clk), .sd_cke(sd_cke), .sd_cs_n(sd_cs_n), .sd_ras_n(sd_ras_n), .sd_cas_n(sd_cas_n),
+    .sd_we_n(sd_we_n), .sd_ba(sd_ba), .sd_a(sd_a), .sd_dqm(sd_dqm), .sd_dq(sd_dq), .expect_deselect(in_reset));
+
+  usb_host host (
+    .usb_clk(usb_clk), .usb_data(usb_data), .usb_rxf_n(usb_rxf_n), .usb_txe_n(usb_txe_n),
+    .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n), .usb_oe_n(usb_oe_n), .expect_idle_strobes(in_reset));
+
+  lvds_receiver receiver (.lvds_data(lvds_data), .lvds_clk(lvds_clk));
+
+  scoreboard board ();
+
+  // PLAN INTERPRETER
+  string   scenario = "tb";
+  string   plan_path;
+  realtime timeout_us = 20000.0;
+  logic [31:0] saved_registers [int];
+
+  task automatic power_on();
+    #(1000.0);
+    rst_n = 1'b0;
+    receiver.quiet = 1'b1;
+    #(1000.0);
+    in_reset = 1'b1;
+    #(2.0e6);
+    in_reset = 1'b0;
+    if (!(sd_cs_n === 1'b1 && {sd_ras_n, sd_cas_n, sd_we_n} === 3'b111))
+      tb_error("tb", "SDRAM command pins not DESELECT at the end of the board reset");
+    rst_n = 1'b1;
+    #(1.0e6);
+    receiver.quiet = 1'b0;
+  endtask
+
+  task automatic wait_status(logic [31:0] mask, logic [31:0] value, real limit_us);
+    logic [31:0] status;
+    realtime deadline;
+    deadline = $realtime + limit_us * 1.0e6;
+    forever begin
+      host.reg_read(16'h0034, status);
+      if ((status & mask) == value) return;
+      if ($realtime > deadline) begin
+        tb_error("tb", $sformatf("STATUS %08h after %0.1f us, wanted %08h under mask %08h", status, limit_us, value, mask));
+        return;
+      end
+      #(2.0e6);
+    end
+  endtask
+
+  // Completed frames are counted as the scoreboard takes them
+  task automatic wait_frames(real limit_us);
+    realtime deadline;
+    deadline = $realtime + limit_us * 1.0e6;
+    while (board.complete_frames() < board.expected_names.size() ||
+           board.complete_frames() < board.complete_after_mark) begin
+      if ($realtime > deadline) begin
+        tb_error("tb", $sformatf("time-out after %0.1f us waiting for frames, received: %s", limit_us, board.summary()));
+        return;
+      end
+      #(1.0e6);
+      board.drain();
+    end
+  endtask
+
+  task automatic wait_link_quiet(real quiet_us, real limit_us);
+    realtime deadline;
+    deadline = $realtime + limit_us * 1.0e6;
+    while ($realtime - receiver.last_activity < quiet_us * 1.0e6) begin
+      if ($realtime > deadline) begin
+        tb_error("tb", "link still sending");
+        return;
+      end
+      #(1.0e6);
+    end
+  endtask
+
+  task automatic soft_reset(logic [4:0] bits);
+    if (bits[3]) begin
+      receiver.quiet = 1'b1;
+      receiver.expect_reset_idle();
+    end
+    host.reg_write(16'h000C, {27'b0, bits});
+    if (bits[1]) sdram.expect_reinit();
+    board.mark_time = $realtime;
+    if (bits[3]) fork
+      begin
+        #(3.0e6);
+        receiver.quiet = 1'b0;
+      end
+    join_none
+  endtask
+
+  task automatic run_plan();
+    int file;
+    string line;
+    string command;
+    file = $fopen(plan_path, "r");
+    if (file == 0) begin
+      tb_error("tb", {"cannot read plan ", plan_path});
+      return;
+    end
+    while (!$feof(file)) begin
+      int fields;
+      line = "";
+      void'($fgets(line, file));
+      command = "";
+      fields = $sscanf(line, "%s", command);
+      if (fields < 1 || command == "" || command.substr(0, 0) == "#") continue;
+      execute(command, line);
+    end
+    $fclose(file);
+  endtask
+
+  task automatic execute(string command, string line);
+    string word;
+    int    a0, a1, a2;
+    real   r0, r1;
+    string s0, s1;
+    logic [31:0] value;
+    case (command)
+      "osc": begin
+        void'($sscanf(line, "%s %f", word, r0));
+        osc_mhz = r0;
+        osc_start = $realtime;
+        osc_half_cycles = 0;
+      end
+      "vid_clock": begin
+        void'($sscanf(line, "%s %f %f", word, r0, r1));
+        video.set_frequency(r0, r1);
+      end
+      "vid_stop": video.stop_clock();
+      "vid_start": video.start_clock();
+      "power_on": power_on();
+      "host_start": host.start();
+      "wait_us": begin
+        void'($sscanf(line, "%s %f", word, r0));
+        #(r0 * 1.0e6);
+      end
+      "write": begin
+        void'($sscanf(line, "%s %h %h", word, a0, a1));
+        host.reg_write(a0[15:0], a1);
+      end
+      "read_expect": begin
+        void'($sscanf(line, "%s %h %h %h", word, a0, a1, a2));
+        host.reg_read(a0[15:0], value);
+        if ((value & a2) != (a1 & a2))
+          tb_error("tb", $sformatf("register %04h reads %08h, expected %08h under mask %08h", a0, value, a1, a2));
+      end
+      "read_range": begin
+        void'($sscanf(line, "%s %h %h %h", word, a0, a1, a2));
+        host.reg_read(a0[15:0], value);
+        if (value < a1 || value > a2)
+          tb_error("tb", $sformatf("register %04h reads %0d, expected %0d to %0d", a0, value, a1, a2));
+      end
+      "read_show": begin
+        void'($sscanf(line, "%s %h %s", word, a0, s0));
+        host.reg_read(a0[15:0], value);
+        $display("TB REGISTER %s %04h = %08h (%0d)", s0, a0, value, value);
+      end
+      "read_unmapped": begin
+        logic [7:0] status;
+        void'($sscanf(line, "%s %h", word, a0));
+        host.reg_read_status(a0[15:0], value, status);
+        if (status != 8'h01 || value != 32'h0)
+          tb_error("tb", $sformatf("unmapped %04h answers status %02h data %08h", a0, status, value));
+      end
+      "save": begin
+        void'($sscanf(line, "%s %h", word, a0));
+        host.reg_read(a0[15:0], value);
+        saved_registers[a0] = value;
+      end
+      "compare_saved": begin
+        foreach (saved_registers[address]) begin
+          host.reg_read(address[15:0], value);
+          if (value != saved_registers[address])
+            tb_error("tb", $sformatf("register %04h changed from %08h to %08h", address, saved_registers[address], value));
+        end
+      end
+      "wait_status": begin
+        void'($sscanf(line, "%s %h %h %f", word, a0, a1, r0));
+        wait_status(a0, a1, r0);
+      end
+      "soft_reset": begin
+        void'($sscanf(line, "%s %h", word, a0));
+        soft_reset(a0[4:0]);
+      end
+      "host_partial": begin
+        void'($sscanf(line, "%s %d %h %h %d", word, a0, a1, value, a2));
+        host.send_partial(1'b1, a1[15:0], value, a0, a2 != 0);
+      end
+      "usb_cycles": begin
+        void'($sscanf(line, "%s %d", word, a0));
+        host.wait_cycles(a0);
+      end
+      "usb_gaps": begin
+        void'($sscanf(line, "%s %d %d", word, a0, a1));
+        host.rx_gap_permille = a0;
+        host.tx_gap_permille = a1;
+      end
+      "candidate": begin
+        void'($sscanf(line, "%s %s %s", word, s0, s1));
+        void'(board.add_candidate(s0, s1));
+      end
+      "expect": begin
+        void'($sscanf(line, "%s %s %d", word, s0, a0));
+        board.expect_frame(s0, a0);
+      end
+      "forbid": begin
+        void'($sscanf(line, "%s %s", word, s0));
+        board.forbidden.push_back(s0);
+      end
+      "wait_mid_packet": begin
+        void'($sscanf(line, "%s %d", word, a0));
+        while (!(receiver.packets_good >= a0 && receiver.in_packet && receiver.packet_words.size() >= 16)) #(10.0e3);
+      end
+      "allow_partial": board.allow_partial = 1'b1;
+      "complete_after_mark": begin
+        void'($sscanf(line, "%s %d", word, a0));
+        board.complete_after_mark = a0;
+      end
+      "mark": board.mark_time = $realtime;
+      "frame": begin
+        video_frame_t frame;
+        int stuck;
+        frame = video.default_frame();
+        void'($sscanf(line, "%s %s %d %d %d %d %d %d %d %d %f %f %d %d %d %d %d %d %d %d %f", word, frame.path,
+                      frame.h_total, frame.h_active, frame.h_sync, frame.h_back, frame.v_total, frame.v_active,
+                      frame.v_sync, frame.v_back, frame.mhz, frame.ppm, frame.extra_lines, frame.short_line,
+                      frame.short_clocks, frame.long_line, frame.long_clocks, stuck, frame.stop_line,
+                      frame.stop_clock_index, frame.stop_us));
+        frame.stuck_vs = (stuck != 0);
+        video.queue_frame(frame);
+      end
+      "video_start": fork video.run(); join_none
+      "wait_source": begin
+        void'($sscanf(line, "%s %d %d", word, a0, a1));
+        wait_source(a0, a1);
+      end
+      "wait_source_done": while (!video.finished) #(1.0e6);
+      "wait_frames": begin
+        void'($sscanf(line, "%s %f", word, r0));
+        wait_frames(r0);
+      end
+      "wait_link_quiet": begin
+        void'($sscanf(line, "%s %f %f", word, r0, r1));
+        wait_link_quiet(r0, r1);
+      end
+      default: tb_error("tb", {"unknown plan command: ", line});
+    endcase
+  endtask
+
+  task automatic wait_source(int frame, int line);
+    while (video.frame_index < frame || (video.frame_index == frame && video.line_index < line)) begin
+      if (video.finished) begin
+        tb_error("tb", $sformatf("source finished before frame %0d line %0d", frame, line));
+        return;
+      end
+      @(posedge vid_clk or posedge clk_osc);
+    end
+  endtask
+
+  initial begin
+    void'($value$plusargs("scenario=%s", scenario));
+    if (!$value$plusargs("plan=%s", plan_path)) begin
+      $display("TB RESULT FAIL %s no plan given", scenario);
+      $finish;
+    end
+    void'($value$plusargs("timeout_us=%f", timeout_us));
+    fork
+      begin
+        #(timeout_us * 1.0e6);
+        tb_error("tb", $sformatf("scenario time-out at %0.1f us, received: %s", timeout_us, board.summary()));
+        finish();
+      end
+    join_none
+    run_plan();
+    finish();
+  end
+
+  task automatic finish();
+    board.final_check();
+    $display("TB SUMMARY %s frames: %s", scenario, board.summary());
+    $display("TB SUMMARY %s link packets good %0d cut %0d bad %0d, errors %0d, %0.1f us simulated", scenario,
+             receiver.packets_good, receiver.packets_cut, receiver.packets_bad, error_count, $realtime / 1.0e6);
+    if (error_count == 0) $display("TB RESULT PASS %s", scenario);
+    else $display("TB RESULT FAIL %s %s", scenario, first_error);
+    $finish;
+  endtask
+
+endmodule

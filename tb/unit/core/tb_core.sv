@@ -1,0 +1,205 @@
+// Frame files through the readout ports of dsc_core to the link FIFO port.
+module tb_core;
+  import dsc_pkg::*;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #5 clk = ~clk;
+
+  // SETTINGS
+  int    width, height, slice_height, bpp, chroma, rc, frames, seed;
+  int    gap_permille, full_permille, abort_at, timeout;
+  string frame_base, out_path;
+
+  // DUT
+  logic [3:0]       rd_valid = '0;
+  logic [3:0][21:0] rd_data = '0;
+  logic [3:0]       rd_pop;
+  logic             desc_req = 1'b0;
+  desc_t            desc = '0;
+  logic             desc_ack, frame_done;
+  logic             abort = 1'b0;
+  logic             lf_wr, lf_sop, lf_eop, lf_drop;
+  logic             lf_full = 1'b0;
+  logic [63:0]      lf_data;
+  logic [3:0][15:0] bal_peak, ebuf_peak;
+  logic             fault_request_short, fault_ebuf_overflow, busy;
+  logic [63:0]      probes;
+
+  dsc_core u_dut (
+    .clk (clk), .rst_n (rst_n),
+    .rd_valid (rd_valid), .rd_data (rd_data), .rd_pop (rd_pop),
+    .desc_req (desc_req), .desc (desc), .desc_ack (desc_ack), .frame_done (frame_done),
+    .abort (abort),
+    .lf_wr (lf_wr), .lf_data (lf_data), .lf_sop (lf_sop), .lf_eop (lf_eop), .lf_drop (lf_drop),
+    .lf_full (lf_full),
+    .bal_peak (bal_peak), .ebuf_peak (ebuf_peak), .peak_clear (1'b0),
+    .fault_request_short (fault_request_short), .fault_ebuf_overflow (fault_ebuf_overflow),
+    .busy (busy), .probes (probes)
+  );
+
+  // READOUT FIFOS
+  logic [21:0] fifo [4][$];
+  int          pixels_popped = 0;
+
+  always @(posedge clk) begin
+    for (int s = 0; s < 4; s++)
+      if (rd_pop[s]) begin
+        if (!rd_valid[s]) $display("pop of an empty readout FIFO %0d", s);
+        else void'(fifo[s].pop_front());
+      end
+    if (rd_pop == 4'hF && rd_valid == 4'hF) pixels_popped++;
+  end
+
+  always @(negedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      rd_valid[s] = fifo[s].size() != 0 && $urandom_range(999) >= gap_permille;
+      rd_data[s]  = (fifo[s].size() != 0) ? fifo[s][0] : 22'd0;
+    end
+    lf_full = $urandom_range(999) < full_permille;
+  end
+
+  // LINK FIFO SIDE
+  // Whole packets are written out; a packet cut with drop is counted and skipped.
+  int          out_fd;
+  logic [63:0] packet [$];
+  int          drops = 0;
+  int          errors = 0;
+  int          faults = 0;
+  int          done_count = 0;
+  logic        last_was_frame_end = 1'b0;
+  logic [15:0] last_frame_number = '0;
+
+  always @(posedge clk) begin
+    if (lf_wr) begin
+      if (lf_sop != (packet.size() == 0)) begin
+        if (errors < 5) $display("sop %b at packet word %0d", lf_sop, packet.size());
+        errors++;
+      end
+      packet.push_back(lf_data);
+      last_was_frame_end = 1'b0;
+      if (lf_eop) begin
+        if (lf_drop) begin
+          drops++;
+        end else begin
+          foreach (packet[i]) $fdisplay(out_fd, "%016h", packet[i]);
+          last_was_frame_end = packet[0][35];
+          last_frame_number  = packet[0][63:48];
+        end
+        packet.delete();
+      end
+    end
+    if (frame_done) begin
+      done_count++;
+      if (!last_was_frame_end || packet.size() != 0) begin
+        $display("frame_done before the last packet of the frame was written");
+        errors++;
+      end
+    end
+    if (rst_n && (fault_request_short || fault_ebuf_overflow)) faults++;
+  end
+
+  // FRAME SOURCE
+  task automatic load_frame(input int n);
+    int    fd, w, h, pixel;
+    string magic;
+    fd = $fopen($sformatf("%s%0d.sbf", frame_base, n), "r");
+    if (fd == 0 || $fscanf(fd, "%s %d %d\n", magic, w, h) != 3) begin
+      $display("cannot read frame %0d", n);
+      errors++;
+      return;
+    end
+    for (int y = 0; y < h; y++)
+      for (int x = 0; x < w; x++) begin
+        int s, col;
+        void'($fscanf(fd, "%h\n", pixel));
+        s   = x / (w / 4);
+        col = x % (w / 4);
+        fifo[s].push_back({y == 0 && col == 0, col == 0, 20'(pixel)});
+      end
+    $fclose(fd);
+  endtask
+
+  task automatic send_descriptor(input int n);
+    desc              = '0;
+    desc.frame_number = 16'(n);
+    desc.width        = 12'(width);
+    desc.height       = 12'(height);
+    desc.slice_height = 12'(slice_height);
+    desc.chroma       = chroma[0];
+    desc.bpp          = 4'(bpp);
+    desc.rc_set       = 2'(rc);
+    desc_req          = 1'b1;
+    while (!desc_ack) @(negedge clk);
+    desc_req = 1'b0;
+  endtask
+
+  int cycles = 0;
+  always @(posedge clk) cycles++;
+
+  initial begin
+    if (!$value$plusargs("width=%d", width)) width = 384;
+    if (!$value$plusargs("height=%d", height)) height = 8;
+    if (!$value$plusargs("slice_height=%d", slice_height)) slice_height = height;
+    if (!$value$plusargs("bpp=%d", bpp)) bpp = 8;
+    if (!$value$plusargs("chroma=%d", chroma)) chroma = 0;
+    if (!$value$plusargs("rc=%d", rc)) rc = 0;
+    if (!$value$plusargs("frames=%d", frames)) frames = 1;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("gap_permille=%d", gap_permille)) gap_permille = 200;
+    if (!$value$plusargs("full_permille=%d", full_permille)) full_permille = 300;
+    if (!$value$plusargs("abort_at=%d", abort_at)) abort_at = -1;
+    if (!$value$plusargs("timeout=%d", timeout)) timeout = 4000000;
+    if (!$value$plusargs("frame=%s", frame_base)) frame_base = "frame";
+    if (!$value$plusargs("out=%s", out_path)) out_path = "out.sbp";
+    void'($urandom(seed));
+
+    out_fd = $fopen(out_path, "w");
+    $fdisplay(out_fd, "SBP1");
+
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+
+    for (int f = 0; f < frames; f++) begin
+      int done_before;
+      done_before = done_count;
+      load_frame(f);
+      send_descriptor(f);
+
+      // Frame 0 is cut after abort_at pixels when asked. Up to 40 of its
+      // words stay in each readout FIFO, so the core must drop them.
+      if (f == 0 && abort_at >= 0) begin
+        while (pixels_popped < abort_at && cycles < timeout) @(negedge clk);
+        abort = 1'b1;
+        @(negedge clk) abort = 1'b0;
+        for (int s = 0; s < 4; s++) begin
+          int keep;
+          keep = $urandom_range(40);
+          while (fifo[s].size() > keep) void'(fifo[s].pop_back());
+        end
+        repeat (300) @(negedge clk);
+        if (done_count != done_before) begin
+          $display("frame_done reported for a cut frame");
+          errors++;
+        end
+        pixels_popped = 0;
+        continue;
+      end
+
+      while (done_count == done_before && cycles < timeout) @(negedge clk);
+      pixels_popped = 0;
+    end
+
+    repeat (20) @(negedge clk);
+    $fclose(out_fd);
+    $display("cycles %0d errors %0d faults %0d frame_done %0d drops %0d busy %b",
+             cycles, errors, faults, done_count, drops, busy);
+    for (int s = 0; s < 4; s++)
+      $display("slice %0d bal_peak %0d ebuf_peak %0d", s, bal_peak[s], ebuf_peak[s]);
+    if (cycles >= timeout) $display("timeout");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,379 @@
+// Link transmitter testbench: lanes deserialized back to packets and checked.
+`timescale 1ps / 1ps
+
+module tb_link;
+
+  // CLOCKS AND RESETS
+  logic clk_core = 1'b0;
+  logic clk_link = 1'b0;
+  logic clk_link_e = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_link_n = 1'b0;
+  logic link_gear_rst = 1'b1;
+
+  always #9091 clk_core = !clk_core;              // 55 MHz
+  always #1667 clk_link_e = !clk_link_e;          // 300 MHz
+  always @(posedge clk_link_e) clk_link <= !clk_link;
+
+  // DUT
+  logic        lf_wr = 1'b0;
+  logic [63:0] lf_data = '0;
+  logic        lf_sop = 1'b0, lf_eop = 1'b0, lf_drop = 1'b0;
+  logic        lf_full;
+  logic [3:0]  lvds_data;
+  logic        lvds_clk;
+  logic        link_idle, link_fault_overflow, link_sending;
+
+  link_tx dut (.*);
+
+  // BAD-INPUT SWITCH
+  // +break_crc makes the receiver expect a wrong CRC, to show the check fails.
+  bit break_crc;
+  initial break_crc = $test$plusargs("break_crc");
+
+  // RECEIVER
+  // Each lane is sampled in the middle of its four bit times per link clock.
+  logic [15:0] stream[$];
+  int          clock_errors = 0;
+  bit          recording = 0;
+
+  always @(posedge clk_link) begin
+    logic [3:0] lane_bits[5];
+    for (int t = 3; t >= 0; t--) begin
+      #(t == 3 ? 834 : 1667);
+      for (int l = 0; l < 4; l++) lane_bits[l][t] = lvds_data[l];
+      lane_bits[4][t] = lvds_clk;
+    end
+    if (recording) begin
+      if (lane_bits[4] !== 4'b1100) clock_errors++;
+      stream.push_back({lane_bits[3], lane_bits[2], lane_bits[1], lane_bits[0]});
+    end
+  end
+
+  // CRC-32 MODEL
+  function automatic logic [31:0] crc_step(input logic [31:0] crc, input logic [15:0] data);
+    for (int i = 15; i >= 0; i--) begin
+      if (crc[31] ^ data[i]) crc = {crc[30:0], 1'b0} ^ 32'h04C11DB7;
+      else                   crc = {crc[30:0], 1'b0};
+    end
+    return crc;
+  endfunction
+
+  // PACKETS
+  typedef logic [63:0] packet_t[$];
+
+  function automatic packet_t make_packet(input int line, input int chunk_bytes);
+    packet_t p;
+    p.push_back({16'h0042, 12'(line), 4'b0000, 12'd384, 12'd8, 8'hD5});
+    p.push_back({12'd8, 12'(chunk_bytes), 1'b0, 4'd8, 2'd0, 33'd0});
+    for (int i = 0; i < chunk_bytes / 2; i++) p.push_back({$urandom, $urandom});
+    return p;
+  endfunction
+
+  task automatic put_word(input logic [63:0] data, input bit sop, input bit eop, input bit drop);
+    @(negedge clk_core);
+    while (lf_full) begin
+      lf_wr = 1'b0;
+      @(negedge clk_core);
+    end
+    lf_wr   = 1'b1;
+    lf_data = data;
+    lf_sop  = sop;
+    lf_eop  = eop;
+    lf_drop = drop;
+  endtask
+
+  task automatic put_end();
+    @(negedge clk_core);
+    lf_wr = 1'b0;
+  endtask
+
+  task automatic send_packet(input packet_t p, input bit drop);
+    for (int i = 0; i < p.size(); i++)
+      put_word(p[i], i == 0, i == p.size() - 1, drop && i == p.size() - 1);
+    put_end();
+  endtask
+
+  // STREAM CHECK
+  // Splits the recorded words into idle runs and packets. A packet is read with
+  // the length from its header, and the two words after it are its CRC.
+  typedef struct {
+    packet_t words;
+    bit      crc_good;
+    int      idle_before;
+  } received_t;
+
+  received_t received[$];
+  int        stream_errors;
+  string     stream_note;
+
+  function automatic void parse_stream(input int start);
+    int idle_run = 0;
+    logic [15:0] last_idle = 16'h0000;
+    bit have_idle = 0;
+    int i = start;
+    received.delete();
+    stream_errors = 0;
+    stream_note = "";
+    while (i < stream.size()) begin
+      logic [15:0] w = stream[i];
+      if (w == 16'hFFFF || w == 16'h0000) begin
+        if (have_idle && w == last_idle) begin
+          stream_errors++;
+          stream_note = $sformatf("idle not alternating at word %0d", i);
+        end
+        last_idle = w;
+        have_idle = 1;
+        idle_run++;
+        i++;
+      end else if (w == 16'h1111 && i + 10 < stream.size() && stream[i+1] == 16'hBBBB) begin
+        received_t r;
+        logic [31:0] crc = '1;
+        int words;
+        if (last_idle != 16'h0000) begin
+          stream_errors++;
+          stream_note = $sformatf("packet at word %0d not after 0x0000", i);
+        end
+        i += 2;
+        for (int k = 0; k < 2; k++) begin
+          r.words.push_back({stream[i], stream[i+1], stream[i+2], stream[i+3]});
+          i += 4;
+        end
+        words = int'(r.words[1][51:40]) / 2;
+        for (int k = 0; k < words && i + 3 < stream.size(); k++) begin
+          r.words.push_back({stream[i], stream[i+1], stream[i+2], stream[i+3]});
+          i += 4;
+        end
+        foreach (r.words[k])
+          for (int h = 3; h >= 0; h--) crc = crc_step(crc, r.words[k][16*h +: 16]);
+        if (break_crc) crc = crc ^ 32'h1;
+        r.crc_good = i + 1 < stream.size() && {stream[i], stream[i+1]} == ~crc;
+        r.idle_before = idle_run;
+        received.push_back(r);
+        i += 2;
+        idle_run = 0;
+        have_idle = 0;
+        last_idle = 16'h0000;
+      end else begin
+        stream_errors++;
+        stream_note = $sformatf("unexpected word %h at %0d", w, i);
+        i++;
+      end
+    end
+  endfunction
+
+  // RESULTS
+  int failures = 0;
+
+  task automatic result(input string name, input bit pass, input string why);
+    if (pass) $display("RESULT PASS %s", name);
+    else begin
+      $display("RESULT FAIL %s %s", name, why);
+      failures++;
+    end
+  endtask
+
+  function automatic string compare(input packet_t sent[$], input int first_idle);
+    if (stream_errors != 0) return stream_note;
+    if (received.size() != sent.size())
+      return $sformatf("%0d packets received, %0d expected", received.size(), sent.size());
+    foreach (sent[p]) begin
+      if (received[p].words != sent[p]) return $sformatf("packet %0d words differ", p);
+      if (!received[p].crc_good) return $sformatf("packet %0d bad CRC", p);
+      if (received[p].idle_before < (p == 0 ? first_idle : 4))
+        return $sformatf("packet %0d after only %0d idle words", p, received[p].idle_before);
+    end
+    return "";
+  endfunction
+
+  task automatic wait_link_quiet();
+    int quiet = 0;
+    while (quiet < 40) begin
+      @(posedge clk_core);
+      quiet = (link_idle && !link_sending) ? quiet + 1 : 0;
+    end
+    repeat (40) @(posedge clk_link);
+  endtask
+
+  // Checks the words after the last sync against the sent packet up to the cut,
+  // then the two closing words and the idle words after them.
+  function automatic string check_cut(input packet_t sent, input int start);
+    int i = -1;
+    int n = 0;
+    logic [15:0] body[$];
+    logic [31:0] crc = '1;
+    for (int k = start; k + 1 < stream.size(); k++)
+      if (stream[k] == 16'h1111 && stream[k+1] == 16'hBBBB) i = k + 2;
+    if (i < 0) return "no packet start seen";
+    foreach (sent[w]) for (int h = 3; h >= 0; h--) body.push_back(sent[w][16*h +: 16]);
+    while (n < body.size() && i + n < stream.size() && stream[i+n] == body[n]) begin
+      crc = crc_step(crc, body[n]);
+      n++;
+    end
+    if (n == 0 || n == body.size()) return $sformatf("cut not seen (%0d words matched)", n);
+    if (i + n + 6 > stream.size()) return "stream ends after the cut";
+    if ($test$plusargs("dump_cut"))
+      for (int k = -3; k < 8; k++) $display("cut %0d: %h %s", k, stream[i+n+k], (n + k < body.size() && n + k >= 0) ? $sformatf("(sent %h)", body[n+k]) : "");
+    if ({stream[i+n], stream[i+n+1]} != crc)
+      return $sformatf("closing words %h %h, expected %h", stream[i+n], stream[i+n+1], crc);
+    for (int k = 2; k < 6; k++)
+      if (stream[i+n+k] != 16'hFFFF && stream[i+n+k] != 16'h0000)
+        return $sformatf("word %h after the closing CRC", stream[i+n+k]);
+    return "";
+  endfunction
+
+  // SEQUENCE
+  initial begin
+    packet_t sent[$];
+    packet_t big;
+    string why;
+    int mark;
+    int fault_seen;
+
+    repeat (4) @(posedge clk_link);
+    link_gear_rst = 1'b0;
+    repeat (3) @(posedge clk_link);
+    rst_link_n = 1'b1;
+    rst_core_n = 1'b1;
+    recording  = 1'b1;
+    repeat (20) @(posedge clk_core);
+
+    // several packets, first one after power-on
+    sent.delete();
+    sent.push_back(make_packet(0, 8));
+    sent.push_back(make_packet(1, 2));
+    sent.push_back(make_packet(2, 96));
+    sent.push_back(make_packet(3, 16));
+    foreach (sent[p]) send_packet(sent[p], 0);
+    wait_link_quiet();
+    parse_stream(0);
+    why = compare(sent, 64);
+    result("link_packets_crc", why == "" && clock_errors == 0,
+           why != "" ? why : $sformatf("%0d clock lane errors", clock_errors));
+
+    // three full 8 bpp lines back to back: the FIFO holds two, lf_full holds the third
+    mark = stream.size();
+    sent.delete();
+    for (int p = 0; p < 3; p++) sent.push_back(make_packet(10 + p, 960));
+    fault_seen = 0;
+    fork
+      foreach (sent[p]) send_packet(sent[p], 0);
+      begin
+        repeat (6000) begin
+          @(posedge clk_core);
+          if (link_fault_overflow) fault_seen++;
+        end
+      end
+    join
+    wait_link_quiet();
+    parse_stream(mark);
+    why = compare(sent, 4);
+    result("link_full_lines", why == "" && fault_seen == 0,
+           why != "" ? why : "overflow fault without an overflow");
+
+    // store and forward: no packet leaves before its eop word is written
+    mark = stream.size();
+    big = make_packet(20, 96);
+    for (int i = 0; i + 1 < big.size(); i++) put_word(big[i], i == 0, 1'b0, 1'b0);
+    put_end();
+    repeat (600) @(posedge clk_core);
+    parse_stream(mark);
+    why = received.size() == 0 ? "" : "packet sent before its eop";
+    put_word(big[big.size()-1], 1'b0, 1'b1, 1'b0);
+    put_end();
+    wait_link_quiet();
+    parse_stream(mark);
+    if (why == "") begin
+      sent.delete();
+      sent.push_back(big);
+      why = compare(sent, 4);
+    end
+    result("link_store_forward", why == "", why);
+
+    // a dropped packet is never sent, the one after it is
+    mark = stream.size();
+    sent.delete();
+    send_packet(make_packet(30, 16), 1);
+    sent.push_back(make_packet(31, 8));
+    send_packet(sent[0], 0);
+    wait_link_quiet();
+    parse_stream(mark);
+    why = compare(sent, 4);
+    result("link_drop", why == "", why);
+
+    // writing while full is flagged
+    begin
+      int count = 0;
+      @(negedge clk_core);
+      force dut.lf_full = 1'b1;
+      lf_wr = 1'b1;
+      @(negedge clk_core);
+      lf_wr = 1'b0;
+      release dut.lf_full;
+      repeat (3) begin
+        @(posedge clk_core);
+        if (link_fault_overflow) count++;
+      end
+      result("link_overflow_flag", count == 1, $sformatf("%0d fault pulses", count));
+    end
+
+    // core reset in the middle of a packet
+    mark = stream.size();
+    big = make_packet(40, 960);
+    send_packet(big, 0);
+    wait (link_sending);
+    repeat (150) @(posedge clk_core);
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (10) @(posedge clk_core);
+    rst_core_n = 1'b1;
+    wait_link_quiet();
+    why = check_cut(big, mark);
+    if (why == "") begin
+      // the link carries on with the next packet
+      mark = stream.size();
+      sent.delete();
+      sent.push_back(make_packet(41, 8));
+      send_packet(sent[0], 0);
+      wait_link_quiet();
+      parse_stream(mark);
+      why = compare(sent, 0);
+    end
+    result("link_core_reset_cut", why == "", why);
+
+    // link reset in the middle of a packet: closed, then 64 idle words at least
+    mark = stream.size();
+    big = make_packet(50, 960);
+    sent.delete();
+    sent.push_back(make_packet(51, 8));
+    send_packet(big, 0);
+    wait (link_sending);
+    repeat (150) @(posedge clk_core);
+    @(negedge clk_link);
+    rst_link_n = 1'b0;
+    repeat (20) @(posedge clk_link);
+    rst_link_n = 1'b1;
+    why = "";
+    begin
+      int reset_end = stream.size();
+      send_packet(sent[0], 0);
+      wait_link_quiet();
+      why = check_cut(big, mark);
+      if (why == "") begin
+        parse_stream(reset_end);
+        why = compare(sent, 64);
+      end
+    end
+    result("link_link_reset_cut", why == "", why);
+
+    if (failures != 0) $fatal(1, "%0d link cases failed", failures);
+    $finish;
+  end
+
+  initial begin
+    #5ms;
+    $display("RESULT FAIL link_timeout simulation did not finish");
+    $fatal(1, "time-out");
+  end
+
+endmodule
