@@ -32,3 +32,90 @@ unit-lib-selftest:
 	elif grep -q '^RESULT FAIL fifo_write_reset' $(FLOW_DIR)/unit/mutant.log; then \
 	  echo "RESULT PASS fifo_selftest"; \
 	else echo "RESULT FAIL fifo_selftest no failure reported"; exit 1; fi
+
+# SOURCES
+# Packages first, then every other RTL file.
+FLOW_PKGS := rtl/pkg/dsc_pkg.sv $(filter-out rtl/pkg/%,$(sort $(wildcard rtl/*/*_pkg.sv)))
+FLOW_RTL  := $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*/*.sv)))
+FLOW_TOP  := swingbridge_top
+
+.PHONY: lint synth pnr pnr-diag pack ooc
+
+# LINT
+lint:
+	@mkdir -p $(FLOW_DIR)
+	@status=0; for view in technology simulation; do \
+	  define=$$( [ $$view = simulation ] && echo -DSIMULATION ); \
+	  if verilator --lint-only -Wall --timing $$define flow/lint.vlt $(FLOW_PKGS) $(FLOW_RTL) \
+	       --top-module $(FLOW_TOP) > $(FLOW_DIR)/lint_$$view.log 2>&1; then \
+	    echo "RESULT PASS lint_$$view"; \
+	  else \
+	    echo "RESULT FAIL lint_$$view $$(grep -c '^%' $(FLOW_DIR)/lint_$$view.log) messages, see $(FLOW_DIR)/lint_$$view.log"; \
+	    status=1; \
+	  fi; \
+	done; exit $$status
+
+# SYNTHESIS
+$(FLOW_DIR)/$(FLOW_TOP).json: $(FLOW_PKGS) $(FLOW_RTL) flow/synth.tcl
+	@mkdir -p $(FLOW_DIR)
+	TMPDIR=/tmp FLOW_FILES="$(FLOW_PKGS) $(FLOW_RTL)" FLOW_TOP=$(FLOW_TOP) FLOW_JSON=$@.tmp \
+	  yosys -q -l $(FLOW_DIR)/synth.log -c flow/synth.tcl > /dev/null
+	mv $@.tmp $@
+
+synth:
+	@rm -f $(FLOW_DIR)/$(FLOW_TOP).json.tmp
+	@$(MAKE) --no-print-directory $(FLOW_DIR)/$(FLOW_TOP).json > $(FLOW_DIR)/synth.make.log 2>&1 \
+	  || { echo "RESULT FAIL synth yosys failed, see $(FLOW_DIR)/synth.log"; exit 1; }
+	@python3 flow/synth_report.py $(FLOW_DIR)/synth.log
+
+# PIN CHECK
+FLOW_IODB := /usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json
+PINCHECK   = python3 flow/pincheck.py --top rtl/top/swingbridge_top.sv --iodb $(FLOW_IODB)
+
+.PHONY: pincheck pincheck-selftest
+
+pincheck:
+	@$(PINCHECK) --lpf constraints/swingbridge.lpf | grep '^RESULT\|^error'; exit $${PIPESTATUS[0]}
+
+# Each broken copy of the LPF must be refused.
+pincheck-selftest:
+	@mkdir -p $(FLOW_DIR)/pincheck
+	@lpf=constraints/swingbridge.lpf; dir=$(FLOW_DIR)/pincheck; status=0; \
+	sed 's/SITE "F4"/SITE "E3"/' $$lpf > $$dir/lvds_on_complement.lpf; \
+	sed 's/"vid_clk" SITE "B12"/"vid_clk" SITE "C9"/; s/"vid_data\[0\]" SITE "C9"/"vid_data[0]" SITE "B12"/' $$lpf > $$dir/clock_off_pclk.lpf; \
+	sed 's/PORT "rst_n" IO_TYPE=LVCMOS25/PORT "rst_n" IO_TYPE=LVCMOS33/' $$lpf > $$dir/wrong_vccio.lpf; \
+	sed '/COMP "sd_cke"/d' $$lpf > $$dir/port_not_located.lpf; \
+	sed '/^SYSCONFIG/d' $$lpf > $$dir/config_pins_kept.lpf; \
+	for bad in lvds_on_complement clock_off_pclk wrong_vccio port_not_located config_pins_kept; do \
+	  if cmp -s $$lpf $$dir/$$bad.lpf; then echo "RESULT FAIL pincheck_refuses_$$bad mutation did not apply"; status=1; \
+	  elif $(PINCHECK) --lpf $$dir/$$bad.lpf > $$dir/$$bad.log 2>&1; then echo "RESULT FAIL pincheck_refuses_$$bad accepted"; status=1; \
+	  else echo "RESULT PASS pincheck_refuses_$$bad $$(grep -m1 '^error' $$dir/$$bad.log)"; fi; \
+	done; exit $$status
+
+# PLACE AND ROUTE
+FLOW_SEED ?= 1
+FLOW_PNR   = nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf constraints/swingbridge.lpf \
+             --placer static --seed $(FLOW_SEED) --json $(FLOW_DIR)/$(FLOW_TOP).json
+
+pnr: synth
+	@$(FLOW_PNR) --textcfg $(FLOW_DIR)/$(FLOW_TOP).config --report $(FLOW_DIR)/pnr_report.json \
+	  --write $(FLOW_DIR)/routed.json --placed-svg $(FLOW_DIR)/placed.svg -l $(FLOW_DIR)/pnr.log \
+	  > /dev/null 2>&1 || { echo "RESULT FAIL pnr nextpnr failed, see $(FLOW_DIR)/pnr.log"; exit 1; }
+	@python3 flow/pnr_report.py --report $(FLOW_DIR)/pnr_report.json --log $(FLOW_DIR)/pnr.log \
+	  --routed $(FLOW_DIR)/routed.json
+
+# One diagnostic run that routes through timing failures; its record must say so.
+pnr-diag: synth
+	@$(FLOW_PNR) --timing-allow-fail --textcfg $(FLOW_DIR)/$(FLOW_TOP).config \
+	  --report $(FLOW_DIR)/pnr_report.json --write $(FLOW_DIR)/routed.json \
+	  --placed-svg $(FLOW_DIR)/placed.svg -l $(FLOW_DIR)/pnr.log \
+	  > /dev/null 2>&1 || { echo "RESULT FAIL pnr-diag nextpnr failed, see $(FLOW_DIR)/pnr.log"; exit 1; }
+	@python3 flow/pnr_report.py --name pnr_diag --report $(FLOW_DIR)/pnr_report.json \
+	  --log $(FLOW_DIR)/pnr.log --routed $(FLOW_DIR)/routed.json || true
+
+# BITSTREAM
+pack:
+	@test -f $(FLOW_DIR)/$(FLOW_TOP).config || { echo "RESULT FAIL pack no routed design, run pnr first"; exit 1; }
+	@ecppack --compress $(FLOW_DIR)/$(FLOW_TOP).config $(FLOW_DIR)/$(FLOW_TOP).bit > $(FLOW_DIR)/pack.log 2>&1 \
+	  && echo "RESULT PASS pack $(FLOW_DIR)/$(FLOW_TOP).bit" \
+	  || { echo "RESULT FAIL pack ecppack failed, see $(FLOW_DIR)/pack.log"; exit 1; }

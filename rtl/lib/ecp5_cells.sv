@@ -2,6 +2,7 @@
 // synth_ecp5 replaces them with its own cell library.
 `ifndef SIMULATION
 /* verilator lint_off UNUSEDSIGNAL */
+/* verilator lint_off UNUSEDPARAM */
 /* verilator lint_off UNDRIVEN */
 /* verilator lint_off DECLFILENAME */
 /* verilator lint_off MULTITOP */
@@ -71,5 +72,6 @@ endmodule
 /* verilator lint_on MULTITOP */
 /* verilator lint_on DECLFILENAME */
 /* verilator lint_on UNDRIVEN */
+/* verilator lint_on UNUSEDPARAM */
 /* verilator lint_on UNUSEDSIGNAL */
 `endif

@@ -13,15 +13,15 @@ module ram_dp2c #(
   output logic [WIDTH-1:0]         rd_data
 );
 
-  (* ram_style = "block" *) logic [WIDTH-1:0] mem [DEPTH];
+  (* ram_style = "block" *) logic [WIDTH-1:0] block_mem [DEPTH];
 
   always_ff @(posedge wr_clk) begin
-    if (wr_en) mem[wr_addr] <= wr_data;
+    if (wr_en) block_mem[wr_addr] <= wr_data;
   end
 
   // The read of a word written in the same moment from the other clock is undefined.
   always_ff @(posedge rd_clk) begin
-    if (rd_en) rd_data <= mem[rd_addr];
+    if (rd_en) rd_data <= block_mem[rd_addr];
   end
 
 endmodule

@@ -18,18 +18,18 @@ module ram_sdp #(
   // (about one LUT and two flops per data bit). READ_OLD = 0 drops that logic.
   generate
     if (READ_OLD) begin : g_read_old
-      (* ram_style = "block" *) logic [WIDTH-1:0] mem [DEPTH];
+      (* ram_style = "block" *) logic [WIDTH-1:0] block_mem [DEPTH];
 
       always_ff @(posedge clk) begin
-        if (wr_en) mem[wr_addr] <= wr_data;
-        if (rd_en) rd_data <= mem[rd_addr];
+        if (wr_en) block_mem[wr_addr] <= wr_data;
+        if (rd_en) rd_data <= block_mem[rd_addr];
       end
     end else begin : g_no_check
-      (* ram_style = "block", no_rw_check *) logic [WIDTH-1:0] mem [DEPTH];
+      (* ram_style = "block", no_rw_check *) logic [WIDTH-1:0] block_mem [DEPTH];
 
       always_ff @(posedge clk) begin
-        if (wr_en) mem[wr_addr] <= wr_data;
-        if (rd_en) rd_data <= mem[rd_addr];
+        if (wr_en) block_mem[wr_addr] <= wr_data;
+        if (rd_en) rd_data <= block_mem[rd_addr];
       end
 
 `ifdef SIMULATION
