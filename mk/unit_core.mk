@@ -5,9 +5,15 @@ UNIT_CORE_RTL   := rtl/pkg/dsc_pkg.sv rtl/lib/ram_sdp.sv rtl/core/mux_fifo.sv rt
 UNIT_CORE_SIM_A := $(UNIT_CORE_DIR)/sim_a/Vtb_back_end
 UNIT_CORE_CASES := $(sort $(wildcard tests/cases/ci_*.case))
 
-.PHONY: unit-core unit-core-a
+UNIT_CORE_SIM_B := $(UNIT_CORE_DIR)/sim_b/Vtb_core
+UNIT_CORE_ALL   := $(UNIT_CORE_RTL) rtl/core/core_ctrl.sv rtl/core/slice_pair.sv rtl/core/dsc_core.sv \
+                   $(filter-out $(UNIT_CORE_RTL),$(wildcard rtl/core/enc_*.sv)) rtl/core/slice_encoder.sv
+UNIT_CORE_ABORT := tests/cases/ci_noise_422_8bpp_384x8.case tests/cases/ci_text_420_6bpp_384x8.case \
+                   tests/cases/ci_gradient_420_8bpp_3840x4_sh2.case tests/cases/ci_edges_422_6bpp_768x6_sh3.case
 
-unit-core: unit-core-a
+.PHONY: unit-core unit-core-a unit-core-b unit-core-abort
+
+unit-core: unit-core-a unit-core-b unit-core-abort
 
 $(UNIT_CORE_SIM_A): $(UNIT_CORE_RTL) tb/unit/core/tb_back_end.sv
 	@mkdir -p $(UNIT_CORE_DIR)/sim_a
@@ -19,3 +25,43 @@ $(UNIT_CORE_SIM_A): $(UNIT_CORE_RTL) tb/unit/core/tb_back_end.sv
 unit-core-a: $(UNIT_CORE_SIM_A) $(MODEL_BIN)
 	python3 tb/unit/core/run_core.py a --model $(MODEL_BIN) --sim-a $(UNIT_CORE_SIM_A) \
 	  --work $(UNIT_CORE_DIR) --figures $(UNIT_CORE_DIR)/fill_a.txt $(UNIT_CORE_CASES)
+
+$(UNIT_CORE_SIM_B): $(UNIT_CORE_ALL) tb/unit/core/tb_core.sv
+	@mkdir -p $(UNIT_CORE_DIR)/sim_b
+	verilator --binary --timing -O2 -DSIMULATION -Wno-fatal -Wno-lint -Wno-style --assert \
+	  --Mdir $(UNIT_CORE_DIR)/sim_b --top-module tb_core -o Vtb_core \
+	  $(UNIT_CORE_ALL) tb/unit/core/tb_core.sv > $(UNIT_CORE_DIR)/sim_b.log 2>&1 \
+	  || { tail -20 $(UNIT_CORE_DIR)/sim_b.log; echo "RESULT FAIL core_b:build"; exit 1; }
+
+unit-core-b: $(UNIT_CORE_SIM_B) $(MODEL_BIN)
+	python3 tb/unit/core/run_core.py b --model $(MODEL_BIN) --sim-b $(UNIT_CORE_SIM_B) \
+	  --work $(UNIT_CORE_DIR) --figures $(UNIT_CORE_DIR)/fill_b.txt $(UNIT_CORE_CASES)
+
+unit-core-abort: $(UNIT_CORE_SIM_B) $(MODEL_BIN)
+	python3 tb/unit/core/run_core.py b-abort --model $(MODEL_BIN) --sim-b $(UNIT_CORE_SIM_B) \
+	  --work $(UNIT_CORE_DIR) $(UNIT_CORE_ABORT)
+
+# OUT-OF-CONTEXT TIMING OF THE SUBSTREAM MUX
+OOC_MUX_DIR   := $(BUILD)/ooc_mux
+OOC_MUX_RTL   := rtl/pkg/dsc_pkg.sv rtl/lib/ram_sdp.sv rtl/core/mux_fifo.sv rtl/core/mux_lane.sv \
+                 rtl/core/substream_mux.sv
+OOC_MUX_SEEDS := 1 2 3
+
+.PHONY: ooc-mux
+
+$(OOC_MUX_DIR)/substream_mux.json: $(OOC_MUX_RTL)
+	@mkdir -p $(OOC_MUX_DIR)
+	yosys -l $(OOC_MUX_DIR)/synth.log -p "read_slang $(OOC_MUX_RTL); \
+	  synth_ecp5 -nowidelut -top substream_mux -json $@" > /dev/null
+
+$(OOC_MUX_DIR)/seed%.log: $(OOC_MUX_DIR)/substream_mux.json
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 73 --seed $* \
+	  --json $< --report $(OOC_MUX_DIR)/seed$*.json --log $@ > /dev/null 2>&1
+
+ooc-mux: $(foreach s,$(OOC_MUX_SEEDS),$(OOC_MUX_DIR)/seed$(s).log)
+	@fail=0; for s in $(OOC_MUX_SEEDS); do \
+	  f=$$(grep "Max frequency for clock 'clk'" $(OOC_MUX_DIR)/seed$$s.log | tail -1 | sed -n 's/.*: \([0-9.]*\) MHz.*/\1/p'); \
+	  if [ -z "$$f" ]; then echo "RESULT FAIL ooc_mux:seed$$s no timing report"; fail=1; \
+	  elif awk "BEGIN{exit !($$f >= 73)}"; then echo "RESULT PASS ooc_mux:seed$$s $$f MHz"; \
+	  else echo "RESULT FAIL ooc_mux:seed$$s $$f MHz below 73"; fail=1; fi; \
+	done; exit $$fail
