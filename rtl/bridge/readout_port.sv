@@ -19,14 +19,16 @@ module readout_port
   typedef enum logic [1:0] {IDLE, OFFERED, RUN} state_t;
 
   state_t state;
+  logic   ready_held;       // READY that came while a frame was running
 
   // desc_req falls in the cycle the flush is seen
   assign desc_req = state == OFFERED && !flush;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= IDLE;
-      desc  <= '0;
+      state      <= IDLE;
+      ready_held <= 1'b0;
+      desc       <= '0;
       ack   <= 1'b0;
       done  <= 1'b0;
       abort <= 1'b0;
@@ -34,16 +36,20 @@ module readout_port
       ack   <= 1'b0;
       done  <= 1'b0;
       abort <= 1'b0;
+      if (ready)
+        ready_held <= 1'b1;
       if (flush) begin
         if (state != IDLE)
           abort <= 1'b1;
-        state <= IDLE;
+        state      <= IDLE;
+        ready_held <= 1'b0;
       end else begin
         case (state)
           IDLE:
-            if (ready) begin
-              state <= OFFERED;
-              desc  <= ready_desc;
+            if (ready || ready_held) begin
+              state      <= OFFERED;
+              desc       <= ready_desc;
+              ready_held <= 1'b0;
             end
           OFFERED:
             if (desc_ack) begin

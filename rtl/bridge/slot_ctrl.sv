@@ -51,14 +51,16 @@ module slot_ctrl
   slot_state_t [1:0] state;
   logic [1:0][1:0]   tag;
   desc_t [1:0]       desc;
-  logic              oldest;
+  logic              oldest;           // commit order of two COMMITTED slots
+  logic              first_read;       // ACK order of two slots in readout
   logic              offered;
   logic [1:0]        cadence;
   logic [1:0]        next_tag;
   logic [31:0]       commit_count;
 
   // PENDING MESSAGES
-  logic       abort_pending, ack_pending, read_done_pending, done_pending;
+  logic       abort_pending, ack_pending, read_done_pending;
+  logic [1:0] done_pending;            // two DONE pulses can be in flight
   logic [1:0] abort_pending_tag;
 
   // TABLE VIEWS
@@ -81,7 +83,8 @@ module slot_ctrl
   assign readout_active = is_reading != '0;
 
   wire free_slot  = !is_free[0];
-  wire offer_slot = oldest;
+  wire offer_slot = is_committed == 2'b11 ? oldest : is_committed[1];
+  wire [1:0] in_readout = is_reading | is_read_done;
 
   // EVENT CHOICE
   // One event a cycle. Flushes and messages go ahead of the capture FIFO,
@@ -89,13 +92,13 @@ module slot_ctrl
   wire take_vid_flush  = vid_flush && (is_writing != '0 || abort_pending);
   wire take_core_flush = !take_vid_flush && core_flush &&
                          (is_reading != '0 || is_read_done != '0 || offered ||
-                          ack_pending || done_pending || read_done_pending);
+                          ack_pending || done_pending != '0 || read_done_pending);
   wire take_abort      = !take_vid_flush && !take_core_flush && abort_pending;
   wire take_ack        = !take_vid_flush && !take_core_flush && !take_abort && ack_pending;
   wire take_read_done  = !take_vid_flush && !take_core_flush && !take_abort && !take_ack &&
                          read_done_pending;
   wire take_done       = !take_vid_flush && !take_core_flush && !take_abort && !take_ack &&
-                         !take_read_done && done_pending;
+                         !take_read_done && done_pending != '0;
   wire event_busy      = take_vid_flush || take_core_flush || take_abort || take_ack ||
                          take_read_done || take_done;
 
@@ -116,6 +119,7 @@ module slot_ctrl
       tag               <= '0;
       desc              <= '0;
       oldest            <= 1'b0;
+      first_read        <= 1'b0;
       offered           <= 1'b0;
       cadence           <= 2'd3;
       next_tag          <= '0;
@@ -124,7 +128,7 @@ module slot_ctrl
       abort_pending_tag <= '0;
       ack_pending       <= 1'b0;
       read_done_pending <= 1'b0;
-      done_pending      <= 1'b0;
+      done_pending      <= '0;
       arm               <= 1'b0;
       arm_tag           <= '0;
       arm_frame_number  <= '0;
@@ -151,7 +155,10 @@ module slot_ctrl
       end
       if (ack)       ack_pending       <= 1'b1;
       if (read_done) read_done_pending <= 1'b1;
-      if (done)      done_pending      <= 1'b1;
+      if (done && !take_done && done_pending != 2'd3)
+        done_pending <= done_pending + 2'd1;
+      if (take_done && !done)
+        done_pending <= done_pending - 2'd1;
 
       // vid group flush
       if (take_vid_flush) begin
@@ -163,11 +170,15 @@ module slot_ctrl
       // core group flush, a frame in readout is read again whole
       if (take_core_flush) begin
         for (int k = 0; k < 2; k++)
-          if (is_reading[k] || is_read_done[k]) state[k] <= SLOT_COMMITTED;
+          if (in_readout[k]) state[k] <= SLOT_COMMITTED;
+        if (in_readout == 2'b11)
+          oldest <= first_read;
+        else if (in_readout != '0 && is_committed != '0)
+          oldest <= in_readout[1];
         offered           <= 1'b0;
         ack_pending       <= 1'b0;
         read_done_pending <= 1'b0;
-        done_pending      <= 1'b0;
+        done_pending      <= '0;
       end
 
       if (take_abort) begin
@@ -182,6 +193,8 @@ module slot_ctrl
         offered     <= 1'b0;
         if (is_committed[offer_slot]) begin
           state[offer_slot] <= SLOT_READING;
+          if (in_readout[!offer_slot] == 1'b0)
+            first_read <= offer_slot;
           read_start        <= 1'b1;
           read_slot         <= offer_slot;
           read_width        <= desc[offer_slot].width;
@@ -195,13 +208,10 @@ module slot_ctrl
           if (is_reading[k]) state[k] <= SLOT_READ_DONE;
       end
 
-      if (take_done) begin
-        done_pending <= 1'b0;
-        for (int k = 0; k < 2; k++)
-          if (is_read_done[k]) begin
-            state[k] <= SLOT_FREE;
-            if (slot_held[1-k]) oldest <= 1'(1 - k);
-          end
+      // DONE belongs to the slot read first
+      if (take_done && is_read_done[first_read]) begin
+        state[first_read] <= SLOT_FREE;
+        first_read        <= !first_read;
       end
 
       // frame start or end of frame from the capture FIFO
@@ -212,7 +222,7 @@ module slot_ctrl
             if (marker_ok) begin
               state[writing_slot] <= SLOT_COMMITTED;
               desc[writing_slot]  <= frame_desc;
-              if (!slot_held[!writing_slot]) oldest <= writing_slot;
+              oldest              <= is_committed[!writing_slot] ? !writing_slot : writing_slot;
               cadence             <= 2'd1;
               commit_count        <= commit_count + 32'd1;
               commit              <= 1'b1;
@@ -247,8 +257,8 @@ module slot_ctrl
       $error("slot_ctrl: EOF tag %0d matches no WRITING slot", marker_tag);
     if (take_ack && !is_committed[offer_slot])
       $error("slot_ctrl: ACK without a committed slot");
-    if (take_done && is_read_done == '0)
-      $error("slot_ctrl: DONE without a READ_DONE slot");
+    if (take_done && !is_read_done[first_read])
+      $error("slot_ctrl: DONE without a READ_DONE slot read first");
   end
 `endif
 

@@ -5,11 +5,12 @@ import re
 import subprocess
 import sys
 
-CHECKS = ["frame_exact", "cadence", "no_bad_frame", "clock_stop", "extra_lines", "sdram_protocol"]
+CHECKS = ["frame_exact", "cadence", "clock_stop", "extra_lines", "stale_words", "done_order",
+          "core_reset", "mem_reset", "vid_reset", "fast_source", "no_bad_frame", "sdram_protocol"]
 
 RUNS = {
-    "base": [],
-    "stall": ["+sdram_stall_permille=300", "+core_stall_permille=400"],
+    "base": ([], CHECKS + ["readout_rate"]),
+    "stall": (["+sdram_stall_permille=300", "+core_stall_permille=400"], CHECKS),
 }
 
 RESULT = re.compile(r"^RESULT (PASS|FAIL) (\S+)(.*)$")
@@ -40,9 +41,9 @@ def main():
     args = parser.parse_args()
     failed = 0
 
-    for name, extra in RUNS.items():
+    for name, (extra, checks) in RUNS.items():
         results, code, log_path = run(args.sim, name, extra, args.log_dir)
-        for check in CHECKS:
+        for check in checks:
             key = f"bridge_{name}_{check}"
             if key not in results:
                 print(f"RESULT FAIL {key} no result (exit {code}, see {log_path})")
@@ -53,7 +54,7 @@ def main():
                 print(f"RESULT FAIL {key} {results[key][1]} (exit {code}, see {log_path})")
                 failed += 1
         for key, (verdict, reason) in results.items():
-            if key.startswith(f"bridge_{name}_") and key[len(f"bridge_{name}_"):] not in CHECKS:
+            if key.startswith(f"bridge_{name}_") and key[len(f"bridge_{name}_"):] not in checks:
                 print(f"RESULT {verdict} {key} {reason}".rstrip())
                 failed += verdict == "FAIL"
 

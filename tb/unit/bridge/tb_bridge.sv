@@ -108,15 +108,15 @@ module tb_bridge;
   endfunction
 
   // SOURCE
+  // Frames listed in frame_lines are sent with that many active lines.
   int  source_frame = 0;
-  int  extra_first = -1, extra_last = -1;  // frames sent with two extra lines
-  int  stopped_frame = -1;
+  int  frame_lines [int];
   bit  source_bad [int];
 
   initial begin
     forever begin
       int lines;
-      lines = (source_frame >= extra_first && source_frame <= extra_last) ? HEIGHT + 2 : HEIGHT;
+      lines = frame_lines.exists(source_frame) ? frame_lines[source_frame] : HEIGHT;
       if (lines != HEIGHT) source_bad[source_frame] = 1;
       for (int l = 0; l < BLANK_LINES + lines; l++) begin
         for (int c = 0; c < LINE_CLOCKS; c++) begin
@@ -146,70 +146,95 @@ module tb_bridge;
     int    number;
     int    errors;
     desc_t desc;
+    real   rate;            // pops per core clock from the first pixel
   } delivered_t;
 
-  delivered_t delivered [$];
-  bit         in_frame = 0;
-  int         pixel_x = 0, pixel_y = 0;
-  int         current_frame, current_errors;
-  desc_t      current_desc;
-  int         aborts = 0;
-  bit         core_stall;
-  int         stall_permille = 0;
-  logic [5:0] faults_seen = '0;
+  typedef enum {CORE_IDLE, CORE_RUN, CORE_HOLD} core_state_t;
 
-  assign rd_pop = {4{in_frame && rd_valid == 4'hF && !core_stall}};
+  delivered_t  delivered [$];
+  core_state_t core_state = CORE_IDLE;
+  int          pixel_x = 0, pixel_y = 0;
+  int          current_frame, current_errors, run_clocks;
+  desc_t       current_desc;
+  int          aborts = 0;
+  bit          core_stall;
+  int          stall_permille = 0;
+  bit          withhold_done = 0;
+  bit          release_done = 0;
+  logic [5:0]  faults_seen = '0;
+  int          fault_count [6];
 
-  always @(posedge clk_core) begin
-    desc_ack   <= 1'b0;
-    frame_done <= 1'b0;
-    core_stall <= stall_permille > 0 && $urandom_range(999) < stall_permille;
-    faults_seen <= faults_seen | fault_set;
+  assign rd_pop = {4{core_state == CORE_RUN && rd_valid == 4'hF && !core_stall}};
 
-    if (abort) begin
-      in_frame <= 1'b0;
-      aborts++;
-    end else if (!in_frame && desc_req && !desc_ack) begin
-      desc_ack       <= 1'b1;
-      in_frame       <= 1'b1;
-      current_desc   = desc;
-      current_errors = 0;
-      current_frame  = -1;
-      pixel_x        = 0;
-      pixel_y        = 0;
-    end else if (rd_pop[0]) begin
-      if (pixel_x == 0 && pixel_y == 0)
-        current_frame = frame_of(rd_data[0][19:10]);
-      for (int s = 0; s < 4; s++) begin
-        logic [21:0] expect_word;
-        int x;
-        x = s * SLICE_WIDTH + pixel_x;
-        expect_word = {pixel_x == 0 && pixel_y == 0, pixel_x == 0,
-                       pattern_y(current_frame, x, pixel_y), pattern_c(current_frame, x, pixel_y)};
-        if (rd_data[s] !== expect_word) begin
-          if (current_errors < 4)
-            $display("pixel mismatch frame %0d slice %0d x %0d y %0d: %h, expected %h",
-                     current_frame, s, pixel_x, pixel_y, rd_data[s], expect_word);
-          current_errors++;
-        end
-      end
-      pixel_x++;
-      if (pixel_x == SLICE_WIDTH) begin
-        pixel_x = 0;
-        pixel_y++;
-        if (pixel_y == HEIGHT) begin
-          delivered.push_back('{current_frame, int'(current_desc.frame_number), current_errors,
-                                current_desc});
-          in_frame   <= 1'b0;
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      core_state <= CORE_IDLE;
+      desc_ack   <= 1'b0;
+      frame_done <= 1'b0;
+    end else begin
+      desc_ack    <= 1'b0;
+      frame_done  <= 1'b0;
+      core_stall  <= stall_permille > 0 && $urandom_range(999) < stall_permille;
+      faults_seen <= faults_seen | fault_set;
+      for (int f = 0; f < 6; f++) fault_count[f] += int'(fault_set[f]);
+
+      if (abort) begin
+        core_state <= CORE_IDLE;
+        aborts++;
+      end else if (core_state == CORE_IDLE && desc_req && !desc_ack) begin
+        desc_ack       <= 1'b1;
+        core_state     <= CORE_RUN;
+        current_desc   = desc;
+        current_errors = 0;
+        current_frame  = -1;
+        pixel_x        = 0;
+        pixel_y        = 0;
+        run_clocks     = 0;
+      end else if (core_state == CORE_HOLD) begin
+        if (release_done) begin
+          core_state <= CORE_IDLE;
           frame_done <= 1'b1;
+        end
+      end else if (core_state == CORE_RUN) begin
+        if (pixel_x != 0 || pixel_y != 0) run_clocks++;
+        if (rd_pop[0]) begin
+          if (pixel_x == 0 && pixel_y == 0)
+            current_frame = frame_of(rd_data[0][19:10]);
+          for (int s = 0; s < 4; s++) begin
+            logic [21:0] expect_word;
+            int x;
+            x = s * SLICE_WIDTH + pixel_x;
+            expect_word = {pixel_x == 0 && pixel_y == 0, pixel_x == 0,
+                           pattern_y(current_frame, x, pixel_y), pattern_c(current_frame, x, pixel_y)};
+            if (rd_data[s] !== expect_word) begin
+              if (current_errors < 4)
+                $display("pixel mismatch frame %0d slice %0d x %0d y %0d: %h, expected %h",
+                         current_frame, s, pixel_x, pixel_y, rd_data[s], expect_word);
+              current_errors++;
+            end
+          end
+          pixel_x++;
+          if (pixel_x == SLICE_WIDTH) begin
+            pixel_x = 0;
+            pixel_y++;
+            if (pixel_y == HEIGHT) begin
+              delivered.push_back('{current_frame, int'(current_desc.frame_number), current_errors,
+                                    current_desc, real'(SLICE_WIDTH * HEIGHT - 1) / real'(run_clocks)});
+              if (withhold_done) begin
+                core_state <= CORE_HOLD;
+              end else begin
+                core_state <= CORE_IDLE;
+                frame_done <= 1'b1;
+              end
+            end
+          end
         end
       end
     end
   end
 
   // RESULTS
-  int failures = 0;
-
+  int    failures = 0;
   string run_name = "base";
 
   task automatic result(input string check, input bit pass, input string reason);
@@ -227,21 +252,53 @@ module tb_bridge;
       #1_000_000;
   endtask
 
+  task automatic wait_frame_start();
+    int now;
+    now = source_frame;
+    wait (source_frame != now);
+  endtask
+
+  function automatic string listing(input int from);
+    string text;
+    text = "";
+    for (int i = from; i < delivered.size(); i++)
+      text = {text, $sformatf(" %0d/%0d", delivered[i].frame, delivered[i].number)};
+    return text;
+  endfunction
+
   // SCENARIO
   initial begin
-    int first_clean, before_stop, before_extra;
-    bit cadence_ok, numbers_ok, exact_ok, clean_ok;
-    string reason;
+    int  mark, count_mark, stopped_frame, extra_first, extra_last, cut_first, cut_frame;
+    int  reset_frame, reset_number, aborts_mark, first_ok;
+    bit  ok, ok_after;
+    real rate;
 
     void'($value$plusargs("core_stall_permille=%d", stall_permille));
     void'($value$plusargs("run=%s", run_name));
 
     // clean frames
     wait_delivered(4, 600);
-    first_clean = delivered.size();
+    first_ok = delivered.size() >= 4 && delivered[0].errors == 0 &&
+               delivered[0].desc.width == 12'(WIDTH) && delivered[0].desc.height == 12'(HEIGHT) &&
+               delivered[0].desc.slice_height == 12'(HEIGHT) && delivered[0].desc.bpp == 4'd8 &&
+               delivered[0].number == 0;
+    result("frame_exact", first_ok, {"delivered source/number:", listing(0)});
+
+    ok = delivered.size() >= 4;
+    for (int i = 1; i < delivered.size(); i++)
+      if (delivered[i].frame != delivered[i-1].frame + 3 || delivered[i].number != delivered[i-1].number + 1)
+        ok = 0;
+    result("cadence", ok, {"source/number:", listing(0)});
+
+    rate = 1.0;
+    foreach (delivered[i]) if (delivered[i].rate < rate) rate = delivered[i].rate;
+    $display("bridge: lowest readout rate %0.3f pixels per core clock and slice", rate);
+    if (stall_permille == 0)
+      result("readout_rate", rate > 0.99, $sformatf("%0.3f pixels per core clock", rate));
 
     // source clock stopped in a captured frame
-    before_stop = delivered.size();
+    mark = delivered.size();
+    count_mark = fault_count[0];
     wait (status[2] == 1'b1);
     repeat (4 * LINE_CLOCKS) @(posedge clk_vid);
     stopped_frame = source_frame;
@@ -250,49 +307,119 @@ module tb_bridge;
     #3_000_000;
     vid_running = 1;
     wait_delivered(2, 600);
+    result("clock_stop",
+           fault_count[0] > count_mark && delivered.size() >= mark + 2 && delivered[mark].frame > stopped_frame,
+           $sformatf("lost flags %0d, stopped frame %0d, after:%s", fault_count[0] - count_mark,
+                     stopped_frame, listing(mark)));
 
     // two extra lines on four frames in a row
-    before_extra = delivered.size();
-    extra_first  = source_frame + 1;
-    extra_last   = source_frame + 4;
+    mark = delivered.size();
+    count_mark = fault_count[3];
+    extra_first = source_frame + 1;
+    extra_last  = source_frame + 4;
+    for (int f = extra_first; f <= extra_last; f++) frame_lines[f] = HEIGHT + 2;
     wait (source_frame > extra_last);
     wait_delivered(2, 600);
-
-    // checks
-    exact_ok = first_clean >= 4 && delivered[0].errors == 0 &&
-               delivered[0].desc.width == 12'(WIDTH) && delivered[0].desc.height == 12'(HEIGHT) &&
-               delivered[0].desc.slice_height == 12'(HEIGHT) && delivered[0].desc.bpp == 4'd8;
-    result("frame_exact", exact_ok,
-           $sformatf("delivered %0d, first frame %0d errors", first_clean,
-                     first_clean > 0 ? delivered[0].errors : -1));
-
-    cadence_ok = first_clean >= 4;
-    numbers_ok = first_clean >= 4;
-    for (int i = 1; i < first_clean; i++) begin
-      if (delivered[i].frame != delivered[i-1].frame + 3) cadence_ok = 0;
-      if (delivered[i].number != delivered[i-1].number + 1) numbers_ok = 0;
-    end
-    reason = "";
-    foreach (delivered[i]) reason = {reason, $sformatf(" %0d/%0d", delivered[i].frame, delivered[i].number)};
-    result("cadence", cadence_ok && numbers_ok, {"source/number:", reason});
-
-    clean_ok = 1;
-    foreach (delivered[i])
-      if (delivered[i].errors != 0 || delivered[i].frame < 0 || source_bad.exists(delivered[i].frame))
-        clean_ok = 0;
-    result("no_bad_frame", clean_ok, {"delivered source/number:", reason});
-
-    result("clock_stop",
-           faults_seen[0] && delivered.size() >= before_extra && before_extra >= before_stop + 2 &&
-           delivered[before_stop].frame > stopped_frame,
-           $sformatf("lost flag %0d, stopped frame %0d, delivered after %0d",
-                     faults_seen[0], stopped_frame, before_extra - before_stop));
-
     result("extra_lines",
-           faults_seen[3] && delivered.size() >= before_extra + 2 &&
-           delivered[before_extra].frame > extra_last,
-           $sformatf("count flag %0d, extra frames %0d..%0d, delivered after %0d",
-                     faults_seen[3], extra_first, extra_last, delivered.size() - before_extra));
+           fault_count[3] > count_mark && delivered.size() >= mark + 2 && delivered[mark].frame > extra_last,
+           $sformatf("count flags %0d, extra frames %0d..%0d, after:%s", fault_count[3] - count_mark,
+                     extra_first, extra_last, listing(mark)));
+
+    // a frame without active lines, then frames cut after their first line
+    mark = delivered.size();
+    count_mark = fault_count[3];
+    cut_first = source_frame + 1;
+    frame_lines[cut_first] = 0;
+    for (int f = cut_first + 1; f <= cut_first + 3; f++) frame_lines[f] = 1;
+    wait (source_frame > cut_first + 3);
+    wait_delivered(2, 600);
+    result("stale_words",
+           fault_count[3] > count_mark && delivered.size() >= mark + 2 && delivered[mark].frame > cut_first + 3,
+           $sformatf("count flags %0d, cut frames %0d..%0d, after:%s", fault_count[3] - count_mark,
+                     cut_first, cut_first + 3, listing(mark)));
+
+    // frame_done held back until the next frame is committed
+    mark = delivered.size();
+    withhold_done = 1;
+    wait (core_state == CORE_HOLD);
+    withhold_done = 0;
+    count_mark = frames_committed;
+    for (int t = 0; t < 300 && frames_committed == count_mark; t++) #1_000_000;
+    #2_000_000;
+    ok = frames_committed == count_mark + 1 && status[5:4] == 2'b11;
+    @(posedge clk_core) release_done <= 1;
+    @(posedge clk_core) release_done <= 0;
+    #1_000_000;
+    ok_after = status[5:4] != 2'b11 && status[5:4] != 2'b00;
+    wait_delivered(2, 600);
+    result("done_order", ok && ok_after && delivered.size() >= mark + 3 && delivered[mark + 1].errors == 0,
+           $sformatf("both held %0d, one held after release %0d, after:%s", ok, ok_after, listing(mark)));
+
+    // core reset in mid-readout
+    wait (core_state == CORE_RUN && pixel_y == HEIGHT / 2);
+    reset_frame  = current_frame;
+    reset_number = current_desc.frame_number;
+    mark = delivered.size();
+    @(posedge clk_core) rst_core_n <= 0;
+    repeat (8) @(posedge clk_core);
+    rst_core_n <= 1;
+    @(posedge clk_core);
+    ok = !desc_req && rd_valid == '0;
+    wait_delivered(1, 300);
+    result("core_reset",
+           ok && delivered.size() > mark && delivered[mark].frame == reset_frame &&
+           delivered[mark].number == reset_number && delivered[mark].errors == 0,
+           $sformatf("ports closed after release %0d, frame %0d/%0d, after:%s", ok, reset_frame,
+                     reset_number, listing(mark)));
+
+    // memory reset in mid-readout
+    wait (core_state == CORE_RUN && pixel_y == HEIGHT / 2);
+    source_bad[current_frame] = 1;
+    aborts_mark = aborts;
+    mark = delivered.size();
+    @(posedge clk_mem) rst_mem_n <= 0;
+    repeat (8) @(posedge clk_mem);
+    rst_mem_n <= 1;
+    @(posedge clk_mem);
+    ok = dut.u_slots.is_free == 2'b11 && !dut.mem_ready;
+    wait_delivered(2, 600);
+    result("mem_reset",
+           ok && aborts == aborts_mark + 1 && delivered.size() >= mark + 2,
+           $sformatf("table cleared %0d, aborts %0d, after:%s", ok, aborts - aborts_mark, listing(mark)));
+
+    // capture reset in mid-frame
+    wait (status[2] == 1'b1);
+    repeat (3 * LINE_CLOCKS) @(posedge clk_vid);
+    cut_frame = source_frame;
+    source_bad[cut_frame] = 1;
+    mark = delivered.size();
+    rst_vid_n <= 0;
+    repeat (8) @(posedge clk_vid);
+    rst_vid_n <= 1;
+    wait_delivered(2, 600);
+    result("vid_reset", delivered.size() >= mark + 2 && delivered[mark].frame > cut_frame,
+           $sformatf("reset in frame %0d, after:%s", cut_frame, listing(mark)));
+
+    // a 297 MHz source for six frames
+    mark = delivered.size();
+    count_mark = fault_count[1];
+    wait_frame_start();
+    vid_half_ps = 1684;
+    repeat (6) wait_frame_start();
+    vid_half_ps = 3367;
+    wait_delivered(2, 600);
+    result("fast_source", fault_count[1] > count_mark && delivered.size() >= mark + 2,
+           $sformatf("window flags %0d, after:%s", fault_count[1] - count_mark, listing(mark)));
+
+    // every frame whole and from a clean source frame, numbers in commit order
+    ok = 1;
+    foreach (delivered[i]) begin
+      if (delivered[i].errors != 0 || delivered[i].frame < 0 || source_bad.exists(delivered[i].frame))
+        ok = 0;
+      if (i > 0 && delivered[i].number < delivered[i-1].number)
+        ok = 0;
+    end
+    result("no_bad_frame", ok, {"source/number:", listing(0)});
 
     result("sdram_protocol", u_sdram.errors == 0 && u_sdram.refreshes > 0,
            $sformatf("%0d errors, %0d refreshes", u_sdram.errors, u_sdram.refreshes));
@@ -333,7 +460,7 @@ module tb_bridge;
 
   // WATCHDOG ON THE TESTBENCH
   initial begin
-    #4_000_000_000;
+    #8_000_000_000;
     $display("RESULT FAIL bridge_%s_timeout simulation did not finish", run_name);
     $finish;
   end
