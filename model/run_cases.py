@@ -227,25 +227,29 @@ def write_summary(path, rows, commit):
         "",
         f"Run on commit {commit}. {tree}",
         "",
-        "PSNR is in dB from the decoder output against the generated frame. Balance figures are "
-        "the peak fill in bits over all slices and substreams (bound 4278, capacity 6144). "
-        "F is the peak rate-buffer fullness over all slices against T[6] + MAXG + 15 * X.",
+        "Every case is one 3840x2160 frame, generated, encoded, decoded from its packet file "
+        "and compared with the encoder reconstruction. PSNR is in dB from the decoder output "
+        "against the generated frame. Coded bytes count the group bits without stuffing, and "
+        "payload bytes are the fixed output size. The balance peak is the largest fill in bits "
+        "over all slices and substreams (bound 4278, capacity 6144). F is the peak rate-buffer "
+        "fullness over all slices against T[6] + MAXG + 15 * X. No trace is written in this run.",
         "",
-        "| case | class | format | bpp | SH | PSNR Y | PSNR Cb | PSNR Cr | max err | bytes | balance peak | F peak / bound | stuffing | MPP groups |",
-        "|---|---|---|---|---|---|---|---|---|---|---|---|---|---|",
+        "| case | class | format | bpp | SH | PSNR Y | PSNR Cb | PSNR Cr | max err "
+        "| coded bytes | payload bytes | balance peak | F peak / bound | stuffing | MPP groups |",
+        "|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|",
     ]
     for name, settings, quality, report in rows:
         head = (f"| {name} | {settings.get('class')} | {settings.get('chroma')} | "
                 f"{settings.get('bpp')} | {settings.get('slice_height')} |")
         if quality is None:
-            lines.append(head + " failed | | | | | | | | |")
+            lines.append(head + " failed | | | | | | | | | |")
             continue
         errors = max(value[1] for value in quality.values())
         balance = max(report["balance"].values())
         fullness = max(report["fullness"].values())
         lines.append(
             head + f" {quality['Y'][0]} | {quality['Cb'][0]} | {quality['Cr'][0]} | {errors} | "
-            f"{report['payload_bytes']} | {balance} | {fullness} / {report['fullness_bound']} | "
+            f"{report['coded_bits'] // 8} | {report['payload_bytes']} | {balance} | {fullness} / {report['fullness_bound']} | "
             f"{report['stuffing']} | {report['modes'].get('mpp', 0)} |")
     failed = [row[0] for row in rows if row[2] is None]
     over = [row[0] for row in rows if row[3] and max(row[3]["balance"].values()) > 4278]
