@@ -195,14 +195,14 @@ module tb_link;
     repeat (40) @(posedge clk_link);
   endtask
 
-  // Checks the words after the last sync against the sent packet up to the cut,
+  // Checks the words after the first sync against the sent packet up to the cut,
   // then the two closing words and the idle words after them.
   function automatic string check_cut(input packet_t sent, input int start);
     int i = -1;
     int n = 0;
     logic [15:0] body[$];
     logic [31:0] crc = '1;
-    for (int k = start; k + 1 < stream.size(); k++)
+    for (int k = start; k + 1 < stream.size() && i < 0; k++)
       if (stream[k] == 16'h1111 && stream[k+1] == 16'hBBBB) i = k + 2;
     if (i < 0) return "no packet start seen";
     foreach (sent[w]) for (int h = 3; h >= 0; h--) body.push_back(sent[w][16*h +: 16]);
@@ -355,7 +355,8 @@ module tb_link;
     rst_link_n = 1'b1;
     why = "";
     begin
-      int reset_end = stream.size();
+      int reset_end;
+      reset_end = stream.size();
       send_packet(sent[0], 0);
       wait_link_quiet();
       why = check_cut(big, mark);

@@ -1,0 +1,52 @@
+PERIPH_DIR   := $(BUILD)/unit_periph
+PERIPH_VFLAGS := --binary --timing -DSIMULATION -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -O2 \
+                 -CFLAGS -O1 -y rtl/lib
+
+PERIPH_LIB   := rtl/lib/io_cells.sv
+PERIPH_LINK  := rtl/link/link_defs_pkg.sv rtl/link/link_framer.sv rtl/link/link_lanes.sv rtl/link/link_tx.sv
+PERIPH_HOST  := rtl/pkg/dsc_pkg.sv rtl/host/usb_fifo_if.sv rtl/host/host_cmd.sv rtl/host/host_bridge.sv \
+                rtl/host/settings_check.sv rtl/host/reg_file.sv
+PERIPH_TRACE := rtl/trace/trace_capture.sv
+
+.PHONY: unit-periph periph-lint periph-link periph-host periph-reg periph-trace periph-bad-input
+
+unit-periph:
+	@fail=0; \
+	for t in periph-lint periph-link periph-host periph-reg periph-trace periph-bad-input; do \
+	  $(MAKE) --no-print-directory $$t || fail=1; \
+	done; exit $$fail
+
+periph-lint:
+	@mkdir -p $(PERIPH_DIR)
+	@fail=0; \
+	for top in link_tx host_bridge reg_file trace_capture; do \
+	  if verilator --lint-only -Wall -DSIMULATION -y rtl/lib tb/unit/host/lint.vlt $(PERIPH_LIB) \
+	       $(PERIPH_LINK) $(PERIPH_HOST) $(PERIPH_TRACE) --top-module $$top >$(PERIPH_DIR)/lint_$$top.log 2>&1; \
+	  then echo "RESULT PASS periph_lint_$$top"; \
+	  else echo "RESULT FAIL periph_lint_$$top $$(grep -m1 -E '%(Warning|Error)' $(PERIPH_DIR)/lint_$$top.log)"; fail=1; fi; \
+	done; exit $$fail
+
+# Build one testbench: name, top module, sources.
+define periph_tb
+$(PERIPH_DIR)/$(1)/V$(2): $(3) $(wildcard rtl/lib/*.sv)
+	@mkdir -p $(PERIPH_DIR)/$(1)
+	@verilator $(PERIPH_VFLAGS) --Mdir $(PERIPH_DIR)/$(1) --top-module $(2) $(3) \
+	  >$(PERIPH_DIR)/$(1)/build.log 2>&1 || { echo "RESULT FAIL $(1)_build see $(PERIPH_DIR)/$(1)/build.log"; exit 1; }
+endef
+
+$(eval $(call periph_tb,link,tb_link,$(PERIPH_LIB) $(PERIPH_LINK) tb/unit/link/tb_link.sv))
+$(eval $(call periph_tb,host,tb_host,$(PERIPH_LIB) $(PERIPH_HOST) $(PERIPH_TRACE) tb/unit/host/tb_host.sv))
+$(eval $(call periph_tb,reg,tb_reg_file,$(PERIPH_HOST) $(PERIPH_TRACE) tb/unit/host/tb_reg_file.sv))
+$(eval $(call periph_tb,trace,tb_trace,$(PERIPH_TRACE) tb/unit/trace/tb_trace.sv))
+
+periph-link: $(PERIPH_DIR)/link/Vtb_link
+	@$< | grep '^RESULT'; exit $${PIPESTATUS[0]}
+
+periph-host: $(PERIPH_DIR)/host/Vtb_host
+	@$< | grep '^RESULT'; exit $${PIPESTATUS[0]}
+
+periph-reg: $(PERIPH_DIR)/reg/Vtb_reg_file
+	@$< | grep '^RESULT'; exit $${PIPESTATUS[0]}
+
+periph-trace: $(PERIPH_DIR)/trace/Vtb_trace
+	@$< | grep '^RESULT'; exit $${PIPESTATUS[0]}

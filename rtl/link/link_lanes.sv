@@ -1,0 +1,90 @@
+// Link output stage: CRC, idle fill, packet closing and the lane gearboxes.
+module link_lanes (
+  input  logic        clk_link,
+  input  logic        clk_link_e,
+  input  logic        link_gear_rst,
+  input  link_defs_pkg::kind_t kind,
+  input  logic [15:0] word,
+  output logic        idle_out,
+  output logic        idle_low,
+  output logic [3:0]  lvds_data,
+  output logic        lvds_clk
+);
+
+  import link_defs_pkg::*;
+
+  // RESET
+  // This stage runs on the gearbox reset alone. It keeps its state through a link
+  // reset, so it can still close a cut packet with two CRC words while the framer
+  // is held in reset. The framer outputs change asynchronously when rst_link_n
+  // asserts; a sample taken in that cycle can only leave a wrong CRC in a packet
+  // that is being cut anyway.
+  logic rst_n;
+
+  reset_sync u_reset (.clk(clk_link), .arst_n(!link_gear_rst), .rst_n(rst_n));
+
+  // WORD SELECT
+  logic [15:0] out_word;
+  logic [31:0] crc;
+  logic        in_packet;
+  logic        closing;          // second CRC word of a cut packet is next
+  logic        idle_high;        // next idle word is 0xFFFF
+
+  logic        cut;
+
+  assign cut      = !closing && in_packet && kind == K_IDLE;
+  assign idle_out = !closing && !cut && kind == K_IDLE;
+  assign idle_low = !idle_high;
+
+  always_ff @(posedge clk_link or negedge rst_n) begin
+    if (!rst_n) begin
+      out_word  <= '0;
+      crc       <= '1;
+      in_packet <= 1'b0;
+      closing   <= 1'b0;
+      idle_high <= 1'b1;
+    end else if (closing) begin
+      out_word  <= crc[15:0];
+      closing   <= 1'b0;
+      in_packet <= 1'b0;
+    end else if (cut) begin
+      // an inverted CRC is the register before the final inversion
+      out_word <= crc[31:16];
+      closing  <= 1'b1;
+    end else begin
+      case (kind)
+        K_SYNC: begin
+          out_word  <= word;
+          crc       <= '1;
+          in_packet <= 1'b1;
+        end
+        K_BODY: begin
+          out_word <= word;
+          crc      <= crc32_word(crc, word);
+        end
+        K_CRC_HIGH: out_word <= ~crc[31:16];
+        K_CRC_LOW: begin
+          out_word  <= ~crc[15:0];
+          in_packet <= 1'b0;
+        end
+        default: begin
+          out_word  <= idle_high ? 16'hFFFF : 16'h0000;
+          idle_high <= !idle_high;
+        end
+      endcase
+    end
+  end
+
+  // GEARBOXES
+  // Lane l sends bits 4l+3 down to 4l, and io_oddrx2 sends d[3] first.
+  for (genvar l = 0; l < 4; l++) begin : g_lane
+    io_oddrx2 u_gear (
+      .sclk(clk_link), .eclk(clk_link_e), .rst(link_gear_rst),
+      .d(out_word[4*l +: 4]), .pad(lvds_data[l]));
+  end
+
+  io_oddrx2 u_clock_gear (
+    .sclk(clk_link), .eclk(clk_link_e), .rst(link_gear_rst),
+    .d(4'b1100), .pad(lvds_clk));
+
+endmodule

@@ -1,0 +1,143 @@
+// LVDS link transmitter with a store-and-forward link FIFO.
+module link_tx (
+  input  logic        clk_core,
+  input  logic        rst_core_n,
+  input  logic        lf_wr,
+  input  logic [63:0] lf_data,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic        lf_sop,         // packets are delimited by eop alone
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        lf_eop,
+  input  logic        lf_drop,
+  output logic        lf_full,
+  input  logic        clk_link,
+  input  logic        clk_link_e,
+  input  logic        rst_link_n,
+  input  logic        link_gear_rst,
+  output logic [3:0]  lvds_data,
+  output logic        lvds_clk,
+  output logic        link_idle,
+  output logic        link_fault_overflow,
+  output logic        link_sending
+);
+
+  import link_defs_pkg::*;
+
+  localparam int WORDS   = 1024;       // two 482-word packets and room to spare
+  localparam int PACKETS = 32;
+  localparam int MARK_LEVEL_BITS = $clog2(PACKETS) + 1;
+
+  // CORE SIDE
+  logic        data_full;
+  logic        data_push;
+  logic        mark_full;
+  logic [MARK_LEVEL_BITS-1:0] mark_level;
+  logic [1:0]  end_delay;
+  logic [1:0]  drop_delay;
+
+  // Two marks may still be on their way into the mark FIFO.
+  assign lf_full   = data_full || mark_full || mark_level >= MARK_LEVEL_BITS'(PACKETS - 2);
+  assign data_push = lf_wr && !lf_full;
+
+  // The end mark of a packet is written two cycles after its eop word, so it never
+  // reaches the link side before the last data word does. Both FIFOs cross their
+  // pointers with the same synchronizer depth.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      end_delay           <= '0;
+      drop_delay          <= '0;
+      link_fault_overflow <= 1'b0;
+    end else begin
+      end_delay           <= {end_delay[0], data_push && lf_eop};
+      drop_delay          <= {drop_delay[0], lf_drop};
+      link_fault_overflow <= lf_wr && lf_full;
+    end
+  end
+
+  // LINK FIFO
+  // The drop flag travels with the end mark, not with the data words.
+  logic [64:0] data_word;          // {eop, data}
+  logic        data_empty;
+  logic        data_pop;
+  logic        mark_drop;
+  logic        mark_empty;
+  logic        mark_pop;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  async_fifo #(.WIDTH(65), .DEPTH(WORDS)) u_data_fifo (
+    .wr_clk   (clk_core),
+    .wr_rst_n (rst_core_n),
+    .wr_en    (data_push),
+    .wr_data  ({lf_eop, lf_data}),
+    .wr_full  (data_full),
+    .wr_level (),
+    .rd_clk   (clk_link),
+    .rd_rst_n (rst_link_n),
+    .rd_en    (data_pop),
+    .rd_data  (data_word),
+    .rd_empty (data_empty),
+    .rd_level ()
+  );
+
+  async_fifo #(.WIDTH(1), .DEPTH(PACKETS)) u_mark_fifo (
+    .wr_clk   (clk_core),
+    .wr_rst_n (rst_core_n),
+    .wr_en    (end_delay[1]),
+    .wr_data  (drop_delay[1]),
+    .wr_full  (mark_full),
+    .wr_level (mark_level),
+    .rd_clk   (clk_link),
+    .rd_rst_n (rst_link_n),
+    .rd_en    (mark_pop),
+    .rd_data  (mark_drop),
+    .rd_empty (mark_empty),
+    .rd_level ()
+  );
+
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // LINK SIDE
+  kind_t       kind;
+  logic [15:0] word;
+  logic        idle_out;
+  logic        idle_low;
+  logic        sending;
+  logic        quiet;
+
+  link_framer u_framer (
+    .clk        (clk_link),
+    .rst_n      (rst_link_n),
+    .data_word  (data_word),
+    .data_empty (data_empty),
+    .data_pop   (data_pop),
+    .mark_drop  (mark_drop),
+    .mark_empty (mark_empty),
+    .mark_pop   (mark_pop),
+    .idle_out   (idle_out),
+    .idle_low   (idle_low),
+    .kind       (kind),
+    .word       (word),
+    .sending    (sending),
+    .quiet      (quiet)
+  );
+
+  link_lanes u_lanes (
+    .clk_link      (clk_link),
+    .clk_link_e    (clk_link_e),
+    .link_gear_rst (link_gear_rst),
+    .kind          (kind),
+    .word          (word),
+    .idle_out      (idle_out),
+    .idle_low      (idle_low),
+    .lvds_data     (lvds_data),
+    .lvds_clk      (lvds_clk)
+  );
+
+  // STATUS TO THE CORE
+  sync_bit #(.RESET_VALUE(1'b1)) u_idle_sync (
+    .clk(clk_core), .rst_n(rst_core_n), .d(quiet), .q(link_idle));
+
+  sync_bit u_sending_sync (
+    .clk(clk_core), .rst_n(rst_core_n), .d(sending), .q(link_sending));
+
+endmodule
