@@ -6,19 +6,21 @@ one frame into a free slot, the frame DMA and slot controller (clk_mem)
 commit it, and the readout port (the bridge's clk_core ports) hands it to
 the core, which reports it done. A clock-loss watchdog in clk_osc holds
 the capture domain in reset while the source clock is missing or out of
-its window. The four domains exchange short messages through the
-wrapper crossings, and every decision about a slot is taken in one place,
-the slot controller.
+its window. The domains exchange short messages through the wrapper
+crossings, and every decision about a slot is taken in one place, the slot
+controller.
 
 We specify the slot controller as a single-cycle state machine. It reads
 the slot table and writes it back in the same clk_mem cycle and takes at
 most one event per cycle, so there is no pipeline and no bypass between
-events. The capture FIFO and the readout FIFOs carry the bulk data, and
-the DMA engines count and move words without asking the controller.
+events. The second model therefore checks the cadence counter with faults
+rather than a controller pipeline. The capture FIFO and the readout FIFOs
+carry the bulk data, and the DMA engines count and move words without
+asking the controller.
 
 Capture and readout never use the SDRAM at the same time. Capture needs
 4.98 Gb/s and readout 4.4 Gb/s, against 5.96 Gb/s usable, so the
-controller grants the memory to one of them at a time.
+controller gives the memory to one of them at a time.
 
 Slot table
 ----------
@@ -31,66 +33,81 @@ field           bits   meaning
 ==============  =====  ======================================================
 state           3      FREE, WRITING, COMMITTED, READING or READ_DONE
 tag             2      grant tag of the capture writing the slot
+has_desc        1      the capture's descriptor word has been taken
 words           22     data words the DMA has written into the slot
-desc            64     frame descriptor, taken from the capture's first word
+desc            64     frame descriptor, from the capture's descriptor word
 ==============  =====  ======================================================
 
 ==============  =====  ======================================================
 register        bits   meaning
 ==============  =====  ======================================================
-oldest          1      slot committed first, when both hold committed frames
-offered         1      the readout port holds a READY for the oldest slot
+oldest          1      the slot committed first, while both hold frames
+offered         1      the readout port holds a READY
+offer_slot      1      the slot that READY describes
 cadence         2      frame starts seen since the last commit, saturating at 3
 next_tag        2      tag of the next grant
 commit_count    32     commits since power-on, the source of frame_number
 ==============  =====  ======================================================
 
-A slot is owned by exactly one party at a time:
+A slot holds a frame in COMMITTED, READING and READ_DONE. When a slot is
+committed, oldest names the other slot if that one holds a frame, and
+this slot otherwise. A slot is owned by one party at a time:
 
-==========  ====================  ======================================
+==========  ====================  ==========================================
 state       owner                 left by
-==========  ====================  ======================================
+==========  ====================  ==========================================
 FREE        controller            a grant (to WRITING)
 WRITING     capture               commit (COMMITTED), abort or flush (FREE)
 COMMITTED   nobody, data at rest  ACK from the core (READING)
 READING     readout DMA           last word read (READ_DONE), core flush (COMMITTED)
 READ_DONE   core                  DONE (FREE), core flush (COMMITTED)
-==========  ====================  ======================================
+==========  ====================  ==========================================
 
 A committed frame leaves its slot only through DONE or a mem reset. A core
 reset puts it back to COMMITTED and it is read again from its first word.
-The DMA writes only a WRITING slot and reads only a READING slot.
+The DMA writes only the WRITING slot and reads only the READING slot.
 
 Each slot is one half of the memory, selected by the top row address bit.
-Half is 4 banks x 4,096 rows x 512 columns of 64 bits, 512 Mbit, and a
-3840x2160 frame of 20-bit pixels needs 166 Mbit.
+Half the memory is 4 banks x 4,096 rows x 512 columns of 64 bits
+(512 Mbit), and a 3840x2160 frame of 20-bit pixels needs 166 Mbit. Write
+addresses are clamped to the slot.
 
 Messages
 --------
 
-All messages between vid and mem travel inside one crossing group, and
-all messages between mem and core inside another. Each group is closed
-and reopened as a unit (see Resets and flush order below).
+Messages between vid and mem travel in one crossing group, and messages
+between mem and core in another. Each group is closed and reopened as a
+unit (see Resets and flush order).
 
-========  ==========  ===========================  ===================================
-message   direction   fields                       carried by
-========  ==========  ===========================  ===================================
-FS        vid to mem  request                      capture FIFO, marker word
-DATA      vid to mem  64-bit pixel data            capture FIFO, the first word holds the descriptor
-EOF       vid to mem  tag                          capture FIFO, marker word, also a frame start
-ARM       mem to vid  tag, slot, frame_number      handshake_reg
-ABORT     vid to mem  tag                          handshake (out of band, so an overflow cannot block it)
-READY     mem to core desc                         handshake_reg, drives desc_req and desc
-ACK       core to mem (none)                       desc_ack through pulse_sync
-WORD      mem to core pixel                        the four readout FIFOs
-DONE      core to mem (none)                       frame_done through pulse_sync
-========  ==========  ===========================  ===================================
+========  ============  =================================  =========================================================
+message   direction     fields                             carried by
+========  ============  =================================  =========================================================
+FS        vid to mem    request                            capture FIFO, marker word
+DESC      vid to mem    tag, descriptor                    capture FIFO, first word of a capture
+DATA      vid to mem    tag, 64 bits of pixels             capture FIFO
+EOF       vid to mem    tag                                capture FIFO, marker word, also a frame start
+ANSWER    mem to vid    granted, tag, slot, frame_number   handshake_reg
+ABORT     vid to mem    tag                                handshake_reg, out of band so an overflow cannot block it
+READY     mem to core   desc                               handshake_reg, drives desc_req and desc
+ACK       core to mem   (none)                             desc_ack through pulse_sync
+WORD      mem to core   pixel                              the four readout FIFOs
+DONE      core to mem   (none)                             frame_done through pulse_sync
+========  ============  =================================  =========================================================
+
+A capture FIFO word is 68 bits: kind (FS, DESC, DATA, EOF), the tag and
+64 bits of payload. DATA carries 16 pixels in five words, as packed by
+capture. Every capture word carries the tag, not only the markers (see
+Counterexamples).
 
 Every rising edge of vid_vs puts one FS or one EOF into the capture FIFO,
-whether capture is armed or not. The slot controller counts them for the
+whether capture is armed or not. The controller counts them for the
 cadence, so the count survives any reset of the capture domain. A marker
-that meets a full or closed FIFO is dropped. That only delays the next
-arming, it never advances it.
+that meets a full or closed FIFO is dropped, which can only delay the
+next grant.
+
+Two frame_done pulses are at least one frame of the smallest legal size
+apart (192 core clocks at 384 x 2), far more than the pulse_sync needs
+between two toggles, so they never merge. The models allow two in flight.
 
 A message that reaches a state which does not expect it is a design error.
 The models flag it, and the RTL should carry an assertion for it.
@@ -100,53 +117,63 @@ Capture
 
 Capture (clk_vid) holds the published settings copy from the core
 register file and the CONTROL capture enable. It is ready when the copy is
-valid (not stale) and capture is enabled.
+valid (not stale) and capture is enabled. It keeps at most one request
+open, from the FS that carries it until its ANSWER is taken.
 
-=========  ====================================================================
+=========  ==============================================================================
 state      behaviour
-=========  ====================================================================
-IDLE       At vid_vs, writes FS with request = ready and goes to WAIT if ready.
-WAIT       ARM goes to ARMED. The first active pixel goes back to IDLE (frame missed). vid_vs writes FS again.
-ARMED      The first active pixel goes to CAPTURE and writes the descriptor word. vid_vs before it is a sync order fault.
+=========  ==============================================================================
+IDLE       At vid_vs, writes FS with request = 1 if ready and no request is open, and goes to WAIT. Otherwise writes FS with request = 0.
+WAIT       A granted ANSWER goes to ARMED and a refused one to IDLE. The first active pixel goes to IDLE with the request still open. vid_vs writes FS with request = 0.
+ARMED      The first active pixel writes DESC and goes to CAPTURE.
 CAPTURE    Writes DATA. At vid_vs after the last active line, writes EOF and goes to IDLE.
-=========  ====================================================================
+=========  ==============================================================================
 
-The descriptor is built when ARM is taken, from the settings copy and the
-frame_number carried by ARM. A settings copy that goes stale after that
-does not affect the frame in flight.
+A granted ANSWER taken in IDLE (its frame was missed) is declined at once
+with ABORT carrying its tag. A refused one is dropped. An ANSWER in ARMED
+or CAPTURE cannot happen.
+
+The descriptor is built when the ANSWER is taken, from the settings copy
+and the frame_number in the ANSWER. A settings copy that goes stale later
+does not affect the frame in flight, and clearing capture enable only
+stops new requests.
 
 In ARMED and CAPTURE any fault sends ABORT with the frame's tag and goes
-to IDLE without writing an EOF. The faults are a line length error, a
-line count error, a sync order error and a capture FIFO overflow. A frame
-with too many lines is aborted by its first extra pixel, which always
-comes before the vid_vs that would have carried the EOF. A frame with
-too few lines is aborted at that vid_vs.
+to IDLE without an EOF. The faults are a line length error, a line count
+error, a sync order error (vid_vs in ARMED) and a capture FIFO overflow,
+including an EOF that meets a full FIFO. A frame with too many lines is
+aborted by its first extra pixel, which always comes before the vid_vs
+that would have carried the EOF. A frame with too few lines is aborted at
+that vid_vs. After an abort, the same vid_vs is handled as in IDLE.
 
-An ARM that arrives in IDLE (its WAIT ended at the first active pixel) is
-declined with ABORT carrying its tag. An ARM in ARMED or CAPTURE cannot
-happen because only one grant is ever outstanding.
+The ANSWER must reach capture before the first active pixel. The round
+trip is about 4 clk_mem and 4 clk_vid cycles (under 60 ns), against 82
+lines (1.2 ms) from vid_vs to the first active line at 4K30. A test raster
+needs at least 32 clk_vid cycles there, or capture never arms.
 
 Slot controller
 ---------------
 
-The controller handles these events, one per clk_mem cycle:
+The controller takes one of these events per clk_mem cycle:
 
-==========================  =========================================================
-event                       action
-==========================  =========================================================
-FS, request = 0             advance cadence
-FS, request = 1             advance cadence, then grant if the grant rule holds
-EOF with WRITING tag        commit if the commit rule holds, else free the slot
-ABORT with WRITING tag      free the slot
-last data word written      (DMA) nothing, the count is checked at EOF
-ACK                         oldest COMMITTED slot to READING, start the readout DMA
-last word read              READING to READ_DONE
-DONE                        READ_DONE to FREE
-vid group flush             WRITING to FREE, then acknowledge the flush
-core group flush            READING or READ_DONE to COMMITTED, offered = 0, then acknowledge
-==========================  =========================================================
+============================  =========================================================
+event                         action
+============================  =========================================================
+FS, request = 0               advance cadence
+FS, request = 1               advance cadence, then grant if the grant rule holds, else send a refused ANSWER
+DESC with the WRITING tag     store the descriptor, set has_desc
+DATA with the WRITING tag     (DMA) write it if has_desc is set and the count is below the expected count
+DESC or DATA, other tag       drop it
+EOF with the WRITING tag      commit if the commit rule holds, else free the slot
+ABORT with the WRITING tag    free the slot
+ACK                           offer_slot to READING, start the readout DMA
+last word read                READING to READ_DONE
+DONE                          the oldest READ_DONE slot to FREE
+vid group flush               a WRITING slot to FREE, then acknowledge
+core group flush              READING and READ_DONE to COMMITTED, clear offered, then acknowledge
+============================  =========================================================
 
-Grant rule. At an FS with request = 1, the controller grants when all of
+Grant rule. At an FS with request = 1 the controller grants when all of
 these hold:
 
 - cadence is 3 after counting this FS,
@@ -154,51 +181,51 @@ these hold:
 - a slot is FREE.
 
 A grant sets the FREE slot (slot 0 first) to WRITING with tag next_tag,
-advances next_tag, and sends ARM. A READ_DONE slot does not block a grant,
+advances next_tag and sends a granted ANSWER with the slot and
+commit_count as frame_number. A READ_DONE slot does not block a grant,
 because its data is already out of the SDRAM. This is the only case in
 which both slots are in use, and it is why there are two. A COMMITTED slot
-blocks it, so a waiting frame is always read before the next capture.
+blocks a grant, so a waiting frame is always read before the next
+capture.
 
-Offer rule. When no slot is WRITING or READING and the oldest slot is
-COMMITTED and not offered, the controller sends READY with that slot's
-descriptor and sets offered.
+Offer rule. When no slot is WRITING or READING, nothing is offered, and a
+slot is COMMITTED (the oldest one, if both are), the controller sends READY
+with that slot's descriptor and sets offered and offer_slot.
 
 Cadence rule. Capture arms at the first frame start that is at least
 three frame starts after the last committed capture, and only when no
 readout is running and a slot is free. An EOF that commits sets cadence to
 1, because its vid_vs is itself the first frame start after the captured
 one. Every other FS or EOF adds 1, up to 3. An abort leaves cadence alone,
-so the count restarts only from the next committed frame. After an abort
-capture may arm at the very next frame start, but never while a readout
-runs.
+so the count restarts only from the next committed frame, and capture may
+arm again at the very next frame start. A mem reset sets cadence to 3.
 
-The timing in normal operation at 4K30:
+At 4K30 in normal operation:
 
 - frame period 2250 x 2200 / 148.5 MHz = 33.33 ms,
 - commit at the next frame start, 33.33 ms after the captured frame's start,
 - readout 8,294,400 pixels / 220 Mpixel/s = 37.70 ms, done 71.0 ms after it,
-- next grant at the third frame start, 100.0 ms after it, leaving 29.0 ms.
+- next grant at the third frame start, 100.0 ms after it, leaving 29.0 ms
+  for readout stalls before a grant is delayed.
 
 Commit rule. A frame is committed only on its EOF, and only when:
 
 - the EOF tag equals the tag of the WRITING slot,
-- no ABORT and no flush for that tag has been taken,
-- the words count equals the expected count for the descriptor's width
-  and height under the DMA packing,
-- the descriptor word was the first word written.
+- the descriptor was taken (has_desc),
+- words equals the expected count, W x H / 16 x 5 (2,592,000 at 3840x2160).
 
-A commit sets the slot COMMITTED, records it as the newer of the
-committed slots, sets cadence to 1 and increments commit_count. A failed
-check frees the slot and counts a dropped frame. An ABORT or EOF whose tag
-matches no WRITING slot is ignored. The models show it cannot occur, so
-the RTL should assert against it.
+A commit sets the slot COMMITTED, updates oldest, sets cadence to 1 and
+increments commit_count. A failed check frees the slot and counts a
+dropped frame. An EOF or ABORT whose tag matches no WRITING slot is
+ignored. The messages model shows that neither can occur, so the RTL
+should assert against both.
 
 Readout port
 ------------
 
 The readout port (clk_core) turns READY into desc_req and desc, held
-until the core pulses desc_ack. desc_ack becomes ACK. The readout DMA then
-fills the four readout FIFOs with the slot's pixels, sof on the first
+until the core pulses desc_ack. desc_ack becomes ACK, and the readout DMA
+then fills the four readout FIFOs with the slot's pixels, sof on the first
 pixel of each slice. frame_done from the core becomes DONE.
 
 ========  =============================================================
@@ -209,9 +236,10 @@ OFFERED   desc_ack sends ACK and goes to RUN.
 RUN       The core pops pixels. frame_done sends DONE and goes to IDLE.
 ========  =============================================================
 
-The bridge pulses abort to the core when the mem side of the group is
-flushed while the port is in OFFERED or RUN. It drops desc_req in the
-same cycle.
+READY is a held register, so a READY sent while the port is in RUN waits
+until the port returns to IDLE. The bridge pulses abort to the core when
+the mem side flushes the group while the port is in OFFERED or RUN, and
+drops desc_req in the same cycle.
 
 Resets and flush order
 ----------------------
@@ -230,20 +258,20 @@ flight on both sides. The group is flushed in this order:
 4. The group reopens when both ends are clear. Held registers then
    re-send their value.
 
-Because the group is closed from step 1 to step 4, no message sent before
-the reset is ever delivered after it.
+The group is closed from step 1 to step 4, so no message sent before the
+reset is delivered after it.
 
 ======  ===================================================================
 reset   effect
 ======  ===================================================================
-vid     Capture to IDLE, settings copy stale. The vid group flushes. The controller frees a WRITING slot.
+vid     Capture to IDLE with no request open, settings copy stale. The vid group flushes and the controller frees a WRITING slot.
 osc     The watchdog restarts and holds the vid domain in reset until the source clock is seen again, so it acts as a vid reset.
-mem     Slot table cleared, both slots FREE, cadence 3, next_tag 0. Both groups flush. Capture aborts its frame, the port pulses abort to the core. commit_count is kept (power-on reset only).
-core    Port to IDLE, settings copy in vid marked stale. The core group flushes. The controller puts a READING or READ_DONE slot back to COMMITTED.
+mem     Slot table cleared, both slots FREE, cadence 3, next_tag 0. Both groups flush. Capture aborts its frame and the port pulses abort to the core. commit_count is kept (power-on reset only).
+core    Port to IDLE, the settings copy in vid marked stale. The core group flushes and the controller puts a READING or READ_DONE slot back to COMMITTED.
 ======  ===================================================================
 
-Capture does not arm until the capture domain holds a valid settings copy,
-so after a core or vid reset it waits for the re-send.
+Capture does not request until it holds a valid settings copy, so after a
+core or vid reset it waits for the re-send.
 
 Counters live in a domain that the counted event does not reset. The
 cadence count lives in mem, since a source fault resets vid. FAULT_COUNT
@@ -256,33 +284,116 @@ Requests that meet
 These are the cases in which two requests reach one slot in an order
 that the design does not control.
 
-==============================================  ==============================================
-meeting                                         outcome
-==============================================  ==============================================
-ABORT and FS request, ABORT taken second        FS finds the slot WRITING and grants nothing. Capture misses the frame and asks again at the next vid_vs.
-ARM arrives after the first active pixel        Capture is back in IDLE and declines with ABORT. The slot is freed.
-vid reset with EOF in the capture FIFO          The flush drops the EOF. The slot is freed and the frame is lost.
-vid reset after the EOF was taken               The slot is already COMMITTED. The flush finds no WRITING slot and changes nothing.
-core reset in READING or READ_DONE              The slot goes back to COMMITTED and is read again whole, before any newer frame.
-core reset in READ_DONE while the other slot    The older slot waits for the capture to end. Both may then be COMMITTED and are read oldest first.
-is WRITING
-DONE lost in a core reset                       Same as a core reset in READ_DONE. The frame is sent twice.
-mem reset during capture or readout             Both groups flush, capture aborts, the core gets abort, committed frames are lost.
-==============================================  ==============================================
+=============================================  ==================================================
+meeting                                        outcome
+=============================================  ==================================================
+ABORT after a new FS request                   The FS finds the slot still WRITING and is refused. Capture asks again at the next vid_vs.
+granted ANSWER after the first active pixel    Capture is in IDLE and declines with ABORT. The slot is freed.
+stale DESC or DATA after a new grant           Dropped by its tag (see Counterexamples).
+vid reset with EOF in the capture FIFO         The flush drops the EOF, the slot is freed and the frame is lost.
+vid reset after the EOF was taken              The slot is already COMMITTED. The flush finds no WRITING slot and changes nothing.
+core reset in READING or READ_DONE             The slot goes back to COMMITTED and is read again whole, before any newer frame.
+core reset in READ_DONE, other slot WRITING    The older frame waits for the capture to end. Both are then read oldest first.
+both slots READ_DONE when DONE arrives         DONE frees the older one, since the core finishes frames in commit order.
+DONE lost in a core reset                      Same as a core reset in READ_DONE, so the frame is sent twice.
+mem reset during capture or readout            Both groups flush, capture aborts, the core gets abort, committed frames are lost.
+=============================================  ==================================================
 
 Models
 ------
 
-Two Murphi models in ``formal/murphi`` are checked with rumur by
-``make model``.
+``make model`` checks two Murphi models in ``formal/murphi`` with rumur.
+Each model is compiled with ``cc -O2 -mcx16`` and must finish within five
+minutes. Each planted bug is a sed edit of a model that must make the
+checker stop on a named property.
 
-The messages model holds the four domains, the slot table and every
-message above, with the channels of each crossing group able to delay
-any message. It checks ownership, data, order, no capture during
-readout, and that from every reachable state, including right after any
-reset, a frame can still be delivered to the core.
+The messages model (``handoff_messages.m``) holds capture with its raster,
+the watchdog, the slot controller with both slots, the readout port and
+the core, and every message above. Each crossing group can hold its
+messages for any time, and a reset of any domain can fire in any state.
+It checks:
 
-The cadence model steps frame starts, capture, readout and faults and
-checks the cadence rule.
+- ownership: DATA is written only to the WRITING slot of its own capture,
+  and a held frame is never written,
+- data: a held frame holds every word of one capture and its descriptor,
+  and the core receives exactly those words, in order, from a frame that
+  a slot holds,
+- order: a slot is offered only if no older committed frame waits,
+- no capture during readout: never WRITING and READING at once,
+- progress: from every reachable state, after any reset and with no
+  further reset, a frame can still be delivered (rumur liveness),
+- every message that a state does not expect is an error.
 
-Results are given below once both models pass.
+The model uses 2 data words a frame, a capture FIFO of 2 entries, one
+readout FIFO entry standing for the four FIFOs, and 4 tags. This is the
+smallest size at which a stale word, a second request and a new grant
+can meet in the capture FIFO.
+
+The cadence model (``handoff_cadence.m``) steps whole frame starts, with
+grants, commits, readout start and end, DONE, source faults and resets in
+any order between them. It keeps a count of the frame starts the source
+really sent, independent of the controller. It checks that no grant comes
+less than three frame starts after the last commit, that a grant is made
+at the first frame start at which the cadence rule allows it (as long as
+no marker was lost), no capture during readout, and that a commit stays
+possible.
+
+Results on this machine (15 threads):
+
+======================================  ==========  ==========  ======
+run                                     states      rules       time
+======================================  ==========  ==========  ======
+messages                                5,755,024   40,319,780  78 s
+cadence                                 3,096       18,032      0 s
+======================================  ==========  ==========  ======
+
+Planted bugs, each caught:
+
+===================================  =========================================  ===========================================
+model and bug                        edit                                       stops on
+===================================  =========================================  ===========================================
+messages, readout-done dropped       grant ignores a READING slot               no capture during readout
+messages, offer kept over a flush    core flush leaves offered set              liveness, no frame can be delivered
+cadence, readout-done dropped        grant ignores a READING slot               no capture during readout
+cadence, counter in the vid domain   a vid reset sets cadence to 3              grant less than three frame starts
+cadence, abort restarts the count    an abort clears cadence                    eligible frame start without a grant
+===================================  =========================================  ===========================================
+
+Counterexamples
+---------------
+
+These came up while the models were built. Each is a testbench scenario
+under ``tests/cases/tb``.
+
+- Stale words into a new grant. With several requests allowed, capture
+  asked at two vid_vs edges, was armed by the first, wrote its descriptor
+  and was aborted by a short frame. The controller then granted on the
+  second, older request and popped the aborted descriptor into the new
+  slot. We now keep one request open at a time, answer every request, and
+  tag every capture word. With one request open the model passes even
+  without tags (capture FIFO of 2 and of 3 entries), so the tag is a
+  second guard. (handoff_stale_words)
+- DONE with two READ_DONE slots. Frame A waited for frame_done while B was
+  captured, committed and read. DONE freed both slots, and B's slot was
+  released under the core. DONE now frees the older one. The same trace
+  had two frame_done pulses in flight. (handoff_done_order)
+- The planted readout bug gives handoff_readout_guard, and the planted
+  offer bug gives handoff_offer_after_core_reset.
+
+What the models leave out
+-------------------------
+
+- Pixel values, the DMA packing, SDRAM timing and refresh. A frame is two
+  data words.
+- The flop-level flush handshake of a crossing group. The models close a
+  group at once on a reset and reopen it when both ends have acknowledged.
+- Real time. Any message can be delayed for any number of steps, so the
+  blanking margin for the ANSWER and the spacing of frame_done pulses are
+  taken from the figures above, not checked.
+- Overlong frames at the controller. Capture aborts a frame at its first
+  extra pixel, so the model never sends more words than a frame, and the
+  controller's count check is exercised only through aborts.
+- Settings values and SETTINGS_COMMIT. Only the valid bit of the settings
+  copy is modelled.
+- The watchdog's frequency window. A clock out of its window is the same
+  event as a stopped clock.

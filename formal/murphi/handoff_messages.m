@@ -62,6 +62,7 @@ var
   vid_tag: tag_t;
   vid_index: count_t;
   raster: raster_t;
+  request_open: boolean;    -- FS request sent, ANSWER not yet taken
   settings_valid: boolean;
   vid_clock: boolean;
   watchdog: watchdog_t;
@@ -70,8 +71,9 @@ var
   vid_group: group_t;
   cap_fifo: array [0..CAP_DEPTH-1] of cap_word_t;
   cap_count: cap_count_t;
-  arm_full: boolean;
-  arm_tag: tag_t;
+  answer_full: boolean;
+  answer_granted: boolean;
+  answer_tag: tag_t;
   abort_full: boolean;
   abort_tag: tag_t;
 
@@ -189,19 +191,29 @@ begin
   vid_to_idle();
 end;
 
--- frame start marker from IDLE or WAIT
+-- frame start marker from IDLE or WAIT, one request open at a time
 procedure frame_start_idle();
+var request: boolean;
 begin
+  request := settings_valid & !request_open;
   if cap_room() then
-    cap_push(M_FS, settings_valid, 0, 0);
-    if settings_valid then
+    cap_push(M_FS, request, 0, 0);
+    if request then
+      request_open := true;
       vid_state := V_WAIT;
-    else
+    elsif vid_state != V_WAIT then
       vid_state := V_IDLE;
     endif;
-  else
+  elsif vid_state != V_WAIT then
     vid_state := V_IDLE;
   endif;
+end;
+
+procedure clear_answer();
+begin
+  answer_full := false;
+  undefine answer_granted;
+  undefine answer_tag;
 end;
 
 procedure close_vid_group(vid_side: boolean);
@@ -211,8 +223,7 @@ begin
   vid_group.far_clear := !vid_side;
   for i: 0..CAP_DEPTH-1 do undefine cap_fifo[i]; endfor;
   cap_count := 0;
-  arm_full := false;
-  undefine arm_tag;
+  clear_answer();
   abort_full := false;
   undefine abort_tag;
 end;
@@ -241,8 +252,17 @@ end;
 procedure reset_vid();
 begin
   vid_to_idle();
+  request_open := false;
   settings_valid := false;
   close_vid_group(true);
+end;
+
+procedure send_answer(granted: boolean; tag: tag_t);
+begin
+  assert !answer_full "ANSWER sent while the previous one is in flight";
+  answer_full := true;
+  answer_granted := granted;
+  if granted then answer_tag := tag; endif;
 end;
 
 -- GRANT RULE
@@ -270,9 +290,7 @@ begin
   slot[s].words := 0;
   slot[s].content := next_tag;
   slot[s].content_words := 0;
-  assert !arm_full "ARM sent while the previous one is in flight";
-  arm_full := true;
-  arm_tag := next_tag;
+  send_answer(true, next_tag);
   next_tag := (next_tag + 1) % TAGS;
 end;
 
@@ -285,6 +303,7 @@ end;
 startstate "power on"
 begin
   vid_to_idle();
+  request_open := false;
   raster := BLANK;
   settings_valid := false;
   vid_clock := true;
@@ -295,8 +314,7 @@ begin
   vid_group.far_clear := true;
   for i: 0..CAP_DEPTH-1 do undefine cap_fifo[i]; endfor;
   cap_count := 0;
-  arm_full := false;
-  undefine arm_tag;
+  clear_answer();
   abort_full := false;
   undefine abort_tag;
 
@@ -392,22 +410,29 @@ begin
   capture_fault();
 end;
 
-rule "vid takes ARM"
-  vid_clock & watchdog = WD_WATCH & arm_full
+rule "vid takes ANSWER"
+  vid_clock & watchdog = WD_WATCH & answer_full
 ==>
 begin
   delivered := false;
+  if !request_open then error "ANSWER with no request open"; endif;
   switch vid_state
   case V_WAIT:
-    vid_state := V_ARMED;
-    vid_tag := arm_tag;
+    if answer_granted then
+      vid_state := V_ARMED;
+      vid_tag := answer_tag;
+    else
+      vid_state := V_IDLE;
+    endif;
   case V_IDLE:
-    send_abort(arm_tag);
+    if answer_granted then
+      send_abort(answer_tag);
+    endif;
   else
-    error "ARM in ARMED or CAPTURE";
+    error "ANSWER in ARMED or CAPTURE";
   endswitch;
-  arm_full := false;
-  undefine arm_tag;
+  request_open := false;
+  clear_answer();
 end;
 
 rule "settings re-sent"
@@ -424,6 +449,7 @@ rule "vid sees group flush"
 begin
   delivered := false;
   vid_to_idle();
+  request_open := false;
   vid_group.near_clear := true;
 end;
 
@@ -476,6 +502,8 @@ begin
     advance_cadence();
     if word.request & grant_allowed() then
       grant();
+    elsif word.request then
+      send_answer(false, 0);
     endif;
   case M_DESC:
     if writing_slot_exists() then
