@@ -1,0 +1,328 @@
+Substream mux
+=============
+
+Everything in the core after the four slice encoders is described here:
+the group formers, the substream muxes with their encoder buffers, the
+slice interleaver, the output packer and the frame control. The coding
+they implement is given in the specification (section Coding), and the
+ports and packet format in the interface specification (section Output
+link).
+
+Structure
+---------
+
+Each slice-pair engine holds two slice encoders, one group former and one
+substream mux. The substream mux has one lane per slice. The interleaver,
+the packer and the frame control are shared by the whole core.
+
+==================  ===========================================================
+file                contents
+==================  ===========================================================
+``group_former``    DSU-VLC elements of a group, shared by the two slices
+``substream_mux``   the two lanes of a pair
+``mux_lane``        shift network, balance FIFOs, decoder model, request
+                    sequencer and encoder buffer of one slice
+``mux_fifo``        first-word-fall-through FIFO on ``ram_sdp``
+``interleaver``     chunk L of slices 0 to 3 for every output line
+``output_packer``   headers, 48-to-64-bit packing, link FIFO port, cut packets
+``core_ctrl``       descriptor handoff, enable, readout pops, flush and abort
+``slice_pair``      two encoders, group former and mux
+``dsc_core``        two pairs, interleaver, packer, control, status and probes
+==================  ===========================================================
+
+Group former
+------------
+
+Every slice delivers one group record every six enabled clocks. The group
+former holds one record per slice and builds all four elements of one
+group in a clock, for whichever slice has a record waiting and a free
+output register. The output register of each slice is handed to its mux
+lane with a valid and ready pair, so a lane that is busy at a slice end
+holds up only its own slice.
+
+An element is built right aligned from the three suffixes, the prefix and,
+on substream 0, the group header, and is then shifted to the left end of
+a 46-bit field. The length goes with it. Inactive components give a
+length of 0.
+
+Each slice has three records in flight at most: the held group record,
+the element record waiting for the lane, and the record the lane is
+working on. A lane needs five clocks for an ordinary group and up to ten
+for the last group of a slice, so it catches up within two group periods.
+A record arriving while the previous one of its slice is still held sets
+``overrun``, which is an assertion in simulation and a probe bit.
+
+Mux lane
+--------
+
+Shift network
+~~~~~~~~~~~~~
+
+A lane takes its group's active elements one per clock, in substream
+order. Each substream keeps an accumulator of up to 47 bits that have not
+yet formed a word. The element is shifted right by the accumulator count
+into a 94-bit window. When the window holds 48 bits or more, its first 48
+bits are written to the balance FIFO as one word. After the last group of
+a slice, every accumulator that is not empty is written out as one word
+padded with zeros, and the lane records the end of the slice in each
+substream. The two lanes of a pair form the two-group shift network, so
+both slices of a pair are aligned in the same clocks.
+
+Decoder model and requests
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The funnel fills of the decoder model depend only on the element lengths,
+so the lane runs the model when it takes a group in. For every active
+substream with ``fill < MAX_SE`` a request bit is set, and the fill is
+updated by 48 per request less the element length. The request bits, the
+group's stuffing flag and its last-of-slice flag go into the request
+queue once the group's words are in the balance FIFO.
+
+The queue therefore holds exactly the groups that have entered and are
+not yet served. The head group is released when the queue holds
+``D + 1 = 94`` groups, which means group ``g + D`` has entered, or at once
+when a whole slice has entered and is waiting to be served. The sequencer
+issues one token per clock in the order of the decoder model:
+
+- a request of substream 0, 1, 2 or 3, which reads the next word of that
+  balance FIFO,
+- the stuffing word, which is 48 zero bits,
+- the end of the slice, after the last group's tokens.
+
+A request after the slice has fully entered that finds no word of its own
+slice gets a zero word. A request before that point that finds no word
+pulses ``fault_request_short``. This never happens when the release rule
+holds, and it is an assertion in simulation. The end token moves every
+read pointer to the end of the slice, so the words of the next slice are
+never taken by the previous one.
+
+Each word is held for one token before it is written to the encoder
+buffer, so the last word of the slice can carry the last-of-slice flag
+even when the last group takes no word.
+
+Word rate
+~~~~~~~~~
+
+Per slice, a group can take four requests and one stuffing word, so a
+pair needs up to 10 words per group period of six clocks. Each lane has
+its own balance FIFO read port and encoder buffer write port and issues
+one word per clock. The mux-word arbiter of the pair is therefore split
+per lane, and the pair serves 12 words per six clocks.
+
+- A group with n tokens takes n clocks, and a group without tokens takes
+  one clock, so a lane never needs more than five clocks per group.
+- Before the tail, groups are released one per six clocks, so the
+  sequencer is idle at least one clock in six.
+- At the tail of a slice, up to 94 groups are released at once and take
+  at most 471 clocks including the end token. The next slice enters at
+  six clocks per group and has at least 24 groups (144 clocks), so the
+  tail is served before the next slice can finish entering, even at the
+  smallest legal slice, where the tail is 24 groups and 121 clocks.
+
+One word per clock for the whole pair would give 6 words per six clocks
+against a peak of 10, so the balance FIFOs would fill without bound in a
+run of expensive groups.
+
+Buffer sizes
+------------
+
+Balance FIFOs
+~~~~~~~~~~~~~
+
+Each lane keeps its four balance FIFOs in one ``ram_sdp`` of 512 words
+of 48 bits, 128 words per substream (2 EBRs).
+
+- Before the tail, a FIFO holds the bits of at most ``D`` groups that the
+  funnel has not taken, ``D * MAX_SE = 4,278`` bits or 90 words, plus one
+  padding word at a slice end.
+- During a tail, the old slice's words leave at least as fast as the new
+  slice's words arrive, because the tail is served at five clocks or
+  less per group and the new slice enters at six. After k new groups
+  the FIFO holds at most ``(94 - 0.2 k) * 46 / 48 + 3`` words, which is
+  93 words at k = 0.
+
+128 words leaves 35 words of margin. An overflow is an assertion in
+simulation.
+
+Request queue
+~~~~~~~~~~~~~
+
+The queue is a ``mux_fifo`` of 128 entries of 6 bits (one EBR). It holds
+94 groups in steady state. During a tail the old groups are served
+faster than new ones enter, so it never holds more than 95.
+
+Encoder buffer
+~~~~~~~~~~~~~~
+
+Each lane has an encoder buffer of 2,048 words of 49 bits (48 data bits
+and the last-of-slice flag) in a ``mux_fifo`` (6 EBRs). We size it from
+the stream position of a slice, counted in groups that have entered.
+
+Let ``S(h)`` be the stream bits taken up to the requests of group h. It
+equals the coded bits and stuffing up to h, plus the funnel fills, so
+
+``BPG * (h - X + 1) <= S(h) <= F_max + 372 + BPG * (h - X + 1)``
+
+for h at or after X, where ``F_max`` is the fullness bound of the
+specification (section Coding, 3,637 bits for set 0 and 4,373 bits for
+set 1) and 372 bits bound the four funnel fills. When group g has entered,
+the lane has written ``S(g - D)`` bits, a few clocks later.
+
+- Chunk L of every slice is complete once
+  ``g = (L + 1) * GPL + D + X - 1``, from the lower bound. All four slices
+  reach it in the same clock, because they are fed together.
+- A slice ahead of the others holds its chunk L, at most one further
+  chunk produced while the interleaver reads the other three, and its
+  lead over the lower bound.
+
+This gives at most ``3 * C + F_max + 372`` bits in one encoder buffer,
+with ``C = GPL * BPG`` the chunk size. One chunk is counted twice to cover
+the rounding of a line boundary.
+
+=========  ======  ===============  ====================  ===============
+set        C       ``F_max``        bound                 bound in words
+=========  ======  ===============  ====================  ===============
+0, 8 bpp   7,680   3,637            27,049 bits           564
+1, 6 bpp   5,760   4,373            22,025 bits           459
+=========  ======  ===============  ====================  ===============
+
+The figures are for a 3840-pixel frame, which has the largest chunk.
+1,024 words would hold the bound with a margin of 1.8. We use 2,048
+words because the EBR budget of the pair allows it and because a full
+encoder buffer while the interleaver waits for another slice would stop
+the core for good. ``eb_room`` is asserted while the buffer holds at most
+2,040 words, and it stalls the whole core through the enable.
+
+Link-side room
+~~~~~~~~~~~~~~
+
+The link transmitter starts a packet only when the packet's eop word is
+in the link FIFO, so the link FIFO must hold at least one whole packet,
+``2 + C / 16`` words. That is 482 words at 8 bpp and 362 words at
+6 bpp for a 3840-pixel frame. With less room the packer stalls on
+``lf_full`` inside a packet that is never sent.
+
+Interleaver and packer
+----------------------
+
+For every output line L the interleaver reads ``C / 48`` words from each
+encoder buffer in slice order. After a slice stream's last word, it
+supplies zero words for the rest of the slice row without reading. At the
+end of every slice row it expects every stream to have ended, and
+otherwise pulses ``stream_long`` (a probe bit).
+
+The packer writes the two header words of a line first and then packs the
+48-bit words into 64-bit words. A line holds ``4 * C`` bits, which is
+always a multiple of 64, so no bits are carried into the next line. The
+accumulator holds up to 144 bits, so a 48-bit word can be taken in the
+same clock as a 64-bit word leaves. The packer takes a line in
+``4 * C / 48 + 2`` clocks when the link FIFO has room, 642 clocks at
+3840 pixels and 8 bpp against the 960 clocks in which the slices deliver
+a line.
+
+The interleaver and packer run on their own handshakes and not on the
+enable, because the enable depends on room in the encoder buffers that
+they drain.
+
+Frame control
+-------------
+
+Normal operation
+~~~~~~~~~~~~~~~~
+
+``core_ctrl`` waits in idle for ``desc_req``. It latches the descriptor
+as ``cfg`` for the whole core, pulses ``desc_ack`` and holds the data
+path in clear for 16 clocks while the derived settings settle. It then
+starts the interleaver and waits for a word with ``sof`` at the head of
+all four readout FIFOs.
+
+The enable is asserted in a clock when the frame is running, all four
+readout FIFOs hold a pixel and every encoder buffer has room, and the four
+FIFOs are popped together in that clock. The control counts pixels per
+slice line and lines, and checks that ``sof`` and ``sol`` arrive on all
+four slices where the count expects them. A mismatch sets a sticky
+probe bit.
+
+After the frame's last pixel, the enable stays asserted without pixels,
+subject only to room in the encoder buffers, so the encoders, mux lanes
+and interleaver finish the frame. ``frame_done`` is pulsed after the
+packer has written the eop word of the last line into the link FIFO, and
+the control returns to idle.
+
+Words at the head of a readout FIFO that are not a frame's first pixel
+are dropped one slice at a time whenever no frame is running. This
+removes what is left of a cut frame or from before a reset.
+
+Abort
+~~~~~
+
+On ``abort`` while a frame is in progress, the packer closes a packet
+whose sop word is already in the link FIFO with one word with eop and drop
+set. A packet not yet started is discarded. The control holds the data
+path in clear for 256 clocks with the enable asserted and no pixels, which
+drains the slice encoders, and returns to idle once the closing word has
+been written. No ``frame_done`` is given for the cut frame. An abort in
+the same clock as the frame's last eop word leaves the frame complete, and
+``frame_done`` is reported.
+
+Note that a cut frame's ``sof`` word that is still in a readout FIFO
+cannot be told from the next frame's. We rely on the bridge to abort only
+frames whose first pixel has been popped, or to flush its readout FIFOs.
+
+Status and probes
+-----------------
+
+================  ===========================================================
+signal            meaning
+================  ===========================================================
+``bal_peak``      per slice, the largest balance FIFO fill in bits over its
+                  substreams, taken as words times 48 plus accumulator bits
+``ebuf_peak``     per slice, the largest encoder buffer fill in words,
+                  output stages included
+``peak_clear``    clears both peak sets
+fault pulses      ``fault_request_short``, ``fault_ebuf_overflow``
+``busy``          a frame is in progress, the interleaver is reading or a
+                  packet is open
+================  ===========================================================
+
+The balance peak is taken every clock, three clocks late, so it is not
+the model's figure, which is taken once per group after the requests of
+that group. Both are given side by side in the unit test figures.
+
+=========  ===================================================================
+probes     contents
+=========  ===================================================================
+0          enable
+3:1        control state (0 idle, 1 settle, 2 run, 3 flush, 4 drain)
+4          pixel valid
+5          sticky protocol error: readout sync, group overrun or long stream
+6, 7       ``lf_wr``, ``lf_full``
+19:8       output line of the interleaver
+23:20      encoder buffer valid, slices 3 to 0
+27:24      encoder buffer room
+31:28      group record valid
+47:32      QP of the last group, 4 bits per slice
+63:48      F modulo 16 after the last group, 4 bits per slice
+=========  ===================================================================
+
+Verification
+------------
+
+``make unit-core`` runs three tests on every ``ci_*`` case and prints one
+RESULT line per case.
+
+- Test A drives the model's group trace into two group formers, two
+  muxes, the interleaver and the packer, one group per six enabled clocks
+  with a random enable (80 %) and a random ``lf_full`` (30 %), and compares
+  the link words with the model's packet file.
+- Test B feeds the model's frame file through the readout ports of
+  ``dsc_core`` with random ``rd_valid`` gaps (20 %) and ``lf_full`` (30 %),
+  compares every packet with the model's, and checks that ``frame_done``
+  comes once per frame and only after the frame's last packet.
+- The abort test cuts frame 0 after 4/8 to 7/8 of its pixels, leaves up to
+  40 stale words in each readout FIFO, then runs a clean frame. The cut
+  frame may leave only whole packets from line 0 on, and the clean frame
+  must match the model.
+
+``make ooc-mux`` places and routes the substream mux alone at 73 MHz
+with three seeds.
