@@ -1,5 +1,5 @@
 ENC_DIR   := $(BUILD)/unit_encoder
-ENC_RTL   := rtl/pkg/dsc_pkg.sv rtl/lib/ram_sdp.sv rtl/core/enc_quant.sv rtl/core/enc_bp_search.sv \
+ENC_RTL   := rtl/pkg/dsc_pkg.sv rtl/lib/ram_sdp.sv rtl/core/enc_quant.sv rtl/core/enc_predict.sv rtl/core/enc_bp_search.sv \
              rtl/core/enc_rate.sv rtl/core/slice_encoder.sv
 ENC_TB    := tb/unit/slice_encoder
 ENC_SIM   := $(ENC_DIR)/obj/Vslice_encoder

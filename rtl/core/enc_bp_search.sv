@@ -3,30 +3,31 @@ module enc_bp_search (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             en,
-  input  logic [2:0]       phase,           // pixel of the group presented on cur_*
+  input  logic [2:0]       phase,           // pixel of the group presented on the predictor inputs
   input  logic             chroma420,
   input  logic             line_odd,
   input  logic             above_luma,
   input  logic             above_chroma,
-  input  logic [9:0]       cur_y,           // original pixel of the searched group
-  input  logic [9:0]       cur_c,
-  input  logic [7:0][9:0]  ref_y,           // same component, 3 + vi container pixels back
-  input  logic [7:0][9:0]  ref_c,
   input  logic [9:0]       left_y,          // last container pixel before the group
   input  logic [9:0]       left_c,
   input  logic [9:0]       up_b_y,          // line above at the pixel and one to the left
   input  logic [9:0]       up_c_y,
   input  logic [9:0]       up_b_c,
   input  logic [9:0]       up_c_c,
-  output logic             use_bp,          // valid from the phase 2 after the last pixel
+  input  logic [9:0]       cur_y,           // the same pixel one clock later
+  input  logic [9:0]       cur_c,
+  input  logic [7:0][9:0]  ref_y,           // same component, 3 + vi container pixels back
+  input  logic [7:0][9:0]  ref_c,
+  output logic             use_bp,          // valid from phase 4 after the last pixel
   output logic [2:0]       vector
 );
 
   localparam int SW = 14;
 
-  // SAMPLE DIFFERENCES
   function automatic logic [9:0] absdiff(input logic [9:0] a, input logic [9:0] b);
-    return (a > b) ? a - b : b - a;
+    logic [10:0] d;
+    d = {1'b0, a} - {1'b0, b};
+    return d[10] ? 10'(-d) : d[9:0];
   endfunction
 
   function automatic logic [9:0] med3(input logic [9:0] a, input logic [9:0] b, input logic [9:0] c);
@@ -40,20 +41,36 @@ module enc_bp_search (
     return grad[9:0];
   endfunction
 
-  logic        chroma_on;
-  logic [9:0]  pred_y, pred_c;
-  logic [8:0][10:0] terms;                 // 0..7 vectors, 8 modified median
+  // STAGE 1, MODIFIED MEDIAN OF THE PIXEL
+  logic [9:0] pred_y, pred_c;
+  logic       chroma_on;
 
-  always_comb begin
-    chroma_on = !chroma420 || (phase[0] == line_odd);
-    pred_y = above_luma ? med3(left_y, up_b_y, up_c_y) : left_y;
-    pred_c = above_chroma ? med3(left_c, up_b_c, up_c_c) : left_c;
-    for (int v = 0; v < 8; v++)
-      terms[v] = {1'b0, absdiff(cur_y, ref_y[v])} + (chroma_on ? {1'b0, absdiff(cur_c, ref_c[v])} : 11'd0);
-    terms[8] = {1'b0, absdiff(cur_y, pred_y)} + (chroma_on ? {1'b0, absdiff(cur_c, pred_c)} : 11'd0);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pred_y    <= '0;
+      pred_c    <= '0;
+      chroma_on <= 1'b0;
+    end else if (en) begin
+      pred_y    <= above_luma ? med3(left_y, up_b_y, up_c_y) : left_y;
+      pred_c    <= above_chroma ? med3(left_c, up_b_c, up_c_c) : left_c;
+      chroma_on <= !chroma420 || (phase[0] == line_odd);
+    end
   end
 
-  // ACCUMULATE OVER SIX PIXELS
+  // STAGE 2, DIFFERENCES
+  logic [8:0][10:0] terms;                 // 0..7 vectors, 8 modified median
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      terms <= '0;
+    end else if (en) begin
+      for (int v = 0; v < 8; v++)
+        terms[v] <= {1'b0, absdiff(cur_y, ref_y[v])} + (chroma_on ? {1'b0, absdiff(cur_c, ref_c[v])} : 11'd0);
+      terms[8] <= {1'b0, absdiff(cur_y, pred_y)} + (chroma_on ? {1'b0, absdiff(cur_c, pred_c)} : 11'd0);
+    end
+  end
+
+  // STAGE 3, SUMS OVER SIX PIXELS
   logic [8:0][SW-1:0] sad;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -61,11 +78,11 @@ module enc_bp_search (
       sad <= '0;
     end else if (en) begin
       for (int v = 0; v < 9; v++)
-        sad[v] <= ((phase == 3'd0) ? '0 : sad[v]) + SW'(terms[v]);
+        sad[v] <= ((phase == 3'd2) ? '0 : sad[v]) + SW'(terms[v]);
     end
   end
 
-  // MINIMUM, TWO PHASES
+  // MINIMUM, PHASES 2 AND 3
   // Ties keep the lower index, as the coding rule asks.
   logic [1:0][SW-1:0] best_sad;
   logic [1:0][1:0]    best_index;
@@ -79,14 +96,14 @@ module enc_bp_search (
       use_bp     <= 1'b0;
       vector     <= '0;
     end else if (en) begin
-      if (phase == 3'd0) begin
+      if (phase == 3'd2) begin
         for (int half = 0; half < 2; half++) begin
           logic [SW-1:0] s0, s1;
-          logic [0:0]    i0, i1;
-          s0 = (sad[4*half+1] < sad[4*half]) ? sad[4*half+1] : sad[4*half];
-          i0 = (sad[4*half+1] < sad[4*half]) ? 1'b1 : 1'b0;
-          s1 = (sad[4*half+3] < sad[4*half+2]) ? sad[4*half+3] : sad[4*half+2];
-          i1 = (sad[4*half+3] < sad[4*half+2]) ? 1'b1 : 1'b0;
+          logic          i0, i1;
+          i0 = sad[4*half+1] < sad[4*half];
+          s0 = i0 ? sad[4*half+1] : sad[4*half];
+          i1 = sad[4*half+3] < sad[4*half+2];
+          s1 = i1 ? sad[4*half+3] : sad[4*half+2];
           if (s1 < s0) begin
             best_sad[half]   <= s1;
             best_index[half] <= {1'b1, i1};
@@ -97,7 +114,7 @@ module enc_bp_search (
         end
         mmap_sad <= sad[8];
       end
-      if (phase == 3'd1) begin
+      if (phase == 3'd3) begin
         if (best_sad[1] < best_sad[0]) begin
           use_bp <= best_sad[1] < mmap_sad;
           vector <= {1'b1, best_index[1]};

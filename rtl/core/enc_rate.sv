@@ -9,8 +9,11 @@ module enc_rate
   input  logic               choose,
   input  logic               finish,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  rc_set_t            set,           // frame constants, bpp, X and FLAT_THR unused
+  input  rc_set_t            set,           // frame constants, only T, QP limits and QP values used
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [7:0][8:0]    step_up,       // BPG + OFS[j] + HI
+  input  logic [7:0][8:0]    target,        // BPG + OFS[j]
+  input  logic [7:0][8:0]    step_down,     // BPG + OFS[j] - HI
   input  logic [7:0]         budget,        // BPG
   input  logic signed [25:0] guard_start,   // K(0) = (BPG - 15) * G_total - 474
   input  logic               first,         // group is the first of its slice
@@ -19,11 +22,12 @@ module enc_rate
   input  logic [7:0]         bits,          // coded size, valid at finish
   output logic [3:0]         qp,            // valid after choose
   output logic               stuff,         // combinational at finish
-  output logic signed [25:0] fullness       // F after the finished group
+  output logic signed [13:0] fullness       // F after the finished group
 );
 
-  // Guard level K(g) = L0 + CAP(g-1) - MAXG + 15, so group g is forced to QP 15
-  // when F(g-1) > K(g). It starts at K(0) and moves by 15 - drain(g) per group.
+  // F stays within 0 .. T[6] + MAXG + 15 * X (4,373 bits), so 14 bits hold it.
+  // Guard level K(g) = L0 + CAP(g-1) - MAXG + 15, so group g is forced to
+  // QP 15 when F(g-1) > K(g). It starts at K(0) and moves by 15 - drain(g).
   logic signed [25:0] guard_level;
   logic               guard;
   logic [2:0]         step_code;             // 0 .. 4 for steps -2 .. +2
@@ -31,15 +35,15 @@ module enc_rate
   logic               top_range;             // j = 7, where flatness is ignored
 
   // PREPARATION FROM F(g-1)
-  logic signed [25:0] base;                  // F(g-1) - drain(g)
+  logic signed [13:0] base;                  // F(g-1) - drain(g)
   logic signed [25:0] level_next;            // K(g+1)
   logic [6:0][8:0]    range_at;              // bits at which F(g) reaches T[i]
   logic [8:0]         stuff_below;
-  logic [8:0]         guard_at, guard_at_stuffed;
+  logic signed [9:0]  guard_margin;          // K(g+1) - base, limited to -64 .. 320
 
-  function automatic logic [8:0] sat9(input logic signed [25:0] v);
+  function automatic logic [8:0] sat9(input logic signed [14:0] v);
     if (v < 0) return 9'd0;
-    if (v > 26'sd256) return 9'd256;
+    if (v > 15'sd256) return 9'd256;
     return v[8:0];
   endfunction
 
@@ -48,31 +52,37 @@ module enc_rate
       base       <= '0;
       level_next <= '0;
     end else if (prep0) begin
-      base       <= (first ? 26'sd0 : fullness) - (draining ? 26'(budget) : 26'sd0);
-      level_next <= (first ? guard_start : guard_level) + 26'sd15 - (draining ? 26'(budget) : 26'sd0);
+      base       <= (first ? 14'sd0 : fullness) - (draining ? $signed({6'd0, budget}) : 14'sd0);
+      level_next <= (first ? guard_start : guard_level) + 26'sd15 - (draining ? $signed({18'd0, budget}) : 26'sd0);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      range_at         <= '0;
-      stuff_below      <= '0;
-      guard_at         <= '0;
-      guard_at_stuffed <= '0;
+      range_at     <= '0;
+      stuff_below  <= '0;
+      guard_margin <= '0;
     end else if (prep1) begin
+      logic signed [25:0] margin;
       for (int i = 0; i < 7; i++)
-        range_at[i] <= sat9($signed({14'd0, set.thresh[i]}) - base);
-      stuff_below      <= draining ? sat9(-base) : 9'd0;
-      guard_at         <= sat9(level_next - base + 26'sd1);
-      guard_at_stuffed <= sat9(level_next - base - 26'sd47);
+        range_at[i] <= sat9($signed({3'd0, set.thresh[i]}) - 15'(base));
+      stuff_below <= draining ? sat9(-15'(base)) : 9'd0;
+      margin = level_next - 26'(base);
+      if (margin < -26'sd64)
+        guard_margin <= -10'sd64;
+      else if (margin > 26'sd320)
+        guard_margin <= 10'sd320;
+      else
+        guard_margin <= margin[9:0];
     end
   end
 
   // FINISH, FULLNESS AND NEXT RANGE
-  logic [6:0]  above_t;
-  logic [7:0]  range_hot;
-  logic [8:0]  bits9;
-  logic [7:0][2:0] step_of;
+  logic [6:0] above_t;
+  logic [7:0] range_hot;
+  logic [8:0] bits9;
+  logic [8:0] up_sel, target_sel, down_sel;
+  logic [3:0] low_sel, high_sel;
 
   always_comb begin
     bits9 = {1'b0, bits};
@@ -80,14 +90,17 @@ module enc_rate
     for (int i = 0; i < 7; i++) above_t[i] = (bits9 >= range_at[i]) && !stuff;
     for (int j = 0; j < 8; j++)
       range_hot[j] = ((j == 0) || above_t[j == 0 ? 0 : j - 1]) && ((j == 7) || !above_t[j == 7 ? 6 : j]);
+    up_sel     = '0;
+    target_sel = '0;
+    down_sel   = '0;
+    low_sel    = '0;
+    high_sel   = '0;
     for (int j = 0; j < 8; j++) begin
-      logic [8:0] target;
-      target = 9'(budget) + 9'($signed(set.offset[j]));
-      if (bits9 > target + 9'(set.hi))       step_of[j] = 3'd4;
-      else if (bits9 > target)               step_of[j] = 3'd3;
-      else if (bits9 == target)              step_of[j] = 3'd2;
-      else if (bits9 + 9'(set.hi) >= target) step_of[j] = 3'd1;
-      else                                   step_of[j] = 3'd0;
+      up_sel     |= range_hot[j] ? step_up[j] : 9'd0;
+      target_sel |= range_hot[j] ? target[j] : 9'd0;
+      down_sel   |= range_hot[j] ? step_down[j] : 9'd0;
+      low_sel    |= range_hot[j] ? set.min_qp[j] : 4'd0;
+      high_sel   |= range_hot[j] ? set.max_qp[j] : 4'd0;
     end
   end
 
@@ -101,19 +114,20 @@ module enc_rate
       qp_high     <= '0;
       top_range   <= 1'b0;
     end else if (finish) begin
-      fullness    <= base + 26'(bits) + (stuff ? 26'sd48 : 26'sd0);
+      fullness    <= base + $signed({6'd0, bits}) + (stuff ? 14'sd48 : 14'sd0);
       guard_level <= level_next;
-      guard       <= stuff ? (bits9 >= guard_at_stuffed) : (bits9 >= guard_at);
+      if (stuff)
+        guard <= $signed({1'b0, bits9}) + 10'sd48 > guard_margin;
+      else
+        guard <= $signed({1'b0, bits9}) > guard_margin;
       top_range   <= range_hot[7];
-      step_code   <= '0;
-      qp_low      <= '0;
-      qp_high     <= '0;
-      for (int j = 0; j < 8; j++)
-        if (range_hot[j]) begin
-          step_code <= step_of[j];
-          qp_low    <= set.min_qp[j];
-          qp_high   <= set.max_qp[j];
-        end
+      qp_low      <= low_sel;
+      qp_high     <= high_sel;
+      if (bits9 > up_sel)          step_code <= 3'd4;
+      else if (bits9 > target_sel) step_code <= 3'd3;
+      else if (bits9 == target_sel) step_code <= 3'd2;
+      else if (bits9 >= down_sel)  step_code <= 3'd1;
+      else                         step_code <= 3'd0;
     end
   end
 

@@ -324,18 +324,17 @@ module mux_lane
   assign eb_room = eb_level <= (EB_AW + 1)'(EBUF_DEPTH - 8);
 
   // FILL MONITORS
+  // The maximum over the four substreams is taken in two registered steps to
+  // keep the compare chain off the critical path. The peak lags by three clocks.
   logic [3:0][13:0] bal_fill;
+  logic [1:0][13:0] bal_pair;
   logic [13:0]      bal_max;
-
-  always_comb begin
-    bal_max = '0;
-    for (int c = 0; c < 4; c++)
-      if (bal_fill[c] > bal_max) bal_max = bal_fill[c];
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bal_fill            <= '0;
+      bal_pair            <= '0;
+      bal_max             <= '0;
       bal_peak            <= '0;
       ebuf_peak           <= '0;
       fault_request_short <= 1'b0;
@@ -346,6 +345,10 @@ module mux_lane
         words       = wr_ptr[c] - rd_ptr[c];
         bal_fill[c] <= {1'b0, words, 5'd0} + {2'b0, words, 4'd0} + 14'(acc_bits[c]);
       end
+      for (int i = 0; i < 2; i++)
+        bal_pair[i] <= (bal_fill[2*i] > bal_fill[2*i+1]) ? bal_fill[2*i] : bal_fill[2*i+1];
+      bal_max <= (bal_pair[0] > bal_pair[1]) ? bal_pair[0] : bal_pair[1];
+
       if (peak_clear) begin
         bal_peak  <= '0;
         ebuf_peak <= '0;

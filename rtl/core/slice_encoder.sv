@@ -30,8 +30,13 @@ module slice_encoder
   logic [19:0]        groups_total;
   logic signed [25:0] guard_start;
   logic [16:0]        width_third;
+  logic [7:0][8:0]    step_up;
+  logic [7:0][8:0]    target;
+  logic [7:0][8:0]    step_down;
 
-  assign width_third = 17'(cfg.width[11:3]) * 17'd171;   // W/8 * 171 / 512 = W/24 for W/8 < 512
+  // W/8 * 171 / 512 equals W/24 for every legal width
+  assign width_third = (17'(cfg.width[11:3]) << 7) + (17'(cfg.width[11:3]) << 5)
+                     + (17'(cfg.width[11:3]) << 3) + (17'(cfg.width[11:3]) << 1) + 17'(cfg.width[11:3]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -44,9 +49,19 @@ module slice_encoder
       chroma420    <= 1'b0;
       groups_total <= '0;
       guard_start  <= '0;
+      step_up      <= '0;
+      target       <= '0;
+      step_down    <= '0;
     end else begin
+      for (int j = 0; j < 8; j++) begin
+        logic [8:0] t;
+        t = (9'(rc_set(cfg.rc_set).bpp) << 2) + (9'(rc_set(cfg.rc_set).bpp) << 1) + 9'($signed(rc_set(cfg.rc_set).offset[j]));
+        target[j]    <= t;
+        step_up[j]   <= t + 9'(rc_set(cfg.rc_set).hi);
+        step_down[j] <= t - 9'(rc_set(cfg.rc_set).hi);
+      end
       set          <= rc_set(cfg.rc_set);
-      budget       <= 8'(rc_set(cfg.rc_set).bpp) * 8'd6;
+      budget       <= (8'(rc_set(cfg.rc_set).bpp) << 2) + (8'(rc_set(cfg.rc_set).bpp) << 1);
       gpl          <= 8'(width_third >> 9);
       gpl_last     <= 8'(width_third >> 9) - 8'd1;
       sh_last      <= cfg.slice_height - 12'd1;
@@ -64,7 +79,7 @@ module slice_encoder
   logic              take;
   logic [2:0]        phase;                // pixel of the group now in pixels[0]
   logic              in_valid;
-  logic [26:0][19:0] pixels;               // {y, c}, newest first
+  logic [21:0][19:0] pixels;               // {y, c}, newest first
 
   assign take = en && pix_valid;
 
@@ -76,7 +91,7 @@ module slice_encoder
     end else if (en) begin
       phase    <= (take && pix_sol) || phase == 3'd5 ? 3'd0 : phase + 3'd1;
       in_valid <= pix_valid;
-      pixels   <= {pixels[25:0], pix_y, pix_c};
+      pixels   <= {pixels[20:0], pix_y, pix_c};
     end
   end
 
@@ -132,7 +147,6 @@ module slice_encoder
   meta_t                 meta_back;        // the same group in the back end
   /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0][2:0][9:0]  x;                // originals by component slot
-  logic [1:0][19:0]      left_pixel;       // odd and even pixel of the container before the group
   logic                  load;
   logic                  is_first;
   logic [7:0]            next_index;
@@ -146,7 +160,6 @@ module slice_encoder
       meta        <= '0;
       meta_back   <= '0;
       x           <= '0;
-      left_pixel  <= '0;
       group_index <= '0;
     end else if (load) begin
       meta.valid        <= in_valid;
@@ -169,7 +182,6 @@ module slice_encoder
         x[COMP_CB][i] <= (chroma420 && slice_line[0]) ? pixels[4-2*i][9:0] : pixels[5-2*i][9:0];
         x[COMP_CR][i] <= pixels[4-2*i][9:0];
       end
-      left_pixel <= {pixels[6], pixels[7]};
     end
   end
 
@@ -295,19 +307,35 @@ module slice_encoder
   );
 
   // BLOCK PREDICTION SEARCH
+  // The search runs on the pixels as they arrive, with the line above still in
+  // the fetch registers, so its result is ready a whole group before use.
   logic [7:0][9:0] ref_y, ref_c;
   logic [1:0]      search_pixel;
   logic            search_odd;
+  logic [1:0][19:0] search_left;           // odd and even pixel before the arriving group
+  logic [9:0]      search_b_y, search_c_y;
   logic            use_bp;
   logic [2:0]      bp_vector;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      search_left <= '0;
+    else if (load)
+      search_left <= {pixels[0], pixels[1]};
+  end
 
   always_comb begin
     search_pixel = 2'(phase >> 1);
     search_odd   = phase[0];
     for (int v = 0; v < 8; v++) begin
-      ref_y[v] = pixels[12+2*v][19:10];
-      ref_c[v] = pixels[12+2*v][9:0];
+      ref_y[v] = pixels[7+2*v][19:10];
+      ref_c[v] = pixels[7+2*v][9:0];
     end
+    search_b_y = search_odd ? luma_pre[search_pixel][19:10] : luma_pre[search_pixel][9:0];
+    if (search_pixel == 2'd0)
+      search_c_y = search_odd ? up[COMP_Y1][2] : up[COMP_Y0][2];
+    else
+      search_c_y = search_odd ? luma_pre[search_pixel - 2'd1][19:10] : luma_pre[search_pixel - 2'd1][9:0];
   end
 
   enc_bp_search u_search (
@@ -316,85 +344,75 @@ module slice_encoder
     .en           (en),
     .phase        (phase),
     .chroma420    (chroma420),
-    .line_odd     (meta.odd),
-    .above_luma   (meta.above_luma),
-    .above_chroma (meta.above_chroma),
-    .cur_y        (pixels[6][19:10]),
-    .cur_c        (pixels[6][9:0]),
+    .line_odd     (slice_line[0]),
+    .above_luma   (slice_line != 12'd0),
+    .above_chroma (chroma420 ? slice_line >= 12'd2 : slice_line != 12'd0),
+    .left_y       (search_left[search_odd][19:10]),
+    .left_c       (search_left[search_odd][9:0]),
+    .up_b_y       (search_b_y),
+    .up_c_y       (search_c_y),
+    .up_b_c       (chroma_pre[phase]),
+    .up_c_c       (search_pixel == 2'd0 ? up[search_odd ? COMP_CR : COMP_CB][2] : chroma_pre[phase - 3'd2]),
+    .cur_y        (pixels[1][19:10]),
+    .cur_c        (pixels[1][9:0]),
     .ref_y        (ref_y),
     .ref_c        (ref_c),
-    .left_y       (left_pixel[search_odd][19:10]),
-    .left_c       (left_pixel[search_odd][9:0]),
-    .up_b_y       (up[search_odd ? COMP_Y1 : COMP_Y0][search_pixel]),
-    .up_c_y       (search_pixel == 2'd0 ? up_left[search_odd ? COMP_Y1 : COMP_Y0]
-                                        : up[search_odd ? COMP_Y1 : COMP_Y0][search_pixel - 2'd1]),
-    .up_b_c       (up[search_odd ? COMP_CR : COMP_CB][search_pixel]),
-    .up_c_c       (search_pixel == 2'd0 ? up_left[search_odd ? COMP_CR : COMP_CB]
-                                        : up[search_odd ? COMP_CR : COMP_CB][search_pixel - 2'd1]),
     .use_bp       (use_bp),
     .vector       (bp_vector)
   );
 
   // PREDICTION, PHASE 2
   logic [3:0][2:0][9:0] pred;
+  logic                 bp_now;
   logic                 mode_bp;
   logic [2:0]           vector;
 
-  function automatic logic [9:0] median_pred(input logic [9:0] a, input logic [9:0] b, input logic [9:0] c);
-    logic signed [11:0] grad;
-    logic [9:0] lo, hi;
-    grad = $signed({2'b00, a}) + $signed({2'b00, b}) - $signed({2'b00, c});
-    lo = (a < b) ? a : b;
-    hi = (a < b) ? b : a;
-    if (grad <= $signed({2'b00, lo})) return lo;
-    if (grad >= $signed({2'b00, hi})) return hi;
-    return grad[9:0];
-  endfunction
+  assign bp_now = use_bp && meta.bp_allowed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pred    <= '0;
       mode_bp <= 1'b0;
       vector  <= '0;
     end else if (en && phase == 3'd2) begin
-      logic bp;
-      bp = use_bp && meta.bp_allowed;
-      mode_bp <= bp;
-      vector  <= bp ? bp_vector : 3'd0;
-      for (int c = 0; c < 4; c++) begin
-        logic       above;
-        logic [9:0] left;
-        above = is_luma(c) ? meta.above_luma : meta.above_chroma;
-        if (!meta.line_start)
-          left = recon[0][c][2];
-        else
-          left = above ? up[c][0] : 10'd512;
-        for (int i = 0; i < 3; i++) begin
-          logic [9:0] up_c;
-          logic [9:0] block;
-          int         back;
-          up_c = (i == 0) ? (meta.line_start ? up[c][0] : up_left[c]) : up[c][i == 0 ? 0 : i - 1];
-          block = '0;
-          for (int v = 0; v < 8; v++) begin
-            back = 2 + v - i;              // container pixels before the group, less one
-            if (bp_vector == 3'(v)) block = recon[back / 3][c][2 - back % 3];
-          end
-          if (bp)
-            pred[c][i] <= block;
-          else if (above)
-            pred[c][i] <= median_pred(left, up[c][i], up_c);
-          else
-            pred[c][i] <= left;
-        end
-      end
+      mode_bp <= bp_now;
+      vector  <= bp_now ? bp_vector : 3'd0;
     end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_predict
+    logic             above;
+    logic [9:0]       left;
+    logic [9:0][9:0]  history;
+
+    always_comb begin
+      above = is_luma(c) ? meta.above_luma : meta.above_chroma;
+      if (!meta.line_start)
+        left = recon[0][c][2];
+      else
+        left = above ? up[c][0] : 10'd512;
+      for (int m = 0; m < 10; m++) history[m] = recon[m / 3][c][2 - m % 3];
+    end
+
+    enc_predict u_predict (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .load      (en && phase == 3'd2),
+      .block     (bp_now),
+      .vector    (bp_vector),
+      .above     (above),
+      .left      (left),
+      .up        (up[c]),
+      .up_before (meta.line_start ? up[c][0] : up_left[c]),
+      .history   (history),
+      .pred      (pred[c])
+    );
   end
 
   // RATE CONTROL
   logic [3:0]         qp;
   logic               stuff;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [25:0] fullness;            // read only by the unit testbench
+  logic signed [13:0] fullness;            // read only by the unit testbench
   /* verilator lint_on UNUSEDSIGNAL */
   logic [7:0]         bits;
   logic               choose;
@@ -409,6 +427,9 @@ module slice_encoder
     .choose      (choose),
     .finish      (en && phase == 3'd2 && meta_back.valid),
     .set         (set),
+    .step_up     (step_up),
+    .target      (target),
+    .step_down   (step_down),
     .budget      (budget),
     .guard_start (guard_start),
     .first       (meta.first),
@@ -479,9 +500,13 @@ module slice_encoder
       predicted  <= '0;
       size_limit <= '0;
     end else begin
-      if (en && phase == 3'd4)
-        mpp_bits <= 8'd3 + 8'd6 * (8'd10 - 8'(ql_luma_now))
-                  + (chroma420 ? 8'd3 : 8'd6) * (8'd10 - 8'(ql_chroma_now));
+      if (en && phase == 3'd4) begin
+        logic [7:0] luma_sample, chroma_sample;
+        luma_sample   = 8'd10 - 8'(ql_luma_now);
+        chroma_sample = 8'd10 - 8'(ql_chroma_now);
+        mpp_bits <= 8'd3 + (luma_sample << 2) + (luma_sample << 1) + (chroma_sample << 1) + chroma_sample
+                  + (chroma420 ? 8'd0 : (chroma_sample << 1) + chroma_sample);
+      end
       if (en && phase == 3'd5)
         for (int c = 0; c < 4; c++) begin
           logic [4:0] st;
@@ -515,7 +540,7 @@ module slice_encoder
         s = (r > predicted[c]) ? r : predicted[c];
         required[c] <= r;
         coded[c]    <= s;
-        length[c]   <= 6'd3 * 6'(s) + 6'(s - predicted[c]) + ((s != size_limit[c]) ? 6'd1 : 6'd0);
+        length[c]   <= (6'(s) << 2) - 6'(predicted[c]) + ((s != size_limit[c]) ? 6'd1 : 6'd0);
       end
     end
   end

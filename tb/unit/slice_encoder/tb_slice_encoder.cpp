@@ -208,8 +208,8 @@ int main(int argc, char** argv) {
     expect("stuff", t.stuff, field(g, 196, 1));
     expect("bits", t.bits, field(g, 188, 8));
     expect("qp", t.qp, field(g, 184, 4));
-    uint32_t raw = dut->rootp->slice_encoder__DOT__fullness & 0x3FFFFFFu;
-    long fullness = (raw & 0x2000000u) ? long(raw) - (1L << 26) : long(raw);
+    uint32_t raw = dut->rootp->slice_encoder__DOT__fullness & 0x3FFFu;
+    long fullness = (raw & 0x2000u) ? long(raw) - (1L << 14) : long(raw);
     expect("F", t.fullness, fullness);
     for (int c = 0; c < 4; ++c) {
       int base = 46 * c;
@@ -272,7 +272,7 @@ int main(int argc, char** argv) {
       }
     }
     // flush: enabled clocks without pixels, still with stalls
-    for (int i = 0; i < 12;) {
+    for (int i = 0; i < 20;) {
       dut->en = int(random() % 1000) >= stall;
       dut->pix_valid = 0;
       dut->pix_sof = 0;
