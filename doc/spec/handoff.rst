@@ -76,7 +76,7 @@ Messages
 --------
 
 Messages between vid and mem travel in one crossing group, and messages
-between mem and core in another. Each group is closed and reopened as a
+between mem and core in another. Each group is reset and reopened as a
 unit (see Resets and flush order).
 
 ========  ============  =================================  =========================================================
@@ -92,6 +92,7 @@ READY     mem to core   desc                               handshake_reg, drives
 ACK       core to mem   (none)                             desc_ack through pulse_sync
 WORD      mem to core   pixel                              the four readout FIFOs
 DONE      core to mem   (none)                             frame_done through pulse_sync
+SETTINGS  core to vid   published settings, valid          handshake_reg, a group of its own
 ========  ============  =================================  =========================================================
 
 A capture FIFO word is 68 bits: kind (FS, DESC, DATA, EOF), the tag and
@@ -246,20 +247,32 @@ Resets and flush order
 
 Every domain reset is asserted asynchronously and can arrive in any
 state. A reset of either side of a crossing group aborts the frame in
-flight on both sides. The group is flushed in this order:
+flight on both sides.
 
-1. The reset side clears its own state and its end of every crossing in
-   the group. The req/ack ends of the group's handshakes are reset
-   together by the same reset.
-2. Both ports of every FIFO in the group refuse transfers (wr_full and
-   rd_empty held), and no handshake in the group starts a transfer.
-3. The other side sees the closed group, aborts its own frame in flight,
-   clears its end and acknowledges.
-4. The group reopens when both ends are clear. Held registers then
-   re-send their value.
+Each crossing group has its own reset, grp_rst_n, the AND of the two
+domain resets, brought into each domain by reset_sync. Every crossing in
+the group uses it at both ends: wr_rst_n and rd_rst_n of the async_fifo
+instances, and the source and destination resets of the handshake_reg and
+pulse_sync instances. Each end also has an up flop on grp_rst_n, set in
+the first cycle after release, and a sync_bit of the other end's up flop
+(RESET_VALUE 0). An end starts a transfer only while both its own up and
+the synchronized peer up are 1.
 
-The group is closed from step 1 to step 4, so no message sent before the
-reset is delivered after it.
+A group is flushed in this order:
+
+1. The domain reset pulls grp_rst_n low at both ends at once. Every
+   crossing flop of the group and both up flops clear, so nothing in
+   flight survives, and no toggle of a pulse_sync is left half sent.
+2. The logic on the other side, which is not in reset, sees its own
+   grp_rst_n low for at least two of its cycles, and aborts its frame in
+   flight while it is low.
+3. Each end is released in its own clock and sets up.
+4. Each end starts sending once it sees the other end up. Held registers
+   re-send their value then.
+
+No message sent before the reset is delivered after it, and nothing is
+sent into an end that is still in reset. The vid domain reset includes the
+watchdog's hold, so a clock loss flushes the vid group in the same way.
 
 ======  ===================================================================
 reset   effect
@@ -385,8 +398,9 @@ What the models leave out
 
 - Pixel values, the DMA packing, SDRAM timing and refresh. A frame is two
   data words.
-- The flop-level flush handshake of a crossing group. The models close a
-  group at once on a reset and reopen it when both ends have acknowledged.
+- The up exchange of a crossing group at flop level. The models close a
+  group at once on a reset, let the far side abort while it is closed,
+  and reopen it when both sides have done so.
 - Real time. Any message can be delayed for any number of steps, so the
   blanking margin for the ANSWER and the spacing of frame_done pulses are
   taken from the figures above, not checked.

@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# usage: check.sh NAME MODEL.m BUILD_DIR EXPECT [SED_EXPRESSION]
-# EXPECT is "pass", or the text of the error the planted bug must produce.
 set -u
 name=$1
 model=$2

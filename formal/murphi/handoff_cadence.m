@@ -1,7 +1,3 @@
--- Frame-start steps of the grant decision, with faults and resets in between.
--- Capture and the controller see each frame start as one step, because the
--- ARM round trip is far shorter than the vertical blanking.
-
 type
   slot_id: 0..1;
   count_t: 0..3;
@@ -95,7 +91,8 @@ begin
 end;
 
 -- FRAME START
--- late: the ARM reaches capture after the first active pixel and is declined
+-- One step covers the FS marker, the grant and the ANSWER, since the round trip is far
+-- shorter than the blanking. late: the ANSWER came after the first active pixel and is declined.
 ruleset late: boolean do
   rule "frame start"
     true
