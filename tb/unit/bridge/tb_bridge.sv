@@ -113,12 +113,15 @@ module tb_bridge;
   int  frame_lines [int];
   bit  source_bad [int];
 
+  function automatic int lines_of(input int f);
+    return frame_lines.exists(f) ? frame_lines[f] : HEIGHT;
+  endfunction
+
+  // The line count is looked up on every line, so a scenario can still cut
+  // the frame that capture has just armed for.
   initial begin
     forever begin
-      int lines;
-      lines = frame_lines.exists(source_frame) ? frame_lines[source_frame] : HEIGHT;
-      if (lines != HEIGHT) source_bad[source_frame] = 1;
-      for (int l = 0; l < BLANK_LINES + lines; l++) begin
+      for (int l = 0; l < BLANK_LINES + lines_of(source_frame); l++) begin
         for (int c = 0; c < LINE_CLOCKS; c++) begin
           @(posedge clk_vid);
           vid_vs <= (l < 2);
@@ -136,6 +139,7 @@ module tb_bridge;
           end
         end
       end
+      if (lines_of(source_frame) != HEIGHT) source_bad[source_frame] = 1;
       source_frame++;
     end
   end
@@ -325,10 +329,11 @@ module tb_bridge;
            $sformatf("count flags %0d, extra frames %0d..%0d, after:%s", fault_count[3] - count_mark,
                      extra_first, extra_last, listing(mark)));
 
-    // a frame without active lines, then frames cut after their first line
+    // the armed frame has no active line, the next three stop after one line
     mark = delivered.size();
     count_mark = fault_count[3];
-    cut_first = source_frame + 1;
+    wait (dut.u_capture.state == 2'd2);
+    cut_first = source_frame;
     frame_lines[cut_first] = 0;
     for (int f = cut_first + 1; f <= cut_first + 3; f++) frame_lines[f] = 1;
     wait (source_frame > cut_first + 3);
