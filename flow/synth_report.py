@@ -33,6 +33,8 @@ def main(log_path):
             cells[match.group(2)] = int(match.group(1))
     if "LUT4" not in cells:
         return fail("synth", "no LUT4 count in the last stat section")
+    port_bits = re.search(r"^\s+(\d+) port bits$", stat[-1], re.M)
+    cells["port_bits"] = int(port_bits.group(1)) if port_bits else 0
 
     # MEMORY MAPPING
     mapped = dict(re.findall(r"^mapping memory (\S+) via (\S+)$", text, re.M))
@@ -43,7 +45,7 @@ def main(log_path):
 
     counts = " ".join(f"{k}={cells.get(k, 0)}" for k in
                       ("LUT4", "CCU2C", "TRELLIS_FF", "TRELLIS_DPR16X4", "DP16KD", "MULT18X18D",
-                       "TRELLIS_IO", "EHXPLLL"))
+                       "EHXPLLL", "port_bits"))
     print(f"RESULT PASS synth {counts}")
 
     others = sorted(set(mapped) - set(wrappers))

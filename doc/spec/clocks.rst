@@ -1,0 +1,191 @@
+Clocks, resets and clock crossings
+==================================
+
+The subsystem runs on eight clocks. Three come from pins, and five are
+made by three EHXPLLL from the 25 MHz board oscillator. No clock is
+gated or divided in the fabric. Every divided clock comes from a PLL
+output divider or from CLKDIVF, and slower rates inside a domain use
+clock enables.
+
+Clocks
+------
+
+==========  =====================================  ==========  ==============================================
+clock       source                                 frequency   used by
+==========  =====================================  ==========  ==============================================
+clk_osc     pin A6 (ULC_GPLL1T_IN, bank 0)         25 MHz      PLL reference, reset controller, gearbox start, source watchdog, commit count, LEDs
+clk_vid     pin vid_clk, B12 (PCLKT1_0, bank 1)    148.5 MHz   video capture
+clk_usb     pin usb_clk, G2 (PCLKT6_1, bank 6)     60 MHz      USB FIFO interface of the host bridge
+clk_mem     PLL_MEM CLKOP                          133.33 MHz  SDRAM controller, frame DMA, slot controller
+clk_sdram   PLL_MEM CLKOS                          133.33 MHz  the two forwarded SDRAM clocks only
+clk_core    PLL_CORE CLKOP                         55 MHz      compression core, register file, trace, host and link core sides
+clk_link_e  PLL_LINK CLKOP through ECLKSYNCB       300 MHz     ECLK of the four ODDRX2F gearboxes and the clock lane
+clk_link    CLKDIVF of clk_link_e, divide by 2     150 MHz     link framer and the gearbox SCLK
+==========  =====================================  ==========  ==============================================
+
+The LPF constrains the three pin clocks (clk_osc 25 MHz, vid_clk 150 MHz
+with margin over 148.5 MHz, usb_clk 60 MHz). nextpnr derives the PLL and
+CLKDIVF outputs from the cell parameters.
+
+PLL settings
+------------
+
+An EHXPLLL with CLKOP feedback gives CLKOP = 25 MHz x CLKFB_DIV /
+CLKI_DIV. The VCO runs at CLKOP x CLKOP_DIV and must stay within
+400 to 800 MHz, and the phase detector input (25 MHz / CLKI_DIV) must
+be at least 3.125 MHz. The loop filter settings (ICP_CURRENT 12,
+LPF_RESISTOR 8) are those ecppll gives for these ratios.
+
+========  ========  =========  =========  ===========  =========  ============
+PLL       CLKI_DIV  CLKFB_DIV  CLKOP_DIV  PFD          VCO        CLKOP
+========  ========  =========  =========  ===========  =========  ============
+PLL_MEM   3         16         5          8.333 MHz    666.7 MHz  133.333 MHz
+PLL_CORE  5         11         11         5 MHz        605 MHz    55.000 MHz
+PLL_LINK  1         12         2          25 MHz       600 MHz    300.000 MHz
+========  ========  =========  =========  ===========  =========  ============
+
+PLL_MEM also drives CLKOS (CLKOS_DIV 5) for clk_sdram. The phase of CLKOS
+after CLKOP is (CLKOS_CPHASE - CLKOP_CPHASE + CLKOS_FPHASE / 8) VCO
+cycles. One VCO cycle is 1.5 ns, or 72 degrees of the 7.5 ns clock, and
+the fine step is 9 degrees (187.5 ps). We use CLKOP_CPHASE 2,
+CLKOS_CPHASE 5 and CLKOS_FPHASE 6, so clk_sdram trails clk_mem by 3.75
+VCO cycles (270 degrees, 5.625 ns), which is the same as leading it by
+1.875 ns. The forwarded clock then reaches the SDRAMs before the
+command and data launched on the same clk_mem edge, which gives the
+SDRAM input hold time its margin. The read capture latency that follows
+from this phase is part of the SDRAM timing budget in the speed bridge
+specification.
+
+The three PLLs share the reference. PLL_LINK must be on the left side
+next to bank 7, because its output feeds the bank 7 ECLKSYNCB.
+
+Link gearbox start
+------------------
+
+The ODDRX2F gearboxes need their ECLK and SCLK to start together. A
+small state machine on clk_osc in clock_gen does this after every lock
+of PLL_LINK:
+
+1. STOP of ECLKSYNCB is held high and link_gear_rst (RST of CLKDIVF and
+   of every ODDRX2F) is asserted for 8 clk_osc cycles.
+2. link_gear_rst is released while ECLK is still stopped, and the state
+   machine waits 8 more cycles.
+3. STOP is released. ECLK and the divided clk_link now start on the same
+   edge, so every gearbox sees its first SCLK edge in the same ECLK cycle.
+
+A loss of PLL_LINK lock goes back to step 1. The locked output of
+clock_gen (STATUS bit 0 and LED 0) is high only when all three PLLs are
+locked and the gearbox start has finished.
+
+Simulation view
+---------------
+
+Under SIMULATION, clock_gen measures the period of clk_osc at every
+rising edge and derives each output period from it with the PLL ratios,
+so a testbench that drifts clk_osc drifts every clock with it. The
+outputs start 64 clk_osc cycles after clk_osc first toggles (the lock
+delay), and they stop, with lock low, when clk_osc has not toggled for
+more than two periods. ECLKSYNCB and CLKDIVF are modelled with the same
+STOP and reset order, and clk_link rises with clk_link_e.
+
+Resets
+------
+
+Every domain has an active-low reset that is asserted asynchronously and
+released on its own clock through reset_sync. The reset controller
+builds them as follows.
+
+===============  ==========  ===========================================================================
+reset            domain      asserted by
+===============  ==========  ===========================================================================
+rst_osc_n        clk_osc     board reset (rst_n)
+rst_por_core_n   clk_core    board reset, and until power-on has finished; it clears the register file
+rst_vid_n        clk_vid     power-on, SOFT_RESET bit 0
+rst_mem_n        clk_mem     power-on, SOFT_RESET bit 1
+rst_core_n       clk_core    power-on, SOFT_RESET bit 2
+rst_link_n       clk_link    power-on, SOFT_RESET bit 3
+rst_usb_n        clk_usb     power-on, SOFT_RESET bit 4
+===============  ==========  ===========================================================================
+
+Power-on finishes 1,024 clk_osc cycles (41 us) after the board reset is
+released and clock_gen reports lock. A later loss of lock does not
+reset anything. It only shows in STATUS bit 0 and on LED 0.
+
+A soft reset pulse from the register file crosses from clk_core to its
+domain through pulse_sync, and there a counter holds the domain reset for
+16 cycles of that domain. The soft reset logic itself runs on the
+power-on reset of each domain, so the core bit of a SOFT_RESET write
+cannot cancel the other bits of the same write. Bits written together
+give domain resets that overlap in time, because each starts within a
+few cycles of its own clock and lasts at least 107 ns (16 cycles at
+150 MHz). A domain whose clock is stopped stays in reset until its clock
+returns, because release needs the clock.
+
+The register file delays the SOFT_RESET pulses by a fixed number of
+core cycles after the write, so the reply to the write leaves the host
+bridge before a USB reset.
+
+Clock crossings
+---------------
+
+nextpnr ignores set_false_path and does not time paths between clocks
+as a pair of related clocks. Every crossing is therefore safe by
+construction, through one of the rtl/lib wrappers, and the routed delay
+of each cross-domain path is read from the nextpnr log, where each
+domain pair is reported with its longest path. We require every
+cross-domain path to be shorter than the shorter period of its two
+clocks. This covers every case below:
+
+- sync_bit and pulse_sync carry one bit. Any delay is safe for function,
+  and the bound keeps the metastability settling time.
+- Gray-coded values (async_fifo pointers and the source watchdog count)
+  need the skew between their bits to be under one source period, so
+  that a sampled value is one the source held.
+- handshake_reg data and async_fifo LUT RAM contents are stable for at
+  least two destination cycles before they are sampled, so a data path
+  shorter than one destination period is safe.
+- Block RAM contents cross inside the DP16KD and have no fabric path.
+
+==================  ==========  ==========  =========================================================  ====================================
+unit                from        to          content                                                    method
+==================  ==========  ==========  =========================================================  ====================================
+clock_gen           PLL         clk_osc     lock of each PLL                                           sync_bit
+clock_gen           clk_osc     clk_link    link_gear_rst, ECLKSYNCB STOP                              start order above, reset_sync in link_tx
+reset_ctrl          clk_osc     all         power-on reset release                                     reset_sync per domain
+reset_ctrl          clk_core    vid, mem,   SOFT_RESET pulses                                          pulse_sync, then a 16-cycle stretch
+                                link, usb
+swingbridge_top     clk_osc     clk_core    PLLs locked (STATUS bit 0)                                 sync_bit
+swingbridge_top     clk_core    clk_osc     LED 1 to 3 levels                                          sync_bit
+speed_bridge        clk_core    clk_vid     published settings, 64 bits                                handshake_reg
+speed_bridge        clk_core    clk_vid     capture enable                                             sync_bit
+speed_bridge        clk_core    clk_osc     FREQ_WINDOW, 32 bits                                       handshake_reg
+speed_bridge        clk_vid     clk_mem     capture words, 70 bits                                     async_fifo, 512 deep, block RAM
+speed_bridge        clk_mem     clk_vid     arm message, 18 bits                                       handshake_reg
+speed_bridge        clk_vid     clk_mem     abort message, 2 bits                                      handshake_reg
+speed_bridge        clk_mem     clk_core    readout pixels, 22 bits, four slices                       async_fifo x4, 512 deep, block RAM
+speed_bridge        clk_mem     clk_core    ready descriptor, 64 bits                                  handshake_reg
+speed_bridge        clk_core    clk_mem     descriptor taken, frame done                               pulse_sync x2
+speed_bridge        clk_mem     clk_osc     frame committed                                            pulse_sync
+speed_bridge        clk_osc     clk_mem     commit count, 32 bits                                      handshake_reg
+speed_bridge        clk_osc     clk_core    commit count, 32 bits (FRAMES_COMMITTED)                   handshake_reg
+speed_bridge        clk_osc     clk_core    FREQ_MEASURED, 16 bits                                     handshake_reg
+speed_bridge        vid, mem,   clk_core    STATUS bits 1 to 8                                         sync_bit x8
+                    osc
+speed_bridge        clk_vid     clk_core    capture faults (FAULT_STICKY bits 2 to 5)                  pulse_sync x4
+speed_bridge        clk_osc     clk_core    clock lost, frequency off window (bits 0, 1)               pulse_sync x2
+clock_watchdog      clk_vid     clk_osc     16-bit Gray cycle count, one toggling bit                  sync_bit per bit
+host_bridge         clk_usb     clk_core    command bytes, 9 bits                                      async_fifo, 16 deep, LUT RAM
+host_bridge         clk_core    clk_usb     reply bytes, 8 bits                                        async_fifo, 16 deep, LUT RAM
+link_tx             clk_core    clk_link    link FIFO words with eop, 65 bits                          async_fifo, 1,024 deep, block RAM
+link_tx             clk_core    clk_link    packet end marks with drop, 1 bit                          async_fifo, 32 deep, LUT RAM
+link_tx             clk_link    clk_core    link quiet, link sending                                   sync_bit x2
+clk_mem             clk_mem     clk_sdram   none, clk_sdram only clocks the two ODDRX1F clock outputs  same PLL, fixed phase
+clk_link_e          clk_link_e  clk_link    gearbox words                                              ODDRX2F, start order above
+==================  ==========  ==========  =========================================================  ====================================
+
+The SDRAM read data is captured in the input registers on clk_mem. Its
+timing is an I/O budget of the speed bridge, not a clock crossing.
+
+Each async_fifo closes both ports at once when either side enters reset
+and re-opens them only after a flush handshake has shown both pointers
+cleared, so a reset of one domain never lets stale words through.
