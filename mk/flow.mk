@@ -119,3 +119,34 @@ pack:
 	@ecppack --compress $(FLOW_DIR)/$(FLOW_TOP).config $(FLOW_DIR)/$(FLOW_TOP).bit > $(FLOW_DIR)/pack.log 2>&1 \
 	  && echo "RESULT PASS pack $(FLOW_DIR)/$(FLOW_TOP).bit" \
 	  || { echo "RESULT FAIL pack ecppack failed, see $(FLOW_DIR)/pack.log"; exit 1; }
+
+# The RAM mapping check run on a copy of the synth log with one wrapper RAM moved to LUT RAM.
+.PHONY: synth-selftest
+synth-selftest:
+	@test -f $(FLOW_DIR)/synth.log || { echo "RESULT FAIL synth_selftest no synth log, run synth first"; exit 1; }
+	@sed '0,/^\(mapping memory .*block_mem via \).*/s//\1$$__TRELLIS_DPR16X4_/' $(FLOW_DIR)/synth.log > $(FLOW_DIR)/synth_bad.log
+	@if cmp -s $(FLOW_DIR)/synth.log $(FLOW_DIR)/synth_bad.log; then \
+	  echo "RESULT FAIL synth_selftest no wrapper memory to move"; exit 1; \
+	elif python3 flow/synth_report.py $(FLOW_DIR)/synth_bad.log > $(FLOW_DIR)/synth_bad.out; then \
+	  echo "RESULT FAIL synth_selftest mapping check accepted a LUT RAM"; exit 1; \
+	else echo "RESULT PASS synth_selftest $$(grep 'RESULT FAIL' $(FLOW_DIR)/synth_bad.out | cut -d' ' -f3-)"; fi
+
+# OUT-OF-CONTEXT RUN OF ONE MODULE
+# make ooc UNIT=substream_mux FREQ=73
+UNIT ?= substream_mux
+FREQ ?= 55
+OOC_DIR = $(FLOW_DIR)/ooc_$(UNIT)
+
+ooc:
+	@mkdir -p $(OOC_DIR)
+	@TMPDIR=/tmp FLOW_FILES="$(FLOW_PKGS) $(FLOW_RTL)" FLOW_TOP=$(UNIT) FLOW_JSON=$(OOC_DIR)/$(UNIT).json \
+	  yosys -q -l $(OOC_DIR)/synth.log -c flow/synth.tcl > /dev/null 2>&1 \
+	  || { echo "RESULT FAIL ooc_$(UNIT) synthesis failed, see $(OOC_DIR)/synth.log"; exit 1; }
+	@nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq $(FREQ) --seed $(FLOW_SEED) \
+	  --json $(OOC_DIR)/$(UNIT).json --report $(OOC_DIR)/pnr_report.json -l $(OOC_DIR)/pnr.log > /dev/null 2>&1 \
+	  || { echo "RESULT FAIL ooc_$(UNIT) nextpnr failed, see $(OOC_DIR)/pnr.log"; exit 1; }
+	@python3 -c "import json,sys; r=json.load(open('$(OOC_DIR)/pnr_report.json')); u=r['utilization']; \
+	  print('util', *(f\"{k}={u[k]['used']}\" for k in ('TRELLIS_COMB','TRELLIS_FF','DP16KD','MULT18X18D') if k in u)); \
+	  bad=[c for c,f in r['fmax'].items() if f['achieved'] < f['constraint']]; \
+	  [print(f\"fmax {c} {f['achieved']:.1f} MHz for {f['constraint']:.1f}\") for c,f in r['fmax'].items()]; \
+	  print(('RESULT FAIL ooc_$(UNIT) ' + bad[0] + ' short') if bad else 'RESULT PASS ooc_$(UNIT) at $(FREQ) MHz'); sys.exit(1 if bad else 0)"
