@@ -203,9 +203,10 @@ see the model reject a bad input:
 - header word 0 of the first packet altered (exit 4)
 
 The same target then runs ``model/crosscheck.py`` on every CI case. It is
-a second encoder in Python, written from the Coding specification without
-the C++ sources, and it must reproduce the model's trace and packet file
-exactly. Changing its MPP tie rule from "larger" to "not smaller" makes it
+a second encoder in Python that shares no code with the model, and it must
+reproduce the model's trace and packet file exactly. It carries the same
+reading of the specification, so it catches slips in the code but not a
+misreading. Changing its MPP tie rule from "larger" to "not smaller" makes it
 fail on the edges and text cases, so the comparison is known to catch a
 one-rule difference.
 
@@ -223,7 +224,7 @@ We read the Coding specification as follows where it leaves room.
 - The BP decision uses originals of the current line only. B and C in
   ``sad_mmap`` are the reconstructed samples of the line above, exactly as
   in MMAP, and only A is replaced by the original ``a``. Without a line
-  above the MMAP predictor is ``a``.
+  above, the predictor in ``sad_mmap`` is ``a``.
 - MPP is chosen when the regular group's coded size, header included (2
   bits for MMAP, 6 for BP), is larger than the MPP group's size with its
   3-bit header. This is the comparison that keeps every group within
