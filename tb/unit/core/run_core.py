@@ -18,6 +18,10 @@ def read_case(path):
     return settings
 
 
+# balance FIFO peak in bits per slice from the model report of the last case
+model_peaks = {}
+
+
 def run(command, timeout=600):
     result = subprocess.run(command, capture_output=True, text=True, timeout=timeout)
     return result.returncode, result.stdout + result.stderr
@@ -116,6 +120,7 @@ def compare(expected, got):
 def model_frames(args, case, settings, work, frames=None):
     frames = frames or int(settings["frames"])
     traces, words = [], []
+    model_peaks.clear()
     for n in range(frames):
         frame = os.path.join(work, f"frame{n}.sbf")
         packets = os.path.join(work, f"model{n}.sbp")
@@ -125,10 +130,15 @@ def model_frames(args, case, settings, work, frames=None):
         code, text = run([args.model, "gen", "--case", case, "--out", frame, "--frame", str(source)])
         if code:
             raise RuntimeError(f"model gen exit {code}: {text.strip()[:200]}")
+        report = os.path.join(work, f"report{n}.txt")
         code, text = run([args.model, "encode", "--in", frame, "--case", case, "--frame-number", str(n),
-                          "--out", packets, "--trace", trace])
+                          "--out", packets, "--trace", trace, "--report", report])
         if code:
             raise RuntimeError(f"model encode exit {code}: {text.strip()[:200]}")
+        with open(report) as f:
+            for m in re.finditer(r"slice (\d) substream \d balance_peak (\d+)", f.read()):
+                slice_index = int(m.group(1))
+                model_peaks[slice_index] = max(model_peaks.get(slice_index, 0), int(m.group(2)))
         traces.append(trace)
         words += read_words(packets)
     return traces, words
@@ -292,9 +302,12 @@ def main():
         else:
             print(f"RESULT PASS {name}")
         peaks = re.findall(r"slice (\d) bal_peak (\d+) ebuf_peak (\d+)", text)
-        figures.append(f"{name} " + " ".join(f"s{s}:{b}/{e}" for s, b, e in peaks))
+        figures.append(f"{name:45s} " + "  ".join(
+            f"{b:>5s} {model_peaks.get(int(s), -1):5d} {e:>4s}" for s, b, e in peaks))
     if args.figures:
         with open(args.figures, "w") as f:
+            f.write("per slice: RTL balance peak (bits), model balance peak (bits), "
+                    "encoder buffer peak (words)\n")
             f.write("\n".join(figures) + "\n")
     return 1 if failed else 0
 
