@@ -21,7 +21,7 @@ module enc_predict (
   logic [2:0][9:0]  up_c;
   logic [3:0]       left_below;           // A < u, for C of sample 0 and B of samples 0 .. 2
   logic [2:0]       b_below_c;
-  logic [2:0][9:0]  median;
+  logic [2:0][9:0]  median;               // A without a line above
 
   always_comb begin
     up_c = {up[1], up[0], up_before};
@@ -37,7 +37,7 @@ module enc_predict (
       a_less_b = left_below[i+1];
       c_high   = left_below[i] && b_below_c[i];
       c_low    = !left_below[i] && !b_below_c[i];
-      if ((c_high && a_less_b) || (c_low && !a_less_b))
+      if (!above || (c_high && a_less_b) || (c_low && !a_less_b))
         median[i] = left;
       else if (c_high || c_low)
         median[i] = up[i];
@@ -64,12 +64,7 @@ module enc_predict (
       pred <= '0;
     else if (load)
       for (int i = 0; i < 3; i++)
-        if (block)
-          pred[i] <= window[2 - i];
-        else if (above)
-          pred[i] <= median[i];
-        else
-          pred[i] <= left;
+        pred[i] <= block ? window[2 - i] : median[i];
   end
 
 endmodule

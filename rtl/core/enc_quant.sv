@@ -8,17 +8,18 @@ module enc_quant (
   input  logic [9:0]        x,           // original, held over stages 0 and 1
   input  logic [9:0]        pred,        // held over stages 0 to 2
   input  logic [3:0]        ql,          // valid from stage 1
-  output logic signed [10:0] q_reg,
+  output logic [10:0]       step_back,   // |q| << ql, held from stage 1
+  output logic              neg,         // q < 0, held from stage 0
   output logic [9:0]        r_reg,
-  output logic [3:0]        size,        // required size of q_reg
-  output logic signed [9:0] q_mpp,
+  output logic [3:0]        size,        // required size of q
+  output logic [9:0]        mpp_back,    // (x - 512) with the low ql bits cleared, two's complement
   output logic [9:0]        r_mpp
 );
 
-  logic [9:0]  mag;                      // |x - pred|
-  logic        neg;
-  logic [9:0]  level;                    // quantized magnitude after the clamp
-  logic [10:0] step_back;                // level << ql
+  // The quantized value itself is only needed in the group record, so it is
+  // formed there from step_back. The loop keeps q << ql, which feeds the
+  // reconstruction without a shifter, and takes the size from it.
+  logic [9:0] mag;                       // |x - pred|
 
   // STAGE 0, RESIDUAL MAGNITUDE
   always_ff @(posedge clk or negedge rst_n) begin
@@ -31,7 +32,7 @@ module enc_quant (
     end
   end
 
-  // STAGE 1, SHIFT WITH ROUNDING
+  // STAGE 1, ROUNDING
   logic [10:0] half;
   logic [10:0] low_mask;
   logic [10:0] rounded;
@@ -48,47 +49,42 @@ module enc_quant (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      level     <= '0;
       step_back <= '0;
-      q_mpp     <= '0;
+      mpp_back  <= '0;
       r_mpp     <= '0;
     end else if (stage1) begin
-      if (overflow) begin
-        level     <= 10'((11'd1024 >> ql) - 11'd1);
-        step_back <= 11'd1024 - (11'd1 << ql);
-      end else begin
-        level     <= 10'(rounded >> ql);
-        step_back <= rounded & ~low_mask;
-      end
-      q_mpp <= $signed({~x[9], x[8:0]}) >>> ql;
-      r_mpp <= (x & ~low_mask[9:0]) | half[9:0];
+      step_back <= overflow ? 11'd1024 - (11'd1 << ql) : rounded & ~low_mask;
+      mpp_back  <= {~x[9], x[8:0]} & ~low_mask[9:0];
+      r_mpp     <= (x & ~low_mask[9:0]) | half[9:0];
     end
   end
 
-  // STAGE 2, VALUE, SIZE AND RECONSTRUCTION
-  logic [9:0]         level_less;
-  logic [9:0]         magnitude_bits;
+  // STAGE 2, SIZE AND RECONSTRUCTION
+  // For q < 0 the size comes from |q| - 1, which is step_back less one step.
+  logic [10:0]        less_one;
   logic [3:0]         width;
   logic signed [11:0] sum;
 
   always_comb begin
-    level_less     = level - 10'd1;
-    magnitude_bits = neg ? level_less : level;
+    less_one = neg ? step_back - (11'd1 << ql) : step_back;
     width = 4'd0;
-    for (int b = 0; b < 10; b++)
-      if (magnitude_bits[b]) width = 4'(b + 1);
+    for (int b = 0; b < 11; b++)
+      if (less_one[b]) width = 4'(b + 1);
     sum = neg ? $signed({2'b00, pred}) - $signed({1'b0, step_back})
               : $signed({2'b00, pred}) + $signed({1'b0, step_back});
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      q_reg  <= '0;
-      r_reg  <= '0;
-      size   <= '0;
+      r_reg <= '0;
+      size  <= '0;
     end else if (stage2) begin
-      q_reg <= neg ? -$signed({1'b0, level}) : $signed({1'b0, level});
-      size  <= (level == 10'd0) ? 4'd0 : width + 4'd1;
+      if (step_back == 11'd0)
+        size <= 4'd0;
+      else if (less_one == 11'd0)
+        size <= 4'd1;
+      else
+        size <= width + 4'd1 - ql;
       if (sum < 0)
         r_reg <= 10'd0;
       else if (sum > 12'sd1023)

@@ -451,10 +451,11 @@ module slice_encoder
   // QUANTIZERS, PHASES 3 TO 5
   logic [3:0]                  ql_luma_now, ql_chroma_now;
   logic [3:0][3:0]             ql;
-  logic [3:0][2:0][10:0]       q_reg;
+  logic [3:0][2:0][10:0]       step_back;
+  logic [3:0][2:0]             negative;
   logic [3:0][2:0][9:0]        r_reg;
   logic [3:0][2:0][3:0]        need;
-  logic [3:0][2:0][9:0]        q_mpp;
+  logic [3:0][2:0][9:0]        mpp_back;
   logic [3:0][2:0][9:0]        r_mpp;
 
   always_comb begin
@@ -466,19 +467,20 @@ module slice_encoder
   for (genvar c = 0; c < 4; c++) begin : g_comp
     for (genvar i = 0; i < 3; i++) begin : g_sample
       enc_quant u_quant (
-        .clk    (clk),
-        .rst_n  (rst_n),
-        .stage0 (en && phase == 3'd3),
-        .stage1 (en && phase == 3'd4),
-        .stage2 (en && phase == 3'd5),
-        .x      (x[c][i]),
-        .pred   (pred[c][i]),
-        .ql     (ql[c]),
-        .q_reg  (q_reg[c][i]),
-        .r_reg  (r_reg[c][i]),
-        .size   (need[c][i]),
-        .q_mpp  (q_mpp[c][i]),
-        .r_mpp  (r_mpp[c][i])
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .stage0    (en && phase == 3'd3),
+        .stage1    (en && phase == 3'd4),
+        .stage2    (en && phase == 3'd5),
+        .x         (x[c][i]),
+        .pred      (pred[c][i]),
+        .ql        (ql[c]),
+        .step_back (step_back[c][i]),
+        .neg       (negative[c][i]),
+        .r_reg     (r_reg[c][i]),
+        .size      (need[c][i]),
+        .mpp_back  (mpp_back[c][i]),
+        .r_mpp     (r_mpp[c][i])
       );
     end
   end
@@ -587,6 +589,15 @@ module slice_encoder
   end
 
   // GROUP RECORD, PHASE 2
+  function automatic logic [10:0] code_value(input logic use_mpp, input logic neg,
+                                             input logic [10:0] step, input logic [9:0] back,
+                                             input logic [3:0] shift);
+    logic signed [11:0] value;
+    value = use_mpp ? 12'($signed(back)) : $signed({1'b0, step});
+    value = value >>> shift;
+    return 11'((!use_mpp && neg) ? -value : value);
+  endfunction
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       grp_valid <= 1'b0;
@@ -612,7 +623,7 @@ module slice_encoder
             grp.comp[c].pred_size <= mpp ? 4'd0 : predicted[c];
             grp.comp[c].size      <= mpp ? 4'd10 - ql[c] : coded[c];
             for (int i = 0; i < 3; i++)
-              grp.comp[c].q[i] <= mpp ? 11'($signed(q_mpp[c][i])) : q_reg[c][i];
+              grp.comp[c].q[i] <= code_value(mpp, negative[c][i], step_back[c][i], mpp_back[c][i], ql[c]);
           end
         end
       end
