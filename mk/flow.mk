@@ -150,3 +150,29 @@ ooc:
 	  bad=[c for c,f in r['fmax'].items() if f['achieved'] < f['constraint']]; \
 	  [print(f\"fmax {c} {f['achieved']:.1f} MHz for {f['constraint']:.1f}\") for c,f in r['fmax'].items()]; \
 	  print(('RESULT FAIL ooc_$(UNIT) ' + bad[0] + ' short') if bad else 'RESULT PASS ooc_$(UNIT) at $(FREQ) MHz'); sys.exit(1 if bad else 0)"
+
+# CLOCK GENERATOR AND RESET CONTROLLER
+FLOW_CLOCK_RTL := tb/unit/top/tb_clock_reset.sv rtl/top/clock_gen.sv rtl/top/reset_ctrl.sv \
+                  rtl/lib/sync_bit.sv rtl/lib/reset_sync.sv rtl/lib/pulse_sync.sv
+
+.PHONY: unit-top unit-top-selftest
+
+unit-top:
+	@mkdir -p $(FLOW_DIR)/unit
+	@$(FLOW_VERILATOR) --top-module tb_clock_reset -Mdir $(FLOW_DIR)/unit/clock_reset -o tb $(FLOW_CLOCK_RTL) \
+	  > $(FLOW_DIR)/unit/clock_reset.build.log 2>&1 \
+	  || { echo "RESULT FAIL clock_reset_build see $(FLOW_DIR)/unit/clock_reset.build.log"; exit 1; }
+	@$(FLOW_DIR)/unit/clock_reset/tb > $(FLOW_DIR)/unit/clock_reset.log 2>&1; status=$$?; \
+	grep '^RESULT' $(FLOW_DIR)/unit/clock_reset.log; \
+	test $$status -eq 0 && test $$(grep -c '^RESULT PASS' $(FLOW_DIR)/unit/clock_reset.log) -eq 7
+
+# A reset controller with an 8-cycle soft reset must fail the 16-cycle check.
+unit-top-selftest:
+	@mkdir -p $(FLOW_DIR)/unit
+	@$(FLOW_VERILATOR) -GSTRETCH=8 --top-module tb_clock_reset -Mdir $(FLOW_DIR)/unit/clock_reset_short -o tb \
+	  $(FLOW_CLOCK_RTL) > $(FLOW_DIR)/unit/clock_reset_short.build.log 2>&1 \
+	  || { echo "RESULT FAIL clock_reset_selftest build failed"; exit 1; }
+	@$(FLOW_DIR)/unit/clock_reset_short/tb > $(FLOW_DIR)/unit/clock_reset_short.log 2>&1; \
+	if grep -q '^RESULT FAIL soft_reset_each_domain' $(FLOW_DIR)/unit/clock_reset_short.log; then \
+	  echo "RESULT PASS clock_reset_selftest"; \
+	else echo "RESULT FAIL clock_reset_selftest short soft reset not caught"; exit 1; fi

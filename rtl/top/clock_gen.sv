@@ -124,8 +124,9 @@ module clock_gen (
   assign clk_mem  = mem_q;
   assign clk_core = core_q;
 
-  // clk_sdram trails clk_mem by three quarters of its period.
-  always @(mem_q) clk_sdram <= #(osc_period * 3.0 / 16.0 * 0.75) mem_q;
+  // clk_sdram trails clk_mem by 270 degrees, made as the inverse delayed by
+  // 90 degrees so that no transition is scheduled past the next one.
+  always @(mem_q) clk_sdram <= #(osc_period * 3.0 / 16.0 * 0.25) !mem_q;
 
   // ECLKSYNCB and CLKDIVF; clk_link rises with clk_link_e.
   logic divider_q = 1'b0;
