@@ -70,7 +70,8 @@ line above exists when its index is 0 or more within the slice. Y and
 4:2:2 chroma have none on slice line 0. In 4:2:0, Cb has none on line 0
 and Cr none on line 1.
 
-Group g of a line covers k = 3g, 3g+1, 3g+2. Each group is coded in one of
+In this section g counts the groups of the current line from 0, so group
+g of the line covers k = 3g, 3g+1, 3g+2. Each group is coded in one of
 three modes, signalled in its header: MMAP, BP or MPP.
 
 MMAP
@@ -105,8 +106,9 @@ current line:
 - ``sad_bp[vi] = sum |x[c][k] - x[c][k + v]|`` for each of the eight
   vectors.
 - ``sad_mmap = sum |x[c][k] - median(a, B, a + B - C)|``, where
-  ``a = x[c][3h-1]`` and B and C are taken from the line above as in
-  MMAP, with ``a`` in place of A where there is no line above.
+  ``a = x[c][3h-1]`` and B and C are the reconstructed samples of the
+  line above, as in MMAP, with ``a`` in place of A where there is no line
+  above.
 - ``vi*`` is the lowest index with the smallest ``sad_bp``. Group g uses
   BP with ``vi*`` when ``sad_bp[vi*] < sad_mmap`` and MMAP otherwise.
 
@@ -271,7 +273,7 @@ By induction ``F(g) <= L0 + CAP(g)`` holds after every group, and
 ``L0 + CAP(-1) >= 0``, which the legal slice sizes meet for both
 parameter sets.
 
-Fullness bound. Above ``T[6]`` every group is coded at QP 15 and costs at
+Fullness bound. At or above ``T[6]`` every group is coded at QP 15 and costs at
 most 15 bits, and below it a group adds at most ``MAXG`` bits. Before group
 X nothing drains, so F can still grow by 15 bits a group in the top range.
 F therefore never exceeds ``T[6] + MAXG + 15 * X``, which is 3,637 bits for
