@@ -11,7 +11,9 @@ UNIT_CORE_ALL   := $(UNIT_CORE_RTL) rtl/core/core_ctrl.sv rtl/core/slice_pair.sv
 UNIT_CORE_ABORT := tests/cases/ci_noise_422_8bpp_384x8.case tests/cases/ci_text_420_6bpp_384x8.case \
                    tests/cases/ci_gradient_420_8bpp_3840x4_sh2.case tests/cases/ci_edges_422_6bpp_768x6_sh3.case
 
-.PHONY: unit-core unit-core-a unit-core-b unit-core-abort
+UNIT_CORE_FULL  := $(sort $(wildcard tests/cases/full_*.case))
+
+.PHONY: unit-core unit-core-a unit-core-b unit-core-abort unit-core-full
 
 unit-core: unit-core-a unit-core-b unit-core-abort
 
@@ -40,6 +42,15 @@ unit-core-b: $(UNIT_CORE_SIM_B) $(MODEL_BIN)
 unit-core-abort: $(UNIT_CORE_SIM_B) $(MODEL_BIN)
 	python3 tb/unit/core/run_core.py b-abort --model $(MODEL_BIN) --sim-b $(UNIT_CORE_SIM_B) \
 	  --work $(UNIT_CORE_DIR) $(UNIT_CORE_ABORT)
+
+# Tests A and B on the full-size cases, about two minutes per case and test.
+unit-core-full: $(UNIT_CORE_SIM_A) $(UNIT_CORE_SIM_B) $(MODEL_BIN)
+	@status=0; \
+	python3 tb/unit/core/run_core.py a --model $(MODEL_BIN) --sim-a $(UNIT_CORE_SIM_A) \
+	  --work $(UNIT_CORE_DIR)/full --figures $(UNIT_CORE_DIR)/fill_full_a.txt $(UNIT_CORE_FULL) || status=1; \
+	python3 tb/unit/core/run_core.py b --model $(MODEL_BIN) --sim-b $(UNIT_CORE_SIM_B) \
+	  --work $(UNIT_CORE_DIR)/full --figures $(UNIT_CORE_DIR)/fill_full_b.txt $(UNIT_CORE_FULL) || status=1; \
+	exit $$status
 
 # OUT-OF-CONTEXT TIMING OF THE SUBSTREAM MUX
 OOC_MUX_DIR   := $(BUILD)/ooc_mux

@@ -22,7 +22,7 @@ def read_case(path):
 model_peaks = {}
 
 
-def run(command, timeout=600):
+def run(command, timeout=3600):
     result = subprocess.run(command, capture_output=True, text=True, timeout=timeout)
     return result.returncode, result.stdout + result.stderr
 
@@ -146,10 +146,12 @@ def model_frames(args, case, settings, work, frames=None):
 
 def plusargs(settings, seed):
     height = int(settings["height"])
+    # clocks of a frame are about W * H / 4 at full rate
+    timeout = max(2000000, 8 * int(settings["width"]) * height // 4 * int(settings["frames"]))
     return [f"+width={settings['width']}", f"+height={height}",
             f"+slice_height={int(settings['slice_height']) or height}", f"+bpp={settings['bpp']}",
             f"+chroma={1 if settings['chroma'] == '420' else 0}", f"+rc={settings['rc_set']}",
-            f"+frames={settings['frames']}", f"+seed={seed}"]
+            f"+frames={settings['frames']}", f"+seed={seed}", f"+timeout={timeout}"]
 
 
 def test_back_end(args, case):

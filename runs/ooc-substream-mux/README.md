@@ -1,0 +1,44 @@
+# Substream mux, out-of-context timing
+
+The substream mux of one slice pair (`substream_mux`, two `mux_lane` with their balance FIFOs, request queues and encoder buffers) was synthesized alone with `synth_ecp5 -nowidelut` and placed and routed with `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 73` on seeds 1, 2 and 3. The target is 73 MHz so that the mux keeps about 30 % margin over the 55 MHz core clock once it sits in the full design. `make ooc-mux` repeats the run and prints one RESULT line per seed. The group former and the slice encoders are not part of this run.
+
+## First run
+
+The first placement closed at 83.6 to 86.8 MHz. On every seed the critical path ran from the balance FIFO fill registers through the maximum over the four substreams and the compare with the peak register, into the clock enable of `bal_peak`:
+
+```
+Info: 4.26 ns logic, 7.46 ns routing
+Info:                          Sink bal_peak_TRELLIS_FF_Q_22.CE
+                               rtl/core/mux_lane.sv:333.11-333.32
+```
+
+The maximum was taken as a chain of three compare-and-select steps over 14-bit fills, followed by a fourth compare against the peak, all in one clock. It is a monitor, so its latency does not matter.
+
+## Fix
+
+The maximum is now taken in two registered steps, the two pairs first and then the two results, and the peak register compares against the registered maximum. The peak is three clocks late. This costs 84 flops and 239 LUT4.
+
+| | LUT4 | CCU2C | FF | DP16KD | Fmax seed 1 | Fmax seed 2 | Fmax seed 3 |
+|---|---|---|---|---|---|---|---|
+| first run | 3,560 | 339 | 1,646 | 18 | 85.32 MHz | 86.84 MHz | 83.57 MHz |
+| two-step maximum | 3,799 | 339 | 1,730 | 18 | 101.81 MHz | 100.16 MHz | 102.60 MHz |
+
+LUT4, CCU2C and FF are from the yosys statistics. nextpnr reports 4,759 TRELLIS_COMB and 1,730 TRELLIS_FF for the same netlist on every seed. The 18 EBRs are 6 for each encoder buffer (2,048 x 49), 2 for each balance FIFO RAM (512 x 48) and 1 for each request queue (128 x 6).
+
+## Critical path after the fix
+
+All three seeds now end at the data input of a balance FIFO RAM. Seed 1:
+
+```
+Info:   clk-to-q  0.40  0.40 Source elem_valid_..._TRELLIS_FF_Q.Q
+Info:      logic  0.18  1.40 Source g_lane[0].u_lane.sel_LUT4_Z_1.F
+Info:      setup  0.18  9.82 Source g_lane[0].u_lane.u_balance.g_no_check.block_mem.0.0.DIA4
+Info: 2.19 ns logic, 7.63 ns routing
+```
+
+The path starts at the lane's pending-substream mask, selects the substream (`sel`), selects its accumulator count and shifts the element into the 94-bit window in nine LUT levels. Routing is 78 % of the path. We leave it as it is, because the mux now has 45 % margin over the core clock.
+
+## Not covered
+
+- The LUT count is above the 2,600 LUTs estimated for the mux of a pair. Neither the shift network nor the fill monitors have been reduced yet.
+- Timing here is for the mux alone. The group former, which builds the elements, feeds the lanes from registers and was not placed in this run, and neither was the full core with its enable fan-out.
