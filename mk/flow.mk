@@ -5,7 +5,9 @@ LIB_FIFO_RTL  := rtl/lib/async_fifo.sv rtl/lib/sync_bit.sv rtl/lib/reset_sync.sv
 .PHONY: unit-lib unit-lib-selftest
 
 # UNIT TESTS OF THE WRAPPERS
-# Two sizes of the FIFO, one in LUT RAM and one in block RAM.
+# Two sizes of the FIFO, one in LUT RAM and one in block RAM, then the pulse and held-register crossings.
+LIB_SYNC_RTL := rtl/lib/sync_bit.sv rtl/lib/pulse_sync.sv rtl/lib/handshake_reg.sv
+
 unit-lib:
 	@mkdir -p $(FLOW_DIR)/unit
 	@status=0; for size in "20 16" "20 64"; do \
@@ -16,22 +18,40 @@ unit-lib:
 	  $$dir/tb > $$dir.log 2>&1 || status=1; \
 	  grep '^RESULT' $$dir.log; \
 	  test $$(grep -c '^RESULT PASS' $$dir.log) -eq 7 || status=1; \
-	done; exit $$status
+	done; \
+	dir=$(FLOW_DIR)/unit/sync_cells; \
+	if $(FLOW_VERILATOR) --top-module tb_sync_cells -Mdir $$dir -o tb tb/unit/lib/tb_sync_cells.sv $(LIB_SYNC_RTL) \
+	     > $$dir.build.log 2>&1; then \
+	  $$dir/tb > $$dir.log 2>&1 || status=1; \
+	  grep '^RESULT' $$dir.log; \
+	  test $$(grep -c '^RESULT PASS' $$dir.log) -eq 6 || status=1; \
+	else echo "RESULT FAIL sync_cells_build see $$dir.build.log"; status=1; fi; \
+	exit $$status
 
-# The FIFO test run against a copy whose read pointer survives a write reset.
-# It passes only if the test reports failures.
+# The tests run against broken copies: a FIFO read pointer that survives a
+# write reset, a pulse_sync without its reset masking, and a handshake_reg
+# that does not re-send after a destination reset. Each must be caught.
 unit-lib-selftest:
 	@mkdir -p $(FLOW_DIR)/unit/mutant
 	@sed 's/^        rd_ptr      <= .0;$$/        rd_ptr      <= rd_ptr;/' rtl/lib/async_fifo.sv > $(FLOW_DIR)/unit/mutant/async_fifo.sv
-	@! cmp -s rtl/lib/async_fifo.sv $(FLOW_DIR)/unit/mutant/async_fifo.sv
-	@$(FLOW_VERILATOR) -GWIDTH=20 -GDEPTH=16 --top-module tb_async_fifo -Mdir $(FLOW_DIR)/unit/mutant -o tb \
+	@sed "s/  assign quiet = !live_sync || quiet_count != .0;/  assign quiet = 1'b0;/" rtl/lib/pulse_sync.sv > $(FLOW_DIR)/unit/mutant/pulse_sync.sv
+	@sed 's/(pending || stale_sync)/(pending)/' rtl/lib/handshake_reg.sv > $(FLOW_DIR)/unit/mutant/handshake_reg.sv
+	@for f in async_fifo pulse_sync handshake_reg; do \
+	  ! cmp -s rtl/lib/$$f.sv $(FLOW_DIR)/unit/mutant/$$f.sv || { echo "RESULT FAIL selftest_$$f mutation did not apply"; exit 1; }; \
+	done
+	@$(FLOW_VERILATOR) -GWIDTH=20 -GDEPTH=16 --top-module tb_async_fifo -Mdir $(FLOW_DIR)/unit/mutant/fifo -o tb \
 	  tb/unit/lib/tb_async_fifo.sv $(FLOW_DIR)/unit/mutant/async_fifo.sv $(filter-out rtl/lib/async_fifo.sv,$(LIB_FIFO_RTL)) \
-	  > $(FLOW_DIR)/unit/mutant.build.log 2>&1
-	@if $(FLOW_DIR)/unit/mutant/tb > $(FLOW_DIR)/unit/mutant.log 2>&1; then \
-	  echo "RESULT FAIL fifo_selftest mutant passed"; exit 1; \
-	elif grep -q '^RESULT FAIL fifo_write_reset' $(FLOW_DIR)/unit/mutant.log; then \
-	  echo "RESULT PASS fifo_selftest"; \
-	else echo "RESULT FAIL fifo_selftest no failure reported"; exit 1; fi
+	  > $(FLOW_DIR)/unit/mutant/fifo.build.log 2>&1
+	@$(FLOW_VERILATOR) --top-module tb_sync_cells -Mdir $(FLOW_DIR)/unit/mutant/sync -o tb tb/unit/lib/tb_sync_cells.sv \
+	  rtl/lib/sync_bit.sv $(FLOW_DIR)/unit/mutant/pulse_sync.sv $(FLOW_DIR)/unit/mutant/handshake_reg.sv \
+	  > $(FLOW_DIR)/unit/mutant/sync.build.log 2>&1
+	@$(FLOW_DIR)/unit/mutant/fifo/tb > $(FLOW_DIR)/unit/mutant/fifo.log 2>&1; \
+	$(FLOW_DIR)/unit/mutant/sync/tb > $(FLOW_DIR)/unit/mutant/sync.log 2>&1; \
+	status=0; for pair in fifo:fifo_write_reset sync:pulse_sync_source_reset sync:handshake_reg_destination_reset; do \
+	  log=$${pair%%:*}; case=$${pair#*:}; \
+	  if grep -q "^RESULT FAIL $$case" $(FLOW_DIR)/unit/mutant/$$log.log; then echo "RESULT PASS selftest_$$case"; \
+	  else echo "RESULT FAIL selftest_$$case broken copy not caught"; status=1; fi; \
+	done; exit $$status
 
 # SOURCES
 # Packages first, then every other RTL file.
