@@ -2,7 +2,7 @@ UNIT_BRIDGE_DIR := $(BUILD)/unit_bridge
 UNIT_BRIDGE_RTL := rtl/pkg/dsc_pkg.sv rtl/bridge/bridge_pkg.sv \
                    rtl/lib/sync_bit.sv rtl/lib/reset_sync.sv rtl/lib/pulse_sync.sv rtl/lib/handshake_reg.sv \
                    rtl/lib/ram_dp2c.sv rtl/lib/async_fifo.sv rtl/lib/io_cells.sv \
-                   rtl/bridge/change_loader.sv rtl/bridge/clock_watchdog.sv rtl/bridge/video_capture.sv \
+                   rtl/bridge/change_loader.sv rtl/bridge/serial_multiplier.sv rtl/bridge/clock_watchdog.sv rtl/bridge/video_capture.sv \
                    rtl/bridge/sdram_ctrl.sv rtl/bridge/frame_dma.sv rtl/bridge/slot_ctrl.sv \
                    rtl/bridge/readout_port.sv rtl/bridge/speed_bridge.sv
 UNIT_BRIDGE_TB  := tb/unit/bridge/sdram_model.sv tb/unit/bridge/tb_bridge.sv

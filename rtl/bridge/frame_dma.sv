@@ -51,6 +51,11 @@ module frame_dma
 
   localparam logic [SLOT_WORD_BITS-1:0] SLOT_LAST = '1;
 
+  // Words per slice line, W/4 pixels of 20 bits
+  function automatic logic [8:0] segment_of(input logic [11:0] width);
+    return 9'(({1'b0, width, 2'b00} + {3'b000, width}) >> 6);
+  endfunction
+
   // CAPTURE FIFO HEAD
   cf_word_t head;
   assign head = cf_word_t'(cf_data);
@@ -75,12 +80,10 @@ module frame_dma
   logic [1:0]                         frame_tag;
   logic                               clamped;
   logic                               frame_slot;
-  logic [8:0]                         write_segment;   // words per slice line
-  logic [11:0]                        write_height;
   logic [3:0][SLOT_WORD_BITS-1:0]     write_word;
-  logic [3:0][8:0]                    write_column;    // word within the slice line
-  logic [3:0][11:0]                   write_line;
   logic [23:0]                        write_count;
+  logic [20:0]                        slice_words;     // expected words per slice
+  logic                               write_sizing;
 
   // The frame ends as soon as its slot stops being WRITING under its tag
   wire slot_owned = in_frame && writing_valid && writing_tag == frame_tag;
@@ -113,14 +116,15 @@ module frame_dma
     push_entry.data = head.data;
   end
 
-  // Every slice must end on a whole line for the frame to count
-  always_comb begin
-    marker_ok = slot_owned && marker_tag == frame_tag && !clamped &&
-                write_count == head.data[23:0];
-    for (int s = 0; s < 4; s++)
-      if (write_line[s] != write_height || write_column[s] != '0)
-        marker_ok = 1'b0;
-  end
+  serial_multiplier #(.A_BITS(9), .B_BITS(12)) u_write_size (
+    .clk (clk), .rst_n (rst_write_n), .start (head_desc && mem_ready),
+    .a (segment_of(head.data[47:36])), .b (head.data[35:24]),
+    .product (slice_words), .busy (write_sizing)
+  );
+
+  // The count must match both capture's own count and the descriptor
+  assign marker_ok = slot_owned && marker_tag == frame_tag && !clamped && !write_sizing &&
+                     write_count == head.data[23:0] && write_count == {1'b0, slice_words, 2'b00};
 
   always_ff @(posedge clk or negedge rst_write_n) begin
     if (!rst_write_n) begin
@@ -130,11 +134,7 @@ module frame_dma
       frame_tag     <= '0;
       clamped       <= 1'b0;
       frame_slot    <= 1'b0;
-      write_segment <= '0;
-      write_height  <= '0;
       write_word    <= '0;
-      write_column  <= '0;
-      write_line    <= '0;
       write_count   <= '0;
       frame_desc    <= '0;
     end else begin
@@ -152,12 +152,6 @@ module frame_dma
           write_word[head_slice] <= push_word + 1'b1;
         else
           clamped <= 1'b1;
-        if (write_column[head_slice] + 9'd1 == write_segment) begin
-          write_column[head_slice] <= '0;
-          write_line[head_slice]   <= write_line[head_slice] + 12'd1;
-        end else begin
-          write_column[head_slice] <= write_column[head_slice] + 9'd1;
-        end
       end
 
       // lost ownership, queued words of the frame are not written
@@ -175,11 +169,7 @@ module frame_dma
           frame_slot    <= writing_slot;
           frame_desc    <= desc_t'(head.data);
           clamped       <= 1'b0;
-          write_segment <= 9'(({2'b00, head.data[47:36]} * 14'd5) >> 6);
-          write_height  <= head.data[35:24];
           write_word    <= '0;
-          write_column  <= '0;
-          write_line    <= '0;
           write_count   <= '0;
         end
       end
@@ -192,27 +182,28 @@ module frame_dma
   // READ STATE
   logic                           read_slot_held;
   logic                           reading;
-  logic [8:0]                     read_segment;
   logic [11:0]                    read_height;
   logic [9:0]                     read_width;       // pixels per slice line
+  logic [SLOT_WORD_BITS-1:0]      read_words;       // words per slice
+  logic                           read_sizing;
   logic [3:0][SLOT_WORD_BITS-1:0] read_word;
-  logic [3:0][8:0]                read_column;
-  logic [3:0][11:0]               read_line;
-  logic [3:0][2:0]                reserved;         // words in flight or queued
+  logic [3:0][1:0]                reserved;         // words in flight or queued
   logic [3:0][1:0]                spacing;
   logic [3:0]                     slice_done;
 
-  wire [3:0] issue_left;
-  for (genvar s = 0; s < 4; s++) begin : g_left
-    assign issue_left[s] = read_line[s] != read_height;
-  end
+  serial_multiplier #(.A_BITS(9), .B_BITS(12)) u_read_size (
+    .clk (clk), .rst_n (rst_read_n), .start (read_start && mem_ready),
+    .a (segment_of(read_frame_width)), .b (read_frame_height),
+    .product (read_words), .busy (read_sizing)
+  );
 
   // REQUESTS
   // A slice gets at most one word every four clocks, which its unpacker
   // (20 bits a clock) always keeps up with.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      req_valid[s] = reading && issue_left[s] && reserved[s] < 3'd4 && spacing[s] == '0;
+      req_valid[s] = reading && !read_sizing && read_word[s] != read_words &&
+                     reserved[s] != 2'd3 && spacing[s] == '0;
       req_write[s] = 1'b0;
       req_row[s]   = {read_slot_held, read_word[s][SLOT_WORD_BITS-1:COL_BITS]};
       req_col[s]   = read_word[s][COL_BITS-1:0];
@@ -229,26 +220,31 @@ module frame_dma
 
   wire [3:0] read_grant = grant & ~req_write;
 
-  // WORD QUEUES AND UNPACKERS
-  logic [3:0][3:0][63:0] words;
-  logic [3:0][1:0]       words_head;
-  logic [3:0][2:0]       words_count;
-  logic [3:0][83:0]      bits;
-  logic [3:0][6:0]       fill;
+  // UNPACKERS
+  // Three words a slice. A pixel is cut from the lower two at a 4-bit offset,
+  // since 20 and 64 are both multiples of 4.
+  logic [3:0][2:0][63:0] words;
+  logic [3:0][1:0]       words_count;
+  logic [3:0][3:0]       offset;                  // in units of 4 bits
   logic [3:0][9:0]       pixel_x;
   logic [3:0][11:0]      pixel_y;
 
-  logic [3:0]            emit, load, arrive;
-  logic [3:0][6:0]       fill_after;
+  logic [3:0]            emit, consume, arrive;
+  logic [3:0][4:0]       offset_next;
+  logic [3:0][19:0]      pixel;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      arrive[s]     = rd_valid && rd_bank == 2'(s) && reading;
-      emit[s]       = reading && fill[s] >= 7'd20 && !ro_full[s];
-      fill_after[s] = emit[s] ? fill[s] - 7'd20 : fill[s];
-      load[s]       = reading && words_count[s] != '0 && fill_after[s] < 7'd20;
-      ro_wr[s]      = emit[s];
-      ro_data[s]    = {pixel_x[s] == '0 && pixel_y[s] == '0, pixel_x[s] == '0, bits[s][19:0]};
+      logic [127:0] window;
+      window         = {words[s][1], words[s][0]};
+      pixel[s]       = window[{1'b0, offset[s], 2'b00} +: 20];
+      arrive[s]      = rd_valid && rd_bank == 2'(s) && reading;
+      emit[s]        = reading && !ro_full[s] && words_count[s] != '0 &&
+                       (offset[s] <= 4'd11 || words_count[s] >= 2'd2);
+      offset_next[s] = {1'b0, offset[s]} + 5'd5;
+      consume[s]     = emit[s] && offset_next[s][4];
+      ro_wr[s]       = emit[s];
+      ro_data[s]     = {pixel_x[s] == '0 && pixel_y[s] == '0, pixel_x[s] == '0, pixel[s]};
     end
   end
 
@@ -257,20 +253,15 @@ module frame_dma
       reading        <= 1'b0;
       read_done      <= 1'b0;
       read_slot_held <= 1'b0;
-      read_segment   <= '0;
       read_height    <= '0;
       read_width     <= '0;
       read_word      <= '0;
-      read_column    <= '0;
-      read_line      <= '0;
       reserved       <= '0;
       spacing        <= '0;
       slice_done     <= '0;
       words          <= '0;
-      words_head     <= '0;
       words_count    <= '0;
-      bits           <= '0;
-      fill           <= '0;
+      offset         <= '0;
       pixel_x        <= '0;
       pixel_y        <= '0;
     end else begin
@@ -282,27 +273,21 @@ module frame_dma
         if (read_grant[s]) begin
           spacing[s]   <= 2'd3;
           read_word[s] <= read_word[s] + 1'b1;
-          if (read_column[s] + 9'd1 == read_segment) begin
-            read_column[s] <= '0;
-            read_line[s]   <= read_line[s] + 12'd1;
-          end else begin
-            read_column[s] <= read_column[s] + 9'd1;
-          end
         end
-        reserved[s] <= reserved[s] + 3'(read_grant[s]) - 3'(load[s]);
+        reserved[s] <= reserved[s] + 2'(read_grant[s]) - 2'(consume[s]);
 
-        // word queue
+        // word queue, the oldest word at the bottom
+        if (consume[s]) begin
+          words[s][0] <= words[s][1];
+          words[s][1] <= words[s][2];
+        end
         if (arrive[s])
-          words[s][2'(words_head[s] + words_count[s][1:0])] <= rd_data;
-        if (load[s])
-          words_head[s] <= words_head[s] + 2'd1;
-        words_count[s] <= words_count[s] + 3'(arrive[s]) - 3'(load[s]);
+          words[s][words_count[s] - 2'(consume[s])] <= rd_data;
+        words_count[s] <= words_count[s] + 2'(arrive[s]) - 2'(consume[s]);
 
-        // unpack
-        bits[s] <= (emit[s] ? bits[s] >> 20 : bits[s]) |
-                   (load[s] ? {20'd0, words[s][words_head[s]]} << fill_after[s] : 84'd0);
-        fill[s] <= fill_after[s] + (load[s] ? 7'd64 : 7'd0);
+        // pixel position
         if (emit[s]) begin
+          offset[s] <= offset_next[s][3:0];
           if (pixel_x[s] + 10'd1 == read_width) begin
             pixel_x[s] <= '0;
             pixel_y[s] <= pixel_y[s] + 12'd1;
@@ -322,19 +307,14 @@ module frame_dma
       if (read_start && mem_ready) begin
         reading        <= 1'b1;
         read_slot_held <= read_slot;
-        read_segment   <= 9'(({2'b00, read_frame_width} * 14'd5) >> 6);
         read_height    <= read_frame_height;
         read_width     <= read_frame_width[11:2];
         read_word      <= '0;
-        read_column    <= '0;
-        read_line      <= '0;
         reserved       <= '0;
         spacing        <= '0;
         slice_done     <= '0;
-        words_head     <= '0;
         words_count    <= '0;
-        bits           <= '0;
-        fill           <= '0;
+        offset         <= '0;
         pixel_x        <= '0;
         pixel_y        <= '0;
       end

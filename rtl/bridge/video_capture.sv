@@ -72,6 +72,11 @@ module video_capture
 
   wire ready = capture_enable && settings_valid;
 
+  // Words per slice line, W/4 pixels of 20 bits
+  function automatic logic [8:0] segment_of(input logic [11:0] width);
+    return 9'(({1'b0, width, 2'b00} + {3'b000, width}) >> 6);
+  endfunction
+
   assign armed  = state == ARMED;
   assign active = state == CAPTURE;
 
@@ -102,7 +107,8 @@ module video_capture
 
   // Pixel {y, c} takes 20 bits, the left pixel in the lower half
   assign pixel_pair = {pad_data[29:20], pad_data[39:30], pad_data[9:0], pad_data[19:10]};
-  assign pack_next  = pack_bits | ({64'd0, pixel_pair} << pack_fill);
+  // The fill is always a multiple of 8 below 64
+  assign pack_next  = pack_bits | ({64'd0, pixel_pair} << {pack_fill[5:3], 3'b000});
 
   wire pixel_in = pad_de && (state == CAPTURE || first_pixel) && error == '0;
   wire word_out = pixel_in && pack_fill >= 7'd24;
@@ -248,7 +254,7 @@ module video_capture
           line               <= '0;
           lines_done         <= 1'b0;
           half_width         <= settings.width[11:1];
-          segment_words      <= 9'(({2'b00, settings.width} * 14'd5) >> 6);
+          segment_words      <= segment_of(settings.width);
           pack_bits          <= '0;
           pack_fill          <= '0;
         end else begin
