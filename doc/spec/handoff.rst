@@ -46,7 +46,7 @@ offered         1      the readout port holds a READY
 offer_slot      1      the slot that READY describes
 cadence         2      frame starts seen since the last commit, saturating at 3
 next_tag        2      tag of the next grant
-commit_count    32     commits since power-on, the source of frame_number
+commit_count    32     copy of the commit count, the source of frame_number
 ==============  =====  ======================================================
 
 A slot holds a frame in COMMITTED, READING and READ_DONE. When a slot is
@@ -86,7 +86,7 @@ FS        vid to mem    request                            capture FIFO, marker 
 DESC      vid to mem    tag, descriptor                    capture FIFO, first word of a capture
 DATA      vid to mem    tag, 64 bits of pixels             capture FIFO
 EOF       vid to mem    tag                                capture FIFO, marker word, also a frame start
-ANSWER    mem to vid    granted, tag, slot, frame_number   handshake_reg
+ANSWER    mem to vid    granted, tag, frame_number         handshake_reg
 ABORT     vid to mem    tag                                handshake_reg, out of band so an overflow cannot block it
 READY     mem to core   desc                               handshake_reg, drives desc_req and desc
 ACK       core to mem   (none)                             desc_ack through pulse_sync
@@ -95,7 +95,7 @@ DONE      core to mem   (none)                             frame_done through pu
 SETTINGS  core to vid   published settings, valid          handshake_reg, a group of its own
 ========  ============  =================================  =========================================================
 
-A capture FIFO word is 68 bits: kind (FS, DESC, DATA, EOF), the tag and
+A capture FIFO word holds the kind (FS, DESC, DATA, EOF), the tag and
 64 bits of payload. DATA carries 16 pixels in five words, as packed by
 capture. Every capture word carries the tag, not only the markers (see
 Counterexamples).
@@ -125,13 +125,14 @@ open, from the FS that carries it until its ANSWER is taken.
 state      behaviour
 =========  ==============================================================================
 IDLE       At vid_vs, writes FS with request = 1 if ready and no request is open, and goes to WAIT. Otherwise writes FS with request = 0.
-WAIT       A granted ANSWER goes to ARMED and a refused one to IDLE. The first active pixel goes to IDLE with the request still open. vid_vs writes FS with request = 0.
+WAIT       A granted ANSWER goes to ARMED if the settings copy is still valid, and is declined otherwise. A refused one goes to IDLE. The first active pixel goes to IDLE with the request still open. vid_vs writes FS with request = 0.
 ARMED      The first active pixel writes DESC and goes to CAPTURE.
 CAPTURE    Writes DATA. At vid_vs after the last active line, writes EOF and goes to IDLE.
 =========  ==============================================================================
 
-A granted ANSWER taken in IDLE (its frame was missed) is declined at once
-with ABORT carrying its tag. A refused one is dropped. An ANSWER in ARMED
+A granted ANSWER taken in IDLE (its frame was missed), or in WAIT after a
+core reset has made the settings copy stale, is declined at once with
+ABORT carrying its tag. A refused one is dropped. An ANSWER in ARMED
 or CAPTURE cannot happen.
 
 The descriptor is built when the ANSWER is taken, from the settings copy
@@ -182,7 +183,7 @@ these hold:
 - a slot is FREE.
 
 A grant sets the FREE slot (slot 0 first) to WRITING with tag next_tag,
-advances next_tag and sends a granted ANSWER with the slot and
+advances next_tag and sends a granted ANSWER with the low 16 bits of
 commit_count as frame_number. A READ_DONE slot does not block a grant,
 because its data is already out of the SDRAM. This is the only case in
 which both slots are in use, and it is why there are two. A COMMITTED slot
@@ -216,7 +217,11 @@ Commit rule. A frame is committed only on its EOF, and only when:
 - words equals the expected count, W x H / 16 x 5 (2,592,000 at 3840x2160).
 
 A commit sets the slot COMMITTED, updates oldest, sets cadence to 1 and
-increments commit_count. A failed check frees the slot and counts a
+sends a commit pulse to clk_osc. The commit count itself is kept in
+clk_osc, which only the board reset clears, and its copy returns to the
+controller and to FRAMES_COMMITTED through handshake_reg. The copy is
+current within a few clk_osc cycles, long before the next grant, which
+is at least two frame starts later. A failed check frees the slot and counts a
 dropped frame. An EOF or ABORT whose tag matches no WRITING slot is
 ignored. The messages model shows that neither can occur, so the RTL
 should assert against both.
@@ -279,7 +284,7 @@ reset   effect
 ======  ===================================================================
 vid     Capture to IDLE with no request open, settings copy stale. The vid group flushes and the controller frees a WRITING slot.
 osc     The watchdog restarts and holds the vid domain in reset until the source clock is seen again, so it acts as a vid reset.
-mem     Slot table cleared, both slots FREE, cadence 3, next_tag 0. Both groups flush. Capture aborts its frame and the port pulses abort to the core. commit_count is kept (power-on reset only).
+mem     Slot table cleared, both slots FREE, cadence 3, next_tag 0. Both groups flush. Capture aborts its frame and the port pulses abort to the core. The commit count in clk_osc is kept.
 core    Port to IDLE, the settings copy in vid marked stale. The core group flushes and the controller puts a READING or READ_DONE slot back to COMMITTED.
 ======  ===================================================================
 
@@ -287,7 +292,9 @@ Capture does not request until it holds a valid settings copy, so after a
 core or vid reset it waits for the re-send.
 
 Counters live in a domain that the counted event does not reset. The
-cadence count lives in mem, since a source fault resets vid. FAULT_COUNT
+cadence count lives in mem, since a source fault resets vid, and the
+commit count in clk_osc, since a mem reset must not restart the frame
+numbers. FAULT_COUNT
 and FAULT_STICKY are set by pulses from the controller and the watchdog
 into the core register file, which only the power-on reset clears.
 

@@ -418,9 +418,12 @@ begin
   if !request_open then error "ANSWER with no request open"; endif;
   switch vid_state
   case V_WAIT:
-    if answer_granted then
+    if answer_granted & settings_valid then
       vid_state := V_ARMED;
       vid_tag := answer_tag;
+    elsif answer_granted then
+      send_abort(answer_tag);
+      vid_state := V_IDLE;
     else
       vid_state := V_IDLE;
     endif;
