@@ -16,15 +16,20 @@ unit-periph:
 	  $(MAKE) --no-print-directory $$t || fail=1; \
 	done; exit $$fail
 
+PERIPH_LINT_link_tx       := $(PERIPH_LIB) $(PERIPH_LINK)
+PERIPH_LINT_host_bridge   := $(PERIPH_LIB) rtl/host/usb_fifo_if.sv rtl/host/host_cmd.sv rtl/host/host_bridge.sv
+PERIPH_LINT_reg_file      := rtl/pkg/dsc_pkg.sv rtl/host/settings_check.sv rtl/host/reg_file.sv
+PERIPH_LINT_trace_capture := $(PERIPH_TRACE)
+
 periph-lint:
 	@mkdir -p $(PERIPH_DIR)
 	@fail=0; \
-	for top in link_tx host_bridge reg_file trace_capture; do \
-	  if verilator --lint-only -Wall -DSIMULATION -y rtl/lib tb/unit/host/lint.vlt $(PERIPH_LIB) \
-	       $(PERIPH_LINK) $(PERIPH_HOST) $(PERIPH_TRACE) --top-module $$top >$(PERIPH_DIR)/lint_$$top.log 2>&1; \
-	  then echo "RESULT PASS periph_lint_$$top"; \
-	  else echo "RESULT FAIL periph_lint_$$top $$(grep -m1 -E '%(Warning|Error)' $(PERIPH_DIR)/lint_$$top.log)"; fail=1; fi; \
-	done; exit $$fail
+	$(foreach top,link_tx host_bridge reg_file trace_capture, \
+	  if verilator --lint-only -Wall -DSIMULATION -y rtl/lib tb/unit/host/lint.vlt $(PERIPH_LINT_$(top)) \
+	       --top-module $(top) >$(PERIPH_DIR)/lint_$(top).log 2>&1; \
+	  then echo "RESULT PASS periph_lint_$(top)"; \
+	  else echo "RESULT FAIL periph_lint_$(top) $$(grep -m1 -E '%(Warning|Error)' $(PERIPH_DIR)/lint_$(top).log)"; fail=1; fi;) \
+	exit $$fail
 
 # Build one testbench: name, top module, sources.
 define periph_tb
@@ -50,3 +55,15 @@ periph-reg: $(PERIPH_DIR)/reg/Vtb_reg_file
 
 periph-trace: $(PERIPH_DIR)/trace/Vtb_trace
 	@$< | grep '^RESULT'; exit $${PIPESTATUS[0]}
+
+# Each testbench run once with its bad-input switch must report a failing case.
+periph-bad-input: $(PERIPH_DIR)/link/Vtb_link $(PERIPH_DIR)/host/Vtb_host \
+                  $(PERIPH_DIR)/reg/Vtb_reg_file $(PERIPH_DIR)/trace/Vtb_trace
+	@fail=0; \
+	for run in "link/Vtb_link +break_crc" "host/Vtb_host +break_tag" \
+	           "reg/Vtb_reg_file +break_rules" "trace/Vtb_trace +break_sample"; do \
+	  set -- $$run; name=$$(basename $$1); \
+	  count=$$($(PERIPH_DIR)/$$1 $$2 2>/dev/null | grep -c '^RESULT FAIL'); \
+	  if [ "$$count" -gt 0 ]; then echo "RESULT PASS periph_bad_input_$$name $$count cases failed as they should"; \
+	  else echo "RESULT FAIL periph_bad_input_$$name the checks passed a bad input"; fail=1; fi; \
+	done; exit $$fail

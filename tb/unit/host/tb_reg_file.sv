@@ -1,0 +1,375 @@
+// Register file testbench on the bus: map, commit rules and collision rules.
+`timescale 1ns / 1ps
+
+module tb_reg_file;
+  import dsc_pkg::*;
+
+  logic clk = 1'b0;
+  logic rst_por_n = 1'b0;
+  always #9 clk = !clk;
+
+  // DUT AND TRACE UNIT
+  logic        reg_req = 0, reg_we = 0, reg_ack, reg_err;
+  logic [15:0] reg_addr = 0;
+  logic [31:0] reg_wdata = 0, reg_rdata;
+  logic        capture_enable, trace_enable, published_valid, peak_clear;
+  logic [4:0]  soft_reset;
+  desc_t       published;
+  logic [31:0] freq_window;
+  logic [15:0] bridge_status = 0;
+  logic [5:0]  bridge_fault_set = 0;
+  logic [31:0] frames_committed = 32'h1234_5678;
+  logic [15:0] freq_measured = 16'd6083;
+  logic        core_frame_done = 0, core_fault_request_short = 0, core_fault_ebuf_overflow = 0;
+  logic [3:0][15:0] bal_peak = {16'd4, 16'd3, 16'd2, 16'd1};
+  logic [3:0][15:0] ebuf_peak = {16'd40, 16'd30, 16'd20, 16'd10};
+  logic        link_idle = 1, link_fault_overflow = 0, pll_locked = 1;
+  logic        host_fault_crc = 0, host_fault_timeout = 0;
+  logic        trace_req, trace_we, trace_ack;
+  logic [7:0]  trace_addr;
+  logic [31:0] trace_wdata, trace_rdata;
+
+  reg_file dut (.*);
+
+  trace_capture u_trace (
+    .clk(clk), .rst_n(rst_por_n), .enable(trace_enable), .probes(64'd0),
+    .req(trace_req), .we(trace_we), .addr(trace_addr), .wdata(trace_wdata),
+    .ack(trace_ack), .rdata(trace_rdata));
+
+  // BAD-INPUT SWITCH
+  // +break_rules makes the reference accept odd heights in 4:2:0.
+  bit break_rules;
+  initial break_rules = $test$plusargs("break_rules");
+
+  // BUS
+  int slow_acks = 0;
+  logic last_err;
+
+  task automatic access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                        output logic [31:0] value);
+    int cycles = 1;
+    @(negedge clk);
+    reg_req = 1; reg_we = write; reg_addr = address; reg_wdata = data;
+    @(negedge clk);
+    reg_req = 0;
+    while (!reg_ack) begin
+      @(negedge clk);
+      cycles++;
+    end
+    if (cycles > 4) slow_acks++;
+    value = reg_rdata;
+    last_err = reg_err;
+  endtask
+
+  task automatic write_reg(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused_value;
+    access(1, address, data, unused_value);
+  endtask
+
+  task automatic read_reg(input logic [15:0] address, output logic [31:0] value);
+    access(0, address, 0, value);
+  endtask
+
+  int failures = 0;
+
+  task automatic result(input string name, input bit pass, input string why);
+    if (pass) $display("RESULT PASS %s", name);
+    else begin
+      $display("RESULT FAIL %s %s", name, why);
+      failures++;
+    end
+  endtask
+
+  // SETTINGS REFERENCE
+  typedef struct {
+    int w, h, c, bpp, sh, set;
+  } settings_t;
+
+  function automatic logic [3:0] reference_flags(input settings_t s, output bit width_legal);
+    int shr = (s.sh == 0) ? s.h : s.sh;
+    bit w_ok = s.w % 192 == 0 && s.w >= 384 && s.w <= 3840;
+    bit h_ok = s.h >= 2 && s.h <= 2160 && !(s.c == 1 && s.h % 2 == 1 && !break_rules);
+    bit sh_ok = shr != 0 && s.h % shr == 0 && !(s.c == 1 && shr % 2 == 1) && shr * (s.w / 24) >= 24;
+    bit b_ok = (s.bpp == 8 && s.set == 0) || (s.bpp == 6 && s.set == 1);
+    width_legal = w_ok;
+    return {!b_ok, !sh_ok, !h_ok, !w_ok};
+  endfunction
+
+  function automatic settings_t random_settings();
+    settings_t s;
+    int pick = $urandom_range(0, 9);
+    s.w = (pick < 7) ? 192 * $urandom_range(1, 21) : $urandom_range(0, 4095);
+    s.h = (pick < 5) ? 2 * $urandom_range(1, 1080) : $urandom_range(0, 4095);
+    s.c = $urandom_range(0, 1);
+    case ($urandom_range(0, 3))
+      0: s.sh = 0;
+      1: s.sh = $urandom_range(0, 4095);
+      default: begin
+        int d = $urandom_range(1, 64);
+        s.sh = (s.h % d == 0) ? s.h / d : $urandom_range(1, 300);
+      end
+    endcase
+    s.bpp = ($urandom_range(0, 5) == 0) ? $urandom_range(0, 15) : (($urandom_range(0, 1) == 1) ? 8 : 6);
+    s.set = ($urandom_range(0, 4) == 0) ? $urandom_range(2, 3) : ((s.bpp == 6) ? 1 : 0);
+    if ($urandom_range(0, 6) == 0) s.set = 1 - (s.bpp == 6 ? 1 : 0);
+    return s;
+  endfunction
+
+  // SEQUENCE
+  initial begin
+    logic [31:0] value, low, high;
+    string why;
+
+    repeat (3) @(posedge clk);
+    rst_por_n = 1'b1;
+    repeat (3) @(posedge clk);
+
+    // power-on values
+    begin
+      desc_t expected = '{frame_number: 0, width: 3840, height: 2160, slice_height: 2160,
+                          chroma: 0, bpp: 8, rc_set: 0, reserved: 0};
+      logic [31:0] id, version, status, window;
+      read_reg(16'h0000, id);
+      read_reg(16'h0004, version);
+      read_reg(16'h002C, low);
+      read_reg(16'h0030, high);
+      read_reg(16'h0028, status);
+      read_reg(16'h0048, window);
+      why = "";
+      if (id != 32'h5342_4453 || version != 32'h0001_0000) why = "ID or VERSION";
+      else if ({high, low} != 64'(expected) || published != expected || !published_valid)
+        why = $sformatf("published %h", {high, low});
+      else if (status != 32'h1) why = $sformatf("SETTINGS_STATUS %h", status);
+      else if (window != {16'd6300, 16'd5900} || freq_window != window) why = "FREQ_WINDOW";
+      result("reg_power_on", why == "", why);
+    end
+
+    // commit rules against the reference, random and directed sets
+    begin
+      settings_t list[$];
+      settings_t s;
+      int accepted;
+      desc_t expected;
+      accepted = 0;
+      expected = published;
+      why = "";
+      list.push_back('{w: 384, h: 2, c: 0, bpp: 8, sh: 0, set: 0});
+      list.push_back('{w: 384, h: 2, c: 1, bpp: 6, sh: 1, set: 1});
+      list.push_back('{w: 576, h: 7, c: 0, bpp: 8, sh: 1, set: 0});
+      list.push_back('{w: 3840, h: 2160, c: 1, bpp: 8, sh: 108, set: 0});
+      list.push_back('{w: 3840, h: 2159, c: 1, bpp: 8, sh: 0, set: 0});
+      list.push_back('{w: 4032, h: 2160, c: 0, bpp: 8, sh: 0, set: 0});
+      list.push_back('{w: 3648, h: 2161, c: 0, bpp: 6, sh: 0, set: 1});
+      list.push_back('{w: 1920, h: 1080, c: 0, bpp: 6, sh: 7, set: 1});
+      list.push_back('{w: 1920, h: 1080, c: 0, bpp: 6, sh: 0, set: 0});
+      list.push_back('{w: 1920, h: 1080, c: 0, bpp: 7, sh: 0, set: 2});
+      list.push_back('{w: 768, h: 1, c: 0, bpp: 8, sh: 0, set: 0});
+      repeat (400) list.push_back(random_settings());
+      foreach (list[i]) begin
+        logic [3:0] flags;
+        bit width_legal;
+        s = list[i];
+        flags = reference_flags(s, width_legal);
+        write_reg(16'h0010, s.w);
+        write_reg(16'h0014, s.h);
+        write_reg(16'h0018, (s.bpp << 8) | s.c);
+        write_reg(16'h001C, s.sh);
+        write_reg(16'h0020, s.set);
+        write_reg(16'h0024, 1);
+        repeat (16) @(negedge clk);
+        if (flags == 0) begin
+          accepted++;
+          expected = '{frame_number: 0, width: 12'(s.w), height: 12'(s.h),
+                       slice_height: 12'(s.sh == 0 ? s.h : s.sh), chroma: s.c[0], bpp: 4'(s.bpp),
+                       rc_set: 2'(s.set), reserved: 0};
+        end
+        read_reg(16'h0028, value);
+        read_reg(16'h002C, low);
+        read_reg(16'h0030, high);
+        if (!width_legal) begin
+          value[4] = 1'b0;
+          flags[2] = 1'b0;
+        end
+        if (value != {16'(accepted), 10'd0, flags, flags != 0, 1'b1}
+            || {high, low} != 64'(expected) || published != expected) begin
+          why = $sformatf("set %0d (%0d %0d %0d %0d %0d %0d): status %h published %h",
+                          i, s.w, s.h, s.c, s.bpp, s.sh, s.set, value, {high, low});
+          break;
+        end
+      end
+      result("reg_commit_rules", why == "", why);
+    end
+
+    // a commit takes effect after the check, never in its own cycle
+    begin
+      desc_t previous;
+      int changed_at;
+      changed_at = -1;
+      write_reg(16'h0010, 768);
+      write_reg(16'h0014, 8);
+      write_reg(16'h0018, 12'h800);
+      write_reg(16'h001C, 0);
+      write_reg(16'h0020, 0);
+      previous = published;
+      @(negedge clk);
+      reg_req = 1; reg_we = 1; reg_addr = 16'h0024; reg_wdata = 1;
+      @(negedge clk);
+      reg_req = 0;
+      for (int k = 0; k < 30 && changed_at < 0; k++) begin
+        if (published != previous) changed_at = k;
+        @(negedge clk);
+      end
+      result("reg_commit_after_arm", changed_at > 0 && published.width == 768,
+             $sformatf("published changed %0d cycles after the commit", changed_at));
+    end
+
+    // sticky bit set by hardware in the cycle of its clearing write stays set
+    begin
+      logic [31:0] after_clear, after_collision;
+      @(negedge clk);
+      bridge_fault_set = 6'b000100;
+      @(negedge clk);
+      bridge_fault_set = 0;
+      write_reg(16'h0038, 32'h4);
+      read_reg(16'h0038, after_clear);
+      @(negedge clk);
+      reg_req = 1; reg_we = 1; reg_addr = 16'h0038; reg_wdata = 32'h4;
+      bridge_fault_set = 6'b000100;
+      @(negedge clk);
+      reg_req = 0;
+      bridge_fault_set = 0;
+      repeat (3) @(negedge clk);
+      read_reg(16'h0038, after_collision);
+      result("reg_sticky_collision", after_clear == 0 && after_collision == 32'h4,
+             $sformatf("after clear %h, after collision %h", after_clear, after_collision));
+    end
+
+    // every fault input reaches its sticky bit
+    begin
+      logic [31:0] sticky;
+      write_reg(16'h0038, 32'h7FF);
+      @(negedge clk);
+      bridge_fault_set = 6'b101010;
+      core_fault_ebuf_overflow = 1;
+      host_fault_crc = 1;
+      @(negedge clk);
+      bridge_fault_set = 0;
+      core_fault_ebuf_overflow = 0;
+      host_fault_crc = 0;
+      read_reg(16'h0038, sticky);
+      result("reg_sticky_inputs", sticky == 32'h2AA, $sformatf("sticky %h", sticky));
+      write_reg(16'h0038, 32'h7FF);
+    end
+
+    // a FAULT_COUNT read in the cycle of an increment returns the old count and leaves 1
+    begin
+      logic [31:0] first, second, third;
+      read_reg(16'h003C, first);
+      repeat (3) begin
+        @(negedge clk);
+        bridge_fault_set = 6'b000001;
+        @(negedge clk);
+        bridge_fault_set = 0;
+      end
+      @(negedge clk);
+      reg_req = 1; reg_we = 0; reg_addr = 16'h003C;
+      bridge_fault_set = 6'b000010;
+      @(negedge clk);
+      reg_req = 0;
+      bridge_fault_set = 0;
+      while (!reg_ack) @(negedge clk);
+      first = reg_rdata;
+      read_reg(16'h003C, second);
+      read_reg(16'h003C, third);
+      result("reg_fault_count_collision", first == 3 && second == 1 && third == 0,
+             $sformatf("reads %0d %0d %0d", first, second, third));
+    end
+
+    // soft resets written together leave together, after the reply
+    begin
+      int pulses = 0;
+      logic [4:0] seen = 0;
+      int first_at = -1;
+      write_reg(16'h000C, 32'b01001);
+      for (int k = 0; k < 400; k++) begin
+        @(negedge clk);
+        if (soft_reset != 0) begin
+          pulses++;
+          seen = soft_reset;
+          if (first_at < 0) first_at = k;
+        end
+      end
+      result("reg_soft_reset_together", pulses == 1 && seen == 5'b01001 && first_at > 200,
+             $sformatf("%0d pulses, bits %b, at %0d", pulses, seen, first_at));
+    end
+
+    // counters, status, peaks and control
+    begin
+      logic [31:0] encoded, committed, status, bal, ebuf, measured, control;
+      int clears = 0;
+      repeat (5) begin
+        @(negedge clk);
+        core_frame_done = 1;
+        @(negedge clk);
+        core_frame_done = 0;
+      end
+      bridge_status = 16'b1111_1110_1010_1010;
+      link_idle = 1;
+      pll_locked = 1;
+      write_reg(16'h0008, 3);
+      read_reg(16'h0044, encoded);
+      read_reg(16'h0040, committed);
+      read_reg(16'h0034, status);
+      read_reg(16'h0050, bal);
+      read_reg(16'h005C, ebuf);
+      read_reg(16'h004C, measured);
+      read_reg(16'h0008, control);
+      fork
+        write_reg(16'h0060, 1);
+        repeat (6) begin
+          @(negedge clk);
+          if (peak_clear) clears++;
+        end
+      join
+      why = "";
+      if (encoded != 5) why = $sformatf("FRAMES_ENCODED %0d", encoded);
+      else if (committed != 32'h1234_5678) why = "FRAMES_COMMITTED";
+      else if (status != 32'h2AB) why = $sformatf("STATUS %h", status);
+      else if (bal != 32'h0002_0001 || ebuf != 32'h0028_001E) why = "peaks";
+      else if (measured != 6083) why = "FREQ_MEASURED";
+      else if (control != 3 || !capture_enable || !trace_enable) why = "CONTROL";
+      else if (clears != 1) why = $sformatf("%0d peak clear pulses", clears);
+      result("reg_counters_status", why == "", why);
+    end
+
+    // trace window is passed through; unmapped addresses answer with an error
+    begin
+      logic [31:0] pre, depth, unmapped;
+      logic err_trace, err_unmapped, err_misaligned;
+      write_reg(16'h0108, 123);
+      read_reg(16'h0108, pre);
+      err_trace = last_err;
+      read_reg(16'h0120, depth);
+      read_reg(16'h0064, unmapped);
+      err_unmapped = last_err;
+      read_reg(16'h0002, value);
+      err_misaligned = last_err;
+      result("reg_trace_window", pre == 123 && depth == 10240 && !err_trace,
+             $sformatf("pre %0d depth %0d", pre, depth));
+      result("reg_unmapped", unmapped == 0 && err_unmapped && err_misaligned && value == 0,
+             "unmapped answer");
+    end
+
+    result("reg_ack_latency", slow_acks == 0, $sformatf("%0d answers after more than 4 cycles", slow_acks));
+
+    if (failures != 0) $fatal(1, "%0d register cases failed", failures);
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $display("RESULT FAIL reg_timeout simulation did not finish");
+    $fatal(1, "time-out");
+  end
+
+endmodule

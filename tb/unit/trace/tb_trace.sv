@@ -1,0 +1,218 @@
+// Trace capture testbench: triggers, pre-trigger depth and untorn reads.
+`timescale 1ns / 1ps
+
+module tb_trace;
+
+  localparam int DEPTH = 10240;
+
+  // REGISTER INDICES
+  localparam logic [7:0] R_CONTROL = 0, R_STATUS = 1, R_PRE = 2, R_COUNT = 3, R_TRIGGER = 4,
+                         R_INDEX = 5, R_DATA_LO = 6, R_DATA_HI = 7, R_DEPTH = 8,
+                         R_L1 = 16, R_L2 = 24;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  always #9 clk = !clk;
+
+  // PROBES
+  // The probe word is the cycle number in the low half and its complement in
+  // the high half, so every sample names its own cycle.
+  logic [31:0] cycle = '0;
+  logic        enable = 1'b1;
+  logic [63:0] probes;
+  always @(posedge clk) cycle <= cycle + 1;
+  assign probes = {~cycle, cycle};
+
+  logic        req = 0, we = 0, ack;
+  logic [7:0]  addr = 0;
+  logic [31:0] wdata = 0, rdata;
+
+  trace_capture dut (.*);
+
+  // BAD-INPUT SWITCH
+  // +break_sample makes the checker expect the wrong cycle in every sample.
+  bit break_sample;
+  initial break_sample = $test$plusargs("break_sample");
+
+  // BUS
+  int slow_acks = 0;
+
+  task automatic access(input bit write, input logic [7:0] index, input logic [31:0] data,
+                        output logic [31:0] value, output logic [31:0] issued);
+    int wait_cycles = 0;
+    @(negedge clk);
+    req = 1; we = write; addr = index; wdata = data;
+    issued = cycle;
+    @(negedge clk);
+    req = 0;
+    while (!ack) begin
+      @(negedge clk);
+      wait_cycles++;
+    end
+    if (wait_cycles > 3) slow_acks++;
+    value = rdata;
+  endtask
+
+  task automatic write_reg(input logic [7:0] index, input logic [31:0] data);
+    logic [31:0] unused_value, unused_cycle;
+    access(1, index, data, unused_value, unused_cycle);
+  endtask
+
+  task automatic read_reg(input logic [7:0] index, output logic [31:0] value);
+    logic [31:0] unused_cycle;
+    access(0, index, 0, value, unused_cycle);
+  endtask
+
+  task automatic arm(output logic [31:0] arm_cycle);
+    logic [31:0] unused_value;
+    access(1, R_CONTROL, 1, unused_value, arm_cycle);
+  endtask
+
+  task automatic set_level(input logic [7:0] base, input logic [63:0] mask, input logic [63:0] value,
+                           input int count);
+    write_reg(base, mask[31:0]);
+    write_reg(base + 1, mask[63:32]);
+    write_reg(base + 2, value[31:0]);
+    write_reg(base + 3, value[63:32]);
+    write_reg(base + 4, count);
+  endtask
+
+  task automatic wait_done();
+    logic [31:0] status;
+    do read_reg(R_STATUS, status); while (!status[3]);
+  endtask
+
+  // Reads every sample and checks it is the cycle first + i, with an untorn high half.
+  task automatic check_samples(input logic [31:0] first, input int count, output string why);
+    logic [31:0] low, high, expect_cycle;
+    why = "";
+    write_reg(R_INDEX, 0);
+    for (int i = 0; i < count; i++) begin
+      read_reg(R_DATA_LO, low);
+      read_reg(R_DATA_HI, high);
+      expect_cycle = first + i + (break_sample ? 1 : 0);
+      if (low != expect_cycle || high != ~low) begin
+        why = $sformatf("sample %0d is %h_%h, expected cycle %h", i, high, low, expect_cycle);
+        return;
+      end
+    end
+  endtask
+
+  int failures = 0;
+
+  task automatic result(input string name, input bit pass, input string why);
+    if (pass) $display("RESULT PASS %s", name);
+    else begin
+      $display("RESULT FAIL %s %s", name, why);
+      failures++;
+    end
+  endtask
+
+  // SEQUENCE
+  initial begin
+    logic [31:0] arm_cycle, value, count, trigger, trigger_cycle;
+    string why;
+
+    repeat (3) @(posedge clk);
+    rst_n = 1'b1;
+    repeat (3) @(posedge clk);
+
+    read_reg(R_DEPTH, value);
+    result("trace_depth_register", value == DEPTH, $sformatf("depth %0d", value));
+
+    // two levels: level 1 on a cycle value, level 2 on its third match of a pattern
+    set_level(R_L1, 64'h0000_0000_FFFF_FFFF, 64'(32'(4000)), 1);
+    set_level(R_L2, 64'h0000_0000_0000_000F, 64'h5, 3);
+    write_reg(R_PRE, 1000);
+    arm(arm_cycle);
+    wait_done();
+    read_reg(R_COUNT, count);
+    read_reg(R_TRIGGER, trigger);
+    // level 2 is armed from cycle 4001; its third match of low nibble 5 is cycle 4037
+    trigger_cycle = 32'd4037;
+    check_samples(trigger_cycle - 1000, DEPTH, why);
+    if (why == "" && (count != DEPTH || trigger != 1000))
+      why = $sformatf("count %0d trigger index %0d", count, trigger);
+    result("trace_two_levels_pre_trigger", why == "", why);
+
+    // pre-trigger underfill: a trigger 50 samples after arming with 3000 requested
+    set_level(R_L1, '1, '0, 1);
+    set_level(R_L2, '0, '0, 1);
+    write_reg(R_PRE, 3000);
+    arm(arm_cycle);
+    set_level(R_L1, 64'h0000_0000_FFFF_FFFF, 64'(arm_cycle + 50), 1);
+    wait_done();
+    read_reg(R_COUNT, count);
+    read_reg(R_TRIGGER, trigger);
+    check_samples(arm_cycle, count, why);
+    if (why == "" && (trigger != 51 || count != 51 + DEPTH - 3000))
+      why = $sformatf("count %0d trigger index %0d", count, trigger);
+    result("trace_pre_trigger_underfill", why == "", why);
+
+    // a level 1 match in the cycle of the arming write is sample 0, level 2 fires on sample 1
+    set_level(R_L1, '0, '0, 1);
+    set_level(R_L2, '0, '0, 1);
+    write_reg(R_PRE, 5);
+    arm(arm_cycle);
+    wait_done();
+    read_reg(R_COUNT, count);
+    read_reg(R_TRIGGER, trigger);
+    check_samples(arm_cycle, 4, why);
+    if (why == "" && (trigger != 1 || count != DEPTH - 4))
+      why = $sformatf("count %0d trigger index %0d", count, trigger);
+    result("trace_trigger_at_arm", why == "", why);
+
+    // a low-half read latches the high half even when a re-arm overwrites the sample
+    begin
+      logic [31:0] low, high, status;
+      write_reg(R_INDEX, 7);
+      read_reg(R_DATA_LO, low);
+      write_reg(R_PRE, 0);
+      arm(arm_cycle);
+      read_reg(R_DATA_HI, high);
+      read_reg(R_STATUS, status);
+      read_reg(R_COUNT, count);
+      read_reg(R_DATA_LO, value);
+      why = "";
+      if (high != ~low) why = $sformatf("torn read %h_%h", high, low);
+      else if (status[3] || count != 0 || value != 0)
+        why = $sformatf("after re-arm status %h count %0d data %h", status, count, value);
+      wait_done();
+      result("trace_untorn_rearm", why == "", why);
+    end
+
+    // with enable low nothing is sampled; the capture resumes with enable
+    set_level(R_L1, 64'h0000_0000_FFFF_FFFF, 64'h0, 1);
+    write_reg(R_PRE, 100);
+    @(negedge clk);
+    enable = 1'b0;
+    arm(arm_cycle);
+    repeat (200) @(negedge clk);
+    read_reg(R_STATUS, value);
+    why = value[0] && !value[3] ? "" : $sformatf("status %h while disabled", value);
+    set_level(R_L1, 64'h0000_0000_FFFF_FFFF, 64'(cycle + 40), 1);
+    @(negedge clk);
+    enable = 1'b1;
+    wait_done();
+    read_reg(R_TRIGGER, trigger);
+    begin
+      logic [31:0] low;
+      write_reg(R_INDEX, 0);
+      read_reg(R_DATA_LO, low);
+      if (why == "" && low <= arm_cycle + 200) why = $sformatf("first sample from cycle %h", low);
+    end
+    result("trace_enable_gates_capture", why == "", why);
+
+    result("trace_ack_latency", slow_acks == 0, $sformatf("%0d answers later than 4 cycles", slow_acks));
+
+    if (failures != 0) $fatal(1, "%0d trace cases failed", failures);
+    $finish;
+  end
+
+  initial begin
+    #50ms;
+    $display("RESULT FAIL trace_timeout simulation did not finish");
+    $fatal(1, "time-out");
+  end
+
+endmodule
