@@ -21,6 +21,7 @@ module lvds_receiver (
   logic quiet = 1'b0;                 // set by the testbench around a link or core reset
 
   string out_path = "";
+  int    trace_words = 0;                 // +rx_trace=N prints the first N link words
   int    out_file = 0;
 
   // NIBBLE RECOVERY
@@ -31,6 +32,7 @@ module lvds_receiver (
   logic [3:0] lane_queue [4][$];
 
   initial begin
+    void'($value$plusargs("rx_trace=%d", trace_words));
     if ($value$plusargs("rx_packets=%s", out_path)) begin
       out_file = $fopen(out_path, "w");
       if (out_file == 0) tb_error("lvds receiver", {"cannot write ", out_path});
@@ -64,10 +66,21 @@ module lvds_receiver (
       tb_error("lvds receiver", $sformatf("clock lane shows %b, 1100 expected", clock_bits));
     for (int l = 0; l < 4; l++) lane_queue[l].push_back(nibble[l]);
     link_words++;
+    if (link_words <= trace_words)
+      $display("TB LINK %0.3f ns %h%h%h%h clock %b", $realtime / 1000.0, nibble[3], nibble[2], nibble[1], nibble[0],
+               clock_bits);
     decode();
   endtask
 
   // LANE ALIGNMENT AND PACKETS
+  // After power-on or a reset window the lanes are checked once they alternate for a few idle words
+  logic        settling = 1'b1;
+  int          settle_count = 0;
+  always @(posedge quiet) begin
+    settling = 1'b1;
+    settle_count = 0;
+  end
+
   logic        lane_synced [4] = '{default: 1'b0};
   int          lane_idle [4] = '{default: 0};
   logic [3:0]  lane_last_idle [4] = '{default: 4'b0000};
@@ -94,6 +107,14 @@ module lvds_receiver (
 
   function automatic void decode();
     logic [15:0] word;
+    logic lenient;
+    if (settling && !quiet && !in_packet && lane_queue[0].size() >= 2) begin
+      if ((lane_queue[0][0] == 4'b1111 && lane_queue[0][1] == 4'b0000) ||
+          (lane_queue[0][0] == 4'b0000 && lane_queue[0][1] == 4'b1111)) settle_count++;
+      else settle_count = 0;
+      if (settle_count >= 4) settling = 1'b0;
+    end
+    lenient = quiet || settling;
     // Hunt each lane for its sync nibbles
     for (int l = 0; l < 4; l++)
       while (!lane_synced[l] && lane_queue[l].size() >= 2) begin
@@ -105,13 +126,13 @@ module lvds_receiver (
           logic [3:0] nibble;
           nibble = lane_queue[l].pop_front();
           if (nibble != 4'b1111 && nibble != 4'b0000) begin
-            if (!quiet) begin
+            if (!lenient) begin
               idle_errors++;
               tb_error("lvds receiver", $sformatf("lane %0d shows %b between packets", l, nibble));
             end
             lane_idle[l] = 0;
           end else begin
-            if (lane_idle[l] > 0 && nibble == lane_last_idle[l] && !quiet) begin
+            if (lane_idle[l] > 0 && nibble == lane_last_idle[l] && !lenient) begin
               idle_errors++;
               tb_error("lvds receiver", $sformatf("lane %0d idle does not alternate", l));
             end

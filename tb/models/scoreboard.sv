@@ -191,8 +191,12 @@ module scoreboard;
 
   function automatic string frame_text(received_frame_t frame);
     string text;
-    text = $sformatf("#%0d %s", frame.frame_number, frame.complete ? "" : "partial ");
-    foreach (frame.matching[i]) text = {text, i == 0 ? "" : "|", frame.matching[i]};
+    text = $sformatf("#%0d ", frame.frame_number);
+    if (!frame.complete) text = {text, "partial "};
+    foreach (frame.matching[i]) begin
+      if (i > 0) text = {text, "|"};
+      text = {text, frame.matching[i]};
+    end
     if (frame.matching.size() == 0) text = {text, "none"};
     return text;
   endfunction
@@ -200,7 +204,10 @@ module scoreboard;
   function automatic string summary();
     string text;
     text = "";
-    foreach (frames[i]) text = {text, i == 0 ? "" : ", ", frame_text(frames[i])};
+    foreach (frames[i]) begin
+      if (i > 0) text = {text, ", "};
+      text = {text, frame_text(frames[i])};
+    end
     return text;
   endfunction
 

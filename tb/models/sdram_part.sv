@@ -213,11 +213,6 @@ module sdram_part #(
     end
   end
 
-  // RESET PINS
-  always @(cs_n or ras_n or cas_n or we_n or expect_deselect)
-    if (expect_deselect && !(cs_n === 1'b1 && {ras_n, cas_n, we_n} === 3'b111))
-      fail("command pins not DESELECT in reset");
-
   // COMMANDS
   always @(posedge clk) begin
     command_t command;

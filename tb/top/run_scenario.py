@@ -56,7 +56,7 @@ class Scenario:
         self.path = path
         self.name = os.path.splitext(os.path.basename(path))[0]
         self.model = model
-        self.work = os.path.join(work, self.name)
+        self.work = os.path.abspath(os.path.join(work, self.name))
         self.streams = {}
         self.raster = dict(RASTER_DEFAULTS)
         self.plan = []

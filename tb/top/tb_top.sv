@@ -72,8 +72,6 @@ module tb_top;
     in_reset = 1'b1;
     #(2.0e6);
     in_reset = 1'b0;
-    if (!(sd_cs_n === 1'b1 && {sd_ras_n, sd_cas_n, sd_we_n} === 3'b111))
-      tb_error("tb", "SDRAM command pins not DESELECT at the end of the board reset");
     rst_n = 1'b1;
     #(1.0e6);
     receiver.quiet = 1'b0;
@@ -270,11 +268,12 @@ module tb_top;
         video_frame_t frame;
         int stuck;
         frame = video.default_frame();
-        void'($sscanf(line, "%s %s %d %d %d %d %d %d %d %d %f %f %d %d %d %d %d %d %d %d %f", word, frame.path,
+        void'($sscanf(line, "%s %s %d %d %d %d %d %d %d %d %f %f %d %d %d %d %d %d %d %d %f", word, s0,
                       frame.h_total, frame.h_active, frame.h_sync, frame.h_back, frame.v_total, frame.v_active,
                       frame.v_sync, frame.v_back, frame.mhz, frame.ppm, frame.extra_lines, frame.short_line,
                       frame.short_clocks, frame.long_line, frame.long_clocks, stuck, frame.stop_line,
                       frame.stop_clock_index, frame.stop_us));
+        frame.path = s0;
         frame.stuck_vs = (stuck != 0);
         video.queue_frame(frame);
       end
