@@ -4,23 +4,14 @@ module tb_bridge;
   import dsc_pkg::*;
 
   // RASTER
-  // +width and +height pick the frame, the blanking stays short.
+  localparam int WIDTH        = 384;
+  localparam int HEIGHT       = 8;
+  localparam int LINE_CLOCKS  = 232;
   localparam int DE_START     = 24;
   localparam int HS_CLOCKS    = 8;
   localparam int BLANK_LINES  = 4;
+  localparam int SLICE_WIDTH  = WIDTH / 4;
   localparam int INIT_CYCLES  = 2_000;
-
-  int WIDTH       = 384;
-  int HEIGHT      = 8;
-  int LINE_CLOCKS = 232;
-  int SLICE_WIDTH = 96;
-
-  initial begin
-    void'($value$plusargs("width=%d", WIDTH));
-    void'($value$plusargs("height=%d", HEIGHT));
-    LINE_CLOCKS = WIDTH / 2 + 40;
-    SLICE_WIDTH = WIDTH / 4;
-  end
 
   // CLOCKS
   logic clk_vid = 0, clk_mem = 0, clk_sdram = 0, clk_osc = 0, clk_core = 0;

@@ -8,10 +8,10 @@ import sys
 
 
 def cells(text, names):
-    """Last count of each cell type in the yosys statistics."""
+    """Last count of each cell type in a yosys or nextpnr report."""
     found = {}
     for name in names:
-        hits = re.findall(rf"^\s*(\d+)\s+{name}\s*$", text, re.M)
+        hits = re.findall(rf"^\s*(?:Info:\s+)?{name}:?\s+(\d+)", text, re.M)
         found[name] = int(hits[-1]) if hits else None
     return found
 
@@ -24,7 +24,6 @@ def main():
     args = parser.parse_args()
 
     failed = False
-    verdicts = []
     synth = pathlib.Path(args.synth_log)
     if not synth.exists():
         print(f"RESULT FAIL ooc-encoder:synth no log {synth}")
@@ -41,7 +40,8 @@ def main():
         seed = re.search(r"pnr_(\w+)\.log$", log.name)
         name = f"ooc-encoder:seed{seed.group(1) if seed else log.name}"
         if not log.exists():
-            verdicts.append(f"RESULT FAIL {name} no log {log}")
+            print(f"RESULT FAIL {name} no log {log}")
+            failed = True
             continue
         text = log.read_text()
         used = {}
@@ -50,18 +50,17 @@ def main():
             used[cell] = int(hit.group(1)) if hit else None
         fmax = re.findall(r"Max frequency for clock\s+'clk':\s+([\d.]+) MHz", text)
         if not fmax or None in used.values():
-            verdicts.append(f"RESULT FAIL {name} no utilization or frequency in {log}")
+            print(f"RESULT FAIL {name} no utilization or frequency in {log}")
+            failed = True
             continue
         final = float(fmax[-1])
         print(f"| {name.split('seed')[-1]} | {used['TRELLIS_COMB']} | {used['TRELLIS_FF']} | "
               f"{used['DP16KD']} | {used['MULT18X18D']} | {final:.2f} |")
         if final >= args.freq:
-            verdicts.append(f"RESULT PASS {name}")
+            print(f"RESULT PASS {name}")
         else:
-            verdicts.append(f"RESULT FAIL {name} {final:.2f} MHz below {args.freq:.2f} MHz")
-    for line in verdicts:
-        print(line)
-        failed |= line.startswith("RESULT FAIL")
+            print(f"RESULT FAIL {name} {final:.2f} MHz below {args.freq:.2f} MHz")
+            failed = True
     sys.exit(1 if failed else 0)
 
 
