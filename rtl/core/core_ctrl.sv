@@ -91,8 +91,17 @@ module core_ctrl
 
   // Words ahead of a frame's first pixel are stale, from a cut frame or from
   // before reset, and are dropped one slice at a time.
+  // No pop while the core is in reset, and none in the clock the reset ends.
+  logic live;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) live <= 1'b0;
+    else live <= 1'b1;
+  end
+
   always_comb begin
-    if (run_go) rd_pop = 4'hF;
+    if (!live) rd_pop = 4'h0;
+    else if (run_go) rd_pop = 4'hF;
     else if (state == RUN && started) rd_pop = 4'h0;
     else rd_pop = rd_valid & ~sof;
   end

@@ -161,6 +161,8 @@ module slice_encoder
       meta_back   <= '0;
       x           <= '0;
       group_index <= '0;
+    end else if (en && phase == 3'd2) begin
+      meta_back.valid <= 1'b0;             // the record of this group goes out now
     end else if (load) begin
       meta.valid        <= in_valid;
       meta.first        <= is_first;
@@ -548,13 +550,23 @@ module slice_encoder
   end
 
   // MODE DECISION, PHASE 1
+  // The header is taken off the MPP size a phase early, so the decision is the
+  // element sum against a register.
   logic       mpp;
-  logic [7:0] regular_bits;
+  logic [7:0] element_bits;
+  logic [7:0] mpp_limit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      mpp_limit <= '0;
+    else if (en && phase == 3'd5)
+      mpp_limit <= mpp_bits - (mode_bp ? 8'd6 : 8'd2);
+  end
 
   always_comb begin
-    regular_bits = mode_bp ? 8'd6 : 8'd2;
+    element_bits = '0;
     for (int c = 0; c < 4; c++)
-      if (is_active(c, chroma420)) regular_bits = regular_bits + 8'(length[c]);
+      if (is_active(c, chroma420)) element_bits = element_bits + 8'(length[c]);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -568,9 +580,9 @@ module slice_encoder
       write_odd   <= 1'b0;
     end else if (en && phase == 3'd1) begin
       logic choose_mpp;
-      choose_mpp = regular_bits > mpp_bits;
+      choose_mpp = element_bits > mpp_limit;
       mpp  <= choose_mpp;
-      bits <= choose_mpp ? mpp_bits : regular_bits;
+      bits <= choose_mpp ? mpp_bits : element_bits + (mode_bp ? 8'd6 : 8'd2);
       for (int c = 0; c < 4; c++)
         for (int i = 0; i < 3; i++)
           recon[0][c][i] <= choose_mpp ? r_mpp[c][i] : r_reg[c][i];

@@ -8,10 +8,10 @@ import sys
 
 
 def cells(text, names):
-    """Last count of each cell type in a yosys or nextpnr report."""
+    """Last count of each cell type in the yosys statistics."""
     found = {}
     for name in names:
-        hits = re.findall(rf"^\s*(?:Info:\s+)?{name}:?\s+(\d+)", text, re.M)
+        hits = re.findall(rf"^\s*(\d+)\s+{name}\s*$", text, re.M)
         found[name] = int(hits[-1]) if hits else None
     return found
 
@@ -24,6 +24,7 @@ def main():
     args = parser.parse_args()
 
     failed = False
+    verdicts = []
     synth = pathlib.Path(args.synth_log)
     if not synth.exists():
         print(f"RESULT FAIL ooc-encoder:synth no log {synth}")
@@ -40,8 +41,7 @@ def main():
         seed = re.search(r"pnr_(\w+)\.log$", log.name)
         name = f"ooc-encoder:seed{seed.group(1) if seed else log.name}"
         if not log.exists():
-            print(f"RESULT FAIL {name} no log {log}")
-            failed = True
+            verdicts.append(f"RESULT FAIL {name} no log {log}")
             continue
         text = log.read_text()
         used = {}
@@ -50,17 +50,18 @@ def main():
             used[cell] = int(hit.group(1)) if hit else None
         fmax = re.findall(r"Max frequency for clock\s+'clk':\s+([\d.]+) MHz", text)
         if not fmax or None in used.values():
-            print(f"RESULT FAIL {name} no utilization or frequency in {log}")
-            failed = True
+            verdicts.append(f"RESULT FAIL {name} no utilization or frequency in {log}")
             continue
         final = float(fmax[-1])
         print(f"| {name.split('seed')[-1]} | {used['TRELLIS_COMB']} | {used['TRELLIS_FF']} | "
               f"{used['DP16KD']} | {used['MULT18X18D']} | {final:.2f} |")
         if final >= args.freq:
-            print(f"RESULT PASS {name}")
+            verdicts.append(f"RESULT PASS {name}")
         else:
-            print(f"RESULT FAIL {name} {final:.2f} MHz below {args.freq:.2f} MHz")
-            failed = True
+            verdicts.append(f"RESULT FAIL {name} {final:.2f} MHz below {args.freq:.2f} MHz")
+    for line in verdicts:
+        print(line)
+        failed |= line.startswith("RESULT FAIL")
     sys.exit(1 if failed else 0)
 
 
