@@ -24,17 +24,17 @@ lint-encoder:
 	  > $(ENC_DIR)-lint.log 2>&1; then echo "RESULT PASS lint-encoder"; \
 	  else echo "RESULT FAIL lint-encoder $$(grep -m1 -E '%(Warning|Error)' $(ENC_DIR)-lint.log)"; exit 1; fi
 
-OOC_DIR   := $(BUILD)/ooc_encoder
-OOC_SEEDS ?= 1 2 3
-OOC_FREQ  ?= 73
+ENC_OOC_DIR   := $(BUILD)/ooc_encoder
+ENC_OOC_SEEDS ?= 1 2 3
+ENC_OOC_FREQ  ?= 73
 
 ooc-encoder:
-	@mkdir -p $(OOC_DIR)
-	yosys -q -l $(OOC_DIR)/synth.log -p "read_slang $(ENC_RTL) --top slice_encoder; \
-	  synth_ecp5 -nowidelut -top slice_encoder -json $(OOC_DIR)/slice_encoder.json"
-	for seed in $(OOC_SEEDS); do \
-	  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq $(OOC_FREQ) --placer static \
-	    --json $(OOC_DIR)/slice_encoder.json --seed $$seed --report $(OOC_DIR)/pnr_$$seed.json \
-	    -l $(OOC_DIR)/pnr_$$seed.log > /dev/null 2>&1 & \
+	@mkdir -p $(ENC_OOC_DIR)
+	yosys -q -l $(ENC_OOC_DIR)/synth.log -p "read_slang $(ENC_RTL) --top slice_encoder; \
+	  synth_ecp5 -nowidelut -top slice_encoder -json $(ENC_OOC_DIR)/slice_encoder.json"
+	for seed in $(ENC_OOC_SEEDS); do \
+	  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq $(ENC_OOC_FREQ) --placer static \
+	    --json $(ENC_OOC_DIR)/slice_encoder.json --seed $$seed --report $(ENC_OOC_DIR)/pnr_$$seed.json \
+	    -l $(ENC_OOC_DIR)/pnr_$$seed.log > /dev/null 2>&1 & \
 	done; wait
-	python3 $(ENC_TB)/ooc_summary.py --freq $(OOC_FREQ) --synth-log $(OOC_DIR)/synth.log $(foreach s,$(OOC_SEEDS),$(OOC_DIR)/pnr_$(s).log)
+	python3 $(ENC_TB)/ooc_summary.py --freq $(ENC_OOC_FREQ) --synth-log $(ENC_OOC_DIR)/synth.log $(foreach s,$(ENC_OOC_SEEDS),$(ENC_OOC_DIR)/pnr_$(s).log)
