@@ -13,9 +13,9 @@ UNIT_CORE_ABORT := tests/cases/ci_noise_422_8bpp_384x8.case tests/cases/ci_text_
 
 UNIT_CORE_FULL  := $(sort $(wildcard tests/cases/full_*.case))
 
-.PHONY: unit-core unit-core-a unit-core-b unit-core-abort unit-core-full
+.PHONY: unit-core unit-core-a unit-core-b unit-core-abort unit-core-reset unit-core-full
 
-unit-core: unit-core-a unit-core-b unit-core-abort
+unit-core: unit-core-a unit-core-b unit-core-abort unit-core-reset
 
 $(UNIT_CORE_SIM_A): $(UNIT_CORE_RTL) tb/unit/core/tb_back_end.sv
 	@mkdir -p $(UNIT_CORE_DIR)/sim_a
@@ -41,6 +41,10 @@ unit-core-b: $(UNIT_CORE_SIM_B) $(MODEL_BIN)
 
 unit-core-abort: $(UNIT_CORE_SIM_B) $(MODEL_BIN)
 	python3 tb/unit/core/run_core.py b-abort --model $(MODEL_BIN) --sim-b $(UNIT_CORE_SIM_B) \
+	  --work $(UNIT_CORE_DIR) $(UNIT_CORE_ABORT)
+
+unit-core-reset: $(UNIT_CORE_SIM_B) $(MODEL_BIN)
+	python3 tb/unit/core/run_core.py b-reset --model $(MODEL_BIN) --sim-b $(UNIT_CORE_SIM_B) \
 	  --work $(UNIT_CORE_DIR) $(UNIT_CORE_ABORT)
 
 # Tests A and B on the full-size cases, about two minutes per case and test.

@@ -214,14 +214,22 @@ def split_packets(words, packet_length):
 
 def test_core(args, case, cut, index):
     base = os.path.basename(case).removesuffix(".case")
-    name = ("core_b_abort:" if cut else "core_b:") + base
+    name = {None: "core_b:", "abort": "core_b_abort:", "reset": "core_b_reset:"}[cut] + base
     settings = read_case(case)
     frames = 2 if cut else int(settings["frames"])
-    work = os.path.join(args.work, "b_abort" if cut else "b", base)
+    work = os.path.join(args.work, f"b_{cut}" if cut else "b", base)
     os.makedirs(work, exist_ok=True)
     try:
         _, expected = model_frames(args, case, settings, work, frames)
         settings = dict(settings, frames=str(frames))
+        if args.inject:
+            # flip the top bit of one luma sample in the frame the RTL reads
+            path = os.path.join(work, "frame0.sbf")
+            with open(path) as f:
+                lines = f.readlines()
+            lines[100] = f"{int(lines[100], 16) ^ 0x80000:05x}\n"
+            with open(path, "w") as f:
+                f.writelines(lines)
     except (RuntimeError, ValueError, OSError) as error:
         return name, str(error), ""
     width, height = int(settings["width"]), int(settings["height"])
@@ -236,7 +244,7 @@ def test_core(args, case, cut, index):
     command += [f"+gap_permille={args.gap_permille}", f"+full_permille={args.full_permille}"]
     if cut:
         # cut after 4/8 to 7/8 of the frame's pixels, by case order
-        command.append(f"+abort_at={width * height // 4 * (4 + index % 4) // 8}")
+        command.append(f"+{cut}_at={width * height // 4 * (4 + index % 4) // 8}")
     code, text = run(command)
     with open(os.path.join(work, "sim.log"), "w") as f:
         f.write(text)
@@ -277,7 +285,7 @@ def test_core(args, case, cut, index):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("test", choices=["a", "b", "b-abort"])
+    parser.add_argument("test", choices=["a", "b", "b-abort", "b-reset"])
     parser.add_argument("cases", nargs="+")
     parser.add_argument("--model", required=True)
     parser.add_argument("--sim-a")
@@ -297,7 +305,8 @@ def main():
         if args.test == "a":
             name, error, text = test_back_end(args, case)
         else:
-            name, error, text = test_core(args, case, args.test == "b-abort", args.cases.index(case))
+            cut = {"b": None, "b-abort": "abort", "b-reset": "reset"}[args.test]
+            name, error, text = test_core(args, case, cut, args.cases.index(case))
         if error:
             print(f"RESULT FAIL {name} {error}")
             failed += 1

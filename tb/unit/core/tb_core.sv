@@ -9,7 +9,7 @@ module tb_core;
 
   // SETTINGS
   int    width, height, slice_height, bpp, chroma, rc, frames, seed;
-  int    gap_permille, full_permille, abort_at, timeout;
+  int    gap_permille, full_permille, abort_at, reset_at, timeout;
   string frame_base, out_path;
 
   // DUT
@@ -22,6 +22,7 @@ module tb_core;
   logic             abort = 1'b0;
   logic             lf_wr, lf_sop, lf_eop, lf_drop;
   logic             lf_full = 1'b0;
+  logic             peak_clear = 1'b0;
   logic [63:0]      lf_data;
   logic [3:0][15:0] bal_peak, ebuf_peak;
   logic             fault_request_short, fault_ebuf_overflow, busy;
@@ -34,7 +35,7 @@ module tb_core;
     .abort (abort),
     .lf_wr (lf_wr), .lf_data (lf_data), .lf_sop (lf_sop), .lf_eop (lf_eop), .lf_drop (lf_drop),
     .lf_full (lf_full),
-    .bal_peak (bal_peak), .ebuf_peak (ebuf_peak), .peak_clear (1'b0),
+    .bal_peak (bal_peak), .ebuf_peak (ebuf_peak), .peak_clear (peak_clear),
     .fault_request_short (fault_request_short), .fault_ebuf_overflow (fault_ebuf_overflow),
     .busy (busy), .probes (probes)
   );
@@ -136,6 +137,7 @@ module tb_core;
   endtask
 
   int cycles = 0;
+  int peaks [4][2];
   always @(posedge clk) cycles++;
 
   initial begin
@@ -150,6 +152,7 @@ module tb_core;
     if (!$value$plusargs("gap_permille=%d", gap_permille)) gap_permille = 200;
     if (!$value$plusargs("full_permille=%d", full_permille)) full_permille = 300;
     if (!$value$plusargs("abort_at=%d", abort_at)) abort_at = -1;
+    if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = -1;
     if (!$value$plusargs("timeout=%d", timeout)) timeout = 4000000;
     if (!$value$plusargs("frame=%s", frame_base)) frame_base = "frame";
     if (!$value$plusargs("out=%s", out_path)) out_path = "out.sbp";
@@ -188,16 +191,47 @@ module tb_core;
         continue;
       end
 
+      // Frame 0 is cut by a core reset after reset_at pixels. The next
+      // descriptor is offered in the first clock after the reset ends.
+      if (f == 0 && reset_at >= 0) begin
+        while (pixels_popped < reset_at && cycles < timeout) @(negedge clk);
+        rst_n = 1'b0;
+        repeat (5) @(negedge clk);
+        packet.delete();
+        for (int s = 0; s < 4; s++) begin
+          int keep;
+          keep = $urandom_range(40);
+          while (fifo[s].size() > keep) void'(fifo[s].pop_back());
+        end
+        rst_n = 1'b1;
+        if (done_count != done_before) begin
+          $display("frame_done reported for a frame cut by reset");
+          errors++;
+        end
+        pixels_popped = 0;
+        continue;
+      end
+
       while (done_count == done_before && cycles < timeout) @(negedge clk);
       pixels_popped = 0;
     end
 
+    // The peaks must clear once the core is idle.
     repeat (20) @(negedge clk);
+    for (int s = 0; s < 4; s++) peaks[s] = '{int'(bal_peak[s]), int'(ebuf_peak[s])};
+    peak_clear = 1'b1;
+    @(negedge clk) peak_clear = 1'b0;
+    repeat (5) @(negedge clk);
+    for (int s = 0; s < 4; s++)
+      if (bal_peak[s] != 0 || ebuf_peak[s] != 0) begin
+        $display("peaks of slice %0d not cleared", s);
+        errors++;
+      end
     $fclose(out_fd);
     $display("cycles %0d errors %0d faults %0d frame_done %0d drops %0d busy %b",
              cycles, errors, faults, done_count, drops, busy);
     for (int s = 0; s < 4; s++)
-      $display("slice %0d bal_peak %0d ebuf_peak %0d", s, bal_peak[s], ebuf_peak[s]);
+      $display("slice %0d bal_peak %0d ebuf_peak %0d", s, peaks[s][0], peaks[s][1]);
     if (cycles >= timeout) $display("timeout");
     $finish;
   end
