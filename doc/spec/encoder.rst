@@ -49,12 +49,12 @@ port            dir  width        meaning
 ``grp``         out  ``grp_rec``  group record, defined while ``grp_valid``
 ==============  ===  ===========  =============================================
 
-The record of group g is presented 11 enabled clocks after the clock that
+The record of group g is presented 12 enabled clocks after the clock that
 takes its last pixel. The flush after a frame's last pixel must therefore
-give at least 11 enabled clocks. A ``pix_sof`` restarts the counters, the
+give at least 12 enabled clocks. A ``pix_sof`` restarts the counters, the
 rate control and the line-above state, so a frame cut by an abort needs no
 reset. Records of groups completed before the cut still come out within
-those 11 enabled clocks.
+those 12 enabled clocks.
 
 Group schedule
 --------------
@@ -91,8 +91,10 @@ T+2     0       R, coded size s and element length per component      ``required
 T+2     1       MPP decision, group bits, r of g, size state          ``mpp``, ``bits``, ``recon``,
                                                                       ``state``
 T+2     2       F(g), stuffing, next range, step, QP limits and       ``fullness``, ``step_code``,
-                guard; group record; prediction of g+1                ``guard``, ``grp``
-T+2     3       ``grp_valid`` is high                                 
+                guard, group record with q of Y0 and Cb, prediction   ``guard``, ``grp``
+                of g+1
+T+2     3       q of Cr and Y1                                        ``grp``
+T+2     4       ``grp_valid`` is high
 ======  ======  ====================================================  ============================
 
 Search stages 2 and 3 (the differences and the sums) follow stage 1 by
@@ -116,7 +118,8 @@ The loops are short because each step is prepared off the loop.
   clamp to ``S(ql)`` bits can only hit a positive residual that rounds up
   to ``2^(10-ql)``, which is bit 10 of the rounded magnitude. The size of
   q is the bit length of that value less ql, taken one step lower for a
-  negative q. q itself is formed only for the record.
+  negative q. q itself is formed only for the record, by six shifters
+  that serve two samples each at phases 2 and 3.
 - MPP. ``r = (x & ~mask) | h`` and ``q = ((x - 512) & ~mask) >>> ql``,
   both without an adder.
 - Mode decision. The header size is taken off the MPP size at phase 5,

@@ -600,23 +600,36 @@ module slice_encoder
     end
   end
 
-  // GROUP RECORD, PHASE 2
-  function automatic logic [10:0] code_value(input logic use_mpp, input logic neg,
-                                             input logic [10:0] step, input logic [9:0] back,
-                                             input logic [3:0] shift);
-    logic signed [11:0] value;
-    value = use_mpp ? 12'($signed(back)) : $signed({1'b0, step});
-    value = value >>> shift;
-    return 11'((!use_mpp && neg) ? -value : value);
-  endfunction
+  // GROUP RECORD, PHASES 2 AND 3
+  // q is formed from q << ql by six shared shifters, components Y0 and Cb at
+  // phase 2 and Cr and Y1 at phase 3, while the quantizer outputs still hold.
+  logic                 record_valid;
+  logic                 second_half;
+  logic [5:0][10:0]     code;
+
+  assign second_half = phase == 3'd3;
+
+  always_comb begin
+    for (int k = 0; k < 6; k++) begin
+      int                 c, i;
+      logic signed [11:0] value;
+      c = (second_half ? k + 6 : k) / 3;
+      i = k % 3;
+      value = mpp ? 12'($signed(mpp_back[c][i])) : $signed({1'b0, step_back[c][i]});
+      value = value >>> ql[c];
+      code[k] = 11'((!mpp && negative[c][i]) ? -value : value);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      grp_valid <= 1'b0;
-      grp       <= '0;
+      grp_valid    <= 1'b0;
+      record_valid <= 1'b0;
+      grp          <= '0;
     end else if (en) begin
-      grp_valid <= phase == 3'd2 && meta_back.valid;
+      grp_valid <= second_half && record_valid;
       if (phase == 3'd2) begin
+        record_valid    <= meta_back.valid;
         grp.slice_first <= meta_back.first;
         grp.slice_last  <= meta_back.slice_last;
         grp.frame_last  <= meta_back.frame_last;
@@ -628,17 +641,20 @@ module slice_encoder
         grp.bits        <= bits;
         grp.qp          <= qp;
         for (int c = 0; c < 4; c++) begin
-          grp.comp[c] <= '0;
-          if (is_active(c, chroma420)) begin
-            grp.comp[c].active    <= 1'b1;
-            grp.comp[c].ql        <= ql[c];
-            grp.comp[c].pred_size <= mpp ? 4'd0 : predicted[c];
-            grp.comp[c].size      <= mpp ? 4'd10 - ql[c] : coded[c];
-            for (int i = 0; i < 3; i++)
-              grp.comp[c].q[i] <= code_value(mpp, negative[c][i], step_back[c][i], mpp_back[c][i], ql[c]);
-          end
+          grp.comp[c].active    <= is_active(c, chroma420);
+          grp.comp[c].ql        <= is_active(c, chroma420) ? ql[c] : 4'd0;
+          grp.comp[c].pred_size <= (mpp || !is_active(c, chroma420)) ? 4'd0 : predicted[c];
+          grp.comp[c].size      <= !is_active(c, chroma420) ? 4'd0 : mpp ? 4'd10 - ql[c] : coded[c];
         end
       end
+      if (second_half)
+        record_valid <= 1'b0;
+      if (phase == 3'd2 || second_half)
+        for (int k = 0; k < 6; k++) begin
+          int c;
+          c = (second_half ? k + 6 : k) / 3;
+          grp.comp[c].q[k % 3] <= is_active(c, chroma420) ? code[k] : 11'd0;
+        end
     end
   end
 

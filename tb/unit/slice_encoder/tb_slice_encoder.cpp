@@ -272,7 +272,7 @@ int main(int argc, char** argv) {
       }
     }
     // flush: enabled clocks without pixels, still with stalls
-    for (int i = 0; i < 11;) {
+    for (int i = 0; i < 12;) {
       dut->en = int(random() % 1000) >= stall;
       dut->pix_valid = 0;
       dut->pix_sof = 0;
