@@ -48,8 +48,10 @@ length of 0.
 Each slice has three records in flight at most: the held group record,
 the element record waiting for the lane, and the record the lane is
 working on. A lane needs five clocks for an ordinary group and up to ten
-for the last group of a slice, so it catches up within two group periods.
-A record arriving while the previous one of its slice is still held sets
+for the last group of a slice. After a slice end the next groups wait up
+to five clocks longer than usual, and the lane catches up one clock per
+group, so the hold register is always free when the next record comes. A
+record arriving while the previous one of its slice is still held sets
 ``overrun``, which is an assertion in simulation and a probe bit.
 
 Mux lane
