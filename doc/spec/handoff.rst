@@ -358,22 +358,26 @@ at the first frame start at which the cadence rule allows it (as long as
 no marker was lost), no capture during readout, and that a commit stays
 possible.
 
-Results on this machine (15 threads):
+Results of ``make model`` on the 15-thread development machine, shared
+with other jobs, 3.5 minutes in all:
 
 ======================================  ==========  ==========  ======
 run                                     states      rules       time
 ======================================  ==========  ==========  ======
-messages                                5,755,024   40,319,780  78 s
+messages                                5,626,000   39,343,652  87 s
 cadence                                 3,096       18,032      0 s
 ======================================  ==========  ==========  ======
+
+Most of the messages run is the liveness pass, which rumur runs after the
+state search.
 
 Planted bugs, each caught:
 
 ===================================  =========================================  ===========================================
 model and bug                        edit                                       stops on
 ===================================  =========================================  ===========================================
-messages, readout-done dropped       grant ignores a READING slot               no capture during readout
-messages, offer kept over a flush    core flush leaves offered set              liveness, no frame can be delivered
+messages, readout-done dropped       grant ignores a READING slot               no capture during readout, at once
+messages, offer kept over a flush    core flush leaves offered set              liveness, no frame can be delivered, 89 s
 cadence, readout-done dropped        grant ignores a READING slot               no capture during readout
 cadence, counter in the vid domain   a vid reset sets cadence to 3              grant less than three frame starts
 cadence, abort restarts the count    an abort clears cadence                    eligible frame start without a grant

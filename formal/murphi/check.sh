@@ -23,7 +23,7 @@ fi
 
 # GENERATE AND COMPILE
 if ! rumur --deadlock-detection stuck "$source_file" --output "$build/$stem.c" >"$build/$stem.gen.log" 2>&1; then
-  echo "RESULT FAIL $name rumur: $(tail -n 1 "$build/$stem.gen.log")"
+  echo "RESULT FAIL $name rumur: $(grep -m 1 -i error "$build/$stem.gen.log" || tail -n 1 "$build/$stem.gen.log")"
   exit 1
 fi
 if ! cc -O2 -mcx16 -o "$build/$stem" "$build/$stem.c" -lpthread >"$build/$stem.cc.log" 2>&1; then
