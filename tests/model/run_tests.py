@@ -144,6 +144,8 @@ class Runner:
         self.test(name + "-decode", self.check_decode, name)
         if case[1] == "grey":
             self.test(name + "-grey-exact", self.check_grey, name, settings, records)
+        if name == "flat-422-6bpp":
+            self.test(name + "-first-groups", self.check_flat_start, name)
 
     def check_streams(self, settings, records, packets):
         if records is None:
@@ -199,6 +201,27 @@ class Runner:
         counts = ", ".join("%s %d" % (event, self.stats[event]) for event in events)
         print("coverage: %s" % counts, file=sys.stderr)
         return "never reached: %s" % ", ".join(missing) if missing else None
+
+    def check_flat_start(self, name):
+        # Y 100, Cb 900, Cr 300 at set 1. Group 0 is flat at QP min(6, 4), and MMAP from 512 would cost
+        # 2 + 29 + 33 + 29 + 29 bits against 3 + 3 * (7 + 8 + 8 + 7) for MPP. Group 1 steps QP by +2 and is
+        # limited to 4 again. Y is exact at 1 bit, and Cb and Cr take q = -1 from A = 902 and 302 at
+        # 1 + 1 + 3 bits each, for 14 bits.
+        with open(self.path(name + ".trace")) as handle:
+            lines = [handle.readline().split() for _ in range(2)]
+        wanted = [
+            "f 2 s 0 g 0 qp 4 flat 1 mode 2 vi 0 stuff 0 bits 93 F 93 c0 3 0 7 -52 -52 -52 "
+            "c1 2 0 8 97 97 97 c2 2 0 8 -53 -53 -53 c3 3 0 7 -52 -52 -52",
+            "f 2 s 0 g 1 qp 4 flat 1 mode 0 vi 0 stuff 0 bits 14 F 107 c0 3 0 0 0 0 0 "
+            "c1 2 0 1 -1 -1 -1 c2 2 0 1 -1 -1 -1 c3 3 0 0 0 0 0",
+        ]
+        for index in range(2):
+            if lines[index] != wanted[index].split():
+                raise CheckError("trace line %d is %r" % (index + 1, " ".join(lines[index])))
+        decoded = sbcheck.read_frame(self.path(name + ".dec"))
+        found = [(decoded.luma[i], decoded.chroma[i]) for i in (0, 1, 6, 7)]
+        if found != [(100, 902), (100, 302), (100, 898), (100, 298)]:
+            raise CheckError("decoded pixels 0, 1, 6, 7 are %s" % found)
 
     # DECODER FAULTS
     def run_decoder_faults(self):
