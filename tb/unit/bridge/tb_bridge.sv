@@ -4,14 +4,23 @@ module tb_bridge;
   import dsc_pkg::*;
 
   // RASTER
-  localparam int WIDTH        = 384;
-  localparam int HEIGHT       = 8;
-  localparam int LINE_CLOCKS  = 232;
+  // +width and +height pick the frame, the blanking stays short.
   localparam int DE_START     = 24;
   localparam int HS_CLOCKS    = 8;
   localparam int BLANK_LINES  = 4;
-  localparam int SLICE_WIDTH  = WIDTH / 4;
   localparam int INIT_CYCLES  = 2_000;
+
+  int WIDTH       = 384;
+  int HEIGHT      = 8;
+  int LINE_CLOCKS = 232;
+  int SLICE_WIDTH = 96;
+
+  initial begin
+    void'($value$plusargs("width=%d", WIDTH));
+    void'($value$plusargs("height=%d", HEIGHT));
+    LINE_CLOCKS = WIDTH / 2 + 40;
+    SLICE_WIDTH = WIDTH / 4;
+  end
 
   // CLOCKS
   logic clk_vid = 0, clk_mem = 0, clk_sdram = 0, clk_osc = 0, clk_core = 0;
@@ -249,11 +258,12 @@ module tb_bridge;
     end
   endtask
 
-  task automatic wait_delivered(input int count, input int limit_us);
-    int start;
+  // Waits at most limit_frames source frames
+  task automatic wait_delivered(input int count, input int limit_frames);
+    int start, last_frame;
     start = delivered.size();
-    for (int t = 0; t < limit_us && delivered.size() < start + count; t++)
-      #1_000_000;
+    last_frame = source_frame + limit_frames;
+    wait (delivered.size() >= start + count || source_frame >= last_frame);
   endtask
 
   task automatic wait_frame_start();
@@ -273,7 +283,7 @@ module tb_bridge;
   // SCENARIO
   initial begin
     int  mark, count_mark, stopped_frame, extra_first, extra_last, cut_first, cut_frame;
-    int  reset_frame, reset_number, aborts_mark, first_ok;
+    int  reset_frame, reset_number, aborts_mark, first_ok, limit_frame;
     bit  ok, ok_after;
     real rate;
 
@@ -281,7 +291,7 @@ module tb_bridge;
     void'($value$plusargs("run=%s", run_name));
 
     // clean frames
-    wait_delivered(4, 600);
+    wait_delivered(4, 30);
     first_ok = delivered.size() >= 4 && delivered[0].errors == 0 &&
                delivered[0].desc.width == 12'(WIDTH) && delivered[0].desc.height == 12'(HEIGHT) &&
                delivered[0].desc.slice_height == 12'(HEIGHT) && delivered[0].desc.bpp == 4'd8 &&
@@ -304,13 +314,13 @@ module tb_bridge;
     mark = delivered.size();
     count_mark = fault_count[0];
     wait (status[2] == 1'b1);
-    repeat (4 * LINE_CLOCKS) @(posedge clk_vid);
+    repeat (LINE_CLOCKS * HEIGHT / 2) @(posedge clk_vid);
     stopped_frame = source_frame;
     source_bad[stopped_frame] = 1;
     vid_running = 0;
     #3_000_000;
     vid_running = 1;
-    wait_delivered(2, 600);
+    wait_delivered(2, 30);
     result("clock_stop",
            fault_count[0] > count_mark && delivered.size() >= mark + 2 && delivered[mark].frame > stopped_frame,
            $sformatf("lost flags %0d, stopped frame %0d, after:%s", fault_count[0] - count_mark,
@@ -323,7 +333,7 @@ module tb_bridge;
     extra_last  = source_frame + 4;
     for (int f = extra_first; f <= extra_last; f++) frame_lines[f] = HEIGHT + 2;
     wait (source_frame > extra_last);
-    wait_delivered(2, 600);
+    wait_delivered(2, 30);
     result("extra_lines",
            fault_count[3] > count_mark && delivered.size() >= mark + 2 && delivered[mark].frame > extra_last,
            $sformatf("count flags %0d, extra frames %0d..%0d, after:%s", fault_count[3] - count_mark,
@@ -337,7 +347,7 @@ module tb_bridge;
     frame_lines[cut_first] = 0;
     for (int f = cut_first + 1; f <= cut_first + 3; f++) frame_lines[f] = 1;
     wait (source_frame > cut_first + 3);
-    wait_delivered(2, 600);
+    wait_delivered(2, 30);
     result("stale_words",
            fault_count[3] > count_mark && delivered.size() >= mark + 2 && delivered[mark].frame > cut_first + 3,
            $sformatf("count flags %0d, cut frames %0d..%0d, after:%s", fault_count[3] - count_mark,
@@ -349,14 +359,15 @@ module tb_bridge;
     wait (core_state == CORE_HOLD);
     withhold_done = 0;
     count_mark = frames_committed;
-    for (int t = 0; t < 300 && frames_committed == count_mark; t++) #1_000_000;
-    #2_000_000;
+    limit_frame = source_frame + 20;
+    wait (frames_committed != count_mark || source_frame > limit_frame);
+    wait_frame_start();
     ok = frames_committed == count_mark + 1 && status[5:4] == 2'b11;
     @(posedge clk_core) release_done <= 1;
     @(posedge clk_core) release_done <= 0;
     #1_000_000;
     ok_after = status[5:4] != 2'b11 && status[5:4] != 2'b00;
-    wait_delivered(2, 600);
+    wait_delivered(2, 30);
     result("done_order", ok && ok_after && delivered.size() >= mark + 3 && delivered[mark + 1].errors == 0,
            $sformatf("both held %0d, one held after release %0d, after:%s", ok, ok_after, listing(mark)));
 
@@ -370,7 +381,7 @@ module tb_bridge;
     rst_core_n <= 1;
     @(posedge clk_core);
     ok = !desc_req && rd_valid == '0;
-    wait_delivered(1, 300);
+    wait_delivered(1, 15);
     result("core_reset",
            ok && delivered.size() > mark && delivered[mark].frame == reset_frame &&
            delivered[mark].number == reset_number && delivered[mark].errors == 0,
@@ -387,21 +398,21 @@ module tb_bridge;
     rst_mem_n <= 1;
     @(posedge clk_mem);
     ok = dut.u_slots.is_free == 2'b11 && !dut.mem_ready;
-    wait_delivered(2, 600);
+    wait_delivered(2, 30);
     result("mem_reset",
            ok && aborts == aborts_mark + 1 && delivered.size() >= mark + 2,
            $sformatf("table cleared %0d, aborts %0d, after:%s", ok, aborts - aborts_mark, listing(mark)));
 
     // capture reset in mid-frame
     wait (status[2] == 1'b1);
-    repeat (3 * LINE_CLOCKS) @(posedge clk_vid);
+    repeat (LINE_CLOCKS * HEIGHT / 2) @(posedge clk_vid);
     cut_frame = source_frame;
     source_bad[cut_frame] = 1;
     mark = delivered.size();
     rst_vid_n <= 0;
     repeat (8) @(posedge clk_vid);
     rst_vid_n <= 1;
-    wait_delivered(2, 600);
+    wait_delivered(2, 30);
     result("vid_reset", delivered.size() >= mark + 2 && delivered[mark].frame > cut_frame,
            $sformatf("reset in frame %0d, after:%s", cut_frame, listing(mark)));
 
@@ -412,7 +423,7 @@ module tb_bridge;
     vid_half_ps = 1684;
     repeat (6) wait_frame_start();
     vid_half_ps = 3367;
-    wait_delivered(2, 600);
+    wait_delivered(2, 30);
     result("fast_source", fault_count[1] > count_mark && delivered.size() >= mark + 2,
            $sformatf("window flags %0d, after:%s", fault_count[1] - count_mark, listing(mark)));
 
@@ -465,7 +476,7 @@ module tb_bridge;
 
   // WATCHDOG ON THE TESTBENCH
   initial begin
-    #8_000_000_000;
+    #20_000_000_000;
     $display("RESULT FAIL bridge_%s_timeout simulation did not finish", run_name);
     $finish;
   end
