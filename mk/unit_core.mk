@@ -3,6 +3,7 @@ UNIT_CORE_RTL   := rtl/pkg/dsc_pkg.sv rtl/lib/ram_sdp.sv rtl/core/mux_fifo.sv rt
                    rtl/core/substream_mux.sv rtl/core/group_former.sv rtl/core/interleaver.sv \
                    rtl/core/output_packer.sv
 UNIT_CORE_SIM_A := $(UNIT_CORE_DIR)/sim_a/Vtb_back_end
+UNIT_CORE_SIM_R := $(UNIT_CORE_DIR)/sim_room/Vtb_back_end
 UNIT_CORE_CASES := $(sort $(wildcard tests/cases/ci_*.case))
 
 UNIT_CORE_SIM_B := $(UNIT_CORE_DIR)/sim_b/Vtb_core
@@ -13,9 +14,9 @@ UNIT_CORE_ABORT := tests/cases/ci_noise_422_8bpp_384x8.case tests/cases/ci_text_
 
 UNIT_CORE_FULL  := $(sort $(wildcard tests/cases/full_*.case))
 
-.PHONY: unit-core unit-core-a unit-core-b unit-core-abort unit-core-reset unit-core-full
+.PHONY: unit-core unit-core-a unit-core-room unit-core-b unit-core-abort unit-core-reset unit-core-full
 
-unit-core: unit-core-a unit-core-b unit-core-abort unit-core-reset
+unit-core: unit-core-a unit-core-room unit-core-b unit-core-abort unit-core-reset
 
 $(UNIT_CORE_SIM_A): $(UNIT_CORE_RTL) tb/unit/core/tb_back_end.sv
 	@mkdir -p $(UNIT_CORE_DIR)/sim_a
@@ -27,6 +28,19 @@ $(UNIT_CORE_SIM_A): $(UNIT_CORE_RTL) tb/unit/core/tb_back_end.sv
 unit-core-a: $(UNIT_CORE_SIM_A) $(MODEL_BIN)
 	python3 tb/unit/core/run_core.py a --model $(MODEL_BIN) --sim-a $(UNIT_CORE_SIM_A) \
 	  --work $(UNIT_CORE_DIR) --figures $(UNIT_CORE_DIR)/fill_a.txt $(UNIT_CORE_CASES)
+
+# Test A with 256-word encoder buffers and the link FIFO full 90 % of the
+# time, so the enable often drops for want of room.
+$(UNIT_CORE_SIM_R): $(UNIT_CORE_RTL) tb/unit/core/tb_back_end.sv
+	@mkdir -p $(UNIT_CORE_DIR)/sim_room
+	verilator --binary --timing -O2 -DSIMULATION -Wno-fatal -Wno-lint -Wno-style --assert -GEBUF_DEPTH=256 \
+	  --Mdir $(UNIT_CORE_DIR)/sim_room --top-module tb_back_end -o Vtb_back_end \
+	  $(UNIT_CORE_RTL) tb/unit/core/tb_back_end.sv > $(UNIT_CORE_DIR)/sim_room.log 2>&1 \
+	  || { tail -20 $(UNIT_CORE_DIR)/sim_room.log; echo "RESULT FAIL core_room:build"; exit 1; }
+
+unit-core-room: $(UNIT_CORE_SIM_R) $(MODEL_BIN)
+	python3 tb/unit/core/run_core.py a --name core_room --model $(MODEL_BIN) --sim-a $(UNIT_CORE_SIM_R) \
+	  --work $(UNIT_CORE_DIR)/room --full-permille 900 $(filter %3840x4.case %3840x4_sh2.case,$(UNIT_CORE_CASES))
 
 $(UNIT_CORE_SIM_B): $(UNIT_CORE_ALL) tb/unit/core/tb_core.sv
 	@mkdir -p $(UNIT_CORE_DIR)/sim_b

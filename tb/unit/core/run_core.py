@@ -155,7 +155,7 @@ def plusargs(settings, seed):
 
 
 def test_back_end(args, case):
-    name = "core_a:" + os.path.basename(case).removesuffix(".case")
+    name = args.name + ":" + os.path.basename(case).removesuffix(".case")
     settings = read_case(case)
     work = os.path.join(args.work, "a", os.path.basename(case).removesuffix(".case"))
     os.makedirs(work, exist_ok=True)
@@ -191,6 +191,9 @@ def test_back_end(args, case):
         return name, f"{summary.group(2)} framing errors, {summary.group(3)} fault pulses", text
     if int(summary.group(4)) != int(settings["frames"]):
         return name, f"{summary.group(4)} frames sent", text
+    stalls = re.search(r"clocks without encoder buffer room (\d+)", text)
+    if args.name == "core_room" and (not stalls or stalls.group(1) == "0"):
+        return name, "the encoder buffers never ran out of room", text
     try:
         got = read_words(out)
     except (ValueError, OSError) as error:
@@ -297,6 +300,7 @@ def main():
     parser.add_argument("--full-permille", type=int, default=300)
     parser.add_argument("--figures", help="write fill figures to this file")
     parser.add_argument("--inject", action="store_true", help="corrupt one group record")
+    parser.add_argument("--name", default="core_a", help="result name prefix of test A")
     args = parser.parse_args()
 
     failed = 0

@@ -1,5 +1,7 @@
 // Group records from the model trace through group formers, mux, interleaver and packer.
-module tb_back_end;
+module tb_back_end #(
+  parameter int EBUF_DEPTH = 2048
+);
   import dsc_pkg::*;
 
   logic clk = 1'b0;
@@ -43,7 +45,7 @@ module tb_back_end;
       .elem_ready (elem_ready[2*p+1:2*p]), .overrun (overrun[p])
     );
 
-    substream_mux u_mux (
+    substream_mux #(.EBUF_DEPTH(EBUF_DEPTH)) u_mux (
       .clk (clk), .rst_n (rst_n), .en (en), .clear (clear),
       .elem_valid (elem_valid[2*p+1:2*p]), .elem (elem[2*p+1:2*p]),
       .elem_ready (elem_ready[2*p+1:2*p]),
@@ -80,6 +82,7 @@ module tb_back_end;
   int frames_sent = 0;
   int packet_words = 0;
   int faults = 0;
+  int room_stalls = 0;
 
   always @(posedge clk) begin
     if (lf_wr) begin
@@ -93,6 +96,7 @@ module tb_back_end;
     end
     if (frame_sent) frames_sent++;
     if (rst_n && (|short || |overflow || |overrun || stream_long)) faults++;
+    if (rst_n && !(&eb_room)) room_stalls++;
   end
 
   // GROUP SOURCE
@@ -187,6 +191,7 @@ module tb_back_end;
     repeat (8) @(negedge clk);
     $fclose(out_fd);
     $display("cycles %0d errors %0d faults %0d frames_sent %0d", cycles, errors, faults, frames_sent);
+    $display("clocks without encoder buffer room %0d", room_stalls);
     for (int s = 0; s < 4; s++)
       $display("slice %0d bal_peak %0d ebuf_peak %0d", s, bal_peak[s], ebuf_peak[s]);
     if (cycles >= timeout) $display("timeout");
