@@ -320,6 +320,85 @@ class Runner:
             code, message = self.sbdsc(*common, *options)
             self.report(name, None if code == wanted else "exit %d, expected %d (%s)" % (code, wanted, message))
 
+    # FILES AND COMMANDS
+    def run_files(self):
+        frame = frames.generate("blocks", 384, 4, seed=5)
+        good = self.path("files-good.sbf")
+        frame.write(good)
+        with open(good) as handle:
+            text = handle.read()
+        lines = text.split("\n")
+
+        def encode(path, *options):
+            return self.sbdsc("encode", "--in", path, *options, "--out", self.path("files.sbp"))
+
+        def variant(tag, content):
+            path = self.path("files-%s.sbf" % tag)
+            with open(path, "w") as handle:
+                handle.write(content)
+            return path
+
+        malformed = [
+            ("frame-file-short", "\n".join(lines[:-2]) + "\n"),
+            ("frame-file-long", text + "00000\n"),
+            ("frame-file-header", "SBF1 384\n" + "\n".join(lines[1:])),
+            ("frame-file-magic", "SBF2" + text[4:]),
+            ("frame-file-digit", "\n".join(lines[:5] + ["0g000"] + lines[6:])),
+            ("frame-file-wide-value", "\n".join(lines[:5] + ["100000"] + lines[6:])),
+        ]
+        for name, content in malformed:
+            code, message = encode(variant(name, content))
+            self.report(name, None if code == 1 else "exit %d, expected 1 (%s)" % (code, message))
+
+        code, _ = encode(good)
+        reference = self.path("files-lower.sbp")
+        os.replace(self.path("files.sbp"), reference)
+        code_upper, message = encode(variant("upper", text.upper()))
+        error = None
+        if code != 0 or code_upper != 0:
+            error = "exit %d and %d (%s)" % (code, code_upper, message)
+        elif sbcheck.read_packets(reference) != sbcheck.read_packets(self.path("files.sbp")):
+            error = "upper-case frame file coded differently"
+        self.report("frame-file-upper-case", error)
+
+        # case file settings, then command-line overrides
+        case = self.path("files.case")
+        with open(case, "w") as handle:
+            handle.write("# 4:2:0 at 6 bpp\nclass = text\nwidth = 384\nheight = 4\nchroma = 420\n"
+                         "bpp = 6\nslice_height = 2\nrc_set = 1\nseed = 4\n")
+        for name, options, settings in [
+                ("case-file-settings", [], Settings(384, 4, True, 6, 1, 2, 0)),
+                ("case-file-override", ["--chroma", "422", "--bpp", "8", "--rc-set", "0", "--slice-height", "0",
+                                        "--frame-number", "9"], Settings(384, 4, False, 8, 0, 0, 9))]:
+            code, message = encode(good, "--case", case, *options)
+            try:
+                if code != 0:
+                    raise CheckError("encode exit %d (%s)" % (code, message))
+                sbcheck.check_packets(settings, sbcheck.read_packets(self.path("files.sbp")))
+                error = None
+            except CheckError as failure:
+                error = failure
+            self.report(name, error)
+
+        with open(reference) as handle:
+            packet_text = handle.read()
+        for name, content in [("packet-file-magic", "SBP2" + packet_text[4:]),
+                              ("packet-file-truncated", packet_text[:-17])]:
+            path = self.path(name + ".sbp")
+            with open(path, "w") as handle:
+                handle.write(content)
+            code, message = self.sbdsc("decode", "--in", path, "--out", self.path("files.dec"))
+            self.report(name, None if code in (1, 4) else "exit %d, expected 1 or 4 (%s)" % (code, message))
+
+        decoded = self.path("files.dec")
+        code, message = self.sbdsc("decode", "--in", reference, "--out", decoded)
+        other = frames.generate("blocks", 384, 4, seed=6)
+        other.write(self.path("files-other.sbf"))
+        same, _ = self.sbdsc("compare", decoded, decoded)
+        different, _ = self.sbdsc("compare", decoded, self.path("files-other.sbf"))
+        self.report("compare-identical", None if code == 0 and same == 0 else "exit %d, compare %d" % (code, same))
+        self.report("compare-different", None if different != 0 else "compare exit 0 on different frames")
+
     # CHECKER SELF-TESTS
     def run_selftests(self):
         name = "noise-422-8bpp-sh4"
@@ -396,6 +475,7 @@ def main():
     runner.guarded("decoder-faults", runner.run_decoder_faults)
     runner.run_settings()
     runner.run_model_checks()
+    runner.guarded("files", runner.run_files)
     runner.guarded("selftests", runner.run_selftests)
     return 1 if runner.failed else 0
 
