@@ -310,13 +310,16 @@ probes     contents
 Verification
 ------------
 
-``make unit-core`` runs three tests on every ``ci_*`` case and prints one
-RESULT line per case.
+``make unit-core`` runs the tests below and prints one RESULT line per
+case. ``make unit-core-full`` runs tests A and B on the ``full_*`` cases.
 
 - Test A drives the model's group trace into two group formers, two
   muxes, the interleaver and the packer, one group per six enabled clocks
   with a random enable (80 %) and a random ``lf_full`` (30 %), and compares
   the link words with the model's packet file.
+- The room test repeats test A on the 3840-pixel cases with encoder
+  buffers of 256 words and ``lf_full`` asserted 90 % of the time. It must
+  see clocks without room and still match the model.
 - Test B feeds the model's frame file through the readout ports of
   ``dsc_core`` with random ``rd_valid`` gaps (20 %) and ``lf_full`` (30 %),
   compares every packet with the model's, and checks that ``frame_done``
@@ -325,6 +328,8 @@ RESULT line per case.
   40 stale words in each readout FIFO, then runs a clean frame. The cut
   frame may leave only whole packets from line 0 on, and the clean frame
   must match the model.
+- The reset test cuts frame 0 the same way with a five-clock core reset
+  and offers the next descriptor in the first clock after it.
 
 ``make ooc-mux`` places and routes the substream mux alone at 73 MHz
 with three seeds.
