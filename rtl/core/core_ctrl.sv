@@ -178,8 +178,8 @@ module core_ctrl
         end
       endcase
 
-      // A frame whose last packet is already written completes; a cut frame
-      // never reports frame_done.
+      // An abort is ignored once the frame's last packet is written, so that
+      // frame still reports frame_done.
       if (abort && state != IDLE && state != DRAIN && !(state == FLUSH && (frame_sent || sent))) begin
         cut   <= 1'b1;
         count <= '0;

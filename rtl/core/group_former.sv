@@ -19,7 +19,7 @@ module group_former
 
   // ELEMENT OF ONE COMPONENT
   // Returns {len, data}, data left aligned in 46 bits.
-  // The caller applies the active flag; mask bit 11 only serves size 11.
+  // The caller applies the active flag, and mask bit 11 only serves size 11.
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [51:0] element(input comp_rec_t comp, input logic mpp,
                                           input logic [5:0] header, input logic [2:0] header_len);

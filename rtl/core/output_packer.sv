@@ -94,7 +94,7 @@ module output_packer
       frame_sent     <= 1'b0;
     end else if (cut || clear) begin
       // A packet whose sop is already in the link FIFO is closed with a dropped
-      // eop word; anything not yet written is discarded.
+      // eop word. Anything not yet written is discarded.
       stage          <= HEAD0;
       acc            <= '0;
       acc_bits       <= '0;

@@ -62,7 +62,7 @@ module tb_core;
   end
 
   // LINK FIFO SIDE
-  // Whole packets are written out; a packet cut with drop is counted and skipped.
+  // Whole packets are written out. A packet cut with drop is counted and skipped.
   int          out_fd;
   logic [63:0] packet [$];
   int          drops = 0;
