@@ -122,7 +122,8 @@ class Runner:
             error = failure
         self.report(name + "-encode", error)
         if error is not None:
-            for suffix in ("packets", "stream", "decode") + sbcheck.SliceChecker.FAMILIES:
+            families = ["trace-" + family for family in sbcheck.SliceChecker.FAMILIES]
+            for suffix in ["packets"] + families + ["stream", "decode"]:
                 self.report("%s-%s" % (name, suffix), "no encoder output")
             return
 
@@ -196,7 +197,8 @@ class Runner:
 
     def coverage(self):
         # a rule that no case reached would pass vacuously
-        events = ["flat limit", "top range", "step +2", "step -2", "guard", "stuffing", "BP", "MPP", "MPP tie", "q clamp"]
+        events = ["flat limit", "top range", "step +2", "step -2", "guard", "stuffing",
+                  "BP", "MPP", "MPP tie", "q clamp"]
         missing = [event for event in events if self.stats[event] == 0]
         counts = ", ".join("%s %d" % (event, self.stats[event]) for event in events)
         print("coverage: %s" % counts, file=sys.stderr)
@@ -232,7 +234,7 @@ class Runner:
         records = sbcheck.split_trace(settings, sbcheck.read_trace(self.path(name + ".trace")))
         recon = sbcheck.read_frame(self.path(name + ".rec"))
 
-        self.test("decode-bitflip-first", self.check_flip, settings, words, recon, 2, 63, None)
+        self.test("decode-bitflip-first", self.check_flip, words, recon)
         self.test("decode-bitflip-mpp", self.check_mpp_flip, settings, words, records, recon)
 
         bad = list(words)
@@ -254,10 +256,11 @@ class Runner:
         code, message = self.sbdsc("decode", "--in", packets, "--out", decoded)
         return code, message, decoded
 
-    def check_flip(self, settings, words, recon, word, bit, tag):
+    def check_flip(self, words, recon):
+        # the first payload bit is the flat flag of group 0 in slice 0
         flipped = list(words)
-        flipped[word] ^= 1 << bit
-        code, _, decoded = self.decode_words(flipped, tag or "flip")
+        flipped[2] ^= 1 << 63
+        code, _, decoded = self.decode_words(flipped, "flip")
         if code == 0:
             try:
                 compare_frames(sbcheck.read_frame(decoded), recon)
@@ -413,7 +416,8 @@ class Runner:
             broken = [dict(record, slots=[dict(slot) if slot else None for slot in record["slots"]])
                       for record in records]
             if field == "q":
-                broken[line]["slots"][0]["q"] = [broken[line]["slots"][0]["q"][0] + delta] + broken[line]["slots"][0]["q"][1:]
+                values = broken[line]["slots"][0]["q"]
+                broken[line]["slots"][0]["q"] = [values[0] + delta] + values[1:]
             else:
                 broken[line][field] += delta
             errors = sbcheck.check_trace(settings, frame, broken, recon)
@@ -473,8 +477,8 @@ def main():
         runner.run_case(case)
     runner.report("trace-coverage", runner.coverage())
     runner.guarded("decoder-faults", runner.run_decoder_faults)
-    runner.run_settings()
-    runner.run_model_checks()
+    runner.guarded("settings", runner.run_settings)
+    runner.guarded("model-checks", runner.run_model_checks)
     runner.guarded("files", runner.run_files)
     runner.guarded("selftests", runner.run_selftests)
     return 1 if runner.failed else 0
