@@ -29,38 +29,54 @@ module link_framer (
 
   state_t      state;
   logic [1:0]  part;                  // 16-bit part of the 64-bit word
-  logic [47:0] rest;
-  logic        last;
+  logic [64:0] hold;                  // {eop, data}
   logic [6:0]  idle_count;            // saturates
   logic        after_reset;
+  logic        drop_seen;             // hold has a word of the dropped packet
 
   logic [6:0] idle_need;
   logic       start_ok;
+  logic       start;
 
   assign idle_need = after_reset ? IDLE_AFTER_RESET : IDLE_AFTER_PACKET;
 
   // A packet follows an idle 0x0000, so every lane shows 1111 0000 before 0001 1011.
   assign start_ok = idle_out && idle_low && idle_count >= idle_need - 7'd1;
+  assign start    = state == S_IDLE && !mark_empty && !mark_drop && !data_empty && start_ok;
 
+  // FIFO READS
+  // The read enables come from registers only, because the FIFO status and the
+  // block RAM clock-to-out already take most of the 150 MHz period. A read of an
+  // empty FIFO is ignored by the FIFO, and hold loads only a word that was there.
+  // The reads of a started packet wait for its second sync word.
   always_comb begin
     data_pop = 1'b0;
     mark_pop = 1'b0;
     case (state)
-      S_IDLE: mark_pop = !mark_empty && (mark_drop || start_ok);
-      S_BODY: data_pop = part == 2'd0 && !data_empty;
-      S_DROP: data_pop = !data_empty;
+      S_IDLE: mark_pop = !mark_empty && mark_drop;
+      S_SYNC: begin
+        mark_pop = 1'b1;
+        data_pop = 1'b1;
+      end
+      S_BODY: data_pop = part == 2'd3 && !hold[64];
+      S_DROP: data_pop = !(drop_seen && hold[64]);
       default: ;
     endcase
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) hold <= '0;
+    else if (data_pop && !data_empty) hold <= data_word;
+  end
+
+  // WORD SEQUENCE
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state       <= S_IDLE;
       part        <= '0;
-      rest        <= '0;
-      last        <= 1'b0;
       idle_count  <= '0;
       after_reset <= 1'b1;
+      drop_seen   <= 1'b0;
       kind        <= K_IDLE;
       word        <= '0;
     end else begin
@@ -72,8 +88,9 @@ module link_framer (
       case (state)
         S_IDLE: begin
           if (!mark_empty && mark_drop) begin
-            state <= S_DROP;
-          end else if (!mark_empty && start_ok) begin
+            drop_seen <= 1'b0;
+            state     <= S_DROP;
+          end else if (start) begin
             kind        <= K_SYNC;
             word        <= SYNC_FIRST;
             after_reset <= 1'b0;
@@ -85,30 +102,24 @@ module link_framer (
           kind  <= K_SYNC;
           word  <= SYNC_SECOND;
           part  <= '0;
-          state <= S_BODY;
+          state <= data_empty ? S_IDLE : S_BODY;
+          if (data_empty) idle_count <= '0;
         end
 
         S_BODY: begin
-          if (part == 2'd0) begin
+          kind <= K_BODY;
+          word <= hold[63 - 16 * part -: 16];
+          part <= part + 2'd1;
+          if (part == 2'd3) begin
             // The whole packet was in the FIFO at the start, so an empty FIFO here
-            // means a core reset flushed it. Sending idle makes the lane stage close
+            // means a reset flushed it. Sending idle makes the lane stage close
             // the packet with an inverted CRC.
-            if (data_empty) begin
+            if (hold[64]) begin
+              state <= S_CRC_HIGH;
+            end else if (data_empty) begin
               idle_count <= '0;
               state      <= S_IDLE;
-            end else begin
-              kind <= K_BODY;
-              word <= data_word[63:48];
-              rest <= data_word[47:0];
-              last <= data_word[64];
-              part <= 2'd1;
             end
-          end else begin
-            kind <= K_BODY;
-            word <= rest[47:32];
-            rest <= {rest[31:0], 16'd0};
-            part <= part + 2'd1;
-            if (part == 2'd3 && last) state <= S_CRC_HIGH;
           end
         end
 
@@ -124,7 +135,8 @@ module link_framer (
         end
 
         S_DROP: begin
-          if (data_empty || data_word[64]) state <= S_IDLE;
+          if (data_pop && !data_empty) drop_seen <= 1'b1;
+          if ((drop_seen && hold[64]) || data_empty) state <= S_IDLE;
         end
 
         default: state <= S_IDLE;
