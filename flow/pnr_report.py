@@ -45,6 +45,26 @@ def main():
               f"{achieved:.1f} MHz for {target:.1f} MHz")
         status |= verdict == "FAIL"
 
+    # CLOCK CROSSINGS
+    # nextpnr reports the longest routed path of each clock pair. It must be
+    # shorter than the shorter period of the two clocks.
+    period = {clock: 1000.0 / f["constraint"] for clock, f in fmax.items() if f.get("constraint")}
+    pairs = re.findall(r"^Info: Max delay (?:posedge|negedge) (\S+)\s+-> (?:posedge|negedge) (\S+)\s*: ([\d.]+) ns",
+                       log, re.M)
+    for source, target, delay in pairs:
+        source, target, delay = source.strip("'"), target.strip("'"), float(delay)
+        if source == target:
+            continue
+        if source not in period or target not in period:
+            print(f"RESULT FAIL {args.name}_crossing {source} to {target} has a clock without a constraint")
+            status = 1
+            continue
+        bound = min(period[source], period[target])
+        verdict = "PASS" if delay < bound else "FAIL"
+        print(f"RESULT {verdict} {args.name}_crossing_{re.sub(r'[^A-Za-z0-9_]', '_', source)}"
+              f"_to_{re.sub(r'[^A-Za-z0-9_]', '_', target)} {delay:.2f} ns, bound {bound:.2f} ns")
+        status |= verdict == "FAIL"
+
     # I/O REGISTERS
     # A register wrapper flop left in the fabric still carries syn_useioff.
     left = [name for module in routed.get("modules", {}).values()
