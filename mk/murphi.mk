@@ -17,7 +17,7 @@ model: murphi-tools
 	  'invariant "no capture during readout" failed' '/^ *& no_readout()$$/d' || fail=1; \
 	$(MURPHI_CHECK) murphi:messages:planted-offer $(MURPHI_DIR)/handoff_messages.m $(MURPHI_BUILD) \
 	  'liveness property "a frame can still be delivered" violated' \
-	  '/^rule "mem sees core group flush"/,/^end;/{/^  offered := false;$$/d}' || fail=1; \
+	  '/^rule "mem sees core group reset"/,/^end;/{/^  offered := false;$$/d}' || fail=1; \
 	$(MURPHI_CHECK) murphi:cadence:planted-readout $(MURPHI_DIR)/handoff_cadence.m $(MURPHI_BUILD) \
 	  'invariant "no capture during readout" failed' '/^ *& no_readout()$$/d' || fail=1; \
 	$(MURPHI_CHECK) murphi:cadence:planted-vid-counter $(MURPHI_DIR)/handoff_cadence.m $(MURPHI_BUILD) \

@@ -171,8 +171,8 @@ ABORT with the WRITING tag    free the slot
 ACK                           offer_slot to READING, start the readout DMA
 last word read                READING to READ_DONE
 DONE                          the oldest READ_DONE slot to FREE
-vid group flush               a WRITING slot to FREE, then acknowledge
-core group flush              READING and READ_DONE to COMMITTED, clear offered, then acknowledge
+vid group reset seen          a WRITING slot to FREE
+core group reset seen         READING and READ_DONE to COMMITTED, clear offered
 ============================  =========================================================
 
 Grant rule. At an FS with request = 1 the controller grants when all of
@@ -217,14 +217,15 @@ Commit rule. A frame is committed only on its EOF, and only when:
 - words equals the expected count, W x H / 16 x 5 (2,592,000 at 3840x2160).
 
 A commit sets the slot COMMITTED, updates oldest, sets cadence to 1 and
-sends a commit pulse to clk_osc. The commit count itself is kept in
-clk_osc, which only the board reset clears, and its copy returns to the
-controller and to FRAMES_COMMITTED through handshake_reg. The copy is
-current within a few clk_osc cycles, long before the next grant, which
-is at least two frame starts later. A failed check frees the slot and counts a
-dropped frame. An EOF or ABORT whose tag matches no WRITING slot is
+sends a commit pulse to clk_osc. A failed check frees the slot and counts
+a dropped frame. An EOF or ABORT whose tag matches no WRITING slot is
 ignored. The messages model shows that neither can occur, so the RTL
 should assert against both.
+
+The commit count itself is kept in clk_osc, which only the board reset
+clears, and its copy returns to the controller and to FRAMES_COMMITTED
+through handshake_reg. The copy is current within a few clk_osc cycles,
+long before the next grant, which is at least two frame starts later.
 
 Readout port
 ------------
@@ -294,9 +295,9 @@ core or vid reset it waits for the re-send.
 Counters live in a domain that the counted event does not reset. The
 cadence count lives in mem, since a source fault resets vid, and the
 commit count in clk_osc, since a mem reset must not restart the frame
-numbers. FAULT_COUNT
-and FAULT_STICKY are set by pulses from the controller and the watchdog
-into the core register file, which only the power-on reset clears.
+numbers. FAULT_COUNT and FAULT_STICKY are set by pulses from the
+controller and the watchdog into the core register file, which only the
+power-on reset clears.
 
 Requests that meet
 ------------------
@@ -346,8 +347,10 @@ It checks:
 
 The model uses 2 data words a frame, a capture FIFO of 2 entries, one
 readout FIFO entry standing for the four FIFOs, and 4 tags. This is the
-smallest size at which a stale word, a second request and a new grant
-can meet in the capture FIFO.
+smallest size at which requests collide. A stale word of an aborted
+capture and the FS that leads to the next grant need two FIFO entries,
+and a second frame can be committed while the first is still held only
+with two slots.
 
 The cadence model (``handoff_cadence.m``) steps whole frame starts, with
 grants, commits, readout start and end, DONE, source faults and resets in
@@ -401,8 +404,9 @@ under ``tests/cases/tb``.
   captured, committed and read. DONE freed both slots, and B's slot was
   released under the core. DONE now frees the older one. The same trace
   had two frame_done pulses in flight. (handoff_done_order)
-- The planted readout bug gives handoff_readout_guard, and the planted
-  offer bug gives handoff_offer_after_core_reset.
+- The planted bugs give handoff_readout_guard,
+  handoff_offer_after_core_reset, handoff_vid_reset_cadence and
+  handoff_abort_rearm. No trace of the final models fails.
 
 What the models leave out
 -------------------------

@@ -446,7 +446,7 @@ begin
   settings_valid := true;
 end;
 
-rule "vid sees group flush"
+rule "vid sees group reset"
   vid_clock & watchdog = WD_WATCH & !vid_group.open & !vid_group.near_clear
 ==>
 begin
@@ -567,7 +567,7 @@ begin
   undefine abort_tag;
 end;
 
-rule "mem sees vid group flush"
+rule "mem sees vid group reset"
   !vid_group.open & !vid_group.far_clear
 ==>
 begin
@@ -659,7 +659,7 @@ begin
   done_count := done_count - 1;
 end;
 
-rule "mem sees core group flush"
+rule "mem sees core group reset"
   !core_group.open & !core_group.near_clear
 ==>
 begin
@@ -730,7 +730,7 @@ begin
   delivered := true;
 end;
 
-rule "port sees group flush"
+rule "port sees group reset"
   !core_group.open & !core_group.far_clear
 ==>
 begin
