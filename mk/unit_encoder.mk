@@ -38,3 +38,11 @@ ooc-encoder:
 	    -l $(ENC_OOC_DIR)/pnr_$$seed.log > /dev/null 2>&1 & \
 	done; wait
 	python3 $(ENC_TB)/ooc_summary.py --freq $(ENC_OOC_FREQ) --synth-log $(ENC_OOC_DIR)/synth.log $(foreach s,$(ENC_OOC_SEEDS),$(ENC_OOC_DIR)/pnr_$(s).log)
+
+# Full-size frames, not part of CI: about a minute per case on four jobs.
+ENC_FULL_CASES := $(sort $(wildcard tests/cases/full_*.case))
+
+.PHONY: unit-encoder-full
+unit-encoder-full: refmodel $(ENC_SIM)
+	python3 $(ENC_TB)/run_unit.py --sim $(ENC_SIM) --model $(BUILD)/model/sbdsc \
+	  --work $(ENC_DIR)/full --stall $(ENC_STALL) --jobs 4 --clean $(ENC_FULL_CASES)

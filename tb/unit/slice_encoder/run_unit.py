@@ -2,7 +2,9 @@
 """Runs the slice encoder testbench over case files, all four slices each."""
 
 import argparse
+import concurrent.futures
 import pathlib
+import shutil
 import subprocess
 import sys
 
@@ -19,7 +21,7 @@ def case_frames(path):
 
 
 def run(command):
-    return subprocess.run(command, capture_output=True, text=True, timeout=600)
+    return subprocess.run(command, capture_output=True, text=True, timeout=3600)
 
 
 def prepare(model, case, work):
@@ -85,6 +87,8 @@ def main():
     parser.add_argument("--model", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--stall", type=int, default=200, help="stall clocks per 1000")
+    parser.add_argument("--jobs", type=int, default=1, help="slices simulated at once")
+    parser.add_argument("--clean", action="store_true", help="remove the files of a passing case")
     parser.add_argument("cases", nargs="+")
     args = parser.parse_args()
 
@@ -97,15 +101,18 @@ def main():
         if error:
             results = [f"RESULT FAIL unit-encoder:{case.stem}:s{s} {error}" for s in range(4)]
         else:
-            for s in range(4):
-                results.append(simulate(args.sim, f"unit-encoder:{case.stem}:s{s}", case, s,
-                                        args.stall, trace, frames))
+            with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+                runs = [pool.submit(simulate, args.sim, f"unit-encoder:{case.stem}:s{s}", case, s,
+                                    args.stall, trace, frames) for s in range(4)]
+                results = [r.result() for r in runs]
             if not checked_wrong:
                 results.append(wrong_trace(args.sim, work, case, args.stall, trace, frames))
                 checked_wrong = True
         for line in results:
             print(line, flush=True)
             failed |= not line.startswith("RESULT PASS")
+        if args.clean and all(line.startswith("RESULT PASS") for line in results):
+            shutil.rmtree(work, ignore_errors=True)
     sys.exit(1 if failed else 0)
 
 
