@@ -199,11 +199,11 @@ module frame_dma
 
   // REQUESTS
   // A slice gets at most one word every four clocks, which its unpacker
-  // (20 bits a clock) always keeps up with.
+  // (20 bits a clock) always keeps up with, and holds two words at most.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       req_valid[s] = reading && !read_sizing && read_word[s] != read_words &&
-                     reserved[s] != 2'd3 && spacing[s] == '0;
+                     reserved[s] != 2'd2 && spacing[s] == '0;
       req_write[s] = 1'b0;
       req_row[s]   = {read_slot_held, read_word[s][SLOT_WORD_BITS-1:COL_BITS]};
       req_col[s]   = read_word[s][COL_BITS-1:0];
@@ -221,9 +221,11 @@ module frame_dma
   wire [3:0] read_grant = grant & ~req_write;
 
   // UNPACKERS
-  // Three words a slice. A pixel is cut from the lower two at a 4-bit offset,
-  // since 20 and 64 are both multiples of 4.
-  logic [3:0][2:0][63:0] words;
+  // Two words a slice in a ring. A pixel is cut from the ring at a 4-bit
+  // position, since 20 and 64 are both multiples of 4.
+  logic [3:0][1:0][63:0] words;
+  logic [3:0]            write_side;
+  logic [3:0]            read_side;
   logic [3:0][1:0]       words_count;
   logic [3:0][3:0]       offset;                  // in units of 4 bits
   logic [3:0][9:0]       pixel_x;
@@ -235,12 +237,12 @@ module frame_dma
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      logic [127:0] window;
-      window         = {words[s][1], words[s][0]};
-      pixel[s]       = window[{1'b0, offset[s], 2'b00} +: 20];
+      logic [255:0] ring;
+      ring           = {words[s][1], words[s][0], words[s][1], words[s][0]};
+      pixel[s]       = ring[{1'b0, read_side[s], offset[s], 2'b00} +: 20];
       arrive[s]      = rd_valid && rd_bank == 2'(s) && reading;
       emit[s]        = reading && !ro_full[s] && words_count[s] != '0 &&
-                       (offset[s] <= 4'd11 || words_count[s] >= 2'd2);
+                       (offset[s] <= 4'd11 || words_count[s] == 2'd2);
       offset_next[s] = {1'b0, offset[s]} + 5'd5;
       consume[s]     = emit[s] && offset_next[s][4];
       ro_wr[s]       = emit[s];
@@ -260,6 +262,8 @@ module frame_dma
       spacing        <= '0;
       slice_done     <= '0;
       words          <= '0;
+      write_side     <= '0;
+      read_side      <= '0;
       words_count    <= '0;
       offset         <= '0;
       pixel_x        <= '0;
@@ -276,13 +280,13 @@ module frame_dma
         end
         reserved[s] <= reserved[s] + 2'(read_grant[s]) - 2'(consume[s]);
 
-        // word queue, the oldest word at the bottom
-        if (consume[s]) begin
-          words[s][0] <= words[s][1];
-          words[s][1] <= words[s][2];
+        // word ring
+        if (arrive[s]) begin
+          words[s][write_side[s]] <= rd_data;
+          write_side[s]           <= !write_side[s];
         end
-        if (arrive[s])
-          words[s][words_count[s] - 2'(consume[s])] <= rd_data;
+        if (consume[s])
+          read_side[s] <= !read_side[s];
         words_count[s] <= words_count[s] + 2'(arrive[s]) - 2'(consume[s]);
 
         // pixel position
@@ -314,6 +318,8 @@ module frame_dma
         spacing        <= '0;
         slice_done     <= '0;
         words_count    <= '0;
+        write_side     <= '0;
+        read_side      <= '0;
         offset         <= '0;
         pixel_x        <= '0;
         pixel_y        <= '0;
