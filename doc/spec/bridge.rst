@@ -1,0 +1,367 @@
+Speed bridge
+============
+
+The speed bridge takes the source at 148.5 MHz, stores one frame in three
+in the four SDRAMs and reads it back as four slice streams at 220 Mpixel/s
+into the readout FIFOs. It has five clock domains: clk_vid (capture),
+clk_mem (SDRAM controller, frame DMA, slot controller), clk_sdram (the
+forwarded SDRAM clock only), clk_osc (watchdog and the commit count) and
+clk_core (readout port and status). The handoff of a frame between them
+follows the section Frame handoff, and this section gives the data path
+around it.
+
+===================  ========  ==========================================
+unit                 clock     function
+===================  ========  ==========================================
+video_capture        clk_vid   raster checks, arming, packing, FIFO markers
+clock_watchdog       clk_osc   source clock loss and frequency window
+sdram_ctrl           clk_mem   initialization, refresh, per-bank scheduling
+frame_dma            clk_mem   slot writes, slice reads, pixel unpacking
+slot_ctrl            clk_mem   slot table, grant, commit, offer
+readout_port         clk_core  desc_req, desc_ack, frame_done, abort
+===================  ========  ==========================================
+
+Video capture
+-------------
+
+The 44 bus pins are registered in the I/O cells on clk_vid. Capture
+follows the raster rules of the top-level ports: a frame starts at the
+rising edge of vid_vs, a line at the rising edge of vid_hs, and the
+active pixels of a line are one vid_de run. A frame is checked only while
+capture is armed for it or capturing it. The first violation aborts the
+frame, sends ABORT with the frame's tag and pulses one FAULT_STICKY bit.
+
+=========================================================  ==============  ==========
+violation                                                  fault           bit
+=========================================================  ==============  ==========
+vid_de run longer or shorter than width/2 clocks           line length     2
+vid_de run after the last line, before the next vid_vs     line count      3
+vid_vs before the last line is complete                    line count      3
+vid_vs while armed and before the first pixel              sync order      4
+vid_vs or vid_hs rising inside a vid_de run                sync order      4
+vid_de run without a vid_hs rising edge since the last     sync order      4
+data word, descriptor or EOF meets a full capture FIFO     FIFO overflow   5
+=========================================================  ==============  ==========
+
+A frame with too many lines is therefore aborted by its first extra pixel,
+which comes before the vid_vs that would carry its EOF. Pixels are only
+written between the first pixel of an armed frame and its last line, so
+nothing outside the programmed window reaches the FIFO.
+
+Packing
+~~~~~~~
+
+A pixel is 20 bits, ``Y << 10 | C``. Sixteen pixels fill five 64-bit words
+without gaps. Pixel ``j`` of a group of sixteen occupies bits
+``20j + 19`` down to ``20j`` of the 320-bit group, and word ``k`` is bits
+``64k + 63`` down to ``64k``, so the left pixel sits in the low bits. A
+3840-pixel line is 1,200 words and a slice line (W/4 pixels) is
+``W * 5 / 64`` words, 300 at 3840. W/4 is a multiple of 48 pixels, so every
+slice line starts on a word boundary and no word holds pixels of two
+slices.
+
+Capture FIFO word
+~~~~~~~~~~~~~~~~~
+
+The capture FIFO is 512 words of 70 bits, ``{kind[1:0], info[3:0],
+data[63:0]}``, in two DP16KD.
+
+=====  =======  ===================  ==========================================
+kind   name     info                 data
+=====  =======  ===================  ==========================================
+0      DATA     slice                3.2 pixels of one slice
+1      FS       bit 0 request        unused
+2      DESC     tag                  frame descriptor, written at the first pixel
+3      EOF      tag                  data words written for the frame (23:0)
+=====  =======  ===================  ==========================================
+
+Every rising edge of vid_vs writes one FS, or one EOF when it ends a
+captured frame. ARM and ABORT travel in handshake registers beside the
+FIFO. Tags are two bits. A DESC or DATA word is written to SDRAM only
+while its tag is the tag of the WRITING slot, so words left over from an
+aborted capture are dropped after a new grant.
+
+Capture FIFO size
+~~~~~~~~~~~~~~~~~
+
+We size the FIFO from the packed line peak and the longest SDRAM stall.
+During an active line capture writes 5 words every 8 clk_vid cycles.
+
+==========================  ================  ================  ===================
+figure                      4400x2250 raster  reduced blanking  note
+==========================  ================  ================  ===================
+clk_vid                     148.5 MHz         150 MHz
+clocks per line             2,200             1,960             40 blanking clocks assumed
+words in, active line       92.8 Mword/s      93.75 Mword/s     0.625 a clock
+words in, line average      81.0 Mword/s      91.8 Mword/s
+line excess at the average  153 words         25 words          1,200 - 1,920 x average
+longest stall               20 words          20 words          29 clk_mem
+crossing latency            10 words          10 words          pointer synchronizers, DMA queue
+==========================  ================  ================  ===================
+
+The line excess is what the FIFO would hold if the SDRAM only kept up
+with the average. The controller writes faster than the active-line
+peak (see SDRAM controller, about 128 Mword/s), so in practice only the
+stall and the latency terms are used. The longest stall is a refresh that
+must first wait out tRAS and tWR (6 clocks), then tRP, tRFC and tRCD
+(15 clocks), followed at once by a row change (8 clocks). The sum of all
+three terms is 183 words at 148.5 MHz. We use 512, the depth the two
+DP16KD give at 70 bits, which leaves 2.8 times the need.
+
+A 297 MHz source delivers 186 Mword/s during a line and fills the FIFO in
+about 8 µs, so a 4K60 source is stopped by an overflow abort even before
+the watchdog flags it.
+
+Clock watchdog
+--------------
+
+The watchdog runs on clk_osc (25 MHz) and never on the source clock.
+
+- A 16-bit counter runs on clk_vid and is reset by rst_vid_n only, not by
+  the capture reset. Bit 4 changes every 16 clk_vid cycles and crosses
+  through a two-flop synchronizer. No change for 32 clk_osc cycles
+  (1.28 µs) is a clock loss. A faster bit would alias, because a 75 MHz
+  toggle sampled at 25 MHz looks constant.
+- The Gray-coded counter crosses bit by bit and is sampled every 1,024
+  clk_osc cycles (40.96 µs). The difference is FREQ_MEASURED: 6,083 at
+  148.5 MHz, 6,144 at 150 MHz and 12,165 at 297 MHz. The reset window
+  5,900 to 6,300 accepts 144.0 to 153.8 MHz.
+- A window counts only when the clock was present for all of it and the
+  one before it set the start sample.
+
+capture_hold is set at power-on, on a clock loss and on a clean window
+outside the limits. It is released by a clean window inside the limits,
+so capture starts at the earliest 82 µs after the watchdog leaves reset.
+While capture_hold is set the vid crossing group is held in reset, which
+aborts the frame in flight on both sides (see Resets). A loss pulses
+FAULT_STICKY bit 0, and the first window outside the limits pulses bit 1.
+
+Slots and layout
+----------------
+
+Each slice of a frame lives in its own bank, which lets the four slice
+streams run without closing each other's rows. Row bit 12 selects the
+slot.
+
+==========  ===================================================
+field       value
+==========  ===================================================
+bank        slice s
+row         ``{slot, word[20:9]}``
+column      ``word[8:0]``
+word        ``line * W * 5 / 64 + word within the slice line``
+==========  ===================================================
+
+A slot holds 2^21 words per bank. The largest frame uses 2,160 x 300 =
+648,000 of them. The write address of a slice stops at the last word of
+the slot, and a word that would pass it is dropped and fails the commit,
+so a capture can never write into the other slot.
+
+Grants, commits, offers and the cadence are taken by the slot controller
+exactly as given in the section Frame handoff. The commit check on EOF
+compares the data words the DMA wrote with the count in the EOF word and
+with ``4 * (W * 5 / 64) * H`` from the descriptor, which the DMA computes
+with a serial multiplier after the DESC word. The commit count that feeds
+frame_number and FRAMES_COMMITTED is kept on clk_osc, the only domain of
+the bridge that no soft reset reaches, and is copied back to clk_mem and
+clk_core through handshake registers.
+
+SDRAM controller
+----------------
+
+The four x16 parts share the command bus and act as one 64-bit part with
+4 banks x 8,192 rows x 512 columns. Every command, address, DQM and DQ
+output and every DQ input is registered in the I/O cells on clk_mem. Two
+ODDRX1F cells forward clk_sdram to sd_clk[1:0].
+
+The mode register is 0x030: burst length 1, sequential, CAS latency 3,
+write bursts as programmed. With burst length 1 every column command
+moves one word, so the scheduler can switch bank and column on every
+clock, and a slice read stream never wastes a burst.
+
+Initialization after every reset of the memory domain:
+
+1. Pins at DESELECT and CKE low while rst_mem_n is asserted.
+2. CKE high and NOP for INIT_CYCLES (26,667 clocks, 200 µs) with the clock running.
+3. PRECHARGE ALL, tRP, eight AUTO REFRESH each followed by tRFC.
+4. LOAD MODE REGISTER, tMRD, then the DMA ports open (STATUS bit 8).
+
+The scheduler issues one command a clock. Refresh comes first. Otherwise
+a column command for a bank whose row is open goes ahead of row commands,
+and the four banks are served round robin. The timing below is checked by
+per-bank counters. Every figure is assumed from the requirements, not
+taken from a datasheet.
+
+=======  ===============  ==================  =======================================
+name     assumed figure   clocks at 7.5 ns    rule in the controller
+=======  ===============  ==================  =======================================
+tRCD     20 ns            3                   ACTIVE to READ or WRITE
+tRAS     45 ns, 100 µs    6                   ACTIVE to PRECHARGE, rows close at every refresh
+tRP      20 ns            3                   PRECHARGE to ACTIVE or REFRESH
+tRC      67.5 ns          9                   follows from tRAS and tRP
+tRRD     15 ns            2                   ACTIVE to ACTIVE, any bank
+tWR      15 ns            2                   last WRITE to PRECHARGE
+tRFC     67.5 ns          9                   REFRESH to any command
+tMRD     2 clk            2                   LOAD MODE to any command
+refresh  7.8 µs average   1,000 (7.5 µs)      a refresh waits at most 6 clocks
+turn     --               5                   READ to WRITE, so DQ is released
+=======  ===============  ==================  =======================================
+
+While capturing, the controller only writes. A bank's row changes every
+512 words of that bank (8 clocks, about 16 clocks per 1,000 words), and a
+refresh costs at most 21 clocks every 1,000. That leaves about
+128 Mword/s for capture against 93.75 Mword/s needed.
+
+Under ``SIMULATION`` the controller reads the plusarg
+``+sdram_stall_permille=N`` (default 0) and withholds a READ in any clock
+with probability N/1000, so a testbench can starve the readout FIFOs.
+
+Read capture timing
+~~~~~~~~~~~~~~~~~~~
+
+The 64-bit read at 133 MHz is captured in the DQ input registers on
+clk_mem, four clk_mem edges after the edge that registers the READ
+(READ_LATENCY = 4). clk_sdram must lag clk_mem by 2.5 ns (+120 degrees).
+The forwarded clock and the command outputs leave through the same kind
+of I/O register, so their output delays largely cancel at the SDRAM.
+
+=========================================  =========  ==========
+item                                       value      source
+=========================================  =========  ==========
+tCK                                        7.5 ns     requirement
+tAC, CL 3                                  5.4 ns     assumed
+tOH                                        2.7 ns     assumed
+tIS, tIH (command setup and hold)          1.5, 0.8   assumed
+I/O register clock to pad, clock and data  4.0 ns     assumed
+board flight, each way                     0.5 ns     assumed
+DQ input setup and hold at the pad         1.0, 0.5   assumed
+=========================================  =========  ==========
+
+With these figures the SDRAM clock edge arrives 7.0 ns after the clk_mem
+edge that launched the command, 0.5 ns before the next clk_mem edge.
+
+- Command setup at the SDRAM: 7.5 - 2.5 - 1.5 = 1.0 ns. Hold: 5.0 - 0.8 = 4.2 ns.
+- Read data at the FPGA pad is valid from 5.4 ns after the capture edge's
+  predecessor to 2.7 ns after the capture edge.
+- Read setup at the capture edge: 7.5 - 5.4 - 1.0 = 1.1 ns. Hold: 2.7 - 0.5 = 2.2 ns.
+
+The window at the pad is 4.8 ns wide, so about 1 ns is left on each side
+once the board and the real I/O delays are known. The phase of clk_sdram
+and READ_LATENCY are the two settings that move it. Both must be checked
+against the timing report of the placed design, which the out-of-context
+run does not cover.
+
+Frame DMA and readout rate
+--------------------------
+
+The write side takes one capture FIFO word a clock into a two-entry queue
+ahead of the controller. Markers are passed to the slot controller only
+when the queue is empty, so every data word of a frame has been written
+before its EOF is judged.
+
+The read side walks the four slices of the READING slot in their own
+banks. Each slice has a two-word ring and an unpacker that cuts one
+20-bit pixel a clock at a 4-bit position, so it writes its readout FIFO
+at up to 133 Mpixel/s. sof is set on the first pixel of the slice and sol
+on the first pixel of every slice line.
+
+==========================================  ================  =======================
+figure                                      value             derivation
+==========================================  ================  =======================
+core demand, all slices                     220 Mpixel/s      4 x 55 MHz
+SDRAM words needed                          68.75 Mword/s     220 M x 20 / 64
+SDRAM words needed, one slice               17.2 Mword/s      one word each 7.75 clk_mem
+one slice, READ limit                       33.3 Mword/s      one READ every 4 clk_mem
+one slice, ring limit                       about 27 Mword/s  2 words per round trip of about 10 clk_mem
+column commands available                   130 Mword/s       1,000 clocks less a 21-clock refresh
+==========================================  ================  =======================
+
+A row change closes only its own bank for about 7 clocks while the other
+three keep reading. The readout FIFOs are 512 pixels deep (one DP16KD
+each) and only smooth the refresh gaps.
+
+Resets
+------
+
+The vid and mem sides of the capture messages form one crossing group,
+and the mem and core sides of the readout messages another. Both ends of
+a group are reset together: the group reset is the AND of the two domain
+resets, synchronized into each domain. No message sent before a reset of
+either side is therefore delivered after it. The watchdog's capture_hold
+joins the vid group reset.
+
+======  ==============================================================  ==============================================
+reset   frame in flight                                                 other domains
+======  ==============================================================  ==============================================
+vid     capture to IDLE, the WRITING slot is freed, settings re-sent      mem keeps committed frames, readout continues
+osc     watchdog restarts and holds capture for at least two windows    acts as a vid reset, commit count is cleared
+mem     capture aborted, committed frames lost, abort pulsed to core    full SDRAM initialization, cadence 3, tags 0
+core    readout port to IDLE, a READING or READ_DONE slot is offered     capture continues, the frame is read again whole
+======  ==============================================================  ==============================================
+
+The commit count survives every reset except an osc reset, which only the
+board reset drives.
+
+Clock crossings
+---------------
+
+=================  ==========  ============  ====================================  ===========================
+signal             from        to            content                               method
+=================  ==========  ============  ====================================  ===========================
+capture FIFO       clk_vid     clk_mem       DATA, FS, DESC, EOF words             async_fifo 512 x 70
+ARM                clk_mem     clk_vid       tag, frame_number                     handshake_reg
+ABORT              clk_vid     clk_mem       tag                                   handshake_reg
+settings           clk_core    clk_vid       published descriptor                  handshake_reg
+capture enable     clk_core    clk_vid       CONTROL bit 0                         sync_bit
+readout FIFOs      clk_mem     clk_core      {sof, sol, y, c}                      4 x async_fifo 512 x 22
+READY              clk_mem     clk_core      descriptor                            handshake_reg
+ACK, DONE          clk_core    clk_mem       desc_ack, frame_done                  pulse_sync
+source counter     clk_vid     clk_osc       16-bit Gray count, bit 4              sync_bit per bit
+frequency window   clk_core    clk_osc       FREQ_WINDOW                           handshake_reg
+commit             clk_mem     clk_osc       one pulse per commit                  pulse_sync
+commit count       clk_osc     clk_mem       32-bit count                          handshake_reg
+commit count       clk_osc     clk_core      FRAMES_COMMITTED                      handshake_reg
+FREQ_MEASURED      clk_osc     clk_core      16-bit count                          handshake_reg
+capture hold       clk_osc     clk_vid, mem  group reset                           reset_sync
+group resets       any         both ends     AND of two domain resets              reset_sync
+STATUS bits 1-8    vid, mem,   clk_core      levels                                sync_bit
+                   osc
+fault pulses       vid, osc    clk_core      FAULT_STICKY bits 0 to 5              pulse_sync
+=================  ==========  ============  ====================================  ===========================
+
+Verification
+------------
+
+The unit testbench (``make unit-bridge``) drives the video pins with a
+short raster, uses a behavioural SDRAM that checks every command against
+the timing table above and plays the core. Each pixel carries its source
+frame number, so the core side knows which source frame it received and
+checks every pixel, sof and sol. It runs four times: 384x8 and 3840x2,
+each with and without random gaps (SDRAM reads 30 %, core pops 40 % in
+the 384x8 run, SDRAM only in the 3840x2 run).
+
+==============  ===================================================================
+case            pass condition
+==============  ===================================================================
+frame_exact     first frame pixel-exact, descriptor width, height, slice height, bpp, frame_number 0
+cadence         delivered source frames three apart, frame_number one apart
+readout_rate    at least 0.99 pixels per core clock and slice (runs without core gaps)
+clock_stop      clk_vid stopped 3 µs in a captured frame: loss flagged, later frame delivered
+extra_lines     four frames with two extra lines: flagged, none delivered
+stale_words     armed frame without pixels, then three one-line frames: none delivered
+done_order      frame_done held until the next frame commits: both slots held, older freed first
+core_reset      core reset in mid-readout: ports closed in the first cycle, same frame delivered whole
+mem_reset       mem reset in mid-readout: table cleared, one abort, delivery resumes
+vid_reset       vid reset in a captured frame: that frame lost, delivery resumes
+fast_source     six frames at 297 MHz: window fault flagged, delivery resumes
+no_bad_frame    every delivered frame whole and from a clean source frame, numbers in order
+sdram_protocol  no timing or initialization error in the SDRAM model, refreshes seen
+==============  ===================================================================
+
+The testbench forwards clk_sdram 2.5 ns ahead of clk_mem through ideal
+pads, which pairs the clock edges the same way as the +120 degree phase
+with real output delays, so READ_LATENCY = 4 is exercised.
+
+The tiny frames are shorter than one frequency window, so the testbench
+does not show that a 297 MHz frame is never committed. At 3840x2160 the
+window ends inside the frame and the FIFO overflows first.
