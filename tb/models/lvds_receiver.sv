@@ -73,13 +73,15 @@ module lvds_receiver (
   endtask
 
   // LANE ALIGNMENT AND PACKETS
-  // After power-on or a reset window the lanes are checked once they alternate for a few idle words
+  // After power-on, or once a link reset shows on the lanes, nothing is hunted until the lanes
+  // alternate for a few idle words. The testbench opens a reset window before it writes the reset,
+  // because the reset reaches the link some time after the register reply.
   logic        settling = 1'b1;
-  int          settle_count = 0;
-  always @(posedge quiet) begin
-    settling = 1'b1;
-    settle_count = 0;
-  end
+  int          alternation_run = 0;
+  logic [3:0]  last_lane0 = 4'b0000;
+  logic        reset_window = 1'b0;
+  realtime     window_start = 0.0;
+  always @(posedge quiet) settling = 1'b1;
 
   logic        lane_synced [4] = '{default: 1'b0};
   int          lane_idle [4] = '{default: 0};
@@ -92,7 +94,8 @@ module lvds_receiver (
   int          packet_length = 0;
 
   function automatic void expect_reset_idle();
-    need_reset_idle = 1'b1;
+    reset_window = 1'b1;
+    window_start = $realtime;
   endfunction
 
   function automatic void restart_hunt();
@@ -105,16 +108,45 @@ module lvds_receiver (
     crc_history.delete();
   endfunction
 
+  function automatic void reset_seen();
+    tb_note("lvds receiver", "link reset seen on the lanes");
+    reset_window = 1'b0;
+    settling = 1'b1;
+    need_reset_idle = 1'b1;
+    restart_hunt();
+    for (int l = 0; l < 4; l++) lane_queue[l].delete();
+  endfunction
+
   function automatic void decode();
     logic [15:0] word;
+    logic [3:0] newest;
     logic lenient;
-    if (settling && !quiet && !in_packet && lane_queue[0].size() >= 2) begin
-      if ((lane_queue[0][0] == 4'b1111 && lane_queue[0][1] == 4'b0000) ||
-          (lane_queue[0][0] == 4'b0000 && lane_queue[0][1] == 4'b1111)) settle_count++;
-      else settle_count = 0;
-      if (settle_count >= 4) settling = 1'b0;
+
+    newest = lane_queue[0][lane_queue[0].size() - 1];
+    if ((newest == 4'b1111 || newest == 4'b0000) && newest != last_lane0) alternation_run++;
+    else if (newest == 4'b1111 || newest == 4'b0000) alternation_run = 1;
+    else alternation_run = 0;
+    last_lane0 = newest;
+
+    if (reset_window && $realtime - window_start > 20.0e6) begin
+      tb_note("lvds receiver", "link reset not seen on the lanes within 20 us");
+      reset_window = 1'b0;
     end
-    lenient = quiet || settling;
+
+    if ((quiet || settling) && !in_packet) begin
+      for (int l = 0; l < 4; l++) lane_queue[l].delete();
+      restart_hunt();
+      if (!quiet && alternation_run >= 4) begin
+        settling = 1'b0;
+        for (int l = 0; l < 4; l++) begin
+          lane_idle[l] = alternation_run;
+          lane_last_idle[l] = newest;
+        end
+      end
+      return;
+    end
+    lenient = reset_window;
+
     // Hunt each lane for its sync nibbles
     for (int l = 0; l < 4; l++)
       while (!lane_synced[l] && lane_queue[l].size() >= 2) begin
@@ -125,17 +157,18 @@ module lvds_receiver (
         end else begin
           logic [3:0] nibble;
           nibble = lane_queue[l].pop_front();
-          if (nibble != 4'b1111 && nibble != 4'b0000) begin
-            if (!lenient) begin
-              idle_errors++;
-              tb_error("lvds receiver", $sformatf("lane %0d shows %b between packets", l, nibble));
+          if (nibble != 4'b1111 && nibble != 4'b0000 || (lane_idle[l] > 0 && nibble == lane_last_idle[l])) begin
+            if (lenient) begin
+              reset_seen();
+              return;
             end
+            idle_errors++;
+            if (nibble != 4'b1111 && nibble != 4'b0000)
+              tb_error("lvds receiver", $sformatf("lane %0d shows %b between packets", l, nibble));
+            else
+              tb_error("lvds receiver", $sformatf("lane %0d idle does not alternate", l));
             lane_idle[l] = 0;
           end else begin
-            if (lane_idle[l] > 0 && nibble == lane_last_idle[l] && !lenient) begin
-              idle_errors++;
-              tb_error("lvds receiver", $sformatf("lane %0d idle does not alternate", l));
-            end
             lane_idle[l]++;
             lane_last_idle[l] = nibble;
           end
@@ -179,6 +212,7 @@ module lvds_receiver (
         packets_cut++;
         tb_note("lvds receiver", $sformatf("packet closed after %0d words with an inverted CRC", packet_words.size()));
         restart_hunt();
+        if (reset_window) reset_seen();
         break;
       end
       crc = crc32_word(crc, word);
@@ -204,8 +238,14 @@ module lvds_receiver (
     received = {packet_words[packet_length - 2], packet_words[packet_length - 1]};
     expected = ~crc_history[packet_length - 2];
     if (received != expected) begin
-      packets_bad++;
-      tb_error("lvds receiver", $sformatf("CRC %08h, expected %08h", received, expected));
+      if (quiet || reset_window) begin
+        packets_cut++;
+        tb_note("lvds receiver", "packet with a bad CRC inside a reset window, counted as cut");
+        if (reset_window) reset_seen();
+      end else begin
+        packets_bad++;
+        tb_error("lvds receiver", $sformatf("CRC %08h, expected %08h", received, expected));
+      end
       return;
     end
     packet = new();

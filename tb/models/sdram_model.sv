@@ -21,11 +21,18 @@ module sdram_model (
       .expect_deselect(expect_deselect));
   end
 
-  function automatic void expect_reinit();
-    part[0].device.expect_reinit();
-    part[1].device.expect_reinit();
-    part[2].device.expect_reinit();
-    part[3].device.expect_reinit();
+  function automatic void expect_reinit_pending();
+    part[0].device.expect_reinit_pending();
+    part[1].device.expect_reinit_pending();
+    part[2].device.expect_reinit_pending();
+    part[3].device.expect_reinit_pending();
+  endfunction
+
+  function automatic void expect_reinit_confirm();
+    part[0].device.expect_reinit_confirm();
+    part[1].device.expect_reinit_confirm();
+    part[2].device.expect_reinit_confirm();
+    part[3].device.expect_reinit_confirm();
   endfunction
 
 endmodule

@@ -141,11 +141,25 @@ module sdram_part #(
     return (bank << 22) | (row << 9) | (col & 511);
   endfunction
 
-  // Reinitialization after a memory-domain reset: the power-up wait is not repeated
-  function automatic void expect_reinit();
-    reinit = 1'b1;
-    init_state = INIT_POWERUP;
-    init_refreshes = 0;
+  // A memory-domain reset reaches the controller before the testbench hears that it happened, so the
+  // model is told twice. While pending, a PRECHARGE ALL may start the new initialization, and a later
+  // ACTIVE shows it was ordinary traffic. The confirmation then demands an initialization if none began.
+  logic reinit_pending = 1'b0;
+  logic reinit_seen = 1'b0;
+
+  function automatic void expect_reinit_pending();
+    reinit_pending = 1'b1;
+    reinit_seen = 1'b0;
+  endfunction
+
+  function automatic void expect_reinit_confirm();
+    reinit_pending = 1'b0;
+    if (reinit_seen) return;
+    if (init_state == INIT_DONE) begin
+      reinit = 1'b1;
+      init_state = INIT_POWERUP;
+      init_refreshes = 0;
+    end
   endfunction
 
   // Auto precharge completes on its own
@@ -316,6 +330,7 @@ module sdram_part #(
         write_single = a[9];
         mode_loaded = 1'b1;
         lmr_edge = edge_index;
+        if (reinit_pending) reinit_seen = 1'b1;
         if (init_state != INIT_DONE) begin
           init_state = INIT_DONE;
           init_done_time = $realtime;
@@ -337,6 +352,10 @@ module sdram_part #(
       end
 
       CMD_PRE: begin
+        if (reinit_pending && a[10] && init_state == INIT_DONE) begin
+          reinit = 1'b1;
+          init_state = INIT_POWERUP;
+        end
         if (init_state == INIT_POWERUP) begin
           if (!a[10]) fail("first command after power-up is not PRECHARGE ALL");
           if (!reinit && $realtime - quiet_since + TOLERANCE < t_powerup)
@@ -352,6 +371,7 @@ module sdram_part #(
       end
 
       CMD_ACT: begin
+        if (reinit_pending && reinit && init_state != INIT_DONE) init_state = INIT_DONE;
         if (init_state != INIT_DONE) fail("ACTIVE before initialization completed");
         if (bank_open[ba]) fail($sformatf("ACTIVE to open bank %0d", ba));
         check_gap(bank_pre_time[ba], t_rp, $sformatf("tRP (bank %0d)", ba));

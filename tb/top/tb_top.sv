@@ -119,20 +119,13 @@ module tb_top;
     end
   endtask
 
+  // The reply comes back after the reset has been sent, so the models hear of it late
   task automatic soft_reset(logic [4:0] bits);
-    if (bits[3]) begin
-      receiver.quiet = 1'b1;
-      receiver.expect_reset_idle();
-    end
+    if (bits[1]) sdram.expect_reinit_pending();
+    if (bits[3]) receiver.expect_reset_idle();
     host.reg_write(16'h000C, {27'b0, bits});
-    if (bits[1]) sdram.expect_reinit();
+    if (bits[1]) sdram.expect_reinit_confirm();
     board.mark_time = $realtime;
-    if (bits[3]) fork
-      begin
-        #(3.0e6);
-        receiver.quiet = 1'b0;
-      end
-    join_none
   endtask
 
   task automatic run_plan();
