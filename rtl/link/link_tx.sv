@@ -4,9 +4,7 @@ module link_tx (
   input  logic        rst_core_n,
   input  logic        lf_wr,
   input  logic [63:0] lf_data,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic        lf_sop,         // packets are delimited by eop alone
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        lf_sop,
   input  logic        lf_eop,
   input  logic        lf_drop,
   output logic        lf_full,
@@ -29,6 +27,9 @@ module link_tx (
 
   // CORE SIDE
   logic        data_full;
+  logic [$clog2(WORDS):0] data_level;
+  logic        data_closed;
+  logic        skip;
   logic        data_push;
   logic        mark_full;
   logic [MARK_LEVEL_BITS-1:0] mark_level;
@@ -37,7 +38,19 @@ module link_tx (
 
   // Two marks may still be on their way into the mark FIFO.
   assign lf_full   = data_full || mark_full || mark_level >= MARK_LEVEL_BITS'(PACKETS - 2);
-  assign data_push = lf_wr && !lf_full;
+  assign data_push = lf_wr && !lf_full && (lf_sop || !skip);
+
+  // A link reset flushes the FIFO while the core may be in the middle of a
+  // packet. The words up to the next sop are taken from the core and dropped,
+  // so a packet tail never reaches the link. The FIFO shows a flush as full
+  // with a level of zero.
+  assign data_closed = data_full && data_level == '0;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n)                  skip <= 1'b0;
+    else if (data_closed)             skip <= 1'b1;
+    else if (lf_wr && !lf_full && lf_sop) skip <= 1'b0;
+  end
 
   // The end mark of a packet is written two cycles after its eop word, so it never
   // reaches the link side before the last data word does. Both FIFOs cross their
@@ -70,7 +83,7 @@ module link_tx (
     .wr_en    (data_push),
     .wr_data  ({lf_eop, lf_data}),
     .wr_full  (data_full),
-    .wr_level (),
+    .wr_level (data_level),
     .rd_clk   (clk_link),
     .rd_rst_n (rst_link_n),
     .rd_en    (data_pop),

@@ -367,6 +367,27 @@ module tb_link;
     end
     result("link_link_reset_cut", why == "", why);
 
+    // link reset while the core writes a packet: its tail is dropped, the next packet goes
+    mark = stream.size();
+    big = make_packet(60, 960);
+    sent.delete();
+    sent.push_back(make_packet(61, 16));
+    fork
+      send_packet(big, 0);
+      begin
+        repeat (100) @(posedge clk_core);
+        @(negedge clk_link);
+        rst_link_n = 1'b0;
+        repeat (20) @(posedge clk_link);
+        rst_link_n = 1'b1;
+      end
+    join
+    send_packet(sent[0], 0);
+    wait_link_quiet();
+    parse_stream(mark);
+    why = compare(sent, 64);
+    result("link_reset_during_write", why == "", why);
+
     if (failures != 0) $fatal(1, "%0d link cases failed", failures);
     $finish;
   end
