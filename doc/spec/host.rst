@@ -25,17 +25,18 @@ module                  role
 The bridge and register file ports are fixed by the top level. The
 register file inputs are mapped as follows.
 
-==============================  ===============================================
-input                           use
-==============================  ===============================================
-``bridge_status[8:1]``          STATUS bits 8 to 1, in place (bits 0, 15:9 unused)
-``pll_locked``, ``link_idle``   STATUS bits 0 and 9
-``bridge_fault_set[5:0]``       FAULT_STICKY bits 5 to 0, one-cycle pulses
-``core_fault_*``                FAULT_STICKY bits 6 and 7
-``link_fault_overflow``         FAULT_STICKY bit 8
-``host_fault_crc``, ``_timeout``  FAULT_STICKY bits 9 and 10
-``core_frame_done``             increments FRAMES_ENCODED
-==============================  ===============================================
+============================================  ==================================================
+input                                         use
+============================================  ==================================================
+``bridge_status[8:1]``                        STATUS bits 8 to 1, in place (bits 0, 15:9 unused)
+``pll_locked``, ``link_idle``                 STATUS bits 0 and 9
+``bridge_fault_set[5:0]``                     FAULT_STICKY bits 5 to 0, one-cycle pulses
+``core_fault_request_short``                  FAULT_STICKY bit 6
+``core_fault_ebuf_overflow``                  FAULT_STICKY bit 7
+``link_fault_overflow``                       FAULT_STICKY bit 8
+``host_fault_crc``, ``host_fault_timeout``    FAULT_STICKY bits 9 and 10
+``core_frame_done``                           increments FRAMES_ENCODED
+============================================  ==================================================
 
 FAULT_COUNT counts the core cycles in which any ``bridge_fault_set`` bit
 is high. The speed bridge raises its fault bits for one cycle per dropped
@@ -68,7 +69,8 @@ The FPGA keeps to the following sequence:
   FIFO has room, so one byte moves per clock.
 - After reading, ``usb_oe_n`` returns high, and the FPGA enables its data
   drivers no earlier than three clocks later. After writing, the drivers
-  are off at least two clocks before ``usb_oe_n`` goes low again.
+  are off one clock before ``usb_oe_n`` goes low, which is two clocks
+  before the chip drives.
 - A write holds ``usb_wr_n`` low for one clock and high for the next, so
   each byte's acceptance is known before the next byte is presented. A
   reply of nine bytes takes 18 clocks when the chip is ready.

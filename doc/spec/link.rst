@@ -1,0 +1,168 @@
+Link transmitter
+================
+
+The link transmitter takes packets from the core through the link FIFO
+and sends them on four LVDS data lanes and a clock lane in the format of
+the interface specification (section Output link). It has three parts:
+
+- the link FIFO, a store-and-forward crossing from ``clk_core`` to
+  ``clk_link`` (``link_tx``),
+- the framer, which reads whole packets and sequences sync, header,
+  payload and CRC words (``link_framer``, reset by ``rst_link_n``),
+- the lane stage, which computes the CRC, fills idle, closes cut packets
+  and drives the five ``io_oddrx2`` gearboxes (``link_lanes``, reset by
+  ``link_gear_rst`` only).
+
+Ports
+-----
+
+=======================  =====  ============================================================
+port                     clock  meaning
+=======================  =====  ============================================================
+``lf_wr``                core   write one word, taken when ``lf_full`` is low
+``lf_data[63:0]``        core   packet word
+``lf_sop``               core   first word of a packet
+``lf_eop``               core   last word of a packet
+``lf_drop``              core   with ``lf_eop``: discard the whole packet
+``lf_full``              core   no word is taken in this cycle
+``link_idle``            core   no packet in the FIFO and none being sent (synchronized)
+``link_fault_overflow``  core   one-cycle pulse, ``lf_wr`` while ``lf_full``
+``link_sending``         core   a packet is on the lanes (synchronized level)
+``clk_link``             --     150 MHz gearbox SCLK
+``clk_link_e``           --     300 MHz gearbox ECLK, rising edges aligned with ``clk_link``
+``link_gear_rst``        --     gearbox reset, active high, asserted at power-on
+``lvds_data[3:0]``       pads   lane ``l`` sends word bits ``4l+3`` to ``4l``, in that order
+``lvds_clk``             pads   1, 1, 0, 0 in the same four bit times
+=======================  =====  ============================================================
+
+Rate
+----
+
+A link word is 16 bits per 150 MHz clock, so the link carries 2.4 Gb/s raw
+on four lanes of 600 Mb/s. At 3840 pixels and 8 bpp one output line is
+a packet of:
+
+====================  ===========  ================
+part                  link words   notes
+====================  ===========  ================
+sync                  2
+header                8            two 64-bit words
+payload               1,920        480 64-bit words
+CRC                   2
+idle, minimum         4
+total                 1,936        12.9 µs
+====================  ===========  ================
+
+The core encodes a frame in 37.7 ms, which is 17.45 µs per line at 2160
+lines, so the link is busy 74 % of the time and the payload rate of
+1.76 Gb/s has a margin of 1.35. At 6 bpp a line is 1,456 words (9.7 µs).
+The link FIFO is 1,024 words of 65 bits ({eop, data}) in four DP16KD in
+1024 x 18 mode. It holds two whole 8 bpp packets (964 words) with 60
+words to spare, so the core writes the next line while the link sends
+the last one. The core writes 482 words in 8.8 µs at 55 MHz, and the
+link reads one 64-bit word per four link clocks (26.7 ns).
+
+Packets
+-------
+
+A packet starts only when its end mark is on the link side. The end mark
+is a one-bit entry (the drop flag) in a second FIFO of 32 entries, written
+two core cycles after the packet's eop word. Both FIFOs cross their
+pointers with the same synchronizer depth, so the mark is never seen
+before the last data word. ``lf_full`` is raised when either FIFO is full
+or the mark FIFO holds 30 entries, because two marks may still be on their
+way.
+
+A packet whose mark carries drop is read out of the FIFO and discarded
+while idle continues on the lanes.
+
+The framer starts a packet only after an idle 0x0000 word, so every lane
+shows 1111 0000 and then 0001 1011. It counts idle words as the lane stage
+sends them and starts after at least 64 after a reset of the framer or the
+lane stage and at least 4 after every packet. In normal operation the
+lanes show:
+
+- idle, 0xFFFF and 0x0000 alternately, ending with 0x0000,
+- 0x1111 and 0xBBBB,
+- the header and payload words, most significant 16 bits first,
+- the CRC, high half first,
+- idle again, starting with 0xFFFF.
+
+The CRC register starts at 0xFFFFFFFF on each sync word and is updated
+over the header and payload words, 16 bits per clock, most significant
+bit first. The lanes send its inverse.
+
+Cut packets
+-----------
+
+The framer reads the whole packet out of a FIFO that held all of it at the
+start, so an empty FIFO inside a packet means a flush. In every case the
+lane stage closes the packet by sending its CRC register without the final
+inversion, which is the inverse of the correct CRC over the words sent,
+and then idle.
+
+====================  ===============================================================
+event                 lanes show
+====================  ===============================================================
+``rst_core_n``        the packet goes on until the flush reaches the framer and the
+                      current 64-bit word is out (at most 12 more words), then the
+                      two closing words, then at least 4 idle words
+``rst_link_n``        the framer drops to idle at once, the lane stage sends the two
+                      closing words in the next two clocks and then idle, which goes on
+                      alternating through the reset; at least 64 idle words follow the
+                      release
+``link_gear_rst``     the gearboxes and the lane stage are reset and the pads show 0;
+                      a packet cut here is not closed, and at least 64 idle words
+                      follow the release
+====================  ===============================================================
+
+A core or link reset flushes both FIFOs, including whole packets that
+were waiting. The core side shows the flush as full with a level of zero.
+After a flush it takes words from the core and drops them until the next
+word with sop, so the tail of a packet written across a link reset never
+reaches the lanes.
+
+The lane stage runs on ``link_gear_rst`` alone so that it can close a
+packet while ``rst_link_n`` holds the framer. Because ``rst_link_n``
+asserts asynchronously, the lane stage can sample a framer output that
+changes in that cycle. Any outcome of that cycle is still a cut packet
+that fails its CRC check and is followed by idle. The top level must not
+assert ``link_gear_rst`` for a link soft reset, or the closing words are
+lost.
+
+Clock crossings
+---------------
+
+===============  ===============  ==============================  =========================
+from             to               content                         method
+===============  ===============  ==============================  =========================
+``clk_core``     ``clk_link``     packet words {eop, data}        ``async_fifo`` 65 x 1024
+``clk_core``     ``clk_link``     end marks (drop flag)           ``async_fifo`` 1 x 32
+``clk_link``     ``clk_core``     link idle                       ``sync_bit`` of a register
+``clk_link``     ``clk_core``     link sending                    ``sync_bit`` of a register
+===============  ===============  ==============================  =========================
+
+Timing
+------
+
+An out-of-context run of ``link_tx`` with the gearboxes replaced by a
+register (nextpnr-ecp5, 55 MHz on ``clk_core`` and 150 MHz on
+``clk_link``) reached 171.0 to 173.9 MHz on ``clk_link`` over seeds 1 to
+3, using 533 LUT4, 383 flip-flops, 4 DP16KD and 2 LUT RAM blocks. The
+block RAM clock-to-out is 4.26 ns, so the FIFO output goes straight into
+a hold register and the read enables come from registers only. The
+gearbox and pad timing is checked in the full design only.
+
+Verification
+------------
+
+The testbench in ``tb/unit/link`` samples the five pads in the middle of
+every bit time, rebuilds the link words, checks the clock lane, splits
+the stream into idle runs and packets, reads each packet with the length
+from its header and checks the CRC, the idle alternation, the idle count
+before each packet and the 0x0000 before each sync. It covers packets of
+several sizes, three full 8 bpp lines back to back against ``lf_full``,
+store-and-forward, a dropped packet, the overflow flag, a core reset and
+a link reset in the middle of a packet (closing words and idle checked)
+and a link reset while the core writes a packet. Run with
+``+break_crc``, the checker reports bad CRCs on good packets.

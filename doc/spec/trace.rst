@@ -1,0 +1,107 @@
+Trace
+=====
+
+The trace unit records the 64 core probe bits on every enabled core
+clock into 10,240 samples and is read out through the register window at
+0x0100 to 0x01FC. It has two trigger levels and a programmable pre-trigger
+depth. The probes are taps only: nothing in the data path reads trace
+state, and ``trace_enable`` (CONTROL bit 1) only gates the sampling, so
+arming the trace changes no output bit.
+
+Memory
+------
+
+The samples are held in 40 DP16KD in 1024 x 18 mode, four side by side
+for the 64 bits and ten deep, each through ``ram_sdp``. A sample position
+is 0 to 10,239. Its bank is bits 13:10 and its address in the bank bits
+9:0, so a wrap at 10,240 is the only arithmetic the readout needs.
+
+Registers
+---------
+
+Addresses are byte addresses on the register bus. Every address in the
+window is mapped, and the unlisted ones read as 0.
+
+=======  ====================  ======  ==============================================
+address  name                  access  contents
+=======  ====================  ======  ==============================================
+0x0100   TRACE_CONTROL         WO      bit 0 arm, bit 1 stop, bit 2 force trigger
+0x0104   TRACE_STATUS          RO      bit 0 capturing, 1 level 1 fired, 2 triggered, 3 done
+0x0108   TRACE_PRE             RW      pre-trigger depth, 0 to 10,239 (larger values read as 10,239)
+0x010C   TRACE_COUNT           RO      samples held, valid when done, else 0
+0x0110   TRACE_TRIGGER_INDEX   RO      index of the trigger sample in the readout
+0x0114   TRACE_READ_INDEX      RW      next sample to read, 0 is the oldest
+0x0118   TRACE_DATA_LO         RO      bits 31:0 of the sample at READ_INDEX
+0x011C   TRACE_DATA_HI         RO      bits 63:32 of the sample last read by DATA_LO
+0x0120   TRACE_DEPTH           RO      10,240
+0x0140   TRACE_L1_MASK_LO      RW      level 1 mask, bits 31:0
+0x0144   TRACE_L1_MASK_HI      RW      level 1 mask, bits 63:32
+0x0148   TRACE_L1_VALUE_LO     RW      level 1 value, bits 31:0
+0x014C   TRACE_L1_VALUE_HI     RW      level 1 value, bits 63:32
+0x0150   TRACE_L1_COUNT        RW      level 1 fires on this match, 0 counts as 1 (reset 1)
+0x0160   TRACE_L2_MASK_LO      RW      level 2, the same layout
+0x0164   TRACE_L2_MASK_HI      RW
+0x0168   TRACE_L2_VALUE_LO     RW
+0x016C   TRACE_L2_VALUE_HI     RW
+0x0170   TRACE_L2_COUNT        RW
+=======  ====================  ======  ==============================================
+
+All registers are cleared by the core reset of the trace unit, except that
+both COUNT registers reset to 1. The unit answers two cycles after the
+request.
+
+Capture
+-------
+
+The probe word and ``trace_enable`` are registered together, so sample 0
+is the probe word of the cycle in which the arming write is on the bus.
+A sample is taken only on a cycle whose registered enable is high. The
+sample counter, both trigger levels and the post-trigger count advance on
+samples only.
+
+A level matches a sample when ``(sample ^ value) & mask`` is zero, so a
+mask of zero matches every sample. Level 1 is armed by the arming write
+and fires on its COUNT-th matching sample. Level 2 is armed from the
+sample after level 1 fires and fires on its COUNT-th match. The sample on
+which level 2 fires is the trigger. For a single level, set the level 2
+mask to zero, and the trigger is the sample after the level 1 match.
+Force trigger makes the next sample the trigger, whatever the levels.
+
+After the trigger the unit takes ``10240 - PRE`` samples, counting the
+trigger, and stops with done set. TRACE_PRE must not be written while
+capturing.
+
+Readout
+-------
+
+Samples are read oldest first. Reading DATA_LO returns bits 31:0 of the
+sample at READ_INDEX, copies bits 63:32 into the DATA_HI latch and
+advances READ_INDEX, which wraps to 0 after COUNT - 1. DATA_HI returns
+the latch, so the two halves of one sample always belong together, even
+if a new capture has overwritten the sample in between. A host writes
+READ_INDEX to start anywhere.
+
+Special cases:
+
+- Pre-trigger underfill. A trigger with fewer than PRE samples taken since
+  arming keeps all of them. TRIGGER_INDEX is the number taken before the
+  trigger, and COUNT is that number plus ``10240 - PRE``, which is less
+  than 10,240. Otherwise TRIGGER_INDEX is PRE and COUNT is 10,240.
+- Trigger at arming. A level 1 match on the probe word of the arming cycle
+  counts, because that word is sample 0.
+- Re-arming during readout. Arming clears done, COUNT, TRIGGER_INDEX and
+  READ_INDEX at once. Until the new capture is done, DATA_LO reads 0 and
+  does not advance READ_INDEX, and DATA_HI keeps the half latched before.
+- Stop ends a capture without done. Nothing can be read until the next
+  capture is done.
+
+Verification
+------------
+
+The testbench in ``tb/unit/trace`` drives the probes with the cycle number
+in the low half and its complement in the high half, so every sample
+names its own cycle. It reads back all 10,240 samples after a two-level
+trigger with a pre-trigger depth of 1,000, and checks underfill, a trigger
+at arming, an untorn read across a re-arm, capture gated by the enable
+and the answer latency. Run with ``+break_sample``, the checker expects
+the next cycle and fails.
