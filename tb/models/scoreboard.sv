@@ -17,6 +17,8 @@ module scoreboard;
     int       total_lines;
     logic     complete;
     realtime  start_time;
+    realtime  end_time;
+    longint   payload_bits;
     string    matching[$];
   endclass
 
@@ -130,6 +132,7 @@ module scoreboard;
       current.total_lines = packet.words[0][19:8];
       current.complete = 1'b0;
       current.start_time = packet.done_time;
+      current.payload_bits = 0;
       foreach (candidates[i]) current.matching.push_back(candidates[i].name);
       frames.push_back(current);
       if (line != 0)
@@ -168,6 +171,8 @@ module scoreboard;
       current.matching = kept;
 
     current.lines = line + 1;
+    current.end_time = packet.done_time;
+    current.payload_bits += 64 * (packet.words.size() - 2);
     if (packet.words[0][35]) begin
       current.complete = 1'b1;
       if (current.lines != current.total_lines)
@@ -209,6 +214,14 @@ module scoreboard;
       text = {text, frame_text(frames[i])};
     end
     return text;
+  endfunction
+
+  function automatic void report_rates();
+    foreach (frames[i])
+      if (frames[i].complete && frames[i].end_time > frames[i].start_time)
+        $display("TB MEASURE frame #%0d packets from %0.1f to %0.1f us, payload %0.3f Gb/s over that time",
+                 frames[i].frame_number, frames[i].start_time / 1.0e6, frames[i].end_time / 1.0e6,
+                 real'(frames[i].payload_bits) / ((frames[i].end_time - frames[i].start_time) / 1.0e3));
   endfunction
 
   // Complete frames must be exactly the expected list, in order

@@ -64,6 +64,7 @@ module usb_host (
 
     if (usb_wr_n == 1'b0 && cycles > 2) begin
       if (usb_oe_n == 1'b0) tb_error("usb host", "WR# and OE# asserted together");
+      if (data_drive) tb_error("usb host", "WR# asserted while the chip drives the data bus");
       if (usb_txe_n == 1'b0) from_device.push_back(usb_data);
     end
 

@@ -264,8 +264,10 @@ def simulate(scenario_path, options):
         text = log.read()
     verdict = re.findall(r"^TB RESULT (PASS|FAIL) \S+ ?(.*)$", text, re.M)
     if not verdict:
-        tail = text.strip().splitlines()[-1:] or ["no output"]
-        return "RESULT FAIL tb:%s simulation ended without a verdict (exit %d): %s" % (scenario.name, code, tail[0][:200])
+        lines = text.strip().splitlines()
+        errors = [line for line in lines if "%Error" in line or "TB ERROR" in line] or lines[-1:] or ["no output"]
+        return "RESULT FAIL tb:%s simulation ended without a verdict (exit %d): %s" % (scenario.name, code,
+                                                                                     errors[0].strip()[:200])
     status, reason = verdict[-1]
     if status == "FAIL":
         return "RESULT FAIL tb:%s %s" % (scenario.name, reason)

@@ -128,6 +128,25 @@ module tb_top;
     board.mark_time = $realtime;
   endtask
 
+  // STATUS polled in the background for the capture and readout times
+  realtime capture_first = -1.0, capture_last = -1.0, readout_first = -1.0, readout_last = -1.0;
+
+  task automatic monitor_status(real interval_us);
+    logic [31:0] status;
+    forever begin
+      host.reg_read(16'h0034, status);
+      if (status[2]) begin
+        if (capture_first < 0.0) capture_first = $realtime;
+        capture_last = $realtime;
+      end
+      if (status[3]) begin
+        if (readout_first < 0.0) readout_first = $realtime;
+        readout_last = $realtime;
+      end
+      #(interval_us * 1.0e6);
+    end
+  endtask
+
   task automatic run_plan();
     int file;
     string line;
@@ -276,6 +295,10 @@ module tb_top;
         wait_source(a0, a1);
       end
       "wait_source_done": while (!video.finished) #(1.0e6);
+      "monitor_status": begin
+        void'($sscanf(line, "%s %f", word, r0));
+        fork monitor_status(r0); join_none
+      end
       "wait_frames": begin
         void'($sscanf(line, "%s %f", word, r0));
         wait_frames(r0);
@@ -319,6 +342,10 @@ module tb_top;
   task automatic finish();
     board.final_check();
     $display("TB SUMMARY %s frames: %s", scenario, board.summary());
+    if (capture_first >= 0.0)
+      $display("TB MEASURE capture active seen from %0.1f to %0.1f us, readout active from %0.1f to %0.1f us",
+               capture_first / 1.0e6, capture_last / 1.0e6, readout_first / 1.0e6, readout_last / 1.0e6);
+    board.report_rates();
     $display("TB SUMMARY %s link packets good %0d cut %0d bad %0d, errors %0d, %0.1f us simulated", scenario,
              receiver.packets_good, receiver.packets_cut, receiver.packets_bad, error_count, $realtime / 1.0e6);
     if (error_count == 0) $display("TB RESULT PASS %s", scenario);

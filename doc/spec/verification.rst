@@ -1,0 +1,256 @@
+Verification
+============
+
+The top-level testbench ``tb_top`` runs ``swingbridge_top`` under
+Verilator with ``--timing`` and ``-DSIMULATION``. Every pin of the device
+is driven or checked by a model written from the interface specification
+and the requirements, never from the RTL. The expected output comes from
+the reference model, and the received link stream is compared with it
+word for word. A scenario is a short text file that the runner turns into
+a plan, which the testbench then executes line by line.
+
+Testbench
+---------
+
+====================  ==============================================================
+file                  role
+====================  ==============================================================
+``tb_top.sv``         board clock and reset, the device, the models, plan interpreter
+``video_source``      source clock and raster from frame files, planted source faults
+``sdram_model``       four x16 SDR SDRAM parts (``sdram_part``) on the shared bus
+``usb_host``          bridge chip of the USB FIFO port and the framed host protocol
+``lvds_receiver``     bit recovery, lane alignment, framing, CRC and idle checks
+``scoreboard``        identifies each received frame and compares it word for word
+``tb_pkg.sv``         error counter, CRC-8 and CRC-32, records shared by the models
+``run_scenario.py``   model runs, plan generation, simulation and the verdict
+====================  ==============================================================
+
+The board oscillator runs at 25.000 MHz. The board reset is held for 2 µs
+and the host then stays idle for 4,200 USB clocks before its first
+command. Every scenario starts by waiting for STATUS bits 0, 6, 7 and 8
+(PLLs locked, source clock present and inside its window, memory
+initialized), programs the settings through the USB port and enables
+capture before the source sends its first frame start.
+
+Each source frame of a scenario is generated with ``sbdsc gen`` from its
+stream's case and frame index, and encoded with ``sbdsc encode`` at frame
+number 0. The scoreboard patches the frame number of header word 0 and
+checks it on its own, so one encoding serves any capture. Frames differ
+by index, so the scoreboard can tell which source frame reached the link.
+
+Models
+------
+
+Video source. Edges of ``vid_clk`` are placed on an absolute grid from
+the last frequency change, so 150.000 MHz stays exact against the
+oscillator over the whole run. Outputs change 100 ps after the rising
+edge. A line is HS for ``h_sync`` clocks, ``h_back`` clocks of blanking,
+the active run and the rest of ``h_total``. A frame is VS for ``v_sync``
+lines, ``v_back`` blank lines, the active lines and the rest of
+``v_total``. After the last queued frame the source sends one more frame
+start, because a frame is committed at the next frame start. Planted
+faults are a clock stop at a line and clock for a time, a frequency
+change at a frame start, extra lines, a short or long line and a stuck
+VS.
+
+SDRAM model. Each part decodes commands at the rising edge of its own
+``sd_clk`` and stores data in a full 4 x 8192 x 512 array. Read data for
+edge n+1 is driven from tAC after edge n until tOH after edge n+1, and
+random data fills the bus between tOH and tAC, so a capture at the wrong
+phase fails. DQM masks reads two clocks later and writes in the same
+clock. The model enforces the assumed part timing below and reports each
+violation with its time and parameter.
+
+===========================  ===========================================
+rule                         value
+===========================  ===========================================
+tRCD, tRP, tRAS min          20 ns, 20 ns, 45 ns
+tRAS max                     100 µs
+tRC, tRFC                    67.5 ns
+tRRD, tWR                    15 ns
+tMRD                         2 clocks
+tIS, tIH (assumed)           1.5 ns, 0.8 ns on every command edge
+tAC, tOH (assumed)           5.4 ns, 2.7 ns at CL 3
+refresh                      none more than 15.6 µs apart, at most one behind 7.8125 µs on average
+power-up                     200 µs of CKE high, NOP or DESELECT and a steady clock, PRECHARGE ALL,
+                             8 AUTO REFRESH, LOAD MODE REGISTER (CL 3), then tMRD
+===========================  ===========================================
+
+The model also rejects commands before initialization, ACTIVE to an open
+bank, access to an idle bank, a WRITE that cuts a READ without DQM on the
+read data, reserved mode bits, CKE low after initialization and any
+command other than DESELECT while the board reset is held. After a
+memory-domain soft reset it requires a new PRECHARGE ALL, 8 AUTO REFRESH
+and LOAD MODE REGISTER before the next ACTIVE, without a second power-up
+wait. The reset reaches the controller before its register reply reaches
+the host, so the model is told before the write, and a PRECHARGE ALL seen
+in that window may start the new initialization.
+
+USB host. The chip model follows the cycle rules of the host port
+specification. It keeps separate tags for every command, checks each
+reply's sync, length, CRC-8, tag order and the echo of written data, and
+fails a command without a reply within 200 µs. ``usb_gaps`` makes the
+chip hold ``usb_rxf_n`` and ``usb_txe_n`` high at random. Cut commands
+and commands with a bad CRC are sent without expecting a reply.
+
+LVDS receiver. Each rising edge of the clock lane starts a word, and the
+four bits of every lane are taken in the middle of each quarter of the
+clock period, which is measured edge to edge (the nominal 6.667 ns after
+a pause). The clock lane must show 1100. Each lane is searched on its own
+for the nibbles 0001 and 1011, which aligns the lanes, and the nibbles
+before them must be idle that alternates between 1111 and 0000. The
+receiver then checks:
+
+- at least 4 idle words before every packet, and at least 64 before the
+  first packet after power-on and after a link reset,
+- the magic byte 0xD5 and a payload length from ``chunk_bytes``,
+- the CRC-32 over header and payload,
+- a cut packet, recognized when the last two words equal the complement
+  of the CRC over the words before them, is counted and never passed on.
+
+Good packets go to the scoreboard and to the received packet file
+(``+rx_packets``). After power-on, and after a link reset once it shows on
+the lanes, nothing is checked until lane 0 alternates for four idle
+words, because the gearbox start shows a few zero words. The 64 idle words
+are then counted from the first of those idle words.
+
+Scoreboard. A packet that starts a frame opens a received frame, which
+keeps every source frame whose expected packet matches. Each further
+packet must be the next line and must match one of them, so the set
+narrows and a packet that matches none is reported with the first word
+that differs. At the end the complete frames must be exactly the
+expected list in order, each with its frame number, frame numbers never
+fall, a frame may stop early only where the scenario allows it, and no
+frame of a dropped source frame may appear at all.
+
+Running
+-------
+
+=====================  ==================================================================
+target                 action
+=====================  ==================================================================
+``make tb-build``      Verilator build of ``tb_top`` with the whole RTL in ``build/tb/obj``
+``make tb-models``     model self-tests, each against a small counterpart and a bad input
+``make tb-short``      ``tb-models`` and every ``tests/cases/tb/ci_*.txt`` scenario, 15 in parallel
+``make tb-full``       every ``tests/cases/tb/full_*.txt`` scenario
+=====================  ==================================================================
+
+Every scenario prints one ``RESULT`` line. A scenario fails on any model
+error, a time-out, a missing or extra frame, a model run that fails, a
+simulation that ends without a verdict or a post-check that fails. The
+simulation log, plan and received packet file are kept in
+``build/tb/run/<scenario>/``. A CI scenario simulates 0.4 ms to 0.6 ms of
+device time in 4 s to 15 s, and ``tb-short`` takes under two minutes
+after the build.
+
+Scenario files
+--------------
+
+One statement per line, ``#`` starts a comment, and numbers are decimal
+unless written with ``0x``. Register names of the interface specification
+may stand for addresses.
+
+==========================================  =========================================================
+statement                                   meaning
+==========================================  =========================================================
+``stream N key=value ...``                  a case for ``sbdsc``: class, width, height, chroma, bpp,
+                                            slice_height, rc_set, seed
+``raster key=value ...``                    h_total, h_sync, h_back, v_total, v_sync, v_back for later
+                                            sources (0 totals take the active size plus blanking)
+``prologue``                                power-on, host start, wait for STATUS bits 0, 6, 7, 8
+``settings N``                              write the five shadow registers of stream N and commit
+``source N a-b [key=value]``                queue source frames a to b of stream N, with mhz, ppm,
+                                            extra_lines, short_line, short_clocks, long_line,
+                                            long_clocks, stuck_vs, stop_line, stop_clock, stop_us
+``video_start``                             start the source on its queue
+``expect N i k``                            frame i of stream N must arrive complete as frame number k
+                                            (``*`` for any frame or any rising number)
+``forbid N i``                              no packet of frame i of stream N may reach the link
+``allow_partial``, ``complete_after_mark``  a frame may stop early, and so many complete frames must
+                                            start after the last reset
+``write``, ``read_expect``, ``read_range``  register access, value and mask, or inclusive range
+``save``, ``compare_saved``                 registers that must not change
+``soft_reset bits``                         SOFT_RESET write, with the models told of the reset
+``host_partial n reg value bad_crc``        the first n bytes of a write, optionally with a bad CRC
+``wait_source f l``, ``wait_mid_packet n``  wait for a source position, or for packet n on the link
+``wait_frames us``, ``wait_link_quiet``     wait for the expected frames, then for an idle link
+``decode_check``                            decode each received frame with ``sbdsc decode`` and
+                                            compare it with the encoder's reconstruction
+``plusarg``, ``timeout_us``                 simulator arguments and the scenario time limit
+==========================================  =========================================================
+
+Scenarios
+---------
+
+The short rasters keep the 4K rules for sync order and a frame start
+before every frame, with 16 clocks of front porch and two blank lines
+at the bottom. Capture takes one frame in three, so seven source frames
+give captures of frames 0, 3 and 6 numbered 0, 1 and 2.
+
+=====================  =================================================================  ========
+scenario               stimulus and checks                                                review
+=====================  =================================================================  ========
+ci_422_8bpp            384x8 gradient, frames 0, 3 and 6 bit-exact, cadence, counters     R4, R8
+ci_422_6bpp            384x8 text at 6 bpp, set 1, slice height 4                         R4
+ci_420_8bpp            384x8 noise in 4:2:0, the dropped chroma is random                 R4
+ci_420_6bpp            384x8 edges in 4:2:0 at 6 bpp, slice height 2                      R4, R14
+ci_full_width          3840x4 edges, the full width end to end                            R10, R11
+ci_readout_stalls      768x6 noise with ``+sdram_stall_permille=300``                     R12
+ci_vid_150mhz          source at exactly 150.000 MHz, no fault, FREQ_MEASURED near 6,144  R1
+ci_vid_148m5           source at 148.5 MHz, no fault, FREQ_MEASURED 6,080 to 6,086        R1
+ci_clock_stop          clock stops 5 µs in a captured frame, frame dropped, flagged       R1, R8
+ci_extra_lines         a captured frame grows two lines, line count fault, not committed  R9
+ci_vid_297mhz          frames at 297 MHz flagged and never committed, then clean frames   R2
+ci_last_packet         one frame and its closing frame start, every packet leaves         R10
+ci_reset_vid           vid reset mid-line of a captured frame, next frame whole           R6
+ci_reset_mem           mem reset mid-packet, SDRAM re-initialized, next frame whole       R6, R13
+ci_reset_core          core reset mid-packet, the frame is read again whole               R6
+ci_reset_link          link reset mid-packet, cut packet, 64 idle words, next frame       R6
+ci_reset_usb           usb reset during capture, a command at once, video unaffected      R6, R7
+ci_trace               one source frame captured three times, trace enabled mid-frame     R16
+ci_settings_change     format, bpp, width and slice height change, link-only decoding     R5
+ci_host_cut            write cut in its payload, bad CRC, unmapped read, nothing changes  R7
+full_4k_text_422_8bpp  one 3840x2160 frame on the 4400x2250 raster at 148.5 MHz           R3, R10
+=====================  =================================================================  ========
+
+Every CI scenario also runs the SDRAM checks over all of its traffic
+(R13), and the receiver checks idle, CRC and framing on every packet
+(R10).
+
+Self-tests
+----------
+
+Each checker is run against a small counterpart written from the same
+documents and then once on a bad input, which must fail.
+
+=================  =========================================  ====================================================
+model              counterpart                                bad inputs that must be reported
+=================  =========================================  ====================================================
+sdram_model        directed command sequence at 133.3 MHz     tRCD, tRAS, tRP, no initialization, short power-up,
+                                                              missing refresh, reset not DESELECT, CL 2,
+                                                              command changing at the edge, wrong read data
+lvds_receiver      serializer of the link format              bad CRC, 2 idle words between packets, 40 idle
+                                                              words at power-on; a cut packet is counted and
+                                                              passes, and the received file equals the sent one
+usb_host           bridge side of the framing                 bad reply CRC, wrong reply tag
+video_source       raster monitor rebuilding the frame        a long line
+scoreboard         packets of a model packet file             a flipped bit, a changed frame number, a missing line
+=================  =========================================  ====================================================
+
+Limits
+------
+
+- The register access "in the first cycle after" a core or mem reset
+  cannot be placed from the pins. The next command follows the reset
+  write at once, so it reaches the core within microseconds of the
+  release, and the SDRAM model checks every memory cycle.
+- Flops with an asynchronous reset start at 0 in a two-state simulator
+  and see no reset edge before their clock runs, so the SDRAM pins are
+  checked for DESELECT only at ``sd_clk`` edges and the USB strobes from
+  the third ``usb_clk`` edge.
+- The trace is enabled with CONTROL bit 1. Triggers and readout are not
+  exercised at the top level.
+- The SDRAM model does not check slot bounds, because the slot layout is
+  not part of the interface specification.
+- Bus contention on ``sd_dq`` and ``usb_data`` cannot be seen in a
+  two-state simulator. The models check the strobes that would cause it.
