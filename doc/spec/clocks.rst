@@ -121,9 +121,9 @@ few cycles of its own clock and lasts at least 107 ns (16 cycles at
 150 MHz). A domain whose clock is stopped stays in reset until its clock
 returns, because release needs the clock.
 
-The register file delays the SOFT_RESET pulses by a fixed number of
-core cycles after the write, so the reply to the write leaves the host
-bridge before a USB reset.
+The register file sends the SOFT_RESET pulses 256 core cycles after the
+write, so the reply to the write leaves the host bridge before a USB
+reset.
 
 Clock crossings
 ---------------
@@ -186,6 +186,42 @@ clk_link_e          clk_link_e  clk_link    gearbox words                       
 The SDRAM read data is captured in the input registers on clk_mem. Its
 timing is an I/O budget of the speed bridge, not a clock crossing.
 
+The two link FIFOs carry one packet between them, the words in one and
+its end mark in the other. The mark is written two core cycles (36 ns)
+after the last word, and both FIFOs cross their pointers with the same
+synchronizer depth, so the mark can never be seen on clk_link before the
+last word, whose pointer uncertainty is one clk_link cycle (6.7 ns).
+
 Each async_fifo closes both ports at once when either side enters reset
 and re-opens them only after a flush handshake has shown both pointers
 cleared, so a reset of one domain never lets stale words through.
+
+Reset of one domain
+-------------------
+
+Each domain can be reset alone, and no port accepts a transfer while the
+logic behind it is in reset. The effect on the frame in flight is given
+in the unit specifications and summarized here.
+
+=========  =====================================================================================
+domain     effect of its reset alone
+=========  =====================================================================================
+clk_osc    Only the board reset reaches it. It restarts power-on, the gearbox start and the
+           source watchdog, and every other domain is reset with it.
+clk_vid    Capture returns to idle and its settings copy becomes stale. The vid-mem crossings
+           flush, the slot being written is freed and that frame is lost (frame handoff
+           specification, section Resets and flush order).
+clk_mem    The slot table is cleared and both crossing groups flush. Capture aborts its frame,
+           the core gets abort, and committed frames are lost. The commit count survives.
+clk_core   The readout port returns to idle and a slot being read goes back to committed, so
+           the frame is read again whole. The link FIFO flushes, and a packet in flight on the
+           link is closed with an inverted CRC. The host bridge restarts its parser and a
+           command in progress gets no reply. Trace capture returns to idle. The register file
+           keeps its contents.
+clk_link   The link FIFO flushes (the core sees lf_full until the flush ends), a packet in
+           flight is closed with an inverted CRC, and at least 64 idle words follow before
+           the next packet. The gearboxes keep running.
+clk_usb    The USB pins go idle, the partial byte stream is lost and both host FIFOs flush.
+           The parser drops a partial frame at the next gap mark.
+=========  =====================================================================================
+
