@@ -8,9 +8,6 @@ module enc_quant (
   input  logic [9:0]        x,           // original, held over stages 0 and 1
   input  logic [9:0]        pred,        // held over stages 0 to 2
   input  logic [3:0]        ql,          // valid from stage 1
-  input  logic [10:0]       unit,        // 1 << ql
-  input  logic [10:0]       half,        // unit >> 1
-  input  logic [10:0]       low_mask,    // unit - 1
   output logic [10:0]       step_back,   // |q| << ql, held from stage 1
   output logic              neg,         // q < 0, held from stage 0
   output logic [9:0]        r_reg,
@@ -36,10 +33,14 @@ module enc_quant (
   end
 
   // STAGE 1, ROUNDING
+  logic [10:0] half;
+  logic [10:0] low_mask;
   logic [10:0] rounded;
   logic        overflow;
 
   always_comb begin
+    low_mask = (11'd1 << ql) - 11'd1;
+    half     = (11'd1 << ql) >> 1;
     rounded  = {1'b0, mag} + half;
     // Only a positive residual can round up to 2^(10-ql), one past the largest
     // code, so bit 10 of the rounded magnitude is the whole clamp test.
@@ -52,7 +53,7 @@ module enc_quant (
       mpp_back  <= '0;
       r_mpp     <= '0;
     end else if (stage1) begin
-      step_back <= overflow ? 11'd1024 - unit : rounded & ~low_mask;
+      step_back <= overflow ? 11'd1024 - (11'd1 << ql) : rounded & ~low_mask;
       mpp_back  <= {~x[9], x[8:0]} & ~low_mask[9:0];
       r_mpp     <= (x & ~low_mask[9:0]) | half[9:0];
     end
@@ -65,7 +66,7 @@ module enc_quant (
   logic signed [11:0] sum;
 
   always_comb begin
-    less_one = neg ? step_back - unit : step_back;
+    less_one = neg ? step_back - (11'd1 << ql) : step_back;
     width = 4'd0;
     for (int b = 0; b < 11; b++)
       if (less_one[b]) width = 4'(b + 1);

@@ -21,7 +21,6 @@ module enc_rate
   input  logic               draining,      // group index >= X
   input  logic [7:0]         bits,          // coded size, valid at finish
   output logic [3:0]         qp,            // valid after choose
-  output logic [3:0]         qp_next,       // combinational at choose
   output logic               stuff,         // combinational at finish
   output logic signed [13:0] fullness       // F after the finished group
 );
@@ -148,20 +147,17 @@ module enc_rate
       qp_rc = qp_sum[3:0];
   end
 
-  always_comb begin
-    if (first ? guard_start < 0 : guard)
-      qp_next = 4'd15;
-    else if (flat && (first || !top_range) && qp_rc > set.flat_qp)
-      qp_next = set.flat_qp;
-    else
-      qp_next = qp_rc;
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       qp <= '0;
-    else if (choose)
-      qp <= qp_next;
+    else if (choose) begin
+      if (first ? guard_start < 0 : guard)
+        qp <= 4'd15;
+      else if (flat && (first || !top_range) && qp_rc > set.flat_qp)
+        qp <= set.flat_qp;
+      else
+        qp <= qp_rc;
+    end
   end
 
 endmodule

@@ -412,7 +412,6 @@ module slice_encoder
 
   // RATE CONTROL
   logic [3:0]         qp;
-  logic [3:0]         qp_next;
   logic               stuff;
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [13:0] fullness;            // read only by the unit testbench
@@ -440,7 +439,6 @@ module slice_encoder
     .draining    (meta.draining),
     .bits        (bits),
     .qp          (qp),
-    .qp_next     (qp_next),
     .stuff       (stuff),
     .fullness    (fullness)
   );
@@ -454,9 +452,6 @@ module slice_encoder
 
   // QUANTIZERS, PHASES 3 TO 5
   logic [3:0]                  ql_luma_now, ql_chroma_now;
-  logic [1:0][10:0]            unit_now;         // 1 << ql, chroma and luma
-  logic [1:0][10:0]            half_now;
-  logic [1:0][10:0]            mask_now;
   logic [3:0][3:0]             ql;
   logic [3:0][2:0][10:0]       step_back;
   logic [3:0][2:0]             negative;
@@ -465,28 +460,11 @@ module slice_encoder
   logic [3:0][2:0][9:0]        mpp_back;
   logic [3:0][2:0][9:0]        r_mpp;
 
-  // The shifts are registered with QP, so the quantizer starts from flops.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ql_luma_now   <= '0;
-      ql_chroma_now <= '0;
-      unit_now      <= '0;
-      half_now      <= '0;
-      mask_now      <= '0;
-    end else if (choose) begin
-      ql_luma_now   <= ql_luma(qp_next);
-      ql_chroma_now <= ql_chroma(qp_next);
-      unit_now[1]   <= 11'd1 << ql_luma(qp_next);
-      unit_now[0]   <= 11'd1 << ql_chroma(qp_next);
-      half_now[1]   <= (11'd1 << ql_luma(qp_next)) >> 1;
-      half_now[0]   <= (11'd1 << ql_chroma(qp_next)) >> 1;
-      mask_now[1]   <= (11'd1 << ql_luma(qp_next)) - 11'd1;
-      mask_now[0]   <= (11'd1 << ql_chroma(qp_next)) - 11'd1;
-    end
-  end
-
-  always_comb
+  always_comb begin
+    ql_luma_now   = ql_luma(qp);
+    ql_chroma_now = ql_chroma(qp);
     for (int c = 0; c < 4; c++) ql[c] = is_luma(c) ? ql_luma_now : ql_chroma_now;
+  end
 
   for (genvar c = 0; c < 4; c++) begin : g_comp
     for (genvar i = 0; i < 3; i++) begin : g_sample
@@ -499,9 +477,6 @@ module slice_encoder
         .x         (x[c][i]),
         .pred      (pred[c][i]),
         .ql        (ql[c]),
-        .unit      (unit_now[is_luma(c)]),
-        .half      (half_now[is_luma(c)]),
-        .low_mask  (mask_now[is_luma(c)]),
         .step_back (step_back[c][i]),
         .neg       (negative[c][i]),
         .r_reg     (r_reg[c][i]),
