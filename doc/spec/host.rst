@@ -139,7 +139,9 @@ reset           effect
                 refuse transfers until the flush handshake ends; the parser keeps
                 its state and drops a partial frame at the first gap mark
 ``rst_core_n``  parser, bus master and reply builder restart, both FIFOs flush;
-                a command in progress gets no reply
+                a command in progress gets no reply, and a reply still in the
+                reply FIFO can be cut, so the host finds the next reply by its
+                sync and CRC
 ``rst_por_n``   register file to its power-on values, power-on set published
 ==============  =================================================================
 
@@ -166,7 +168,9 @@ bus contention, strobes in reset and reads from an undriven bus. It
 covers single reads and writes, 256 back-to-back commands with every tag
 value, a bad CRC, resynchronisation inside a refused frame, a command cut
 in its payload followed by a new command after the gap, a short pause
-that keeps a command whole, an unmapped address and a USB soft reset.
+that keeps a command whole, an unmapped address, a USB soft reset, and
+a core reset and a USB reset in the middle of a burst of commands, with
+a command sent in the first cycle after the core reset.
 A second testbench drives the register file on the bus with 411 commits
 checked against a reference of the legal settings, and the collision
 rules for FAULT_STICKY, FAULT_COUNT, SETTINGS_COMMIT and SOFT_RESET.

@@ -159,8 +159,11 @@ module tb_host;
     logic [7:0]  status;
     logic [7:0]  tag;
     logic [31:0] data;
-    bit          good;
   } reply_t;
+
+  // A host finds replies by their sync and CRC. Bytes skipped on the way are
+  // counted, and only the reset cases allow any.
+  int skipped_bytes = 0;
 
   task automatic get_replies(input int count, input int limit_cycles, output reply_t replies[$]);
     int waited = 0;
@@ -172,12 +175,17 @@ module tb_host;
     while (from_fpga.size() >= 9 && replies.size() < count) begin
       bytes_t b;
       reply_t r;
-      for (int i = 0; i < 9; i++) b.push_back(from_fpga.pop_front());
+      for (int i = 0; i < 9; i++) b.push_back(from_fpga[i]);
+      if ($test$plusargs("dump_replies")) $display("reply %p", b);
+      if (b[0] != 8'h5A || b[1] != 8'd6 || b[8] != crc8(b, 1, 7)) begin
+        void'(from_fpga.pop_front());
+        skipped_bytes++;
+        continue;
+      end
+      for (int i = 0; i < 9; i++) void'(from_fpga.pop_front());
       r.status = b[2];
       r.tag    = b[3] ^ (break_tag ? 8'h01 : 8'h00);
       r.data   = {b[4], b[5], b[6], b[7]};
-      if ($test$plusargs("dump_replies")) $display("reply %p", b);
-      r.good   = b[0] == 8'h5A && b[1] == 8'd6 && b[8] == crc8(b, 1, 7);
       replies.push_back(r);
     end
   endtask
@@ -189,17 +197,18 @@ module tb_host;
   int failures = 0;
 
   task automatic result(input string name, input bit pass, input string why);
-    if (pass && bus_errors == 0) $display("RESULT PASS %s", name);
+    if (pass && bus_errors == 0 && skipped_bytes == 0) $display("RESULT PASS %s", name);
     else begin
-      $display("RESULT FAIL %s %s", name, bus_errors != 0 ? bus_note : why);
+      $display("RESULT FAIL %s %s", name, bus_errors != 0 ? bus_note :
+               why != "" ? why : $sformatf("%0d reply bytes outside a reply", skipped_bytes));
       failures++;
       bus_errors = 0;
     end
+    skipped_bytes = 0;
   endtask
 
   function automatic string check_reply(input reply_t r, input logic [7:0] tag,
                                         input logic [7:0] status, input logic [31:0] data);
-    if (!r.good) return "reply framing or CRC";
     if (r.tag != tag) return $sformatf("tag %h, expected %h", r.tag, tag);
     if (r.status != status) return $sformatf("status %h, expected %h", r.status, status);
     if (r.data != data) return $sformatf("data %h, expected %h", r.data, data);
@@ -363,6 +372,63 @@ module tb_host;
       if (why == "") host_read(16'h0000, value, why);
       if (why == "" && value != 32'h5342_4453) why = $sformatf("ID %h after the reset", value);
       result("host_usb_soft_reset", why == "", why);
+    end
+
+    // core reset in the middle of a burst: replies stay whole and in order, and a
+    // command sent in the first cycle after the reset runs
+    begin
+      bytes_t burst;
+      int last_tag = -1;
+      for (int t = 0; t < 40; t++) begin
+        bytes_t c;
+        c = read_command(8'(t), 16'h0004);
+        foreach (c[i]) burst.push_back(c[i]);
+      end
+      send(burst);
+      repeat (150) @(posedge clk_core);
+      @(negedge clk_core);
+      rst_core_n = 1'b0;
+      repeat (16) @(posedge clk_core);
+      @(negedge clk_core);
+      rst_core_n = 1'b1;
+      send(read_command(8'hC0, 16'h0000));
+      get_replies(41, 20000, replies);
+      why = replies.size() > 1 ? "" : $sformatf("%0d replies", replies.size());
+      foreach (replies[r]) if (why == "") begin
+        if (r == replies.size() - 1)
+          why = check_reply(replies[r], 8'hC0, 8'h00, 32'h5342_4453);
+        else begin
+          why = check_reply(replies[r], replies[r].tag, 8'h00, 32'h0001_0000);
+          if (why == "" && int'(replies[r].tag) <= last_tag) why = "replies out of order";
+          last_tag = replies[r].tag;
+        end
+      end
+      // a reply cut by the reply FIFO flush is allowed here
+      from_fpga.delete();
+      skipped_bytes = 0;
+      result("host_core_reset_mid_burst", why == "", why);
+    end
+
+    // USB reset in the middle of a burst: the port answers again after the gap
+    begin
+      bytes_t burst;
+      for (int t = 0; t < 40; t++) begin
+        bytes_t c;
+        c = write_command(8'(t), 16'h0014, 32'd2 * t + 2);
+        foreach (c[i]) burst.push_back(c[i]);
+      end
+      send(burst);
+      repeat (120) @(posedge clk_usb);
+      usb_hold = 1'b1;
+      repeat (16) @(posedge clk_usb);
+      usb_hold = 1'b0;
+      to_fpga.delete();
+      quiet_cycles(4200);
+      from_fpga.delete();
+      send(read_command(8'hD0, 16'h0000));
+      get_replies(1, 3000, replies);
+      why = replies.size() == 1 ? check_reply(replies[0], 8'hD0, 8'h00, 32'h5342_4453) : "no reply";
+      result("host_usb_reset_mid_burst", why == "", why);
     end
 
     if (failures != 0) $fatal(1, "%0d host cases failed", failures);
