@@ -13,6 +13,7 @@ model: murphi-tools
 	@fail=0; \
 	$(MURPHI_CHECK) murphi:messages $(MURPHI_DIR)/handoff_messages.m $(MURPHI_BUILD) pass || fail=1; \
 	$(MURPHI_CHECK) murphi:cadence $(MURPHI_DIR)/handoff_cadence.m $(MURPHI_BUILD) pass || fail=1; \
+	$(MURPHI_CHECK) murphi:group $(MURPHI_DIR)/handoff_group.m $(MURPHI_BUILD) pass || fail=1; \
 	$(MURPHI_CHECK) murphi:messages:planted-readout $(MURPHI_DIR)/handoff_messages.m $(MURPHI_BUILD) \
 	  'invariant "no capture during readout" failed' '/^ *& no_readout()$$/d' || fail=1; \
 	$(MURPHI_CHECK) murphi:messages:planted-offer $(MURPHI_DIR)/handoff_messages.m $(MURPHI_BUILD) \
@@ -25,4 +26,18 @@ model: murphi-tools
 	$(MURPHI_CHECK) murphi:cadence:planted-abort-restart $(MURPHI_DIR)/handoff_cadence.m $(MURPHI_BUILD) \
 	  'eligible frame start without a grant' \
 	  '/^rule "source fault"/,/^end;/s/^  free_writing();$$/  free_writing();\n  cadence := 0;/' || fail=1; \
+	$(MURPHI_CHECK) murphi:group:planted-peer-up $(MURPHI_DIR)/handoff_group.m $(MURPHI_BUILD) \
+	  'transfer into an end in reset' \
+	  '/^procedure group_down/,/^end;/s/side\[e\].peer_up := false;/side[e].peer_up := true;/' || fail=1; \
+	$(MURPHI_CHECK) murphi:group:planted-no-abort $(MURPHI_DIR)/handoff_group.m $(MURPHI_BUILD) \
+	  'open end holds no frame from before a reset' 's/ \& !side\[e\].busy$$//' || fail=1; \
+	$(MURPHI_CHECK) murphi:group:planted-ends-apart $(MURPHI_DIR)/handoff_group.m $(MURPHI_BUILD) \
+	  'message from before a reset' \
+	  '/^procedure group_down/,/^end;/{s/^    transfer\[e\].stage := EMPTY;$$/    if transfer[e].stage = AT_SOURCE then transfer[e].stage := EMPTY; endif;/;/undefine transfer\[e\].epoch;/d}' || fail=1; \
 	exit $$fail
+
+# Messages model with a capture FIFO of 3 entries, about three minutes, outside CI
+.PHONY: model-deep
+model-deep: murphi-tools
+	@MURPHI_TIME_LIMIT=1800 $(MURPHI_CHECK) murphi:messages:fifo3 $(MURPHI_DIR)/handoff_messages.m $(MURPHI_BUILD) \
+	  pass 's/^  CAP_DEPTH: 2; /  CAP_DEPTH: 3; /'

@@ -323,7 +323,7 @@ mem reset during capture or readout            Both groups flush, capture aborts
 Models
 ------
 
-``make model`` checks two Murphi models in ``formal/murphi`` with rumur.
+``make model`` checks three Murphi models in ``formal/murphi`` with rumur.
 Each model is compiled with ``cc -O2 -mcx16`` and must finish within five
 minutes. Each planted bug is a sed edit of a model that must make the
 checker stop on a named property.
@@ -361,6 +361,17 @@ at the first frame start at which the cadence rule allows it (as long as
 no marker was lost), no capture during readout, and that a commit stays
 possible.
 
+The group model (``handoff_group.m``) holds the two ends of one crossing
+group at flop level: both domain resets, grp_rst_n as each end sees it,
+the up flops, the synchronized peer up, one transfer each way and a frame
+in flight behind each end. Domain resets are asserted and released in any
+order and every synchronizer takes any number of steps. It checks that no
+transfer reaches an end in reset, that no message from before a reset is
+taken after it, that an end never opens with a frame from before a reset,
+and that the group reopens once resets stop. It assumes the far side
+aborts before its grp_rst_n is released, which holds because reset_sync
+keeps it low for two cycles and the abort takes one.
+
 Results of ``make model`` on the 15-thread development machine, shared
 with other jobs, 3.5 minutes in all:
 
@@ -369,10 +380,13 @@ run                                     states      rules       time
 ======================================  ==========  ==========  ======
 messages                                5,626,000   39,343,652  87 s
 cadence                                 3,096       18,032      0 s
+group                                   248         892         0 s
 ======================================  ==========  ==========  ======
 
 Most of the messages run is the liveness pass, which rumur runs after the
-state search.
+state search. ``make model-deep`` runs the messages model with a capture
+FIFO of 3 entries, outside CI. It passed with 9,140,144 states and
+64,516,684 rules in 159 s.
 
 Planted bugs, each caught:
 
@@ -380,10 +394,13 @@ Planted bugs, each caught:
 model and bug                        edit                                       stops on
 ===================================  =========================================  ===========================================
 messages, readout-done dropped       grant ignores a READING slot               no capture during readout, at once
-messages, offer kept over a flush    core flush leaves offered set              liveness, no frame can be delivered, 89 s
+messages, offer kept over a reset    core group reset leaves offered set        liveness, no frame can be delivered, 89 s
 cadence, readout-done dropped        grant ignores a READING slot               no capture during readout
 cadence, counter in the vid domain   a vid reset sets cadence to 3              grant less than three frame starts
 cadence, abort restarts the count    an abort clears cadence                    eligible frame start without a grant
+group, peer up resets to 1           peer up synchronizer resets to 1           transfer into an end in reset
+group, no abort before release       release does not wait for the abort        open end holds a frame from before a reset
+group, ends reset apart              a reset clears only the source stage       message from before a reset
 ===================================  =========================================  ===========================================
 
 Counterexamples
@@ -413,9 +430,10 @@ What the models leave out
 
 - Pixel values, the DMA packing, SDRAM timing and refresh. A frame is two
   data words.
-- The up exchange of a crossing group at flop level. The models close a
-  group at once on a reset, let the far side abort while it is closed,
-  and reopen it when both sides have done so.
+- Flop-level crossings in the messages model. It closes a group at once
+  on a reset, lets the far side abort while it is closed, and reopens it
+  when both sides have done so, which the group model shows for one group
+  on its own.
 - Real time. Any message can be delayed for any number of steps, so the
   blanking margin for the ANSWER and the spacing of frame_done pulses are
   taken from the figures above, not checked.

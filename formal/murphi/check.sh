@@ -4,7 +4,7 @@ name=$1
 model=$2
 build=$3
 expect=$4
-planted=${5:-}
+edit=${5:-}
 limit=${MURPHI_TIME_LIMIT:-300}
 
 stem=${name//:/_}
@@ -12,11 +12,11 @@ mkdir -p "$build"
 source_file=$build/$stem.m
 cp "$model" "$source_file"
 
-# PLANT THE BUG
-if [ -n "$planted" ]; then
-  sed -i -e "$planted" "$source_file"
+# EDIT THE MODEL
+if [ -n "$edit" ]; then
+  sed -i -e "$edit" "$source_file"
   if cmp -s "$model" "$source_file"; then
-    echo "RESULT FAIL $name planted bug did not change the model"
+    echo "RESULT FAIL $name edit did not change the model"
     exit 1
   fi
 fi
