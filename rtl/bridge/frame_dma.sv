@@ -4,8 +4,9 @@ module frame_dma
   import bridge_pkg::*;
 (
   input  logic                clk,
-  input  logic                rst_write_n,     // vid crossing group
-  input  logic                rst_read_n,      // core crossing group
+  input  logic                rst_n,
+  input  logic                write_flush,     // vid crossing group in reset
+  input  logic                read_flush,      // core crossing group in reset
   input  logic                mem_ready,
 
   // CAPTURE FIFO READ PORT
@@ -117,7 +118,7 @@ module frame_dma
   end
 
   serial_multiplier #(.A_BITS(9), .B_BITS(12)) u_write_size (
-    .clk (clk), .rst_n (rst_write_n), .start (head_desc && mem_ready),
+    .clk (clk), .rst_n (rst_n), .start (head_desc && mem_ready && !write_flush),
     .a (segment_of(head.data[47:36])), .b (head.data[35:24]),
     .product (slice_words), .busy (write_sizing)
   );
@@ -126,8 +127,8 @@ module frame_dma
   assign marker_ok = slot_owned && marker_tag == frame_tag && !clamped && !write_sizing &&
                      write_count == head.data[23:0] && write_count == {1'b0, slice_words, 2'b00};
 
-  always_ff @(posedge clk or negedge rst_write_n) begin
-    if (!rst_write_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       queue         <= '0;
       queue_count   <= '0;
       in_frame      <= 1'b0;
@@ -137,6 +138,9 @@ module frame_dma
       write_word    <= '0;
       write_count   <= '0;
       frame_desc    <= '0;
+    end else if (write_flush) begin
+      queue_count <= '0;
+      in_frame    <= 1'b0;
     end else begin
       // queue
       if (queue_grant)
@@ -192,7 +196,7 @@ module frame_dma
   logic [3:0]                     slice_done;
 
   serial_multiplier #(.A_BITS(9), .B_BITS(12)) u_read_size (
-    .clk (clk), .rst_n (rst_read_n), .start (read_start && mem_ready),
+    .clk (clk), .rst_n (rst_n), .start (read_start && mem_ready && !read_flush),
     .a (segment_of(read_frame_width)), .b (read_frame_height),
     .product (read_words), .busy (read_sizing)
   );
@@ -250,8 +254,8 @@ module frame_dma
     end
   end
 
-  always_ff @(posedge clk or negedge rst_read_n) begin
-    if (!rst_read_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       reading        <= 1'b0;
       read_done      <= 1'b0;
       read_slot_held <= 1'b0;
@@ -268,6 +272,9 @@ module frame_dma
       offset         <= '0;
       pixel_x        <= '0;
       pixel_y        <= '0;
+    end else if (read_flush) begin
+      reading   <= 1'b0;
+      read_done <= 1'b0;
     end else begin
       read_done <= 1'b0;
 

@@ -102,10 +102,11 @@ module slot_ctrl
   wire event_busy      = take_vid_flush || take_core_flush || take_abort || take_ack ||
                          take_read_done || take_done;
 
-  assign marker_take = marker_valid && !event_busy;
+  // Nothing is sent into a group that is still in reset
+  assign marker_take = marker_valid && !event_busy && !vid_flush;
 
-  wire take_offer = !event_busy && !marker_take && is_writing == '0 && is_reading == '0 &&
-                    is_committed[offer_slot] && !offered;
+  wire take_offer = !event_busy && !marker_take && !core_flush && is_writing == '0 &&
+                    is_reading == '0 && is_committed[offer_slot] && !offered;
 
   // GRANT AND COMMIT RULES
   wire [1:0] cadence_next = cadence == 2'd3 ? 2'd3 : cadence + 2'd1;

@@ -57,10 +57,17 @@ module speed_bridge
   /* verilator lint_off PINCONNECTEMPTY */
 
   // CROSSING GROUP RESETS
-  // Both ends of the vid-mem and mem-core groups are reset together, so no
-  // message sent before a reset of either side is delivered after it.
+  // Both ends of the vid-mem and mem-core crossings are reset together, so no
+  // message sent before a reset of either side is delivered after it. The
+  // logic behind the mem and core ends sees the group reset only through a
+  // synchronizer and clears on the clock, so a peer reset never lands in the
+  // middle of an SDRAM command.
   logic capture_hold;
+  // The group resets are also sampled as data, on purpose
+  /* verilator lint_off SYNCASYNCNET */
   logic rst_cap_n, rst_vgroup_n, rst_cgroup_mem_n, rst_cgroup_core_n;
+  /* verilator lint_on SYNCASYNCNET */
+  logic vgroup_live, cgroup_live_mem, cgroup_live_core;
 
   wire vgroup_arst_n = rst_vid_n && rst_mem_n && !capture_hold;
   wire cgroup_arst_n = rst_mem_n && rst_core_n;
@@ -69,6 +76,10 @@ module speed_bridge
   reset_sync u_rst_vgroup   (.clk(clk_mem),  .arst_n(vgroup_arst_n), .rst_n(rst_vgroup_n));
   reset_sync u_rst_cgroup_m (.clk(clk_mem),  .arst_n(cgroup_arst_n), .rst_n(rst_cgroup_mem_n));
   reset_sync u_rst_cgroup_c (.clk(clk_core), .arst_n(cgroup_arst_n), .rst_n(rst_cgroup_core_n));
+
+  sync_bit u_vgroup_live (.clk(clk_mem),  .rst_n(rst_mem_n),  .d(rst_vgroup_n),      .q(vgroup_live));
+  sync_bit u_cgroup_mem  (.clk(clk_mem),  .rst_n(rst_mem_n),  .d(rst_cgroup_mem_n),  .q(cgroup_live_mem));
+  sync_bit u_cgroup_core (.clk(clk_core), .rst_n(rst_core_n), .d(rst_cgroup_core_n), .q(cgroup_live_core));
 
   // SOURCE WATCHDOG
   logic [31:0] window_osc;
@@ -245,8 +256,9 @@ module speed_bridge
 
   frame_dma u_dma (
     .clk            (clk_mem),
-    .rst_write_n    (rst_vgroup_n),
-    .rst_read_n     (rst_cgroup_mem_n),
+    .rst_n          (rst_mem_n),
+    .write_flush    (!vgroup_live),
+    .read_flush     (!cgroup_live_mem),
     .mem_ready      (mem_ready),
     .cf_valid       (!cf_empty),
     .cf_data        (cf_rd_data),
@@ -284,8 +296,8 @@ module speed_bridge
     .clk              (clk_mem),
     .rst_n            (rst_mem_n),
     .mem_ready        (mem_ready),
-    .vid_flush        (!rst_vgroup_n),
-    .core_flush       (!rst_cgroup_mem_n),
+    .vid_flush        (!vgroup_live),
+    .core_flush       (!cgroup_live_mem),
     .marker_valid     (marker_valid),
     .marker_eof       (marker_eof),
     .marker_tag       (marker_tag),
@@ -354,7 +366,7 @@ module speed_bridge
   readout_port u_port (
     .clk        (clk_core),
     .rst_n      (rst_core_n),
-    .flush      (!rst_cgroup_core_n),
+    .flush      (!cgroup_live_core),
     .ready      (ready_core),
     .ready_desc (ready_desc_core),
     .desc_req   (desc_req),
