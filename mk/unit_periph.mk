@@ -44,17 +44,26 @@ $(eval $(call periph_tb,host,tb_host,$(PERIPH_LIB) $(PERIPH_HOST) $(PERIPH_TRACE
 $(eval $(call periph_tb,reg,tb_reg_file,$(PERIPH_HOST) $(PERIPH_TRACE) tb/unit/host/tb_reg_file.sv))
 $(eval $(call periph_tb,trace,tb_trace,$(PERIPH_TRACE) tb/unit/trace/tb_trace.sv))
 
+# Run one testbench: name, binary, number of cases it must report.
+define periph_run
+	@$(2) > $(PERIPH_DIR)/$(1)/run.log 2>&1; status=$$?; \
+	grep '^RESULT' $(PERIPH_DIR)/$(1)/run.log; \
+	count=$$(grep -c '^RESULT' $(PERIPH_DIR)/$(1)/run.log); \
+	if [ $$count -ne $(3) ]; then echo "RESULT FAIL periph_$(1)_cases $$count results, $(3) expected"; status=1; fi; \
+	exit $$status
+endef
+
 periph-link: $(PERIPH_DIR)/link/Vtb_link
-	@$< | grep '^RESULT'; exit $${PIPESTATUS[0]}
+	$(call periph_run,link,$<,8)
 
 periph-host: $(PERIPH_DIR)/host/Vtb_host
-	@$< | grep '^RESULT'; exit $${PIPESTATUS[0]}
+	$(call periph_run,host,$<,11)
 
 periph-reg: $(PERIPH_DIR)/reg/Vtb_reg_file
-	@$< | grep '^RESULT'; exit $${PIPESTATUS[0]}
+	$(call periph_run,reg,$<,11)
 
 periph-trace: $(PERIPH_DIR)/trace/Vtb_trace
-	@$< | grep '^RESULT'; exit $${PIPESTATUS[0]}
+	$(call periph_run,trace,$<,7)
 
 # Each testbench run once with its bad-input switch must report a failing case.
 periph-bad-input: $(PERIPH_DIR)/link/Vtb_link $(PERIPH_DIR)/host/Vtb_host \

@@ -48,7 +48,8 @@ address  name                  access  contents
 
 All registers are cleared by the core reset of the trace unit, except that
 both COUNT registers reset to 1. The unit answers two cycles after the
-request.
+request. While it is in reset it does not answer, and the host bridge
+closes the access as unmapped.
 
 Capture
 -------
