@@ -49,6 +49,7 @@ package tb_pkg;
     int    long_line, long_clocks;
     logic  stuck_vs;
     int    stop_line, stop_clock_index;
+    int    cut_lines;            // the next frame starts after this many active lines, -1 for none
     real   stop_us;
   } video_frame_t;
 

@@ -77,6 +77,7 @@ module video_source (
     frame.long_line = -1; frame.long_clocks = 0;
     frame.stuck_vs = 1'b0;
     frame.stop_line = -1; frame.stop_clock_index = 0; frame.stop_us = 0.0;
+    frame.cut_lines = -1;
     return frame;
   endfunction
 
@@ -134,6 +135,7 @@ module video_source (
     while (frames.size() > 0) begin
       video_frame_t frame;
       int active_lines;
+      int total_lines;
       frame = frames.pop_front();
       if (frame.mhz != 0.0) set_frequency(frame.mhz, frame.ppm);
       if (frame.path != "" && !load(frame.path)) begin
@@ -147,7 +149,12 @@ module video_source (
       end
       frame_index++;
       active_lines = frame.v_active + frame.extra_lines;
-      for (int line = 0; line < frame.v_total + frame.extra_lines; line++) begin
+      total_lines = frame.v_total + frame.extra_lines;
+      if (frame.cut_lines >= 0) begin
+        active_lines = frame.cut_lines;
+        total_lines = frame.v_sync + frame.v_back + frame.cut_lines + 1;
+      end
+      for (int line = 0; line < total_lines; line++) begin
         int active_line;
         int active_clocks;
         logic vs;

@@ -21,7 +21,7 @@ STATUS_READY = (1 << 0) | (1 << 6) | (1 << 7) | (1 << 8)
 
 FRAME_DEFAULTS = {
     "mhz": 0.0, "ppm": 0.0, "extra_lines": 0, "short_line": -1, "short_clocks": 0, "long_line": -1,
-    "long_clocks": 0, "stuck_vs": 0, "stop_line": -1, "stop_clock": 0, "stop_us": 0.0,
+    "long_clocks": 0, "stuck_vs": 0, "stop_line": -1, "stop_clock": 0, "stop_us": 0.0, "cut_lines": -1,
 }
 
 RASTER_DEFAULTS = {"h_total": 0, "h_sync": 8, "h_back": 16, "v_total": 0, "v_sync": 1, "v_back": 3}
@@ -126,7 +126,7 @@ class Scenario:
                 "frame", base + ".sbf", h_total, h_active, raster["h_sync"], raster["h_back"], v_total, height,
                 raster["v_sync"], raster["v_back"], frame["mhz"], frame["ppm"], frame["extra_lines"],
                 frame["short_line"], frame["short_clocks"], frame["long_line"], frame["long_clocks"],
-                frame["stuck_vs"], frame["stop_line"], frame["stop_clock"], frame["stop_us"]]))
+                frame["stuck_vs"], frame["stop_line"], frame["stop_clock"], frame["stop_us"], frame["cut_lines"]]))
 
     def prepare(self):
         with open(self.path) as source:

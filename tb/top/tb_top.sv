@@ -143,6 +143,7 @@ module tb_top;
         if (readout_first < 0.0) readout_first = $realtime;
         readout_last = $realtime;
       end
+      if (status[2] && status[3]) tb_error("tb", $sformatf("STATUS %08h shows capture and readout active together", status));
       #(interval_us * 1.0e6);
     end
   endtask
@@ -280,11 +281,11 @@ module tb_top;
         video_frame_t frame;
         int stuck;
         frame = video.default_frame();
-        void'($sscanf(line, "%s %s %d %d %d %d %d %d %d %d %f %f %d %d %d %d %d %d %d %d %f", word, s0,
+        void'($sscanf(line, "%s %s %d %d %d %d %d %d %d %d %f %f %d %d %d %d %d %d %d %d %f %d", word, s0,
                       frame.h_total, frame.h_active, frame.h_sync, frame.h_back, frame.v_total, frame.v_active,
                       frame.v_sync, frame.v_back, frame.mhz, frame.ppm, frame.extra_lines, frame.short_line,
                       frame.short_clocks, frame.long_line, frame.long_clocks, stuck, frame.stop_line,
-                      frame.stop_clock_index, frame.stop_us));
+                      frame.stop_clock_index, frame.stop_us, frame.cut_lines));
         frame.path = s0;
         frame.stuck_vs = (stuck != 0);
         video.queue_frame(frame);
