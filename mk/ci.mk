@@ -15,3 +15,12 @@ docs-check:
 
 refmodel-check: refmodel
 	@test -x $(BUILD)/model/sbdsc && echo "RESULT PASS refmodel-build" || { echo "RESULT FAIL refmodel-build"; exit 1; }
+
+RTL_FILES := rtl/pkg/dsc_pkg.sv $(filter-out rtl/pkg/dsc_pkg.sv,$(sort $(wildcard rtl/*/*.sv)))
+
+.PHONY: rtl-build-check mutation
+rtl-build-check:
+	verilator --lint-only -Wno-fatal -Wno-lint -Wno-style -DSIMULATION --timing --top-module swingbridge_top $(RTL_FILES)
+
+mutation:
+	python3 tests/mutation/mutate.py run --work $(BUILD)/mutation
