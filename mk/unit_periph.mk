@@ -63,7 +63,7 @@ periph-reg: $(PERIPH_DIR)/reg/Vtb_reg_file
 	$(call periph_run,reg,$<,11)
 
 periph-trace: $(PERIPH_DIR)/trace/Vtb_trace
-	$(call periph_run,trace,$<,7)
+	$(call periph_run,trace,$<,8)
 
 # Each testbench run once with its bad-input switch must report a failing case.
 periph-bad-input: $(PERIPH_DIR)/link/Vtb_link $(PERIPH_DIR)/host/Vtb_host \

@@ -103,6 +103,7 @@ The testbench in ``tb/unit/trace`` drives the probes with the cycle number
 in the low half and its complement in the high half, so every sample
 names its own cycle. It reads back all 10,240 samples after a two-level
 trigger with a pre-trigger depth of 1,000, and checks underfill, a trigger
-at arming, an untorn read across a re-arm, capture gated by the enable
-and the answer latency. Run with ``+break_sample``, the checker expects
+at arming, an untorn read across a re-arm, capture gated by the enable,
+a reset in the middle of a capture with an access in the first cycle
+after it, and the answer latency. Run with ``+break_sample``, the checker expects
 the next cycle and fails.

@@ -195,6 +195,8 @@ module tb_link;
     repeat (40) @(posedge clk_link);
   endtask
 
+  int cut_end;                     // first word after the closing CRC
+
   // Checks the words after the first sync against the sent packet up to the cut,
   // then the two closing words and the idle words after them.
   function automatic string check_cut(input packet_t sent, input int start);
@@ -219,6 +221,7 @@ module tb_link;
     for (int k = 2; k < 6; k++)
       if (stream[i+n+k] != 16'hFFFF && stream[i+n+k] != 16'h0000)
         return $sformatf("word %h after the closing CRC", stream[i+n+k]);
+    cut_end = i + n + 2;
     return "";
   endfunction
 
@@ -317,9 +320,12 @@ module tb_link;
       result("link_overflow_flag", count == 1, $sformatf("%0d fault pulses", count));
     end
 
-    // core reset in the middle of a packet
+    // core reset in the middle of a packet; the next packet is written from the
+    // first cycle after the reset and waits for the flush to end
     mark = stream.size();
     big = make_packet(40, 960);
+    sent.delete();
+    sent.push_back(make_packet(41, 8));
     send_packet(big, 0);
     wait (link_sending);
     repeat (150) @(posedge clk_core);
@@ -327,17 +333,12 @@ module tb_link;
     rst_core_n = 1'b0;
     repeat (10) @(posedge clk_core);
     rst_core_n = 1'b1;
+    send_packet(sent[0], 0);
     wait_link_quiet();
     why = check_cut(big, mark);
     if (why == "") begin
-      // the link carries on with the next packet
-      mark = stream.size();
-      sent.delete();
-      sent.push_back(make_packet(41, 8));
-      send_packet(sent[0], 0);
-      wait_link_quiet();
-      parse_stream(mark);
-      why = compare(sent, 0);
+      parse_stream(cut_end);
+      why = compare(sent, 4);
     end
     result("link_core_reset_cut", why == "", why);
 

@@ -203,6 +203,30 @@ module tb_trace;
     end
     result("trace_enable_gates_capture", why == "", why);
 
+    // reset in the middle of a capture, with an access in the first cycle after it
+    set_level(R_L1, 64'h0000_0000_FFFF_FFFF, 64'h0, 1);
+    arm(arm_cycle);
+    repeat (300) @(negedge clk);
+    rst_n = 1'b0;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    req = 1; we = 0; addr = R_STATUS;
+    @(negedge clk);
+    req = 0;
+    while (!ack) @(negedge clk);
+    value = rdata;
+    read_reg(R_L1 + 4, count);
+    why = (value == 0 && count == 1) ? "" : $sformatf("status %h level 1 count %0d after reset", value, count);
+    if (why == "") begin
+      set_level(R_L1, '0, '0, 1);
+      set_level(R_L2, '0, '0, 1);
+      write_reg(R_PRE, 10);
+      arm(arm_cycle);
+      wait_done();
+      check_samples(arm_cycle, 20, why);
+    end
+    result("trace_reset_mid_capture", why == "", why);
+
     result("trace_ack_latency", slow_acks == 0, $sformatf("%0d answers later than 4 cycles", slow_acks));
 
     if (failures != 0) $fatal(1, "%0d trace cases failed", failures);
