@@ -163,6 +163,7 @@ from its header and checks the CRC, the idle alternation, the idle count
 before each packet and the 0x0000 before each sync. It covers packets of
 several sizes, three full 8 bpp lines back to back against ``lf_full``,
 store-and-forward, a dropped packet, the overflow flag, a core reset and
-a link reset in the middle of a packet (closing words and idle checked)
-and a link reset while the core writes a packet. Run with
+a link reset in the middle of a packet (closing words and idle checked,
+and the next packet written from the first cycle after the reset) and a
+link reset while the core writes a packet. Run with
 ``+break_crc``, the checker reports bad CRCs on good packets.
