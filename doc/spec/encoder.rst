@@ -182,13 +182,21 @@ fails the case with its frame, group and field. Every ``ci_*.case`` runs
 on all four slices, and multi-frame cases run their frames back to back
 on one instance without a reset.
 
+Each case also has a cut run on one slice. The first frame is sent up to
+a pixel in the middle of a group a third of the way down, followed by 300
+enabled clocks without pixels, and its records are not checked. The whole
+case then follows and must match the trace, which shows that ``pix_sof``
+alone restarts the encoder. A cut run fails, for example, when the slice
+line counter is not cleared by ``pix_sof``.
+
 A last case alters the ``bits`` of one group in a copy of a trace, and
 passes only when the testbench fails at exactly that group and field.
 
-=========================  ===================================
+=========================  ============================================
 target                     what it runs
-=========================  ===================================
-``make unit-encoder``      all ci cases, four slices each
+=========================  ============================================
+``make unit-encoder``      all ci cases, four slices and a cut run each
+``make unit-encoder-full`` the same over the full-size cases
 ``make lint-encoder``      ``verilator --lint-only -Wall``
 ``make ooc-encoder``       OOC synthesis and three PnR seeds
-=========================  ===================================
+=========================  ============================================

@@ -46,9 +46,9 @@ def prepare(model, case, work):
     return frames, trace, None
 
 
-def simulate(sim, name, case, slice_index, stall, trace, frames):
+def simulate(sim, name, case, slice_index, stall, trace, frames, cut=0):
     try:
-        result = run([sim, name, str(case), str(slice_index), str(stall), str(trace)]
+        result = run([sim, name, str(case), str(slice_index), str(stall), str(cut), str(trace)]
                      + [str(f) for f in frames])
     except subprocess.TimeoutExpired:
         return f"RESULT FAIL {name} simulation timed out"
@@ -81,6 +81,12 @@ def wrong_trace(sim, work, case, stall, trace, frames):
     return f"RESULT FAIL {name} altered bits of group {group} not caught: {verdict}"
 
 
+def cut_point(frame):
+    """A pixel count that stops a slice a few lines in, in the middle of a group."""
+    width, height = (int(v) for v in frame.read_text().split("\n", 1)[0].split()[1:3])
+    return (width // 4) * max(1, height // 3) + 7
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sim", required=True)
@@ -94,7 +100,7 @@ def main():
 
     failed = False
     checked_wrong = False
-    for case in (pathlib.Path(c) for c in args.cases):
+    for number, case in enumerate(pathlib.Path(c) for c in args.cases):
         work = pathlib.Path(args.work) / case.stem
         frames, trace, error = prepare(args.model, case, work)
         results = []
@@ -104,6 +110,8 @@ def main():
             with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
                 runs = [pool.submit(simulate, args.sim, f"unit-encoder:{case.stem}:s{s}", case, s,
                                     args.stall, trace, frames) for s in range(4)]
+                runs.append(pool.submit(simulate, args.sim, f"unit-encoder:{case.stem}:cut", case,
+                                        number % 4, args.stall, trace, frames, cut_point(frames[0])))
                 results = [r.result() for r in runs]
             if not checked_wrong:
                 results.append(wrong_trace(args.sim, work, case, args.stall, trace, frames))

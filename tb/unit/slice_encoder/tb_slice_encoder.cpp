@@ -144,17 +144,18 @@ int field(const VlWide<7>& word, int lo, int width, bool is_signed = false) {
 }  // namespace
 
 int main(int argc, char** argv) {
-  if (argc < 7) {
-    fprintf(stderr, "usage: %s name case slice stall_permille trace frame.sbf...\n", argv[0]);
+  if (argc < 8) {
+    fprintf(stderr, "usage: %s name case slice stall_permille cut trace frame.sbf...\n", argv[0]);
     return 2;
   }
   name = argv[1];
   Settings s = read_case(argv[2]);
   int slice = std::atoi(argv[3]);
   int stall = std::atoi(argv[4]);
-  std::vector<TraceLine> trace = read_trace(argv[5], slice);
+  long cut = std::atol(argv[5]);             // pixels of a cut frame sent first, 0 for none
+  std::vector<TraceLine> trace = read_trace(argv[6], slice);
   std::vector<Frame> frames;
-  for (int i = 6; i < argc; ++i) frames.push_back(read_frame(argv[i]));
+  for (int i = 7; i < argc; ++i) frames.push_back(read_frame(argv[i]));
   if (trace.empty()) fail("no trace lines for slice " + std::to_string(slice));
 
   int slice_width = s.width / 4;
@@ -174,6 +175,7 @@ int main(int argc, char** argv) {
   long cycles = 0;
   long limit = 0;
   for (const Frame& f : frames) limit += 4L * f.width * f.height + 10000;
+  limit += 4 * cut + 2000;
 
   auto tick = [&]() {
     dut->clk = 0;
@@ -185,8 +187,9 @@ int main(int argc, char** argv) {
   };
 
   // Check the record the encoder presents in this clock, before the edge.
+  bool checking = true;
   auto check = [&]() {
-    if (!(dut->en && dut->grp_valid)) return;
+    if (!(checking && dut->en && dut->grp_valid)) return;
     if (next >= trace.size()) fail("record after the last trace line");
     const TraceLine& t = trace[next];
     const VlWide<7>& g = dut->grp;
@@ -245,6 +248,34 @@ int main(int argc, char** argv) {
   idle(4);
   dut->rst_n = 1;
   idle(24);
+
+  // A frame cut after some pixels, then enabled clocks without pixels as in
+  // the core's drain; its records are not checked. The frames that follow
+  // must code exactly as if the encoder had just left reset.
+  if (cut > 0) {
+    checking = false;
+    const Frame& f = frames.front();
+    for (long n = 0; n < cut; ++n) {
+      int line = int(n / slice_width), col = int(n % slice_width);
+      uint32_t p = f.pixel[size_t(line) * f.width + size_t(slice) * slice_width + col];
+      dut->en = 1;
+      dut->pix_valid = 1;
+      dut->pix_sof = n == 0;
+      dut->pix_sol = col == 0;
+      dut->pix_y = (p >> 10) & 1023;
+      dut->pix_c = p & 1023;
+      tick();
+    }
+    for (int i = 0; i < 300; ++i) {
+      dut->en = 1;
+      dut->pix_valid = 0;
+      dut->pix_sof = 0;
+      dut->pix_sol = 0;
+      tick();
+    }
+    idle(20);
+    checking = true;
+  }
 
   for (const Frame& f : frames) {
     if (f.width != s.width || f.height != s.height) fail("frame size differs from the case");
