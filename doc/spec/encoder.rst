@@ -192,11 +192,11 @@ line counter is not cleared by ``pix_sof``.
 A last case alters the ``bits`` of one group in a copy of a trace, and
 passes only when the testbench fails at exactly that group and field.
 
-=========================  ============================================
-target                     what it runs
-=========================  ============================================
-``make unit-encoder``      all ci cases, four slices and a cut run each
-``make unit-encoder-full`` the same over the full-size cases
-``make lint-encoder``      ``verilator --lint-only -Wall``
-``make ooc-encoder``       OOC synthesis and three PnR seeds
-=========================  ============================================
+============================  ============================================
+target                        what it runs
+============================  ============================================
+``make unit-encoder``         all ci cases, four slices and a cut run each
+``make unit-encoder-full``    the same over the full-size cases
+``make lint-encoder``         ``verilator --lint-only -Wall``
+``make ooc-encoder``          OOC synthesis and three PnR seeds
+============================  ============================================
