@@ -33,3 +33,30 @@ $(UNIT_BRIDGE_SIM): $(UNIT_BRIDGE_RTL) $(UNIT_BRIDGE_TB)
 	  --Mdir $(UNIT_BRIDGE_DIR)/obj --top-module tb_bridge -o Vtb_bridge \
 	  $(UNIT_BRIDGE_RTL) $(UNIT_BRIDGE_TB) > $(UNIT_BRIDGE_DIR)/build.log 2>&1 \
 	  || { tail -20 $(UNIT_BRIDGE_DIR)/build.log; echo "RESULT FAIL bridge_build see $(UNIT_BRIDGE_DIR)/build.log"; exit 1; }
+
+# OUT-OF-CONTEXT PLACEMENT
+# The I/O cells are replaced by fabric registers, since an out-of-context
+# block has no pads.
+OOC_BRIDGE_DIR := $(BUILD)/ooc_bridge
+OOC_BRIDGE_RTL := $(subst rtl/lib/io_cells.sv,runs/ooc-bridge/io_cells_ooc.sv,$(UNIT_BRIDGE_RTL))
+
+.PHONY: ooc-bridge
+
+$(OOC_BRIDGE_DIR)/speed_bridge.json: $(OOC_BRIDGE_RTL)
+	@mkdir -p $(OOC_BRIDGE_DIR)
+	TMPDIR=/tmp yosys -l $(OOC_BRIDGE_DIR)/synth.log -p "read_slang $(OOC_BRIDGE_RTL) --top speed_bridge; \
+	  synth_ecp5 -nowidelut -top speed_bridge -json $@" > /dev/null
+
+$(OOC_BRIDGE_DIR)/pnr.log: $(OOC_BRIDGE_DIR)/speed_bridge.json runs/ooc-bridge/clocks.py
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --seed 1 \
+	  --pre-pack runs/ooc-bridge/clocks.py --json $< --report $(OOC_BRIDGE_DIR)/report.json \
+	  --log $@ > /dev/null 2>&1
+
+ooc-bridge: $(OOC_BRIDGE_DIR)/pnr.log
+	@fail=0; for clock in clk_vid:150 clk_mem:133.33 clk_core:55 clk_osc:25; do \
+	  name=$${clock%%:*}; target=$${clock##*:}; \
+	  f=$$(grep "Max frequency for clock '$$name" $< | tail -1 | sed -n 's/.*: \([0-9.]*\) MHz.*/\1/p'); \
+	  if [ -z "$$f" ]; then echo "RESULT FAIL ooc_bridge:$$name no timing report"; fail=1; \
+	  elif awk "BEGIN{exit !($$f >= $$target)}"; then echo "RESULT PASS ooc_bridge:$$name $$f MHz"; \
+	  else echo "RESULT FAIL ooc_bridge:$$name $$f MHz below $$target"; fail=1; fi; \
+	done; exit $$fail

@@ -58,8 +58,13 @@ module frame_dma
   endfunction
 
   // CAPTURE FIFO HEAD
+  // The block RAM output goes straight to a register, since its clock to
+  // output delay leaves no room for the decode behind it.
   cf_word_t head;
-  assign head = cf_word_t'(cf_data);
+  logic     head_valid;
+  logic     head_used;
+
+  assign cf_pop = cf_valid && (!head_valid || head_used);
 
   // WRITE QUEUE
   // Two entries, so the FIFO pop never waits on a grant in the same cycle.
@@ -89,19 +94,19 @@ module frame_dma
   // The frame ends as soon as its slot stops being WRITING under its tag
   wire slot_owned = in_frame && writing_valid && writing_tag == frame_tag;
 
-  wire       head_data  = cf_valid && head.kind == CF_DATA;
-  wire       head_desc  = cf_valid && head.kind == CF_DESC;
+  wire       head_data  = head_valid && head.kind == CF_DATA;
+  wire       head_desc  = head_valid && head.kind == CF_DESC;
   wire [1:0] head_slice = head.info[1:0];
 
   wire push = mem_ready && head_data && slot_owned && queue_count != 2'd2;
   wire drop = mem_ready && ((head_data && !slot_owned) || head_desc);
 
-  assign marker_valid   = mem_ready && cf_valid && (head.kind == CF_FS || head.kind == CF_EOF) &&
+  assign marker_valid   = mem_ready && head_valid && (head.kind == CF_FS || head.kind == CF_EOF) &&
                           queue_count == '0;
   assign marker_eof     = head.kind == CF_EOF;
   assign marker_tag     = head.info[1:0];
   assign marker_request = head.info[0];
-  assign cf_pop         = push || drop || (marker_valid && marker_take);
+  assign head_used      = push || drop || (marker_valid && marker_take);
 
   // Words past the end of the slot are dropped, so the other slot is never hit
   wire [SLOT_WORD_BITS-1:0] push_word = write_word[head_slice];
@@ -129,6 +134,8 @@ module frame_dma
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      head          <= '0;
+      head_valid    <= 1'b0;
       queue         <= '0;
       queue_count   <= '0;
       in_frame      <= 1'b0;
@@ -139,9 +146,17 @@ module frame_dma
       write_count   <= '0;
       frame_desc    <= '0;
     end else if (write_flush) begin
+      head_valid  <= 1'b0;
       queue_count <= '0;
       in_frame    <= 1'b0;
     end else begin
+      if (cf_pop) begin
+        head       <= cf_word_t'(cf_data);
+        head_valid <= 1'b1;
+      end else if (head_used) begin
+        head_valid <= 1'b0;
+      end
+
       // queue
       if (queue_grant)
         queue[0] <= queue[1];

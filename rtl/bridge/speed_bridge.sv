@@ -139,6 +139,7 @@ module speed_bridge
   logic [1:0]          arm_tag_vid, abort_tag_vid;
   logic [15:0]         arm_number_vid;
   logic                cf_wr, cf_full;
+  logic [9:0]          cf_level;
   logic [CF_WIDTH-1:0] cf_wr_data;
   logic [3:0]          capture_fault;
   logic                capture_armed, capture_active;
@@ -161,6 +162,7 @@ module speed_bridge
     .fifo_wr          (cf_wr),
     .fifo_data        (cf_wr_data),
     .fifo_full        (cf_full),
+    .fifo_level       (cf_level),
     .fault            (capture_fault),
     .armed            (capture_armed),
     .active           (capture_active)
@@ -176,7 +178,7 @@ module speed_bridge
 
   async_fifo #(.WIDTH(CF_WIDTH), .DEPTH(512)) u_capture_fifo (
     .wr_clk (clk_vid), .wr_rst_n (rst_cap_n), .wr_en (cf_wr), .wr_data (cf_wr_data),
-    .wr_full (cf_full), .wr_level (),
+    .wr_full (cf_full), .wr_level (cf_level),
     .rd_clk (clk_mem), .rd_rst_n (rst_vgroup_n), .rd_en (cf_pop), .rd_data (cf_rd_data),
     .rd_empty (cf_empty), .rd_level ()
   );

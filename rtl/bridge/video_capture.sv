@@ -20,6 +20,7 @@ module video_capture
   output logic                fifo_wr,
   output logic [CF_WIDTH-1:0] fifo_data,
   input  logic                fifo_full,
+  input  logic [9:0]          fifo_level,
   output logic [3:0]          fault,          // one-cycle pulses, FAULT_* order
   output logic                armed,
   output logic                active
@@ -65,6 +66,7 @@ module video_capture
   logic [10:0] half_width;                   // clocks per active line
   logic [8:0]  segment_words;                // words per slice line
   logic [10:0] pixel_clock;
+  logic        line_complete;                // pixel_clock has reached half_width
   logic [11:0] line;
   logic        lines_done;
   logic        line_start_seen;
@@ -94,8 +96,8 @@ module video_capture
       if (de_rise && !line_start_seen)                 error[FAULT_ORDER]  = 1'b1;
       if (de_rise && lines_done)                       error[FAULT_COUNT]  = 1'b1;
       if (vs_rise && state == CAPTURE && !lines_done)  error[FAULT_COUNT]  = 1'b1;
-      if (de_run && pixel_clock == half_width)         error[FAULT_LENGTH] = 1'b1;
-      if (de_fall && pixel_clock != half_width)        error[FAULT_LENGTH] = 1'b1;
+      if (de_run && line_complete)                     error[FAULT_LENGTH] = 1'b1;
+      if (de_fall && !line_complete)                   error[FAULT_LENGTH] = 1'b1;
     end
   end
 
@@ -110,7 +112,8 @@ module video_capture
   // The fill is always a multiple of 8 below 64
   assign pack_next  = pack_bits | ({64'd0, pixel_pair} << {pack_fill[5:3], 3'b000});
 
-  wire pixel_in = pad_de && (state == CAPTURE || first_pixel) && error == '0;
+  // A frame with an error is dropped whole, so the packer does not wait for the checks
+  wire pixel_in = pad_de && (state == CAPTURE || first_pixel);
   wire word_out = pixel_in && pack_fill >= 7'd24;
 
   // SLICE OF EACH WORD
@@ -153,9 +156,12 @@ module video_capture
     end
   end
 
-  wire lost_marker = want_write && fifo_full && !want_is_data &&
+  // The FIFO counts as full eight words early, so its flag can be registered
+  logic fifo_blocked;
+
+  wire lost_marker = want_write && fifo_blocked && !want_is_data &&
                      (want_word.kind == CF_EOF || want_word.kind == CF_DESC);
-  wire overflow    = want_write && fifo_full && want_is_data;
+  wire overflow    = want_write && fifo_blocked && want_is_data;
   wire [3:0] frame_fault = error | ((overflow || lost_marker) ? 4'b1 << FAULT_OVERFLOW : 4'b0);
 
   // FRAME CONTROL
@@ -175,11 +181,14 @@ module video_capture
       pack_fill       <= '0;
       fifo_wr         <= 1'b0;
       fifo_data       <= '0;
+      fifo_blocked    <= 1'b1;
+      line_complete   <= 1'b0;
       fault           <= '0;
       abort           <= 1'b0;
       abort_tag       <= '0;
     end else begin
-      fifo_wr <= want_write && !fifo_full;
+      fifo_wr      <= want_write && !fifo_blocked;
+      fifo_blocked <= fifo_full || fifo_level >= 10'd504;
       if (want_write)
         fifo_data <= want_word;
       fault <= '0;
@@ -190,9 +199,11 @@ module video_capture
         line_start_seen <= 1'b1;
       if (de_rise) begin
         pixel_clock     <= 11'd1;
+        line_complete   <= half_width == 11'd1;
         line_start_seen <= 1'b0;
       end else if (de_run) begin
-        pixel_clock <= pixel_clock + 11'd1;
+        pixel_clock   <= pixel_clock + 11'd1;
+        line_complete <= pixel_clock + 11'd1 == half_width;
       end
       if (de_fall && state == CAPTURE) begin
         line <= line + 12'd1;

@@ -33,11 +33,22 @@ module tb_bridge;
     else             clk_vid = 1'b0;
   end
 
-  // clk_sdram leads clk_mem by 2.5 ns
+  // clk_sdram trails clk_mem by +sdram_lag_ps (5 ns by default, the same
+  // edge pairing as 120 degrees with real pad delays)
+  int sdram_lag_ps = 5000;
+
   initial begin
     #1000;
     forever begin
-      clk_sdram = 1; #2500; clk_mem = 1; #1250; clk_sdram = 0; #2500; clk_mem = 0; #1250;
+      clk_mem = 1; #3750; clk_mem = 0; #3750;
+    end
+  end
+
+  initial begin
+    void'($value$plusargs("sdram_lag_ps=%d", sdram_lag_ps));
+    #(1000 + sdram_lag_ps);
+    forever begin
+      clk_sdram = 1; #3750; clk_sdram = 0; #3750;
     end
   end
 

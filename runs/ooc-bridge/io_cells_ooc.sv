@@ -1,0 +1,74 @@
+// Fabric stand-ins for the I/O cells, for out-of-context placement only.
+
+// The I/O cells share one file by project convention.
+/* verilator lint_off DECLFILENAME */
+
+module io_in_reg #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] pad,
+  output logic [WIDTH-1:0] q
+);
+
+  always_ff @(posedge clk) q <= pad;
+
+endmodule
+
+
+module io_out_reg #(
+  parameter int          WIDTH       = 1,
+  parameter logic [63:0] RESET_VALUE = '0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] pad
+);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) pad <= RESET_VALUE[WIDTH-1:0];
+    else        pad <= d;
+  end
+
+endmodule
+
+
+// An out-of-context block has no tristate pads, so DQ is read only here and
+// the output registers are kept for their input paths.
+module io_bidir_reg #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  input  logic             oe,
+  output logic [WIDTH-1:0] q,
+  inout  wire  [WIDTH-1:0] pad
+);
+
+  (* keep *) logic [WIDTH-1:0] out_q;
+  (* keep *) logic             oe_q;
+
+  always_ff @(posedge clk) begin
+    out_q <= d;
+    oe_q  <= oe;
+    q     <= pad;
+  end
+
+endmodule
+
+
+module io_clk_fwd (
+  input  logic clk,
+  input  logic rst_n,
+  output logic pad
+);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) pad <= 1'b0;
+    else        pad <= !pad;
+  end
+
+endmodule
+
+/* verilator lint_on DECLFILENAME */
