@@ -220,10 +220,12 @@ Read capture timing
 ~~~~~~~~~~~~~~~~~~~
 
 The 64-bit read at 133 MHz is captured in the DQ input registers on
-clk_mem, four clk_mem edges after the edge that registers the READ
-(READ_LATENCY = 4). clk_sdram must lag clk_mem by 2.5 ns (+120 degrees).
-The forwarded clock and the command outputs leave through the same kind
-of I/O register, so their output delays largely cancel at the SDRAM.
+clk_mem. The capture edge is READ_LATENCY clk_mem edges after the edge
+that registers the READ in the I/O cell. The forwarded clock and the
+command outputs leave through the same kind of I/O register, so their
+output delays largely cancel at the SDRAM, and the read window at the
+pad moves with the sum ``A = lead of clk_sdram + clock to pad + 2 x board
+flight``.
 
 =========================================  =========  ==========
 item                                       value      source
@@ -237,19 +239,27 @@ board flight, each way                     0.5 ns     assumed
 DQ input setup and hold at the pad         1.0, 0.5   assumed
 =========================================  =========  ==========
 
-With these figures the SDRAM clock edge arrives 7.0 ns after the clk_mem
-edge that launched the command, 0.5 ns before the next clk_mem edge.
+Read data is valid at the pad from ``tAC + A`` after the edge before the
+capture edge until ``tOH + A`` after it. The capture edge therefore works
+for:
 
-- Command setup at the SDRAM: 7.5 - 2.5 - 1.5 = 1.0 ns. Hold: 5.0 - 0.8 = 4.2 ns.
-- Read data at the FPGA pad is valid from 5.4 ns after the capture edge's
-  predecessor to 2.7 ns after the capture edge.
-- Read setup at the capture edge: 7.5 - 5.4 - 1.0 = 1.1 ns. Hold: 2.7 - 0.5 = 2.2 ns.
+- READ_LATENCY = 4: A from -2.2 to 1.1 ns,
+- READ_LATENCY = 5: A from 5.3 to 8.6 ns.
 
-The window at the pad is 4.8 ns wide, so about 1 ns is left on each side
-once the board and the real I/O delays are known. The phase of clk_sdram
-and READ_LATENCY are the two settings that move it. Both must be checked
-against the timing report of the placed design, which the out-of-context
-run does not cover.
+The clock generator sets clk_sdram 270 degrees after clk_mem, a lead of
+1.875 ns. With the assumed 4.0 ns clock to pad, A is 3.1 ns and the window
+at the pad runs from 1.0 to 5.8 ns after a clk_mem edge, which neither
+setting catches. At 120 degrees after clk_mem (a lead of 5.0 ns) A is 0
+and READ_LATENCY = 4 gives:
+
+- read setup 7.5 - 5.4 - 1.0 = 1.1 ns and hold 2.7 - 0.5 = 2.2 ns,
+- command setup at the SDRAM 7.5 - 5.0 - 1.5 = 1.0 ns and hold 5.0 - 0.8 = 4.2 ns.
+
+At 270 degrees the design works when the clock to pad is below 2.0 ns.
+The phase and READ_LATENCY must be settled against the placed design's
+I/O timing, which the out-of-context run does not cover. The window is
+4.8 ns wide at the pad, so about 1 ns is left on each side once it is
+centred.
 
 Frame DMA and readout rate
 --------------------------
@@ -336,9 +346,10 @@ The unit testbench (``make unit-bridge``) drives the video pins with a
 short raster, uses a behavioural SDRAM that checks every command against
 the timing table above and plays the core. Each pixel carries its source
 frame number, so the core side knows which source frame it received and
-checks every pixel, sof and sol. It runs four times: 384x8 and 3840x2,
+checks every pixel, sof and sol. It runs five times: 384x8 and 3840x2,
 each with and without random gaps (SDRAM reads 30 %, core pops 40 % in
-the 384x8 run, SDRAM only in the 3840x2 run).
+the 384x8 run, SDRAM only in the 3840x2 run), and 384x8 with clk_sdram
+270 degrees after clk_mem.
 
 ==============  ===================================================================
 case            pass condition
@@ -358,9 +369,9 @@ no_bad_frame    every delivered frame whole and from a clean source frame, numbe
 sdram_protocol  no timing or initialization error in the SDRAM model, refreshes seen
 ==============  ===================================================================
 
-The testbench forwards clk_sdram 2.5 ns ahead of clk_mem through ideal
-pads, which pairs the clock edges the same way as the +120 degree phase
-with real output delays, so READ_LATENCY = 4 is exercised.
+The testbench pads have no delay. clk_sdram trails clk_mem by 5.0 ns by
+default, which pairs the edges as 120 degrees does with real pads, and by
+5.625 ns in the 270 degree run. READ_LATENCY = 4 holds in both.
 
 The tiny frames are shorter than one frequency window, so the testbench
 does not show that a 297 MHz frame is never committed. At 3840x2160 the
