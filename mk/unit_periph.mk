@@ -10,7 +10,13 @@ PERIPH_TRACE := rtl/trace/trace_capture.sv
 
 .PHONY: unit-periph periph-lint periph-link periph-host periph-reg periph-trace periph-bad-input
 
+PERIPH_BINS := $(PERIPH_DIR)/link/Vtb_link $(PERIPH_DIR)/host/Vtb_host \
+               $(PERIPH_DIR)/reg/Vtb_reg_file $(PERIPH_DIR)/trace/Vtb_trace
+
+# The testbenches build side by side first. A failed build is reported again,
+# with its RESULT line, by the target that runs it.
 unit-periph:
+	@$(MAKE) --no-print-directory -k -j4 $(PERIPH_BINS) > /dev/null 2>&1 || true
 	@fail=0; \
 	for t in periph-lint periph-link periph-host periph-reg periph-trace periph-bad-input; do \
 	  $(MAKE) --no-print-directory $$t || fail=1; \
