@@ -128,7 +128,9 @@ asserts asynchronously, the lane stage can sample a framer output that
 changes in that cycle. Any outcome of that cycle is still a cut packet
 that fails its CRC check and is followed by idle. The top level must not
 assert ``link_gear_rst`` for a link soft reset, or the closing words are
-lost.
+lost, and it must hold ``rst_link_n`` whenever ``link_gear_rst`` is
+asserted, so the framer never runs a packet into a lane stage that has
+just left reset.
 
 Clock crossings
 ---------------
@@ -162,7 +164,8 @@ the stream into idle runs and packets, reads each packet with the length
 from its header and checks the CRC, the idle alternation, the idle count
 before each packet and the 0x0000 before each sync. It covers packets of
 several sizes, three full 8 bpp lines back to back against ``lf_full``,
-store-and-forward, a dropped packet, the overflow flag, a core reset and
+store-and-forward, a dropped packet, the overflow flag, 40 packets of
+random size with random drops and write gaps, a core reset and
 a link reset in the middle of a packet (closing words and idle checked,
 and the next packet written from the first cycle after the reset) and a
 link reset while the core writes a packet. Run with

@@ -368,6 +368,30 @@ module tb_link;
     end
     result("link_link_reset_cut", why == "", why);
 
+    // random sizes, drops and write gaps
+    mark = stream.size();
+    sent.delete();
+    for (int p = 0; p < 40; p++) begin
+      packet_t random_packet;
+      bit drop;
+      random_packet = make_packet(100 + p, 2 * $urandom_range(1, 480));
+      drop = $urandom_range(0, 4) == 0;
+      if (!drop) sent.push_back(random_packet);
+      for (int i = 0; i < random_packet.size(); i++) begin
+        if ($urandom_range(0, 9) == 0) begin
+          put_end();
+          repeat ($urandom_range(1, 20)) @(negedge clk_core);
+        end
+        put_word(random_packet[i], i == 0, i == random_packet.size() - 1,
+                 drop && i == random_packet.size() - 1);
+      end
+      put_end();
+    end
+    wait_link_quiet();
+    parse_stream(mark);
+    why = compare(sent, 4);
+    result("link_random_traffic", why == "", why);
+
     // link reset while the core writes a packet: its tail is dropped, the next packet goes
     mark = stream.size();
     big = make_packet(60, 960);
