@@ -8,7 +8,8 @@ the interface specification (section Output link). It has three parts:
 - the link FIFO, a store-and-forward crossing from ``clk_core`` to
   ``clk_link`` (``link_tx``),
 - the framer, which reads whole packets and sequences sync, header,
-  payload and CRC words (``link_framer``, reset by ``rst_link_n``),
+  payload and CRC words (``link_framer``, reset by ``rst_link_n`` and by
+  the gearbox reset),
 - the lane stage, which computes the CRC, fills idle, closes cut packets
   and drives the five ``io_oddrx2`` gearboxes (``link_lanes``, reset by
   ``link_gear_rst`` only).
@@ -128,9 +129,9 @@ asserts asynchronously, the lane stage can sample a framer output that
 changes in that cycle. Any outcome of that cycle is still a cut packet
 that fails its CRC check and is followed by idle. The top level must not
 assert ``link_gear_rst`` for a link soft reset, or the closing words are
-lost, and it must hold ``rst_link_n`` whenever ``link_gear_rst`` is
-asserted, so the framer never runs a packet into a lane stage that has
-just left reset.
+lost. The gearbox reset, synchronized to ``clk_link``, also resets the
+framer, so a clock restart after a loss of lock never runs a packet into
+a lane stage that has just left reset.
 
 Clock crossings
 ---------------
@@ -142,6 +143,7 @@ from             to               content                         method
 ``clk_core``     ``clk_link``     end marks (drop flag)           ``async_fifo`` 1 x 32
 ``clk_link``     ``clk_core``     link idle                       ``sync_bit`` of a register
 ``clk_link``     ``clk_core``     link sending                    ``sync_bit`` of a register
+``clk_osc``      ``clk_link``     ``link_gear_rst``               ``reset_sync``
 ===============  ===============  ==============================  =========================
 
 Timing

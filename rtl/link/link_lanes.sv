@@ -3,6 +3,7 @@ module link_lanes (
   input  logic        clk_link,
   input  logic        clk_link_e,
   input  logic        link_gear_rst,
+  input  logic        rst_n,          // link_gear_rst synchronized to clk_link
   input  link_defs_pkg::kind_t kind,
   input  logic [15:0] word,
   output logic        idle_out,
@@ -13,15 +14,11 @@ module link_lanes (
 
   import link_defs_pkg::*;
 
-  // RESET
   // This stage runs on the gearbox reset alone. It keeps its state through a link
   // reset, so it can still close a cut packet with two CRC words while the framer
   // is held in reset. The framer outputs change asynchronously when rst_link_n
   // asserts; a sample taken in that cycle can only leave a wrong CRC in a packet
   // that is being cut anyway.
-  logic rst_n;
-
-  reset_sync u_reset (.clk(clk_link), .arst_n(!link_gear_rst), .rst_n(rst_n));
 
   // WORD SELECT
   logic [15:0] out_word;

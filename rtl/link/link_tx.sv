@@ -110,6 +110,15 @@ module link_tx (
   /* verilator lint_on PINCONNECTEMPTY */
 
   // LINK SIDE
+  // The gearbox reset clears the lane stage and the framer, the link reset only
+  // the framer.
+  logic        gear_rst_n;
+  logic        framer_rst_n;
+
+  reset_sync u_gear_reset (.clk(clk_link), .arst_n(!link_gear_rst), .rst_n(gear_rst_n));
+
+  assign framer_rst_n = rst_link_n && gear_rst_n;
+
   kind_t       kind;
   logic [15:0] word;
   logic        idle_out;
@@ -119,7 +128,7 @@ module link_tx (
 
   link_framer u_framer (
     .clk        (clk_link),
-    .rst_n      (rst_link_n),
+    .rst_n      (framer_rst_n),
     .data_word  (data_word),
     .data_empty (data_empty),
     .data_pop   (data_pop),
@@ -138,6 +147,7 @@ module link_tx (
     .clk_link      (clk_link),
     .clk_link_e    (clk_link_e),
     .link_gear_rst (link_gear_rst),
+    .rst_n         (gear_rst_n),
     .kind          (kind),
     .word          (word),
     .idle_out      (idle_out),
