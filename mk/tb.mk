@@ -9,7 +9,7 @@ TB_SELFTEST := $(TB_DIR)/selftest
 TB_SHORT    := $(sort $(wildcard tests/cases/tb/ci_*.txt))
 TB_LONG     := $(sort $(wildcard tests/cases/tb/full_*.txt))
 
-.PHONY: tb-build tb-models tb-short tb-full
+.PHONY: tb-build tb-models tb-short tb-full tb-planted
 
 tb-build: $(TB_BIN)
 
@@ -73,3 +73,16 @@ tb-short: tb-models tb-build refmodel
 
 tb-full: tb-build refmodel
 	@$(TB_RUN) --jobs 2 --wall-limit 36000 $(TB_LONG)
+
+# Faults planted in copies of the RTL, each must make its scenario fail
+TB_PLANT := tb/top/plant_fault.sh
+
+tb-planted: tb-build refmodel
+	@{ \
+	$(TB_PLANT) crc_poly link/link_defs_pkg.sv "32'h04C1_1DB7" "32'h04C1_1DB6" ci_422_8bpp & \
+	$(TB_PLANT) trcd bridge/sdram_ctrl.sv "localparam int T_RCD = 3;" "localparam int T_RCD = 2;" ci_422_8bpp & \
+	$(TB_PLANT) magic core/output_packer.sv "8'hD5" "8'hD4" ci_422_8bpp & \
+	$(TB_PLANT) ql_table pkg/dsc_pkg.sv "4'd4, 4'd5:   return 4'd3;" "4'd4, 4'd5:   return 4'd4;" ci_420_8bpp & \
+	wait; } > $(TB_DIR)/planted.txt
+	@cat $(TB_DIR)/planted.txt
+	@! grep -q '^RESULT FAIL' $(TB_DIR)/planted.txt

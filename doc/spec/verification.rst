@@ -243,6 +243,25 @@ video_source       raster monitor rebuilding the frame        a long line
 scoreboard         packets of a model packet file             a flipped bit, a changed frame number, a missing line
 =================  =========================================  ====================================================
 
+Planted faults
+--------------
+
+``make tb-planted`` copies the RTL, changes one line and runs one
+scenario on the copy, which must fail. It runs outside CI because each
+fault needs its own build.
+
+===========  ===========================================  ================  ===================================
+fault        change                                       scenario          caught by
+===========  ===========================================  ================  ===================================
+crc_poly     link CRC polynomial 0x04C11DB6                ci_422_8bpp       receiver CRC check
+trcd         SDRAM controller tRCD of 2 clocks             ci_422_8bpp       SDRAM model, tRCD 15 ns < 20 ns
+magic        header magic 0xD4                             ci_422_8bpp       receiver header check
+ql_table     luma shift 4 at QP 4 and 5                    ci_420_8bpp       scoreboard, first payload word
+===========  ===========================================  ================  ===================================
+
+A luma shift changed at QP 0 and 1 instead was not caught by
+ci_420_8bpp, because no group of that frame is coded below QP 2.
+
 Limits
 ------
 
