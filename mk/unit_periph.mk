@@ -60,7 +60,7 @@ define periph_run
 endef
 
 periph-link: $(PERIPH_DIR)/link/Vtb_link
-	$(call periph_run,link,$<,9)
+	$(call periph_run,link,$<,10)
 
 periph-host: $(PERIPH_DIR)/host/Vtb_host
 	$(call periph_run,host,$<,11)

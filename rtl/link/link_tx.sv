@@ -67,6 +67,16 @@ module link_tx (
     end
   end
 
+  // LINK-SIDE RESETS
+  // The gearbox reset clears the lane stage, the framer and the FIFO read side.
+  // The link reset clears all but the lane stage.
+  logic        gear_rst_n;
+  logic        framer_rst_n;
+
+  reset_sync u_gear_reset (.clk(clk_link), .arst_n(!link_gear_rst), .rst_n(gear_rst_n));
+
+  assign framer_rst_n = rst_link_n && gear_rst_n;
+
   // LINK FIFO
   // The drop flag travels with the end mark, not with the data words.
   logic [64:0] data_word;          // {eop, data}
@@ -85,7 +95,7 @@ module link_tx (
     .wr_full  (data_full),
     .wr_level (data_level),
     .rd_clk   (clk_link),
-    .rd_rst_n (rst_link_n),
+    .rd_rst_n (framer_rst_n),
     .rd_en    (data_pop),
     .rd_data  (data_word),
     .rd_empty (data_empty),
@@ -100,7 +110,7 @@ module link_tx (
     .wr_full  (mark_full),
     .wr_level (mark_level),
     .rd_clk   (clk_link),
-    .rd_rst_n (rst_link_n),
+    .rd_rst_n (framer_rst_n),
     .rd_en    (mark_pop),
     .rd_data  (mark_drop),
     .rd_empty (mark_empty),
@@ -110,15 +120,6 @@ module link_tx (
   /* verilator lint_on PINCONNECTEMPTY */
 
   // LINK SIDE
-  // The gearbox reset clears the lane stage and the framer, the link reset only
-  // the framer.
-  logic        gear_rst_n;
-  logic        framer_rst_n;
-
-  reset_sync u_gear_reset (.clk(clk_link), .arst_n(!link_gear_rst), .rst_n(gear_rst_n));
-
-  assign framer_rst_n = rst_link_n && gear_rst_n;
-
   kind_t       kind;
   logic [15:0] word;
   logic        idle_out;

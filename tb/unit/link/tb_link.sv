@@ -413,6 +413,28 @@ module tb_link;
     why = compare(sent, 64);
     result("link_reset_during_write", why == "", why);
 
+    // gearbox reset in the middle of a packet: pads at 0, then idle and the next packet
+    begin
+      int gear_end;
+      big = make_packet(70, 960);
+      sent.delete();
+      sent.push_back(make_packet(71, 8));
+      send_packet(big, 0);
+      wait (link_sending);
+      repeat (150) @(posedge clk_core);
+      @(negedge clk_link);
+      link_gear_rst = 1'b1;
+      repeat (8) @(posedge clk_link);
+      link_gear_rst = 1'b0;
+      gear_end = stream.size();
+      send_packet(sent[0], 0);
+      wait_link_quiet();
+      // the lane stage leaves reset two clocks after the gearbox
+      parse_stream(gear_end + 4);
+      why = compare(sent, 60);
+      result("link_gear_reset", why == "", why);
+    end
+
     if (failures != 0) $fatal(1, "%0d link cases failed", failures);
     $finish;
   end
