@@ -112,13 +112,13 @@ event                 lanes show
                       closing words in the next two clocks and then idle, which goes on
                       alternating through the reset; at least 64 idle words follow the
                       release
-``link_gear_rst``     the gearboxes and the lane stage are reset and the pads show 0;
-                      a packet cut here is not closed, and at least 64 idle words
-                      follow the release
+``link_gear_rst``     the gearboxes, the lane stage and the framer are reset and the
+                      pads show 0; a packet cut here is not closed, and at least 64
+                      idle words follow the release
 ====================  ===============================================================
 
-A core or link reset flushes both FIFOs, including whole packets that
-were waiting. The core side shows the flush as full with a level of zero.
+A core, link or gearbox reset flushes both FIFOs, including whole
+packets that were waiting. The core side shows the flush as full with a level of zero.
 After a flush it takes words from the core and drops them until the next
 word with sop, so the tail of a packet written across a link reset never
 reaches the lanes.
@@ -170,5 +170,6 @@ store-and-forward, a dropped packet, the overflow flag, 40 packets of
 random size with random drops and write gaps, a core reset and
 a link reset in the middle of a packet (closing words and idle checked,
 and the next packet written from the first cycle after the reset) and a
-link reset while the core writes a packet. Run with
+link reset while the core writes a packet, and a gearbox reset in the
+middle of a packet. Run with
 ``+break_crc``, the checker reports bad CRCs on good packets.
