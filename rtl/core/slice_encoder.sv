@@ -27,16 +27,16 @@ module slice_encoder
   logic [11:0]        sh_last;
   logic [11:0]        h_last;
   logic               chroma420;
-  logic [19:0]        groups_total;
   logic signed [25:0] guard_start;
-  logic [16:0]        width_third;
+  logic [11:0]        width_units;         // W/64 x 43, so W/192 = width_units >> 7
+  logic [12:0]        line_cost;           // GPL x (BPG - 15)
   logic [7:0][8:0]    step_up;
   logic [7:0][8:0]    target;
   logic [7:0][8:0]    step_down;
 
-  // W/8 * 171 / 512 equals W/24 for every legal width
-  assign width_third = (17'(cfg.width[11:3]) << 7) + (17'(cfg.width[11:3]) << 5)
-                     + (17'(cfg.width[11:3]) << 3) + (17'(cfg.width[11:3]) << 1) + 17'(cfg.width[11:3]);
+  // W is 192 n, so W/64 = 3n and 3n x 43 / 128 = n + n/128 gives n exactly.
+  assign width_units = (12'(cfg.width[11:6]) << 5) + (12'(cfg.width[11:6]) << 3)
+                     + (12'(cfg.width[11:6]) << 1) + 12'(cfg.width[11:6]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -47,7 +47,7 @@ module slice_encoder
       sh_last      <= '0;
       h_last       <= '0;
       chroma420    <= 1'b0;
-      groups_total <= '0;
+      line_cost    <= '0;
       guard_start  <= '0;
       step_up      <= '0;
       target       <= '0;
@@ -62,16 +62,16 @@ module slice_encoder
       end
       set          <= rc_set(cfg.rc_set);
       budget       <= (8'(rc_set(cfg.rc_set).bpp) << 2) + (8'(rc_set(cfg.rc_set).bpp) << 1);
-      gpl          <= 8'(width_third >> 9);
-      gpl_last     <= 8'(width_third >> 9) - 8'd1;
+      gpl          <= 8'(width_units >> 7) << 3;
+      gpl_last     <= (8'(width_units >> 7) << 3) - 8'd1;
       sh_last      <= cfg.slice_height - 12'd1;
       h_last       <= cfg.height - 12'd1;
       chroma420    <= cfg.chroma;
-      groups_total <= 20'(cfg.slice_height) * 20'(gpl);
       if (set.bpp == 4'd8)
-        guard_start <= $signed((26'(groups_total) << 5) + 26'(groups_total)) - 26'sd474;
+        line_cost <= (13'(gpl) << 5) + 13'(gpl);
       else
-        guard_start <= $signed((26'(groups_total) << 4) + (26'(groups_total) << 2) + 26'(groups_total)) - 26'sd474;
+        line_cost <= (13'(gpl) << 4) + (13'(gpl) << 2) + 13'(gpl);
+      guard_start  <= $signed(26'(cfg.slice_height) * 26'(line_cost)) - 26'sd474;
     end
   end
 
@@ -196,8 +196,22 @@ module slice_encoder
   endfunction
 
   // FLATNESS
+  // max - min <= FLAT_THR is tested as three pairwise differences, where the
+  // third is formed from the low bits of the first two. FLAT_THR is read from
+  // the set table directly and is the same constant in both sets.
   logic flat_now;                          // valid from phase 1
   logic flat;                              // held for the group in the back end
+  logic signed [3:0] flat_limit;
+
+  assign flat_limit = 4'(rc_set(cfg.rc_set).flat_thr);
+
+  // |v| <= limit for a limit below 8, tested on the low four bits once the
+  // upper bits are known to be a sign extension, so no carry chain is needed.
+  function automatic logic in_band(input logic signed [10:0] v, input logic signed [3:0] limit);
+    logic signed [3:0] low;
+    low = v[3:0];
+    return (v[10:3] == {8{v[3]}}) && low <= limit && low >= -limit;
+  endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -206,14 +220,13 @@ module slice_encoder
       logic all_flat;
       all_flat = 1'b1;
       for (int c = 0; c < 4; c++) begin
-        logic [9:0] lo, hi;
-        lo = x[c][0];
-        hi = x[c][0];
-        for (int i = 1; i < 3; i++) begin
-          if (x[c][i] < lo) lo = x[c][i];
-          if (x[c][i] > hi) hi = x[c][i];
-        end
-        if (is_active(c, chroma420) && (hi - lo) > 10'(set.flat_thr)) all_flat = 1'b0;
+        logic signed [10:0] a, b;
+        logic signed [5:0]  ab;
+        a  = $signed({1'b0, x[c][0]}) - $signed({1'b0, x[c][1]});
+        b  = $signed({1'b0, x[c][0]}) - $signed({1'b0, x[c][2]});
+        ab = 6'(a) - 6'(b);
+        if (is_active(c, chroma420) && !(in_band(a, flat_limit) && in_band(b, flat_limit) && in_band(11'(ab), flat_limit)))
+          all_flat = 1'b0;
       end
       flat_now <= all_flat;
     end
