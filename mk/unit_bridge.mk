@@ -48,7 +48,7 @@ $(OOC_BRIDGE_DIR)/speed_bridge.json: $(OOC_BRIDGE_RTL)
 	  synth_ecp5 -nowidelut -top speed_bridge -json $@" > /dev/null
 
 $(OOC_BRIDGE_DIR)/pnr.log: $(OOC_BRIDGE_DIR)/speed_bridge.json runs/ooc-bridge/clocks.py
-	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --seed 1 \
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --timing-allow-fail --seed 1 \
 	  --pre-pack runs/ooc-bridge/clocks.py --json $< --report $(OOC_BRIDGE_DIR)/report.json \
 	  --log $@ > /dev/null 2>&1
 

@@ -58,13 +58,17 @@ module frame_dma
   endfunction
 
   // CAPTURE FIFO HEAD
-  // The block RAM output goes straight to a register, since its clock to
-  // output delay leaves no room for the decode behind it.
-  cf_word_t head;
-  logic     head_valid;
-  logic     head_used;
+  // Two registers behind the block RAM output. Its clock to output delay
+  // leaves no room for the decode, and the pop must not wait for the decode.
+  cf_word_t [1:0] ahead;
+  logic     [1:0] ahead_count;
+  cf_word_t       head;
+  logic           head_valid;
+  logic           head_used;
 
-  assign cf_pop = cf_valid && (!head_valid || head_used);
+  assign cf_pop     = cf_valid && ahead_count != 2'd2;
+  assign head       = ahead[0];
+  assign head_valid = ahead_count != '0;
 
   // WRITE QUEUE
   // Two entries, so the FIFO pop never waits on a grant in the same cycle.
@@ -134,8 +138,8 @@ module frame_dma
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head          <= '0;
-      head_valid    <= 1'b0;
+      ahead         <= '0;
+      ahead_count   <= '0;
       queue         <= '0;
       queue_count   <= '0;
       in_frame      <= 1'b0;
@@ -146,16 +150,16 @@ module frame_dma
       write_count   <= '0;
       frame_desc    <= '0;
     end else if (write_flush) begin
-      head_valid  <= 1'b0;
+      ahead_count <= '0;
       queue_count <= '0;
       in_frame    <= 1'b0;
     end else begin
-      if (cf_pop) begin
-        head       <= cf_word_t'(cf_data);
-        head_valid <= 1'b1;
-      end else if (head_used) begin
-        head_valid <= 1'b0;
-      end
+      // head buffer
+      if (head_used)
+        ahead[0] <= ahead[1];
+      if (cf_pop)
+        ahead[ahead_count - {1'b0, head_used}] <= cf_word_t'(cf_data);
+      ahead_count <= ahead_count + 2'(cf_pop) - 2'(head_used);
 
       // queue
       if (queue_grant)

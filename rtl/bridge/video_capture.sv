@@ -37,25 +37,36 @@ module video_capture
   );
 
   // EDGES
-  logic hs_last, vs_last, de_last;
+  // Registered once more, so the raster checks start from flops
+  logic        hs_last, vs_last, de_last;
+  logic        hs_rise, vs_rise, de_rise, de_fall, de_run, de_now;
+  logic [39:0] pixel_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hs_last <= 1'b0;
-      vs_last <= 1'b0;
-      de_last <= 1'b0;
+      hs_last    <= 1'b0;
+      vs_last    <= 1'b0;
+      de_last    <= 1'b0;
+      hs_rise    <= 1'b0;
+      vs_rise    <= 1'b0;
+      de_rise    <= 1'b0;
+      de_fall    <= 1'b0;
+      de_run     <= 1'b0;
+      de_now     <= 1'b0;
+      pixel_data <= '0;
     end else begin
-      hs_last <= pad_hs;
-      vs_last <= pad_vs;
-      de_last <= pad_de;
+      hs_last    <= pad_hs;
+      vs_last    <= pad_vs;
+      de_last    <= pad_de;
+      hs_rise    <= pad_hs & ~hs_last;
+      vs_rise    <= pad_vs & ~vs_last;
+      de_rise    <= pad_de & ~de_last;
+      de_fall    <= ~pad_de & de_last;
+      de_run     <= pad_de & de_last;
+      de_now     <= pad_de;
+      pixel_data <= pad_data;
     end
   end
-
-  wire hs_rise = pad_hs & ~hs_last;
-  wire vs_rise = pad_vs & ~vs_last;
-  wire de_rise = pad_de & ~de_last;
-  wire de_fall = ~pad_de & de_last;
-  wire de_run  = pad_de & de_last;
 
   // FRAME STATE
   typedef enum logic [1:0] {IDLE, WAIT, ARMED, CAPTURE} state_t;
@@ -91,8 +102,8 @@ module video_capture
   always_comb begin
     error = '0;
     if (in_frame) begin
-      if (vs_rise && (pad_de || state == ARMED))       error[FAULT_ORDER]  = 1'b1;
-      if (hs_rise && pad_de)                           error[FAULT_ORDER]  = 1'b1;
+      if (vs_rise && (de_now || state == ARMED))       error[FAULT_ORDER]  = 1'b1;
+      if (hs_rise && de_now)                           error[FAULT_ORDER]  = 1'b1;
       if (de_rise && !line_start_seen)                 error[FAULT_ORDER]  = 1'b1;
       if (de_rise && lines_done)                       error[FAULT_COUNT]  = 1'b1;
       if (vs_rise && state == CAPTURE && !lines_done)  error[FAULT_COUNT]  = 1'b1;
@@ -108,12 +119,12 @@ module video_capture
   logic [39:0]  pixel_pair;
 
   // Pixel {y, c} takes 20 bits, the left pixel in the lower half
-  assign pixel_pair = {pad_data[29:20], pad_data[39:30], pad_data[9:0], pad_data[19:10]};
+  assign pixel_pair = {pixel_data[29:20], pixel_data[39:30], pixel_data[9:0], pixel_data[19:10]};
   // The fill is always a multiple of 8 below 64
   assign pack_next  = pack_bits | ({64'd0, pixel_pair} << {pack_fill[5:3], 3'b000});
 
   // A frame with an error is dropped whole, so the packer does not wait for the checks
-  wire pixel_in = pad_de && (state == CAPTURE || first_pixel);
+  wire pixel_in = de_now && (state == CAPTURE || first_pixel);
   wire word_out = pixel_in && pack_fill >= 7'd24;
 
   // SLICE OF EACH WORD
