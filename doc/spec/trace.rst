@@ -61,16 +61,17 @@ sample counter, both trigger levels and the post-trigger count advance on
 samples only.
 
 A level matches a sample when ``(sample ^ value) & mask`` is zero, so a
-mask of zero matches every sample. Level 1 is armed by the arming write
-and fires on its COUNT-th matching sample. Level 2 is armed from the
-sample after level 1 fires and fires on its COUNT-th match. The sample on
-which level 2 fires is the trigger. For a single level, set the level 2
-mask to zero, and the trigger is the sample after the level 1 match.
-Force trigger makes the next sample the trigger, whatever the levels.
+mask of zero matches every sample. Level 1 looks at samples from sample
+PRE on, once the pre-trigger part is taken, and fires on its COUNT-th
+matching sample. Level 2 is armed from the sample after level 1 fires
+and fires on its COUNT-th match. The sample on which level 2 fires is the
+trigger. For a single level, set the level 2 mask to zero, and the
+trigger is the sample after the level 1 match. Force trigger makes the
+next sample from sample PRE on the trigger, whatever the levels.
 
 After the trigger the unit takes ``10240 - PRE`` samples, counting the
-trigger, and stops with done set. TRACE_PRE must not be written while
-capturing.
+trigger, and stops with done set. COUNT is then 10,240 and
+TRIGGER_INDEX is PRE. TRACE_PRE must not be written while capturing.
 
 Readout
 -------
@@ -84,12 +85,13 @@ READ_INDEX to start anywhere.
 
 Special cases:
 
-- Pre-trigger underfill. A trigger with fewer than PRE samples taken since
-  arming keeps all of them. TRIGGER_INDEX is the number taken before the
-  trigger, and COUNT is that number plus ``10240 - PRE``, which is less
-  than 10,240. Otherwise TRIGGER_INDEX is PRE and COUNT is 10,240.
-- Trigger at arming. A level 1 match on the probe word of the arming cycle
-  counts, because that word is sample 0.
+- Pre-trigger underfill cannot happen. A match among the first PRE samples
+  after arming is ignored and does not count towards COUNT, so an event
+  in that time is missed. This keeps the readout the same for every
+  capture.
+- Trigger at arming. With PRE at 0, a level 1 match on the probe word of
+  the arming cycle counts, because that word is sample 0. With PRE above
+  0 it is ignored like any other early match.
 - Re-arming during readout. Arming clears done, COUNT, TRIGGER_INDEX and
   READ_INDEX at once. Until the new capture is done, DATA_LO reads 0 and
   does not advance READ_INDEX, and DATA_HI keeps the half latched before.
@@ -101,8 +103,10 @@ Verification
 
 The testbench in ``tb/unit/trace`` drives the probes with the cycle number
 in the low half and its complement in the high half, so every sample
-names its own cycle. It reads back all 10,240 samples after a two-level
-trigger with a pre-trigger depth of 1,000, and checks underfill, a trigger
+names its own cycle, and can put a pattern that is never a cycle word on
+the probes for one cycle. It reads back all 10,240 samples after a
+two-level trigger with a pre-trigger depth of 1,000, and checks that an
+early match is ignored, the trigger after the pre-trigger part, a trigger
 at arming, an untorn read across a re-arm, capture gated by the enable,
 a reset in the middle of a capture with an access in the first cycle
 after it, and the answer latency. Run with ``+break_sample``, the checker expects

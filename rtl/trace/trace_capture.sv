@@ -122,12 +122,16 @@ module trace_capture (
 
   // SAMPLE WRITE
   logic        take;
+  logic        ready;
   logic        fire;
   logic [13:0] next_pos;
   logic [13:0] next_filled;
 
+  // The levels wait until the pre-trigger samples are taken, so the buffer always
+  // holds PRE samples before the trigger.
   assign take        = capturing && sample_enable;
-  assign fire        = !triggered && (force_pending || (level1_fired && level2_hit));
+  assign ready       = filled >= pre_depth;
+  assign fire        = ready && !triggered && (force_pending || (level1_fired && level2_hit));
   assign next_pos    = (write_pos == LAST_POS) ? '0 : write_pos + 14'd1;
   assign next_filled = (filled == 14'(DEPTH)) ? filled : filled + 14'd1;
 
@@ -171,8 +175,8 @@ module trace_capture (
 
         // level 2 is armed from the sample after level 1 fires
         if (!level1_fired) begin
-          if (level1_hit) level1_fired <= 1'b1;
-          else if (match1) hits1 <= hits1 + 16'd1;
+          if (ready && level1_hit)  level1_fired <= 1'b1;
+          else if (ready && match1) hits1 <= hits1 + 16'd1;
         end else if (!triggered && match2) begin
           hits2 <= hits2 + 16'd1;
         end
@@ -180,7 +184,7 @@ module trace_capture (
         if (fire) begin
           triggered     <= 1'b1;
           force_pending <= 1'b0;
-          trigger_index <= (filled < pre_depth) ? filled : pre_depth;
+          trigger_index <= pre_depth;
           post_left     <= LAST_POS - pre_depth;
         end else if (triggered) begin
           post_left <= post_left - 14'd1;

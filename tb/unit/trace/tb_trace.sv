@@ -17,11 +17,14 @@ module tb_trace;
   // PROBES
   // The probe word is the cycle number in the low half and its complement in
   // the high half, so every sample names its own cycle.
+  localparam logic [63:0] PATTERN = 64'hA5A5_5A5A_0F0F_F0F0;   // never a cycle word
+
   logic [31:0] cycle = '0;
   logic        enable = 1'b1;
+  logic        pattern_on = 1'b0;
   logic [63:0] probes;
   always @(posedge clk) cycle <= cycle + 1;
-  assign probes = {~cycle, cycle};
+  assign probes = pattern_on ? PATTERN : {~cycle, cycle};
 
   logic        req = 0, we = 0, ack;
   logic [7:0]  addr = 0;
@@ -135,36 +138,54 @@ module tb_trace;
       why = $sformatf("count %0d trigger index %0d", count, trigger);
     result("trace_two_levels_pre_trigger", why == "", why);
 
-    // pre-trigger underfill: a trigger 50 samples after arming with 3000 requested
+    // a match among the first PRE samples is ignored
     set_level(R_L1, '1, '0, 1);
     set_level(R_L2, '0, '0, 1);
     write_reg(R_PRE, 3000);
     arm(arm_cycle);
     set_level(R_L1, 64'h0000_0000_FFFF_FFFF, 64'(arm_cycle + 50), 1);
-    wait_done();
-    read_reg(R_COUNT, count);
-    read_reg(R_TRIGGER, trigger);
-    check_samples(arm_cycle, count, why);
-    if (why == "" && (trigger != 51 || count != 51 + DEPTH - 3000))
-      why = $sformatf("count %0d trigger index %0d", count, trigger);
-    result("trace_pre_trigger_underfill", why == "", why);
+    repeat (5000) @(negedge clk);
+    read_reg(R_STATUS, value);
+    why = value[3:0] == 4'b0001 ? "" : $sformatf("status %h after an early match", value);
+    write_reg(R_CONTROL, 2);
 
-    // a level 1 match in the cycle of the arming write is sample 0, level 2 fires on sample 1
-    set_level(R_L1, '0, '0, 1);
+    // with both levels matching every sample, the trigger is the sample after PRE
+    if (why == "") begin
+      set_level(R_L1, '0, '0, 1);
+      arm(arm_cycle);
+      wait_done();
+      read_reg(R_COUNT, count);
+      read_reg(R_TRIGGER, trigger);
+      check_samples(arm_cycle + 1, 3002, why);
+      if (why == "" && (trigger != 3000 || count != DEPTH))
+        why = $sformatf("count %0d trigger index %0d", count, trigger);
+    end
+    result("trace_pre_trigger_wait", why == "", why);
+
+    // a level 1 match on the probe word of the arming cycle counts with PRE 0
+    set_level(R_L1, '1, PATTERN, 1);
     set_level(R_L2, '0, '0, 1);
-    write_reg(R_PRE, 5);
-    arm(arm_cycle);
+    write_reg(R_PRE, 0);
+    @(negedge clk);
+    req = 1; we = 1; addr = R_CONTROL; wdata = 1;
+    pattern_on = 1'b1;
+    arm_cycle = cycle;
+    @(negedge clk);
+    req = 0;
+    pattern_on = 1'b0;
+    while (!ack) @(negedge clk);
     wait_done();
     read_reg(R_COUNT, count);
     read_reg(R_TRIGGER, trigger);
-    check_samples(arm_cycle, 4, why);
-    if (why == "" && (trigger != 1 || count != DEPTH - 4))
+    check_samples(arm_cycle + 1, 4, why);
+    if (why == "" && (trigger != 0 || count != DEPTH))
       why = $sformatf("count %0d trigger index %0d", count, trigger);
     result("trace_trigger_at_arm", why == "", why);
 
     // a low-half read latches the high half even when a re-arm overwrites the sample
     begin
       logic [31:0] low, high, status;
+      set_level(R_L1, '0, '0, 1);
       write_reg(R_INDEX, 7);
       read_reg(R_DATA_LO, low);
       write_reg(R_PRE, 0);
@@ -190,7 +211,7 @@ module tb_trace;
     repeat (200) @(negedge clk);
     read_reg(R_STATUS, value);
     why = value[0] && !value[3] ? "" : $sformatf("status %h while disabled", value);
-    set_level(R_L1, 64'h0000_0000_FFFF_FFFF, 64'(cycle + 40), 1);
+    set_level(R_L1, 64'h0000_0000_FFFF_FFFF, 64'(cycle + 400), 1);
     @(negedge clk);
     enable = 1'b1;
     wait_done();
@@ -223,7 +244,7 @@ module tb_trace;
       write_reg(R_PRE, 10);
       arm(arm_cycle);
       wait_done();
-      check_samples(arm_cycle, 20, why);
+      check_samples(arm_cycle + 1, 20, why);
     end
     result("trace_reset_mid_capture", why == "", why);
 
