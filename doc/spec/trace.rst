@@ -86,7 +86,7 @@ READ_INDEX to start anywhere.
 Special cases:
 
 - Pre-trigger underfill cannot happen. A match among the first PRE samples
-  after arming is ignored and does not count towards COUNT, so an event
+  after arming is ignored and does not add to the level count, so an event
   in that time is missed. This keeps the readout the same for every
   capture.
 - Trigger at arming. With PRE at 0, a level 1 match on the probe word of
