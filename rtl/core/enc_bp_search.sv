@@ -24,12 +24,6 @@ module enc_bp_search (
 
   localparam int SW = 14;
 
-  function automatic logic [9:0] absdiff(input logic [9:0] a, input logic [9:0] b);
-    logic [10:0] d;
-    d = {1'b0, a} - {1'b0, b};
-    return d[10] ? 10'(-d) : d[9:0];
-  endfunction
-
   function automatic logic [9:0] med3(input logic [9:0] a, input logic [9:0] b, input logic [9:0] c);
     logic signed [11:0] grad;
     logic [9:0] lo, hi;
@@ -58,15 +52,24 @@ module enc_bp_search (
   end
 
   // STAGE 2, DIFFERENCES
+  // |d| is d with its bits inverted, plus one, when d < 0. Both plus-ones are
+  // added together with the inverted values.
   logic [8:0][10:0] terms;                 // 0..7 vectors, 8 modified median
+  logic [8:0][9:0]  other_y, other_c;
+
+  assign other_y = {pred_y, ref_y};
+  assign other_c = {pred_c, ref_c};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       terms <= '0;
     end else if (en) begin
-      for (int v = 0; v < 8; v++)
-        terms[v] <= {1'b0, absdiff(cur_y, ref_y[v])} + (chroma_on ? {1'b0, absdiff(cur_c, ref_c[v])} : 11'd0);
-      terms[8] <= {1'b0, absdiff(cur_y, pred_y)} + (chroma_on ? {1'b0, absdiff(cur_c, pred_c)} : 11'd0);
+      for (int v = 0; v < 9; v++) begin
+        logic [10:0] dy, dc;
+        dy = {1'b0, cur_y} - {1'b0, other_y[v]};
+        dc = chroma_on ? {1'b0, cur_c} - {1'b0, other_c[v]} : 11'd0;
+        terms[v] <= 11'(dy[9:0] ^ {10{dy[10]}}) + 11'(dc[9:0] ^ {10{dc[10]}}) + 11'(dy[10]) + 11'(dc[10]);
+      end
     end
   end
 
