@@ -122,6 +122,13 @@ The loops are short because each step is prepared off the loop.
   that serve two samples each at phases 2 and 3.
 - MPP. ``r = (x & ~mask) | h`` and ``q = ((x - 512) & ~mask) >>> ql``,
   both without an adder.
+- Flatness. Two differences ``x0 - x1`` and ``x0 - x2`` are taken per
+  component. The third, ``x2 - x1``, is formed from their low bits,
+  because it only matters when both are small. Each is tested against
+  FLAT_THR on its low four bits once its upper bits are a plain sign
+  extension, which holds for FLAT_THR below 8 (it is 4 in both sets).
+- Search. ``|d|`` is d with its bits inverted, plus one, when d is
+  negative, so each difference costs one subtractor.
 - Mode decision. The header size is taken off the MPP size at phase 5,
   so phase 1 compares the sum of the element lengths with a register.
 - Rate control. At phases 3 and 4, before ``bits`` is known, F(g-1) is
@@ -142,15 +149,17 @@ gives
 
 ``K(0) = (BPG - 15) * G_total - 474``.
 
-So K(0) needs only ``G_total = SH * GPL`` (one MULT18X18D) and a shift
-and add by 33 or 21. K needs 26 bits (about 11.4 million at 3840 x 2160).
-F is held in 14 bits, because the specification bounds it by 4,373 bits.
+We form it as ``SH * (GPL * (BPG - 15)) - 474``. The inner product is a
+shift and add by 33 or 21, and the outer one is the only MULT18X18D of the
+encoder, since SH has 12 bits and ``GPL * (BPG - 15)`` at most 13. K needs
+26 bits (about 11.4 million at 3840 x 2160). F is held in 14 bits,
+because the specification bounds it by 4,373 bits.
 
 ================  ==================================================  ========
 constant          derivation                                          bits
 ================  ==================================================  ========
-``gpl``           W/8 x 171 / 512, exact for every legal width        8
-``groups_total``  slice height x ``gpl``                               20
+``gpl``           8 x ((W/64 x 43) >> 7), exact because W/64 is 3n    8
+``line_cost``     ``gpl`` x (BPG - 15)                                13
 ``guard_start``   K(0) as above                                       26
 ``budget``        BPG = 6 x bpp of the parameter set                  8
 ``target``        BPG + OFS[j] and the same plus and minus HI,        3 x 8 x 9
@@ -191,6 +200,9 @@ line counter is not cleared by ``pix_sof``.
 
 A last case alters the ``bits`` of one group in a copy of a trace, and
 passes only when the testbench fails at exactly that group and field.
+
+Resources and Fmax of the unit alone are kept in the OOC run record of
+the slice encoder.
 
 ============================  ============================================
 target                        what it runs
