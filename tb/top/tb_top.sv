@@ -269,7 +269,9 @@ module tb_top;
       end
       "wait_mid_packet": begin
         void'($sscanf(line, "%s %d", word, a0));
-        while (!(receiver.packets_good >= a0 && receiver.in_packet && receiver.packet_words.size() >= 16)) #(10.0e3);
+        while (!(receiver.packets_good > a0 ||
+                 (receiver.packets_good == a0 && receiver.in_packet && receiver.packet_words.size() >= 16))) #(10.0e3);
+        if (receiver.packets_good > a0) tb_note("tb", $sformatf("packet %0d already passed", a0));
       end
       "allow_partial": board.allow_partial = 1'b1;
       "complete_after_mark": begin
