@@ -203,6 +203,7 @@ ci_full_width              3840x4 edges, the full width end to end              
 ci_readout_stalls          768x6 noise with ``+sdram_stall_permille=300``                     R12
 ci_vid_150mhz              source at exactly 150.000 MHz, no fault, FREQ_MEASURED near 6,144  R1
 ci_vid_148m5               source at 148.5 MHz, no fault, FREQ_MEASURED 6,080 to 6,086        R1
+ci_clock_drift             oscillator 100 ppm slow, source 300 ppm fast, 768x6 in 4:2:0       R1
 ci_clock_stop              clock stops 5 µs in a captured frame, frame dropped, flagged       R1, R8
 ci_extra_lines             a captured frame grows two lines, line count fault, not committed  R9
 ci_raster_faults           long line, short line and stuck VS in captured frames, dropped     R9

@@ -165,7 +165,7 @@ class Scenario:
                     raise ScenarioError("unknown raster key " + key)
                 self.raster[key] = int(value)
         elif command == "prologue":
-            self.plan += ["osc 25.0", "power_on", "host_start",
+            self.plan += ["power_on", "host_start",
                           "wait_status %s %s 2000" % (hexa(STATUS_READY), hexa(STATUS_READY))]
         elif command == "settings":
             self.settings(arguments[0])
