@@ -19,6 +19,11 @@ model: murphi-tools
 	$(MURPHI_CHECK) murphi:messages:planted-offer $(MURPHI_DIR)/handoff_messages.m $(MURPHI_BUILD) \
 	  'liveness property "a frame can still be delivered" violated' \
 	  '/^rule "mem sees core group reset"/,/^end;/{/^  offered := false;$$/d}' || fail=1; \
+	$(MURPHI_CHECK) murphi:messages:planted-order $(MURPHI_DIR)/handoff_messages.m $(MURPHI_BUILD) \
+	  'frame out of commit order' \
+	  '/^    \& (slot\[1 - s\].state != COMMITTED | older(slot\[s\].seq, slot\[1 - s\].seq))$$/d' || fail=1; \
+	$(MURPHI_CHECK) murphi:messages:planted-reread-both $(MURPHI_DIR)/handoff_messages.m $(MURPHI_BUILD) \
+	  'frame out of commit order' '/^    clear_slot(finished);$$/d' || fail=1; \
 	$(MURPHI_CHECK) murphi:cadence:planted-readout $(MURPHI_DIR)/handoff_cadence.m $(MURPHI_BUILD) \
 	  'invariant "no capture during readout" failed' '/^ *& no_readout()$$/d' || fail=1; \
 	$(MURPHI_CHECK) murphi:cadence:planted-vid-counter $(MURPHI_DIR)/handoff_cadence.m $(MURPHI_BUILD) \
@@ -36,8 +41,12 @@ model: murphi-tools
 	  '/^procedure group_down/,/^end;/{s/^    transfer\[e\].stage := EMPTY;$$/    if transfer[e].stage = AT_SOURCE then transfer[e].stage := EMPTY; endif;/;/undefine transfer\[e\].epoch;/d}' || fail=1; \
 	exit $$fail
 
-# Messages model with a capture FIFO of 3 entries, about three minutes, outside CI
+# Messages model with the RTL's four tags, and with a capture FIFO of 3 entries, outside CI
 .PHONY: model-deep
 model-deep: murphi-tools
-	@MURPHI_TIME_LIMIT=1800 $(MURPHI_CHECK) murphi:messages:fifo3 $(MURPHI_DIR)/handoff_messages.m $(MURPHI_BUILD) \
-	  pass 's/^  CAP_DEPTH: 2; /  CAP_DEPTH: 3; /'
+	@fail=0; \
+	MURPHI_TIME_LIMIT=3600 $(MURPHI_CHECK) murphi:messages:tags4 $(MURPHI_DIR)/handoff_messages.m $(MURPHI_BUILD) \
+	  pass 's/^  TAGS: 2; /  TAGS: 4; /' || fail=1; \
+	MURPHI_TIME_LIMIT=3600 $(MURPHI_CHECK) murphi:messages:fifo3 $(MURPHI_DIR)/handoff_messages.m $(MURPHI_BUILD) \
+	  pass 's/^  CAP_DEPTH: 2; /  CAP_DEPTH: 3; /' || fail=1; \
+	exit $$fail

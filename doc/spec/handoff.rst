@@ -59,12 +59,15 @@ state       owner                 left by
 FREE        controller            a grant (to WRITING)
 WRITING     capture               commit (COMMITTED), abort or flush (FREE)
 COMMITTED   nobody, data at rest  ACK from the core (READING)
-READING     readout DMA           last word read (READ_DONE), core flush (COMMITTED)
-READ_DONE   core                  DONE (FREE), core flush (COMMITTED)
+READING     readout DMA           last word read (READ_DONE), core reset (COMMITTED)
+READ_DONE   core                  DONE (FREE), core reset (COMMITTED or FREE)
 ==========  ====================  ==========================================
 
-A committed frame leaves its slot only through DONE or a mem reset. A core
-reset puts it back to COMMITTED and it is read again from its first word.
+A core reset puts the newest frame in READING or READ_DONE back to
+COMMITTED, and it is read again from its first word. If both slots are in
+READING or READ_DONE, the older one is freed instead, because the core
+took the newer frame only after it had finished the older. Apart from
+that, a committed frame leaves its slot only through DONE or a mem reset.
 The DMA writes only the WRITING slot and reads only the READING slot.
 
 Each slot is one half of the memory, selected by the top row address bit.
@@ -172,7 +175,7 @@ ACK                           offer_slot to READING, start the readout DMA
 last word read                READING to READ_DONE
 DONE                          the oldest READ_DONE slot to FREE
 vid group reset seen          a WRITING slot to FREE
-core group reset seen         READING and READ_DONE to COMMITTED, clear offered
+core group reset seen         the newest READING or READ_DONE slot to COMMITTED, an older one to FREE, clear offered
 ============================  =========================================================
 
 Grant rule. At an FS with request = 1 the controller grants when all of
@@ -286,7 +289,7 @@ reset   effect
 vid     Capture to IDLE with no request open, settings copy stale. The vid group flushes and the controller frees a WRITING slot.
 osc     The watchdog restarts and holds the vid domain in reset until the source clock is seen again, so it acts as a vid reset.
 mem     Slot table cleared, both slots FREE, cadence 3, next_tag 0. Both groups flush. Capture aborts its frame and the port pulses abort to the core. The commit count in clk_osc is kept.
-core    Port to IDLE, the settings copy in vid marked stale. The core group flushes and the controller puts a READING or READ_DONE slot back to COMMITTED.
+core    Port to IDLE, the settings copy in vid marked stale. The core group flushes and the controller puts the newest READING or READ_DONE slot back to COMMITTED and frees an older one.
 ======  ===================================================================
 
 Capture does not request until it holds a valid settings copy, so after a
@@ -314,9 +317,10 @@ stale DESC or DATA after a new grant           Dropped by its tag (see Counterex
 vid reset with EOF in the capture FIFO         The flush drops the EOF, the slot is freed and the frame is lost.
 vid reset after the EOF was taken              The slot is already COMMITTED. The flush finds no WRITING slot and changes nothing.
 core reset in READING or READ_DONE             The slot goes back to COMMITTED and is read again whole, before any newer frame.
+core reset with both slots in readout          The older slot is freed and only the newer frame is read again (see Counterexamples).
 core reset in READ_DONE, other slot WRITING    The older frame waits for the capture to end. Both are then read oldest first.
 both slots READ_DONE when DONE arrives         DONE frees the older one, since the core finishes frames in commit order.
-DONE lost in a core reset                      Same as a core reset in READ_DONE, so the frame is sent twice.
+DONE lost in a core reset                      The frame is read again, so the core can see the newest frame twice, never an older one.
 mem reset during capture or readout            Both groups flush, capture aborts, the core gets abort, committed frames are lost.
 =============================================  ==================================================
 
@@ -339,15 +343,17 @@ It checks:
 - data: a held frame holds every word of one capture and its descriptor,
   and the core receives exactly those words, in order, from a frame that
   a slot holds,
-- order: a slot is offered only if no older committed frame waits,
+- order: the core takes frames in commit order, and may take the last
+  frame it finished once more after a core reset, never an older one,
 - no capture during readout: never WRITING and READING at once,
 - progress: from every reachable state, after any reset and with no
   further reset, a frame can still be delivered (rumur liveness),
 - every message that a state does not expect is an error.
 
 The model uses 2 data words a frame, a capture FIFO of 2 entries, one
-readout FIFO entry standing for the four FIFOs, and 4 tags. This is the
-smallest size at which requests collide. A stale word of an aborted
+readout FIFO entry standing for the four FIFOs, and 2 tags. The RTL has
+4 tags, and fewer tags only make a stale word easier to take for a fresh
+one. This is the smallest size at which requests collide. A stale word of an aborted
 capture and the FS that leads to the next grant need two FIFO entries,
 and a second frame can be committed while the first is still held only
 with two slots.
@@ -394,7 +400,9 @@ Planted bugs, each caught:
 model and bug                        edit                                       stops on
 ===================================  =========================================  ===========================================
 messages, readout-done dropped       grant ignores a READING slot               no capture during readout, at once
-messages, offer kept over a reset    core group reset leaves offered set        liveness, no frame can be delivered, 89 s
+messages, offer kept over a reset    core group reset leaves offered set        liveness, no frame can be delivered
+messages, newer frame offered first  offer ignores the commit order             frame out of commit order
+messages, both readout slots kept    core reset re-reads both slots             frame out of commit order
 cadence, readout-done dropped        grant ignores a READING slot               no capture during readout
 cadence, counter in the vid domain   a vid reset sets cadence to 3              grant less than three frame starts
 cadence, abort restarts the count    an abort clears cadence                    eligible frame start without a grant
@@ -421,6 +429,11 @@ under ``tests/cases/tb``.
   captured, committed and read. DONE freed both slots, and B's slot was
   released under the core. DONE now frees the older one. The same trace
   had two frame_done pulses in flight. (handoff_done_order)
+- Re-reading both slots after a core reset. Frame A was finished by the
+  core and B was read out, and a core reset lost both DONE pulses. The
+  controller put both slots back to COMMITTED and offered A again after B.
+  A core reset now frees the older of two slots in readout.
+  (handoff_core_reset_order)
 - The planted bugs give handoff_readout_guard,
   handoff_offer_after_core_reset, handoff_vid_reset_cadence and
   handoff_abort_rearm. No trace of the final models fails.

@@ -39,6 +39,16 @@ begin
   return (b + 4 - a) % 4 = 1;
 end;
 
+function in_readout(s: slot_id): boolean;
+begin
+  return slot[s] = READING | slot[s] = READ_DONE;
+end;
+
+function oldest_in_readout(): slot_id;
+begin
+  if older(seq[0], seq[1]) then return 0; else return 1; endif;
+end;
+
 function no_readout(): boolean;
 begin
   return !in_state(READING);
@@ -193,11 +203,17 @@ end;
 rule "core reset"
   !quiet
 ==>
+var finished: slot_id;
 begin
   committed := false;
   settings_valid := false;
+  if in_readout(0) & in_readout(1) then
+    finished := oldest_in_readout();
+    slot[finished] := FREE;
+    undefine seq[finished];
+  endif;
   for s: slot_id do
-    if slot[s] = READING | slot[s] = READ_DONE then slot[s] := COMMITTED; endif;
+    if in_readout(s) then slot[s] := COMMITTED; endif;
   endfor;
 end;
 

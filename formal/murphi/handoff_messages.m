@@ -2,8 +2,8 @@
 const
   WORDS: 2;                 -- data words per frame
   CAP_DEPTH: 2;             -- capture FIFO entries
-  TAGS: 4;
-  SEQS: 4;
+  TAGS: 2;                  -- the RTL has 4, fewer tags only make aliasing easier
+  SEQS: 3;
 
 type
   slot_id: 0..1;
@@ -101,7 +101,7 @@ var
   port_got: count_t;
 
   -- CHECKING
-  delivered: boolean;
+  done_seq: seq_t;          -- last frame the core finished
   quiet: boolean;           -- no more resets or clock stops from here on
 
 -- HELPERS
@@ -121,6 +121,11 @@ end;
 function holds_frame(s: slot_id): boolean;
 begin
   return slot[s].state = COMMITTED | slot[s].state = READING | slot[s].state = READ_DONE;
+end;
+
+function in_readout(s: slot_id): boolean;
+begin
+  return slot[s].state = READING | slot[s].state = READ_DONE;
 end;
 
 -- seq a was committed before seq b (at most two frames are held)
@@ -336,7 +341,7 @@ begin
   undefine readout;
 
   port_to_idle();
-  delivered := false;
+  undefine done_seq;
   quiet := false;
 end;
 
@@ -345,7 +350,6 @@ rule "vid_vs"
   vid_clock & watchdog = WD_WATCH
 ==>
 begin
-  delivered := false;
   raster := BLANK;
   switch vid_state
   case V_IDLE, V_WAIT:
@@ -370,7 +374,6 @@ rule "first active pixel"
   vid_clock & watchdog = WD_WATCH & raster = BLANK
 ==>
 begin
-  delivered := false;
   raster := ACTIVE;
   switch vid_state
   case V_WAIT:
@@ -392,7 +395,6 @@ rule "data word"
   & vid_index < WORDS
 ==>
 begin
-  delivered := false;
   if cap_room() then
     cap_push(M_DATA, false, vid_tag, vid_index);
     vid_index := vid_index + 1;
@@ -406,7 +408,6 @@ rule "source fault"
   vid_clock & watchdog = WD_WATCH & (vid_state = V_ARMED | vid_state = V_CAPTURE)
 ==>
 begin
-  delivered := false;
   capture_fault();
 end;
 
@@ -414,7 +415,6 @@ rule "vid takes ANSWER"
   vid_clock & watchdog = WD_WATCH & answer_full
 ==>
 begin
-  delivered := false;
   if !request_open then error "ANSWER with no request open"; endif;
   switch vid_state
   case V_WAIT:
@@ -442,7 +442,6 @@ rule "settings re-sent"
   vid_clock & watchdog = WD_WATCH & !settings_valid
 ==>
 begin
-  delivered := false;
   settings_valid := true;
 end;
 
@@ -450,7 +449,6 @@ rule "vid sees group reset"
   vid_clock & watchdog = WD_WATCH & !vid_group.open & !vid_group.near_clear
 ==>
 begin
-  delivered := false;
   vid_to_idle();
   request_open := false;
   vid_group.near_clear := true;
@@ -461,7 +459,6 @@ rule "source clock stops"
   vid_clock & !quiet
 ==>
 begin
-  delivered := false;
   vid_clock := false;
 end;
 
@@ -469,7 +466,6 @@ rule "source clock returns"
   !vid_clock
 ==>
 begin
-  delivered := false;
   vid_clock := true;
 end;
 
@@ -477,7 +473,6 @@ rule "watchdog trips"
   !vid_clock & watchdog = WD_WATCH
 ==>
 begin
-  delivered := false;
   watchdog := WD_HOLD;
   reset_vid();
 end;
@@ -486,7 +481,6 @@ rule "watchdog releases"
   vid_clock & watchdog = WD_HOLD
 ==>
 begin
-  delivered := false;
   watchdog := WD_WATCH;
 end;
 
@@ -497,7 +491,6 @@ rule "mem pops capture FIFO"
 var word: cap_word_t;
     s: slot_id;
 begin
-  delivered := false;
   word := cap_fifo[0];
   cap_pop();
   switch word.kind
@@ -554,7 +547,6 @@ rule "mem takes ABORT"
 ==>
 var s: slot_id;
 begin
-  delivered := false;
   if !writing_slot_exists() then
     error "ABORT with no WRITING slot";
   endif;
@@ -571,7 +563,6 @@ rule "mem sees vid group reset"
   !vid_group.open & !vid_group.far_clear
 ==>
 begin
-  delivered := false;
   for s: slot_id do
     if slot[s].state = WRITING then clear_slot(s); endif;
   endfor;
@@ -582,7 +573,6 @@ rule "vid group reopens"
   !vid_group.open & vid_group.near_clear & vid_group.far_clear & watchdog = WD_WATCH
 ==>
 begin
-  delivered := false;
   vid_group.open := true;
 end;
 
@@ -593,11 +583,7 @@ ruleset s: slot_id do
     & (slot[1 - s].state != COMMITTED | older(slot[s].seq, slot[1 - s].seq))
   ==>
   begin
-    delivered := false;
-    if holds_frame(1 - s) then
-      assert slot[1 - s].state != COMMITTED | older(slot[s].seq, slot[1 - s].seq) "offer out of commit order";
-    endif;
-    ready_full := true;
+      ready_full := true;
     ready.tag := slot[s].tag;
     ready.seq := slot[s].seq;
     offered := true;
@@ -609,7 +595,6 @@ rule "mem takes ACK"
   ack_full
 ==>
 begin
-  delivered := false;
   if !offered then error "ACK with nothing offered"; endif;
   if slot[offer_slot].state != COMMITTED then error "ACK for a slot that is not COMMITTED"; endif;
   slot[offer_slot].state := READING;
@@ -624,8 +609,7 @@ ruleset s: slot_id do
     core_group.open & slot[s].state = READING & !readout_full
   ==>
   begin
-    delivered := false;
-    readout_full := true;
+      readout_full := true;
     readout.content := slot[s].content;
     readout.index := slot[s].read_index;
     if slot[s].read_index >= slot[s].content_words then
@@ -645,7 +629,6 @@ rule "mem takes DONE"
 ==>
 var target: slot_id;
 begin
-  delivered := false;
   if slot[0].state = READ_DONE & slot[1].state = READ_DONE then
     if older(slot[0].seq, slot[1].seq) then target := 0; else target := 1; endif;
   elsif slot[0].state = READ_DONE then
@@ -659,13 +642,18 @@ begin
   done_count := done_count - 1;
 end;
 
+-- The core took the newer frame only after finishing the older one, so the older is freed.
 rule "mem sees core group reset"
   !core_group.open & !core_group.near_clear
 ==>
+var finished: slot_id;
 begin
-  delivered := false;
+  if in_readout(0) & in_readout(1) then
+    if older(slot[0].seq, slot[1].seq) then finished := 0; else finished := 1; endif;
+    clear_slot(finished);
+  endif;
   for s: slot_id do
-    if slot[s].state = READING | slot[s].state = READ_DONE then
+    if in_readout(s) then
       slot[s].state := COMMITTED;
       undefine slot[s].read_index;
     endif;
@@ -679,7 +667,6 @@ rule "core group reopens"
   !core_group.open & core_group.near_clear & core_group.far_clear
 ==>
 begin
-  delivered := false;
   core_group.open := true;
 end;
 
@@ -688,7 +675,9 @@ rule "port takes READY"
   ready_full & port_state = P_IDLE
 ==>
 begin
-  delivered := false;
+  if !isundefined(done_seq) then
+    assert ready.seq = done_seq | ready.seq = (done_seq + 1) % SEQS "frame out of commit order";
+  endif;
   port_state := P_OFFERED;
   port_tag := ready.tag;
   port_seq := ready.seq;
@@ -700,7 +689,6 @@ rule "core pulses desc_ack"
   port_state = P_OFFERED & core_group.open
 ==>
 begin
-  delivered := false;
   assert !ack_full "second ACK in flight";
   ack_full := true;
   port_state := P_RUN;
@@ -711,7 +699,6 @@ rule "core pops a pixel"
   readout_full
 ==>
 begin
-  delivered := false;
   if port_state != P_RUN then error "readout word outside a frame"; endif;
   assert readout.content = port_tag "word of another frame";
   assert readout.index = port_got "word missing or repeated";
@@ -726,15 +713,14 @@ rule "core pulses frame_done"
 begin
   assert done_count < 2 "third DONE in flight";
   done_count := done_count + 1;
+  done_seq := port_seq;
   port_to_idle();
-  delivered := true;
 end;
 
 rule "port sees group reset"
   !core_group.open & !core_group.far_clear
 ==>
 begin
-  delivered := false;
   port_to_idle();
   core_group.far_clear := true;
 end;
@@ -744,7 +730,6 @@ rule "vid reset"
   !quiet
 ==>
 begin
-  delivered := false;
   reset_vid();
 end;
 
@@ -752,7 +737,6 @@ rule "osc reset"
   !quiet
 ==>
 begin
-  delivered := false;
   watchdog := WD_HOLD;
   reset_vid();
 end;
@@ -761,13 +745,13 @@ rule "mem reset"
   !quiet
 ==>
 begin
-  delivered := false;
   for s: slot_id do clear_slot(s); endfor;
   offered := false;
   undefine offer_slot;
   cadence := 3;
   next_tag := 0;
   next_seq := 0;
+  undefine done_seq;
   close_vid_group(false);
   close_core_group(true);
 end;
@@ -776,7 +760,6 @@ rule "core reset"
   !quiet
 ==>
 begin
-  delivered := false;
   port_to_idle();
   settings_valid := false;
   close_core_group(false);
@@ -787,7 +770,6 @@ rule "resets stop"
   !quiet
 ==>
 begin
-  delivered := false;
   quiet := true;
 end;
 
@@ -815,4 +797,4 @@ invariant "two held frames differ in order"
   holds_frame(0) & holds_frame(1) -> slot[0].seq != slot[1].seq;
 
 liveness "a frame can still be delivered"
-  delivered;
+  port_state = P_RUN & port_got = WORDS;
