@@ -55,7 +55,7 @@ $(OOC_BRIDGE_DIR)/pnr.log: $(OOC_BRIDGE_DIR)/speed_bridge.json runs/ooc-bridge/c
 ooc-bridge: $(OOC_BRIDGE_DIR)/pnr.log
 	@fail=0; for clock in clk_vid:150 clk_mem:133.33 clk_core:55 clk_osc:25; do \
 	  name=$${clock%%:*}; target=$${clock##*:}; \
-	  f=$$(grep "Max frequency for clock '$$name" $< | tail -1 | sed -n 's/.*: \([0-9.]*\) MHz.*/\1/p'); \
+	  f=$$(grep -E "Max frequency for clock +'$$name'" $< | tail -1 | sed -n 's/.*: \([0-9.]*\) MHz.*/\1/p'); \
 	  if [ -z "$$f" ]; then echo "RESULT FAIL ooc_bridge:$$name no timing report"; fail=1; \
 	  elif awk "BEGIN{exit !($$f >= $$target)}"; then echo "RESULT PASS ooc_bridge:$$name $$f MHz"; \
 	  else echo "RESULT FAIL ooc_bridge:$$name $$f MHz below $$target"; fail=1; fi; \

@@ -213,6 +213,7 @@ module frame_dma
   logic [3:0][1:0]                reserved;         // words in flight or queued
   logic [3:0][1:0]                spacing;
   logic [3:0]                     slice_done;
+  logic [3:0]                     words_left;       // kept in a flop, off the grant path
 
   serial_multiplier #(.A_BITS(9), .B_BITS(12)) u_read_size (
     .clk (clk), .rst_n (rst_n), .start (read_start && mem_ready && !read_flush),
@@ -225,7 +226,7 @@ module frame_dma
   // (20 bits a clock) always keeps up with, and holds two words at most.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      req_valid[s] = reading && !read_sizing && read_word[s] != read_words &&
+      req_valid[s] = reading && !read_sizing && words_left[s] &&
                      reserved[s] != 2'd2 && spacing[s] == '0;
       req_write[s] = 1'b0;
       req_row[s]   = {read_slot_held, read_word[s][SLOT_WORD_BITS-1:COL_BITS]};
@@ -281,6 +282,7 @@ module frame_dma
       read_height    <= '0;
       read_width     <= '0;
       read_word      <= '0;
+      words_left     <= '0;
       reserved       <= '0;
       spacing        <= '0;
       slice_done     <= '0;
@@ -303,6 +305,8 @@ module frame_dma
         if (read_grant[s]) begin
           spacing[s]   <= 2'd3;
           read_word[s] <= read_word[s] + 1'b1;
+          if (read_word[s] + 1'b1 == read_words)
+            words_left[s] <= 1'b0;
         end
         reserved[s] <= reserved[s] + 2'(read_grant[s]) - 2'(consume[s]);
 
@@ -340,6 +344,7 @@ module frame_dma
         read_height    <= read_frame_height;
         read_width     <= read_frame_width[11:2];
         read_word      <= '0;
+        words_left     <= '1;
         reserved       <= '0;
         spacing        <= '0;
         slice_done     <= '0;
