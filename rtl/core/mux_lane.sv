@@ -93,6 +93,17 @@ module mux_lane
       pad_mask[c] = ((c == int'(sel)) ? bits_after : acc_bits[c]) != 6'd0;
   end
 
+  // ACCUMULATOR UPDATE
+  logic        acc_write;
+  logic [46:0] acc_value;
+
+  always_comb begin
+    acc_write = en && cur_valid && phase != FINISH;
+    if (phase == PAD) acc_value = '0;
+    else if (total >= 7'(MUX_W)) acc_value = {joined[45:0], 1'b0};
+    else acc_value = joined[93:47];
+  end
+
   // BALANCE FIFO WRITE
   logic        bal_wr;
   logic [8:0]  bal_wr_addr;
@@ -215,15 +226,13 @@ module mux_lane
         funnel       <= funnel_next;
       end
 
+      for (int c = 0; c < 4; c++)
+        if (acc_write && sel == 2'(c)) acc[c] <= acc_value;
+
       if (cur_valid) begin
         case (phase)
           PACK: begin
-            if (total >= 7'(MUX_W)) begin
-              acc[sel]    <= {joined[45:0], 1'b0};
-              wr_ptr[sel] <= wr_ptr[sel] + 1'b1;
-            end else begin
-              acc[sel]    <= joined[93:47];
-            end
+            if (total >= 7'(MUX_W)) wr_ptr[sel] <= wr_ptr[sel] + 1'b1;
             acc_bits[sel] <= bits_after;
             todo[sel]     <= 1'b0;
             if (last_step) begin
@@ -236,7 +245,6 @@ module mux_lane
             end
           end
           PAD: begin
-            acc[sel]      <= '0;
             acc_bits[sel] <= '0;
             wr_ptr[sel]   <= wr_ptr[sel] + 1'b1;
             todo[sel]     <= 1'b0;

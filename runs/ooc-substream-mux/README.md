@@ -18,27 +18,29 @@ The maximum was taken as a chain of three compare-and-select steps over 14-bit f
 
 The maximum is now taken in two registered steps, the two pairs first and then the two results, and the peak register compares against the registered maximum. The peak is three clocks late. This costs 84 flops and 239 LUT4.
 
+A second change cut LUTs. Each lane wrote its accumulators through three separate indexed assignments (keep the rest, keep nothing after a word, clear after padding), and yosys built a 188-bit multiplexer for each. The lane now forms one 47-bit next value and loads it into the selected accumulator with a clock enable, which saves 400 LUT4 per pair.
+
 | | LUT4 | CCU2C | FF | DP16KD | Fmax seed 1 | Fmax seed 2 | Fmax seed 3 |
 |---|---|---|---|---|---|---|---|
 | first run | 3,560 | 339 | 1,646 | 18 | 85.32 MHz | 86.84 MHz | 83.57 MHz |
 | two-step maximum | 3,799 | 339 | 1,730 | 18 | 101.81 MHz | 100.16 MHz | 102.60 MHz |
+| one accumulator load | 3,399 | 338 | 1,730 | 18 | 100.13 MHz | 98.53 MHz | 98.20 MHz |
 
-LUT4, CCU2C and FF are from the yosys statistics. nextpnr reports 4,759 TRELLIS_COMB and 1,730 TRELLIS_FF for the same netlist on every seed. The 18 EBRs are 6 for each encoder buffer (2,048 x 49), 2 for each balance FIFO RAM (512 x 48) and 1 for each request queue (128 x 6).
+LUT4, CCU2C and FF are from the yosys statistics. nextpnr reports 4,357 TRELLIS_COMB and 1,730 TRELLIS_FF for the last netlist on every seed. The 18 EBRs are 6 for each encoder buffer (2,048 x 49), 2 for each balance FIFO RAM (512 x 48) and 1 for each request queue (128 x 6).
 
-## Critical path after the fix
+## Critical path after the fixes
 
-All three seeds now end at the data input of a balance FIFO RAM. Seed 1:
+All three seeds end at the data input of a balance FIFO RAM. Seed 1:
 
 ```
 Info:   clk-to-q  0.40  0.40 Source elem_valid_..._TRELLIS_FF_Q.Q
-Info:      logic  0.18  1.40 Source g_lane[0].u_lane.sel_LUT4_Z_1.F
-Info:      setup  0.18  9.82 Source g_lane[0].u_lane.u_balance.g_no_check.block_mem.0.0.DIA4
-Info: 2.19 ns logic, 7.63 ns routing
+Info:      setup  0.18  9.99 Source g_lane[1].u_lane.u_balance.g_no_check.block_mem.0.0.DIA13
+Info: 2.37 ns logic, 7.61 ns routing
 ```
 
-The path starts at the lane's pending-substream mask, selects the substream (`sel`), selects its accumulator count and shifts the element into the 94-bit window in nine LUT levels. Routing is 78 % of the path. We leave it as it is, because the mux now has 45 % margin over the core clock.
+The path starts at the lane's pending-substream mask or element register, selects the substream (`sel`), selects its accumulator count and shifts the element into the 94-bit window. Routing is 76 % of the path. We leave it as it is, because the mux has about 35 % margin over the 73 MHz target and 79 % over the core clock.
 
 ## Not covered
 
-- The LUT count is above the 2,600 LUTs estimated for the mux of a pair. Neither the shift network nor the fill monitors have been reduced yet.
+- The LUT count is still above the 2,600 LUTs estimated for the mux of a pair. The shift network costs about 380 LUT4 per lane, and the rest is spread over the indexed reads of the accumulators, elements and pointers.
 - Timing here is for the mux alone. The group former, which builds the elements, feeds the lanes from registers and was not placed in this run, and neither was the full core with its enable fan-out.
