@@ -9,7 +9,7 @@ TB_SELFTEST := $(TB_DIR)/selftest
 TB_SHORT    := $(sort $(wildcard tests/cases/tb/ci_*.txt))
 TB_LONG     := $(sort $(wildcard tests/cases/tb/full_*.txt))
 
-.PHONY: tb-build tb-models tb-short tb-full tb-planted tb-open
+.PHONY: tb-build tb-models tb-short tb-full tb-planted tb-open tb-coverage
 
 tb-build: $(TB_BIN)
 
@@ -90,3 +90,18 @@ tb-planted: tb-build refmodel
 # Scenarios that check a point the documents leave open, outside CI until it is settled
 tb-open: tb-build refmodel
 	@$(TB_RUN) --jobs 4 $(sort $(wildcard tests/cases/tb/open_*.txt))
+
+# Line coverage of the RTL over the CI scenarios
+TB_COV_DIR := $(TB_DIR)/coverage
+TB_COV_BIN := $(TB_COV_DIR)/obj/Vtb_top
+
+$(TB_COV_BIN): $(TB_MODELS) tb/top/tb_top.sv $(TB_RTL)
+	@mkdir -p $(TB_COV_DIR)
+	@verilator $(TB_VFLAGS) --coverage-line --top-module tb_top -Mdir $(TB_COV_DIR)/obj $(TB_RTL) $(TB_MODELS) \
+	  tb/top/tb_top.sv > $(TB_COV_DIR)/build.log 2>&1 || { echo "RESULT FAIL tb-coverage:build"; exit 1; }
+
+tb-coverage: $(TB_COV_BIN) refmodel
+	@rm -rf $(TB_COV_DIR)/run
+	@python3 tb/top/run_scenario.py --coverage --binary $(TB_COV_BIN) --model $(BUILD)/model/sbdsc \
+	  --work $(TB_COV_DIR)/run --jobs 15 $(TB_SHORT) > $(TB_COV_DIR)/results.txt; true
+	@python3 tb/top/coverage_summary.py --work $(TB_COV_DIR) $(TB_RTL)

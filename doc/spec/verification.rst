@@ -135,6 +135,7 @@ target                 action
 ``make tb-full``       every ``tests/cases/tb/full_*.txt`` scenario
 ``make tb-open``       every ``tests/cases/tb/open_*.txt`` scenario, outside CI
 ``make tb-planted``    faults planted in copies of the RTL, outside CI
+``make tb-coverage``   CI scenarios on a ``--coverage-line`` build, RTL coverage summary
 =====================  ==================================================================
 
 Every scenario prints one ``RESULT`` line. A scenario fails on any model
@@ -259,6 +260,18 @@ usb_host           bridge side of the framing                 bad reply CRC, wro
 video_source       raster monitor rebuilding the frame        a long line
 scoreboard         packets of a model packet file             a flipped bit, a changed frame number, a missing line
 =================  =========================================  ====================================================
+
+Coverage
+--------
+
+``make tb-coverage`` builds the testbench with Verilator line coverage,
+runs every CI scenario and merges the results. A coverage point is a
+Verilator line block, counted once over all instances of its module, and
+only points in ``rtl/`` count. The target is 90 %. The first run, on
+commit 55a33dc with uncommitted RTL changes of other units in the tree,
+gave 94.1 % (1,378 of 1,464 points). The trace unit was lowest at 66 %,
+because triggers, stop and re-arming are not used at the top level, and
+the slot controller was at 87 %.
 
 Planted faults
 --------------

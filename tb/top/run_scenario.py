@@ -257,6 +257,8 @@ def simulate(scenario_path, options):
         os.remove(received)
     command = [options.binary, "+scenario=" + scenario.name, "+plan=" + plan, "+rx_packets=" + received,
                "+timeout_us=%g" % scenario.timeout_us] + scenario.plusargs
+    if options.coverage:
+        command.append("+verilator+coverage+file+" + os.path.join(scenario.work, "coverage.dat"))
     log_path = os.path.join(scenario.work, "sim.log")
     with open(log_path, "w") as log:
         try:
@@ -289,6 +291,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--wall-limit", type=int, default=900)
+    parser.add_argument("--coverage", action="store_true")
     parser.add_argument("scenarios", nargs="+")
     options = parser.parse_args()
 
