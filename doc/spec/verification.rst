@@ -268,7 +268,7 @@ Coverage
 runs every CI scenario and merges the results. A coverage point is a
 Verilator line block, counted once over all instances of its module, and
 only points in ``rtl/`` count. The target is 90 %. The first run, on
-commit 55a33dc with uncommitted RTL changes of other units in the tree,
+a working tree that held uncommitted RTL changes of other units,
 gave 94.1 % (1,378 of 1,464 points). The trace unit was lowest at 66 %,
 because triggers, stop and re-arming are not used at the top level, and
 the slot controller was at 87 %.
