@@ -1,5 +1,4 @@
 #!/bin/bash
-# Usage: plant_fault.sh NAME FILE FROM TO SCENARIO
 set -u
 name=$1; file=$2; from=$3; to=$4; scenario=$5
 work=$(pwd)/build/tb/planted/$name
