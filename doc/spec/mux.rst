@@ -324,8 +324,9 @@ case. ``make unit-core-full`` runs tests A and B on the ``full_*`` cases.
   ``dsc_core`` with random ``rd_valid`` gaps (20 %) and ``lf_full`` (30 %),
   compares every packet with the model's, and checks that ``frame_done``
   comes once per frame and only after the frame's last packet.
-- The abort test cuts frame 0 after 4/8 to 7/8 of its pixels, leaves up to
-  40 stale words in each readout FIFO, then runs a clean frame. The cut
+- The abort test cuts frame 0 after 5/8 to 8/8 of its pixels, where 8/8
+  falls in the flush, leaves up to 40 stale words in each readout FIFO,
+  then runs a clean frame. The cut
   frame may leave only whole packets from line 0 on, and the clean frame
   must match the model.
 - The reset test cuts frame 0 the same way with a five-clock core reset

@@ -246,8 +246,8 @@ def test_core(args, case, cut, index):
     command += plusargs(settings, args.seed)
     command += [f"+gap_permille={args.gap_permille}", f"+full_permille={args.full_permille}"]
     if cut:
-        # cut after 4/8 to 7/8 of the frame's pixels, by case order
-        command.append(f"+{cut}_at={width * height // 4 * (4 + index % 4) // 8}")
+        # cut after 5/8 to 8/8 of the frame's pixels by case order, 8/8 during the flush
+        command.append(f"+{cut}_at={width * height // 4 * (5 + index % 4) // 8}")
     code, text = run(command)
     with open(os.path.join(work, "sim.log"), "w") as f:
         f.write(text)
