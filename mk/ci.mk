@@ -5,7 +5,7 @@ CI_IMPL   := impl-ci
 
 .PHONY: test full docs-check refmodel-check
 test:
-	python3 tests/run_suite.py --log-dir $(BUILD)/ci $(CI_FIRST) --then $(CI_CHECKS) $(CI_IMPL)
+	python3 tests/run_suite.py --log-dir $(BUILD)/ci $(CI_FIRST) :: $(CI_CHECKS) $(CI_IMPL)
 
 docs-check:
 	@fail=0; for f in doc/*.rst; do \

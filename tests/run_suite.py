@@ -35,13 +35,13 @@ def main():
     parser.add_argument("--log-dir", default="build/ci")
     parser.add_argument("--jobs", type=int, default=6)
     parser.add_argument("stages", nargs="+",
-                        help="stages separated by '--then'; targets of one stage run side by side")
+                        help="stages separated by '::'; targets of one stage run side by side")
     args = parser.parse_args()
     os.makedirs(args.log_dir, exist_ok=True)
 
     stages, current = [], []
     for item in args.stages:
-        if item == "--then":
+        if item == "::":
             stages.append(current)
             current = []
         else:
