@@ -38,9 +38,14 @@ input                                         use
 ``core_frame_done``                           increments FRAMES_ENCODED
 ============================================  ==================================================
 
-FAULT_COUNT counts the core cycles in which any ``bridge_fault_set`` bit
-is high. The speed bridge raises its fault bits for one cycle per dropped
-frame, so the count is the number of frames dropped for a source fault.
+FAULT_COUNT counts frames dropped for a source fault, which the register
+file derives from its fixed inputs. A capture opens when STATUS bit 2
+(capture active) rises. It closes when FRAMES_COMMITTED changes, when it
+is counted, or 255 cycles after bit 2 falls, a hold that covers a fault
+pulse crossing more slowly than the abort it caused. A pulse on any of
+``bridge_fault_set[4:0]`` while a capture is open counts it once. A fault
+outside a capture, a second fault of the same capture and a capture FIFO
+overflow (bit 5) are not counted.
 
 Chip port cycle rules
 ---------------------
@@ -172,5 +177,6 @@ that keeps a command whole, an unmapped address, a USB soft reset, and
 a core reset and a USB reset in the middle of a burst of commands, with
 a command sent in the first cycle after the core reset.
 A second testbench drives the register file on the bus with 411 commits
-checked against a reference of the legal settings, and the collision
-rules for FAULT_STICKY, FAULT_COUNT, SETTINGS_COMMIT and SOFT_RESET.
+checked against a reference of the legal settings, the FAULT_COUNT rule
+above, and the collision rules for FAULT_STICKY, FAULT_COUNT,
+SETTINGS_COMMIT and SOFT_RESET.

@@ -195,7 +195,43 @@ module reg_file (
 
   assign fault_set = {host_fault_timeout, host_fault_crc, link_fault_overflow,
                       core_fault_ebuf_overflow, core_fault_request_short, bridge_fault_set};
-  assign frame_dropped = |bridge_fault_set;
+  // DROPPED FRAMES
+  // A source fault (FAULT_STICKY bits 0 to 4) drops a frame only while a capture
+  // is open. A capture opens when STATUS bit 2 rises and closes at its commit,
+  // at its first counted fault, or CAPTURE_HOLD cycles after bit 2 falls. The
+  // hold covers a fault pulse that crosses more slowly than the abort of the
+  // capture it ended.
+  localparam int CAPTURE_HOLD = 255;
+
+  logic        capture_active;
+  logic        capture_seen;
+  logic        capture_open;
+  logic [7:0]  capture_hold;
+  logic [31:0] committed_seen;
+
+  assign capture_active = bridge_status[2];
+  assign frame_dropped  = capture_open && |bridge_fault_set[4:0];
+
+  always_ff @(posedge clk or negedge rst_por_n) begin
+    if (!rst_por_n) begin
+      capture_seen   <= 1'b0;
+      capture_open   <= 1'b0;
+      capture_hold   <= '0;
+      committed_seen <= '0;
+    end else begin
+      capture_seen   <= capture_active;
+      committed_seen <= frames_committed;
+
+      if (capture_active)            capture_hold <= 8'(CAPTURE_HOLD);
+      else if (capture_hold != '0)   capture_hold <= capture_hold - 8'd1;
+
+      if (capture_active && !capture_seen)
+        capture_open <= 1'b1;
+      else if (frame_dropped || frames_committed != committed_seen
+               || (!capture_active && capture_hold == '0))
+        capture_open <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_por_n) begin
     if (!rst_por_n) begin

@@ -70,6 +70,19 @@ module tb_reg_file;
     access(0, address, 0, value);
   endtask
 
+  task automatic fault_pulse(input logic [5:0] bits);
+    @(negedge clk);
+    bridge_fault_set = bits;
+    @(negedge clk);
+    bridge_fault_set = 0;
+  endtask
+
+  task automatic capture(input bit active);
+    @(negedge clk);
+    bridge_status[2] = active;
+    repeat (2) @(negedge clk);
+  endtask
+
   int failures = 0;
 
   task automatic result(input string name, input bit pass, input string why);
@@ -261,16 +274,42 @@ module tb_reg_file;
       write_reg(16'h0038, 32'h7FF);
     end
 
-    // a FAULT_COUNT read in the cycle of an increment returns the old count and leaves 1
+    // FAULT_COUNT counts captures ended by a source fault, once each
     begin
-      logic [31:0] first, second, third;
+      logic [31:0] first, second, third, outside;
       read_reg(16'h003C, first);
+
+      // a fault with no capture open, and a second fault in one capture
+      fault_pulse(6'b000001);
+      capture(1'b1);
+      fault_pulse(6'b000100);
+      fault_pulse(6'b000001);
+      capture(1'b0);
+      // a fault just after the capture closed without a commit is its own
+      capture(1'b1);
+      capture(1'b0);
+      repeat (20) @(negedge clk);
+      fault_pulse(6'b000010);
+      // a fault after a commit, and a capture FIFO overflow, are not counted
+      capture(1'b1);
+      frames_committed = frames_committed + 1;
+      repeat (3) @(negedge clk);
+      capture(1'b0);
+      fault_pulse(6'b000001);
+      capture(1'b1);
+      fault_pulse(6'b100000);
+      capture(1'b0);
+      repeat (300) @(negedge clk);
+      fault_pulse(6'b000001);
+      read_reg(16'h003C, outside);
+
+      // three counted captures, then a read in the cycle of a fourth
       repeat (3) begin
-        @(negedge clk);
-        bridge_fault_set = 6'b000001;
-        @(negedge clk);
-        bridge_fault_set = 0;
+        capture(1'b1);
+        fault_pulse(6'b001000);
+        capture(1'b0);
       end
+      capture(1'b1);
       @(negedge clk);
       reg_req = 1; reg_we = 0; reg_addr = 16'h003C;
       bridge_fault_set = 6'b000010;
@@ -279,10 +318,11 @@ module tb_reg_file;
       bridge_fault_set = 0;
       while (!reg_ack) @(negedge clk);
       first = reg_rdata;
+      capture(1'b0);
       read_reg(16'h003C, second);
       read_reg(16'h003C, third);
-      result("reg_fault_count_collision", first == 3 && second == 1 && third == 0,
-             $sformatf("reads %0d %0d %0d", first, second, third));
+      result("reg_fault_count", outside == 2 && first == 3 && second == 1 && third == 0,
+             $sformatf("reads %0d, then %0d %0d %0d", outside, first, second, third));
     end
 
     // soft resets written together leave together, after the reply
@@ -333,7 +373,7 @@ module tb_reg_file;
       join
       why = "";
       if (encoded != 5) why = $sformatf("FRAMES_ENCODED %0d", encoded);
-      else if (committed != 32'h1234_5678) why = "FRAMES_COMMITTED";
+      else if (committed != frames_committed) why = "FRAMES_COMMITTED";
       else if (status != 32'h2AB) why = $sformatf("STATUS %h", status);
       else if (bal != 32'h0002_0001 || ebuf != 32'h0028_001E) why = "peaks";
       else if (measured != 6083) why = "FREQ_MEASURED";
