@@ -379,20 +379,26 @@ aborts before its grp_rst_n is released, which holds because reset_sync
 keeps it low for two cycles and the abort takes one.
 
 Results of ``make model`` on the 15-thread development machine, shared
-with other jobs, 3.5 minutes in all:
+with other jobs, 2.4 minutes in all with the planted bugs:
 
 ======================================  ==========  ==========  ======
 run                                     states      rules       time
 ======================================  ==========  ==========  ======
-messages                                5,626,000   39,343,652  87 s
+messages                                1,869,560   12,933,286  28 s
 cadence                                 3,096       18,032      0 s
 group                                   248         892         0 s
 ======================================  ==========  ==========  ======
 
 Most of the messages run is the liveness pass, which rumur runs after the
-state search. ``make model-deep`` runs the messages model with a capture
-FIFO of 3 entries, outside CI. It passed with 9,140,144 states and
-64,516,684 rules in 159 s.
+state search. ``make model-deep`` runs two larger versions of the
+messages model outside CI, and both passed:
+
+======================================  ==========  ==========  ======
+run                                     states      rules       time
+======================================  ==========  ==========  ======
+messages with 4 tags                    6,993,776   48,469,172  139 s
+messages with a 3-entry capture FIFO    3,074,040   21,483,522  49 s
+======================================  ==========  ==========  ======
 
 Planted bugs, each caught:
 
