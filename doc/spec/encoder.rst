@@ -198,6 +198,10 @@ case then follows and must match the trace, which shows that ``pix_sof``
 alone restarts the encoder. A cut run fails, for example, when the slice
 line counter is not cleared by ``pix_sof``.
 
+A chain run then sends every case back to back through one instance,
+slice 2, with only the settling clocks between a change of settings and
+the next frame. It fails when a frame constant keeps the first settings.
+
 A last case alters the ``bits`` of one group in a copy of a trace, and
 passes only when the testbench fails at exactly that group and field.
 
@@ -207,7 +211,8 @@ the slice encoder.
 ============================  ============================================
 target                        what it runs
 ============================  ============================================
-``make unit-encoder``         all ci cases, four slices and a cut run each
+``make unit-encoder``         all ci cases, four slices and a cut run each,
+                              and the chain run
 ``make unit-encoder-full``    the same over the full-size cases
 ``make lint-encoder``         ``verilator --lint-only -Wall``
 ``make ooc-encoder``          OOC synthesis and three PnR seeds

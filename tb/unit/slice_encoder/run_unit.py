@@ -46,10 +46,14 @@ def prepare(model, case, work):
     return frames, trace, None
 
 
-def simulate(sim, name, case, slice_index, stall, trace, frames, cut=0):
+def simulate(sim, name, case, slice_index, stall, trace, frames, cut=0, more=()):
+    """more holds further (case, trace, frames) segments run on the same instance."""
+    command = [sim, name, str(slice_index), str(stall), str(cut), str(case), str(trace)]
+    command += [str(f) for f in frames]
+    for other_case, other_trace, other_frames in more:
+        command += ["--", str(other_case), str(other_trace)] + [str(f) for f in other_frames]
     try:
-        result = run([sim, name, str(case), str(slice_index), str(stall), str(cut), str(trace)]
-                     + [str(f) for f in frames])
+        result = run(command)
     except subprocess.TimeoutExpired:
         return f"RESULT FAIL {name} simulation timed out"
     lines = [l for l in result.stdout.splitlines() if l.startswith("RESULT ")]
@@ -100,6 +104,7 @@ def main():
 
     failed = False
     checked_wrong = False
+    prepared = []
     for number, case in enumerate(pathlib.Path(c) for c in args.cases):
         work = pathlib.Path(args.work) / case.stem
         frames, trace, error = prepare(args.model, case, work)
@@ -107,6 +112,7 @@ def main():
         if error:
             results = [f"RESULT FAIL unit-encoder:{case.stem}:s{s} {error}" for s in range(4)]
         else:
+            prepared.append((case, trace, frames))
             with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
                 runs = [pool.submit(simulate, args.sim, f"unit-encoder:{case.stem}:s{s}", case, s,
                                     args.stall, trace, frames) for s in range(4)]
@@ -121,6 +127,14 @@ def main():
             failed |= not line.startswith("RESULT PASS")
         if args.clean and all(line.startswith("RESULT PASS") for line in results):
             shutil.rmtree(work, ignore_errors=True)
+    # Every case back to back on one instance, so each frame follows one of
+    # other settings with only the settling clocks between them.
+    if not args.clean and len(prepared) > 1:
+        first, rest = prepared[0], prepared[1:]
+        line = simulate(args.sim, "unit-encoder:chain", first[0], 2, args.stall, first[1], first[2],
+                        more=rest)
+        print(line, flush=True)
+        failed |= not line.startswith("RESULT PASS")
     sys.exit(1 if failed else 0)
 
 

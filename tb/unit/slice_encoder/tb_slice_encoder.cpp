@@ -143,39 +143,66 @@ int field(const VlWide<7>& word, int lo, int width, bool is_signed = false) {
 
 }  // namespace
 
+struct Segment {
+  Settings s;
+  std::vector<TraceLine> trace;
+  std::vector<Frame> frames;
+};
+
 int main(int argc, char** argv) {
   if (argc < 8) {
-    fprintf(stderr, "usage: %s name case slice stall_permille cut trace frame.sbf...\n", argv[0]);
+    fprintf(stderr,
+            "usage: %s name slice stall_permille cut case trace frame.sbf... [-- case trace frame.sbf...]\n",
+            argv[0]);
     return 2;
   }
   name = argv[1];
-  Settings s = read_case(argv[2]);
-  int slice = std::atoi(argv[3]);
-  int stall = std::atoi(argv[4]);
-  long cut = std::atol(argv[5]);             // pixels of a cut frame sent first, 0 for none
-  std::vector<TraceLine> trace = read_trace(argv[6], slice);
-  std::vector<Frame> frames;
-  for (int i = 7; i < argc; ++i) frames.push_back(read_frame(argv[i]));
-  if (trace.empty()) fail("no trace lines for slice " + std::to_string(slice));
+  int slice = std::atoi(argv[2]);
+  int stall = std::atoi(argv[3]);
+  long cut = std::atol(argv[4]);             // pixels of a cut frame sent first, 0 for none
 
-  int slice_width = s.width / 4;
-  int gpl = slice_width / 6;
-  int groups_total = s.slice_height * gpl;
-  int rows = s.height / s.slice_height;
+  // Segments run back to back on one instance, each with its own settings.
+  std::vector<Segment> segments;
+  for (int i = 5; i < argc;) {
+    if (i + 2 >= argc) fail("a segment needs a case, a trace and a frame");
+    Segment seg;
+    seg.s = read_case(argv[i]);
+    seg.trace = read_trace(argv[i + 1], slice);
+    for (i += 2; i < argc && std::string(argv[i]) != "--"; ++i) seg.frames.push_back(read_frame(argv[i]));
+    if (i < argc) ++i;
+    if (seg.trace.empty()) fail("no trace lines for slice " + std::to_string(slice));
+    if (seg.frames.empty()) fail("a segment without frames");
+    segments.push_back(std::move(seg));
+  }
 
   auto context = std::make_unique<VerilatedContext>();
   context->commandArgs(argc, argv);
   auto dut = std::make_unique<Vslice_encoder>(context.get());
   std::mt19937 random(uint32_t(std::hash<std::string>{}(name)));
 
-  uint64_t cfg = uint64_t(s.width) << 36 | uint64_t(s.height) << 24 | uint64_t(s.slice_height) << 12 |
-                 uint64_t(s.chroma == 420) << 11 | uint64_t(s.bpp) << 7 | uint64_t(s.rc_set) << 5;
+  long cycles = 0;
+  long limit = 4 * cut + 2000;
+  for (const Segment& seg : segments)
+    for (const Frame& f : seg.frames) limit += 4L * f.width * f.height + 10000;
+
+  // geometry and trace of the segment being run
+  const Segment* now = &segments.front();
+  int slice_width = 0, gpl = 0, groups_total = 0, rows = 0;
   size_t next = 0;
   int row = 0;                               // slice row of the next record
-  long cycles = 0;
-  long limit = 0;
-  for (const Frame& f : frames) limit += 4L * f.width * f.height + 10000;
-  limit += 4 * cut + 2000;
+  auto enter = [&](const Segment& seg) {
+    now = &seg;
+    slice_width = seg.s.width / 4;
+    gpl = slice_width / 6;
+    groups_total = seg.s.slice_height * gpl;
+    rows = seg.s.height / seg.s.slice_height;
+    next = 0;
+    row = 0;
+  };
+  auto cfg_of = [](const Settings& s) {
+    return uint64_t(s.width) << 36 | uint64_t(s.height) << 24 | uint64_t(s.slice_height) << 12 |
+           uint64_t(s.chroma == 420) << 11 | uint64_t(s.bpp) << 7 | uint64_t(s.rc_set) << 5;
+  };
 
   auto tick = [&]() {
     dut->clk = 0;
@@ -190,6 +217,7 @@ int main(int argc, char** argv) {
   bool checking = true;
   auto check = [&]() {
     if (!(checking && dut->en && dut->grp_valid)) return;
+    const std::vector<TraceLine>& trace = now->trace;
     if (next >= trace.size()) fail("record after the last trace line");
     const TraceLine& t = trace[next];
     const VlWide<7>& g = dut->grp;
@@ -229,7 +257,7 @@ int main(int argc, char** argv) {
     ++next;
   };
 
-  // Pins idle between frames; cfg settles for well over 16 clocks first.
+  // Pins idle between frames. A new cfg settles for well over 16 clocks.
   auto idle = [&](int clocks) {
     for (int i = 0; i < clocks; ++i) {
       dut->en = 0;
@@ -242,9 +270,10 @@ int main(int argc, char** argv) {
     }
   };
 
+  enter(segments.front());
   dut->clk = 0;
   dut->rst_n = 0;
-  dut->cfg = cfg;
+  dut->cfg = cfg_of(now->s);
   idle(4);
   dut->rst_n = 1;
   idle(24);
@@ -254,7 +283,7 @@ int main(int argc, char** argv) {
   // must code exactly as if the encoder had just left reset.
   if (cut > 0) {
     checking = false;
-    const Frame& f = frames.front();
+    const Frame& f = now->frames.front();
     for (long n = 0; n < cut; ++n) {
       int line = int(n / slice_width), col = int(n % slice_width);
       uint32_t p = f.pixel[size_t(line) * f.width + size_t(slice) * slice_width + col];
@@ -277,47 +306,55 @@ int main(int argc, char** argv) {
     checking = true;
   }
 
-  for (const Frame& f : frames) {
-    if (f.width != s.width || f.height != s.height) fail("frame size differs from the case");
-    for (int line = 0; line < f.height; ++line) {
-      for (int col = 0; col < slice_width; ++col) {
-        while (int(random() % 1000) < stall) {
-          dut->en = 0;
-          dut->pix_valid = random() & 1;
-          dut->pix_sof = random() & 1;
-          dut->pix_sol = random() & 1;
-          dut->pix_y = random() & 1023;
-          dut->pix_c = random() & 1023;
+  size_t groups = 0;
+  for (const Segment& seg : segments) {
+    enter(seg);
+    dut->cfg = cfg_of(seg.s);
+    idle(20);
+    for (const Frame& f : seg.frames) {
+      if (f.width != seg.s.width || f.height != seg.s.height) fail("frame size differs from the case");
+      for (int line = 0; line < f.height; ++line) {
+        for (int col = 0; col < slice_width; ++col) {
+          while (int(random() % 1000) < stall) {
+            dut->en = 0;
+            dut->pix_valid = random() & 1;
+            dut->pix_sof = random() & 1;
+            dut->pix_sol = random() & 1;
+            dut->pix_y = random() & 1023;
+            dut->pix_c = random() & 1023;
+            check();
+            tick();
+          }
+          uint32_t p = f.pixel[size_t(line) * f.width + size_t(slice) * slice_width + col];
+          dut->en = 1;
+          dut->pix_valid = 1;
+          dut->pix_sof = line == 0 && col == 0;
+          dut->pix_sol = col == 0;
+          dut->pix_y = (p >> 10) & 1023;
+          dut->pix_c = p & 1023;
           check();
           tick();
         }
-        uint32_t p = f.pixel[size_t(line) * f.width + size_t(slice) * slice_width + col];
-        dut->en = 1;
-        dut->pix_valid = 1;
-        dut->pix_sof = line == 0 && col == 0;
-        dut->pix_sol = col == 0;
-        dut->pix_y = (p >> 10) & 1023;
-        dut->pix_c = p & 1023;
+      }
+      // flush: enabled clocks without pixels, still with stalls
+      for (int i = 0; i < 12;) {
+        dut->en = int(random() % 1000) >= stall;
+        dut->pix_valid = 0;
+        dut->pix_sof = 0;
+        dut->pix_sol = 0;
         check();
         tick();
+        if (dut->en) ++i;
       }
+      idle(30);
     }
-    // flush: enabled clocks without pixels, still with stalls
-    for (int i = 0; i < 12;) {
-      dut->en = int(random() % 1000) >= stall;
-      dut->pix_valid = 0;
-      dut->pix_sof = 0;
-      dut->pix_sol = 0;
-      check();
-      tick();
-      if (dut->en) ++i;
-    }
-    idle(30);
+    if (next != seg.trace.size())
+      fail("only " + std::to_string(next) + " of " + std::to_string(seg.trace.size()) +
+           " records seen");
+    groups += seg.trace.size();
   }
 
-  if (next != trace.size())
-    fail("only " + std::to_string(next) + " of " + std::to_string(trace.size()) + " records seen");
-  fprintf(stderr, "%s: %zu groups in %ld clocks\n", name.c_str(), trace.size(), cycles);
+  fprintf(stderr, "%s: %zu groups in %ld clocks\n", name.c_str(), groups, cycles);
   printf("RESULT PASS %s\n", name.c_str());
   dut->final();
   return 0;
