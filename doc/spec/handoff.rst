@@ -353,10 +353,10 @@ It checks:
 The model uses 2 data words a frame, a capture FIFO of 2 entries, one
 readout FIFO entry standing for the four FIFOs, and 2 tags. The RTL has
 4 tags, and fewer tags only make a stale word easier to take for a fresh
-one. This is the smallest size at which requests collide. A stale word of an aborted
-capture and the FS that leads to the next grant need two FIFO entries,
-and a second frame can be committed while the first is still held only
-with two slots.
+one. This is the smallest size at which requests collide. A stale word of
+an aborted capture and the FS that leads to the next grant need two FIFO
+entries, and a second frame can be committed while the first is still
+held only with two slots.
 
 The cadence model (``handoff_cadence.m``) steps whole frame starts, with
 grants, commits, readout start and end, DONE, source faults and resets in
@@ -441,8 +441,10 @@ under ``tests/cases/tb``.
   A core reset now frees the older of two slots in readout.
   (handoff_core_reset_order)
 - The planted bugs give handoff_readout_guard,
-  handoff_offer_after_core_reset, handoff_vid_reset_cadence and
-  handoff_abort_rearm. No trace of the final models fails.
+  handoff_offer_after_core_reset, handoff_vid_reset_cadence,
+  handoff_abort_rearm and, for the group model, handoff_group_reset. The
+  planted order bug is covered by handoff_core_reset_order. No trace of
+  the final models fails.
 
 What the models leave out
 -------------------------
