@@ -93,8 +93,8 @@ less never separates two bytes of one command. The count also starts
 at reset, so the first mark after a USB reset clears a partial command
 left in the parser.
 
-The parser keeps the last 16 bytes, starting from the sync of the frame
-in progress. A bad length, opcode or CRC sends the parser back to the
+We keep the last 16 bytes in the parser, starting from the sync of the
+frame in progress. A bad length, opcode or CRC sends the parser back to the
 byte after that sync, which it reads again from this store before taking
 new bytes. A frame is at most 11 bytes, so the store never loses a byte it
 still needs. A gap mark inside a frame drops the frame and pulses
@@ -122,9 +122,9 @@ SETTINGS_COMMIT copies the five shadow registers and starts the check,
 which ends 14 cycles later. Only then are PUBLISHED, ``published`` and
 SETTINGS_STATUS updated, so a capture arming in the commit cycle or
 during the check takes the previous set. The height-divisibility rule is
-checked by a restoring division, one bit per cycle. The rule
-``SH * GPL >= 24`` is checked as ``SH >= 2`` or ``W >= 576``, which is
-the same for every legal width. The published slice height is resolved,
+checked by a restoring division, one bit per cycle. We check the rule
+``SH * GPL >= 24`` as ``SH >= 2`` or ``W >= 576``, which is the same for
+every legal width. The published slice height is resolved,
 so it is never 0. ``published_valid`` is high from reset, because the
 power-on set is published at reset.
 

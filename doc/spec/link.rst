@@ -77,8 +77,8 @@ way.
 A packet whose mark carries drop is read out of the FIFO and discarded
 while idle continues on the lanes.
 
-The framer starts a packet only after an idle 0x0000 word, so every lane
-shows 1111 0000 and then 0001 1011. It counts idle words as the lane stage
+We start a packet only after an idle 0x0000 word, so every lane shows
+1111 0000 and then 0001 1011. It counts idle words as the lane stage
 sends them and starts after at least 64 after a reset of the framer or the
 lane stage and at least 4 after every packet. In normal operation the
 lanes show:
@@ -123,7 +123,7 @@ After a flush it takes words from the core and drops them until the next
 word with sop, so the tail of a packet written across a link reset never
 reaches the lanes.
 
-The lane stage runs on ``link_gear_rst`` alone so that it can close a
+We run the lane stage on ``link_gear_rst`` alone so that it can close a
 packet while ``rst_link_n`` holds the framer. Because ``rst_link_n``
 asserts asynchronously, the lane stage can sample a framer output that
 changes in that cycle. Any outcome of that cycle is still a cut packet

@@ -87,8 +87,8 @@ Special cases:
 
 - Pre-trigger underfill cannot happen. A match among the first PRE samples
   after arming is ignored and does not add to the level count, so an event
-  in that time is missed. This keeps the readout the same for every
-  capture.
+  in that time is missed. We chose this so that the readout is the same
+  for every capture.
 - Trigger at arming. With PRE at 0, a level 1 match on the probe word of
   the arming cycle counts, because that word is sample 0. With PRE above
   0 it is ignored like any other early match.
