@@ -82,3 +82,27 @@ periph-bad-input: $(PERIPH_DIR)/link/Vtb_link $(PERIPH_DIR)/host/Vtb_host \
 	  if [ "$$count" -gt 0 ]; then echo "RESULT PASS periph_bad_input_$$name $$count cases failed as they should"; \
 	  else echo "RESULT FAIL periph_bad_input_$$name the checks passed a bad input"; fail=1; fi; \
 	done; exit $$fail
+
+# Out-of-context timing of link_tx with a register in place of each gearbox, seeds 1 to 3.
+# Not part of unit-periph.
+PERIPH_OOC_LIB := $(filter-out rtl/lib/io_cells.sv rtl/lib/ecp5_cells.sv,$(wildcard rtl/lib/*.sv))
+
+.PHONY: periph-ooc-link
+periph-ooc-link:
+	@mkdir -p $(PERIPH_DIR)/ooc
+	@yosys -q -l $(PERIPH_DIR)/ooc/link_tx.synth.log -p "read_slang rtl/link/link_defs_pkg.sv $(PERIPH_OOC_LIB) \
+	  tb/unit/link/ooc_gearbox.sv $(filter-out rtl/link/link_defs_pkg.sv,$(PERIPH_LINK)) --top link_tx; \
+	  synth_ecp5 -nowidelut -top link_tx -json $(PERIPH_DIR)/ooc/link_tx.json" > /dev/null 2>&1 \
+	  || { echo "RESULT FAIL periph_ooc_link synthesis, see $(PERIPH_DIR)/ooc/link_tx.synth.log"; exit 1; }
+	@fail=0; for seed in 1 2 3; do \
+	  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --seed $$seed \
+	    --pre-pack tb/unit/link/ooc_clocks.py --json $(PERIPH_DIR)/ooc/link_tx.json \
+	    --report $(PERIPH_DIR)/ooc/report_$$seed.json -l $(PERIPH_DIR)/ooc/pnr_$$seed.log > /dev/null 2>&1 \
+	    || { echo "RESULT FAIL periph_ooc_link_seed$$seed nextpnr, see $(PERIPH_DIR)/ooc/pnr_$$seed.log"; fail=1; continue; }; \
+	  python3 -c "import json,sys; r=json.load(open('$(PERIPH_DIR)/ooc/report_$$seed.json')); \
+	    f={c: v['achieved'] for c, v in r['fmax'].items()}; \
+	    short=[c for c, v in r['fmax'].items() if v['achieved'] < v['constraint']]; \
+	    text=' '.join(f'{c} {v:.1f} MHz' for c, v in sorted(f.items())); \
+	    print(('RESULT FAIL' if short or len(f) != 2 else 'RESULT PASS') + ' periph_ooc_link_seed$$seed ' + text); \
+	    sys.exit(1 if short or len(f) != 2 else 0)" || fail=1; \
+	done; exit $$fail

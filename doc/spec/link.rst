@@ -150,8 +150,8 @@ Timing
 ------
 
 An out-of-context run of ``link_tx`` with the gearboxes replaced by a
-register (nextpnr-ecp5, 55 MHz on ``clk_core`` and 150 MHz on
-``clk_link``) reached 164.2 to 167.6 MHz on ``clk_link`` and at least
+register (``make periph-ooc-link``, nextpnr-ecp5, 55 MHz on ``clk_core``
+and 150 MHz on ``clk_link``) reached 164.2 to 167.6 MHz on ``clk_link`` and at least
 102.9 MHz on ``clk_core`` over seeds 1 to 3, using 538 LUT4, 384
 flip-flops, 4 DP16KD and 2 LUT RAM blocks. The
 block RAM clock-to-out is 4.26 ns, so the FIFO output goes straight into
