@@ -84,7 +84,7 @@ T+1     3       search decision for g+1                               ``use_bp``
 T+1     3       QP of g from QP_rc, flatness and guard, ``|x - P|``,  ``qp``, ``mag``, ``base``
                 F(g-1) less drain
 T+1     4       rounding to ``q << ql``, MPP values and size,         ``step_back``, ``r_mpp``,
-                stuffing, range and guard thresholds                  ``mpp_bits``, ``range_at``
+                guard margin                                          ``mpp_bits``, ``guard_margin``
 T+1     5       reconstruction, required size of each sample,         ``r_reg``, ``size``,
                 predicted size Q, MPP limit                           ``predicted``, ``mpp_limit``
 T+2     0       R, coded size s and element length per component      ``required``, ``length``
@@ -131,11 +131,13 @@ The loops are short because each step is prepared off the loop.
   negative, so each difference costs one subtractor.
 - Mode decision. The header size is taken off the MPP size at phase 5,
   so phase 1 compares the sum of the element lengths with a register.
-- Rate control. At phases 3 and 4, before ``bits`` is known, F(g-1) is
-  turned into thresholds on ``bits`` for each T[i], for stuffing and for
-  the guard. Phase 2 is then a row of 9-bit compares, a one-hot range and
-  one compare against the selected target. The QP limits and the step are
-  registered, and the clamp, flatness and guard are applied at phase 3.
+- Rate control. At phases 3 and 4, before ``bits`` is known, F(g-1) less
+  the drain and the guard margin ``K(g+1) - F(g-1) + drain(g)`` are
+  prepared, the margin limited to -64 .. 320 so that it compares with
+  ``bits`` in 10 bits. Phase 2 is then one 14-bit add, seven compares with
+  T, a one-hot range and one compare against the selected target. The QP
+  limits and the step are registered, and the clamp, flatness and guard
+  are applied at phase 3.
 
 Rate-control constants
 ----------------------

@@ -37,15 +37,8 @@ module enc_rate
   // PREPARATION FROM F(g-1)
   logic signed [13:0] base;                  // F(g-1) - drain(g)
   logic signed [25:0] level_next;            // K(g+1)
-  logic [6:0][8:0]    range_at;              // bits at which F(g) reaches T[i]
-  logic [8:0]         stuff_below;
+  logic               drain_now;             // drain(g) is BPG
   logic signed [9:0]  guard_margin;          // K(g+1) - base, limited to -64 .. 320
-
-  function automatic logic [8:0] sat9(input logic signed [14:0] v);
-    if (v < 0) return 9'd0;
-    if (v > 15'sd256) return 9'd256;
-    return v[8:0];
-  endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -59,14 +52,11 @@ module enc_rate
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      range_at     <= '0;
-      stuff_below  <= '0;
+      drain_now    <= 1'b0;
       guard_margin <= '0;
     end else if (prep1) begin
       logic signed [25:0] margin;
-      for (int i = 0; i < 7; i++)
-        range_at[i] <= sat9($signed({3'd0, set.thresh[i]}) - 15'(base));
-      stuff_below <= draining ? sat9(-15'(base)) : 9'd0;
+      drain_now <= draining;
       margin = level_next - 26'(base);
       if (margin < -26'sd64)
         guard_margin <= -10'sd64;
@@ -81,13 +71,15 @@ module enc_rate
   logic [6:0] above_t;
   logic [7:0] range_hot;
   logic [8:0] bits9;
+  logic signed [13:0] raw;                   // F(g) before stuffing
   logic [8:0] up_sel, target_sel, down_sel;
   logic [3:0] low_sel, high_sel;
 
   always_comb begin
     bits9 = {1'b0, bits};
-    stuff = bits9 < stuff_below;
-    for (int i = 0; i < 7; i++) above_t[i] = (bits9 >= range_at[i]) && !stuff;
+    raw   = base + $signed({6'd0, bits});
+    stuff = drain_now && raw < 0;
+    for (int i = 0; i < 7; i++) above_t[i] = (raw >= $signed({2'd0, set.thresh[i]})) && !stuff;
     for (int j = 0; j < 8; j++)
       range_hot[j] = ((j == 0) || above_t[j == 0 ? 0 : j - 1]) && ((j == 7) || !above_t[j == 7 ? 6 : j]);
     up_sel     = '0;
@@ -114,7 +106,7 @@ module enc_rate
       qp_high     <= '0;
       top_range   <= 1'b0;
     end else if (finish) begin
-      fullness    <= base + $signed({6'd0, bits}) + (stuff ? 14'sd48 : 14'sd0);
+      fullness    <= raw + (stuff ? 14'sd48 : 14'sd0);
       guard_level <= level_next;
       if (stuff)
         guard <= $signed({1'b0, bits9}) + 10'sd48 > guard_margin;
