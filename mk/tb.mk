@@ -72,7 +72,7 @@ tb-short: tb-models tb-build refmodel
 	@$(TB_RUN) --jobs 15 $(TB_SHORT)
 
 tb-full: tb-build refmodel
-	@$(TB_RUN) --jobs 2 --wall-limit 36000 $(TB_LONG)
+	@$(TB_RUN) --jobs 3 --wall-limit 36000 $(TB_LONG)
 
 # Faults planted in copies of the RTL, each must make its scenario fail
 TB_PLANT := tb/top/plant_fault.sh
