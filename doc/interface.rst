@@ -104,8 +104,10 @@ Collisions on one register:
   lost.
 - A commit in the same cycle as a capture arm is ordered after the arm.
   The arming capture takes the previous set.
-- SOFT_RESET bits written together reset their domains together. A write
-  of SOFT_RESET bit 4 completes its reply before the host bridge resets.
+- SOFT_RESET bits written together reset their domains together. Every
+  soft reset starts 256 core clocks (4.6 µs) after its write, so the reply
+  to the write leaves the host bridge first, provided the USB chip accepts
+  it within that time.
 
 Host command framing
 ====================
@@ -183,8 +185,11 @@ the link FIFO, so idle never falls inside a packet.
 The CRC-32 is the IEEE 802.3 polynomial 0x04C11DB7, initial value
 0xFFFFFFFF, computed most significant bit first over the header and
 payload words, without reflection, with the result inverted. A packet cut
-by a link or core reset is closed at once with an inverted CRC and
-followed by idle.
+by a link or core reset is closed within 12 link words with an inverted
+CRC and followed by idle. A restart of the link gearbox, which follows a
+loss of PLL lock, ends a packet without a CRC. Words of a packet that the
+core was still writing when a link reset flushed the link FIFO are dropped
+up to the next packet start, so a receiver never sees a packet tail.
 
 Header word 0:
 

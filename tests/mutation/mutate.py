@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Planted-fault runs: draw mutants into table.csv, then check that each is caught."""
 import argparse
+import concurrent.futures
 import csv
 import os
 import random
@@ -189,6 +190,38 @@ def apply(row, copy_root):
     return True
 
 
+def run_one(row, work, args):
+    name = f"mutation:{row['id']}:{row['file']}:{row['line']}:{row['operator']}"
+    copy_root = make_copy(row, work)
+    try:
+        if not apply(row, copy_root):
+            return f"RESULT FAIL {name} line no longer matches; redraw and mark the row 'line gone'"
+        log_path = os.path.join(work, f"mutant{row['id']}.log")
+        if row["file"].endswith(".sv"):
+            build = subprocess.run(["make", "--no-print-directory", "rtl-build-check"], cwd=copy_root,
+                                   stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+            if build.returncode != 0:
+                return f"RESULT FAIL {name} does not build; the row leaves the table and another is drawn"
+        try:
+            proc = subprocess.run(["make", "--no-print-directory", row["check"]], cwd=copy_root,
+                                  stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                  timeout=args.timeout)
+            output, code = proc.stdout, proc.returncode
+        except subprocess.TimeoutExpired as error:
+            output = error.stdout.decode() if isinstance(error.stdout, bytes) else (error.stdout or "")
+            code = None
+        with open(log_path, "w") as handle:
+            handle.write(output)
+        if code is None:
+            return f"RESULT FAIL {name} check {row['check']} timed out after {args.timeout} s"
+        if code != 0 or "RESULT FAIL" in output:
+            return f"RESULT PASS {name} caught by {row['check']}"
+        return f"RESULT FAIL {name} survived {row['check']} (log {log_path})"
+    finally:
+        if not args.keep:
+            shutil.rmtree(copy_root, ignore_errors=True)
+
+
 def run(args):
     rows = read_table()
     selected = [row for row in rows if row["status"] == "drawn"]
@@ -199,42 +232,11 @@ def run(args):
         return 1
     work = os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
-    failures = 0
-    for row in selected:
-        name = f"mutation:{row['id']}:{row['file']}:{row['line']}:{row['operator']}"
-        copy_root = make_copy(row, work)
-        if not apply(row, copy_root):
-            print(f"RESULT FAIL {name} line no longer matches; redraw and mark the row 'line gone'")
-            failures += 1
-            continue
-        log_path = os.path.join(work, f"mutant{row['id']}.log")
-        if row["file"].endswith(".sv"):
-            build = subprocess.run(["make", "--no-print-directory", "rtl-build-check"], cwd=copy_root,
-                                   stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-            if build.returncode != 0:
-                print(f"RESULT FAIL {name} does not build; the row leaves the table and another is drawn")
-                failures += 1
-                continue
-        try:
-            proc = subprocess.run(["make", "--no-print-directory", row["check"]], cwd=copy_root,
-                                  stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                                  timeout=args.timeout)
-            output, code = proc.stdout, proc.returncode
-        except subprocess.TimeoutExpired as error:
-            output, code = (error.stdout or b"").decode() if isinstance(error.stdout, bytes) else (error.stdout or ""), None
-        with open(log_path, "w") as handle:
-            handle.write(output)
-        caught = code is not None and (code != 0 or "RESULT FAIL" in output)
-        if code is None:
-            print(f"RESULT FAIL {name} check {row['check']} timed out after {args.timeout} s")
-            failures += 1
-        elif caught:
-            print(f"RESULT PASS {name} caught by {row['check']}")
-        else:
-            print(f"RESULT FAIL {name} survived {row['check']} (log {log_path})")
-            failures += 1
-        if not args.keep:
-            shutil.rmtree(copy_root, ignore_errors=True)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        outcomes = list(pool.map(lambda row: run_one(row, work, args), selected))
+    for line in outcomes:
+        print(line)
+    failures = sum(1 for line in outcomes if line.startswith("RESULT FAIL"))
     return 1 if failures else 0
 
 
@@ -251,6 +253,7 @@ def main():
     run_parser.add_argument("--work", default="build/mutation")
     run_parser.add_argument("--timeout", type=int, default=1500)
     run_parser.add_argument("--keep", action="store_true")
+    run_parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
     if args.command == "draw":
         draw(args)
