@@ -82,9 +82,10 @@ read data, reserved mode bits, CKE low after initialization and any
 command other than DESELECT while the board reset is held. After a
 memory-domain soft reset it requires a new PRECHARGE ALL, 8 AUTO REFRESH
 and LOAD MODE REGISTER before the next ACTIVE, without a second power-up
-wait. The reset reaches the controller before its register reply reaches
-the host, so the model is told before the write, and a PRECHARGE ALL seen
-in that window may start the new initialization.
+wait. The reset pulse leaves the register file 256 core cycles after the
+write, so the model is told before the write and again 20 µs after the
+reply. A PRECHARGE ALL between the two may start the new initialization,
+and an ACTIVE after it shows it was ordinary traffic.
 
 USB host. The chip model follows the cycle rules of the host port
 specification. It keeps separate tags for every command, checks each
@@ -182,6 +183,7 @@ statement                                   meaning
                                             never show active together
 ``decode_check``                            decode each received frame with ``sbdsc decode`` and
                                             compare it with the encoder's reconstruction
+``sdram_initializations n``                 the SDRAM model saw exactly n initializations
 ``plusarg``, ``timeout_us``                 simulator arguments and the scenario time limit
 ==========================================  =========================================================
 

@@ -21,6 +21,10 @@ module sdram_model (
       .expect_deselect(expect_deselect));
   end
 
+  function automatic int initializations();
+    return part[0].device.initializations;
+  endfunction
+
   function automatic void expect_reinit_pending();
     part[0].device.expect_reinit_pending();
     part[1].device.expect_reinit_pending();

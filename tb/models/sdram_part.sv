@@ -145,6 +145,7 @@ module sdram_part #(
   // model is told twice. While pending, a PRECHARGE ALL may start the new initialization, and a later
   // ACTIVE shows it was ordinary traffic. The confirmation then demands an initialization if none began.
   logic reinit_pending = 1'b0;
+  int   initializations = 0;
   logic reinit_seen = 1'b0;
 
   function automatic void expect_reinit_pending();
@@ -332,6 +333,7 @@ module sdram_part #(
         lmr_edge = edge_index;
         if (reinit_pending) reinit_seen = 1'b1;
         if (init_state != INIT_DONE) begin
+          initializations++;
           init_state = INIT_DONE;
           init_done_time = $realtime;
           refreshes = 0;

@@ -119,13 +119,19 @@ module tb_top;
     end
   endtask
 
-  // The reply comes back after the reset has been sent, so the models hear of it late
+  // The reset pulse leaves 256 core cycles after the write, so the models are told before the
+  // write and the SDRAM model takes 20 us to see the new initialization begin
   task automatic soft_reset(logic [4:0] bits);
     if (bits[1]) sdram.expect_reinit_pending();
     if (bits[3]) receiver.expect_reset_idle();
     host.reg_write(16'h000C, {27'b0, bits});
-    if (bits[1]) sdram.expect_reinit_confirm();
     board.mark_time = $realtime;
+    if (bits[1]) fork
+      begin
+        #(20.0e6);
+        sdram.expect_reinit_confirm();
+      end
+    join_none
   endtask
 
   // STATUS polled in the background for the capture and readout times
@@ -272,6 +278,11 @@ module tb_top;
         while (!(receiver.packets_good > a0 ||
                  (receiver.packets_good == a0 && receiver.in_packet && receiver.packet_words.size() >= 16))) #(10.0e3);
         if (receiver.packets_good > a0) tb_note("tb", $sformatf("packet %0d already passed", a0));
+      end
+      "sdram_initializations": begin
+        void'($sscanf(line, "%s %d", word, a0));
+        if (sdram.initializations() != a0)
+          tb_error("tb", $sformatf("%0d SDRAM initializations, %0d expected", sdram.initializations(), a0));
       end
       "allow_partial": board.allow_partial = 1'b1;
       "complete_after_mark": begin
