@@ -35,8 +35,8 @@ def main():
         sys.exit(1)
     print("synth: " + ", ".join(f"{k} {v or 0}" for k, v in counts.items()))
 
-    print("| seed | TRELLIS_COMB | TRELLIS_FF | DP16KD | MULT18X18D | Fmax (MHz) |")
-    print("|------|--------------|------------|--------|------------|------------|")
+    print("| seed | LUT4 | TRELLIS_COMB | TRELLIS_FF | DP16KD | MULT18X18D | Fmax (MHz) |")
+    print("|------|------|--------------|------------|--------|------------|------------|")
     for log in (pathlib.Path(p) for p in args.logs):
         seed = re.search(r"pnr_(\w+)\.log$", log.name)
         name = f"ooc-encoder:seed{seed.group(1) if seed else log.name}"
@@ -45,7 +45,7 @@ def main():
             continue
         text = log.read_text()
         used = {}
-        for cell in ["TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D"]:
+        for cell in ["TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "Total LUT4s"]:
             hit = re.search(rf"{cell}:\s+(\d+)/", text)
             used[cell] = int(hit.group(1)) if hit else None
         fmax = re.findall(r"Max frequency for clock\s+'clk':\s+([\d.]+) MHz", text)
@@ -53,7 +53,7 @@ def main():
             verdicts.append(f"RESULT FAIL {name} no utilization or frequency in {log}")
             continue
         final = float(fmax[-1])
-        print(f"| {name.split('seed')[-1]} | {used['TRELLIS_COMB']} | {used['TRELLIS_FF']} | "
+        print(f"| {name.split('seed')[-1]} | {used['Total LUT4s']} | {used['TRELLIS_COMB']} | {used['TRELLIS_FF']} | "
               f"{used['DP16KD']} | {used['MULT18X18D']} | {final:.2f} |")
         if final >= args.freq:
             verdicts.append(f"RESULT PASS {name}")
