@@ -121,7 +121,7 @@ pnr: synth
 	@$(FLOW_PNR) --textcfg $(FLOW_DIR)/$(FLOW_TOP).config --report $(FLOW_DIR)/pnr_report.json \
 	  --write $(FLOW_DIR)/routed.json --placed-svg $(FLOW_DIR)/placed.svg -l $(FLOW_DIR)/pnr.log \
 	  > /dev/null 2>&1 || { echo "RESULT FAIL pnr nextpnr failed, see $(FLOW_DIR)/pnr.log"; exit 1; }
-	@convert $(FLOW_DIR)/placed.svg $(FLOW_DIR)/placed.png 2> /dev/null || echo "note: no placement PNG"
+	@python3 flow/placement_png.py $(FLOW_DIR)/placed.svg $(FLOW_DIR)/placed.png
 	@python3 flow/pnr_report.py --report $(FLOW_DIR)/pnr_report.json --log $(FLOW_DIR)/pnr.log \
 	  --routed $(FLOW_DIR)/routed.json
 
@@ -131,7 +131,7 @@ pnr-diag: synth
 	  --report $(FLOW_DIR)/pnr_report.json --write $(FLOW_DIR)/routed.json \
 	  --placed-svg $(FLOW_DIR)/placed.svg -l $(FLOW_DIR)/pnr.log \
 	  > /dev/null 2>&1 || { echo "RESULT FAIL pnr-diag nextpnr failed, see $(FLOW_DIR)/pnr.log"; exit 1; }
-	@convert $(FLOW_DIR)/placed.svg $(FLOW_DIR)/placed.png 2> /dev/null || echo "note: no placement PNG"
+	@python3 flow/placement_png.py $(FLOW_DIR)/placed.svg $(FLOW_DIR)/placed.png
 	@python3 flow/pnr_report.py --name pnr_diag --report $(FLOW_DIR)/pnr_report.json \
 	  --log $(FLOW_DIR)/pnr.log --routed $(FLOW_DIR)/routed.json || true
 
