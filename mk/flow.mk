@@ -113,9 +113,10 @@ pincheck-selftest:
 	done; exit $$status
 
 # PLACE AND ROUTE
+# router2, because router1 stopped converging at 151,000 arcs on the first full run.
 FLOW_SEED ?= 1
 FLOW_PNR   = nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf constraints/swingbridge.lpf \
-             --placer static --seed $(FLOW_SEED) --json $(FLOW_DIR)/$(FLOW_TOP).json
+             --placer static --router router2 --seed $(FLOW_SEED) --json $(FLOW_DIR)/$(FLOW_TOP).json
 
 pnr: synth
 	@$(FLOW_PNR) --textcfg $(FLOW_DIR)/$(FLOW_TOP).config --report $(FLOW_DIR)/pnr_report.json \
@@ -133,7 +134,7 @@ pnr-diag: synth
 	  > /dev/null 2>&1 || { echo "RESULT FAIL pnr-diag nextpnr failed, see $(FLOW_DIR)/pnr.log"; exit 1; }
 	@python3 flow/placement_png.py $(FLOW_DIR)/placed.svg $(FLOW_DIR)/placed.png
 	@python3 flow/pnr_report.py --name pnr_diag --report $(FLOW_DIR)/pnr_report.json \
-	  --log $(FLOW_DIR)/pnr.log --routed $(FLOW_DIR)/routed.json || true
+	  --log $(FLOW_DIR)/pnr.log --routed $(FLOW_DIR)/routed.json
 
 # BITSTREAM
 pack:
@@ -198,3 +199,13 @@ unit-top-selftest:
 	if grep -q '^RESULT FAIL soft_reset_each_domain' $(FLOW_DIR)/unit/clock_reset_short.log; then \
 	  echo "RESULT PASS clock_reset_selftest"; \
 	else echo "RESULT FAIL clock_reset_selftest short soft reset not caught"; exit 1; fi
+
+# CI IMPLEMENTATION
+# Synthesis, then place and route through timing failures so that ecppack has a
+# routed design to pack. The timing and crossing results are still printed, and
+# a clock short of its target shows as a failing line.
+.PHONY: impl-ci
+impl-ci:
+	@$(MAKE) --no-print-directory synth || exit 1; \
+	status=0; $(MAKE) --no-print-directory pnr-diag || status=1; \
+	$(MAKE) --no-print-directory pack || status=1; exit $$status
