@@ -1,5 +1,3 @@
-BLOCK RESETPATHS;
-BLOCK ASYNCPATHS;
 SYSCONFIG CONFIG_IOVOLTAGE=3.3 SLAVE_SPI_PORT=DISABLE MASTER_SPI_PORT=DISABLE SLAVE_PARALLEL_PORT=DISABLE;
 
 # BOARD OSCILLATOR AND RESET, BANK 0
