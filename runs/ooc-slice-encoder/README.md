@@ -3,35 +3,39 @@
 The slice encoder was synthesized alone with `synth_ecp5 -nowidelut` and placed and routed with
 `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 73 --placer static` on
 seeds 1, 2 and 3 (`make ooc-encoder`). 73 MHz is a third above the 55 MHz core clock. The
-results below are for the encoder RTL of commit 2dec5ef.
+results below are for the encoder RTL of commit 5d7da5b.
 
-| seed | TRELLIS_COMB | TRELLIS_FF | DP16KD | MULT18X18D | Fmax (MHz) |
-|------|--------------|------------|--------|------------|------------|
-| 1    | 8,827        | 3,209      | 2      | 1          | 86.98      |
-| 2    | 8,827        | 3,209      | 2      | 1          | 88.50      |
-| 3    | 8,827        | 3,209      | 2      | 1          | 87.41      |
+| seed | LUT4 | TRELLIS_COMB | TRELLIS_FF | DP16KD | MULT18X18D | Fmax (MHz) |
+|------|------|--------------|------------|--------|------------|------------|
+| 1    | 7,451 | 8,435       | 3,138      | 2      | 1          | 83.91      |
+| 2    | 7,451 | 8,435       | 3,138      | 2      | 1          | 91.52      |
+| 3    | 7,451 | 8,435       | 3,138      | 2      | 1          | 88.52      |
 
-Yosys reports 4,935 LUT4, 1,419 CCU2C and 3,209 TRELLIS_FF before packing.
+LUT4 is the count of logic and carry LUTs that nextpnr reports before packing. It equals the
+yosys figure of 4,837 LUT4 plus 1,307 CCU2C at two LUT4 each.
 
 ```
+Info:     Total LUT4s:      7451/83640     8%
+Info:         logic LUTs:   4837/83640     5%
+Info:         carry LUTs:   2614/83640     3%
 Info: 	              DP16KD:       2/    208     0%
 Info: 	          MULT18X18D:       1/    156     0%
-Info: 	          TRELLIS_FF:    3209/  83640     3%
-Info: 	        TRELLIS_COMB:    8827/  83640    10%
-Info: Max frequency for clock 'clk': 76.33 MHz (PASS at 73.00 MHz)     (seed 1, after placement)
-Info: Max frequency for clock 'clk': 86.98 MHz (PASS at 73.00 MHz)     (seed 1, after routing)
+Info: 	          TRELLIS_FF:    3138/  83640     3%
+Info: 	        TRELLIS_COMB:    8435/  83640    10%
+Info: Max frequency for clock 'clk': 76.86 MHz (PASS at 73.00 MHz)     (seed 1, after placement)
+Info: Max frequency for clock 'clk': 83.91 MHz (PASS at 73.00 MHz)     (seed 1, after routing)
 ```
 
 ## Critical paths
 
 | seed | from | to | logic (ns) | routing (ns) |
 |------|------|----|------------|--------------|
-| 1 | phase counter | search stage 1, line-above select and modified median | 3.11 | 7.99 |
-| 2 | element lengths, phase 0 | MPP decision, phase 1 | 3.31 | 7.59 |
-| 3 | element lengths, phase 0 | MPP decision, phase 1 | 3.47 | 7.57 |
+| 1 | group bits, phase 1 | rate control finish, phase 2 (F, range, step) | 3.97 | 7.56 |
+| 2 | QP register | quantizer stage 2, size of q | 2.30 | 8.23 |
+| 3 | element lengths, phase 0 | MPP decision, phase 1 | 3.45 | 7.45 |
 
 Routing is about 70 % of every path. The MPP decision fans out to 120 reconstruction flops and
-the size state, and the phase counter selects the line-above samples of the search.
+the size state, and the QP register reaches all twelve quantizers through the shift decode.
 
 ## Cause and fix
 
@@ -49,25 +53,29 @@ After that the MPP decision was the longest path, so the header size is now take
 size one phase early and the decision compares the element sum against a register. The rest
 of the gain came from area. q is formed in the record from `q << ql` by six shared shifters,
 which removed two shifters per sample. Flatness no longer uses full-width compares, K(0) is
-taken from slice height x GPL(BPG - 15) on the multiplier that formerly gave G_total, and each
-search difference needs one subtractor.
+taken from slice height x GPL(BPG - 15) on the multiplier that formerly gave G_total, each
+search difference needs one subtractor, and the rate control compares F(g) with T directly
+instead of preparing nine saturated thresholds on the group size.
 
-| version | TRELLIS_COMB | TRELLIS_FF | Fmax seed 1 / 2 / 3 (MHz) |
-|---------|--------------|------------|---------------------------|
-| search on the group registers | 10,554 | 3,333 | 68.37 / 63.68 / not run |
-| search on arriving pixels, three stages (ae2a277) | 9,503 | 3,441 | 81.64 / 77.98 / 87.15 |
-| MPP limit register, shared q shifters (3b19457) | 9,328 | 3,222 | 83.60 / 82.47 / 79.43 |
-| shifts registered with QP (19b9a4b, reverted) | 9,455 | 3,279 | 79.25 / 79.73 / 78.51 |
-| flatness, K(0) and search differences (2dec5ef) | 8,827 | 3,209 | 86.98 / 88.50 / 87.41 |
+| version | LUT4 | TRELLIS_FF | Fmax seed 1 / 2 / 3 (MHz) |
+|---------|------|------------|---------------------------|
+| search on the group registers | 9,308 | 3,333 | 68.37 / 63.68 / not run |
+| search on arriving pixels, three stages (ae2a277) | 8,373 | 3,441 | 81.64 / 77.98 / 87.15 |
+| MPP limit register, shared q shifters (3b19457) | 8,170 | 3,222 | 83.60 / 82.47 / 79.43 |
+| shifts registered with QP (19b9a4b, reverted) | 8,289 | 3,279 | 79.25 / 79.73 / 78.51 |
+| flatness, K(0) and search differences (2dec5ef) | 7,773 | 3,209 | 86.98 / 88.50 / 87.41 |
+| range and stuffing from F(g) itself (5d7da5b) | 7,451 | 3,138 | 83.91 / 91.52 / 88.52 |
 
 Registering the shift, its half and its mask with the QP choice moved the critical path into
-the QP choice itself and cost 127 LUT4, so it was reverted.
+the QP choice itself and cost 119 LUT4, so it was reverted. Taking the range and stuffing from
+F(g) puts one more adder on the rate-control path at phase 2, which is now the longest path on
+seed 1, with 1.8 ns to spare at 73 MHz.
 
 ## Open
 
-- The unit is at 8,827 TRELLIS_COMB against the 5,900 LUT estimate. Twelve sample datapaths,
-  four predictors and the search must all finish inside one six-clock group period. In
-  synthesis of each module alone they come to 5,215 LUT4 (quantizers 2,292, predictors 1,604,
-  search 1,319, counting a CCU2C as two LUT4).
+- The unit is at 7,451 LUT4 against the 5,900 LUT estimate. Twelve sample datapaths, four
+  predictors and the search must all finish inside one six-clock group period. In synthesis
+  of each module alone they come to 5,215 LUT4 (quantizers 2,292, predictors 1,604, search
+  1,319, counting a CCU2C as two LUT4).
 - The in-system run at 55 MHz with the real I/O was not done here. These figures are for the
   unit alone, with no constraint on its ports.
