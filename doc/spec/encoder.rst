@@ -193,6 +193,10 @@ fails the case with its frame, group and field. Every ``ci_*.case`` runs
 on all four slices, and multi-frame cases run their frames back to back
 on one instance without a reset.
 
+Over the ci cases the records cover MMAP, BP and MPP groups, flat groups,
+stuffing words (seven cases) and groups forced to QP 15 by the end-of-slice
+guard (eight cases), as counted by the model's report.
+
 Each case also has a cut run on one slice. The first frame is sent up to
 a pixel in the middle of a group a third of the way down, followed by 300
 enabled clocks without pixels, and its records are not checked. The whole
