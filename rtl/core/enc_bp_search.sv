@@ -18,7 +18,7 @@ module enc_bp_search (
   input  logic [9:0]       cur_c,
   input  logic [7:0][9:0]  ref_y,           // same component, 3 + vi container pixels back
   input  logic [7:0][9:0]  ref_c,
-  output logic             use_bp,          // valid from phase 4 after the last pixel
+  output logic             use_bp,          // from phase 4 of the next group period
   output logic [2:0]       vector
 );
 
