@@ -117,8 +117,8 @@ The loops are short because each step is prepared off the loop.
   its low ql bits cleared, so the reconstruction needs no shifter. The
   clamp to ``S(ql)`` bits can only hit a positive residual that rounds up
   to ``2^(10-ql)``, which is bit 10 of the rounded magnitude. The size of
-  q is the bit length of that value less ql, taken one step lower for a
-  negative q. q itself is formed only for the record, by six shifters
+  q is the bit length of that value less ql, plus one, and one less again
+  for a negative q whose magnitude is a power of two. q itself is formed only for the record, by six shifters
   that serve two samples each at phases 2 and 3.
 - MPP. ``r = (x & ~mask) | h`` and ``q = ((x - 512) & ~mask) >>> ql``,
   both without an adder.

@@ -60,16 +60,20 @@ module enc_quant (
   end
 
   // STAGE 2, SIZE AND RECONSTRUCTION
-  // For q < 0 the size comes from |q| - 1, which is step_back less one step.
-  logic [10:0]        less_one;
+  // The size of q is bitlen(|q|) + 1, one less for a negative q whose
+  // magnitude is a power of two, and |q| is step_back shifted down by ql.
   logic [3:0]         width;
+  logic               single;
   logic signed [11:0] sum;
 
   always_comb begin
-    less_one = neg ? step_back - (11'd1 << ql) : step_back;
-    width = 4'd0;
+    width  = 4'd0;
+    single = 1'b0;
     for (int b = 0; b < 11; b++)
-      if (less_one[b]) width = 4'(b + 1);
+      if (step_back[b]) begin
+        width  = 4'(b + 1);
+        single = (step_back & ~(11'd1 << b)) == 11'd0;
+      end
     sum = neg ? $signed({2'b00, pred}) - $signed({1'b0, step_back})
               : $signed({2'b00, pred}) + $signed({1'b0, step_back});
   end
@@ -81,10 +85,8 @@ module enc_quant (
     end else if (stage2) begin
       if (step_back == 11'd0)
         size <= 4'd0;
-      else if (less_one == 11'd0)
-        size <= 4'd1;
       else
-        size <= width + 4'd1 - ql;
+        size <= width + 4'd1 - ql - ((neg && single) ? 4'd1 : 4'd0);
       if (sum < 0)
         r_reg <= 10'd0;
       else if (sum > 12'sd1023)
