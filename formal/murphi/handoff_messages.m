@@ -104,7 +104,7 @@ var
   done_seq: seq_t;          -- last frame the core finished
   quiet: boolean;           -- no more resets or clock stops from here on
 
--- HELPERS
+-- FUNCTIONS
 function writing_slot_exists(): boolean;
 begin
   return exists s: slot_id do slot[s].state = WRITING endexists;
