@@ -32,22 +32,23 @@ settled clocks before the first pixel cover.
 Ports
 -----
 
-==============  ===  ===========  =============================================
-port            dir  width        meaning
-==============  ===  ===========  =============================================
-``clk``         in   1            core clock
-``rst_n``       in   1            active-low reset, released synchronously
-``en``          in   1            core-wide enable
-``pix_valid``   in   1            a pixel is presented, on every enabled clock
-                                  of a frame
-``pix_sof``     in   1            first pixel of the frame in this slice column
-``pix_sol``     in   1            first pixel of each slice line
-``pix_y``       in   10           luma
-``pix_c``       in   10           Cb on even columns, Cr on odd ones
-``cfg``         in   ``desc_t``   frame descriptor, stable for the frame
-``grp_valid``   out  1            one enabled clock per group, in order
-``grp``         out  ``grp_rec``  group record, defined while ``grp_valid``
-==============  ===  ===========  =============================================
+==============  ===  =============  ===========================================
+port            dir  width          meaning
+==============  ===  =============  ===========================================
+``clk``         in   1              core clock
+``rst_n``       in   1              active-low reset, released synchronously
+``en``          in   1              core-wide enable
+``pix_valid``   in   1              a pixel is presented, on every enabled
+                                    clock of a frame
+``pix_sof``     in   1              first pixel of the frame in this slice
+                                    column
+``pix_sol``     in   1              first pixel of each slice line
+``pix_y``       in   10             luma
+``pix_c``       in   10             Cb on even columns, Cr on odd ones
+``cfg``         in   ``desc_t``     frame descriptor, stable for the frame
+``grp_valid``   out  1              one enabled clock per group, in order
+``grp``         out  ``grp_rec_t``  group record, defined while ``grp_valid``
+==============  ===  =============  ===========================================
 
 The record of group g is presented 12 enabled clocks after the clock that
 takes its last pixel. The flush after a frame's last pixel must therefore
