@@ -131,20 +131,28 @@ Clock crossings
 nextpnr ignores set_false_path and does not time paths between clocks
 as a pair of related clocks. Every crossing is therefore safe by
 construction, through one of the rtl/lib wrappers, and the routed delay
-of each cross-domain path is read from the nextpnr log, where each
-domain pair is reported with its longest path. We require every
-cross-domain path to be shorter than the shorter period of its two
-clocks. This covers every case below:
+of each cross-domain path is read from the nextpnr log, which gives the
+longest path of each clock pair. The delay each kind of crossing can
+tolerate is:
 
-- sync_bit and pulse_sync carry one bit. Any delay is safe for function,
-  and the bound keeps the metastability settling time.
+- sync_bit and pulse_sync carry one bit, so any delay is safe for
+  function.
 - Gray-coded values (async_fifo pointers and the source watchdog count)
-  need the skew between their bits to be under one source period, so
+  need the skew between their bits to stay under one source period, so
   that a sampled value is one the source held.
-- handshake_reg data and async_fifo LUT RAM contents are stable for at
-  least two destination cycles before they are sampled, so a data path
-  shorter than one destination period is safe.
+- handshake_reg data is stable from the source edge that raises req, and
+  it is sampled at least two destination cycles after req reaches the
+  first synchronizer flop, so it tolerates two destination periods.
+- async_fifo LUT RAM contents are written on the source edge that moves
+  the pointer, and read at least two destination cycles after the
+  pointer has passed its synchronizer, so they tolerate two destination
+  periods.
 - Block RAM contents cross inside the DP16KD and have no fabric path.
+
+The log does not say which kind of crossing a path belongs to, so
+flow/pnr_report.py holds every clock pair to the tightest case, a delay
+below the shorter of the two periods. A pair that fails this is checked
+by hand against the list above.
 
 ==================  ==========  ==========  =========================================================  ====================================
 unit                from        to          content                                                    method
