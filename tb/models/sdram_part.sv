@@ -73,6 +73,7 @@ module sdram_part #(
   int      init_refreshes = 0;
   longint  refreshes = 0;
   logic    refresh_gap_reported = 1'b0;
+  logic    cke_low_reported = 1'b0;
   logic    refresh_rate_reported = 1'b0;
   logic    ras_max_reported [4] = '{default: 1'b0};
 
@@ -258,8 +259,11 @@ module sdram_part #(
     last_edge_time = $realtime;
     last_edge_selected = selected;
 
-    if (cke !== 1'b1 && init_state == INIT_DONE)
+    if (cke !== 1'b1 && init_state == INIT_DONE && !cke_low_reported) begin
       fail("CKE low after initialization, power-down and self refresh are not modelled");
+      cke_low_reported = 1'b1;
+    end
+    if (cke === 1'b1) cke_low_reported = 1'b0;
 
     settle_auto_precharge();
 

@@ -185,12 +185,17 @@ module usb_host (
     outstanding.delete();
   endtask
 
+  // One command at a time, because a background poll and the plan share the port
+  logic command_busy = 1'b0;
+
   task automatic command(input logic write, input logic [15:0] address, input logic [31:0] data,
                          output logic [31:0] result, output logic [7:0] status);
     logic [7:0] bytes[$];
     logic [7:0] tag;
     reply_t reply;
     logic ok;
+    while (command_busy) @(posedge usb_clk);
+    command_busy = 1'b1;
     tag = next_tag;
     next_tag++;
     build_command(bytes, write, tag, address, data);
@@ -201,6 +206,7 @@ module usb_host (
     status = ok ? reply.status : 8'hFF;
     if (ok && write && reply.data != data)
       tb_error("usb host", $sformatf("write reply echoes %08h, %08h written", reply.data, data));
+    command_busy = 1'b0;
   endtask
 
   task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
@@ -227,6 +233,7 @@ module usb_host (
   task automatic send_partial(input logic write, input logic [15:0] address, input logic [31:0] data,
                               input int keep_bytes, input logic corrupt_crc);
     logic [7:0] bytes[$];
+    while (command_busy) @(posedge usb_clk);
     build_command(bytes, write, next_tag, address, data);
     next_tag++;
     if (corrupt_crc) bytes[bytes.size() - 1] ^= 8'h5A;
