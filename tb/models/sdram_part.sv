@@ -294,8 +294,8 @@ module sdram_part #(
           ras_max_reported[b] = 1'b1;
         end
 
-    // Refresh interval
-    if (init_state == INIT_DONE) begin
+    // Refresh interval, not checked while a memory-domain reset is pending
+    if (init_state == INIT_DONE && !reinit_pending) begin
       if ($realtime - last_ref_time > t_ref_max + TOLERANCE && !refresh_gap_reported) begin
         fail($sformatf("AUTO REFRESH gap %0.3f us exceeds 15.6 us", ($realtime - last_ref_time) / 1.0e6));
         refresh_gap_reported = 1'b1;
