@@ -39,12 +39,19 @@ module frame_dma
   input  logic [3:0]          ro_full,
 
   // SDRAM CONTROLLER
-  output logic [3:0]          req_valid,
-  output logic [3:0]          req_write,
-  output logic [3:0][12:0]    req_row,
-  output logic [3:0][8:0]     req_col,
+  output logic [3:0]          rd_req,
+  output logic [3:0][12:0]    rd_row,
+  output logic [3:0][8:0]     rd_col,
+  input  logic [3:0]          rd_grant,
+  output logic                wr_req,
+  output logic [1:0]          wr_bank,
+  output logic [12:0]         wr_row,
+  output logic [8:0]          wr_col,
   output logic [63:0]         wr_data,
-  input  logic [3:0]          grant,
+  output logic                wr_next_req,
+  output logic [1:0]          wr_next_bank,
+  output logic [12:0]         wr_next_row,
+  input  logic                wr_grant,
   input  logic                rd_valid,
   input  logic [1:0]          rd_bank,
   input  logic [63:0]         rd_data
@@ -71,7 +78,8 @@ module frame_dma
   assign head_valid = ahead_count != '0;
 
   // WRITE QUEUE
-  // Two entries, so the FIFO pop never waits on a grant in the same cycle.
+  // Three entries, so the pop never waits on a grant in the same cycle and
+  // the controller always sees the entry behind the head.
   typedef struct packed {
     logic [1:0]  bank;
     logic [12:0] row;
@@ -79,11 +87,19 @@ module frame_dma
     logic [63:0] data;
   } write_t;
 
-  write_t [1:0] queue;
+  write_t [2:0] queue;
   logic   [1:0] queue_count;
   logic         queue_grant;
 
-  assign queue_grant = queue_count != '0 && grant[queue[0].bank] && req_write[queue[0].bank];
+  assign queue_grant  = wr_grant;
+  assign wr_req       = queue_count != '0;
+  assign wr_bank      = queue[0].bank;
+  assign wr_row       = queue[0].row;
+  assign wr_col       = queue[0].col;
+  assign wr_data      = queue[0].data;
+  assign wr_next_req  = queue_count >= 2'd2;
+  assign wr_next_bank = queue[1].bank;
+  assign wr_next_row  = queue[1].row;
 
   // WRITE FRAME STATE
   logic                               in_frame;
@@ -102,7 +118,7 @@ module frame_dma
   wire       head_desc  = head_valid && head.kind == CF_DESC;
   wire [1:0] head_slice = head.info[1:0];
 
-  wire push = mem_ready && head_data && slot_owned && queue_count != 2'd2;
+  wire push = mem_ready && head_data && slot_owned && queue_count != 2'd3;
   wire drop = mem_ready && ((head_data && !slot_owned) || head_desc);
 
   assign marker_valid   = mem_ready && head_valid && (head.kind == CF_FS || head.kind == CF_EOF) &&
@@ -115,7 +131,7 @@ module frame_dma
   // Words past the end of the slot are dropped, so the other slot is never hit
   wire [SLOT_WORD_BITS-1:0] push_word = write_word[head_slice];
   wire                      push_kept = push && push_word != SLOT_LAST;
-  wire                      push_slot = queue_count == 2'd2 || (queue_count == 2'd1 && !queue_grant);
+  wire [1:0]                push_slot = queue_count - {1'b0, queue_grant};
 
   write_t push_entry;
 
@@ -162,8 +178,10 @@ module frame_dma
       ahead_count <= ahead_count + 2'(cf_pop) - 2'(head_used);
 
       // queue
-      if (queue_grant)
+      if (queue_grant) begin
         queue[0] <= queue[1];
+        queue[1] <= queue[2];
+      end
       if (push_kept)
         queue[push_slot] <= push_entry;
       queue_count <= queue_count + 2'(push_kept) - 2'(queue_grant);
@@ -211,7 +229,6 @@ module frame_dma
   logic                           read_sizing;
   logic [3:0][SLOT_WORD_BITS-1:0] read_word;
   logic [3:0][1:0]                reserved;         // words in flight or queued
-  logic [3:0][1:0]                spacing;
   logic [3:0]                     slice_done;
   logic [3:0]                     words_left;       // kept in a flop, off the grant path
 
@@ -222,34 +239,22 @@ module frame_dma
   );
 
   // REQUESTS
-  // A slice gets at most one word every four clocks, which its unpacker
-  // (20 bits a clock) always keeps up with, and holds two words at most.
+  // A slice has at most three words in flight or queued, and a request stays
+  // up until it is granted.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      req_valid[s] = reading && !read_sizing && words_left[s] &&
-                     reserved[s] != 2'd2 && spacing[s] == '0;
-      req_write[s] = 1'b0;
-      req_row[s]   = {read_slot_held, read_word[s][SLOT_WORD_BITS-1:COL_BITS]};
-      req_col[s]   = read_word[s][COL_BITS-1:0];
-    end
-    if (queue_count != '0) begin
-      req_valid[queue[0].bank] = 1'b1;
-      req_write[queue[0].bank] = 1'b1;
-      req_row[queue[0].bank]   = queue[0].row;
-      req_col[queue[0].bank]   = queue[0].col;
+      rd_req[s] = reading && !read_sizing && words_left[s] && reserved[s] != 2'd3;
+      rd_row[s] = {read_slot_held, read_word[s][SLOT_WORD_BITS-1:COL_BITS]};
+      rd_col[s] = read_word[s][COL_BITS-1:0];
     end
   end
 
-  assign wr_data = queue[0].data;
-
-  wire [3:0] read_grant = grant & ~req_write;
+  wire [3:0] read_grant = rd_grant;
 
   // UNPACKERS
-  // Two words a slice in a ring. A pixel is cut from the ring at a 4-bit
-  // position, since 20 and 64 are both multiples of 4.
-  logic [3:0][1:0][63:0] words;
-  logic [3:0]            write_side;
-  logic [3:0]            read_side;
+  // Three words a slice, oldest at the bottom. A pixel is cut from the lower
+  // two at a 4-bit offset, since 20 and 64 are both multiples of 4.
+  logic [3:0][2:0][63:0] words;
   logic [3:0][1:0]       words_count;
   logic [3:0][3:0]       offset;                  // in units of 4 bits
   logic [3:0][9:0]       pixel_x;
@@ -261,12 +266,12 @@ module frame_dma
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      logic [255:0] ring;
-      ring           = {words[s][1], words[s][0], words[s][1], words[s][0]};
-      pixel[s]       = ring[{1'b0, read_side[s], offset[s], 2'b00} +: 20];
+      logic [127:0] window;
+      window         = {words[s][1], words[s][0]};
+      pixel[s]       = window[{1'b0, offset[s], 2'b00} +: 20];
       arrive[s]      = rd_valid && rd_bank == 2'(s) && reading;
       emit[s]        = reading && !ro_full[s] && words_count[s] != '0 &&
-                       (offset[s] <= 4'd11 || words_count[s] == 2'd2);
+                       (offset[s] <= 4'd11 || words_count[s] >= 2'd2);
       offset_next[s] = {1'b0, offset[s]} + 5'd5;
       consume[s]     = emit[s] && offset_next[s][4];
       ro_wr[s]       = emit[s];
@@ -284,11 +289,8 @@ module frame_dma
       read_word      <= '0;
       words_left     <= '0;
       reserved       <= '0;
-      spacing        <= '0;
       slice_done     <= '0;
       words          <= '0;
-      write_side     <= '0;
-      read_side      <= '0;
       words_count    <= '0;
       offset         <= '0;
       pixel_x        <= '0;
@@ -301,22 +303,20 @@ module frame_dma
 
       for (int s = 0; s < 4; s++) begin
         // address walk
-        if (spacing[s] != '0) spacing[s] <= spacing[s] - 2'd1;
         if (read_grant[s]) begin
-          spacing[s]   <= 2'd3;
           read_word[s] <= read_word[s] + 1'b1;
           if (read_word[s] + 1'b1 == read_words)
             words_left[s] <= 1'b0;
         end
         reserved[s] <= reserved[s] + 2'(read_grant[s]) - 2'(consume[s]);
 
-        // word ring
-        if (arrive[s]) begin
-          words[s][write_side[s]] <= rd_data;
-          write_side[s]           <= !write_side[s];
+        // word queue
+        if (consume[s]) begin
+          words[s][0] <= words[s][1];
+          words[s][1] <= words[s][2];
         end
-        if (consume[s])
-          read_side[s] <= !read_side[s];
+        if (arrive[s])
+          words[s][words_count[s] - 2'(consume[s])] <= rd_data;
         words_count[s] <= words_count[s] + 2'(arrive[s]) - 2'(consume[s]);
 
         // pixel position
@@ -346,11 +346,8 @@ module frame_dma
         read_word      <= '0;
         words_left     <= '1;
         reserved       <= '0;
-        spacing        <= '0;
-        slice_done     <= '0;
+          slice_done     <= '0;
         words_count    <= '0;
-        write_side     <= '0;
-        read_side      <= '0;
         offset         <= '0;
         pixel_x        <= '0;
         pixel_y        <= '0;

@@ -9,13 +9,20 @@ module sdram_ctrl #(
   input  logic            clk_sdram,
   output logic            ready,           // initialization done
 
-  // REQUESTS, ONE PER BANK
-  input  logic [3:0]       req_valid,
-  input  logic [3:0]       req_write,
-  input  logic [3:0][12:0] req_row,
-  input  logic [3:0][8:0]  req_col,
+  // REQUESTS, HELD UNTIL GRANTED
+  input  logic [3:0]       rd_req,          // one read stream per bank
+  input  logic [3:0][12:0] rd_row,
+  input  logic [3:0][8:0]  rd_col,
+  output logic [3:0]       rd_grant,
+  input  logic             wr_req,          // write queue head
+  input  logic [1:0]       wr_bank,
+  input  logic [12:0]      wr_row,
+  input  logic [8:0]       wr_col,
   input  logic [63:0]      wr_data,
-  output logic [3:0]       grant,
+  input  logic             wr_next_req,     // the entry behind the head
+  input  logic [1:0]       wr_next_bank,
+  input  logic [12:0]      wr_next_row,
+  output logic             wr_grant,
   output logic             rd_valid,
   output logic [1:0]       rd_bank,
   output logic [63:0]      rd_data,
@@ -37,8 +44,8 @@ module sdram_ctrl #(
   localparam int T_RCD = 3;
   localparam int T_RAS = 6;
   localparam int T_RP  = 3;
-  localparam int T_RRD = 2;
-  localparam int T_WR  = 2;
+  // tRRD (2) and tWR (2) are met by holding back ACTIVE after ACTIVE and
+  // PRECHARGE after a WRITE to the bank for one clock.
   localparam int T_RFC = 9;
   localparam int T_MRD = 2;
   localparam int CL    = 3;
@@ -71,8 +78,6 @@ module sdram_ctrl #(
   logic [3:0][1:0]  rcd_timer;
   logic [3:0][2:0]  ras_timer;
   logic [3:0][1:0]  rp_timer;
-  logic [3:0]       wr_timer;
-  logic             rrd_timer;
   logic [2:0]       turn_timer;
 
   // REFRESH TIMER
@@ -97,6 +102,58 @@ module sdram_ctrl #(
   assign read_gap = 1'b0;
 `endif
 
+  // CANDIDATES FOR THE NEXT CLOCK
+  // The choice is split over two clocks. Each clock works out from its own
+  // state which requests could take a command in the next clock, and the
+  // next clock removes what its own command made stale. Requests are held
+  // until granted, so a candidate still describes the same request.
+  localparam int WRITER = 4;
+
+  logic [4:0]  next_column, next_precharge, next_activate;
+  logic        next_behind;                     // write entry behind the head
+  logic        next_closable, next_rp_done;
+  logic [4:0]  cand_column, cand_precharge, cand_activate;
+  logic        cand_behind, cand_closable, cand_rp_done;
+
+  function automatic logic row_open(input logic [1:0] bank, input logic [12:0] row,
+                                    input logic [3:0] is_open,
+                                    input logic [3:0][12:0] rows);
+    return is_open[bank] && rows[bank] == row;
+  endfunction
+
+  always_comb begin
+    next_closable = 1'b1;
+    next_rp_done  = 1'b1;
+    for (int k = 0; k < 5; k++) begin
+      logic [1:0]  bank;
+      logic [12:0] row;
+      logic        valid, hit;
+      bank  = k == WRITER ? wr_bank : 2'(k);
+      row   = k == WRITER ? wr_row : rd_row[k];
+      valid = k == WRITER ? wr_req : rd_req[k];
+      hit   = row_open(bank, row, open, open_row);
+      next_column[k]    = valid && hit && rcd_timer[bank] <= 2'd1 &&
+                          (k != WRITER || turn_timer <= 3'd1);
+      next_precharge[k] = valid && open[bank] && !hit && ras_timer[bank] <= 3'd1;
+      next_activate[k]  = valid && !open[bank] && rp_timer[bank] <= 2'd1;
+    end
+    next_behind = wr_next_req && row_open(wr_next_bank, wr_next_row, open, open_row) &&
+                  rcd_timer[wr_next_bank] <= 2'd1 && turn_timer <= 3'd1;
+    for (int b = 0; b < 4; b++) begin
+      if (open[b] && ras_timer[b] > 3'd1) next_closable = 1'b0;
+      if (rp_timer[b] > 2'd1)             next_rp_done  = 1'b0;
+    end
+  end
+
+  // LAST COMMAND
+  logic [3:0] last_read_grant;
+  logic       last_write_grant;
+  logic       last_read;
+  logic       last_activate;
+  logic       last_precharge;
+  logic [3:0] last_bank_command;                // PRECHARGE or ACTIVE to the bank
+  logic [3:0] last_write_bank;
+
   // COMMAND CHOICE
   logic [3:0]  cmd;
   logic [1:0]  cmd_ba;
@@ -104,27 +161,27 @@ module sdram_ctrl #(
   logic        cmd_write;
   logic        cmd_read;
   logic [1:0]  cmd_bank;
+  logic [12:0] cmd_row;
   logic        issue_active, issue_pre, issue_pre_all, issue_refresh, issue_mode;
   logic [1:0]  rotate;
 
-  logic [3:0] row_hit, column_ok, manage_ok;
-  logic       all_closable, all_rp_done;
+  logic [3:0] read_column, read_precharge, read_activate;
+  logic       write_column, write_precharge, write_activate;
 
   always_comb begin
-    all_closable = 1'b1;
-    all_rp_done  = 1'b1;
     for (int b = 0; b < 4; b++) begin
-      row_hit[b]   = open[b] && open_row[b] == req_row[b];
-      column_ok[b] = req_valid[b] && row_hit[b] && rcd_timer[b] == '0 &&
-                     (req_write[b] ? turn_timer == '0 : !read_gap);
-      manage_ok[b] = req_valid[b] && !row_hit[b] &&
-                     (open[b] ? ras_timer[b] == '0 && !wr_timer[b]
-                              : rp_timer[b] == '0 && !rrd_timer);
-      if (open[b] && (ras_timer[b] != '0 || wr_timer[b]))
-        all_closable = 1'b0;
-      if (rp_timer[b] != '0)
-        all_rp_done = 1'b0;
+      logic fresh;
+      fresh             = rd_req[b] && !last_read_grant[b] && !last_bank_command[b];
+      read_column[b]    = fresh && cand_column[b] && !read_gap;
+      read_precharge[b] = fresh && cand_precharge[b] && !last_write_bank[b];
+      read_activate[b]  = fresh && cand_activate[b] && !last_activate;
     end
+    write_column    = wr_req && !last_read && !last_bank_command[wr_bank] &&
+                      (last_write_grant ? cand_behind : cand_column[WRITER]);
+    write_precharge = wr_req && !last_write_grant && !last_bank_command[wr_bank] &&
+                      !last_write_bank[wr_bank] && cand_precharge[WRITER];
+    write_activate  = wr_req && !last_write_grant && !last_bank_command[wr_bank] &&
+                      !last_activate && cand_activate[WRITER];
   end
 
   function automatic logic [1:0] pick(input logic [3:0] candidates, input logic [1:0] first);
@@ -143,12 +200,14 @@ module sdram_ctrl #(
     cmd_write     = 1'b0;
     cmd_read      = 1'b0;
     cmd_bank      = '0;
+    cmd_row       = '0;
     issue_active  = 1'b0;
     issue_pre     = 1'b0;
     issue_pre_all = 1'b0;
     issue_refresh = 1'b0;
     issue_mode    = 1'b0;
-    grant         = '0;
+    rd_grant      = '0;
+    wr_grant      = 1'b0;
 
     if (busy == '0) begin
       case (phase)
@@ -169,38 +228,89 @@ module sdram_ctrl #(
         RUN: begin
           if (refresh_due) begin
             if (open != '0) begin
-              if (all_closable) begin
+              if (cand_closable && !last_activate && last_write_bank == '0) begin
                 cmd           = CMD_PRE;
                 cmd_a[10]     = 1'b1;
                 issue_pre_all = 1'b1;
               end
-            end else if (all_rp_done) begin
+            end else if (cand_rp_done && !last_precharge) begin
               cmd           = CMD_REFRESH;
               issue_refresh = 1'b1;
             end
-          end else if (column_ok != '0) begin
-            cmd_bank        = pick(column_ok, rotate);
-            cmd_write       = req_write[cmd_bank];
-            cmd_read        = !req_write[cmd_bank];
-            cmd             = cmd_write ? CMD_WRITE : CMD_READ;
-            cmd_ba          = cmd_bank;
-            cmd_a[8:0]      = req_col[cmd_bank];
-            grant[cmd_bank] = 1'b1;
-          end else if (manage_ok != '0) begin
-            cmd_bank = pick(manage_ok, rotate);
-            cmd_ba   = cmd_bank;
-            if (open[cmd_bank]) begin
+          end else if (write_column) begin
+            cmd        = CMD_WRITE;
+            cmd_write  = 1'b1;
+            cmd_bank   = wr_bank;
+            cmd_ba     = wr_bank;
+            cmd_a[8:0] = wr_col;
+            wr_grant   = 1'b1;
+          end else if (read_column != '0) begin
+            cmd_bank           = pick(read_column, rotate);
+            cmd                = CMD_READ;
+            cmd_read           = 1'b1;
+            cmd_ba             = cmd_bank;
+            cmd_a[8:0]         = rd_col[cmd_bank];
+            rd_grant[cmd_bank] = 1'b1;
+          end else if (write_precharge || write_activate) begin
+            cmd_bank = wr_bank;
+            cmd_ba   = wr_bank;
+            cmd_row  = wr_row;
+            if (write_precharge) begin
               cmd       = CMD_PRE;
               issue_pre = 1'b1;
             end else begin
               cmd          = CMD_ACTIVE;
-              cmd_a        = req_row[cmd_bank];
+              cmd_a        = wr_row;
+              issue_active = 1'b1;
+            end
+          end else if ((read_precharge | read_activate) != '0) begin
+            cmd_bank = pick(read_precharge | read_activate, rotate);
+            cmd_ba   = cmd_bank;
+            cmd_row  = rd_row[cmd_bank];
+            if (read_precharge[cmd_bank]) begin
+              cmd       = CMD_PRE;
+              issue_pre = 1'b1;
+            end else begin
+              cmd          = CMD_ACTIVE;
+              cmd_a        = rd_row[cmd_bank];
               issue_active = 1'b1;
             end
           end
         end
         default: ;
       endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cand_column       <= '0;
+      cand_precharge    <= '0;
+      cand_activate     <= '0;
+      cand_behind       <= 1'b0;
+      cand_closable     <= 1'b0;
+      cand_rp_done      <= 1'b0;
+      last_read_grant   <= '0;
+      last_write_grant  <= 1'b0;
+      last_read         <= 1'b0;
+      last_activate     <= 1'b0;
+      last_precharge    <= 1'b0;
+      last_bank_command <= '0;
+      last_write_bank   <= '0;
+    end else begin
+      cand_column       <= next_column;
+      cand_precharge    <= next_precharge;
+      cand_activate     <= next_activate;
+      cand_behind       <= next_behind;
+      cand_closable     <= next_closable;
+      cand_rp_done      <= next_rp_done;
+      last_read_grant   <= rd_grant;
+      last_write_grant  <= wr_grant;
+      last_read         <= cmd_read;
+      last_activate     <= issue_active;
+      last_precharge    <= issue_pre || issue_pre_all;
+      last_bank_command <= (issue_pre || issue_active) ? 4'b1 << cmd_bank : 4'b0;
+      last_write_bank   <= cmd_write ? 4'b1 << cmd_bank : 4'b0;
     end
   end
 
@@ -218,8 +328,6 @@ module sdram_ctrl #(
       rcd_timer      <= '0;
       ras_timer      <= '0;
       rp_timer       <= '0;
-      wr_timer       <= '0;
-      rrd_timer      <= 1'b0;
       turn_timer     <= '0;
       refresh_timer  <= '0;
       refresh_due    <= 1'b0;
@@ -229,13 +337,11 @@ module sdram_ctrl #(
 
       // countdowns
       if (busy != '0) busy <= busy - 4'd1;
-      rrd_timer <= 1'b0;
       if (turn_timer != '0) turn_timer <= turn_timer - 3'd1;
       for (int b = 0; b < 4; b++) begin
         if (rcd_timer[b] != '0) rcd_timer[b] <= rcd_timer[b] - 2'd1;
         if (ras_timer[b] != '0) ras_timer[b] <= ras_timer[b] - 3'd1;
         if (rp_timer[b] != '0)  rp_timer[b]  <= rp_timer[b] - 2'd1;
-        wr_timer[b] <= 1'b0;
       end
 
       // power-up wait with a running clock
@@ -287,20 +393,17 @@ module sdram_ctrl #(
       // bank commands
       if (issue_active) begin
         open[cmd_bank]      <= 1'b1;
-        open_row[cmd_bank]  <= req_row[cmd_bank];
+        open_row[cmd_bank]  <= cmd_row;
         rcd_timer[cmd_bank] <= 2'(T_RCD - 1);
         ras_timer[cmd_bank] <= 3'(T_RAS - 1);
-        rrd_timer           <= 1'(T_RRD - 1);
       end
       if (issue_pre) begin
         open[cmd_bank]     <= 1'b0;
         rp_timer[cmd_bank] <= 2'(T_RP - 1);
       end
-      if (cmd_write)
-        wr_timer[cmd_bank] <= 1'(T_WR - 1);
       if (cmd_read)
         turn_timer <= 3'(T_TURN - 1);
-      if (cmd_write || cmd_read)
+      if (cmd_read)
         rotate <= cmd_bank + 2'd1;
     end
   end

@@ -202,9 +202,13 @@ module speed_bridge
 
   // SDRAM
   logic             mem_ready;
-  logic [3:0]       req_valid, req_write, grant;
-  logic [3:0][12:0] req_row;
-  logic [3:0][8:0]  req_col;
+  logic [3:0]       rd_req, rd_grant;
+  logic [3:0][12:0] rd_row;
+  logic [3:0][8:0]  rd_col;
+  logic             wr_req, wr_next_req, wr_grant;
+  logic [1:0]       wr_bank, wr_next_bank;
+  logic [12:0]      wr_row, wr_next_row;
+  logic [8:0]       wr_col;
   logic [63:0]      wr_data, mem_rd_data;
   logic             mem_rd_valid;
   logic [1:0]       mem_rd_bank;
@@ -218,12 +222,19 @@ module speed_bridge
     .rst_n     (rst_mem_n),
     .clk_sdram (clk_sdram),
     .ready     (mem_ready),
-    .req_valid (req_valid),
-    .req_write (req_write),
-    .req_row   (req_row),
-    .req_col   (req_col),
-    .wr_data   (wr_data),
-    .grant     (grant),
+    .rd_req       (rd_req),
+    .rd_row       (rd_row),
+    .rd_col       (rd_col),
+    .rd_grant     (rd_grant),
+    .wr_req       (wr_req),
+    .wr_bank      (wr_bank),
+    .wr_row       (wr_row),
+    .wr_col       (wr_col),
+    .wr_data      (wr_data),
+    .wr_next_req  (wr_next_req),
+    .wr_next_bank (wr_next_bank),
+    .wr_next_row  (wr_next_row),
+    .wr_grant     (wr_grant),
     .rd_valid  (mem_rd_valid),
     .rd_bank   (mem_rd_bank),
     .rd_data   (mem_rd_data),
@@ -283,12 +294,19 @@ module speed_bridge
     .ro_wr          (ro_wr),
     .ro_data        (ro_data),
     .ro_full        (ro_full),
-    .req_valid      (req_valid),
-    .req_write      (req_write),
-    .req_row        (req_row),
-    .req_col        (req_col),
+    .rd_req         (rd_req),
+    .rd_row         (rd_row),
+    .rd_col         (rd_col),
+    .rd_grant       (rd_grant),
+    .wr_req         (wr_req),
+    .wr_bank        (wr_bank),
+    .wr_row         (wr_row),
+    .wr_col         (wr_col),
     .wr_data        (wr_data),
-    .grant          (grant),
+    .wr_next_req    (wr_next_req),
+    .wr_next_bank   (wr_next_bank),
+    .wr_next_row    (wr_next_row),
+    .wr_grant       (wr_grant),
     .rd_valid       (mem_rd_valid),
     .rd_bank        (mem_rd_bank),
     .rd_data        (mem_rd_data)
