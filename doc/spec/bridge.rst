@@ -186,9 +186,22 @@ Initialization after every reset of the memory domain:
 3. PRECHARGE ALL, tRP, eight AUTO REFRESH each followed by tRFC.
 4. LOAD MODE REGISTER, tMRD, then the DMA ports open (STATUS bit 8).
 
-The scheduler issues one command a clock. Refresh comes first. Otherwise
-a column command for a bank whose row is open goes ahead of row commands,
-and the four banks are served round robin. The timing below is checked by
+The scheduler issues one command a clock and takes two clocks to choose
+it. The first clock works out, from the bank state and the held requests
+(four read streams, the write queue head and the entry behind it), which
+requests could take a column, PRECHARGE or ACTIVE command in the next
+clock, and registers the answer. The next clock drops the candidates its
+own last command made stale and issues one command:
+
+- refresh first, then a WRITE, then a READ (banks round robin), then
+  PRECHARGE or ACTIVE for a request whose row is not open,
+- no command to a bank that got PRECHARGE or ACTIVE in the last clock,
+- no WRITE right after a READ, no ACTIVE right after an ACTIVE, no
+  PRECHARGE of a bank right after a WRITE to it.
+
+A request stays up until it is granted, so a candidate still describes the
+same request one clock later. Back-to-back WRITEs use the candidate
+computed for the entry behind the head. The timing below is checked by
 per-bank counters. Every figure is assumed from the requirements, not
 taken from a datasheet.
 
@@ -199,8 +212,8 @@ tRCD     20 ns            3                   ACTIVE to READ or WRITE
 tRAS     45 ns, 100 µs    6                   ACTIVE to PRECHARGE, rows close at every refresh
 tRP      20 ns            3                   PRECHARGE to ACTIVE or REFRESH
 tRC      67.5 ns          9                   follows from tRAS and tRP
-tRRD     15 ns            2                   ACTIVE to ACTIVE, any bank
-tWR      15 ns            2                   last WRITE to PRECHARGE
+tRRD     15 ns            2                   no ACTIVE in the clock after an ACTIVE
+tWR      15 ns            2                   no PRECHARGE of a bank in the clock after a WRITE to it
 tRFC     67.5 ns          9                   REFRESH to any command
 tMRD     2 clk            2                   LOAD MODE to any command
 refresh  7.8 µs average   1,000 (7.5 µs)      a refresh waits at most 6 clocks
@@ -264,15 +277,15 @@ centred.
 Frame DMA and readout rate
 --------------------------
 
-The write side takes one capture FIFO word a clock into a two-entry queue
-ahead of the controller. Markers are passed to the slot controller only
+The write side takes one capture FIFO word a clock through a two-word
+head buffer into a three-entry queue ahead of the controller. Markers are passed to the slot controller only
 when the queue is empty, so every data word of a frame has been written
 before its EOF is judged.
 
 The read side walks the four slices of the READING slot in their own
-banks. Each slice has a two-word ring and an unpacker that cuts one
-20-bit pixel a clock at a 4-bit position, so it writes its readout FIFO
-at up to 133 Mpixel/s. sof is set on the first pixel of the slice and sol
+banks. Each slice holds at most three words, in flight or queued, and an
+unpacker cuts one 20-bit pixel a clock from the lower two at a 4-bit
+offset, so it writes its readout FIFO at up to 133 Mpixel/s. sof is set on the first pixel of the slice and sol
 on the first pixel of every slice line.
 
 ==========================================  ================  =======================
@@ -281,8 +294,8 @@ figure                                      value             derivation
 core demand, all slices                     220 Mpixel/s      4 x 55 MHz
 SDRAM words needed                          68.75 Mword/s     220 M x 20 / 64
 SDRAM words needed, one slice               17.2 Mword/s      one word each 7.75 clk_mem
-one slice, READ limit                       33.3 Mword/s      one READ every 4 clk_mem
-one slice, ring limit                       about 27 Mword/s  2 words per round trip of about 10 clk_mem
+one slice, READ limit                       66.7 Mword/s      one READ every 2 clk_mem
+one slice, queue limit                      about 36 Mword/s  3 words per round trip of about 11 clk_mem
 column commands available                   130 Mword/s       1,000 clocks less a 21-clock refresh
 ==========================================  ================  =======================
 
