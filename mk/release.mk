@@ -1,0 +1,130 @@
+REL_DIR := $(BUILD)/release
+
+# This file is read before tb.mk and flow.mk, so their lists are taken again here for the
+# prerequisites, and the recipes use the testbench's own variables.
+REL_RTL      := $(sort $(wildcard rtl/*/*.sv))
+REL_TB_FILES := $(wildcard tb/models/*.sv) tb/top/tb_top.sv
+
+.PHONY: coverage coverage-selftest netlist-smoke netlist-smoke-selftest fourstate fourstate-selftest release-checks
+
+# LINE COVERAGE
+COVERAGE_BAR ?= 90
+REL_COV_DIR  := $(REL_DIR)/coverage
+REL_COV_BIN  := $(REL_COV_DIR)/obj/Vtb_top
+
+$(REL_COV_BIN): $(REL_RTL) $(REL_TB_FILES)
+	@mkdir -p $(REL_COV_DIR)
+	@test -n "$(TB_VFLAGS)" || { echo "RESULT FAIL coverage:build no testbench flags, mk/tb.mk not read"; exit 1; }
+	@start=$$(date +%s); \
+	verilator $(TB_VFLAGS) --coverage-line --top-module tb_top -Mdir $(REL_COV_DIR)/obj $(TB_RTL) $(TB_MODELS) \
+	  tb/top/tb_top.sv > $(REL_COV_DIR)/build.log 2>&1 \
+	  || { echo "RESULT FAIL coverage:build see $(REL_COV_DIR)/build.log"; exit 1; }; \
+	echo "build $$(( $$(date +%s) - start )) s" > $(REL_COV_DIR)/build.time
+
+coverage: $(REL_COV_BIN) refmodel
+	@rm -rf $(REL_COV_DIR)/run
+	@python3 tb/top/run_scenario.py --coverage --binary $(REL_COV_BIN) --model $(BUILD)/model/sbdsc \
+	  --work $(REL_COV_DIR)/run --jobs 15 $(TB_SHORT) > $(REL_COV_DIR)/results.txt; true
+	@python3 flow/release_coverage.py --work $(REL_COV_DIR) --bar $(COVERAGE_BAR) \
+	  --scenarios $(words $(TB_SHORT)) $(TB_RTL)
+
+# Every scenario passed and the figure holds against a bar of 101 %, or the check is broken.
+coverage-selftest:
+	@test -f $(REL_COV_DIR)/merged.dat || { echo "RESULT FAIL coverage-selftest no coverage run, run make coverage first"; exit 1; }
+	@if python3 flow/release_coverage.py --work $(REL_COV_DIR) --bar 101 --scenarios $(words $(TB_SHORT)) $(TB_RTL) \
+	     > $(REL_COV_DIR)/selftest.txt; then \
+	  echo "RESULT FAIL coverage-selftest a bar of 101 % was met"; exit 1; \
+	else echo "RESULT PASS coverage-selftest $$(grep -m1 'RESULT FAIL' $(REL_COV_DIR)/selftest.txt | cut -d' ' -f3-)"; fi
+
+# NETLIST SMOKE RUN
+# The synthesis commands of the flow, on our own copy of the netlist.
+REL_NET_DIR   := $(REL_DIR)/netlist
+REL_NET_CASE  := tests/cases/tb/ci_last_packet.txt
+REL_CELLS     := /usr/local/share/yosys/ecp5
+REL_NET_FLAGS  = $(TB_VFLAGS) --timescale 1ps/1fs -I$(REL_CELLS) --top-module tb_top
+
+$(REL_NET_DIR)/swingbridge_top.json: $(REL_RTL) flow/synth.tcl
+	@mkdir -p $(REL_NET_DIR)
+	@start=$$(date +%s); \
+	TMPDIR=/tmp FLOW_FILES="$(FLOW_PKGS) $(FLOW_RTL)" FLOW_TOP=swingbridge_top FLOW_JSON=$@.tmp \
+	  yosys -q -l $(REL_NET_DIR)/synth.log -c flow/synth.tcl > /dev/null 2>&1 \
+	  || { echo "RESULT FAIL netlist-smoke:synth see $(REL_NET_DIR)/synth.log"; exit 1; }; \
+	echo "synth $$(( $$(date +%s) - start )) s" > $(REL_NET_DIR)/synth.time
+	@mv $@.tmp $@
+
+# The I/O buffers are renamed to the model in tb/gate, because Verilator refuses the yosys one.
+$(REL_NET_DIR)/swingbridge_top.v: $(REL_NET_DIR)/swingbridge_top.json
+	@TMPDIR=/tmp yosys -q -p "read_json $<; chtype -set TRELLIS_IO_MODEL t:TRELLIS_IO; write_verilog -noattr $@.tmp" > $(REL_NET_DIR)/write.log 2>&1 \
+	  || { echo "RESULT FAIL netlist-smoke:write see $(REL_NET_DIR)/write.log"; exit 1; }
+	@mv $@.tmp $@
+
+# One bit of link lane 2 held low in every word
+$(REL_NET_DIR)/bad/swingbridge_top.v: $(REL_NET_DIR)/swingbridge_top.v
+	@mkdir -p $(REL_NET_DIR)/bad
+	@sed 's/^    \.D0(\\u_link_tx\.u_lanes\.out_word \[11\]),$$/    .D0(1'"'"'h0),/' $< > $@
+	@! cmp -s $< $@ || { echo "RESULT FAIL netlist-smoke-selftest the lane bit was not found"; rm -f $@; exit 1; }
+
+define rel_net_build
+$(1)/obj/Vtb_top: $(1)/swingbridge_top.v tb/gate/ecp5_clocking.v $(REL_TB_FILES)
+	@test -n "$$(TB_VFLAGS)" || { echo "RESULT FAIL netlist-smoke:build no testbench flags"; exit 1; }
+	@start=$$$$(date +%s); \
+	verilator $$(REL_NET_FLAGS) -Mdir $(1)/obj $$(TB_MODELS) tb/top/tb_top.sv $(1)/swingbridge_top.v \
+	  $(REL_CELLS)/cells_sim.v tb/gate/ecp5_clocking.v > $(1)/build.log 2>&1 \
+	  || { echo "RESULT FAIL netlist-smoke:build see $(1)/build.log"; exit 1; }; \
+	echo "build $$$$(( $$$$(date +%s) - start )) s" > $(1)/build.time
+endef
+$(eval $(call rel_net_build,$(REL_NET_DIR)))
+$(eval $(call rel_net_build,$(REL_NET_DIR)/bad))
+
+netlist-smoke: $(REL_NET_DIR)/obj/Vtb_top refmodel
+	@rm -rf $(REL_NET_DIR)/run
+	@start=$$(date +%s); \
+	python3 tb/top/run_scenario.py --binary $< --model $(BUILD)/model/sbdsc --work $(REL_NET_DIR)/run \
+	  --jobs 1 --wall-limit 14400 $(REL_NET_CASE) | sed 's/^RESULT \(PASS\|FAIL\) tb:/RESULT \1 netlist-smoke:/' \
+	  > $(REL_NET_DIR)/results.txt; \
+	echo "run $$(( $$(date +%s) - start )) s" > $(REL_NET_DIR)/run.time
+	@cat $(REL_NET_DIR)/results.txt
+	@grep -q '^RESULT PASS' $(REL_NET_DIR)/results.txt && ! grep -q '^RESULT FAIL' $(REL_NET_DIR)/results.txt
+
+netlist-smoke-selftest: $(REL_NET_DIR)/bad/obj/Vtb_top refmodel
+	@rm -rf $(REL_NET_DIR)/bad/run
+	@python3 tb/top/run_scenario.py --binary $< --model $(BUILD)/model/sbdsc --work $(REL_NET_DIR)/bad/run \
+	  --jobs 1 --wall-limit 14400 $(REL_NET_CASE) > $(REL_NET_DIR)/bad/results.txt; true
+	@if grep -q '^RESULT FAIL' $(REL_NET_DIR)/bad/results.txt; then \
+	  echo "RESULT PASS netlist-smoke-selftest $$(cut -d' ' -f3- $(REL_NET_DIR)/bad/results.txt | head -c 200)"; \
+	else echo "RESULT FAIL netlist-smoke-selftest a netlist with a stuck lane bit passed"; exit 1; fi
+
+# FOUR-STATE RUN
+# Icarus does not parse every construct of the RTL, so yosys writes the elaborated
+# design as plain Verilog first, without synthesis. SIMULATION stays undefined and the
+# primitives get the models in tb/gate and tb/fourstate.
+REL_FS_DIR := $(REL_DIR)/fourstate
+REL_FS_TB  := tb/gate/ecp5_clocking.v tb/fourstate/ecp5_io_regs.v tb/fourstate/tb_fourstate.sv
+
+$(REL_FS_DIR)/swingbridge_top_rtl.v: $(REL_RTL)
+	@mkdir -p $(REL_FS_DIR)
+	@TMPDIR=/tmp yosys -q -l $(REL_FS_DIR)/convert.log \
+	  -p "read_slang $(FLOW_PKGS) $(FLOW_RTL) --top swingbridge_top; hierarchy -top swingbridge_top; proc; bwmuxmap; opt_clean; write_verilog -noattr $@.tmp" \
+	  > /dev/null 2>&1 || { echo "RESULT FAIL fourstate:convert see $(REL_FS_DIR)/convert.log"; exit 1; }
+	@mv $@.tmp $@
+
+$(REL_FS_DIR)/fourstate.vvp: $(REL_FS_DIR)/swingbridge_top_rtl.v $(REL_FS_TB)
+	@iverilog -g2012 -s tb_fourstate -o $@ $^ > $(REL_FS_DIR)/compile.log 2>&1 \
+	  || { echo "RESULT FAIL fourstate:compile see $(REL_FS_DIR)/compile.log"; exit 1; }
+
+fourstate: $(REL_FS_DIR)/fourstate.vvp
+	@vvp -n $< > $(REL_FS_DIR)/run.log 2>&1; true
+	@grep '^RESULT' $(REL_FS_DIR)/run.log || echo "RESULT FAIL fourstate:run no verdict, see $(REL_FS_DIR)/run.log"
+	@test $$(grep -c '^RESULT PASS' $(REL_FS_DIR)/run.log) -eq 4
+
+fourstate-selftest: $(REL_FS_DIR)/fourstate.vvp
+	@vvp -n $< +plant_x > $(REL_FS_DIR)/selftest.log 2>&1; true
+	@if grep -q '^RESULT FAIL fourstate:outputs' $(REL_FS_DIR)/selftest.log; then \
+	  echo "RESULT PASS fourstate-selftest $$(grep -m1 'sd_cs_n' $(REL_FS_DIR)/selftest.log)"; \
+	else echo "RESULT FAIL fourstate-selftest an X forced onto sd_cs_n was not seen"; exit 1; fi
+
+# RELEASE CHECKS
+release-checks:
+	@status=0; for target in coverage coverage-selftest netlist-smoke netlist-smoke-selftest fourstate fourstate-selftest; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; exit $$status
