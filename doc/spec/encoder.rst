@@ -194,6 +194,9 @@ fails the case with its frame, group and field. Every ``ci_*.case`` runs
 on all four slices, and multi-frame cases run their frames back to back
 on one instance without a reset.
 
+The ci cases were also run once with no stalls and with 600 stall clocks
+per 1,000 (``ENC_STALL``), with the same result.
+
 Over the ci cases the records cover MMAP, BP and MPP groups, flat groups,
 stuffing words (seven cases) and groups forced to QP 15 by the end-of-slice
 guard (eight cases), as counted by the model's report.
