@@ -131,8 +131,14 @@ def main():
         unit[1] += file_total
         unit[2] += file_dropped
 
+    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
+    changed = subprocess.run(["git", "status", "--porcelain", "--", "rtl", "tb", "tests"],
+                             capture_output=True, text=True).stdout.splitlines()
     with open(os.path.join(options.work, "summary.txt"), "w") as out:
-        out.write("unit            covered   lines  percent  excluded\n")
+        out.write("commit %s, %d files under rtl, tb and tests differ from it\n" % (commit or "unknown", len(changed)))
+        for line in changed:
+            out.write("  %s\n" % line)
+        out.write("\nunit            covered   lines  percent  excluded\n")
         for unit, (unit_hit, unit_total, unit_dropped) in sorted(per_unit.items()):
             out.write("%-14s %8d %7d %7.1f%% %9d\n"
                       % (unit, unit_hit, unit_total, 100.0 * unit_hit / max(unit_total, 1), unit_dropped))

@@ -63,6 +63,7 @@ module tb_fourstate;
   integer control_errors = 0;
   integer lvds_clk_edges = 0;
   integer index;
+  reg unknown;
   reg [63:0] seen = 64'd0;
   integer id;
   string kinds [0:63];
@@ -107,18 +108,19 @@ module tb_fourstate;
         sample("output", "lvds_clk", lvds_clk, output_errors);
         sample("output", "status_led", status_led, output_errors);
 
-        for (index = 0; index < 72; index = index + 1) begin
-          if (inouts[index] === 1'bx) begin
-            if (!seen[63]) begin
-              $display("TB ERROR %0.3f us: inout X, sd_dq %h usb_data %h", $realtime / 1.0e6, sd_dq, usb_data);
-              kinds[63] = "inout";
-              names[63] = index < 8 ? "usb_data" : "sd_dq";
-              first_bad[63] = $realtime;
-            end
-            seen[63] = 1'b1;
-            last_bad[63] = $realtime;
-            inout_errors = inout_errors + 1;
+        unknown = 1'b0;
+        for (index = 0; index < 72; index = index + 1)
+          if (inouts[index] === 1'bx) unknown = 1'b1;
+        if (unknown) begin
+          if (!seen[63]) begin
+            $display("TB ERROR %0.3f us: inout X, sd_dq %h usb_data %h", $realtime / 1.0e6, sd_dq, usb_data);
+            kinds[63] = "inout";
+            names[63] = $isunknown(sd_dq) ? "sd_dq" : "usb_data";
+            first_bad[63] = $realtime;
           end
+          seen[63] = 1'b1;
+          last_bad[63] = $realtime;
+          inout_errors = inout_errors + 1;
         end
 
         sample("control", "clk_mem", dut.clk_mem, control_errors);
