@@ -64,8 +64,8 @@ Clock estimates after placement, before routing:
 
 Run B is the one diagnostic run of this record. It used `--timing-allow-fail`,
 so it routed a design that fails timing, and its figures say where the
-design stands, not that it works at speed. It took 27 minutes: 5 minutes of
-static placement, 873 s of annealing, 352 s of router2 and 16 s of router1
+design stands, not that it works at speed. It took 27 minutes: about 6.5 minutes of
+packing and static placement, 873 s of annealing, 352 s of router2 and 16 s of router1
 clean-up. ecppack packed its result in 5 s. The configuration holds the
 SYSCONFIG settings that release the bank 8 pins:
 
