@@ -33,6 +33,13 @@ would have to go to bank 8, which has 5 dual-purpose balls left.
 Placement rules
 ---------------
 
+Note that the SDRAM address, command and byte masks leave from bank 6 on
+the left edge while the data is on the right edge, 126 columns away. The
+output registers of both are in the I/O cells, so the controller logic
+that feeds them must reach both edges within one clk_mem cycle, or it
+needs a pipeline stage in front of the bank 6 registers.
+
+
 - Each SDRAM clock is in the bank of the data of the two parts it
   clocks, near the middle of their 32 data balls (sd_clk[0] on K16,
   sd_clk[1] on T16). Both are ODDRX1F outputs of clk_sdram.
