@@ -202,7 +202,12 @@ last word, whose pointer uncertainty is one clk_link cycle (6.7 ns).
 
 Each async_fifo closes both ports at once when either side enters reset
 and re-opens them only after a flush handshake has shown both pointers
-cleared, so a reset of one domain never lets stale words through.
+cleared, so a reset of one domain never lets stale words through. This
+holds for a reset that lasts at least two cycles of the other side's
+clock, which every reset from the reset controller does (at least 16
+cycles of its own clock). A pulse_sync likewise drops, rather than
+invents, a pulse at a reset of either side, and it needs a source reset
+of at least one destination cycle to see it.
 
 Reset of one domain
 -------------------
