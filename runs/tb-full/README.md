@@ -1,45 +1,62 @@
-# Full-size top-level run
+# Full-size top-level runs
 
-We ran `make tb-full` once, with one scenario (`full_4k_text_422_8bpp`). One 3840x2160 text frame at 4:2:2 and 8 bpp
-enters the top level at 148.5 MHz on the 4400x2250 raster (2200 x 2250 clocks), goes through capture, SDRAM, readout,
-the four slice encoders and the link, and is compared word for word with the reference model. The binary was built
-from commit 22e2c94 while two RTL files of other units had uncommitted changes in the working tree, so the run is
-not tied to a clean commit. It should be repeated from a clean checkout before a release.
+`make tb-full` runs every `tests/cases/tb/full_*.txt` scenario. Each sends one 3840x2160 frame through the top level
+(capture, SDRAM, readout, the four slice encoders, the link) and compares the link output word for word with the
+reference model. The runs below were made from clean clones, so each is tied to a commit.
 
-## Result
+| scenario | source | commit | result |
+| --- | --- | --- | --- |
+| full_4k_text_422_8bpp | text, 4:2:2, 8 bpp, 148.5 MHz, 2200 x 2250 clocks | fa6e56f | pass, bit-exact |
+| full_4k_edges_422_8bpp_rb150 | edges, 4:2:2, 8 bpp, 150.000 MHz, reduced blanking 2000 x 2222 | fa6e56f | pass, bit-exact |
+| full_4k_noise_420_6bpp | noise, 4:2:0, 6 bpp, set 1, 108-line slices, 148.5 MHz | 507505b | pass, bit-exact |
 
-The frame arrived whole and bit-exact: 2160 packets, 1,041,120 packet-file words, no CRC, framing, idle or SDRAM
-timing error, and FAULT_STICKY stayed 0. The received packet file equals the model's file line for line.
+Every frame arrived as 2160 packets with no CRC, framing, idle or SDRAM timing error, FAULT_STICKY stayed 0, and
+FRAMES_ENCODED read 1. An earlier run of the text frame on a working tree with uncommitted RTL changes gave the same
+figures, and its received packet file equalled the model's file line for line.
+
+## Rates
 
 ```
+full_4k_text_422_8bpp
 TB MEASURE capture active seen from 1476.6 to 33566.4 us, readout active from 33617.2 to 71241.5 us
-TB MEASURE frame #0 packets from 33647.4 to 71325.1 us, payload 1.761 Gb/s over that time
-TB SUMMARY full_4k_text_422_8bpp link packets good 2160 cut 0 bad 0, errors 0, 71349.9 us simulated
-- Verilator: $finish at 71ms; walltime 749.766 s; speed 112.970 us/s
+TB MEASURE frame #0 packets from 33647.4 to 71325.2 us, payload 1.761 Gb/s over that time
+full_4k_edges_422_8bpp_rb150
+TB MEASURE capture active seen from 1070.4 to 29859.9 us, readout active from 29910.6 to 67534.9 us
+TB MEASURE frame #0 packets from 29940.6 to 67620.4 us, payload 1.761 Gb/s over that time
+full_4k_noise_420_6bpp
+TB MEASURE capture active seen from 1476.6 to 33566.4 us, readout active from 33617.2 to 71241.5 us
+TB MEASURE frame #0 packets from 33639.7 to 71319.1 us, payload 1.321 Gb/s over that time
 ```
 
-| figure | simulated | expected |
-| --- | --- | --- |
-| capture, active part of the frame | 8,294,400 pixels in 32.09 ms, 258.5 Mpixel/s | 2160 active lines of 14.81 µs |
-| readout (STATUS bit 3) | 37.62 ms, 220.4 Mpixel/s | 37.7 ms at 220 Mpixel/s |
-| link payload, first to last packet | 1.761 Gb/s over 37.68 ms | 1.76 Gb/s at 8 bpp |
-| wall time | 750 s for 71.35 ms | |
+| figure | 148.5 MHz, 8 bpp | 150 MHz reduced blanking, 8 bpp | 148.5 MHz, 6 bpp | expected |
+| --- | --- | --- | --- | --- |
+| capture (STATUS bit 2) | 32.09 ms, 258.5 Mpixel/s | 28.79 ms, 288.1 Mpixel/s | 32.09 ms | 2160 active lines of 14.81 µs (13.33 µs at 150 MHz) |
+| readout (STATUS bit 3) | 37.62 ms, 220.4 Mpixel/s | 37.62 ms | 37.62 ms | 37.7 ms at 220 Mpixel/s |
+| link payload, first to last packet | 1.761 Gb/s | 1.761 Gb/s | 1.321 Gb/s | 1.76 and 1.32 Gb/s |
+| simulated time, wall time | 71.35 ms, 749 s | 67.65 ms, 702 s | 71.34 ms, 769 s | |
 
-The STATUS bits were polled every 50 µs over USB, so the capture and readout times are good to about 0.1 ms.
+STATUS was polled every 50 µs over USB, so capture and readout times are good to about 0.1 ms. The reduced-blanking
+raster captures at 288 Mpixel/s within the active lines, and the capture FIFO took it without an overflow fault.
 
 ## Fill figures
 
-| slice | BAL_PEAK, RTL (bits) | balance peak, model (bits) | EBUF_PEAK, RTL (words) |
-| --- | --- | --- | --- |
-| 0 | 2812 | 2786 | 118 |
-| 1 | 2779 | 2749 | 214 |
-| 2 | 2860 | 2833 | 241 |
-| 3 | 2872 | 2865 | 267 |
+| slice | text BAL_PEAK | text model | edges 150 MHz BAL_PEAK | edges model | noise BAL_PEAK | noise model |
+| --- | --- | --- | --- | --- | --- | --- |
+| 0 | 2812 | 2786 | 1522 | 1507 | 1269 | 1234 |
+| 1 | 2779 | 2749 | 1586 | 1577 | 1249 | 1236 |
+| 2 | 2860 | 2833 | 1529 | 1514 | 1254 | 1239 |
+| 3 | 2872 | 2865 | 1516 | 1501 | 1251 | 1236 |
 
-The RTL peaks lie 7 to 30 bits above the model's, because the RTL sees the fill before the requests that a group
-releases have been served. All of them are well inside the bound of 4278 bits and the capacity of 6144 bits.
+Balance FIFO peaks are in bits, the largest over the slice's substreams. The RTL peaks lie 7 to 35 bits above the
+model's, because the RTL sees the fill before the requests that a group releases have been served. All are well
+inside the bound of 4278 bits and the capacity of 6144 bits. EBUF_PEAK read 118, 214, 241 and 267 words for the
+text frame, 103, 192, 251 and 283 for the edges frame and 74, 122, 194 and 193 for the noise frame.
 
-## Not run
+## Failed and unchecked
 
-Only one class and one format were run at full size. The 150 MHz reduced-blanking raster and the capture FIFO peak
-fill were not measured, because the capture FIFO level is not visible at the pins or in a register.
+The first run of the noise frame (commit fa6e56f) received the frame bit-exact but failed on its last two register
+reads. The background STATUS poll and the plan issued USB commands at the same time, and a reply went to the wrong
+waiter in the testbench. The USB host model now runs one command at a time, and the rerun at 507505b passed.
+
+Only three of the 20 full-size class and format combinations were run. The capture FIFO peak fill could not be
+reported, because its level is neither at the pins nor in a register.
