@@ -18,7 +18,7 @@ module lvds_receiver (
   int idle_errors = 0;
   int link_words = 0;
   realtime last_activity = 0.0;
-  logic quiet = 1'b0;                 // set by the testbench around a link or core reset
+  logic quiet = 1'b0;                 // set by the testbench during the board reset
 
   string out_path = "";
   int    trace_words = 0;                 // +rx_trace=N prints the first N link words

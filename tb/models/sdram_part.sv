@@ -142,9 +142,10 @@ module sdram_part #(
     return (bank << 22) | (row << 9) | (col & 511);
   endfunction
 
-  // A memory-domain reset reaches the controller before the testbench hears that it happened, so the
-  // model is told twice. While pending, a PRECHARGE ALL may start the new initialization, and a later
-  // ACTIVE shows it was ordinary traffic. The confirmation then demands an initialization if none began.
+  // The testbench cannot see when a memory-domain reset reaches the controller. It tells the model
+  // before the reset write and again 20 us later. In between, a PRECHARGE ALL may start the new
+  // initialization and a later ACTIVE shows it was ordinary traffic. The confirmation then demands
+  // an initialization if none began.
   logic reinit_pending = 1'b0;
   int   initializations = 0;
   logic reinit_seen = 1'b0;

@@ -5,7 +5,7 @@ package tb_pkg;
   int error_limit = 50;
   string first_error = "";
 
-  // Every checker reports through here, so the testbench ends with one count
+  // Every checker reports here
   function automatic void tb_error(string source, string message);
     error_count++;
     if (error_count == 1) first_error = {source, ": ", message};

@@ -58,7 +58,8 @@ module usb_host (
     read_taken = 1'b0;
     oe_sampled = (usb_oe_n == 1'b0);
 
-    // Flops with an asynchronous reset start at 0 in a two-state simulator, so the first edges are not checked
+    // The first edges are not checked, because flops with an asynchronous reset start at 0 in a
+    // two-state simulator
     if (expect_idle_strobes && cycles > 2 && !(usb_rd_n === 1'b1 && usb_wr_n === 1'b1 && usb_oe_n === 1'b1))
       tb_error("usb host", "bridge strobes active in reset");
 

@@ -190,7 +190,7 @@ module video_source (
       last = frame;
     end
 
-    // One more frame start, so the last frame is closed
+    // One more frame start closes the last frame
     if (close_with_vs) begin
       frame_index++;
       for (int line = 0; line < last.v_sync + last.v_back; line++) begin
