@@ -169,12 +169,15 @@ module reg_file (
     end
   end
 
+  // The power-on set is published at reset, so a set is always in force. A
+  // flop with nothing but a reset value was dropped by the synthesis front end.
+  assign published_valid = 1'b1;
+
   always_ff @(posedge clk or negedge rst_por_n) begin
     if (!rst_por_n) begin
       published        <= '{frame_number: 16'd0, width: 12'd3840, height: 12'd2160,
                             slice_height: 12'd2160, chroma: 1'b0, bpp: 4'd8,
                             rc_set: 2'd0, reserved: 5'd0};
-      published_valid  <= 1'b1;
       commit_refused   <= 1'b0;
       commits_accepted <= '0;
     end else if (check_done) begin
