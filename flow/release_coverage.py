@@ -61,6 +61,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--bar", type=float, required=True)
     parser.add_argument("--scenarios", type=int, required=True)
+    parser.add_argument("--commit", default="")
     parser.add_argument("sources", nargs="+")
     options = parser.parse_args()
 
@@ -131,23 +132,34 @@ def main():
         unit[1] += file_total
         unit[2] += file_dropped
 
-    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
-    changed = subprocess.run(["git", "status", "--porcelain", "--", "rtl", "tb", "tests"],
-                             capture_output=True, text=True).stdout.splitlines()
+    # An export of a commit for a release run is no git checkout, so it names the commit itself
+    inside = subprocess.run(["git", "rev-parse", "--is-inside-work-tree"], capture_output=True, text=True)
+    changed = []
+    if inside.returncode == 0:
+        changed = subprocess.run(["git", "status", "--porcelain", "--", "rtl", "tb", "tests"],
+                                 capture_output=True, text=True).stdout.splitlines()
+        tree = "working tree, %d files under rtl, tb and tests differ from the commit" % len(changed)
+    else:
+        tree = "export of the commit"
     with open(os.path.join(options.work, "summary.txt"), "w") as out:
-        out.write("commit %s, %d files under rtl, tb and tests differ from it\n" % (commit or "unknown", len(changed)))
+        out.write("commit %s, %s\n" % (options.commit or "unknown", tree))
         for line in changed:
             out.write("  %s\n" % line)
         out.write("\nunit            covered   lines  percent  excluded\n")
         for unit, (unit_hit, unit_total, unit_dropped) in sorted(per_unit.items()):
-            out.write("%-14s %8d %7d %7.1f%% %9d\n"
-                      % (unit, unit_hit, unit_total, 100.0 * unit_hit / max(unit_total, 1), unit_dropped))
+            if unit_total:
+                out.write("%-14s %8d %7d %7.1f%% %9d\n"
+                          % (unit, unit_hit, unit_total, 100.0 * unit_hit / unit_total, unit_dropped))
+            else:
+                out.write("%-14s %8d %7d %8s %9d\n" % (unit, 0, 0, "-", unit_dropped))
         out.write("%-14s %8d %7d %7.1f%% %9d\n\n" % ("total", covered, total, percent, dropped))
         out.write("file                                covered   lines  percent  excluded\n")
         for source, (file_hit, file_total, file_dropped, _) in sorted(per_file.items()):
-            if file_total or file_dropped:
+            if file_total:
                 out.write("%-35s %8d %7d %7.1f%% %9d\n"
-                          % (source, file_hit, file_total, 100.0 * file_hit / max(file_total, 1), file_dropped))
+                          % (source, file_hit, file_total, 100.0 * file_hit / file_total, file_dropped))
+            elif file_dropped:
+                out.write("%-35s %8d %7d %8s %9d\n" % (source, 0, 0, "-", file_dropped))
 
     with open(os.path.join(options.work, "uncovered.txt"), "w") as out:
         for source, (_, _, _, missing) in sorted(per_file.items()):

@@ -8,7 +8,8 @@ REL_TB_FILES := $(wildcard tb/models/*.sv) tb/top/tb_top.sv
 .PHONY: coverage coverage-selftest netlist-smoke netlist-smoke-selftest fourstate fourstate-selftest release-checks
 
 # LINE COVERAGE
-COVERAGE_BAR ?= 90
+COVERAGE_BAR   ?= 90
+RELEASE_COMMIT ?= $(shell git rev-parse --short HEAD 2> /dev/null)
 REL_COV_DIR  := $(REL_DIR)/coverage
 REL_COV_BIN  := $(REL_COV_DIR)/obj/Vtb_top
 
@@ -26,15 +27,16 @@ coverage: $(REL_COV_BIN) refmodel
 	@python3 tb/top/run_scenario.py --coverage --binary $(REL_COV_BIN) --model $(BUILD)/model/sbdsc \
 	  --work $(REL_COV_DIR)/run --jobs 15 $(TB_SHORT) > $(REL_COV_DIR)/results.txt; true
 	@python3 flow/release_coverage.py --work $(REL_COV_DIR) --bar $(COVERAGE_BAR) \
-	  --scenarios $(words $(TB_SHORT)) $(TB_RTL)
+	  --commit "$(RELEASE_COMMIT)" --scenarios $(words $(TB_SHORT)) $(TB_RTL)
 
-# Every scenario passed and the figure holds against a bar of 101 %, or the check is broken.
+# The bar raised to 101 % must fail a run in which every scenario passed
 coverage-selftest:
 	@test -f $(REL_COV_DIR)/merged.dat || { echo "RESULT FAIL coverage-selftest no coverage run, run make coverage first"; exit 1; }
-	@if python3 flow/release_coverage.py --work $(REL_COV_DIR) --bar 101 --scenarios $(words $(TB_SHORT)) $(TB_RTL) \
-	     > $(REL_COV_DIR)/selftest.txt; then \
-	  echo "RESULT FAIL coverage-selftest a bar of 101 % was met"; exit 1; \
-	else echo "RESULT PASS coverage-selftest $$(grep -m1 'RESULT FAIL' $(REL_COV_DIR)/selftest.txt | cut -d' ' -f3-)"; fi
+	@python3 flow/release_coverage.py --work $(REL_COV_DIR) --bar 101 --commit "$(RELEASE_COMMIT)" \
+	  --scenarios $(words $(TB_SHORT)) $(TB_RTL) > $(REL_COV_DIR)/selftest.txt; true
+	@if grep -q '^RESULT FAIL coverage:lines .*below the bar' $(REL_COV_DIR)/selftest.txt; then \
+	  echo "RESULT PASS coverage-selftest $$(grep -m1 'coverage:lines' $(REL_COV_DIR)/selftest.txt | cut -d' ' -f3-)"; \
+	else echo "RESULT FAIL coverage-selftest no clean run to test the bar on, or the bar was met"; exit 1; fi
 
 # NETLIST SMOKE RUN
 # The synthesis commands of the flow, on our own copy of the netlist.
