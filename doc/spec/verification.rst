@@ -76,7 +76,11 @@ power-up                     200 µs of CKE high, NOP or DESELECT and a steady c
                              8 AUTO REFRESH, LOAD MODE REGISTER (CL 3), then tMRD
 ===========================  ===========================================
 
-The model also rejects commands before initialization, ACTIVE to an open
+Capture and readout never use the memory at the same time, so a READ
+within 1 µs of a WRITE, or a WRITE within 1 µs of a READ, is an error.
+The short rasters leave at least 3 µs between the last write of a
+capture and the first read of its readout. The model also rejects
+commands before initialization, ACTIVE to an open
 bank, access to an idle bank, a WRITE that cuts a READ without DQM on the
 read data, reserved mode bits, CKE low after initialization and any
 command other than DESELECT while the board reset is held. After a
@@ -255,7 +259,8 @@ model              counterpart                                bad inputs that mu
 =================  =========================================  ====================================================
 sdram_model        directed command sequence at 133.3 MHz     tRCD, tRAS, tRP, no initialization, short power-up,
                                                               missing refresh, reset not DESELECT, CL 2,
-                                                              command changing at the edge, wrong read data
+                                                              command changing at the edge, wrong read data,
+                                                              a READ right after a WRITE
 lvds_receiver      serializer of the link format              bad CRC, 2 idle words between packets, 40 idle
                                                               words at power-on; a cut packet is counted and
                                                               passes, and the received file equals the sent one

@@ -57,6 +57,9 @@ module sdram_part #(
   realtime bank_auto_pre_time [4];
 
   realtime last_act_time = -1.0e12;
+  realtime last_read_time = -1.0e12;
+  realtime last_write_time = -1.0e12;
+  realtime t_share = 1.0e6;                   // capture and readout never use the memory this close
   realtime last_ref_time = -1.0e12;
   realtime last_edge_time = -1.0;
   realtime last_period = 0.0;
@@ -397,6 +400,14 @@ module sdram_part #(
         if (!bank_open[ba]) fail($sformatf("%s to idle bank %0d", command == CMD_READ ? "READ" : "WRITE", ba));
         else if (bank_auto_pre[ba]) fail($sformatf("access to bank %0d during auto precharge", ba));
         check_gap(bank_act_time[ba], t_rcd, $sformatf("tRCD (bank %0d)", ba));
+        if (command == CMD_READ && $realtime - last_write_time < t_share)
+          fail($sformatf("READ %0.3f us after a WRITE, capture and readout share the memory",
+                         ($realtime - last_write_time) / 1.0e6));
+        if (command == CMD_WRITE && $realtime - last_read_time < t_share)
+          fail($sformatf("WRITE %0.3f us after a READ, capture and readout share the memory",
+                         ($realtime - last_read_time) / 1.0e6));
+        if (command == CMD_READ) last_read_time = $realtime;
+        else last_write_time = $realtime;
         end_write();
         if (command == CMD_READ) begin
           stop_read_from(edge_index + CL, 1'b0);

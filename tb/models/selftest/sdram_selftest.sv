@@ -96,7 +96,7 @@ module sdram_selftest;
         write_burst(2'd1, 8, 64'h0123_4567_89AB_CDEF);
         nop(2);
         issue(4'b0010, 2'd1);
-        nop(2);
+        nop(int'(1.2e6 / PERIOD));
         issue(4'b0011, 2'd1, 13'd77);
         nop(2);
         read_check(2'd1, 8, 64'h0123_4567_89AB_CDEF);
@@ -167,10 +167,18 @@ module sdram_selftest;
         write_burst(2'd1, 8, 64'h0123_4567_89AB_CDEF);
         nop(2);
         issue(4'b0010, 2'd1);
-        nop(2);
+        nop(int'(1.2e6 / PERIOD));
         issue(4'b0011, 2'd1, 13'd77);
         nop(2);
         read_check(2'd1, 8, 64'h0123_4567_89AB_CDEE);
+      end
+      "share": begin
+        initialize();
+        issue(4'b0011, 2'd1, 13'd77);
+        nop(2);
+        write_burst(2'd1, 8, 64'h0123_4567_89AB_CDEF);
+        nop(2);
+        read_check(2'd1, 8, 64'h0123_4567_89AB_CDEF);
       end
       default: tb_error("selftest", {"unknown case ", test_case});
     endcase
