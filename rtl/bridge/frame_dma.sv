@@ -114,12 +114,18 @@ module frame_dma
   // The frame ends as soon as its slot stops being WRITING under its tag
   wire slot_owned = in_frame && writing_valid && writing_tag == frame_tag;
 
+  // The push works from last clock's ownership and slot-end flags to keep the
+  // decode short. A word pushed in the clock the slot was freed lands in a
+  // FREE slot, which holds nothing.
+  logic       owned;
+  logic [3:0] slot_end;                        // next word of the slice would leave the slot
+
   wire       head_data  = head_valid && head.kind == CF_DATA;
   wire       head_desc  = head_valid && head.kind == CF_DESC;
   wire [1:0] head_slice = head.info[1:0];
 
-  wire push = mem_ready && head_data && slot_owned && queue_count != 2'd3;
-  wire drop = mem_ready && ((head_data && !slot_owned) || head_desc);
+  wire push = mem_ready && head_data && owned && in_frame && queue_count != 2'd3;
+  wire drop = mem_ready && ((head_data && !(owned && in_frame)) || head_desc);
 
   assign marker_valid   = mem_ready && head_valid && (head.kind == CF_FS || head.kind == CF_EOF) &&
                           queue_count == '0;
@@ -130,7 +136,7 @@ module frame_dma
 
   // Words past the end of the slot are dropped, so the other slot is never hit
   wire [SLOT_WORD_BITS-1:0] push_word = write_word[head_slice];
-  wire                      push_kept = push && push_word != SLOT_LAST;
+  wire                      push_kept = push && !slot_end[head_slice];
   wire [1:0]                push_slot = queue_count - {1'b0, queue_grant};
 
   write_t push_entry;
@@ -165,11 +171,16 @@ module frame_dma
       write_word    <= '0;
       write_count   <= '0;
       frame_desc    <= '0;
+      owned         <= 1'b0;
+      slot_end      <= '0;
     end else if (write_flush) begin
+      owned       <= 1'b0;
       ahead_count <= '0;
       queue_count <= '0;
       in_frame    <= 1'b0;
     end else begin
+      owned <= slot_owned;
+
       // head buffer
       if (head_used)
         ahead[0] <= ahead[1];
@@ -189,8 +200,10 @@ module frame_dma
       // address walk
       if (push) begin
         write_count <= write_count + 24'd1;
-        if (push_kept)
+        if (push_kept) begin
           write_word[head_slice] <= push_word + 1'b1;
+          slot_end[head_slice]   <= push_word == SLOT_LAST - 1'b1;
+        end
         else
           clamped <= 1'b1;
       end
@@ -206,11 +219,13 @@ module frame_dma
         in_frame <= 1'b0;
         if (writing_valid && head.info[1:0] == writing_tag) begin
           in_frame      <= 1'b1;
+          owned         <= 1'b1;
           frame_tag     <= writing_tag;
           frame_slot    <= writing_slot;
           frame_desc    <= desc_t'(head.data);
           clamped       <= 1'b0;
           write_word    <= '0;
+          slot_end      <= '0;
           write_count   <= '0;
         end
       end
