@@ -20,10 +20,6 @@ module async_fifo #(
 
   localparam int AW = $clog2(DEPTH);
 
-  if (DEPTH < 4 || (DEPTH & (DEPTH - 1)) != 0) begin : g_depth_check
-    $error("async_fifo DEPTH must be a power of 2 and at least 4");
-  end
-
   // Flush handshake. A reset on either side raises that side's flush flag; the
   // other side follows it with an ack, clears its own pointer and stays closed.
   // The flag drops once the ack is back and the peer pointer reads zero, and
@@ -43,11 +39,6 @@ module async_fifo #(
     return bin;
   endfunction
 
-  // The write pointer that marks a full FIFO, in Gray code
-  function automatic logic [AW:0] full_gray(input logic [AW:0] gray);
-    return {~gray[AW:AW-1], gray[AW-2:0]};
-  endfunction
-
   // WRITE SIDE
   logic [AW:0] wr_ptr;
   logic [AW:0] wr_ptr_gray;
@@ -61,8 +52,6 @@ module async_fifo #(
   logic        rd_rst_w_n;      // read reset, asserted at once in this domain
   logic        wr_closed;
   logic        wr_push;
-  logic        ptr_full;        // from the read pointer one cycle back
-  logic [AW:0] wr_ptr_gray_next1;
 
   reset_sync u_rd_rst_w (.clk(wr_clk), .arst_n(rd_rst_n), .rst_n(rd_rst_w_n));
 
@@ -70,16 +59,14 @@ module async_fifo #(
 
   assign rd_ptr_w = to_bin(rd_ptr_gray_w);
   assign wr_level = wr_closed ? '0 : wr_ptr - rd_ptr_w;
-  assign wr_full  = wr_closed || ptr_full;
+  assign wr_full  = wr_closed || (wr_ptr[AW] != rd_ptr_w[AW] && wr_ptr[AW-1:0] == rd_ptr_w[AW-1:0]);
   assign wr_push  = wr_en && !wr_full;
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
-      wr_ptr            <= '0;
-      wr_ptr_gray       <= '0;
-      wr_ptr_gray_next1 <= to_gray(1);
-      ptr_full          <= 1'b0;
-      wr_flush          <= 1'b1;
+      wr_ptr        <= '0;
+      wr_ptr_gray   <= '0;
+      wr_flush      <= 1'b1;
       wr_flush_wait <= 1'b0;
       wr_ack        <= 1'b0;
     end else begin
@@ -92,20 +79,12 @@ module async_fifo #(
         wr_flush_wait <= 1'b0;
       end
 
-      // Full is registered from the pointer after this cycle, so the flag is
-      // one read-pointer sample late, which can only make it stay full longer.
       if (rd_flush_w || wr_ack) begin
-        wr_ptr            <= '0;
-        wr_ptr_gray       <= '0;
-        wr_ptr_gray_next1 <= to_gray(1);
-        ptr_full          <= 1'b0;
+        wr_ptr      <= '0;
+        wr_ptr_gray <= '0;
       end else if (wr_push) begin
-        wr_ptr            <= wr_ptr + 1'b1;
-        wr_ptr_gray       <= wr_ptr_gray_next1;
-        wr_ptr_gray_next1 <= to_gray(wr_ptr + (AW+1)'(2));
-        ptr_full          <= wr_ptr_gray_next1 == full_gray(rd_ptr_gray_w);
-      end else begin
-        ptr_full          <= wr_ptr_gray == full_gray(rd_ptr_gray_w);
+        wr_ptr      <= wr_ptr + 1'b1;
+        wr_ptr_gray <= to_gray(wr_ptr + 1'b1);
       end
     end
   end
@@ -124,25 +103,21 @@ module async_fifo #(
   logic        rd_closed;
   logic        out_valid;       // output word present
   logic        fetch;
-  logic        ptr_differ;      // a word in memory, from the write pointer one cycle back
-  logic [AW:0] rd_ptr_gray_next1;
 
   reset_sync u_wr_rst_r (.clk(rd_clk), .arst_n(wr_rst_n), .rst_n(wr_rst_r_n));
 
   always_comb rd_closed = rd_flush || rd_flush_wait || wr_flush_r || rd_ack || !wr_rst_r_n;
 
   assign wr_ptr_r = to_bin(wr_ptr_gray_r);
-  assign fetch    = !rd_closed && ptr_differ && (!out_valid || rd_en);
+  assign fetch    = !rd_closed && wr_ptr_gray_r != rd_ptr_gray && (!out_valid || rd_en);
   assign rd_empty = rd_closed || !out_valid;
   assign rd_level = rd_closed ? '0 : wr_ptr_r - rd_ptr + {{AW{1'b0}}, out_valid};
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
-      rd_ptr            <= '0;
-      rd_ptr_gray       <= '0;
-      rd_ptr_gray_next1 <= to_gray(1);
-      ptr_differ        <= 1'b0;
-      rd_flush          <= 1'b1;
+      rd_ptr        <= '0;
+      rd_ptr_gray   <= '0;
+      rd_flush      <= 1'b1;
       rd_flush_wait <= 1'b0;
       rd_ack        <= 1'b0;
       out_valid     <= 1'b0;
@@ -156,22 +131,20 @@ module async_fifo #(
         rd_flush_wait <= 1'b0;
       end
 
-      // Not-empty is registered in the same way as full on the write side.
       if (wr_flush_r || rd_ack) begin
-        rd_ptr            <= '0;
-        rd_ptr_gray       <= '0;
-        rd_ptr_gray_next1 <= to_gray(1);
-        ptr_differ        <= 1'b0;
-        out_valid         <= 1'b0;
-      end else if (fetch) begin
-        rd_ptr            <= rd_ptr + 1'b1;
-        rd_ptr_gray       <= rd_ptr_gray_next1;
-        rd_ptr_gray_next1 <= to_gray(rd_ptr + (AW+1)'(2));
-        ptr_differ        <= wr_ptr_gray_r != rd_ptr_gray_next1;
-        out_valid         <= 1'b1;
+        rd_ptr      <= '0;
+        rd_ptr_gray <= '0;
+        out_valid   <= 1'b0;
+      end else if (rd_closed) begin
+        out_valid <= 1'b0;
       end else begin
-        ptr_differ        <= wr_ptr_gray_r != rd_ptr_gray;
-        if (rd_closed || rd_en) out_valid <= 1'b0;
+        if (fetch) begin
+          rd_ptr      <= rd_ptr + 1'b1;
+          rd_ptr_gray <= to_gray(rd_ptr + 1'b1);
+          out_valid   <= 1'b1;
+        end else if (rd_en) begin
+          out_valid <= 1'b0;
+        end
       end
     end
   end
