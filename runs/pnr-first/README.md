@@ -108,10 +108,14 @@ wrappers were used and no wrapper flop was left in the fabric.
 
 ## Changes after this record
 
-- The clk_link critical path runs through the async_fifo empty compare, so
-  the FIFO now registers its full and not-empty flags. A 65 x 1,024 FIFO
-  alone at 150 MHz went from 138.2 to 160.6 MHz on its write clock and from
-  193.7 to 212.6 MHz on its read clock.
+- The clk_link critical path runs through the async_fifo empty compare. A
+  version of the FIFO with registered full and not-empty flags took a
+  65 x 1,024 FIFO alone at 150 MHz from 138.2 to 160.6 MHz on its write
+  clock and from 193.7 to 212.6 MHz on its read clock, and passed the FIFO
+  testbench. With it, however, every speed bridge unit scenario stopped
+  delivering frames, and they pass again with the earlier FIFO, so that
+  change was taken back. The cause was not found. The extra cycle of
+  latency it adds is the likely difference.
 - The flow uses router2.
 
 ## Open
