@@ -12,8 +12,8 @@ budgeted in the specification (section Speed bridge, Read capture timing).
 
 ## Result
 
-Neither fast clock closes. clk_mem reaches about 90 MHz against 133.33 MHz and clk_vid about
-107 to 125 MHz against 150 MHz. clk_core and clk_osc pass with a wide margin.
+Neither fast clock closes. In the last run clk_mem reaches 109 MHz against 133.33 MHz and clk_vid
+136 MHz against 150 MHz. clk_core and clk_osc pass with a wide margin.
 
 | run | change | clk_vid (150) | clk_mem (133.33) | clk_core (55) | clk_osc (25) |
 |-----|--------|---------------|------------------|---------------|--------------|
@@ -21,38 +21,42 @@ Neither fast clock closes. clk_mem reaches about 90 MHz against 133.33 MHz and c
 | 2 | capture FIFO head registered in the DMA, line-complete and FIFO-full registered in capture | 116.69 | 84.19 | 152.81 | 113.40 |
 | 3 | two-entry head buffer ahead of the decode, raster events registered | 125.31 | 83.48 | 167.79 | 109.43 |
 | 4 | end of a slice stream kept in a flop | 106.89 | 89.78 | 180.96 | 112.55 |
+| 5 | SDRAM command choice over two clocks, two-word ring unpackers | 128.34 | 103.95 | 171.53 | 113.58 |
+| 6 | three-word slice queues with three credits, for the readout rate | 126.58 | 102.73 | 161.45 | 119.75 |
+| 7 | DMA push from last clock's slot ownership and slot-end flags | 136.00 | 109.41 | 164.50 | 116.47 |
 
-Figures are the final "Max frequency" lines of each log, in MHz. Each run is one seed, and the
-spread between runs 3 and 4 on clk_vid comes from placement, since the clk_vid logic did not change.
+Figures are the final "Max frequency" lines of each log, in MHz. Each run is one seed. The clk_vid
+logic did not change after run 3, so its spread from 107 to 136 MHz comes from placement.
 
-Resources in run 4:
+Resources in run 7:
 
 ```
 Info: 	              DP16KD:       6/    208     2%
-Info: 	          TRELLIS_FF:    4050/  83640     4%
-Info: 	        TRELLIS_COMB:    5612/  83640     6%
+Info: 	          TRELLIS_FF:    4531/  83640     5%
+Info: 	        TRELLIS_COMB:    6548/  83640     7%
 ```
 
-yosys counts 4,756 LUT4, 329 CCU2C and 4,050 flip-flops, against the 3,800 LUTs the
-requirements estimate for the speed bridge. The four slice unpackers take about 1,400 LUT4 of it
-(cutting a 20-bit pixel at any of 32 positions of a two-word ring), measured by synthesizing
-`frame_dma` with the cut replaced by a fixed slice.
+yosys counts 5,552 LUT4, 379 CCU2C and 4,531 flip-flops, against the 3,800 LUTs the
+requirements estimate for the speed bridge. The four slice unpackers are the largest part. In the
+ring version of run 4 they took about 1,400 LUT4, measured by synthesizing `frame_dma` with the
+pixel cut replaced by a fixed slice. The two-stage scheduler and the three-word queues of runs 5
+to 7 added about 800 LUT4.
 
 ## Critical paths
 
-clk_vid, run 4 (9.36 ns). The whole path lies in `async_fifo` of the capture FIFO: the
-synchronized read pointer is turned from Gray to binary through a chain of XORs, compared for
-`wr_full`, and gates the write pointer. Capture's own logic no longer shows. Comparing the pointers
-in Gray code, or registering the converted pointer, would remove the chain. The FIFO belongs to
-the wrapper library, so this is passed on rather than changed here.
+clk_vid, run 7 (7.35 ns). The path starts in `async_fifo` of the capture FIFO: the synchronized
+read pointer is turned from Gray to binary through a chain of XORs and subtracted for `wr_level`,
+which capture compares with 504 for its registered early-full flag. Capture's own logic no longer
+shows. Comparing the pointers in Gray code inside the FIFO, or registering the converted pointer
+there, would remove the chain. The FIFO belongs to the wrapper library, so this is passed on
+rather than changed here.
 
-clk_mem, run 4 (11.14 ns). The path starts at the SDRAM controller's bank state, goes through the
-row compare and the round-robin choice of the next command, and ends in the DMA registers that
-advance on the grant (write queue and read addresses). About 13 LUT levels, 70 % of the delay in
-routing. Cutting it needs the scheduler split into two stages: register the per-bank candidates
-and mask the bank granted in the previous clock (reads already wait four clocks between words of
-a slice), and let consecutive writes to one row go out without a new compare by marking, when a
-word enters the write queue, whether it continues the row of the word before it.
+clk_mem, run 7 (9.14 ns). The path runs from the registered command candidates through the
+masks of the last command, the round-robin choice among the read streams and the row and
+column multiplexer into the `sd_a` output register, about 9 LUT levels with 65 % of the delay in
+routing. Runs 1 to 4 ended instead in the DMA registers that advance on a grant, which the
+two-stage choice removed. The next step is to register the one-hot choice and the address it
+selects, issuing the command a clock later with the read return pipeline one stage longer.
 
 ## Not checked
 
