@@ -53,7 +53,7 @@ rather than changed here.
 
 clk_mem, run 7 (9.14 ns). The path runs from the registered command candidates through the
 masks of the last command, the round-robin choice among the read streams and the row and
-column multiplexer into the `sd_a` output register, about 9 LUT levels with 65 % of the delay in
+column multiplexer into the `sd_a` output register, 11 LUT levels with 74 % of the delay in
 routing. Runs 1 to 4 ended instead in the DMA registers that advance on a grant, which the
 two-stage choice removed. The next step is to register the one-hot choice and the address it
 selects, issuing the command a clock later with the read return pipeline one stage longer.
