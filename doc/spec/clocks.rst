@@ -48,13 +48,13 @@ PLL_MEM also drives CLKOS (CLKOS_DIV 5) for clk_sdram. The phase of CLKOS
 after CLKOP is (CLKOS_CPHASE - CLKOP_CPHASE + CLKOS_FPHASE / 8) VCO
 cycles. One VCO cycle is 1.5 ns, or 72 degrees of the 7.5 ns clock, and
 the fine step is 9 degrees (187.5 ps). We use CLKOP_CPHASE 2,
-CLKOS_CPHASE 5 and CLKOS_FPHASE 6, so clk_sdram trails clk_mem by 3.75
-VCO cycles (270 degrees, 5.625 ns), which is the same as leading it by
-1.875 ns. The forwarded clock then reaches the SDRAMs before the
-command and data launched on the same clk_mem edge, which gives the
-SDRAM input hold time its margin. The read capture latency that follows
-from this phase is part of the SDRAM timing budget in the speed bridge
-specification.
+CLKOS_CPHASE 3 and CLKOS_FPHASE 5, so clk_sdram trails clk_mem by 1.625
+VCO cycles (117 degrees, 2.4375 ns), a lead of 5.06 ns on the next
+clk_mem edge. The SDRAM timing budget in the speed bridge specification
+asks for 120 degrees, and 117 degrees is the nearest step that keeps the
+lead at 5.0 ns or more, which is the side that widens the read window.
+That budget rests on an assumed 4.0 ns clock to pad, so the phase must be
+checked again against the placed design.
 
 The three PLLs share the reference. PLL_LINK must be on the left side
 next to bank 7, because its output feeds the bank 7 ECLKSYNCB.

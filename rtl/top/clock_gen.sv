@@ -3,7 +3,7 @@ module clock_gen (
   input  logic clk_osc,       // 25 MHz
   input  logic rst_osc_n,     // power-on reset in clk_osc
   output logic clk_mem,       // 133.33 MHz
-  output logic clk_sdram,     // 133.33 MHz, 270 degrees after clk_mem
+  output logic clk_sdram,     // 133.33 MHz, 117 degrees after clk_mem
   output logic clk_core,      // 55 MHz
   output logic clk_link_e,    // 300 MHz edge clock
   output logic clk_link,      // 150 MHz, clk_link_e / 2
@@ -124,9 +124,8 @@ module clock_gen (
   assign clk_mem  = mem_q;
   assign clk_core = core_q;
 
-  // clk_sdram trails clk_mem by 270 degrees, made as the inverse delayed by
-  // 90 degrees so that no transition is scheduled past the next one.
-  always @(mem_q) clk_sdram <= #(osc_period * 3.0 / 16.0 * 0.25) !mem_q;
+  // clk_sdram trails clk_mem by 117 degrees (1.625 VCO cycles of 8).
+  always @(mem_q) clk_sdram <= #(osc_period * 3.0 / 16.0 * 0.325) mem_q;
 
   // ECLKSYNCB and CLKDIVF; clk_link rises with clk_link_e.
   logic divider_q = 1'b0;
@@ -162,8 +161,8 @@ module clock_gen (
     .CLKOP_FPHASE(0),
     .CLKOS_ENABLE("ENABLED"),
     .CLKOS_DIV   (5),
-    .CLKOS_CPHASE(5),
-    .CLKOS_FPHASE(6),
+    .CLKOS_CPHASE(3),
+    .CLKOS_FPHASE(5),
     .FEEDBK_PATH ("CLKOP")
   ) u_pll_mem (
     .CLKI(clk_osc), .CLKFB(clk_mem_pll), .RST(1'b0), .STDBY(1'b0),

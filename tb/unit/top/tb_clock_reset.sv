@@ -117,11 +117,11 @@ module tb_clock_reset #(
     check_period("link", 40000.0 / 6.0);
     report("clock_frequencies");
 
-    // clk_sdram 270 degrees after clk_mem, clk_link rising with clk_link_e
+    // clk_sdram 117 degrees after clk_mem, clk_link rising with clk_link_e
     @(posedge clk_mem);
     mem_edge = $realtime;
     @(posedge clk_sdram);
-    if ($realtime - mem_edge < 5624 || $realtime - mem_edge > 5626)
+    if ($realtime - mem_edge < 2437 || $realtime - mem_edge > 2438)
       fail($sformatf("clk_sdram %0.1f ps after clk_mem", $realtime - mem_edge));
     @(posedge clk_link);
     if (!clk_link_e) fail("clk_link rose while clk_link_e was low");
