@@ -52,7 +52,8 @@ CLKOS_CPHASE 3 and CLKOS_FPHASE 5, so clk_sdram trails clk_mem by 1.625
 VCO cycles (117 degrees, 2.4375 ns), a lead of 5.06 ns on the next
 clk_mem edge. The SDRAM timing budget in the speed bridge specification
 asks for 120 degrees, and 117 degrees is the nearest step that keeps the
-lead at 5.0 ns or more, which is the side that widens the read window.
+lead at 5.0 ns or more, the side that moves the read data toward the
+middle of its capture window.
 That budget rests on an assumed 4.0 ns clock to pad, so the phase must be
 checked again against the placed design.
 
