@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Run the speed bridge testbench in its configurations and report RESULT lines."""
 import argparse
 import re
 import subprocess
