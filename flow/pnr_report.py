@@ -51,8 +51,11 @@ def main():
     period = {clock: 1000.0 / f["constraint"] for clock, f in fmax.items() if f.get("constraint")}
     pairs = re.findall(r"^Info: Max delay (?:posedge|negedge) (\S+)\s+-> (?:posedge|negedge) (\S+)\s*: ([\d.]+) ns",
                        log, re.M)
+    # The log lists the pairs after placement and again after routing, the last one counts.
+    final = {}
     for source, target, delay in pairs:
-        source, target, delay = source.strip("'"), target.strip("'"), float(delay)
+        final[(source.strip("'"), target.strip("'"))] = float(delay)
+    for (source, target), delay in sorted(final.items()):
         if source == target:
             continue
         if source not in period or target not in period:
