@@ -85,10 +85,14 @@ netlist-smoke: $(REL_NET_DIR)/obj/Vtb_top refmodel
 	  --jobs 1 --wall-limit 14400 $(REL_NET_CASE) | sed 's/^RESULT \(PASS\|FAIL\) tb:/RESULT \1 netlist-smoke:/' \
 	  > $(REL_NET_DIR)/results.txt; \
 	echo "run $$(( $$(date +%s) - start )) s" > $(REL_NET_DIR)/run.time
+	@grep -q '^RESULT' $(REL_NET_DIR)/results.txt || echo "RESULT FAIL netlist-smoke:run no verdict" >> $(REL_NET_DIR)/results.txt
 	@cat $(REL_NET_DIR)/results.txt
 	@grep -q '^RESULT PASS' $(REL_NET_DIR)/results.txt && ! grep -q '^RESULT FAIL' $(REL_NET_DIR)/results.txt
 
+# A fault planted in a netlist that fails already proves nothing, so the good run must have passed
 netlist-smoke-selftest: $(REL_NET_DIR)/bad/obj/Vtb_top refmodel
+	@grep -q '^RESULT PASS' $(REL_NET_DIR)/results.txt 2> /dev/null \
+	  || { echo "RESULT FAIL netlist-smoke-selftest the unchanged netlist has not passed, run make netlist-smoke first"; exit 1; }
 	@rm -rf $(REL_NET_DIR)/bad/run
 	@python3 tb/top/run_scenario.py --binary $< --model $(BUILD)/model/sbdsc --work $(REL_NET_DIR)/bad/run \
 	  --jobs 1 --wall-limit 14400 $(REL_NET_CASE) > $(REL_NET_DIR)/bad/results.txt; true
