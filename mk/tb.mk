@@ -42,7 +42,7 @@ tb-models: $(TB_SELFTEST_BINS) refmodel
 	  --frame-number 5 --out $(TB_SELFTEST)/frame.sbp
 	@{ \
 	for c in good trcd:tRCD tras:tRAS trp:tRP noinit:ACTIVE powerup:power-up refresh:REFRESH \
-	         deselect:DESELECT cas:CAS setup:time wrdata:differ share:share; do \
+	         deselect:DESELECT cas:CAS setup:time wrdata:differ share:share powerdown:burst; do \
 	  name=$${c%%:*}; want=$$(echo $$c | sed -n 's/.*://p'); \
 	  $(TB_SELFTEST)/sdram_selftest/Vsdram_selftest +case=$$name $${want:++expect=$$want} | grep '^RESULT' \
 	    || echo "RESULT FAIL sdram_model_$$name no verdict"; \

@@ -82,8 +82,11 @@ The short rasters leave at least 3 µs between the last write of a
 capture and the first read of its readout. The model also rejects
 commands before initialization, ACTIVE to an open
 bank, access to an idle bank, a WRITE that cuts a READ without DQM on the
-read data, reserved mode bits, CKE low after initialization and any
-command other than DESELECT while the board reset is held. After a
+read data, reserved mode bits and any command other than DESELECT while
+the board reset is held. CKE low after initialization is taken as
+power-down. Its entry must find no burst and no refresh running, the
+entry and exit edges must carry NOP or DESELECT, and the refresh interval
+still applies. After a
 memory-domain soft reset it requires a new PRECHARGE ALL, 8 AUTO REFRESH
 and LOAD MODE REGISTER before the next ACTIVE, without a second power-up
 wait. The reset pulse leaves the register file 256 core cycles after the
@@ -260,7 +263,8 @@ model              counterpart                                bad inputs that mu
 sdram_model        directed command sequence at 133.3 MHz     tRCD, tRAS, tRP, no initialization, short power-up,
                                                               missing refresh, reset not DESELECT, CL 2,
                                                               command changing at the edge, wrong read data,
-                                                              a READ right after a WRITE
+                                                              a READ right after a WRITE, power-down entry
+                                                              during a read burst
 lvds_receiver      serializer of the link format              bad CRC, 2 idle words between packets, 40 idle
                                                               words at power-on; a cut packet is counted and
                                                               passes, and the received file equals the sent one

@@ -76,7 +76,9 @@ module sdram_part #(
   int      init_refreshes = 0;
   longint  refreshes = 0;
   logic    refresh_gap_reported = 1'b0;
-  logic    cke_low_reported = 1'b0;
+  logic    cke_previous = 1'b0;
+  logic    powered_down = 1'b0;
+  int      power_downs = 0;
   logic    refresh_rate_reported = 1'b0;
   logic    ras_max_reported [4] = '{default: 1'b0};
 
@@ -263,11 +265,18 @@ module sdram_part #(
     last_edge_time = $realtime;
     last_edge_selected = selected;
 
-    if (cke !== 1'b1 && init_state == INIT_DONE && !cke_low_reported) begin
-      fail("CKE low after initialization, power-down and self refresh are not modelled");
-      cke_low_reported = 1'b1;
+    // Power-down: entry needs no burst and no refresh running, the exit edge carries no command,
+    // and the part decodes nothing in between
+    if (cke !== 1'b1 && cke_previous === 1'b1 && init_state == INIT_DONE) begin
+      if (command != CMD_NOP) fail("command on the power-down entry edge");
+      if (write_active || read_pipe.size() != 0) fail("power-down entry during a burst");
+      check_gap(last_ref_time, t_rfc, "tRFC before power-down entry");
+      power_downs++;
     end
-    if (cke === 1'b1) cke_low_reported = 1'b0;
+    if (cke === 1'b1 && cke_previous !== 1'b1 && init_state == INIT_DONE && command != CMD_NOP)
+      fail("command on the power-down exit edge");
+    powered_down = (cke !== 1'b1 || cke_previous !== 1'b1) && init_state == INIT_DONE;
+    cke_previous = cke;
 
     settle_auto_precharge();
 
@@ -314,7 +323,7 @@ module sdram_part #(
     if (command != CMD_NOP && init_state == INIT_DONE && edge_index - lmr_edge < MRD_CLOCKS)
       fail("tMRD violated");
 
-    case (command)
+    case (powered_down ? CMD_NOP : command)
       CMD_NOP: ;
 
       CMD_LMR: begin

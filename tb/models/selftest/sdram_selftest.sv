@@ -103,6 +103,13 @@ module sdram_selftest;
         nop(4);
         issue(4'b0010, 2'd0, 13'h400);
         nop(3);
+        @(negedge clk) begin
+          {cs_n, ras_n, cas_n, we_n} = 4'b0111;
+          cke = 1'b0;
+        end
+        nop(20);
+        @(negedge clk) cke = 1'b1;
+        nop(3);
         repeat (12) begin
           refresh();
           nop(int'(7.0e6 / PERIOD));
@@ -171,6 +178,19 @@ module sdram_selftest;
         issue(4'b0011, 2'd1, 13'd77);
         nop(2);
         read_check(2'd1, 8, 64'h0123_4567_89AB_CDEE);
+      end
+      "powerdown": begin
+        initialize();
+        issue(4'b0011, 2'd1, 13'd77);
+        nop(2);
+        issue(4'b0101, 2'd1, 13'd0);
+        @(negedge clk) begin
+          {cs_n, ras_n, cas_n, we_n} = 4'b0111;
+          cke = 1'b0;
+        end
+        nop(4);
+        @(negedge clk) cke = 1'b1;
+        nop(4);
       end
       "share": begin
         initialize();
