@@ -33,7 +33,7 @@ unit-lib:
 # that does not re-send after a destination reset. Each must be caught.
 unit-lib-selftest:
 	@mkdir -p $(FLOW_DIR)/unit/mutant
-	@sed 's/^        rd_ptr      <= .0;$$/        rd_ptr      <= rd_ptr;/' rtl/lib/async_fifo.sv > $(FLOW_DIR)/unit/mutant/async_fifo.sv
+	@sed 's/^        rd_ptr            <= .0;$$/        rd_ptr            <= rd_ptr;/' rtl/lib/async_fifo.sv > $(FLOW_DIR)/unit/mutant/async_fifo.sv
 	@sed "s/  assign quiet = !live_sync || quiet_count != .0;/  assign quiet = 1'b0;/" rtl/lib/pulse_sync.sv > $(FLOW_DIR)/unit/mutant/pulse_sync.sv
 	@sed 's/(pending || stale_sync)/(pending)/' rtl/lib/handshake_reg.sv > $(FLOW_DIR)/unit/mutant/handshake_reg.sv
 	@for f in async_fifo pulse_sync handshake_reg; do \

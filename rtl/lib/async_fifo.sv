@@ -103,21 +103,25 @@ module async_fifo #(
   logic        rd_closed;
   logic        out_valid;       // output word present
   logic        fetch;
+  logic        ptr_differ;      // a word in memory, from the write pointer one cycle back
+  logic [AW:0] rd_ptr_gray_next1;
 
   reset_sync u_wr_rst_r (.clk(rd_clk), .arst_n(wr_rst_n), .rst_n(wr_rst_r_n));
 
   always_comb rd_closed = rd_flush || rd_flush_wait || wr_flush_r || rd_ack || !wr_rst_r_n;
 
   assign wr_ptr_r = to_bin(wr_ptr_gray_r);
-  assign fetch    = !rd_closed && wr_ptr_gray_r != rd_ptr_gray && (!out_valid || rd_en);
+  assign fetch    = !rd_closed && ptr_differ && (!out_valid || rd_en);
   assign rd_empty = rd_closed || !out_valid;
   assign rd_level = rd_closed ? '0 : wr_ptr_r - rd_ptr + {{AW{1'b0}}, out_valid};
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
-      rd_ptr        <= '0;
-      rd_ptr_gray   <= '0;
-      rd_flush      <= 1'b1;
+      rd_ptr            <= '0;
+      rd_ptr_gray       <= '0;
+      rd_ptr_gray_next1 <= to_gray(1);
+      ptr_differ        <= 1'b0;
+      rd_flush          <= 1'b1;
       rd_flush_wait <= 1'b0;
       rd_ack        <= 1'b0;
       out_valid     <= 1'b0;
@@ -131,20 +135,23 @@ module async_fifo #(
         rd_flush_wait <= 1'b0;
       end
 
+      // Not-empty is registered from the read pointer after this cycle. It sees
+      // the write pointer one cycle late, which can only delay a word.
       if (wr_flush_r || rd_ack) begin
-        rd_ptr      <= '0;
-        rd_ptr_gray <= '0;
-        out_valid   <= 1'b0;
-      end else if (rd_closed) begin
-        out_valid <= 1'b0;
+        rd_ptr            <= '0;
+        rd_ptr_gray       <= '0;
+        rd_ptr_gray_next1 <= to_gray(1);
+        ptr_differ        <= 1'b0;
+        out_valid         <= 1'b0;
+      end else if (fetch) begin
+        rd_ptr            <= rd_ptr + 1'b1;
+        rd_ptr_gray       <= rd_ptr_gray_next1;
+        rd_ptr_gray_next1 <= to_gray(rd_ptr + (AW+1)'(2));
+        ptr_differ        <= wr_ptr_gray_r != rd_ptr_gray_next1;
+        out_valid         <= 1'b1;
       end else begin
-        if (fetch) begin
-          rd_ptr      <= rd_ptr + 1'b1;
-          rd_ptr_gray <= to_gray(rd_ptr + 1'b1);
-          out_valid   <= 1'b1;
-        end else if (rd_en) begin
-          out_valid <= 1'b0;
-        end
+        ptr_differ        <= wr_ptr_gray_r != rd_ptr_gray;
+        if (rd_closed || rd_en) out_valid <= 1'b0;
       end
     end
   end
