@@ -109,13 +109,15 @@ wrappers were used and no wrapper flop was left in the fabric.
 ## Changes after this record
 
 - The clk_link critical path runs through the async_fifo empty compare. A
-  version of the FIFO with registered full and not-empty flags took a
-  65 x 1,024 FIFO alone at 150 MHz from 138.2 to 160.6 MHz on its write
-  clock and from 193.7 to 212.6 MHz on its read clock, and passed the FIFO
-  testbench. With it, however, every speed bridge unit scenario stopped
-  delivering frames, and they pass again with the earlier FIFO, so that
-  change was taken back. The cause was not found. The extra cycle of
-  latency it adds is the likely difference.
+  version of the FIFO with registered full and not-empty flags passed the
+  FIFO testbench, but with it every speed bridge unit scenario stopped
+  delivering frames. Each half alone passes the bridge scenarios, and the
+  cause of the failure with both was not found. The FIFO now registers
+  only its not-empty flag, which is the half on the clk_link path. A
+  65 x 1,024 FIFO alone at 150 MHz went from 193.7 to 235.8 MHz on its
+  read clock with it.
+- clk_sdram moved from 270 to 117 degrees after clk_mem, following the
+  SDRAM timing budget of the speed bridge.
 - The flow uses router2.
 
 ## Open
