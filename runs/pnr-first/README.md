@@ -132,3 +132,6 @@ wrappers were used and no wrapper flop was left in the fabric.
   in the unit specifications.
 - A full run takes 27 minutes of place and route after 8 minutes of
   synthesis on this machine, so CI cannot run it within 20 minutes.
+  `make impl-ci` routes with `--timing-allow-fail` so that ecppack has a
+  routed design to pack, and it prints the failing clocks as failed
+  results. The bitstream it packs is therefore not one that meets timing.
