@@ -155,20 +155,16 @@ module sdram_ctrl #(
   logic [3:0] last_write_bank;
 
   // COMMAND CHOICE
-  logic [3:0]  cmd;
-  logic [1:0]  cmd_ba;
-  logic [12:0] cmd_a;
-  logic        cmd_write;
-  logic        cmd_read;
-  logic [1:0]  cmd_bank;
-  logic [12:0] cmd_row;
-  logic        issue_active, issue_pre, issue_pre_all, issue_refresh, issue_mode;
-  logic [1:0]  rotate;
-
+  // The choice is one-hot, so the grants and the bank state follow it
+  // without an encoder. The address and command code are formed a clock
+  // later from the registered choice (see PAD PIPELINE).
   logic [3:0] read_column, read_precharge, read_activate;
   logic       write_column, write_precharge, write_activate;
+  logic [3:0] write_bank_hot;
+  logic [1:0] rotate;
 
   always_comb begin
+    write_bank_hot = 4'b1 << wr_bank;
     for (int b = 0; b < 4; b++) begin
       logic fresh;
       fresh             = rd_req[b] && !last_read_grant[b] && !last_bank_command[b];
@@ -176,110 +172,72 @@ module sdram_ctrl #(
       read_precharge[b] = fresh && cand_precharge[b] && !last_write_bank[b];
       read_activate[b]  = fresh && cand_activate[b] && !last_activate;
     end
-    write_column    = wr_req && !last_read && !last_bank_command[wr_bank] &&
+    write_column    = wr_req && !last_read && (last_bank_command & write_bank_hot) == '0 &&
                       (last_write_grant ? cand_behind : cand_column[WRITER]);
-    write_precharge = wr_req && !last_write_grant && !last_bank_command[wr_bank] &&
-                      !last_write_bank[wr_bank] && cand_precharge[WRITER];
-    write_activate  = wr_req && !last_write_grant && !last_bank_command[wr_bank] &&
+    write_precharge = wr_req && !last_write_grant && (last_bank_command & write_bank_hot) == '0 &&
+                      (last_write_bank & write_bank_hot) == '0 && cand_precharge[WRITER];
+    write_activate  = wr_req && !last_write_grant && (last_bank_command & write_bank_hot) == '0 &&
                       !last_activate && cand_activate[WRITER];
   end
 
-  function automatic logic [1:0] pick(input logic [3:0] candidates, input logic [1:0] first);
-    logic [1:0] choice;
-    choice = first;
-    for (int i = 3; i >= 0; i--)
-      if (candidates[2'(first + 2'(i))])
-        choice = 2'(first + 2'(i));
-    return choice;
+  // Round robin from the bank after the last READ
+  function automatic logic [3:0] pick(input logic [3:0] candidates, input logic [1:0] first);
+    logic [3:0] order, lowest;
+    order  = 4'({candidates, candidates} >> first);
+    lowest = order & ~(order - 4'd1);
+    return 4'({lowest, lowest} >> (3'd4 - {1'b0, first}));
   endfunction
 
-  always_comb begin
-    cmd           = cke ? CMD_NOP : CMD_DESELECT;
-    cmd_ba        = '0;
-    cmd_a         = '0;
-    cmd_write     = 1'b0;
-    cmd_read      = 1'b0;
-    cmd_bank      = '0;
-    cmd_row       = '0;
-    issue_active  = 1'b0;
-    issue_pre     = 1'b0;
-    issue_pre_all = 1'b0;
-    issue_refresh = 1'b0;
-    issue_mode    = 1'b0;
-    rd_grant      = '0;
-    wr_grant      = 1'b0;
+  logic       run_ok;
+  logic       sel_pre_all, sel_refresh, sel_mode;
+  logic       sel_write, sel_write_pre, sel_write_act;
+  logic [3:0] sel_read, sel_read_pre, sel_read_act;
+  logic       issue_active, issue_pre, cmd_read, cmd_write;
+  logic [3:0] bank_active, bank_pre;
 
+  assign run_ok = phase == RUN && busy == '0;
+
+  always_comb begin
+    logic [3:0] read_pa;
+    logic       column, write_pa;
+
+    sel_pre_all = 1'b0;
+    sel_refresh = 1'b0;
+    sel_mode    = 1'b0;
     if (busy == '0) begin
       case (phase)
-        INIT_PRE: begin
-          cmd           = CMD_PRE;
-          cmd_a[10]     = 1'b1;
-          issue_pre_all = 1'b1;
-        end
-        INIT_REFRESH: begin
-          cmd           = CMD_REFRESH;
-          issue_refresh = 1'b1;
-        end
-        INIT_MODE: begin
-          cmd        = CMD_MODE;
-          cmd_a      = MODE;
-          issue_mode = 1'b1;
-        end
-        RUN: begin
-          if (refresh_due) begin
-            if (open != '0) begin
-              if (cand_closable && !last_activate && last_write_bank == '0) begin
-                cmd           = CMD_PRE;
-                cmd_a[10]     = 1'b1;
-                issue_pre_all = 1'b1;
-              end
-            end else if (cand_rp_done && !last_precharge) begin
-              cmd           = CMD_REFRESH;
-              issue_refresh = 1'b1;
-            end
-          end else if (write_column) begin
-            cmd        = CMD_WRITE;
-            cmd_write  = 1'b1;
-            cmd_bank   = wr_bank;
-            cmd_ba     = wr_bank;
-            cmd_a[8:0] = wr_col;
-            wr_grant   = 1'b1;
-          end else if (read_column != '0) begin
-            cmd_bank           = pick(read_column, rotate);
-            cmd                = CMD_READ;
-            cmd_read           = 1'b1;
-            cmd_ba             = cmd_bank;
-            cmd_a[8:0]         = rd_col[cmd_bank];
-            rd_grant[cmd_bank] = 1'b1;
-          end else if (write_precharge || write_activate) begin
-            cmd_bank = wr_bank;
-            cmd_ba   = wr_bank;
-            cmd_row  = wr_row;
-            if (write_precharge) begin
-              cmd       = CMD_PRE;
-              issue_pre = 1'b1;
-            end else begin
-              cmd          = CMD_ACTIVE;
-              cmd_a        = wr_row;
-              issue_active = 1'b1;
-            end
-          end else if ((read_precharge | read_activate) != '0) begin
-            cmd_bank = pick(read_precharge | read_activate, rotate);
-            cmd_ba   = cmd_bank;
-            cmd_row  = rd_row[cmd_bank];
-            if (read_precharge[cmd_bank]) begin
-              cmd       = CMD_PRE;
-              issue_pre = 1'b1;
-            end else begin
-              cmd          = CMD_ACTIVE;
-              cmd_a        = rd_row[cmd_bank];
-              issue_active = 1'b1;
-            end
-          end
+        INIT_PRE:     sel_pre_all = 1'b1;
+        INIT_REFRESH: sel_refresh = 1'b1;
+        INIT_MODE:    sel_mode    = 1'b1;
+        RUN: if (refresh_due) begin
+          if (open != '0)
+            sel_pre_all = cand_closable && !last_activate && last_write_bank == '0;
+          else
+            sel_refresh = cand_rp_done && !last_precharge;
         end
         default: ;
       endcase
     end
+
+    column   = write_column || read_column != '0;
+    write_pa = write_precharge || write_activate;
+    read_pa  = pick(read_precharge | read_activate, rotate);
+
+    sel_write     = run_ok && !refresh_due && write_column;
+    sel_read      = (run_ok && !refresh_due && !write_column) ? pick(read_column, rotate) : 4'b0;
+    sel_write_pre = run_ok && !refresh_due && !column && write_precharge;
+    sel_write_act = run_ok && !refresh_due && !column && !write_precharge && write_activate;
+    sel_read_pre  = (run_ok && !refresh_due && !column && !write_pa) ? read_pa & read_precharge : 4'b0;
+    sel_read_act  = (run_ok && !refresh_due && !column && !write_pa) ? read_pa & ~read_precharge : 4'b0;
+
+    rd_grant     = sel_read;
+    wr_grant     = sel_write;
+    cmd_read     = sel_read != '0;
+    cmd_write    = sel_write;
+    issue_active = sel_write_act || sel_read_act != '0;
+    issue_pre    = sel_write_pre || sel_read_pre != '0;
+    bank_active  = sel_read_act | (sel_write_act ? write_bank_hot : 4'b0);
+    bank_pre     = sel_read_pre | (sel_write_pre ? write_bank_hot : 4'b0);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -304,13 +262,13 @@ module sdram_ctrl #(
       cand_behind       <= next_behind;
       cand_closable     <= next_closable;
       cand_rp_done      <= next_rp_done;
-      last_read_grant   <= rd_grant;
-      last_write_grant  <= wr_grant;
+      last_read_grant   <= sel_read;
+      last_write_grant  <= sel_write;
       last_read         <= cmd_read;
       last_activate     <= issue_active;
-      last_precharge    <= issue_pre || issue_pre_all;
-      last_bank_command <= (issue_pre || issue_active) ? 4'b1 << cmd_bank : 4'b0;
-      last_write_bank   <= cmd_write ? 4'b1 << cmd_bank : 4'b0;
+      last_precharge    <= issue_pre || sel_pre_all;
+      last_bank_command <= bank_active | bank_pre;
+      last_write_bank   <= sel_write ? write_bank_hot : 4'b0;
     end
   end
 
@@ -351,7 +309,7 @@ module sdram_ctrl #(
           phase <= INIT_PRE;
       end
 
-      if (issue_pre_all) begin
+      if (sel_pre_all) begin
         open <= '0;
         for (int b = 0; b < 4; b++) rp_timer[b] <= 2'(T_RP - 1);
         busy <= 4'(T_RP - 1);
@@ -361,7 +319,7 @@ module sdram_ctrl #(
         end
       end
 
-      if (issue_refresh) begin
+      if (sel_refresh) begin
         busy <= 4'(T_RFC - 1);
         if (phase == INIT_REFRESH) begin
           refreshes_left <= refreshes_left - 4'd1;
@@ -372,12 +330,12 @@ module sdram_ctrl #(
         end
       end
 
-      if (issue_mode) begin
+      if (sel_mode) begin
         busy  <= 4'(T_MRD - 1);
         phase <= RUN;
       end
 
-      if (phase == RUN && busy == '0 && !issue_mode)
+      if (phase == RUN && busy == '0 && !sel_mode)
         ready <= 1'b1;
 
       // refresh interval
@@ -391,34 +349,155 @@ module sdram_ctrl #(
       end
 
       // bank commands
-      if (issue_active) begin
-        open[cmd_bank]      <= 1'b1;
-        open_row[cmd_bank]  <= cmd_row;
-        rcd_timer[cmd_bank] <= 2'(T_RCD - 1);
-        ras_timer[cmd_bank] <= 3'(T_RAS - 1);
+      for (int b = 0; b < 4; b++) begin
+        if (bank_active[b]) begin
+          open[b]      <= 1'b1;
+          open_row[b]  <= sel_read_act[b] ? rd_row[b] : wr_row;
+          rcd_timer[b] <= 2'(T_RCD - 1);
+          ras_timer[b] <= 3'(T_RAS - 1);
+        end
+        if (bank_pre[b]) begin
+          open[b]     <= 1'b0;
+          rp_timer[b] <= 2'(T_RP - 1);
+        end
       end
-      if (issue_pre) begin
-        open[cmd_bank]     <= 1'b0;
-        rp_timer[cmd_bank] <= 2'(T_RP - 1);
-      end
-      if (cmd_read)
+      if (cmd_read) begin
         turn_timer <= 3'(T_TURN - 1);
-      if (cmd_read)
-        rotate <= cmd_bank + 2'd1;
+        rotate     <= {sel_read[1] || sel_read[2], sel_read[0] || sel_read[2]};
+      end
     end
   end
 
-  // PAD REGISTERS
-  io_out_reg #(.WIDTH(4), .RESET_VALUE(64'hF)) u_cmd (
-    .clk (clk), .rst_n (rst_n), .d (cmd), .pad ({sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n})
-  );
+  // PAD PIPELINE
+  // The registered choice is turned into the command code and address a
+  // clock later, then passes one more fabric register on its way to the I/O
+  // cells. The command pins and the DQ pins sit on opposite sides of the die,
+  // so each side has its own last fabric stage, kept apart from the other.
+  localparam int CMD_STAGES  = 2;
+  localparam int RETURN_PIPE = CMD_STAGES + READ_LATENCY + 1;
 
-  io_out_reg #(.WIDTH(1), .RESET_VALUE(0)) u_cke (
-    .clk (clk), .rst_n (rst_n), .d (cke), .pad (sd_cke)
+  logic             issue_read, issue_write, issue_act, issue_pre_one, issue_pre_all;
+  logic             issue_refresh, issue_mode, issue_cke;
+  logic [3:0]       issue_column, issue_row, issue_bank;
+  logic             issue_write_column, issue_write_row, issue_write_bank;
+  logic [3:0][12:0] issue_rd_row;
+  logic [3:0][8:0]  issue_rd_col;
+  logic [12:0]      issue_wr_row;
+  logic [8:0]       issue_wr_col;
+  logic [1:0]       issue_wr_bank;
+  logic [63:0]      issue_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_read         <= 1'b0;
+      issue_write        <= 1'b0;
+      issue_act          <= 1'b0;
+      issue_pre_one      <= 1'b0;
+      issue_pre_all      <= 1'b0;
+      issue_refresh      <= 1'b0;
+      issue_mode         <= 1'b0;
+      issue_cke          <= 1'b0;
+      issue_column       <= '0;
+      issue_row          <= '0;
+      issue_bank         <= '0;
+      issue_write_column <= 1'b0;
+      issue_write_row    <= 1'b0;
+      issue_write_bank   <= 1'b0;
+    end else begin
+      issue_read         <= cmd_read;
+      issue_write        <= cmd_write;
+      issue_act          <= issue_active;
+      issue_pre_one      <= issue_pre;
+      issue_pre_all      <= sel_pre_all;
+      issue_refresh      <= sel_refresh;
+      issue_mode         <= sel_mode;
+      issue_cke          <= cke;
+      issue_column       <= sel_read;
+      issue_row          <= sel_read_act;
+      issue_bank         <= sel_read | sel_read_pre | sel_read_act;
+      issue_write_column <= sel_write;
+      issue_write_row    <= sel_write_act;
+      issue_write_bank   <= sel_write || sel_write_pre || sel_write_act;
+    end
+  end
+
+  // Request addresses and write data as they stood at the choice
+  always_ff @(posedge clk) begin
+    issue_rd_row  <= rd_row;
+    issue_rd_col  <= rd_col;
+    issue_wr_row  <= wr_row;
+    issue_wr_col  <= wr_col;
+    issue_wr_bank <= wr_bank;
+    issue_data    <= wr_data;
+  end
+
+  logic [3:0]  code;
+  logic [1:0]  code_ba;
+  logic [12:0] code_a;
+
+  always_comb begin
+    code = issue_cke ? CMD_NOP : CMD_DESELECT;
+    if (issue_read)    code = CMD_READ;
+    if (issue_write)   code = CMD_WRITE;
+    if (issue_act)     code = CMD_ACTIVE;
+    if (issue_pre_one || issue_pre_all) code = CMD_PRE;
+    if (issue_refresh) code = CMD_REFRESH;
+    if (issue_mode)    code = CMD_MODE;
+
+    code_ba = issue_write_bank ? issue_wr_bank : '0;
+    code_a  = issue_mode ? MODE : '0;
+    if (issue_pre_all) code_a[10] = 1'b1;
+    if (issue_write_column) code_a[8:0] = issue_wr_col;
+    if (issue_write_row) code_a = issue_wr_row;
+    for (int b = 0; b < 4; b++) begin
+      if (issue_bank[b])   code_ba = code_ba | 2'(b);
+      if (issue_column[b]) code_a[8:0] = code_a[8:0] | issue_rd_col[b];
+      if (issue_row[b])    code_a = code_a | issue_rd_row[b];
+    end
+  end
+
+  // COMMAND SIDE
+  (* keep *) logic [3:0]  pin_cmd;
+  (* keep *) logic [14:0] pin_addr;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_cmd  <= CMD_DESELECT;
+      pin_addr <= '0;
+    end else begin
+      pin_cmd  <= code;
+      pin_addr <= {code_ba, code_a};
+    end
+  end
+
+  io_out_reg #(.WIDTH(4), .RESET_VALUE(64'hF)) u_cmd (
+    .clk (clk), .rst_n (rst_n), .d (pin_cmd), .pad ({sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n})
   );
 
   io_out_reg #(.WIDTH(15), .RESET_VALUE(0)) u_addr (
-    .clk (clk), .rst_n (rst_n), .d ({cmd_ba, cmd_a}), .pad ({sd_ba, sd_a})
+    .clk (clk), .rst_n (rst_n), .d (pin_addr), .pad ({sd_ba, sd_a})
+  );
+
+  // DATA SIDE
+  (* keep *) logic        pin_cke;
+  (* keep *) logic        pin_oe;
+  (* keep *) logic [63:0] pin_data;
+  (* keep *) logic [63:0] return_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_cke <= 1'b0;
+      pin_oe  <= 1'b0;
+    end else begin
+      pin_cke <= issue_cke;
+      pin_oe  <= issue_write;
+    end
+  end
+
+  always_ff @(posedge clk) pin_data <= issue_data;
+
+  io_out_reg #(.WIDTH(1), .RESET_VALUE(0)) u_cke (
+    .clk (clk), .rst_n (rst_n), .d (pin_cke), .pad (sd_cke)
   );
 
   io_out_reg #(.WIDTH(8), .RESET_VALUE(0)) u_dqm (
@@ -428,29 +507,34 @@ module sdram_ctrl #(
   logic [63:0] dq_in;
 
   io_bidir_reg #(.WIDTH(64)) u_dq (
-    .clk (clk), .d (wr_data), .oe (cmd_write), .q (dq_in), .pad (sd_dq)
+    .clk (clk), .d (pin_data), .oe (pin_oe), .q (dq_in), .pad (sd_dq)
   );
+
+  always_ff @(posedge clk) return_data <= dq_in;
 
   // The clock must run through reset for the power-up wait
   io_clk_fwd u_clk0 (.clk (clk_sdram), .rst_n (1'b1), .pad (sd_clk[0]));
   io_clk_fwd u_clk1 (.clk (clk_sdram), .rst_n (1'b1), .pad (sd_clk[1]));
 
   // READ RETURN
-  logic [READ_LATENCY:0]      read_pipe;
-  logic [READ_LATENCY:0][1:0] bank_pipe;
+  // Index 0 is the choice register, CMD_STAGES the I/O cell, then
+  // READ_LATENCY clocks to the DQ input register and one to return_data.
+  logic [RETURN_PIPE:0]      read_pipe;
+  logic [RETURN_PIPE:0][3:0] bank_pipe;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pipe <= '0;
       bank_pipe <= '0;
     end else begin
-      read_pipe <= {read_pipe[READ_LATENCY-1:0], cmd_read};
-      bank_pipe <= {bank_pipe[READ_LATENCY-1:0], cmd_bank};
+      read_pipe <= {read_pipe[RETURN_PIPE-1:0], cmd_read};
+      bank_pipe <= {bank_pipe[RETURN_PIPE-1:0], sel_read};
     end
   end
 
-  assign rd_valid = read_pipe[READ_LATENCY];
-  assign rd_bank  = bank_pipe[READ_LATENCY];
-  assign rd_data  = dq_in;
+  assign rd_valid = read_pipe[RETURN_PIPE];
+  assign rd_bank  = {bank_pipe[RETURN_PIPE][2] || bank_pipe[RETURN_PIPE][3],
+                     bank_pipe[RETURN_PIPE][1] || bank_pipe[RETURN_PIPE][3]};
+  assign rd_data  = return_data;
 
 endmodule
