@@ -2,37 +2,46 @@
 module group_former
   import dsc_pkg::*;
 (
-  input  logic           clk,
-  input  logic           rst_n,
-  input  logic           en,
-  input  logic           clear,
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            en,
+  input  logic            clear,
 
-  input  logic [1:0]     grp_valid,
-  input  grp_rec_t [1:0] grp,
+  input  logic [1:0]      grp_valid,
+  input  grp_rec_t [1:0]  grp,
 
-  output logic [1:0]     elem_valid,
+  output logic [1:0]      elem_valid,
   output elem_rec_t [1:0] elem,
-  input  logic [1:0]     elem_ready,
+  input  logic [1:0]      elem_ready,
 
-  output logic           overrun        // a group arrived while its slice still held one
+  output logic            overrun        // a group arrived while its slice still held one
 );
 
-  // ELEMENT OF ONE COMPONENT
-  // Returns {len, data}, data left aligned in 46 bits.
-  // The caller applies the active flag, and mask bit 11 only serves size 11.
+  // Element body, right aligned: prefix then three suffixes, no header.
+  typedef struct packed {
+    logic              slice_first;
+    logic              slice_last;
+    logic              frame_last;
+    logic              stuff;
+    logic [3:0]        active;
+    logic [5:0]        header;           // right aligned
+    logic [2:0]        header_len;
+    logic [3:0][5:0]   len;              // header included on substream 0
+    logic [3:0][45:0]  body;
+  } part_t;
+
+  // ELEMENT BODY OF ONE COMPONENT
+  // Returns {body length, body}. The caller applies the active flag, and
+  // mask bit 11 only serves size 11.
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [51:0] element(input comp_rec_t comp, input logic mpp,
-                                          input logic [5:0] header, input logic [2:0] header_len);
+  function automatic logic [51:0] body_of(input comp_rec_t comp, input logic mpp);
     logic [11:0] mask;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [32:0] suffix;
     logic [3:0]  ones;
     logic        zero;
     logic [5:0]  suffix_len;
-    logic [5:0]  prefix_len;
-    logic [5:0]  len;
     logic [45:0] prefix;
-    logic [45:0] value;
 
     mask   = (12'd1 << comp.size) - 12'd1;
     suffix = {22'd0, comp.q[0] & mask[10:0]};
@@ -40,63 +49,96 @@ module group_former
     suffix = (suffix << comp.size) | {22'd0, comp.q[2] & mask[10:0]};
     suffix_len = 6'(comp.size) * 6'd3;
 
-    ones       = mpp ? 4'd0 : comp.size - comp.pred_size;
-    zero       = !mpp && (comp.size != size_max(comp.ql));
-    prefix_len = 6'(ones) + 6'(zero);
-    prefix     = ((46'd1 << ones) - 46'd1) << zero;
+    ones   = mpp ? 4'd0 : comp.size - comp.pred_size;
+    zero   = !mpp && (comp.size != size_max(comp.ql));
+    prefix = ((46'd1 << ones) - 46'd1) << zero;
 
-    value = {13'd0, suffix} | (prefix << suffix_len)
-          | ({40'd0, header} << (prefix_len + suffix_len));
-    len   = 6'(header_len) + prefix_len + suffix_len;
-    return {len, value << (6'd46 - len)};
+    return {6'(ones) + 6'(zero) + suffix_len, {13'd0, suffix} | (prefix << suffix_len)};
   endfunction
 
-  // INPUT HOLD
+  // STAGE HANDSHAKES
+  // A stage only moves a record into an empty register, so the data selects
+  // of both builder stages depend on flops alone. The lost pass-through costs
+  // a clock per stage, far inside the six clocks a slice takes per group.
   logic [1:0]     hold_valid;
   grp_rec_t [1:0] hold;
-  logic [1:0]     out_free;
-  logic [1:0]     take;
-  logic           turn;           // slice served first when both wait
+  logic [1:0]     part_valid;
+  part_t [1:0]    part;
+  logic [1:0]     take_hold;
+  logic [1:0]     take_part;
+  logic           turn_hold;      // slice served first when both wait
+  logic           turn_part;
 
   always_comb begin
-    for (int i = 0; i < 2; i++) out_free[i] = !elem_valid[i] || elem_ready[i];
-    take = '0;
-    if (hold_valid[0] && out_free[0] && (!hold_valid[1] || !out_free[1] || !turn))
-      take[0] = 1'b1;
-    else if (hold_valid[1] && out_free[1])
-      take[1] = 1'b1;
+    logic [1:0] ready_part;
+    logic [1:0] ready_hold;
+    ready_part = part_valid & ~elem_valid;
+    ready_hold = hold_valid & ~part_valid;
+
+    take_part = '0;
+    if (ready_part[0] && (!ready_part[1] || !turn_part)) take_part[0] = 1'b1;
+    else if (ready_part[1]) take_part[1] = 1'b1;
+
+    take_hold = '0;
+    if (ready_hold[0] && (!ready_hold[1] || !turn_hold)) take_hold[0] = 1'b1;
+    else if (ready_hold[1]) take_hold[1] = 1'b1;
   end
 
-  // SHARED BUILDER
+  // FIRST STAGE, SUFFIXES AND PREFIXES
   /* verilator lint_off UNUSEDSIGNAL */  // line_last, bits and qp are not coded
-  grp_rec_t  src;
+  grp_rec_t src;
   /* verilator lint_on UNUSEDSIGNAL */
-  elem_rec_t built;
-  logic [5:0] header;
-  logic [2:0] header_len;
-  logic       mpp;
+  part_t    first;
 
   always_comb begin
-    src = take[1] ? hold[1] : hold[0];
+    logic mpp;
+    src = take_hold[1] ? hold[1] : hold[0];
     mpp = src.mode == MODE_MPP;
+
+    first.slice_first = src.slice_first;
+    first.slice_last  = src.slice_last;
+    first.frame_last  = src.frame_last;
+    first.stuff       = src.stuff;
     case (src.mode)
-      MODE_BP:  begin header = {src.flat, 2'b10, src.vi};           header_len = 3'd6; end
-      MODE_MPP: begin header = {3'b0, src.flat, 2'b11};             header_len = 3'd3; end
-      default:  begin header = {4'b0, src.flat, 1'b0};              header_len = 3'd2; end
+      MODE_BP:  begin first.header = {src.flat, 2'b10, src.vi}; first.header_len = 3'd6; end
+      MODE_MPP: begin first.header = {3'b0, src.flat, 2'b11};   first.header_len = 3'd3; end
+      default:  begin first.header = {4'b0, src.flat, 1'b0};    first.header_len = 3'd2; end
     endcase
 
-    built.slice_first = src.slice_first;
-    built.slice_last  = src.slice_last;
-    built.frame_last  = src.frame_last;
-    built.stuff       = src.stuff;
     for (int c = 0; c < 4; c++) begin
-      logic [51:0] e;
-      e = element(src.comp[c], mpp, (c == COMP_Y0) ? header : 6'd0,
-                  (c == COMP_Y0) ? header_len : 3'd0);
-      built.active[c] = src.comp[c].active;
-      built.len[c]    = src.comp[c].active ? e[51:46] : 6'd0;
-      built.data[c]   = src.comp[c].active ? e[45:0] : 46'd0;
+      logic [51:0] b;
+      b = body_of(src.comp[c], mpp);
+      first.active[c] = src.comp[c].active;
+      first.body[c]   = src.comp[c].active ? b[45:0] : 46'd0;
+      first.len[c]    = !src.comp[c].active ? 6'd0
+                      : (c == COMP_Y0) ? b[51:46] + 6'(first.header_len) : b[51:46];
     end
+  end
+
+  // SECOND STAGE, LEFT ALIGNMENT
+  // The body goes right behind the header, so shifting it by 46 - len
+  // leaves room for the header at the top.
+  part_t     second;
+  elem_rec_t built;
+
+  always_comb begin
+    logic [45:0] header_left;
+    second = take_part[1] ? part[1] : part[0];
+    case (second.header_len)
+      3'd6:    header_left = {second.header, 40'd0};
+      3'd3:    header_left = {second.header[2:0], 43'd0};
+      default: header_left = {second.header[1:0], 44'd0};
+    endcase
+
+    built.slice_first = second.slice_first;
+    built.slice_last  = second.slice_last;
+    built.frame_last  = second.frame_last;
+    built.stuff       = second.stuff;
+    built.active      = second.active;
+    built.len         = second.len;
+    for (int c = 0; c < 4; c++)
+      built.data[c] = (second.body[c] << (6'd46 - second.len[c]))
+                    | ((c == COMP_Y0) ? header_left : 46'd0);
   end
 
   // REGISTERS
@@ -104,30 +146,41 @@ module group_former
     if (!rst_n) begin
       hold_valid <= '0;
       hold       <= '0;
+      part_valid <= '0;
+      part       <= '0;
       elem_valid <= '0;
       elem       <= '0;
-      turn       <= 1'b0;
+      turn_hold  <= 1'b0;
+      turn_part  <= 1'b0;
       overrun    <= 1'b0;
     end else if (clear) begin
       hold_valid <= '0;
+      part_valid <= '0;
       elem_valid <= '0;
-      turn       <= 1'b0;
+      turn_hold  <= 1'b0;
+      turn_part  <= 1'b0;
       overrun    <= 1'b0;
     end else begin
       overrun <= 1'b0;
       if (en) begin
         for (int i = 0; i < 2; i++) begin
           if (elem_valid[i] && elem_ready[i]) elem_valid[i] <= 1'b0;
-          if (take[i]) begin
+          if (take_part[i]) begin
             elem_valid[i] <= 1'b1;
             elem[i]       <= built;
+            part_valid[i] <= 1'b0;
+            turn_part     <= !i[0];
+          end
+          if (take_hold[i]) begin
+            part_valid[i] <= 1'b1;
+            part[i]       <= first;
             hold_valid[i] <= 1'b0;
-            turn          <= !i[0];
+            turn_hold     <= !i[0];
           end
           if (grp_valid[i]) begin
             hold[i]       <= grp[i];
             hold_valid[i] <= 1'b1;
-            if (hold_valid[i] && !take[i]) overrun <= 1'b1;
+            if (hold_valid[i] && !take_hold[i]) overrun <= 1'b1;
           end
         end
       end
@@ -139,7 +192,7 @@ module group_former
   /* verilator lint_off SYNCASYNCNET */
   for (genvar i = 0; i < 2; i++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n || clear)
-                     !(en && grp_valid[i] && hold_valid[i] && !take[i]))
+                     !(en && grp_valid[i] && hold_valid[i] && !take_hold[i]))
       else $error("group_former: slice %0d group arrived before the previous one was taken", i);
   end
   /* verilator lint_on SYNCASYNCNET */
