@@ -39,7 +39,7 @@ ooc-encoder:
 	done; wait
 	python3 $(ENC_TB)/ooc_summary.py --freq $(ENC_OOC_FREQ) --synth-log $(ENC_OOC_DIR)/synth.log $(foreach s,$(ENC_OOC_SEEDS),$(ENC_OOC_DIR)/pnr_$(s).log)
 
-# Full-size frames, not part of CI: about a minute per case on four jobs.
+# Full-size frames, not part of CI: about two minutes per case on four jobs.
 ENC_FULL_CASES := $(sort $(wildcard tests/cases/full_*.case))
 
 .PHONY: unit-encoder-full

@@ -195,7 +195,10 @@ on all four slices, and multi-frame cases run their frames back to back
 on one instance without a reset.
 
 The ci cases were also run once with no stalls and with 600 stall clocks
-per 1,000 (``ENC_STALL``), with the same result.
+per 1,000 (``ENC_STALL``), with the same result. The 28 full-size cases
+(3840 x 2160, with the frame height and 108 lines as slice heights) pass
+on four slices and a cut run each, which takes about 65 minutes on four
+jobs.
 
 Over the ci cases the records cover MMAP, BP and MPP groups, flat groups,
 stuffing words (seven cases) and groups forced to QP 15 by the end-of-slice
