@@ -44,9 +44,9 @@ module group_former
     logic [45:0] prefix;
 
     mask   = (12'd1 << comp.size) - 12'd1;
-    suffix = {22'd0, comp.q[0] & mask[10:0]};
-    suffix = (suffix << comp.size) | {22'd0, comp.q[1] & mask[10:0]};
-    suffix = (suffix << comp.size) | {22'd0, comp.q[2] & mask[10:0]};
+    suffix = ({22'd0, comp.q[0] & mask[10:0]} << {comp.size, 1'b0})
+           | ({22'd0, comp.q[1] & mask[10:0]} << comp.size)
+           | {22'd0, comp.q[2] & mask[10:0]};
     suffix_len = 6'(comp.size) * 6'd3;
 
     ones   = mpp ? 4'd0 : comp.size - comp.pred_size;
