@@ -246,6 +246,9 @@ module frame_dma
   logic [3:0][1:0]                reserved;         // words in flight or queued
   logic [3:0]                     slice_done;
   logic [3:0]                     words_left;       // kept in a flop, off the grant path
+  logic [3:0]                     last_word;        // read_word is the last word of the slice
+  logic [3:0]                     reserved_full;
+  logic                           read_live;        // sized, one clock after the multiplier
 
   serial_multiplier #(.A_BITS(9), .B_BITS(12)) u_read_size (
     .clk (clk), .rst_n (rst_n), .start (read_start && mem_ready && !read_flush),
@@ -258,7 +261,7 @@ module frame_dma
   // up until it is granted.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      rd_req[s] = reading && !read_sizing && words_left[s] && reserved[s] != 2'd3;
+      rd_req[s] = read_live && words_left[s] && !reserved_full[s];
       rd_row[s] = {read_slot_held, read_word[s][SLOT_WORD_BITS-1:COL_BITS]};
       rd_col[s] = read_word[s][COL_BITS-1:0];
     end
@@ -303,7 +306,10 @@ module frame_dma
       read_width     <= '0;
       read_word      <= '0;
       words_left     <= '0;
+      last_word      <= '0;
       reserved       <= '0;
+      reserved_full  <= '0;
+      read_live      <= 1'b0;
       slice_done     <= '0;
       words          <= '0;
       words_count    <= '0;
@@ -313,17 +319,24 @@ module frame_dma
     end else if (read_flush) begin
       reading   <= 1'b0;
       read_done <= 1'b0;
+      read_live <= 1'b0;
     end else begin
       read_done <= 1'b0;
+      read_live <= reading && !read_sizing;
 
       for (int s = 0; s < 4; s++) begin
         // address walk
+        // The last-word flag is worked out for both outcomes of the grant
         if (read_grant[s]) begin
           read_word[s] <= read_word[s] + 1'b1;
-          if (read_word[s] + 1'b1 == read_words)
+          last_word[s] <= read_word[s] + SLOT_WORD_BITS'(2) == read_words;
+          if (last_word[s])
             words_left[s] <= 1'b0;
+        end else begin
+          last_word[s] <= read_word[s] + 1'b1 == read_words;
         end
-        reserved[s] <= reserved[s] + 2'(read_grant[s]) - 2'(consume[s]);
+        reserved[s]      <= reserved[s] + 2'(read_grant[s]) - 2'(consume[s]);
+        reserved_full[s] <= reserved[s] + 2'(read_grant[s]) - 2'(consume[s]) == 2'd3;
 
         // word queue
         if (consume[s]) begin
@@ -361,7 +374,8 @@ module frame_dma
         read_word      <= '0;
         words_left     <= '1;
         reserved       <= '0;
-          slice_done     <= '0;
+        reserved_full  <= '0;
+        slice_done     <= '0;
         words_count    <= '0;
         offset         <= '0;
         pixel_x        <= '0;

@@ -353,17 +353,25 @@ module speed_bridge
   logic  ready_core, ack_core, done_core;
   desc_t ready_desc_core;
 
+  // A readout FIFO counts as full four words early, so the DMA sees a
+  // registered flag rather than the pointer compare.
   for (genvar s = 0; s < 4; s++) begin : g_readout
-    logic empty;
+    logic       empty, full;
+    logic [9:0] level;
 
     async_fifo #(.WIDTH(22), .DEPTH(512)) u_fifo (
       .wr_clk (clk_mem), .wr_rst_n (rst_cgroup_mem_n), .wr_en (ro_wr[s]), .wr_data (ro_data[s]),
-      .wr_full (ro_full[s]), .wr_level (),
+      .wr_full (full), .wr_level (level),
       .rd_clk (clk_core), .rd_rst_n (rst_cgroup_core_n), .rd_en (rd_pop[s]), .rd_data (rd_data[s]),
       .rd_empty (empty), .rd_level ()
     );
 
     assign rd_valid[s] = !empty;
+
+    always_ff @(posedge clk_mem or negedge rst_cgroup_mem_n) begin
+      if (!rst_cgroup_mem_n) ro_full[s] <= 1'b1;
+      else                   ro_full[s] <= full || level >= 10'd508;
+    end
   end
 
   handshake_reg #(.WIDTH(64)) u_ready (

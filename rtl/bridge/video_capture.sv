@@ -167,8 +167,12 @@ module video_capture
     end
   end
 
-  // The FIFO counts as full eight words early, so its flag can be registered
-  logic fifo_blocked;
+  // The FIFO counts as full twelve words early. Its level passes a register
+  // before the compare, because the level is a Gray decode and a subtraction
+  // inside the FIFO.
+  logic       fifo_blocked;
+  logic       full_seen;
+  logic [9:0] level_seen;
 
   wire lost_marker = want_write && fifo_blocked && !want_is_data &&
                      (want_word.kind == CF_EOF || want_word.kind == CF_DESC);
@@ -193,13 +197,17 @@ module video_capture
       fifo_wr         <= 1'b0;
       fifo_data       <= '0;
       fifo_blocked    <= 1'b1;
+      full_seen       <= 1'b1;
+      level_seen      <= '0;
       line_complete   <= 1'b0;
       fault           <= '0;
       abort           <= 1'b0;
       abort_tag       <= '0;
     end else begin
       fifo_wr      <= want_write && !fifo_blocked;
-      fifo_blocked <= fifo_full || fifo_level >= 10'd504;
+      full_seen    <= fifo_full;
+      level_seen   <= fifo_level;
+      fifo_blocked <= full_seen || level_seen >= 10'd500;
       if (want_write)
         fifo_data <= want_word;
       fault <= '0;
