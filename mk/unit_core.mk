@@ -94,3 +94,24 @@ ooc-mux: $(foreach s,$(OOC_MUX_SEEDS),$(OOC_MUX_DIR)/seed$(s).log)
 	  elif awk "BEGIN{exit !($$f >= 73)}"; then echo "RESULT PASS ooc_mux:seed$$s $$f MHz"; \
 	  else echo "RESULT FAIL ooc_mux:seed$$s $$f MHz below 73"; fail=1; fi; \
 	done; exit $$fail
+
+# OUT-OF-CONTEXT TIMING OF THE GROUP FORMER
+OOC_GF_DIR := $(BUILD)/ooc_mux/former
+
+.PHONY: ooc-former
+
+$(OOC_GF_DIR)/group_former.json: rtl/pkg/dsc_pkg.sv rtl/core/group_former.sv
+	@mkdir -p $(OOC_GF_DIR)
+	yosys -l $(OOC_GF_DIR)/synth.log -p "read_slang $^; synth_ecp5 -nowidelut -top group_former -json $@" > /dev/null
+
+$(OOC_GF_DIR)/seed%.log: $(OOC_GF_DIR)/group_former.json
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 73 --seed $* \
+	  --json $< --log $@ > /dev/null 2>&1
+
+ooc-former: $(foreach s,$(OOC_MUX_SEEDS),$(OOC_GF_DIR)/seed$(s).log)
+	@fail=0; for s in $(OOC_MUX_SEEDS); do \
+	  f=$$(grep "Max frequency for clock 'clk'" $(OOC_GF_DIR)/seed$$s.log | tail -1 | sed -n 's/.*: \([0-9.]*\) MHz.*/\1/p'); \
+	  if [ -z "$$f" ]; then echo "RESULT FAIL ooc_former:seed$$s no timing report"; fail=1; \
+	  elif awk "BEGIN{exit !($$f >= 73)}"; then echo "RESULT PASS ooc_former:seed$$s $$f MHz"; \
+	  else echo "RESULT FAIL ooc_former:seed$$s $$f MHz below 73"; fail=1; fi; \
+	done; exit $$fail

@@ -40,7 +40,34 @@ Info: 2.37 ns logic, 7.61 ns routing
 
 The path starts at the lane's pending-substream mask or element register, selects the substream (`sel`), selects its accumulator count and shifts the element into the 94-bit window. Routing is 76 % of the path. We leave it as it is, because the mux has about 35 % margin over the 73 MHz target and 79 % over the core clock.
 
+## Group former
+
+The group former feeds the lanes and builds all elements of a group in one pass, so it was placed alone the same way (`make ooc-former`). The first version did the whole element in one clock and closed at 54.06 MHz on seed 1, below the core clock. Its critical path ran from an output valid flag through the arbitration and the whole builder into the element register, with 6.63 ns of logic and 11.87 ns of routing.
+
+Three changes brought it to the 73 MHz target:
+
+- The builder was split into two registered stages. The first forms the prefix and the three suffixes, and the second aligns the element behind the header.
+- Each stage now moves a record only into an empty register, so its data select depends on flops alone. This adds a clock per stage, well inside the six clocks a slice takes per group.
+- The three suffixes are shifted into place in parallel instead of one after the other.
+
+| | LUT4 | CCU2C | FF | Fmax seed 1 | Fmax seed 2 | Fmax seed 3 |
+|---|---|---|---|---|---|---|
+| one stage | 2,963 | 82 | 826 | 54.06 MHz | not run | not run |
+| two stages | 3,098 | 76 | 1,275 | 69.04 MHz | 62.81 MHz | 69.26 MHz |
+| flop-only selects | 3,087 | 76 | 1,275 | 69.10 MHz | 72.58 MHz | 68.20 MHz |
+| parallel suffix shifts | 2,823 | 76 | 1,275 | 75.17 MHz | 76.68 MHz | 73.04 MHz |
+
+The worst seed (3) now ends in the first stage, at the prefix and suffix logic of one component:
+
+```
+Info:   clk-to-q  0.40  0.40 Source grp_valid_..._TRELLIS_FF_Q.Q
+Info:      setup  0.00  13.69 Source built_..._TRELLIS_FF_Q.M
+Info: 3.70 ns logic, 9.99 ns routing
+```
+
+The unit tests (A, room, B, abort and reset) were rerun after every step and pass.
+
 ## Not covered
 
 - The LUT count is still above the 2,600 LUTs estimated for the mux of a pair. The shift network costs about 380 LUT4 per lane, and the rest is spread over the indexed reads of the accumulators, elements and pointers.
-- Timing here is for the mux alone. The group former, which builds the elements, feeds the lanes from registers and was not placed in this run, and neither was the full core with its enable fan-out.
+- Timing here is for the mux and the group former alone. A placement of the whole `dsc_core` with the slice encoders (one seed, 55 MHz, on a netlist from before both fixes) was stopped in routing after about 90 minutes. Its placement estimate was 33.15 MHz, and no path report was reached, so it is not known which unit limits it.
