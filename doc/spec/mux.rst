@@ -34,25 +34,26 @@ Group former
 ------------
 
 Every slice delivers one group record every six enabled clocks. The group
-former holds one record per slice and builds all four elements of one
-group in a clock, for whichever slice has a record waiting and a free
-output register. The output register of each slice is handed to its mux
-lane with a valid and ready pair, so a lane that is busy at a slice end
-holds up only its own slice.
+former holds one record per slice and builds the elements in two
+registered stages, each shared by the two slices and each taking one
+record per clock. The first stage forms the prefix and the three suffixes
+of every component, right aligned. The second stage shifts each body to
+the left end of a 46-bit field behind the group header on substream 0.
+The length goes with it, and inactive components give a length of 0.
 
-An element is built right aligned from the three suffixes, the prefix and,
-on substream 0, the group header, and is then shifted to the left end of
-a 46-bit field. The length goes with it. Inactive components give a
-length of 0.
+Each stage moves a record only into an empty register of the same slice,
+so both data selects depend on flops alone. The element register of each
+slice is handed to its mux lane with a valid and ready pair, so a lane
+that is busy at a slice end holds up only its own slice.
 
-Each slice has three records in flight at most: the held group record,
-the element record waiting for the lane, and the record the lane is
-working on. A lane needs five clocks for an ordinary group and up to ten
-for the last group of a slice. After a slice end the next groups wait up
-to five clocks longer than usual, and the lane catches up one clock per
-group, so the hold register is always free when the next record comes. A
-record arriving while the previous one of its slice is still held sets
-``overrun``, which is an assertion in simulation and a probe bit.
+Each slice has four records in flight at most: the held group record, the
+first-stage record, the element record waiting for the lane, and the
+record the lane is working on. A lane needs five clocks for an ordinary
+group and up to ten for the last group of a slice. The three registers
+ahead of the lane cover 18 clocks of arrivals, so the hold register is
+free whenever the next record comes. A record arriving while the previous
+one of its slice is still held sets ``overrun``, which is an assertion in
+simulation and a probe bit.
 
 Mux lane
 --------
