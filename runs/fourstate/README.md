@@ -54,8 +54,9 @@ reports its first bad sample with its time, and the run ends with the interval o
 
 ## Result
 
-We ran it at commit 170c6d5 with no RTL change in the working tree. The run takes 2 min 40 s, of which
-the conversion and the Icarus compile take about 50 s.
+We ran it on an export of commit 316cc7e (`git archive`). It takes 2 min 40 s of CPU time, of which the
+conversion and the Icarus compile take about 50 s. Commit 170c6d5, before the last change to
+`async_fifo`, gave the same lines.
 
 ```
 TB SUMMARY control published_valid unknown from 2.002 us to 60.000 us
@@ -86,7 +87,7 @@ so there is no contention, but the bus is not released as it should be. A preset
 memory-domain reset (OFS1P3BX) would release it. `usb_data` shows no X here because `usb_clk` runs from
 time 0, which the USB chip does not promise.
 
-| check | RTL at 170c6d5 | copy with `assign published_valid = 1'b1` |
+| check | RTL at 316cc7e | copy with `assign published_valid = 1'b1` |
 | --- | --- | --- |
 | `fourstate:outputs` | PASS | PASS |
 | `fourstate:inouts` | FAIL, `sd_dq` X from 2.002 µs to 2.540 µs | FAIL, same |
