@@ -104,16 +104,17 @@ module sdram_ctrl #(
 
   // CANDIDATES FOR THE NEXT CLOCK
   // The choice is split over two clocks. Each clock works out from its own
-  // state which requests could take a command in the next clock, and the
-  // next clock removes what its own command made stale. Requests are held
-  // until granted, so a candidate still describes the same request.
+  // state which requests could take a command in the next clock, strikes
+  // out those its own command makes stale or illegal, and registers the
+  // rest. The next clock only picks among them. Requests are held until
+  // granted, so a candidate still describes the same request.
   localparam int WRITER = 4;
 
   logic [4:0]  next_column, next_precharge, next_activate;
   logic        next_behind;                     // write entry behind the head
   logic        next_closable, next_rp_done;
   logic [4:0]  cand_column, cand_precharge, cand_activate;
-  logic        cand_behind, cand_closable, cand_rp_done;
+  logic        cand_closable, cand_rp_done;
 
   function automatic logic row_open(input logic [1:0] bank, input logic [12:0] row,
                                     input logic [3:0] is_open,
@@ -145,61 +146,35 @@ module sdram_ctrl #(
     end
   end
 
-  // LAST COMMAND
-  logic [3:0] last_read_grant;
-  logic       last_write_grant;
-  logic       last_read;
-  logic       last_activate;
-  logic       last_precharge;
-  logic [3:0] last_bank_command;                // PRECHARGE or ACTIVE to the bank
-  logic [3:0] last_write_bank;
-
   // COMMAND CHOICE
-  // The choice is one-hot, so the grants and the bank state follow it
-  // without an encoder. The address and command code are formed a clock
-  // later from the registered choice (see PAD PIPELINE).
-  logic [3:0] read_column, read_precharge, read_activate;
-  logic       write_column, write_precharge, write_activate;
-  logic [3:0] write_bank_hot;
+  // One-hot, so the grants and the bank state follow it without an encoder.
+  // The address and command code are formed a clock later from the
+  // registered choice (see PAD PIPELINE).
   logic [1:0] rotate;
+  logic [3:0] write_bank_hot;
 
-  always_comb begin
-    write_bank_hot = 4'b1 << wr_bank;
-    for (int b = 0; b < 4; b++) begin
-      logic fresh;
-      fresh             = rd_req[b] && !last_read_grant[b] && !last_bank_command[b];
-      read_column[b]    = fresh && cand_column[b] && !read_gap;
-      read_precharge[b] = fresh && cand_precharge[b] && !last_write_bank[b];
-      read_activate[b]  = fresh && cand_activate[b] && !last_activate;
-    end
-    write_column    = wr_req && !last_read && (last_bank_command & write_bank_hot) == '0 &&
-                      (last_write_grant ? cand_behind : cand_column[WRITER]);
-    write_precharge = wr_req && !last_write_grant && (last_bank_command & write_bank_hot) == '0 &&
-                      (last_write_bank & write_bank_hot) == '0 && cand_precharge[WRITER];
-    write_activate  = wr_req && !last_write_grant && (last_bank_command & write_bank_hot) == '0 &&
-                      !last_activate && cand_activate[WRITER];
-  end
-
-  // Round robin from the bank after the last READ
-  function automatic logic [3:0] pick(input logic [3:0] candidates, input logic [1:0] first);
-    logic [3:0] order, lowest;
-    order  = 4'({candidates, candidates} >> first);
-    lowest = order & ~(order - 4'd1);
-    return 4'({lowest, lowest} >> (3'd4 - {1'b0, first}));
+  // Round robin from the bank after the last READ, written out as a table
+  // because shifts and a subtraction map onto a carry chain.
+  function automatic logic [3:0] pick(input logic [3:0] c, input logic [1:0] first);
+    case (first)
+      2'd0:    return {c[3] && c[2:0] == '0, c[2] && c[1:0] == '0, c[1] && !c[0], c[0]};
+      2'd1:    return {c[3] && c[2:1] == '0, c[2] && !c[1], c[1], c[0] && c[3:1] == '0};
+      2'd2:    return {c[3] && !c[2], c[2], c[1] && {c[3:2], c[0]} == '0, c[0] && c[3:2] == '0};
+      default: return {c[3], c[2] && {c[3], c[1:0]} == '0, c[1] && {c[3], c[0]} == '0, c[0] && !c[3]};
+    endcase
   endfunction
 
-  logic       run_ok;
   logic       sel_pre_all, sel_refresh, sel_mode;
   logic       sel_write, sel_write_pre, sel_write_act;
   logic [3:0] sel_read, sel_read_pre, sel_read_act;
   logic       issue_active, issue_pre, cmd_read, cmd_write;
-  logic [3:0] bank_active, bank_pre;
-
-  assign run_ok = phase == RUN && busy == '0;
+  logic [3:0] bank_active, bank_pre, bank_command;
 
   always_comb begin
-    logic [3:0] read_pa;
-    logic       column, write_pa;
+    logic       free, write_column, write_pa, column;
+    logic [3:0] read_column, read_pa;
+
+    write_bank_hot = 4'b1 << wr_bank;
 
     sel_pre_all = 1'b0;
     sel_refresh = 1'b0;
@@ -210,25 +185,26 @@ module sdram_ctrl #(
         INIT_REFRESH: sel_refresh = 1'b1;
         INIT_MODE:    sel_mode    = 1'b1;
         RUN: if (refresh_due) begin
-          if (open != '0)
-            sel_pre_all = cand_closable && !last_activate && last_write_bank == '0;
-          else
-            sel_refresh = cand_rp_done && !last_precharge;
+          if (open != '0) sel_pre_all = cand_closable;
+          else            sel_refresh = cand_rp_done;
         end
         default: ;
       endcase
     end
 
-    column   = write_column || read_column != '0;
-    write_pa = write_precharge || write_activate;
-    read_pa  = pick(read_precharge | read_activate, rotate);
+    free         = phase == RUN && busy == '0 && !refresh_due;
+    write_column = wr_req && cand_column[WRITER];
+    write_pa     = wr_req && (cand_precharge[WRITER] || cand_activate[WRITER]);
+    read_column  = rd_req & cand_column[3:0] & {4{!read_gap}};
+    read_pa      = rd_req & (cand_precharge[3:0] | cand_activate[3:0]);
+    column       = write_column || read_column != '0;
 
-    sel_write     = run_ok && !refresh_due && write_column;
-    sel_read      = (run_ok && !refresh_due && !write_column) ? pick(read_column, rotate) : 4'b0;
-    sel_write_pre = run_ok && !refresh_due && !column && write_precharge;
-    sel_write_act = run_ok && !refresh_due && !column && !write_precharge && write_activate;
-    sel_read_pre  = (run_ok && !refresh_due && !column && !write_pa) ? read_pa & read_precharge : 4'b0;
-    sel_read_act  = (run_ok && !refresh_due && !column && !write_pa) ? read_pa & ~read_precharge : 4'b0;
+    sel_write     = free && write_column;
+    sel_read      = (free && !write_column) ? pick(read_column, rotate) : 4'b0;
+    sel_write_pre = free && !column && wr_req && cand_precharge[WRITER];
+    sel_write_act = free && !column && wr_req && !cand_precharge[WRITER] && cand_activate[WRITER];
+    sel_read_pre  = (free && !column && !write_pa) ? pick(read_pa, rotate) & cand_precharge[3:0] : 4'b0;
+    sel_read_act  = (free && !column && !write_pa) ? pick(read_pa, rotate) & ~cand_precharge[3:0] : 4'b0;
 
     rd_grant     = sel_read;
     wr_grant     = sel_write;
@@ -238,37 +214,38 @@ module sdram_ctrl #(
     issue_pre    = sel_write_pre || sel_read_pre != '0;
     bank_active  = sel_read_act | (sel_write_act ? write_bank_hot : 4'b0);
     bank_pre     = sel_read_pre | (sel_write_pre ? write_bank_hot : 4'b0);
+    bank_command = bank_active | bank_pre;
   end
 
+  // What this clock's command rules out for the next:
+  // - no command to a bank that got PRECHARGE or ACTIVE,
+  // - no second READ from the same stream, since its address moves on,
+  // - no WRITE after a READ, no ACTIVE after an ACTIVE (tRRD),
+  // - no PRECHARGE of a bank after a WRITE to it (tWR).
+  // After a WRITE the head is the entry behind it. A bank command and a
+  // WRITE never share a clock, so the head bank is the same in the masks.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cand_column       <= '0;
-      cand_precharge    <= '0;
-      cand_activate     <= '0;
-      cand_behind       <= 1'b0;
-      cand_closable     <= 1'b0;
-      cand_rp_done      <= 1'b0;
-      last_read_grant   <= '0;
-      last_write_grant  <= 1'b0;
-      last_read         <= 1'b0;
-      last_activate     <= 1'b0;
-      last_precharge    <= 1'b0;
-      last_bank_command <= '0;
-      last_write_bank   <= '0;
+      cand_column    <= '0;
+      cand_precharge <= '0;
+      cand_activate  <= '0;
+      cand_closable  <= 1'b0;
+      cand_rp_done   <= 1'b0;
     end else begin
-      cand_column       <= next_column;
-      cand_precharge    <= next_precharge;
-      cand_activate     <= next_activate;
-      cand_behind       <= next_behind;
-      cand_closable     <= next_closable;
-      cand_rp_done      <= next_rp_done;
-      last_read_grant   <= sel_read;
-      last_write_grant  <= sel_write;
-      last_read         <= cmd_read;
-      last_activate     <= issue_active;
-      last_precharge    <= issue_pre || sel_pre_all;
-      last_bank_command <= bank_active | bank_pre;
-      last_write_bank   <= sel_write ? write_bank_hot : 4'b0;
+      for (int b = 0; b < 4; b++) begin
+        cand_column[b]    <= next_column[b] && !sel_read[b] && !bank_command[b];
+        cand_precharge[b] <= next_precharge[b] && !sel_read[b] && !bank_command[b] &&
+                             !(sel_write && write_bank_hot[b]);
+        cand_activate[b]  <= next_activate[b] && !sel_read[b] && !bank_command[b] && !issue_active;
+      end
+      cand_column[WRITER]    <= (sel_write ? next_behind : next_column[WRITER]) && !cmd_read &&
+                                (bank_command & write_bank_hot) == '0;
+      cand_precharge[WRITER] <= next_precharge[WRITER] && !sel_write &&
+                                (bank_command & write_bank_hot) == '0;
+      cand_activate[WRITER]  <= next_activate[WRITER] && !sel_write && !issue_active &&
+                                (bank_command & write_bank_hot) == '0;
+      cand_closable <= next_closable && !issue_active && !sel_write;
+      cand_rp_done  <= next_rp_done && !issue_pre && !sel_pre_all;
     end
   end
 
