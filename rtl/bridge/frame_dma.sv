@@ -127,8 +127,13 @@ module frame_dma
   wire push = mem_ready && head_data && owned && in_frame && queue_count != 2'd3;
   wire drop = mem_ready && ((head_data && !(owned && in_frame)) || head_desc);
 
-  assign marker_valid   = mem_ready && head_valid && (head.kind == CF_FS || head.kind == CF_EOF) &&
-                          queue_count == '0;
+  // A marker waits one clock at the head, so the count check on it can be
+  // taken from a register.
+  logic head_settled;
+  logic count_ok;
+
+  assign marker_valid   = mem_ready && head_valid && head_settled && queue_count == '0 &&
+                          (head.kind == CF_FS || head.kind == CF_EOF);
   assign marker_eof     = head.kind == CF_EOF;
   assign marker_tag     = head.info[1:0];
   assign marker_request = head.info[0];
@@ -155,8 +160,7 @@ module frame_dma
   );
 
   // The count must match both capture's own count and the descriptor
-  assign marker_ok = slot_owned && marker_tag == frame_tag && !clamped && !write_sizing &&
-                     write_count == head.data[23:0] && write_count == {1'b0, slice_words, 2'b00};
+  assign marker_ok = slot_owned && marker_tag == frame_tag && !clamped && count_ok;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -173,13 +177,18 @@ module frame_dma
       frame_desc    <= '0;
       owned         <= 1'b0;
       slot_end      <= '0;
+      head_settled  <= 1'b0;
+      count_ok      <= 1'b0;
     end else if (write_flush) begin
       owned       <= 1'b0;
       ahead_count <= '0;
       queue_count <= '0;
       in_frame    <= 1'b0;
     end else begin
-      owned <= slot_owned;
+      owned        <= slot_owned;
+      head_settled <= head_valid && !head_used;
+      count_ok     <= !write_sizing && write_count == head.data[23:0] &&
+                      write_count == {1'b0, slice_words, 2'b00};
 
       // head buffer
       if (head_used)
