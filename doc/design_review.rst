@@ -73,7 +73,7 @@ Plan review
      - tb-short: the receiver asserts no idle inside a packet. Not yet run.
    * - R11
      - major
-     - A pair can need up to eight mux words per six clocks, and one word per clock backs up beyond the request-delay sizing.
+     - A pair can need up to ten mux words per six clocks (four requests and one stuffing word per slice), and one word per clock per pair backs up beyond the request-delay sizing.
      - The arbiter rate is derived against the peak demand (specification, section Substream mux) and the RTL reports its own peak fills.
      - unit-core fill figures beside the model's. Not yet run.
    * - R12
