@@ -106,7 +106,9 @@ stall and the latency terms are used. The longest stall is a refresh that
 must first wait out tRAS and tWR (6 clocks), then tRP, tRFC and tRCD
 (15 clocks), followed at once by a row change (8 clocks). The sum of all
 three terms is 183 words at 148.5 MHz. We use 512, the depth the two
-DP16KD give at 70 bits, which leaves 2.8 times the need.
+DP16KD give at 70 bits. Capture treats the FIFO as full at 500 words,
+because its fullness flag passes two registers, and that still leaves
+2.7 times the need.
 
 A 297 MHz source delivers 186 Mword/s during a line and fills the FIFO in
 about 8 µs, so a 4K60 source is stopped by an overflow abort even before
@@ -190,19 +192,25 @@ The scheduler issues one command a clock and takes two clocks to choose
 it. The first clock works out, from the bank state and the held requests
 (four read streams, the write queue head and the entry behind it), which
 requests could take a column, PRECHARGE or ACTIVE command in the next
-clock, and registers the answer. The next clock drops the candidates its
-own last command made stale and issues one command:
+clock. It strikes out the candidates that its own command makes stale or
+illegal and registers the rest:
 
-- refresh first, then a WRITE, then a READ (banks round robin), then
-  PRECHARGE or ACTIVE for a request whose row is not open,
-- no command to a bank that got PRECHARGE or ACTIVE in the last clock,
+- no command to a bank that got PRECHARGE or ACTIVE,
+- no second READ from the stream just granted, since its address moves on,
 - no WRITE right after a READ, no ACTIVE right after an ACTIVE, no
   PRECHARGE of a bank right after a WRITE to it.
 
+The next clock picks one command among the registered candidates as a
+one-hot choice: refresh first, then a WRITE, then a READ (banks round
+robin), then PRECHARGE or ACTIVE for a request whose row is not open. The
+grants and the bank state follow the one-hot choice directly.
+
 A request stays up until it is granted, so a candidate still describes the
 same request one clock later. Back-to-back WRITEs use the candidate
-computed for the entry behind the head. The timing below is checked by
-per-bank counters. Every figure is assumed from the requirements, not
+computed for the entry behind the head. A read stream loses its request
+without a grant only when the readout is flushed, and a READ issued then
+is dropped by the DMA, so the pick does not look at the live read
+requests. The timing below is checked by per-bank counters. Every figure is assumed from the requirements, not
 taken from a datasheet.
 
 =======  ===============  ==================  =======================================
@@ -225,6 +233,26 @@ While capturing, the controller only writes. A bank's row changes every
 refresh costs at most 21 clocks every 1,000. That leaves about
 128 Mword/s for capture against 93.75 Mword/s needed.
 
+The choice reaches the pins through three registers:
+
+==========  ========================================  ==================================
+stage       content                                   placed near
+==========  ========================================  ==================================
+choice      one-hot command, request addresses, data  the scheduler
+pin         command code, bank and address            bank 6 (command) or banks 2/3 (DQ)
+I/O cell    the same, one register per pin           the pad
+==========  ========================================  ==================================
+
+The command code and address are formed from the registered choice, off
+the scheduler's own clock. The command and address pins are on bank 6 and
+DQ, DQM and CKE on banks 2 and 3, on the other side of the die, so each
+side has its own pin stage, and every I/O register is fed by a fabric
+register that can be placed next to it. Read data passes one more fabric
+register after the DQ input registers. A READ therefore returns to the DMA
+``READ_LATENCY + 3`` clocks after it was chosen. The timing rules above are
+unaffected, because every command and its write data move through the
+same number of stages.
+
 Under ``SIMULATION`` the controller reads the plusarg
 ``+sdram_stall_permille=N`` (default 0) and withholds a READ in any clock
 with probability N/1000, so a testbench can starve the readout FIFOs.
@@ -237,8 +265,9 @@ clk_mem. The capture edge is READ_LATENCY clk_mem edges after the edge
 that registers the READ in the I/O cell. The forwarded clock and the
 command outputs leave through the same kind of I/O register, so their
 output delays largely cancel at the SDRAM, and the read window at the
-pad moves with the sum ``A = lead of clk_sdram + clock to pad + 2 x board
-flight``.
+pad moves with ``A = clock to pad + 2 x board flight - lead of
+clk_sdram``, where the lead is the time from a clk_sdram edge to the next
+clk_mem edge.
 
 =========================================  =========  ==========
 item                                       value      source
@@ -259,34 +288,37 @@ for:
 - READ_LATENCY = 4: A from -2.2 to 1.1 ns,
 - READ_LATENCY = 5: A from 5.3 to 8.6 ns.
 
-The clock generator sets clk_sdram 270 degrees after clk_mem, a lead of
-1.875 ns. With the assumed 4.0 ns clock to pad, A is 3.1 ns and the window
-at the pad runs from 1.0 to 5.8 ns after a clk_mem edge, which neither
-setting catches. At 120 degrees after clk_mem (a lead of 5.0 ns) A is 0
-and READ_LATENCY = 4 gives:
+The clock generator sets clk_sdram 117 degrees after clk_mem, the PLL
+step nearest to 120 degrees. That is 2.44 ns after a clk_mem edge and a
+lead of 5.06 ns. With the assumed 4.0 ns clock to pad, A is -0.06 ns and
+READ_LATENCY = 4 gives:
 
-- read setup 7.5 - 5.4 - 1.0 = 1.1 ns and hold 2.7 - 0.5 = 2.2 ns,
-- command setup at the SDRAM 7.5 - 5.0 - 1.5 = 1.0 ns and hold 5.0 - 0.8 = 4.2 ns.
+- read setup 7.5 - 5.4 + 0.06 - 1.0 = 1.16 ns and hold 2.7 - 0.06 - 0.5 = 2.14 ns,
+- command setup at the SDRAM 2.44 - 1.5 = 0.94 ns and hold 7.5 - 2.44 - 0.8 = 4.26 ns.
 
-At 270 degrees the design works when the clock to pad is below 2.0 ns.
-The phase and READ_LATENCY must be settled against the placed design's
-I/O timing, which the out-of-context run does not cover. The window is
-4.8 ns wide at the pad, so about 1 ns is left on each side once it is
-centred.
+The fabric stages ahead of the I/O registers and behind the DQ input
+registers do not enter this budget. The phase and READ_LATENCY must be
+settled against the placed design's I/O timing, which the out-of-context
+run does not cover. The window is 4.8 ns wide at the pad, so about 1 ns
+is left on each side once it is centred.
 
 Frame DMA and readout rate
 --------------------------
 
 The write side takes one capture FIFO word a clock through a two-word
-head buffer into a three-entry queue ahead of the controller. Markers are passed to the slot controller only
-when the queue is empty, so every data word of a frame has been written
-before its EOF is judged.
+head buffer into a three-entry queue ahead of the controller. Markers are
+passed to the slot controller only when the queue is empty, so every data
+word of a frame has been written before its EOF is judged. A marker also
+waits one clock at the head, so the word count check on an EOF is taken
+from a register.
 
 The read side walks the four slices of the READING slot in their own
 banks. Each slice holds at most three words, in flight or queued, and an
 unpacker cuts one 20-bit pixel a clock from the lower two at a 4-bit
-offset, so it writes its readout FIFO at up to 133 Mpixel/s. sof is set on the first pixel of the slice and sol
-on the first pixel of every slice line.
+offset, so it writes its readout FIFO at up to 133 Mpixel/s. sof is set
+on the first pixel of the slice and sol on the first pixel of every slice
+line. The DMA treats a readout FIFO as full at 508 entries, because the
+flag it sees is registered.
 
 ==========================================  ================  =======================
 figure                                      value             derivation
@@ -295,7 +327,7 @@ core demand, all slices                     220 Mpixel/s      4 x 55 MHz
 SDRAM words needed                          68.75 Mword/s     220 M x 20 / 64
 SDRAM words needed, one slice               17.2 Mword/s      one word each 7.75 clk_mem
 one slice, READ limit                       66.7 Mword/s      one READ every 2 clk_mem
-one slice, queue limit                      about 36 Mword/s  3 words per round trip of about 11 clk_mem
+one slice, queue limit                      about 28 Mword/s  3 words per round trip of about 14 clk_mem
 column commands available                   130 Mword/s       1,000 clocks less a 21-clock refresh
 ==========================================  ================  =======================
 

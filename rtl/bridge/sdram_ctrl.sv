@@ -114,7 +114,9 @@ module sdram_ctrl #(
   logic        next_behind;                     // write entry behind the head
   logic        next_closable, next_rp_done;
   logic [4:0]  cand_column, cand_precharge, cand_activate;
+  logic [3:0]  cand_bank;                       // PRECHARGE or ACTIVE for a read stream
   logic        cand_closable, cand_rp_done;
+  logic        free;                            // running, no refresh due, no command spacing
 
   function automatic logic row_open(input logic [1:0] bank, input logic [12:0] row,
                                     input logic [3:0] is_open,
@@ -170,8 +172,11 @@ module sdram_ctrl #(
   logic       issue_active, issue_pre, cmd_read, cmd_write;
   logic [3:0] bank_active, bank_pre, bank_command;
 
+  // A read request drops without a grant only when the readout is flushed.
+  // A READ issued then is harmless, because the DMA ignores the grant and
+  // the data, so the read candidates are used without the live request.
   always_comb begin
-    logic       free, write_column, write_pa, column;
+    logic       write_column, write_pa, column;
     logic [3:0] read_column, read_pa;
 
     write_bank_hot = 4'b1 << wr_bank;
@@ -192,11 +197,10 @@ module sdram_ctrl #(
       endcase
     end
 
-    free         = phase == RUN && busy == '0 && !refresh_due;
     write_column = wr_req && cand_column[WRITER];
     write_pa     = wr_req && (cand_precharge[WRITER] || cand_activate[WRITER]);
-    read_column  = rd_req & cand_column[3:0] & {4{!read_gap}};
-    read_pa      = rd_req & (cand_precharge[3:0] | cand_activate[3:0]);
+    read_column  = cand_column[3:0] & {4{!read_gap}};
+    read_pa      = cand_bank;
     column       = write_column || read_column != '0;
 
     sel_write     = free && write_column;
@@ -229,14 +233,19 @@ module sdram_ctrl #(
       cand_column    <= '0;
       cand_precharge <= '0;
       cand_activate  <= '0;
+      cand_bank      <= '0;
       cand_closable  <= 1'b0;
       cand_rp_done   <= 1'b0;
+      free           <= 1'b0;
     end else begin
       for (int b = 0; b < 4; b++) begin
         cand_column[b]    <= next_column[b] && !sel_read[b] && !bank_command[b];
         cand_precharge[b] <= next_precharge[b] && !sel_read[b] && !bank_command[b] &&
                              !(sel_write && write_bank_hot[b]);
         cand_activate[b]  <= next_activate[b] && !sel_read[b] && !bank_command[b] && !issue_active;
+        cand_bank[b]      <= (next_precharge[b] && !(sel_write && write_bank_hot[b]) ||
+                              next_activate[b] && !issue_active) &&
+                             !sel_read[b] && !bank_command[b];
       end
       cand_column[WRITER]    <= (sel_write ? next_behind : next_column[WRITER]) && !cmd_read &&
                                 (bank_command & write_bank_hot) == '0;
@@ -246,8 +255,19 @@ module sdram_ctrl #(
                                 (bank_command & write_bank_hot) == '0;
       cand_closable <= next_closable && !issue_active && !sel_write;
       cand_rp_done  <= next_rp_done && !issue_pre && !sel_pre_all;
+
+      // In RUN a command that loads busy needs a refresh due, so busy at or
+      // below 1 with no refresh due and none about to be due leaves free set
+      free <= phase == RUN && busy <= 4'd1 && !refresh_due &&
+              refresh_timer != 11'(REFRESH_CYCLES - 1);
     end
   end
+
+`ifdef SIMULATION
+  always_ff @(posedge clk)
+    if (rst_n && free != (phase == RUN && busy == '0 && !refresh_due))
+      $error("sdram_ctrl: free flag out of step with the sequence state");
+`endif
 
   // SEQUENCE AND TIMERS
   always_ff @(posedge clk or negedge rst_n) begin
