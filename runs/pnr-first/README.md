@@ -106,6 +106,39 @@ clk_core to clk_link (6.16 ns against 6.67 ns) and clk_core to clk_mem
 (5.69 ns against 7.50 ns). All 159 IOLOGIC and SIOLOGIC sites of the I/O
 wrappers were used and no wrapper flop was left in the fabric.
 
+## Run C
+
+Run C is a plain `make pnr` (router2, no `--timing-allow-fail`) of a later
+tree, synthesized with the combinational FIFO flags and clk_sdram still at
+270 degrees. Synthesis gave 40,494 logic LUT4, 6,263 CCU2C, 23,675 FF,
+94 DP16KD and 11 MULT18X18D in 8 minutes, and place and route took 24
+minutes (533 s of annealing, 327 s of router2). It fails timing and ends
+with an error, as it must without `--timing-allow-fail`, but it still
+wrote its report. After packing it used 57,844 TRELLIS_COMB (69 %).
+
+```
+ERROR: Max frequency for clock               '$glbnet$clk_mem': 48.27 MHz (FAIL at 133.33 MHz)
+ERROR: Max frequency for clock '$glbnet$vid_clk$TRELLIS_IO_IN': 77.91 MHz (FAIL at 150.01 MHz)
+ERROR: Max frequency for clock              '$glbnet$clk_link': 96.31 MHz (FAIL at 150.01 MHz)
+Info: Max frequency for clock '$glbnet$usb_clk$TRELLIS_IO_IN': 106.12 MHz (PASS at 60.00 MHz)
+Info: Max frequency for clock '$glbnet$clk_osc$TRELLIS_IO_IN': 64.78 MHz (PASS at 25.00 MHz)
+ERROR: Max frequency for clock              '$glbnet$clk_core': 40.69 MHz (FAIL at 55.00 MHz)
+```
+
+| clock | run B MHz | run C MHz | run C critical path | routing share |
+|---|---|---|---|---|
+| clk_mem | 33.77 | 48.27 | SDRAM column state to the DMA slot logic | 94 % |
+| clk_vid | 90.16 | 77.91 | capture FIFO read pointer synchronizer to its write pointer | 77 % |
+| clk_link | 140.47 | 96.31 | mark FIFO peer reset synchronizer through rd_empty to the framer state | 89 % |
+| clk_core | 37.84 | 40.69 | substream mux lane to the group former element register | 74 % |
+| usb_clk | 100.17 | 106.12 | host command FIFO pointers to its write pointer | |
+| clk_osc | 72.82 | 64.78 | source watchdog Gray conversion to freq_ok | |
+
+Every clock pair again stayed under its crossing bound. The critical paths
+are mostly routing, and the clk_link and clk_vid paths now start in the
+async_fifo flag logic (the peer reset synchronizer and the pointer
+synchronizers), which the registered not-empty flag only partly covers.
+
 ## Changes after this record
 
 - The clk_link critical path runs through the async_fifo empty compare. A
