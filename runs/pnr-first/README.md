@@ -11,6 +11,11 @@ included as they stood. Two runs were made from the same netlist, both with
 - Run B is the one diagnostic run allowed to route through timing failures
   (`--timing-allow-fail`, router2). Its figures are those of a design that
   does not meet timing.
+- Run C is a plain `pnr` run with router2 of a later tree.
+
+placement.png shows the placement of run C, one block per tile, white for
+an empty tile and red for a full one. It is drawn by flow/placement_png.py
+from the placer's SVG.
 
 ## Utilization
 
