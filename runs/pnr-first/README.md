@@ -3,7 +3,7 @@
 The whole design went through `make synth` and nextpnr-ecp5 for the first
 time, with every unit at its first version. Synthesis read the working tree
 of the main checkout at commit c622b9f, so units still in progress were
-included as they stood. Two runs were made from the same netlist, both with
+included as they stood. Runs A and B were made from the same netlist, with
 `--placer static` (accepted) and seed 1.
 
 - Run A is the plain `pnr` run (router1, no `--timing-allow-fail`). It was
