@@ -1,10 +1,11 @@
 # First full place and route
 
 The whole design went through `make synth` and nextpnr-ecp5 for the first
-time, with every unit at its first version. Synthesis read the working tree
-of the main checkout at commit c622b9f, so units still in progress were
-included as they stood. Runs A and B were made from the same netlist, with
-`--placer static` (accepted) and seed 1.
+time, with every unit at its first version. Synthesis reads the working tree
+of the main checkout, so units still in progress were included as they
+stood. Run A used the netlist synthesized at commit c622b9f, and run B the
+one synthesized from the tree of about a quarter of an hour later. Every run
+used `--placer static` (accepted) and seed 1.
 
 - Run A is the plain `pnr` run (router1, no `--timing-allow-fail`). It was
   stopped in routing, see below.
@@ -34,9 +35,9 @@ From synthesis and the nextpnr packer of run A.
 | EHXPLLL | 3 | 4 | |
 
 Every register of the I/O wrappers was packed into IOLOGIC (159 IOLOGIC and
-SIOLOGIC sites, none of the wrapper flops left in the fabric). A later
-synthesis of the same tree gave 43,256 logic LUT4, 7,639 CCU2C and 23,958
-FF, with 66 wrapper RAMs all on DP16KD.
+SIOLOGIC sites, none of the wrapper flops left in the fabric). The netlist
+of run B had 43,256 logic LUT4, 7,639 CCU2C and 23,958 FF, with 66 wrapper
+RAMs all on DP16KD.
 
 The static placer reported `group COMB pre-spacer utilisation 81.39% (target
 70.00%)`, so it started above its own density target.
