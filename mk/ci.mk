@@ -1,11 +1,12 @@
 # Aggregate targets. Each listed target prints RESULT lines of its own.
 CI_FIRST  := refmodel-check docs-check
-CI_CHECKS := lint pincheck unit-lib unit-encoder unit-core unit-bridge unit-periph model-selftest model-test tb-short mutation
+CI_CHECKS := lint pincheck pincheck-selftest unit-lib unit-lib-selftest unit-top unit-top-selftest unit-encoder unit-core unit-bridge unit-periph model-selftest model-test tb-short mutation
 CI_IMPL   := impl-ci
+CI_LAST   := synth-selftest
 
 .PHONY: test full docs-check refmodel-check
 test:
-	python3 tests/run_suite.py --log-dir $(BUILD)/ci $(CI_FIRST) :: $(CI_CHECKS) $(CI_IMPL)
+	python3 tests/run_suite.py --log-dir $(BUILD)/ci $(CI_FIRST) :: $(CI_CHECKS) $(CI_IMPL) :: $(CI_LAST)
 
 docs-check:
 	@fail=0; for f in doc/*.rst; do \

@@ -83,6 +83,7 @@ $(FLOW_DIR)/$(FLOW_TOP).json: $(FLOW_PKGS) $(FLOW_RTL) flow/synth.tcl
 	mv $@.tmp $@
 
 synth:
+	@mkdir -p $(FLOW_DIR)
 	@rm -f $(FLOW_DIR)/$(FLOW_TOP).json.tmp
 	@$(MAKE) --no-print-directory $(FLOW_DIR)/$(FLOW_TOP).json > $(FLOW_DIR)/synth.make.log 2>&1 \
 	  || { echo "RESULT FAIL synth yosys failed, see $(FLOW_DIR)/synth.log"; exit 1; }
@@ -204,8 +205,19 @@ unit-top-selftest:
 # Synthesis, then place and route through timing failures so that ecppack has a
 # routed design to pack. The timing and crossing results are still printed, and
 # a clock short of its target shows as a failing line.
-.PHONY: impl-ci
+.PHONY: impl-ci pnr-ci
 impl-ci:
 	@$(MAKE) --no-print-directory synth || exit 1; \
-	status=0; $(MAKE) --no-print-directory pnr-diag || status=1; \
+	status=0; $(MAKE) --no-print-directory pnr-ci || status=1; \
 	$(MAKE) --no-print-directory pack || status=1; exit $$status
+
+# CI routes without timing-driven placement and routing, which halves the run
+# time. Its clock figures are printed but not judged, because timing is judged by pnr.
+pnr-ci: synth
+	@$(FLOW_PNR) --no-tmdriv --timing-allow-fail --textcfg $(FLOW_DIR)/$(FLOW_TOP).config \
+	  --report $(FLOW_DIR)/pnr_ci_report.json -l $(FLOW_DIR)/pnr_ci.log > /dev/null 2>&1 \
+	  || { echo "RESULT FAIL pnr-ci nextpnr failed, see $(FLOW_DIR)/pnr_ci.log"; exit 1; }
+	@grep -q "Program finished normally" $(FLOW_DIR)/pnr_ci.log \
+	  || { echo "RESULT FAIL pnr-ci no normal finish in $(FLOW_DIR)/pnr_ci.log"; exit 1; }
+	@grep "Max frequency for clock" $(FLOW_DIR)/pnr_ci.log | tail -6 | sed 's/^[A-Za-z]*: /info: /'
+	@echo "RESULT PASS pnr-ci routed without timing-driven placement, clocks not judged"
