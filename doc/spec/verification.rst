@@ -54,7 +54,14 @@ change at a frame start, extra lines, a short or long line and a stuck
 VS.
 
 SDRAM model. Each part decodes commands at the rising edge of its own
-``sd_clk`` and stores data in a full 4 x 8192 x 512 array. Read data for
+``sd_clk`` and stores data in a full 4 x 8192 x 512 array. The FPGA pads
+have no delay in simulation, so the testbench places the board between
+the device and the parts. Clock, command, address, DQM and write data
+reach the parts 4.5 ns late (the assumed 4.0 ns clock to pad and 0.5 ns
+of flight of the read capture budget in the speed bridge specification),
+and read data reaches the device pads 0.5 ns late. The delays are
+transport delays made with forked copies of each value, because an
+inertial delay longer than half a clock period swallows the clock. Read data for
 edge n+1 is driven from tAC after edge n until tOH after edge n+1, and
 random data fills the bus between tOH and tAC, so a capture at the wrong
 phase fails. DQM masks reads two clocks later and writes in the same

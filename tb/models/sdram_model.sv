@@ -1,5 +1,8 @@
 `timescale 1ps/1fs
-module sdram_model (
+module sdram_model #(
+  parameter realtime DQ_IN_DELAY  = 0.0,     // controller pad to part, write data
+  parameter realtime DQ_OUT_DELAY = 0.0      // part to controller pad, read data
+) (
   input  logic [1:0]  sd_clk,
   input  logic        sd_cke,
   input  logic        sd_cs_n,
@@ -15,7 +18,7 @@ module sdram_model (
 
   // Parts 0 and 1 run on sd_clk[0], parts 2 and 3 on sd_clk[1]
   for (genvar p = 0; p < 4; p++) begin : part
-    sdram_part #(.INDEX(p)) device (
+    sdram_part #(.INDEX(p), .DQ_IN_DELAY(DQ_IN_DELAY), .DQ_OUT_DELAY(DQ_OUT_DELAY)) device (
       .clk(sd_clk[p / 2]), .cke(sd_cke), .cs_n(sd_cs_n), .ras_n(sd_ras_n), .cas_n(sd_cas_n), .we_n(sd_we_n),
       .ba(sd_ba), .a(sd_a), .dqm(sd_dqm[2 * p +: 2]), .dq(sd_dq[16 * p +: 16]),
       .expect_deselect(expect_deselect));

@@ -1,6 +1,8 @@
 `timescale 1ps/1fs
 module sdram_part #(
-  parameter int INDEX = 0
+  parameter int      INDEX        = 0,
+  parameter realtime DQ_IN_DELAY  = 0.0,
+  parameter realtime DQ_OUT_DELAY = 0.0
 ) (
   input  logic        clk,
   input  logic        cke,
@@ -109,6 +111,15 @@ module sdram_part #(
   logic [15:0] dq_value = '0;
   assign dq[7:0]  = dq_drive[0] ? dq_value[7:0] : 'z;
   assign dq[15:8] = dq_drive[1] ? dq_value[15:8] : 'z;
+
+  // Write data as it arrives at the part
+  logic [15:0] dq_seen;
+  logic [1:0]  drive_seen;
+  task automatic delay_dq(logic [15:0] value, logic [1:0] driven);
+    fork begin #(DQ_IN_DELAY); dq_seen = value; drive_seen = driven; end join_none
+  endtask
+
+  always @(dq or dq_drive) delay_dq(dq, dq_drive);
 
   int unsigned random_state = 32'h1234_5678 + INDEX;
 
@@ -227,8 +238,8 @@ module sdram_part #(
       fail($sformatf("command or address hold time %0.3f ns", ($realtime - last_edge_time) / 1000.0));
   end
 
-  always @(dq) begin
-    if (dq_drive == 2'b00) begin
+  always @(dq_seen) begin
+    if (drive_seen == 2'b00) begin
       last_dq_change = $realtime;
       if (last_edge_write_data && $realtime - last_edge_time + TOLERANCE < t_ih)
         fail($sformatf("DQ hold time %0.3f ns", ($realtime - last_edge_time) / 1000.0));
@@ -288,8 +299,8 @@ module sdram_part #(
       last_edge_write_data = 1'b1;
       if ($realtime - last_dq_change + TOLERANCE < t_is)
         fail($sformatf("DQ setup time %0.3f ns", ($realtime - last_dq_change) / 1000.0));
-      if (!dqm[0]) memory[address(write_bank, write_row, col)][7:0] = dq[7:0];
-      if (!dqm[1]) memory[address(write_bank, write_row, col)][15:8] = dq[15:8];
+      if (!dqm[0]) memory[address(write_bank, write_row, col)][7:0] = dq_seen[7:0];
+      if (!dqm[1]) memory[address(write_bank, write_row, col)][15:8] = dq_seen[15:8];
       bank_write_time[write_bank] = $realtime;
       write_index++;
       if (write_index >= write_count) begin
@@ -447,8 +458,8 @@ module sdram_part #(
           if ($realtime - last_dq_change + TOLERANCE < t_is)
             fail($sformatf("DQ setup time %0.3f ns", ($realtime - last_dq_change) / 1000.0));
           col = burst_column(write_start_col, 0);
-          if (!dqm[0]) memory[address(write_bank, write_row, col)][7:0] = dq[7:0];
-          if (!dqm[1]) memory[address(write_bank, write_row, col)][15:8] = dq[15:8];
+          if (!dqm[0]) memory[address(write_bank, write_row, col)][7:0] = dq_seen[7:0];
+          if (!dqm[1]) memory[address(write_bank, write_row, col)][15:8] = dq_seen[15:8];
           bank_write_time[ba] = $realtime;
           write_index = 1;
           if (write_index >= write_count) begin
@@ -490,7 +501,7 @@ module sdram_part #(
     end
     fork
       begin
-        #(t_oh);
+        #(t_oh + DQ_OUT_DELAY);
         if (have_next != 2'b00 || have_current != 2'b00) begin
           random_state = random_state * 1103515245 + 12345;
           dq_value = random_state[31:16];

@@ -46,9 +46,38 @@ module tb_top;
 
   video_source video (.vid_clk(vid_clk), .vid_data(vid_data), .vid_hs(vid_hs), .vid_vs(vid_vs), .vid_de(vid_de));
 
-  sdram_model sdram (
-    .sd_clk(sd_clk), .sd_cke(sd_cke), .sd_cs_n(sd_cs_n), .sd_ras_n(sd_ras_n), .sd_cas_n(sd_cas_n),
-    .sd_we_n(sd_we_n), .sd_ba(sd_ba), .sd_a(sd_a), .sd_dqm(sd_dqm), .sd_dq(sd_dq), .expect_deselect(in_reset));
+  // The FPGA pads have no delay in simulation, so the board adds the assumed output clock to pad and
+  // flight time of the read capture budget to every line into the parts. Read data comes back one
+  // flight time later inside the part model.
+  localparam realtime SDRAM_OUT_DELAY = 4500.0;
+  logic [1:0]  board_sd_clk;
+  logic        board_cke, board_cs_n, board_ras_n, board_cas_n, board_we_n;
+  logic [1:0]  board_ba;
+  logic [12:0] board_a;
+  logic [7:0]  board_dqm;
+
+  // Transport delays through a forked copy of the value, because an inertial delay longer than half
+  // a clock period swallows the clock
+  task automatic delay_clock(logic [1:0] value);
+    fork begin #(SDRAM_OUT_DELAY); board_sd_clk = value; end join_none
+  endtask
+
+  task automatic delay_command(logic [4:0] value);
+    fork begin #(SDRAM_OUT_DELAY); {board_cke, board_cs_n, board_ras_n, board_cas_n, board_we_n} = value; end join_none
+  endtask
+
+  task automatic delay_address(logic [22:0] value);
+    fork begin #(SDRAM_OUT_DELAY); {board_ba, board_a, board_dqm} = value; end join_none
+  endtask
+
+  always @(sd_clk) delay_clock(sd_clk);
+  always @(sd_cke or sd_cs_n or sd_ras_n or sd_cas_n or sd_we_n) delay_command({sd_cke, sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n});
+  always @(sd_ba or sd_a or sd_dqm) delay_address({sd_ba, sd_a, sd_dqm});
+
+  sdram_model #(.DQ_IN_DELAY(SDRAM_OUT_DELAY), .DQ_OUT_DELAY(500.0)) sdram (
+    .sd_clk(board_sd_clk), .sd_cke(board_cke), .sd_cs_n(board_cs_n), .sd_ras_n(board_ras_n),
+    .sd_cas_n(board_cas_n), .sd_we_n(board_we_n), .sd_ba(board_ba), .sd_a(board_a), .sd_dqm(board_dqm),
+    .sd_dq(sd_dq), .expect_deselect(in_reset));
 
   usb_host host (
     .usb_clk(usb_clk), .usb_data(usb_data), .usb_rxf_n(usb_rxf_n), .usb_txe_n(usb_txe_n),
