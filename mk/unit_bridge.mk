@@ -36,9 +36,13 @@ $(UNIT_BRIDGE_SIM): $(UNIT_BRIDGE_RTL) $(UNIT_BRIDGE_TB)
 
 # OUT-OF-CONTEXT PLACEMENT
 # The I/O cells are replaced by fabric registers, since an out-of-context
-# block has no pads.
-OOC_BRIDGE_DIR := $(BUILD)/ooc_bridge
-OOC_BRIDGE_RTL := $(subst rtl/lib/io_cells.sv,runs/ooc-bridge/io_cells_ooc.sv,$(UNIT_BRIDGE_RTL))
+# block has no pads. The seeds are placed side by side, and each must reach
+# the out-of-context targets, which keep a margin over the clock rates
+# because the full device takes margin back.
+OOC_BRIDGE_DIR     := $(BUILD)/ooc_bridge
+OOC_BRIDGE_RTL     := $(subst rtl/lib/io_cells.sv,runs/ooc-bridge/io_cells_ooc.sv,$(UNIT_BRIDGE_RTL))
+OOC_BRIDGE_SEEDS   := 1 2
+OOC_BRIDGE_TARGETS := clk_vid:175 clk_mem:160 clk_core:55 clk_osc:25
 
 .PHONY: ooc-bridge
 
@@ -47,16 +51,24 @@ $(OOC_BRIDGE_DIR)/speed_bridge.json: $(OOC_BRIDGE_RTL)
 	TMPDIR=/tmp yosys -l $(OOC_BRIDGE_DIR)/synth.log -p "read_slang $(OOC_BRIDGE_RTL) --top speed_bridge; \
 	  synth_ecp5 -nowidelut -top speed_bridge -json $@" > /dev/null
 
-$(OOC_BRIDGE_DIR)/pnr.log: $(OOC_BRIDGE_DIR)/speed_bridge.json runs/ooc-bridge/clocks.py
-	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --timing-allow-fail --seed 1 \
-	  --pre-pack runs/ooc-bridge/clocks.py --json $< --report $(OOC_BRIDGE_DIR)/report.json \
-	  --log $@ > /dev/null 2>&1
+$(OOC_BRIDGE_DIR)/seeds.done: $(OOC_BRIDGE_DIR)/speed_bridge.json runs/ooc-bridge/clocks.py
+	@rm -f $(OOC_BRIDGE_DIR)/pnr_*.log
+	@for seed in $(OOC_BRIDGE_SEEDS); do \
+	  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --timing-allow-fail \
+	    --placer static --seed $$seed --pre-pack runs/ooc-bridge/clocks.py --json $< \
+	    --report $(OOC_BRIDGE_DIR)/report_$$seed.json --log $(OOC_BRIDGE_DIR)/pnr_$$seed.log \
+	    > /dev/null 2>&1 & \
+	done; wait
+	@touch $@
 
-ooc-bridge: $(OOC_BRIDGE_DIR)/pnr.log
-	@fail=0; for clock in clk_vid:150 clk_mem:133.33 clk_core:55 clk_osc:25; do \
-	  name=$${clock%%:*}; target=$${clock##*:}; \
-	  f=$$(grep -E "Max frequency for clock +'$$name'" $< | tail -1 | sed -n 's/.*: \([0-9.]*\) MHz.*/\1/p'); \
-	  if [ -z "$$f" ]; then echo "RESULT FAIL ooc_bridge:$$name no timing report"; fail=1; \
-	  elif awk "BEGIN{exit !($$f >= $$target)}"; then echo "RESULT PASS ooc_bridge:$$name $$f MHz"; \
-	  else echo "RESULT FAIL ooc_bridge:$$name $$f MHz below $$target"; fail=1; fi; \
+ooc-bridge: $(OOC_BRIDGE_DIR)/seeds.done
+	@fail=0; for seed in $(OOC_BRIDGE_SEEDS); do \
+	  log=$(OOC_BRIDGE_DIR)/pnr_$$seed.log; \
+	  for clock in $(OOC_BRIDGE_TARGETS); do \
+	    name=$${clock%%:*}; target=$${clock##*:}; \
+	    f=$$(grep -E "Max frequency for clock +'$$name'" $$log 2>/dev/null | tail -1 | sed -n 's/.*: \([0-9.]*\) MHz.*/\1/p'); \
+	    if [ -z "$$f" ]; then echo "RESULT FAIL ooc_bridge:seed$$seed:$$name no timing report"; fail=1; \
+	    elif awk "BEGIN{exit !($$f >= $$target)}"; then echo "RESULT PASS ooc_bridge:seed$$seed:$$name $$f MHz"; \
+	    else echo "RESULT FAIL ooc_bridge:seed$$seed:$$name $$f MHz below $$target"; fail=1; fi; \
+	  done; \
 	done; exit $$fail

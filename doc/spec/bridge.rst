@@ -394,7 +394,7 @@ frame number, so the core side knows which source frame it received and
 checks every pixel, sof and sol. It runs five times: 384x8 and 3840x2,
 each with and without random gaps (SDRAM reads 30 %, core pops 40 % in
 the 384x8 run, SDRAM only in the 3840x2 run), and 384x8 with clk_sdram
-270 degrees after clk_mem.
+0.625 ns later than the default (late_clock).
 
 ==============  ===================================================================
 case            pass condition
@@ -415,8 +415,9 @@ sdram_protocol  no timing or initialization error in the SDRAM model, refreshes 
 ==============  ===================================================================
 
 The testbench pads have no delay. clk_sdram trails clk_mem by 5.0 ns by
-default, which pairs the edges as 120 degrees does with real pads, and by
-5.625 ns in the 270 degree run. READ_LATENCY = 4 holds in both.
+default, so the capture edge is the one that 117 degrees gives with the
+assumed pad delays, and by 5.625 ns in the late_clock run.
+READ_LATENCY = 4 holds in both.
 
 The tiny frames are shorter than one frequency window, so the testbench
 does not show that a 297 MHz frame is never committed. At 3840x2160 the

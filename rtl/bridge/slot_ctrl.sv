@@ -99,8 +99,10 @@ module slot_ctrl
                          read_done_pending;
   wire take_done       = !take_vid_flush && !take_core_flush && !take_abort && !take_ack &&
                          !take_read_done && done_pending != '0;
-  wire event_busy      = take_vid_flush || take_core_flush || take_abort || take_ack ||
-                         take_read_done || take_done;
+  // Any of the above, written flat so the marker does not wait on the chain
+  wire event_busy      = abort_pending || ack_pending || read_done_pending || done_pending != '0 ||
+                         (vid_flush && is_writing != '0) ||
+                         (core_flush && (in_readout != '0 || offered));
 
   // Nothing is sent into a group that is still in reset
   assign marker_take = marker_valid && !event_busy && !vid_flush;

@@ -10,7 +10,7 @@ CHECKS = ["frame_exact", "cadence", "clock_stop", "extra_lines", "stale_words", 
 RUNS = {
     "base": ([], CHECKS + ["readout_rate"]),
     "stall": (["+sdram_stall_permille=300", "+core_stall_permille=400"], CHECKS),
-    "phase270": (["+sdram_lag_ps=5625"], CHECKS),
+    "late_clock": (["+sdram_lag_ps=5625"], CHECKS),
     "wide": (["+width=3840", "+height=2"], CHECKS + ["readout_rate"]),
     "wide_stall": (["+width=3840", "+height=2", "+sdram_stall_permille=300"], CHECKS + ["readout_rate"]),
 }

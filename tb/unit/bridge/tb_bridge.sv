@@ -33,8 +33,8 @@ module tb_bridge;
     else             clk_vid = 1'b0;
   end
 
-  // clk_sdram trails clk_mem by +sdram_lag_ps (5 ns by default, the same
-  // edge pairing as 120 degrees with real pad delays)
+  // clk_sdram trails clk_mem by +sdram_lag_ps (5 ns by default, close to the
+  // edge pairing of 117 degrees with the assumed pad delays)
   int sdram_lag_ps = 5000;
 
   initial begin
