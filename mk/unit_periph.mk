@@ -63,7 +63,7 @@ periph-link: $(PERIPH_DIR)/link/Vtb_link
 	$(call periph_run,link,$<,10)
 
 periph-host: $(PERIPH_DIR)/host/Vtb_host
-	$(call periph_run,host,$<,11)
+	$(call periph_run,host,$<,12)
 
 periph-reg: $(PERIPH_DIR)/reg/Vtb_reg_file
 	$(call periph_run,reg,$<,11)

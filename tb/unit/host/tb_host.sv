@@ -247,6 +247,11 @@ module tb_host;
     why = replies.size() == 1 ? check_reply(replies[0], 8'h11, 8'h00, 32'h5342_4453) : "no reply";
     result("host_read_id", why == "", why);
 
+    // no fault recorded across the reset
+    host_read(16'h0038, value, why);
+    if (why == "" && value != 32'd0) why = $sformatf("FAULT_STICKY 0x%08h after reset", value);
+    result("host_no_fault_after_reset", why == "", why);
+
     // a write answers with the written data and sticks
     send(write_command(8'h22, 16'h0010, 32'd1920));
     get_replies(1, 2000, replies);
