@@ -28,6 +28,7 @@ module core_ctrl
   output logic [7:0]       chunk_words,
   output logic             en,
   output logic             pix_valid,
+  output logic [3:0][21:0] pix,             // {sof, sol, y, c} per slice
   output logic             clear,
   output logic             start,
   output logic             cut,
@@ -40,9 +41,11 @@ module core_ctrl
   typedef enum logic [2:0] {IDLE, SETTLE, RUN, FLUSH, DRAIN} state_t;
 
   state_t      state;
+  state_t      state_next;
   logic [8:0]  count;
-  logic        started;        // first pixel of the frame popped
+  logic        started;        // first pixel of the frame taken by the encoders
   logic        sent;
+  logic        left_one;       // one pixel per slice left in the frame
   logic [9:0]  column;
   logic [11:0] row;
   logic [9:0]  slice_width;
@@ -66,47 +69,105 @@ module core_ctrl
     else chunk_words <= groups_per_line;
   end
 
-  // ENABLE AND POPS
-  logic [3:0] sof;
-  logic [3:0] sol;
-  logic       room;
-  logic       run_go;
-  logic       last_pixel;
+  // PREFETCH BUFFERS
+  // Each slice keeps up to two readout words in flops, and the head feeds its
+  // encoder. The enable of the next clock then depends on the fill counts and
+  // the readout flags alone, never on a readout word.
+  logic             live;
+  logic [3:0]       push;
+  logic [3:0]       drop;
+  logic [3:0][1:0]  fill;
+  logic [3:0][1:0]  fill_next;
+  logic [3:0][21:0] second;
+  logic [3:0]       armed;     // sof word of this frame taken in
 
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      sof[s] = rd_data[s][21];
-      sol[s] = rd_data[s][20];
-    end
-  end
-
-  assign room       = &eb_room;
-  assign run_go     = state == RUN && &rd_valid && room && (started || &sof);
-  assign en         = run_go || (state == FLUSH && room) || state == DRAIN;
-  assign pix_valid  = run_go;
-  assign last_pixel = column == slice_width - 10'd1 && row == cfg.height - 12'd1;
-  assign clear      = state == SETTLE || state == DRAIN;
-  assign busy       = state != IDLE;
-  assign state_probe = state;
-
-  // Words ahead of a frame's first pixel are stale, from a cut frame or from
-  // before reset, and are dropped one slice at a time.
   // No pop while the core is in reset, and none in the clock the reset ends.
-  logic live;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) live <= 1'b0;
     else live <= 1'b1;
   end
 
+  // A slice takes words only while the frame runs, starting at its sof word,
+  // and never more than the pixels left. Any other word that is not a sof is
+  // stale, from a cut frame or from before reset, and is dropped.
   always_comb begin
-    if (!live) rd_pop = 4'h0;
-    else if (run_go) rd_pop = 4'hF;
-    else if (state == RUN && started) rd_pop = 4'h0;
-    else rd_pop = rd_valid & ~sof;
+    for (int s = 0; s < 4; s++) begin
+      logic sof_in;
+      sof_in  = rd_data[s][21];
+      push[s] = live && rd_valid[s] && state == RUN && (armed[s] || sof_in)
+             && (left_one ? fill[s] == 2'd0 : fill[s] != 2'd2);
+      drop[s] = live && rd_valid[s] && !sof_in && (state != RUN || !armed[s]);
+      fill_next[s] = fill[s] - 2'(pix_valid) + 2'(push[s]);
+    end
+  end
+
+  assign rd_pop = push | drop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill   <= '0;
+      armed  <= '0;
+      pix    <= '0;
+      second <= '0;
+    end else if (state != RUN && state != FLUSH) begin
+      fill  <= '0;
+      armed <= '0;
+    end else begin
+      fill  <= fill_next;
+      armed <= armed | push;
+      for (int s = 0; s < 4; s++) begin
+        if (pix_valid && fill[s] == 2'd2) pix[s] <= second[s];
+        else if (pix_valid || fill[s] == 2'd0) pix[s] <= rd_data[s];
+        if (fill[s] - 2'(pix_valid) == 2'd1) second[s] <= rd_data[s];
+      end
+    end
   end
 
   // FRAME STATE
+  logic abort_taken;
+
+  assign abort_taken = abort && state != IDLE && state != DRAIN && !(state == FLUSH && (frame_sent || sent));
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE:    if (desc_req) state_next = SETTLE;
+      SETTLE:  if (count == 9'(SETTLE_CYCLES - 1)) state_next = RUN;
+      RUN:     if (pix_valid && left_one) state_next = FLUSH;
+      FLUSH:   if (frame_sent || sent) state_next = IDLE;
+      default: if (count >= 9'(DRAIN_CYCLES - 1) && !closing) state_next = IDLE;
+    endcase
+    // An abort is ignored once the frame's last packet is written, so that
+    // frame still reports frame_done.
+    if (abort_taken) state_next = DRAIN;
+  end
+
+  // ENABLE
+  // en and pix_valid are flops, set for the next clock from the fill counts
+  // after this clock's pops. eb_room is a clock old, which its margin covers.
+  logic room;
+  logic pixels_next;
+
+  assign room        = &eb_room;
+  assign pixels_next = fill_next[0] != 2'd0 && fill_next[1] != 2'd0
+                    && fill_next[2] != 2'd0 && fill_next[3] != 2'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      en        <= 1'b0;
+      pix_valid <= 1'b0;
+      clear     <= 1'b0;
+    end else begin
+      pix_valid <= state_next == RUN && pixels_next && room;
+      en        <= (state_next == RUN && pixels_next && room) || (state_next == FLUSH && room)
+                || state_next == DRAIN;
+      clear     <= state_next == SETTLE || state_next == DRAIN;
+    end
+  end
+
+  assign busy        = state != IDLE;
+  assign state_probe = state;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state      <= IDLE;
@@ -114,6 +175,7 @@ module core_ctrl
       count      <= '0;
       started    <= 1'b0;
       sent       <= 1'b0;
+      left_one   <= 1'b0;
       column     <= '0;
       row        <= '0;
       desc_ack   <= 1'b0;
@@ -122,6 +184,7 @@ module core_ctrl
       cut        <= 1'b0;
       sync_error <= 1'b0;
     end else begin
+      state      <= state_next;
       desc_ack   <= 1'b0;
       frame_done <= 1'b0;
       start      <= 1'b0;
@@ -136,54 +199,45 @@ module core_ctrl
             count      <= '0;
             sent       <= 1'b0;
             started    <= 1'b0;
+            left_one   <= 1'b0;
             column     <= '0;
             row        <= '0;
             sync_error <= 1'b0;
-            state      <= SETTLE;
           end
         end
 
         SETTLE: begin
           count <= count + 9'd1;
-          if (count == 9'(SETTLE_CYCLES - 1)) begin
-            start <= 1'b1;
-            state <= RUN;
-          end
+          if (state_next == RUN) start <= 1'b1;
         end
 
         RUN: begin
-          if (run_go) begin
-            started <= 1'b1;
-            if ((sof != {4{!started}}) || (sol != {4{column == 10'd0}})) sync_error <= 1'b1;
+          if (pix_valid) begin
+            started  <= 1'b1;
+            left_one <= column == slice_width - 10'd2 && row == cfg.height - 12'd1;
+            for (int s = 0; s < 4; s++)
+              if (pix[s][21] != !started || pix[s][20] != (column == 10'd0)) sync_error <= 1'b1;
             if (column == slice_width - 10'd1) begin
               column <= '0;
               row    <= row + 12'd1;
             end else begin
               column <= column + 10'd1;
             end
-            if (last_pixel) state <= FLUSH;
           end
         end
 
         FLUSH: begin
-          if (frame_sent || sent) begin
-            frame_done <= 1'b1;
-            state      <= IDLE;
-          end
+          if (state_next == IDLE) frame_done <= 1'b1;
         end
 
         default: begin
           count <= count + 9'd1;
-          if (count >= 9'(DRAIN_CYCLES - 1) && !closing) state <= IDLE;
         end
       endcase
 
-      // An abort is ignored once the frame's last packet is written, so that
-      // frame still reports frame_done.
-      if (abort && state != IDLE && state != DRAIN && !(state == FLUSH && (frame_sent || sent))) begin
+      if (abort_taken) begin
         cut   <= 1'b1;
         count <= '0;
-        state <= DRAIN;
       end
     end
   end

@@ -38,6 +38,7 @@ module dsc_core
   logic [7:0]  chunk_words;
   logic        en;
   logic        pix_valid;
+  logic [3:0][21:0] pix;
   logic        clear;
   logic        start;
   logic        cut;
@@ -66,6 +67,7 @@ module dsc_core
     .chunk_words (chunk_words),
     .en          (en),
     .pix_valid   (pix_valid),
+    .pix         (pix),
     .clear       (clear),
     .start       (start),
     .cut         (cut),
@@ -93,7 +95,7 @@ module dsc_core
       .en                  (en),
       .clear               (clear),
       .pix_valid           (pix_valid),
-      .pix                 (rd_data[2*p+1:2*p]),
+      .pix                 (pix[2*p+1:2*p]),
       .cfg                 (cfg),
       .eb_valid            (eb_valid[2*p+1:2*p]),
       .eb_data             (eb_data[2*p+1:2*p]),

@@ -329,7 +329,13 @@ module mux_lane
     .level    (eb_level)
   );
 
-  assign eb_room = eb_level <= (EB_AW + 1)'(EBUF_DEPTH - 8);
+  // Room is registered, so the core enable sees it a clock late and acts on it
+  // a clock later still. Two more words of margin keep room for eight words in
+  // every enabled clock.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) eb_room <= 1'b1;
+    else eb_room <= eb_level <= (EB_AW + 1)'(EBUF_DEPTH - 10);
+  end
 
   // FILL MONITORS
   // The maximum over the four substreams is taken in two registered steps to

@@ -42,7 +42,7 @@ module tb_core;
 
   // READOUT FIFOS
   logic [21:0] fifo [4][$];
-  int          pixels_popped = 0;
+  int          pixels_taken = 0;      // enabled clocks with pixel valid, from the probes
 
   always @(posedge clk) begin
     for (int s = 0; s < 4; s++)
@@ -50,7 +50,7 @@ module tb_core;
         if (!rd_valid[s]) $display("pop of an empty readout FIFO %0d", s);
         else void'(fifo[s].pop_front());
       end
-    if (rd_pop == 4'hF && rd_valid == 4'hF) pixels_popped++;
+    if (probes[4]) pixels_taken++;
   end
 
   always @(negedge clk) begin
@@ -174,7 +174,7 @@ module tb_core;
       // Frame 0 is cut after abort_at pixels when asked. Up to 40 of its
       // words stay in each readout FIFO, so the core must drop them.
       if (f == 0 && abort_at >= 0) begin
-        while (pixels_popped < abort_at && cycles < timeout) @(negedge clk);
+        while (pixels_taken < abort_at && cycles < timeout) @(negedge clk);
         abort = 1'b1;
         @(negedge clk) abort = 1'b0;
         for (int s = 0; s < 4; s++) begin
@@ -187,14 +187,14 @@ module tb_core;
           $display("frame_done reported for a cut frame");
           errors++;
         end
-        pixels_popped = 0;
+        pixels_taken = 0;
         continue;
       end
 
       // Frame 0 is cut by a core reset after reset_at pixels. The next
       // descriptor is offered in the first clock after the reset ends.
       if (f == 0 && reset_at >= 0) begin
-        while (pixels_popped < reset_at && cycles < timeout) @(negedge clk);
+        while (pixels_taken < reset_at && cycles < timeout) @(negedge clk);
         rst_n = 1'b0;
         repeat (5) @(negedge clk);
         packet.delete();
@@ -208,12 +208,12 @@ module tb_core;
           $display("frame_done reported for a frame cut by reset");
           errors++;
         end
-        pixels_popped = 0;
+        pixels_taken = 0;
         continue;
       end
 
       while (done_count == done_before && cycles < timeout) @(negedge clk);
-      pixels_popped = 0;
+      pixels_taken = 0;
     end
 
     // The peaks must clear once the core is idle.
