@@ -157,9 +157,9 @@ Every scenario prints one ``RESULT`` line. A scenario fails on any model
 error, a time-out, a missing or extra frame, a model run that fails, a
 simulation that ends without a verdict or a post-check that fails. The
 simulation log, plan and received packet file are kept in
-``build/tb/run/<scenario>/``. A CI scenario simulates 0.4 ms to 0.6 ms of
-device time in 4 s to 15 s, and ``tb-short`` takes under two minutes
-after the build.
+``build/tb/run/<scenario>/``. A CI scenario simulates 0.3 ms to 0.7 ms of
+device time in 4 s to 15 s. From a clean clone, ``tb-short`` takes about
+3.5 minutes with its builds.
 
 Scenario files
 --------------

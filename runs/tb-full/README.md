@@ -58,5 +58,7 @@ The first run of the noise frame (commit fa6e56f) received the frame bit-exact b
 reads. The background STATUS poll and the plan issued USB commands at the same time, and a reply went to the wrong
 waiter in the testbench. The USB host model now runs one command at a time, and the rerun at 507505b passed.
 
-Only three of the 20 full-size class and format combinations were run. The capture FIFO peak fill could not be
+The three runs predate the 117 degree clk_sdram (bf4e8d4) and the board delays that the testbench now places
+between the device and the SDRAM parts (f9137b1), and they have not been repeated since. Only three of the 20
+full-size class and format combinations were run. The capture FIFO peak fill could not be
 reported, because its level is neither at the pins nor in a register.
