@@ -115,6 +115,8 @@ module sdram_ctrl #(
   logic        next_closable, next_rp_done;
   logic [4:0]  cand_column, cand_precharge, cand_activate;
   logic [3:0]  cand_bank;                       // PRECHARGE or ACTIVE for a read stream
+  logic        cand_read_any;                   // some read stream could take a READ
+  logic        cand_write_bank;                 // PRECHARGE or ACTIVE for the write head
   logic        cand_closable, cand_rp_done;
   logic        free;                            // running, no refresh due, no command spacing
 
@@ -198,10 +200,10 @@ module sdram_ctrl #(
     end
 
     write_column = wr_req && cand_column[WRITER];
-    write_pa     = wr_req && (cand_precharge[WRITER] || cand_activate[WRITER]);
+    write_pa     = wr_req && cand_write_bank;
     read_column  = cand_column[3:0] & {4{!read_gap}};
     read_pa      = cand_bank;
-    column       = write_column || read_column != '0;
+    column       = write_column || (cand_read_any && !read_gap);
 
     sel_write     = free && write_column;
     sel_read      = (free && !write_column) ? pick(read_column, rotate) : 4'b0;
@@ -230,13 +232,15 @@ module sdram_ctrl #(
   // WRITE never share a clock, so the head bank is the same in the masks.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cand_column    <= '0;
-      cand_precharge <= '0;
-      cand_activate  <= '0;
-      cand_bank      <= '0;
-      cand_closable  <= 1'b0;
-      cand_rp_done   <= 1'b0;
-      free           <= 1'b0;
+      cand_column     <= '0;
+      cand_precharge  <= '0;
+      cand_activate   <= '0;
+      cand_bank       <= '0;
+      cand_read_any   <= 1'b0;
+      cand_write_bank <= 1'b0;
+      cand_closable   <= 1'b0;
+      cand_rp_done    <= 1'b0;
+      free            <= 1'b0;
     end else begin
       for (int b = 0; b < 4; b++) begin
         cand_column[b]    <= next_column[b] && !sel_read[b] && !bank_command[b];
@@ -247,12 +251,17 @@ module sdram_ctrl #(
                               next_activate[b] && !issue_active) &&
                              !sel_read[b] && !bank_command[b];
       end
+      cand_read_any <= (next_column[3:0] & ~sel_read & ~bank_command) != '0;
+
+      // The write head is barred after any bank command, not only one to its
+      // own bank. Reads and writes never share the memory, so this costs
+      // nothing and saves the bank compare.
       cand_column[WRITER]    <= (sel_write ? next_behind : next_column[WRITER]) && !cmd_read &&
-                                (bank_command & write_bank_hot) == '0;
-      cand_precharge[WRITER] <= next_precharge[WRITER] && !sel_write &&
-                                (bank_command & write_bank_hot) == '0;
-      cand_activate[WRITER]  <= next_activate[WRITER] && !sel_write && !issue_active &&
-                                (bank_command & write_bank_hot) == '0;
+                                !issue_active && !issue_pre;
+      cand_precharge[WRITER] <= next_precharge[WRITER] && !sel_write && !issue_active && !issue_pre;
+      cand_activate[WRITER]  <= next_activate[WRITER] && !sel_write && !issue_active && !issue_pre;
+      cand_write_bank        <= (next_precharge[WRITER] || next_activate[WRITER]) && !sel_write &&
+                                !issue_active && !issue_pre;
       cand_closable <= next_closable && !issue_active && !sel_write;
       cand_rp_done  <= next_rp_done && !issue_pre && !sel_pre_all;
 
