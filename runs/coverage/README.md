@@ -88,5 +88,5 @@ RESULT PASS coverage-selftest coverage:lines 96.8% (2444 of 2525 lines, bar 101%
 ## Not covered by this figure
 
 - Toggle, branch-condition and FSM-arc coverage were not measured.
-- The technology views of the wrappers are never simulated at RTL. The netlist smoke run is the only
-  simulation that passes through them.
+- The technology views of the wrappers are not simulated by this testbench. Only the four-state run and
+  the netlist smoke run pass through them.
