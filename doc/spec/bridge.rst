@@ -168,34 +168,6 @@ frame_number and FRAMES_COMMITTED is kept on clk_osc, the only domain of
 the bridge that no soft reset reaches, and is copied back to clk_mem and
 clk_core through handshake registers.
 
-Dropped frames
-~~~~~~~~~~~~~~
-
-The port frame_dropped (clk_core, last in the port list) is asserted for
-one clock for every capture that reached the CAPTURE state (STATUS bit 2)
-and then lost its slot without a commit. The slot controller finds these
-in clk_mem:
-
-============================================  ==============================================
-event in the slot controller                  cause
-============================================  ==============================================
-ABORT for the WRITING slot, sent in CAPTURE   raster error, capture FIFO overflow, lost EOF
-vid group flush with a capture under way      clock loss, window fault, vid reset
-EOF that fails the commit check               word count, clamped address
-============================================  ==============================================
-
-A granted ANSWER that capture declines also comes back as ABORT, so the
-ABORT message carries a bit that says whether capture had reached
-CAPTURE. For a flush, the controller keeps a flag that is set while a slot
-is WRITING and the synchronized capture state is CAPTURE. The pulse
-crosses to clk_core through pulse_sync. Two drops are at least one frame
-start apart.
-
-Two losses are not reported. A mem reset clears the slot table and aborts
-the frame in flight, and the core sees abort instead. A vid group reset
-within a few clocks of a frame's first pixel can come before the
-synchronized state shows CAPTURE.
-
 SDRAM controller
 ----------------
 
@@ -393,8 +365,7 @@ signal             from        to            content                            
 =================  ==========  ============  ====================================  ===========================
 capture FIFO       clk_vid     clk_mem       DATA, FS, DESC, EOF words             async_fifo 512 x 70
 ARM                clk_mem     clk_vid       tag, frame_number                     handshake_reg
-ABORT              clk_vid     clk_mem       tag, capture had started              handshake_reg
-capture active     clk_vid     clk_mem       registered CAPTURE state              sync_bit
+ABORT              clk_vid     clk_mem       tag                                   handshake_reg
 settings           clk_core    clk_vid       published descriptor                  handshake_reg
 capture enable     clk_core    clk_vid       CONTROL bit 0                         sync_bit
 readout FIFOs      clk_mem     clk_core      {sof, sol, y, c}                      4 x async_fifo 512 x 22
@@ -411,7 +382,6 @@ group resets       any         both ends     AND of two domain resets           
 STATUS bits 1-8    vid, mem,   clk_core      levels                                sync_bit
                    osc
 fault pulses       vid, osc    clk_core      FAULT_STICKY bits 0 to 5              pulse_sync
-frame dropped      clk_mem     clk_core      frame_dropped                         pulse_sync
 =================  ==========  ============  ====================================  ===========================
 
 Verification
@@ -441,7 +411,6 @@ mem_reset       mem reset in mid-readout: table cleared, one abort, delivery res
 vid_reset       vid reset in a captured frame: that frame lost, delivery resumes
 fast_source     six frames at 297 MHz: window fault flagged, delivery resumes
 no_bad_frame    every delivered frame whole and from a clean source frame, numbers in order
-frame_dropped   source clock stopped at the end, then drop pulses = captures - commits, at least one
 sdram_protocol  no timing or initialization error in the SDRAM model, refreshes seen
 ==============  ===================================================================
 
@@ -449,11 +418,6 @@ The testbench pads have no delay. clk_sdram trails clk_mem by 5.0 ns by
 default, so the capture edge is the one that 117 degrees gives with the
 assumed pad delays, and by 5.625 ns in the late_clock run.
 READ_LATENCY = 4 holds in both.
-
-Captures are counted on rising edges of STATUS bit 2. Two self-tests run
-the 384x8 case once more and must see a check fail: a word flipped in the
-SDRAM model must fail no_bad_frame, and one drop pulse left uncounted must
-fail frame_dropped.
 
 The tiny frames are shorter than one frequency window, so the testbench
 does not show that a 297 MHz frame is never committed. At 3840x2160 the

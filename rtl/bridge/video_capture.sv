@@ -17,7 +17,6 @@ module video_capture
   input  logic [15:0]         arm_frame_number,
   output logic                abort,          // one-cycle ABORT message
   output logic [1:0]          abort_tag,
-  output logic                abort_started,  // the aborted frame had reached CAPTURE
   output logic                fifo_wr,
   output logic [CF_WIDTH-1:0] fifo_data,
   input  logic                fifo_full,
@@ -91,16 +90,8 @@ module video_capture
     return 9'(({1'b0, width, 2'b00} + {3'b000, width}) >> 6);
   endfunction
 
-  // Registered, because both cross into other clock domains
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      armed  <= 1'b0;
-      active <= 1'b0;
-    end else begin
-      armed  <= state == ARMED;
-      active <= state == CAPTURE;
-    end
-  end
+  assign armed  = state == ARMED;
+  assign active = state == CAPTURE;
 
   // RASTER CHECKS
   wire in_frame = state == ARMED || state == CAPTURE;
@@ -212,7 +203,6 @@ module video_capture
       fault           <= '0;
       abort           <= 1'b0;
       abort_tag       <= '0;
-      abort_started   <= 1'b0;
     end else begin
       fifo_wr      <= want_write && !fifo_blocked;
       full_seen    <= fifo_full;
@@ -277,9 +267,8 @@ module video_capture
       // abort, then a frame start in the same cycle asks again
       if (in_frame && frame_fault != '0) begin
         state     <= (vs_rise && ready) ? WAIT : IDLE;
-        abort         <= 1'b1;
-        abort_tag     <= tag;
-        abort_started <= state == CAPTURE;
+        abort     <= 1'b1;
+        abort_tag <= tag;
         fault     <= frame_fault;
       end
 
@@ -299,9 +288,8 @@ module video_capture
           pack_bits          <= '0;
           pack_fill          <= '0;
         end else begin
-          abort         <= 1'b1;
-          abort_tag     <= arm_tag;
-          abort_started <= 1'b0;
+          abort     <= 1'b1;
+          abort_tag <= arm_tag;
         end
       end
     end

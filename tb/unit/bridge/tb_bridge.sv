@@ -86,7 +86,6 @@ module tb_bridge;
   logic [5:0]       fault_set;
   logic [31:0]      frames_committed;
   logic [15:0]      freq_measured;
-  logic             frame_dropped;
 
   always_comb begin
     published              = '0;
@@ -104,7 +103,7 @@ module tb_bridge;
     .desc_req, .desc, .desc_ack, .frame_done, .abort,
     .capture_enable (1'b1), .published, .published_valid (1'b1),
     .freq_window ({16'd6300, 16'd5900}),
-    .status, .fault_set, .frames_committed, .freq_measured, .frame_dropped
+    .status, .fault_set, .frames_committed, .freq_measured
   );
 
   sdram_model #(.INIT_CYCLES(INIT_CYCLES)) u_sdram (
@@ -188,10 +187,6 @@ module tb_bridge;
   bit          release_done = 0;
   logic [5:0]  faults_seen = '0;
   int          fault_count [6];
-  int          captures = 0;            // rising edges of STATUS bit 2
-  int          drops = 0;
-  bit          skip_drop = 0;           // self-test: one pulse is not counted
-  logic        active_last = 0;
 
   assign rd_pop = {4{core_state == CORE_RUN && rd_valid == 4'hF && !core_stall}};
 
@@ -206,12 +201,6 @@ module tb_bridge;
       core_stall  <= stall_permille > 0 && $urandom_range(999) < stall_permille;
       faults_seen <= faults_seen | fault_set;
       for (int f = 0; f < 6; f++) fault_count[f] += int'(fault_set[f]);
-      active_last <= status[2];
-      if (status[2] && !active_last) captures++;
-      if (frame_dropped) begin
-        if (skip_drop) skip_drop = 0;
-        else           drops++;
-      end
 
       if (abort) begin
         core_state <= CORE_IDLE;
@@ -311,7 +300,6 @@ module tb_bridge;
 
     void'($value$plusargs("core_stall_permille=%d", stall_permille));
     void'($value$plusargs("run=%s", run_name));
-    skip_drop = $test$plusargs("skip_drop");
 
     // clean frames
     wait_delivered(4, 30);
@@ -459,12 +447,6 @@ module tb_bridge;
         ok = 0;
     end
     result("no_bad_frame", ok, {"source/number:", listing(0)});
-
-    // every capture that started is committed or reported dropped, once
-    vid_running = 0;
-    #10_000_000;
-    result("frame_dropped", drops > 0 && drops == captures - int'(frames_committed) && status[2] == 1'b0,
-           $sformatf("%0d captures, %0d committed, %0d drop pulses", captures, frames_committed, drops));
 
     result("sdram_protocol", u_sdram.errors == 0 && u_sdram.refreshes > 0,
            $sformatf("%0d errors, %0d refreshes", u_sdram.errors, u_sdram.refreshes));
