@@ -9,7 +9,7 @@ TB_SELFTEST := $(TB_DIR)/selftest
 TB_SHORT    := $(sort $(wildcard tests/cases/tb/ci_*.txt))
 TB_LONG     := $(sort $(wildcard tests/cases/tb/full_*.txt))
 
-.PHONY: tb-build tb-models tb-short tb-full tb-planted tb-open tb-coverage
+.PHONY: tb-build tb-models tb-short tb-full tb-planted tb-coverage
 
 tb-build: $(TB_BIN)
 
@@ -86,10 +86,6 @@ tb-planted: tb-build refmodel
 	wait; } > $(TB_DIR)/planted.txt
 	@cat $(TB_DIR)/planted.txt
 	@! grep -q '^RESULT FAIL' $(TB_DIR)/planted.txt
-
-# Scenarios that check a point the documents leave open, outside CI until it is settled
-tb-open: tb-build refmodel
-	@$(TB_RUN) --jobs 4 $(sort $(wildcard tests/cases/tb/open_*.txt))
 
 # Line coverage of the RTL over the CI scenarios
 TB_COV_DIR := $(TB_DIR)/coverage

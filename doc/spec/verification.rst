@@ -148,7 +148,6 @@ target                 action
 ``make tb-models``     model self-tests, each against a small counterpart and a bad input
 ``make tb-short``      ``tb-models`` and every ``tests/cases/tb/ci_*.txt`` scenario, 15 in parallel
 ``make tb-full``       every ``tests/cases/tb/full_*.txt`` scenario
-``make tb-open``       every ``tests/cases/tb/open_*.txt`` scenario, outside CI
 ``make tb-planted``    faults planted in copies of the RTL, outside CI
 ``make tb-coverage``   CI scenarios on a ``--coverage-line`` build, RTL coverage summary
 =====================  ==================================================================
@@ -224,7 +223,7 @@ ci_clock_drift             oscillator 100 ppm slow, source 300 ppm fast, 768x6 i
 ci_clock_stop              clock stops 5 µs in a captured frame, frame dropped, flagged        R1, R8
 ci_extra_lines             a captured frame grows two lines, line count fault, not committed   R9
 ci_raster_faults           long line, short line and stuck VS in captured frames, dropped      R9
-ci_clock_stop_idle         clock stops in the blanking of a frame that is not captured         R1
+ci_clock_stop_idle         clock stop outside a capture, flagged, FAULT_COUNT stays 0          R1
 ci_vid_297mhz              frames at 297 MHz flagged and never committed, then clean frames    R2
 ci_last_packet             one frame and its closing frame start, every packet leaves          R10
 ci_reset_vid               vid reset mid-line of a captured frame, next frame whole            R6
@@ -241,18 +240,6 @@ ci_handoff_stale_words     frame without active lines, frame cut after one line,
 ci_handoff_readout_guard   readout slowed past the third frame start, capture waits for it     R8
 full_4k_text_422_8bpp      one 3840x2160 frame on the 4400x2250 raster at 148.5 MHz            R3, R10
 =========================  ==================================================================  ========
-
-An ``open_`` scenario checks a point on which two documents differ. It
-stays outside CI until the documents agree.
-
-======================  ================================================================
-scenario                point
-======================  ================================================================
-open_fault_count_idle   FAULT_COUNT counts frames dropped for a source fault (interface
-                        specification), so a clock stop while no frame is captured must
-                        leave it at 0. The host port specification counts every cycle
-                        with a bridge fault bit, and the run reads 1.
-======================  ================================================================
 
 Every CI scenario also runs the SDRAM checks over all of its traffic
 (R13), and the receiver checks idle, CRC and framing on every packet
