@@ -208,38 +208,40 @@ before every frame, with 16 clocks of front porch and two blank lines
 at the bottom. Capture takes one frame in three, so seven source frames
 give captures of frames 0, 3 and 6 numbered 0, 1 and 2.
 
-=========================  ==================================================================  ========
-scenario                   stimulus and checks                                                 review
-=========================  ==================================================================  ========
-ci_422_8bpp                384x8 gradient, frames 0, 3 and 6 bit-exact, cadence, counters      R4, R8
-ci_422_6bpp                384x8 text at 6 bpp, set 1, slice height 4                          R4
-ci_420_8bpp                384x8 noise in 4:2:0, the dropped chroma is random                  R4
-ci_420_6bpp                384x8 edges in 4:2:0 at 6 bpp, slice height 2                       R4, R14
-ci_full_width              3840x4 edges, the full width end to end, peak fills shown           R10, R11
-ci_readout_stalls          768x6 noise with ``+sdram_stall_permille=300``                      R12
-ci_vid_150mhz              source at exactly 150.000 MHz, no fault, FREQ_MEASURED near 6,144   R1
-ci_vid_148m5               source at 148.5 MHz, no fault, FREQ_MEASURED 6,080 to 6,086         R1
-ci_clock_drift             oscillator 100 ppm slow, source 300 ppm fast, 768x6 in 4:2:0        R1
-ci_clock_stop              clock stops 5 µs in a captured frame, frame dropped, flagged        R1, R8
-ci_extra_lines             a captured frame grows two lines, line count fault, not committed   R9
-ci_raster_faults           long line, short line and stuck VS in captured frames, dropped      R9
-ci_clock_stop_idle         clock stop outside a capture, flagged, FAULT_COUNT stays 0          R1
-ci_vid_297mhz              frames at 297 MHz flagged and never committed, then clean frames    R2
-ci_last_packet             one frame and its closing frame start, every packet leaves          R10
-ci_reset_vid               vid reset mid-line of a captured frame, next frame whole            R6
-ci_reset_mem               mem reset mid-packet, SDRAM re-initialized, next frame whole        R6, R13
-ci_reset_core              core reset mid-packet, the frame is read again whole                R6
-ci_reset_link              link reset mid-packet, cut packet, 64 idle words, next frame        R6
-ci_reset_usb               usb reset during capture, a command at once, video unaffected       R6, R7
-ci_trace                   one source frame captured three times, trace enabled mid-frame      R16
-ci_settings_change         format, bpp, width and slice height change, link-only decoding      R5
-ci_settings_illegal        width, height, slice height, bpp and set refused, old set in force  R14
-ci_host_cut                write cut in its payload, bad CRC, unmapped read, nothing changes   R7
-ci_handoff_reset_at_offer  core reset near the first commit, the frame is offered again        R6
-ci_handoff_stale_words     frame without active lines, frame cut after one line, slow SDRAM    R9
-ci_handoff_readout_guard   readout slowed past the third frame start, capture waits for it     R8
-full_4k_text_422_8bpp      one 3840x2160 frame on the 4400x2250 raster at 148.5 MHz            R3, R10
-=========================  ==================================================================  ========
+============================  ==================================================================  ========
+scenario                      stimulus and checks                                                 review
+============================  ==================================================================  ========
+ci_422_8bpp                   384x8 gradient, frames 0, 3 and 6 bit-exact, cadence, counters      R4, R8
+ci_422_6bpp                   384x8 text at 6 bpp, set 1, slice height 4                          R4
+ci_420_8bpp                   384x8 noise in 4:2:0, the dropped chroma is random                  R4
+ci_420_6bpp                   384x8 edges in 4:2:0 at 6 bpp, slice height 2                       R4, R14
+ci_full_width                 3840x4 edges, the full width end to end, peak fills shown           R10, R11
+ci_readout_stalls             768x6 noise with ``+sdram_stall_permille=300``                      R12
+ci_vid_150mhz                 source at exactly 150.000 MHz, no fault, FREQ_MEASURED near 6,144   R1
+ci_vid_148m5                  source at 148.5 MHz, no fault, FREQ_MEASURED 6,080 to 6,086         R1
+ci_clock_drift                oscillator 100 ppm slow, source 300 ppm fast, 768x6 in 4:2:0        R1
+ci_clock_stop                 clock stops 5 µs in a captured frame, frame dropped, flagged        R1, R8
+ci_extra_lines                a captured frame grows two lines, line count fault, not committed   R9
+ci_raster_faults              long line, short line and stuck VS in captured frames, dropped      R9
+ci_clock_stop_idle            clock stop outside a capture, flagged, FAULT_COUNT stays 0          R1
+ci_vid_297mhz                 frames at 297 MHz flagged and never committed, then clean frames    R2
+ci_last_packet                one frame and its closing frame start, every packet leaves          R10
+ci_reset_vid                  vid reset mid-line of a captured frame, next frame whole            R6
+ci_reset_mem                  mem reset mid-packet, SDRAM re-initialized, next frame whole        R6, R13
+ci_reset_core                 core reset mid-packet, the frame is read again whole                R6
+ci_reset_link                 link reset mid-packet, cut packet, 64 idle words, next frame        R6
+ci_reset_usb                  usb reset during capture, a command at once, video unaffected       R6, R7
+ci_trace                      one source frame captured three times, trace enabled mid-frame      R16
+ci_settings_change            format, bpp, width and slice height change, link-only decoding      R5
+ci_settings_illegal           width, height, slice height, bpp and set refused, old set in force  R14
+ci_host_cut                   write cut in its payload, bad CRC, unmapped read, nothing changes   R7
+ci_handoff_reset_at_offer     core reset near the first commit, the frame is offered again        R6
+ci_handoff_stale_words        frame without active lines, frame cut after one line, slow SDRAM    R9
+ci_handoff_readout_guard      readout slowed past the third frame start, capture waits for it     R8
+ci_handoff_abort_rearm        line error in a capture, next frame at once, the one after at +3    R8
+ci_handoff_vid_reset_cadence  vid reset right after a commit, the next grant never early          R6, R8
+full_4k_text_422_8bpp         one 3840x2160 frame on the 4400x2250 raster at 148.5 MHz            R3, R10
+============================  ==================================================================  ========
 
 Every CI scenario also runs the SDRAM checks over all of its traffic
 (R13), and the receiver checks idle, CRC and framing on every packet
