@@ -90,8 +90,16 @@ module video_capture
     return 9'(({1'b0, width, 2'b00} + {3'b000, width}) >> 6);
   endfunction
 
-  assign armed  = state == ARMED;
-  assign active = state == CAPTURE;
+  // Registered, because both cross into clk_core as STATUS bits
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed  <= 1'b0;
+      active <= 1'b0;
+    end else begin
+      armed  <= state == ARMED;
+      active <= state == CAPTURE;
+    end
+  end
 
   // RASTER CHECKS
   wire in_frame = state == ARMED || state == CAPTURE;
