@@ -240,7 +240,7 @@ stage       content                                   placed near
 ==========  ========================================  ==================================
 choice      one-hot command, request addresses, data  the scheduler
 pin         command code, bank and address            bank 6 (command) or banks 2/3 (DQ)
-I/O cell    the same, one register per pin           the pad
+I/O cell    the same, one register per pin            the pad
 ==========  ========================================  ==================================
 
 The command code and address are formed from the registered choice, off
