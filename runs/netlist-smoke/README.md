@@ -82,12 +82,26 @@ settings now reach the bridge, but the frame is still not captured, so a second 
 
 The registers were read with a diagnostic plan of the same scenario that polls STATUS (kept in
 `build/release/diag/`, not in the repository). The elaborated RTL passes with the same PLL, edge clock,
-gearbox and I/O register models, so the front end and those models are not the cause. The capture never
-arms in the netlist, so the fault lies between the elaborated RTL and the netlist: in a `synth_ecp5`
-mapping, or in a cell model the netlist alone uses (the yosys models of DP16KD, TRELLIS_FF, CCU2C and
-TRELLIS_DPR16X4, or our MULT18X18D and TRELLIS_IO_MODEL). We did not find it before this record was
-written. The next step is to trace the arm path of the capture (`slot_ctrl` to `video_capture`) in the
-netlist simulation, each build of which takes about 20 minutes.
+gearbox and I/O register models, so the front end and those models are not the cause, and the fault lies
+between the elaborated RTL and the netlist: in a `synth_ecp5` mapping, or in a cell model only the netlist
+uses (the yosys models of TRELLIS_FF, LUT4, CCU2C, DP16KD and TRELLIS_DPR16X4, or our MULT18X18D and
+TRELLIS_IO_MODEL).
+
+A second build with a probe bound into the testbench narrowed it down. The settings handshake into the
+capture domain completes (125.0 µs and 254.0 µs), but `u_speed_bridge.rst_cap_n` stays low for the whole
+run, so `enable_vid`, the arm and the capture stay in reset:
+
+```
+PROBE 253.976 us arm_mem 0 req 0 ack 0 req_sync 0 enable 0 armed 0 active 0 state 0 error 0 fault 0 rst_cap 0 rst_grp 1 set_req 1 set_ack 1 settings 0000180008000400 dst 0000180008000400
+```
+
+In the netlist the reset of `u_rst_cap` is one LUT4 of `rst_vid_n`, `rst_mem_n` and a clk_osc flop that is
+set by reset, which matches `capture_hold` of `clock_watchdog` (`vgroup_arst_n = rst_vid_n && rst_mem_n &&
+!capture_hold`). `rst_vgroup_n`, which has the same reset in the RTL, is released. FREQ_MEASURED and
+STATUS bits 6 and 7 read as at RTL, so the watchdog measures the clock, but the hold apparently never
+clears. We did not trace the flop itself before this record was written. The next step is to probe
+`capture_hold`, `measured` and `freq_ok` of `clock_watchdog` in the netlist run, each build of which takes
+about 12 to 26 minutes.
 
 ## Check on a bad input
 
