@@ -317,8 +317,8 @@ banks. Each slice holds at most three words, in flight or queued, and an
 unpacker cuts one 20-bit pixel a clock from the lower two at a 4-bit
 offset, so it writes its readout FIFO at up to 133 Mpixel/s. sof is set
 on the first pixel of the slice and sol on the first pixel of every slice
-line. The DMA treats a readout FIFO as full at 508 entries, because the
-flag it sees is registered.
+line. The DMA treats a readout FIFO as full at 506 entries, because the
+level it sees passes two registers.
 
 ==========================================  ================  =======================
 figure                                      value             derivation

@@ -353,11 +353,12 @@ module speed_bridge
   logic  ready_core, ack_core, done_core;
   desc_t ready_desc_core;
 
-  // A readout FIFO counts as full four words early, so the DMA sees a
-  // registered flag rather than the pointer compare.
+  // A readout FIFO counts as full six words early. Its level and full flag
+  // pass a register before the compare, because the level is a Gray decode
+  // and a subtraction inside the FIFO.
   for (genvar s = 0; s < 4; s++) begin : g_readout
-    logic       empty, full;
-    logic [9:0] level;
+    logic       empty, full, full_seen;
+    logic [9:0] level, level_seen;
 
     async_fifo #(.WIDTH(22), .DEPTH(512)) u_fifo (
       .wr_clk (clk_mem), .wr_rst_n (rst_cgroup_mem_n), .wr_en (ro_wr[s]), .wr_data (ro_data[s]),
@@ -369,8 +370,15 @@ module speed_bridge
     assign rd_valid[s] = !empty;
 
     always_ff @(posedge clk_mem or negedge rst_cgroup_mem_n) begin
-      if (!rst_cgroup_mem_n) ro_full[s] <= 1'b1;
-      else                   ro_full[s] <= full || level >= 10'd508;
+      if (!rst_cgroup_mem_n) begin
+        full_seen  <= 1'b1;
+        level_seen <= '0;
+        ro_full[s] <= 1'b1;
+      end else begin
+        full_seen  <= full;
+        level_seen <= level;
+        ro_full[s] <= full_seen || level_seen >= 10'd506;
+      end
     end
   end
 
