@@ -9,6 +9,7 @@ reference model. The runs below were made from clean clones, so each is tied to 
 | full_4k_text_422_8bpp | text, 4:2:2, 8 bpp, 148.5 MHz, 2200 x 2250 clocks | fa6e56f | pass, bit-exact |
 | full_4k_edges_422_8bpp_rb150 | edges, 4:2:2, 8 bpp, 150.000 MHz, reduced blanking 2000 x 2222 | fa6e56f | pass, bit-exact |
 | full_4k_noise_420_6bpp | noise, 4:2:0, 6 bpp, set 1, 108-line slices, 148.5 MHz | 507505b | pass, bit-exact |
+| full_4k_text_422_8bpp, repeated | as above, 117 degree clk_sdram and board delays | 8023310 | pass, bit-exact |
 
 Every frame arrived as 2160 packets with no CRC, framing, idle or SDRAM timing error, FAULT_STICKY stayed 0, and
 FRAMES_ENCODED read 1. An earlier run of the text frame on a working tree with uncommitted RTL changes gave the same
@@ -58,7 +59,8 @@ The first run of the noise frame (commit fa6e56f) received the frame bit-exact b
 reads. The background STATUS poll and the plan issued USB commands at the same time, and a reply went to the wrong
 waiter in the testbench. The USB host model now runs one command at a time, and the rerun at 507505b passed.
 
-The three runs predate the 117 degree clk_sdram (bf4e8d4) and the board delays that the testbench now places
-between the device and the SDRAM parts (f9137b1), and they have not been repeated since. Only three of the 20
-full-size class and format combinations were run. The capture FIFO peak fill could not be
+The first three runs predate the 117 degree clk_sdram (bf4e8d4) and the board delays that the testbench now
+places between the device and the SDRAM parts (f9137b1). Only the text frame was repeated since, at 8023310. It
+passed with the same fill figures, readout from 33635.6 to 71278.4 µs (37.64 ms) and 1.761 Gb/s on the link, in
+1011 s of wall time. Only three of the 20 full-size class and format combinations were run. The capture FIFO peak fill could not be
 reported, because its level is neither at the pins nor in a register.
