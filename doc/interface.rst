@@ -19,7 +19,7 @@ header. No unit reads a live register for a per-frame value.
 =========  =============  ==============================================
 bits       field          meaning
 =========  =============  ==============================================
-63:48      frame_number   count of committed frames since power-on, modulo 2^16
+63:48      frame_number   frames committed before this one since power-on, modulo 2^16
 47:36      width          frame width in pixels
 35:24      height         frame height in lines
 23:12      slice_height   lines per slice, never 0 (0 in the register is resolved to the height)
@@ -163,7 +163,9 @@ first bit of every nibble.
 Between packets the link sends idle, the words 0xFFFF and 0x0000
 alternately. Each lane then shows 1111 0000, from which a receiver finds
 its nibble boundary. After any link reset, and after power-on, the
-transmitter sends at least 64 idle words before its first packet.
+transmitter sends at least 64 idle words before its first packet. While
+the gearbox restarts the lanes may show 0000 words, and the 64 idle words
+count from the first idle word after the restart.
 
 A packet is, in link words:
 
@@ -185,8 +187,9 @@ the link FIFO, so idle never falls inside a packet.
 The CRC-32 is the IEEE 802.3 polynomial 0x04C11DB7, initial value
 0xFFFFFFFF, computed most significant bit first over the header and
 payload words, without reflection, with the result inverted. A packet cut
-by a link or core reset is closed within 12 link words with an inverted
-CRC and followed by idle. A restart of the link gearbox, which follows a
+by a link or core reset is closed within 12 link words with the
+complement of the CRC over the words sent, so it is shorter than its
+header says, and idle follows. A restart of the link gearbox, which follows a
 loss of PLL lock, ends a packet without a CRC. Words of a packet that the
 core was still writing when a link reset flushed the link FIFO are dropped
 up to the next packet start, so a receiver never sees a packet tail.
