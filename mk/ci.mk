@@ -25,3 +25,28 @@ rtl-build-check:
 
 mutation:
 	python3 tests/mutation/mutate.py run --work $(BUILD)/mutation
+
+# FULL-SIZE AND RELEASE RUNS
+# Timing is judged on the committed seed and three others, all four reported.
+PNR_SEEDS ?= 1 2 3 4
+
+.PHONY: pnr-seeds
+pnr-seeds: synth
+	@for seed in $(PNR_SEEDS); do \
+	  dir=$(FLOW_DIR)/seed$$seed; mkdir -p $$dir; \
+	  ( nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf constraints/swingbridge.lpf --placer static \
+	      --router router2 --seed $$seed --json $(FLOW_DIR)/$(FLOW_TOP).json --report $$dir/pnr_report.json \
+	      --write $$dir/routed.json -l $$dir/pnr.log > /dev/null 2>&1; echo $$? > $$dir/exit ) & \
+	done; wait
+	@status=0; passed=0; for seed in $(PNR_SEEDS); do \
+	  dir=$(FLOW_DIR)/seed$$seed; \
+	  if python3 flow/pnr_report.py --name pnr_seed$$seed --report $$dir/pnr_report.json --log $$dir/pnr.log \
+	       --routed $$dir/routed.json; then passed=$$((passed + 1)); \
+	  elif [ $$seed = $(FLOW_SEED) ]; then status=1; fi; \
+	done; \
+	if [ $$passed -lt 2 ]; then echo "RESULT FAIL pnr_seeds $$passed of $(words $(PNR_SEEDS)) seeds meet timing"; status=1; \
+	else echo "RESULT PASS pnr_seeds $$passed of $(words $(PNR_SEEDS)) seeds meet timing"; fi; exit $$status
+
+full:
+	python3 tests/run_suite.py --jobs 4 --log-dir $(BUILD)/full refmodel-check :: model-full tb-full unit-encoder-full \
+	  unit-core-full model release-checks pnr-seeds :: pack
