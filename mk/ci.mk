@@ -36,8 +36,10 @@ pnr-seeds: synth
 	  dir=$(FLOW_DIR)/seed$$seed; mkdir -p $$dir; \
 	  ( nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf constraints/swingbridge.lpf --placer static \
 	      --router router2 --seed $$seed --json $(FLOW_DIR)/$(FLOW_TOP).json --report $$dir/pnr_report.json \
-	      --write $$dir/routed.json -l $$dir/pnr.log > /dev/null 2>&1; echo $$? > $$dir/exit ) & \
+	      --write $$dir/routed.json --textcfg $$dir/$(FLOW_TOP).config -l $$dir/pnr.log > /dev/null 2>&1; \
+	    echo $$? > $$dir/exit ) & \
 	done; wait
+	@cp $(FLOW_DIR)/seed$(FLOW_SEED)/$(FLOW_TOP).config $(FLOW_DIR)/$(FLOW_TOP).config
 	@status=0; passed=0; for seed in $(PNR_SEEDS); do \
 	  dir=$(FLOW_DIR)/seed$$seed; \
 	  if python3 flow/pnr_report.py --name pnr_seed$$seed --report $$dir/pnr_report.json --log $$dir/pnr.log \
