@@ -1,9 +1,12 @@
 # Out-of-context placement of the speed bridge
 
 We synthesized `speed_bridge` with yosys (`synth_ecp5 -nowidelut`) and placed and routed it with
-`nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --seed 1`, with the five clocks
-given in `clocks.py` (clk_vid 150 MHz, clk_mem and clk_sdram 133.33 MHz, clk_core 55 MHz, clk_osc
-25 MHz). `make ooc-bridge` repeats the last run and prints one RESULT line per clock.
+`nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context`, with the five clocks given in
+`clocks.py` (clk_vid 150 MHz, clk_mem and clk_sdram 133.33 MHz, clk_core 55 MHz, clk_osc 25 MHz).
+`make ooc-bridge` places the current netlist with seeds 1 and 2 side by side (`--placer static`,
+one core each) and prints one RESULT line per seed and clock against the out-of-context targets:
+clk_vid 175 MHz, clk_mem 160 MHz, clk_core 55 MHz and clk_osc 25 MHz. The targets keep a margin
+over the clock rates, because the full device takes some of it back.
 
 An out-of-context block has no pads, so `io_cells_ooc.sv` replaces the I/O cells with fabric
 registers. The DQ output registers are kept but drive nothing, and the forwarded clocks are plain
@@ -12,56 +15,154 @@ budgeted in the specification (section Speed bridge, Read capture timing).
 
 ## Result
 
-Neither fast clock closes. In the last run clk_mem reaches 109 MHz against 133.33 MHz and clk_vid
-136 MHz against 150 MHz. clk_core and clk_osc pass with a wide margin.
+Neither fast clock reaches its target, and neither reaches its plain clock rate. In the last
+run (18) clk_mem reaches 118 and 127 MHz (seeds 1 and 2) against 160 MHz, up from 102 and
+109 MHz at the start of this series (run 8), and clk_vid reaches 122 and 132 MHz against
+175 MHz. clk_core and clk_osc pass with a wide margin.
 
-| run | change | clk_vid (150) | clk_mem (133.33) | clk_core (55) | clk_osc (25) |
-|-----|--------|---------------|------------------|---------------|--------------|
-| 1 | first cut | 111.10 | 78.05 | 172.92 | 97.59 |
-| 2 | capture FIFO head registered in the DMA, line-complete and FIFO-full registered in capture | 116.69 | 84.19 | 152.81 | 113.40 |
-| 3 | two-entry head buffer ahead of the decode, raster events registered | 125.31 | 83.48 | 167.79 | 109.43 |
-| 4 | end of a slice stream kept in a flop | 106.89 | 89.78 | 180.96 | 112.55 |
-| 5 | SDRAM command choice over two clocks, two-word ring unpackers | 128.34 | 103.95 | 171.53 | 113.58 |
-| 6 | three-word slice queues with three credits, for the readout rate | 126.58 | 102.73 | 161.45 | 119.75 |
-| 7 | DMA push from last clock's slot ownership and slot-end flags | 136.00 | 109.41 | 164.50 | 116.47 |
+On clk_vid the worst path now lies inside `async_fifo` of the wrapper library, where the
+synchronized Gray pointer is turned into a binary one by a serial chain of XOR LUTs before the full
+compare. The same path inside the four readout FIFOs limited clk_mem in runs 15 and 17 (8.2 to
+8.9 ns) and stays close behind the bridge's own paths in run 18. With a copy of the FIFO that
+registers the converted pointer (run 18x, not committed, see below) the same bridge reaches 142
+and 139 MHz on clk_vid and 118 and 131 MHz on clk_mem, and every worst path is then the bridge's
+own.
 
-Figures are the final "Max frequency" lines of each log, in MHz. Each run is one seed. The clk_vid
-logic did not change after run 3, so its spread from 107 to 136 MHz comes from placement.
+Runs 1 to 7 used the default placer and seed 1 only. From run 8 on every run uses
+`--placer static` with seeds 1 and 2 on the same netlist. Run 7 was synthesized with the
+registered-flag async_fifo that the library carried for a few minutes, and run 8 with the
+library's current one, so the two differ in the FIFO as well as in the placer.
 
-Resources in run 7:
+| run | change | seed | clk_vid (150) | clk_mem (133.33) | clk_core (55) | clk_osc (25) |
+|-----|--------|------|---------------|------------------|---------------|--------------|
+| 1 | first cut | 1 | 111.10 | 78.05 | 172.92 | 97.59 |
+| 2 | capture FIFO head registered in the DMA, line-complete and FIFO-full registered in capture | 1 | 116.69 | 84.19 | 152.81 | 113.40 |
+| 3 | two-entry head buffer ahead of the decode, raster events registered | 1 | 125.31 | 83.48 | 167.79 | 109.43 |
+| 4 | end of a slice stream kept in a flop | 1 | 106.89 | 89.78 | 180.96 | 112.55 |
+| 5 | SDRAM command choice over two clocks, two-word ring unpackers | 1 | 128.34 | 103.95 | 171.53 | 113.58 |
+| 6 | three-word slice queues with three credits, for the readout rate | 1 | 126.58 | 102.73 | 161.45 | 119.75 |
+| 7 | DMA push from last clock's slot ownership and slot-end flags | 1 | 136.00 | 109.41 | 164.50 | 116.47 |
+| 8 | run 7 design, static placer | 1 | 134.50 | 102.26 | 181.19 | 122.01 |
+| 8 | | 2 | 125.80 | 108.52 | 189.61 | 118.57 |
+| 9 | one-hot command choice, address and code formed a clock later, pin stage per side, DQ return register | 1 | 129.57 | 97.07 | 176.52 | 120.54 |
+| 9 | | 2 | 132.22 | 107.72 | 177.18 | 118.95 |
+| 10 | last-word and queue-full flags of the slice reads registered, FIFO fullness registered | 1 | 128.97 | 104.92 | 181.46 | 116.96 |
+| 10 | | 2 | 133.21 | 111.72 | 172.71 | 107.31 |
+| 11 | candidates registered with the last command's exclusions applied | 1 | 123.55 | 103.69 | 161.81 | 114.60 |
+| 11 | | 2 | 132.89 | 107.14 | 173.52 | 117.22 |
+| 12 | round robin as a table instead of shifts and a subtraction | 1 | 133.07 | 117.81 | 183.25 | 116.04 |
+| 12 | | 2 | 124.60 | 106.42 | 179.05 | 126.74 |
+| 13 | EOF count check registered, free flag and bank candidates registered, live read request out of the pick | 1 | 123.41 | 117.73 | 196.27 | 120.32 |
+| 13 | | 2 | 123.55 | 113.13 | 185.46 | 113.61 |
+| 13 | | 3 | 130.92 | 106.15 | 175.62 | 110.78 |
+| 14 | slot controller's busy term written flat | 1 | 126.17 | 120.06 | 179.37 | 116.78 |
+| 14 | | 2 | 125.09 | 125.27 | 160.88 | 122.56 |
+| 15 | any-read and write-head candidates registered, write head barred after any bank command | 1 | 136.07 | 122.12 | 170.97 | 112.37 |
+| 15 | | 2 | 141.10 | 116.39 | 190.29 | 111.31 |
+| 16 | frame_dropped port, taken back out (see below) | 1 | 132.59 | 119.96 | 174.49 | 118.53 |
+| 16 | | 2 | 129.92 | 120.12 | 182.48 | 123.06 |
+| 17 | capture's armed and active registered before they cross | 1 | 130.75 | 123.09 | 183.92 | 116.21 |
+| 17 | | 2 | 115.90 | 112.61 | 179.99 | 117.72 |
+| 18 | readout FIFO level registered before the compare | 1 | 121.61 | 118.47 | 148.08 | 111.94 |
+| 18 | | 2 | 132.12 | 126.50 | 163.11 | 108.17 |
 
-```
-Info: 	              DP16KD:       6/    208     2%
-Info: 	          TRELLIS_FF:    4531/  83640     5%
-Info: 	        TRELLIS_COMB:    6548/  83640     7%
-```
+Figures are the final "Max frequency" lines of each log, in MHz. Run 13 was also placed with
+`clocks.py` raised to clk_vid 200 MHz and clk_mem 177 MHz. Both seeds gave exactly the same figures
+as with the plain rates, so the static placer does not trade anything against the constraint here,
+and `clocks.py` stays at the plain rates. The spread between seeds of one netlist (up to 15 MHz on
+clk_vid in run 17) is as large as most single steps, so a step is judged on both seeds.
 
-yosys counts 5,552 LUT4, 379 CCU2C and 4,531 flip-flops, against the 3,800 LUTs the
-requirements estimate for the speed bridge. The four slice unpackers are the largest part. In the
-ring version of run 4 they took about 1,400 LUT4, measured by synthesizing `frame_dma` with the
-pixel cut replaced by a fixed slice. The two-stage scheduler and the three-word queues of runs 5
-to 7 added about 800 LUT4.
+Run 16 added the frame_dropped output. It passed the unit testbench (73 cases), but the whole-tree
+lint failed because the top level does not connect the new port yet, so it was taken out again.
+
+## Library FIFO variants
+
+These runs replace `rtl/lib/async_fifo.sv` with a modified copy under `build/`, to see what the
+bridge would reach with a faster FIFO. Nothing of them is committed.
+
+| run | bridge | FIFO copy | seed | clk_vid | clk_mem |
+|-----|--------|-----------|------|---------|---------|
+| 14x | run 14 | registered full and not-empty flags (the short-lived library version) | 1 | 136.82 | 119.39 |
+| 14x | | | 2 | 141.56 | 120.70 |
+| 14x2 | run 14 | as 14x, Gray to binary as one XOR reduction per bit | 1 | 147.21 | 122.85 |
+| 14x2 | | | 2 | 136.61 | 121.83 |
+| 16x2 | run 16 | as 14x2 | 1 | 133.14 | 117.99 |
+| 16x2 | | | 2 | 133.08 | 126.23 |
+| 17x3 | run 17 | current library, converted peer pointers registered | 1 | 132.03 | 129.35 |
+| 17x3 | | | 2 | 131.23 | 134.59 |
+| 18x | run 18 | as 17x3 | 1 | 142.47 | 118.41 |
+| 18x | | | 2 | 139.02 | 131.37 |
+
+Writing the conversion as a reduction per bit did not help, because ABC rebuilt the shared
+chain. Registering the converted pointer did. The unit testbench passes all 65 simulation cases
+with the registered-flag copy (on the design of run 10) and with the registered-pointer copy (on
+the design of run 17), so the bridge tolerates the extra clock of pointer latency.
+
+## What changed
+
+The SDRAM choice was the limit in run 7 (11 LUT levels into the `sd_a` register, 74 % routing).
+The choice is now one-hot. The grants and the bank state follow it directly, and the command code
+and the address are formed in the next clock from the registered choice and a copy of every
+request address. Each side of the die then has its own fabric register ahead of the I/O cells
+(command and address for bank 6, DQ data, output enable and CKE for banks 2 and 3), and read data
+passes one fabric register after the DQ input registers. READ_LATENCY keeps its meaning (I/O
+command register to DQ input register, 4 at 117 degrees), and a READ reaches the DMA
+READ_LATENCY + 3 clocks after the choice. The candidates are registered with the exclusions of
+the command chosen in the same clock already applied, so the pick looks only at flops.
+
+Elsewhere:
+
+- the DMA keeps its last-word and queue-full flags in flops,
+- a marker waits one clock at the capture FIFO head, so the EOF count check comes from a register,
+- the slot controller's busy term no longer waits on its event priority chain,
+- the readout FIFOs and the capture FIFO are seen through registered levels (full at 506 and 500 words).
+
+`make unit-bridge` passed all 67 cases after every committed step (73 with frame_dropped), and
+`make lint` passed on the whole tree after every step except the frame_dropped one, which was
+committed before its lint result was read and taken out in the next commit.
 
 ## Critical paths
 
-clk_vid, run 7 (7.35 ns). The path starts in `async_fifo` of the capture FIFO: the synchronized
-read pointer is turned from Gray to binary through a chain of XORs and subtracted for `wr_level`,
-which capture compares with 504 for its registered early-full flag. Capture's own logic no longer
-shows. Comparing the pointers in Gray code inside the FIFO, or registering the converted pointer
-there, would remove the chain. The FIFO belongs to the wrapper library, so this is passed on
-rather than changed here.
+Run 18, clk_vid, seed 1 (8.22 ns, 2.40 ns logic, 5.83 ns routing). The path lies inside
+`async_fifo` of the capture FIFO: the synchronized read pointer, the Gray to binary chain, the full
+compare and the push into the block RAM write port.
 
-clk_mem, run 7 (9.14 ns). The path runs from the registered command candidates through the
-masks of the last command, the round-robin choice among the read streams and the row and
-column multiplexer into the `sd_a` output register, 11 LUT levels with 74 % of the delay in
-routing. Runs 1 to 4 ended instead in the DMA registers that advance on a grant, which the
-two-stage choice removed. The next step is to register the one-hot choice and the address it
-selects, issuing the command a clock later with the read return pipeline one stage longer.
+```
+clk-to-q  0.40  0.40  u_capture_fifo.g_ptr_sync[9].u_rd_ptr.chain_TRELLIS_FF_DI.Q
+logic     0.18  1.39  u_capture_fifo.g_ptr_sync[5].u_rd_ptr.chain_TRELLIS_FF_DI_Q_LUT4_Z.F
+logic     0.18  3.33  u_capture_fifo.g_ptr_sync[0].u_rd_ptr.chain_TRELLIS_FF_DI_Q_LUT4_Z.F
+logic     0.18  5.05  u_capture.fifo_level_LUT4_Z_3_D_CCU2C_S1_CIN_CCU2C_COUT$CCU2_COMB0.F
+logic     0.18  6.49  u_capture.fifo_full_LUT4_Z.F
+logic     0.18  7.33  u_capture_fifo.g_block.u_ram.wr_en_LUT4_Z.F
+setup     0.20  8.22  u_capture_fifo.g_block.u_ram.block_mem.0.1.ADA3
+```
+
+Run 18, clk_mem, seed 1 (8.44 ns, 2.19 ns logic, 6.25 ns routing). The path runs through the SDRAM
+pick into the ACTIVE it implies and the exclusions applied to the next candidates. In seed 2 the
+worst path (7.91 ns) is the slot controller's event choice into `marker_take`.
+
+```
+clk-to-q  0.40  0.40  u_sdram.ready_LUT4_A_1_Z_LUT4_D_Z_LUT4_D_Z_TRELLIS_FF_DI.Q
+logic     0.18  3.96  u_sdram.bank_active_LUT4_Z_B_LUT4_C_Z_LUT4_B_Z_LUT4_D_Z_TRELLIS_FF_DI_Q_...
+logic     0.18  4.97  u_sdram.sel_read_act_LUT4_Z.F
+logic     0.18  6.53  u_sdram.issue_active_LUT4_Z.F
+logic     0.18  7.09  u_sdram.issue_pre_LUT4_D.F
+setup     0.00  8.44  u_sdram.issue_pre_LUT4_D_1_Z_TRELLIS_FF_DI_Q_..._TRELLIS_FF_Q.DI
+```
+
+With the FIFO copy of run 18x the worst clk_vid path runs from the raster edge flops of capture
+through the error terms and the FIFO write choice into the abort tag and state (about 10 LUT
+levels). The worst clk_mem paths run through the SDRAM pick and the exclusions it applies to the
+next candidates (9 levels), or through the slot controller's event choice into `marker_take` and
+the slot table (7 levels with long routes). LUT names after ABC mapping are not reliable, so the
+unit is read from the ends of the path and the cells around them.
 
 ## Not checked
 
-- Pad timing of the SDRAM interface and the video bus, which needs the placed top level.
+- Pad timing of the SDRAM interface and the video bus, which needs the placed top level. Whether
+  the pin stages remove the long routes between the two SDRAM pin sides seen in the whole-design
+  run is not known until the top level is placed again.
 - Clock-domain crossings are not constrained here. nextpnr lists only the worst path of each clock
-  pair, and each of those twelve ends in a synchronizer chain, a reset synchronizer or the held
-  data of a handshake register. The other crossing paths were not listed or checked.
-- Only seed 1 was run.
+  pair, and each of those ends in a synchronizer chain, a reset synchronizer or the held data of a
+  handshake register. The other crossing paths were not listed or checked.
+- Seeds other than 1 and 2 (3 for run 13), and the default placer after run 7.
