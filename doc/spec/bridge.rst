@@ -198,7 +198,10 @@ illegal and registers the rest:
 - no command to a bank that got PRECHARGE or ACTIVE,
 - no second READ from the stream just granted, since its address moves on,
 - no WRITE right after a READ, no ACTIVE right after an ACTIVE, no
-  PRECHARGE of a bank right after a WRITE to it.
+  PRECHARGE of a bank right after a WRITE to it,
+- no command for the write head right after any PRECHARGE or ACTIVE.
+  Reads and writes never share the memory, so the only bank commands
+  during a capture are the write head's own.
 
 The next clock picks one command among the registered candidates as a
 one-hot choice: refresh first, then a WRITE, then a READ (banks round
@@ -210,8 +213,8 @@ same request one clock later. Back-to-back WRITEs use the candidate
 computed for the entry behind the head. A read stream loses its request
 without a grant only when the readout is flushed, and a READ issued then
 is dropped by the DMA, so the pick does not look at the live read
-requests. The timing below is checked by per-bank counters. Every figure is assumed from the requirements, not
-taken from a datasheet.
+requests. The timing below is checked by per-bank counters. Every figure
+is assumed from the requirements, not taken from a datasheet.
 
 =======  ===============  ==================  =======================================
 name     assumed figure   clocks at 7.5 ns    rule in the controller
@@ -246,8 +249,9 @@ I/O cell    the same, one register per pin            the pad
 The command code and address are formed from the registered choice, off
 the scheduler's own clock. The command and address pins are on bank 6 and
 DQ, DQM and CKE on banks 2 and 3, on the other side of the die, so each
-side has its own pin stage, and every I/O register is fed by a fabric
-register that can be placed next to it. Read data passes one more fabric
+side has its own pin stage, and every I/O register with a changing input
+is fed by a fabric register that can be placed next to it (DQM is
+constant). Read data passes one more fabric
 register after the DQ input registers. A READ therefore returns to the DMA
 ``READ_LATENCY + 3`` clocks after it was chosen. The timing rules above are
 unaffected, because every command and its write data move through the
