@@ -57,7 +57,14 @@ module async_fifo #(
 
   always_comb wr_closed = wr_flush || wr_flush_wait || rd_flush_w || wr_ack || !rd_rst_w_n;
 
-  assign rd_ptr_w = to_bin(rd_ptr_gray_w);
+  // The converted peer pointer is registered, which takes the Gray decode off
+  // the full flag and the level. A pointer one clock old can only make the
+  // FIFO look fuller, never emptier.
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) rd_ptr_w <= '0;
+    else rd_ptr_w <= to_bin(rd_ptr_gray_w);
+  end
+
   assign wr_level = wr_closed ? '0 : wr_ptr - rd_ptr_w;
   assign wr_full  = wr_closed || (wr_ptr[AW] != rd_ptr_w[AW] && wr_ptr[AW-1:0] == rd_ptr_w[AW-1:0]);
   assign wr_push  = wr_en && !wr_full;
@@ -110,7 +117,11 @@ module async_fifo #(
 
   always_comb rd_closed = rd_flush || rd_flush_wait || wr_flush_r || rd_ack || !wr_rst_r_n;
 
-  assign wr_ptr_r = to_bin(wr_ptr_gray_r);
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) wr_ptr_r <= '0;
+    else wr_ptr_r <= to_bin(wr_ptr_gray_r);
+  end
+
   assign fetch    = !rd_closed && ptr_differ && (!out_valid || rd_en);
   assign rd_empty = rd_closed || !out_valid;
   assign rd_level = rd_closed ? '0 : wr_ptr_r - rd_ptr + {{AW{1'b0}}, out_valid};
