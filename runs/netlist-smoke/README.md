@@ -95,13 +95,20 @@ run, so `enable_vid`, the arm and the capture stay in reset:
 PROBE 253.976 us arm_mem 0 req 0 ack 0 req_sync 0 enable 0 armed 0 active 0 state 0 error 0 fault 0 rst_cap 0 rst_grp 1 set_req 1 set_ack 1 settings 0000180008000400 dst 0000180008000400
 ```
 
-In the netlist the reset of `u_rst_cap` is one LUT4 of `rst_vid_n`, `rst_mem_n` and a clk_osc flop that is
-set by reset, which matches `capture_hold` of `clock_watchdog` (`vgroup_arst_n = rst_vid_n && rst_mem_n &&
-!capture_hold`). `rst_vgroup_n`, which has the same reset in the RTL, is released. FREQ_MEASURED and
-STATUS bits 6 and 7 read as at RTL, so the watchdog measures the clock, but the hold apparently never
-clears. We did not trace the flop itself before this record was written. The next step is to probe
-`capture_hold`, `measured` and `freq_ok` of `clock_watchdog` in the netlist run, each build of which takes
-about 12 to 26 minutes.
+In the netlist the reset of `u_rst_cap` is one LUT4 (INIT 0xcfff) of `rst_vid_n`, of the second stage
+of the memory-domain reset synchronizer and of a clk_osc flop that is set by reset, which matches
+`capture_hold` of `clock_watchdog` (`vgroup_arst_n = rst_vid_n && rst_mem_n && !capture_hold`). A third
+build probed those inputs. The hold flop clears at 124.98 µs on the first clean window, and `rst_vid_n`
+is high from 44.3 µs, yet `rst_cap_n` never rises:
+
+```
+PROBE 124.940 us hold 1 ce 1 di 0 measured 1 freq_ok 1 present 1 rst_vid 1 rst_cap 0
+PROBE 124.980 us hold 0 ce 0 di 0 measured 0 freq_ok 1 present 1 rst_vid 1 rst_cap 0
+```
+
+So either the memory-domain input of that LUT stays low or the two `u_rst_cap` flops on `vid_clk` never
+load. We stopped there. The next probe is that LUT input and the `u_rst_cap` chain, each build taking
+about 11 minutes at `-O1`.
 
 ## Check on a bad input
 
