@@ -244,3 +244,5 @@ Case file. One ``key = value`` per line, ``#`` starts a comment. Keys:
 ``class`` (gradient, noise, text, flat, edges), ``width``, ``height``,
 ``chroma`` (422 or 420), ``bpp``, ``slice_height``, ``rc_set``, ``seed``,
 ``frames`` (number of frames, default 1).
+
+.. include:: pins.rst
