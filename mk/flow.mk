@@ -213,7 +213,8 @@ impl-ci:
 
 # CI routes without timing-driven placement and routing, which halves the run
 # time. Its clock figures are printed but not judged, because timing is judged by pnr.
-pnr-ci: synth
+pnr-ci:
+	@test -f $(FLOW_DIR)/$(FLOW_TOP).json || { echo "RESULT FAIL pnr-ci no netlist, run synth first"; exit 1; }
 	@$(FLOW_PNR) --no-tmdriv --timing-allow-fail --textcfg $(FLOW_DIR)/$(FLOW_TOP).config \
 	  --report $(FLOW_DIR)/pnr_ci_report.json -l $(FLOW_DIR)/pnr_ci.log > /dev/null 2>&1 \
 	  || { echo "RESULT FAIL pnr-ci nextpnr failed, see $(FLOW_DIR)/pnr_ci.log"; exit 1; }
