@@ -115,3 +115,34 @@ ooc-former: $(foreach s,$(OOC_MUX_SEEDS),$(OOC_GF_DIR)/seed$(s).log)
 	  elif awk "BEGIN{exit !($$f >= 73)}"; then echo "RESULT PASS ooc_former:seed$$s $$f MHz"; \
 	  else echo "RESULT FAIL ooc_former:seed$$s $$f MHz below 73"; fail=1; fi; \
 	done; exit $$fail
+
+# OUT-OF-CONTEXT TIMING OF THE WHOLE CORE
+# The enable copies get keep before synthesis, because yosys merges identical
+# flops. Seeds run side by side, each on its own core.
+OOC_CORE_DIR   := $(BUILD)/ooc_core
+OOC_CORE_SEEDS ?= 1 2
+OOC_CORE_FREQ  ?= 73
+
+.PHONY: ooc-core
+
+$(OOC_CORE_DIR)/dsc_core.json: $(UNIT_CORE_ALL)
+	@mkdir -p $(OOC_CORE_DIR)
+	TMPDIR=/tmp yosys -q -l $(OOC_CORE_DIR)/synth.log -p "read_slang $(UNIT_CORE_ALL) --top dsc_core; \
+	  setattr -set keep 1 c:*en_copy*; synth_ecp5 -nowidelut -top dsc_core -json $@.tmp" > /dev/null
+	mv $@.tmp $@
+
+ooc-core: $(OOC_CORE_DIR)/dsc_core.json
+	@for seed in $(OOC_CORE_SEEDS); do \
+	  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq $(OOC_CORE_FREQ) \
+	    --placer static --router router2 --seed $$seed --json $< \
+	    --report $(OOC_CORE_DIR)/seed$$seed.json -l $(OOC_CORE_DIR)/seed$$seed.log > /dev/null 2>&1 & \
+	done; wait
+	@fail=0; for seed in $(OOC_CORE_SEEDS); do \
+	  log=$(OOC_CORE_DIR)/seed$$seed.log; \
+	  f=$$(grep "Max frequency for clock 'clk'" $$log | tail -1 | sed -n 's/.*: \([0-9.]*\) MHz.*/\1/p'); \
+	  use=$$(for cell in "Total LUT4s" TRELLIS_FF DP16KD; do \
+	    printf '%s=%s ' "$${cell#Total }" "$$(grep -m1 "$$cell:" $$log | sed 's/.*: *\([0-9]*\)\/.*/\1/')"; done); \
+	  if [ -z "$$f" ] || ! grep -q "Routing complete" $$log; then echo "RESULT FAIL ooc_core:seed$$seed not routed, see $$log"; fail=1; \
+	  elif awk "BEGIN{exit !($$f >= $(OOC_CORE_FREQ))}"; then echo "RESULT PASS ooc_core:seed$$seed $$f MHz $$use"; \
+	  else echo "RESULT FAIL ooc_core:seed$$seed $$f MHz below $(OOC_CORE_FREQ) $$use"; fail=1; fi; \
+	done; exit $$fail

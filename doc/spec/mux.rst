@@ -41,10 +41,18 @@ of every component, right aligned. The second stage shifts each body to
 the left end of a 46-bit field behind the group header on substream 0.
 The length goes with it, and inactive components give a length of 0.
 
-Each stage moves a record only into an empty register of the same slice,
-so both data selects depend on flops alone. The element register of each
-slice is handed to its mux lane with a valid and ready pair, so a lane
-that is busy at a slice end holds up only its own slice.
+Each stage moves a record only into an empty register of the same slice.
+The data select of each stage is itself a flop, set a clock ahead from
+the next state of the handshake, because it drives a few hundred
+multiplexers. A simulation assertion checks it against the handshake in
+every clock. The element register of each slice is handed to its mux lane
+with a valid and ready pair, so a lane that is busy at a slice end holds
+up only its own slice.
+
+The length of the three suffixes, three times the size, is a shift and an
+add in LUTs. Written as a product, it was mapped to a MULT18X18D, and in
+the placed core the route to the multiplier and back was the longest
+path.
 
 Each slice has four records in flight at most: the held group record, the
 first-stage record, the element record waiting for the lane, and the
@@ -193,8 +201,9 @@ The figures are for a 3840-pixel frame, which has the largest chunk.
 1,024 words would hold the bound with a margin of 1.8. We use 2,048
 words because the EBR budget of the pair allows it and because a full
 encoder buffer while the interleaver waits for another slice would stop
-the core for good. ``eb_room`` is asserted while the buffer holds at most
-2,040 words, and it stalls the whole core through the enable.
+the core for good. ``eb_room`` is a flop, set while the buffer holds at
+most 2,038 words, and it stalls the whole core through the enable. The
+margin is derived in the section Enable timing.
 
 Link-side room
 ~~~~~~~~~~~~~~
@@ -239,12 +248,13 @@ path in clear for 16 clocks while the derived settings settle. It then
 starts the interleaver and waits for a word with ``sof`` at the head of
 all four readout FIFOs.
 
-The enable is asserted in a clock when the frame is running, all four
-readout FIFOs hold a pixel and every encoder buffer has room, and the four
-FIFOs are popped together in that clock. The control counts pixels per
-slice line and lines, and checks that ``sof`` and ``sol`` arrive on all
-four slices where the count expects them. A mismatch sets a sticky
-probe bit.
+Each slice has a prefetch buffer of two readout words in flops, and its
+head feeds the slice encoder. The enable is asserted in a clock when the
+frame is running, all four buffers hold a pixel and every encoder buffer
+has room, and each encoder takes the head of its buffer in that clock.
+The control counts the pixels taken per slice line and the lines, and
+checks that ``sof`` and ``sol`` arrive on all four slices where the count
+expects them. A mismatch sets a sticky probe bit.
 
 After the frame's last pixel, the enable stays asserted without pixels,
 subject only to room in the encoder buffers, so the encoders, mux lanes
@@ -253,8 +263,61 @@ packer has written the eop word of the last line into the link FIFO, and
 the control returns to idle.
 
 Words at the head of a readout FIFO that are not a frame's first pixel
-are dropped one slice at a time whenever no frame is running. This
+are dropped one slice at a time whenever no frame is running, and while
+the running frame's ``sof`` word has not yet reached that slice. This
 removes what is left of a cut frame or from before a reset.
+
+Enable timing
+~~~~~~~~~~~~~
+
+The enable drives the clock enable of about 20,000 registers and is also
+data in the mux lanes, so it must come from a flop. The control therefore
+decides the enable and pixel valid of the next clock from registered
+state only: the fill count of each prefetch buffer, the readout FIFO
+not-empty flags (flops inside the FIFO) with the ``sof`` bits of their
+head words, the registered ``eb_room`` flags and the next control state.
+
+A slice pops its readout FIFO in a clock of a running frame when the FIFO
+is not empty and
+
+- its buffer holds fewer than two words, or none when one pixel of the
+  frame is left to take,
+- and it has taken the frame's ``sof`` word or that word is at the FIFO
+  head.
+
+The next fill is the fill, less one when the encoders take a pixel, plus
+one when the slice pops. The enable of the next clock is asserted in a
+running frame when every next fill is at least one and ``room`` holds,
+and in the flush when ``room`` holds. A slice never takes more words than
+the pixels left in its frame, so the next frame's ``sof`` word stays in
+its FIFO. Each slice pops on its own flags, so the pop of one FIFO never
+waits for another.
+
+Two words are enough for one pixel per clock. With the FIFO not empty a
+slice pops whenever its fill is below two, so the fill stays at one while
+the encoders take a pixel every clock. The second word holds the popped
+pixel of a clock without room. The prefetch adds one clock of latency
+from a readout word to the encoder and none to the throughput.
+
+The encoder buffer room seen by the enable is two clocks old. ``eb_room``
+at clock t is set from the level at t - 1, and it decides the enable of
+t + 1. A lane writes at most one word per enabled clock, and only in an
+enabled clock, so the level at t + 1 is at most the level at t - 1 plus
+two. The threshold of 2,038 words (the depth less 10) therefore leaves
+room for eight more words in every enabled clock, which is the margin the
+enable had before it was registered.
+
+The enable is built as nine flops with the same input: ``en`` for the
+control and the probes, and one ``en_copy`` for each slice encoder, each
+group former and each mux. The interleaver and the packer do not use the
+enable. yosys merges identical flops even when the RTL marks them, so the
+synthesis script must set ``keep`` on every cell named ``en_copy`` before
+``synth_ecp5``::
+
+  setattr -set keep 1 c:*en_copy*
+
+Without it the copies become one flop again and the design still works,
+at the old fanout.
 
 Abort
 ~~~~~
@@ -334,4 +397,6 @@ case. ``make unit-core-full`` runs tests A and B on the ``full_*`` cases.
   and offers the next descriptor in the first clock after it.
 
 ``make ooc-mux`` places and routes the substream mux alone at 73 MHz
-with three seeds.
+with three seeds. ``make ooc-core`` does the same for the whole
+``dsc_core`` with two seeds side by side, using the static placer and
+router2.

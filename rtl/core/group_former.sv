@@ -47,7 +47,7 @@ module group_former
     suffix = ({22'd0, comp.q[0] & mask[10:0]} << {comp.size, 1'b0})
            | ({22'd0, comp.q[1] & mask[10:0]} << comp.size)
            | {22'd0, comp.q[2] & mask[10:0]};
-    suffix_len = 6'(comp.size) * 6'd3;
+    suffix_len = (6'(comp.size) << 1) + 6'(comp.size);   // not a DSP multiply, which sits far from the LUTs
 
     ones   = mpp ? 4'd0 : comp.size - comp.pred_size;
     zero   = !mpp && (comp.size != size_max(comp.ql));
@@ -57,9 +57,10 @@ module group_former
   endfunction
 
   // STAGE HANDSHAKES
-  // A stage only moves a record into an empty register, so the data selects
-  // of both builder stages depend on flops alone. The lost pass-through costs
-  // a clock per stage, far inside the six clocks a slice takes per group.
+  // A stage only moves a record into an empty register, which costs a clock
+  // per stage, far inside the six clocks a slice takes per group. The data
+  // select of each stage is a flop, set a clock ahead from the next state of
+  // the handshake, because the select drives a few hundred multiplexers.
   logic [1:0]     hold_valid;
   grp_rec_t [1:0] hold;
   logic [1:0]     part_valid;
@@ -68,20 +69,44 @@ module group_former
   logic [1:0]     take_part;
   logic           turn_hold;      // slice served first when both wait
   logic           turn_part;
+  logic           pick_hold;      // take_hold[1], from a flop
+  logic           pick_part;      // take_part[1], from a flop
+
+  function automatic logic [1:0] choose(input logic [1:0] ready, input logic turn);
+    if (ready[0] && (!ready[1] || !turn)) return 2'b01;
+    if (ready[1]) return 2'b10;
+    return 2'b00;
+  endfunction
+
+  assign take_part = choose(part_valid & ~elem_valid, turn_part);
+  assign take_hold = choose(hold_valid & ~part_valid, turn_hold);
+
+  // NEXT HANDSHAKE STATE
+  logic [1:0] hold_valid_next;
+  logic [1:0] part_valid_next;
+  logic [1:0] elem_valid_next;
+  logic       turn_hold_next;
+  logic       turn_part_next;
 
   always_comb begin
-    logic [1:0] ready_part;
-    logic [1:0] ready_hold;
-    ready_part = part_valid & ~elem_valid;
-    ready_hold = hold_valid & ~part_valid;
-
-    take_part = '0;
-    if (ready_part[0] && (!ready_part[1] || !turn_part)) take_part[0] = 1'b1;
-    else if (ready_part[1]) take_part[1] = 1'b1;
-
-    take_hold = '0;
-    if (ready_hold[0] && (!ready_hold[1] || !turn_hold)) take_hold[0] = 1'b1;
-    else if (ready_hold[1]) take_hold[1] = 1'b1;
+    hold_valid_next = hold_valid;
+    part_valid_next = part_valid;
+    elem_valid_next = elem_valid;
+    turn_hold_next  = turn_hold;
+    turn_part_next  = turn_part;
+    if (clear) begin
+      hold_valid_next = '0;
+      part_valid_next = '0;
+      elem_valid_next = '0;
+      turn_hold_next  = 1'b0;
+      turn_part_next  = 1'b0;
+    end else if (en) begin
+      hold_valid_next = (hold_valid & ~take_hold) | grp_valid;
+      part_valid_next = (part_valid & ~take_part) | take_hold;
+      elem_valid_next = (elem_valid & ~elem_ready) | take_part;
+      if (take_hold != 2'b00) turn_hold_next = take_hold[0];
+      if (take_part != 2'b00) turn_part_next = take_part[0];
+    end
   end
 
   // FIRST STAGE, SUFFIXES AND PREFIXES
@@ -92,7 +117,7 @@ module group_former
 
   always_comb begin
     logic mpp;
-    src = take_hold[1] ? hold[1] : hold[0];
+    src = pick_hold ? hold[1] : hold[0];
     mpp = src.mode == MODE_MPP;
 
     first.slice_first = src.slice_first;
@@ -123,7 +148,7 @@ module group_former
 
   always_comb begin
     logic [45:0] header_left;
-    second = take_part[1] ? part[1] : part[0];
+    second = pick_part ? part[1] : part[0];
     case (second.header_len)
       3'd6:    header_left = {second.header, 40'd0};
       3'd3:    header_left = {second.header[2:0], 43'd0};
@@ -142,44 +167,50 @@ module group_former
   end
 
   // REGISTERS
+  /* verilator lint_off UNUSEDSIGNAL */  // bit 0 is the other slice
+  logic [1:0] pick_hold_next;
+  logic [1:0] pick_part_next;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign pick_hold_next = choose(hold_valid_next & ~part_valid_next, turn_hold_next);
+  assign pick_part_next = choose(part_valid_next & ~elem_valid_next, turn_part_next);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_valid <= '0;
-      hold       <= '0;
       part_valid <= '0;
-      part       <= '0;
       elem_valid <= '0;
-      elem       <= '0;
       turn_hold  <= 1'b0;
       turn_part  <= 1'b0;
-      overrun    <= 1'b0;
+      pick_hold  <= 1'b0;
+      pick_part  <= 1'b0;
+    end else begin
+      hold_valid <= hold_valid_next;
+      part_valid <= part_valid_next;
+      elem_valid <= elem_valid_next;
+      turn_hold  <= turn_hold_next;
+      turn_part  <= turn_part_next;
+      pick_hold  <= pick_hold_next[1];
+      pick_part  <= pick_part_next[1];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold    <= '0;
+      part    <= '0;
+      elem    <= '0;
+      overrun <= 1'b0;
     end else if (clear) begin
-      hold_valid <= '0;
-      part_valid <= '0;
-      elem_valid <= '0;
-      turn_hold  <= 1'b0;
-      turn_part  <= 1'b0;
-      overrun    <= 1'b0;
+      overrun <= 1'b0;
     end else begin
       overrun <= 1'b0;
       if (en) begin
         for (int i = 0; i < 2; i++) begin
-          if (elem_valid[i] && elem_ready[i]) elem_valid[i] <= 1'b0;
-          if (take_part[i]) begin
-            elem_valid[i] <= 1'b1;
-            elem[i]       <= built;
-            part_valid[i] <= 1'b0;
-            turn_part     <= !i[0];
-          end
-          if (take_hold[i]) begin
-            part_valid[i] <= 1'b1;
-            part[i]       <= first;
-            hold_valid[i] <= 1'b0;
-            turn_hold     <= !i[0];
-          end
+          if (take_part[i]) elem[i] <= built;
+          if (take_hold[i]) part[i] <= first;
           if (grp_valid[i]) begin
-            hold[i]       <= grp[i];
-            hold_valid[i] <= 1'b1;
+            hold[i] <= grp[i];
             if (hold_valid[i] && !take_hold[i]) overrun <= 1'b1;
           end
         end
@@ -195,6 +226,8 @@ module group_former
                      !(en && grp_valid[i] && hold_valid[i] && !take_hold[i]))
       else $error("group_former: slice %0d group arrived before the previous one was taken", i);
   end
+  assert property (@(posedge clk) disable iff (!rst_n) pick_hold == take_hold[1] && pick_part == take_part[1])
+    else $error("group_former: registered stage select differs from the handshake");
   /* verilator lint_on SYNCASYNCNET */
 `endif
 
