@@ -117,8 +117,7 @@ ooc-former: $(foreach s,$(OOC_MUX_SEEDS),$(OOC_GF_DIR)/seed$(s).log)
 	done; exit $$fail
 
 # OUT-OF-CONTEXT TIMING OF THE WHOLE CORE
-# The enable copies get keep before synthesis, because yosys merges identical
-# flops. Seeds run side by side, each on its own core.
+# Seeds run side by side, one nextpnr each.
 OOC_CORE_DIR   := $(BUILD)/ooc_core
 OOC_CORE_SEEDS ?= 1 2
 OOC_CORE_FREQ  ?= 73
@@ -128,7 +127,7 @@ OOC_CORE_FREQ  ?= 73
 $(OOC_CORE_DIR)/dsc_core.json: $(UNIT_CORE_ALL)
 	@mkdir -p $(OOC_CORE_DIR)
 	TMPDIR=/tmp yosys -q -l $(OOC_CORE_DIR)/synth.log -p "read_slang $(UNIT_CORE_ALL) --top dsc_core; \
-	  setattr -set keep 1 c:*en_copy*; synth_ecp5 -nowidelut -top dsc_core -json $@.tmp" > /dev/null
+	  synth_ecp5 -nowidelut -top dsc_core -json $@.tmp" > /dev/null
 	mv $@.tmp $@
 
 ooc-core: $(OOC_CORE_DIR)/dsc_core.json

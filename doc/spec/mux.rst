@@ -307,17 +307,14 @@ two. The threshold of 2,038 words (the depth less 10) therefore leaves
 room for eight more words in every enabled clock, which is the margin the
 enable had before it was registered.
 
-The enable is built as nine flops with the same input: ``en`` for the
-control and the probes, and one ``en_copy`` for each slice encoder, each
-group former and each mux. The interleaver and the packer do not use the
-enable. yosys merges identical flops even when the RTL marks them, so the
-synthesis script must set ``keep`` on every cell named ``en_copy`` before
-``synth_ecp5``::
-
-  setattr -set keep 1 c:*en_copy*
-
-Without it the copies become one flop again and the design still works,
-at the old fanout.
+``en`` is one flop for the whole core. Out of context it never appeared
+on the longest path once it was a flop, with or without one copy per
+unit, so it is not replicated. If a placement of the whole device shows
+its route limiting, one copy per slice encoder, group former and mux can
+be added. yosys merges identical flops even when the RTL marks them, so
+the copies then need ``keep`` from the synthesis script
+(``setattr -set keep 1 c:*en_copy*`` before ``synth_ecp5``, with the
+copies named ``en_copy``).
 
 Abort
 ~~~~~

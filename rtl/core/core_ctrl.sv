@@ -27,7 +27,6 @@ module core_ctrl
   output desc_t            cfg,
   output logic [7:0]       chunk_words,
   output logic             en,
-  output logic [7:0]       unit_en,         // en: encoders 0 to 3, formers 0 and 1, muxes 0 and 1
   output logic             pix_valid,
   output logic [3:0][21:0] pix,             // {sof, sol, y, c} per slice
   output logic             clear,
@@ -148,14 +147,10 @@ module core_ctrl
   // after this clock's pops. eb_room is a clock old, which its margin covers.
   logic room;
   logic pixels_next;
-  logic feed_next;
-  logic en_next;
 
   assign room        = &eb_room;
   assign pixels_next = fill_next[0] != 2'd0 && fill_next[1] != 2'd0
                     && fill_next[2] != 2'd0 && fill_next[3] != 2'd0;
-  assign feed_next   = state_next == RUN && pixels_next && room;
-  assign en_next     = feed_next || (state_next == FLUSH && room) || state_next == DRAIN;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -163,24 +158,11 @@ module core_ctrl
       pix_valid <= 1'b0;
       clear     <= 1'b0;
     end else begin
-      en        <= en_next;
-      pix_valid <= feed_next;
+      pix_valid <= state_next == RUN && pixels_next && room;
+      en        <= (state_next == RUN && pixels_next && room) || (state_next == FLUSH && room)
+                || state_next == DRAIN;
       clear     <= state_next == SETTLE || state_next == DRAIN;
     end
-  end
-
-  // One enable flop per unit, so no single net reaches every clock enable of
-  // the core. yosys merges identical flops, so synthesis must set keep on the
-  // cells named en_copy.
-  for (genvar i = 0; i < 8; i++) begin : g_unit
-    logic en_copy;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) en_copy <= 1'b0;
-      else en_copy <= en_next;
-    end
-
-    assign unit_en[i] = en_copy;
   end
 
   assign busy        = state != IDLE;

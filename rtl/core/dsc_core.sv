@@ -37,7 +37,6 @@ module dsc_core
   desc_t       cfg;
   logic [7:0]  chunk_words;
   logic        en;
-  logic [7:0]  unit_en;
   logic        pix_valid;
   logic [3:0][21:0] pix;
   logic        clear;
@@ -67,7 +66,6 @@ module dsc_core
     .cfg         (cfg),
     .chunk_words (chunk_words),
     .en          (en),
-    .unit_en     (unit_en),
     .pix_valid   (pix_valid),
     .pix         (pix),
     .clear       (clear),
@@ -94,9 +92,7 @@ module dsc_core
     slice_pair u_pair (
       .clk                 (clk),
       .rst_n               (rst_n),
-      .encoder_en          (unit_en[2*p+1:2*p]),
-      .former_en           (unit_en[4+p]),
-      .mux_en              (unit_en[6+p]),
+      .en                  (en),
       .clear               (clear),
       .pix_valid           (pix_valid),
       .pix                 (pix[2*p+1:2*p]),

@@ -6,9 +6,7 @@ module slice_pair
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic [1:0]       encoder_en,      // copies of the core enable
-  input  logic             former_en,
-  input  logic             mux_en,
+  input  logic             en,
   input  logic             clear,
 
   input  logic             pix_valid,
@@ -41,7 +39,7 @@ module slice_pair
     slice_encoder u_encoder (
       .clk       (clk),
       .rst_n     (rst_n),
-      .en        (encoder_en[i]),
+      .en        (en),
       .pix_valid (pix_valid),
       .pix_sof   (pix[i][21]),
       .pix_sol   (pix[i][20]),
@@ -61,7 +59,7 @@ module slice_pair
   group_former u_former (
     .clk        (clk),
     .rst_n      (rst_n),
-    .en         (former_en),
+    .en         (en),
     .clear      (clear),
     .grp_valid  (grp_valid),
     .grp        (grp),
@@ -75,7 +73,7 @@ module slice_pair
   substream_mux #(.EBUF_DEPTH(EBUF_DEPTH)) u_mux (
     .clk                 (clk),
     .rst_n               (rst_n),
-    .en                  (mux_en),
+    .en                  (en),
     .clear               (clear),
     .elem_valid          (elem_valid),
     .elem                (elem),
@@ -112,8 +110,8 @@ module slice_pair
         fullness_probe[i] <= '0;
         grp_probe[i]      <= 1'b0;
       end else begin
-        grp_probe[i] <= encoder_en[i] && grp_valid[i];
-        if (encoder_en[i] && grp_valid[i]) begin
+        grp_probe[i] <= en && grp_valid[i];
+        if (en && grp_valid[i]) begin
           logic [7:0] index;
           logic [3:0] base;
           index             = grp[i].slice_first ? 8'd0 : group_count;
