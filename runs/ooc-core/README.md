@@ -22,7 +22,7 @@ Seed 2 (40.65 MHz) runs from the same room compare through `en` (4.73 ns of rout
 - We then replicated the enable, one `en_copy` flop per slice encoder, group former and mux, with `setattr -set keep 1 c:*en_copy*` before `synth_ecp5`. Without that line yosys merged the copies back into one flop. The copies brought nothing. The enable was not on the longest path of any run with a single flop, so the copies were taken out again.
 - After the enable, both seeds ended in the first stage of a group former. Its suffix length `size * 3` had been mapped to a MULT18X18D (3.07 ns in the cell plus 2 to 3 ns of route each way). It is now a shift and an add. The stage data selects, which drive a few hundred multiplexers each, are flops set a clock ahead from the next handshake state. A simulation assertion compares them with the handshake every clock.
 
-`make unit-core` (78 cases, every packet word for word) and `make lint` pass after each step. The abort test now counts the pixels taken by the encoders (probe bit 4) instead of clocks where all four readout FIFOs pop together, because the slices pop on their own flags.
+`make unit-core` (78 cases, every packet word for word) passes after each step, and `make lint` passes on the final tree. The abort test now counts the pixels taken by the encoders (probe bit 4) instead of clocks where all four readout FIFOs pop together, because the slices pop on their own flags.
 
 | netlist | LUT4 | FF | EBR | MULT18X18D | seed 1 | seed 2 |
 |---|---|---|---|---|---|---|
@@ -32,7 +32,7 @@ Seed 2 (40.65 MHz) runs from the same room compare through `en` (4.73 ns of rout
 | copies and group former fix (300a445) | 43,544 | 18,384 | 44 | 3 | 65.20 MHz | 58.22 MHz |
 | one enable flop and group former fix (final) | 43,552 | 18,374 | 44 | 3 | 63.39 MHz | 66.66 MHz |
 
-LUT4 is the nextpnr count before packing, logic and carry LUTs together. The final netlist packs into 47,990 TRELLIS_COMB. The two registered-enable netlists before the group former fix ended in the group former on both seeds, from its stage handshake flops through the multiplier:
+The three middle rows were run through `make ooc-core`, which then still held the keep line. The first and last rows were run by hand with the same yosys and nextpnr commands on a copy of the sources. LUT4 is the nextpnr count before packing, logic and carry LUTs together. The final netlist packs into 47,990 TRELLIS_COMB. The two registered-enable netlists before the group former fix ended in the group former on both seeds, from its stage handshake flops through the multiplier:
 
 ```
 Info:      logic  3.07  9.35 Source g_pair[0].u_pair.u_former.first_LUT4_Z_30_A_MULT18X18D_P5.P0
