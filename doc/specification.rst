@@ -25,9 +25,11 @@ Data path
 - Each slice-pair engine holds two slice encoders, one DSU-VLC group
   former and one substream mux, and takes one pixel per clock for each of
   its two slices.
-- The core advances on one enable, asserted when all four readout FIFOs
-  hold a pixel (or the frame is being flushed) and the encoder buffers
-  have room, so a stall never changes a bit.
+- The core advances on one enable, a register set a clock ahead. Each
+  slice pops its readout FIFO into a two-pixel prefetch buffer on its own
+  flags, and the enable is asserted when all four prefetch buffers hold a
+  pixel (or the frame is being flushed) and every encoder buffer has room,
+  so a stall never changes a bit.
 - The slice interleaver collects each slice's chunk of a line and the
   output packer forms one link packet per output line into the link FIFO.
 - The LVDS transmitter sends a packet only when it is whole in the link
