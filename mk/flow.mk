@@ -211,14 +211,18 @@ impl-ci:
 	status=0; $(MAKE) --no-print-directory pnr-ci || status=1; \
 	$(MAKE) --no-print-directory pack || status=1; exit $$status
 
-# CI routes without timing-driven placement and routing, which halves the run
-# time. Its clock figures are printed but not judged, because timing is judged by pnr.
+# CI routes without timing-driven placement and routing, which saves a third of
+# the run time. Its clock figures are printed but not judged, because timing is
+# judged by pnr. The static placer diverged on this netlist without timing
+# weights, so CI uses the heap placer, and a run past 45 minutes fails.
 pnr-ci:
 	@test -f $(FLOW_DIR)/$(FLOW_TOP).json || { echo "RESULT FAIL pnr-ci no netlist, run synth first"; exit 1; }
-	@$(FLOW_PNR) --no-tmdriv --timing-allow-fail --textcfg $(FLOW_DIR)/$(FLOW_TOP).config \
+	@timeout 2700 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf constraints/swingbridge.lpf \
+	  --placer heap --router router2 --seed $(FLOW_SEED) --json $(FLOW_DIR)/$(FLOW_TOP).json \
+	  --no-tmdriv --timing-allow-fail --textcfg $(FLOW_DIR)/$(FLOW_TOP).config \
 	  --report $(FLOW_DIR)/pnr_ci_report.json -l $(FLOW_DIR)/pnr_ci.log > /dev/null 2>&1 \
 	  || { echo "RESULT FAIL pnr-ci nextpnr failed, see $(FLOW_DIR)/pnr_ci.log"; exit 1; }
 	@grep -q "Program finished normally" $(FLOW_DIR)/pnr_ci.log \
 	  || { echo "RESULT FAIL pnr-ci no normal finish in $(FLOW_DIR)/pnr_ci.log"; exit 1; }
 	@grep "Max frequency for clock" $(FLOW_DIR)/pnr_ci.log | tail -6 | sed 's/^[A-Za-z]*: /info: /'
-	@echo "RESULT PASS pnr-ci routed without timing-driven placement, clocks not judged"
+	@echo "RESULT PASS pnr-ci routed without timing-driven placement (heap placer), clocks not judged"

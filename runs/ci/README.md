@@ -25,6 +25,21 @@ real    14m57.122s
 CI therefore uses `make pnr-ci` (`--no-tmdriv --timing-allow-fail`). It prints the clock figures but
 does not judge them, and `make pnr` and `make pnr-seeds` judge timing.
 
+On the netlist of the final CI trial the static placer without timing weights did not converge. Its
+penalty grew past 4,000 after 4,800 iterations on seed 1 and past 470 after 1,000 on seed 2, where the
+earlier netlist had settled at about 20 after 584. The same netlist placed with the static placer and
+timing weights converged after 552 iterations. We stopped the diverging runs and compared:
+
+| placer | timing-driven | result | time |
+| --- | --- | --- | --- |
+| static, seed 1 | no | penalty rising at iteration 4,855, stopped after 20 minutes | |
+| static, seed 2 | no | penalty rising at iteration 1,038, stopped | |
+| static, seed 1 | yes | converged, 526 s of annealing, still routing after 20 minutes | |
+| heap, seed 1 | no | finished normally, router2 207 s | 17 min |
+
+`pnr-ci` now uses the heap placer without timing weights, under a 45-minute time-out that counts as
+a failure. The release runs keep the static placer with timing weights.
+
 ## Trials
 
 | commit | result | time | note |
@@ -32,6 +47,7 @@ does not judge them, and `make pnr` and `make pnr-seeds` judge timing.
 | c807377 | did not start | 0.3 s | `--then` taken by argparse as an option; the stage separator is now `::` |
 | 9143089 | 704 passed, 2 failed | 4 min 40 s | planted-fault table empty (by design, a run without a table fails), `impl-ci` not yet written |
 | a170e01 | 735 passed, 1 failed | 30 min | `docs-check`: a table in the speed bridge section was malformed, fixed in 3d1d3de |
+| 47bf7e0 | 734 passed, 1 failed | 31 min | `pnr-ci` stopped by hand after its static placer diverged (see above), so `pack` found no routed design; every other check passed |
 
 In the a170e01 trial the checks ran in five to six minutes, while synthesis (16 minutes beside the
 other checks) and `pnr-ci` (10 minutes) ran in the background. A clean clone also showed that
