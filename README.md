@@ -97,7 +97,7 @@ bounds. Hold is not reported by nextpnr-ecp5 and was not checked.
 
 | check | result | where |
 | --- | --- | --- |
-| `make test` (CI) | CI_PLACEHOLDER | `.ci/run` |
+| `make test` (CI) | 734 passed, 1 failed at 47bf7e0, where `pnr-ci` was stopped by hand (`runs/ci`) | `.ci/run` |
 | Murphi models (`make model`) | 3 of 3 pass, 10 planted bugs caught | `doc/spec/handoff.rst` |
 | model, full size | 28 of 28 round trips bit-exact | `runs/model-full` (8f20945) |
 | top level, full size | 3 of 3 bit-exact | `runs/tb-full` (fa6e56f, 507505b, 8023310) |
