@@ -25,7 +25,7 @@ Python 3. `.ci/run` installs the Debian packages it uses and then calls the test
 
 | command | what it does | time |
 | --- | --- | --- |
-| `make test` | the CI suite: lint, pin check, wrapper, unit and model tests, the top-level testbench on short frames, planted faults, synthesis, place and route, pack | about 30 min |
+| `make test` | the CI suite: lint, pin check, wrapper, unit and model tests, the top-level testbench on short frames, planted faults, synthesis, place and route, pack | about 25 min |
 | `make full` | full-size runs outside CI (model on every full-size case, full frames through the top level, long unit runs, Murphi models, coverage, netlist and four-state runs, timing on four seeds) | hours |
 | `make model` | the Murphi models of the frame-buffer handoff | about 3 min |
 | `make refmodel` | builds `build/model/sbdsc` | |
@@ -97,7 +97,7 @@ bounds. Hold is not reported by nextpnr-ecp5 and was not checked.
 
 | check | result | where |
 | --- | --- | --- |
-| `make test` (CI) | 734 passed, 1 failed at 47bf7e0, where `pnr-ci` was stopped by hand (`runs/ci`) | `.ci/run` |
+| `make test` (CI) | 736 passed, 0 failed at c013484, 25 minutes from a fresh clone (`runs/ci`) | `.ci/run` |
 | Murphi models (`make model`) | 3 of 3 pass, 10 planted bugs caught | `doc/spec/handoff.rst` |
 | model, full size | 28 of 28 round trips bit-exact | `runs/model-full` (8f20945) |
 | top level, full size | 3 of 3 bit-exact | `runs/tb-full` (fa6e56f, 507505b, 8023310) |
@@ -136,8 +136,8 @@ Each item is open. Work may land with them, and the release waits on the first f
 7. FAULT_COUNT counts a frame when a source fault arrives while a capture is open, judged from STATUS
    and a 255-clock hold in the register file. An exact `frame_dropped` pulse from the speed bridge was
    written and tested but is not connected to the top level.
-8. CI takes about 30 minutes against the 20-minute aim. Synthesis (8 to 16 minutes on one core) and
-   place and route without timing-driven placement (10 to 15 minutes) are most of it.
+8. CI takes about 25 minutes against the 20-minute aim. Synthesis (8 to 16 minutes on one core) and
+   place and route without timing-driven placement (about 15 minutes) are most of it.
 9. The SDRAM read-capture budget uses assumed pad and board figures, and the clock crossings are bounded
    only by the longest routed path of each clock pair, which is all that nextpnr lists.
 10. A memory-domain soft reset drops CKE for about 150 ns, which the SDRAM model accepts as a legal

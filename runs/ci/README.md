@@ -47,6 +47,7 @@ a failure. The release runs keep the static placer with timing weights.
 | c807377 | did not start | 0.3 s | `--then` taken by argparse as an option; the stage separator is now `::` |
 | 9143089 | 704 passed, 2 failed | 4 min 40 s | planted-fault table empty (by design, a run without a table fails), `impl-ci` not yet written |
 | a170e01 | 735 passed, 1 failed | 30 min | `docs-check`: a table in the speed bridge section was malformed, fixed in 3d1d3de |
+| c013484 | 736 passed, 0 failed | 25 min | heap placer in `pnr-ci`; synthesis and routing took 1,418 s of it |
 | 47bf7e0 | 734 passed, 1 failed | 31 min | `pnr-ci` stopped by hand after its static placer diverged (see above), so `pack` found no routed design; every other check passed |
 
 In the a170e01 trial the checks ran in five to six minutes, while synthesis (16 minutes beside the
