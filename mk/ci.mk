@@ -34,8 +34,7 @@ PNR_SEEDS ?= 1 2 3 4
 pnr-seeds: synth
 	@for seed in $(PNR_SEEDS); do \
 	  dir=$(FLOW_DIR)/seed$$seed; mkdir -p $$dir; \
-	  ( nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf constraints/swingbridge.lpf --placer static \
-	      --router router2 --seed $$seed --json $(FLOW_DIR)/$(FLOW_TOP).json --report $$dir/pnr_report.json \
+	  ( $(FLOW_DEVICE) --placer static --seed $$seed --report $$dir/pnr_report.json \
 	      --write $$dir/routed.json --textcfg $$dir/$(FLOW_TOP).config -l $$dir/pnr.log > /dev/null 2>&1; \
 	    echo $$? > $$dir/exit ) & \
 	done; wait

@@ -116,8 +116,9 @@ pincheck-selftest:
 # PLACE AND ROUTE
 # router2, because router1 stopped converging at 151,000 arcs on the first full run.
 FLOW_SEED ?= 1
-FLOW_PNR   = nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf constraints/swingbridge.lpf \
-             --placer static --router router2 --seed $(FLOW_SEED) --json $(FLOW_DIR)/$(FLOW_TOP).json
+FLOW_DEVICE = nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf constraints/swingbridge.lpf \
+              --router router2 --json $(FLOW_DIR)/$(FLOW_TOP).json
+FLOW_PNR    = $(FLOW_DEVICE) --placer static --seed $(FLOW_SEED)
 
 pnr: synth
 	@$(FLOW_PNR) --textcfg $(FLOW_DIR)/$(FLOW_TOP).config --report $(FLOW_DIR)/pnr_report.json \
@@ -203,8 +204,7 @@ unit-top-selftest:
 
 # CI IMPLEMENTATION
 # Synthesis, then place and route through timing failures so that ecppack has a
-# routed design to pack. The timing and crossing results are still printed, and
-# a clock short of its target shows as a failing line.
+# routed design to pack.
 .PHONY: impl-ci pnr-ci
 impl-ci:
 	@$(MAKE) --no-print-directory synth || exit 1; \
@@ -217,8 +217,7 @@ impl-ci:
 # weights, so CI uses the heap placer, and a run past 45 minutes fails.
 pnr-ci:
 	@test -f $(FLOW_DIR)/$(FLOW_TOP).json || { echo "RESULT FAIL pnr-ci no netlist, run synth first"; exit 1; }
-	@timeout 2700 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf constraints/swingbridge.lpf \
-	  --placer heap --router router2 --seed $(FLOW_SEED) --json $(FLOW_DIR)/$(FLOW_TOP).json \
+	@timeout 2700 $(FLOW_DEVICE) --placer heap --seed $(FLOW_SEED) \
 	  --no-tmdriv --timing-allow-fail --textcfg $(FLOW_DIR)/$(FLOW_TOP).config \
 	  --report $(FLOW_DIR)/pnr_ci_report.json -l $(FLOW_DIR)/pnr_ci.log > /dev/null 2>&1 \
 	  || { echo "RESULT FAIL pnr-ci nextpnr failed, see $(FLOW_DIR)/pnr_ci.log"; exit 1; }
