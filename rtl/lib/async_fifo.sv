@@ -115,7 +115,18 @@ module async_fifo #(
 
   reset_sync u_wr_rst_r (.clk(rd_clk), .arst_n(wr_rst_n), .rst_n(wr_rst_r_n));
 
-  always_comb rd_closed = rd_flush || rd_flush_wait || wr_flush_r || rd_ack || !wr_rst_r_n;
+  // The read port closes from one flop, so the peer reset synchronizer drives
+  // only a reset pin and stays off the fetch and pointer enables. The flop takes
+  // last cycle's flags, which is early enough because every flag that closes an
+  // open port rises with a reset that has already set it.
+  logic rd_closed_rst_n;
+
+  assign rd_closed_rst_n = rd_rst_n && wr_rst_r_n;
+
+  always_ff @(posedge rd_clk or negedge rd_closed_rst_n) begin
+    if (!rd_closed_rst_n) rd_closed <= 1'b1;
+    else rd_closed <= rd_flush || rd_flush_wait || wr_flush_r || rd_ack;
+  end
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) wr_ptr_r <= '0;

@@ -1,0 +1,5 @@
+import os
+
+for entry in os.environ["OOC_CLOCKS"].split():
+    name, mhz = entry.split(":")
+    ctx.addClock(name, float(mhz))
