@@ -57,7 +57,7 @@ address  name                access  contents
 0x0030   PUBLISHED_HI        RO      published settings, descriptor bits 63:32
 0x0034   STATUS              RO      see below
 0x0038   FAULT_STICKY        RW1C    see below
-0x003C   FAULT_COUNT         RC      frames dropped for a source fault, 16 bits
+0x003C   FAULT_COUNT         RC      captured frames dropped without a commit, 16 bits
 0x0040   FRAMES_COMMITTED    RO      committed frames, 32 bits
 0x0044   FRAMES_ENCODED      RO      frames whose last packet entered the link FIFO, 32 bits
 0x0048   FREQ_WINDOW         RW      bits 15:0 low limit, 31:16 high limit, clk_vid cycles per 1,024 clk_osc cycles
@@ -94,6 +94,18 @@ FAULT_STICKY bits: 0 source clock lost, 1 frequency outside the window,
 FIFO overflow, 6 balance FIFO request found no whole word, 7 encoder
 buffer overflow, 8 link FIFO overflow, 9 host command CRC error,
 10 host command timeout.
+
+FAULT_COUNT counts every frame that capture had started (STATUS bit 2
+set) and that was then dropped without a commit, once per frame. The
+speed bridge reports each such frame with one pulse, whatever ended it:
+a raster fault, a capture FIFO overflow, a source clock loss or window
+fault, a vid soft reset, or an end of frame that fails the commit check.
+Two faults in one frame therefore count once. A fault while no frame is
+being captured, including the vid_vs that ends an armed frame before its
+first pixel, sets its FAULT_STICKY bit and does not count. The next
+captured frame counts again if it is dropped as well. A mem soft reset
+loses the frame in flight without counting it, and so can a vid soft
+reset in the first few cycles of a frame. The counter stops at 0xFFFF.
 
 Collisions on one register:
 

@@ -168,6 +168,35 @@ frame_number and FRAMES_COMMITTED is kept on clk_osc, the only domain of
 the bridge that no soft reset reaches, and is copied back to clk_mem and
 clk_core through handshake registers.
 
+Dropped frames
+~~~~~~~~~~~~~~
+
+The slot controller pulses ``dropped`` (clk_mem) once for every capture
+that reached CAPTURE (STATUS bit 2) and then lost its slot without a
+commit. The pulse crosses to clk_core through pulse_sync and leaves the
+bridge as ``frame_dropped``, the last port, which feeds FAULT_COUNT.
+
+===========================================  ==============================================
+slot controller event                        cause
+===========================================  ==============================================
+ABORT for the WRITING slot, started = 1      raster fault, capture FIFO overflow, lost EOF
+vid group flush of a started capture         clock loss, window fault, vid reset
+EOF that fails the commit check              word count, clamped address
+===========================================  ==============================================
+
+Capture also sends ABORT when it declines a granted ANSWER or when an
+armed frame ends without a pixel, so the ABORT message carries a started
+bit, set when capture was in CAPTURE. For a flush, the controller keeps a
+flag that is set while a slot is WRITING and the synchronized capture
+state shows CAPTURE, and it also counts a pending ABORT with started
+set. Each path frees the slot, so a capture is counted at most once, and
+two pulses are at least one frame start apart.
+
+Two losses are not counted. A mem reset clears the slot table with the
+frame in flight, and the core sees abort instead. A vid group reset in
+the first few clk_mem cycles after a frame's first pixel can arrive
+before the synchronized state shows CAPTURE.
+
 SDRAM controller
 ----------------
 
@@ -369,7 +398,8 @@ signal             from        to            content                            
 =================  ==========  ============  ====================================  ===========================
 capture FIFO       clk_vid     clk_mem       DATA, FS, DESC, EOF words             async_fifo 512 x 70
 ARM                clk_mem     clk_vid       tag, frame_number                     handshake_reg
-ABORT              clk_vid     clk_mem       tag                                   handshake_reg
+ABORT              clk_vid     clk_mem       tag, capture had started              handshake_reg
+capture active     clk_vid     clk_mem       registered CAPTURE state              sync_bit
 settings           clk_core    clk_vid       published descriptor                  handshake_reg
 capture enable     clk_core    clk_vid       CONTROL bit 0                         sync_bit
 readout FIFOs      clk_mem     clk_core      {sof, sol, y, c}                      4 x async_fifo 512 x 22
@@ -386,6 +416,7 @@ group resets       any         both ends     AND of two domain resets           
 STATUS bits 1-8    vid, mem,   clk_core      levels                                sync_bit
                    osc
 fault pulses       vid, osc    clk_core      FAULT_STICKY bits 0 to 5              pulse_sync
+frame dropped      clk_mem     clk_core      frame_dropped                         pulse_sync
 =================  ==========  ============  ====================================  ===========================
 
 Verification

@@ -90,7 +90,7 @@ DESC      vid to mem    tag, descriptor                    capture FIFO, first w
 DATA      vid to mem    tag, 64 bits of pixels             capture FIFO
 EOF       vid to mem    tag                                capture FIFO, marker word, also a frame start
 ANSWER    mem to vid    granted, tag, frame_number         handshake_reg
-ABORT     vid to mem    tag                                handshake_reg, out of band so an overflow cannot block it
+ABORT     vid to mem    tag, started                       handshake_reg, out of band so an overflow cannot block it
 READY     mem to core   desc                               handshake_reg, drives desc_req and desc
 ACK       core to mem   (none)                             desc_ack through pulse_sync
 WORD      mem to core   pixel                              the four readout FIFOs
@@ -170,11 +170,11 @@ DESC with the WRITING tag     store the descriptor, set has_desc
 DATA with the WRITING tag     (DMA) write it if has_desc is set and the count is below the expected count
 DESC or DATA, other tag       drop it
 EOF with the WRITING tag      commit if the commit rule holds, else free the slot
-ABORT with the WRITING tag    free the slot
+ABORT with the WRITING tag    free the slot, count a dropped frame if started is set
 ACK                           offer_slot to READING, start the readout DMA
 last word read                READING to READ_DONE
 DONE                          the oldest READ_DONE slot to FREE
-vid group reset seen          a WRITING slot to FREE
+vid group reset seen          a WRITING slot to FREE, a dropped frame if capture had started
 core group reset seen         the newest READING or READ_DONE slot to COMMITTED, an older one to FREE, clear offered
 ============================  =========================================================
 

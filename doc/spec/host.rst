@@ -31,6 +31,7 @@ input                                         use
 ``bridge_status[8:1]``                        STATUS bits 8 to 1, in place (bits 0, 15:9 unused)
 ``pll_locked``, ``link_idle``                 STATUS bits 0 and 9
 ``bridge_fault_set[5:0]``                     FAULT_STICKY bits 5 to 0, one-cycle pulses
+``bridge_frame_dropped``                      increments FAULT_COUNT, one-cycle pulse
 ``core_fault_request_short``                  FAULT_STICKY bit 6
 ``core_fault_ebuf_overflow``                  FAULT_STICKY bit 7
 ``link_fault_overflow``                       FAULT_STICKY bit 8
@@ -38,14 +39,11 @@ input                                         use
 ``core_frame_done``                           increments FRAMES_ENCODED
 ============================================  ==================================================
 
-FAULT_COUNT counts frames dropped for a source fault, which the register
-file derives from its fixed inputs. A capture opens when STATUS bit 2
-(capture active) rises. It closes when FRAMES_COMMITTED changes, when it
-is counted, or 255 cycles after bit 2 falls, a hold that covers a fault
-pulse crossing more slowly than the abort it caused. A pulse on any of
-``bridge_fault_set[4:0]`` while a capture is open counts it once. A fault
-outside a capture, a second fault of the same capture and a capture FIFO
-overflow (bit 5) are not counted.
+FAULT_COUNT counts the ``bridge_frame_dropped`` pulses, one for every
+frame that the speed bridge had started to capture and dropped without a
+commit (see the interface specification, section Register map). The
+register file adds no judgement of its own, so a fault outside a capture
+and a second fault of the same frame are left out by the bridge.
 
 Chip port cycle rules
 ---------------------

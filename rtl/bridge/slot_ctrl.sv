@@ -19,6 +19,8 @@ module slot_ctrl
   input  desc_t       frame_desc,
   input  logic        abort,            // ABORT message
   input  logic [1:0]  abort_tag,
+  input  logic        abort_started,
+  input  logic        capture_active,   // capture in CAPTURE, synchronized
   output logic        arm,              // ARM message
   output logic [1:0]  arm_tag,
   output logic [15:0] arm_frame_number,
@@ -30,6 +32,7 @@ module slot_ctrl
   input  logic        count_update,     // power-on copy of the count arrived
   input  logic [31:0] count_copy,
   output logic        commit,
+  output logic        dropped,          // a capture that reached CAPTURE freed its slot
 
   // READOUT
   output logic        ready,            // READY message
@@ -62,6 +65,8 @@ module slot_ctrl
   logic       abort_pending, ack_pending, read_done_pending;
   logic [1:0] done_pending;            // two DONE pulses can be in flight
   logic [1:0] abort_pending_tag;
+  logic       abort_pending_started;
+  logic       writing_started;         // the WRITING slot's capture reached CAPTURE
 
   // TABLE VIEWS
   logic [1:0] is_free, is_writing, is_committed, is_reading, is_read_done;
@@ -129,6 +134,9 @@ module slot_ctrl
       commit_count      <= '0;
       abort_pending     <= 1'b0;
       abort_pending_tag <= '0;
+      abort_pending_started <= 1'b0;
+      writing_started       <= 1'b0;
+      dropped               <= 1'b0;
       ack_pending       <= 1'b0;
       read_done_pending <= 1'b0;
       done_pending      <= '0;
@@ -145,16 +153,20 @@ module slot_ctrl
     end else begin
       arm        <= 1'b0;
       commit     <= 1'b0;
+      dropped    <= 1'b0;
       ready      <= 1'b0;
       read_start <= 1'b0;
 
       if (count_update)
         commit_count <= count_copy;
 
+      writing_started <= writing_valid && (writing_started || capture_active);
+
       // message arrivals
       if (abort) begin
-        abort_pending     <= 1'b1;
-        abort_pending_tag <= abort_tag;
+        abort_pending         <= 1'b1;
+        abort_pending_tag     <= abort_tag;
+        abort_pending_started <= abort_started;
       end
       if (ack)       ack_pending       <= 1'b1;
       if (read_done) read_done_pending <= 1'b1;
@@ -168,6 +180,8 @@ module slot_ctrl
         for (int k = 0; k < 2; k++)
           if (is_writing[k]) state[k] <= SLOT_FREE;
         abort_pending <= 1'b0;
+        dropped       <= writing_valid && (writing_started || capture_active ||
+                                           (abort_pending && abort_pending_started));
       end
 
       // core group flush, a frame in readout is read again whole
@@ -188,6 +202,7 @@ module slot_ctrl
         abort_pending <= 1'b0;
         if (writing_valid && abort_pending_tag == writing_tag) begin
           state[writing_slot] <= SLOT_FREE;
+          dropped             <= abort_pending_started;
         end
       end
 
@@ -231,6 +246,7 @@ module slot_ctrl
               commit              <= 1'b1;
             end else begin
               state[writing_slot] <= SLOT_FREE;
+              dropped             <= 1'b1;
             end
           end
         end else if (marker_request && mem_ready && grant_ok) begin

@@ -48,7 +48,8 @@ module speed_bridge
   output logic [15:0]       status,
   output logic [5:0]        fault_set,
   output logic [31:0]       frames_committed,
-  output logic [15:0]       freq_measured
+  output logic [15:0]       freq_measured,
+  output logic              frame_dropped
 );
 
   localparam logic [31:0] WINDOW_DEFAULT = {16'd6300, 16'd5900};
@@ -135,7 +136,7 @@ module speed_bridge
   );
 
   // CAPTURE
-  logic                arm_vid, abort_vid;
+  logic                arm_vid, abort_vid, abort_started_vid;
   logic [1:0]          arm_tag_vid, abort_tag_vid;
   logic [15:0]         arm_number_vid;
   logic                cf_wr, cf_full;
@@ -159,6 +160,7 @@ module speed_bridge
     .arm_frame_number (arm_number_vid),
     .abort            (abort_vid),
     .abort_tag        (abort_tag_vid),
+    .abort_started    (abort_started_vid),
     .fifo_wr          (cf_wr),
     .fifo_data        (cf_wr_data),
     .fifo_full        (cf_full),
@@ -171,7 +173,7 @@ module speed_bridge
   // VID-MEM GROUP
   logic                cf_empty, cf_pop;
   logic [CF_WIDTH-1:0] cf_rd_data;
-  logic                arm_mem, abort_mem;
+  logic                arm_mem, abort_mem, abort_started_mem;
   logic [1:0]          arm_tag_mem, abort_tag_mem;
   logic [15:0]         arm_number_mem;
   logic [17:0]         arm_word_vid;
@@ -193,10 +195,10 @@ module speed_bridge
 
   assign {arm_tag_vid, arm_number_vid} = arm_word_vid;
 
-  handshake_reg #(.WIDTH(2)) u_abort (
+  handshake_reg #(.WIDTH(3)) u_abort (
     .src_clk (clk_vid), .src_rst_n (rst_cap_n), .src_load (abort_vid),
-    .src_data (abort_tag_vid), .src_busy (),
-    .dst_clk (clk_mem), .dst_rst_n (rst_vgroup_n), .dst_data (abort_tag_mem),
+    .src_data ({abort_started_vid, abort_tag_vid}), .src_busy (),
+    .dst_clk (clk_mem), .dst_rst_n (rst_vgroup_n), .dst_data ({abort_started_mem, abort_tag_mem}),
     .dst_valid (), .dst_update (abort_mem)
   );
 
@@ -263,6 +265,7 @@ module speed_bridge
   logic            ready_mem, ack_mem, done_mem;
   desc_t           ready_desc_mem;
   logic            commit_mem, count_update;
+  logic            dropped_mem, active_mem;
   logic [31:0]     count_mem;
   logic [1:0]      slot_held;
   logic            readout_active;
@@ -327,6 +330,8 @@ module speed_bridge
     .frame_desc       (frame_desc),
     .abort            (abort_mem),
     .abort_tag        (abort_tag_mem),
+    .abort_started    (abort_started_mem),
+    .capture_active   (active_mem),
     .arm              (arm_mem),
     .arm_tag          (arm_tag_mem),
     .arm_frame_number (arm_number_mem),
@@ -336,6 +341,7 @@ module speed_bridge
     .count_update     (count_update),
     .count_copy       (count_mem),
     .commit           (commit_mem),
+    .dropped          (dropped_mem),
     .ready            (ready_mem),
     .ready_desc       (ready_desc_mem),
     .ack              (ack_mem),
@@ -475,6 +481,16 @@ module speed_bridge
     .src_data (measured_osc), .src_busy (),
     .dst_clk (clk_core), .dst_rst_n (rst_core_n), .dst_data (freq_measured),
     .dst_valid (), .dst_update ()
+  );
+
+  // DROPPED FRAMES
+  // Capture's own state tells the slot controller whether a capture lost in
+  // a vid group reset had started. Its ABORT carries the same fact.
+  sync_bit u_active_mem (.clk(clk_mem), .rst_n(rst_mem_n), .d(capture_active), .q(active_mem));
+
+  pulse_sync u_dropped (
+    .src_clk (clk_mem), .src_rst_n (rst_mem_n), .src_pulse (dropped_mem),
+    .dst_clk (clk_core), .dst_rst_n (rst_core_n), .dst_pulse (frame_dropped)
   );
 
   // FAULT PULSES INTO CORE

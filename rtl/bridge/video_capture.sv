@@ -17,6 +17,7 @@ module video_capture
   input  logic [15:0]         arm_frame_number,
   output logic                abort,          // one-cycle ABORT message
   output logic [1:0]          abort_tag,
+  output logic                abort_started,  // the aborted frame had reached CAPTURE
   output logic                fifo_wr,
   output logic [CF_WIDTH-1:0] fifo_data,
   input  logic                fifo_full,
@@ -211,6 +212,7 @@ module video_capture
       fault           <= '0;
       abort           <= 1'b0;
       abort_tag       <= '0;
+      abort_started   <= 1'b0;
     end else begin
       fifo_wr      <= want_write && !fifo_blocked;
       full_seen    <= fifo_full;
@@ -274,10 +276,11 @@ module video_capture
 
       // abort, then a frame start in the same cycle asks again
       if (in_frame && frame_fault != '0) begin
-        state     <= (vs_rise && ready) ? WAIT : IDLE;
-        abort     <= 1'b1;
-        abort_tag <= tag;
-        fault     <= frame_fault;
+        state         <= (vs_rise && ready) ? WAIT : IDLE;
+        abort         <= 1'b1;
+        abort_tag     <= tag;
+        abort_started <= state == CAPTURE;
+        fault         <= frame_fault;
       end
 
       // ARM message
@@ -296,8 +299,9 @@ module video_capture
           pack_bits          <= '0;
           pack_fill          <= '0;
         end else begin
-          abort     <= 1'b1;
-          abort_tag <= arm_tag;
+          abort         <= 1'b1;
+          abort_tag     <= arm_tag;
+          abort_started <= 1'b0;
         end
       end
     end

@@ -23,6 +23,7 @@ module reg_file (
   input  logic [15:0] bridge_status,  // STATUS bits 1 to 8 in place, the rest unused
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [5:0]  bridge_fault_set,
+  input  logic        bridge_frame_dropped,
   input  logic [31:0] frames_committed,
   input  logic [15:0] freq_measured,
   input  logic        core_frame_done,
@@ -190,51 +191,15 @@ module reg_file (
   end
 
   // FAULTS AND COUNTERS
+  // FAULT_COUNT takes the bridge's frame_dropped pulse, one for every capture
+  // that started and lost its slot without a commit, whatever fault ended it.
   logic [10:0] fault_sticky;
   logic [10:0] fault_set;
   logic [15:0] fault_count;
-  logic        frame_dropped;
   logic [31:0] frames_encoded;
 
   assign fault_set = {host_fault_timeout, host_fault_crc, link_fault_overflow,
                       core_fault_ebuf_overflow, core_fault_request_short, bridge_fault_set};
-  // DROPPED FRAMES
-  // A source fault (FAULT_STICKY bits 0 to 4) drops a frame only while a capture
-  // is open. A capture opens when STATUS bit 2 rises and closes at its commit,
-  // at its first counted fault, or CAPTURE_HOLD cycles after bit 2 falls. The
-  // hold covers a fault pulse that crosses more slowly than the abort of the
-  // capture it ended.
-  localparam int CAPTURE_HOLD = 255;
-
-  logic        capture_active;
-  logic        capture_seen;
-  logic        capture_open;
-  logic [7:0]  capture_hold;
-  logic [31:0] committed_seen;
-
-  assign capture_active = bridge_status[2];
-  assign frame_dropped  = capture_open && |bridge_fault_set[4:0];
-
-  always_ff @(posedge clk or negedge rst_por_n) begin
-    if (!rst_por_n) begin
-      capture_seen   <= 1'b0;
-      capture_open   <= 1'b0;
-      capture_hold   <= '0;
-      committed_seen <= '0;
-    end else begin
-      capture_seen   <= capture_active;
-      committed_seen <= frames_committed;
-
-      if (capture_active)            capture_hold <= 8'(CAPTURE_HOLD);
-      else if (capture_hold != '0)   capture_hold <= capture_hold - 8'd1;
-
-      if (capture_active && !capture_seen)
-        capture_open <= 1'b1;
-      else if (frame_dropped || frames_committed != committed_seen
-               || (!capture_active && capture_hold == '0))
-        capture_open <= 1'b0;
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_por_n) begin
     if (!rst_por_n) begin
@@ -248,8 +213,8 @@ module reg_file (
 
       // a read returns the count before this cycle's event, which stays counted
       if (read_cycle && reg_addr == A_FAULT_COUNT)
-        fault_count <= {15'd0, frame_dropped};
-      else if (frame_dropped && fault_count != '1)
+        fault_count <= {15'd0, bridge_frame_dropped};
+      else if (bridge_frame_dropped && fault_count != '1)
         fault_count <= fault_count + 16'd1;
 
       if (core_frame_done) frames_encoded <= frames_encoded + 32'd1;

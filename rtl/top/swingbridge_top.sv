@@ -86,6 +86,7 @@ module swingbridge_top
   logic [5:0]       bridge_fault_set;
   logic [31:0]      frames_committed;
   logic [15:0]      freq_measured;
+  logic             frame_dropped;
 
   speed_bridge u_speed_bridge (
     .clk_vid         (vid_clk),
@@ -126,7 +127,8 @@ module swingbridge_top
     .status          (bridge_status),
     .fault_set       (bridge_fault_set),
     .frames_committed(frames_committed),
-    .freq_measured   (freq_measured)
+    .freq_measured   (freq_measured),
+    .frame_dropped   (frame_dropped)
   );
 
   // COMPRESSION CORE
@@ -244,6 +246,7 @@ module swingbridge_top
     .peak_clear              (peak_clear),
     .bridge_status           (bridge_status),
     .bridge_fault_set        (bridge_fault_set),
+    .bridge_frame_dropped    (frame_dropped),
     .frames_committed        (frames_committed),
     .freq_measured           (freq_measured),
     .core_frame_done         (frame_done),
