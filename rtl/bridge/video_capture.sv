@@ -75,11 +75,11 @@ module video_capture
   state_t      state;
   desc_t       frame;
   logic [1:0]  tag;
-  logic [10:0] half_width;                   // clocks per active line
+  logic [10:0] line_last;                    // clocks per active line, less one
   logic [8:0]  segment_words;                // words per slice line
-  logic [10:0] pixel_clock;
-  logic        line_complete;                // pixel_clock has reached half_width
-  logic [11:0] line;
+  logic [10:0] pixel_left;                   // clocks of the line still to come
+  logic        line_complete;                // pixel_left has reached zero
+  logic [11:0] lines_left;
   logic        lines_done;
   logic        line_start_seen;
   logic [23:0] word_count;
@@ -90,17 +90,6 @@ module video_capture
   function automatic logic [8:0] segment_of(input logic [11:0] width);
     return 9'(({1'b0, width, 2'b00} + {3'b000, width}) >> 6);
   endfunction
-
-  // Registered, because both cross into clk_core as STATUS bits
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      armed  <= 1'b0;
-      active <= 1'b0;
-    end else begin
-      armed  <= state == ARMED;
-      active <= state == CAPTURE;
-    end
-  end
 
   // RASTER CHECKS
   wire in_frame = state == ARMED || state == CAPTURE;
@@ -129,50 +118,96 @@ module video_capture
 
   // Pixel {y, c} takes 20 bits, the left pixel in the lower half
   assign pixel_pair = {pixel_data[29:20], pixel_data[39:30], pixel_data[9:0], pixel_data[19:10]};
-  // The fill is always a multiple of 8 below 64
+  // The fill is always a multiple of 8 below 64, so bits 5 to 3 carry it and
+  // a fill of 24 or more is a test of those bits.
   assign pack_next  = pack_bits | ({64'd0, pixel_pair} << {pack_fill[5:3], 3'b000});
 
   // A frame with an error is dropped whole, so the packer does not wait for the checks
   wire pixel_in = de_now && (state == CAPTURE || first_pixel);
-  wire word_out = pixel_in && pack_fill >= 7'd24;
+  wire word_out = pixel_in && (pack_fill[5] || pack_fill[4:3] == 2'b11);
 
   // SLICE OF EACH WORD
   logic [1:0] slice;
   logic [8:0] segment_word;
+  logic       segment_last;                  // segment_word is the last of its slice line
+
+  // CHECK STAGE
+  // The checks and the word candidates of a pixel are registered here, and the
+  // write choice, the abort and the fault pulse are made from these flops one
+  // clock later. The state has not left the frame in the clock after a fault,
+  // so what that clock registers is discarded (stale).
+  wire end_of_frame = vs_rise && state == CAPTURE && lines_done;
+
+  logic [3:0]  check_error;
+  logic        check_failed;
+  logic        check_eof;                    // EOF with clean checks
+  logic        check_fs;
+  logic        check_ready;
+  logic        check_desc;                   // DESC with clean checks
+  logic        check_data;
+  logic [1:0]  check_slice;
+  logic [63:0] check_bits;
+  logic [23:0] check_count;
+  logic        stale;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_error  <= '0;
+      check_failed <= 1'b0;
+      check_eof    <= 1'b0;
+      check_fs     <= 1'b0;
+      check_ready  <= 1'b0;
+      check_desc   <= 1'b0;
+      check_data   <= 1'b0;
+      check_slice  <= '0;
+      check_bits   <= '0;
+      check_count  <= '0;
+    end else begin
+      check_error  <= error;
+      check_failed <= error != '0;
+      check_eof    <= end_of_frame && error == '0;
+      check_fs     <= vs_rise;
+      check_ready  <= ready;
+      check_desc   <= first_pixel && !vs_rise && error == '0;
+      check_data   <= word_out && !vs_rise;
+      check_slice  <= slice;
+      check_bits   <= pack_next[63:0];
+      check_count  <= word_count;
+    end
+  end
 
   // FIFO WRITE CHOICE
   // At most one word a cycle wants the FIFO. A marker that finds it full is
-  // dropped; a lost descriptor or EOF turns into an overflow abort.
-  logic          want_write;
-  cf_word_t      want_word;
-  logic          want_is_data;
+  // dropped, and a lost descriptor or EOF turns into an overflow abort. The
+  // data word of a failing pixel is still written, as before the pipeline,
+  // because the abort drops the frame whole.
+  wire take_eof  = check_eof && !stale;
+  wire take_fs   = check_fs && !take_eof;
+  wire take_desc = check_desc && !stale;
+  wire take_data = check_data && !stale;
 
-  wire end_of_frame = vs_rise && state == CAPTURE && lines_done && error == '0;
+  logic     want_write;
+  cf_word_t want_word;
+
+  assign want_write = take_eof || take_fs || take_desc || take_data;
 
   always_comb begin
-    want_write   = 1'b0;
-    want_is_data = 1'b0;
-    want_word    = '0;
-    if (end_of_frame) begin
-      want_write     = 1'b1;
+    want_word = '0;
+    if (take_eof) begin
       want_word.kind = CF_EOF;
       want_word.info = {2'b00, tag};
-      want_word.data = {40'd0, word_count};
-    end else if (vs_rise) begin
-      want_write     = 1'b1;
+      want_word.data = {40'd0, check_count};
+    end else if (take_fs) begin
       want_word.kind = CF_FS;
-      want_word.info = {3'b000, ready};
-    end else if (first_pixel && error == '0) begin
-      want_write     = 1'b1;
+      want_word.info = {3'b000, check_ready};
+    end else if (take_desc) begin
       want_word.kind = CF_DESC;
       want_word.info = {2'b00, tag};
       want_word.data = frame;
-    end else if (word_out) begin
-      want_write     = 1'b1;
-      want_is_data   = 1'b1;
+    end else begin
       want_word.kind = CF_DATA;
-      want_word.info = {2'b00, slice};
-      want_word.data = pack_next[63:0];
+      want_word.info = {2'b00, check_slice};
+      want_word.data = check_bits;
     end
   end
 
@@ -183,10 +218,29 @@ module video_capture
   logic       full_seen;
   logic [9:0] level_seen;
 
-  wire lost_marker = want_write && fifo_blocked && !want_is_data &&
-                     (want_word.kind == CF_EOF || want_word.kind == CF_DESC);
-  wire overflow    = want_write && fifo_blocked && want_is_data;
-  wire [3:0] frame_fault = error | ((overflow || lost_marker) ? 4'b1 << FAULT_OVERFLOW : 4'b0);
+  wire overflow = fifo_blocked && (take_eof || take_desc || take_data);
+  wire [3:0] frame_fault = (stale ? 4'b0 : check_error) | (overflow ? 4'b1 << FAULT_OVERFLOW : 4'b0);
+  wire frame_abort = overflow || (check_failed && !stale);
+
+  // A frame start in the failing clock or in this one asks again at once.
+  wire restart = (check_fs && check_ready && !de_rise) || (vs_rise && ready);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) stale <= 1'b0;
+    else        stale <= frame_abort;
+  end
+
+  // Registered, because both cross into clk_core as STATUS bits. An abort
+  // masks them, so the clock a failed first pixel spends in CAPTURE is never seen.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed  <= 1'b0;
+      active <= 1'b0;
+    end else begin
+      armed  <= state == ARMED && !frame_abort;
+      active <= state == CAPTURE && !frame_abort;
+    end
+  end
 
   // FRAME CONTROL
   always_ff @(posedge clk or negedge rst_n) begin
@@ -194,10 +248,10 @@ module video_capture
       state           <= IDLE;
       frame           <= '0;
       tag             <= '0;
-      half_width      <= '0;
+      line_last       <= '0;
       segment_words   <= '0;
-      pixel_clock     <= '0;
-      line            <= '0;
+      pixel_left      <= '0;
+      lines_left      <= '0;
       lines_done      <= 1'b0;
       line_start_seen <= 1'b0;
       word_count      <= '0;
@@ -224,19 +278,20 @@ module video_capture
       abort <= 1'b0;
 
       // line tracking
+      // Both counts run down, so the compares see a flop and no carry chain.
       if (hs_rise)
         line_start_seen <= 1'b1;
       if (de_rise) begin
-        pixel_clock     <= 11'd1;
-        line_complete   <= half_width == 11'd1;
+        pixel_left      <= line_last;
+        line_complete   <= line_last == '0;
         line_start_seen <= 1'b0;
       end else if (de_run) begin
-        pixel_clock   <= pixel_clock + 11'd1;
-        line_complete <= pixel_clock + 11'd1 == half_width;
+        pixel_left    <= pixel_left - 11'd1;
+        line_complete <= pixel_left == 11'd1;
       end
       if (de_fall && state == CAPTURE) begin
-        line <= line + 12'd1;
-        if (line + 12'd1 == frame.height)
+        lines_left <= lines_left - 12'd1;
+        if (lines_left == 12'd1)
           lines_done <= 1'b1;
       end
 
@@ -274,12 +329,12 @@ module video_capture
         end
       endcase
 
-      // abort, then a frame start in the same cycle asks again
-      if (in_frame && frame_fault != '0) begin
-        state         <= (vs_rise && ready) ? WAIT : IDLE;
+      // abort, a clock after the failing pixel
+      if (frame_abort) begin
+        state         <= restart ? WAIT : IDLE;
         abort         <= 1'b1;
         abort_tag     <= tag;
-        abort_started <= state == CAPTURE;
+        abort_started <= active;
         fault         <= frame_fault;
       end
 
@@ -292,9 +347,9 @@ module video_capture
           frame.frame_number <= arm_frame_number;
           if (settings.slice_height == '0)
             frame.slice_height <= settings.height;
-          line               <= '0;
+          lines_left         <= settings.height;
           lines_done         <= 1'b0;
-          half_width         <= settings.width[11:1];
+          line_last          <= settings.width[11:1] - 11'd1;
           segment_words      <= segment_of(settings.width);
           pack_bits          <= '0;
           pack_fill          <= '0;
@@ -307,19 +362,25 @@ module video_capture
     end
   end
 
+  // The last word of a slice line is known a word ahead, so word_out only
+  // selects between flops.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slice        <= '0;
       segment_word <= '0;
+      segment_last <= 1'b0;
     end else if (de_rise) begin
       slice        <= '0;
       segment_word <= '0;
+      segment_last <= segment_words == 9'd1;
     end else if (word_out) begin
-      if (segment_word + 9'd1 == segment_words) begin
+      if (segment_last) begin
         slice        <= slice + 2'd1;
         segment_word <= '0;
+        segment_last <= segment_words == 9'd1;
       end else begin
         segment_word <= segment_word + 9'd1;
+        segment_last <= segment_word + 9'd2 == segment_words;
       end
     end
   end
