@@ -66,13 +66,21 @@ address  name                access  contents
 0x0054   BAL_PEAK_23         RO      the same for slices 2 and 3
 0x0058   EBUF_PEAK_01        RO      peak encoder buffer fill in 48-bit words, slices 0 and 1
 0x005C   EBUF_PEAK_23        RO      the same for slices 2 and 3
-0x0060   PEAK_CLEAR          WO      write 1 to clear the four peak registers
+0x0060   PEAK_CLEAR          WO      write 1 to clear the five peak registers
+0x0064   CF_PEAK             RO      peak capture FIFO write level in words of 512, bits 9:0
 0x0100   TRACE_*             --      trace capture, see the specification (section Trace)
 =======  ==================  ======  ====================================================
 
 The power-on values of the shadow settings are 3840, 2160, 4:2:2 at
 8 bpp, slice height 0 and set 0, and they are published at power-on.
 FREQ_WINDOW resets to 5,900 to 6,300 (148.5 MHz gives 6,083).
+
+The peak registers (BAL_PEAK_01 to EBUF_PEAK_23 and CF_PEAK) hold the
+highest fill since power-on, the last PEAK_CLEAR or the last core soft
+reset. CF_PEAK is kept in the core clock from levels that the capture
+domain sends about every 0.15 µs, each the highest since the one before.
+A read therefore lags the capture FIFO by up to 0.5 µs, and a level
+reached up to 0.5 µs before a PEAK_CLEAR can still appear after it.
 
 SETTINGS_COMMIT checks the five shadow registers together against the
 legal settings of the specification (section Coding, Slices). A legal set

@@ -81,6 +81,11 @@ FIFO. Tags are two bits. A DESC or DATA word is written to SDRAM only
 while its tag is the tag of the WRITING slot, so words left over from an
 aborted capture are dropped after a new grant.
 
+CF_PEAK reports the highest write level, for which capture sends the
+highest level since its previous transfer through a handshake_reg and
+clk_core keeps the largest value received, so PEAK_CLEAR takes effect in
+clk_core alone.
+
 Capture FIFO size
 ~~~~~~~~~~~~~~~~~
 
@@ -417,6 +422,7 @@ STATUS bits 1-8    vid, mem,   clk_core      levels                             
                    osc
 fault pulses       vid, osc    clk_core      FAULT_STICKY bits 0 to 5              pulse_sync
 frame dropped      clk_mem     clk_core      frame_dropped                         pulse_sync
+capture FIFO peak  clk_vid     clk_core      highest write level since last sent   handshake_reg
 =================  ==========  ============  ====================================  ===========================
 
 Verification

@@ -49,7 +49,9 @@ module speed_bridge
   output logic [5:0]        fault_set,
   output logic [31:0]       frames_committed,
   output logic [15:0]       freq_measured,
-  output logic              frame_dropped
+  output logic              frame_dropped,
+  output logic [9:0]        cf_peak,
+  input  logic              peak_clear
 );
 
   localparam logic [31:0] WINDOW_DEFAULT = {16'd6300, 16'd5900};
@@ -492,6 +494,43 @@ module speed_bridge
     .src_clk (clk_mem), .src_rst_n (rst_mem_n), .src_pulse (dropped_mem),
     .dst_clk (clk_core), .dst_rst_n (rst_core_n), .dst_pulse (frame_dropped)
   );
+
+  // CAPTURE FIFO PEAK
+  // The vid side sends the highest write level seen since its last transfer
+  // and starts a new window at every transfer. The core side keeps the
+  // highest value received, so PEAK_CLEAR needs no path back into clk_vid.
+  // The vid side is on rst_vid_n, so a window survives a capture hold.
+  logic [9:0] level_vid, window_peak, window_core;
+  logic       window_busy, window_update;
+
+  always_ff @(posedge clk_vid or negedge rst_vid_n) begin
+    if (!rst_vid_n) begin
+      level_vid   <= '0;
+      window_peak <= '0;
+    end else begin
+      level_vid <= cf_level;
+      if (!window_busy)
+        window_peak <= level_vid;
+      else if (level_vid > window_peak)
+        window_peak <= level_vid;
+    end
+  end
+
+  handshake_reg #(.WIDTH(10)) u_cf_peak (
+    .src_clk (clk_vid), .src_rst_n (rst_vid_n), .src_load (!window_busy),
+    .src_data (window_peak), .src_busy (window_busy),
+    .dst_clk (clk_core), .dst_rst_n (rst_core_n), .dst_data (window_core),
+    .dst_valid (), .dst_update (window_update)
+  );
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n)
+      cf_peak <= '0;
+    else if (peak_clear)
+      cf_peak <= '0;
+    else if (window_update && window_core > cf_peak)
+      cf_peak <= window_core;
+  end
 
   // FAULT PULSES INTO CORE
   for (genvar f = 0; f < 4; f++) begin : g_capture_fault

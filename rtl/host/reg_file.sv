@@ -31,6 +31,7 @@ module reg_file (
   input  logic        core_fault_ebuf_overflow,
   input  logic [3:0][15:0] bal_peak,
   input  logic [3:0][15:0] ebuf_peak,
+  input  logic [9:0]  cf_peak,
   input  logic        link_idle,
   input  logic        link_fault_overflow,
   input  logic        pll_locked,
@@ -73,6 +74,7 @@ module reg_file (
   localparam logic [15:0] A_EBUF_PEAK_01     = 16'h0058;
   localparam logic [15:0] A_EBUF_PEAK_23     = 16'h005C;
   localparam logic [15:0] A_PEAK_CLEAR       = 16'h0060;
+  localparam logic [15:0] A_CF_PEAK          = 16'h0064;
 
   localparam logic [31:0] ID_VALUE      = 32'h5342_4453;
   localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
@@ -289,6 +291,7 @@ module reg_file (
       A_EBUF_PEAK_01:     read_value = {ebuf_peak[1], ebuf_peak[0]};
       A_EBUF_PEAK_23:     read_value = {ebuf_peak[3], ebuf_peak[2]};
       A_PEAK_CLEAR:       ;
+      A_CF_PEAK:          read_value = {22'd0, cf_peak};
       default:            mapped = 1'b0;
     endcase
   end

@@ -87,6 +87,8 @@ module swingbridge_top
   logic [31:0]      frames_committed;
   logic [15:0]      freq_measured;
   logic             frame_dropped;
+  logic [9:0]       cf_peak;
+  logic             peak_clear;
 
   speed_bridge u_speed_bridge (
     .clk_vid         (vid_clk),
@@ -128,7 +130,9 @@ module swingbridge_top
     .fault_set       (bridge_fault_set),
     .frames_committed(frames_committed),
     .freq_measured   (freq_measured),
-    .frame_dropped   (frame_dropped)
+    .frame_dropped   (frame_dropped),
+    .cf_peak         (cf_peak),
+    .peak_clear      (peak_clear)
   );
 
   // COMPRESSION CORE
@@ -137,7 +141,6 @@ module swingbridge_top
   logic             lf_sop, lf_eop, lf_drop, lf_full;
   logic [3:0][15:0] bal_peak;
   logic [3:0][15:0] ebuf_peak;
-  logic             peak_clear;
   logic             fault_request_short, fault_ebuf_overflow;
   logic [63:0]      probes;
 
@@ -254,6 +257,7 @@ module swingbridge_top
     .core_fault_ebuf_overflow(fault_ebuf_overflow),
     .bal_peak                (bal_peak),
     .ebuf_peak               (ebuf_peak),
+    .cf_peak                 (cf_peak),
     .link_idle               (link_idle),
     .link_fault_overflow     (link_fault_overflow),
     .pll_locked              (pll_locked_core),
