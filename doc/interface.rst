@@ -92,6 +92,12 @@ SETTINGS_STATUS bits: 0 a published set exists, 1 the last commit was
 refused, 2 width illegal, 3 height illegal, 4 slice height illegal, 5 bpp
 or parameter set illegal, 31:16 count of accepted commits.
 
+The count in bits 31:16 counts only SETTINGS_COMMIT writes whose check
+passed, so it reads 0 after power-on although the power-on set is
+published. A host can then compare the count with the commits it has
+made itself, and bit 0 already shows that a set is in force. The count
+wraps at 65,536.
+
 STATUS bits: 0 PLLs locked, 1 capture armed, 2 capture active, 3 readout
 active, 4 slot 0 holds a committed frame, 5 slot 1 holds a committed
 frame, 6 source clock present, 7 source frequency inside the window,

@@ -44,7 +44,9 @@ data word, descriptor or EOF meets a full capture FIFO     FIFO overflow   5
 =========================================================  ==============  ==========
 
 A frame with too many lines is therefore aborted by its first extra pixel,
-which comes before the vid_vs that would carry its EOF. Pixels are only
+which comes before the vid_vs that would carry its EOF. The vid_vs that
+ends an armed frame without pixels is also the next frame start, and
+capture takes it as a new request (section Frame handoff, Capture). Pixels are only
 written between the first pixel of an armed frame and its last line, so
 nothing outside the programmed window reaches the FIFO.
 

@@ -151,6 +151,20 @@ aborted by its first extra pixel, which always comes before the vid_vs
 that would have carried the EOF. A frame with too few lines is aborted at
 that vid_vs. After an abort, the same vid_vs is handled as in IDLE.
 
+A vid_vs in ARMED, before the frame's first pixel, is therefore both a
+sync order fault (FAULT_STICKY bit 4) and a new request. Capture gives
+the grant back with ABORT (started = 0) and writes FS with request = 1 if
+it is ready. We do not let the grant carry over to the next frame,
+because the grant, its frame_number and the cadence count belong to the
+frame start that was granted, and a grant kept across a vid_vs would let
+one request stand for two frames. The frame had no pixel, so it is not a
+dropped frame and FAULT_COUNT does not change. An abort leaves cadence
+alone, so the next frame can be armed at once. The FS takes the capture
+FIFO path (pointer synchronizer, registered flags, DMA head), which is
+longer than the ABORT handshake, so the controller normally frees the
+slot before it sees the FS. If the FS came first, it would be refused and
+capture would ask again at the following vid_vs (see Requests that meet).
+
 The ANSWER must reach capture before the first active pixel. The round
 trip is about 4 clk_mem and 4 clk_vid cycles (under 60 ns), against 82
 lines (1.2 ms) from vid_vs to the first active line at 4K30. A test raster
