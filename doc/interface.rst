@@ -78,9 +78,12 @@ FREQ_WINDOW resets to 5,900 to 6,300 (148.5 MHz gives 6,083).
 The peak registers (BAL_PEAK_01 to EBUF_PEAK_23 and CF_PEAK) hold the
 highest fill since power-on, the last PEAK_CLEAR or the last core soft
 reset. CF_PEAK is kept in the core clock from levels that the capture
-domain sends about every 0.15 µs, each the highest since the one before.
-A read therefore lags the capture FIFO by up to 0.5 µs, and a level
-reached up to 0.5 µs before a PEAK_CLEAR can still appear after it.
+domain sends in turn, each the highest since the one before. One
+transfer takes about 7 clk_vid and 6 clk_core cycles (0.16 µs at
+148.5 MHz and 55 MHz), and a level can wait one transfer before it is
+sent. While the source clock runs, a read therefore lags the capture
+FIFO by less than 0.5 µs, and a level reached less than 0.5 µs before a
+PEAK_CLEAR can still appear after it.
 
 SETTINGS_COMMIT checks the five shadow registers together against the
 legal settings of the specification (section Coding, Slices). A legal set

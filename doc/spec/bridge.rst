@@ -46,9 +46,9 @@ data word, descriptor or EOF meets a full capture FIFO     FIFO overflow   5
 A frame with too many lines is therefore aborted by its first extra pixel,
 which comes before the vid_vs that would carry its EOF. The vid_vs that
 ends an armed frame without pixels is also the next frame start, and
-capture takes it as a new request (section Frame handoff, Capture). Pixels are only
-written between the first pixel of an armed frame and its last line, so
-nothing outside the programmed window reaches the FIFO.
+capture takes it as a new request (section Frame handoff, Capture).
+Pixels are only written between the first pixel of an armed frame and
+its last line, so nothing outside the programmed window reaches the FIFO.
 
 Packing
 ~~~~~~~
@@ -83,10 +83,9 @@ FIFO. Tags are two bits. A DESC or DATA word is written to SDRAM only
 while its tag is the tag of the WRITING slot, so words left over from an
 aborted capture are dropped after a new grant.
 
-CF_PEAK reports the highest write level, for which capture sends the
-highest level since its previous transfer through a handshake_reg and
-clk_core keeps the largest value received, so PEAK_CLEAR takes effect in
-clk_core alone.
+Capture sends the highest write level seen since its previous transfer
+through a handshake_reg, and clk_core keeps the largest value received as
+CF_PEAK, so PEAK_CLEAR takes effect in clk_core alone.
 
 Capture FIFO size
 ~~~~~~~~~~~~~~~~~
