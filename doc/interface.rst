@@ -66,13 +66,24 @@ address  name                access  contents
 0x0054   BAL_PEAK_23         RO      the same for slices 2 and 3
 0x0058   EBUF_PEAK_01        RO      peak encoder buffer fill in 48-bit words, slices 0 and 1
 0x005C   EBUF_PEAK_23        RO      the same for slices 2 and 3
-0x0060   PEAK_CLEAR          WO      write 1 to clear the four peak registers
+0x0060   PEAK_CLEAR          WO      write 1 to clear the five peak registers
+0x0064   CF_PEAK             RO      peak capture FIFO write level in words of 512, bits 9:0
 0x0100   TRACE_*             --      trace capture, see the specification (section Trace)
 =======  ==================  ======  ====================================================
 
 The power-on values of the shadow settings are 3840, 2160, 4:2:2 at
 8 bpp, slice height 0 and set 0, and they are published at power-on.
 FREQ_WINDOW resets to 5,900 to 6,300 (148.5 MHz gives 6,083).
+
+The peak registers (BAL_PEAK_01 to EBUF_PEAK_23 and CF_PEAK) hold the
+highest fill since power-on, the last PEAK_CLEAR or the last core soft
+reset. CF_PEAK is kept in the core clock from levels that the capture
+domain sends in turn, each the highest since the one before. One
+transfer takes about 7 clk_vid and 6 clk_core cycles (0.16 µs at
+148.5 MHz and 55 MHz), and a level can wait one transfer before it is
+sent. While the source clock runs, a read therefore lags the capture
+FIFO by less than 0.5 µs, and a level reached less than 0.5 µs before a
+PEAK_CLEAR can still appear after it.
 
 SETTINGS_COMMIT checks the five shadow registers together against the
 legal settings of the specification (section Coding, Slices). A legal set
@@ -83,6 +94,12 @@ not published, and the previous set stays in force.
 SETTINGS_STATUS bits: 0 a published set exists, 1 the last commit was
 refused, 2 width illegal, 3 height illegal, 4 slice height illegal, 5 bpp
 or parameter set illegal, 31:16 count of accepted commits.
+
+The count in bits 31:16 counts only SETTINGS_COMMIT writes whose check
+passed, so it reads 0 after power-on although the power-on set is
+published. A host can then compare the count with the commits it has
+made itself, and bit 0 already shows that a set is in force. The count
+wraps at 65,536.
 
 STATUS bits: 0 PLLs locked, 1 capture armed, 2 capture active, 3 readout
 active, 4 slot 0 holds a committed frame, 5 slot 1 holds a committed

@@ -44,9 +44,11 @@ data word, descriptor or EOF meets a full capture FIFO     FIFO overflow   5
 =========================================================  ==============  ==========
 
 A frame with too many lines is therefore aborted by its first extra pixel,
-which comes before the vid_vs that would carry its EOF. Pixels are only
-written between the first pixel of an armed frame and its last line, so
-nothing outside the programmed window reaches the FIFO.
+which comes before the vid_vs that would carry its EOF. The vid_vs that
+ends an armed frame without pixels is also the next frame start, and
+capture takes it as a new request (section Frame handoff, Capture).
+Pixels are only written between the first pixel of an armed frame and
+its last line, so nothing outside the programmed window reaches the FIFO.
 
 Packing
 ~~~~~~~
@@ -80,6 +82,10 @@ captured frame. ARM and ABORT travel in handshake registers beside the
 FIFO. Tags are two bits. A DESC or DATA word is written to SDRAM only
 while its tag is the tag of the WRITING slot, so words left over from an
 aborted capture are dropped after a new grant.
+
+Capture sends the highest write level seen since its previous transfer
+through a handshake_reg, and clk_core keeps the largest value received as
+CF_PEAK, so PEAK_CLEAR takes effect in clk_core alone.
 
 Capture FIFO size
 ~~~~~~~~~~~~~~~~~
@@ -417,6 +423,7 @@ STATUS bits 1-8    vid, mem,   clk_core      levels                             
                    osc
 fault pulses       vid, osc    clk_core      FAULT_STICKY bits 0 to 5              pulse_sync
 frame dropped      clk_mem     clk_core      frame_dropped                         pulse_sync
+capture FIFO peak  clk_vid     clk_core      highest write level since last sent   handshake_reg
 =================  ==========  ============  ====================================  ===========================
 
 Verification
