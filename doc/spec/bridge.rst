@@ -50,6 +50,22 @@ capture takes it as a new request (section Frame handoff, Capture).
 Pixels are only written between the first pixel of an armed frame and
 its last line, so nothing outside the programmed window reaches the FIFO.
 
+The checks are pipelined. The edge flags are registered after the pad
+register, the check results and the word each clock offers to the FIFO
+are registered next, and the FIFO write, ABORT and the fault pulse are
+decided from those flops. ABORT and the fault pulse are asserted three
+clk_vid clocks after the pad register takes the failing sample.
+
+Capture is still in the frame in the clock after the failing one, so
+what that clock registers is discarded, except an FS for a vid_vs rising
+edge in it. No word holding a pixel after the failing one reaches the
+FIFO. The DATA word completed by the failing pixel itself is written, as
+the packer does not wait for the checks, but the frame is aborted and
+never committed, because its EOF is written only when the checks of
+the vid_vs clock pass. A first pixel that fails writes no DESC. The
+STATUS bits ``armed`` and ``active`` are masked in the deciding clock, so
+a failed first pixel never shows CAPTURE.
+
 Packing
 ~~~~~~~
 

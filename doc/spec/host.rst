@@ -162,6 +162,30 @@ from                to                   content               method
 ``clk_core``        ``clk_usb``          reply bytes           ``async_fifo`` 8 x 16
 ==================  ===================  ====================  =====================
 
+Timing
+------
+
+``make ooc-periph-host`` and ``make ooc-periph-reg`` place the host
+bridge and the register file alone (nextpnr-ecp5 ``--out-of-context``,
+``--placer static``, seeds 1 and 2), the bridge with fabric registers in
+place of its I/O cells. The out-of-context aims are 80 MHz on
+``clk_usb`` and 73 MHz on ``clk_core``, a third above the clock rates.
+At commit e9002de the seeds reach:
+
+=================  ===========  ============  ============
+unit               clock        seed 1 MHz    seed 2 MHz
+=================  ===========  ============  ============
+``host_bridge``    ``clk_usb``  145.4         159.5
+``host_bridge``    ``clk_core`` 116.1         118.0
+``reg_file``       ``clk_core`` 205.3         199.6
+=================  ===========  ============  ============
+
+Neither unit needed a change. The longest ``clk_usb`` path runs through
+the command FIFO's full flag into its write pointer enable, and the
+longest ``clk_core`` path of the bridge is the parser's replay pointer
+(``scan``). The register file is limited inside ``settings_check``.
+Paths from the unit ports are not timed out of context.
+
 Verification
 ------------
 

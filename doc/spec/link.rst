@@ -149,14 +149,24 @@ from             to               content                         method
 Timing
 ------
 
-An out-of-context run of ``link_tx`` with the gearboxes replaced by a
-register (``make periph-ooc-link``, nextpnr-ecp5, 55 MHz on ``clk_core``
-and 150 MHz on ``clk_link``) reached 164.2 to 167.6 MHz on ``clk_link`` and at least
-102.9 MHz on ``clk_core`` over seeds 1 to 3, using 538 LUT4, 384
-flip-flops, 4 DP16KD and 2 LUT RAM blocks. The
-block RAM clock-to-out is 4.26 ns, so the FIFO output goes straight into
-a hold register and the read enables come from registers only. The
-gearbox and pad timing is checked in the full design only.
+``make ooc-periph-link`` places ``link_tx`` alone (nextpnr-ecp5
+``--out-of-context``, ``--placer static``, seeds 1 and 2) with a fabric
+word register and bit select in place of each gearbox. At commit 8859bd8
+it reaches 197.0 and 195.5 MHz on ``clk_link`` against an out-of-context
+aim of 200 MHz, and 135.0 and 144.7 MHz on ``clk_core``. The block RAM
+clock-to-out without the DP16KD output register is 4.26 ns, and one route
+into the framer's hold register brings it to 5.1 ns, so no change of the
+framer logic can lift ``clk_link`` past about 197 MHz. The FIFO output
+therefore goes straight into the hold register, and the read enables come
+from registers only. The gearbox and pad timing is checked in the full
+design only.
+
+The read port of each link FIFO closes from a single flop. The peer
+reset synchronizer sets that flop asynchronously and drives nothing else,
+so it stays off the fetch and pointer enables. The flop follows the flush
+flags one clock late, which never opens the port early, because every
+flag that closes an open port rises with a reset that has already set it.
+After a reset the port re-opens one clock after its flags have cleared.
 
 Verification
 ------------

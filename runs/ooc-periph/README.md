@@ -1,0 +1,145 @@
+# Out-of-context placement of the peripheral units
+
+We placed the link transmitter, the host bridge, the register file, video capture and the clock
+watchdog each alone. `make ooc-periph` synthesizes every unit with yosys (`synth_ecp5 -nowidelut`),
+places and routes it with `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context
+--placer static --timing-allow-fail` on seeds 1 and 2 side by side, and prints one RESULT line per
+seed and judged clock. `make ooc-periph-link` (and `-host`, `-reg`, `-capture`, `-watchdog`) runs
+one unit. The clocks are constrained at their plain rates through `clocks.py`, and the figures are
+judged against out-of-context aims about a third higher, because the full device takes that back.
+
+| unit | top | clocks constrained (MHz) | aims (MHz) |
+|------|-----|--------------------------|------------|
+| link | `link_tx` | clk_link 150, clk_core 55 | clk_link 200, clk_core 73 |
+| host | `host_bridge` | clk_usb 60, clk_core 55 | clk_usb 80, clk_core 73 |
+| reg | `reg_file` | clk 55 (clk_core) | clk 73 |
+| capture | `video_capture` | clk 150 (clk_vid) | clk 200 |
+| watchdog | `clock_watchdog` | clk_vid 150, clk_osc 25 | clk_vid 200, clk_osc 33 |
+
+An out-of-context block has no pads, so `io_cells_ooc.sv` replaces the I/O cells with fabric
+registers. Each gearbox becomes a word register and a bit select on clk_link, so every gearbox
+input stays on a timed path. The USB data pins are read only, and their output registers are kept
+for the paths into them. Paths from and to the unit ports are not timed.
+
+## Result
+
+Capture, the host bridge, the register file and the watchdog reach their aims on both seeds.
+The link transmitter does not: clk_link stays at 197.0 and 195.5 MHz against 200 MHz.
+
+| unit | clock | before, seed 1 | before, seed 2 | after, seed 1 | after, seed 2 | aim |
+|------|-------|----------------|----------------|---------------|---------------|-----|
+| link | clk_link | 197.01 | 196.97 | 196.97 | 195.50 | 200 |
+| link | clk_core | 134.16 | 135.89 | 135.04 | 144.70 | 73 |
+| host | clk_usb | 153.87 | 158.76 | 145.43 | 159.49 | 80 |
+| host | clk_core | 111.32 | 115.92 | 116.13 | 117.99 | 73 |
+| reg | clk_core | 210.88 | 192.57 | 183.79 | 197.75 | 73 |
+| capture | clk_vid | 176.43 | 177.75 | 218.96 | 227.38 | 200 |
+| watchdog | clk_vid | 307.50 | 312.89 | 307.50 | 312.89 | 200 |
+| watchdog | clk_osc | 111.88 | 114.01 | 111.88 | 114.01 | 33 |
+
+Figures are the final "Max frequency" lines of each log, in MHz. "Before" is the RTL of bd9e5c6
+placed with the target as committed in 8859bd8. "After" is `make ooc-periph` at 3ed5006, which
+holds the register file changes of the merged bridge branch (FAULT_COUNT from `frame_dropped`,
+CF_PEAK). The register file was not changed for timing, and its figure moves with those changes
+and with placement.
+
+```
+RESULT FAIL ooc_link:seed1:clk_link 196.97 MHz below 200
+RESULT FAIL ooc_link:seed2:clk_link 195.50 MHz below 200
+RESULT PASS ooc_capture:seed1:clk 218.96 MHz
+RESULT PASS ooc_capture:seed2:clk 227.38 MHz
+```
+
+## Link transmitter
+
+The second whole-device run (`runs/pnr-second`) had its worst clk_link path from the reset
+synchronizer of the end-mark FIFO, which brings the core reset into clk_link, through the read
+port's closed term into the clock enables of the read pointer and fetch registers. The closed term
+is now a single flop in `async_fifo`. The synchronizer output only sets it asynchronously, and
+the flop takes the four flush flags one clock late. In the synthesized netlist the synchronizer's
+last stage drives one LUT, which forms the reset of that flop, and nothing else.
+
+Out of context this path was never the worst one. On both seeds, before and after, the limit is the
+read of the 65 x 1024 link FIFO itself:
+
+```
+clk-to-q  4.26  4.26 Source u_data_fifo.g_block.u_ram.block_mem.0.0.DOB9
+routing   0.81  5.08 Net data_word[9] (60,46) -> (60,47)
+setup     0.00  5.08 Source u_framer.sending_TRELLIS_FF_Q_DI_..._TRELLIS_FF_Q_1.M
+```
+
+The DP16KD clock-to-out without its output register is 4.26 ns (speed 8), and the word goes straight
+into the framer's hold register through the flop's direct input, one tile away. No framer change
+can lift this. With the output register (REGMODE OUTREG) the database gives 0.70 ns, but yosys
+does not map a read register into it, so that needs a block RAM wrapper in the library that
+instantiates the DP16KD with the register and a FIFO read pipeline one clock deeper. Neither exists,
+and neither was written here.
+
+## Video capture
+
+Before, the worst path started at the state register and ran through the raster error terms, the
+"no error" test of the EOF and DESC choices and the write choice into `fifo_data` or `abort_tag`
+(6 LUT levels, 5.67 ns on seed 1 with 4.19 ns routing). Now the error terms and every word
+candidate are registered first, with the FIFO write, ABORT and the fault pulse decided from those
+flops a clock later. The state is still in the frame in the clock after a failing one, so that
+clock's candidates and checks are dropped (`stale`), except an FS. The STATUS bits `armed` and
+`active` are masked in the deciding clock. ABORT and the fault pulse now leave one clock later.
+Unless the FIFO is near full, it receives the same words as before, one clock later. This was
+reasoned from the code and exercised by the tests below, not compared word by word.
+
+The pipeline alone gave 207.8 and 195.3 MHz. Three carry chains then led in turn, and each was
+taken out, in steps that were placed but not committed on their own:
+
+| step | seed 1 | seed 2 | worst path after the step |
+|------|--------|--------|---------------------------|
+| checks and candidates registered | 207.77 | 195.31 | segment word compare into the slice enable |
+| last word of a slice line known a word ahead | 197.67 | 201.61 | fill compare (`pack_fill >= 24`) into the packer |
+| fill test from bits 5 to 3 | 211.60 | 197.20 | pixel and line counter compares |
+| pixel and line counts run down | 218.96 | 227.38 | slice flag, 5 levels, and the packer shift, 4 levels |
+
+The committed capture (e9002de) is the last row. Its worst path on seed 2:
+
+```
+clk-to-q  0.40  0.40 Source pad_de_LUT4_D_Z_TRELLIS_FF_DI.Q
+setup     0.00  4.40 Source pack_next_..._TRELLIS_FF_Q.DI
+1.12 ns logic, 3.28 ns routing
+```
+
+## Host bridge, register file and watchdog
+
+None of them needed a change. The worst clk_usb path runs from the command FIFO's write pointer
+through its full flag into the pointer clock enable (8 or 9 levels, 6.3 to 6.9 ns). The worst
+clk_core path of the bridge is the parser's replay pointer `scan` into itself (10 or 11 levels, 8.5
+to 9.0 ns). The register file is limited inside `settings_check` (the shape and bpp checks, 5.0 to
+5.4 ns), and the watchdog by the clk_vid Gray counter into its synchronizers (3.2 ns).
+
+## Checks run
+
+At 3ed5006 with the specification edits:
+
+| check | result |
+|-------|--------|
+| `make lint`, both views | pass |
+| `make unit-bridge` | 67 of 67 |
+| 29 CI scenarios of `make tb-short` and the model self-tests | 57 of 57 |
+| `make unit-periph` | 34 pass, register file testbench does not build |
+| bad-input runs of the link, host and trace testbenches | 9, 12 and 4 cases fail as they should |
+| `make mutation`, 4 planted faults | 4 caught |
+
+`make unit-lib` and `make unit-lib-selftest` passed after the FIFO change (8859bd8), and
+`make unit-periph` passed in full there. tb-short was run with the testbench build at `-j 3` and
+three scenarios at a time instead of the target's 15, through the same `run_scenario.py`.
+
+The register file testbench stopped building with the merge of the bridge branch, because its
+instance has no `bridge_frame_dropped` signal. The three RTL mutants were therefore checked in
+their logs: each fails cases of its own testbench (the link run times out, the host shows a
+FAULT_STICKY bit after reset, and six trace cases fail), not only the register file build.
+
+## Not checked
+
+- The whole device was not placed again, so the reset synchronizer path is shown gone only in the
+  synthesized link netlist, not in a routed top level.
+- The write port of `async_fifo` still closes through a combinational term that includes its own
+  peer reset synchronizer. It was not on a critical path here.
+- Clock crossings are not constrained. Paths from and to ports, I/O and pad timing are not timed.
+- Seeds other than 1 and 2.
