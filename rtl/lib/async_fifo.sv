@@ -2,7 +2,8 @@
 module async_fifo #(
   parameter int WIDTH  = 8,
   parameter int DEPTH  = 16,
-  parameter int STAGES = 2
+  parameter int STAGES = 2,
+  parameter bit OUTPUT_REG = 1'b0   // block RAM read through its output register, one clock later
 ) (
   input  logic                   wr_clk,
   input  logic                   wr_rst_n,
@@ -109,6 +110,9 @@ module async_fifo #(
   logic        wr_rst_r_n;      // write reset, asserted at once in this domain
   logic        rd_closed;
   logic        out_valid;       // output word present
+  logic        latch_valid;     // word in the block RAM read latch, OUTPUT_REG only
+  logic        advance;         // read latch to output register, OUTPUT_REG only
+  logic        load_out;
   logic        fetch;
   logic        ptr_differ;      // a word in memory, from the write pointer one cycle back
   logic [AW:0] rd_ptr_gray_next1;
@@ -133,9 +137,13 @@ module async_fifo #(
     else wr_ptr_r <= to_bin(wr_ptr_gray_r);
   end
 
-  assign fetch    = !rd_closed && ptr_differ && (!out_valid || rd_en);
+  // With OUTPUT_REG a word passes the read latch and then the output register,
+  // each with its own enable, so the output still falls through.
+  assign advance  = OUTPUT_REG && !rd_closed && latch_valid && (!out_valid || rd_en);
+  assign fetch    = !rd_closed && ptr_differ && (OUTPUT_REG ? !latch_valid || advance : !out_valid || rd_en);
+  assign load_out = OUTPUT_REG ? advance : fetch;
   assign rd_empty = rd_closed || !out_valid;
-  assign rd_level = rd_closed ? '0 : wr_ptr_r - rd_ptr + {{AW{1'b0}}, out_valid};
+  assign rd_level = rd_closed ? '0 : wr_ptr_r - rd_ptr + {{AW{1'b0}}, out_valid} + {{AW{1'b0}}, latch_valid};
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
@@ -147,6 +155,7 @@ module async_fifo #(
       rd_flush_wait <= 1'b0;
       rd_ack        <= 1'b0;
       out_valid     <= 1'b0;
+      latch_valid   <= 1'b0;
     end else begin
       rd_ack <= wr_flush_r;
 
@@ -165,15 +174,22 @@ module async_fifo #(
         rd_ptr_gray_next1 <= to_gray(1);
         ptr_differ        <= 1'b0;
         out_valid         <= 1'b0;
-      end else if (fetch) begin
-        rd_ptr            <= rd_ptr + 1'b1;
-        rd_ptr_gray       <= rd_ptr_gray_next1;
-        rd_ptr_gray_next1 <= to_gray(rd_ptr + (AW+1)'(2));
-        ptr_differ        <= wr_ptr_gray_r != rd_ptr_gray_next1;
-        out_valid         <= 1'b1;
+        latch_valid       <= 1'b0;
       end else begin
-        ptr_differ        <= wr_ptr_gray_r != rd_ptr_gray;
-        if (rd_closed || rd_en) out_valid <= 1'b0;
+        if (fetch) begin
+          rd_ptr            <= rd_ptr + 1'b1;
+          rd_ptr_gray       <= rd_ptr_gray_next1;
+          rd_ptr_gray_next1 <= to_gray(rd_ptr + (AW+1)'(2));
+          ptr_differ        <= wr_ptr_gray_r != rd_ptr_gray_next1;
+        end else begin
+          ptr_differ        <= wr_ptr_gray_r != rd_ptr_gray;
+        end
+
+        if (load_out)                out_valid <= 1'b1;
+        else if (rd_closed || rd_en) out_valid <= 1'b0;
+
+        if (fetch)                       latch_valid <= OUTPUT_REG;
+        else if (advance || rd_closed)   latch_valid <= 1'b0;
       end
     end
   end
@@ -196,9 +212,10 @@ module async_fifo #(
   end
 
   // STORAGE
-  // Small FIFOs sit in LUT RAM with a fabric output register, larger ones in block RAM.
+  // Small FIFOs sit in LUT RAM with a fabric output register, larger ones and
+  // every FIFO with OUTPUT_REG in block RAM.
   generate
-    if (DEPTH * WIDTH <= 512) begin : g_lutram
+    if (DEPTH * WIDTH <= 512 && !OUTPUT_REG) begin : g_lutram
       (* ram_style = "distributed" *) logic [WIDTH-1:0] mem [DEPTH];
 
       always_ff @(posedge wr_clk) begin
@@ -209,15 +226,16 @@ module async_fifo #(
         if (fetch) rd_data <= mem[rd_ptr[AW-1:0]];
       end
     end else begin : g_block
-      ram_dp2c #(.WIDTH(WIDTH), .DEPTH(DEPTH)) u_ram (
-        .wr_clk (wr_clk),
-        .wr_en  (wr_push),
-        .wr_addr(wr_ptr[AW-1:0]),
-        .wr_data(wr_data),
-        .rd_clk (rd_clk),
-        .rd_en  (fetch),
-        .rd_addr(rd_ptr[AW-1:0]),
-        .rd_data(rd_data)
+      ram_dp2c #(.WIDTH(WIDTH), .DEPTH(DEPTH), .OUTPUT_REG(OUTPUT_REG)) u_ram (
+        .wr_clk   (wr_clk),
+        .wr_en    (wr_push),
+        .wr_addr  (wr_ptr[AW-1:0]),
+        .wr_data  (wr_data),
+        .rd_clk   (rd_clk),
+        .rd_en    (fetch),
+        .rd_out_en(advance),
+        .rd_addr  (rd_ptr[AW-1:0]),
+        .rd_data  (rd_data)
       );
     end
   endgenerate

@@ -87,7 +87,9 @@ module link_tx (
   logic        mark_pop;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  async_fifo #(.WIDTH(65), .DEPTH(WORDS)) u_data_fifo (
+  // The words leave through the block RAM output register, because the read
+  // latch alone takes 4.26 ns of the 6.67 ns link clock.
+  async_fifo #(.WIDTH(65), .DEPTH(WORDS), .OUTPUT_REG(1'b1)) u_data_fifo (
     .wr_clk   (clk_core),
     .wr_rst_n (rst_core_n),
     .wr_en    (data_push),
