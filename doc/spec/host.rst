@@ -170,15 +170,15 @@ bridge and the register file alone (nextpnr-ecp5 ``--out-of-context``,
 ``--placer static``, seeds 1 and 2), the bridge with fabric registers in
 place of its I/O cells. The out-of-context aims are 80 MHz on
 ``clk_usb`` and 73 MHz on ``clk_core``, a third above the clock rates.
-At commit e9002de the seeds reach:
+At commit 8f81041 the seeds reach:
 
-=================  ===========  ============  ============
-unit               clock        seed 1 MHz    seed 2 MHz
-=================  ===========  ============  ============
-``host_bridge``    ``clk_usb``  145.4         159.5
-``host_bridge``    ``clk_core`` 116.1         118.0
-``reg_file``       ``clk_core`` 205.3         199.6
-=================  ===========  ============  ============
+===============  ============  ==========  ==========
+unit             clock         seed 1 MHz  seed 2 MHz
+===============  ============  ==========  ==========
+``host_bridge``  ``clk_usb``   141.5       167.6
+``host_bridge``  ``clk_core``  112.8       118.1
+``reg_file``     ``clk_core``  183.8       197.8
+===============  ============  ==========  ==========
 
 Neither unit needed a change. The longest ``clk_usb`` path runs through
 the command FIFO's full flag into its write pointer enable, and the

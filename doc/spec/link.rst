@@ -58,8 +58,8 @@ The core encodes a frame in 37.7 ms, which is 17.45 µs per line at 2160
 lines, so the link is busy 74 % of the time and the payload rate of
 1.76 Gb/s has a margin of 1.35. At 6 bpp a line is 1,456 words (9.7 µs).
 The link FIFO is 1,024 words of 65 bits ({eop, data}) in four DP16KD in
-1024 x 18 mode. It holds two whole 8 bpp packets (964 words) with 60
-words to spare, so the core writes the next line while the link sends
+1024 x 18 mode, read through their output registers. It holds two whole
+8 bpp packets (964 words) with 60 words to spare, so the core writes the next line while the link sends
 the last one. The core writes 482 words in 8.8 µs at 55 MHz, and the
 link reads one 64-bit word per four link clocks (26.7 ns).
 
@@ -149,17 +149,15 @@ from             to               content                         method
 Timing
 ------
 
-``make ooc-periph-link`` places ``link_tx`` alone (nextpnr-ecp5
-``--out-of-context``, ``--placer static``, seeds 1 and 2) with a fabric
-word register and bit select in place of each gearbox. At commit 8859bd8
-it reaches 197.0 and 195.5 MHz on ``clk_link`` against an out-of-context
-aim of 200 MHz, and 135.0 and 144.7 MHz on ``clk_core``. The block RAM
-clock-to-out without the DP16KD output register is 4.26 ns, and one route
-into the framer's hold register brings it to 5.1 ns, so no change of the
-framer logic can lift ``clk_link`` past about 197 MHz. The FIFO output
-therefore goes straight into the hold register, and the read enables come
-from registers only. The gearbox and pad timing is checked in the full
-design only.
+The block RAM read latch alone has a clock-to-out of 4.26 ns, which left
+about 5.1 ns for any path out of the FIFO. The data FIFO therefore
+reads through the DP16KD output register (``async_fifo`` with
+``OUTPUT_REG``). A word passes the read latch and then the output
+register, each with its own enable, so the FIFO still falls through and
+holds two words more than its depth. A word reaches the framer one link
+clock later than from the latch, and since a packet is read at one word
+per four link clocks, the two stages stay full during a packet. The
+mark FIFO is in LUT RAM and has no such stage.
 
 The read port of each link FIFO closes from a single flop. The peer
 reset synchronizer sets that flop asynchronously and drives nothing else,
@@ -167,6 +165,15 @@ so it stays off the fetch and pointer enables. The flop follows the flush
 flags one clock late, which never opens the port early, because every
 flag that closes an open port rises with a reset that has already set it.
 After a reset the port re-opens one clock after its flags have cleared.
+
+``make ooc-periph-link`` places ``link_tx`` alone (nextpnr-ecp5
+``--out-of-context``, ``--placer static``, seeds 1 and 2) with a fabric
+word register and bit select in place of each gearbox. At commit 8f81041
+it reaches 212.9 and 207.1 MHz on ``clk_link`` against an out-of-context
+aim of 200 MHz, and 137.4 and 134.4 MHz on ``clk_core``. The longest
+``clk_link`` path now runs from the framer state through the FIFO read
+enable into the read pointer enables. The gearbox and pad timing is
+checked in the full design only.
 
 Verification
 ------------

@@ -23,29 +23,37 @@ for the paths into them. Paths from and to the unit ports are not timed.
 
 ## Result
 
-Capture, the host bridge, the register file and the watchdog reach their aims on both seeds.
-The link transmitter does not: clk_link stays at 197.0 and 195.5 MHz against 200 MHz.
+Every unit reaches its aims on both seeds.
 
 | unit | clock | before, seed 1 | before, seed 2 | after, seed 1 | after, seed 2 | aim |
 |------|-------|----------------|----------------|---------------|---------------|-----|
-| link | clk_link | 197.01 | 196.97 | 196.97 | 195.50 | 200 |
-| link | clk_core | 134.16 | 135.89 | 135.04 | 144.70 | 73 |
-| host | clk_usb | 153.87 | 158.76 | 145.43 | 159.49 | 80 |
-| host | clk_core | 111.32 | 115.92 | 116.13 | 117.99 | 73 |
+| link | clk_link | 197.01 | 196.97 | 212.90 | 207.08 | 200 |
+| link | clk_core | 134.16 | 135.89 | 137.38 | 134.43 | 73 |
+| host | clk_usb | 153.87 | 158.76 | 141.50 | 167.64 | 80 |
+| host | clk_core | 111.32 | 115.92 | 112.76 | 118.08 | 73 |
 | reg | clk_core | 210.88 | 192.57 | 183.79 | 197.75 | 73 |
 | capture | clk_vid | 176.43 | 177.75 | 218.96 | 227.38 | 200 |
 | watchdog | clk_vid | 307.50 | 312.89 | 307.50 | 312.89 | 200 |
 | watchdog | clk_osc | 111.88 | 114.01 | 111.88 | 114.01 | 33 |
 
 Figures are the final "Max frequency" lines of each log, in MHz. "Before" is the RTL of bd9e5c6
-placed with the target as committed in 8859bd8. "After" is `make ooc-periph` at 3ed5006, which
-holds the register file changes of the merged bridge branch (FAULT_COUNT from `frame_dropped`,
-CF_PEAK). The register file was not changed for timing, and its figure moves with those changes
-and with placement.
+placed with the target as committed in 8859bd8. "After" is `make ooc-periph` at 8f81041. That
+commit also holds the register file changes of the merged bridge branch (FAULT_COUNT from
+`frame_dropped`, CF_PEAK). The register file and the host bridge were not changed for timing, and
+their figures move with those changes, with the FIFO changes and with placement.
+
+The target failed as it should while the link was short:
 
 ```
 RESULT FAIL ooc_link:seed1:clk_link 196.97 MHz below 200
 RESULT FAIL ooc_link:seed2:clk_link 195.50 MHz below 200
+```
+
+and at 8f81041 it prints, among the other lines:
+
+```
+RESULT PASS ooc_link:seed1:clk_link 212.90 MHz
+RESULT PASS ooc_link:seed2:clk_link 207.08 MHz
 RESULT PASS ooc_capture:seed1:clk 218.96 MHz
 RESULT PASS ooc_capture:seed2:clk 227.38 MHz
 ```
@@ -56,11 +64,11 @@ The second whole-device run (`runs/pnr-second`) had its worst clk_link path from
 synchronizer of the end-mark FIFO, which brings the core reset into clk_link, through the read
 port's closed term into the clock enables of the read pointer and fetch registers. The closed term
 is now a single flop in `async_fifo`. The synchronizer output only sets it asynchronously, and
-the flop takes the four flush flags one clock late. In the synthesized netlist the synchronizer's
-last stage drives one LUT, which forms the reset of that flop, and nothing else.
+the flop takes the four flush flags one clock late. In the synthesized link netlist the
+synchronizer's last stage drives one LUT, which forms the reset of that flop, and nothing else.
 
-Out of context this path was never the worst one. On both seeds, before and after, the limit is the
-read of the 65 x 1024 link FIFO itself:
+Out of context this path was never the worst one. Before, and after the flop alone (8859bd8, 196.97
+and 195.50 MHz), the limit on both seeds was the read of the 65 x 1024 link FIFO itself:
 
 ```
 clk-to-q  4.26  4.26 Source u_data_fifo.g_block.u_ram.block_mem.0.0.DOB9
@@ -68,12 +76,22 @@ routing   0.81  5.08 Net data_word[9] (60,46) -> (60,47)
 setup     0.00  5.08 Source u_framer.sending_TRELLIS_FF_Q_DI_..._TRELLIS_FF_Q_1.M
 ```
 
-The DP16KD clock-to-out without its output register is 4.26 ns (speed 8), and the word goes straight
-into the framer's hold register through the flop's direct input, one tile away. No framer change
-can lift this. With the output register (REGMODE OUTREG) the database gives 0.70 ns, but yosys
-does not map a read register into it, so that needs a block RAM wrapper in the library that
-instantiates the DP16KD with the register and a FIFO read pipeline one clock deeper. Neither exists,
-and neither was written here.
+The DP16KD clock-to-out without its output register is 4.26 ns at speed 8, and the word went
+straight into the framer's hold register one tile away, so no framer change could lift this. With
+REGMODE OUTREG the timing database gives 0.70 ns. A netlist with only that parameter changed
+(a timing probe, not functional) reached 215.0 and 223.7 MHz. yosys does not map a read register
+into the output register, so `ram_dp2c` now has an OUTPUT_REG option that places the DP16KD
+directly. We compared its four blocks with those synth_ecp5 makes for the same 65 x 1024 memory:
+every address, data and enable pin matches, and the differences are REGMODE_B, OCEB and the tie-off
+of the padding bits. `async_fifo` with OUTPUT_REG keeps the word in the read latch and then in the
+output register, each with its own enable. The link data FIFO uses it. The worst path is now the
+framer state through the FIFO read enable into the read pointer enables:
+
+```
+clk-to-q  0.40  0.40 Source u_framer.state_TRELLIS_FF_Q.Q
+setup     0.00  4.70 Source u_data_fifo.g_block.u_ram.g_output_reg.g_block[0].u_bram_CEB_..._TRELLIS_FF_Q.CE
+1.29 ns logic, 3.40 ns routing
+```
 
 ## Video capture
 
@@ -107,28 +125,39 @@ setup     0.00  4.40 Source pack_next_..._TRELLIS_FF_Q.DI
 
 ## Host bridge, register file and watchdog
 
-None of them needed a change. The worst clk_usb path runs from the command FIFO's write pointer
-through its full flag into the pointer clock enable (8 or 9 levels, 6.3 to 6.9 ns). The worst
-clk_core path of the bridge is the parser's replay pointer `scan` into itself (10 or 11 levels, 8.5
-to 9.0 ns). The register file is limited inside `settings_check` (the shape and bpp checks, 5.0 to
-5.4 ns), and the watchdog by the clk_vid Gray counter into its synchronizers (3.2 ns).
+None of them needed a change. The worst clk_usb path runs through the command FIFO's full flag
+into its write pointer enable (8 levels, 6.0 to 7.1 ns), on seed 2 from the write port's own peer
+reset synchronizer. The worst clk_core path of the bridge is the parser's replay pointer `scan`
+into itself (10 levels, 8.5 to 8.9 ns). The register file is limited inside `settings_check` (the
+shape and bpp checks, 5.0 to 5.4 ns), and the watchdog by the clk_vid Gray counter into its
+synchronizers (3.2 ns).
 
 ## Checks run
 
-At 3ed5006 with the specification edits:
+At 8f81041:
 
 | check | result |
 |-------|--------|
 | `make lint`, both views | pass |
+| `make unit-lib`, `make unit-lib-selftest` | 20 of 20, 3 of 3 |
 | `make unit-bridge` | 67 of 67 |
 | 29 CI scenarios of `make tb-short` and the model self-tests | 57 of 57 |
 | `make unit-periph` | 34 pass, register file testbench does not build |
 | bad-input runs of the link, host and trace testbenches | 9, 12 and 4 cases fail as they should |
 | `make mutation`, 4 planted faults | 4 caught |
+| `make synth` of the whole design | pass, 94 DP16KD (4 with OUTREG, the link data FIFO) |
 
-`make unit-lib` and `make unit-lib-selftest` passed after the FIFO change (8859bd8), and
-`make unit-periph` passed in full there. tb-short was run with the testbench build at `-j 3` and
-three scenarios at a time instead of the target's 15, through the same `run_scenario.py`.
+`make unit-lib` runs the FIFO without OUTPUT_REG only. We ran its testbench by hand on a copy of
+`async_fifo` with OUTPUT_REG set, at 20 x 1024 and 65 x 1024, and all 7 cases passed at both
+widths once the testbench's level bound was raised from DEPTH + 1 to DEPTH + 2 (the two output
+stages). On that copy, the write-reset mutant of `unit-lib-selftest` fails two cases, and a read
+latch that never empties on a move to the output register fails two. The simulation view of
+`ram_dp2c` stands for the DP16KD, and the block itself was only compared pin by pin with the
+yosys mapping, not simulated.
+
+tb-short was run with the testbench build at `-j 3` and three scenarios at a time instead of the
+target's 15, through the same `run_scenario.py`, and the mutation run with 3 jobs instead of 4.
+`make unit-periph` passed in full at 8859bd8, before the merge.
 
 The register file testbench stopped building with the merge of the bridge branch, because its
 instance has no `bridge_frame_dropped` signal. The three RTL mutants were therefore checked in
@@ -140,6 +169,9 @@ FAULT_STICKY bit after reset, and six trace cases fail), not only the register f
 - The whole device was not placed again, so the reset synchronizer path is shown gone only in the
   synthesized link netlist, not in a routed top level.
 - The write port of `async_fifo` still closes through a combinational term that includes its own
-  peer reset synchronizer. It was not on a critical path here.
+  peer reset synchronizer. It is the start of the worst clk_usb path on one seed, with margin.
+- The DP16KD output register is assumed to load on OCEB. The read latch is enabled with it as well,
+  so the block also works if the output register waits for CEB, but neither was seen in hardware or
+  in a vendor simulation model.
 - Clock crossings are not constrained. Paths from and to ports, I/O and pad timing are not timed.
 - Seeds other than 1 and 2.
