@@ -85,7 +85,7 @@ periph-bad-input: $(PERIPH_DIR)/link/Vtb_link $(PERIPH_DIR)/host/Vtb_host \
 
 # Out-of-context timing of link_tx with a register in place of each gearbox, seeds 1 to 3.
 # Not part of unit-periph.
-PERIPH_OOC_LIB := $(filter-out rtl/lib/io_cells.sv rtl/lib/ecp5_cells.sv,$(wildcard rtl/lib/*.sv))
+PERIPH_OOC_LIB := $(filter-out rtl/lib/io_cells.sv,$(wildcard rtl/lib/*.sv))
 
 .PHONY: periph-ooc-link
 periph-ooc-link:
