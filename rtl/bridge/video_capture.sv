@@ -179,8 +179,8 @@ module video_capture
   // FIFO WRITE CHOICE
   // At most one word a cycle wants the FIFO. A marker that finds it full is
   // dropped, and a lost descriptor or EOF turns into an overflow abort. The
-  // data word of a failing pixel is still written, as before the pipeline,
-  // because the abort drops the frame whole.
+  // data word completed by a failing pixel is still written, because the
+  // abort drops the frame whole.
   wire take_eof  = check_eof && !stale;
   wire take_fs   = check_fs && !take_eof;
   wire take_desc = check_desc && !stale;
