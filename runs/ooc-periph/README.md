@@ -132,6 +132,35 @@ into itself (10 levels, 8.5 to 8.9 ns). The register file is limited inside `set
 shape and bpp checks, 5.0 to 5.4 ns), and the watchdog by the clk_vid Gray counter into its
 synchronizers (3.2 ns).
 
+## Whole device, one diagnostic run
+
+To see whether the reset synchronizer path is gone in context, we placed and routed the netlist
+of `make synth` at 8f81041 once, with the flow's device and router arguments, `--placer static
+--seed 1 --timing-allow-fail`, and read it with `flow/pnr_report.py --name pnr_diag`. Routing
+through timing failures is for diagnosis only, so this run judges nothing. The clk_mem and
+clk_core figures belong to units outside this record.
+
+| clock | target | second run (75c1cfb) | this run (8f81041) |
+|-------|--------|----------------------|--------------------|
+| clk_link | 150.00 | 141.34 | 149.72 |
+| clk_vid | 150.00 | 114.97 | 143.47 |
+| usb_clk | 60.00 | 125.98 | 134.46 |
+| clk_core | 55.00 | 54.76 | 63.26 |
+| clk_mem | 133.33 | 72.80 | 62.39 |
+
+The worst clk_link path no longer starts at a reset synchronizer. It runs from the framer state
+through the data FIFO's read enable and fetch into the read pointer enables (7 levels, 6.68 ns,
+5.02 ns of it routing), 0.01 ns short of 150 MHz. The worst clk_vid path is the capture FIFO's
+write pointer into the block RAM write enable (5 levels, 6.97 ns), inside `async_fifo`, not in
+capture. The crossing from clk_core to clk_link, the link FIFO pointers, is 12.36 ns against its
+bound of 6.67 ns (9.63 ns in the second run), so that known fault remains.
+
+```
+Warning: Max frequency for clock              '$glbnet$clk_link': 149.72 MHz (FAIL at 150.01 MHz)
+Warning: Max frequency for clock '$glbnet$vid_clk$TRELLIS_IO_IN': 143.47 MHz (FAIL at 150.01 MHz)
+RESULT FAIL pnr_diag_crossing__glbnet_clk_core_to__glbnet_clk_link 12.36 ns, bound 6.67 ns
+```
+
 ## Checks run
 
 At 8f81041:
@@ -166,8 +195,8 @@ FAULT_STICKY bit after reset, and six trace cases fail), not only the register f
 
 ## Not checked
 
-- The whole device was not placed again, so the reset synchronizer path is shown gone only in the
-  synthesized link netlist, not in a routed top level.
+- The whole device was placed once, on seed 1 and through timing failures. Its clk_link and
+  clk_vid figures are short of 150 MHz and were not worked on.
 - The write port of `async_fifo` still closes through a combinational term that includes its own
   peer reset synchronizer. It is the start of the worst clk_usb path on one seed, with margin.
 - The DP16KD output register is assumed to load on OCEB. The read latch is enabled with it as well,
