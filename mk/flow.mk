@@ -5,14 +5,15 @@ LIB_FIFO_RTL  := rtl/lib/async_fifo.sv rtl/lib/sync_bit.sv rtl/lib/reset_sync.sv
 .PHONY: unit-lib unit-lib-selftest
 
 # UNIT TESTS OF THE WRAPPERS
-# Two sizes of the FIFO, one in LUT RAM and one in block RAM, then the pulse and held-register crossings.
+# Three FIFOs, in LUT RAM, in block RAM and in block RAM read through its
+# output register, then the pulse and held-register crossings.
 LIB_SYNC_RTL := rtl/lib/sync_bit.sv rtl/lib/pulse_sync.sv rtl/lib/handshake_reg.sv
 
 unit-lib:
 	@mkdir -p $(FLOW_DIR)/unit
-	@status=0; for size in "20 16" "20 64"; do \
-	  set -- $$size; dir=$(FLOW_DIR)/unit/fifo_w$$1_d$$2; \
-	  $(FLOW_VERILATOR) -GWIDTH=$$1 -GDEPTH=$$2 --top-module tb_async_fifo -Mdir $$dir -o tb \
+	@status=0; for size in "20 16 0" "20 64 0" "65 1024 1"; do \
+	  set -- $$size; dir=$(FLOW_DIR)/unit/fifo_w$$1_d$$2_r$$3; \
+	  $(FLOW_VERILATOR) -GWIDTH=$$1 -GDEPTH=$$2 -GOUTPUT_REG=$$3 --top-module tb_async_fifo -Mdir $$dir -o tb \
 	    tb/unit/lib/tb_async_fifo.sv $(LIB_FIFO_RTL) > $$dir.build.log 2>&1 \
 	    || { echo "RESULT FAIL fifo_build_w$$1_d$$2 see $$dir.build.log"; status=1; continue; }; \
 	  $$dir/tb > $$dir.log 2>&1 || status=1; \
@@ -29,25 +30,31 @@ unit-lib:
 	exit $$status
 
 # The tests run against broken copies: a FIFO read pointer that survives a
-# write reset, a pulse_sync without its reset masking, and a handshake_reg
+# write reset, a FIFO read latch that keeps its word after moving it to the
+# output register, a pulse_sync without its reset masking, and a handshake_reg
 # that does not re-send after a destination reset. Each must be caught.
 unit-lib-selftest:
 	@mkdir -p $(FLOW_DIR)/unit/mutant
 	@sed 's/^        rd_ptr            <= .0;$$/        rd_ptr            <= rd_ptr;/' rtl/lib/async_fifo.sv > $(FLOW_DIR)/unit/mutant/async_fifo.sv
+	@sed 's/else if (advance || rd_closed)   latch_valid/else if (rd_closed)   latch_valid/' rtl/lib/async_fifo.sv > $(FLOW_DIR)/unit/mutant/async_fifo_latch.sv
 	@sed "s/  assign quiet = !live_sync || quiet_count != .0;/  assign quiet = 1'b0;/" rtl/lib/pulse_sync.sv > $(FLOW_DIR)/unit/mutant/pulse_sync.sv
 	@sed 's/(pending || stale_sync)/(pending)/' rtl/lib/handshake_reg.sv > $(FLOW_DIR)/unit/mutant/handshake_reg.sv
-	@for f in async_fifo pulse_sync handshake_reg; do \
-	  ! cmp -s rtl/lib/$$f.sv $(FLOW_DIR)/unit/mutant/$$f.sv || { echo "RESULT FAIL selftest_$$f mutation did not apply"; exit 1; }; \
+	@for f in async_fifo:async_fifo async_fifo:async_fifo_latch pulse_sync:pulse_sync handshake_reg:handshake_reg; do \
+	  ! cmp -s rtl/lib/$${f%%:*}.sv $(FLOW_DIR)/unit/mutant/$${f#*:}.sv || { echo "RESULT FAIL selftest_$${f#*:} mutation did not apply"; exit 1; }; \
 	done
 	@$(FLOW_VERILATOR) -GWIDTH=20 -GDEPTH=16 --top-module tb_async_fifo -Mdir $(FLOW_DIR)/unit/mutant/fifo -o tb \
 	  tb/unit/lib/tb_async_fifo.sv $(FLOW_DIR)/unit/mutant/async_fifo.sv $(filter-out rtl/lib/async_fifo.sv,$(LIB_FIFO_RTL)) \
 	  > $(FLOW_DIR)/unit/mutant/fifo.build.log 2>&1
+	@$(FLOW_VERILATOR) -GWIDTH=65 -GDEPTH=1024 -GOUTPUT_REG=1 --top-module tb_async_fifo -Mdir $(FLOW_DIR)/unit/mutant/latch -o tb \
+	  tb/unit/lib/tb_async_fifo.sv $(FLOW_DIR)/unit/mutant/async_fifo_latch.sv $(filter-out rtl/lib/async_fifo.sv,$(LIB_FIFO_RTL)) \
+	  > $(FLOW_DIR)/unit/mutant/latch.build.log 2>&1
 	@$(FLOW_VERILATOR) --top-module tb_sync_cells -Mdir $(FLOW_DIR)/unit/mutant/sync -o tb tb/unit/lib/tb_sync_cells.sv \
 	  rtl/lib/sync_bit.sv $(FLOW_DIR)/unit/mutant/pulse_sync.sv $(FLOW_DIR)/unit/mutant/handshake_reg.sv \
 	  > $(FLOW_DIR)/unit/mutant/sync.build.log 2>&1
 	@$(FLOW_DIR)/unit/mutant/fifo/tb > $(FLOW_DIR)/unit/mutant/fifo.log 2>&1; \
+	$(FLOW_DIR)/unit/mutant/latch/tb > $(FLOW_DIR)/unit/mutant/latch.log 2>&1; \
 	$(FLOW_DIR)/unit/mutant/sync/tb > $(FLOW_DIR)/unit/mutant/sync.log 2>&1; \
-	status=0; for pair in fifo:fifo_write_reset sync:pulse_sync_source_reset sync:handshake_reg_destination_reset; do \
+	status=0; for pair in fifo:fifo_write_reset latch:fifo_stream_fast_read sync:pulse_sync_source_reset sync:handshake_reg_destination_reset; do \
 	  log=$${pair%%:*}; case=$${pair#*:}; \
 	  if grep -q "^RESULT FAIL $$case" $(FLOW_DIR)/unit/mutant/$$log.log; then echo "RESULT PASS selftest_$$case"; \
 	  else echo "RESULT FAIL selftest_$$case broken copy not caught"; status=1; fi; \

@@ -2,8 +2,9 @@
 `timescale 1ps / 1ps
 
 module tb_async_fifo #(
-  parameter int WIDTH = 20,
-  parameter int DEPTH = 16
+  parameter int WIDTH      = 20,
+  parameter int DEPTH      = 16,
+  parameter bit OUTPUT_REG = 1'b0
 );
 
   localparam int AW = $clog2(DEPTH);
@@ -21,7 +22,7 @@ module tb_async_fifo #(
   logic             rd_empty;
   logic [AW:0]      rd_level;
 
-  async_fifo #(.WIDTH(WIDTH), .DEPTH(DEPTH)) dut (.*);
+  async_fifo #(.WIDTH(WIDTH), .DEPTH(DEPTH), .OUTPUT_REG(OUTPUT_REG)) dut (.*);
 
   // CLOCKS
   int wr_half = 5000;
@@ -65,7 +66,8 @@ module tb_async_fifo #(
       reads    <= reads + 1;
     end
     if ((!wr_rst_n || !rd_rst_n) && !rd_empty) fail("read port open during a reset");
-    if (rd_level > DEPTH + 1) fail("rd_level above DEPTH + 1");
+    // the output register and, with OUTPUT_REG, the read latch hold a word each
+    if (rd_level > DEPTH + 1 + int'(OUTPUT_REG)) fail("rd_level above what the FIFO can hold");
     rd_en <= ($urandom_range(999) < rd_permille);
   end
 
@@ -114,6 +116,7 @@ module tb_async_fifo #(
   initial begin
     string tag;
     tag = $sformatf("w%0d_d%0d", WIDTH, DEPTH);
+    if (OUTPUT_REG) tag = {tag, "_outreg"};
 
     #20000;
     fork

@@ -168,7 +168,7 @@ At 8f81041:
 | check | result |
 |-------|--------|
 | `make lint`, both views | pass |
-| `make unit-lib`, `make unit-lib-selftest` | 20 of 20, 3 of 3 |
+| `make unit-lib`, `make unit-lib-selftest` | 27 of 27, 4 of 4 (at 5673a24 with the FIFO cases below) |
 | `make unit-bridge` | 67 of 67 |
 | 29 CI scenarios of `make tb-short` and the model self-tests | 57 of 57 |
 | `make unit-periph` | 34 pass, register file testbench does not build |
@@ -176,11 +176,11 @@ At 8f81041:
 | `make mutation`, 4 planted faults | 4 caught |
 | `make synth` of the whole design | pass, 94 DP16KD (4 with OUTREG, the link data FIFO) |
 
-`make unit-lib` runs the FIFO without OUTPUT_REG only. We ran its testbench by hand on a copy of
-`async_fifo` with OUTPUT_REG set, at 20 x 1024 and 65 x 1024, and all 7 cases passed at both
-widths once the testbench's level bound was raised from DEPTH + 1 to DEPTH + 2 (the two output
-stages). On that copy, the write-reset mutant of `unit-lib-selftest` fails two cases, and a read
-latch that never empties on a move to the output register fails two. The simulation view of
+`make unit-lib` now also runs the FIFO testbench at 65 x 1024 with OUTPUT_REG, whose level
+bound is one word higher, and `make unit-lib-selftest` plants a read latch that keeps its word
+after moving it to the output register, which fails two of those cases. Before that was added, we
+ran the testbench by hand on copies of `async_fifo` with OUTPUT_REG set at 20 x 1024 and 65 x
+1024 (7 of 7 each), and the write-reset mutant failed two cases there. The simulation view of
 `ram_dp2c` stands for the DP16KD, and the block itself was only compared pin by pin with the
 yosys mapping, not simulated.
 
