@@ -168,7 +168,7 @@ At 8f81041:
 | check | result |
 |-------|--------|
 | `make lint`, both views | pass |
-| `make unit-lib`, `make unit-lib-selftest` | 27 of 27, 4 of 4 (at 5673a24 with the FIFO cases below) |
+| `make unit-lib`, `make unit-lib-selftest` | 27 of 27, 4 of 4, run at 8ea9d30 with the OUTPUT_REG cases below |
 | `make unit-bridge` | 67 of 67 |
 | 29 CI scenarios of `make tb-short` and the model self-tests | 57 of 57 |
 | `make unit-periph` | 34 pass, register file testbench does not build |
