@@ -513,7 +513,7 @@ module sdram_ctrl #(
   logic [63:0] dq_in;
 
   io_bidir_reg #(.WIDTH(64)) u_dq (
-    .clk (clk), .d (pin_data), .oe (pin_oe), .q (dq_in), .pad (sd_dq)
+    .clk (clk), .rst_n (rst_n), .d (pin_data), .oe (pin_oe), .q (dq_in), .pad (sd_dq)
   );
 
   always_ff @(posedge clk) return_data <= dq_in;

@@ -35,7 +35,7 @@ module usb_fifo_if (
     .d({oe_n_next, rd_n_next, wr_n_next}), .pad({usb_oe_n, usb_rd_n, usb_wr_n}));
 
   io_bidir_reg #(.WIDTH(8)) u_data (
-    .clk(clk), .d(out_next), .oe(drive_next), .q(in_q), .pad(usb_data));
+    .clk(clk), .rst_n(rst_n), .d(out_next), .oe(drive_next), .q(in_q), .pad(usb_data));
 
   io_in_reg #(.WIDTH(2)) u_flags (
     .clk(clk), .pad({usb_rxf_n, usb_txe_n}), .q({rxf_n_q, txe_n_q}));

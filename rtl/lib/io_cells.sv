@@ -53,10 +53,12 @@ endmodule
 
 
 // BIDIRECTIONAL REGISTERS
+// Reset releases the pad, with the output enable off and the output data 0.
 module io_bidir_reg #(
   parameter int WIDTH = 1
 ) (
   input  logic             clk,
+  input  logic             rst_n,
   input  logic [WIDTH-1:0] d,
   input  logic             oe,
   output logic [WIDTH-1:0] q,
@@ -67,11 +69,17 @@ module io_bidir_reg #(
   logic [WIDTH-1:0] out_q;
   logic             oe_q;
 
-  always_ff @(posedge clk) begin
-    out_q <= d;
-    oe_q  <= oe;
-    q     <= pad;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_q <= '0;
+      oe_q  <= 1'b0;
+    end else begin
+      out_q <= d;
+      oe_q  <= oe;
+    end
   end
+
+  always_ff @(posedge clk) q <= pad;
 
   assign pad = oe_q ? out_q : 'z;
 `else
@@ -80,8 +88,9 @@ module io_bidir_reg #(
     logic tristate_q;
     logic in_d;
 
-    OFS1P3DX u_out (.SCLK(clk), .SP(1'b1), .CD(1'b0), .D(d[i]), .Q(out_q));
-    OFS1P3DX u_oe  (.SCLK(clk), .SP(1'b1), .CD(1'b0), .D(!oe), .Q(tristate_q));
+    // The buffer takes an active-high tristate, so the enable flop is preset
+    OFS1P3DX u_out (.SCLK(clk), .SP(1'b1), .CD(!rst_n), .D(d[i]), .Q(out_q));
+    OFS1P3BX u_oe  (.SCLK(clk), .SP(1'b1), .PD(!rst_n), .D(!oe), .Q(tristate_q));
     IFS1P3DX u_in  (.SCLK(clk), .SP(1'b1), .CD(1'b0), .D(in_d), .Q(q[i]));
     BB       u_pad (.I(out_q), .T(tristate_q), .O(in_d), .B(pad[i]));
   end

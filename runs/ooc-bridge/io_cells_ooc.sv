@@ -40,6 +40,7 @@ module io_bidir_reg #(
   parameter int WIDTH = 1
 ) (
   input  logic             clk,
+  input  logic             rst_n,
   input  logic [WIDTH-1:0] d,
   input  logic             oe,
   output logic [WIDTH-1:0] q,
@@ -49,11 +50,17 @@ module io_bidir_reg #(
   (* keep *) logic [WIDTH-1:0] out_q;
   (* keep *) logic             oe_q;
 
-  always_ff @(posedge clk) begin
-    out_q <= d;
-    oe_q  <= oe;
-    q     <= pad;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_q <= '0;
+      oe_q  <= 1'b0;
+    end else begin
+      out_q <= d;
+      oe_q  <= oe;
+    end
   end
+
+  always_ff @(posedge clk) q <= pad;
 
 endmodule
 
