@@ -5,7 +5,7 @@ REL_DIR := $(BUILD)/release
 REL_RTL      := $(sort $(wildcard rtl/*/*.sv))
 REL_TB_FILES := $(wildcard tb/models/*.sv) tb/top/tb_top.sv
 
-.PHONY: coverage coverage-selftest netlist-smoke netlist-smoke-selftest fourstate fourstate-selftest release-checks
+.PHONY: coverage coverage-selftest netlist-smoke netlist-smoke-selftest gate-bram fourstate fourstate-selftest release-checks
 
 # LINE COVERAGE
 COVERAGE_BAR   ?= 90
@@ -39,11 +39,14 @@ coverage-selftest:
 	else echo "RESULT FAIL coverage-selftest no clean run to test the bar on, or the bar was met"; exit 1; fi
 
 # NETLIST SMOKE RUN
-# The synthesis commands of the flow, on our own copy of the netlist.
+# The synthesis commands of the flow, on our own copy of the netlist. The first case
+# is a whole frame, the second stops the source clock inside a captured frame, so
+# the capture reset is asserted and released again through the clock watchdog.
 REL_NET_DIR   := $(REL_DIR)/netlist
-REL_NET_CASE  := tests/cases/tb/ci_last_packet.txt
+REL_NET_CASES := tests/cases/tb/ci_last_packet.txt tests/cases/tb/ci_clock_stop.txt
 REL_CELLS     := /usr/local/share/yosys/ecp5
-REL_NET_FLAGS  = $(TB_VFLAGS) --timescale 1ps/1fs -I$(REL_CELLS) --top-module tb_top
+REL_NET_FLAGS  = $(filter-out -j 8,$(TB_VFLAGS)) -j 4 --timescale 1ps/1fs -I$(REL_CELLS) --top-module tb_top
+REL_GATE_TB   := tb/gate/ecp5_clocking.v tb/gate/ecp5_bram.v
 
 $(REL_NET_DIR)/swingbridge_top.json: $(REL_RTL) flow/synth.tcl
 	@mkdir -p $(REL_NET_DIR)
@@ -54,10 +57,14 @@ $(REL_NET_DIR)/swingbridge_top.json: $(REL_RTL) flow/synth.tcl
 	echo "synth $$(( $$(date +%s) - start )) s" > $(REL_NET_DIR)/synth.time
 	@mv $@.tmp $@
 
-# The I/O buffers are renamed to the model in tb/gate, because Verilator refuses the yosys one.
+# The I/O buffers and block RAMs are renamed to the models in tb/gate. Verilator
+# refuses the yosys model of TRELLIS_IO, and the yosys DP16KD is an empty black box.
+REL_NET_RENAME := chtype -set TRELLIS_IO_MODEL t:TRELLIS_IO; chtype -set DP16KD_MODEL t:DP16KD
+
 $(REL_NET_DIR)/swingbridge_top.v: $(REL_NET_DIR)/swingbridge_top.json
-	@TMPDIR=/tmp yosys -q -p "read_json $<; chtype -set TRELLIS_IO_MODEL t:TRELLIS_IO; write_verilog -noattr $@.tmp" > $(REL_NET_DIR)/write.log 2>&1 \
+	@TMPDIR=/tmp yosys -q -p "read_json $<; $(REL_NET_RENAME); write_verilog -noattr $@.tmp" > $(REL_NET_DIR)/write.log 2>&1 \
 	  || { echo "RESULT FAIL netlist-smoke:write see $(REL_NET_DIR)/write.log"; exit 1; }
+	@! grep -q '^ *\(DP16KD\|TRELLIS_IO\) ' $@.tmp || { echo "RESULT FAIL netlist-smoke:write a cell was not renamed"; exit 1; }
 	@mv $@.tmp $@
 
 # One bit of link lane 2 held low in every word
@@ -67,11 +74,11 @@ $(REL_NET_DIR)/bad/swingbridge_top.v: $(REL_NET_DIR)/swingbridge_top.v
 	@! cmp -s $< $@ || { echo "RESULT FAIL netlist-smoke-selftest the lane bit was not found"; rm -f $@; exit 1; }
 
 define rel_net_build
-$(1)/obj/Vtb_top: $(1)/swingbridge_top.v tb/gate/ecp5_clocking.v $(REL_TB_FILES)
+$(1)/obj/Vtb_top: $(1)/swingbridge_top.v $(REL_GATE_TB) $(REL_TB_FILES)
 	@test -n "$$(TB_VFLAGS)" || { echo "RESULT FAIL netlist-smoke:build no testbench flags"; exit 1; }
 	@start=$$$$(date +%s); \
 	verilator $$(REL_NET_FLAGS) -Mdir $(1)/obj $$(TB_MODELS) tb/top/tb_top.sv $(1)/swingbridge_top.v \
-	  $(REL_CELLS)/cells_sim.v tb/gate/ecp5_clocking.v > $(1)/build.log 2>&1 \
+	  $(REL_CELLS)/cells_sim.v $(REL_GATE_TB) > $(1)/build.log 2>&1 \
 	  || { echo "RESULT FAIL netlist-smoke:build see $(1)/build.log"; exit 1; }; \
 	echo "build $$$$(( $$$$(date +%s) - start )) s" > $(1)/build.time
 endef
@@ -82,23 +89,57 @@ netlist-smoke: $(REL_NET_DIR)/obj/Vtb_top refmodel
 	@rm -rf $(REL_NET_DIR)/run
 	@start=$$(date +%s); \
 	python3 tb/top/run_scenario.py --binary $< --model $(BUILD)/model/sbdsc --work $(REL_NET_DIR)/run \
-	  --jobs 1 --wall-limit 14400 $(REL_NET_CASE) | sed 's/^RESULT \(PASS\|FAIL\) tb:/RESULT \1 netlist-smoke:/' \
+	  --jobs 2 --wall-limit 14400 $(REL_NET_CASES) | sed 's/^RESULT \(PASS\|FAIL\) tb:/RESULT \1 netlist-smoke:/' \
 	  > $(REL_NET_DIR)/results.txt; \
 	echo "run $$(( $$(date +%s) - start )) s" > $(REL_NET_DIR)/run.time
 	@grep -q '^RESULT' $(REL_NET_DIR)/results.txt || echo "RESULT FAIL netlist-smoke:run no verdict" >> $(REL_NET_DIR)/results.txt
 	@cat $(REL_NET_DIR)/results.txt
-	@grep -q '^RESULT PASS' $(REL_NET_DIR)/results.txt && ! grep -q '^RESULT FAIL' $(REL_NET_DIR)/results.txt
+	@test $$(grep -c '^RESULT PASS' $(REL_NET_DIR)/results.txt) -eq $(words $(REL_NET_CASES)) \
+	  && ! grep -q '^RESULT FAIL' $(REL_NET_DIR)/results.txt
 
 # A fault planted in a netlist that fails already proves nothing, so the good run must have passed
 netlist-smoke-selftest: $(REL_NET_DIR)/bad/obj/Vtb_top refmodel
-	@grep -q '^RESULT PASS' $(REL_NET_DIR)/results.txt 2> /dev/null \
+	@test $$(grep -c '^RESULT PASS' $(REL_NET_DIR)/results.txt 2> /dev/null) -eq $(words $(REL_NET_CASES)) \
 	  || { echo "RESULT FAIL netlist-smoke-selftest the unchanged netlist has not passed, run make netlist-smoke first"; exit 1; }
 	@rm -rf $(REL_NET_DIR)/bad/run
 	@python3 tb/top/run_scenario.py --binary $< --model $(BUILD)/model/sbdsc --work $(REL_NET_DIR)/bad/run \
-	  --jobs 1 --wall-limit 14400 $(REL_NET_CASE) > $(REL_NET_DIR)/bad/results.txt; true
+	  --jobs 1 --wall-limit 14400 $(firstword $(REL_NET_CASES)) > $(REL_NET_DIR)/bad/results.txt; true
 	@if grep -q '^RESULT FAIL' $(REL_NET_DIR)/bad/results.txt; then \
 	  echo "RESULT PASS netlist-smoke-selftest $$(cut -d' ' -f3- $(REL_NET_DIR)/bad/results.txt | head -c 200)"; \
 	else echo "RESULT FAIL netlist-smoke-selftest a netlist with a stuck lane bit passed"; exit 1; fi
+
+# BLOCK RAM READBACK
+# A 512x36 two-clock RAM is synthesized with the flow script and read back in the
+# netlist, once with the yosys cell library alone and once with the model in tb/gate.
+# The first must read nothing back, which is why the smoke run renames DP16KD.
+REL_BRAM_DIR  := $(REL_DIR)/bram
+REL_BRAM_CASE := tests/cases/gate/bram_readback.sv
+
+$(REL_BRAM_DIR)/bram_readback.json: $(REL_BRAM_CASE) flow/synth.tcl
+	@mkdir -p $(REL_BRAM_DIR)
+	@TMPDIR=/tmp FLOW_FILES="$(REL_BRAM_CASE)" FLOW_TOP=bram_readback FLOW_JSON=$@.tmp \
+	  yosys -q -l $(REL_BRAM_DIR)/synth.log -c flow/synth.tcl > /dev/null 2>&1 \
+	  || { echo "RESULT FAIL gate-bram:synth see $(REL_BRAM_DIR)/synth.log"; exit 1; }
+	@mv $@.tmp $@
+
+gate-bram: $(REL_BRAM_DIR)/bram_readback.json tb/gate/tb_bram_readback.sv tb/gate/ecp5_bram.v
+	@grep -q '"type": "DP16KD"' $< || { echo "RESULT FAIL gate-bram:synth the RAM was not mapped to DP16KD"; exit 1; }
+	@status=0; for view in cells_sim model; do \
+	  dir=$(REL_BRAM_DIR)/$$view; mkdir -p $$dir; \
+	  rename=$$( [ $$view = model ] && echo "chtype -set DP16KD_MODEL t:DP16KD;" ); \
+	  TMPDIR=/tmp yosys -q -p "read_json $<; $$rename write_verilog -noattr $$dir/bram_readback.v" > $$dir/write.log 2>&1 \
+	    || { echo "RESULT FAIL gate-bram:$$view write, see $$dir/write.log"; status=1; continue; }; \
+	  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 -I$(REL_CELLS) --top-module tb_bram_readback \
+	    -Mdir $$dir/obj -o tb tb/gate/tb_bram_readback.sv $$dir/bram_readback.v $(REL_CELLS)/cells_sim.v tb/gate/ecp5_bram.v \
+	    > $$dir/build.log 2>&1 || { echo "RESULT FAIL gate-bram:$$view build, see $$dir/build.log"; status=1; continue; }; \
+	  $$dir/obj/tb > $$dir/run.log 2>&1; \
+	  line=$$(grep -m1 '^READBACK' $$dir/run.log); \
+	  if [ -z "$$line" ]; then echo "RESULT FAIL gate-bram:$$view no readback line, see $$dir/run.log"; status=1; \
+	  elif [ $$view = model ] && echo "$$line" | grep -q ' 0 mismatches'; then echo "RESULT PASS gate-bram:model $${line#READBACK }"; \
+	  elif [ $$view = cells_sim ] && ! echo "$$line" | grep -q ' 0 mismatches'; then \
+	    echo "RESULT PASS gate-bram:cells_sim black box reproduced, $${line#READBACK }"; \
+	  else echo "RESULT FAIL gate-bram:$$view $${line#READBACK }"; status=1; fi; \
+	done; exit $$status
 
 # FOUR-STATE RUN
 # Icarus does not parse every construct of the RTL, so yosys writes the elaborated
@@ -131,6 +172,6 @@ fourstate-selftest: $(REL_FS_DIR)/fourstate.vvp
 
 # RELEASE CHECKS
 release-checks:
-	@status=0; for target in coverage coverage-selftest netlist-smoke netlist-smoke-selftest fourstate fourstate-selftest; do \
+	@status=0; for target in coverage coverage-selftest gate-bram netlist-smoke netlist-smoke-selftest fourstate fourstate-selftest; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; exit $$status
