@@ -5,7 +5,7 @@ REL_DIR := $(BUILD)/release
 REL_RTL      := $(sort $(wildcard rtl/*/*.sv))
 REL_TB_FILES := $(wildcard tb/models/*.sv) tb/top/tb_top.sv
 
-.PHONY: coverage coverage-selftest netlist-smoke netlist-smoke-selftest gate-bram fourstate fourstate-selftest release-checks
+.PHONY: coverage coverage-selftest netlist-smoke netlist-smoke-selftest gate-bridge gate-bram fourstate fourstate-selftest release-checks
 
 # LINE COVERAGE
 COVERAGE_BAR   ?= 90
@@ -108,6 +108,45 @@ netlist-smoke-selftest: $(REL_NET_DIR)/bad/obj/Vtb_top refmodel
 	  echo "RESULT PASS netlist-smoke-selftest $$(cut -d' ' -f3- $(REL_NET_DIR)/bad/results.txt | head -c 200)"; \
 	else echo "RESULT FAIL netlist-smoke-selftest a netlist with a stuck lane bit passed"; exit 1; fi
 
+# BRIDGE NETLIST
+# The speed bridge alone, synthesized with the flow script and the unit testbench's
+# parameters, under the unit testbench. Synthesis flattens the design and recodes
+# the capture state machine, so the copy of the testbench waits on the registered
+# armed flag instead of the state, and checks the memory reset by mem_ready alone.
+REL_GBR_DIR := $(REL_DIR)/gate_bridge
+REL_GBR_SRC := $(sort $(wildcard rtl/pkg/*.sv rtl/bridge/*.sv rtl/lib/*.sv))
+
+$(REL_GBR_DIR)/speed_bridge.json: $(REL_GBR_SRC) flow/synth.tcl mk/unit_bridge.mk
+	@mkdir -p $(REL_GBR_DIR)
+	@TMPDIR=/tmp FLOW_FILES="-G INIT_CYCLES=2000 $(UNIT_BRIDGE_RTL) rtl/lib/ecp5_cells.sv" FLOW_TOP=speed_bridge \
+	  FLOW_JSON=$@.tmp yosys -q -l $(REL_GBR_DIR)/synth.log -c flow/synth.tcl > /dev/null 2>&1 \
+	  || { echo "RESULT FAIL gate-bridge:synth see $(REL_GBR_DIR)/synth.log"; exit 1; }
+	@mv $@.tmp $@
+
+$(REL_GBR_DIR)/speed_bridge.v: $(REL_GBR_DIR)/speed_bridge.json
+	@TMPDIR=/tmp yosys -q -p "read_json $<; $(REL_NET_RENAME); write_verilog -noattr $@.tmp" > $(REL_GBR_DIR)/write.log 2>&1 \
+	  || { echo "RESULT FAIL gate-bridge:write see $(REL_GBR_DIR)/write.log"; exit 1; }
+	@mv $@.tmp $@
+
+$(REL_GBR_DIR)/tb_bridge.sv: tb/unit/bridge/tb_bridge.sv
+	@mkdir -p $(REL_GBR_DIR)
+	@sed -e 's/speed_bridge #(.INIT_CYCLES(INIT_CYCLES), .REFRESH_CYCLES(1_000), .READ_LATENCY(4)) dut (/speed_bridge dut (/' \
+	  -e "s/dut\.u_capture\.state == 2'd2/dut.\\\\u_capture.armed  == 1'b1/" \
+	  -e 's/dut\.u_slots\.is_free == 2.b11 && !dut\.mem_ready/!dut.mem_ready/' $< > $@
+	@! grep -q "speed_bridge #\|u_capture\.state == 2'd2\|u_slots\.is_free ==" $@ \
+	  || { echo "RESULT FAIL gate-bridge:testbench the copy still names the RTL hierarchy"; rm -f $@; exit 1; }
+
+$(REL_GBR_DIR)/obj/Vtb_bridge: $(REL_GBR_DIR)/speed_bridge.v $(REL_GBR_DIR)/tb_bridge.sv $(REL_GATE_TB) tb/unit/bridge/sdram_model.sv
+	@verilator --binary --timing --timescale 1ps/1fs -O2 -DSIMULATION --assert -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-INITIALDLY -j 2 -I$(REL_CELLS) --Mdir $(REL_GBR_DIR)/obj --top-module tb_bridge -o Vtb_bridge \
+	  rtl/pkg/dsc_pkg.sv tb/unit/bridge/sdram_model.sv $(REL_GBR_DIR)/tb_bridge.sv $(REL_GBR_DIR)/speed_bridge.v \
+	  $(REL_CELLS)/cells_sim.v $(REL_GATE_TB) > $(REL_GBR_DIR)/build.log 2>&1 \
+	  || { echo "RESULT FAIL gate-bridge:build see $(REL_GBR_DIR)/build.log"; exit 1; }
+
+gate-bridge: $(REL_GBR_DIR)/obj/Vtb_bridge
+	@python3 tb/unit/bridge/run_bridge.py --sim $< --log-dir $(REL_GBR_DIR) | sed 's/^RESULT \(PASS\|FAIL\) bridge_/RESULT \1 gate-bridge:/'; \
+	  exit $${PIPESTATUS[0]}
+
 # BLOCK RAM READBACK
 # A 512x36 two-clock RAM is synthesized with the flow script and read back in the
 # netlist, once with the yosys cell library alone and once with the model in tb/gate.
@@ -162,16 +201,17 @@ $(REL_FS_DIR)/fourstate.vvp: $(REL_FS_DIR)/swingbridge_top_rtl.v $(REL_FS_TB)
 fourstate: $(REL_FS_DIR)/fourstate.vvp
 	@vvp -n $< > $(REL_FS_DIR)/run.log 2>&1; true
 	@grep '^RESULT' $(REL_FS_DIR)/run.log || echo "RESULT FAIL fourstate:run no verdict, see $(REL_FS_DIR)/run.log"
-	@test $$(grep -c '^RESULT PASS' $(REL_FS_DIR)/run.log) -eq 4
+	@test $$(grep -c '^RESULT PASS' $(REL_FS_DIR)/run.log) -eq 5
 
 fourstate-selftest: $(REL_FS_DIR)/fourstate.vvp
 	@vvp -n $< +plant_x > $(REL_FS_DIR)/selftest.log 2>&1; true
-	@if grep -q '^RESULT FAIL fourstate:outputs' $(REL_FS_DIR)/selftest.log; then \
+	@if grep -q '^RESULT FAIL fourstate:outputs' $(REL_FS_DIR)/selftest.log \
+	    && grep -q '^RESULT FAIL fourstate:sdram_pins' $(REL_FS_DIR)/selftest.log; then \
 	  echo "RESULT PASS fourstate-selftest $$(grep -m1 'sd_cs_n' $(REL_FS_DIR)/selftest.log)"; \
-	else echo "RESULT FAIL fourstate-selftest an X forced onto sd_cs_n was not seen"; exit 1; fi
+	else echo "RESULT FAIL fourstate-selftest an X forced onto sd_cs_n was not seen by the output and pin checks"; exit 1; fi
 
 # RELEASE CHECKS
 release-checks:
-	@status=0; for target in coverage coverage-selftest gate-bram netlist-smoke netlist-smoke-selftest fourstate fourstate-selftest; do \
+	@status=0; for target in coverage coverage-selftest gate-bram gate-bridge netlist-smoke netlist-smoke-selftest fourstate fourstate-selftest; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; exit $$status

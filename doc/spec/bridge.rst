@@ -306,6 +306,56 @@ settled against the placed design's I/O timing, which the out-of-context
 run does not cover. The window is 4.8 ns wide at the pad, so about 1 ns
 is left on each side once it is centred.
 
+SDRAM pins from configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every SDRAM pin except the two clocks leaves through an I/O register
+that rst_mem_n clears or presets. The pins therefore take their reset
+levels when the device wakes up, before any clock runs, and keep them
+until rst_mem_n is released. The clocks do not wait for the reset,
+because the power-up wait needs a running clock.
+
+==========================================  ==============================  ==================================  ===========================================
+pin                                         configuration                   wake-up to rst_mem_n release        initialization
+==========================================  ==============================  ==================================  ===========================================
+sd_cke                                      held low by a board pull-down   low                                 high with the first NOP, 4 clk_mem cycles after release
+sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n        not driven                      DESELECT                            NOP, PRECHARGE ALL, AUTO REFRESH, LOAD MODE REGISTER
+sd_ba, sd_a                                 not driven                      0                                   0, A10 high for PRECHARGE ALL, 0x030 for the mode
+sd_dqm                                      not driven                      low                                 low
+sd_dq                                       not driven                      released (enable off, data 0)       released
+sd_clk[1:0]                                 not driven                      low, clk_sdram once PLL_MEM locks   clk_sdram
+==========================================  ==============================  ==================================  ===========================================
+
+The SDRAM needs CKE low while its supply and clock come up, and the FPGA
+drives nothing until it wakes, so the board must pull sd_cke low. With
+CKE low the SDRAM ignores the floating command pins. DQM stays low
+throughout. It has no effect during initialization, because no READ is
+issued before LOAD MODE REGISTER and the SDRAM drives DQ only for a READ.
+
+A memory-domain soft reset must leave sd_cke high. CKE goes low only from
+configuration and the board reset until the first initialization. The
+reasons are:
+
+- A powered SDRAM with a running clock needs no CKE-low phase to be
+  initialized again. The wait, PRECHARGE ALL, the eight refreshes and the
+  mode load are enough.
+- The reset reaches the I/O registers asynchronously to clk_sdram, so a
+  falling CKE lands at an arbitrary point of the SDRAM clock. Registered
+  low at an edge, it turns an access into clock suspend, an idle part into
+  power-down, and a REFRESH into self refresh, none of which the
+  controller tracks.
+- DESELECT alone stops the SDRAM. A partial command that the asynchronous
+  preset of the command pins may show at one edge is overwritten by the
+  PRECHARGE ALL and LOAD MODE REGISTER that follow, and a stray READ finds
+  DQ released on the FPGA side.
+
+The CKE register must therefore be cleared only by the memory domain's
+power-on reset (the domain's base reset in reset_ctrl, without the
+soft-reset hold) and keep its level through a soft reset, so the
+initialization after a soft reset starts with CKE already high. A CKE
+drop after the first initialization is then an error for the SDRAM
+model.
+
 Frame DMA and readout rate
 --------------------------
 
@@ -348,6 +398,14 @@ a group are reset together: the group reset is the AND of the two domain
 resets, synchronized into each domain. No message sent before a reset of
 either side is therefore delivered after it. The watchdog's capture_hold
 joins the vid group reset.
+
+The vid group reset is one LUT of three asynchronous inputs (rst_vid_n,
+rst_mem_n and capture_hold) on the asynchronous clear of u_rst_cap
+(clk_vid) and u_rst_vgroup (clk_mem). The LUT can glitch when two inputs
+change together, but only one input combination releases the reset, so a
+glitch can only be a short release. The second flop of each synchronizer
+rises only after two clock edges with the clear released, so a release
+shorter than one clock period never reaches the group reset.
 
 ======  ==============================================================  ==============================================
 reset   frame in flight                                                 other domains

@@ -182,10 +182,65 @@ module tb_fourstate;
     while ($realtime < RUN_END) begin
       #(1000.0);
       check;
+      reset_levels;
     end
   end
 
   always @(posedge lvds_clk) lvds_clk_edges = lvds_clk_edges + 1;
+
+  // SDRAM PINS
+  // Reset levels while rst_mem_n is low, then CKE high together with the first NOP
+  // on the fourth clk_mem edge after the release. DQ stays released for the whole
+  // run, because no WRITE can come before the power-up wait ends.
+  localparam integer CKE_EDGE = 4;
+
+  integer pin_errors = 0;
+  integer mem_edges  = 0;
+  integer cke_edge   = -1;
+  string  pin_first  = "";
+
+  task automatic pin_error(input string what);
+    begin
+      if (pin_errors == 0) begin
+        pin_first = $sformatf("%0.3f us: %0s", $realtime / 1.0e6, what);
+        $display("TB ERROR %0s", pin_first);
+      end
+      pin_errors = pin_errors + 1;
+    end
+  endtask
+
+  always @(posedge dut.clk_mem)
+    if (checking && dut.rst_mem_n === 1'b1) mem_edges = mem_edges + 1;
+
+  // Also called every nanosecond, because clk_mem does not run for the first part of the reset
+  task automatic reset_levels;
+    begin
+      if (sd_dq !== {64{1'bz}})
+        pin_error($sformatf("sd_dq driven (%h)", sd_dq));
+      if (dut.rst_mem_n !== 1'b1 &&
+          ({sd_cke, sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n} !== 5'b01111 || {sd_ba, sd_a} !== 15'd0 ||
+           sd_dqm !== 8'd0))
+        pin_error($sformatf("in reset, cke %b command %b%b%b%b address %h dqm %h", sd_cke, sd_cs_n,
+                            sd_ras_n, sd_cas_n, sd_we_n, {sd_ba, sd_a}, sd_dqm));
+    end
+  endtask
+
+  always @(negedge dut.clk_mem) begin
+    if (checking) begin
+      reset_levels;
+      if (dut.rst_mem_n === 1'b1 && cke_edge < 0) begin
+        if (sd_cke === 1'b1) begin
+          cke_edge = mem_edges;
+          if ({sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n} !== 4'b0111)
+            pin_error($sformatf("CKE rose with command %b%b%b%b", sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n));
+        end else if ({sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n} !== 4'b1111) begin
+          pin_error("a command other than DESELECT before CKE");
+        end
+      end else if (dut.rst_mem_n === 1'b1 && sd_cke !== 1'b1) begin
+        pin_error("CKE fell after it rose");
+      end
+    end
+  end
 
   // VERDICT
   // The board reset falls after time 0, so the asynchronous resets see an edge.
@@ -208,6 +263,13 @@ module tb_fourstate;
     else $display("RESULT FAIL fourstate:inouts %0d samples with X", inout_errors);
     if (control_errors == 0) $display("RESULT PASS fourstate:controls");
     else $display("RESULT FAIL fourstate:controls %0d samples with X or Z", control_errors);
+    if (pin_errors == 0 && cke_edge == CKE_EDGE)
+      $display("RESULT PASS fourstate:sdram_pins CKE high with the first NOP on clk_mem edge %0d after the release", cke_edge);
+    else if (pin_errors == 0)
+      $display("RESULT FAIL fourstate:sdram_pins CKE high on clk_mem edge %0d after the release, expected %0d",
+               cke_edge, CKE_EDGE);
+    else
+      $display("RESULT FAIL fourstate:sdram_pins %0d bad samples, first at %0s", pin_errors, pin_first);
     if (status_led[0] === 1'b1 && lvds_clk_edges > 100 &&
         {dut.rst_osc_n, dut.rst_vid_n, dut.rst_mem_n, dut.rst_core_n, dut.rst_link_n, dut.rst_usb_n} === 6'b111111)
       $display("RESULT PASS fourstate:alive");
