@@ -44,64 +44,72 @@ out of reset.
 
 Every signal below is sampled each nanosecond and on every change from 2.001 µs to 60 µs. A signal
 reports its first bad sample with its time, and the run ends with the interval over which it was unknown.
+The SDRAM pin levels are sampled each nanosecond and on every falling edge of `clk_mem`.
 
 | check | signals | rule |
 | --- | --- | --- |
 | `fourstate:outputs` | every output port | never X or Z |
 | `fourstate:inouts` | `sd_dq`, `usb_data` | never X, Z allowed (the testbench drives nothing) |
 | `fourstate:controls` | the six clocks and `locked`, the seven resets, `soft_reset`, readout `rd_valid` and `rd_pop`, descriptor `desc_req` and `desc_ack`, `frame_done`, `frame_abort`, `capture_enable`, `published_valid`, the core enable `en`, the link FIFO write port, `peak_clear`, the register and trace buses' strobes, link status and every fault pulse | never X or Z |
+| `fourstate:sdram_pins` | the SDRAM pins, `rst_mem_n`, `clk_mem` | the levels of the specification's table of SDRAM pins from configuration: while `rst_mem_n` is low CKE low, DESELECT, address and DQM 0, and `sd_dq` released; CKE high together with the first NOP on the fourth `clk_mem` edge after the release and never low again; `sd_dq` released for the whole run |
 | `fourstate:alive` | `status_led[0]`, every domain reset, `lvds_clk` | PLLs locked, all domains out of reset and more than 100 link clock edges by 60 µs |
 
 ## Result
 
-We ran it on an export of commit 316cc7e (`git archive`). It takes 2 min 40 s of CPU time, of which the
-conversion and the Icarus compile take about 50 s. Commit 170c6d5, before the last change to
-`async_fifo`, gave the same lines.
+The run passes every check at commit f1f8e41 (`make fourstate`, 2 min 36 s wall time on the shared machine):
 
 ```
-TB SUMMARY control published_valid unknown from 2.002 us to 60.000 us
-TB SUMMARY inout sd_dq unknown from 2.002 us to 2.540 us
+TB MEASURE 8505 lvds_clk edges, status_led 0001, resets osc 1 vid 1 mem 1 core 1 link 1 usb 1
 RESULT PASS fourstate:outputs
-RESULT FAIL fourstate:inouts 540 samples with X
-RESULT FAIL fourstate:controls 96657 samples with X or Z
+RESULT PASS fourstate:inouts
+RESULT PASS fourstate:controls
+RESULT PASS fourstate:sdram_pins CKE high with the first NOP on clk_mem edge 4 after the release
 RESULT PASS fourstate:alive
 ```
 
-Every output port is known from the release of the board reset on. Two faults were found.
+Two faults had made it fail.
 
-**`published_valid` is a constant X.** In `reg_file` the flop is written only in its reset branch
-(`published_valid <= 1'b1`). The yosys-slang front end turns a flop without a data path into an undriven
-value, and `write_verilog` shows `assign published_valid = 1'hx`. This is not an artefact of the
-conversion alone: synthesis reads the RTL through the same front end, and in the synthesized netlist
-`u_speed_bridge.u_settings.src_load` has been folded to `1'h0`. On the device, the published settings
-would never be loaded into the capture domain. Verilator reads the same RTL as "1 after reset", so the
-top-level testbench cannot see it. The fix belongs in `reg_file`: drive the signal without a flop
-(`assign published_valid = 1'b1;`) or give the flop a data path. We checked the first form on a copy of
-the RTL outside the repository.
+**`sd_dq` was X until `clk_mem` ran.** The output-enable flop of `io_bidir_reg` had no reset, so it was
+unknown until the first `clk_mem` edge, 0.54 µs after the board reset with these PLL models. On the
+device the flop starts at 0 from GSR, which means the pad drives, so the FPGA would have driven all 64
+data lines low from wake-up until the memory PLL locked. `io_bidir_reg` now has an active-low
+asynchronous reset `rst_n`. In the technology view the enable flop is an OFS1P3BX, preset by the reset
+(the buffer's T is active high, so preset means released), and the output data flop an OFS1P3DX,
+cleared by it. The SDRAM DQ instance takes the controller's `rst_n` (`rst_mem_n`) and the USB data
+instance the USB domain reset. `usb_data` never showed X here only because `usb_clk` runs from time 0,
+which the USB chip does not promise. The reset covers that case too.
 
-**`sd_dq` is X until `clk_mem` runs.** The output-enable flop of `io_bidir_reg` has no reset, so it is
-unknown until the first `clk_mem` edge, which comes 0.54 µs after the board reset with these PLL models.
-On the device the flop starts at 0 from GSR, which means the pad drives, so the FPGA drives all 64 data
-lines low from configuration until the memory PLL locks. The SDRAMs do not drive the bus at that time,
-so there is no contention, but the bus is not released as it should be. A preset of the enable flop by the
-memory-domain reset (OFS1P3BX) would release it. `usb_data` shows no X here because `usb_clk` runs from
-time 0, which the USB chip does not promise.
+**`published_valid` was a constant X.** `reg_file` wrote it only in the reset branch of a flop, which
+the yosys-slang front end turns into an undriven value. It has since become a constant
+(`assign published_valid = 1'b1`) in `reg_file`, and the signal is known for the whole run.
 
-| check | RTL at 316cc7e | copy with `assign published_valid = 1'b1` |
+| check | RTL at 316cc7e | RTL at f1f8e41 |
 | --- | --- | --- |
 | `fourstate:outputs` | PASS | PASS |
-| `fourstate:inouts` | FAIL, `sd_dq` X from 2.002 µs to 2.540 µs | FAIL, same |
+| `fourstate:inouts` | FAIL, `sd_dq` X from 2.002 µs to 2.540 µs | PASS |
 | `fourstate:controls` | FAIL, `published_valid` X for the whole run | PASS |
+| `fourstate:sdram_pins` | not in the run | PASS |
 | `fourstate:alive` | PASS | PASS |
 
 ## Check on a bad input
 
 `make fourstate-selftest` runs the same binary with `+plant_x`, which forces `sd_cs_n` to X from 10 µs
-to 11 µs. The output check must fail, and it does:
+to 11 µs, while the memory domain is still in reset. The output check and the SDRAM pin check must both
+fail, and they do at f1f8e41:
 
 ```
 TB ERROR 10.000 us: output sd_cs_n is 000000000000000000000000000000000000000000000000000000000000000x
 RESULT FAIL fourstate:outputs 1678 samples with X or Z
+RESULT FAIL fourstate:sdram_pins 133 bad samples, first at 10.006 us: in reset, cke 0 command x111 address 0000 dqm 00
+```
+
+We also ran the testbench of f1f8e41 by hand on the RTL with `io_cells.sv`, `sdram_ctrl.sv` and
+`usb_fifo_if.sv` taken from bd9e5c6, the last commit before the reset. Both the inout check and the
+SDRAM pin check fail on the unreleased bus:
+
+```
+RESULT FAIL fourstate:inouts 540 samples with X
+RESULT FAIL fourstate:sdram_pins 539 bad samples, first at 2.002 us: sd_dq driven (xxxxxxxxxxxxxxxx)
 ```
 
 ## Not checked
@@ -109,5 +117,9 @@ RESULT FAIL fourstate:outputs 1678 samples with X or Z
 - Data buses inside the design (pixel, packet and register data) are not checked, only the strobes that
   qualify them.
 - The run is idle. No frame, register access or soft reset is made, so X that only appears with traffic
-  is not covered.
+  is not covered, and neither is the level of CKE in a memory-domain soft reset. The specification keeps
+  CKE high through such a reset, but the controller still clears the CKE register with `rst_mem_n` and
+  drops CKE for about 20 `clk_mem` cycles. The SDRAM model accepts that as power-down.
+- The pins during configuration, before the device wakes, are outside any simulation. The table in the
+  specification relies on a board pull-down on `sd_cke` there.
 - The behavioural views under SIMULATION, which the top-level testbench uses, are not part of this run.
