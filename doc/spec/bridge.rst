@@ -315,16 +315,16 @@ levels when the device wakes up, before any clock runs, and keep them
 until rst_mem_n is released. The clocks do not wait for the reset,
 because the power-up wait needs a running clock.
 
-==========================================  ==============================  ==================================  ===========================================
-pin                                         configuration                   wake-up to rst_mem_n release        initialization
-==========================================  ==============================  ==================================  ===========================================
-sd_cke                                      held low by a board pull-down   low                                 high with the first NOP, 4 clk_mem cycles after release
-sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n        not driven                      DESELECT                            NOP, PRECHARGE ALL, AUTO REFRESH, LOAD MODE REGISTER
-sd_ba, sd_a                                 not driven                      0                                   0, A10 high for PRECHARGE ALL, 0x030 for the mode
-sd_dqm                                      not driven                      low                                 low
-sd_dq                                       not driven                      released (enable off, data 0)       released
-sd_clk[1:0]                                 not driven                      low, clk_sdram once PLL_MEM locks   clk_sdram
-==========================================  ==============================  ==================================  ===========================================
+====================================  =============================  =================================  =====================================================================
+pin                                   configuration                  wake-up to rst_mem_n release       initialization
+====================================  =============================  =================================  =====================================================================
+sd_cke                                held low by a board pull-down  low                                high with the first NOP, on the fourth clk_mem edge after the release
+sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n  not driven                     DESELECT                           NOP, PRECHARGE ALL, AUTO REFRESH, LOAD MODE REGISTER
+sd_ba, sd_a                           not driven                     0                                  0, A10 high for PRECHARGE ALL, 0x030 for the mode
+sd_dqm                                not driven                     low                                low
+sd_dq                                 not driven                     released (enable off, data 0)      released
+sd_clk[1:0]                           not driven                     low, clk_sdram once PLL_MEM locks  clk_sdram
+====================================  =============================  =================================  =====================================================================
 
 The SDRAM needs CKE low while its supply and clock come up, and the FPGA
 drives nothing until it wakes, so the board must pull sd_cke low. With
