@@ -126,6 +126,7 @@ $(REL_GBR_DIR)/speed_bridge.json: $(REL_GBR_SRC) flow/synth.tcl mk/unit_bridge.m
 $(REL_GBR_DIR)/speed_bridge.v: $(REL_GBR_DIR)/speed_bridge.json
 	@TMPDIR=/tmp yosys -q -p "read_json $<; $(REL_NET_RENAME); write_verilog -noattr $@.tmp" > $(REL_GBR_DIR)/write.log 2>&1 \
 	  || { echo "RESULT FAIL gate-bridge:write see $(REL_GBR_DIR)/write.log"; exit 1; }
+	@! grep -q '^ *\(DP16KD\|TRELLIS_IO\) ' $@.tmp || { echo "RESULT FAIL gate-bridge:write a cell was not renamed"; exit 1; }
 	@mv $@.tmp $@
 
 $(REL_GBR_DIR)/tb_bridge.sv: tb/unit/bridge/tb_bridge.sv

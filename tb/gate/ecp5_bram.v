@@ -5,9 +5,9 @@
 /* verilator lint_off UNUSEDPARAM */
 
 // BLOCK RAM
-// Stands in for DP16KD, which the yosys cell library declares as an empty black
-// box, so that every block RAM read in the netlist returns 0. The netlist is
-// written with this cell type instead.
+// The yosys cell library declares DP16KD as an empty black box, so every block
+// RAM read in a netlist simulation would return 0. The netlist is written with
+// this cell type instead.
 // The array holds 2048 bytes of 9 bits. A port of width 9, 18 or 36 reaches 1, 2
 // or 4 bytes from its word address on, the lowest byte in the lowest bits, which
 // is the order yosys assumes when it joins ports of different widths. Widths 1,
