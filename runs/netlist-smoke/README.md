@@ -147,7 +147,18 @@ gearbox, the first bit of that lane in every word), builds it and runs `ci_last_
 fail. A fault planted in a netlist that fails already proves little, so the target refuses to run until
 the unchanged netlist has passed both scenarios.
 
-SELFTEST_RESULT
+At f1f8e41 the good netlist passed first, and the planted fault fails as it should. The receiver refuses
+lane 2 from the first idle words on, 3.3 µs after power-on (build 1,734 s):
+
+```
+TB ERROR 3322.500 ns lvds receiver: lane 2 shows 0111 between packets
+RESULT PASS netlist-smoke-selftest tb:ci_last_packet lvds receiver: lane 2 shows 0111 between packets
+```
+
+The other checks written here were seen to fail as well. `gate-bram` reports the yosys model's black
+box (63 of 64 words wrong) and would fail if the model read back. `gate-bridge` contains the unit
+testbench's corrupt-word self-test, and it fails at `frame_exact` on a netlist without the DP16KD model
+(the table above).
 
 ## Not checked
 
