@@ -32,7 +32,7 @@ The netlist is made with the flow's own script (`flow/synth.tcl`: `read_slang`, 
 | ODDRX2F, ODDRX1F | 5, 2 | `tb/gate/ecp5_clocking.v` |
 | MULT18X18D | 3 | `tb/gate/ecp5_clocking.v` |
 
-The counts are from the netlist of ab38007 (the RTL is unchanged up to f1f8e41).
+The counts are from the netlist of the RTL of ab38007, which later commits do not change.
 
 - The yosys model of TRELLIS_IO compares `T` with z, which Verilator refuses.
 - The yosys `cells_sim.v` declares DP16KD as a black box with its ports and parameters and no body.
@@ -41,8 +41,8 @@ The counts are from the netlist of ab38007 (the RTL is unchanged up to f1f8e41).
   mode writes from port A and reads from port B on both data buses. WRITEMODE, REGMODE, CSDECODE,
   RESETMODE and INITVAL are modelled. Widths 1, 2 and 4 stop the run, and none is used.
 - The PLL model derives its outputs from the measured CLKI period, CLKI_DIV, CLKFB_DIV and the output
-  dividers, on a grid of one eighth of a VCO period. The CLKOS phase of the memory PLL (CPHASE 5 against
-  2, FPHASE 6) then lands at 270 degrees exactly. LOCK rises after 64 input cycles, as in the wrapper view.
+  dividers, on a grid of one eighth of a VCO period. The CLKOS phase of the memory PLL (CPHASE 3 against
+  2, FPHASE 5) then lands at 117 degrees exactly. LOCK rises after 64 input cycles, as in the wrapper view.
 - ECLKSYNCB takes STOP on the falling edge. CLKDIVF divides by 2 and restarts low after RST.
 - ODDRX2F loads D0 to D3 at the edge clock edge on which SCLK rises and sends D0 first. This adds one
   SCLK cycle of latency to every lane alike, which the receiver cannot see. ODDRX1F sends D0 in the
@@ -110,10 +110,13 @@ says so in the bridge's Resets section. `ci_clock_stop` exercises that reset on 
 | --- | --- | --- |
 | speed bridge netlist, unit `base` run, `cells_sim.v` only | bd9e5c6 | FAIL, no frame delivered |
 | speed bridge netlist, unit `base` run, with `DP16KD_MODEL` | bd9e5c6 | 13 of 13 checks PASS |
-| `make gate-bridge` (five runs and the corrupt-word self-test) | ab38007 RTL, f1f8e41 target | 65 of 65 PASS |
+| `make gate-bridge` (five runs and the corrupt-word self-test) | 9912ae6 | 65 of 65 PASS |
 | top netlist, `ci_last_packet`, earlier record | 316cc7e | FAIL, time-out, no packet |
 | `make netlist-smoke`, `ci_last_packet` | f1f8e41 | PASS, 8 packets bit-exact, 329.8 µs simulated |
 | `make netlist-smoke`, `ci_clock_stop` | f1f8e41 | PASS, 24 packets bit-exact, 551.8 µs simulated |
+
+The smoke figures are from f1f8e41. Later commits change no RTL and no step of the smoke run, and
+only a comment in `tb/gate/ecp5_bram.v`, so the netlist and its simulation were not rebuilt for them.
 
 ```
 TB SUMMARY ci_last_packet link packets good 8 cut 0 bad 0, errors 0, 329.8 us simulated
@@ -124,7 +127,8 @@ RESULT PASS netlist-smoke:ci_clock_stop
 ```
 
 In `ci_clock_stop` the stopped frame 3 is not delivered, and frames 7 and 10 follow at the capture
-cadence, the same frames and packet count as the RTL run of the scenario in `tb-short`. The scenario's register checks (FAULT_STICKY, FAULT_COUNT and
+cadence. The RTL run of both scenarios in `tb-short` at 9912ae6 gives the same frames, packet counts
+and simulated times. The scenario's register checks (FAULT_STICKY, FAULT_COUNT and
 FRAMES_COMMITTED) pass as well.
 
 In `gate-bridge` the `stall` and `wide_stall` runs stall only the core side, because the SDRAM stall
@@ -138,7 +142,7 @@ hook exists under SIMULATION only and the netlist has none.
 | `read_json` and `write_verilog` | about 2 min, 104 MB of Verilog |
 | Verilator build of testbench and netlist (`-j 4`, `-O2`) | 1,607 s on the shared machine |
 | simulation of both scenarios side by side | 89 s, 6.4 µs of device time per second |
-| `make gate-bridge` from scratch | about 10 min, of which the six simulations take 7 |
+| `make gate-bridge` from scratch | 6 min 5 s at 9912ae6, synthesis about 30 s |
 
 ## Check on a bad input
 
