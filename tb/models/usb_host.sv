@@ -225,6 +225,33 @@ module usb_host (
       tb_error("usb host", $sformatf("read %04h status %02h", address, status));
   endtask
 
+  // Reads sent back to back and answered in order, for long readouts
+  task automatic reg_read_block(input logic [15:0] addresses[$], output logic [31:0] data[$]);
+    logic [7:0] tags[$];
+    while (command_busy) @(posedge usb_clk);
+    command_busy = 1'b1;
+    data.delete();
+    foreach (addresses[i]) begin
+      logic [7:0] bytes[$];
+      build_command(bytes, 1'b0, next_tag, addresses[i], 32'h0);
+      outstanding.push_back(next_tag);
+      tags.push_back(next_tag);
+      next_tag++;
+      foreach (bytes[b]) to_device.push_back(bytes[b]);
+    end
+    last_command_cycle = cycles;
+    foreach (tags[i]) begin
+      reply_t reply;
+      logic ok;
+      wait_reply(tags[i], reply, ok);
+      if (!ok || reply.status != 8'h00) begin
+        tb_error("usb host", $sformatf("block read %04h status %02h", addresses[i], ok ? reply.status : 8'hFF));
+        data.push_back(32'hDEAD_DEAD);
+      end else data.push_back(reply.data);
+    end
+    command_busy = 1'b0;
+  endtask
+
   // Unmapped addresses answer with status 1
   task automatic reg_read_status(input logic [15:0] address, output logic [31:0] data, output logic [7:0] status);
     command(1'b0, address, 32'h0, data, status);

@@ -192,6 +192,11 @@ class Scenario:
                                                         arguments[2]))
         elif command == "soft_reset":
             self.plan.append("soft_reset %s" % hexa(number(arguments[0])))
+        elif command == "trace_read":
+            self.plan.append("trace_read %s %d" % (os.path.join(self.work, arguments[0]), number(arguments[1])))
+        elif command in ("trace_run", "trace_differs"):
+            first, last, mask, value = (number(a) for a in arguments)
+            self.plan.append("%s %d %d %x %x" % (command, first, last, mask, value))
         elif command == "host_partial":
             keep, address, value, bad_crc = arguments
             self.plan.append("host_partial %d %s %s %d" % (int(keep), hexa(number(address)), hexa(number(value)),

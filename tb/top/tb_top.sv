@@ -183,6 +183,80 @@ module tb_top;
     end
   endtask
 
+  // TRACE READOUT
+  logic [63:0] trace_samples[$];
+  localparam int TRACE_DEPTH = 10240;
+
+  // Line field (probe bits 19:8) may only hold, step by one or restart at 0, and the control state is 0 to 4.
+  // Between two frame starts (control state from idle to settle) the link FIFO must take exactly one frame
+  // of link words, counted as lf_wr samples without lf_full.
+  task automatic trace_read(string path, int frame_words);
+    logic [31:0] count, index;
+    int file;
+    int frame_starts, words;
+    host.reg_read(16'h010C, count);
+    if (count != TRACE_DEPTH) begin
+      tb_error("tb", $sformatf("TRACE_COUNT %0d before the readout, %0d expected", count, TRACE_DEPTH));
+      return;
+    end
+    host.reg_write(16'h0114, 32'h0);
+    trace_samples.delete();
+    for (int first = 0; first < TRACE_DEPTH; first += 512) begin
+      logic [15:0] addresses[$];
+      logic [31:0] data[$];
+      for (int i = 0; i < 512 && first + i < TRACE_DEPTH; i++) begin
+        addresses.push_back(16'h0118);
+        addresses.push_back(16'h011C);
+      end
+      host.reg_read_block(addresses, data);
+      for (int i = 0; i + 1 < data.size(); i += 2) trace_samples.push_back({data[i + 1], data[i]});
+    end
+    host.reg_read(16'h0114, index);
+    if (index != 0) tb_error("tb", $sformatf("TRACE_READ_INDEX %0d after a whole readout, 0 expected", index));
+
+    frame_starts = 0;
+    words = 0;
+    foreach (trace_samples[i]) begin
+      logic [11:0] line, previous;
+      if (i > 0 && trace_samples[i][3:1] == 3'd1 && trace_samples[i - 1][3:1] == 3'd0) begin
+        if (frame_starts > 0 && words != frame_words)
+          tb_error("tb", $sformatf("trace samples before %0d hold %0d link FIFO writes for one frame, %0d expected",
+                                   i, words, frame_words));
+        frame_starts++;
+        words = 0;
+      end
+      if (trace_samples[i][6] && !trace_samples[i][7]) words++;
+      line = trace_samples[i][19:8];
+      if (trace_samples[i][3:1] > 3'd4)
+        tb_error("tb", $sformatf("trace sample %0d holds control state %0d", i, trace_samples[i][3:1]));
+      if (i > 0) begin
+        previous = trace_samples[i - 1][19:8];
+        if (line != previous && line != previous + 12'd1 && line != 12'd0)
+          tb_error("tb", $sformatf("trace sample %0d has output line %0d after %0d", i, line, previous));
+      end
+    end
+
+    if (frame_starts < 2)
+      tb_error("tb", $sformatf("trace readout holds %0d frame starts, a whole frame needs 2", frame_starts));
+
+    file = $fopen(path, "w");
+    if (file == 0) begin
+      tb_error("tb", {"cannot write ", path});
+      return;
+    end
+    foreach (trace_samples[i]) $fdisplay(file, "%016h", trace_samples[i]);
+    $fclose(file);
+    tb_note("tb", $sformatf("%0d trace samples read to %s", trace_samples.size(), path));
+  endtask
+
+  function automatic logic trace_sample_matches(int index, logic [63:0] mask, logic [63:0] value);
+    if (index < 0 || index >= trace_samples.size()) begin
+      tb_error("tb", $sformatf("trace sample %0d not read", index));
+      return 1'b0;
+    end
+    return ((trace_samples[index] ^ value) & mask) == 64'h0;
+  endfunction
+
   task automatic run_plan();
     int file;
     string line;
@@ -349,6 +423,21 @@ module tb_top;
       "wait_link_quiet": begin
         void'($sscanf(line, "%s %f %f", word, r0, r1));
         wait_link_quiet(r0, r1);
+      end
+      "trace_read": begin
+        void'($sscanf(line, "%s %s %d", word, s0, a0));
+        trace_read(s0, a0);
+      end
+      "trace_run", "trace_differs": begin
+        logic [63:0] mask, pattern;
+        void'($sscanf(line, "%s %d %d %h %h", word, a0, a1, mask, pattern));
+        for (int i = a0; i <= a1; i++)
+          if (trace_sample_matches(i, mask, pattern) != (command == "trace_run")) begin
+            tb_error("tb", $sformatf("trace sample %0d is %016h, %s %016h under mask %016h", i,
+                                     i < trace_samples.size() ? trace_samples[i] : 64'h0,
+                                     command == "trace_run" ? "expected" : "must differ from", pattern, mask));
+            break;
+          end
       end
       default: tb_error("tb", {"unknown plan command: ", line});
     endcase
