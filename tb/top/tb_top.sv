@@ -431,11 +431,11 @@ module tb_top;
       "trace_run", "trace_differs": begin
         logic [63:0] mask, pattern;
         void'($sscanf(line, "%s %d %d %h %h", word, a0, a1, mask, pattern));
+        s0 = (command == "trace_run") ? "expected" : "must differ from";
         for (int i = a0; i <= a1; i++)
           if (trace_sample_matches(i, mask, pattern) != (command == "trace_run")) begin
             tb_error("tb", $sformatf("trace sample %0d is %016h, %s %016h under mask %016h", i,
-                                     i < trace_samples.size() ? trace_samples[i] : 64'h0,
-                                     command == "trace_run" ? "expected" : "must differ from", pattern, mask));
+                                     i < trace_samples.size() ? trace_samples[i] : 64'h0, s0, pattern, mask));
             break;
           end
       end
