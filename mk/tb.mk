@@ -83,9 +83,31 @@ tb-planted: tb-build refmodel
 	$(TB_PLANT) trcd bridge/sdram_ctrl.sv "localparam int T_RCD = 3;" "localparam int T_RCD = 2;" ci_422_8bpp & \
 	$(TB_PLANT) magic core/output_packer.sv "8'hD5" "8'hD4" ci_422_8bpp & \
 	$(TB_PLANT) ql_table pkg/dsc_pkg.sv "4'd4, 4'd5:   return 4'd3;" "4'd4, 4'd5:   return 4'd4;" ci_420_8bpp & \
+	wait; \
+	$(TB_PLANT) trace_level2_alone trace/trace_capture.sv "(force_pending || (level1_fired && level2_hit))" \
+	  "(force_pending || level2_hit)" ci_trace_levels & \
+	$(TB_PLANT) trace_count trace/trace_capture.sv "level2_hit = match2 && hits2 + 16'd1" \
+	  "level2_hit = match2 && hits2 + 16'd2" ci_trace_levels & \
 	wait; } > $(TB_DIR)/planted.txt
 	@cat $(TB_DIR)/planted.txt
 	@! grep -q '^RESULT FAIL' $(TB_DIR)/planted.txt
+
+# The library FIFO in lockstep with its registered-flag variant from the history
+TB_FIFO_DIR := $(TB_DIR)/fifo_lockstep
+
+.PHONY: tb-fifo-lockstep
+tb-fifo-lockstep:
+	@mkdir -p $(TB_FIFO_DIR)
+	@status=0; for size in "20 16" "20 64" "70 512"; do \
+	  set -- $$size; dir=$(TB_FIFO_DIR)/w$$1_d$$2; \
+	  verilator --binary --timing -Wno-fatal -DSIMULATION -DCOMPARE_REGISTERED_FLAGS -GWIDTH=$$1 -GDEPTH=$$2 \
+	    --top-module tb_async_fifo -Mdir $$dir -o tb tb/unit/lib/tb_async_fifo.sv tb/unit/lib/async_fifo_registered_flags.sv \
+	    $(LIB_FIFO_RTL) > $$dir.build.log 2>&1 \
+	    || { echo "RESULT FAIL fifo_lockstep_build_w$$1_d$$2 see $$dir.build.log"; status=1; continue; }; \
+	  $$dir/tb > $$dir.log 2>&1 || status=1; \
+	  grep '^RESULT' $$dir.log; \
+	  test $$(grep -c '^RESULT PASS' $$dir.log) -eq 8 || status=1; \
+	done; exit $$status
 
 # Line coverage of the RTL over the CI scenarios
 TB_COV_DIR := $(TB_DIR)/coverage

@@ -23,6 +23,48 @@ module tb_async_fifo #(
 
   async_fifo #(.WIDTH(WIDTH), .DEPTH(DEPTH)) dut (.*);
 
+`ifdef COMPARE_REGISTERED_FLAGS
+  // LOCKSTEP WITH THE REGISTERED-FLAG VARIANT
+  // The variant takes the same stimulus, and its flags and data must match the library FIFO on every edge.
+  // The library FIFO registers the converted peer pointer for its levels, so its write level may only be
+  // higher and its read level only lower than the variant's.
+  logic             variant_full, variant_empty;
+  logic [WIDTH-1:0] variant_data;
+  logic [AW:0]      variant_wr_level, variant_rd_level;
+  int               variant_differences = 0;
+  int               level_lags = 0;
+  string            first_difference = "";
+
+  async_fifo_registered_flags #(.WIDTH(WIDTH), .DEPTH(DEPTH)) variant (
+    .wr_clk, .wr_rst_n, .wr_en, .wr_data, .wr_full(variant_full), .wr_level(variant_wr_level),
+    .rd_clk, .rd_rst_n, .rd_en, .rd_data(variant_data), .rd_empty(variant_empty), .rd_level(variant_rd_level));
+
+  always @(posedge wr_clk) begin
+    if (variant_wr_level != wr_level) level_lags++;
+    if (variant_full !== wr_full || variant_wr_level > wr_level) begin
+      variant_differences++;
+      if (first_difference == "")
+        first_difference = $sformatf("at %0t full %b/%b wr_level %0d/%0d", $time, wr_full, variant_full, wr_level,
+                                     variant_wr_level);
+    end
+  end
+
+  always @(posedge rd_clk) begin
+    if (variant_empty !== rd_empty || (!rd_empty && variant_data !== rd_data)) begin
+      variant_differences++;
+      if (first_difference == "")
+        first_difference = $sformatf("at %0t empty %b/%b data %0d/%0d", $time, rd_empty, variant_empty, rd_data,
+                                     variant_data);
+    end
+    if (variant_rd_level != rd_level) level_lags++;
+    if (variant_rd_level < rd_level) begin
+      variant_differences++;
+      if (first_difference == "")
+        first_difference = $sformatf("at %0t rd_level %0d, variant %0d", $time, rd_level, variant_rd_level);
+    end
+  end
+`endif
+
   // CLOCKS
   int wr_half = 5000;
   int rd_half = 13500;
@@ -190,6 +232,17 @@ module tb_async_fifo #(
       check_flow(80);
     end
     report({"fifo_first_cycle_write_", tag});
+
+`ifdef COMPARE_REGISTERED_FLAGS
+    if (variant_differences == 0)
+      $display("RESULT PASS fifo_registered_flags_lockstep_%s flags and data equal, levels one clock behind in %0d edges",
+               tag, level_lags);
+    else begin
+      $display("RESULT FAIL fifo_registered_flags_lockstep_%s %0d differences, first %s", tag, variant_differences,
+               first_difference);
+      case_errors++;
+    end
+`endif
 
     if (case_errors != 0) $fatal(1, "%0d cases failed", case_errors);
     $finish;
