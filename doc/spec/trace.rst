@@ -111,3 +111,10 @@ at arming, an untorn read across a re-arm, capture gated by the enable,
 a reset in the middle of a capture with an access in the first cycle
 after it, and the answer latency. Run with ``+break_sample``, the checker expects
 the next cycle and fails.
+
+At the top level, ``ci_trace_levels`` stops and re-arms the unit over the
+host port, runs both levels with counts at two pre-trigger depths and
+reads all 10,240 samples, and ``full_4k_text_422_8bpp_trace`` triggers in
+the middle of a 3840x2160 frame whose link output must stay bit-exact.
+The specification (section Verification, Trace at the top level) gives
+the checks.

@@ -198,6 +198,11 @@ statement                                   meaning
                                             compare it with the encoder's reconstruction
 ``sdram_initializations n``                 the SDRAM model saw exactly n initializations
 ``plusarg``, ``timeout_us``                 simulator arguments and the scenario time limit
+``wait_source_done``                        wait until the source has sent its last frame start
+``trace_read file words``                   read all 10,240 trace samples into ``file`` and check
+                                            them (see Trace at the top level)
+``trace_run a b mask value``                trace samples ``a`` to ``b`` of the last readout all match
+``trace_differs a b mask value``            none of trace samples ``a`` to ``b`` matches
 ==========================================  =========================================================
 
 Scenarios
@@ -232,6 +237,8 @@ ci_reset_core                 core reset mid-packet, the frame is read again who
 ci_reset_link                 link reset mid-packet, cut packet, 64 idle words, next frame        R6
 ci_reset_usb                  usb reset during capture, a command at once, video unaffected       R6, R7
 ci_trace                      one source frame captured three times, trace enabled mid-frame      R16
+ci_trace_levels               trace stop and re-arm, both levels with counts, PRE 1,000 and       R16
+                              7,000, all 10,240 samples read and checked
 ci_settings_change            format, bpp, width and slice height change, link-only decoding      R5
 ci_settings_illegal           width, height, slice height, bpp and set refused, old set in force  R14
 ci_host_cut                   write cut in its payload, bad CRC, unmapped read, nothing changes   R7
@@ -240,12 +247,104 @@ ci_handoff_stale_words        frame without active lines, frame cut after one li
 ci_handoff_readout_guard      readout slowed past the third frame start, capture waits for it     R8
 ci_handoff_abort_rearm        line error in a capture, next frame at once, the one after at +3    R8
 ci_handoff_vid_reset_cadence  vid reset right after a commit, the next grant never early          R6, R8
+ci_fault_count                FAULT_COUNT and FAULT_STICKY after two faults in one capture, a     R9, R16
+                              drop right after a drop and two faults outside a capture
+ci_fault_count_resets         vid reset in a captured frame, counted once                         R6
+ci_reset_mem_capture          mem reset 5 µs into a capture, not counted, SDRAM initialized       R6, R13
+ci_armed_no_pixels            armed frame ended by vid_vs before its first pixel, bit 4, the      R8, R9
+                              next frame armed at once, not counted
+ci_settings_count             SETTINGS_STATUS count 0 after power-on, power-on set published,     R14
+                              only accepted commits counted
+ci_cf_peak                    CF_PEAK 0 before the source runs, 1 to 500 after frames, 0 after    R3
+                              PEAK_CLEAR with the source idle
 full_4k_text_422_8bpp         one 3840x2160 frame on the 4400x2250 raster at 148.5 MHz            R3, R10
+full_4k_text_422_8bpp_trace   the same frame, trace armed at output line 1000, trigger at 1081    R16
+full_4k_edges_422_8bpp_rb150  3840x2160 at 150 MHz on a 2000x2222 raster, CF_PEAK at most 500     R3
 ============================  ==================================================================  ========
 
 Every CI scenario also runs the SDRAM checks over all of its traffic
 (R13), and the receiver checks idle, CRC and framing on every packet
 (R10).
+
+Fault counting
+--------------
+
+The fault scenarios read FAULT_COUNT where the frame in question has
+ended and the next one has not reached its first active line. Each read
+clears the counter, so every count belongs to one event. FAULT_STICKY is
+cleared by writing back the bits just seen.
+
+=============  ==============================================  ===========  ===========  ============
+source frame   stimulus                                        captured     FAULT_COUNT  FAULT_STICKY
+=============  ==============================================  ===========  ===========  ============
+3              long line at active line 1, short line at 5      yes          1            bit 2
+4              two extra lines                                 at once      1            bit 3
+6              long line                                       no           0            none
+10             5 µs clock stop in the last blank line          no           0            bit 0
+=============  ==============================================  ===========  ===========  ============
+
+The short line of frame 3 sets no bit of its own, because a frame is
+checked only while it is armed or captured and the long line has already
+aborted it. The long line of frame 6 sets nothing for the same reason.
+``ci_fault_count_resets`` resets the vid domain at line 6 of a captured
+frame and expects one count. ``ci_reset_mem_capture`` resets the mem
+domain 5 µs into a capture and expects none, as the interface
+specification gives for a mem reset. ``ci_armed_no_pixels`` ends an armed
+frame with a vid_vs before its first pixel. It expects bit 4, no count, the next frame captured at once and
+the capture after that three frames later.
+
+Trace at the top level
+----------------------
+
+The probes are not visible at the pins, but the mux specification
+(section Status and probes) fixes two fields that the testbench can
+predict. The output line (bits 19:8) holds during a line, steps by one and
+restarts at 0 when the control state (bits 3:1) goes from idle to settle.
+``lf_wr`` without ``lf_full`` (bits 6 and 7) marks one link FIFO word, and
+a frame is 2 header words and 48 payload words for each of its 8 lines at
+384 pixels and 8 bpp. The triggers are placed on the output line, and
+``trace_read`` checks every sample of the readout:
+
+- the control state is 0 to 4,
+- the output line holds, steps by one or restarts at 0,
+- between two frame starts there are exactly 400 link FIFO writes, and at
+  least one such whole frame is in the readout,
+- after 10,240 reads of DATA_LO, READ_INDEX is back at 0.
+
+``ci_trace_levels`` runs three captures on one stream.
+
+=======  =====  ====================  ====================  =====================================================
+capture  PRE    level 1               level 2               checks
+=======  =====  ====================  ====================  =====================================================
+1        0      control state 7       mask 0                never fires, stopped: status 0, COUNT 0, DATA_LO 0
+2        1,000  line 7, count 1       line 2, count 5       armed between frames: no trigger at the next line 2,
+                                                            level 1 fired after line 7, trigger at the fifth
+                                                            line 2 sample of the frame after, samples 995 to 1,000
+3        7,000  line 3, count 12      line 3, count 25      trigger on the 37th sample of line 3 (6,964 to 7,000
+                                                            on line 3, 6,963 not), all 10,240 samples read
+=======  =====  ====================  ====================  =====================================================
+
+The counts stay below the 67 samples that an output line of these frames
+lasts, because the run checks assume the matches and the trigger lie in
+one line. The readout sends its reads back to back in blocks of 1,024
+commands. It takes 10.9 ms of device time and about 80 s of wall time,
+which makes ``ci_trace_levels`` the longest CI scenario.
+
+``full_4k_text_422_8bpp_trace`` sends the frame of
+``full_4k_text_422_8bpp`` and arms the trace at link packet 1,000 with
+PRE 5,000, level 1 on line 1,080 and level 2 on the tenth sample of line
+1,081. Both scenarios compare the frame with the same model packet file,
+so a pass of both shows that the armed and triggered trace leaves every
+link word unchanged.
+
+Capture FIFO peak
+-----------------
+
+CF_PEAK is read in ``ci_cf_peak`` before the source starts, after three
+captured frames and after PEAK_CLEAR with the source idle, and at the end
+of ``full_4k_edges_422_8bpp_rb150``, where the active lines come at
+93.75 Mword/s. The full-size scenario fails above 500 words, the level at
+which capture treats the 512-word FIFO as full.
 
 Self-tests
 ----------
@@ -288,17 +387,52 @@ Planted faults
 scenario on the copy, which must fail. It runs outside CI because each
 fault needs its own build.
 
-===========  ===========================================  ================  ===================================
-fault        change                                       scenario          caught by
-===========  ===========================================  ================  ===================================
-crc_poly     link CRC polynomial 0x04C11DB6                ci_422_8bpp       receiver CRC check
-trcd         SDRAM controller tRCD of 2 clocks             ci_422_8bpp       SDRAM model, tRCD 15 ns < 20 ns
-magic        header magic 0xD4                             ci_422_8bpp       receiver header check
-ql_table     luma shift 4 at QP 4 and 5                    ci_420_8bpp       scoreboard, first payload word
-===========  ===========================================  ================  ===================================
+==================  ===========================================  ================  ===================================
+fault               change                                       scenario          caught by
+==================  ===========================================  ================  ===================================
+crc_poly            link CRC polynomial 0x04C11DB6               ci_422_8bpp       receiver CRC check
+trcd                SDRAM controller tRCD of 2 clocks            ci_422_8bpp       SDRAM model, tRCD 15 ns < 20 ns
+magic               header magic 0xD4                            ci_422_8bpp       receiver header check
+ql_table            luma shift 4 at QP 4 and 5                   ci_420_8bpp       scoreboard, first payload word
+trace_level2_alone  level 2 fires without level 1                ci_trace_levels   not yet run
+trace_count         level 2 fires one match early                ci_trace_levels   not yet run
+==================  ===========================================  ================  ===================================
 
 A luma shift changed at QP 0 and 1 instead was not caught by
 ci_420_8bpp, because no group of that frame is coded below QP 2.
+
+Library FIFO with registered flags
+----------------------------------
+
+One version of ``async_fifo`` registered both its full and its not-empty
+flag from the next pointer. It was reverted because every speed bridge
+unit scenario stopped with it (no frame delivered). The read side kept
+its registered not-empty flag, and the library now registers the
+converted peer pointers instead. The stop has not been reproduced.
+
+=======================================================  =========================
+run with the registered-flag variant                     result
+=======================================================  =========================
+FIFO testbench, 20 x 16, 20 x 64 and 70 x 512            7 of 7 cases pass at each
+bridge unit testbench, bridge of the variant's commit    65 of 65 pass
+bridge unit testbench, bridge of the commit before       65 of 65 pass
+the revert
+bridge unit testbench, current bridge                    65 of 65 pass
+top-level CI scenarios, current RTL                      see the results below
+=======================================================  =========================
+
+``make tb-fifo-lockstep`` runs the FIFO testbench with the variant
+(``tb/unit/lib/async_fifo_registered_flags.sv``) beside the library FIFO
+on the same stimulus, resets included. ``wr_full``, ``rd_empty`` and the
+read data are equal on every edge at all three sizes. Only the levels
+differ, by one clock of pointer age, and the library's levels are the
+more cautious ones (a higher write level, a lower read level). A
+flag-timing fault of the variant would therefore also stop the current
+library, which passes every bridge unit case and every CI scenario. The
+check fails when the variant is replaced by the version with a
+combinational full flag. The stop is most likely from a working tree
+that differed from every commit, but the record does not show it, so its
+cause stays unknown.
 
 Limits
 ------
@@ -311,8 +445,9 @@ Limits
   and see no reset edge before their clock runs, so the SDRAM pins are
   checked for DESELECT only at ``sd_clk`` edges and the USB strobes from
   the third ``usb_clk`` edge.
-- The trace is enabled with CONTROL bit 1. Triggers and readout are not
-  exercised at the top level.
+- The trace probes cannot be seen from the pins, so a trace readout is
+  checked against rules that every probe word must follow and against the
+  link words of each frame, not against a record of the probes.
 - The SDRAM model does not check slot bounds, because the slot layout is
   not part of the interface specification.
 - Bus contention on ``sd_dq`` and ``usb_data`` cannot be seen in a
