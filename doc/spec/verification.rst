@@ -256,7 +256,7 @@ ci_armed_no_pixels            armed frame ended by vid_vs before its first pixel
 ci_settings_count             SETTINGS_STATUS count 0 after power-on, power-on set published,     R14
                               only accepted commits counted
 ci_cf_peak                    CF_PEAK 0 before the source runs, 1 to 500 after frames, 0 after    R3
-                              PEAK_CLEAR with the source idle
+                              PEAK_CLEAR and after a core reset with the source idle
 full_4k_text_422_8bpp         one 3840x2160 frame on the 4400x2250 raster at 148.5 MHz            R3, R10
 full_4k_text_422_8bpp_trace   the same frame, trace armed at output line 1000, trigger at 1081    R16
 full_4k_edges_422_8bpp_rb150  3840x2160 at 150 MHz on a 2000x2222 raster, CF_PEAK at most 500     R3
@@ -340,8 +340,9 @@ link word unchanged.
 Capture FIFO peak
 -----------------
 
-CF_PEAK is read in ``ci_cf_peak`` before the source starts, after three
-captured frames and after PEAK_CLEAR with the source idle, and at the end
+CF_PEAK is read in ``ci_cf_peak`` before the source starts, after
+captured frames, and after PEAK_CLEAR and a core soft reset with the
+source idle. It is also read at the end
 of ``full_4k_edges_422_8bpp_rb150``, where the active lines come at
 93.75 Mword/s. The full-size scenario fails above 500 words, the level at
 which capture treats the 512-word FIFO as full.
