@@ -141,16 +141,17 @@ frame of a dropped source frame may appear at all.
 Running
 -------
 
-=====================  ==================================================================
-target                 action
-=====================  ==================================================================
-``make tb-build``      Verilator build of ``tb_top`` with the whole RTL in ``build/tb/obj``
-``make tb-models``     model self-tests, each against a small counterpart and a bad input
-``make tb-short``      ``tb-models`` and every ``tests/cases/tb/ci_*.txt`` scenario, 15 in parallel
-``make tb-full``       every ``tests/cases/tb/full_*.txt`` scenario
-``make tb-planted``    faults planted in copies of the RTL, outside CI
-``make tb-coverage``   CI scenarios on a ``--coverage-line`` build, RTL coverage summary
-=====================  ==================================================================
+=========================  ============================================================================
+target                     action
+=========================  ============================================================================
+``make tb-build``          Verilator build of ``tb_top`` with the whole RTL in ``build/tb/obj``
+``make tb-models``         model self-tests, each against a small counterpart and a bad input
+``make tb-short``          ``tb-models`` and every ``tests/cases/tb/ci_*.txt`` scenario, 15 in parallel
+``make tb-full``           every ``tests/cases/tb/full_*.txt`` scenario
+``make tb-planted``        faults planted in copies of the RTL, outside CI
+``make tb-coverage``       CI scenarios on a ``--coverage-line`` build, RTL coverage summary
+``make tb-fifo-lockstep``  the library FIFO beside its registered-flag variant
+=========================  ============================================================================
 
 Every scenario prints one ``RESULT`` line. A scenario fails on any model
 error, a time-out, a missing or extra frame, a model run that fails, a
@@ -347,6 +348,68 @@ of ``full_4k_edges_422_8bpp_rb150``, where the active lines come at
 93.75 Mword/s. The full-size scenario fails above 500 words, the level at
 which capture treats the 512-word FIFO as full.
 
+Results
+-------
+
+The runs below used ``tb/top/run_scenario.py`` with a testbench that
+``make tb-build`` built from the sources of cca24c6, whose RTL and
+testbench are those of the commit that adds this table. The CI scenarios
+ran one at a time (``--jobs 1``) instead of the fifteen of ``make
+tb-short``, and took 5.8 minutes together.
+
+============================  ===========  ========================================================
+scenario                      result       figures
+============================  ===========  ========================================================
+all 36 CI scenarios           35 pass      ``ci_reset_mem_capture`` fails, see below
+ci_trace_levels               pass         10,240 samples, 2 whole frames of 400 link FIFO writes
+ci_cf_peak                    pass         CF_PEAK 17 words after three 384x8 frames at 148.5 MHz
+full_4k_edges_422_8bpp_rb150  pass         bit-exact, CF_PEAK 22 of 512 words, 67.65 ms in 711 s
+full_4k_text_422_8bpp_trace   pass         bit-exact, received file equal to the model's
+============================  ===========  ========================================================
+
+The CF_PEAK of 22 words at 150 MHz with reduced blanking is within the
+30 words of stall and crossing latency that the capture FIFO sizing
+allows for, and 478 words below the level at which capture treats the
+FIFO as full. The SDRAM model ran without stalls, so a slower memory can
+raise it. ``full_4k_text_422_8bpp_trace`` passed on the RTL of bd9e5c6
+as well, and there its received packet file equals the model's packet
+file line for line.
+
+Every new CI scenario was also run once with one expectation changed (a
+count of 2, a nonzero CF_PEAK after a clear, frame 6 instead of 4, a
+commit count of 1 at power-on, a trace status of 5, a trace run one
+sample longer and 401 writes per frame), and each failed on that line.
+On the RTL of bd9e5c6, before the frame_dropped pulse and CF_PEAK,
+``ci_fault_count_resets`` fails (FAULT_COUNT 0 after the vid reset) and
+``ci_cf_peak`` fails (0x0064 unmapped). ``ci_fault_count``,
+``ci_armed_no_pixels`` and ``ci_settings_count`` pass there too, because
+that RTL already behaved as the rules now written.
+
+``ci_reset_mem_capture`` fails in the SDRAM model:
+
+::
+
+   TB ERROR 435044.438 ns sdram part 0: tRAS max exceeded on bank 1
+   TB ERROR 435044.438 ns sdram part 1: tRAS max exceeded on bank 1
+
+The mem reset arrives while capture holds rows open. The controller
+drops CKE in reset and then waits the 200 µs power-up time before its
+PRECHARGE ALL (section Speed bridge, SDRAM controller), so the rows stay
+active for longer than the 100 µs tRAS max, and no refresh is issued in
+that time. A command log of part 0 in a debug build showed ACTIVE at
+365.04 µs and 365.17 µs, CKE low at 367.57 µs with banks 2 and 3 open,
+and no further command up to 470 µs. ``ci_reset_mem`` resets during
+readout and passes, so no row was left open for 100 µs in that run. The
+frame count part of the scenario (no increment for a mem reset) passes.
+A fix belongs in the controller, for example a PRECHARGE ALL without the
+power-up wait after a soft reset, which the SDRAM model already accepts.
+
+Not checked at the top level: the FAULT_COUNT stop at 0xFFFF and the
+SETTINGS_STATUS wrap at 65,536 (too many frames or commits for a CI
+run), a dropped frame from a capture FIFO overflow or a failed commit
+check, and the CF_PEAK value against the true FIFO fill, which the pins
+do not show.
+
 Self-tests
 ----------
 
@@ -395,8 +458,8 @@ crc_poly            link CRC polynomial 0x04C11DB6               ci_422_8bpp    
 trcd                SDRAM controller tRCD of 2 clocks            ci_422_8bpp       SDRAM model, tRCD 15 ns < 20 ns
 magic               header magic 0xD4                            ci_422_8bpp       receiver header check
 ql_table            luma shift 4 at QP 4 and 5                   ci_420_8bpp       scoreboard, first payload word
-trace_level2_alone  level 2 fires without level 1                ci_trace_levels   not yet run
-trace_count         level 2 fires one match early                ci_trace_levels   not yet run
+trace_level2_alone  level 2 fires without level 1                ci_trace_levels   TRACE_STATUS 5 at the next line 2
+trace_count         level 2 fires one match early                ci_trace_levels   sample 996 on line 1, not line 2
 ==================  ===========================================  ================  ===================================
 
 A luma shift changed at QP 0 and 1 instead was not caught by
@@ -411,16 +474,15 @@ unit scenario stopped with it (no frame delivered). The read side kept
 its registered not-empty flag, and the library now registers the
 converted peer pointers instead. The stop has not been reproduced.
 
-=======================================================  =========================
-run with the registered-flag variant                     result
-=======================================================  =========================
-FIFO testbench, 20 x 16, 20 x 64 and 70 x 512            7 of 7 cases pass at each
-bridge unit testbench, bridge of the variant's commit    65 of 65 pass
-bridge unit testbench, bridge of the commit before       65 of 65 pass
-the revert
-bridge unit testbench, current bridge                    65 of 65 pass
-top-level CI scenarios, current RTL                      see the results below
-=======================================================  =========================
+==============================================================================================  =========================
+run with the registered-flag variant                                                            result
+==============================================================================================  =========================
+FIFO testbench, 20 x 16, 20 x 64 and 70 x 512                                                   7 of 7 cases pass at each
+bridge unit testbench, RTL of e1df6ff (the variant's commit)                                    65 of 65 pass
+bridge unit testbench, RTL of 80ab39a (before the revert)                                       65 of 65 pass
+bridge unit testbench, RTL of bd9e5c6, variant swapped in                                       65 of 65 pass
+top-level CI scenarios on the RTL of cca24c6, all but ci_trace_levels and ci_reset_mem_capture  34 of 34 pass
+==============================================================================================  =========================
 
 ``make tb-fifo-lockstep`` runs the FIFO testbench with the variant
 (``tb/unit/lib/async_fifo_registered_flags.sv``) beside the library FIFO
