@@ -256,6 +256,8 @@ ci_armed_no_pixels            armed frame ended by vid_vs before its first pixel
                               next frame armed at once, not counted
 ci_settings_count             SETTINGS_STATUS count 0 after power-on, power-on set published,     R14
                               only accepted commits counted
+ci_capture_overflow           3840x4 frame at 297 MHz inside a widened window, FIFO overflow      R2, R3
+                              only, one count, CF_PEAK 500 to 512, next frame at once
 ci_cf_peak                    CF_PEAK 0 before the source runs, 1 to 500 after frames, 0 after    R3
                               PEAK_CLEAR and after a core reset with the source idle
 full_4k_text_422_8bpp         one 3840x2160 frame on the 4400x2250 raster at 148.5 MHz            R3, R10
@@ -293,6 +295,12 @@ domain 5 µs into a capture and expects none, as the interface
 specification gives for a mem reset. ``ci_armed_no_pixels`` ends an armed
 frame with a vid_vs before its first pixel. It expects bit 4, no count, the next frame captured at once and
 the capture after that three frames later.
+``ci_capture_overflow`` widens FREQ_WINDOW to 5,900 to 13,000, so a
+297 MHz frame is not a window fault, and captures one 3840-pixel frame at
+297 MHz. The active line brings 186 Mword/s against about 128 Mword/s of
+SDRAM writes, so the capture FIFO overflows in the second line. It
+expects bit 5 alone, one count and the next frame at 148.5 MHz captured
+at once.
 
 Trace at the top level
 ----------------------
@@ -360,9 +368,10 @@ tb-short``, and took 5.8 minutes together.
 ============================  ===========  ========================================================
 scenario                      result       figures
 ============================  ===========  ========================================================
-all 36 CI scenarios           35 pass      ``ci_reset_mem_capture`` fails, see below
+all 37 CI scenarios           36 pass      ``ci_reset_mem_capture`` fails, see below
 ci_trace_levels               pass         10,240 samples, 2 whole frames of 400 link FIFO writes
 ci_cf_peak                    pass         CF_PEAK 17 words after three 384x8 frames at 148.5 MHz
+ci_capture_overflow           pass         CF_PEAK 500 words, the level at which capture takes it as full
 full_4k_edges_422_8bpp_rb150  pass         bit-exact, CF_PEAK 22 of 512 words, 67.65 ms in 711 s
 full_4k_text_422_8bpp_trace   pass         bit-exact, received file equal to the model's
 ============================  ===========  ========================================================
@@ -381,7 +390,9 @@ commit count of 1 at power-on, a trace status of 5, a trace run one
 sample longer and 401 writes per frame), and each failed on that line.
 On the RTL of bd9e5c6, before the frame_dropped pulse and CF_PEAK,
 ``ci_fault_count_resets`` fails (FAULT_COUNT 0 after the vid reset) and
-``ci_cf_peak`` fails (0x0064 unmapped). ``ci_fault_count``,
+``ci_cf_peak`` fails (0x0064 unmapped), and ``ci_capture_overflow``
+fails on both (FAULT_COUNT 0, because that RTL did not count an
+overflow). ``ci_fault_count``,
 ``ci_armed_no_pixels`` and ``ci_settings_count`` pass there too, because
 that RTL already behaved as the rules now written.
 
@@ -406,8 +417,7 @@ power-up wait after a soft reset, which the SDRAM model already accepts.
 
 Not checked at the top level: the FAULT_COUNT stop at 0xFFFF and the
 SETTINGS_STATUS wrap at 65,536 (too many frames or commits for a CI
-run), a dropped frame from a capture FIFO overflow or a failed commit
-check, and the CF_PEAK value against the true FIFO fill, which the pins
+run), a dropped frame from a failed commit check, and the CF_PEAK value against the true FIFO fill, which the pins
 do not show.
 
 Self-tests
@@ -513,5 +523,9 @@ Limits
   link words of each frame, not against a record of the probes.
 - The SDRAM model does not check slot bounds, because the slot layout is
   not part of the interface specification.
+- No top-level model reads ``+sdram_stall_permille``, so
+  ``ci_readout_stalls`` and ``ci_handoff_stale_words`` run with the SDRAM
+  at full speed. SDRAM parts cannot stall, and only the bridge unit
+  testbench, which replaces the controller's memory side, slows it.
 - Bus contention on ``sd_dq`` and ``usb_data`` cannot be seen in a
   two-state simulator. The models check the strobes that would cause it.
