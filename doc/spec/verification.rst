@@ -523,9 +523,10 @@ Limits
   link words of each frame, not against a record of the probes.
 - The SDRAM model does not check slot bounds, because the slot layout is
   not part of the interface specification.
-- No top-level model reads ``+sdram_stall_permille``, so
-  ``ci_readout_stalls`` and ``ci_handoff_stale_words`` run with the SDRAM
-  at full speed. SDRAM parts cannot stall, and only the bridge unit
-  testbench, which replaces the controller's memory side, slows it.
+- No model reads ``+sdram_stall_permille``, at the top level or in the
+  bridge unit testbench, so ``ci_readout_stalls`` and
+  ``ci_handoff_stale_words`` run with the SDRAM at full speed. The bridge
+  unit cases with stalls slow only the core side
+  (``+core_stall_permille``).
 - Bus contention on ``sd_dq`` and ``usb_data`` cannot be seen in a
   two-state simulator. The models check the strobes that would cause it.
