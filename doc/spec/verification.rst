@@ -362,8 +362,8 @@ Results
 The runs below used ``tb/top/run_scenario.py`` with a testbench that
 ``make tb-build`` built from the sources of cca24c6, whose RTL and
 testbench are those of the commit that adds this table. The CI scenarios
-ran one at a time (``--jobs 1``) instead of the fifteen of ``make
-tb-short``, and took 5.8 minutes together.
+ran two at a time (``--jobs 2``) instead of the fifteen of ``make
+tb-short``, and took 4.4 minutes together.
 
 ============================  ===========  ========================================================
 scenario                      result       figures
@@ -373,7 +373,7 @@ ci_trace_levels               pass         10,240 samples, 2 whole frames of 400
 ci_cf_peak                    pass         CF_PEAK 17 words after three 384x8 frames at 148.5 MHz
 ci_capture_overflow           pass         CF_PEAK 500 words, the level at which capture takes it as full
 full_4k_edges_422_8bpp_rb150  pass         bit-exact, CF_PEAK 22 of 512 words, 67.65 ms in 711 s
-full_4k_text_422_8bpp_trace   pass         bit-exact, received file equal to the model's
+full_4k_text_422_8bpp_trace   pass         bit-exact, received file equal to the model's, 71.35 ms in 875 s
 ============================  ===========  ========================================================
 
 The CF_PEAK of 22 words at 150 MHz with reduced blanking is within the
