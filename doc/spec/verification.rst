@@ -454,6 +454,15 @@ gave 94.1 % (1,378 of 1,464 points). The trace unit was lowest at 66 %,
 because triggers, stop and re-arming are not used at the top level, and
 the slot controller was at 87 %.
 
+At d2f71f2 we built the coverage testbench with ``make
+build/tb/coverage/obj/Vtb_top`` and ran the 37 CI scenarios through
+``run_scenario.py --coverage`` on three jobs (3.6 minutes). The target
+refuses the figure, because ``ci_reset_mem_capture`` fails. Counted by
+``coverage_summary.py`` from the same 37 coverage files with the failing
+result left out, it is 95.8 % (1,496 of 1,562 points). The trace unit is
+at 82 % (73 of 89) with ``ci_trace_levels``, and the slot controller is
+still at 87 %.
+
 Planted faults
 --------------
 
