@@ -277,14 +277,14 @@ ended and the next one has not reached its first active line. Each read
 clears the counter, so every count belongs to one event. FAULT_STICKY is
 cleared by writing back the bits just seen.
 
-=============  ==============================================  ===========  ===========  ============
-source frame   stimulus                                        captured     FAULT_COUNT  FAULT_STICKY
-=============  ==============================================  ===========  ===========  ============
-3              long line at active line 1, short line at 5      yes          1            bit 2
-4              two extra lines                                 at once      1            bit 3
-6              long line                                       no           0            none
-10             5 µs clock stop in the last blank line          no           0            bit 0
-=============  ==============================================  ===========  ===========  ============
+============  ===========================================  ========  ===========  ============
+source frame  stimulus                                     captured  FAULT_COUNT  FAULT_STICKY
+============  ===========================================  ========  ===========  ============
+3             long line at active line 1, short line at 5  yes       1            bit 2
+4             two extra lines                              at once   1            bit 3
+6             long line                                    no        0            none
+10            5 µs clock stop in the last blank line       no        0            bit 0
+============  ===========================================  ========  ===========  ============
 
 The short line of frame 3 sets no bit of its own, because a frame is
 checked only while it is armed or captured and the long line has already
@@ -292,11 +292,13 @@ aborted it. The long line of frame 6 sets nothing for the same reason.
 ``ci_fault_count_resets`` resets the vid domain at line 6 of a captured
 frame and expects one count. ``ci_reset_mem_capture`` resets the mem
 domain 5 µs into a capture and expects none, as the interface
-specification gives for a mem reset. ``ci_armed_no_pixels`` ends an armed
-frame with a vid_vs before its first pixel. It expects bit 4, no count, the next frame captured at once and
-the capture after that three frames later.
-``ci_capture_overflow`` widens FREQ_WINDOW to 5,900 to 13,000, so a
-297 MHz frame is not a window fault, and captures one 3840-pixel frame at
+specification gives for a mem reset. ``ci_armed_no_pixels`` ends an
+armed frame with a vid_vs before its first pixel. It expects bit 4, no
+count, the next frame captured at once and the capture after that three
+frames later.
+
+``ci_capture_overflow`` widens FREQ_WINDOW to 5,900 to 13,000, so a 297
+MHz frame is not a window fault, and captures one 3840-pixel frame at
 297 MHz. The active line brings 186 Mword/s against about 128 Mword/s of
 SDRAM writes, so the capture FIFO overflows in the second line. It
 expects bit 5 alone, one count and the next frame at 148.5 MHz captured
@@ -379,8 +381,7 @@ full_4k_text_422_8bpp_trace   pass         bit-exact, received file equal to the
 The CF_PEAK of 22 words at 150 MHz with reduced blanking is within the
 30 words of stall and crossing latency that the capture FIFO sizing
 allows for, and 478 words below the level at which capture treats the
-FIFO as full. The SDRAM model ran without stalls, so a slower memory can
-raise it. ``full_4k_text_422_8bpp_trace`` passed on the RTL of bd9e5c6
+FIFO as full. ``full_4k_text_422_8bpp_trace`` passed on the RTL of bd9e5c6
 as well, and there its received packet file equals the model's packet
 file line for line.
 
