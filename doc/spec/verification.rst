@@ -308,8 +308,8 @@ Trace at the top level
 ----------------------
 
 The probes are not visible at the pins, but the mux specification
-(section Status and probes) fixes two fields that the testbench can
-predict. The output line (bits 19:8) holds during a line, steps by one and
+(section Status and probes) names two fields whose behaviour the
+testbench can predict. The output line (bits 19:8) holds during a line, steps by one and
 restarts at 0 when the control state (bits 3:1) goes from idle to settle.
 ``lf_wr`` without ``lf_full`` (bits 6 and 7) marks one link FIFO word, and
 a frame is 2 header words and 48 payload words for each of its 8 lines at
