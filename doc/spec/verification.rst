@@ -408,13 +408,15 @@ The mem reset arrives while capture holds rows open. The controller
 drops CKE in reset and then waits the 200 µs power-up time before its
 PRECHARGE ALL (section Speed bridge, SDRAM controller), so the rows stay
 active for longer than the 100 µs tRAS max, and no refresh is issued in
-that time. A command log of part 0 in a debug build showed ACTIVE at
-365.04 µs and 365.17 µs, CKE low at 367.57 µs with banks 2 and 3 open,
-and no further command up to 470 µs. ``ci_reset_mem`` resets during
-readout and passes, so no row was left open for 100 µs in that run. The
-frame count part of the scenario (no increment for a mem reset) passes.
-A fix belongs in the controller, for example a PRECHARGE ALL without the
-power-up wait after a soft reset, which the SDRAM model already accepts.
+that time. A command log of part 0, printed by a debug copy of the part
+model in this scenario, showed the four banks opened between 335.0 and
+336.0 µs, CKE low from 342.37 to 342.53 µs and the next command,
+PRECHARGE ALL, at 542.54 µs, so the rows stayed open for 207 µs.
+``ci_reset_mem`` resets during readout and passes, so no row was left
+open for 100 µs in that run. The frame count part of the scenario (no
+increment for a mem reset) passes. A fix belongs in the controller, for
+example a PRECHARGE ALL without the power-up wait after a soft reset,
+which the SDRAM model already accepts.
 
 Not checked at the top level: the FAULT_COUNT stop at 0xFFFF and the
 SETTINGS_STATUS wrap at 65,536 (too many frames or commits for a CI
