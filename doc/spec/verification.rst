@@ -141,16 +141,17 @@ frame of a dropped source frame may appear at all.
 Running
 -------
 
-=====================  ==================================================================
-target                 action
-=====================  ==================================================================
-``make tb-build``      Verilator build of ``tb_top`` with the whole RTL in ``build/tb/obj``
-``make tb-models``     model self-tests, each against a small counterpart and a bad input
-``make tb-short``      ``tb-models`` and every ``tests/cases/tb/ci_*.txt`` scenario, 15 in parallel
-``make tb-full``       every ``tests/cases/tb/full_*.txt`` scenario
-``make tb-planted``    faults planted in copies of the RTL, outside CI
-``make tb-coverage``   CI scenarios on a ``--coverage-line`` build, RTL coverage summary
-=====================  ==================================================================
+=========================  ============================================================================
+target                     action
+=========================  ============================================================================
+``make tb-build``          Verilator build of ``tb_top`` with the whole RTL in ``build/tb/obj``
+``make tb-models``         model self-tests, each against a small counterpart and a bad input
+``make tb-short``          ``tb-models`` and every ``tests/cases/tb/ci_*.txt`` scenario, 15 in parallel
+``make tb-full``           every ``tests/cases/tb/full_*.txt`` scenario
+``make tb-planted``        faults planted in copies of the RTL, outside CI
+``make tb-coverage``       CI scenarios on a ``--coverage-line`` build, RTL coverage summary
+``make tb-fifo-lockstep``  the library FIFO beside its registered-flag variant
+=========================  ============================================================================
 
 Every scenario prints one ``RESULT`` line. A scenario fails on any model
 error, a time-out, a missing or extra frame, a model run that fails, a
@@ -198,6 +199,11 @@ statement                                   meaning
                                             compare it with the encoder's reconstruction
 ``sdram_initializations n``                 the SDRAM model saw exactly n initializations
 ``plusarg``, ``timeout_us``                 simulator arguments and the scenario time limit
+``wait_source_done``                        wait until the source has sent its last frame start
+``trace_read file words``                   read all 10,240 trace samples into ``file`` and check
+                                            them (see Trace at the top level)
+``trace_run a b mask value``                trace samples ``a`` to ``b`` of the last readout all match
+``trace_differs a b mask value``            none of trace samples ``a`` to ``b`` matches
 ==========================================  =========================================================
 
 Scenarios
@@ -232,6 +238,8 @@ ci_reset_core                 core reset mid-packet, the frame is read again who
 ci_reset_link                 link reset mid-packet, cut packet, 64 idle words, next frame        R6
 ci_reset_usb                  usb reset during capture, a command at once, video unaffected       R6, R7
 ci_trace                      one source frame captured three times, trace enabled mid-frame      R16
+ci_trace_levels               trace stop and re-arm, both levels with counts, PRE 1,000 and       R16
+                              7,000, all 10,240 samples read and checked
 ci_settings_change            format, bpp, width and slice height change, link-only decoding      R5
 ci_settings_illegal           width, height, slice height, bpp and set refused, old set in force  R14
 ci_host_cut                   write cut in its payload, bad CRC, unmapped read, nothing changes   R7
@@ -240,12 +248,180 @@ ci_handoff_stale_words        frame without active lines, frame cut after one li
 ci_handoff_readout_guard      readout slowed past the third frame start, capture waits for it     R8
 ci_handoff_abort_rearm        line error in a capture, next frame at once, the one after at +3    R8
 ci_handoff_vid_reset_cadence  vid reset right after a commit, the next grant never early          R6, R8
+ci_fault_count                FAULT_COUNT and FAULT_STICKY after two faults in one capture, a     R9, R16
+                              drop right after a drop and two faults outside a capture
+ci_fault_count_resets         vid reset in a captured frame, counted once                         R6
+ci_reset_mem_capture          mem reset 5 µs into a capture, not counted, SDRAM initialized       R6, R13
+ci_armed_no_pixels            armed frame ended by vid_vs before its first pixel, bit 4, the      R8, R9
+                              next frame armed at once, not counted
+ci_settings_count             SETTINGS_STATUS count 0 after power-on, power-on set published,     R14
+                              only accepted commits counted
+ci_capture_overflow           3840x4 frame at 297 MHz inside a widened window, FIFO overflow      R2, R3
+                              only, one count, CF_PEAK 500 to 512, next frame at once
+ci_cf_peak                    CF_PEAK 0 before the source runs, 1 to 500 after frames, 0 after    R3
+                              PEAK_CLEAR and after a core reset with the source idle
 full_4k_text_422_8bpp         one 3840x2160 frame on the 4400x2250 raster at 148.5 MHz            R3, R10
+full_4k_text_422_8bpp_trace   the same frame, trace armed at output line 1000, trigger at 1081    R16
+full_4k_edges_422_8bpp_rb150  3840x2160 at 150 MHz on a 2000x2222 raster, CF_PEAK at most 500     R3
 ============================  ==================================================================  ========
 
 Every CI scenario also runs the SDRAM checks over all of its traffic
 (R13), and the receiver checks idle, CRC and framing on every packet
 (R10).
+
+Fault counting
+--------------
+
+The fault scenarios read FAULT_COUNT where the frame in question has
+ended and the next one has not reached its first active line. Each read
+clears the counter, so every count belongs to one event. FAULT_STICKY is
+cleared by writing back the bits just seen.
+
+============  ===========================================  ========  ===========  ============
+source frame  stimulus                                     captured  FAULT_COUNT  FAULT_STICKY
+============  ===========================================  ========  ===========  ============
+3             long line at active line 1, short line at 5  yes       1            bit 2
+4             two extra lines                              at once   1            bit 3
+6             long line                                    no        0            none
+10            5 µs clock stop in the last blank line       no        0            bit 0
+============  ===========================================  ========  ===========  ============
+
+The short line of frame 3 sets no bit of its own, because a frame is
+checked only while it is armed or captured and the long line has already
+aborted it. The long line of frame 6 sets nothing for the same reason.
+``ci_fault_count_resets`` resets the vid domain at line 6 of a captured
+frame and expects one count. ``ci_reset_mem_capture`` resets the mem
+domain 5 µs into a capture and expects none, as the interface
+specification gives for a mem reset. ``ci_armed_no_pixels`` ends an
+armed frame with a vid_vs before its first pixel. It expects bit 4, no
+count, the next frame captured at once and the capture after that three
+frames later.
+
+``ci_capture_overflow`` widens FREQ_WINDOW to 5,900 to 13,000, so a 297
+MHz frame is not a window fault, and captures one 3840-pixel frame at
+297 MHz. The active line brings 186 Mword/s against about 128 Mword/s of
+SDRAM writes, so the capture FIFO overflows in the second line. It
+expects bit 5 alone, one count and the next frame at 148.5 MHz captured
+at once.
+
+Trace at the top level
+----------------------
+
+The probes are not visible at the pins, but the mux specification
+(section Status and probes) names two fields whose behaviour the
+testbench can predict. The output line (bits 19:8) holds during a line, steps by one and
+restarts at 0 when the control state (bits 3:1) goes from idle to settle.
+``lf_wr`` without ``lf_full`` (bits 6 and 7) marks one link FIFO word, and
+a frame is 2 header words and 48 payload words for each of its 8 lines at
+384 pixels and 8 bpp. The triggers are placed on the output line, and
+``trace_read`` checks every sample of the readout:
+
+- the control state is 0 to 4,
+- the output line holds, steps by one or restarts at 0,
+- between two frame starts there are exactly 400 link FIFO writes, and at
+  least one such whole frame is in the readout,
+- after 10,240 reads of DATA_LO, READ_INDEX is back at 0.
+
+``ci_trace_levels`` runs three captures on one stream.
+
+=======  =====  ====================  ====================  =====================================================
+capture  PRE    level 1               level 2               checks
+=======  =====  ====================  ====================  =====================================================
+1        0      control state 7       mask 0                never fires, stopped: status 0, COUNT 0, DATA_LO 0
+2        1,000  line 7, count 1       line 2, count 5       armed between frames: no trigger at the next line 2,
+                                                            level 1 fired after line 7, trigger at the fifth
+                                                            line 2 sample of the frame after, samples 995 to 1,000
+3        7,000  line 3, count 12      line 3, count 25      trigger on the 37th sample of line 3 (6,964 to 7,000
+                                                            on line 3, 6,963 not), all 10,240 samples read
+=======  =====  ====================  ====================  =====================================================
+
+The counts stay below the 67 samples that an output line of these frames
+lasts, because the run checks assume the matches and the trigger lie in
+one line. The readout sends its reads back to back in blocks of 1,024
+commands. It takes 10.9 ms of device time and about 80 s of wall time,
+which makes ``ci_trace_levels`` the longest CI scenario.
+
+``full_4k_text_422_8bpp_trace`` sends the frame of
+``full_4k_text_422_8bpp`` and arms the trace at link packet 1,000 with
+PRE 5,000, level 1 on line 1,080 and level 2 on the tenth sample of line
+1,081. Both scenarios compare the frame with the same model packet file,
+so a pass of both shows that the armed and triggered trace leaves every
+link word unchanged.
+
+Capture FIFO peak
+-----------------
+
+CF_PEAK is read in ``ci_cf_peak`` before the source starts, after
+captured frames, and after PEAK_CLEAR and a core soft reset with the
+source idle. It is also read at the end
+of ``full_4k_edges_422_8bpp_rb150``, where the active lines come at
+93.75 Mword/s. The full-size scenario fails above 500 words, the level at
+which capture treats the 512-word FIFO as full.
+
+Results
+-------
+
+The runs below used ``tb/top/run_scenario.py`` with a testbench that
+``make tb-build`` built from the sources of cca24c6, whose RTL and
+testbench are those of the commit that adds this table. The CI scenarios
+ran two at a time (``--jobs 2``) instead of the fifteen of ``make
+tb-short``, and took 4.4 minutes together.
+
+============================  ===========  ========================================================
+scenario                      result       figures
+============================  ===========  ========================================================
+all 37 CI scenarios           36 pass      ``ci_reset_mem_capture`` fails, see below
+ci_trace_levels               pass         10,240 samples, 2 whole frames of 400 link FIFO writes
+ci_cf_peak                    pass         CF_PEAK 17 words after three 384x8 frames at 148.5 MHz
+ci_capture_overflow           pass         CF_PEAK 500 words, the level at which capture takes it as full
+full_4k_edges_422_8bpp_rb150  pass         bit-exact, CF_PEAK 22 of 512 words, 67.65 ms in 711 s
+full_4k_text_422_8bpp_trace   pass         bit-exact, received file equal to the model's, 71.35 ms in 875 s
+============================  ===========  ========================================================
+
+The CF_PEAK of 22 words at 150 MHz with reduced blanking is within the
+30 words of stall and crossing latency that the capture FIFO sizing
+allows for, and 478 words below the level at which capture treats the
+FIFO as full. ``full_4k_text_422_8bpp_trace`` passed on the RTL of bd9e5c6
+as well, and there its received packet file equals the model's packet
+file line for line.
+
+Every new CI scenario was also run once with one expectation changed (a
+count of 2, a nonzero CF_PEAK after a clear, frame 6 instead of 4, a
+commit count of 1 at power-on, a trace status of 5, a trace run one
+sample longer and 401 writes per frame), and each failed on that line.
+On the RTL of bd9e5c6, before the frame_dropped pulse and CF_PEAK,
+``ci_fault_count_resets`` fails (FAULT_COUNT 0 after the vid reset) and
+``ci_cf_peak`` fails (0x0064 unmapped), and ``ci_capture_overflow``
+fails on both (FAULT_COUNT 0, because that RTL did not count an
+overflow). ``ci_fault_count``,
+``ci_armed_no_pixels`` and ``ci_settings_count`` pass there too, because
+that RTL already behaved as the rules now written.
+
+``ci_reset_mem_capture`` fails in the SDRAM model:
+
+::
+
+   TB ERROR 435044.438 ns sdram part 0: tRAS max exceeded on bank 1
+   TB ERROR 435044.438 ns sdram part 1: tRAS max exceeded on bank 1
+
+The mem reset arrives while capture holds rows open. The controller
+drops CKE in reset and then waits the 200 µs power-up time before its
+PRECHARGE ALL (section Speed bridge, SDRAM controller), so the rows stay
+active for longer than the 100 µs tRAS max, and no refresh is issued in
+that time. A command log of part 0, printed by a debug copy of the part
+model in this scenario, showed the four banks opened between 335.0 and
+336.0 µs, CKE low from 342.37 to 342.53 µs and the next command,
+PRECHARGE ALL, at 542.54 µs, so the rows stayed open for 207 µs.
+``ci_reset_mem`` resets during readout and passes, so no row was left
+open for 100 µs in that run. The frame count part of the scenario (no
+increment for a mem reset) passes. A fix belongs in the controller, for
+example a PRECHARGE ALL without the power-up wait after a soft reset,
+which the SDRAM model already accepts.
+
+Not checked at the top level: the FAULT_COUNT stop at 0xFFFF and the
+SETTINGS_STATUS wrap at 65,536 (too many frames or commits for a CI
+run), a dropped frame from a failed commit check, and the CF_PEAK value against the true FIFO fill, which the pins
+do not show.
 
 Self-tests
 ----------
@@ -281,6 +457,15 @@ gave 94.1 % (1,378 of 1,464 points). The trace unit was lowest at 66 %,
 because triggers, stop and re-arming are not used at the top level, and
 the slot controller was at 87 %.
 
+At d2f71f2 we built the coverage testbench with ``make
+build/tb/coverage/obj/Vtb_top`` and ran the 37 CI scenarios through
+``run_scenario.py --coverage`` on three jobs (3.6 minutes). The target
+refuses the figure, because ``ci_reset_mem_capture`` fails. Counted by
+``coverage_summary.py`` from the same 37 coverage files with the failing
+result left out, it is 95.8 % (1,496 of 1,562 points). The trace unit is
+at 82 % (73 of 89) with ``ci_trace_levels``, and the slot controller is
+still at 87 %.
+
 Planted faults
 --------------
 
@@ -288,17 +473,51 @@ Planted faults
 scenario on the copy, which must fail. It runs outside CI because each
 fault needs its own build.
 
-===========  ===========================================  ================  ===================================
-fault        change                                       scenario          caught by
-===========  ===========================================  ================  ===================================
-crc_poly     link CRC polynomial 0x04C11DB6                ci_422_8bpp       receiver CRC check
-trcd         SDRAM controller tRCD of 2 clocks             ci_422_8bpp       SDRAM model, tRCD 15 ns < 20 ns
-magic        header magic 0xD4                             ci_422_8bpp       receiver header check
-ql_table     luma shift 4 at QP 4 and 5                    ci_420_8bpp       scoreboard, first payload word
-===========  ===========================================  ================  ===================================
+==================  ===========================================  ================  ===================================
+fault               change                                       scenario          caught by
+==================  ===========================================  ================  ===================================
+crc_poly            link CRC polynomial 0x04C11DB6               ci_422_8bpp       receiver CRC check
+trcd                SDRAM controller tRCD of 2 clocks            ci_422_8bpp       SDRAM model, tRCD 15 ns < 20 ns
+magic               header magic 0xD4                            ci_422_8bpp       receiver header check
+ql_table            luma shift 4 at QP 4 and 5                   ci_420_8bpp       scoreboard, first payload word
+trace_level2_alone  level 2 fires without level 1                ci_trace_levels   TRACE_STATUS 5 at the next line 2
+trace_count         level 2 fires one match early                ci_trace_levels   sample 996 on line 1, not line 2
+==================  ===========================================  ================  ===================================
 
 A luma shift changed at QP 0 and 1 instead was not caught by
 ci_420_8bpp, because no group of that frame is coded below QP 2.
+
+Library FIFO with registered flags
+----------------------------------
+
+One version of ``async_fifo`` registered both its full and its not-empty
+flag from the next pointer. It was reverted because every speed bridge
+unit scenario stopped with it (no frame delivered). The read side kept
+its registered not-empty flag, and the library now registers the
+converted peer pointers instead. The stop has not been reproduced.
+
+==============================================================================================  =========================
+run with the registered-flag variant                                                            result
+==============================================================================================  =========================
+FIFO testbench, 20 x 16, 20 x 64 and 70 x 512                                                   7 of 7 cases pass at each
+bridge unit testbench, RTL of e1df6ff (the variant's commit)                                    65 of 65 pass
+bridge unit testbench, RTL of 80ab39a (before the revert)                                       65 of 65 pass
+bridge unit testbench, RTL of bd9e5c6, variant swapped in                                       65 of 65 pass
+top-level CI scenarios on the RTL of cca24c6, all but ci_trace_levels and ci_reset_mem_capture  34 of 34 pass
+==============================================================================================  =========================
+
+``make tb-fifo-lockstep`` runs the FIFO testbench with the variant
+(``tb/unit/lib/async_fifo_registered_flags.sv``) beside the library FIFO
+on the same stimulus, resets included. ``wr_full``, ``rd_empty`` and the
+read data are equal on every edge at all three sizes. Only the levels
+differ, by one clock of pointer age, and the library's levels are the
+more cautious ones (a higher write level, a lower read level). A
+flag-timing fault of the variant would therefore also stop the current
+library, which passes every bridge unit case and every CI scenario. The
+check fails when the variant is replaced by the version with a
+combinational full flag. The stop is most likely from a working tree
+that differed from every commit, but the record does not show it, so its
+cause stays unknown.
 
 Limits
 ------
@@ -311,9 +530,15 @@ Limits
   and see no reset edge before their clock runs, so the SDRAM pins are
   checked for DESELECT only at ``sd_clk`` edges and the USB strobes from
   the third ``usb_clk`` edge.
-- The trace is enabled with CONTROL bit 1. Triggers and readout are not
-  exercised at the top level.
+- The trace probes cannot be seen from the pins, so a trace readout is
+  checked against rules that every probe word must follow and against the
+  link words of each frame, not against a record of the probes.
 - The SDRAM model does not check slot bounds, because the slot layout is
   not part of the interface specification.
+- No model reads ``+sdram_stall_permille``, at the top level or in the
+  bridge unit testbench, so ``ci_readout_stalls`` and
+  ``ci_handoff_stale_words`` run with the SDRAM at full speed. The bridge
+  unit cases with stalls slow only the core side
+  (``+core_stall_permille``).
 - Bus contention on ``sd_dq`` and ``usb_data`` cannot be seen in a
   two-state simulator. The models check the strobes that would cause it.

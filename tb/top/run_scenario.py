@@ -14,7 +14,7 @@ REGISTERS = {
     "PUBLISHED_HI": 0x0030, "STATUS": 0x0034, "FAULT_STICKY": 0x0038, "FAULT_COUNT": 0x003C,
     "FRAMES_COMMITTED": 0x0040, "FRAMES_ENCODED": 0x0044, "FREQ_WINDOW": 0x0048, "FREQ_MEASURED": 0x004C,
     "BAL_PEAK_01": 0x0050, "BAL_PEAK_23": 0x0054, "EBUF_PEAK_01": 0x0058, "EBUF_PEAK_23": 0x005C,
-    "PEAK_CLEAR": 0x0060, "TRACE_CONTROL": 0x0100, "TRACE_STATUS": 0x0104, "TRACE_PRE": 0x0108,
+    "PEAK_CLEAR": 0x0060, "CF_PEAK": 0x0064, "TRACE_CONTROL": 0x0100, "TRACE_STATUS": 0x0104, "TRACE_PRE": 0x0108,
     "TRACE_COUNT": 0x010C, "TRACE_TRIGGER_INDEX": 0x0110, "TRACE_READ_INDEX": 0x0114, "TRACE_DATA_LO": 0x0118,
     "TRACE_DATA_HI": 0x011C, "TRACE_DEPTH": 0x0120, "TRACE_L1_MASK_LO": 0x0140, "TRACE_L1_MASK_HI": 0x0144,
     "TRACE_L1_VALUE_LO": 0x0148, "TRACE_L1_VALUE_HI": 0x014C, "TRACE_L1_COUNT": 0x0150,
@@ -192,6 +192,11 @@ class Scenario:
                                                         arguments[2]))
         elif command == "soft_reset":
             self.plan.append("soft_reset %s" % hexa(number(arguments[0])))
+        elif command == "trace_read":
+            self.plan.append("trace_read %s %d" % (os.path.join(self.work, arguments[0]), number(arguments[1])))
+        elif command in ("trace_run", "trace_differs"):
+            first, last, mask, value = (number(a) for a in arguments)
+            self.plan.append("%s %d %d %x %x" % (command, first, last, mask, value))
         elif command == "host_partial":
             keep, address, value, bad_crc = arguments
             self.plan.append("host_partial %d %s %s %d" % (int(keep), hexa(number(address)), hexa(number(value)),
