@@ -124,17 +124,17 @@ OOC_CORE_FREQ  ?= 73
 
 .PHONY: ooc-core
 
-$(OOC_CORE_DIR)/dsc_core.json: $(UNIT_CORE_ALL)
+$(OOC_CORE_DIR)/dsc_core.json: $(UNIT_CORE_ALL) flow/synth.tcl
 	@mkdir -p $(OOC_CORE_DIR)
-	TMPDIR=/tmp yosys -q -l $(OOC_CORE_DIR)/synth.log -p "read_slang $(UNIT_CORE_ALL) --top dsc_core; \
-	  synth_ecp5 -nowidelut -top dsc_core -json $@.tmp" > /dev/null
-	mv $@.tmp $@
+	TMPDIR=/tmp FLOW_FILES="$(UNIT_CORE_ALL)" FLOW_TOP=dsc_core FLOW_JSON=$@.tmp \
+	  yosys -q -l $(OOC_CORE_DIR)/synth.log -c flow/synth.tcl > /dev/null
+	mv $@.tmp $@; mv $@.tmp.stat $@.stat
 
 ooc-core: $(OOC_CORE_DIR)/dsc_core.json
 	@for seed in $(OOC_CORE_SEEDS); do \
 	  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq $(OOC_CORE_FREQ) \
 	    --placer static --router router2 --seed $$seed --json $< \
-	    --report $(OOC_CORE_DIR)/seed$$seed.json -l $(OOC_CORE_DIR)/seed$$seed.log > /dev/null 2>&1 & \
+	    --report $(OOC_CORE_DIR)/seed$$seed.json --detailed-timing-report -l $(OOC_CORE_DIR)/seed$$seed.log > /dev/null 2>&1 & \
 	done; wait
 	@fail=0; for seed in $(OOC_CORE_SEEDS); do \
 	  log=$(OOC_CORE_DIR)/seed$$seed.log; \

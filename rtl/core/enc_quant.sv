@@ -7,19 +7,22 @@ module enc_quant (
   input  logic              stage2,
   input  logic [9:0]        x,           // original, held over stages 0 and 1
   input  logic [9:0]        pred,        // held over stages 0 to 2
-  input  logic [3:0]        ql,          // valid from stage 1
-  output logic [10:0]       step_back,   // |q| << ql, held from stage 1
-  output logic              neg,         // q < 0, held from stage 0
+  input  logic [3:0]        ql,          // valid at stage 1
+  input  logic [3:0]        ql_back,     // the same shift from a flop, valid at stage 2
   output logic [9:0]        r_reg,
   output logic [3:0]        size,        // required size of q
-  output logic [9:0]        mpp_back,    // (x - 512) with the low ql bits cleared, two's complement
+  output logic [10:0]       q,           // held from stage 2, two's complement
+  output logic [9:0]        q_mpp,       // (x - 512) >> ql, two's complement
   output logic [9:0]        r_mpp
 );
 
-  // The quantized value itself is only needed in the group record, so it is
-  // formed there from step_back. The loop keeps q << ql, which feeds the
-  // reconstruction without a shifter, and takes the size from it.
-  logic [9:0] mag;                       // |x - pred|
+  // The loop keeps q << ql, which feeds the reconstruction without a shifter,
+  // and takes the size from it. q itself is only needed in the group record,
+  // so it is formed a stage later from step_back.
+  logic [9:0]  mag;                      // |x - pred|
+  logic        neg;                      // q < 0, held from stage 0
+  logic [10:0] step_back;                // |q| << ql, held from stage 1
+  logic [9:0]  mpp_back;                 // (x - 512) with the low ql bits cleared
 
   // STAGE 0, RESIDUAL MAGNITUDE
   always_ff @(posedge clk or negedge rst_n) begin
@@ -82,11 +85,17 @@ module enc_quant (
     if (!rst_n) begin
       r_reg <= '0;
       size  <= '0;
+      q     <= '0;
+      q_mpp <= '0;
     end else if (stage2) begin
+      logic signed [11:0] level;
+      level = $signed({1'b0, step_back}) >>> ql_back;
+      q     <= 11'(neg ? -level : level);
+      q_mpp <= 10'($signed(mpp_back) >>> ql_back);
       if (step_back == 11'd0)
         size <= 4'd0;
       else
-        size <= width + 4'd1 - ql - ((neg && single) ? 4'd1 : 4'd0);
+        size <= width + 4'd1 - ql_back - ((neg && single) ? 4'd1 : 4'd0);
       if (sum < 0)
         r_reg <= 10'd0;
       else if (sum > 12'sd1023)

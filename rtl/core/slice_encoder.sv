@@ -465,18 +465,35 @@ module slice_encoder
 
   // QUANTIZERS, PHASES 3 TO 5
   logic [3:0]                  ql_luma_now, ql_chroma_now;
-  logic [3:0][3:0]             ql;
-  logic [3:0][2:0][10:0]       step_back;
-  logic [3:0][2:0]             negative;
+  logic [3:0]                  ql_luma_back, ql_chroma_back;
+  logic [3:0][3:0]             ql;         // from qp, needed at phase 4
+  logic [3:0][3:0]             ql_back;    // the same from flops, phases 5 to 3
   logic [3:0][2:0][9:0]        r_reg;
   logic [3:0][2:0][3:0]        need;
-  logic [3:0][2:0][9:0]        mpp_back;
+  logic [3:0][2:0][10:0]       q;
+  logic [3:0][2:0][9:0]        q_mpp;
   logic [3:0][2:0][9:0]        r_mpp;
 
   always_comb begin
     ql_luma_now   = ql_luma(qp);
     ql_chroma_now = ql_chroma(qp);
-    for (int c = 0; c < 4; c++) ql[c] = is_luma(c) ? ql_luma_now : ql_chroma_now;
+    for (int c = 0; c < 4; c++) begin
+      ql[c]      = is_luma(c) ? ql_luma_now : ql_chroma_now;
+      ql_back[c] = is_luma(c) ? ql_luma_back : ql_chroma_back;
+    end
+  end
+
+  // The shift flops follow qp a clock behind, on every clock. qp only moves on
+  // an enabled phase 3, and the next enabled clock is phase 4 or a line restart
+  // at phase 0. Neither reads ql_back, so every reader sees ql(qp).
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ql_luma_back   <= ql_luma(4'd0);
+      ql_chroma_back <= ql_chroma(4'd0);
+    end else begin
+      ql_luma_back   <= ql_luma_now;
+      ql_chroma_back <= ql_chroma_now;
+    end
   end
 
   for (genvar c = 0; c < 4; c++) begin : g_comp
@@ -490,11 +507,11 @@ module slice_encoder
         .x         (x[c][i]),
         .pred      (pred[c][i]),
         .ql        (ql[c]),
-        .step_back (step_back[c][i]),
-        .neg       (negative[c][i]),
+        .ql_back   (ql_back[c]),
         .r_reg     (r_reg[c][i]),
         .size      (need[c][i]),
-        .mpp_back  (mpp_back[c][i]),
+        .q         (q[c][i]),
+        .q_mpp     (q_mpp[c][i]),
         .r_mpp     (r_mpp[c][i])
       );
     end
@@ -528,13 +545,13 @@ module slice_encoder
         for (int c = 0; c < 4; c++) begin
           logic [4:0] st;
           st = meta.first ? 5'd0 : 5'(state[state_of(c, chroma420, meta.odd)]);
-          size_limit[c] <= size_max(ql[c]);
-          if (st <= 5'(ql[c]))
+          size_limit[c] <= size_max(ql_back[c]);
+          if (st <= 5'(ql_back[c]))
             predicted[c] <= 4'd0;
-          else if (st - 5'(ql[c]) > 5'(size_max(ql[c])))
-            predicted[c] <= size_max(ql[c]);
+          else if (st - 5'(ql_back[c]) > 5'(size_max(ql_back[c])))
+            predicted[c] <= size_max(ql_back[c]);
           else
-            predicted[c] <= 4'(st - 5'(ql[c]));
+            predicted[c] <= 4'(st - 5'(ql_back[c]));
         end
     end
   end
@@ -608,31 +625,13 @@ module slice_encoder
           if (meta_back.first) state[p] <= 4'd0;
         for (int c = 0; c < 4; c++)
           if (is_active(c, chroma420) && !choose_mpp)
-            state[state_of(c, chroma420, meta_back.odd)] <= required[c] + ql[c];
+            state[state_of(c, chroma420, meta_back.odd)] <= required[c] + ql_back[c];
       end
     end
   end
 
-  // GROUP RECORD, PHASES 2 AND 3
-  // q is formed from q << ql by six shared shifters, components Y0 and Cb at
-  // phase 2 and Cr and Y1 at phase 3, while the quantizer outputs still hold.
-  logic                 record_valid;
-  logic                 second_half;
-  logic [5:0][10:0]     code;
-
-  assign second_half = phase == 3'd3;
-
-  always_comb begin
-    for (int k = 0; k < 6; k++) begin
-      int                 c, i;
-      logic signed [11:0] value;
-      c = (second_half ? k + 6 : k) / 3;
-      i = k % 3;
-      value = mpp ? 12'($signed(mpp_back[c][i])) : $signed({1'b0, step_back[c][i]});
-      value = value >>> ql[c];
-      code[k] = 11'((!mpp && negative[c][i]) ? -value : value);
-    end
-  end
+  // GROUP RECORD, PHASE 2
+  logic record_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -640,7 +639,7 @@ module slice_encoder
       record_valid <= 1'b0;
       grp          <= '0;
     end else if (en) begin
-      grp_valid <= second_half && record_valid;
+      grp_valid <= phase == 3'd3 && record_valid;
       if (phase == 3'd2) begin
         record_valid    <= meta_back.valid;
         grp.slice_first <= meta_back.first;
@@ -655,19 +654,15 @@ module slice_encoder
         grp.qp          <= qp;
         for (int c = 0; c < 4; c++) begin
           grp.comp[c].active    <= is_active(c, chroma420);
-          grp.comp[c].ql        <= is_active(c, chroma420) ? ql[c] : 4'd0;
+          grp.comp[c].ql        <= is_active(c, chroma420) ? ql_back[c] : 4'd0;
           grp.comp[c].pred_size <= (mpp || !is_active(c, chroma420)) ? 4'd0 : predicted[c];
-          grp.comp[c].size      <= !is_active(c, chroma420) ? 4'd0 : mpp ? 4'd10 - ql[c] : coded[c];
+          grp.comp[c].size      <= !is_active(c, chroma420) ? 4'd0 : mpp ? 4'd10 - ql_back[c] : coded[c];
+          for (int i = 0; i < 3; i++)
+            grp.comp[c].q[i]    <= !is_active(c, chroma420) ? 11'd0 : mpp ? 11'($signed(q_mpp[c][i])) : q[c][i];
         end
       end
-      if (second_half)
+      if (phase == 3'd3)
         record_valid <= 1'b0;
-      if (phase == 3'd2 || second_half)
-        for (int k = 0; k < 6; k++) begin
-          int c;
-          c = (second_half ? k + 6 : k) / 3;
-          grp.comp[c].q[k % 3] <= is_active(c, chroma420) ? code[k] : 11'd0;
-        end
     end
   end
 
