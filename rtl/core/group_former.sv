@@ -17,7 +17,8 @@ module group_former
   output logic            overrun        // a group arrived while its slice still held one
 );
 
-  // Element body, right aligned: prefix then three suffixes, no header.
+  // Element parts: three suffixes right aligned, and the prefix as a count
+  // of ones, without the header.
   typedef struct packed {
     logic              slice_first;
     logic              slice_last;
@@ -27,21 +28,21 @@ module group_former
     logic [5:0]        header;           // right aligned
     logic [2:0]        header_len;
     logic [3:0][5:0]   len;              // header included on substream 0
-    logic [3:0][45:0]  body;
+    logic [3:0][3:0]   ones;
+    logic [3:0][32:0]  suffix;
   } part_t;
 
-  // ELEMENT BODY OF ONE COMPONENT
-  // Returns {body length, body}. The caller applies the active flag, and
-  // mask bit 11 only serves size 11.
+  // ELEMENT PARTS OF ONE COMPONENT
+  // Returns {element length without header, prefix ones, suffixes}. The
+  // caller applies the active flag, and mask bit 11 only serves size 11.
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [51:0] body_of(input comp_rec_t comp, input logic mpp);
+  function automatic logic [42:0] parts_of(input comp_rec_t comp, input logic mpp);
     logic [11:0] mask;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [32:0] suffix;
     logic [3:0]  ones;
     logic        zero;
     logic [5:0]  suffix_len;
-    logic [45:0] prefix;
 
     mask   = (12'd1 << comp.size) - 12'd1;
     suffix = ({22'd0, comp.q[0] & mask[10:0]} << {comp.size, 1'b0})
@@ -51,9 +52,8 @@ module group_former
 
     ones   = mpp ? 4'd0 : comp.size - comp.pred_size;
     zero   = !mpp && (comp.size != size_max(comp.ql));
-    prefix = ((46'd1 << ones) - 46'd1) << zero;
 
-    return {6'(ones) + 6'(zero) + suffix_len, {13'd0, suffix} | (prefix << suffix_len)};
+    return {6'(ones) + 6'(zero) + suffix_len, ones, suffix};
   endfunction
 
   // STAGE HANDSHAKES
@@ -109,7 +109,7 @@ module group_former
     end
   end
 
-  // FIRST STAGE, SUFFIXES AND PREFIXES
+  // FIRST STAGE, SUFFIXES AND LENGTHS
   /* verilator lint_off UNUSEDSIGNAL */  // line_last, bits and qp are not coded
   grp_rec_t src;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -131,28 +131,38 @@ module group_former
     endcase
 
     for (int c = 0; c < 4; c++) begin
-      logic [51:0] b;
-      b = body_of(src.comp[c], mpp);
+      logic [42:0] b;
+      b = parts_of(src.comp[c], mpp);
       first.active[c] = src.comp[c].active;
-      first.body[c]   = src.comp[c].active ? b[45:0] : 46'd0;
+      first.suffix[c] = src.comp[c].active ? b[32:0] : 33'd0;
+      first.ones[c]   = src.comp[c].active ? b[36:33] : 4'd0;
       first.len[c]    = !src.comp[c].active ? 6'd0
-                      : (c == COMP_Y0) ? b[51:46] + 6'(first.header_len) : b[51:46];
+                      : (c == COMP_Y0) ? b[42:37] + 6'(first.header_len) : b[42:37];
     end
   end
 
   // SECOND STAGE, LEFT ALIGNMENT
-  // The body goes right behind the header, so shifting it by 46 - len
-  // leaves room for the header at the top.
+  // The prefix goes right behind the header and the suffixes end at bit
+  // 46 - len. That shift is ~len - 17, so the suffixes are shifted by ~len
+  // into a wider field and read 17 bits up, with no subtractor in front of
+  // the shifter. The prefix is placed from its count, never shifted by the
+  // suffix length.
   part_t     second;
   elem_rec_t built;
 
   always_comb begin
     logic [45:0] header_left;
+    logic [45:0] prefix_y0;
     second = pick_part ? part[1] : part[0];
     case (second.header_len)
       3'd6:    header_left = {second.header, 40'd0};
       3'd3:    header_left = {second.header[2:0], 43'd0};
       default: header_left = {second.header[1:0], 44'd0};
+    endcase
+    case (second.header_len)
+      3'd6:    prefix_y0 = ~(46'h3FFF_FFFF_FFFF >> second.ones[COMP_Y0]) >> 6;
+      3'd3:    prefix_y0 = ~(46'h3FFF_FFFF_FFFF >> second.ones[COMP_Y0]) >> 3;
+      default: prefix_y0 = ~(46'h3FFF_FFFF_FFFF >> second.ones[COMP_Y0]) >> 2;
     endcase
 
     built.slice_first = second.slice_first;
@@ -161,9 +171,14 @@ module group_former
     built.stuff       = second.stuff;
     built.active      = second.active;
     built.len         = second.len;
-    for (int c = 0; c < 4; c++)
-      built.data[c] = (second.body[c] << (6'd46 - second.len[c]))
-                    | ((c == COMP_Y0) ? header_left : 46'd0);
+    for (int c = 0; c < 4; c++) begin
+      /* verilator lint_off UNUSEDSIGNAL */  // only bits 62 to 17 are the element
+      logic [95:0] wide;
+      /* verilator lint_on UNUSEDSIGNAL */
+      wide          = {63'd0, second.suffix[c]} << ~second.len[c];
+      built.data[c] = wide[62:17] | ((c == COMP_Y0) ? header_left | prefix_y0
+                                                     : ~(46'h3FFF_FFFF_FFFF >> second.ones[c]));
+    end
   end
 
   // REGISTERS
