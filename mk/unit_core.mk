@@ -134,7 +134,8 @@ ooc-core: $(OOC_CORE_DIR)/dsc_core.json
 	@for seed in $(OOC_CORE_SEEDS); do \
 	  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq $(OOC_CORE_FREQ) \
 	    --placer static --router router2 --seed $$seed --json $< \
-	    --report $(OOC_CORE_DIR)/seed$$seed.json --detailed-timing-report -l $(OOC_CORE_DIR)/seed$$seed.log > /dev/null 2>&1 & \
+	    --report $(OOC_CORE_DIR)/seed$$seed.json --detailed-timing-report \
+	    --sdf $(OOC_CORE_DIR)/seed$$seed.sdf -l $(OOC_CORE_DIR)/seed$$seed.log > /dev/null 2>&1 & \
 	done; wait
 	@fail=0; for seed in $(OOC_CORE_SEEDS); do \
 	  log=$(OOC_CORE_DIR)/seed$$seed.log; \

@@ -86,15 +86,14 @@ T+1     3       QP of g from QP_rc, flatness and guard, ``|x - P|``,  ``qp``, ``
                 F(g-1) less drain
 T+1     4       rounding to ``q << ql``, MPP values and size,         ``step_back``, ``r_mpp``,
                 guard margin                                          ``mpp_bits``, ``guard_margin``
-T+1     5       reconstruction, required size of each sample,         ``r_reg``, ``size``,
-                predicted size Q, MPP limit                           ``predicted``, ``mpp_limit``
+T+1     5       reconstruction, required size of each sample, q and   ``r_reg``, ``size``, ``q``,
+                the MPP value of each sample, predicted size Q, MPP   ``q_mpp``, ``predicted``,
+                limit                                                 ``mpp_limit``
 T+2     0       R, coded size s and element length per component      ``required``, ``length``
 T+2     1       MPP decision, group bits, r of g, size state          ``mpp``, ``bits``, ``recon``,
                                                                       ``state``
 T+2     2       F(g), stuffing, next range, step, QP limits and       ``fullness``, ``step_code``,
-                guard, group record with q of Y0 and Cb, prediction   ``guard``, ``grp``
-                of g+1
-T+2     3       q of Cr and Y1                                        ``grp``
+                guard, group record, prediction of g+1                ``guard``, ``grp``
 T+2     4       ``grp_valid`` is high
 ======  ======  ====================================================  ============================
 
@@ -119,8 +118,14 @@ The loops are short because each step is prepared off the loop.
   clamp to ``S(ql)`` bits can only hit a positive residual that rounds up
   to ``2^(10-ql)``, which is bit 10 of the rounded magnitude. The size of
   q is the bit length of that value less ql, plus one, and one less again
-  for a negative q whose magnitude is a power of two. q itself is formed only for the record, by six shifters
-  that serve two samples each at phases 2 and 3.
+  for a negative q whose magnitude is a power of two. q itself is only
+  needed in the record. Each quantizer forms it at phase 5, with the MPP
+  value, from ``step_back`` and ``ql_back``, so the record at phase 2
+  takes every field from flops.
+- Quantizer shift. ``ql_back`` follows ``ql(qp)`` one clock behind, on
+  every clock. Only the rounding and the MPP size at phase 4 run in the
+  clock after ``qp`` is written, and they take ``ql`` from ``qp``
+  directly. Every later step reads ``ql_back``.
 - MPP. ``r = (x & ~mask) | h`` and ``q = ((x - 512) & ~mask) >>> ql``,
   both without an adder.
 - Flatness. Two differences ``x0 - x1`` and ``x0 - x2`` are taken per

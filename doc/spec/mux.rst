@@ -36,10 +36,17 @@ Group former
 Every slice delivers one group record every six enabled clocks. The group
 former holds one record per slice and builds the elements in two
 registered stages, each shared by the two slices and each taking one
-record per clock. The first stage forms the prefix and the three suffixes
-of every component, right aligned. The second stage shifts each body to
-the left end of a 46-bit field behind the group header on substream 0.
-The length goes with it, and inactive components give a length of 0.
+record per clock. The first stage forms the three suffixes of every
+component, right aligned, with the prefix length and the element length.
+The second stage left-aligns each element in a 46-bit field: the group
+header on substream 0, the prefix as a run of ones behind it, and the
+suffixes ending at bit 46 - len. Inactive components give a length of 0.
+
+No shifter has an adder in front of it. The prefix is placed from its
+count and the header length, never shifted by the suffix length. In six
+bits 46 - len equals ~len - 17, so the suffixes are shifted by
+~len into a wider field and read 17 bits up, with no subtractor in front
+of the shifter.
 
 Each stage moves a record only into an empty register of the same slice.
 The data select of each stage is itself a flop, set a clock ahead from
