@@ -24,15 +24,15 @@ module enc_bp_search (
 
   localparam int SW = 14;
 
+  // a + b - c <= min(a, b) is c >= max(a, b), and a + b - c >= max(a, b) is
+  // c <= min(a, b), so the compares run beside the add instead of after it.
   function automatic logic [9:0] med3(input logic [9:0] a, input logic [9:0] b, input logic [9:0] c);
-    logic signed [11:0] grad;
     logic [9:0] lo, hi;
-    grad = $signed({2'b00, a}) + $signed({2'b00, b}) - $signed({2'b00, c});
     lo = (a < b) ? a : b;
     hi = (a < b) ? b : a;
-    if (grad <= $signed({2'b00, lo})) return lo;
-    if (grad >= $signed({2'b00, hi})) return hi;
-    return grad[9:0];
+    if (c >= a && c >= b) return lo;
+    if (c <= a && c <= b) return hi;
+    return a + b - c;
   endfunction
 
   // STAGE 1, MODIFIED MEDIAN OF THE PIXEL

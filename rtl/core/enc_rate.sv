@@ -39,6 +39,8 @@ module enc_rate
   logic signed [25:0] level_next;            // K(g+1)
   logic               drain_now;             // drain(g) is BPG
   logic signed [9:0]  guard_margin;          // K(g+1) - base, limited to -64 .. 320
+  logic [6:0][8:0]    level_gap;             // T[i] - base, limited to 0 .. 256
+  logic [8:0]         stuff_gap;             // -base, limited to 0 .. 256
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -50,10 +52,20 @@ module enc_rate
     end
   end
 
+  // bits is at most 255, so a gap below 0 or above 255 only has to keep its
+  // side, and base + bits >= T[i] becomes bits >= level_gap[i] without an add.
+  function automatic logic [8:0] limit_gap(input logic signed [14:0] gap);
+    if (gap < 15'sd0)   return 9'd0;
+    if (gap > 15'sd256) return 9'd256;
+    return gap[8:0];
+  endfunction
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_now    <= 1'b0;
       guard_margin <= '0;
+      level_gap    <= '0;
+      stuff_gap    <= '0;
     end else if (prep1) begin
       logic signed [25:0] margin;
       drain_now <= draining;
@@ -64,35 +76,40 @@ module enc_rate
         guard_margin <= 10'sd320;
       else
         guard_margin <= margin[9:0];
+      for (int i = 0; i < 7; i++)
+        level_gap[i] <= limit_gap($signed({3'd0, set.thresh[i]}) - 15'(base));
+      stuff_gap <= limit_gap(-15'(base));
     end
   end
 
   // FINISH, FULLNESS AND NEXT RANGE
+  // bits is compared with the step levels of all eight ranges while the range
+  // itself is found, and the hot range then picks the results. The thresholds
+  // rise, so exactly one range is hot.
   logic [6:0] above_t;
   logic [7:0] range_hot;
   logic [8:0] bits9;
   logic signed [13:0] raw;                   // F(g) before stuffing
-  logic [8:0] up_sel, target_sel, down_sel;
+  logic [7:0] over_up, over_target, at_target, over_down;
   logic [3:0] low_sel, high_sel;
 
   always_comb begin
     bits9 = {1'b0, bits};
     raw   = base + $signed({6'd0, bits});
-    stuff = drain_now && raw < 0;
-    for (int i = 0; i < 7; i++) above_t[i] = (raw >= $signed({2'd0, set.thresh[i]})) && !stuff;
-    for (int j = 0; j < 8; j++)
-      range_hot[j] = ((j == 0) || above_t[j == 0 ? 0 : j - 1]) && ((j == 7) || !above_t[j == 7 ? 6 : j]);
-    up_sel     = '0;
-    target_sel = '0;
-    down_sel   = '0;
-    low_sel    = '0;
-    high_sel   = '0;
+    stuff = drain_now && bits9 < stuff_gap;
+    for (int i = 0; i < 7; i++) above_t[i] = bits9 >= level_gap[i] && !stuff;
     for (int j = 0; j < 8; j++) begin
-      up_sel     |= range_hot[j] ? step_up[j] : 9'd0;
-      target_sel |= range_hot[j] ? target[j] : 9'd0;
-      down_sel   |= range_hot[j] ? step_down[j] : 9'd0;
-      low_sel    |= range_hot[j] ? set.min_qp[j] : 4'd0;
-      high_sel   |= range_hot[j] ? set.max_qp[j] : 4'd0;
+      range_hot[j]   = ((j == 0) || above_t[j == 0 ? 0 : j - 1]) && ((j == 7) || !above_t[j == 7 ? 6 : j]);
+      over_up[j]     = bits9 > step_up[j];
+      over_target[j] = bits9 > target[j];
+      at_target[j]   = bits9 == target[j];
+      over_down[j]   = bits9 >= step_down[j];
+    end
+    low_sel  = '0;
+    high_sel = '0;
+    for (int j = 0; j < 8; j++) begin
+      low_sel  |= range_hot[j] ? set.min_qp[j] : 4'd0;
+      high_sel |= range_hot[j] ? set.max_qp[j] : 4'd0;
     end
   end
 
@@ -115,11 +132,11 @@ module enc_rate
       top_range   <= range_hot[7];
       qp_low      <= low_sel;
       qp_high     <= high_sel;
-      if (bits9 > up_sel)          step_code <= 3'd4;
-      else if (bits9 > target_sel) step_code <= 3'd3;
-      else if (bits9 == target_sel) step_code <= 3'd2;
-      else if (bits9 >= down_sel)  step_code <= 3'd1;
-      else                         step_code <= 3'd0;
+      if ((range_hot & over_up) != 8'd0)          step_code <= 3'd4;
+      else if ((range_hot & over_target) != 8'd0) step_code <= 3'd3;
+      else if ((range_hot & at_target) != 8'd0)   step_code <= 3'd2;
+      else if ((range_hot & over_down) != 8'd0)   step_code <= 3'd1;
+      else                                        step_code <= 3'd0;
     end
   end
 

@@ -75,22 +75,73 @@ module mux_lane
   end
 
   // SHIFT NETWORK
-  logic [1:0]  sel;
-  logic [93:0] joined;
-  logic [6:0]  total;
-  logic        last_step;
-  logic [5:0]  bits_after;
-  logic [3:0]  pad_mask;
+  // The substream select, its element data and its accumulator fill are
+  // flops, set a clock ahead, so the shifter is driven from flops only. The
+  // word test and the fill after each step are taken at capture, because the
+  // fill of a substream does not move before its own step.
+  logic [1:0]       sel;              // lowest(todo)
+  logic [45:0]      sel_data;         // cur.data[sel]
+  logic [5:0]       sel_bits;         // acc_bits[sel]
+  logic [3:0]       word_done;        // acc_bits + len reaches a word
+  logic [3:0][5:0]  fill_after;       // acc_bits + len, less a word if one is done
+  logic [93:0]      joined;
+  logic             full;
+  logic             last_step;
+  logic [5:0]       bits_after;
+  logic [3:0]       pad_mask;
 
-  assign sel       = lowest(todo);
   assign last_step = (todo & ~(4'd1 << sel)) == 4'd0;
 
   always_comb begin
-    joined     = {acc[sel], 47'd0} | ({cur.data[sel], 48'd0} >> acc_bits[sel]);
-    total      = 7'(acc_bits[sel]) + 7'(cur.len[sel]);
-    bits_after = (total >= 7'(MUX_W)) ? 6'(total - 7'(MUX_W)) : 6'(total);
+    joined     = {acc[sel], 47'd0} | ({sel_data, 48'd0} >> sel_bits);
+    full       = word_done[sel];
+    bits_after = fill_after[sel];
     for (int c = 0; c < 4; c++)
       pad_mask[c] = ((c == int'(sel)) ? bits_after : acc_bits[c]) != 6'd0;
+  end
+
+  // NEXT SELECT
+  logic [1:0]      sel_next;
+  logic [3:0][5:0] acc_bits_next;
+
+  always_comb begin
+    sel_next      = sel;
+    acc_bits_next = acc_bits;
+    if (clear) begin
+      sel_next      = 2'd3;
+      acc_bits_next = '0;
+    end else if (en) begin
+      if (capture)
+        sel_next = lowest(elem.active);
+      else if (cur_valid && phase == PACK) begin
+        sel_next           = (last_step && cur.slice_last) ? lowest(pad_mask) : lowest(todo & ~(4'd1 << sel));
+        acc_bits_next[sel] = bits_after;
+      end else if (cur_valid && phase == PAD) begin
+        sel_next           = lowest(todo & ~(4'd1 << sel));
+        acc_bits_next[sel] = '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sel        <= 2'd3;
+      sel_data   <= '0;
+      sel_bits   <= '0;
+      word_done  <= '0;
+      fill_after <= '0;
+    end else begin
+      sel      <= sel_next;
+      sel_data <= (capture && !clear) ? elem.data[sel_next] : cur.data[sel_next];
+      sel_bits <= acc_bits_next[sel_next];
+      if (capture && !clear)
+        for (int c = 0; c < 4; c++) begin
+          logic [6:0] sum;
+          sum           = 7'(acc_bits[c]) + 7'(elem.len[c]);
+          word_done[c]  <= sum >= 7'(MUX_W);
+          fill_after[c] <= (sum >= 7'(MUX_W)) ? 6'(sum - 7'(MUX_W)) : 6'(sum);
+        end
+    end
   end
 
   // ACCUMULATOR UPDATE
@@ -100,7 +151,7 @@ module mux_lane
   always_comb begin
     acc_write = en && cur_valid && phase != FINISH;
     if (phase == PAD) acc_value = '0;
-    else if (total >= 7'(MUX_W)) acc_value = {joined[45:0], 1'b0};
+    else if (full) acc_value = {joined[45:0], 1'b0};
     else acc_value = joined[93:47];
   end
 
@@ -116,7 +167,7 @@ module mux_lane
     bal_wr_data = joined[93:46];
     if (en && cur_valid) begin
       if (phase == PACK) begin
-        bal_wr = total >= 7'(MUX_W);
+        bal_wr = full;
       end else if (phase == PAD) begin
         bal_wr      = 1'b1;
         bal_wr_data = {acc[sel], 1'b0};
@@ -232,7 +283,7 @@ module mux_lane
       if (cur_valid) begin
         case (phase)
           PACK: begin
-            if (total >= 7'(MUX_W)) wr_ptr[sel] <= wr_ptr[sel] + 1'b1;
+            if (full) wr_ptr[sel] <= wr_ptr[sel] + 1'b1;
             acc_bits[sel] <= bits_after;
             todo[sel]     <= 1'b0;
             if (last_step) begin
@@ -390,6 +441,14 @@ module mux_lane
     else $error("mux_lane: request queue overflow");
   assert property (@(posedge clk) disable iff (!rst_n || clear) !eb_overflow)
     else $error("mux_lane: encoder buffer overflow");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   sel == lowest(todo) && sel_bits == acc_bits[sel] && sel_data == cur.data[sel])
+    else $error("mux_lane: registered select differs from the pending substreams");
+  assert property (@(posedge clk) disable iff (!rst_n || clear)
+                   !(en && cur_valid && phase == PACK)
+                   || (full == (7'(acc_bits[sel]) + 7'(cur.len[sel]) >= 7'(MUX_W))
+                       && bits_after == 6'(7'(acc_bits[sel]) + 7'(cur.len[sel]) - (full ? 7'(MUX_W) : 7'd0))))
+    else $error("mux_lane: word test taken at capture differs from the accumulator");
   /* verilator lint_on SYNCASYNCNET */
 `endif
 

@@ -593,11 +593,9 @@ module slice_encoder
       mpp_limit <= mpp_bits - (mode_bp ? 8'd6 : 8'd2);
   end
 
-  always_comb begin
-    element_bits = '0;
-    for (int c = 0; c < 4; c++)
-      if (is_active(c, chroma420)) element_bits = element_bits + 8'(length[c]);
-  end
+  // Summed as a tree, so the compare follows two adders, not four.
+  assign element_bits = (8'(length[COMP_Y0]) + 8'(length[COMP_CB]))
+                      + (8'(length[COMP_Y1]) + (is_active(COMP_CR, chroma420) ? 8'(length[COMP_CR]) : 8'd0));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
