@@ -41,6 +41,14 @@ module mux_lane
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Lowest set bit, as a priority chain rather than mask & -mask, which
+  // would put a carry chain in front of the request path.
+  function automatic logic [5:0] lowest_bit(input logic [5:0] mask);
+    lowest_bit = '0;
+    for (int b = 5; b >= 0; b--)
+      if (mask[b]) lowest_bit = 6'd1 << b;
+  endfunction
+
   // INPUT SIDE STATE
   /* verilator lint_off UNUSEDSIGNAL */  // slice_first and frame_last act at capture only
   elem_rec_t        cur;
@@ -214,9 +222,10 @@ module mux_lane
   logic       available;
   logic       bal_rd;
   logic       short;
+  logic [3:0] has_word;
 
   assign remaining    = queue_head & ~served;
-  assign token        = remaining & -remaining;
+  assign token        = lowest_bit(remaining);
   assign release_head = queue_valid && (tails != 2'd0 || queue_level > 8'(SSM_DELAY));
   assign issue        = en && release_head;
   assign queue_pop    = issue && (remaining & ~token) == 6'd0;
@@ -225,8 +234,9 @@ module mux_lane
   assign token_read   = token[3:0] != 4'd0;
 
   always_comb begin
-    if (tails != 2'd0) available = rd_ptr[token_sub] != end_ptr[token_sub];
-    else               available = rd_ptr[token_sub] != wr_ptr[token_sub];
+    for (int c = 0; c < 4; c++)
+      has_word[c] = (tails != 2'd0) ? rd_ptr[c] != end_ptr[c] : rd_ptr[c] != wr_ptr[c];
+    available = has_word[token_sub];
   end
 
   assign bal_rd = issue && token_read && available;
