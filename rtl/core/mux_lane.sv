@@ -86,10 +86,12 @@ module mux_lane
   // The substream select, its element data and its accumulator fill are
   // flops, set a clock ahead, so the shifter is driven from flops only. The
   // word test and the fill after each step are taken at capture, because the
-  // fill of a substream does not move before its own step.
+  // fill of a substream does not move before its own step. The data and fill
+  // copies only serve PACK, so they skip the padding order and follow the
+  // element alone.
   logic [1:0]       sel;              // lowest(todo)
-  logic [45:0]      sel_data;         // cur.data[sel]
-  logic [5:0]       sel_bits;         // acc_bits[sel]
+  logic [45:0]      sel_data;         // cur.data[sel] in PACK
+  logic [5:0]       sel_bits;         // acc_bits[sel] in PACK
   logic [3:0]       word_done;        // acc_bits + len reaches a word
   logic [3:0][5:0]  fill_after;       // acc_bits + len, less a word if one is done
   logic [93:0]      joined;
@@ -109,26 +111,22 @@ module mux_lane
   end
 
   // NEXT SELECT
-  logic [1:0]      sel_next;
-  logic [3:0][5:0] acc_bits_next;
+  logic [1:0] sel_next;
+  logic [1:0] pick;                   // next substream of the element
 
   always_comb begin
-    sel_next      = sel;
-    acc_bits_next = acc_bits;
-    if (clear) begin
-      sel_next      = 2'd3;
-      acc_bits_next = '0;
-    end else if (en) begin
+    sel_next = sel;
+    if (clear)
+      sel_next = 2'd3;
+    else if (en) begin
       if (capture)
         sel_next = lowest(elem.active);
-      else if (cur_valid && phase == PACK) begin
-        sel_next           = (last_step && cur.slice_last) ? lowest(pad_mask) : lowest(todo & ~(4'd1 << sel));
-        acc_bits_next[sel] = bits_after;
-      end else if (cur_valid && phase == PAD) begin
-        sel_next           = lowest(todo & ~(4'd1 << sel));
-        acc_bits_next[sel] = '0;
-      end
+      else if (cur_valid && phase == PACK)
+        sel_next = (last_step && cur.slice_last) ? lowest(pad_mask) : lowest(todo & ~(4'd1 << sel));
+      else if (cur_valid && phase == PAD)
+        sel_next = lowest(todo & ~(4'd1 << sel));
     end
+    pick = cur_valid ? lowest(todo & ~(4'd1 << sel)) : lowest(elem.active);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -139,9 +137,11 @@ module mux_lane
       word_done  <= '0;
       fill_after <= '0;
     end else begin
-      sel      <= sel_next;
-      sel_data <= (capture && !clear) ? elem.data[sel_next] : cur.data[sel_next];
-      sel_bits <= acc_bits_next[sel_next];
+      sel <= sel_next;
+      if (en) begin
+        sel_data <= cur_valid ? cur.data[pick] : elem.data[pick];
+        sel_bits <= acc_bits[pick];
+      end
       if (capture && !clear)
         for (int c = 0; c < 4; c++) begin
           logic [6:0] sum;
@@ -452,7 +452,8 @@ module mux_lane
   assert property (@(posedge clk) disable iff (!rst_n || clear) !eb_overflow)
     else $error("mux_lane: encoder buffer overflow");
   assert property (@(posedge clk) disable iff (!rst_n)
-                   sel == lowest(todo) && sel_bits == acc_bits[sel] && sel_data == cur.data[sel])
+                   sel == lowest(todo)
+                   && (!(cur_valid && phase == PACK) || (sel_bits == acc_bits[sel] && sel_data == cur.data[sel])))
     else $error("mux_lane: registered select differs from the pending substreams");
   assert property (@(posedge clk) disable iff (!rst_n || clear)
                    !(en && cur_valid && phase == PACK)

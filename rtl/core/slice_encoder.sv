@@ -574,7 +574,8 @@ module slice_encoder
         s = (r > predicted[c]) ? r : predicted[c];
         required[c] <= r;
         coded[c]    <= s;
-        length[c]   <= (6'(s) << 2) - 6'(predicted[c]) + ((s != size_limit[c]) ? 6'd1 : 6'd0);
+        length[c]   <= !is_active(c, chroma420) ? 6'd0
+                     : (6'(s) << 2) - 6'(predicted[c]) + ((s != size_limit[c]) ? 6'd1 : 6'd0);
       end
     end
   end
@@ -593,9 +594,9 @@ module slice_encoder
       mpp_limit <= mpp_bits - (mode_bp ? 8'd6 : 8'd2);
   end
 
-  // Summed as a tree, so the compare follows two adders, not four.
-  assign element_bits = (8'(length[COMP_Y0]) + 8'(length[COMP_CB]))
-                      + (8'(length[COMP_Y1]) + (is_active(COMP_CR, chroma420) ? 8'(length[COMP_CR]) : 8'd0));
+  // Summed as a tree, so the compare follows two adders, not four. An
+  // inactive component has a length of 0.
+  assign element_bits = (8'(length[COMP_Y0]) + 8'(length[COMP_CB])) + (8'(length[COMP_CR]) + 8'(length[COMP_Y1]));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
