@@ -85,7 +85,8 @@ T+1     3       search decision for g+1                               ``use_bp``
 T+1     3       QP of g from QP_rc, flatness and guard, ``|x - P|``,  ``qp``, ``mag``, ``base``
                 F(g-1) less drain
 T+1     4       rounding to ``q << ql``, MPP values and size,         ``step_back``, ``r_mpp``,
-                guard margin                                          ``mpp_bits``, ``guard_margin``
+                guard margin, range and stuffing gaps                 ``mpp_bits``, ``guard_margin``,
+                                                                      ``level_gap``, ``stuff_gap``
 T+1     5       reconstruction, required size of each sample, q and   ``r_reg``, ``size``, ``q``,
                 the MPP value of each sample, predicted size Q, MPP   ``q_mpp``, ``predicted``,
                 limit                                                 ``mpp_limit``
@@ -140,10 +141,17 @@ The loops are short because each step is prepared off the loop.
 - Rate control. At phases 3 and 4, before ``bits`` is known, F(g-1) less
   the drain and the guard margin ``K(g+1) - F(g-1) + drain(g)`` are
   prepared, the margin limited to -64 .. 320 so that it compares with
-  ``bits`` in 10 bits. Phase 2 is then one 14-bit add, seven compares with
-  T, a one-hot range and one compare against the selected target. The QP
-  limits and the step are registered, and the clamp, flatness and guard
-  are applied at phase 3.
+  ``bits`` in 10 bits. Phase 4 also prepares the seven gaps
+  ``T[i] - F(g-1) + drain(g)`` and the stuffing gap ``drain(g) - F(g-1)``,
+  each limited to 0 .. 256 because ``bits`` is at most 255. Phase 2 then
+  compares ``bits`` with the gaps to find the range, and at the same time
+  with the three step levels of all eight ranges. The range is one-hot
+  because T rises, so it picks one set of results. The 14-bit add only
+  forms F(g) for the next group. The QP limits and the step are
+  registered, and the clamp, flatness and guard are applied at phase 3.
+- Modified median in the search. ``a + b - c <= min(a, b)`` holds exactly
+  when ``c >= max(a, b)``, and ``a + b - c >= max(a, b)`` exactly when
+  ``c <= min(a, b)``, so the compares run beside the add.
 
 Rate-control constants
 ----------------------

@@ -86,6 +86,14 @@ padded with zeros, and the lane records the end of the slice in each
 substream. The two lanes of a pair form the two-group shift network, so
 both slices of a pair are aligned in the same clocks.
 
+The shifter is driven from flops only. The substream select, the element
+data of the next substream and its accumulator count are registered a
+clock ahead. The word test (count plus length of at least 48) and the
+count after each step are taken for all four substreams when the element
+is captured, because a substream's count does not move before its own
+step. Simulation assertions compare the registered copies with the
+accumulators in every clock of the packing phase.
+
 Decoder model and requests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
