@@ -45,7 +45,7 @@ We first ran the 238a617 RTL again at bd9e5c6 through `make ooc-core` and got 63
 
 ### Causes and fixes
 
-Each fix removes logic between flops and keeps every register's value on every enabled clock. Nothing was moved to another phase of the rate-control loop, and the coding is unchanged.
+Each fix leaves the group records, the elements and the packets of every group unchanged. Nothing was moved to another phase of the rate-control loop, and the coding is the model's.
 
 - Slice encoder record. `q` was formed at phases 2 and 3 by six shared shifters. Their path ran from the phase register through the `ql` lookup of the current QP, the select of the sample by phase, the shift and a negation into `grp` (15.78 ns at 238a617). Each quantizer now forms `q` and the MPP value at phase 5 from `step_back` and `ql_back`, a copy of `ql(qp)` that follows the QP one clock later. Phase 2 writes the whole record from flops. Only the phase-4 steps, which run in the clock after the QP is written, still read `ql` from the QP.
 - Group former. With the record fixed, both seeds ended in the first stage of the former, where the prefix was shifted by the suffix length behind three adders (15.74 and 15.83 ns at 2c7108f). The first stage now keeps the suffixes and the prefix count, and the second stage places the prefix behind the header from its count. The second stage shifts the suffixes by `~len` into a wider field instead of by `46 - len`, so no subtractor sits in front of a shifter. Placed alone by hand with the `ooc-core` nextpnr options, seed 1, the former went from 75.28 MHz and 3,018 TRELLIS_COMB at 2c7108f to 100.67 MHz and 2,270 TRELLIS_COMB at c4b429e.
