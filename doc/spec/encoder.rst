@@ -85,16 +85,16 @@ T+1     3       search decision for g+1                               ``use_bp``
 T+1     3       QP of g from QP_rc, flatness and guard, ``|x - P|``,  ``qp``, ``mag``, ``base``
                 F(g-1) less drain
 T+1     4       rounding to ``q << ql``, MPP values and size,         ``step_back``, ``r_mpp``,
-                guard margin                                          ``mpp_bits``, ``guard_margin``
-T+1     5       reconstruction, required size of each sample,         ``r_reg``, ``size``,
-                predicted size Q, MPP limit                           ``predicted``, ``mpp_limit``
+                guard margin, range and stuffing gaps                 ``mpp_bits``, ``guard_margin``,
+                                                                      ``level_gap``, ``stuff_gap``
+T+1     5       reconstruction, required size of each sample, q and   ``r_reg``, ``size``, ``q``,
+                the MPP value of each sample, predicted size Q, MPP   ``q_mpp``, ``predicted``,
+                limit                                                 ``mpp_limit``
 T+2     0       R, coded size s and element length per component      ``required``, ``length``
 T+2     1       MPP decision, group bits, r of g, size state          ``mpp``, ``bits``, ``recon``,
                                                                       ``state``
 T+2     2       F(g), stuffing, next range, step, QP limits and       ``fullness``, ``step_code``,
-                guard, group record with q of Y0 and Cb, prediction   ``guard``, ``grp``
-                of g+1
-T+2     3       q of Cr and Y1                                        ``grp``
+                guard, group record, prediction of g+1                ``guard``, ``grp``
 T+2     4       ``grp_valid`` is high
 ======  ======  ====================================================  ============================
 
@@ -119,8 +119,14 @@ The loops are short because each step is prepared off the loop.
   clamp to ``S(ql)`` bits can only hit a positive residual that rounds up
   to ``2^(10-ql)``, which is bit 10 of the rounded magnitude. The size of
   q is the bit length of that value less ql, plus one, and one less again
-  for a negative q whose magnitude is a power of two. q itself is formed only for the record, by six shifters
-  that serve two samples each at phases 2 and 3.
+  for a negative q whose magnitude is a power of two. q itself is only
+  needed in the record. Each quantizer forms it at phase 5, with the MPP
+  value, from ``step_back`` and ``ql_back``, so the record at phase 2
+  takes every field from flops.
+- Quantizer shift. ``ql_back`` follows ``ql(qp)`` one clock behind, on
+  every clock. Only the rounding and the MPP size at phase 4 run in the
+  clock after ``qp`` is written, and they take ``ql`` from ``qp``
+  directly. Every later step reads ``ql_back``.
 - MPP. ``r = (x & ~mask) | h`` and ``q = ((x - 512) & ~mask) >>> ql``,
   both without an adder.
 - Flatness. Two differences ``x0 - x1`` and ``x0 - x2`` are taken per
@@ -135,10 +141,17 @@ The loops are short because each step is prepared off the loop.
 - Rate control. At phases 3 and 4, before ``bits`` is known, F(g-1) less
   the drain and the guard margin ``K(g+1) - F(g-1) + drain(g)`` are
   prepared, the margin limited to -64 .. 320 so that it compares with
-  ``bits`` in 10 bits. Phase 2 is then one 14-bit add, seven compares with
-  T, a one-hot range and one compare against the selected target. The QP
-  limits and the step are registered, and the clamp, flatness and guard
-  are applied at phase 3.
+  ``bits`` in 10 bits. Phase 4 also prepares the seven gaps
+  ``T[i] - F(g-1) + drain(g)`` and the stuffing gap ``drain(g) - F(g-1)``,
+  each limited to 0 .. 256 because ``bits`` is at most 255. Phase 2 then
+  compares ``bits`` with the gaps to find the range, and at the same time
+  with the three step levels of all eight ranges. The range is one-hot
+  because T rises, so it picks one set of results. The 14-bit add only
+  forms F(g) for the next group. The QP limits and the step are
+  registered, and the clamp, flatness and guard are applied at phase 3.
+- Modified median in the search. ``a + b - c <= min(a, b)`` holds exactly
+  when ``c >= max(a, b)``, and ``a + b - c >= max(a, b)`` exactly when
+  ``c <= min(a, b)``, so the compares run beside the add.
 
 Rate-control constants
 ----------------------
