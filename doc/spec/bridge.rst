@@ -15,7 +15,7 @@ unit                 clock     function
 ===================  ========  ==========================================
 video_capture        clk_vid   raster checks, arming, packing, FIFO markers
 clock_watchdog       clk_osc   source clock loss and frequency window
-sdram_ctrl           clk_mem   initialization, refresh, per-bank scheduling
+sdram_ctrl           clk_mem   initialization, refresh, fixed burst schedule
 frame_dma            clk_mem   slot writes, slice reads, pixel unpacking
 slot_ctrl            clk_mem   slot table, grant, commit, offer
 readout_port         clk_core  desc_req, desc_ack, frame_done, abort
@@ -91,24 +91,27 @@ During an active line capture writes 5 words every 8 clk_vid cycles.
 figure                      4400x2250 raster  reduced blanking  note
 ==========================  ================  ================  ===================
 clk_vid                     148.5 MHz         150 MHz
-clocks per line             2,200             1,960             40 blanking clocks assumed
+clocks per line             2,200             2,000             80 blanking clocks
 words in, active line       92.8 Mword/s      93.75 Mword/s     0.625 a clock
-words in, line average      81.0 Mword/s      91.8 Mword/s
-line excess at the average  153 words         25 words          1,200 - 1,920 x average
-longest stall               20 words          20 words          29 clk_mem
-crossing latency            10 words          10 words          pointer synchronizers, DMA queue
+words in, line average      81.0 Mword/s      90.0 Mword/s
+line excess at the average  153 words         48 words          1,200 - 1,920 x average
+longest stall               23 words          23 words          32 clk_mem
+crossing latency            10 words          10 words          pointer synchronizers, DMA head
 ==========================  ================  ================  ===================
 
 The line excess is what the FIFO would hold if the SDRAM only kept up
-with the average. The controller writes faster than the active-line
-peak (see SDRAM controller, about 128 Mword/s), so in practice only the
-stall and the latency terms are used. The longest stall is a refresh that
-must first wait out tRAS and tWR (6 clocks), then tRP, tRFC and tRCD
-(15 clocks), followed at once by a row change (8 clocks). The sum of all
-three terms is 183 words at 148.5 MHz. We use 512, the depth the two
-DP16KD give at 70 bits. Capture treats the FIFO as full at 500 words,
-because its fullness flag passes two registers, and that still leaves
-2.7 times the need.
+with the average. The controller writes faster than the active-line peak
+(see Bus occupancy in the section SDRAM controller), so in practice only
+the stall and the latency terms are used. The longest stall is a row
+change followed at once by a refresh. The WRITE of the last burst of a
+row is followed by PRECHARGE and ACTIVE of the new row, the refresh
+falls due just after that ACTIVE and closes the bank again, and the next
+WRITE comes 32 clocks after the last one instead of 4.
+
+The sum of all three terms is 186 words at 148.5 MHz. We keep 512, the
+depth the two DP16KD give at 70 bits. Capture treats the FIFO as full at
+500 words, because its fullness flag passes two registers, and that
+leaves 314 words, 2.7 times the need.
 
 A 297 MHz source delivers 186 Mword/s during a line and fills the FIFO in
 about 8 µs, so a 4K60 source is stopped by an overflow abort even before
@@ -141,29 +144,50 @@ FAULT_STICKY bit 0, and the first window outside the limits pulses bit 1.
 Slots and layout
 ----------------
 
-Each slice of a frame lives in its own bank, which lets the four slice
-streams run without closing each other's rows. Row bit 12 selects the
-slot.
+Each slice of a frame lives in its own bank, so the four slice streams of
+a readout never close each other's rows. A bank is addressed in 64-bit
+words, and row bit 12 selects the slot, which gives a slot 2^21 words per
+bank.
+
+Every slice line starts on a burst boundary. The line pitch P is the
+slice line's word count ``L = W * 5 / 64`` rounded up to a multiple of 4.
 
 ==========  ===================================================
 field       value
 ==========  ===================================================
 bank        slice s
+word        ``SLOT_BASE + line * P + word within the slice line``
 row         ``{slot, word[20:9]}``
 column      ``word[8:0]``
-word        ``line * W * 5 / 64 + word within the slice line``
 ==========  ===================================================
 
-A slot holds 2^21 words per bank. The largest frame uses 2,160 x 300 =
-648,000 of them. The write address of a slice stops at the last word of
-the slot, and a word that would pass it is dropped and fails the commit,
-so a capture can never write into the other slot.
+SLOT_BASE is a parameter of the speed bridge (default 0) and must be a
+multiple of 4, so a burst never crosses a row. Tests set it a few words
+below a row end to place row changes inside short lines.
+
+=====  =====  =====  ===============  ===========================
+W      L      P      bursts per line  last burst of a line
+=====  =====  =====  ===============  ===========================
+3840   300    300    75               4 words
+384    30     32     8                2 words, 2 masked
+=====  =====  =====  ===============  ===========================
+
+Where L is not a multiple of 4, the last burst of each line is written
+with DQM high on its unused words, and the DMA drops those words on read.
+Since the pitch is a whole number of bursts, the burst address of a slice
+simply counts up by one from ``SLOT_BASE / 4`` for every burst of the
+frame. The largest frame uses 2,160 x 300 = 648,000 words of each bank.
+
+Every column access of a frame lies inside ``[SLOT_BASE, SLOT_BASE + H * P)``
+of its own slot and bank. The write address of a slice stops at the last
+word of the slot. A word that would pass it is dropped and fails the
+commit, so a capture can never write into the other slot.
 
 Grants, commits, offers and the cadence are taken by the slot controller
 exactly as given in the section Frame handoff. The commit check on EOF
 compares the data words the DMA wrote with the count in the EOF word and
-with ``4 * (W * 5 / 64) * H`` from the descriptor, which the DMA computes
-with a serial multiplier after the DESC word. The commit count that feeds
+with ``4 * L * H`` from the descriptor, which the DMA computes with a
+serial multiplier after the DESC word. The commit count that feeds
 frame_number and FRAMES_COMMITTED is kept on clk_osc, the only domain of
 the bridge that no soft reset reaches, and is copied back to clk_mem and
 clk_core through handshake registers.
@@ -172,94 +196,254 @@ SDRAM controller
 ----------------
 
 The four x16 parts share the command bus and act as one 64-bit part with
-4 banks x 8,192 rows x 512 columns. Every command, address, DQM and DQ
-output and every DQ input is registered in the I/O cells on clk_mem. Two
-ODDRX1F cells forward clk_sdram to sd_clk[1:0].
+4 banks x 8,192 rows x 512 columns. The controller runs a fixed schedule
+of burst slots, four clk_mem cycles each, and every column command moves
+one aligned burst of four words. Two ODDRX1F cells forward clk_sdram to
+sd_clk[1:0].
 
-The mode register is 0x030: burst length 1, sequential, CAS latency 3,
-write bursts as programmed. With burst length 1 every column command
-moves one word, so the scheduler can switch bank and column on every
-clock, and a slice read stream never wastes a burst.
+The mode register is 0x032: burst length 4, sequential, CAS latency 3,
+write bursts as programmed.
 
 Initialization after every reset of the memory domain:
 
-1. Pins at DESELECT and CKE low while rst_mem_n is asserted.
+1. Pins at DESELECT, CKE low and DQ released while rst_mem_n is asserted.
 2. CKE high and NOP for INIT_CYCLES (26,667 clocks, 200 µs) with the clock running.
 3. PRECHARGE ALL, tRP, eight AUTO REFRESH each followed by tRFC.
 4. LOAD MODE REGISTER, tMRD, then the DMA ports open (STATUS bit 8).
 
-The scheduler issues one command a clock and takes two clocks to choose
-it. The first clock works out, from the bank state and the held requests
-(four read streams, the write queue head and the entry behind it), which
-requests could take a column, PRECHARGE or ACTIVE command in the next
-clock. It strikes out the candidates that its own command makes stale or
-illegal and registers the rest:
+The burst slots start in the clock in which the DMA ports open. That
+clock is clock 0 of slot 0, and slot n belongs to bank ``n mod 4``.
 
-- no command to a bank that got PRECHARGE or ACTIVE,
-- no second READ from the stream just granted, since its address moves on,
-- no WRITE right after a READ, no ACTIVE right after an ACTIVE, no
-  PRECHARGE of a bank right after a WRITE to it,
-- no command for the write head right after any PRECHARGE or ACTIVE.
-  Reads and writes never share the memory, so the only bank commands
-  during a capture are the write head's own.
+Parameters
+~~~~~~~~~~
 
-The next clock picks one command among the registered candidates as a
-one-hot choice: refresh first, then a WRITE, then a READ (banks round
-robin), then PRECHARGE or ACTIVE for a request whose row is not open. The
-grants and the bank state follow the one-hot choice directly.
+The speed bridge passes these parameters to the controller and the DMA.
 
-A request stays up until it is granted, so a candidate still describes the
-same request one clock later. Back-to-back WRITEs use the candidate
-computed for the entry behind the head. A read stream loses its request
-without a grant only when the readout is flushed, and a READ issued then
-is dropped by the DMA, so the pick does not look at the live read
-requests. The timing below is checked by per-bank counters. Every figure
-is assumed from the requirements, not taken from a datasheet.
+==============  ========  ==================================================
+parameter       default   meaning
+==============  ========  ==================================================
+INIT_CYCLES     26,667    power-up wait with CKE high, clocks
+REFRESH_CYCLES  1,000     refresh interval, clocks of elapsed time
+REFRESH_FIRST   1,000     clocks from the opening of the DMA ports to the first refresh due
+READ_LATENCY    4         I/O command register to DQ input register, clocks
+SLOT_BASE       0         word address of line 0 in every slot and bank, a multiple of 4
+==============  ========  ==================================================
 
-=======  ===============  ==================  =======================================
-name     assumed figure   clocks at 7.5 ns    rule in the controller
-=======  ===============  ==================  =======================================
-tRCD     20 ns            3                   ACTIVE to READ or WRITE
-tRAS     45 ns, 100 µs    6                   ACTIVE to PRECHARGE, rows close at every refresh
-tRP      20 ns            3                   PRECHARGE to ACTIVE or REFRESH
-tRC      67.5 ns          9                   follows from tRAS and tRP
-tRRD     15 ns            2                   no ACTIVE in the clock after an ACTIVE
-tWR      15 ns            2                   no PRECHARGE of a bank in the clock after a WRITE to it
-tRFC     67.5 ns          9                   REFRESH to any command
-tMRD     2 clk            2                   LOAD MODE to any command
-refresh  7.8 µs average   1,000 (7.5 µs)      a refresh waits at most 6 clocks
-turn     --               5                   READ to WRITE, so DQ is released
-=======  ===============  ==================  =======================================
+Phases
+~~~~~~
 
-While capturing, the controller only writes. A bank's row changes every
-512 words of that bank (8 clocks, about 16 clocks per 1,000 words), and a
-refresh costs at most 21 clocks every 1,000. That leaves about
-128 Mword/s for capture against 93.75 Mword/s needed.
+The controller serves one phase at a time:
 
-The choice reaches the pins through three registers:
+- capture, one write stream in raster order,
+- readout, four slice streams.
 
-==========  ========================================  ==================================
-stage       content                                   placed near
-==========  ========================================  ==================================
-choice      one-hot command, request addresses, data  the scheduler
-pin         command code, bank and address            bank 6 (command) or banks 2/3 (DQ)
-I/O cell    the same, one register per pin            the pad
-==========  ========================================  ==================================
+The slot controller arms a capture only when no readout is running (see
+Cadence rule in the section Frame handoff), so in normal operation the
+phase follows the frame. If both sides have work, the phase changes at a
+slot boundary when the phase in use has no burst ready and the other has
+one. A change closes every bank with PRECHARGE ALL and leaves one slot
+empty after it, so the phase changes only with every bank idle and every
+burst finished. The controller leaves initialization in capture.
 
-The command code and address are formed from the registered choice, off
-the scheduler's own clock. The command and address pins are on bank 6 and
-DQ, DQM and CKE on banks 2 and 3, on the other side of the die, so each
-side has its own pin stage, and every I/O register with a changing input
-is fed by a fabric register that can be placed next to it (DQM is
-constant). Read data passes one more fabric
-register after the DQ input registers. A READ therefore returns to the DMA
-``READ_LATENCY + 3`` clocks after it was chosen. The timing rules above are
-unaffected, because every command and its write data move through the
-same number of stages.
+Burst slots
+~~~~~~~~~~~
+
+Each clock of a slot has one use. A command is issued only if its
+conditions hold, otherwise the clock carries a NOP.
+
+=====  ============================================  =============================================
+clock  readout, slot of bank k                       capture
+=====  ============================================  =============================================
+0      READ of bank k                                WRITE of the burst ready
+1      ACTIVE of bank k+1 if its row changes         ACTIVE of the current bank, else the next bank
+2      PRECHARGE of bank k+2 if its row changes      PRECHARGE of the current bank, else the next bank
+3      PRECHARGE ALL or AUTO REFRESH, else spare     same
+=====  ============================================  =============================================
+
+Bank numbers count modulo 4. A bank is ready for a column command when it
+is open on the row of its next burst. The controller compares the open
+row of every bank with the row of that bank's next burst, which the DMA
+gives from its address counters, and keeps the result in a register.
+The conditions are:
+
+- column command: the phase's burst for the bank is available (readout:
+  the slice has room and its stream has not ended, capture: a burst is
+  ready) and the bank is ready,
+- ACTIVE: the bank is closed, its stream has work left and no refresh or
+  phase change is being taken,
+- PRECHARGE: the bank is open on a row other than its next burst's and
+  tWR, tRAS and the last READ allow it.
+
+Every command is decided in a register one clock before it is issued,
+from registered state that includes every command issued up to two
+clocks before. No command is chosen in the clock that issues it. The
+command in between never interferes, because of the slot positions:
+
+- READ or WRITE at clock 0 goes to an open bank, and ACTIVE at clock 1 to a closed one,
+- ACTIVE at clock 1 opens a closed bank, and PRECHARGE at clock 2 closes an open one,
+- PRECHARGE ALL and REFRESH at clock 3 follow a slot that has no other command.
+
+Readout
+~~~~~~~
+
+The banks are served in the fixed rotation 0, 1, 2, 3. Each slice gets
+one READ opportunity every 16 clocks. A slice gives up its slot, and the
+slot carries no READ, when its store has no room for a whole burst
+counting bursts in flight, or when its stream has ended. The ACTIVE and
+PRECHARGE of the slot still go out.
+
+A READ of the last burst of a row moves the slice's address counter to
+the next row, and the bank stops being ready two clocks later. The
+PRECHARGE and the ACTIVE then go out in the slots of the next two banks,
+so the row change is decided two bursts ahead of the bank's next READ
+and costs no slot. With READ of bank b at T = 0:
+
+=====  ======================================  ============================================
+T      command                                 check
+=====  ======================================  ============================================
+0      READ of b, last burst of the old row    data at the pins in clocks 3 to 6
+10     PRECHARGE of b (slot of b+2, clock 2)   10 clocks after the READ, at least 4 needed
+13     ACTIVE of b (slot of b+3, clock 1)      tRP 3 met, ACTIVEs of any banks 4 apart (tRRD)
+16     READ of b, first burst of the new row   tRCD 3 met
+26     earliest next PRECHARGE of b            tRAS 13 after the ACTIVE, tRC 16
+=====  ======================================  ============================================
+
+Capture
+~~~~~~~
+
+The DMA offers one burst at a time. A burst is ready when its four words
+are waiting, or the last words of a line are. The current bank is the
+bank of the burst ready, or of the burst being gathered when none is
+ready, and the next bank is the one after it in raster order.
+
+A row change inside the current bank's segment is not hidden. With the
+WRITE of the last burst of a row at T = 0, the PRECHARGE goes out at
+T = 6 (clock 2 of the next slot, tWR met), the ACTIVE at T = 9 and the
+next WRITE at T = 12, so 8 clocks are lost once every 512 words of a
+bank. The next segment's bank is opened during the current segment, in
+the clock 1 and clock 2 positions the current bank does not need, so a
+segment that starts on a new row costs nothing.
+
+Refresh
+~~~~~~~
+
+A refresh is due REFRESH_FIRST clocks after the DMA ports open and then
+every REFRESH_CYCLES clocks of elapsed time, whatever the refreshes cost.
+A refresh that is due is taken at the next slot boundary. The sequence
+is four slots long:
+
+======  ================================  ==============================================
+slot    clock 3                           other clocks
+======  ================================  ==============================================
+n       PRECHARGE ALL                     no command, the ACTIVE of a row change is held back
+n+1     AUTO REFRESH                      no command
+n+2     none                              no command
+n+3     none                              no command
+n+4     rotation resumes                  ACTIVE at clock 1, 10 clocks after REFRESH (tRFC 9)
+======  ================================  ==============================================
+
+PRECHARGE ALL waits for the latest of tWR after the last write data,
+tRAS after the last ACTIVE and the end of the last read burst. The slot
+positions give all three at clock 3 of slot n: the last WRITE can be at
+clock 0 of slot n-1 (7 clocks before, 5 needed), the last ACTIVE at
+clock 1 of slot n-1 (6 clocks, 6 needed) and the last READ at clock 0 of
+slot n-1 (7 clocks, 4 needed). The controller also checks these limits
+with per-bank counters and waits a further slot if one is not met.
+
+After tRFC the rows the rotation needs are opened again in the normal
+ACTIVE positions. A refresh therefore costs at most 5 column slots, 20
+clocks, because slots n to n+4 carry no column command. The bank of slot
+n+4 would have been opened in slot n+3, and in capture the current bank
+is opened at clock 1 of slot n+4 and written in slot n+5. A refresh is issued at most 12
+clocks after it is due, so two refreshes are never more than
+REFRESH_CYCLES + 12 clocks apart.
+
+A phase change uses the same slot n with PRECHARGE ALL, followed by one
+empty slot before the ACTIVEs of the new phase (tRP met with 6 clocks).
+A refresh due at the same time is taken in place of the empty slot.
+
+Timing
+~~~~~~
+
+Every figure is assumed from the requirements, not taken from a datasheet.
+
+=======  ================  ============  ===============================================================
+name     assumed figure    clocks        met by
+=======  ================  ============  ===============================================================
+tRCD     20 ns             3             ACTIVE at clock 1, column command at clock 0 of a later slot (3 or more)
+tRAS     45 ns, 100 µs     6             PRECHARGE of a bank at least 9 after its ACTIVE (13 in readout), PRECHARGE ALL at least 6; rows close at every refresh
+tRP      20 ns             3             PRECHARGE at clock 2, ACTIVE at clock 1 of a later slot (3); PRECHARGE ALL to REFRESH 4, to ACTIVE 6
+tRC      67.5 ns           9             ACTIVE to ACTIVE of one bank 12 or more in capture, 16 in readout
+tRRD     15 ns             2             ACTIVE only at clock 1, so 4 or more apart
+tWR      15 ns             2             PRECHARGE at least 6 after a WRITE (3 after its last data), PRECHARGE ALL 7
+tRFC     67.5 ns           9             REFRESH at clock 3, next command at clock 1 three slots later (10)
+tMRD     2 clk             2             LOAD MODE to the opening of the DMA ports
+refresh  7.8 µs average    1,000         one every REFRESH_CYCLES of elapsed time (7.5 µs), issued within 12 clocks
+=======  ================  ============  ===============================================================
+
+Read data and write data never meet on DQ. The two kinds of column
+command belong to different phases, and a phase change puts at least 16
+clocks between the last READ and the first WRITE.
+
+Bus occupancy
+~~~~~~~~~~~~~
+
+We count the refresh over elapsed time, 20 clocks every 1,000, because it
+comes due whether or not the bus is busy. A 3840-pixel line is 1,200
+words, 300 bursts. Each bank gets 300 words a line and changes row every
+512 words, so a line holds 2.34 row changes of 8 clocks in capture and
+none that cost a slot in readout.
+
+=====================  ===============  ==============  =========  ==========  =========  ===========
+stream                 line time        clk_mem         data       row change  refresh    busy
+=====================  ===============  ==============  =========  ==========  =========  ===========
+capture, 148.5 MHz     2,200 clk_vid    1,975           1,200      19          40         1,259 (64 %)
+capture, 150 MHz       2,000 clk_vid    1,778           1,200      19          36         1,255 (71 %)
+readout, 220 Mpixel/s  960 clk_core     2,327           1,200      0           47         1,247 (54 %)
+=====================  ===============  ==============  =========  ==========  =========  ===========
+
+The 150 MHz row is a reduced-blanking raster of 2,000 clocks per line.
+During the active part of a capture line (1,920 clk_vid, 1,724 clk_mem)
+the controller can write about 1,670 words against the 1,200 that arrive.
+A readout slice needs one burst every 31 clocks and is offered one every
+16.
+
+Command and data pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decision registers reach the pins through fabric registers on each
+side of the die. The address and command pins and DQM are on bank 6 on
+the left side (constraints/swingbridge.lpf and the pin plan), DQ and CKE
+on banks 2 and 3 on the right, where the floorplan places the controller.
+DQM now changes during a write burst, so it has a fabric register placed
+by bank 6 like the command pins.
+
+=========  =========================================  ======================================
+stage      command side                               data side
+=========  =========================================  ======================================
+decision   command and bank, one-hot                  write burst taken from the DMA
+code       command code, bank and address formed      write shift register, word 0 first
+transit    the same, on its way to bank 6             word, output enable and DQM of the clock
+pin        the same, placed by bank 6 (and DQM)       the same, placed by banks 2 and 3 (and CKE)
+I/O cell   one register per pin                       one register per pin
+=========  =========================================  ======================================
+
+A WRITE and its four data words move through the same number of stages,
+so the first word is at the pads in the clock of the command, as burst
+length 4 with no write latency requires. DQM is high on the masked words
+of a write burst and low at every other time, including every read.
+
+Read data passes one fabric register after the DQ input registers. The
+first word of a READ therefore reaches the DMA ``READ_LATENCY + 5``
+clocks after its decision register, and the other three follow in the
+next clocks. A shift register of bank tags that runs beside the command
+stages steers each word to its slice and marks the unused words of a
+line's last burst, which are dropped.
 
 Under ``SIMULATION`` the controller reads the plusarg
-``+sdram_stall_permille=N`` (default 0) and withholds a READ in any clock
-with probability N/1000, so a testbench can starve the readout FIFOs.
+``+sdram_stall_permille=N`` (default 0) and withholds a READ from any
+readout slot with probability N/1000, so a testbench can starve the
+readout FIFOs.
 
 Read capture timing
 ~~~~~~~~~~~~~~~~~~~
@@ -301,7 +485,8 @@ READ_LATENCY = 4 gives:
 - command setup at the SDRAM 2.44 - 1.5 = 0.94 ns and hold 7.5 - 2.44 - 0.8 = 4.26 ns.
 
 The fabric stages ahead of the I/O registers and behind the DQ input
-registers do not enter this budget. The phase and READ_LATENCY must be
+registers do not enter this budget. The four words of a burst are
+captured on four consecutive edges, each with the same window. The phase and READ_LATENCY must be
 settled against the placed design's I/O timing, which the out-of-context
 run does not cover. The window is 4.8 ns wide at the pad, so about 1 ns
 is left on each side once it is centred.
@@ -310,34 +495,47 @@ Frame DMA and readout rate
 --------------------------
 
 The write side takes one capture FIFO word a clock through a two-word
-head buffer into a three-entry queue ahead of the controller. Markers are
-passed to the slot controller only when the queue is empty, so every data
-word of a frame has been written before its EOF is judged. A marker also
-waits one clock at the head, so the word count check on an EOF is taken
-from a register.
+head buffer. Data words of one slice are gathered into a burst at the
+position ``word within the line mod 4``. A burst is complete after its
+fourth word or after the last word of the slice line, and the words it
+did not get are masked. A complete burst moves into the ready register
+that the controller reads, and the gathering goes on behind it, so
+back-to-back WRITEs are possible. Pushing waits only when a burst is
+about to complete while the ready register is still full.
+
+Markers are passed to the slot controller only when the gather and the
+ready register are empty, so every data word of a frame has been handed
+to the controller before its EOF is judged. A marker also waits one
+clock at the head, so the word count check on an EOF is taken from a
+register.
 
 The read side walks the four slices of the READING slot in their own
-banks. Each slice holds at most three words, in flight or queued, and an
-unpacker cuts one 20-bit pixel a clock from the lower two at a 4-bit
-offset, so it writes its readout FIFO at up to 133 Mpixel/s. sof is set
-on the first pixel of the slice and sol on the first pixel of every slice
-line. The DMA treats a readout FIFO as full at 506 entries, because the
-level it sees passes two registers.
+banks. Each slice has a store of eight words, two bursts, in front of an
+unpacker that keeps a two-word window and cuts one 20-bit pixel a clock
+from it at a 4-bit offset, so it writes its readout FIFO at up to
+133 Mpixel/s. A slice has room for a READ when the words in its store
+plus the words of its bursts in flight are at most four. Only the valid
+words of a line's last burst enter the store. sof is set on the first
+pixel of the slice and sol on the first pixel of every slice line. The
+DMA treats a readout FIFO as full at 506 entries, because the level it
+sees passes two registers.
 
-==========================================  ================  =======================
+==========================================  ================  ============================
 figure                                      value             derivation
-==========================================  ================  =======================
+==========================================  ================  ============================
 core demand, all slices                     220 Mpixel/s      4 x 55 MHz
 SDRAM words needed                          68.75 Mword/s     220 M x 20 / 64
-SDRAM words needed, one slice               17.2 Mword/s      one word each 7.75 clk_mem
-one slice, READ limit                       66.7 Mword/s      one READ every 2 clk_mem
-one slice, queue limit                      about 28 Mword/s  3 words per round trip of about 14 clk_mem
-column commands available                   130 Mword/s       1,000 clocks less a 21-clock refresh
-==========================================  ================  =======================
+SDRAM words needed, one slice               17.2 Mword/s      one burst each 31 clk_mem
+one slice, slot limit                       33.3 Mword/s      one burst each 16 clk_mem
+one slice, store limit                      33.3 Mword/s      room is back before the next slot of the slice
+column slots available                      130.7 Mword/s     1,000 clocks less a 20-clock refresh
+==========================================  ================  ============================
 
-A row change closes only its own bank for about 7 clocks while the other
-three keep reading. The readout FIFOs are 512 pixels deep (one DP16KD
-each) and only smooth the refresh gaps.
+The store limit holds while the unpacker runs: a burst lands in the
+store 9 to 13 clocks after its READ (READ_LATENCY 4) and the unpacker
+has taken at least one of its words by the next decision for the slice.
+A row change costs a readout nothing. The readout FIFOs are 512 pixels
+deep (one DP16KD each) and only smooth the refresh gaps.
 
 Resets
 ------
