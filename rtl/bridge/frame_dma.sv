@@ -1,8 +1,10 @@
-// Frame DMA: capture words into the slot, slot back out as four slice pixel streams.
+// Frame DMA: capture words into the slot in bursts, slot back out as four slice pixel streams.
 module frame_dma
   import dsc_pkg::*;
   import bridge_pkg::*;
-(
+#(
+  parameter int SLOT_BASE = 0              // word address of line 0, a multiple of 4
+) (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                write_flush,     // vid crossing group in reset
@@ -38,31 +40,31 @@ module frame_dma
   output logic [3:0][21:0]    ro_data,
   input  logic [3:0]          ro_full,
 
-  // SDRAM CONTROLLER
-  output logic [3:0]          rd_req,
+  // SDRAM CONTROLLER, READOUT
+  output logic [3:0]          rd_room,
+  output logic [3:0]          rd_live,
   output logic [3:0][12:0]    rd_row,
-  output logic [3:0][8:0]     rd_col,
+  output logic [3:0][6:0]     rd_burst,
+  output logic [3:0][2:0]     rd_words,
   input  logic [3:0]          rd_grant,
-  output logic                wr_req,
-  output logic [1:0]          wr_bank,
-  output logic [12:0]         wr_row,
-  output logic [8:0]          wr_col,
-  output logic [63:0]         wr_data,
-  output logic                wr_next_req,
-  output logic [1:0]          wr_next_bank,
-  output logic [12:0]         wr_next_row,
-  input  logic                wr_grant,
   input  logic                rd_valid,
   input  logic [1:0]          rd_bank,
-  input  logic [63:0]         rd_data
+  input  logic [63:0]         rd_data,
+
+  // SDRAM CONTROLLER, CAPTURE
+  output logic                wr_valid,
+  output logic [1:0]          wr_bank,
+  output logic [6:0]          wr_burst,
+  output logic [3:0][63:0]    wr_data,
+  output logic [3:0]          wr_mask,
+  output logic [3:0][12:0]    wr_row,
+  output logic [1:0]          wr_current,
+  output logic                wr_live,
+  input  logic                wr_grant
 );
 
-  localparam logic [SLOT_WORD_BITS-1:0] SLOT_LAST = '1;
-
-  // Words per slice line, W/4 pixels of 20 bits
-  function automatic logic [8:0] segment_of(input logic [11:0] width);
-    return 9'(({1'b0, width, 2'b00} + {3'b000, width}) >> 6);
-  endfunction
+  localparam logic [SLOT_BURST_BITS-1:0] FIRST_BURST = SLOT_BURST_BITS'(SLOT_BASE / BURST_WORDS);
+  localparam logic [SLOT_BURST_BITS-1:0] LAST_BURST  = '1;
 
   // CAPTURE FIFO HEAD
   // Two registers behind the block RAM output. Its clock to output delay
@@ -77,54 +79,46 @@ module frame_dma
   assign head       = ahead[0];
   assign head_valid = ahead_count != '0;
 
-  // WRITE QUEUE
-  // Three entries, so the pop never waits on a grant in the same cycle and
-  // the controller always sees the entry behind the head.
-  typedef struct packed {
-    logic [1:0]  bank;
-    logic [12:0] row;
-    logic [8:0]  col;
-    logic [63:0] data;
-  } write_t;
-
-  write_t [2:0] queue;
-  logic   [1:0] queue_count;
-  logic         queue_grant;
-
-  assign queue_grant  = wr_grant;
-  assign wr_req       = queue_count != '0;
-  assign wr_bank      = queue[0].bank;
-  assign wr_row       = queue[0].row;
-  assign wr_col       = queue[0].col;
-  assign wr_data      = queue[0].data;
-  assign wr_next_req  = queue_count >= 2'd2;
-  assign wr_next_bank = queue[1].bank;
-  assign wr_next_row  = queue[1].row;
-
   // WRITE FRAME STATE
-  logic                               in_frame;
-  logic [1:0]                         frame_tag;
-  logic                               clamped;
-  logic                               frame_slot;
-  logic [3:0][SLOT_WORD_BITS-1:0]     write_word;
-  logic [23:0]                        write_count;
-  logic [20:0]                        slice_words;     // expected words per slice
-  logic                               write_sizing;
+  logic                                in_frame;
+  logic [1:0]                          frame_tag;
+  logic                                clamped;
+  logic                                frame_slot;
+  logic [3:0][SLOT_BURST_BITS-1:0]     write_burst;     // next burst of every slice
+  logic [3:0]                          slot_end;        // slice has passed the last burst of the slot
+  logic [23:0]                         write_count;
+  logic [20:0]                         slice_words;     // expected words per slice
+  logic                                write_sizing;
+  logic [8:0]                          frame_line;      // words of a slice line
+
+  // BURST GATHER AND READY BURST
+  logic [8:0]        segment_word;                     // word within the slice line
+  logic              segment_last;                     // next word ends the slice line
+  logic              closing;                          // next word ends its burst
+  logic [2:0][63:0]  gather;
+  logic [3:0]        gather_mask;
+  logic [1:0]        gather_bank;
+  logic              ready_valid;
+  logic [1:0]        ready_bank;
+  logic [SLOT_BURST_BITS-1:0] ready_burst;
+  logic [3:0][63:0]  ready_data;
+  logic [3:0]        ready_mask;
 
   // The frame ends as soon as its slot stops being WRITING under its tag
   wire slot_owned = in_frame && writing_valid && writing_tag == frame_tag;
 
-  // The push works from last clock's ownership and slot-end flags to keep the
-  // decode short. A word pushed in the clock the slot was freed lands in a
-  // FREE slot, which holds nothing.
-  logic       owned;
-  logic [3:0] slot_end;                        // next word of the slice would leave the slot
+  // The push works from last clock's ownership to keep the decode short. A
+  // word pushed in the clock the slot was freed lands in a FREE slot, which
+  // holds nothing.
+  logic owned;
 
   wire       head_data  = head_valid && head.kind == CF_DATA;
   wire       head_desc  = head_valid && head.kind == CF_DESC;
   wire [1:0] head_slice = head.info[1:0];
 
-  wire push = mem_ready && head_data && owned && in_frame && queue_count != 2'd3;
+  // A burst that ends here needs the ready register
+  wire ready_free = !ready_valid || wr_grant;
+  wire push = mem_ready && head_data && owned && in_frame && (ready_free || !closing);
   wire drop = mem_ready && ((head_data && !(owned && in_frame)) || head_desc);
 
   // A marker waits one clock at the head, so the count check on it can be
@@ -132,7 +126,8 @@ module frame_dma
   logic head_settled;
   logic count_ok;
 
-  assign marker_valid   = mem_ready && head_valid && head_settled && queue_count == '0 &&
+  assign marker_valid   = mem_ready && head_valid && head_settled && !ready_valid &&
+                          (gather_mask == '0 || !owned) &&
                           (head.kind == CF_FS || head.kind == CF_EOF);
   assign marker_eof     = head.kind == CF_EOF;
   assign marker_tag     = head.info[1:0];
@@ -140,50 +135,66 @@ module frame_dma
   assign head_used      = push || drop || (marker_valid && marker_take);
 
   // Words past the end of the slot are dropped, so the other slot is never hit
-  wire [SLOT_WORD_BITS-1:0] push_word = write_word[head_slice];
-  wire                      push_kept = push && !slot_end[head_slice];
-  wire [1:0]                push_slot = queue_count - {1'b0, queue_grant};
-
-  write_t push_entry;
-
-  always_comb begin
-    push_entry.bank = head_slice;
-    push_entry.row  = {frame_slot, push_word[SLOT_WORD_BITS-1:COL_BITS]};
-    push_entry.col  = push_word[COL_BITS-1:0];
-    push_entry.data = head.data;
-  end
+  wire push_kept = push && !slot_end[head_slice];
 
   serial_multiplier #(.A_BITS(9), .B_BITS(12)) u_write_size (
     .clk (clk), .rst_n (rst_n), .start (head_desc && mem_ready && !write_flush),
-    .a (segment_of(head.data[47:36])), .b (head.data[35:24]),
+    .a (line_words(head.data[47:36])), .b (head.data[35:24]),
     .product (slice_words), .busy (write_sizing)
   );
 
   // The count must match both capture's own count and the descriptor
   assign marker_ok = slot_owned && marker_tag == frame_tag && !clamped && count_ok;
 
+  // CONTROLLER SIDE
+  assign wr_valid   = ready_valid;
+  assign wr_bank    = ready_bank;
+  assign wr_burst   = ready_burst[ROW_BURST_BITS-1:0];
+  assign wr_data    = ready_data;
+  assign wr_mask    = ready_mask;
+  assign wr_current = ready_valid ? ready_bank : gather_bank;
+  assign wr_live    = in_frame;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      if (ready_valid && ready_bank == 2'(s))
+        wr_row[s] = {frame_slot, ready_burst[SLOT_BURST_BITS-1:ROW_BURST_BITS]};
+      else
+        wr_row[s] = {frame_slot, write_burst[s][SLOT_BURST_BITS-1:ROW_BURST_BITS]};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ahead         <= '0;
-      ahead_count   <= '0;
-      queue         <= '0;
-      queue_count   <= '0;
-      in_frame      <= 1'b0;
-      frame_tag     <= '0;
-      clamped       <= 1'b0;
-      frame_slot    <= 1'b0;
-      write_word    <= '0;
-      write_count   <= '0;
-      frame_desc    <= '0;
-      owned         <= 1'b0;
-      slot_end      <= '0;
-      head_settled  <= 1'b0;
-      count_ok      <= 1'b0;
+      ahead        <= '0;
+      ahead_count  <= '0;
+      in_frame     <= 1'b0;
+      frame_tag    <= '0;
+      clamped      <= 1'b0;
+      frame_slot   <= 1'b0;
+      write_burst  <= '0;
+      slot_end     <= '0;
+      write_count  <= '0;
+      frame_desc   <= '0;
+      frame_line   <= '0;
+      owned        <= 1'b0;
+      head_settled <= 1'b0;
+      count_ok     <= 1'b0;
+      segment_word <= '0;
+      segment_last <= 1'b0;
+      closing      <= 1'b0;
+      gather_mask  <= '0;
+      gather_bank  <= '0;
+      ready_valid  <= 1'b0;
+      ready_bank   <= '0;
+      ready_burst  <= '0;
+      ready_mask   <= '0;
     end else if (write_flush) begin
       owned       <= 1'b0;
       ahead_count <= '0;
-      queue_count <= '0;
       in_frame    <= 1'b0;
+      gather_mask <= '0;
+      ready_valid <= 1'b0;
     end else begin
       owned        <= slot_owned;
       head_settled <= head_valid && !head_used;
@@ -197,45 +208,67 @@ module frame_dma
         ahead[ahead_count - {1'b0, head_used}] <= cf_word_t'(cf_data);
       ahead_count <= ahead_count + 2'(cf_pop) - 2'(head_used);
 
-      // queue
-      if (queue_grant) begin
-        queue[0] <= queue[1];
-        queue[1] <= queue[2];
-      end
-      if (push_kept)
-        queue[push_slot] <= push_entry;
-      queue_count <= queue_count + 2'(push_kept) - 2'(queue_grant);
+      // ready burst taken by the controller
+      if (wr_grant)
+        ready_valid <= 1'b0;
 
-      // address walk
+      // position in the slice line
       if (push) begin
         write_count <= write_count + 24'd1;
-        if (push_kept) begin
-          write_word[head_slice] <= push_word + 1'b1;
-          slot_end[head_slice]   <= push_word == SLOT_LAST - 1'b1;
+        if (segment_last) begin
+          segment_word <= '0;
+          segment_last <= 1'b0;
+          closing      <= 1'b0;
+        end else begin
+          segment_word <= segment_word + 9'd1;
+          segment_last <= segment_word + 9'd2 == frame_line;
+          closing      <= segment_word[1:0] == 2'd2 || segment_word + 9'd2 == frame_line;
         end
-        else
+        if (!push_kept)
           clamped <= 1'b1;
       end
 
-      // lost ownership, queued words of the frame are not written
+      // gather, the last word of a burst goes straight to the ready register
+      if (push_kept) begin
+        gather_bank <= head_slice;
+        if (closing) begin
+          ready_valid <= 1'b1;
+          ready_bank  <= head_slice;
+          ready_burst <= write_burst[head_slice];
+          ready_mask  <= gather_mask | (4'b1 << segment_word[1:0]);
+          gather_mask <= '0;
+          write_burst[head_slice] <= write_burst[head_slice] + 1'b1;
+          slot_end[head_slice]    <= write_burst[head_slice] == LAST_BURST;
+        end else begin
+          gather_mask[segment_word[1:0]] <= 1'b1;
+        end
+      end
+
+      // lost ownership, gathered words of the frame are not written
       if (in_frame && !slot_owned) begin
         in_frame    <= 1'b0;
-        queue_count <= '0;
+        gather_mask <= '0;
+        ready_valid <= 1'b0;
       end
 
       // descriptor word opens the frame
       if (head_desc && mem_ready) begin
-        in_frame <= 1'b0;
+        in_frame     <= 1'b0;
+        gather_mask  <= '0;
         if (writing_valid && head.info[1:0] == writing_tag) begin
-          in_frame      <= 1'b1;
-          owned         <= 1'b1;
-          frame_tag     <= writing_tag;
-          frame_slot    <= writing_slot;
-          frame_desc    <= desc_t'(head.data);
-          clamped       <= 1'b0;
-          write_word    <= '0;
-          slot_end      <= '0;
-          write_count   <= '0;
+          in_frame     <= 1'b1;
+          owned        <= 1'b1;
+          frame_tag    <= writing_tag;
+          frame_slot   <= writing_slot;
+          frame_desc   <= desc_t'(head.data);
+          frame_line   <= line_words(head.data[47:36]);
+          clamped      <= 1'b0;
+          write_burst  <= {4{FIRST_BURST}};
+          slot_end     <= '0;
+          write_count  <= '0;
+          segment_word <= '0;
+          segment_last <= 1'b0;
+          closing      <= 1'b0;
         end
       end
 
@@ -244,61 +277,91 @@ module frame_dma
     end
   end
 
-  // READ STATE
-  logic                           read_slot_held;
-  logic                           reading;
-  logic [11:0]                    read_height;
-  logic [9:0]                     read_width;       // pixels per slice line
-  logic [SLOT_WORD_BITS-1:0]      read_words;       // words per slice
-  logic                           read_sizing;
-  logic [3:0][SLOT_WORD_BITS-1:0] read_word;
-  logic [3:0][1:0]                reserved;         // words in flight or queued
-  logic [3:0]                     slice_done;
-  logic [3:0]                     words_left;       // kept in a flop, off the grant path
-  logic [3:0]                     last_word;        // read_word is the last word of the slice
-  logic [3:0]                     reserved_full;
-  logic                           read_live;        // sized, one clock after the multiplier
-
-  serial_multiplier #(.A_BITS(9), .B_BITS(12)) u_read_size (
-    .clk (clk), .rst_n (rst_n), .start (read_start && mem_ready && !read_flush),
-    .a (segment_of(read_frame_width)), .b (read_frame_height),
-    .product (read_words), .busy (read_sizing)
-  );
-
-  // REQUESTS
-  // A slice has at most three words in flight or queued, and a request stays
-  // up until it is granted.
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      rd_req[s] = read_live && words_left[s] && !reserved_full[s];
-      rd_row[s] = {read_slot_held, read_word[s][SLOT_WORD_BITS-1:COL_BITS]};
-      rd_col[s] = read_word[s][COL_BITS-1:0];
+  // Burst data, no reset
+  always_ff @(posedge clk) begin
+    if (push_kept && !write_flush) begin
+      if (closing) begin
+        for (int w = 0; w < 4; w++)
+          ready_data[w] <= w < 3 && segment_word[1:0] != 2'(w) ? gather[w] : head.data;
+      end else begin
+        gather[segment_word[1:0]] <= head.data;
+      end
     end
   end
 
-  wire [3:0] read_grant = rd_grant;
+  // READ STATE
+  logic                            start_pending;
+  logic                            start_slot;
+  logic [11:0]                     start_width, start_height;
+  logic                            begin_read;
+  logic                            read_slot_held;
+  logic                            reading;
+  logic [11:0]                     read_height;
+  logic [9:0]                      read_width;       // pixels per slice line
+  logic [6:0]                      read_line;        // bursts per slice line
+  logic [2:0]                      read_tail;        // words of a line's last burst
+  logic [SLOT_WORD_BITS-1:0]       read_bursts;      // bursts per slice
+  logic                            read_sizing;
+  logic                            read_live;        // sized, one clock after the multiplier
+  logic                            read_sized;
+  logic [5:0]                      words_in_flight;
+
+  logic [3:0][SLOT_BURST_BITS-1:0] read_burst;
+  logic [3:0][SLOT_WORD_BITS-1:0]  bursts_left;
+  logic [3:0]                      has_left;
+  logic [3:0][6:0]                 line_burst;       // burst within the slice line
+  logic [3:0]                      line_end;         // next burst ends the slice line
+  logic [3:0][3:0]                 reserved;         // words in the store or in flight
+  logic [3:0]                      slice_done;
+
+  serial_multiplier #(.A_BITS(9), .B_BITS(12)) u_read_size (
+    .clk (clk), .rst_n (rst_n), .start (begin_read),
+    .a ({2'b00, line_bursts(line_words(start_width))}), .b (start_height),
+    .product (read_bursts), .busy (read_sizing)
+  );
+
+  // A new readout waits for the words of a flushed one to come back
+  assign begin_read = start_pending && words_in_flight == '0 && !read_flush;
+
+  // REQUESTS
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      rd_live[s]  = read_live && has_left[s];
+      rd_row[s]   = {read_slot_held, read_burst[s][SLOT_BURST_BITS-1:ROW_BURST_BITS]};
+      rd_burst[s] = read_burst[s][ROW_BURST_BITS-1:0];
+      rd_words[s] = line_end[s] ? read_tail : 3'd4;
+    end
+  end
 
   // UNPACKERS
-  // Three words a slice, oldest at the bottom. A pixel is cut from the lower
-  // two at a 4-bit offset, since 20 and 64 are both multiples of 4.
-  logic [3:0][2:0][63:0] words;
-  logic [3:0][1:0]       words_count;
+  // Each slice has an eight-word store, two bursts, and a two-word window.
+  // A pixel is cut from the window at a 4-bit offset, since 20 and 64 are
+  // both multiples of 4. The window takes a word only while it has a free
+  // place as registered, which still keeps up with one pixel a clock.
+  logic [3:0][7:0][63:0] store;
+  logic [3:0][2:0]       store_write, store_read;
+  logic [3:0][3:0]       store_count;
+  logic [3:0][1:0][63:0] window;
+  logic [3:0][1:0]       window_count;
   logic [3:0][3:0]       offset;                  // in units of 4 bits
   logic [3:0][9:0]       pixel_x;
   logic [3:0][11:0]      pixel_y;
 
-  logic [3:0]            emit, consume, arrive;
+  logic [3:0]            emit, consume, arrive, take;
   logic [3:0][4:0]       offset_next;
   logic [3:0][19:0]      pixel;
+  logic [3:0][63:0]      store_word;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      logic [127:0] window;
-      window         = {words[s][1], words[s][0]};
-      pixel[s]       = window[{1'b0, offset[s], 2'b00} +: 20];
+      logic [127:0] pair;
+      pair           = {window[s][1], window[s][0]};
+      pixel[s]       = pair[{1'b0, offset[s], 2'b00} +: 20];
       arrive[s]      = rd_valid && rd_bank == 2'(s) && reading;
-      emit[s]        = reading && !ro_full[s] && words_count[s] != '0 &&
-                       (offset[s] <= 4'd11 || words_count[s] >= 2'd2);
+      take[s]        = store_count[s] != '0 && window_count[s] != 2'd2;
+      store_word[s]  = store[s][store_read[s]];
+      emit[s]        = reading && !ro_full[s] && window_count[s] != '0 &&
+                       (offset[s] <= 4'd11 || window_count[s] == 2'd2);
       offset_next[s] = {1'b0, offset[s]} + 5'd5;
       consume[s]     = emit[s] && offset_next[s][4];
       ro_wr[s]       = emit[s];
@@ -306,55 +369,101 @@ module frame_dma
     end
   end
 
+  // Grants are one-hot
+  logic [2:0] granted_words;
+
+  always_comb begin
+    granted_words = '0;
+    for (int s = 0; s < 4; s++)
+      if (rd_grant[s]) granted_words = granted_words | rd_words[s];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) words_in_flight <= '0;
+    else        words_in_flight <= words_in_flight + 6'(granted_words) - 6'(rd_valid);
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      start_pending  <= 1'b0;
+      start_slot     <= 1'b0;
+      start_width    <= '0;
+      start_height   <= '0;
       reading        <= 1'b0;
       read_done      <= 1'b0;
       read_slot_held <= 1'b0;
       read_height    <= '0;
       read_width     <= '0;
-      read_word      <= '0;
-      words_left     <= '0;
-      last_word      <= '0;
-      reserved       <= '0;
-      reserved_full  <= '0;
+      read_line      <= '0;
+      read_tail      <= '0;
       read_live      <= 1'b0;
+      read_sized     <= 1'b0;
+      read_burst     <= '0;
+      bursts_left    <= '0;
+      has_left       <= '0;
+      line_burst     <= '0;
+      line_end       <= '0;
+      reserved       <= '0;
+      rd_room        <= '0;
       slice_done     <= '0;
-      words          <= '0;
-      words_count    <= '0;
+      store_write    <= '0;
+      store_read     <= '0;
+      store_count    <= '0;
+      window_count   <= '0;
       offset         <= '0;
       pixel_x        <= '0;
       pixel_y        <= '0;
     end else if (read_flush) begin
-      reading   <= 1'b0;
-      read_done <= 1'b0;
-      read_live <= 1'b0;
+      start_pending <= 1'b0;
+      reading       <= 1'b0;
+      read_done     <= 1'b0;
+      read_live     <= 1'b0;
+      read_sized    <= 1'b0;
+      rd_room       <= '0;
     end else begin
       read_done <= 1'b0;
-      read_live <= reading && !read_sizing;
+
+      if (read_start && mem_ready) begin
+        start_pending <= 1'b1;
+        start_slot    <= read_slot;
+        start_width   <= read_frame_width;
+        start_height  <= read_frame_height;
+      end
+
+      // every slice starts its first burst once the multiplier is done
+      read_sized <= reading && !read_sizing;
+      read_live  <= reading && read_sized;
+      if (reading && read_sized && !read_live) begin
+        bursts_left <= {4{read_bursts}};
+        has_left    <= {4{read_bursts != '0}};
+      end
 
       for (int s = 0; s < 4; s++) begin
         // address walk
-        // The last-word flag is worked out for both outcomes of the grant
-        if (read_grant[s]) begin
-          read_word[s] <= read_word[s] + 1'b1;
-          last_word[s] <= read_word[s] + SLOT_WORD_BITS'(2) == read_words;
-          if (last_word[s])
-            words_left[s] <= 1'b0;
-        end else begin
-          last_word[s] <= read_word[s] + 1'b1 == read_words;
+        if (rd_grant[s]) begin
+          read_burst[s]  <= read_burst[s] + 1'b1;
+          bursts_left[s] <= bursts_left[s] - 1'b1;
+          has_left[s]    <= bursts_left[s] != SLOT_WORD_BITS'(1);
+          if (line_end[s]) begin
+            line_burst[s] <= '0;
+            line_end[s]   <= read_line == 7'd1;
+          end else begin
+            line_burst[s] <= line_burst[s] + 7'd1;
+            line_end[s]   <= line_burst[s] + 7'd2 == read_line;
+          end
         end
-        reserved[s]      <= reserved[s] + 2'(read_grant[s]) - 2'(consume[s]);
-        reserved_full[s] <= reserved[s] + 2'(read_grant[s]) - 2'(consume[s]) == 2'd3;
+        reserved[s] <= reserved[s] + (rd_grant[s] ? {1'b0, rd_words[s]} : 4'd0) - 4'(take[s]);
+        rd_room[s]  <= read_live && has_left[s] && reserved[s] <= 4'd4;
 
-        // word queue
-        if (consume[s]) begin
-          words[s][0] <= words[s][1];
-          words[s][1] <= words[s][2];
-        end
+        // store
         if (arrive[s])
-          words[s][words_count[s] - 2'(consume[s])] <= rd_data;
-        words_count[s] <= words_count[s] + 2'(arrive[s]) - 2'(consume[s]);
+          store_write[s] <= store_write[s] + 3'd1;
+        if (take[s])
+          store_read[s] <= store_read[s] + 3'd1;
+        store_count[s] <= store_count[s] + 4'(arrive[s]) - 4'(take[s]);
+
+        // window
+        window_count[s] <= window_count[s] + 2'(take[s]) - 2'(consume[s]);
 
         // pixel position
         if (emit[s]) begin
@@ -373,23 +482,46 @@ module frame_dma
       if (reading && slice_done == 4'hF) begin
         reading   <= 1'b0;
         read_done <= 1'b1;
+        read_live <= 1'b0;
       end
 
-      if (read_start && mem_ready) begin
+      if (begin_read) begin
+        start_pending  <= 1'b0;
         reading        <= 1'b1;
-        read_slot_held <= read_slot;
-        read_height    <= read_frame_height;
-        read_width     <= read_frame_width[11:2];
-        read_word      <= '0;
-        words_left     <= '1;
+        read_sized     <= 1'b0;
+        read_live      <= 1'b0;
+        read_slot_held <= start_slot;
+        read_height    <= start_height;
+        read_width     <= start_width[11:2];
+        read_line      <= line_bursts(line_words(start_width));
+        read_tail      <= tail_words(line_words(start_width));
+        read_burst     <= {4{FIRST_BURST}};
+        has_left       <= '0;
+        line_burst     <= '0;
+        line_end       <= {4{line_bursts(line_words(start_width)) == 7'd1}};
         reserved       <= '0;
-        reserved_full  <= '0;
+        rd_room        <= '0;
         slice_done     <= '0;
-        words_count    <= '0;
+        store_write    <= '0;
+        store_read     <= '0;
+        store_count    <= '0;
+        window_count   <= '0;
         offset         <= '0;
         pixel_x        <= '0;
         pixel_y        <= '0;
       end
+    end
+  end
+
+  // Store and window data, no reset
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (arrive[s])
+        store[s][store_write[s]] <= rd_data;
+      if (consume[s])
+        window[s][0] <= window[s][1];
+      if (take[s])
+        window[s][window_count[s] - 2'(consume[s])] <= store_word[s];
     end
   end
 

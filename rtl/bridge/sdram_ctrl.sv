@@ -1,31 +1,36 @@
-// SDR SDRAM controller for four x16 parts on one command bus, burst length 1.
+// SDR SDRAM controller for four x16 parts on one command bus, burst length 4 on a fixed slot schedule.
 module sdram_ctrl #(
   parameter int INIT_CYCLES    = 26_667,   // 200 us at 133.33 MHz
   parameter int REFRESH_CYCLES = 1_000,    // 7.5 us
-  parameter int READ_LATENCY   = 4         // command register to DQ input register
+  parameter int REFRESH_FIRST  = 1_000,    // ready to the first refresh due
+  parameter int READ_LATENCY   = 4         // I/O command register to DQ input register
 ) (
-  input  logic            clk,
-  input  logic            rst_n,
-  input  logic            clk_sdram,
-  output logic            ready,           // initialization done
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             clk_sdram,
+  output logic             ready,           // initialization done
 
-  // REQUESTS, HELD UNTIL GRANTED
-  input  logic [3:0]       rd_req,          // one read stream per bank
-  input  logic [3:0][12:0] rd_row,
-  input  logic [3:0][8:0]  rd_col,
+  // READOUT STREAMS, ONE PER BANK
+  input  logic [3:0]       rd_room,         // store can take a whole burst
+  input  logic [3:0]       rd_live,         // stream has bursts left
+  input  logic [3:0][12:0] rd_row,          // row of the next burst
+  input  logic [3:0][6:0]  rd_burst,        // column[8:2] of the next burst
+  input  logic [3:0][2:0]  rd_words,        // words of the next burst kept, 1 to 4
   output logic [3:0]       rd_grant,
-  input  logic             wr_req,          // write queue head
-  input  logic [1:0]       wr_bank,
-  input  logic [12:0]      wr_row,
-  input  logic [8:0]       wr_col,
-  input  logic [63:0]      wr_data,
-  input  logic             wr_next_req,     // the entry behind the head
-  input  logic [1:0]       wr_next_bank,
-  input  logic [12:0]      wr_next_row,
-  output logic             wr_grant,
   output logic             rd_valid,
   output logic [1:0]       rd_bank,
   output logic [63:0]      rd_data,
+
+  // CAPTURE STREAM
+  input  logic             wr_valid,        // burst ready
+  input  logic [1:0]       wr_bank,
+  input  logic [6:0]       wr_burst,
+  input  logic [3:0][63:0] wr_data,
+  input  logic [3:0]       wr_mask,         // words written
+  input  logic [3:0][12:0] wr_row,          // row of the next burst of every bank
+  input  logic [1:0]       wr_current,      // bank of the burst ready or being gathered
+  input  logic             wr_live,         // a frame is being captured
+  output logic             wr_grant,
 
   // PADS
   output logic [1:0]       sd_clk,
@@ -41,17 +46,17 @@ module sdram_ctrl #(
 );
 
   // TIMING, CLOCKS AT 7.5 NS
-  localparam int T_RCD = 3;
-  localparam int T_RAS = 6;
-  localparam int T_RP  = 3;
-  // tRRD (2) and tWR (2) are met by holding back ACTIVE after ACTIVE and
-  // PRECHARGE after a WRITE to the bank for one clock.
-  localparam int T_RFC = 9;
-  localparam int T_MRD = 2;
-  localparam int CL    = 3;
-  localparam int T_TURN = CL + 2;                 // read to write, bus released
+  // A bank counter loaded with N - 2 reaches zero in the clock that may
+  // decide a command issued N clocks after the one that loaded it.
+  localparam int T_RAS_WAIT  = 6 - 2;             // ACTIVE to PRECHARGE
+  localparam int T_WR_WAIT   = 3 + 2 - 2;         // WRITE to PRECHARGE, last data plus tWR
+  localparam int T_READ_WAIT = 4 - 2;             // READ to PRECHARGE, one burst
+  localparam int T_RFC_WAIT  = 9 - 2;             // REFRESH to ACTIVE
+  localparam int T_RP        = 3;
+  localparam int T_RFC       = 9;
+  localparam int T_MRD       = 2;
   localparam int INIT_REFRESHES = 8;
-  localparam logic [12:0] MODE = 13'h030;          // CL 3, sequential, burst 1
+  localparam logic [12:0] MODE = 13'h032;          // CL 3, sequential, burst 4
 
   // {cs_n, ras_n, cas_n, we_n}
   localparam logic [3:0] CMD_DESELECT = 4'b1111;
@@ -63,26 +68,52 @@ module sdram_ctrl #(
   localparam logic [3:0] CMD_REFRESH  = 4'b0001;
   localparam logic [3:0] CMD_MODE     = 4'b0000;
 
-  // INITIALIZATION STATE
-  typedef enum logic [2:0] {INIT_WAIT, INIT_PRE, INIT_REFRESH, INIT_MODE, RUN} phase_t;
+  localparam int REFRESH_MAX  = REFRESH_FIRST > REFRESH_CYCLES ? REFRESH_FIRST : REFRESH_CYCLES;
+  localparam int REFRESH_BITS = $clog2(REFRESH_MAX + 1);
 
-  phase_t      phase;
-  logic [14:0] init_timer;
+  // INITIALIZATION STATE
+  typedef enum logic [2:0] {INIT_WAIT, INIT_PRE, INIT_REFRESH, INIT_MODE, RUN} init_t;
+
+  init_t       init;
+  logic [15:0] init_timer;
   logic [3:0]  refreshes_left;
-  logic [3:0]  busy;                              // global command spacing
+  logic [3:0]  busy;
   logic        cke;
+
+  // SLOT STATE
+  typedef enum logic [2:0] {
+    SLOT_RUN, SLOT_CLOSE, SLOT_GAP, SLOT_REFRESH, SLOT_WAIT, SLOT_RESUME
+  } slot_mode_t;
+
+  logic [3:0]  slot_clock;                        // one-hot clock within the slot
+  logic [3:0]  slot_bank;                         // one-hot bank of the slot
+  slot_mode_t  mode, mode_next;
+  logic        capture;                           // phase, else readout
+  logic        switching;                         // this close ends the phase
+  logic        switch_wanted;
 
   // BANK STATE
   logic [3:0]       open;
   logic [3:0][12:0] open_row;
-  logic [3:0][1:0]  rcd_timer;
-  logic [3:0][2:0]  ras_timer;
-  logic [3:0][1:0]  rp_timer;
-  logic [2:0]       turn_timer;
+  logic [3:0]       row_ready;                    // open on the row of the next burst
+  logic [3:0][2:0]  pre_wait;
+  logic [3:0]       rp_wait;
+  logic [2:0]       rfc_wait;
 
   // REFRESH TIMER
-  logic [10:0] refresh_timer;
-  logic        refresh_due;
+  logic [REFRESH_BITS-1:0] refresh_timer;
+  logic                    refresh_due;
+
+  // DECISION REGISTERS
+  logic        go_write, go_pre_all, go_refresh, go_mode;
+  logic [3:0]  go_read, go_act, go_pre;
+  logic [1:0]  go_bank;                           // bank of a READ, WRITE, ACTIVE or PRECHARGE
+  logic [12:0] go_row;                            // row of an ACTIVE
+  logic [6:0]  go_burst;                          // column[8:2] of a READ or WRITE
+  logic [2:0]  go_words;                          // words of a READ kept
+
+  assign rd_grant = go_read;
+  assign wr_grant = go_write;
 
   // RANDOM READ GAPS
   logic read_gap;
@@ -102,186 +133,190 @@ module sdram_ctrl #(
   assign read_gap = 1'b0;
 `endif
 
-  // CANDIDATES FOR THE NEXT CLOCK
-  // The choice is split over two clocks. Each clock works out from its own
-  // state which requests could take a command in the next clock, strikes
-  // out those its own command makes stale or illegal, and registers the
-  // rest. The next clock only picks among them. Requests are held until
-  // granted, so a candidate still describes the same request.
-  localparam int WRITER = 4;
-
-  logic [4:0]  next_column, next_precharge, next_activate;
-  logic        next_behind;                     // write entry behind the head
-  logic        next_closable, next_rp_done;
-  logic [4:0]  cand_column, cand_precharge, cand_activate;
-  logic [3:0]  cand_bank;                       // PRECHARGE or ACTIVE for a read stream
-  logic        cand_read_any;                   // some read stream could take a READ
-  logic        cand_write_bank;                 // PRECHARGE or ACTIVE for the write head
-  logic        cand_closable, cand_rp_done;
-  logic        free;                            // running, no refresh due, no command spacing
-
-  function automatic logic row_open(input logic [1:0] bank, input logic [12:0] row,
-                                    input logic [3:0] is_open,
-                                    input logic [3:0][12:0] rows);
-    return is_open[bank] && rows[bank] == row;
-  endfunction
+  // ROW COMPARE
+  logic [3:0][12:0] next_row;
+  logic [3:0]       live;
 
   always_comb begin
-    next_closable = 1'b1;
-    next_rp_done  = 1'b1;
-    for (int k = 0; k < 5; k++) begin
-      logic [1:0]  bank;
-      logic [12:0] row;
-      logic        valid, hit;
-      bank  = k == WRITER ? wr_bank : 2'(k);
-      row   = k == WRITER ? wr_row : rd_row[k];
-      valid = k == WRITER ? wr_req : rd_req[k];
-      hit   = row_open(bank, row, open, open_row);
-      next_column[k]    = valid && hit && rcd_timer[bank] <= 2'd1 &&
-                          (k != WRITER || turn_timer <= 3'd1);
-      next_precharge[k] = valid && open[bank] && !hit && ras_timer[bank] <= 3'd1;
-      next_activate[k]  = valid && !open[bank] && rp_timer[bank] <= 2'd1;
-    end
-    next_behind = wr_next_req && row_open(wr_next_bank, wr_next_row, open, open_row) &&
-                  rcd_timer[wr_next_bank] <= 2'd1 && turn_timer <= 3'd1;
     for (int b = 0; b < 4; b++) begin
-      if (open[b] && ras_timer[b] > 3'd1) next_closable = 1'b0;
-      if (rp_timer[b] > 2'd1)             next_rp_done  = 1'b0;
+      next_row[b] = capture ? wr_row[b] : rd_row[b];
+      live[b]     = capture ? wr_live : rd_live[b];
     end
   end
 
-  // COMMAND CHOICE
-  // One-hot, so the grants and the bank state follow it without an encoder.
-  // The address and command code are formed a clock later from the
-  // registered choice (see PAD PIPELINE).
-  logic [1:0] rotate;
-  logic [3:0] write_bank_hot;
-
-  // Round robin from the bank after the last READ, written out as a table
-  // because shifts and a subtraction map onto a carry chain.
-  function automatic logic [3:0] pick(input logic [3:0] c, input logic [1:0] first);
-    case (first)
-      2'd0:    return {c[3] && c[2:0] == '0, c[2] && c[1:0] == '0, c[1] && !c[0], c[0]};
-      2'd1:    return {c[3] && c[2:1] == '0, c[2] && !c[1], c[1], c[0] && c[3:1] == '0};
-      2'd2:    return {c[3] && !c[2], c[2], c[1] && {c[3:2], c[0]} == '0, c[0] && c[3:2] == '0};
-      default: return {c[3], c[2] && {c[3], c[1:0]} == '0, c[1] && {c[3], c[0]} == '0, c[0] && !c[3]};
+  // CANDIDATES
+  // Readout takes the banks the rotation names. Capture takes the current
+  // bank first and the bank after it second.
+  function automatic logic [3:0] rotate(input logic [3:0] hot, input int step);
+    case (step)
+      1:       return {hot[2:0], hot[3]};
+      2:       return {hot[1:0], hot[3:2]};
+      3:       return {hot[0], hot[3:1]};
+      default: return hot;
     endcase
   endfunction
 
-  logic       sel_pre_all, sel_refresh, sel_mode;
-  logic       sel_write, sel_write_pre, sel_write_act;
-  logic [3:0] sel_read, sel_read_pre, sel_read_act;
-  logic       issue_active, issue_pre, cmd_read, cmd_write;
-  logic [3:0] bank_active, bank_pre, bank_command;
+  function automatic logic [3:0] first_of(input logic [3:0] want, input logic [3:0] current);
+    logic [3:0] following;
+    following = rotate(current, 1);
+    return (want & current) != '0 ? current : want & following;
+  endfunction
 
-  // A read request drops without a grant only when the readout is flushed.
-  // A READ issued then is harmless, because the DMA ignores the grant and
-  // the data, so the read candidates are used without the live request.
+  logic [3:0] current_hot;
+  logic [3:0] can_open, can_close;
+  logic [3:0] act_pick, pre_pick;
+  logic       write_bank_ready;
+  logic       close_ok;
+  logic [3:0] read_pick;
+
   always_comb begin
-    logic       write_column, write_pa, column;
-    logic [3:0] read_column, read_pa;
-
-    write_bank_hot = 4'b1 << wr_bank;
-
-    sel_pre_all = 1'b0;
-    sel_refresh = 1'b0;
-    sel_mode    = 1'b0;
-    if (busy == '0) begin
-      case (phase)
-        INIT_PRE:     sel_pre_all = 1'b1;
-        INIT_REFRESH: sel_refresh = 1'b1;
-        INIT_MODE:    sel_mode    = 1'b1;
-        RUN: if (refresh_due) begin
-          if (open != '0) sel_pre_all = cand_closable;
-          else            sel_refresh = cand_rp_done;
-        end
-        default: ;
-      endcase
+    current_hot = 4'b1 << wr_current;
+    for (int b = 0; b < 4; b++) begin
+      can_open[b]  = !open[b] && !rp_wait[b] && rfc_wait == '0 && live[b];
+      can_close[b] = open[b] && !row_ready[b] && pre_wait[b] == '0;
     end
-
-    write_column = wr_req && cand_column[WRITER];
-    write_pa     = wr_req && cand_write_bank;
-    read_column  = cand_column[3:0] & {4{!read_gap}};
-    read_pa      = cand_bank;
-    column       = write_column || (cand_read_any && !read_gap);
-
-    sel_write     = free && write_column;
-    sel_read      = (free && !write_column) ? pick(read_column, rotate) : 4'b0;
-    sel_write_pre = free && !column && wr_req && cand_precharge[WRITER];
-    sel_write_act = free && !column && wr_req && !cand_precharge[WRITER] && cand_activate[WRITER];
-    sel_read_pre  = (free && !column && !write_pa) ? pick(read_pa, rotate) & cand_precharge[3:0] : 4'b0;
-    sel_read_act  = (free && !column && !write_pa) ? pick(read_pa, rotate) & ~cand_precharge[3:0] : 4'b0;
-
-    rd_grant     = sel_read;
-    wr_grant     = sel_write;
-    cmd_read     = sel_read != '0;
-    cmd_write    = sel_write;
-    issue_active = sel_write_act || sel_read_act != '0;
-    issue_pre    = sel_write_pre || sel_read_pre != '0;
-    bank_active  = sel_read_act | (sel_write_act ? write_bank_hot : 4'b0);
-    bank_pre     = sel_read_pre | (sel_write_pre ? write_bank_hot : 4'b0);
-    bank_command = bank_active | bank_pre;
+    act_pick  = capture ? first_of(can_open, current_hot) : can_open & rotate(slot_bank, 1);
+    pre_pick  = capture ? first_of(can_close, current_hot) : can_close & rotate(slot_bank, 2);
+    read_pick = rotate(slot_bank, 1) & row_ready & rd_room;
+    write_bank_ready = row_ready[wr_bank];
+    close_ok = pre_wait == '0;
   end
 
-  // What this clock's command rules out for the next:
-  // - no command to a bank that got PRECHARGE or ACTIVE,
-  // - no second READ from the same stream, since its address moves on,
-  // - no WRITE after a READ, no ACTIVE after an ACTIVE (tRRD),
-  // - no PRECHARGE of a bank after a WRITE to it (tWR).
-  // After a WRITE the head is the entry behind it. A bank command and a
-  // WRITE never share a clock, so the head bank is the same in the masks.
+  // SLOT SCHEDULE
+  // The mode of the next slot is settled at clock 2, so the column decision
+  // at clock 3 reads it from a register.
+  wire running = init == RUN && ready;
+  wire in_run  = mode == SLOT_RUN;
+
+  always_comb begin
+    mode_next = mode;
+    case (mode)
+      SLOT_RUN:     if (refresh_due || switch_wanted) mode_next = SLOT_CLOSE;
+      SLOT_CLOSE:   if (close_ok) mode_next = refresh_due ? SLOT_REFRESH : SLOT_GAP;
+      SLOT_GAP:     mode_next = refresh_due ? SLOT_REFRESH : SLOT_RUN;
+      SLOT_REFRESH: mode_next = SLOT_WAIT;
+      SLOT_WAIT:    mode_next = SLOT_RESUME;
+      default:      mode_next = SLOT_RUN;
+    endcase
+  end
+
+  slot_mode_t mode_held;                          // mode_next registered at clock 2
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cand_column     <= '0;
-      cand_precharge  <= '0;
-      cand_activate   <= '0;
-      cand_bank       <= '0;
-      cand_read_any   <= 1'b0;
-      cand_write_bank <= 1'b0;
-      cand_closable   <= 1'b0;
-      cand_rp_done    <= 1'b0;
-      free            <= 1'b0;
+      slot_clock    <= '0;
+      slot_bank     <= '0;
+      mode          <= SLOT_RUN;
+      mode_held     <= SLOT_RUN;
+      capture       <= 1'b1;
+      switching     <= 1'b0;
+      switch_wanted <= 1'b0;
+    end else if (!running) begin
+      slot_clock <= 4'b0001;
+      slot_bank  <= 4'b0001;
     end else begin
-      for (int b = 0; b < 4; b++) begin
-        cand_column[b]    <= next_column[b] && !sel_read[b] && !bank_command[b];
-        cand_precharge[b] <= next_precharge[b] && !sel_read[b] && !bank_command[b] &&
-                             !(sel_write && write_bank_hot[b]);
-        cand_activate[b]  <= next_activate[b] && !sel_read[b] && !bank_command[b] && !issue_active;
-        cand_bank[b]      <= (next_precharge[b] && !(sel_write && write_bank_hot[b]) ||
-                              next_activate[b] && !issue_active) &&
-                             !sel_read[b] && !bank_command[b];
+      slot_clock    <= {slot_clock[2:0], slot_clock[3]};
+      switch_wanted <= capture ? !wr_valid && rd_room != '0 : wr_valid && rd_room == '0;
+
+      if (slot_clock[2]) begin
+        mode_held <= mode_next;
+        if (mode == SLOT_RUN && mode_next == SLOT_CLOSE)
+          switching <= switch_wanted;
       end
-      cand_read_any <= (next_column[3:0] & ~sel_read & ~bank_command) != '0;
 
-      // The write head is barred after any bank command, not only one to its
-      // own bank. Reads and writes never share the memory, so this costs
-      // nothing and saves the bank compare.
-      cand_column[WRITER]    <= (sel_write ? next_behind : next_column[WRITER]) && !cmd_read &&
-                                !issue_active && !issue_pre;
-      cand_precharge[WRITER] <= next_precharge[WRITER] && !sel_write && !issue_active && !issue_pre;
-      cand_activate[WRITER]  <= next_activate[WRITER] && !sel_write && !issue_active && !issue_pre;
-      cand_write_bank        <= (next_precharge[WRITER] || next_activate[WRITER]) && !sel_write &&
-                                !issue_active && !issue_pre;
-      cand_closable <= next_closable && !issue_active && !sel_write;
-      cand_rp_done  <= next_rp_done && !issue_pre && !sel_pre_all;
-
-      // In RUN a command that loads busy needs a refresh due, so busy at or
-      // below 1 with no refresh due and none about to be due leaves free set
-      free <= phase == RUN && busy <= 4'd1 && !refresh_due &&
-              refresh_timer != 11'(REFRESH_CYCLES - 1);
+      if (slot_clock[3]) begin
+        slot_bank <= rotate(slot_bank, 1);
+        mode      <= mode_held;
+        if (mode == SLOT_CLOSE && mode_held != SLOT_CLOSE && switching) begin
+          capture   <= !capture;
+          switching <= 1'b0;
+        end
+      end
     end
   end
 
-`ifdef SIMULATION
-  always_ff @(posedge clk)
-    if (rst_n && free != (phase == RUN && busy == '0 && !refresh_due))
-      $error("sdram_ctrl: free flag out of step with the sequence state");
-`endif
-
-  // SEQUENCE AND TIMERS
+  // DECISIONS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase          <= INIT_WAIT;
+      go_read    <= '0;
+      go_write   <= 1'b0;
+      go_act     <= '0;
+      go_pre     <= '0;
+      go_pre_all <= 1'b0;
+      go_refresh <= 1'b0;
+      go_mode    <= 1'b0;
+      go_bank    <= '0;
+      go_row     <= '0;
+      go_burst   <= '0;
+      go_words   <= '0;
+    end else begin
+      go_read    <= '0;
+      go_write   <= 1'b0;
+      go_act     <= '0;
+      go_pre     <= '0;
+      go_pre_all <= 1'b0;
+      go_refresh <= 1'b0;
+      go_mode    <= 1'b0;
+
+      // initialization commands
+      if (init != RUN && busy == '0 && !go_pre_all && !go_refresh && !go_mode) begin
+        go_pre_all <= init == INIT_PRE;
+        go_refresh <= init == INIT_REFRESH;
+        go_mode    <= init == INIT_MODE;
+      end
+
+      // clock 0: column command
+      if (running && slot_clock[3] && mode_held == SLOT_RUN) begin
+        if (capture) begin
+          go_write <= wr_valid && write_bank_ready;
+          go_bank  <= wr_bank;
+          go_burst <= wr_burst;
+        end else begin
+          go_read  <= read_gap ? 4'b0 : read_pick;
+          for (int b = 0; b < 4; b++) begin
+            if (slot_bank[(b + 3) % 4]) begin
+              go_bank  <= 2'(b);
+              go_burst <= rd_burst[b];
+              go_words <= rd_words[b];
+            end
+          end
+        end
+      end
+
+      // clock 1: ACTIVE
+      if (running && slot_clock[0] && in_run) begin
+        go_act <= act_pick;
+        for (int b = 0; b < 4; b++) begin
+          if (act_pick[b]) begin
+            go_bank <= 2'(b);
+            go_row  <= next_row[b];
+          end
+        end
+      end
+
+      // clock 2: PRECHARGE
+      if (running && slot_clock[1] && in_run) begin
+        go_pre <= pre_pick;
+        for (int b = 0; b < 4; b++)
+          if (pre_pick[b]) go_bank <= 2'(b);
+      end
+
+      // clock 3: PRECHARGE ALL or REFRESH
+      if (running && slot_clock[2]) begin
+        go_pre_all <= mode == SLOT_CLOSE && close_ok;
+        go_refresh <= mode == SLOT_REFRESH;
+      end
+    end
+  end
+
+  // SEQUENCE, BANKS AND TIMERS
+  wire issue_act     = go_act != '0;
+  wire issue_read    = go_read != '0;
+  wire [3:0] go_write_hot = go_write ? 4'b1 << go_bank : 4'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init           <= INIT_WAIT;
       init_timer     <= '0;
       refreshes_left <= '0;
       busy           <= '0;
@@ -289,190 +324,190 @@ module sdram_ctrl #(
       ready          <= 1'b0;
       open           <= '0;
       open_row       <= '0;
-      rcd_timer      <= '0;
-      ras_timer      <= '0;
-      rp_timer       <= '0;
-      turn_timer     <= '0;
+      row_ready      <= '0;
+      pre_wait       <= '0;
+      rp_wait        <= '0;
+      rfc_wait       <= '0;
       refresh_timer  <= '0;
       refresh_due    <= 1'b0;
-      rotate         <= '0;
     end else begin
       cke <= 1'b1;
 
       // countdowns
       if (busy != '0) busy <= busy - 4'd1;
-      if (turn_timer != '0) turn_timer <= turn_timer - 3'd1;
+      if (rfc_wait != '0) rfc_wait <= rfc_wait - 3'd1;
       for (int b = 0; b < 4; b++) begin
-        if (rcd_timer[b] != '0) rcd_timer[b] <= rcd_timer[b] - 2'd1;
-        if (ras_timer[b] != '0) ras_timer[b] <= ras_timer[b] - 3'd1;
-        if (rp_timer[b] != '0)  rp_timer[b]  <= rp_timer[b] - 2'd1;
+        if (pre_wait[b] != '0) pre_wait[b] <= pre_wait[b] - 3'd1;
+        rp_wait[b] <= 1'b0;
       end
 
       // power-up wait with a running clock
-      if (phase == INIT_WAIT) begin
-        init_timer <= init_timer + 15'd1;
-        if (init_timer == 15'(INIT_CYCLES + 1))
-          phase <= INIT_PRE;
+      if (init == INIT_WAIT) begin
+        init_timer <= init_timer + 16'd1;
+        if (init_timer == 16'(INIT_CYCLES + 1))
+          init <= INIT_PRE;
       end
 
-      if (sel_pre_all) begin
-        open <= '0;
-        for (int b = 0; b < 4; b++) rp_timer[b] <= 2'(T_RP - 1);
-        busy <= 4'(T_RP - 1);
-        if (phase == INIT_PRE) begin
-          phase          <= INIT_REFRESH;
+      if (go_pre_all) begin
+        open    <= '0;
+        rp_wait <= '1;
+        if (init == INIT_PRE) begin
+          busy           <= 4'(T_RP - 1);
+          init           <= INIT_REFRESH;
           refreshes_left <= 4'(INIT_REFRESHES - 1);
         end
       end
 
-      if (sel_refresh) begin
-        busy <= 4'(T_RFC - 1);
-        if (phase == INIT_REFRESH) begin
+      if (go_refresh) begin
+        rfc_wait <= 3'(T_RFC_WAIT);
+        if (init == INIT_REFRESH) begin
+          busy           <= 4'(T_RFC - 1);
           refreshes_left <= refreshes_left - 4'd1;
           if (refreshes_left == '0)
-            phase <= INIT_MODE;
-        end else begin
-          refresh_due <= 1'b0;
+            init <= INIT_MODE;
         end
       end
 
-      if (sel_mode) begin
-        busy  <= 4'(T_MRD - 1);
-        phase <= RUN;
+      if (go_mode) begin
+        busy <= 4'(T_MRD - 1);
+        init <= RUN;
       end
 
-      if (phase == RUN && busy == '0 && !sel_mode)
+      if (init == RUN && busy == '0 && !go_mode)
         ready <= 1'b1;
 
-      // refresh interval
-      if (phase == RUN) begin
-        if (refresh_timer == 11'(REFRESH_CYCLES - 1)) begin
-          refresh_timer <= '0;
-          refresh_due   <= 1'b1;
-        end else begin
-          refresh_timer <= refresh_timer + 11'd1;
-        end
+      // refresh interval over elapsed time
+      if (!ready) begin
+        refresh_timer <= REFRESH_BITS'(REFRESH_FIRST - 1);
+      end else if (refresh_timer == '0) begin
+        refresh_timer <= REFRESH_BITS'(REFRESH_CYCLES - 1);
+        refresh_due   <= 1'b1;
+      end else begin
+        refresh_timer <= refresh_timer - 1'b1;
       end
+      if (go_refresh && init == RUN)
+        refresh_due <= 1'b0;
 
       // bank commands
       for (int b = 0; b < 4; b++) begin
-        if (bank_active[b]) begin
-          open[b]      <= 1'b1;
-          open_row[b]  <= sel_read_act[b] ? rd_row[b] : wr_row;
-          rcd_timer[b] <= 2'(T_RCD - 1);
-          ras_timer[b] <= 3'(T_RAS - 1);
+        if (go_act[b]) begin
+          open[b]     <= 1'b1;
+          open_row[b] <= go_row;
+          pre_wait[b] <= 3'(T_RAS_WAIT);
         end
-        if (bank_pre[b]) begin
-          open[b]     <= 1'b0;
-          rp_timer[b] <= 2'(T_RP - 1);
+        if (go_pre[b]) begin
+          open[b]    <= 1'b0;
+          rp_wait[b] <= 1'b1;
         end
+        if (go_write_hot[b] && pre_wait[b] < 3'(T_WR_WAIT))
+          pre_wait[b] <= 3'(T_WR_WAIT);
+        if (go_read[b] && pre_wait[b] < 3'(T_READ_WAIT))
+          pre_wait[b] <= 3'(T_READ_WAIT);
       end
-      if (cmd_read) begin
-        turn_timer <= 3'(T_TURN - 1);
-        rotate     <= {sel_read[1] || sel_read[2], sel_read[0] || sel_read[2]};
-      end
+
+      for (int b = 0; b < 4; b++)
+        row_ready[b] <= open[b] && open_row[b] == next_row[b];
     end
   end
 
-  // PAD PIPELINE
-  // The registered choice is turned into the command code and address a
-  // clock later, then passes one more fabric register on its way to the I/O
-  // cells. The command pins and the DQ pins sit on opposite sides of the die,
-  // so each side has its own last fabric stage, kept apart from the other.
-  localparam int CMD_STAGES  = 2;
-  localparam int RETURN_PIPE = CMD_STAGES + READ_LATENCY + 1;
+  // Every rule of the slot table is also checked where it is cheap to see
+`ifdef SIMULATION
+  always_ff @(posedge clk) begin
+    if (rst_n && issue_act && (go_act & (go_act - 4'd1)) != '0)
+      $error("sdram_ctrl: two ACTIVEs in one clock");
+    if (rst_n && issue_read && !capture && (go_read & row_ready) != go_read)
+      $error("sdram_ctrl: READ to a bank that is not ready");
+    if (rst_n && go_write && !open[go_bank])
+      $error("sdram_ctrl: WRITE to a closed bank");
+  end
+`endif
 
-  logic             issue_read, issue_write, issue_act, issue_pre_one, issue_pre_all;
-  logic             issue_refresh, issue_mode, issue_cke;
-  logic [3:0]       issue_column, issue_row, issue_bank;
-  logic             issue_write_column, issue_write_row, issue_write_bank;
-  logic [3:0][12:0] issue_rd_row;
-  logic [3:0][8:0]  issue_rd_col;
-  logic [12:0]      issue_wr_row;
-  logic [8:0]       issue_wr_col;
-  logic [1:0]       issue_wr_bank;
-  logic [63:0]      issue_data;
+  // CODE STAGE
+  logic [3:0]  code_cmd;
+  logic [14:0] code_addr;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      issue_read         <= 1'b0;
-      issue_write        <= 1'b0;
-      issue_act          <= 1'b0;
-      issue_pre_one      <= 1'b0;
-      issue_pre_all      <= 1'b0;
-      issue_refresh      <= 1'b0;
-      issue_mode         <= 1'b0;
-      issue_cke          <= 1'b0;
-      issue_column       <= '0;
-      issue_row          <= '0;
-      issue_bank         <= '0;
-      issue_write_column <= 1'b0;
-      issue_write_row    <= 1'b0;
-      issue_write_bank   <= 1'b0;
+      code_cmd  <= CMD_DESELECT;
+      code_addr <= '0;
     end else begin
-      issue_read         <= cmd_read;
-      issue_write        <= cmd_write;
-      issue_act          <= issue_active;
-      issue_pre_one      <= issue_pre;
-      issue_pre_all      <= sel_pre_all;
-      issue_refresh      <= sel_refresh;
-      issue_mode         <= sel_mode;
-      issue_cke          <= cke;
-      issue_column       <= sel_read;
-      issue_row          <= sel_read_act;
-      issue_bank         <= sel_read | sel_read_pre | sel_read_act;
-      issue_write_column <= sel_write;
-      issue_write_row    <= sel_write_act;
-      issue_write_bank   <= sel_write || sel_write_pre || sel_write_act;
+      code_cmd  <= cke ? CMD_NOP : CMD_DESELECT;
+      code_addr <= {go_bank, 13'd0};
+      if (issue_read) begin
+        code_cmd  <= CMD_READ;
+        code_addr <= {go_bank, 4'd0, go_burst, 2'd0};
+      end
+      if (go_write) begin
+        code_cmd  <= CMD_WRITE;
+        code_addr <= {go_bank, 4'd0, go_burst, 2'd0};
+      end
+      if (issue_act) begin
+        code_cmd  <= CMD_ACTIVE;
+        code_addr <= {go_bank, go_row};
+      end
+      if (go_pre != '0)
+        code_cmd <= CMD_PRE;
+      if (go_pre_all) begin
+        code_cmd  <= CMD_PRE;
+        code_addr <= 15'h0400;
+      end
+      if (go_refresh)
+        code_cmd <= CMD_REFRESH;
+      if (go_mode) begin
+        code_cmd  <= CMD_MODE;
+        code_addr <= {2'd0, MODE};
+      end
     end
   end
 
-  // Request addresses and write data as they stood at the choice
+  // Write burst, word 0 first
+  logic [3:0][63:0] write_words;
+  logic [3:0]       write_keep;
+  logic [3:0]       write_left;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_keep <= '0;
+      write_left <= '0;
+    end else if (go_write) begin
+      write_keep <= wr_mask;
+      write_left <= 4'b1111;
+    end else begin
+      write_keep <= write_keep >> 1;
+      write_left <= write_left >> 1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    issue_rd_row  <= rd_row;
-    issue_rd_col  <= rd_col;
-    issue_wr_row  <= wr_row;
-    issue_wr_col  <= wr_col;
-    issue_wr_bank <= wr_bank;
-    issue_data    <= wr_data;
-  end
-
-  logic [3:0]  code;
-  logic [1:0]  code_ba;
-  logic [12:0] code_a;
-
-  always_comb begin
-    code = issue_cke ? CMD_NOP : CMD_DESELECT;
-    if (issue_read)    code = CMD_READ;
-    if (issue_write)   code = CMD_WRITE;
-    if (issue_act)     code = CMD_ACTIVE;
-    if (issue_pre_one || issue_pre_all) code = CMD_PRE;
-    if (issue_refresh) code = CMD_REFRESH;
-    if (issue_mode)    code = CMD_MODE;
-
-    code_ba = issue_write_bank ? issue_wr_bank : '0;
-    code_a  = issue_mode ? MODE : '0;
-    if (issue_pre_all) code_a[10] = 1'b1;
-    if (issue_write_column) code_a[8:0] = issue_wr_col;
-    if (issue_write_row) code_a = issue_wr_row;
-    for (int b = 0; b < 4; b++) begin
-      if (issue_bank[b])   code_ba = code_ba | 2'(b);
-      if (issue_column[b]) code_a[8:0] = code_a[8:0] | issue_rd_col[b];
-      if (issue_row[b])    code_a = code_a | issue_rd_row[b];
-    end
+    if (go_write) write_words <= wr_data;
+    else          write_words <= {64'd0, write_words[3:1]};
   end
 
   // COMMAND SIDE
+  // Two fabric registers carry the command, the address and DQM to bank 6
+  // on the far side of the die.
+  logic [3:0]  transit_cmd;
+  logic [14:0] transit_addr;
+  logic        transit_dqm;
   (* keep *) logic [3:0]  pin_cmd;
   (* keep *) logic [14:0] pin_addr;
+  (* keep *) logic        pin_dqm;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pin_cmd  <= CMD_DESELECT;
-      pin_addr <= '0;
+      transit_cmd  <= CMD_DESELECT;
+      transit_addr <= '0;
+      transit_dqm  <= 1'b0;
+      pin_cmd      <= CMD_DESELECT;
+      pin_addr     <= '0;
+      pin_dqm      <= 1'b0;
     end else begin
-      pin_cmd  <= code;
-      pin_addr <= {code_ba, code_a};
+      transit_cmd  <= code_cmd;
+      transit_addr <= code_addr;
+      transit_dqm  <= write_left[0] && !write_keep[0];
+      pin_cmd      <= transit_cmd;
+      pin_addr     <= transit_addr;
+      pin_dqm      <= transit_dqm;
     end
   end
 
@@ -484,7 +519,14 @@ module sdram_ctrl #(
     .clk (clk), .rst_n (rst_n), .d (pin_addr), .pad ({sd_ba, sd_a})
   );
 
+  io_out_reg #(.WIDTH(8), .RESET_VALUE(0)) u_dqm (
+    .clk (clk), .rst_n (rst_n), .d ({8{pin_dqm}}), .pad (sd_dqm)
+  );
+
   // DATA SIDE
+  logic        transit_oe;
+  logic [63:0] transit_data;
+  logic        transit_cke;
   (* keep *) logic        pin_cke;
   (* keep *) logic        pin_oe;
   (* keep *) logic [63:0] pin_data;
@@ -492,22 +534,25 @@ module sdram_ctrl #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pin_cke <= 1'b0;
-      pin_oe  <= 1'b0;
+      transit_cke <= 1'b0;
+      transit_oe  <= 1'b0;
+      pin_cke     <= 1'b0;
+      pin_oe      <= 1'b0;
     end else begin
-      pin_cke <= issue_cke;
-      pin_oe  <= issue_write;
+      transit_cke <= cke;
+      transit_oe  <= write_left[0];
+      pin_cke     <= transit_cke;
+      pin_oe      <= transit_oe;
     end
   end
 
-  always_ff @(posedge clk) pin_data <= issue_data;
+  always_ff @(posedge clk) begin
+    transit_data <= write_words[0];
+    pin_data     <= transit_data;
+  end
 
   io_out_reg #(.WIDTH(1), .RESET_VALUE(0)) u_cke (
     .clk (clk), .rst_n (rst_n), .d (pin_cke), .pad (sd_cke)
-  );
-
-  io_out_reg #(.WIDTH(8), .RESET_VALUE(0)) u_dqm (
-    .clk (clk), .rst_n (rst_n), .d (8'h00), .pad (sd_dqm)
   );
 
   logic [63:0] dq_in;
@@ -523,24 +568,37 @@ module sdram_ctrl #(
   io_clk_fwd u_clk1 (.clk (clk_sdram), .rst_n (1'b1), .pad (sd_clk[1]));
 
   // READ RETURN
-  // Index 0 is the choice register, CMD_STAGES the I/O cell, then
-  // READ_LATENCY clocks to the DQ input register and one to return_data.
-  logic [RETURN_PIPE:0]      read_pipe;
-  logic [RETURN_PIPE:0][3:0] bank_pipe;
+  // A burst enters the tag line one word a clock from the clock after its
+  // decision. Word i is at the pads READ_LATENCY clocks after the I/O
+  // command register, four stages after the decision, and in return_data
+  // one clock later.
+  localparam int TAG_DELAY = READ_LATENCY + 4;
+
+  logic [3:0] read_keep;
+  logic [1:0] read_bank;
+  logic [TAG_DELAY-1:0]      tag_valid;
+  logic [TAG_DELAY-1:0][1:0] tag_bank;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_pipe <= '0;
-      bank_pipe <= '0;
+      read_keep <= '0;
+      read_bank <= '0;
+      tag_valid <= '0;
+      tag_bank  <= '0;
     end else begin
-      read_pipe <= {read_pipe[RETURN_PIPE-1:0], cmd_read};
-      bank_pipe <= {bank_pipe[RETURN_PIPE-1:0], sel_read};
+      if (issue_read) begin
+        read_keep <= {go_words >= 3'd4, go_words >= 3'd3, go_words >= 3'd2, 1'b1};
+        read_bank <= go_bank;
+      end else begin
+        read_keep <= read_keep >> 1;
+      end
+      tag_valid <= {tag_valid[TAG_DELAY-2:0], read_keep[0]};
+      tag_bank  <= {tag_bank[TAG_DELAY-2:0], read_bank};
     end
   end
 
-  assign rd_valid = read_pipe[RETURN_PIPE];
-  assign rd_bank  = {bank_pipe[RETURN_PIPE][2] || bank_pipe[RETURN_PIPE][3],
-                     bank_pipe[RETURN_PIPE][1] || bank_pipe[RETURN_PIPE][3]};
+  assign rd_valid = tag_valid[TAG_DELAY-1];
+  assign rd_bank  = tag_bank[TAG_DELAY-1];
   assign rd_data  = return_data;
 
 endmodule

@@ -5,7 +5,9 @@ module speed_bridge
 #(
   parameter int INIT_CYCLES    = 26_667,
   parameter int REFRESH_CYCLES = 1_000,
-  parameter int READ_LATENCY   = 4
+  parameter int REFRESH_FIRST  = 1_000,
+  parameter int READ_LATENCY   = 4,
+  parameter int SLOT_BASE      = 0
 ) (
   input  logic              clk_vid,
   input  logic              rst_vid_n,
@@ -202,52 +204,57 @@ module speed_bridge
 
   // SDRAM
   logic             mem_ready;
-  logic [3:0]       rd_req, rd_grant;
-  logic [3:0][12:0] rd_row;
-  logic [3:0][8:0]  rd_col;
-  logic             wr_req, wr_next_req, wr_grant;
-  logic [1:0]       wr_bank, wr_next_bank;
-  logic [12:0]      wr_row, wr_next_row;
-  logic [8:0]       wr_col;
-  logic [63:0]      wr_data, mem_rd_data;
+  logic [3:0]       rd_room, rd_live, rd_grant;
+  logic [3:0][12:0] rd_row, wr_row;
+  logic [3:0][6:0]  rd_burst;
+  logic [3:0][2:0]  rd_words;
+  logic             wr_valid, wr_live, wr_grant;
+  logic [1:0]       wr_bank, wr_current;
+  logic [6:0]       wr_burst;
+  logic [3:0][63:0] wr_data;
+  logic [3:0]       wr_mask;
+  logic [63:0]      mem_rd_data;
   logic             mem_rd_valid;
   logic [1:0]       mem_rd_bank;
 
   sdram_ctrl #(
     .INIT_CYCLES    (INIT_CYCLES),
     .REFRESH_CYCLES (REFRESH_CYCLES),
+    .REFRESH_FIRST  (REFRESH_FIRST),
     .READ_LATENCY   (READ_LATENCY)
   ) u_sdram (
-    .clk       (clk_mem),
-    .rst_n     (rst_mem_n),
-    .clk_sdram (clk_sdram),
-    .ready     (mem_ready),
-    .rd_req       (rd_req),
-    .rd_row       (rd_row),
-    .rd_col       (rd_col),
-    .rd_grant     (rd_grant),
-    .wr_req       (wr_req),
-    .wr_bank      (wr_bank),
-    .wr_row       (wr_row),
-    .wr_col       (wr_col),
-    .wr_data      (wr_data),
-    .wr_next_req  (wr_next_req),
-    .wr_next_bank (wr_next_bank),
-    .wr_next_row  (wr_next_row),
-    .wr_grant     (wr_grant),
-    .rd_valid  (mem_rd_valid),
-    .rd_bank   (mem_rd_bank),
-    .rd_data   (mem_rd_data),
-    .sd_clk    (sd_clk),
-    .sd_cke    (sd_cke),
-    .sd_cs_n   (sd_cs_n),
-    .sd_ras_n  (sd_ras_n),
-    .sd_cas_n  (sd_cas_n),
-    .sd_we_n   (sd_we_n),
-    .sd_ba     (sd_ba),
-    .sd_a      (sd_a),
-    .sd_dqm    (sd_dqm),
-    .sd_dq     (sd_dq)
+    .clk        (clk_mem),
+    .rst_n      (rst_mem_n),
+    .clk_sdram  (clk_sdram),
+    .ready      (mem_ready),
+    .rd_room    (rd_room),
+    .rd_live    (rd_live),
+    .rd_row     (rd_row),
+    .rd_burst   (rd_burst),
+    .rd_words   (rd_words),
+    .rd_grant   (rd_grant),
+    .rd_valid   (mem_rd_valid),
+    .rd_bank    (mem_rd_bank),
+    .rd_data    (mem_rd_data),
+    .wr_valid   (wr_valid),
+    .wr_bank    (wr_bank),
+    .wr_burst   (wr_burst),
+    .wr_data    (wr_data),
+    .wr_mask    (wr_mask),
+    .wr_row     (wr_row),
+    .wr_current (wr_current),
+    .wr_live    (wr_live),
+    .wr_grant   (wr_grant),
+    .sd_clk     (sd_clk),
+    .sd_cke     (sd_cke),
+    .sd_cs_n    (sd_cs_n),
+    .sd_ras_n   (sd_ras_n),
+    .sd_cas_n   (sd_cas_n),
+    .sd_we_n    (sd_we_n),
+    .sd_ba      (sd_ba),
+    .sd_a       (sd_a),
+    .sd_dqm     (sd_dqm),
+    .sd_dq      (sd_dq)
   );
 
   // FRAME DMA AND SLOTS
@@ -267,7 +274,7 @@ module speed_bridge
   logic [1:0]      slot_held;
   logic            readout_active;
 
-  frame_dma u_dma (
+  frame_dma #(.SLOT_BASE (SLOT_BASE)) u_dma (
     .clk            (clk_mem),
     .rst_n          (rst_mem_n),
     .write_flush    (!vgroup_live),
@@ -294,22 +301,24 @@ module speed_bridge
     .ro_wr          (ro_wr),
     .ro_data        (ro_data),
     .ro_full        (ro_full),
-    .rd_req         (rd_req),
+    .rd_room        (rd_room),
+    .rd_live        (rd_live),
     .rd_row         (rd_row),
-    .rd_col         (rd_col),
+    .rd_burst       (rd_burst),
+    .rd_words       (rd_words),
     .rd_grant       (rd_grant),
-    .wr_req         (wr_req),
-    .wr_bank        (wr_bank),
-    .wr_row         (wr_row),
-    .wr_col         (wr_col),
-    .wr_data        (wr_data),
-    .wr_next_req    (wr_next_req),
-    .wr_next_bank   (wr_next_bank),
-    .wr_next_row    (wr_next_row),
-    .wr_grant       (wr_grant),
     .rd_valid       (mem_rd_valid),
     .rd_bank        (mem_rd_bank),
-    .rd_data        (mem_rd_data)
+    .rd_data        (mem_rd_data),
+    .wr_valid       (wr_valid),
+    .wr_bank        (wr_bank),
+    .wr_burst       (wr_burst),
+    .wr_data        (wr_data),
+    .wr_mask        (wr_mask),
+    .wr_row         (wr_row),
+    .wr_current     (wr_current),
+    .wr_live        (wr_live),
+    .wr_grant       (wr_grant)
   );
 
   slot_ctrl u_slots (
