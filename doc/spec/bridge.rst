@@ -296,7 +296,9 @@ A READ of the last burst of a row moves the slice's address counter to
 the next row, and the bank stops being ready two clocks later. The
 PRECHARGE and the ACTIVE then go out in the slots of the next two banks,
 so the row change is decided two bursts ahead of the bank's next READ
-and costs no slot. With READ of bank b at T = 0:
+and costs no slot. The PRECHARGE of bank k+2 goes out while the burst of
+bank k is still on DQ, which is allowed because a PRECHARGE ends only a
+burst of its own bank. With READ of bank b at T = 0:
 
 =====  ======================================  ============================================
 T      command                                 check
