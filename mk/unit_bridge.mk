@@ -6,12 +6,17 @@ UNIT_BRIDGE_RTL := rtl/pkg/dsc_pkg.sv rtl/bridge/bridge_pkg.sv \
                    rtl/bridge/sdram_ctrl.sv rtl/bridge/frame_dma.sv rtl/bridge/slot_ctrl.sv \
                    rtl/bridge/readout_port.sv rtl/bridge/speed_bridge.sv
 UNIT_BRIDGE_TB  := tb/models/tb_pkg.sv tb/models/sdram_part.sv tb/models/sdram_model.sv tb/unit/bridge/tb_bridge.sv
-UNIT_BRIDGE_SIM := $(UNIT_BRIDGE_DIR)/obj/Vtb_bridge
 
-.PHONY: unit-bridge unit-bridge-lint
+.PHONY: unit-bridge unit-bridge-full unit-bridge-lint
 
-unit-bridge: unit-bridge-lint $(UNIT_BRIDGE_SIM)
-	@python3 tb/unit/bridge/run_bridge.py --sim $(UNIT_BRIDGE_SIM) --log-dir $(UNIT_BRIDGE_DIR)
+# Each parameter build and run is made by the script, three at a time
+unit-bridge: unit-bridge-lint
+	@mkdir -p $(UNIT_BRIDGE_DIR)
+	@python3 tb/unit/bridge/run_bridge.py --set ci --jobs 3 --work $(UNIT_BRIDGE_DIR) $(UNIT_BRIDGE_RTL) $(UNIT_BRIDGE_TB)
+
+unit-bridge-full: unit-bridge-lint
+	@mkdir -p $(UNIT_BRIDGE_DIR)
+	@python3 tb/unit/bridge/run_bridge.py --set full --jobs 3 --work $(UNIT_BRIDGE_DIR) $(UNIT_BRIDGE_RTL) $(UNIT_BRIDGE_TB)
 
 unit-bridge-lint:
 	@mkdir -p $(UNIT_BRIDGE_DIR)
@@ -26,13 +31,6 @@ unit-bridge-lint:
 	    status=1; \
 	  fi; \
 	done; exit $$status
-
-$(UNIT_BRIDGE_SIM): $(UNIT_BRIDGE_RTL) $(UNIT_BRIDGE_TB)
-	@mkdir -p $(UNIT_BRIDGE_DIR)
-	@verilator --binary --timing --timescale 1ps/1ps -O2 -DSIMULATION --assert -Wno-fatal -Wno-lint -Wno-style \
-	  --Mdir $(UNIT_BRIDGE_DIR)/obj --top-module tb_bridge -o Vtb_bridge \
-	  $(UNIT_BRIDGE_RTL) $(UNIT_BRIDGE_TB) > $(UNIT_BRIDGE_DIR)/build.log 2>&1 \
-	  || { tail -20 $(UNIT_BRIDGE_DIR)/build.log; echo "RESULT FAIL bridge_build see $(UNIT_BRIDGE_DIR)/build.log"; exit 1; }
 
 # OUT-OF-CONTEXT PLACEMENT
 # The I/O cells are replaced by fabric registers, since an out-of-context

@@ -592,36 +592,144 @@ Verification
 ------------
 
 The unit testbench (``make unit-bridge``) drives the video pins with a
-short raster, uses a behavioural SDRAM that checks every command against
-the timing table above and plays the core. Each pixel carries its source
-frame number, so the core side knows which source frame it received and
-checks every pixel, sof and sol. It runs five times: 384x8 and 3840x2,
-each with and without random gaps (SDRAM reads 30 %, core pops 40 % in
-the 384x8 run, SDRAM only in the 3840x2 run), and 384x8 with clk_sdram
-0.625 ns later than the default (late_clock).
+short raster, plays the core and uses the same SDRAM model as the
+top-level testbench. Each pixel carries its source frame number, so the
+core side knows which source frame it received and checks every pixel,
+sof and sol. The core normally pops the four slices in step.
 
-==============  ===================================================================
-case            pass condition
-==============  ===================================================================
-frame_exact     first frame pixel-exact, descriptor width, height, slice height, bpp, frame_number 0
-cadence         delivered source frames three apart, frame_number one apart
-readout_rate    at least 0.99 pixels per core clock and slice (runs without core gaps)
-clock_stop      clk_vid stopped 3 µs in a captured frame: loss flagged, later frame delivered
-extra_lines     four frames with two extra lines: flagged, none delivered
-stale_words     armed frame without pixels, then three one-line frames: none delivered
-done_order      frame_done held until the next frame commits: both slots held, older freed first
-core_reset      core reset in mid-readout: ports closed in the first cycle, same frame delivered whole
-mem_reset       mem reset in mid-readout: table cleared, one abort, delivery resumes
-vid_reset       vid reset in a captured frame: that frame lost, delivery resumes
-fast_source     six frames at 297 MHz: window fault flagged, delivery resumes
-no_bad_frame    every delivered frame whole and from a clean source frame, numbers in order
-sdram_protocol  no timing or initialization error in the SDRAM model, refreshes seen
-==============  ===================================================================
+The SDRAM model checks every command against the timing table, the
+initialization order, the refresh interval and the DQ bus, and takes the
+burst length from LOAD MODE. The testbench gives it W, H and SLOT_BASE,
+and it then checks every column access:
+
+- every unmasked word of a READ or WRITE lies inside
+  ``[SLOT_BASE, SLOT_BASE + H * P)`` of its slot,
+- no unmasked WRITE word is line padding (``(word - SLOT_BASE) mod P >= L``),
+- every burst starts on a burst boundary and holds at least one line word.
+
+A monitor at the SDRAM pins checks the burst slots against the section
+SDRAM controller. Slot clocks are counted from the first command after
+LOAD MODE, because the opening of the DMA ports is not visible at the
+pins.
+
+- READ and WRITE at slot clock 0, ACTIVE at 1, PRECHARGE at 2, PRECHARGE
+  ALL and AUTO REFRESH at 3.
+- Every READ of one initialization has the same ``(slot - bank) mod 4``,
+  and in readout the slot of bank k carries ACTIVE only to bank k+1 and
+  PRECHARGE only to bank k+2.
+- The first AUTO REFRESH comes ``REFRESH_FIRST + 2`` to
+  ``REFRESH_FIRST + 16`` clocks after LOAD MODE (tMRD, then at most 12
+  clocks for the refresh, and 2 clocks for the pipeline), and later ones
+  ``REFRESH_CYCLES`` ± 12 clocks apart.
+- A PRECHARGE ALL lies between the last column command of one phase and
+  the first of the next, and a READ and a WRITE are at least 16 clocks
+  apart in either order (checked by the model).
+
+Builds and runs
+~~~~~~~~~~~~~~~
+
+The speed bridge parameters that place rows and refreshes are set per
+build. INIT_CYCLES is 2,000 and READ_LATENCY 4 in every build.
+
+============  =========  =============  ==============  =====================================
+build         SLOT_BASE  REFRESH_FIRST  REFRESH_CYCLES  set
+============  =========  =============  ==============  =====================================
+default       0          1,000          1,000           unit-bridge
+rows          464        0              97              unit-bridge
+row_end       508        3              997             unit-bridge-full
+refresh_251   4          1              251             unit-bridge-full
+refresh_1003  496        2              1,003           unit-bridge-full
+============  =========  =============  ==============  =====================================
+
+With SLOT_BASE 464, a 576-pixel frame (L = 45, P = 48) starts line 1
+at word 512, a row change at a segment boundary, and word 1024 falls
+inside line 11. In a 384-pixel frame (L = 30, P = 32) word 512 falls
+inside line 1. With SLOT_BASE 508 the first burst of a frame is the last
+burst of a row. The short refresh intervals put hundreds of refreshes
+into a run, so the refresh lands at many places in the schedule.
+
+=================  ============  ============  ==================================================
+run                build         frame         other settings
+=================  ============  ============  ==================================================
+base               default       384x8
+stall              default       384x8         SDRAM READs withheld 30 %, core pops 40 %
+late_clock         default       384x8         clk_sdram 5.625 ns after clk_mem
+wide               default       3840x2
+wide_stall         default       3840x2        SDRAM READs withheld 30 %
+narrow_rows        rows          384x8
+rows               rows          576x12
+rows_stall         rows          576x12        SDRAM READs 30 %, core pops 20 % (full set only)
+row_end            row_end       384x8         full set only
+row_end_wide       row_end       3840x16       full set only
+refresh_251        refresh_251   576x12        full set only
+refresh_251_wide   refresh_251   3840x4        full set only
+refresh_1003       refresh_1003  576x12        full set only
+=================  ============  ============  ==================================================
 
 The testbench pads have no delay. clk_sdram trails clk_mem by 5.0 ns by
 default, so the capture edge is the one that 117 degrees gives with the
 assumed pad delays, and by 5.625 ns in the late_clock run.
 READ_LATENCY = 4 holds in both.
+
+Cases
+~~~~~
+
+Every run goes through the cases below in this order, and every case
+also needs the SDRAM model free of errors at the end (sdram_protocol).
+
+===============  ==========================================================================================
+case             pass condition
+===============  ==========================================================================================
+frame_exact      first frame pixel-exact, descriptor width, height, slice height, bpp, frame_number 0
+cadence          delivered source frames three apart, frame_number one apart
+readout_rate     at least 0.99 pixels per core clock and slice (runs without core gaps)
+clock_stop       clk_vid stopped 3 µs in a captured frame: loss flagged, later frame delivered
+extra_lines      four frames with two extra lines: flagged, none delivered
+stale_words      armed frame without pixels, then three one-line frames: none delivered
+done_order       frame_done held until the next frame commits: both slots held, older freed first
+core_reset       core reset in mid-readout: ports closed in the first cycle, same frame delivered whole
+mem_reset        mem reset in mid-readout: table cleared, one abort, delivery resumes
+vid_reset        vid reset in a captured frame: that frame lost, delivery resumes
+fast_source      six frames at 297 MHz: window fault flagged, delivery resumes
+slice_hold       slice 2 stops popping after half a line while the others run: the other three pop at least
+                 600 pixels each (more than the readout FIFO and store of slice 2 hold), slice 2 stays
+                 valid, then the frame completes pixel-exact
+vid_stop_burst   clk_vid stopped 3 µs right after a WRITE at the pins during an active line: loss flagged,
+                 a later frame delivered
+mem_reset_write  mem reset one clock after a WRITE at the pins: one new initialization, the next two
+                 frames delivered are newer than the source frame sent at the reset
+mem_reset_read   mem reset one clock after a READ at the pins: one new initialization, one abort, the next
+                 two frames delivered are newer than the source frame sent at the reset
+no_bad_frame     every delivered frame whole and from a clean source frame, numbers in order
+sdram_protocol   no timing, initialization, DQ or slot error in the SDRAM model, refreshes seen
+slot_bounds      no slot error and at least one word checked
+partial_burst    runs with L not a multiple of 4: masked write words seen, no slot error
+slot_schedule    no monitor error on slot clocks, READ rotation and readout banks
+phase_change     every phase change has its PRECHARGE ALL, at least one change seen
+refresh_timing   first and later AUTO REFRESH within the limits above, at least four initializations
+first_access     builds with REFRESH_FIRST below 4: the first command after every LOAD MODE is the
+                 PRECHARGE ALL of a refresh, and refresh_timing holds
+row_changes      rows, row_end and refresh_1003 runs: row changes seen in capture and in readout inside
+                 a line, and at a line start where the frame has one
+===============  ==========================================================================================
+
+The script also counts where each refresh falls and fails if one of these
+placements is not seen in any run of the set:
+
+================  ==========================================================================
+placement         PRECHARGE ALL of the refresh
+================  ==========================================================================
+after_write       7 clocks after a WRITE, the shortest distance the slots allow (tWR)
+after_active      6 clocks after an ACTIVE, the shortest distance the slots allow (tRAS)
+line_end          7 clocks after the column command of the last burst of a slice line
+phase_change      its AUTO REFRESH at most 24 clocks before the first column command of a new phase
+================  ==========================================================================
+
+The corrupt run flips one stored bit and must fail no_bad_frame, which
+shows that the pixel check sees a single bad word.
+
+``make unit-bridge`` runs the default and rows builds (about 3 minutes on
+three cores). ``make unit-bridge-full`` adds the other builds and runs.
 
 The tiny frames are shorter than one frequency window, so the testbench
 does not show that a 297 MHz frame is never committed. At 3840x2160 the

@@ -1,50 +1,140 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
+import os
 import re
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 
 CHECKS = ["frame_exact", "cadence", "clock_stop", "extra_lines", "stale_words", "done_order",
-          "core_reset", "mem_reset", "vid_reset", "fast_source", "no_bad_frame", "sdram_protocol"]
+          "core_reset", "mem_reset", "vid_reset", "fast_source", "slice_hold", "vid_stop_burst",
+          "mem_reset_write", "mem_reset_read", "no_bad_frame", "sdram_protocol", "slot_bounds",
+          "slot_schedule", "phase_change", "refresh_timing"]
 
-RUNS = {
-    "base": ([], CHECKS + ["readout_rate"]),
-    "stall": (["+sdram_stall_permille=300", "+core_stall_permille=400"], CHECKS),
-    "late_clock": (["+sdram_lag_ps=5625"], CHECKS),
-    "wide": (["+width=3840", "+height=2"], CHECKS + ["readout_rate"]),
-    "wide_stall": (["+width=3840", "+height=2", "+sdram_stall_permille=300"], CHECKS + ["readout_rate"]),
+# BUILDS
+# Each build sets the speed bridge parameters that place rows and refreshes.
+BUILDS = {
+    "default": {},
+    "rows": {"SLOT_BASE": 464, "REFRESH_FIRST": 0, "REFRESH_CYCLES": 97},
+    "row_end": {"SLOT_BASE": 508, "REFRESH_FIRST": 3, "REFRESH_CYCLES": 997},
+    "refresh_251": {"SLOT_BASE": 4, "REFRESH_FIRST": 1, "REFRESH_CYCLES": 251},
+    "refresh_1003": {"SLOT_BASE": 496, "REFRESH_FIRST": 2, "REFRESH_CYCLES": 1003},
 }
 
+ROWS_NARROW = ["row_change_capture_in_line", "row_change_readout_in_line"]
+ROWS_BOTH = ROWS_NARROW + ["row_change_capture_line_start", "row_change_readout_line_start"]
+
+# RUNS
+# name: build, plusargs, checks, counters that must be seen
+CI_RUNS = {
+    "base": ("default", [], CHECKS + ["readout_rate", "partial_burst"], []),
+    "stall": ("default", ["+sdram_stall_permille=300", "+core_stall_permille=400"], CHECKS + ["partial_burst"], []),
+    "late_clock": ("default", ["+sdram_lag_ps=5625"], CHECKS + ["partial_burst"], []),
+    "wide": ("default", ["+width=3840", "+height=2"], CHECKS + ["readout_rate"], []),
+    "wide_stall": ("default", ["+width=3840", "+height=2", "+sdram_stall_permille=300"],
+                   CHECKS + ["readout_rate"], []),
+    "narrow_rows": ("rows", [], CHECKS + ["partial_burst", "first_access"], ROWS_NARROW),
+    "rows": ("rows", ["+width=576", "+height=12"], CHECKS + ["partial_burst", "first_access"], ROWS_BOTH),
+}
+
+FULL_RUNS = dict(CI_RUNS)
+FULL_RUNS.update({
+    "rows_stall": ("rows", ["+width=576", "+height=12", "+sdram_stall_permille=300", "+core_stall_permille=200"],
+                   CHECKS + ["partial_burst", "first_access"], ROWS_BOTH),
+    "row_end": ("row_end", [], CHECKS + ["readout_rate", "partial_burst"], ROWS_NARROW),
+    "row_end_wide": ("row_end", ["+width=3840", "+height=16"], CHECKS + ["readout_rate"], ROWS_NARROW),
+    "refresh_251": ("refresh_251", ["+width=576", "+height=12"], CHECKS + ["partial_burst"], []),
+    "refresh_251_wide": ("refresh_251", ["+width=3840", "+height=4"], CHECKS, []),
+    "refresh_1003": ("refresh_1003", ["+width=576", "+height=12"], CHECKS + ["readout_rate", "partial_burst"],
+                     ROWS_BOTH),
+})
+
+REFRESH_EVENTS = ["refresh_after_write", "refresh_after_active", "refresh_line_end", "refresh_phase_change"]
+
+VERILATOR = ["verilator", "--binary", "--timing", "--timescale", "1ps/1ps", "-O2", "-DSIMULATION", "--assert",
+             "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "tb_bridge", "-o", "Vtb_bridge"]
+
 RESULT = re.compile(r"^RESULT (PASS|FAIL) (\S+)(.*)$")
+COUNT = re.compile(r"^COUNT (\S+) (\d+)$")
 
 
-def run(sim, name, args, log_dir):
-    log_path = f"{log_dir}/{name}.log"
+# A build is reused only while its sources, flags and parameters hash the same
+def build(name, sources, work):
+    folder = f"{work}/{name}"
+    binary = f"{folder}/obj/Vtb_bridge"
+    parameters = [f"-G{key}={value}" for key, value in BUILDS[name].items()]
+    digest = hashlib.sha256(" ".join(VERILATOR + parameters + sources).encode())
+    for source in sources:
+        with open(source, "rb") as handle:
+            digest.update(handle.read())
+    stamp = f"{folder}/stamp"
+    if os.path.exists(binary) and os.path.exists(stamp) and open(stamp).read() == digest.hexdigest():
+        return binary, True
+    os.makedirs(folder, exist_ok=True)
+    if os.path.exists(stamp):
+        os.remove(stamp)
+    with open(f"{folder}/build.log", "w") as log:
+        proc = subprocess.run(VERILATOR + parameters + ["--Mdir", f"{folder}/obj"] + sources,
+                              stdout=log, stderr=subprocess.STDOUT)
+    ok = proc.returncode == 0 and os.path.exists(binary)
+    if ok:
+        with open(stamp, "w") as handle:
+            handle.write(digest.hexdigest())
+    return binary, ok
+
+
+def run(binary, name, args, work):
+    log_path = f"{work}/{name}.log"
     try:
-        proc = subprocess.run([sim, f"+run={name}"] + args, stdout=subprocess.PIPE,
+        proc = subprocess.run([binary, f"+run={name}"] + args, stdout=subprocess.PIPE,
                               stderr=subprocess.STDOUT, text=True, timeout=900)
         output, code = proc.stdout, proc.returncode
     except subprocess.TimeoutExpired as error:
         output, code = (error.stdout or b"").decode(errors="replace"), "timeout"
     with open(log_path, "w") as log:
         log.write(output)
-    results = {}
+    results, counts = {}, {}
     for line in output.splitlines():
         match = RESULT.match(line.strip())
         if match:
             results[match.group(2)] = (match.group(1), match.group(3).strip())
-    return results, code, log_path
+        match = COUNT.match(line.strip())
+        if match:
+            counts[match.group(1)] = int(match.group(2))
+    return results, counts, code, log_path
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--sim", required=True)
-    parser.add_argument("--log-dir", required=True)
+    parser.add_argument("--set", choices=["ci", "full"], default="ci")
+    parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("sources", nargs="+")
     args = parser.parse_args()
+    runs = CI_RUNS if args.set == "ci" else FULL_RUNS
     failed = 0
 
-    for name, (extra, checks) in RUNS.items():
-        results, code, log_path = run(args.sim, name, extra, args.log_dir)
+    # Build every variant the runs need
+    needed = sorted({build_name for build_name, _, _, _ in runs.values()})
+    with ThreadPoolExecutor(args.jobs) as pool:
+        built = dict(zip(needed, pool.map(lambda name: build(name, args.sources, args.work), needed)))
+    for name in needed:
+        if not built[name][1]:
+            print(f"RESULT FAIL bridge_build_{name} see {args.work}/{name}/build.log")
+            failed += 1
+
+    # Runs side by side, the corruption self-test among them
+    jobs = [(name, build_name, extra) for name, (build_name, extra, _, _) in runs.items()]
+    jobs.append(("corrupt", "default", ["+corrupt"]))
+    with ThreadPoolExecutor(args.jobs) as pool:
+        outcomes = dict(zip([job[0] for job in jobs],
+                            pool.map(lambda job: run(built[job[1]][0], job[0], job[2], args.work)
+                                     if built[job[1]][1] else ({}, {}, "no build", ""), jobs)))
+
+    totals = {event: 0 for event in REFRESH_EVENTS}
+    for name, (build_name, extra, checks, needed_counts) in runs.items():
+        results, counts, code, log_path = outcomes[name]
         for check in checks:
             key = f"bridge_{name}_{check}"
             if key not in results:
@@ -59,9 +149,27 @@ def main():
             if key.startswith(f"bridge_{name}_") and key[len(f"bridge_{name}_"):] not in checks:
                 print(f"RESULT {verdict} {key} {reason}".rstrip())
                 failed += verdict == "FAIL"
+        if needed_counts:
+            missing = [counter for counter in needed_counts if counts.get(counter, 0) == 0]
+            seen = ", ".join(f"{counter} {counts.get(counter, 0)}" for counter in needed_counts)
+            if missing or code != 0:
+                print(f"RESULT FAIL bridge_{name}_row_changes {seen} (exit {code}, see {log_path})")
+                failed += 1
+            else:
+                print(f"RESULT PASS bridge_{name}_row_changes {seen}")
+        for event in REFRESH_EVENTS:
+            totals[event] += counts.get(event, 0)
+
+    # Each refresh placement must occur in some run of the set
+    for event in REFRESH_EVENTS:
+        if totals[event] > 0:
+            print(f"RESULT PASS bridge_{event} seen {totals[event]} times")
+        else:
+            print(f"RESULT FAIL bridge_{event} never seen in the {args.set} runs")
+            failed += 1
 
     # A word flipped in the SDRAM model must be caught by the pixel check
-    results, code, log_path = run(args.sim, "corrupt", ["+corrupt"], args.log_dir)
+    results, counts, code, log_path = outcomes["corrupt"]
     verdict = results.get("bridge_corrupt_no_bad_frame", ("none", ""))[0]
     if verdict == "FAIL":
         print("RESULT PASS bridge_selftest_corrupt")

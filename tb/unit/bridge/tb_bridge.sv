@@ -343,6 +343,8 @@ module tb_bridge #(
   int            refresh_errors = 0;
   string         refresh_first_error = "";
   int            first_refresh_gaps [$];
+  string         first_commands [$];        // first command after each LOAD MODE and its distance
+  bit            first_command_pending = 0;
   int            phase_errors = 0;
   string         phase_first_error = "";
   int            phase_changes = 0;
@@ -408,6 +410,13 @@ module tb_bridge #(
     pin_clock++;
     if (sd_cke !== 1'b1) mode_clock = -1;
     if (sd_cke === 1'b1 && sd_cs_n === 1'b0) begin
+      if (first_command_pending && {sd_ras_n, sd_cas_n, sd_we_n} != 3'b111) begin
+        string name;
+        if ({sd_ras_n, sd_cas_n, sd_we_n} == 3'b010 && sd_a[10]) name = "PRECHARGE_ALL";
+        else name = $sformatf("command_%b", {sd_ras_n, sd_cas_n, sd_we_n});
+        first_commands.push_back($sformatf("%s+%0d", name, pin_clock - mode_clock));
+        first_command_pending = 0;
+      end
       case ({sd_ras_n, sd_cas_n, sd_we_n})
         3'b000: begin  // LOAD MODE
           mode_clock = pin_clock;
@@ -415,6 +424,7 @@ module tb_bridge #(
           rotation = -1;
           last_refresh_clock = -1;
           first_refresh_pending = 1;
+          first_command_pending = 1;
           last_column_kind = KIND_NONE;
           bank_commands.delete();
           for (int b = 0; b < 4; b++) column_row[b] = -1;
@@ -493,8 +503,12 @@ module tb_bridge #(
 
           // row changes, at a line start (segment boundary) or inside a line
           if (column_row[sd_ba] >= 0 && column_row[sd_ba] != open_row[sd_ba] &&
-              last_column_kind == kind && offset != 0)
-            count({"row_change_", sd_we_n ? "readout" : "capture", modulo(offset, PITCH) == 0 ? "_line_start" : "_in_line"});
+              last_column_kind == kind && offset != 0) begin
+            string place;
+            if (modulo(offset, PITCH) == 0) place = "line_start";
+            else place = "in_line";
+            count({"row_change_", kind == KIND_READ ? "readout" : "capture", "_", place});
+          end
           column_row[sd_ba] = open_row[sd_ba];
 
           last_column_kind = kind;
@@ -804,7 +818,16 @@ module tb_bridge #(
            $sformatf("%0d errors, %0d initializations with a refresh, first: %s", refresh_errors,
                      first_refresh_gaps.size(), refresh_first_error));
 
+    // With the first refresh due at the opening of the DMA ports, the refresh is the first access
+    if (REFRESH_FIRST < 4) begin
+      ok = first_commands.size() >= 4;
+      foreach (first_commands[i]) if (first_commands[i].substr(0, 12) != "PRECHARGE_ALL") ok = 0;
+      result("first_access", ok && refresh_errors == 0,
+             $sformatf("first commands after LOAD MODE: %p, refresh errors %0d", first_commands, refresh_errors));
+    end
+
     $display("bridge: first AUTO REFRESH after LOAD MODE at %p clocks", first_refresh_gaps);
+    $display("bridge: first commands after LOAD MODE %p", first_commands);
     foreach (counts[name]) $display("COUNT %s %0d", name, counts[name]);
 
     $display("bridge: %0d frames delivered, %0d committed, %0d aborts, max refresh gap %0.1f clocks",
