@@ -639,6 +639,7 @@ rows          464        0              97              unit-bridge
 row_end       508        3              997             unit-bridge-full
 refresh_251   4          1              251             unit-bridge-full
 refresh_1003  496        2              1,003           unit-bridge-full
+slot_end      2,097,024  1,000          1,000           unit-bridge-full
 ============  =========  =============  ==============  =====================================
 
 With SLOT_BASE 464, a 576-pixel frame (L = 45, P = 48) starts line 1
@@ -664,6 +665,7 @@ row_end_wide       row_end       3840x16       full set only
 refresh_251        refresh_251   576x12        full set only
 refresh_251_wide   refresh_251   3840x4        full set only
 refresh_1003       refresh_1003  576x12        full set only
+slot_overflow      slot_end      384x8         full set only, slot_overflow and sdram_protocol only
 =================  ============  ============  ==================================================
 
 The testbench pads have no delay. clk_sdram trails clk_mem by 5.0 ns by
@@ -700,6 +702,9 @@ mem_reset_write  mem reset one clock after a WRITE at the pins: one new initiali
                  frames delivered are newer than the source frame sent at the reset
 mem_reset_read   mem reset one clock after a READ at the pins: one new initialization, one abort, the next
                  two frames delivered are newer than the source frame sent at the reset
+mem_reset_init   mem reset, then a second one at the first AUTO REFRESH of the initialization: one
+                 completed initialization, the next two frames delivered are newer than the source frame
+                 sent at the first reset
 no_bad_frame     every delivered frame whole and from a clean source frame, numbers in order
 sdram_protocol   no timing, initialization, DQ or slot error in the SDRAM model, refreshes seen
 slot_bounds      no slot error and at least one word checked
@@ -709,6 +714,8 @@ phase_change     every phase change has its PRECHARGE ALL, at least one change s
 refresh_timing   first and later AUTO REFRESH within the limits above, at least four initializations
 first_access     builds with REFRESH_FIRST below 4: the first command after every LOAD MODE is the
                  PRECHARGE ALL of a refresh, and refresh_timing holds
+slot_overflow    SLOT_BASE 128 words below the slot end, 256 words a slice: twelve source frames with
+                 no commit, no delivery and no slot error
 row_changes      rows, row_end and refresh_1003 runs: row changes seen in capture and in readout inside
                  a line, and at a line start where the frame has one
 ===============  ==========================================================================================

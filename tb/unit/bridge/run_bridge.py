@@ -9,7 +9,7 @@ from concurrent.futures import ThreadPoolExecutor
 
 CHECKS = ["frame_exact", "cadence", "clock_stop", "extra_lines", "stale_words", "done_order",
           "core_reset", "mem_reset", "vid_reset", "fast_source", "slice_hold", "vid_stop_burst",
-          "mem_reset_write", "mem_reset_read", "no_bad_frame", "sdram_protocol", "slot_bounds",
+          "mem_reset_write", "mem_reset_read", "mem_reset_init", "no_bad_frame", "sdram_protocol", "slot_bounds",
           "slot_schedule", "phase_change", "refresh_timing"]
 
 # BUILDS
@@ -20,6 +20,7 @@ BUILDS = {
     "row_end": {"SLOT_BASE": 508, "REFRESH_FIRST": 3, "REFRESH_CYCLES": 997},
     "refresh_251": {"SLOT_BASE": 4, "REFRESH_FIRST": 1, "REFRESH_CYCLES": 251},
     "refresh_1003": {"SLOT_BASE": 496, "REFRESH_FIRST": 2, "REFRESH_CYCLES": 1003},
+    "slot_end": {"SLOT_BASE": (1 << 21) - 128},
 }
 
 ROWS_NARROW = ["row_change_capture_in_line", "row_change_readout_in_line"]
@@ -43,11 +44,13 @@ FULL_RUNS.update({
     "rows_stall": ("rows", ["+width=576", "+height=12", "+sdram_stall_permille=300", "+core_stall_permille=200"],
                    CHECKS + ["partial_burst", "first_access"], ROWS_BOTH),
     "row_end": ("row_end", [], CHECKS + ["readout_rate", "partial_burst"], ROWS_NARROW),
-    "row_end_wide": ("row_end", ["+width=3840", "+height=16"], CHECKS + ["readout_rate"], ROWS_NARROW),
+    "row_end_wide": ("row_end", ["+width=3840", "+height=16", "+limit_ms=80"], CHECKS + ["readout_rate"],
+                     ROWS_NARROW),
     "refresh_251": ("refresh_251", ["+width=576", "+height=12"], CHECKS + ["partial_burst"], []),
     "refresh_251_wide": ("refresh_251", ["+width=3840", "+height=4"], CHECKS, []),
     "refresh_1003": ("refresh_1003", ["+width=576", "+height=12"], CHECKS + ["readout_rate", "partial_burst"],
                      ROWS_BOTH),
+    "slot_overflow": ("slot_end", ["+slot_overflow"], ["slot_overflow", "sdram_protocol"], []),
 })
 
 REFRESH_EVENTS = ["refresh_after_write", "refresh_after_active", "refresh_line_end", "refresh_phase_change"]

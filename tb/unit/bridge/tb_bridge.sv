@@ -586,6 +586,18 @@ module tb_bridge #(
     void'($value$plusargs("core_stall_permille=%d", stall_permille));
     void'($value$plusargs("run=%s", run_name));
 
+    // A frame that passes the end of its slot must fail its commit and write nothing beyond the slot
+    if ($test$plusargs("slot_overflow")) begin
+      wait (status[2] == 1'b1);
+      repeat (12) wait_frame_start();
+      result("slot_overflow", frames_committed == 0 && delivered.size() == 0 && u_sdram.slot_words_checked() > 0,
+             $sformatf("%0d committed, %0d delivered, %0d words checked", frames_committed, delivered.size(),
+                       u_sdram.slot_words_checked()));
+      result("sdram_protocol", error_count == 0 && u_sdram.refreshes() > 0,
+             $sformatf("%0d errors, %0d refreshes, first: %s", error_count, u_sdram.refreshes(), first_error));
+      $finish;
+    end
+
     // clean frames
     wait_delivered(4, 30);
     first_ok = delivered.size() >= 4 && delivered[0].errors == 0 &&
@@ -738,7 +750,7 @@ module tb_bridge #(
     @(negedge clk_core) independent = 0;
     result("slice_hold",
            ok && ran >= 600 && delivered.size() > mark && delivered[mark].errors == 0,
-           $sformatf("others ran %0d pixels while slice 2 held (600 needed), held slice full %0d, after:%s",
+           $sformatf("others ran %0d pixels while slice 2 held (600 needed), slice 2 still valid %0d, after:%s",
                      ran, ok, listing(mark)));
 
     // source clock stopped right after a WRITE during an active line
@@ -787,6 +799,20 @@ module tb_bridge #(
            delivered.size() >= mark + 2 && delivered[mark].frame > reset_frame,
            $sformatf("initializations %0d, aborts %0d, reset in source frame %0d, after:%s",
                      u_sdram.initializations() - inits_mark, aborts - aborts_mark, reset_frame, listing(mark)));
+
+    // memory reset again during the initialization that follows a memory reset
+    reset_frame = source_frame;
+    inits_mark = u_sdram.initializations();
+    mark = delivered.size();
+    pulse_mem_reset();
+    do @(posedge sd_clk[0]); while (!(sd_cke && !sd_cs_n && {sd_ras_n, sd_cas_n, sd_we_n} == 3'b001));
+    pulse_mem_reset();
+    wait_delivered(2, 30);
+    result("mem_reset_init",
+           u_sdram.initializations() == inits_mark + 1 && delivered.size() >= mark + 2 &&
+           delivered[mark].frame > reset_frame,
+           $sformatf("initializations %0d, reset in source frame %0d, after:%s",
+                     u_sdram.initializations() - inits_mark, reset_frame, listing(mark)));
 
     // every frame whole and from a clean source frame, numbers in commit order
     ok = 1;
@@ -865,8 +891,11 @@ module tb_bridge #(
 `endif
 
   // WATCHDOG ON THE TESTBENCH
+  // +limit_ms gives tall frames more time
   initial begin
-    #20_000_000_000;
+    longint limit_ms = 20;
+    void'($value$plusargs("limit_ms=%d", limit_ms));
+    #(limit_ms * 1_000_000_000);
     $display("RESULT FAIL bridge_%s_timeout simulation did not finish", run_name);
     $finish;
   end
