@@ -18,6 +18,8 @@ module tb_reg_file;
   logic [31:0] freq_window;
   logic [15:0] bridge_status = 0;
   logic [5:0]  bridge_fault_set = 0;
+  logic        bridge_frame_dropped = 0;
+  logic [9:0]  cf_peak = 0;
   logic [31:0] frames_committed = 32'h1234_5678;
   logic [15:0] freq_measured = 16'd6083;
   logic        core_frame_done = 0, core_fault_request_short = 0, core_fault_ebuf_overflow = 0;
@@ -37,7 +39,8 @@ module tb_reg_file;
     .ack(trace_ack), .rdata(trace_rdata));
 
   // BAD-INPUT SWITCH
-  // +break_rules makes the reference accept odd heights in 4:2:0.
+  // +break_rules makes the reference accept odd heights in 4:2:0 and count
+  // the increment of a colliding FAULT_COUNT read in the value read.
   bit break_rules;
   initial break_rules = $test$plusargs("break_rules");
 
@@ -81,6 +84,13 @@ module tb_reg_file;
     @(negedge clk);
     bridge_status[2] = active;
     repeat (2) @(negedge clk);
+  endtask
+
+  task automatic drop_pulse();
+    @(negedge clk);
+    bridge_frame_dropped = 1;
+    @(negedge clk);
+    bridge_frame_dropped = 0;
   endtask
 
   int failures = 0;
@@ -274,55 +284,52 @@ module tb_reg_file;
       write_reg(16'h0038, 32'h7FF);
     end
 
-    // FAULT_COUNT counts captures ended by a source fault, once each
+    // FAULT_COUNT counts dropped frames only
     begin
-      logic [31:0] first, second, third, outside;
+      logic [31:0] first, second, third, faults_only, counted;
       read_reg(16'h003C, first);
 
-      // a fault with no capture open, and a second fault in one capture
+      // fault bits alone, inside and outside a capture
       fault_pulse(6'b000001);
       capture(1'b1);
       fault_pulse(6'b000100);
-      fault_pulse(6'b000001);
-      capture(1'b0);
-      // a fault just after the capture closed without a commit is its own
-      capture(1'b1);
-      capture(1'b0);
-      repeat (20) @(negedge clk);
-      fault_pulse(6'b000010);
-      // a fault after a commit, and a capture FIFO overflow, are not counted
-      capture(1'b1);
-      frames_committed = frames_committed + 1;
-      repeat (3) @(negedge clk);
-      capture(1'b0);
-      fault_pulse(6'b000001);
-      capture(1'b1);
       fault_pulse(6'b100000);
       capture(1'b0);
-      repeat (300) @(negedge clk);
-      fault_pulse(6'b000001);
-      read_reg(16'h003C, outside);
+      fault_pulse(6'b111111);
+      read_reg(16'h003C, faults_only);
 
-      // three counted captures, then a read in the cycle of a fourth
+      // three drops, then a read in the cycle of a fourth
       repeat (3) begin
         capture(1'b1);
         fault_pulse(6'b001000);
+        drop_pulse();
         capture(1'b0);
       end
-      capture(1'b1);
       @(negedge clk);
       reg_req = 1; reg_we = 0; reg_addr = 16'h003C;
-      bridge_fault_set = 6'b000010;
+      bridge_frame_dropped = 1;
       @(negedge clk);
       reg_req = 0;
-      bridge_fault_set = 0;
+      bridge_frame_dropped = 0;
       while (!reg_ack) @(negedge clk);
-      first = reg_rdata;
-      capture(1'b0);
+      counted = reg_rdata;
       read_reg(16'h003C, second);
       read_reg(16'h003C, third);
-      result("reg_fault_count", outside == 2 && first == 3 && second == 1 && third == 0,
-             $sformatf("reads %0d, then %0d %0d %0d", outside, first, second, third));
+      result("reg_fault_count",
+             first == 0 && faults_only == 0 && counted == (break_rules ? 4 : 3) && second == 1 && third == 0,
+             $sformatf("reads %0d %0d, then %0d %0d %0d", first, faults_only, counted, second, third));
+    end
+
+    // FAULT_COUNT stops at 0xFFFF
+    begin
+      logic [31:0] full, after_full, cleared;
+      repeat (65535) drop_pulse();
+      read_reg(16'h003C, full);
+      repeat (65540) drop_pulse();
+      read_reg(16'h003C, after_full);
+      read_reg(16'h003C, cleared);
+      result("reg_fault_count_limit", full == 16'hFFFF && after_full == 16'hFFFF && cleared == 0,
+             $sformatf("reads %h after 65535 pulses, %h after 65540, then %h", full, after_full, cleared));
     end
 
     // soft resets written together leave together, after the reply
@@ -382,6 +389,21 @@ module tb_reg_file;
       result("reg_counters_status", why == "", why);
     end
 
+    // CF_PEAK follows its input
+    begin
+      logic [31:0] low_value, high_value;
+      logic err_peak;
+      cf_peak = 10'h2A5;
+      read_reg(16'h0064, low_value);
+      err_peak = last_err;
+      cf_peak = 10'h3FF;
+      read_reg(16'h0064, high_value);
+      err_peak |= last_err;
+      cf_peak = 0;
+      result("reg_cf_peak", low_value == 32'h2A5 && high_value == 32'h3FF && !err_peak,
+             $sformatf("reads %h %h, error %0d", low_value, high_value, err_peak));
+    end
+
     // trace window is passed through; unmapped addresses answer with an error
     begin
       logic [31:0] pre, depth, unmapped;
@@ -390,7 +412,7 @@ module tb_reg_file;
       read_reg(16'h0108, pre);
       err_trace = last_err;
       read_reg(16'h0120, depth);
-      read_reg(16'h0064, unmapped);
+      read_reg(16'h0068, unmapped);
       err_unmapped = last_err;
       read_reg(16'h0002, value);
       err_misaligned = last_err;
