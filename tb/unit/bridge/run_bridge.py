@@ -10,7 +10,7 @@ from concurrent.futures import ThreadPoolExecutor
 CHECKS = ["frame_exact", "cadence", "clock_stop", "extra_lines", "stale_words", "done_order",
           "core_reset", "mem_reset", "vid_reset", "fast_source", "slice_hold", "vid_stop_burst",
           "mem_reset_write", "mem_reset_read", "mem_reset_init", "no_bad_frame", "sdram_protocol", "slot_bounds",
-          "slot_schedule", "phase_change", "refresh_timing"]
+          "slot_schedule", "phase_change", "refresh_timing", "drops", "cf_peak"]
 
 # BUILDS
 # Each build sets the speed bridge parameters that place rows and refreshes.
@@ -50,7 +50,7 @@ FULL_RUNS.update({
     "refresh_251_wide": ("refresh_251", ["+width=3840", "+height=4"], CHECKS, []),
     "refresh_1003": ("refresh_1003", ["+width=576", "+height=12"], CHECKS + ["readout_rate", "partial_burst"],
                      ROWS_BOTH),
-    "slot_overflow": ("slot_end", ["+slot_overflow"], ["slot_overflow", "sdram_protocol"], []),
+    "slot_overflow": ("slot_end", ["+slot_overflow"], ["slot_overflow", "sdram_protocol", "drops", "cf_peak"], []),
 })
 
 REFRESH_EVENTS = ["refresh_after_write", "refresh_after_active", "refresh_line_end", "refresh_phase_change"]
@@ -127,9 +127,10 @@ def main():
             print(f"RESULT FAIL bridge_build_{name} see {args.work}/{name}/build.log")
             failed += 1
 
-    # Runs side by side, the corruption self-test among them
+    # Runs side by side, the self-tests among them
     jobs = [(name, build_name, extra) for name, (build_name, extra, _, _) in runs.items()]
     jobs.append(("corrupt", "default", ["+corrupt"]))
+    jobs.append(("skip_drop", "default", ["+skip_drop"]))
     with ThreadPoolExecutor(args.jobs) as pool:
         outcomes = dict(zip([job[0] for job in jobs],
                             pool.map(lambda job: run(built[job[1]][0], job[0], job[2], args.work)
@@ -178,6 +179,16 @@ def main():
         print("RESULT PASS bridge_selftest_corrupt")
     else:
         print(f"RESULT FAIL bridge_selftest_corrupt pixel check gave {verdict} on a corrupted word "
+              f"(see {log_path})")
+        failed += 1
+
+    # A drop pulse left uncounted must fail the drop check
+    results, counts, code, log_path = outcomes["skip_drop"]
+    verdict = results.get("bridge_skip_drop_drops", ("none", ""))[0]
+    if verdict == "FAIL":
+        print("RESULT PASS bridge_selftest_skip_drop")
+    else:
+        print(f"RESULT FAIL bridge_selftest_skip_drop drop check gave {verdict} with one drop uncounted "
               f"(see {log_path})")
         failed += 1
 

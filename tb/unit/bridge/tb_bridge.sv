@@ -95,6 +95,9 @@ module tb_bridge #(
   logic [5:0]       fault_set;
   logic [31:0]      frames_committed;
   logic [15:0]      freq_measured;
+  logic             frame_dropped;
+  logic [9:0]       cf_peak;
+  logic             peak_clear = 0;
 
   always_comb begin
     published              = '0;
@@ -115,7 +118,8 @@ module tb_bridge #(
     .desc_req, .desc, .desc_ack, .frame_done, .abort,
     .capture_enable (1'b1), .published, .published_valid (1'b1),
     .freq_window ({16'd6300, 16'd5900}),
-    .status, .fault_set, .frames_committed, .freq_measured
+    .status, .fault_set, .frames_committed, .freq_measured,
+    .frame_dropped, .cf_peak, .peak_clear
   );
 
   // The power-up wait is checked against INIT_CYCLES, not the 200 us of the full design
@@ -590,6 +594,7 @@ module tb_bridge #(
     if ($test$plusargs("slot_overflow")) begin
       wait (status[2] == 1'b1);
       repeat (12) wait_frame_start();
+      check_drops_and_peak();
       result("slot_overflow", frames_committed == 0 && delivered.size() == 0 && u_sdram.slot_words_checked() > 0,
              $sformatf("%0d committed, %0d delivered, %0d words checked", frames_committed, delivered.size(),
                        u_sdram.slot_words_checked()));
@@ -814,6 +819,8 @@ module tb_bridge #(
            $sformatf("initializations %0d, reset in source frame %0d, after:%s",
                      u_sdram.initializations() - inits_mark, reset_frame, listing(mark)));
 
+    check_drops_and_peak();
+
     // every frame whole and from a clean source frame, numbers in commit order
     ok = 1;
     foreach (delivered[i]) begin
@@ -860,6 +867,78 @@ module tb_bridge #(
              delivered.size(), frames_committed, aborts, u_sdram.max_refresh_gap() / 7500.0);
     $finish;
   end
+
+  // DROPS AND CF_PEAK
+  // Captures are rising edges of STATUS bit 2 and drops are frame_dropped pulses, both seen in clk_core.
+  // +skip_drop leaves the first drop uncounted as a self-test.
+  int   captures = 0, drops = 0, captures_lost = 0, lost_capture = -1;
+  int   cf_peak_max = 0, cf_peak_first = -1;
+  bit   skip_drop, drop_skipped = 0;
+  logic capture_last = 1'b0;
+
+  initial skip_drop = $test$plusargs("skip_drop");
+
+  always @(posedge clk_core) begin
+    if (rst_core_n) begin
+      if (status[2] && !capture_last) captures++;
+      if (frame_dropped) begin
+        if (skip_drop && !drop_skipped) drop_skipped = 1;
+        else drops++;
+      end
+      if (int'(cf_peak) > cf_peak_max) cf_peak_max = int'(cf_peak);
+    end
+    capture_last <= status[2];
+  end
+
+  // A mem reset loses the capture in flight without a drop pulse
+  always @(negedge rst_mem_n)
+    if (status[2] && lost_capture != captures) begin
+      captures_lost++;
+      lost_capture = captures;
+    end
+
+  initial begin
+    wait (rst_core_n === 1'b1 && frames_committed != 0);
+    #1_000_000;
+    cf_peak_first = int'(cf_peak);
+  end
+
+  // The source is held idle after the vid_vs that ends a captured frame, so
+  // the last capture ends with its EOF and no new one starts.
+  task automatic check_drops_and_peak();
+    int peak_before, peak_after;
+
+    wait (status[2] == 1'b1);
+    wait_frame_start();
+    @(posedge vid_vs);
+    repeat (4) @(posedge clk_vid);
+    force vid_vs = 1'b0;
+    force vid_hs = 1'b0;
+    force vid_de = 1'b0;
+    #200_000_000;
+
+    result("drops",
+           drops > 0 && drops == captures - int'(frames_committed) - captures_lost && status[2] == 1'b0,
+           $sformatf("%0d captures, %0d committed, %0d lost to mem resets, %0d drops, capture active %0d",
+                     captures, frames_committed, captures_lost, drops, status[2]));
+
+    // clear with the source idle
+    peak_before = int'(cf_peak);
+    @(posedge clk_core) peak_clear <= 1'b1;
+    @(posedge clk_core) peak_clear <= 1'b0;
+    repeat (4) @(posedge clk_core);
+    peak_after = 0;
+    repeat (1000) begin
+      @(posedge clk_core);
+      if (int'(cf_peak) > peak_after) peak_after = int'(cf_peak);
+    end
+    result("cf_peak", cf_peak_first > 0 && cf_peak_max <= 512 && peak_before > 0 && peak_after == 0,
+           $sformatf("%0d after the first commit, highest %0d, %0d before the clear, %0d after",
+                     cf_peak_first, cf_peak_max, peak_before, peak_after));
+
+    $display("bridge: drops %0d, captures %0d, committed %0d, lost to mem resets %0d, CF_PEAK highest %0d",
+             drops, captures, frames_committed, captures_lost, cf_peak_max);
+  endtask
 
 `ifdef BRIDGE_TRACE
   // EVENT TRACE
