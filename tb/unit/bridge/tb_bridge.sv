@@ -875,19 +875,27 @@ module tb_bridge #(
   int   cf_peak_max = 0, cf_peak_first = -1;
   bit   skip_drop, drop_skipped = 0;
   logic capture_last = 1'b0;
+  int   status_settle = 0;
 
   initial skip_drop = $test$plusargs("skip_drop");
 
+  // STATUS is cleared by a core reset and comes back through its synchronizer,
+  // so the edge detector keeps its last value until three clocks after the release.
   always @(posedge clk_core) begin
-    if (rst_core_n) begin
+    if (!rst_core_n) status_settle <= 3;
+    else if (status_settle > 0) status_settle <= status_settle - 1;
+    else begin
       if (status[2] && !capture_last) captures++;
+      capture_last <= status[2];
+    end
+
+    if (rst_core_n) begin
       if (frame_dropped) begin
         if (skip_drop && !drop_skipped) drop_skipped = 1;
         else drops++;
       end
       if (int'(cf_peak) > cf_peak_max) cf_peak_max = int'(cf_peak);
     end
-    capture_last <= status[2];
   end
 
   // A mem reset loses the capture in flight without a drop pulse
@@ -897,8 +905,10 @@ module tb_bridge #(
       lost_capture = captures;
     end
 
+  // first captured frame, committed or not
   initial begin
-    wait (rst_core_n === 1'b1 && frames_committed != 0);
+    wait (captures > 0);
+    wait (status[2] == 1'b0);
     #1_000_000;
     cf_peak_first = int'(cf_peak);
   end
@@ -933,7 +943,7 @@ module tb_bridge #(
       if (int'(cf_peak) > peak_after) peak_after = int'(cf_peak);
     end
     result("cf_peak", cf_peak_first > 0 && cf_peak_max <= 512 && peak_before > 0 && peak_after == 0,
-           $sformatf("%0d after the first commit, highest %0d, %0d before the clear, %0d after",
+           $sformatf("%0d after the first capture, highest %0d, %0d before the clear, %0d after",
                      cf_peak_first, cf_peak_max, peak_before, peak_after));
 
     $display("bridge: drops %0d, captures %0d, committed %0d, lost to mem resets %0d, CF_PEAK highest %0d",
