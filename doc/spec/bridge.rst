@@ -657,6 +657,7 @@ stall              default       384x8         SDRAM READs withheld 30 %, core p
 late_clock         default       384x8         clk_sdram 5.625 ns after clk_mem
 wide               default       3840x2
 wide_stall         default       3840x2        SDRAM READs withheld 30 %
+slice_stall        default       384x8         slices popped on their own, each 30 % gaps, SDRAM READs 20 %
 narrow_rows        rows          384x8
 rows               rows          576x12
 rows_stall         rows          576x12        SDRAM READs 30 %, core pops 20 % (full set only)
@@ -666,6 +667,8 @@ refresh_251        refresh_251   576x12        full set only
 refresh_251_wide   refresh_251   3840x4        full set only
 refresh_1003       refresh_1003  576x12        full set only
 slot_overflow      slot_end      384x8         full set only, slot_overflow and sdram_protocol only
+slice_stall_wide   default       3840x2        slices on their own, each 50 % gaps (full set only)
+slice_stall_rows   rows          576x12        slices on their own, each 30 % gaps (full set only)
 =================  ============  ============  ==================================================
 
 The testbench pads have no delay. clk_sdram trails clk_mem by 5.0 ns by
@@ -679,46 +682,48 @@ Cases
 Every run goes through the cases below in this order, and every case
 also needs the SDRAM model free of errors at the end (sdram_protocol).
 
-===============  ==========================================================================================
-case             pass condition
-===============  ==========================================================================================
-frame_exact      first frame pixel-exact, descriptor width, height, slice height, bpp, frame_number 0
-cadence          delivered source frames three apart, frame_number one apart
-readout_rate     at least 0.99 pixels per core clock and slice (runs without core gaps)
-clock_stop       clk_vid stopped 3 µs in a captured frame: loss flagged, later frame delivered
-extra_lines      four frames with two extra lines: flagged, none delivered
-stale_words      armed frame without pixels, then three one-line frames: none delivered
-done_order       frame_done held until the next frame commits: both slots held, older freed first
-core_reset       core reset in mid-readout: ports closed in the first cycle, same frame delivered whole
-mem_reset        mem reset in mid-readout: table cleared, one abort, delivery resumes
-vid_reset        vid reset in a captured frame: that frame lost, delivery resumes
-fast_source      six frames at 297 MHz: window fault flagged, delivery resumes
-slice_hold       slice 2 stops popping after half a line while the others run: the other three pop at least
-                 600 pixels each (more than the readout FIFO and store of slice 2 hold), slice 2 stays
-                 valid, then the frame completes pixel-exact
-vid_stop_burst   clk_vid stopped 3 µs right after a WRITE at the pins during an active line: loss flagged,
-                 a later frame delivered
-mem_reset_write  mem reset one clock after a WRITE at the pins: one new initialization, the next two
-                 frames delivered are newer than the source frame sent at the reset
-mem_reset_read   mem reset one clock after a READ at the pins: one new initialization, one abort, the next
-                 two frames delivered are newer than the source frame sent at the reset
-mem_reset_init   mem reset, then a second one at the first AUTO REFRESH of the initialization: one
-                 completed initialization, the next two frames delivered are newer than the source frame
-                 sent at the first reset
-no_bad_frame     every delivered frame whole and from a clean source frame, numbers in order
-sdram_protocol   no timing, initialization, DQ or slot error in the SDRAM model, refreshes seen
-slot_bounds      no slot error and at least one word checked
-partial_burst    runs with L not a multiple of 4: masked write words seen, no slot error
-slot_schedule    no monitor error on slot clocks, READ rotation and readout banks
-phase_change     every phase change has its PRECHARGE ALL, at least one change seen
-refresh_timing   first and later AUTO REFRESH within the limits above, at least four initializations
-first_access     builds with REFRESH_FIRST below 4: the first command after every LOAD MODE is the
-                 PRECHARGE ALL of a refresh, and refresh_timing holds
-slot_overflow    SLOT_BASE 128 words below the slot end, 256 words a slice: twelve source frames with
-                 no commit, no delivery and no slot error
-row_changes      rows, row_end and refresh_1003 runs: row changes seen in capture and in readout inside
-                 a line, and at a line start where the frame has one
-===============  ==========================================================================================
+================  ==========================================================================================
+case              pass condition
+================  ==========================================================================================
+frame_exact       first frame pixel-exact, descriptor width, height, slice height, bpp, frame_number 0
+cadence           delivered source frames three apart, frame_number one apart
+readout_rate      at least 0.99 pixels per core clock and slice (runs without core gaps)
+clock_stop        clk_vid stopped 3 µs in a captured frame: loss flagged, later frame delivered
+extra_lines       four frames with two extra lines: flagged, none delivered
+stale_words       armed frame without pixels, then three one-line frames: none delivered
+done_order        frame_done held until the next frame commits: both slots held, older freed first
+core_reset        core reset in mid-readout: ports closed in the first cycle, same frame delivered whole
+core_reset_burst  core reset 0, 2, 4 and 6 memory clocks after a READ at the pins: each time the same frame
+                  delivered whole
+mem_reset         mem reset in mid-readout: table cleared, one abort, delivery resumes
+vid_reset         vid reset in a captured frame: that frame lost, delivery resumes
+fast_source       six frames at 297 MHz: window fault flagged, delivery resumes
+slice_hold        slice 2 stops popping after half a line while the others run: the other three pop at least
+                  600 pixels each (more than the readout FIFO and store of slice 2 hold), slice 2 stays
+                  valid, then the frame completes pixel-exact
+vid_stop_burst    clk_vid stopped 3 µs right after a WRITE at the pins during an active line: loss flagged,
+                  a later frame delivered
+mem_reset_write   mem reset one clock after a WRITE at the pins: one new initialization, the next two
+                  frames delivered are newer than the source frame sent at the reset
+mem_reset_read    mem reset one clock after a READ at the pins: one new initialization, one abort, the next
+                  two frames delivered are newer than the source frame sent at the reset
+mem_reset_init    mem reset, then a second one at the first AUTO REFRESH of the initialization: one
+                  completed initialization, the next two frames delivered are newer than the source frame
+                  sent at the first reset
+no_bad_frame      every delivered frame whole and from a clean source frame, numbers in order
+sdram_protocol    no timing, initialization, DQ or slot error in the SDRAM model, refreshes seen
+slot_bounds       no slot error and at least one word checked
+partial_burst     runs with L not a multiple of 4: masked write words seen, no slot error
+slot_schedule     no monitor error on slot clocks, READ rotation and readout banks
+phase_change      every phase change has its PRECHARGE ALL, at least one change seen
+refresh_timing    first and later AUTO REFRESH within the limits above, at least four initializations
+first_access      builds with REFRESH_FIRST below 4: the first command after every LOAD MODE is the
+                  PRECHARGE ALL of a refresh, and refresh_timing holds
+slot_overflow     SLOT_BASE 128 words below the slot end, 256 words a slice: twelve source frames with
+                  no commit, no delivery and no slot error
+row_changes       rows, row_end and refresh_1003 runs: row changes seen in capture and in readout inside
+                  a line, and at a line start where the frame has one
+================  ==========================================================================================
 
 The script also counts where each refresh falls and fails if one of these
 placements is not seen in any run of the set:

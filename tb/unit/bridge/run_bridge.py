@@ -8,7 +8,7 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 
 CHECKS = ["frame_exact", "cadence", "clock_stop", "extra_lines", "stale_words", "done_order",
-          "core_reset", "mem_reset", "vid_reset", "fast_source", "slice_hold", "vid_stop_burst",
+          "core_reset", "core_reset_burst", "mem_reset", "vid_reset", "fast_source", "slice_hold", "vid_stop_burst",
           "mem_reset_write", "mem_reset_read", "mem_reset_init", "no_bad_frame", "sdram_protocol", "slot_bounds",
           "slot_schedule", "phase_change", "refresh_timing"]
 
@@ -35,6 +35,8 @@ CI_RUNS = {
     "wide": ("default", ["+width=3840", "+height=2"], CHECKS + ["readout_rate"], []),
     "wide_stall": ("default", ["+width=3840", "+height=2", "+sdram_stall_permille=300"],
                    CHECKS + ["readout_rate"], []),
+    "slice_stall": ("default", ["+slice_stall_permille=300", "+sdram_stall_permille=200"],
+                    CHECKS + ["partial_burst"], []),
     "narrow_rows": ("rows", [], CHECKS + ["partial_burst", "first_access"], ROWS_NARROW),
     "rows": ("rows", ["+width=576", "+height=12"], CHECKS + ["partial_burst", "first_access"], ROWS_BOTH),
 }
@@ -51,6 +53,9 @@ FULL_RUNS.update({
     "refresh_1003": ("refresh_1003", ["+width=576", "+height=12"], CHECKS + ["readout_rate", "partial_burst"],
                      ROWS_BOTH),
     "slot_overflow": ("slot_end", ["+slot_overflow"], ["slot_overflow", "sdram_protocol"], []),
+    "slice_stall_wide": ("default", ["+width=3840", "+height=2", "+slice_stall_permille=500"], CHECKS, []),
+    "slice_stall_rows": ("rows", ["+width=576", "+height=12", "+slice_stall_permille=300"],
+                         CHECKS + ["partial_burst", "first_access"], ROWS_BOTH),
 })
 
 REFRESH_EVENTS = ["refresh_after_write", "refresh_after_active", "refresh_line_end", "refresh_phase_change"]

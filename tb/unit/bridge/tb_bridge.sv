@@ -219,6 +219,9 @@ module tb_bridge #(
   logic [3:0]  slice_done = '0;
   logic [3:0]  slice_hold = '0;
   bit          independent = 0;           // slices popped on their own, not in step
+  bit          independent_run = 0;       // the run pops slices on their own throughout
+  logic [3:0]  slice_stall = '0;
+  int          slice_stall_permille = 0;
   int          current_frame, current_errors, run_clocks;
   desc_t       current_desc;
   int          aborts = 0;
@@ -232,7 +235,8 @@ module tb_bridge #(
   always_comb
     for (int s = 0; s < 4; s++)
       rd_pop[s] = core_state == CORE_RUN && !core_stall &&
-                  (independent ? rd_valid[s] && !slice_hold[s] && !slice_done[s] : rd_valid == 4'hF);
+                  (independent ? rd_valid[s] && !slice_hold[s] && !slice_done[s] && !slice_stall[s] :
+                                 rd_valid == 4'hF);
 
   always @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -244,6 +248,8 @@ module tb_bridge #(
       desc_ack    <= 1'b0;
       frame_done  <= 1'b0;
       core_stall  <= stall_permille > 0 && $urandom_range(999) < stall_permille;
+      for (int s = 0; s < 4; s++)
+        slice_stall[s] <= slice_stall_permille > 0 && $urandom_range(999) < slice_stall_permille;
       faults_seen <= faults_seen | fault_set;
       for (int f = 0; f < 6; f++) fault_count[f] += int'(fault_set[f]);
 
@@ -584,6 +590,8 @@ module tb_bridge #(
     real rate;
 
     void'($value$plusargs("core_stall_permille=%d", stall_permille));
+    if ($value$plusargs("slice_stall_permille=%d", slice_stall_permille)) independent_run = 1;
+    independent = independent_run;
     void'($value$plusargs("run=%s", run_name));
 
     // A frame that passes the end of its slot must fail its commit and write nothing beyond the slot
@@ -615,7 +623,7 @@ module tb_bridge #(
     rate = 1.0;
     foreach (delivered[i]) if (delivered[i].rate < rate) rate = delivered[i].rate;
     $display("bridge: lowest readout rate %0.3f pixels per core clock and slice", rate);
-    if (stall_permille == 0)
+    if (stall_permille == 0 && slice_stall_permille == 0)
       result("readout_rate", rate > 0.99, $sformatf("%0.3f pixels per core clock", rate));
 
     // source clock stopped in a captured frame
@@ -696,6 +704,32 @@ module tb_bridge #(
            $sformatf("ports closed after release %0d, frame %0d/%0d, after:%s", ok, reset_frame,
                      reset_number, listing(mark)));
 
+    // core reset 0 to 6 memory clocks after a READ, so the flush meets words still on their way
+    ok = 1;
+    for (int delay = 0; delay < 8; delay += 2) begin
+      forever begin
+        wait_command(3'b101);
+        if (core_state == CORE_RUN && current_frame >= 0 &&
+            pixel_y[0] * SLICE_WIDTH + pixel_x[0] >= SLICE_WIDTH / 2 &&
+            pixel_y[0] * SLICE_WIDTH + pixel_x[0] < SLICE_WIDTH * HEIGHT - SLICE_WIDTH / 2) break;
+      end
+      repeat (delay) @(posedge clk_mem);
+      reset_frame  = current_frame;
+      reset_number = current_desc.frame_number;
+      mark = delivered.size();
+      rst_core_n <= 0;
+      repeat (8) @(posedge clk_core);
+      rst_core_n <= 1;
+      wait_delivered(1, 15);
+      if (!(delivered.size() > mark && delivered[mark].frame == reset_frame &&
+            delivered[mark].number == reset_number && delivered[mark].errors == 0)) begin
+        ok = 0;
+        $display("core_reset_burst: delay %0d, frame %0d/%0d, after:%s", delay, reset_frame, reset_number,
+                 listing(mark));
+      end
+    end
+    result("core_reset_burst", ok, "a frame read again after the reset was not whole, see above");
+
     // memory reset in mid-readout
     wait (core_state == CORE_RUN && pixel_y[0] == HEIGHT / 2);
     source_bad[current_frame] = 1;
@@ -747,7 +781,7 @@ module tb_bridge #(
     ok = rd_valid[2] && pops[2] == held_pops;
     @(negedge clk_core) slice_hold[2] = 1'b0;
     wait (core_state != CORE_RUN);
-    @(negedge clk_core) independent = 0;
+    @(negedge clk_core) independent = independent_run;
     result("slice_hold",
            ok && ran >= 600 && delivered.size() > mark && delivered[mark].errors == 0,
            $sformatf("others ran %0d pixels while slice 2 held (600 needed), slice 2 still valid %0d, after:%s",
