@@ -116,23 +116,26 @@ module frame_dma
   wire       head_desc  = head_valid && head.kind == CF_DESC;
   wire [1:0] head_slice = head.info[1:0];
 
-  // A burst that ends here needs the ready register
-  wire ready_free = !ready_valid || wr_grant;
-  wire push = mem_ready && head_data && owned && in_frame && (ready_free || !closing);
+  // A burst that ends here needs the ready register empty. A grant in the
+  // same clock is not counted, to keep the controller off the head path.
+  wire push = mem_ready && head_data && owned && in_frame && (!ready_valid || !closing);
   wire drop = mem_ready && ((head_data && !(owned && in_frame)) || head_desc);
 
-  // A marker waits one clock at the head, so the count check on it can be
-  // taken from a register.
-  logic head_settled;
-  logic count_ok;
+  // A marker waits two clocks at the head, so the count check on it is
+  // taken from two register stages and the offer itself is a register.
+  // While a marker waits nothing is pushed, so the write side can only empty.
+  logic       marker_seen, marker_armed;
+  logic [4:0] count_parts;
+  logic       count_ok;
+  wire [23:0] desc_count = {1'b0, slice_words, 2'b00};
 
-  assign marker_valid   = mem_ready && head_valid && head_settled && !ready_valid &&
-                          (gather_mask == '0 || !owned) &&
-                          (head.kind == CF_FS || head.kind == CF_EOF);
+  wire head_marker = head_valid && (head.kind == CF_FS || head.kind == CF_EOF);
+
+  assign marker_valid   = marker_armed;
   assign marker_eof     = head.kind == CF_EOF;
   assign marker_tag     = head.info[1:0];
   assign marker_request = head.info[0];
-  assign head_used      = push || drop || (marker_valid && marker_take);
+  assign head_used      = push || drop || marker_take;
 
   // Words past the end of the slot are dropped, so the other slot is never hit
   wire push_kept = push && !slot_end[head_slice];
@@ -178,7 +181,9 @@ module frame_dma
       frame_desc   <= '0;
       frame_line   <= '0;
       owned        <= 1'b0;
-      head_settled <= 1'b0;
+      marker_seen  <= 1'b0;
+      marker_armed <= 1'b0;
+      count_parts  <= '0;
       count_ok     <= 1'b0;
       segment_word <= '0;
       segment_last <= 1'b0;
@@ -190,16 +195,22 @@ module frame_dma
       ready_burst  <= '0;
       ready_mask   <= '0;
     end else if (write_flush) begin
-      owned       <= 1'b0;
+      owned        <= 1'b0;
+      marker_seen  <= 1'b0;
+      marker_armed <= 1'b0;
       ahead_count <= '0;
       in_frame    <= 1'b0;
       gather_mask <= '0;
       ready_valid <= 1'b0;
     end else begin
       owned        <= slot_owned;
-      head_settled <= head_valid && !head_used;
-      count_ok     <= !write_sizing && write_count == head.data[23:0] &&
-                      write_count == {1'b0, slice_words, 2'b00};
+      marker_seen  <= mem_ready && head_marker && !head_used;
+      marker_armed <= marker_seen && head_marker && !head_used && (!ready_valid || wr_grant) &&
+                      (gather_mask == '0 || !owned);
+      count_parts  <= {!write_sizing,
+                       write_count[23:12] == head.data[23:12], write_count[11:0] == head.data[11:0],
+                       write_count[23:12] == desc_count[23:12], write_count[11:0] == desc_count[11:0]};
+      count_ok     <= &count_parts;
 
       // head buffer
       if (head_used)
@@ -277,9 +288,10 @@ module frame_dma
     end
   end
 
-  // Burst data, no reset
+  // Burst data, no reset. A word dropped at the slot end may land here, but
+  // its burst is never marked ready.
   always_ff @(posedge clk) begin
-    if (push_kept && !write_flush) begin
+    if (push) begin
       if (closing) begin
         for (int w = 0; w < 4; w++)
           ready_data[w] <= w < 3 && segment_word[1:0] != 2'(w) ? gather[w] : head.data;
@@ -346,6 +358,8 @@ module frame_dma
   logic [3:0][3:0]       offset;                  // in units of 4 bits
   logic [3:0][9:0]       pixel_x;
   logic [3:0][11:0]      pixel_y;
+  logic [3:0]            line_first, frame_first;   // pixel_x is 0, both are 0
+  logic [3:0]            line_last, frame_last;     // last pixel of the line, last line
 
   logic [3:0]            emit, consume, arrive, take;
   logic [3:0][4:0]       offset_next;
@@ -365,7 +379,7 @@ module frame_dma
       offset_next[s] = {1'b0, offset[s]} + 5'd5;
       consume[s]     = emit[s] && offset_next[s][4];
       ro_wr[s]       = emit[s];
-      ro_data[s]     = {pixel_x[s] == '0 && pixel_y[s] == '0, pixel_x[s] == '0, pixel[s]};
+      ro_data[s]     = {frame_first[s], line_first[s], pixel[s]};
     end
   end
 
@@ -413,6 +427,10 @@ module frame_dma
       offset         <= '0;
       pixel_x        <= '0;
       pixel_y        <= '0;
+      line_first     <= '0;
+      frame_first    <= '0;
+      line_last      <= '0;
+      frame_last     <= '0;
     end else if (read_flush) begin
       start_pending <= 1'b0;
       reading       <= 1'b0;
@@ -465,16 +483,22 @@ module frame_dma
         // window
         window_count[s] <= window_count[s] + 2'(take[s]) - 2'(consume[s]);
 
-        // pixel position
+        // pixel position, the end tests are kept in flops
         if (emit[s]) begin
-          offset[s] <= offset_next[s][3:0];
-          if (pixel_x[s] + 10'd1 == read_width) begin
-            pixel_x[s] <= '0;
-            pixel_y[s] <= pixel_y[s] + 12'd1;
-            if (pixel_y[s] + 12'd1 == read_height)
+          offset[s]      <= offset_next[s][3:0];
+          frame_first[s] <= 1'b0;
+          if (line_last[s]) begin
+            pixel_x[s]    <= '0;
+            line_first[s] <= 1'b1;
+            line_last[s]  <= read_width == 10'd1;
+            pixel_y[s]    <= pixel_y[s] + 12'd1;
+            frame_last[s] <= pixel_y[s] + 12'd2 == read_height;
+            if (frame_last[s])
               slice_done[s] <= 1'b1;
           end else begin
-            pixel_x[s] <= pixel_x[s] + 10'd1;
+            pixel_x[s]    <= pixel_x[s] + 10'd1;
+            line_first[s] <= 1'b0;
+            line_last[s]  <= pixel_x[s] + 10'd2 == read_width;
           end
         end
       end
@@ -509,6 +533,10 @@ module frame_dma
         offset         <= '0;
         pixel_x        <= '0;
         pixel_y        <= '0;
+        line_first     <= '1;
+        frame_first    <= '1;
+        line_last      <= {4{start_width[11:2] == 10'd1}};
+        frame_last     <= {4{start_height == 12'd1}};
       end
     end
   end

@@ -97,7 +97,6 @@ module sdram_ctrl #(
   logic [3:0][12:0] open_row;
   logic [3:0]       row_ready;                    // open on the row of the next burst
   logic [3:0][2:0]  pre_wait;
-  logic [3:0]       rp_wait;
   logic [2:0]       rfc_wait;
 
   // REFRESH TIMER
@@ -107,10 +106,12 @@ module sdram_ctrl #(
   // DECISION REGISTERS
   logic        go_write, go_pre_all, go_refresh, go_mode;
   logic [3:0]  go_read, go_act, go_pre;
-  logic [1:0]  go_bank;                           // bank of a READ, WRITE, ACTIVE or PRECHARGE
+  logic [1:0]  go_bank;                           // bank of a READ or WRITE
   logic [12:0] go_row;                            // row of an ACTIVE
   logic [6:0]  go_burst;                          // column[8:2] of a READ or WRITE
   logic [2:0]  go_words;                          // words of a READ kept
+  logic [3:0]  act_next;                          // ACTIVE of the next slot
+  logic [12:0] act_row;
 
   assign rd_grant = go_read;
   assign wr_grant = go_write;
@@ -134,13 +135,21 @@ module sdram_ctrl #(
 `endif
 
   // ROW COMPARE
+  // The row of every bank's next burst passes a register before the
+  // compare. A grant moves it at the earliest two clocks before the next
+  // column decision for that bank, so the ready flags are never stale.
   logic [3:0][12:0] next_row;
   logic [3:0]       live;
 
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      next_row[b] = capture ? wr_row[b] : rd_row[b];
-      live[b]     = capture ? wr_live : rd_live[b];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_row <= '0;
+      live     <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        next_row[b] <= capture ? wr_row[b] : rd_row[b];
+        live[b]     <= capture ? wr_live : rd_live[b];
+      end
     end
   end
 
@@ -169,17 +178,26 @@ module sdram_ctrl #(
   logic       close_ok;
   logic [3:0] read_pick;
 
+  // The ACTIVE of clock 1 is picked at clock 3 of the slot before. A
+  // PRECHARGE at clock 2 of that slot already shows there, and tRP after
+  // any PRECHARGE holds by the slot positions, so no bank counter is read.
   always_comb begin
     current_hot = 4'b1 << wr_current;
     for (int b = 0; b < 4; b++) begin
-      can_open[b]  = !open[b] && !rp_wait[b] && rfc_wait == '0 && live[b];
+      can_open[b]  = !open[b] && rfc_wait == '0 && live[b];
       can_close[b] = open[b] && !row_ready[b] && pre_wait[b] == '0;
     end
-    act_pick  = capture ? first_of(can_open, current_hot) : can_open & rotate(slot_bank, 1);
+    act_pick  = capture ? first_of(can_open, current_hot) : can_open & rotate(slot_bank, 2);
     pre_pick  = capture ? first_of(can_close, current_hot) : can_close & rotate(slot_bank, 2);
     read_pick = rotate(slot_bank, 1) & row_ready & rd_room;
     write_bank_ready = row_ready[wr_bank];
     close_ok = pre_wait == '0;
+  end
+
+  always_comb begin
+    act_row = '0;
+    for (int b = 0; b < 4; b++)
+      if (act_next[b]) act_row = act_row | next_row[b];
   end
 
   // SLOT SCHEDULE
@@ -249,6 +267,7 @@ module sdram_ctrl #(
       go_row     <= '0;
       go_burst   <= '0;
       go_words   <= '0;
+      act_next   <= '0;
     end else begin
       go_read    <= '0;
       go_write   <= 1'b0;
@@ -284,22 +303,16 @@ module sdram_ctrl #(
       end
 
       // clock 1: ACTIVE
-      if (running && slot_clock[0] && in_run) begin
-        go_act <= act_pick;
-        for (int b = 0; b < 4; b++) begin
-          if (act_pick[b]) begin
-            go_bank <= 2'(b);
-            go_row  <= next_row[b];
-          end
-        end
+      if (slot_clock[3])
+        act_next <= running && mode_held == SLOT_RUN ? act_pick : 4'b0;
+      if (slot_clock[0]) begin
+        go_act <= act_next;
+        go_row <= act_row;
       end
 
       // clock 2: PRECHARGE
-      if (running && slot_clock[1] && in_run) begin
+      if (running && slot_clock[1] && in_run)
         go_pre <= pre_pick;
-        for (int b = 0; b < 4; b++)
-          if (pre_pick[b]) go_bank <= 2'(b);
-      end
 
       // clock 3: PRECHARGE ALL or REFRESH
       if (running && slot_clock[2]) begin
@@ -326,7 +339,6 @@ module sdram_ctrl #(
       open_row       <= '0;
       row_ready      <= '0;
       pre_wait       <= '0;
-      rp_wait        <= '0;
       rfc_wait       <= '0;
       refresh_timer  <= '0;
       refresh_due    <= 1'b0;
@@ -338,7 +350,6 @@ module sdram_ctrl #(
       if (rfc_wait != '0) rfc_wait <= rfc_wait - 3'd1;
       for (int b = 0; b < 4; b++) begin
         if (pre_wait[b] != '0) pre_wait[b] <= pre_wait[b] - 3'd1;
-        rp_wait[b] <= 1'b0;
       end
 
       // power-up wait with a running clock
@@ -349,8 +360,7 @@ module sdram_ctrl #(
       end
 
       if (go_pre_all) begin
-        open    <= '0;
-        rp_wait <= '1;
+        open <= '0;
         if (init == INIT_PRE) begin
           busy           <= 4'(T_RP - 1);
           init           <= INIT_REFRESH;
@@ -395,10 +405,8 @@ module sdram_ctrl #(
           open_row[b] <= go_row;
           pre_wait[b] <= 3'(T_RAS_WAIT);
         end
-        if (go_pre[b]) begin
-          open[b]    <= 1'b0;
-          rp_wait[b] <= 1'b1;
-        end
+        if (go_pre[b])
+          open[b] <= 1'b0;
         if (go_write_hot[b] && pre_wait[b] < 3'(T_WR_WAIT))
           pre_wait[b] <= 3'(T_WR_WAIT);
         if (go_read[b] && pre_wait[b] < 3'(T_READ_WAIT))
@@ -423,6 +431,14 @@ module sdram_ctrl #(
 `endif
 
   // CODE STAGE
+  function automatic logic [1:0] encode(input logic [3:0] hot);
+    logic [1:0] bank;
+    bank = '0;
+    for (int b = 0; b < 4; b++)
+      if (hot[b]) bank = bank | 2'(b);
+    return bank;
+  endfunction
+
   logic [3:0]  code_cmd;
   logic [14:0] code_addr;
 
@@ -443,10 +459,12 @@ module sdram_ctrl #(
       end
       if (issue_act) begin
         code_cmd  <= CMD_ACTIVE;
-        code_addr <= {go_bank, go_row};
+        code_addr <= {encode(go_act), go_row};
       end
-      if (go_pre != '0)
-        code_cmd <= CMD_PRE;
+      if (go_pre != '0) begin
+        code_cmd  <= CMD_PRE;
+        code_addr <= {encode(go_pre), 13'd0};
+      end
       if (go_pre_all) begin
         code_cmd  <= CMD_PRE;
         code_addr <= 15'h0400;
