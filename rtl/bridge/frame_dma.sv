@@ -112,8 +112,13 @@ module frame_dma
   // holds nothing.
   logic owned;
 
+  // A descriptor waits one clock at the head, for the line size to be
+  // worked out in a register.
+  logic       head_settled;
+  logic [8:0] desc_line;
+
   wire       head_data  = head_valid && head.kind == CF_DATA;
-  wire       head_desc  = head_valid && head.kind == CF_DESC;
+  wire       head_desc  = head_valid && head_settled && head.kind == CF_DESC;
   wire [1:0] head_slice = head.info[1:0];
 
   // A burst that ends here needs the ready register empty. A grant in the
@@ -142,7 +147,7 @@ module frame_dma
 
   serial_multiplier #(.A_BITS(9), .B_BITS(12)) u_write_size (
     .clk (clk), .rst_n (rst_n), .start (head_desc && mem_ready && !write_flush),
-    .a (line_words(head.data[47:36])), .b (head.data[35:24]),
+    .a (desc_line), .b (head.data[35:24]),
     .product (slice_words), .busy (write_sizing)
   );
 
@@ -185,6 +190,8 @@ module frame_dma
       marker_armed <= 1'b0;
       count_parts  <= '0;
       count_ok     <= 1'b0;
+      head_settled <= 1'b0;
+      desc_line    <= '0;
       segment_word <= '0;
       segment_last <= 1'b0;
       closing      <= 1'b0;
@@ -196,6 +203,7 @@ module frame_dma
       ready_mask   <= '0;
     end else if (write_flush) begin
       owned        <= 1'b0;
+      head_settled <= 1'b0;
       marker_seen  <= 1'b0;
       marker_armed <= 1'b0;
       ahead_count <= '0;
@@ -204,6 +212,8 @@ module frame_dma
       ready_valid <= 1'b0;
     end else begin
       owned        <= slot_owned;
+      head_settled <= head_valid && !head_used;
+      desc_line    <= line_words(head.data[47:36]);
       marker_seen  <= mem_ready && head_marker && !head_used;
       marker_armed <= marker_seen && head_marker && !head_used && (!ready_valid || wr_grant) &&
                       (gather_mask == '0 || !owned);
@@ -272,7 +282,7 @@ module frame_dma
           frame_tag    <= writing_tag;
           frame_slot   <= writing_slot;
           frame_desc   <= desc_t'(head.data);
-          frame_line   <= line_words(head.data[47:36]);
+          frame_line   <= desc_line;
           clamped      <= 1'b0;
           write_burst  <= {4{FIRST_BURST}};
           slot_end     <= '0;
@@ -303,8 +313,12 @@ module frame_dma
 
   // READ STATE
   logic                            start_pending;
+  logic [1:0]                      start_age;        // line sizes settle in two clocks
   logic                            start_slot;
   logic [11:0]                     start_width, start_height;
+  logic [8:0]                      start_words;
+  logic [6:0]                      start_bursts;
+  logic [2:0]                      start_tail;
   logic                            begin_read;
   logic                            read_slot_held;
   logic                            reading;
@@ -328,12 +342,12 @@ module frame_dma
 
   serial_multiplier #(.A_BITS(9), .B_BITS(12)) u_read_size (
     .clk (clk), .rst_n (rst_n), .start (begin_read),
-    .a ({2'b00, line_bursts(line_words(start_width))}), .b (start_height),
+    .a ({2'b00, start_bursts}), .b (start_height),
     .product (read_bursts), .busy (read_sizing)
   );
 
   // A new readout waits for the words of a flushed one to come back
-  assign begin_read = start_pending && words_in_flight == '0 && !read_flush;
+  assign begin_read = start_pending && start_age[1] && words_in_flight == '0 && !read_flush;
 
   // REQUESTS
   always_comb begin
@@ -400,9 +414,13 @@ module frame_dma
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_pending  <= 1'b0;
+      start_age      <= '0;
       start_slot     <= 1'b0;
       start_width    <= '0;
       start_height   <= '0;
+      start_words    <= '0;
+      start_bursts   <= '0;
+      start_tail     <= '0;
       reading        <= 1'b0;
       read_done      <= 1'b0;
       read_slot_held <= 1'b0;
@@ -439,10 +457,15 @@ module frame_dma
       read_sized    <= 1'b0;
       rd_room       <= '0;
     end else begin
-      read_done <= 1'b0;
+      read_done    <= 1'b0;
+      start_words  <= line_words(start_width);
+      start_bursts <= line_bursts(start_words);
+      start_tail   <= tail_words(start_words);
+      start_age    <= {start_age[0], start_pending};
 
       if (read_start && mem_ready) begin
         start_pending <= 1'b1;
+        start_age     <= '0;
         start_slot    <= read_slot;
         start_width   <= read_frame_width;
         start_height  <= read_frame_height;
@@ -517,12 +540,12 @@ module frame_dma
         read_slot_held <= start_slot;
         read_height    <= start_height;
         read_width     <= start_width[11:2];
-        read_line      <= line_bursts(line_words(start_width));
-        read_tail      <= tail_words(line_words(start_width));
+        read_line      <= start_bursts;
+        read_tail      <= start_tail;
         read_burst     <= {4{FIRST_BURST}};
         has_left       <= '0;
         line_burst     <= '0;
-        line_end       <= {4{line_bursts(line_words(start_width)) == 7'd1}};
+        line_end       <= {4{start_bursts == 7'd1}};
         reserved       <= '0;
         rd_room        <= '0;
         slice_done     <= '0;
