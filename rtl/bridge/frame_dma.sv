@@ -89,7 +89,7 @@ module frame_dma
   logic [23:0]                         write_count;
   logic [20:0]                         slice_words;     // expected words per slice
   logic                                write_sizing;
-  logic [8:0]                          frame_line;      // words of a slice line
+  logic [8:0]                          frame_line_end;  // words of a slice line less 2
 
   // BURST GATHER AND READY BURST
   logic [8:0]        segment_word;                     // word within the slice line
@@ -184,7 +184,7 @@ module frame_dma
       slot_end     <= '0;
       write_count  <= '0;
       frame_desc   <= '0;
-      frame_line   <= '0;
+      frame_line_end <= '0;
       owned        <= 1'b0;
       marker_seen  <= 1'b0;
       marker_armed <= 1'b0;
@@ -242,8 +242,8 @@ module frame_dma
           closing      <= 1'b0;
         end else begin
           segment_word <= segment_word + 9'd1;
-          segment_last <= segment_word + 9'd2 == frame_line;
-          closing      <= segment_word[1:0] == 2'd2 || segment_word + 9'd2 == frame_line;
+          segment_last <= segment_word == frame_line_end;
+          closing      <= segment_word[1:0] == 2'd2 || segment_word == frame_line_end;
         end
         if (!push_kept)
           clamped <= 1'b1;
@@ -282,7 +282,7 @@ module frame_dma
           frame_tag    <= writing_tag;
           frame_slot   <= writing_slot;
           frame_desc   <= desc_t'(head.data);
-          frame_line   <= desc_line;
+          frame_line_end <= desc_line - 9'd2;
           clamped      <= 1'b0;
           write_burst  <= {4{FIRST_BURST}};
           slot_end     <= '0;
@@ -322,9 +322,12 @@ module frame_dma
   logic                            begin_read;
   logic                            read_slot_held;
   logic                            reading;
-  logic [11:0]                     read_height;
-  logic [9:0]                      read_width;       // pixels per slice line
-  logic [6:0]                      read_line;        // bursts per slice line
+  // The end tests compare a counter with its last value less 2, so no
+  // adder sits in front of a compare.
+  logic [11:0]                     read_height_end;
+  logic [9:0]                      read_width_end;
+  logic [6:0]                      read_line_end;
+  logic                            read_width_one, read_line_one;
   logic [2:0]                      read_tail;        // words of a line's last burst
   logic [SLOT_WORD_BITS-1:0]       read_bursts;      // bursts per slice
   logic                            read_sizing;
@@ -424,9 +427,11 @@ module frame_dma
       reading        <= 1'b0;
       read_done      <= 1'b0;
       read_slot_held <= 1'b0;
-      read_height    <= '0;
-      read_width     <= '0;
-      read_line      <= '0;
+      read_height_end <= '0;
+      read_width_end  <= '0;
+      read_line_end   <= '0;
+      read_width_one  <= 1'b0;
+      read_line_one   <= 1'b0;
       read_tail      <= '0;
       read_live      <= 1'b0;
       read_sized     <= 1'b0;
@@ -487,10 +492,10 @@ module frame_dma
           has_left[s]    <= bursts_left[s] != SLOT_WORD_BITS'(1);
           if (line_end[s]) begin
             line_burst[s] <= '0;
-            line_end[s]   <= read_line == 7'd1;
+            line_end[s]   <= read_line_one;
           end else begin
             line_burst[s] <= line_burst[s] + 7'd1;
-            line_end[s]   <= line_burst[s] + 7'd2 == read_line;
+            line_end[s]   <= line_burst[s] == read_line_end;
           end
         end
         reserved[s] <= reserved[s] + (rd_grant[s] ? {1'b0, rd_words[s]} : 4'd0) - 4'(take[s]);
@@ -513,15 +518,15 @@ module frame_dma
           if (line_last[s]) begin
             pixel_x[s]    <= '0;
             line_first[s] <= 1'b1;
-            line_last[s]  <= read_width == 10'd1;
+            line_last[s]  <= read_width_one;
             pixel_y[s]    <= pixel_y[s] + 12'd1;
-            frame_last[s] <= pixel_y[s] + 12'd2 == read_height;
+            frame_last[s] <= pixel_y[s] == read_height_end;
             if (frame_last[s])
               slice_done[s] <= 1'b1;
           end else begin
             pixel_x[s]    <= pixel_x[s] + 10'd1;
             line_first[s] <= 1'b0;
-            line_last[s]  <= pixel_x[s] + 10'd2 == read_width;
+            line_last[s]  <= pixel_x[s] == read_width_end;
           end
         end
       end
@@ -538,9 +543,11 @@ module frame_dma
         read_sized     <= 1'b0;
         read_live      <= 1'b0;
         read_slot_held <= start_slot;
-        read_height    <= start_height;
-        read_width     <= start_width[11:2];
-        read_line      <= start_bursts;
+        read_height_end <= start_height - 12'd2;
+        read_width_end  <= start_width[11:2] - 10'd2;
+        read_line_end   <= start_bursts - 7'd2;
+        read_width_one  <= start_width[11:2] == 10'd1;
+        read_line_one   <= start_bursts == 7'd1;
         read_tail      <= start_tail;
         read_burst     <= {4{FIRST_BURST}};
         has_left       <= '0;
