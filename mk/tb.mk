@@ -41,8 +41,9 @@ tb-models: $(TB_SELFTEST_BINS) refmodel
 	@$(BUILD)/model/sbdsc encode --in $(TB_SELFTEST)/frame.sbf --case tests/cases/tb/selftest.case \
 	  --frame-number 5 --out $(TB_SELFTEST)/frame.sbp
 	@{ \
-	for c in good trcd:tRCD tras:tRAS trp:tRP noinit:ACTIVE powerup:power-up refresh:REFRESH \
-	         deselect:DESELECT cas:CAS setup:time wrdata:differ share:share powerdown:burst; do \
+	for c in good burst4 trcd:tRCD tras:tRAS trp:tRP twr:tWR trrd:tRRD trfc:tRFC tmrd:tMRD noinit:ACTIVE \
+	         powerup:power-up order:initial refresh:REFRESH deselect:DESELECT cas:CAS \
+	         setup:time wrdata:differ share:share powerdown:burst slot:outside padding:padding; do \
 	  name=$${c%%:*}; want=$$(echo $$c | sed -n 's/.*://p'); \
 	  $(TB_SELFTEST)/sdram_selftest/Vsdram_selftest +case=$$name $${want:++expect=$$want} | grep '^RESULT' \
 	    || echo "RESULT FAIL sdram_model_$$name no verdict"; \

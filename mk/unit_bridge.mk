@@ -5,7 +5,7 @@ UNIT_BRIDGE_RTL := rtl/pkg/dsc_pkg.sv rtl/bridge/bridge_pkg.sv \
                    rtl/bridge/change_loader.sv rtl/bridge/serial_multiplier.sv rtl/bridge/clock_watchdog.sv rtl/bridge/video_capture.sv \
                    rtl/bridge/sdram_ctrl.sv rtl/bridge/frame_dma.sv rtl/bridge/slot_ctrl.sv \
                    rtl/bridge/readout_port.sv rtl/bridge/speed_bridge.sv
-UNIT_BRIDGE_TB  := tb/unit/bridge/sdram_model.sv tb/unit/bridge/tb_bridge.sv
+UNIT_BRIDGE_TB  := tb/models/tb_pkg.sv tb/models/sdram_part.sv tb/models/sdram_model.sv tb/unit/bridge/tb_bridge.sv
 UNIT_BRIDGE_SIM := $(UNIT_BRIDGE_DIR)/obj/Vtb_bridge
 
 .PHONY: unit-bridge unit-bridge-lint

@@ -1,7 +1,8 @@
 `timescale 1ps/1fs
 module sdram_model #(
   parameter realtime DQ_IN_DELAY  = 0.0,     // controller pad to part, write data
-  parameter realtime DQ_OUT_DELAY = 0.0      // part to controller pad, read data
+  parameter realtime DQ_OUT_DELAY = 0.0,     // part to controller pad, read data
+  parameter realtime POWERUP      = 200.0e6  // wait after CKE rises, before PRECHARGE ALL
 ) (
   input  logic [1:0]  sd_clk,
   input  logic        sd_cke,
@@ -18,7 +19,7 @@ module sdram_model #(
 
   // Parts 0 and 1 run on sd_clk[0], parts 2 and 3 on sd_clk[1]
   for (genvar p = 0; p < 4; p++) begin : part
-    sdram_part #(.INDEX(p), .DQ_IN_DELAY(DQ_IN_DELAY), .DQ_OUT_DELAY(DQ_OUT_DELAY)) device (
+    sdram_part #(.INDEX(p), .DQ_IN_DELAY(DQ_IN_DELAY), .DQ_OUT_DELAY(DQ_OUT_DELAY), .POWERUP(POWERUP)) device (
       .clk(sd_clk[p / 2]), .cke(sd_cke), .cs_n(sd_cs_n), .ras_n(sd_ras_n), .cas_n(sd_cas_n), .we_n(sd_we_n),
       .ba(sd_ba), .a(sd_a), .dqm(sd_dqm[2 * p +: 2]), .dq(sd_dq[16 * p +: 16]),
       .expect_deselect(expect_deselect));
@@ -40,6 +41,55 @@ module sdram_model #(
     part[1].device.expect_reinit_confirm();
     part[2].device.expect_reinit_confirm();
     part[3].device.expect_reinit_confirm();
+  endfunction
+
+  function automatic void expect_reinit_now();
+    part[0].device.expect_reinit_now();
+    part[1].device.expect_reinit_now();
+    part[2].device.expect_reinit_now();
+    part[3].device.expect_reinit_now();
+  endfunction
+
+  // Frame geometry for the slot bound checks, which stay off until it is given
+  function automatic void set_geometry(int width, int height, int slot_base);
+    part[0].device.set_geometry(width, height, slot_base);
+    part[1].device.set_geometry(width, height, slot_base);
+    part[2].device.set_geometry(width, height, slot_base);
+    part[3].device.set_geometry(width, height, slot_base);
+  endfunction
+
+  // Shortest time allowed between a READ and a WRITE in either order
+  function automatic void set_share_gap(realtime gap);
+    part[0].device.t_share = gap;
+    part[1].device.t_share = gap;
+    part[2].device.t_share = gap;
+    part[3].device.t_share = gap;
+  endfunction
+
+  function automatic longint slot_words_checked();
+    return part[0].device.slot_words_checked + part[1].device.slot_words_checked +
+           part[2].device.slot_words_checked + part[3].device.slot_words_checked;
+  endfunction
+
+  function automatic longint slot_words_masked();
+    return part[0].device.slot_words_masked;
+  endfunction
+
+  function automatic longint refreshes();
+    return part[0].device.refreshes;
+  endfunction
+
+  function automatic realtime max_refresh_gap();
+    return part[0].device.max_refresh_gap;
+  endfunction
+
+  // Byte lanes the parts drive now
+  function automatic logic [7:0] dq_driven();
+    return {part[3].device.dq_drive, part[2].device.dq_drive, part[1].device.dq_drive, part[0].device.dq_drive};
+  endfunction
+
+  function automatic int burst_length();
+    return part[0].device.burst_length;
   endfunction
 
 endmodule

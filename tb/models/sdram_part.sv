@@ -2,7 +2,8 @@
 module sdram_part #(
   parameter int      INDEX        = 0,
   parameter realtime DQ_IN_DELAY  = 0.0,
-  parameter realtime DQ_OUT_DELAY = 0.0
+  parameter realtime DQ_OUT_DELAY = 0.0,
+  parameter realtime POWERUP      = 200.0e6
 ) (
   input  logic        clk,
   input  logic        cke,
@@ -31,7 +32,7 @@ module sdram_part #(
   realtime t_ih      = 800.0;
   realtime t_ac      = 5400.0;
   realtime t_oh      = 2700.0;
-  realtime t_powerup = 200.0e6;
+  realtime t_powerup = POWERUP;
   realtime t_ref_max = 15.6e6;
   realtime t_ref_avg = 7.8125e6;
   localparam realtime TOLERANCE = 10.0;
@@ -77,6 +78,7 @@ module sdram_part #(
   logic    reinit = 1'b0;
   int      init_refreshes = 0;
   longint  refreshes = 0;
+  realtime max_refresh_gap = 0.0;
   logic    refresh_gap_reported = 1'b0;
   logic    cke_previous = 1'b0;
   logic    powered_down = 1'b0;
@@ -93,6 +95,9 @@ module sdram_part #(
   // READ AND WRITE PIPES
   typedef struct {
     longint      data_edge;
+    int          bank;
+    int          row;
+    int          col;
     logic [15:0] value;
   } read_word_t;
   read_word_t read_pipe[$];
@@ -107,6 +112,7 @@ module sdram_part #(
   longint  write_start_edge;
 
   // DQ DRIVER
+  int          drive_epoch = 0;             // a reset cancels the drive already scheduled
   logic [1:0]  dq_drive = 2'b00;
   logic [15:0] dq_value = '0;
   assign dq[7:0]  = dq_drive[0] ? dq_value[7:0] : 'z;
@@ -136,7 +142,7 @@ module sdram_part #(
   end
 
   function automatic void fail(string message);
-    tb_error(name, message);
+    tb_error(name, $sformatf("clock %0d: %s", edge_index, message));
   endfunction
 
   function automatic void check_gap(realtime since, realtime minimum, string parameter_name);
@@ -181,6 +187,81 @@ module sdram_part #(
     end
   endfunction
 
+  // A testbench that drives the memory-domain reset itself restarts the initialization at once, with
+  // the full power-up wait. Bursts in flight are dropped, since the controller restarts with PRECHARGE ALL.
+  function automatic void expect_reinit_now();
+    reinit = 1'b0;
+    init_state = INIT_POWERUP;
+    init_refreshes = 0;
+    write_active = 1'b0;
+    read_pipe.delete();
+    drive_epoch++;
+    dq_drive = 2'b00;
+  endfunction
+
+  // SLOT GEOMETRY
+  // Every unmasked word must fall inside the frame of its slot, and a written word must not be line padding.
+  logic   geometry_set = 1'b0;
+  int     slot_base;
+  int     slot_pitch;
+  int     line_words;
+  int     slot_lines;
+  longint slot_words_checked = 0;
+  longint slot_words_masked = 0;
+
+  function automatic void set_geometry(int width, int height, int base);
+    line_words = width * 5 / 64;
+    slot_pitch = (line_words + 3) / 4 * 4;
+    slot_lines = height;
+    slot_base = base;
+    geometry_set = 1'b1;
+  endfunction
+
+  function automatic int slot_offset(int row, int col);
+    return (((row & 4095) << 9) | col) - slot_base;
+  endfunction
+
+  function automatic void check_slot(string access, int bank, int row, int col, logic padding_allowed);
+    int offset;
+    if (!geometry_set) return;
+    offset = slot_offset(row, col);
+    slot_words_checked++;
+    if (offset < 0 || offset >= slot_lines * slot_pitch)
+      fail($sformatf("%s bank %0d slot %0d word %0d outside the frame [%0d, %0d)", access, bank, row >> 12,
+                     offset + slot_base, slot_base, slot_base + slot_lines * slot_pitch));
+    else if (!padding_allowed && offset % slot_pitch >= line_words)
+      fail($sformatf("%s bank %0d slot %0d word %0d is padding after line %0d and not masked", access, bank,
+                     row >> 12, offset + slot_base, offset / slot_pitch));
+  endfunction
+
+  function automatic void check_burst_start(string access, int bank, int row, int col);
+    logic line_word;
+    if (burst_length > 1 && burst_length < 512 && col % burst_length != 0)
+      fail($sformatf("%s bank %0d column %0d not on a burst boundary", access, bank, col));
+    line_word = 1'b0;
+    for (int i = 0; i < burst_length && i < 512; i++)
+      if (slot_offset(row, burst_column(col, i)) >= 0 &&
+          slot_offset(row, burst_column(col, i)) % slot_pitch < line_words) line_word = 1'b1;
+    if (!line_word)
+      fail($sformatf("%s bank %0d slot %0d column %0d holds no line word", access, bank, row >> 12, col));
+  endfunction
+
+  // Write data is taken per byte lane with no DQM latency
+  function automatic void write_word(int col);
+    if (dqm == 2'b11) begin
+      slot_words_masked++;
+      return;
+    end
+    check_slot("WRITE", write_bank, write_row, col, 1'b0);
+    if (dq_drive != 2'b00) fail($sformatf("WRITE bank %0d column %0d while the part drives DQ", write_bank, col));
+    for (int lane = 0; lane < 2; lane++)
+      if (!dqm[lane]) begin
+        if ($isunknown(dq_seen[8 * lane +: 8]))
+          fail($sformatf("WRITE bank %0d column %0d data unknown on byte lane %0d", write_bank, col, lane));
+        memory[address(write_bank, write_row, col)][8 * lane +: 8] = dq_seen[8 * lane +: 8];
+      end
+  endfunction
+
   // Auto precharge completes on its own
   function automatic void settle_auto_precharge();
     for (int b = 0; b < 4; b++)
@@ -219,10 +300,10 @@ module sdram_part #(
                                        bank_write_time[write_bank] + t_wr : bank_act_time[write_bank] + t_ras;
   endfunction
 
-  function automatic void stop_read_from(longint from_edge, logic check_mask);
+  function automatic void stop_read_from(longint from_edge, logic check_mask, logic [3:0] banks = 4'b1111);
     read_word_t kept[$];
     foreach (read_pipe[i]) begin
-      if (read_pipe[i].data_edge < from_edge) kept.push_back(read_pipe[i]);
+      if (read_pipe[i].data_edge < from_edge || !banks[read_pipe[i].bank]) kept.push_back(read_pipe[i]);
       else if (check_mask && read_pipe[i].data_edge <= from_edge + 1) begin
         if (!dqm_history.exists(read_pipe[i].data_edge - 2) || dqm_history[read_pipe[i].data_edge - 2] != 2'b11)
           fail($sformatf("WRITE interrupts READ without DQM masking read data at edge %0d", read_pipe[i].data_edge));
@@ -294,13 +375,12 @@ module sdram_part #(
     // Write burst data
     last_edge_write_data = 1'b0;
     if (write_active && !(selected && (command == CMD_WRITE || command == CMD_READ || command == CMD_BST ||
-                                       command == CMD_PRE))) begin
+                                       (command == CMD_PRE && (a[10] || ba == 2'(write_bank)))))) begin
       col = burst_column(write_start_col, write_index);
       last_edge_write_data = 1'b1;
       if ($realtime - last_dq_change + TOLERANCE < t_is)
         fail($sformatf("DQ setup time %0.3f ns", ($realtime - last_dq_change) / 1000.0));
-      if (!dqm[0]) memory[address(write_bank, write_row, col)][7:0] = dq_seen[7:0];
-      if (!dqm[1]) memory[address(write_bank, write_row, col)][15:8] = dq_seen[15:8];
+      write_word(col);
       bank_write_time[write_bank] = $realtime;
       write_index++;
       if (write_index >= write_count) begin
@@ -376,12 +456,15 @@ module sdram_part #(
         if (init_state == INIT_POWERUP) fail("AUTO REFRESH before the initial PRECHARGE ALL");
         all_banks_idle("AUTO REFRESH");
         check_gap(last_ref_time, t_rfc, "tRFC");
+        if (init_state == INIT_DONE && refreshes > 0 && $realtime - last_ref_time > max_refresh_gap)
+          max_refresh_gap = $realtime - last_ref_time;
         last_ref_time = $realtime;
         if (init_state == INIT_PRECHARGED) init_refreshes++;
         else refreshes++;
       end
 
       CMD_PRE: begin
+        if (init_state == INIT_DONE) check_gap(last_ref_time, t_rfc, "tRFC before PRECHARGE");
         if (reinit_pending && a[10] && init_state == INIT_DONE) begin
           reinit = 1'b1;
           init_state = INIT_POWERUP;
@@ -394,7 +477,7 @@ module sdram_part #(
           init_state = INIT_PRECHARGED;
           init_refreshes = 0;
         end
-        if (read_pipe.size() != 0) stop_read_from(edge_index + CL, 1'b0);
+        if (read_pipe.size() != 0) stop_read_from(edge_index + CL, 1'b0, a[10] ? 4'b1111 : 4'(1 << ba));
         if (write_active && (a[10] || ba == 2'(write_bank))) end_write();
         if (a[10]) for (int b = 0; b < 4; b++) precharge_bank(b);
         else precharge_bank(ba);
@@ -420,6 +503,7 @@ module sdram_part #(
         if (!bank_open[ba]) fail($sformatf("%s to idle bank %0d", command == CMD_READ ? "READ" : "WRITE", ba));
         else if (bank_auto_pre[ba]) fail($sformatf("access to bank %0d during auto precharge", ba));
         check_gap(bank_act_time[ba], t_rcd, $sformatf("tRCD (bank %0d)", ba));
+        if (geometry_set) check_burst_start(command == CMD_READ ? "READ" : "WRITE", ba, bank_row[ba], a[8:0]);
         if (command == CMD_READ && $realtime - last_write_time < t_share)
           fail($sformatf("READ %0.3f us after a WRITE, capture and readout share the memory",
                          ($realtime - last_write_time) / 1.0e6));
@@ -434,7 +518,10 @@ module sdram_part #(
           for (int i = 0; i < burst_length; i++) begin
             read_word_t word;
             word.data_edge = edge_index + CL + i;
-            word.value = memory[address(ba, bank_row[ba], burst_column(a[8:0], i))];
+            word.bank = ba;
+            word.row = bank_row[ba];
+            word.col = burst_column(a[8:0], i);
+            word.value = memory[address(ba, bank_row[ba], word.col)];
             read_pipe.push_back(word);
           end
           if (a[10]) begin
@@ -457,9 +544,7 @@ module sdram_part #(
           last_edge_write_data = 1'b1;
           if ($realtime - last_dq_change + TOLERANCE < t_is)
             fail($sformatf("DQ setup time %0.3f ns", ($realtime - last_dq_change) / 1000.0));
-          col = burst_column(write_start_col, 0);
-          if (!dqm[0]) memory[address(write_bank, write_row, col)][7:0] = dq_seen[7:0];
-          if (!dqm[1]) memory[address(write_bank, write_row, col)][15:8] = dq_seen[15:8];
+          write_word(burst_column(write_start_col, 0));
           bank_write_time[ba] = $realtime;
           write_index = 1;
           if (write_index >= write_count) begin
@@ -487,13 +572,18 @@ module sdram_part #(
     longint current_edge;
     logic [1:0] have_current, have_next;
     logic [15:0] next_value;
+    int epoch;
     current_edge = edge_index;
+    epoch = drive_epoch;
     have_current = 2'b00;
     have_next = 2'b00;
     while (read_pipe.size() != 0 && read_pipe[0].data_edge < current_edge) void'(read_pipe.pop_front());
     foreach (read_pipe[i]) begin
-      if (read_pipe[i].data_edge == current_edge)
+      if (read_pipe[i].data_edge == current_edge) begin
         have_current = dqm_history.exists(current_edge - 2) ? ~dqm_history[current_edge - 2] : 2'b11;
+        if (have_current != 2'b00)
+          check_slot("READ", read_pipe[i].bank, read_pipe[i].row, read_pipe[i].col, 1'b1);
+      end
       if (read_pipe[i].data_edge == current_edge + 1) begin
         have_next = dqm_history.exists(current_edge - 1) ? ~dqm_history[current_edge - 1] : 2'b11;
         next_value = read_pipe[i].value;
@@ -502,13 +592,13 @@ module sdram_part #(
     fork
       begin
         #(t_oh + DQ_OUT_DELAY);
-        if (have_next != 2'b00 || have_current != 2'b00) begin
+        if ((have_next != 2'b00 || have_current != 2'b00) && epoch == drive_epoch) begin
           random_state = random_state * 1103515245 + 12345;
           dq_value = random_state[31:16];
           dq_drive = have_next;
         end
         #(t_ac - t_oh);
-        if (have_next != 2'b00) begin
+        if (have_next != 2'b00 && epoch == drive_epoch) begin
           dq_value = next_value;
           dq_drive = have_next;
         end
@@ -519,6 +609,10 @@ module sdram_part #(
   // Direct access for the testbench
   function automatic logic [15:0] peek(int bank, int row, int col);
     return memory[address(bank, row, col)];
+  endfunction
+
+  function automatic void flip_bit(int bank, int row, int col, int bit_index);
+    memory[address(bank, row, col)][bit_index] = !memory[address(bank, row, col)][bit_index];
   endfunction
 
 endmodule

@@ -39,7 +39,7 @@ module sdram_selftest;
     repeat (count) issue(4'b0111);
   endtask
 
-  task automatic initialize(realtime wait_time = 200.0e6);
+  task automatic initialize(realtime wait_time = 200.0e6, logic [12:0] mode = 13'h033);
     nop(int'(wait_time / PERIOD) + 2);
     issue(4'b0010, 2'b00, 13'h400);
     nop(3);
@@ -47,7 +47,7 @@ module sdram_selftest;
       issue(4'b0001);
       nop(9);
     end
-    issue(4'b0000, 2'b00, 13'b000_0_00_011_0_011);   // CL 3, sequential, BL 8
+    issue(4'b0000, 2'b00, mode);
     nop(2);
   endtask
 
@@ -67,6 +67,48 @@ module sdram_selftest;
     @(negedge clk);
     {cs_n, ras_n, cas_n, we_n} = 4'b0111;
     dq_oe = 1'b0;
+  endtask
+
+  // BURST LENGTH 4
+  function automatic logic [63:0] pattern(logic [63:0] seed, int i);
+    return seed + 64'(i) * 64'h0101_0101_0101_0101;
+  endfunction
+
+  // Word i of the burst is masked on all lanes when mask[i] is set
+  task automatic write4(logic [1:0] bank, int col, logic [63:0] seed, logic [3:0] mask = 4'b0000);
+    issue(4'b0100, bank, 13'(col));
+    dq_oe = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      if (i > 0) nop();
+      dq_out = pattern(seed, i);
+      dqm = {8{mask[i]}};
+    end
+    @(negedge clk);
+    {cs_n, ras_n, cas_n, we_n} = 4'b0111;
+    dq_oe = 1'b0;
+    dqm = '0;
+  endtask
+
+  // Reads one burst and compares it with want, a masked word must leave DQ undriven
+  task automatic read4(logic [1:0] bank, int col, logic [3:0][63:0] want, logic [3:0] mask = 4'b0000);
+    issue(4'b0101, bank, 13'(col));
+    fork
+      begin
+        for (int i = 0; i < 4; i++) begin
+          @(negedge clk) dqm = {8{mask[i]}};
+        end
+      end
+      begin
+        repeat (3) @(posedge clk);
+        for (int i = 0; i < 4; i++) begin
+          @(posedge clk);
+          if (mask[i] ? memory.dq_driven() != '0 : dq !== want[i]) begin
+            tb_note("selftest", $sformatf("bank %0d column %0d word %0d read %h", bank, col, i, dq));
+            mismatches++;
+          end
+        end
+      end
+    join_none
   endtask
 
   task automatic read_check(logic [1:0] bank, int col, logic [63:0] seed);
@@ -190,6 +232,102 @@ module sdram_selftest;
         end
         nop(4);
         @(negedge clk) cke = 1'b1;
+        nop(4);
+      end
+      "burst4": begin
+        logic [3:0][63:0] want;
+        initialize(200.0e6, 13'h032);
+        memory.set_share_gap(0.0);
+
+        // line 0 crosses from row 0 into row 1 of slot 1, the last burst of line 0 is partial
+        issue(4'b0011, 2'd1, 13'h1000);
+        nop(1);
+        issue(4'b0011, 2'd2, 13'h1001);
+        nop(2);
+        write4(2'd2, 24, 64'h9999_0000_AAAA_0000);
+        memory.set_geometry(384, 2, 508);
+        write4(2'd1, 508, 64'h1111_0000_2222_0000);
+        issue(4'b0011, 2'd3, 13'h1001);
+        nop(2);
+        write4(2'd2, 0, 64'h3333_0000_4444_0000);
+        write4(2'd2, 24, 64'h5555_0000_6666_0000, 4'b1100);
+        write4(2'd3, 28, 64'h7777_0000_8888_0000);
+        nop(2);
+
+        // reads in rotation with a PRECHARGE of bank 1 inside a read burst of bank 2
+        for (int i = 0; i < 4; i++) want[i] = pattern(64'h1111_0000_2222_0000, i);
+        read4(2'd1, 508, want);
+        for (int i = 0; i < 4; i++) want[i] = pattern(64'h3333_0000_4444_0000, i);
+        nop(3);
+        read4(2'd2, 0, want);
+        nop(1);
+        issue(4'b0010, 2'd1);
+        nop(1);
+        for (int i = 0; i < 4; i++) want[i] = pattern(64'h5555_0000_6666_0000, i);
+        want[3] = pattern(64'h9999_0000_AAAA_0000, 3);
+        read4(2'd2, 24, want, 4'b0100);
+        nop(3);
+        for (int i = 0; i < 4; i++) want[i] = pattern(64'h7777_0000_8888_0000, i);
+        read4(2'd3, 28, want);
+        nop(8);
+        issue(4'b0010, 2'd0, 13'h400);
+        nop(4);
+        if (memory.slot_words_checked() == 0) tb_error("selftest", "no word went through the slot check");
+      end
+      "twr": begin
+        initialize(200.0e6, 13'h032);
+        issue(4'b0011, 2'd1, 13'd9);
+        nop(4);
+        issue(4'b0100, 2'd1, 13'd0);
+        dq_oe = 1'b1;
+        nop(3);
+        issue(4'b0010, 2'd1);
+        dq_oe = 1'b0;
+        nop(4);
+      end
+      "trrd": begin
+        initialize(200.0e6, 13'h032);
+        issue(4'b0011, 2'd0, 13'd9);
+        issue(4'b0011, 2'd1, 13'd9);
+        nop(4);
+      end
+      "trfc": begin
+        initialize(200.0e6, 13'h032);
+        issue(4'b0001);
+        nop(5);
+        issue(4'b0011, 2'd0, 13'd9);
+        nop(4);
+      end
+      "tmrd": begin
+        initialize(200.0e6, 13'h032);
+        issue(4'b0010, 2'd0, 13'h400);
+        nop(3);
+        issue(4'b0000, 2'b00, 13'h032);
+        issue(4'b0011, 2'd0, 13'd9);
+        nop(4);
+      end
+      "order": begin
+        nop(int'(200.0e6 / PERIOD) + 2);
+        issue(4'b0010, 2'b00, 13'h400);
+        nop(3);
+        repeat (7) refresh();
+        issue(4'b0000, 2'b00, 13'h032);
+        nop(4);
+      end
+      "slot": begin
+        initialize(200.0e6, 13'h032);
+        memory.set_geometry(384, 2, 508);
+        issue(4'b0011, 2'd0, 13'h0001);
+        nop(2);
+        write4(2'd0, 60, 64'h1);
+        nop(4);
+      end
+      "padding": begin
+        initialize(200.0e6, 13'h032);
+        memory.set_geometry(384, 2, 508);
+        issue(4'b0011, 2'd0, 13'h0001);
+        nop(2);
+        write4(2'd0, 24, 64'h1, 4'b1000);
         nop(4);
       end
       "share": begin

@@ -2,6 +2,7 @@
 `timescale 1ps/1ps
 module tb_bridge;
   import dsc_pkg::*;
+  import tb_pkg::*;
 
   // RASTER
   // +width and +height pick the frame, the blanking stays short.
@@ -106,10 +107,31 @@ module tb_bridge;
     .status, .fault_set, .frames_committed, .freq_measured
   );
 
-  sdram_model #(.INIT_CYCLES(INIT_CYCLES)) u_sdram (
-    .clk (sd_clk[0]), .cke (sd_cke), .cs_n (sd_cs_n), .ras_n (sd_ras_n), .cas_n (sd_cas_n),
-    .we_n (sd_we_n), .ba (sd_ba), .a (sd_a), .dqm (sd_dqm), .dq (sd_dq)
+  // The power-up wait is checked against INIT_CYCLES, not the 200 us of the full design
+  logic mem_in_reset = 1'b0;
+
+  sdram_model #(.POWERUP(INIT_CYCLES * 7500.0)) u_sdram (
+    .sd_clk, .sd_cke, .sd_cs_n, .sd_ras_n, .sd_cas_n, .sd_we_n, .sd_ba, .sd_a, .sd_dqm, .sd_dq,
+    .expect_deselect (mem_in_reset)
   );
+
+  // Reads and writes may follow each other closely here, because the frames are short
+  initial u_sdram.set_share_gap(0.0);
+
+  // A word flipped in the SDRAM on +corrupt: bit 0 of the first word written to bank 2
+  initial begin
+    if ($test$plusargs("corrupt")) begin
+      int row, column;
+      forever begin
+        @(posedge sd_clk[0]);
+        if (sd_cke && !sd_cs_n && {sd_ras_n, sd_cas_n, sd_we_n} == 3'b100 && sd_ba == 2'd2) break;
+      end
+      row = u_sdram.part[0].device.bank_row[2];
+      column = int'(sd_a[8:0]);
+      repeat (2) @(posedge sd_clk[0]);
+      u_sdram.part[0].device.flip_bit(2, row, column, 0);
+    end
+  end
 
   // PIXEL PATTERN
   // Y of pixel (0, 0) is 97 f mod 1024, which names the source frame f.
@@ -405,7 +427,11 @@ module tb_bridge;
     aborts_mark = aborts;
     mark = delivered.size();
     @(posedge clk_mem) rst_mem_n <= 0;
-    repeat (8) @(posedge clk_mem);
+    u_sdram.expect_reinit_now();
+    repeat (3) @(posedge clk_mem);
+    mem_in_reset = 1'b1;
+    repeat (5) @(posedge clk_mem);
+    mem_in_reset = 1'b0;
     rst_mem_n <= 1;
     @(posedge clk_mem);
     ok = dut.u_slots.is_free == 2'b11 && !dut.mem_ready;
@@ -448,11 +474,11 @@ module tb_bridge;
     end
     result("no_bad_frame", ok, {"source/number:", listing(0)});
 
-    result("sdram_protocol", u_sdram.errors == 0 && u_sdram.refreshes > 0,
-           $sformatf("%0d errors, %0d refreshes", u_sdram.errors, u_sdram.refreshes));
+    result("sdram_protocol", error_count == 0 && u_sdram.refreshes() > 0,
+           $sformatf("%0d errors, %0d refreshes, first: %s", error_count, u_sdram.refreshes(), first_error));
 
-    $display("bridge: %0d frames delivered, %0d committed, %0d aborts, max refresh gap %0d clocks",
-             delivered.size(), frames_committed, aborts, u_sdram.max_refresh_gap);
+    $display("bridge: %0d frames delivered, %0d committed, %0d aborts, max refresh gap %0.1f clocks",
+             delivered.size(), frames_committed, aborts, u_sdram.max_refresh_gap() / 7500.0);
     $finish;
   end
 
