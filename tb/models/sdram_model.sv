@@ -71,6 +71,11 @@ module sdram_model #(
            part[2].device.slot_words_checked + part[3].device.slot_words_checked;
   endfunction
 
+  function automatic int slot_errors();
+    return part[0].device.slot_errors + part[1].device.slot_errors +
+           part[2].device.slot_errors + part[3].device.slot_errors;
+  endfunction
+
   function automatic longint slot_words_masked();
     return part[0].device.slot_words_masked;
   endfunction

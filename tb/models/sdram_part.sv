@@ -208,6 +208,12 @@ module sdram_part #(
   int     slot_lines;
   longint slot_words_checked = 0;
   longint slot_words_masked = 0;
+  int     slot_errors = 0;
+
+  function automatic void slot_fail(string message);
+    slot_errors++;
+    fail(message);
+  endfunction
 
   function automatic void set_geometry(int width, int height, int base);
     line_words = width * 5 / 64;
@@ -227,23 +233,23 @@ module sdram_part #(
     offset = slot_offset(row, col);
     slot_words_checked++;
     if (offset < 0 || offset >= slot_lines * slot_pitch)
-      fail($sformatf("%s bank %0d slot %0d word %0d outside the frame [%0d, %0d)", access, bank, row >> 12,
+      slot_fail($sformatf("%s bank %0d slot %0d word %0d outside the frame [%0d, %0d)", access, bank, row >> 12,
                      offset + slot_base, slot_base, slot_base + slot_lines * slot_pitch));
     else if (!padding_allowed && offset % slot_pitch >= line_words)
-      fail($sformatf("%s bank %0d slot %0d word %0d is padding after line %0d and not masked", access, bank,
+      slot_fail($sformatf("%s bank %0d slot %0d word %0d is padding after line %0d and not masked", access, bank,
                      row >> 12, offset + slot_base, offset / slot_pitch));
   endfunction
 
   function automatic void check_burst_start(string access, int bank, int row, int col);
     logic line_word;
     if (burst_length > 1 && burst_length < 512 && col % burst_length != 0)
-      fail($sformatf("%s bank %0d column %0d not on a burst boundary", access, bank, col));
+      slot_fail($sformatf("%s bank %0d column %0d not on a burst boundary", access, bank, col));
     line_word = 1'b0;
     for (int i = 0; i < burst_length && i < 512; i++)
       if (slot_offset(row, burst_column(col, i)) >= 0 &&
           slot_offset(row, burst_column(col, i)) % slot_pitch < line_words) line_word = 1'b1;
     if (!line_word)
-      fail($sformatf("%s bank %0d slot %0d column %0d holds no line word", access, bank, row >> 12, col));
+      slot_fail($sformatf("%s bank %0d slot %0d column %0d holds no line word", access, bank, row >> 12, col));
   endfunction
 
   // Write data is taken per byte lane with no DQM latency

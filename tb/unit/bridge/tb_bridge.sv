@@ -1,6 +1,10 @@
 // Unit testbench of the speed bridge with a small raster and a behavioural SDRAM.
 `timescale 1ps/1ps
-module tb_bridge;
+module tb_bridge #(
+  parameter int SLOT_BASE      = 0,
+  parameter int REFRESH_FIRST  = 1_000,
+  parameter int REFRESH_CYCLES = 1_000
+);
   import dsc_pkg::*;
   import tb_pkg::*;
 
@@ -15,12 +19,16 @@ module tb_bridge;
   int HEIGHT      = 8;
   int LINE_CLOCKS = 232;
   int SLICE_WIDTH = 96;
+  int LINE_WORDS  = 30;                   // words of one slice line
+  int PITCH       = 32;                   // line pitch in a bank, whole bursts
 
   initial begin
     void'($value$plusargs("width=%d", WIDTH));
     void'($value$plusargs("height=%d", HEIGHT));
     LINE_CLOCKS = WIDTH / 2 + 40;
     SLICE_WIDTH = WIDTH / 4;
+    LINE_WORDS  = WIDTH * 5 / 64;
+    PITCH       = (LINE_WORDS + 3) / 4 * 4;
   end
 
   // CLOCKS
@@ -96,7 +104,10 @@ module tb_bridge;
     published.bpp          = 4'd8;
   end
 
-  speed_bridge #(.INIT_CYCLES(INIT_CYCLES), .REFRESH_CYCLES(1_000), .READ_LATENCY(4)) dut (
+  speed_bridge #(
+    .INIT_CYCLES (INIT_CYCLES), .REFRESH_CYCLES (REFRESH_CYCLES), .REFRESH_FIRST (REFRESH_FIRST),
+    .READ_LATENCY (4), .SLOT_BASE (SLOT_BASE)
+  ) dut (
     .clk_vid, .rst_vid_n, .clk_mem, .rst_mem_n, .clk_sdram, .clk_osc, .rst_osc_n, .clk_core, .rst_core_n,
     .vid_data, .vid_hs, .vid_vs, .vid_de,
     .sd_clk, .sd_cke, .sd_cs_n, .sd_ras_n, .sd_cas_n, .sd_we_n, .sd_ba, .sd_a, .sd_dqm, .sd_dq,
@@ -115,8 +126,12 @@ module tb_bridge;
     .expect_deselect (mem_in_reset)
   );
 
-  // Reads and writes may follow each other closely here, because the frames are short
-  initial u_sdram.set_share_gap(0.0);
+  // A phase change leaves at least 16 clocks between a READ and a WRITE
+  initial begin
+    #1;
+    u_sdram.set_share_gap(16 * 7500.0);
+    u_sdram.set_geometry(WIDTH, HEIGHT, SLOT_BASE);
+  end
 
   // A word flipped in the SDRAM on +corrupt: bit 0 of the first word written to bank 2
   initial begin
@@ -143,9 +158,9 @@ module tb_bridge;
     return 10'((f * 13 + x + y * 5 + (x % 2) * 512) % 1024);
   endfunction
 
-  function automatic int frame_of(input logic [9:0] y00);
+  function automatic int frame_of(input logic [9:0] y, input int x);
     for (int f = 0; f < 1024; f++)
-      if (pattern_y(f, 0, 0) == y00) return f;
+      if (pattern_y(f, x, 0) == y) return f;
     return -1;
   endfunction
 
@@ -199,7 +214,11 @@ module tb_bridge;
 
   delivered_t  delivered [$];
   core_state_t core_state = CORE_IDLE;
-  int          pixel_x = 0, pixel_y = 0;
+  int          pixel_x [4], pixel_y [4];
+  int          pops [4];                  // pixels taken from each slice since time zero
+  logic [3:0]  slice_done = '0;
+  logic [3:0]  slice_hold = '0;
+  bit          independent = 0;           // slices popped on their own, not in step
   int          current_frame, current_errors, run_clocks;
   desc_t       current_desc;
   int          aborts = 0;
@@ -210,13 +229,17 @@ module tb_bridge;
   logic [5:0]  faults_seen = '0;
   int          fault_count [6];
 
-  assign rd_pop = {4{core_state == CORE_RUN && rd_valid == 4'hF && !core_stall}};
+  always_comb
+    for (int s = 0; s < 4; s++)
+      rd_pop[s] = core_state == CORE_RUN && !core_stall &&
+                  (independent ? rd_valid[s] && !slice_hold[s] && !slice_done[s] : rd_valid == 4'hF);
 
   always @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       core_state <= CORE_IDLE;
       desc_ack   <= 1'b0;
       frame_done <= 1'b0;
+      slice_done <= '0;
     end else begin
       desc_ack    <= 1'b0;
       frame_done  <= 1'b0;
@@ -230,52 +253,259 @@ module tb_bridge;
       end else if (core_state == CORE_IDLE && desc_req && !desc_ack) begin
         desc_ack       <= 1'b1;
         core_state     <= CORE_RUN;
+        slice_done     <= '0;
         current_desc   = desc;
         current_errors = 0;
         current_frame  = -1;
-        pixel_x        = 0;
-        pixel_y        = 0;
         run_clocks     = 0;
+        for (int s = 0; s < 4; s++) begin
+          pixel_x[s] = 0;
+          pixel_y[s] = 0;
+        end
       end else if (core_state == CORE_HOLD) begin
         if (release_done) begin
           core_state <= CORE_IDLE;
           frame_done <= 1'b1;
         end
       end else if (core_state == CORE_RUN) begin
-        if (pixel_x != 0 || pixel_y != 0) run_clocks++;
-        if (rd_pop[0]) begin
-          if (pixel_x == 0 && pixel_y == 0)
-            current_frame = frame_of(rd_data[0][19:10]);
-          for (int s = 0; s < 4; s++) begin
+        logic [3:0] done_now;
+        if (current_frame >= 0) run_clocks++;
+        done_now = slice_done;
+        for (int s = 0; s < 4; s++) begin
+          if (rd_pop[s]) begin
             logic [21:0] expect_word;
             int x;
-            x = s * SLICE_WIDTH + pixel_x;
-            expect_word = {pixel_x == 0 && pixel_y == 0, pixel_x == 0,
-                           pattern_y(current_frame, x, pixel_y), pattern_c(current_frame, x, pixel_y)};
+            x = s * SLICE_WIDTH + pixel_x[s];
+            if (current_frame < 0 && pixel_x[s] == 0 && pixel_y[s] == 0)
+              current_frame = frame_of(rd_data[s][19:10], x);
+            expect_word = {pixel_x[s] == 0 && pixel_y[s] == 0, pixel_x[s] == 0,
+                           pattern_y(current_frame, x, pixel_y[s]), pattern_c(current_frame, x, pixel_y[s])};
             if (rd_data[s] !== expect_word) begin
               if (current_errors < 4)
                 $display("pixel mismatch frame %0d slice %0d x %0d y %0d: %h, expected %h",
-                         current_frame, s, pixel_x, pixel_y, rd_data[s], expect_word);
+                         current_frame, s, pixel_x[s], pixel_y[s], rd_data[s], expect_word);
               current_errors++;
             end
-          end
-          pixel_x++;
-          if (pixel_x == SLICE_WIDTH) begin
-            pixel_x = 0;
-            pixel_y++;
-            if (pixel_y == HEIGHT) begin
-              delivered.push_back('{current_frame, int'(current_desc.frame_number), current_errors,
-                                    current_desc, real'(SLICE_WIDTH * HEIGHT - 1) / real'(run_clocks)});
-              if (withhold_done) begin
-                core_state <= CORE_HOLD;
-              end else begin
-                core_state <= CORE_IDLE;
-                frame_done <= 1'b1;
-              end
+            pops[s]++;
+            pixel_x[s]++;
+            if (pixel_x[s] == SLICE_WIDTH) begin
+              pixel_x[s] = 0;
+              pixel_y[s]++;
+              if (pixel_y[s] == HEIGHT) done_now[s] = 1'b1;
             end
           end
         end
+        slice_done <= done_now;
+        if (done_now == 4'hF) begin
+          delivered.push_back('{current_frame, int'(current_desc.frame_number), current_errors,
+                                current_desc, real'(SLICE_WIDTH * HEIGHT - 1) / real'(run_clocks)});
+          if (withhold_done) begin
+            core_state <= CORE_HOLD;
+          end else begin
+            core_state <= CORE_IDLE;
+            frame_done <= 1'b1;
+          end
+        end
       end
+    end
+  end
+
+  // COMMAND MONITOR
+  // Commands are taken at the SDRAM clock. Slot positions count from the first command after
+  // LOAD MODE, since the opening of the DMA ports is not visible at the pins.
+  typedef enum {KIND_NONE, KIND_READ, KIND_WRITE} column_kind_t;
+
+  typedef struct {
+    longint clock;
+    bit     active;
+    int     bank;
+  } bank_command_t;
+
+  longint        pin_clock = 0;
+  longint        mode_clock = -1;           // last LOAD MODE
+  longint        slot_origin = -1;          // clock 0 of some slot
+  int            rotation = -1;             // (slot - bank) mod 4 of every READ
+  int            schedule_errors = 0;
+  string         schedule_first = "";
+  longint        commands_checked = 0;
+  int            open_row [4];
+  int            column_row [4];            // row of the bank's last column command
+  bank_command_t bank_commands [$];         // ACTIVE and PRECHARGE since the last column command
+
+  longint        last_write_clock = -100, last_active_clock = -100, last_column_clock = -100;
+  longint        last_pre_all_clock = -100;
+  bit            last_column_line_end = 0;
+  column_kind_t  last_column_kind = KIND_NONE;
+  bit            pre_all_since_column = 0;
+
+  longint        last_refresh_clock = -1;
+  bit            first_refresh_pending = 0;
+  int            refresh_errors = 0;
+  string         refresh_first_error = "";
+  int            first_refresh_gaps [$];
+  int            phase_errors = 0;
+  string         phase_first_error = "";
+  int            phase_changes = 0;
+
+  // Refresh placement and row changes seen
+  longint        refresh_for_phase = -1;    // AUTO REFRESH just after a PRECHARGE ALL
+  int            counts [string];
+
+  function automatic void count(input string name);
+    counts[name] = counts.exists(name) ? counts[name] + 1 : 1;
+  endfunction
+
+  function automatic void schedule_error(input string message);
+    schedule_errors++;
+    if (schedule_first == "") schedule_first = $sformatf("clock %0d: %s", pin_clock, message);
+    if (schedule_errors <= 5) $display("schedule: clock %0d: %s", pin_clock, message);
+  endfunction
+
+  function automatic void refresh_error(input string message);
+    refresh_errors++;
+    if (refresh_first_error == "") refresh_first_error = $sformatf("clock %0d: %s", pin_clock, message);
+    if (refresh_errors <= 5) $display("refresh: clock %0d: %s", pin_clock, message);
+  endfunction
+
+  function automatic void phase_error(input string message);
+    phase_errors++;
+    if (phase_first_error == "") phase_first_error = $sformatf("clock %0d: %s", pin_clock, message);
+    if (phase_errors <= 5) $display("phase: clock %0d: %s", pin_clock, message);
+  endfunction
+
+  function automatic int modulo(input longint value, input int base);
+    return int'(((value % base) + base) % base);
+  endfunction
+
+  // Slot clock: 0 READ or WRITE, 1 ACTIVE, 2 PRECHARGE, 3 PRECHARGE ALL or AUTO REFRESH
+  function automatic void check_position(input string name, input int position);
+    commands_checked++;
+    if (slot_origin < 0) slot_origin = pin_clock - position;
+    else if (modulo(pin_clock - slot_origin, 4) != position)
+      schedule_error($sformatf("%s at slot clock %0d, %0d expected", name, modulo(pin_clock - slot_origin, 4),
+                               position));
+  endfunction
+
+  function automatic int slot_bank();
+    return modulo((pin_clock - slot_origin) / 4 - rotation, 4);
+  endfunction
+
+  // In readout the slot of bank k carries ACTIVE of bank k+1 and PRECHARGE of bank k+2
+  function automatic void check_readout_bank_commands();
+    foreach (bank_commands[i]) begin
+      int bank;
+      bank = modulo((bank_commands[i].clock - slot_origin) / 4 - rotation, 4);
+      if (bank_commands[i].active && bank_commands[i].bank != (bank + 1) % 4)
+        schedule_error($sformatf("ACTIVE of bank %0d at clock %0d in the readout slot of bank %0d",
+                                 bank_commands[i].bank, bank_commands[i].clock, bank));
+      if (!bank_commands[i].active && bank_commands[i].bank != (bank + 2) % 4)
+        schedule_error($sformatf("PRECHARGE of bank %0d at clock %0d in the readout slot of bank %0d",
+                                 bank_commands[i].bank, bank_commands[i].clock, bank));
+    end
+  endfunction
+
+  always @(posedge sd_clk[0]) begin
+    pin_clock++;
+    if (sd_cke !== 1'b1) mode_clock = -1;
+    if (sd_cke === 1'b1 && sd_cs_n === 1'b0) begin
+      case ({sd_ras_n, sd_cas_n, sd_we_n})
+        3'b000: begin  // LOAD MODE
+          mode_clock = pin_clock;
+          slot_origin = -1;
+          rotation = -1;
+          last_refresh_clock = -1;
+          first_refresh_pending = 1;
+          last_column_kind = KIND_NONE;
+          bank_commands.delete();
+          for (int b = 0; b < 4; b++) column_row[b] = -1;
+        end
+
+        3'b001: if (mode_clock >= 0) begin  // AUTO REFRESH
+          check_position("AUTO REFRESH", 3);
+          if (first_refresh_pending) begin
+            first_refresh_gaps.push_back(int'(pin_clock - mode_clock));
+            if (pin_clock - mode_clock < REFRESH_FIRST + 2 || pin_clock - mode_clock > REFRESH_FIRST + 16)
+              refresh_error($sformatf("first AUTO REFRESH %0d clocks after LOAD MODE, %0d to %0d expected",
+                                      pin_clock - mode_clock, REFRESH_FIRST + 2, REFRESH_FIRST + 16));
+          end else if (last_refresh_clock >= 0 &&
+                       (pin_clock - last_refresh_clock > REFRESH_CYCLES + 12 ||
+                        pin_clock - last_refresh_clock < REFRESH_CYCLES - 12)) begin
+            refresh_error($sformatf("AUTO REFRESH %0d clocks after the last, %0d to %0d expected",
+                                    pin_clock - last_refresh_clock, REFRESH_CYCLES - 12, REFRESH_CYCLES + 12));
+          end
+          first_refresh_pending = 0;
+          last_refresh_clock = pin_clock;
+
+          // what the refresh followed, judged from its PRECHARGE ALL
+          if (pin_clock - last_pre_all_clock <= 8) begin
+            if (last_write_clock == last_pre_all_clock - 7) count("refresh_after_write");
+            if (last_active_clock == last_pre_all_clock - 6) count("refresh_after_active");
+            if (last_column_clock == last_pre_all_clock - 7 && last_column_line_end) count("refresh_line_end");
+            refresh_for_phase = pin_clock;
+          end
+        end
+
+        3'b010: if (mode_clock >= 0) begin  // PRECHARGE
+          if (sd_a[10]) begin
+            check_position("PRECHARGE ALL", 3);
+            last_pre_all_clock = pin_clock;
+            pre_all_since_column = 1;
+            bank_commands.delete();
+          end else begin
+            check_position("PRECHARGE", 2);
+            bank_commands.push_back('{pin_clock, 1'b0, int'(sd_ba)});
+          end
+        end
+
+        3'b011: if (mode_clock >= 0) begin  // ACTIVE
+          check_position("ACTIVE", 1);
+          open_row[sd_ba] = int'(sd_a);
+          last_active_clock = pin_clock;
+          bank_commands.push_back('{pin_clock, 1'b1, int'(sd_ba)});
+        end
+
+        3'b101, 3'b100: if (mode_clock >= 0) begin  // READ, WRITE
+          column_kind_t kind;
+          int offset;
+          string name, last_name;
+          kind = sd_we_n ? KIND_READ : KIND_WRITE;
+          name = sd_we_n ? "READ" : "WRITE";
+          last_name = sd_we_n ? "WRITE" : "READ";
+          check_position(name, 0);
+          offset = (((open_row[sd_ba] & 4095) << 9) | int'(sd_a[8:0])) - SLOT_BASE;
+
+          if (kind == KIND_READ) begin
+            if (rotation < 0) rotation = modulo((pin_clock - slot_origin) / 4 - int'(sd_ba), 4);
+            else if (slot_bank() != int'(sd_ba))
+              schedule_error($sformatf("READ of bank %0d in the slot of bank %0d", sd_ba, slot_bank()));
+            check_readout_bank_commands();
+          end
+          bank_commands.delete();
+
+          // a phase change closes every bank first
+          if (last_column_kind != KIND_NONE && kind != last_column_kind) begin
+            phase_changes++;
+            if (!pre_all_since_column)
+              phase_error($sformatf("%s after %s without PRECHARGE ALL", name, last_name));
+            if (refresh_for_phase >= 0 && pin_clock - refresh_for_phase <= 24) count("refresh_phase_change");
+          end
+          refresh_for_phase = -1;
+
+          // row changes, at a line start (segment boundary) or inside a line
+          if (column_row[sd_ba] >= 0 && column_row[sd_ba] != open_row[sd_ba] &&
+              last_column_kind == kind && offset != 0)
+            count({"row_change_", sd_we_n ? "readout" : "capture", modulo(offset, PITCH) == 0 ? "_line_start" : "_in_line"});
+          column_row[sd_ba] = open_row[sd_ba];
+
+          last_column_kind = kind;
+          last_column_clock = pin_clock;
+          last_column_line_end = modulo(offset, PITCH) == PITCH - 4;
+          if (kind == KIND_WRITE) last_write_clock = pin_clock;
+          pre_all_since_column = 0;
+        end
+
+        default: ;
+      endcase
     end
   end
 
@@ -305,6 +535,24 @@ module tb_bridge;
     wait (source_frame != now);
   endtask
 
+  task automatic wait_command(input logic [2:0] code);
+    forever begin
+      @(posedge sd_clk[0]);
+      if (sd_cke && !sd_cs_n && {sd_ras_n, sd_cas_n, sd_we_n} == code) break;
+    end
+  endtask
+
+  // The model is told at the edge that asserts the reset, and checks the pins in it
+  task automatic pulse_mem_reset();
+    @(posedge clk_mem) rst_mem_n <= 0;
+    u_sdram.expect_reinit_now();
+    repeat (3) @(posedge clk_mem);
+    mem_in_reset = 1'b1;
+    repeat (5) @(posedge clk_mem);
+    mem_in_reset = 1'b0;
+    rst_mem_n <= 1;
+  endtask
+
   function automatic string listing(input int from);
     string text;
     text = "";
@@ -316,7 +564,8 @@ module tb_bridge;
   // SCENARIO
   initial begin
     int  mark, count_mark, stopped_frame, extra_first, extra_last, cut_first, cut_frame;
-    int  reset_frame, reset_number, aborts_mark, first_ok, limit_frame;
+    int  reset_frame, reset_number, aborts_mark, first_ok, limit_frame, held_pops, ran, inits_mark;
+    int  others_mark [4];
     bit  ok, ok_after;
     real rate;
 
@@ -405,7 +654,7 @@ module tb_bridge;
            $sformatf("both held %0d, one held after release %0d, after:%s", ok, ok_after, listing(mark)));
 
     // core reset in mid-readout
-    wait (core_state == CORE_RUN && pixel_y == HEIGHT / 2);
+    wait (core_state == CORE_RUN && pixel_y[0] == HEIGHT / 2);
     reset_frame  = current_frame;
     reset_number = current_desc.frame_number;
     mark = delivered.size();
@@ -422,17 +671,11 @@ module tb_bridge;
                      reset_number, listing(mark)));
 
     // memory reset in mid-readout
-    wait (core_state == CORE_RUN && pixel_y == HEIGHT / 2);
+    wait (core_state == CORE_RUN && pixel_y[0] == HEIGHT / 2);
     source_bad[current_frame] = 1;
     aborts_mark = aborts;
     mark = delivered.size();
-    @(posedge clk_mem) rst_mem_n <= 0;
-    u_sdram.expect_reinit_now();
-    repeat (3) @(posedge clk_mem);
-    mem_in_reset = 1'b1;
-    repeat (5) @(posedge clk_mem);
-    mem_in_reset = 1'b0;
-    rst_mem_n <= 1;
+    pulse_mem_reset();
     @(posedge clk_mem);
     ok = dut.u_slots.is_free == 2'b11 && !dut.mem_ready;
     wait_delivered(2, 30);
@@ -464,6 +707,73 @@ module tb_bridge;
     result("fast_source", fault_count[1] > count_mark && delivered.size() >= mark + 2,
            $sformatf("window flags %0d, after:%s", fault_count[1] - count_mark, listing(mark)));
 
+    // one slice held back while the other three run on
+    mark = delivered.size();
+    wait (core_state == CORE_RUN && current_frame >= 0 && pixel_y[2] == 0 && pixel_x[2] >= SLICE_WIDTH / 2);
+    @(negedge clk_core);
+    independent = 1;
+    slice_hold[2] = 1'b1;
+    held_pops = pops[2];
+    for (int s = 0; s < 4; s++) others_mark[s] = pops[s];
+    for (int i = 0; i < 40_000 && (slice_done | 4'b0100) != 4'hF; i++) @(posedge clk_core);
+    ran = 1 << 30;
+    for (int s = 0; s < 4; s++) if (s != 2 && pops[s] - others_mark[s] < ran) ran = pops[s] - others_mark[s];
+    ok = rd_valid[2] && pops[2] == held_pops;
+    @(negedge clk_core) slice_hold[2] = 1'b0;
+    wait (core_state != CORE_RUN);
+    @(negedge clk_core) independent = 0;
+    result("slice_hold",
+           ok && ran >= 600 && delivered.size() > mark && delivered[mark].errors == 0,
+           $sformatf("others ran %0d pixels while slice 2 held (600 needed), held slice full %0d, after:%s",
+                     ran, ok, listing(mark)));
+
+    // source clock stopped right after a WRITE during an active line
+    mark = delivered.size();
+    count_mark = fault_count[0];
+    wait (status[2] == 1'b1);
+    do wait_command(3'b100); while (!vid_de);
+    stopped_frame = source_frame;
+    source_bad[stopped_frame] = 1;
+    vid_running = 0;
+    #3_000_000;
+    vid_running = 1;
+    wait_delivered(2, 30);
+    result("vid_stop_burst",
+           fault_count[0] > count_mark && delivered.size() >= mark + 2 && delivered[mark].frame > stopped_frame,
+           $sformatf("lost flags %0d, stopped frame %0d, after:%s", fault_count[0] - count_mark,
+                     stopped_frame, listing(mark)));
+
+    // memory reset inside a write burst
+    wait (status[2] == 1'b1);
+    wait_command(3'b100);
+    reset_frame = source_frame;
+    source_bad[reset_frame] = 1;
+    inits_mark = u_sdram.initializations();
+    mark = delivered.size();
+    pulse_mem_reset();
+    wait_delivered(2, 30);
+    result("mem_reset_write",
+           u_sdram.initializations() == inits_mark + 1 && delivered.size() >= mark + 2 &&
+           delivered[mark].frame > reset_frame,
+           $sformatf("initializations %0d, reset in source frame %0d, after:%s",
+                     u_sdram.initializations() - inits_mark, reset_frame, listing(mark)));
+
+    // memory reset inside a read burst
+    wait (core_state == CORE_RUN && current_frame >= 0);
+    wait_command(3'b101);
+    reset_frame = source_frame;
+    source_bad[current_frame] = 1;
+    inits_mark = u_sdram.initializations();
+    aborts_mark = aborts;
+    mark = delivered.size();
+    pulse_mem_reset();
+    wait_delivered(2, 30);
+    result("mem_reset_read",
+           u_sdram.initializations() == inits_mark + 1 && aborts == aborts_mark + 1 &&
+           delivered.size() >= mark + 2 && delivered[mark].frame > reset_frame,
+           $sformatf("initializations %0d, aborts %0d, reset in source frame %0d, after:%s",
+                     u_sdram.initializations() - inits_mark, aborts - aborts_mark, reset_frame, listing(mark)));
+
     // every frame whole and from a clean source frame, numbers in commit order
     ok = 1;
     foreach (delivered[i]) begin
@@ -476,6 +786,26 @@ module tb_bridge;
 
     result("sdram_protocol", error_count == 0 && u_sdram.refreshes() > 0,
            $sformatf("%0d errors, %0d refreshes, first: %s", error_count, u_sdram.refreshes(), first_error));
+
+    result("slot_bounds", u_sdram.slot_errors() == 0 && u_sdram.slot_words_checked() > 0,
+           $sformatf("%0d slot errors in %0d words", u_sdram.slot_errors(), u_sdram.slot_words_checked()));
+
+    if (LINE_WORDS % 4 != 0)
+      result("partial_burst", u_sdram.slot_words_masked() > 0 && u_sdram.slot_errors() == 0,
+             $sformatf("%0d masked words, %0d slot errors", u_sdram.slot_words_masked(), u_sdram.slot_errors()));
+
+    result("slot_schedule", schedule_errors == 0 && commands_checked > 0 && rotation >= 0,
+           $sformatf("%0d errors in %0d commands, first: %s", schedule_errors, commands_checked, schedule_first));
+
+    result("phase_change", phase_errors == 0 && phase_changes > 0,
+           $sformatf("%0d errors in %0d changes, first: %s", phase_errors, phase_changes, phase_first_error));
+
+    result("refresh_timing", refresh_errors == 0 && first_refresh_gaps.size() >= 4,
+           $sformatf("%0d errors, %0d initializations with a refresh, first: %s", refresh_errors,
+                     first_refresh_gaps.size(), refresh_first_error));
+
+    $display("bridge: first AUTO REFRESH after LOAD MODE at %p clocks", first_refresh_gaps);
+    foreach (counts[name]) $display("COUNT %s %0d", name, counts[name]);
 
     $display("bridge: %0d frames delivered, %0d committed, %0d aborts, max refresh gap %0.1f clocks",
              delivered.size(), frames_committed, aborts, u_sdram.max_refresh_gap() / 7500.0);
