@@ -112,8 +112,8 @@ module frame_dma
   // holds nothing.
   logic owned;
 
-  // A descriptor waits one clock at the head, for the line size to be
-  // worked out in a register.
+  // A descriptor waits one clock at the head, so its line size and its tag
+  // match are worked out in registers.
   logic       head_settled;
   logic [8:0] desc_line;
 
@@ -131,7 +131,8 @@ module frame_dma
   // While a marker waits nothing is pushed, so the write side can only empty.
   logic       marker_seen, marker_armed;
   logic [4:0] count_parts;
-  logic       count_ok;
+  logic       desc_match;                       // head tag is the WRITING tag, as registered
+  logic       desc_slot;
   wire [23:0] desc_count = {1'b0, slice_words, 2'b00};
 
   wire head_marker = head_valid && (head.kind == CF_FS || head.kind == CF_EOF);
@@ -151,8 +152,12 @@ module frame_dma
     .product (slice_words), .busy (write_sizing)
   );
 
-  // The count must match both capture's own count and the descriptor
-  assign marker_ok = slot_owned && marker_tag == frame_tag && !clamped && count_ok;
+  // The count must match both capture's own count and the descriptor. The
+  // slot controller checks the live WRITING tag itself, so the verdict is
+  // taken from registers.
+  logic marker_pass;
+
+  assign marker_ok = marker_pass;
 
   // CONTROLLER SIDE
   assign wr_valid   = ready_valid;
@@ -189,7 +194,9 @@ module frame_dma
       marker_seen  <= 1'b0;
       marker_armed <= 1'b0;
       count_parts  <= '0;
-      count_ok     <= 1'b0;
+      marker_pass  <= 1'b0;
+      desc_match   <= 1'b0;
+      desc_slot    <= 1'b0;
       head_settled <= 1'b0;
       desc_line    <= '0;
       segment_word <= '0;
@@ -220,7 +227,9 @@ module frame_dma
       count_parts  <= {!write_sizing,
                        write_count[23:12] == head.data[23:12], write_count[11:0] == head.data[11:0],
                        write_count[23:12] == desc_count[23:12], write_count[11:0] == desc_count[11:0]};
-      count_ok     <= &count_parts;
+      marker_pass  <= in_frame && head.info[1:0] == frame_tag && !clamped && &count_parts;
+      desc_match   <= writing_valid && head.info[1:0] == writing_tag;
+      desc_slot    <= writing_slot;
 
       // head buffer
       if (head_used)
@@ -276,11 +285,11 @@ module frame_dma
       if (head_desc && mem_ready) begin
         in_frame     <= 1'b0;
         gather_mask  <= '0;
-        if (writing_valid && head.info[1:0] == writing_tag) begin
+        if (desc_match) begin
           in_frame     <= 1'b1;
           owned        <= 1'b1;
-          frame_tag    <= writing_tag;
-          frame_slot   <= writing_slot;
+          frame_tag    <= head.info[1:0];
+          frame_slot   <= desc_slot;
           frame_desc   <= desc_t'(head.data);
           frame_line_end <= desc_line - 9'd2;
           clamped      <= 1'b0;
@@ -349,8 +358,8 @@ module frame_dma
     .product (read_bursts), .busy (read_sizing)
   );
 
-  // A new readout waits for the words of a flushed one to come back
-  assign begin_read = start_pending && start_age[1] && words_in_flight == '0 && !read_flush;
+  // A new readout waits for the words of a flushed one to come back. The
+  // start itself is a register, since it clears most of the read state.
 
   // REQUESTS
   always_comb begin
@@ -418,6 +427,7 @@ module frame_dma
     if (!rst_n) begin
       start_pending  <= 1'b0;
       start_age      <= '0;
+      begin_read     <= 1'b0;
       start_slot     <= 1'b0;
       start_width    <= '0;
       start_height   <= '0;
@@ -456,6 +466,7 @@ module frame_dma
       frame_last     <= '0;
     end else if (read_flush) begin
       start_pending <= 1'b0;
+      begin_read    <= 1'b0;
       reading       <= 1'b0;
       read_done     <= 1'b0;
       read_live     <= 1'b0;
@@ -467,6 +478,7 @@ module frame_dma
       start_bursts <= line_bursts(start_words);
       start_tail   <= tail_words(start_words);
       start_age    <= {start_age[0], start_pending};
+      begin_read   <= start_pending && start_age[1] && words_in_flight == '0 && !begin_read;
 
       if (read_start && mem_ready) begin
         start_pending <= 1'b1;

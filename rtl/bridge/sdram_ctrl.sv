@@ -388,7 +388,7 @@ module sdram_ctrl #(
 
       // refresh interval over elapsed time
       if (!ready) begin
-        refresh_timer <= REFRESH_BITS'(REFRESH_FIRST - 1);
+        refresh_timer <= REFRESH_BITS'(REFRESH_FIRST);
       end else if (refresh_timer == '0) begin
         refresh_timer <= REFRESH_BITS'(REFRESH_CYCLES - 1);
         refresh_due   <= 1'b1;
