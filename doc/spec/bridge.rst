@@ -740,8 +740,9 @@ phase_change      its AUTO REFRESH at most 24 clocks before the first column com
 The corrupt run flips one stored bit and must fail no_bad_frame, which
 shows that the pixel check sees a single bad word.
 
-``make unit-bridge`` runs the default and rows builds (about 3 minutes on
-three cores). ``make unit-bridge-full`` adds the other builds and runs.
+``make unit-bridge`` runs the default and rows builds, three builds or
+runs at a time. ``make unit-bridge-full`` adds the other builds and runs
+and is not part of ``make test``.
 
 The tiny frames are shorter than one frequency window, so the testbench
 does not show that a 297 MHz frame is never committed. At 3840x2160 the
