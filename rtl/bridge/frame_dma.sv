@@ -89,7 +89,7 @@ module frame_dma
   logic [23:0]                         write_count;
   logic [20:0]                         slice_words;     // expected words per slice
   logic                                write_sizing;
-  logic [8:0]                          frame_line;      // words of a slice line
+  logic [8:0]                          frame_line_end;  // words of a slice line less 2
 
   // BURST GATHER AND READY BURST
   logic [8:0]        segment_word;                     // word within the slice line
@@ -112,39 +112,52 @@ module frame_dma
   // holds nothing.
   logic owned;
 
+  // A descriptor waits one clock at the head, so its line size and its tag
+  // match are worked out in registers.
+  logic       head_settled;
+  logic [8:0] desc_line;
+
   wire       head_data  = head_valid && head.kind == CF_DATA;
-  wire       head_desc  = head_valid && head.kind == CF_DESC;
+  wire       head_desc  = head_valid && head_settled && head.kind == CF_DESC;
   wire [1:0] head_slice = head.info[1:0];
 
-  // A burst that ends here needs the ready register
-  wire ready_free = !ready_valid || wr_grant;
-  wire push = mem_ready && head_data && owned && in_frame && (ready_free || !closing);
+  // A burst that ends here needs the ready register empty. A grant in the
+  // same clock is not counted, to keep the controller off the head path.
+  wire push = mem_ready && head_data && owned && in_frame && (!ready_valid || !closing);
   wire drop = mem_ready && ((head_data && !(owned && in_frame)) || head_desc);
 
-  // A marker waits one clock at the head, so the count check on it can be
-  // taken from a register.
-  logic head_settled;
-  logic count_ok;
+  // A marker waits two clocks at the head, so the count check on it is
+  // taken from two register stages and the offer itself is a register.
+  // While a marker waits nothing is pushed, so the write side can only empty.
+  logic       marker_seen, marker_armed;
+  logic [4:0] count_parts;
+  logic       desc_match;                       // head tag is the WRITING tag, as registered
+  logic       desc_slot;
+  wire [23:0] desc_count = {1'b0, slice_words, 2'b00};
 
-  assign marker_valid   = mem_ready && head_valid && head_settled && !ready_valid &&
-                          (gather_mask == '0 || !owned) &&
-                          (head.kind == CF_FS || head.kind == CF_EOF);
+  wire head_marker = head_valid && (head.kind == CF_FS || head.kind == CF_EOF);
+
+  assign marker_valid   = marker_armed;
   assign marker_eof     = head.kind == CF_EOF;
   assign marker_tag     = head.info[1:0];
   assign marker_request = head.info[0];
-  assign head_used      = push || drop || (marker_valid && marker_take);
+  assign head_used      = push || drop || marker_take;
 
   // Words past the end of the slot are dropped, so the other slot is never hit
   wire push_kept = push && !slot_end[head_slice];
 
   serial_multiplier #(.A_BITS(9), .B_BITS(12)) u_write_size (
     .clk (clk), .rst_n (rst_n), .start (head_desc && mem_ready && !write_flush),
-    .a (line_words(head.data[47:36])), .b (head.data[35:24]),
+    .a (desc_line), .b (head.data[35:24]),
     .product (slice_words), .busy (write_sizing)
   );
 
-  // The count must match both capture's own count and the descriptor
-  assign marker_ok = slot_owned && marker_tag == frame_tag && !clamped && count_ok;
+  // The count must match both capture's own count and the descriptor. The
+  // slot controller checks the live WRITING tag itself, so the verdict is
+  // taken from registers.
+  logic marker_pass;
+
+  assign marker_ok = marker_pass;
 
   // CONTROLLER SIDE
   assign wr_valid   = ready_valid;
@@ -176,10 +189,16 @@ module frame_dma
       slot_end     <= '0;
       write_count  <= '0;
       frame_desc   <= '0;
-      frame_line   <= '0;
+      frame_line_end <= '0;
       owned        <= 1'b0;
+      marker_seen  <= 1'b0;
+      marker_armed <= 1'b0;
+      count_parts  <= '0;
+      marker_pass  <= 1'b0;
+      desc_match   <= 1'b0;
+      desc_slot    <= 1'b0;
       head_settled <= 1'b0;
-      count_ok     <= 1'b0;
+      desc_line    <= '0;
       segment_word <= '0;
       segment_last <= 1'b0;
       closing      <= 1'b0;
@@ -190,7 +209,10 @@ module frame_dma
       ready_burst  <= '0;
       ready_mask   <= '0;
     end else if (write_flush) begin
-      owned       <= 1'b0;
+      owned        <= 1'b0;
+      head_settled <= 1'b0;
+      marker_seen  <= 1'b0;
+      marker_armed <= 1'b0;
       ahead_count <= '0;
       in_frame    <= 1'b0;
       gather_mask <= '0;
@@ -198,8 +220,16 @@ module frame_dma
     end else begin
       owned        <= slot_owned;
       head_settled <= head_valid && !head_used;
-      count_ok     <= !write_sizing && write_count == head.data[23:0] &&
-                      write_count == {1'b0, slice_words, 2'b00};
+      desc_line    <= line_words(head.data[47:36]);
+      marker_seen  <= mem_ready && head_marker && !head_used;
+      marker_armed <= marker_seen && head_marker && !head_used && (!ready_valid || wr_grant) &&
+                      (gather_mask == '0 || !owned);
+      count_parts  <= {!write_sizing,
+                       write_count[23:12] == head.data[23:12], write_count[11:0] == head.data[11:0],
+                       write_count[23:12] == desc_count[23:12], write_count[11:0] == desc_count[11:0]};
+      marker_pass  <= in_frame && head.info[1:0] == frame_tag && !clamped && &count_parts;
+      desc_match   <= writing_valid && head.info[1:0] == writing_tag;
+      desc_slot    <= writing_slot;
 
       // head buffer
       if (head_used)
@@ -221,8 +251,8 @@ module frame_dma
           closing      <= 1'b0;
         end else begin
           segment_word <= segment_word + 9'd1;
-          segment_last <= segment_word + 9'd2 == frame_line;
-          closing      <= segment_word[1:0] == 2'd2 || segment_word + 9'd2 == frame_line;
+          segment_last <= segment_word == frame_line_end;
+          closing      <= segment_word[1:0] == 2'd2 || segment_word == frame_line_end;
         end
         if (!push_kept)
           clamped <= 1'b1;
@@ -255,13 +285,13 @@ module frame_dma
       if (head_desc && mem_ready) begin
         in_frame     <= 1'b0;
         gather_mask  <= '0;
-        if (writing_valid && head.info[1:0] == writing_tag) begin
+        if (desc_match) begin
           in_frame     <= 1'b1;
           owned        <= 1'b1;
-          frame_tag    <= writing_tag;
-          frame_slot   <= writing_slot;
+          frame_tag    <= head.info[1:0];
+          frame_slot   <= desc_slot;
           frame_desc   <= desc_t'(head.data);
-          frame_line   <= line_words(head.data[47:36]);
+          frame_line_end <= desc_line - 9'd2;
           clamped      <= 1'b0;
           write_burst  <= {4{FIRST_BURST}};
           slot_end     <= '0;
@@ -277,9 +307,10 @@ module frame_dma
     end
   end
 
-  // Burst data, no reset
+  // Burst data, no reset. A word dropped at the slot end may land here, but
+  // its burst is never marked ready.
   always_ff @(posedge clk) begin
-    if (push_kept && !write_flush) begin
+    if (push) begin
       if (closing) begin
         for (int w = 0; w < 4; w++)
           ready_data[w] <= w < 3 && segment_word[1:0] != 2'(w) ? gather[w] : head.data;
@@ -291,14 +322,21 @@ module frame_dma
 
   // READ STATE
   logic                            start_pending;
+  logic [1:0]                      start_age;        // line sizes settle in two clocks
   logic                            start_slot;
   logic [11:0]                     start_width, start_height;
+  logic [8:0]                      start_words;
+  logic [6:0]                      start_bursts;
+  logic [2:0]                      start_tail;
   logic                            begin_read;
   logic                            read_slot_held;
   logic                            reading;
-  logic [11:0]                     read_height;
-  logic [9:0]                      read_width;       // pixels per slice line
-  logic [6:0]                      read_line;        // bursts per slice line
+  // The end tests compare a counter with its last value less 2, so no
+  // adder sits in front of a compare.
+  logic [11:0]                     read_height_end;
+  logic [9:0]                      read_width_end;
+  logic [6:0]                      read_line_end;
+  logic                            read_width_one, read_line_one;
   logic [2:0]                      read_tail;        // words of a line's last burst
   logic [SLOT_WORD_BITS-1:0]       read_bursts;      // bursts per slice
   logic                            read_sizing;
@@ -316,12 +354,12 @@ module frame_dma
 
   serial_multiplier #(.A_BITS(9), .B_BITS(12)) u_read_size (
     .clk (clk), .rst_n (rst_n), .start (begin_read),
-    .a ({2'b00, line_bursts(line_words(start_width))}), .b (start_height),
+    .a ({2'b00, start_bursts}), .b (start_height),
     .product (read_bursts), .busy (read_sizing)
   );
 
-  // A new readout waits for the words of a flushed one to come back
-  assign begin_read = start_pending && words_in_flight == '0 && !read_flush;
+  // A new readout waits for the words of a flushed one to come back. The
+  // start itself is a register, since it clears most of the read state.
 
   // REQUESTS
   always_comb begin
@@ -346,6 +384,8 @@ module frame_dma
   logic [3:0][3:0]       offset;                  // in units of 4 bits
   logic [3:0][9:0]       pixel_x;
   logic [3:0][11:0]      pixel_y;
+  logic [3:0]            line_first, frame_first;   // pixel_x is 0, both are 0
+  logic [3:0]            line_last, frame_last;     // last pixel of the line, last line
 
   logic [3:0]            emit, consume, arrive, take;
   logic [3:0][4:0]       offset_next;
@@ -365,7 +405,7 @@ module frame_dma
       offset_next[s] = {1'b0, offset[s]} + 5'd5;
       consume[s]     = emit[s] && offset_next[s][4];
       ro_wr[s]       = emit[s];
-      ro_data[s]     = {pixel_x[s] == '0 && pixel_y[s] == '0, pixel_x[s] == '0, pixel[s]};
+      ro_data[s]     = {frame_first[s], line_first[s], pixel[s]};
     end
   end
 
@@ -386,15 +426,22 @@ module frame_dma
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_pending  <= 1'b0;
+      start_age      <= '0;
+      begin_read     <= 1'b0;
       start_slot     <= 1'b0;
       start_width    <= '0;
       start_height   <= '0;
+      start_words    <= '0;
+      start_bursts   <= '0;
+      start_tail     <= '0;
       reading        <= 1'b0;
       read_done      <= 1'b0;
       read_slot_held <= 1'b0;
-      read_height    <= '0;
-      read_width     <= '0;
-      read_line      <= '0;
+      read_height_end <= '0;
+      read_width_end  <= '0;
+      read_line_end   <= '0;
+      read_width_one  <= 1'b0;
+      read_line_one   <= 1'b0;
       read_tail      <= '0;
       read_live      <= 1'b0;
       read_sized     <= 1'b0;
@@ -413,18 +460,29 @@ module frame_dma
       offset         <= '0;
       pixel_x        <= '0;
       pixel_y        <= '0;
+      line_first     <= '0;
+      frame_first    <= '0;
+      line_last      <= '0;
+      frame_last     <= '0;
     end else if (read_flush) begin
       start_pending <= 1'b0;
+      begin_read    <= 1'b0;
       reading       <= 1'b0;
       read_done     <= 1'b0;
       read_live     <= 1'b0;
       read_sized    <= 1'b0;
       rd_room       <= '0;
     end else begin
-      read_done <= 1'b0;
+      read_done    <= 1'b0;
+      start_words  <= line_words(start_width);
+      start_bursts <= line_bursts(start_words);
+      start_tail   <= tail_words(start_words);
+      start_age    <= {start_age[0], start_pending};
+      begin_read   <= start_pending && start_age[1] && words_in_flight == '0 && !begin_read;
 
       if (read_start && mem_ready) begin
         start_pending <= 1'b1;
+        start_age     <= '0;
         start_slot    <= read_slot;
         start_width   <= read_frame_width;
         start_height  <= read_frame_height;
@@ -446,10 +504,10 @@ module frame_dma
           has_left[s]    <= bursts_left[s] != SLOT_WORD_BITS'(1);
           if (line_end[s]) begin
             line_burst[s] <= '0;
-            line_end[s]   <= read_line == 7'd1;
+            line_end[s]   <= read_line_one;
           end else begin
             line_burst[s] <= line_burst[s] + 7'd1;
-            line_end[s]   <= line_burst[s] + 7'd2 == read_line;
+            line_end[s]   <= line_burst[s] == read_line_end;
           end
         end
         reserved[s] <= reserved[s] + (rd_grant[s] ? {1'b0, rd_words[s]} : 4'd0) - 4'(take[s]);
@@ -465,16 +523,22 @@ module frame_dma
         // window
         window_count[s] <= window_count[s] + 2'(take[s]) - 2'(consume[s]);
 
-        // pixel position
+        // pixel position, the end tests are kept in flops
         if (emit[s]) begin
-          offset[s] <= offset_next[s][3:0];
-          if (pixel_x[s] + 10'd1 == read_width) begin
-            pixel_x[s] <= '0;
-            pixel_y[s] <= pixel_y[s] + 12'd1;
-            if (pixel_y[s] + 12'd1 == read_height)
+          offset[s]      <= offset_next[s][3:0];
+          frame_first[s] <= 1'b0;
+          if (line_last[s]) begin
+            pixel_x[s]    <= '0;
+            line_first[s] <= 1'b1;
+            line_last[s]  <= read_width_one;
+            pixel_y[s]    <= pixel_y[s] + 12'd1;
+            frame_last[s] <= pixel_y[s] == read_height_end;
+            if (frame_last[s])
               slice_done[s] <= 1'b1;
           end else begin
-            pixel_x[s] <= pixel_x[s] + 10'd1;
+            pixel_x[s]    <= pixel_x[s] + 10'd1;
+            line_first[s] <= 1'b0;
+            line_last[s]  <= pixel_x[s] == read_width_end;
           end
         end
       end
@@ -491,14 +555,16 @@ module frame_dma
         read_sized     <= 1'b0;
         read_live      <= 1'b0;
         read_slot_held <= start_slot;
-        read_height    <= start_height;
-        read_width     <= start_width[11:2];
-        read_line      <= line_bursts(line_words(start_width));
-        read_tail      <= tail_words(line_words(start_width));
+        read_height_end <= start_height - 12'd2;
+        read_width_end  <= start_width[11:2] - 10'd2;
+        read_line_end   <= start_bursts - 7'd2;
+        read_width_one  <= start_width[11:2] == 10'd1;
+        read_line_one   <= start_bursts == 7'd1;
+        read_tail      <= start_tail;
         read_burst     <= {4{FIRST_BURST}};
         has_left       <= '0;
         line_burst     <= '0;
-        line_end       <= {4{line_bursts(line_words(start_width)) == 7'd1}};
+        line_end       <= {4{start_bursts == 7'd1}};
         reserved       <= '0;
         rd_room        <= '0;
         slice_done     <= '0;
@@ -509,6 +575,10 @@ module frame_dma
         offset         <= '0;
         pixel_x        <= '0;
         pixel_y        <= '0;
+        line_first     <= '1;
+        frame_first    <= '1;
+        line_last      <= {4{start_width[11:2] == 10'd1}};
+        frame_last     <= {4{start_height == 12'd1}};
       end
     end
   end
