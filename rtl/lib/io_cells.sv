@@ -13,7 +13,9 @@ module io_in_reg #(
 );
 
 `ifdef SIMULATION
-  always_ff @(posedge clk) q <= pad;
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) q <= '0;
+    else        q <= pad;
 `else
   for (genvar i = 0; i < WIDTH; i++) begin : g_bit
     IFS1P3DX u_ff (.SCLK(clk), .SP(1'b1), .CD(1'b0), .D(pad[i]), .Q(q[i]));
@@ -79,7 +81,9 @@ module io_bidir_reg #(
     end
   end
 
-  always_ff @(posedge clk) q <= pad;
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) q <= '0;
+    else        q <= pad;
 
   assign pad = oe_q ? out_q : 'z;
 `else
@@ -91,7 +95,8 @@ module io_bidir_reg #(
     // The buffer takes an active-high tristate, so the enable flop is preset
     OFS1P3DX u_out (.SCLK(clk), .SP(1'b1), .CD(!rst_n), .D(d[i]), .Q(out_q));
     OFS1P3BX u_oe  (.SCLK(clk), .SP(1'b1), .PD(!rst_n), .D(!oe), .Q(tristate_q));
-    IFS1P3DX u_in  (.SCLK(clk), .SP(1'b1), .CD(1'b0), .D(in_d), .Q(q[i]));
+    // The three flops of a pin share one IOLOGIC set/reset line, so the input flop takes the reset too
+    IFS1P3DX u_in  (.SCLK(clk), .SP(1'b1), .CD(!rst_n), .D(in_d), .Q(q[i]));
     BB       u_pad (.I(out_q), .T(tristate_q), .O(in_d), .B(pad[i]));
   end
 `endif
