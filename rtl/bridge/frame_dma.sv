@@ -274,8 +274,10 @@ module frame_dma
         end
       end
 
-      // lost ownership, gathered words of the frame are not written
-      if (in_frame && !slot_owned) begin
+      // lost ownership, gathered words of the frame are not written. This
+      // follows the registered ownership, so a burst granted one clock late
+      // lands in a FREE slot, which holds nothing.
+      if (in_frame && !owned) begin
         in_frame    <= 1'b0;
         gather_mask <= '0;
         ready_valid <= 1'b0;
