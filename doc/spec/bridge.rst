@@ -276,8 +276,10 @@ The conditions are:
 
 Every command is decided in a register one clock before it is issued,
 from registered state that includes every command issued up to two
-clocks before. No command is chosen in the clock that issues it. The
-command in between never interferes, because of the slot positions:
+clocks before. The ACTIVE is picked one clock earlier still, at clock 3
+of the slot before, and moves to its decision register at clock 0. No
+command is chosen in the clock that issues it. The commands in between
+never interfere, because of the slot positions:
 
 - READ or WRITE at clock 0 goes to an open bank, and ACTIVE at clock 1 to a closed one,
 - ACTIVE at clock 1 opens a closed bank, and PRECHARGE at clock 2 closes an open one,
@@ -507,9 +509,10 @@ about to complete while the ready register is still full.
 
 Markers are passed to the slot controller only when the gather and the
 ready register are empty, so every data word of a frame has been handed
-to the controller before its EOF is judged. A marker also waits one
-clock at the head, so the word count check on an EOF is taken from a
-register.
+to the controller before its EOF is judged. A marker waits two clocks at
+the head, so the word count check on an EOF is taken from registers, and
+leaves the head one clock after the slot controller takes it. A DESC
+word waits one clock, for its line size and tag match.
 
 The read side walks the four slices of the READING slot in their own
 banks. Each slice has a store of eight words, two bursts, in front of an
@@ -520,7 +523,8 @@ plus the words of its bursts in flight are at most four. Only the valid
 words of a line's last burst enter the store. sof is set on the first
 pixel of the slice and sol on the first pixel of every slice line. The
 DMA treats a readout FIFO as full at 506 entries, because the level it
-sees passes two registers.
+sees passes two registers. A readout starts only when every word of an
+earlier, flushed one has come back from the SDRAM.
 
 ==========================================  ================  ============================
 figure                                      value             derivation
