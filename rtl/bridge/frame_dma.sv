@@ -130,6 +130,7 @@ module frame_dma
   // taken from two register stages and the offer itself is a register.
   // While a marker waits nothing is pushed, so the write side can only empty.
   logic       marker_seen, marker_armed;
+  logic       marker_taken;                     // the head word leaves a clock after its take
   logic [4:0] count_parts;
   logic       desc_match;                       // head tag is the WRITING tag, as registered
   logic       desc_slot;
@@ -141,7 +142,7 @@ module frame_dma
   assign marker_eof     = head.kind == CF_EOF;
   assign marker_tag     = head.info[1:0];
   assign marker_request = head.info[0];
-  assign head_used      = push || drop || marker_take;
+  assign head_used      = push || drop || marker_taken;
 
   // Words past the end of the slot are dropped, so the other slot is never hit
   wire push_kept = push && !slot_end[head_slice];
@@ -193,6 +194,7 @@ module frame_dma
       owned        <= 1'b0;
       marker_seen  <= 1'b0;
       marker_armed <= 1'b0;
+      marker_taken <= 1'b0;
       count_parts  <= '0;
       marker_pass  <= 1'b0;
       desc_match   <= 1'b0;
@@ -213,6 +215,7 @@ module frame_dma
       head_settled <= 1'b0;
       marker_seen  <= 1'b0;
       marker_armed <= 1'b0;
+      marker_taken <= 1'b0;
       ahead_count <= '0;
       in_frame    <= 1'b0;
       gather_mask <= '0;
@@ -221,9 +224,10 @@ module frame_dma
       owned        <= slot_owned;
       head_settled <= head_valid && !head_used;
       desc_line    <= line_words(head.data[47:36]);
-      marker_seen  <= mem_ready && head_marker && !head_used;
-      marker_armed <= marker_seen && head_marker && !head_used && (!ready_valid || wr_grant) &&
-                      (gather_mask == '0 || !owned);
+      marker_taken <= marker_take;
+      marker_seen  <= mem_ready && head_marker && !head_used && !marker_take;
+      marker_armed <= marker_seen && head_marker && !head_used && !marker_take &&
+                      (!ready_valid || wr_grant) && (gather_mask == '0 || !owned);
       count_parts  <= {!write_sizing,
                        write_count[23:12] == head.data[23:12], write_count[11:0] == head.data[11:0],
                        write_count[23:12] == desc_count[23:12], write_count[11:0] == desc_count[11:0]};
