@@ -42,7 +42,7 @@ $(UNIT_BRIDGE_SIM): $(UNIT_BRIDGE_RTL) $(UNIT_BRIDGE_TB)
 OOC_BRIDGE_DIR     := $(BUILD)/ooc_bridge
 OOC_BRIDGE_RTL     := $(subst rtl/lib/io_cells.sv,runs/ooc-bridge/io_cells_ooc.sv,$(UNIT_BRIDGE_RTL))
 OOC_BRIDGE_SEEDS   := 1 2
-OOC_BRIDGE_TARGETS := clk_vid:175 clk_mem:160 clk_core:55 clk_osc:25
+OOC_BRIDGE_TARGETS := clk_vid:200 clk_mem:177 clk_core:55 clk_osc:25
 
 .PHONY: ooc-bridge
 

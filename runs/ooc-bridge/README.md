@@ -5,15 +5,143 @@ We synthesized `speed_bridge` with yosys (`synth_ecp5 -nowidelut`) and placed an
 `clocks.py` (clk_vid 150 MHz, clk_mem and clk_sdram 133.33 MHz, clk_core 55 MHz, clk_osc 25 MHz).
 `make ooc-bridge` places the current netlist with seeds 1 and 2 side by side (`--placer static`,
 one core each) and prints one RESULT line per seed and clock against the out-of-context targets:
-clk_vid 175 MHz, clk_mem 160 MHz, clk_core 55 MHz and clk_osc 25 MHz. The targets keep a margin
-over the clock rates, because the full device takes some of it back.
+clk_vid 200 MHz, clk_mem 177 MHz, clk_core 55 MHz and clk_osc 25 MHz. The targets keep about a
+third over the clock rates, because the full device takes that back. Runs 1 to 18 were judged
+against the earlier targets of 175 and 160 MHz.
 
 An out-of-context block has no pads, so `io_cells_ooc.sv` replaces the I/O cells with fabric
 registers. The DQ output registers are kept but drive nothing, and the forwarded clocks are plain
 toggles. The run therefore says nothing about the pad timing of the SDRAM read capture, which is
 budgeted in the specification (section Speed bridge, Read capture timing).
 
-## Result
+## Fixed-schedule controller, runs 19 to 25
+
+The burst-length-1 controller stopped at 118 to 127 MHz on clk_mem (run 18 below). It was replaced
+by the controller on a fixed schedule of four-clock burst slots (specification, section Speed
+bridge, SDRAM controller), which decides every command one clock ahead in a register. Runs 19 to 25
+place that design and the DMA changes that came with it. Every run is `make ooc-bridge` on the
+commit named, seeds 1 and 2 side by side.
+
+Neither fast clock reaches its target. In the last run (25, commit 5528ed6) clk_mem reaches 134.2
+and 137.6 MHz (seeds 1 and 2) against 177 MHz, up from 117.4 and 123.1 MHz in the first run of the
+new controller and from 118.5 and 126.5 MHz in run 18. clk_vid reaches 146.9 and 147.8 MHz against
+200 MHz. clk_core and clk_osc pass with a wide margin.
+
+```
+RESULT FAIL ooc_bridge:seed1:clk_vid 146.86 MHz below 200
+RESULT FAIL ooc_bridge:seed1:clk_mem 134.23 MHz below 177
+RESULT PASS ooc_bridge:seed1:clk_core 178.76 MHz
+RESULT PASS ooc_bridge:seed1:clk_osc 117.56 MHz
+RESULT FAIL ooc_bridge:seed2:clk_vid 147.80 MHz below 200
+RESULT FAIL ooc_bridge:seed2:clk_mem 137.61 MHz below 177
+RESULT PASS ooc_bridge:seed2:clk_core 188.64 MHz
+RESULT PASS ooc_bridge:seed2:clk_osc 122.87 MHz
+```
+
+### What limits clk_mem now
+
+Out of context on its own (`sdram_ctrl` as the top, seed 1, `--freq 177`, a diagnostic synthesis
+under `build/` that is not a make target), the controller reaches 239.8 MHz at a605ae9, so its own
+decision paths are no longer the limit. `frame_dma` alone, placed the same way, reached 161.2 MHz
+on the working tree of run 20 and 164.1 to 176.4 MHz over the following steps (174.2 MHz at
+4acf765). Its worst path there is the head buffer of the capture FIFO: the pop, drop or marker take
+of the head word and the shift of the two head registers.
+
+In the whole bridge the worst clk_mem paths of runs 22 to 25 run from the slot controller's slot
+table or from mem_ready through its event choice (`marker_take`, `eof_owner`, `writing_slot`,
+`slot_held`, the abort handshake) back into the slot table, nine LUT levels with about 5.6 ns of
+routing. The slot controller is unchanged by this work. The DMA steps of runs 21 to 25 took the
+DMA side of these paths to one register stage wherever the slot controller's signals are not
+needed in the same clock: the EOF verdict, the descriptor tag match, the readout start, the loss
+of ownership and the pop of a taken marker.
+
+### Steps
+
+| run | commit | change | seed | clk_vid | clk_mem | clk_core | clk_osc |
+|-----|--------|--------|------|---------|---------|----------|---------|
+| 19 | 24e522e | fixed-schedule controller and burst DMA, first cut | 1 | 138.52 | 117.36 | 191.50 | 122.13 |
+| 19 | | | 2 | 149.32 | 123.11 | 194.55 | 117.99 |
+| 20 | between 24e522e and a605ae9 | ACTIVE picked a clock earlier, next rows registered, marker offer registered | 1 | 130.60 | 138.24 | 190.37 | 112.75 |
+| 20 | | | 2 | 118.88 | 124.52 | 182.62 | 112.17 |
+| 21 | 99c56e5 | push off the grant, unpacker ends in flops, count check in two stages, line sizes in registers | 1 | 129.43 | 137.04 | 181.13 | 116.63 |
+| 21 | | | 2 | 136.50 | 124.64 | 162.31 | 110.07 |
+| 22 | 4acf765 | end tests against last-less-2 registers | 1 | 136.86 | 134.19 | 162.81 | 116.73 |
+| 22 | | | 2 | 144.47 | 137.91 | 197.82 | 108.20 |
+| 23 | 0965574 without its REFRESH_FIRST line | EOF verdict, descriptor match and readout start registered | 1 | 132.42 | 129.27 | 165.56 | 115.62 |
+| 23 | | | 2 | 133.24 | 145.20 | 145.60 | 109.03 |
+| 24 | 9f1fdb8 | loss of ownership from the registered ownership | 1 | 137.93 | 113.38 | 179.89 | 117.45 |
+| 24 | | | 2 | 121.49 | 130.31 | 177.53 | 113.56 |
+| 25 | 5528ed6 | a taken marker leaves the head a clock later | 1 | 146.86 | 134.23 | 178.76 | 117.56 |
+| 25 | | | 2 | 147.80 | 137.61 | 188.64 | 122.87 |
+
+Run 20 was placed from the working tree between the two commits and is kept for its critical
+paths only. The spread between the seeds of one netlist (up to 16 MHz on clk_mem in run 23) is
+again as large as any single step.
+
+Run 19, clk_mem, seed 2 (8.12 ns). The path ran from a DMA register through the controller's
+decision of the column command into the one shared bank register of all decisions. Run 20 split
+that register by command and picked the ACTIVE at clock 3 of the slot before.
+
+```
+clk-to-q  0.40  0.40  u_dma.marker_take_..._TRELLIS_FF_CE.Q
+logic     0.18  1.47  u_sdram.code_cmd_..._LUT4_A.F
+logic     0.18  2.42  u_sdram.go_write_..._LUT4_Z_1.F
+logic     0.18  5.58  u_sdram.go_write_..._LUT4_D.F
+logic     0.18  6.48  u_sdram.read_keep_..._LUT4_Z.F
+logic     0.18  8.01  u_sdram.go_bank_TRELLIS_FF_Q_DI_LUT4_Z.F
+setup     0.00  8.12  u_sdram.go_bank_TRELLIS_FF_Q_1.DI
+```
+
+Run 21, clk_mem, seed 2 (8.02 ns, 2.66 ns logic). An adder and a rippled compare of the unpacker's
+frame end, eleven levels. Run 22 compares the counters with registered last-less-2 values.
+
+```
+clk-to-q  0.40  0.40  u_dma.line_first_..._TRELLIS_FF_Q.Q
+logic     0.35  1.66  u_dma.line_first_..._CCU2C_COUT$CCU2_COMB0.FCO
+logic     0.18  2.98  u_dma.line_first_..._S0_LUT4_Z.F
+logic     0.18  7.91  u_dma.line_first_..._LUT4_Z_2.F
+setup     0.00  8.02  u_dma.line_first_..._TRELLIS_FF_Q.DI
+```
+
+Run 23, clk_mem, seed 1 (7.74 ns). Slot table to slot table through the event choice and the
+abort handshake, with the DMA's ownership test on the way. Run 24 took the ownership test off it.
+
+```
+clk-to-q  0.40  0.40  u_st_slot1.d_..._TRELLIS_FF_Q.Q
+logic     0.18  1.29  u_dma.writing_slot_LUT4_Z.F
+logic     0.18  2.35  u_abort.dst_update_..._LUT4_Z.F
+logic     0.18  5.16  u_st_slot1.d_LUT4_B_D_LUT4_Z.F
+logic     0.18  7.62  u_st_slot1.d_LUT4_B_Z_LUT4_D_Z_LUT4_D.F
+setup     0.00  7.74  u_st_slot1.d_..._TRELLIS_FF_DI.DI
+```
+
+Run 25, clk_mem, seed 2 (7.27 ns). From mem_ready through the marker take and the EOF owner test
+of the slot controller. The cell names of the last stage point at the DMA, but the nets on the path
+are the slot controller's.
+
+```
+clk-to-q  0.40  0.40  u_sdram.ready_TRELLIS_FF_Q.Q
+routing   1.41  1.81  mem_ready
+logic     0.18  1.99  u_dma.marker_take_..._LUT4_Z.F
+logic     0.18  3.19  u_dma.marker_take_..._LUT4_C_1.F
+logic     0.18  4.23  u_slots.eof_owner_..._LUT4_Z.F
+logic     0.18  6.32  u_slots.eof_owner_..._LUT4_Z.F
+logic     0.18  7.15  u_dma.desc_slot_..._LUT4.F
+setup     0.00  7.27  u_dma.desc_slot_..._TRELLIS_FF.DI
+```
+
+### Open
+
+- clk_mem is short of 177 MHz on every run. The remaining paths need the slot controller's event
+  choice to be registered, which is outside this work.
+- clk_vid is far short of 200 MHz. Its paths are in capture and in the capture FIFO, unchanged here.
+- Utilisation rose from 5,552 LUT4 to 6,808 LUT4, 476 CCU2C and 7,462 flip-flops (synthesis log
+  of run 25), mostly the eight-word stores and the burst registers of the DMA.
+- Pad timing, the clock crossings and other seeds are not checked, as for runs 1 to 18 (see Not
+  checked below). The added transit stage towards bank 6 only shows its worth in the placed top
+  level.
+
+## Burst-length-1 controller, runs 1 to 18
 
 Neither fast clock reaches its target, and neither reaches its plain clock rate. In the last
 run (18) clk_mem reaches 118 and 127 MHz (seeds 1 and 2) against 160 MHz, up from 102 and
@@ -75,7 +203,7 @@ clk_vid in run 17) is as large as most single steps, so a step is judged on both
 Run 16 added the frame_dropped output. It passed the unit testbench (73 cases), but the whole-tree
 lint failed because the top level does not connect the new port yet, so it was taken out again.
 
-## Library FIFO variants
+### Library FIFO variants
 
 These runs replace `rtl/lib/async_fifo.sv` with a modified copy under `build/`, to see what the
 bridge would reach with a faster FIFO. Nothing of them is committed.
@@ -98,7 +226,7 @@ chain. Registering the converted pointer did. The unit testbench passes all 65 s
 with the registered-flag copy (on the design of run 10) and with the registered-pointer copy (on
 the design of run 17), so the bridge tolerates the extra clock of pointer latency.
 
-## What changed
+### What changed
 
 The SDRAM choice was the limit in run 7 (11 LUT levels into the `sd_a` register, 74 % routing).
 The choice is now one-hot. The grants and the bank state follow it directly, and the command code
@@ -121,7 +249,7 @@ Elsewhere:
 `make lint` passed on the whole tree after every step except the frame_dropped one, which was
 committed before its lint result was read and taken out in the next commit.
 
-## Critical paths
+### Critical paths
 
 Run 18, clk_vid, seed 1 (8.22 ns, 2.40 ns logic, 5.83 ns routing). The path lies inside
 `async_fifo` of the capture FIFO: the synchronized read pointer, the Gray to binary chain, the full
@@ -157,7 +285,7 @@ next candidates (9 levels), or through the slot controller's event choice into `
 the slot table (7 levels with long routes). LUT names after ABC mapping are not reliable, so the
 unit is read from the ends of the path and the cells around them.
 
-## Not checked
+### Not checked
 
 - Pad timing of the SDRAM interface and the video bus, which needs the placed top level. Whether
   the pin stages remove the long routes between the two SDRAM pin sides seen in the whole-design
