@@ -668,6 +668,8 @@ refresh_251_wide   refresh_251   3840x4        full set only
 refresh_1003       refresh_1003  576x12        full set only
 slot_overflow      slot_end      384x8         full set only, slot_overflow and sdram_protocol only
 slice_stall_wide   default       3840x2        slices on their own, each 50 % gaps (full set only)
+narrow_192         default       192x16        L = 15, last burst 3 words (full set only)
+rows_960           rows          960x6         L = 75, last burst 3 words (full set only)
 slice_stall_rows   rows          576x12        slices on their own, each 30 % gaps (full set only)
 =================  ============  ============  ==================================================
 
@@ -721,8 +723,8 @@ first_access      builds with REFRESH_FIRST below 4: the first command after eve
                   PRECHARGE ALL of a refresh, and refresh_timing holds
 slot_overflow     SLOT_BASE 128 words below the slot end, 256 words a slice: twelve source frames with
                   no commit, no delivery and no slot error
-row_changes       rows, row_end and refresh_1003 runs: row changes seen in capture and in readout inside
-                  a line, and at a line start where the frame has one
+row_changes       runs of the rows, row_end and refresh_1003 builds: row changes seen in capture and in
+                  readout inside a line, and at a line start where the frame has one
 ================  ==========================================================================================
 
 The script also counts where each refresh falls and fails if one of these

@@ -53,6 +53,9 @@ FULL_RUNS.update({
     "refresh_1003": ("refresh_1003", ["+width=576", "+height=12"],
                      CHECKS + ["readout_rate", "partial_burst", "first_access"], ROWS_BOTH),
     "slot_overflow": ("slot_end", ["+slot_overflow"], ["slot_overflow", "sdram_protocol"], []),
+    "narrow_192": ("default", ["+width=192", "+height=16"], CHECKS + ["readout_rate", "partial_burst"], []),
+    "rows_960": ("rows", ["+width=960", "+height=6"], CHECKS + ["readout_rate", "partial_burst", "first_access"],
+                 ROWS_NARROW),
     "slice_stall_wide": ("default", ["+width=3840", "+height=2", "+slice_stall_permille=500"], CHECKS, []),
     "slice_stall_rows": ("rows", ["+width=576", "+height=12", "+slice_stall_permille=300"],
                          CHECKS + ["partial_burst", "first_access"], ROWS_BOTH),
@@ -68,7 +71,7 @@ COUNT = re.compile(r"^COUNT (\S+) (\d+)$")
 
 
 # A build is reused only while its sources, flags and parameters hash the same
-def build(name, sources, work):
+def build(name, sources, work, build_jobs):
     folder = f"{work}/{name}"
     binary = f"{folder}/obj/Vtb_bridge"
     parameters = [f"-G{key}={value}" for key, value in BUILDS[name].items()]
@@ -83,7 +86,7 @@ def build(name, sources, work):
     if os.path.exists(stamp):
         os.remove(stamp)
     with open(f"{folder}/build.log", "w") as log:
-        proc = subprocess.run(VERILATOR + parameters + ["--Mdir", f"{folder}/obj"] + sources,
+        proc = subprocess.run(VERILATOR + ["-j", str(build_jobs)] + parameters + ["--Mdir", f"{folder}/obj"] + sources,
                               stdout=log, stderr=subprocess.STDOUT)
     ok = proc.returncode == 0 and os.path.exists(binary)
     if ok:
@@ -117,16 +120,24 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--set", choices=["ci", "full"], default="ci")
     parser.add_argument("--jobs", type=int, default=3)
-    parser.add_argument("--work", required=True)
-    parser.add_argument("sources", nargs="+")
+    parser.add_argument("--work", "--log-dir", dest="work", required=True)
+    parser.add_argument("--sim", help="a simulator already built with the default parameters")
+    parser.add_argument("sources", nargs="*")
     args = parser.parse_args()
     runs = CI_RUNS if args.set == "ci" else FULL_RUNS
     failed = 0
 
-    # Build every variant the runs need
-    needed = sorted({build_name for build_name, _, _, _ in runs.values()})
-    with ThreadPoolExecutor(args.jobs) as pool:
-        built = dict(zip(needed, pool.map(lambda name: build(name, args.sources, args.work), needed)))
+    # Build every variant the runs need; a given simulator takes only the default runs
+    if args.sim:
+        runs = {name: entry for name, entry in runs.items() if entry[0] == "default"}
+        built = {"default": (args.sim, os.path.exists(args.sim))}
+    else:
+        needed = sorted({build_name for build_name, _, _, _ in runs.values()})
+        build_jobs = max(1, -(-args.jobs // len(needed)))
+        with ThreadPoolExecutor(args.jobs) as pool:
+            built = dict(zip(needed, pool.map(lambda name: build(name, args.sources, args.work, build_jobs),
+                                              needed)))
+    needed = sorted(built)
     for name in needed:
         if not built[name][1]:
             print(f"RESULT FAIL bridge_build_{name} see {args.work}/{name}/build.log")
