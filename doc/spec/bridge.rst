@@ -716,6 +716,9 @@ no_bad_frame      every delivered frame whole and from a clean source frame, num
 sdram_protocol    no timing, initialization, DQ or slot error in the SDRAM model, refreshes seen
 slot_bounds       no slot error and at least one word checked
 partial_burst     runs with L not a multiple of 4: masked write words seen, no slot error
+dqm_use           with CKE high, DQM is either low or high on all eight lanes for a padding word of a
+                  write burst, and masked words are seen where L is not a multiple of 4
+reset_pins        CKE low and CS_n high in every memory clock of a memory reset after the first three
 slot_schedule     no monitor error on slot clocks, READ rotation and readout banks
 phase_change      every phase change has its PRECHARGE ALL, at least one change seen
 refresh_timing    first and later AUTO REFRESH within the limits above, at least four initializations

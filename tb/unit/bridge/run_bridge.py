@@ -10,7 +10,7 @@ from concurrent.futures import ThreadPoolExecutor
 CHECKS = ["frame_exact", "cadence", "clock_stop", "extra_lines", "stale_words", "done_order",
           "core_reset", "core_reset_burst", "mem_reset", "vid_reset", "fast_source", "slice_hold", "vid_stop_burst",
           "mem_reset_write", "mem_reset_read", "mem_reset_init", "no_bad_frame", "sdram_protocol", "slot_bounds",
-          "slot_schedule", "phase_change", "refresh_timing"]
+          "dqm_use", "reset_pins", "slot_schedule", "phase_change", "refresh_timing"]
 
 # BUILDS
 # Each build sets the speed bridge parameters that place rows and refreshes.

@@ -341,6 +341,12 @@ module tb_bridge #(
   longint        last_write_clock = -100, last_active_clock = -100, last_column_clock = -100;
   longint        last_pre_all_clock = -100;
   bit            last_column_line_end = 0;
+  int            write_offset = 0;          // word offset of the last WRITE in its slot
+  int            dqm_errors = 0;
+  string         dqm_first_error = "";
+  longint        dqm_masked = 0;
+  int            reset_pin_errors = 0;
+  int            reset_pin_samples = 0;
   column_kind_t  last_column_kind = KIND_NONE;
   bit            pre_all_since_column = 0;
 
@@ -520,14 +526,37 @@ module tb_bridge #(
           last_column_kind = kind;
           last_column_clock = pin_clock;
           last_column_line_end = modulo(offset, PITCH) == PITCH - 4;
-          if (kind == KIND_WRITE) last_write_clock = pin_clock;
+          if (kind == KIND_WRITE) begin
+            last_write_clock = pin_clock;
+            write_offset = offset;
+          end
           pre_all_since_column = 0;
         end
 
         default: ;
       endcase
     end
+
+    // DQM is high only on the padding words of a write burst, on every lane
+    if (sd_cke === 1'b1 && sd_dqm !== 8'h00) begin
+      if (sd_dqm !== 8'hFF || pin_clock - last_write_clock > 3 ||
+          modulo(write_offset + int'(pin_clock - last_write_clock), PITCH) < LINE_WORDS) begin
+        dqm_errors++;
+        if (dqm_first_error == "")
+          dqm_first_error = $sformatf("clock %0d: DQM %h, %0d clocks after a WRITE at word offset %0d", pin_clock,
+                                      sd_dqm, pin_clock - last_write_clock, write_offset);
+      end else begin
+        dqm_masked++;
+      end
+    end
   end
+
+  // CKE low and the command pins at DESELECT while the memory domain is in reset
+  always @(posedge clk_mem)
+    if (mem_in_reset) begin
+      reset_pin_samples++;
+      if (sd_cke !== 1'b0 || sd_cs_n !== 1'b1) reset_pin_errors++;
+    end
 
   // RESULTS
   int    failures = 0;
@@ -867,6 +896,12 @@ module tb_bridge #(
     if (LINE_WORDS % 4 != 0)
       result("partial_burst", u_sdram.slot_words_masked() > 0 && u_sdram.slot_errors() == 0,
              $sformatf("%0d masked words, %0d slot errors", u_sdram.slot_words_masked(), u_sdram.slot_errors()));
+
+    result("dqm_use", dqm_errors == 0 && (LINE_WORDS % 4 == 0 || dqm_masked > 0),
+           $sformatf("%0d errors, %0d masked words, first: %s", dqm_errors, dqm_masked, dqm_first_error));
+
+    result("reset_pins", reset_pin_errors == 0 && reset_pin_samples > 0,
+           $sformatf("%0d of %0d samples in reset with CKE high or CS_n low", reset_pin_errors, reset_pin_samples));
 
     result("slot_schedule", schedule_errors == 0 && commands_checked > 0 && rotation >= 0,
            $sformatf("%0d errors in %0d commands, first: %s", schedule_errors, commands_checked, schedule_first));
