@@ -784,6 +784,8 @@ refresh_251_wide   refresh_251   3840x4        full set only
 refresh_1003       refresh_1003  576x12        full set only
 slot_overflow      slot_end      384x8         full set only, slot_overflow and sdram_protocol only
 slice_stall_wide   default       3840x2        slices on their own, each 50 % gaps (full set only)
+narrow_192         default       192x16        L = 15, last burst 3 words (full set only)
+rows_960           rows          960x6         L = 75, last burst 3 words (full set only)
 slice_stall_rows   rows          576x12        slices on their own, each 30 % gaps (full set only)
 =================  ============  ============  ==================================================
 
@@ -830,6 +832,9 @@ no_bad_frame      every delivered frame whole and from a clean source frame, num
 sdram_protocol    no timing, initialization, DQ or slot error in the SDRAM model, refreshes seen
 slot_bounds       no slot error and at least one word checked
 partial_burst     runs with L not a multiple of 4: masked write words seen, no slot error
+dqm_use           with CKE high, DQM is either low or high on all eight lanes for a padding word of a
+                  write burst, and masked words are seen where L is not a multiple of 4
+reset_pins        CKE low and CS_n high in every memory clock of a memory reset after the first three
 slot_schedule     no monitor error on slot clocks, READ rotation and readout banks
 phase_change      every phase change has its PRECHARGE ALL, at least one change seen
 refresh_timing    first and later AUTO REFRESH within the limits above, at least four initializations
@@ -837,8 +842,8 @@ first_access      builds with REFRESH_FIRST below 4: the first command after eve
                   PRECHARGE ALL of a refresh, and refresh_timing holds
 slot_overflow     SLOT_BASE 128 words below the slot end, 256 words a slice: twelve source frames with
                   no commit, no delivery and no slot error
-row_changes       rows, row_end and refresh_1003 runs: row changes seen in capture and in readout inside
-                  a line, and at a line start where the frame has one
+row_changes       runs of the rows, row_end and refresh_1003 builds: row changes seen in capture and in
+                  readout inside a line, and at a line start where the frame has one
 ================  ==========================================================================================
 
 The script also counts where each refresh falls and fails if one of these
