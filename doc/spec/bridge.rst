@@ -257,10 +257,19 @@ write bursts as programmed.
 
 Initialization after every reset of the memory domain:
 
-1. Pins at DESELECT, CKE low and DQ released while rst_mem_n is asserted.
-2. CKE high and NOP for INIT_CYCLES (26,667 clocks, 200 µs) with the clock running.
+1. Pins at DESELECT and DQ released while rst_mem_n is asserted. CKE is
+   low only until the first initialization after the power-on reset (see
+   SDRAM pins from configuration).
+2. After the power-on reset only, CKE high and NOP for INIT_CYCLES
+   (26,667 clocks, 200 µs) with the clock running.
 3. PRECHARGE ALL, tRP, eight AUTO REFRESH each followed by tRFC.
 4. LOAD MODE REGISTER, tMRD, then the DMA ports open (STATUS bit 8).
+
+A soft reset of the memory domain can cut a burst and leave rows open. A
+second 200 µs wait would then hold them open past the tRAS limit of
+100 µs with no refresh, so after a soft reset the sequence goes from the
+release straight to PRECHARGE ALL. A flag cleared only by the power-on
+reset marks that the part has been initialized once.
 
 The burst slots start in the clock in which the DMA ports open. That
 clock is clock 0 of slot 0, and slot n belongs to bank ``n mod 4``.
@@ -594,7 +603,8 @@ power-on reset (the domain's base reset in reset_ctrl, without the
 soft-reset hold) and keep its level through a soft reset, so the
 initialization after a soft reset starts with CKE already high. A CKE
 drop after the first initialization is then an error for the SDRAM
-model.
+model. The controller takes this reset on its own port (rst_por_n of
+sdram_ctrl, rst_por_mem_n of the bridge and the reset controller).
 
 Frame DMA and readout rate
 --------------------------

@@ -101,6 +101,7 @@ reset            domain      asserted by
 ===============  ==========  ===========================================================================
 rst_osc_n        clk_osc     board reset (rst_n)
 rst_por_core_n   clk_core    board reset, and until power-on has finished; it clears the register file
+rst_por_mem_n    clk_mem     board reset, and until power-on has finished; it holds sd_cke low until the first initialization
 rst_vid_n        clk_vid     power-on, SOFT_RESET bit 0
 rst_mem_n        clk_mem     power-on, SOFT_RESET bit 1
 rst_core_n       clk_core    power-on, SOFT_RESET bit 2

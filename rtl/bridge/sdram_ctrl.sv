@@ -7,6 +7,7 @@ module sdram_ctrl #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             rst_por_n,       // power-on reset of the domain, no soft reset
   input  logic             clk_sdram,
   output logic             ready,           // initialization done
 
@@ -322,6 +323,23 @@ module sdram_ctrl #(
     end
   end
 
+  // WARM RESTART
+  // Only the power-on reset clears these. After a soft reset the part is
+  // still powered and clocked and may hold open rows, so CKE stays high and
+  // the sequence skips the power-up wait to reach PRECHARGE ALL at once.
+  logic cke_held;
+  logic warm;
+
+  always_ff @(posedge clk or negedge rst_por_n) begin
+    if (!rst_por_n) begin
+      cke_held <= 1'b0;
+      warm     <= 1'b0;
+    end else begin
+      if (cke)         cke_held <= 1'b1;
+      if (init == RUN) warm     <= 1'b1;
+    end
+  end
+
   // SEQUENCE, BANKS AND TIMERS
   wire issue_act     = go_act != '0;
   wire issue_read    = go_read != '0;
@@ -355,7 +373,7 @@ module sdram_ctrl #(
       // power-up wait with a running clock
       if (init == INIT_WAIT) begin
         init_timer <= init_timer + 16'd1;
-        if (init_timer == 16'(INIT_CYCLES + 1))
+        if (init_timer == 16'(INIT_CYCLES + 1) || warm)
           init <= INIT_PRE;
       end
 
@@ -552,15 +570,21 @@ module sdram_ctrl #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      transit_cke <= 1'b0;
       transit_oe  <= 1'b0;
-      pin_cke     <= 1'b0;
       pin_oe      <= 1'b0;
     end else begin
-      transit_cke <= cke;
       transit_oe  <= write_left[0];
-      pin_cke     <= transit_cke;
       pin_oe      <= transit_oe;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_por_n) begin
+    if (!rst_por_n) begin
+      transit_cke <= 1'b0;
+      pin_cke     <= 1'b0;
+    end else begin
+      transit_cke <= cke || cke_held;
+      pin_cke     <= transit_cke;
     end
   end
 
@@ -570,7 +594,7 @@ module sdram_ctrl #(
   end
 
   io_out_reg #(.WIDTH(1), .RESET_VALUE(0)) u_cke (
-    .clk (clk), .rst_n (rst_n), .d (pin_cke), .pad (sd_cke)
+    .clk (clk), .rst_n (rst_por_n), .d (pin_cke), .pad (sd_cke)
   );
 
   logic [63:0] dq_in;

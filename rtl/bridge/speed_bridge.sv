@@ -13,6 +13,7 @@ module speed_bridge
   input  logic              rst_vid_n,
   input  logic              clk_mem,
   input  logic              rst_mem_n,
+  input  logic              rst_por_mem_n,   // power-on only, keeps CKE
   input  logic              clk_sdram,
   input  logic              clk_osc,
   input  logic              rst_osc_n,
@@ -229,6 +230,7 @@ module speed_bridge
   ) u_sdram (
     .clk        (clk_mem),
     .rst_n      (rst_mem_n),
+    .rst_por_n  (rst_por_mem_n),
     .clk_sdram  (clk_sdram),
     .ready      (mem_ready),
     .rd_room    (rd_room),

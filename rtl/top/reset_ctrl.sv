@@ -18,7 +18,8 @@ module reset_ctrl #(
   output logic       rst_core_n,
   output logic       rst_link_n,
   output logic       rst_usb_n,
-  output logic       rst_por_core_n
+  output logic       rst_por_core_n,
+  output logic       rst_por_mem_n       // clk_mem, power-on only
 );
 
   localparam int CORE = 2;
@@ -51,6 +52,7 @@ module reset_ctrl #(
   // power-on reset, so a core soft reset in the same write cannot swallow it.
   logic [4:0] domain_clk;
   logic [4:0] domain_rst_n;
+  logic       mem_base_n;
   logic       core_base_n;
 
   assign domain_clk = {clk_usb, clk_link, clk_core, clk_mem, clk_vid};
@@ -61,6 +63,10 @@ module reset_ctrl #(
     logic [$clog2(STRETCH_CYCLES+1)-1:0] stretch;
 
     reset_sync u_base (.clk(domain_clk[k]), .arst_n(por_n), .rst_n(base_n));
+
+    if (k == 1) begin : g_mem_base
+      assign mem_base_n = base_n;
+    end
 
     if (k == CORE) begin : g_local
       assign soft_pulse  = soft_reset[k];
@@ -95,5 +101,7 @@ module reset_ctrl #(
   assign rst_core_n = domain_rst_n[CORE];
   assign rst_link_n = domain_rst_n[3];
   assign rst_usb_n  = domain_rst_n[4];
+
+  assign rst_por_mem_n = mem_base_n;
 
 endmodule

@@ -36,6 +36,7 @@ module swingbridge_top
   logic link_gear_rst;
   logic locked;
   logic rst_osc_n, rst_vid_n, rst_mem_n, rst_core_n, rst_link_n, rst_usb_n, rst_por_core_n;
+  logic rst_por_mem_n;
   logic [4:0] soft_reset;
 
   clock_gen u_clock_gen (
@@ -66,7 +67,8 @@ module swingbridge_top
     .rst_core_n    (rst_core_n),
     .rst_link_n    (rst_link_n),
     .rst_usb_n     (rst_usb_n),
-    .rst_por_core_n(rst_por_core_n)
+    .rst_por_core_n(rst_por_core_n),
+    .rst_por_mem_n (rst_por_mem_n)
   );
 
   // SPEED BRIDGE
@@ -95,6 +97,7 @@ module swingbridge_top
     .rst_vid_n       (rst_vid_n),
     .clk_mem         (clk_mem),
     .rst_mem_n       (rst_mem_n),
+    .rst_por_mem_n   (rst_por_mem_n),
     .clk_sdram       (clk_sdram),
     .clk_osc         (clk_osc),
     .rst_osc_n       (rst_osc_n),

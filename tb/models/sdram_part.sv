@@ -364,8 +364,10 @@ module sdram_part #(
     last_edge_selected = selected;
 
     // Power-down: entry needs no burst and no refresh running, the exit edge carries no command,
-    // and the part decodes nothing in between
+    // and the part decodes nothing in between. The controller never uses it, so CKE low after an
+    // initialization is an error of its own, soft resets included.
     if (cke !== 1'b1 && cke_previous === 1'b1 && init_state == INIT_DONE) begin
+      fail("CKE low after initialization");
       if (command != CMD_NOP) fail("command on the power-down entry edge");
       if (write_active || read_pipe.size() != 0) fail("power-down entry during a burst");
       check_gap(last_ref_time, t_rfc, "tRFC before power-down entry");

@@ -66,11 +66,12 @@ module tb_bridge #(
 
   // RESETS
   logic rst_vid_n = 0, rst_mem_n = 0, rst_osc_n = 0, rst_core_n = 0;
+  logic rst_por_mem_n = 0;
 
   initial begin
     #200_000;
     @(posedge clk_vid)  rst_vid_n  <= 1;
-    @(posedge clk_mem)  rst_mem_n  <= 1;
+    @(posedge clk_mem)  begin rst_mem_n <= 1; rst_por_mem_n <= 1; end
     @(posedge clk_osc)  rst_osc_n  <= 1;
     @(posedge clk_core) rst_core_n <= 1;
   end
@@ -111,7 +112,7 @@ module tb_bridge #(
     .INIT_CYCLES (INIT_CYCLES), .REFRESH_CYCLES (REFRESH_CYCLES), .REFRESH_FIRST (REFRESH_FIRST),
     .READ_LATENCY (4), .SLOT_BASE (SLOT_BASE)
   ) dut (
-    .clk_vid, .rst_vid_n, .clk_mem, .rst_mem_n, .clk_sdram, .clk_osc, .rst_osc_n, .clk_core, .rst_core_n,
+    .clk_vid, .rst_vid_n, .clk_mem, .rst_mem_n, .rst_por_mem_n, .clk_sdram, .clk_osc, .rst_osc_n, .clk_core, .rst_core_n,
     .vid_data, .vid_hs, .vid_vs, .vid_de,
     .sd_clk, .sd_cke, .sd_cs_n, .sd_ras_n, .sd_cas_n, .sd_we_n, .sd_ba, .sd_a, .sd_dqm, .sd_dq,
     .rd_valid, .rd_data, .rd_pop,
