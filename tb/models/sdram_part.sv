@@ -473,7 +473,9 @@ module sdram_part #(
 
       CMD_PRE: begin
         if (init_state == INIT_DONE) check_gap(last_ref_time, t_rfc, "tRFC before PRECHARGE");
-        if (reinit_pending && a[10] && init_state == INIT_DONE) begin
+        // Only the first PRECHARGE ALL after the reset starts the new sequence. A warm restart has
+        // finished long before the confirmation, and a refresh after it is ordinary traffic.
+        if (reinit_pending && !reinit_seen && a[10] && init_state == INIT_DONE) begin
           reinit = 1'b1;
           init_state = INIT_POWERUP;
         end
