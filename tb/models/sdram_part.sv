@@ -187,10 +187,11 @@ module sdram_part #(
     end
   endfunction
 
-  // A testbench that drives the memory-domain reset itself restarts the initialization at once, with
-  // the full power-up wait. Bursts in flight are dropped, since the controller restarts with PRECHARGE ALL.
+  // A testbench that drives the memory-domain reset itself restarts the initialization at once. A part
+  // that has been initialized before is powered and needs no second power-up wait. Bursts in flight are
+  // dropped, since the controller restarts with PRECHARGE ALL.
   function automatic void expect_reinit_now();
-    reinit = 1'b0;
+    reinit = initializations > 0;
     init_state = INIT_POWERUP;
     init_refreshes = 0;
     write_active = 1'b0;

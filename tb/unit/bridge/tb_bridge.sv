@@ -425,7 +425,7 @@ module tb_bridge #(
 
   always @(posedge sd_clk[0]) begin
     pin_clock++;
-    if (sd_cke !== 1'b1) mode_clock = -1;
+    if (sd_cke !== 1'b1 || !rst_mem_n) mode_clock = -1;
     if (sd_cke === 1'b1 && sd_cs_n === 1'b0) begin
       if (first_command_pending && {sd_ras_n, sd_cas_n, sd_we_n} != 3'b111) begin
         string name;
@@ -556,11 +556,11 @@ module tb_bridge #(
     end
   end
 
-  // CKE low and the command pins at DESELECT while the memory domain is in reset
+  // CKE high and the command pins at DESELECT while the memory domain is in a soft reset
   always @(posedge clk_mem)
     if (mem_in_reset) begin
       reset_pin_samples++;
-      if (sd_cke !== 1'b0 || sd_cs_n !== 1'b1) reset_pin_errors++;
+      if (sd_cke !== 1'b1 || sd_cs_n !== 1'b1) reset_pin_errors++;
     end
 
   // RESULTS
@@ -909,7 +909,7 @@ module tb_bridge #(
            $sformatf("%0d errors, %0d masked words, first: %s", dqm_errors, dqm_masked, dqm_first_error));
 
     result("reset_pins", reset_pin_errors == 0 && reset_pin_samples > 0,
-           $sformatf("%0d of %0d samples in reset with CKE high or CS_n low", reset_pin_errors, reset_pin_samples));
+           $sformatf("%0d of %0d samples in reset with CKE low or CS_n low", reset_pin_errors, reset_pin_samples));
 
     result("slot_schedule", schedule_errors == 0 && commands_checked > 0 && rotation >= 0,
            $sformatf("%0d errors in %0d commands, first: %s", schedule_errors, commands_checked, schedule_first));
