@@ -3,7 +3,8 @@ module sdram_part #(
   parameter int      INDEX        = 0,
   parameter realtime DQ_IN_DELAY  = 0.0,
   parameter realtime DQ_OUT_DELAY = 0.0,
-  parameter realtime POWERUP      = 200.0e6
+  parameter realtime POWERUP      = 200.0e6,
+  parameter bit      POWER_DOWN   = 1'b0
 ) (
   input  logic        clk,
   input  logic        cke,
@@ -368,7 +369,7 @@ module sdram_part #(
     // and the part decodes nothing in between. The controller never uses it, so CKE low after an
     // initialization is an error of its own, soft resets included.
     if (cke !== 1'b1 && cke_previous === 1'b1 && init_state == INIT_DONE) begin
-      fail("CKE low after initialization");
+      if (!POWER_DOWN) fail("CKE low after initialization");
       if (command != CMD_NOP) fail("command on the power-down entry edge");
       if (write_active || read_pipe.size() != 0) fail("power-down entry during a burst");
       check_gap(last_ref_time, t_rfc, "tRFC before power-down entry");

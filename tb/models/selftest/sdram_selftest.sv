@@ -17,7 +17,8 @@ module sdram_selftest;
 
   assign dq = dq_oe ? dq_out : 'z;
 
-  sdram_model memory (
+  // The planted power-down cases need CKE to fall after initialization
+  sdram_model #(.POWER_DOWN(1'b1)) memory (
     .sd_clk({clk, clk}), .sd_cke(cke), .sd_cs_n(cs_n), .sd_ras_n(ras_n), .sd_cas_n(cas_n), .sd_we_n(we_n),
     .sd_ba(ba), .sd_a(a), .sd_dqm(dqm), .sd_dq(dq), .expect_deselect(in_reset));
 
