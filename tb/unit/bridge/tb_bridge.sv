@@ -910,6 +910,7 @@ module tb_bridge #(
   bit   skip_drop, drop_skipped = 0;
   logic capture_last = 1'b0;
   int   status_settle = 0;
+  int   core_resets_in_capture = 0;
 
   initial skip_drop = $test$plusargs("skip_drop");
 
@@ -931,6 +932,8 @@ module tb_bridge #(
       if (int'(cf_peak) > cf_peak_max) cf_peak_max = int'(cf_peak);
     end
   end
+
+  always @(negedge rst_core_n) if (capture_last) core_resets_in_capture++;
 
   // A mem reset loses the capture in flight without a drop pulse
   always @(negedge rst_mem_n)
@@ -980,8 +983,9 @@ module tb_bridge #(
            $sformatf("%0d after the first capture, highest %0d, %0d before the clear, %0d after",
                      cf_peak_first, cf_peak_max, peak_before, peak_after));
 
-    $display("bridge: drops %0d, captures %0d, committed %0d, lost to mem resets %0d, CF_PEAK highest %0d",
-             drops, captures, frames_committed, captures_lost, cf_peak_max);
+    $display("bridge: drops %0d, captures %0d, committed %0d, lost to mem resets %0d",
+             drops, captures, frames_committed, captures_lost);
+    $display("bridge: core resets in a capture %0d, CF_PEAK highest %0d", core_resets_in_capture, cf_peak_max);
   endtask
 
 `ifdef BRIDGE_TRACE
