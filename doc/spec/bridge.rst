@@ -311,8 +311,10 @@ The conditions are:
 
 Every command is decided in a register one clock before it is issued,
 from registered state that includes every command issued up to two
-clocks before. No command is chosen in the clock that issues it. The
-command in between never interferes, because of the slot positions:
+clocks before. The ACTIVE is picked one clock earlier still, at clock 3
+of the slot before, and moves to its decision register at clock 0. No
+command is chosen in the clock that issues it. The commands in between
+never interfere, because of the slot positions:
 
 - READ or WRITE at clock 0 goes to an open bank, and ACTIVE at clock 1 to a closed one,
 - ACTIVE at clock 1 opens a closed bank, and PRECHARGE at clock 2 closes an open one,
@@ -542,9 +544,10 @@ about to complete while the ready register is still full.
 
 Markers are passed to the slot controller only when the gather and the
 ready register are empty, so every data word of a frame has been handed
-to the controller before its EOF is judged. A marker also waits one
-clock at the head, so the word count check on an EOF is taken from a
-register.
+to the controller before its EOF is judged. A marker waits two clocks at
+the head, so the word count check on an EOF is taken from registers, and
+leaves the head one clock after the slot controller takes it. A DESC
+word waits one clock, for its line size and tag match.
 
 The read side walks the four slices of the READING slot in their own
 banks. Each slice has a store of eight words, two bursts, in front of an
@@ -555,7 +558,8 @@ plus the words of its bursts in flight are at most four. Only the valid
 words of a line's last burst enter the store. sof is set on the first
 pixel of the slice and sol on the first pixel of every slice line. The
 DMA treats a readout FIFO as full at 506 entries, because the level it
-sees passes two registers.
+sees passes two registers. A readout starts only when every word of an
+earlier, flushed one has come back from the SDRAM.
 
 ==========================================  ================  ============================
 figure                                      value             derivation
@@ -706,6 +710,8 @@ refresh_251_wide   refresh_251   3840x4        full set only
 refresh_1003       refresh_1003  576x12        full set only
 slot_overflow      slot_end      384x8         full set only, slot_overflow and sdram_protocol only
 slice_stall_wide   default       3840x2        slices on their own, each 50 % gaps (full set only)
+narrow_192         default       192x16        L = 15, last burst 3 words (full set only)
+rows_960           rows          960x6         L = 75, last burst 3 words (full set only)
 slice_stall_rows   rows          576x12        slices on their own, each 30 % gaps (full set only)
 =================  ============  ============  ==================================================
 
@@ -752,6 +758,9 @@ no_bad_frame      every delivered frame whole and from a clean source frame, num
 sdram_protocol    no timing, initialization, DQ or slot error in the SDRAM model, refreshes seen
 slot_bounds       no slot error and at least one word checked
 partial_burst     runs with L not a multiple of 4: masked write words seen, no slot error
+dqm_use           with CKE high, DQM is either low or high on all eight lanes for a padding word of a
+                  write burst, and masked words are seen where L is not a multiple of 4
+reset_pins        CKE low and CS_n high in every memory clock of a memory reset after the first three
 slot_schedule     no monitor error on slot clocks, READ rotation and readout banks
 phase_change      every phase change has its PRECHARGE ALL, at least one change seen
 refresh_timing    first and later AUTO REFRESH within the limits above, at least four initializations
@@ -759,8 +768,8 @@ first_access      builds with REFRESH_FIRST below 4: the first command after eve
                   PRECHARGE ALL of a refresh, and refresh_timing holds
 slot_overflow     SLOT_BASE 128 words below the slot end, 256 words a slice: twelve source frames with
                   no commit, no delivery and no slot error
-row_changes       rows, row_end and refresh_1003 runs: row changes seen in capture and in readout inside
-                  a line, and at a line start where the frame has one
+row_changes       runs of the rows, row_end and refresh_1003 builds: row changes seen in capture and in
+                  readout inside a line, and at a line start where the frame has one
 ================  ==========================================================================================
 
 The script also counts where each refresh falls and fails if one of these
