@@ -397,26 +397,13 @@ overflow). ``ci_fault_count``,
 ``ci_armed_no_pixels`` and ``ci_settings_count`` pass there too, because
 that RTL already behaved as the rules now written.
 
-``ci_reset_mem_capture`` fails in the SDRAM model:
-
-::
-
-   TB ERROR 435044.438 ns sdram part 0: tRAS max exceeded on bank 1
-   TB ERROR 435044.438 ns sdram part 1: tRAS max exceeded on bank 1
-
-The mem reset arrives while capture holds rows open. The controller
-drops CKE in reset and then waits the 200 µs power-up time before its
-PRECHARGE ALL (section Speed bridge, SDRAM controller), so the rows stay
-active for longer than the 100 µs tRAS max, and no refresh is issued in
-that time. A command log of part 0, printed by a debug copy of the part
-model in this scenario, showed the four banks opened between 335.0 and
-336.0 µs, CKE low from 342.37 to 342.53 µs and the next command,
-PRECHARGE ALL, at 542.54 µs, so the rows stayed open for 207 µs.
-``ci_reset_mem`` resets during readout and passes, so no row was left
-open for 100 µs in that run. The frame count part of the scenario (no
-increment for a mem reset) passes. A fix belongs in the controller, for
-example a PRECHARGE ALL without the power-up wait after a soft reset,
-which the SDRAM model already accepts.
+``ci_reset_mem_capture`` first failed in the SDRAM model with ``tRAS max
+exceeded``. The mem reset arrived while capture held rows open, and the
+controller dropped CKE in reset and then waited the 200 µs power-up time
+before its PRECHARGE ALL, so the rows stayed active for 207 µs with no
+refresh. The controller now keeps CKE high through a soft reset and goes
+from the release straight to PRECHARGE ALL (section Speed bridge, SDRAM
+controller), and the scenario passes.
 
 Not checked at the top level: the FAULT_COUNT stop at 0xFFFF and the
 SETTINGS_STATUS wrap at 65,536 (too many frames or commits for a CI
@@ -533,12 +520,13 @@ Limits
 - The trace probes cannot be seen from the pins, so a trace readout is
   checked against rules that every probe word must follow and against the
   link words of each frame, not against a record of the probes.
-- The SDRAM model does not check slot bounds, because the slot layout is
-  not part of the interface specification.
-- No model reads ``+sdram_stall_permille``, at the top level or in the
-  bridge unit testbench, so ``ci_readout_stalls`` and
-  ``ci_handoff_stale_words`` run with the SDRAM at full speed. The bridge
-  unit cases with stalls slow only the core side
-  (``+core_stall_permille``).
+- The SDRAM model checks the slot bounds of every burst only in the bridge
+  unit testbench, which gives it the frame geometry. The top-level
+  testbench does not, because its scenarios change the frame size.
+- ``+sdram_stall_permille`` is read by the SDRAM controller itself under
+  ``SIMULATION``, which then gives up readout slots at random (section
+  Speed bridge, SDRAM controller). No testbench model reads it, and an SDRAM
+  part cannot stall, so these scenarios slow the readout and never the
+  capture.
 - Bus contention on ``sd_dq`` and ``usb_data`` cannot be seen in a
   two-state simulator. The models check the strobes that would cause it.
