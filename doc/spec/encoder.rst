@@ -19,7 +19,7 @@ file                   contents
 ``enc_bp_search``      the vector search on the arriving pixels
 ``enc_predict``        MMAP and BP prediction of the three samples of one
                        component (four instances)
-``enc_quant``          residual, rounding, size and reconstruction of one
+``enc_quant``          residual, rounding, size, q and reconstruction of one
                        sample (twelve instances)
 ``enc_rate``           fullness, stuffing, range, QP step and end-of-slice guard
 =====================  ==========================================================
