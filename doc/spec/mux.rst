@@ -42,11 +42,10 @@ The second stage left-aligns each element in a 46-bit field: the group
 header on substream 0, the prefix as a run of ones behind it, and the
 suffixes ending at bit 46 - len. Inactive components give a length of 0.
 
-No shifter has an adder in front of it. The prefix is placed from its
+No shift amount passes through an adder. The prefix is placed from its
 count and the header length, never shifted by the suffix length. In six
-bits 46 - len equals ~len - 17, so the suffixes are shifted by
-~len into a wider field and read 17 bits up, with no subtractor in front
-of the shifter.
+bits 46 - len equals ~len - 17, so the suffixes are shifted by ~len into
+a wider field and read 17 bits up.
 
 Each stage moves a record only into an empty register of the same slice.
 The data select of each stage is itself a flop, set a clock ahead from

@@ -70,9 +70,24 @@ New simulation assertions in `mux_lane` compare the registered select, data and 
 | ca0c490 | rate-control gaps, median, length tree, lane select flops | 46,836 | 19,810 | 71.50 MHz | 74.97 MHz |
 | 647e8f8 | lane data copies in element order, request path, inactive lengths | 46,664 | 19,810 | 78.01 MHz | 79.61 MHz |
 
-The rows up to 238a617 are from the first round. There, cc18682 and 238a617 were run by hand with the same commands on a copy of the sources, and the three rows between them through `make ooc-core`, which then still held the keep line. Every later row is `make ooc-core OOC_CORE_DIR=...` on the commit named. LUT4 is the nextpnr count before packing, logic and carry LUTs together. Every netlist uses 44 DP16KD, and from 300a445 on 3 MULT18X18D. The 647e8f8 netlist packs into 51,702 TRELLIS_COMB (47,990 at 238a617).
+The rows up to 238a617 are from the first round. There, cc18682 and 238a617 were run by hand with the same commands on a copy of the sources, and the three rows between them through `make ooc-core`, which then still held the keep line. Every later row is `make ooc-core OOC_CORE_DIR=...` on the commit named. For bd9e5c6 the target already ran the flow script, as committed in 2c7108f, but wrote no SDF yet. LUT4 is the nextpnr count before packing, logic and carry LUTs together. Every netlist uses 44 DP16KD, and from 300a445 on 3 MULT18X18D. The 647e8f8 netlist packs into 51,702 TRELLIS_COMB (47,990 at 238a617).
 
 The fixes cost 3,112 LUT4 and 1,436 FF against 238a617. The per-sample `q` added 2,223 LUT4 and 1,060 FF (2c7108f), the group former change saved 1,365 LUT4 (c4b429e), and the steps of ca0c490 added 2,426 LUT4 and 520 FF, mostly the rate-control compares of all eight ranges.
+
+### Checks
+
+The RTL of 647e8f8 is the RTL of the last commit. On it:
+
+| check | command | result |
+|---|---|---|
+| lint | `make lint`, `make lint-encoder` | pass |
+| encoder unit | `make unit-encoder` | 167 of 167 |
+| core unit | `make unit-core` | 78 of 78 |
+| core, full-size cases | the two `run_core.py` commands of `make unit-core-full`, each over three case lists side by side | test A 28 of 28, test B 28 of 28 |
+| encoder, full-size cases | the `run_unit.py` command of `make unit-encoder-full` with `--jobs 1`, over three case lists side by side | ENCFULL |
+| top level | the commands of `make tb-short` with `-j 3` and `--jobs 3` | 28 model self-tests and 29 scenarios pass |
+
+Earlier, at c4b429e, test A of the full-size cases passed 28 of 28 and test B 8 of 8 before we stopped it for the later RTL. `make mutation` was not run, because no planted-fault site lies in `rtl/core`.
 
 ### Core enable
 
@@ -108,4 +123,5 @@ Seed 2 ends in the mode decision at phase 1, from the element lengths through th
 - The whole device was not placed again, so the clk_core figure in context is not known. The out-of-context margin is 0.88 ns on seed 1 and 1.14 ns on seed 2 at 73 MHz.
 - Yosys merges the frame-constant registers of the four encoders (they load the same `cfg`), so one copy drives all four. Its routes to the far encoders reach 12.25 ns into `enc_rate` on seed 1. The values are static during a frame, but the path is timed as a single-cycle path, and no proof or assertion covers a multicycle reading of it.
 - Two seeds per netlist. Hold was not checked, because nextpnr reports no hold analysis.
+- The encoder, the group former and the mux were not placed alone again (`make ooc-encoder`, `make ooc-former`, `make ooc-mux`), so their run records still show the earlier RTL.
 - The core grew by 3,112 LUT4 and 1,436 FF against 238a617, which the device-wide estimate does not yet include.
