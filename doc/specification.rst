@@ -64,6 +64,7 @@ runs at 74 % of its raw rate during readout and drains between frames.
 .. include:: spec/bridge.rst
 .. include:: spec/handoff.rst
 .. include:: spec/clocks.rst
+.. include:: spec/io_timing.rst
 .. include:: spec/host.rst
 .. include:: spec/link.rst
 .. include:: spec/trace.rst
