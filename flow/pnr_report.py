@@ -6,23 +6,59 @@ import re
 import sys
 
 
+def check_hold(name, log):
+    # nextpnr prints the hold list after the post-route path reports, and only
+    # when it has a violation. A routed log with clock figures and no list
+    # therefore has none, and a list that does not parse is a failure.
+    routed = log.rfind("Info: Routing complete.")
+    tail = log[routed:] if routed >= 0 else ""
+    if not re.search(r"^\w+: Max frequency for clock ", tail, re.M):
+        print(f"RESULT FAIL {name}_hold no post-route timing report in the log")
+        return 1
+    count = re.search(r"^Info: (\d+) Hold/min time violations \(showing \d+ worst paths\):", tail, re.M)
+    listed = re.findall(r"^(?:ERROR|Warning): Hold/min time violation for (?:clock '([^']+)'|path '([^']+)' -> '([^']+)'):",
+                        tail, re.M)
+    if count is None:
+        if listed or "Hold/min" in tail:
+            print(f"RESULT FAIL {name}_hold violation list found but not parsed")
+            return 1
+        print(f"RESULT PASS {name}_hold no hold violation in the post-route analysis")
+        return 0
+    total = int(count.group(1))
+    if len(listed) != min(total, 10):
+        print(f"RESULT FAIL {name}_hold {total} violations announced, {len(listed)} parsed")
+        return 1
+    first = listed[0]
+    where = f"clock {first[0]}" if first[0] else f"path {first[1]} -> {first[2]}"
+    print(f"RESULT FAIL {name}_hold {total} violations, first in {where}")
+    return 1
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--report", required=True)
+    parser.add_argument("--report")
     parser.add_argument("--log", required=True)
-    parser.add_argument("--routed", required=True)
+    parser.add_argument("--routed")
     parser.add_argument("--name", default="pnr")
+    parser.add_argument("--hold-only", action="store_true")
     args = parser.parse_args()
 
     try:
-        report = json.load(open(args.report))
         log = open(args.log).read()
+    except OSError as error:
+        print(f"RESULT FAIL {args.name} cannot read the log: {error}")
+        return 1
+    status = check_hold(args.name, log)
+    if args.hold_only:
+        return status
+
+    try:
+        report = json.load(open(args.report))
         routed = json.load(open(args.routed))
-    except (OSError, json.JSONDecodeError) as error:
+    except (OSError, TypeError, json.JSONDecodeError) as error:
         print(f"RESULT FAIL {args.name} cannot read the run: {error}")
         return 1
 
-    status = 0
     used = {k: v["used"] for k, v in report.get("utilization", {}).items()}
     avail = {k: v["available"] for k, v in report.get("utilization", {}).items()}
     if "TRELLIS_COMB" not in used:
@@ -43,29 +79,6 @@ def main():
         verdict = "PASS" if achieved >= target else "FAIL"
         print(f"RESULT {verdict} {args.name}_clock_{re.sub(r'[^A-Za-z0-9_]', '_', clock)} "
               f"{achieved:.1f} MHz for {target:.1f} MHz")
-        status |= verdict == "FAIL"
-
-    # CLOCK CROSSINGS
-    # nextpnr reports the longest routed path of each clock pair. It must be
-    # shorter than the shorter period of the two clocks.
-    period = {clock: 1000.0 / f["constraint"] for clock, f in fmax.items() if f.get("constraint")}
-    pairs = re.findall(r"^Info: Max delay (?:posedge|negedge) (\S+)\s+-> (?:posedge|negedge) (\S+)\s*: ([\d.]+) ns",
-                       log, re.M)
-    # The log lists the pairs after placement and again after routing, the last one counts.
-    final = {}
-    for source, target, delay in pairs:
-        final[(source.strip("'"), target.strip("'"))] = float(delay)
-    for (source, target), delay in sorted(final.items()):
-        if source == target:
-            continue
-        if source not in period or target not in period:
-            print(f"RESULT FAIL {args.name}_crossing {source} to {target} has a clock without a constraint")
-            status = 1
-            continue
-        bound = min(period[source], period[target])
-        verdict = "PASS" if delay < bound else "FAIL"
-        print(f"RESULT {verdict} {args.name}_crossing_{re.sub(r'[^A-Za-z0-9_]', '_', source)}"
-              f"_to_{re.sub(r'[^A-Za-z0-9_]', '_', target)} {delay:.2f} ns, bound {bound:.2f} ns")
         status |= verdict == "FAIL"
 
     # I/O REGISTERS

@@ -27,26 +27,35 @@ mutation:
 	python3 tests/mutation/mutate.py run --work $(BUILD)/mutation
 
 # FULL-SIZE AND RELEASE RUNS
-# Timing is judged on the committed seed and three others, all four reported.
+# Every seed is placed with the floorplan and judged on its clocks, hold and
+# crossings. The run passes when the committed seed and one other pass.
 PNR_SEEDS ?= 1 2 3 4
 
 .PHONY: pnr-seeds
 pnr-seeds: synth
 	@for seed in $(PNR_SEEDS); do \
-	  dir=$(FLOW_DIR)/seed$$seed; mkdir -p $$dir; \
-	  ( $(FLOW_DEVICE) --placer static --seed $$seed --report $$dir/pnr_report.json \
-	      --write $$dir/routed.json --textcfg $$dir/$(FLOW_TOP).config -l $$dir/pnr.log > /dev/null 2>&1; \
-	    echo $$? > $$dir/exit ) & \
+	  dir=$(FLOW_DIR)/seed$$seed; rm -rf $$dir; mkdir -p $$dir; \
+	  ( $(FLOW_DEVICE) --placer static --seed $$seed --pre-place flow/floorplan.py --detailed-timing-report \
+	      --report $$dir/pnr_report.json --write $$dir/routed.json --textcfg $$dir/$(FLOW_TOP).config \
+	      -l $$dir/pnr.log > $$dir/stdout.log 2>&1; echo $$? > $$dir/exit ) & \
 	done; wait
-	@cp $(FLOW_DIR)/seed$(FLOW_SEED)/$(FLOW_TOP).config $(FLOW_DIR)/$(FLOW_TOP).config
 	@status=0; passed=0; for seed in $(PNR_SEEDS); do \
 	  dir=$(FLOW_DIR)/seed$$seed; \
-	  if python3 flow/pnr_report.py --name pnr_seed$$seed --report $$dir/pnr_report.json --log $$dir/pnr.log \
-	       --routed $$dir/routed.json; then passed=$$((passed + 1)); \
-	  elif [ $$seed = $(FLOW_SEED) ]; then status=1; fi; \
+	  if test -f $$dir/routed.json; then \
+	    ( status=0; $(call FLOW_PNR_CHECKS,$$dir,pnr_seed$$seed); exit $$status ) > $$dir/checks.txt 2>&1 \
+	      && passed=$$((passed + 1)) || { [ $$seed != $(FLOW_SEED) ] || status=1; }; \
+	  else echo "RESULT FAIL pnr_seed$$seed nextpnr failed, see $$dir/pnr.log" > $$dir/checks.txt; \
+	    [ $$seed != $(FLOW_SEED) ] || status=1; fi; \
+	  grep '^RESULT' $$dir/checks.txt; \
 	done; \
-	if [ $$passed -lt 2 ]; then echo "RESULT FAIL pnr_seeds $$passed of $(words $(PNR_SEEDS)) seeds meet timing"; status=1; \
-	else echo "RESULT PASS pnr_seeds $$passed of $(words $(PNR_SEEDS)) seeds meet timing"; fi; exit $$status
+	python3 flow/seed_summary.py --flow $(FLOW_DIR) --committed $(FLOW_SEED) --out $(FLOW_DIR)/pnr_seeds.md $(PNR_SEEDS) \
+	  || status=1; \
+	if [ -f $(FLOW_DIR)/seed$(FLOW_SEED)/$(FLOW_TOP).config ]; then \
+	  cp $(FLOW_DIR)/seed$(FLOW_SEED)/$(FLOW_TOP).config $(FLOW_DIR)/$(FLOW_TOP).config; fi; \
+	if [ $$status = 0 ] && [ $$passed -ge 2 ]; then \
+	  echo "RESULT PASS pnr_seeds seed $(FLOW_SEED) and $$((passed - 1)) other of $(words $(PNR_SEEDS)) seeds pass, table in $(FLOW_DIR)/pnr_seeds.md"; \
+	else echo "RESULT FAIL pnr_seeds $$passed of $(words $(PNR_SEEDS)) seeds pass (seed $(FLOW_SEED) must be one), table in $(FLOW_DIR)/pnr_seeds.md"; \
+	  exit 1; fi
 
 full:
 	python3 tests/run_suite.py --jobs 4 --log-dir $(BUILD)/full refmodel-check :: model-full tb-full unit-encoder-full \

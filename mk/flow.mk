@@ -118,25 +118,68 @@ pincheck-selftest:
 FLOW_SEED ?= 1
 FLOW_DEVICE = nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf constraints/swingbridge.lpf \
               --router router2 --json $(FLOW_DIR)/$(FLOW_TOP).json
-FLOW_PNR    = $(FLOW_DEVICE) --placer static --seed $(FLOW_SEED)
+FLOW_PNR    = $(FLOW_DEVICE) --placer static --seed $(FLOW_SEED) --pre-place flow/floorplan.py \
+              --detailed-timing-report
+
+# The checks of one routed run in $(1), named $(2). nextpnr exits non-zero on a
+# missed clock after it has written the report, so the checks run either way.
+define FLOW_PNR_CHECKS
+python3 flow/placement_png.py $(1)/routed.json $(1)/placement.png > $(1)/placement.txt \
+  || { echo "RESULT FAIL $(2)_placement_png see $(1)/placement.txt"; status=1; }; \
+python3 flow/pnr_report.py --name $(2) --report $(1)/pnr_report.json --log $(1)/pnr.log \
+  --routed $(1)/routed.json || status=1; \
+python3 flow/crossings.py --name $(2)_crossing --report $(1)/pnr_report.json \
+  --netlist $(FLOW_DIR)/$(FLOW_TOP).json --table $(1)/crossings.tsv || status=1
+endef
 
 pnr: synth
-	@$(FLOW_PNR) --textcfg $(FLOW_DIR)/$(FLOW_TOP).config --report $(FLOW_DIR)/pnr_report.json \
-	  --write $(FLOW_DIR)/routed.json --placed-svg $(FLOW_DIR)/placed.svg -l $(FLOW_DIR)/pnr.log \
-	  > /dev/null 2>&1 || { echo "RESULT FAIL pnr nextpnr failed, see $(FLOW_DIR)/pnr.log"; exit 1; }
-	@python3 flow/placement_png.py $(FLOW_DIR)/placed.svg $(FLOW_DIR)/placed.png
-	@python3 flow/pnr_report.py --report $(FLOW_DIR)/pnr_report.json --log $(FLOW_DIR)/pnr.log \
-	  --routed $(FLOW_DIR)/routed.json
+	@rm -rf $(FLOW_DIR)/pnr; mkdir -p $(FLOW_DIR)/pnr
+	@$(FLOW_PNR) --textcfg $(FLOW_DIR)/$(FLOW_TOP).config --report $(FLOW_DIR)/pnr/pnr_report.json \
+	  --write $(FLOW_DIR)/pnr/routed.json -l $(FLOW_DIR)/pnr/pnr.log > $(FLOW_DIR)/pnr/stdout.log 2>&1; \
+	status=0; test -f $(FLOW_DIR)/pnr/routed.json || { echo "RESULT FAIL pnr nextpnr failed, see $(FLOW_DIR)/pnr/pnr.log"; exit 1; }; \
+	$(call FLOW_PNR_CHECKS,$(FLOW_DIR)/pnr,pnr); exit $$status
 
 # One diagnostic run that routes through timing failures; its record must say so.
 pnr-diag: synth
+	@rm -rf $(FLOW_DIR)/pnr; mkdir -p $(FLOW_DIR)/pnr
 	@$(FLOW_PNR) --timing-allow-fail --textcfg $(FLOW_DIR)/$(FLOW_TOP).config \
-	  --report $(FLOW_DIR)/pnr_report.json --write $(FLOW_DIR)/routed.json \
-	  --placed-svg $(FLOW_DIR)/placed.svg -l $(FLOW_DIR)/pnr.log \
-	  > /dev/null 2>&1 || { echo "RESULT FAIL pnr-diag nextpnr failed, see $(FLOW_DIR)/pnr.log"; exit 1; }
-	@python3 flow/placement_png.py $(FLOW_DIR)/placed.svg $(FLOW_DIR)/placed.png
-	@python3 flow/pnr_report.py --name pnr_diag --report $(FLOW_DIR)/pnr_report.json \
-	  --log $(FLOW_DIR)/pnr.log --routed $(FLOW_DIR)/routed.json
+	  --report $(FLOW_DIR)/pnr/pnr_report.json --write $(FLOW_DIR)/pnr/routed.json \
+	  -l $(FLOW_DIR)/pnr/pnr.log > $(FLOW_DIR)/pnr/stdout.log 2>&1 \
+	  || { echo "RESULT FAIL pnr-diag nextpnr failed, see $(FLOW_DIR)/pnr/pnr.log"; exit 1; }
+	@status=0; $(call FLOW_PNR_CHECKS,$(FLOW_DIR)/pnr,pnr_diag); exit $$status
+
+# CHECKS OF THE ROUTED REPORTS ON PLANTED CASES
+# Each broken case must fail and each repaired copy must pass, so a check
+# that passes everything or fails everything is caught.
+FLOW_SELFTEST_DIR = $(FLOW_DIR)/selftest
+
+.PHONY: flow-selftest
+flow-selftest:
+	@mkdir -p $(FLOW_SELFTEST_DIR)
+	@dir=$(FLOW_SELFTEST_DIR); hold=tests/cases/pnr_hold_violation.log; \
+	report=tests/cases/crossing_report.json; netlist=tests/cases/crossing_netlist.json; \
+	sed '/Hold\/min time violation/,/^Info: [0-9.]* ns logic/d' $$hold > $$dir/hold_clean.log; \
+	sed '/Routing complete/d' $$hold > $$dir/hold_unrouted.log; \
+	sed 's/9\.630/3.630/; s/9\.512/3.512/' $$report > $$dir/crossing_repaired.json; \
+	sed '/g_ptr_sync\[1\]\.u_wr_ptr\.chain"/d' $$netlist > $$dir/crossing_unnamed.json; \
+	status=0; \
+	for case in "hold_violation fail pnr_report $$hold" "hold_clean pass pnr_report $$dir/hold_clean.log" \
+	            "hold_unrouted fail pnr_report $$dir/hold_unrouted.log" \
+	            "crossing_over_bound fail crossings $$report $$netlist" \
+	            "crossing_repaired pass crossings $$dir/crossing_repaired.json $$netlist" \
+	            "crossing_unclassified fail crossings $$report $$dir/crossing_unnamed.json"; do \
+	  set -- $$case; \
+	  if [ $$3 = pnr_report ]; then \
+	    python3 flow/pnr_report.py --name selftest --hold-only --log $$4 > $$dir/$$1.out 2>&1; result=$$?; \
+	  else \
+	    python3 flow/crossings.py --name selftest --report $$4 --netlist $$5 --table $$dir/$$1.tsv > $$dir/$$1.out 2>&1; result=$$?; \
+	  fi; \
+	  if [ $$2 = fail ] && [ $$result != 0 ] && grep -q '^RESULT FAIL' $$dir/$$1.out; then \
+	    echo "RESULT PASS flow_selftest_$$1 refused: $$(grep -m1 '^RESULT FAIL' $$dir/$$1.out | cut -d' ' -f4- | cut -c1-120)"; \
+	  elif [ $$2 = pass ] && [ $$result = 0 ] && ! grep -q '^RESULT FAIL' $$dir/$$1.out; then \
+	    echo "RESULT PASS flow_selftest_$$1 accepted"; \
+	  else echo "RESULT FAIL flow_selftest_$$1 expected $$2, see $$dir/$$1.out"; status=1; fi; \
+	done; exit $$status
 
 # BITSTREAM
 pack:
@@ -207,8 +250,9 @@ unit-top-selftest:
 # routed design to pack.
 .PHONY: impl-ci pnr-ci
 impl-ci:
-	@$(MAKE) --no-print-directory synth || exit 1; \
-	status=0; $(MAKE) --no-print-directory pnr-ci || status=1; \
+	@status=0; $(MAKE) --no-print-directory flow-selftest || status=1; \
+	$(MAKE) --no-print-directory synth || exit 1; \
+	$(MAKE) --no-print-directory pnr-ci || status=1; \
 	$(MAKE) --no-print-directory pack || status=1; exit $$status
 
 # CI routes without timing-driven placement and routing, which saves a third of

@@ -131,29 +131,75 @@ Clock crossings
 
 nextpnr ignores set_false_path and does not time paths between clocks
 as a pair of related clocks. Every crossing is therefore safe by
-construction, through one of the rtl/lib wrappers, and the routed delay
-of each cross-domain path is read from the nextpnr log, which gives the
-longest path of each clock pair. The delay each kind of crossing can
-tolerate is:
+construction, through one of the rtl/lib wrappers, and its routed delay is
+bounded after routing. flow/crossings.py reads the per-endpoint arrival
+times of the nextpnr report (``--detailed-timing-report``) and takes every
+endpoint whose launching clock differs from its capturing clock. It
+names the endpoint by the hierarchical net its flip-flop drives in the
+yosys netlist, because the packed cell names come from yosys autoname and
+often carry a neighbouring net's name.
 
-- sync_bit and pulse_sync carry one bit, so any delay is safe for
-  function.
-- Gray-coded values (async_fifo pointers and the source watchdog count)
-  need the skew between their bits to stay under one source period, so
-  that a sampled value is one the source held.
-- handshake_reg data is stable from the source edge that raises req, and
-  it is sampled at least two destination cycles after req reaches the
-  first synchronizer flop, so it tolerates two destination periods.
-- async_fifo LUT RAM contents are written on the source edge that moves
-  the pointer, and read at least two destination cycles after the
-  pointer has passed its synchronizer, so they tolerate two destination
-  periods.
-- Block RAM contents cross inside the DP16KD and have no fabric path.
+Each crossing endpoint falls in one of the kinds below, and each kind has
+a bound on its largest routed arrival (clock to Q plus routing, plus any
+LUT on the way). P_src and P_dst are the periods the LPF and the PLLs
+give the two clocks.
 
-The log does not say which kind of crossing a path belongs to, so
-flow/pnr_report.py holds every clock pair to the tightest case, a delay
-below the shorter of the two periods. A pair that fails this is checked
-by hand against the list above.
+==============  ==============================================================  ===================================
+kind            endpoint                                                        bound
+==============  ==============================================================  ===================================
+sync            first flop (``chain[0]``) of sync_bit, D input                  P_dst
+reset           either flop of reset_sync, asynchronous reset input             P_dst
+gray            first flop of a FIFO pointer bit or a watchdog count bit          min(P_src, P_dst)
+gray_skew       all bits of one Gray value, largest arrival minus smallest      P_src
+handshake_data  ``dst_data``, ``dst_valid``, ``dst_update`` of a handshake_reg   P_dst + smallest arrival of its req
+fifo_read       ``rd_data`` of an async_fifo in LUT RAM                         2 x P_dst
+==============  ==============================================================  ===================================
+
+The reasons are these:
+
+- A synchronizer input carries one bit. Any delay is safe for function,
+  but a delay under one destination period keeps the added latency to
+  one clock and keeps the source flop and the first flop close, so a
+  longer one marks a placement to fix.
+- A Gray value must be sampled as a value the source held. Each bit stays
+  under the shorter period, and the spread of the bits stays under one
+  source period, so at most one bit is in flight at any sampling edge.
+- handshake_reg loads ``held`` and raises ``req`` on the same source edge,
+  and ``held`` does not change until ``ack`` returns. req is taken by the
+  destination edge after it reaches ``u_req_sync.chain[0]``, passes the
+  second stage one edge later, and the data register loads on the edge
+  after that, so the data is sampled at least two destination periods
+  after req reached the first flop. The bound keeps one of those periods
+  as margin for a metastable first flop and for the clock skew that
+  nextpnr does not report, and allows the other.
+- A LUT RAM word is written on the source edge that moves the pointer.
+  The pointer passes three synchronizer stages and the registered
+  not-empty flag before the read, so the bound of two destination periods
+  keeps one period of margin.
+- Block RAM words cross inside the DP16KD and have no fabric path.
+
+The check groups the endpoints by wrapper instance (a whole async_fifo, a
+handshake_reg, a pulse_sync, or a single sync_bit or reset_sync) and
+prints one RESULT line per group with its worst endpoint against its
+bound. An endpoint that fits none of the kinds, or a clock without a
+period, fails the check. Paths launched from an unclocked source (a pad
+or a PLL lock output) are not clock crossings and are covered by the I/O
+budgets. The table file has one row per endpoint:
+
+==========  ==============================================================
+column      content
+==========  ==============================================================
+group       wrapper instance path
+kind        one of the kinds above
+detail      synchronizer instance, pointer side or bus
+from, to    launching and capturing clock
+endpoint    packed cell name, or the bit count for gray_skew
+port        DI, M or LSR
+min_ns      smallest routed arrival
+max_ns      largest routed arrival, or the spread for gray_skew
+bound_ns    bound of the kind
+verdict     PASS or FAIL
+==========  ==============================================================
 
 ==================  ==========  ==========  =========================================================  ====================================
 unit                from        to          content                                                    method

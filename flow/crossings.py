@@ -1,0 +1,213 @@
+#!/usr/bin/env python3
+"""Judge every clock-crossing net of a routed design against its bound."""
+import argparse
+import json
+import re
+import sys
+from collections import defaultdict
+
+# Wrapper children that mark the enclosing crossing instance
+FIFO_CHILDREN = {"u_rd_flush_w", "u_rd_ack_w", "u_wr_flush_r", "u_wr_ack_r", "u_rd_rst_w", "u_wr_rst_r"}
+HANDSHAKE_CHILDREN = {"u_req_sync", "u_ack_sync", "u_stale_sync"}
+PULSE_CHILDREN = {"u_toggle_sync", "u_live_sync"}
+
+# A packed flip-flop takes its D input on DI behind a LUT, or on M without one
+DATA_PORTS = ("DI", "M")
+
+CHAIN = re.compile(r"^(?P<instance>.+)\.chain\[(?P<stage>\d+)\]$")
+GRAY_POINTER = re.compile(r"^(?P<fifo>.+)\.g_ptr_sync\[(?P<bit>\d+)\]\.u_(?P<side>wr|rd)_ptr\.chain\[0\]$")
+GRAY_COUNT = re.compile(r"^(?P<owner>.+)\.g_gray\[(?P<bit>\d+)\]\.u_sync\.chain\[0\]$")
+HANDSHAKE_DATA = re.compile(r"^(?P<instance>.+)\.dst_(?:data|valid|update)(?:\[\d+\])?$")
+FIFO_READ = re.compile(r"^(?P<fifo>.+)\.rd_data(?:\[\d+\])?$")
+
+
+def clock_of(event):
+    if not event or event == "<async>":
+        return None
+    return event.split(" ", 1)[1]
+
+
+def short(clock):
+    return re.sub(r"^\$glbnet\$", "", clock).replace("$TRELLIS_IO_IN", "")
+
+
+class Netlist:
+    """Every hierarchical name of every net bit, from the yosys netlist."""
+
+    def __init__(self, netlist):
+        module = next(m for m in netlist["modules"].values() if m.get("cells"))
+        self.cells = module["cells"]
+        self.names = defaultdict(list)
+        for name, net in module.get("netnames", {}).items():
+            bits = net["bits"]
+            for index, bit in enumerate(bits):
+                self.names[bit].append(f"{name}[{index}]" if len(bits) > 1 else name)
+        self.instances = {alias.rsplit(".", 1)[0] for aliases in self.names.values() for alias in aliases}
+
+    def output_names(self, cell):
+        connections = self.cells.get(cell, {}).get("connections", {})
+        names = []
+        for port in ("Q", "INFF"):
+            for bit in connections.get(port, []):
+                names += self.names.get(bit, [])
+        return names
+
+    def is_fifo(self, path):
+        return any(name.startswith(path + ".g_ptr_sync[") for name in self.instances)
+
+
+def enclosing(netlist, instance):
+    parent, _, child = instance.rpartition(".")
+    if child in HANDSHAKE_CHILDREN or child in PULSE_CHILDREN:
+        return parent
+    if child in FIFO_CHILDREN and netlist.is_fifo(parent):
+        return parent
+    return instance
+
+
+def classify(netlist, cell, port):
+    """Return (group, kind, detail) for a crossing endpoint, or None."""
+    names = netlist.output_names(cell)
+    for name in names:
+        match = GRAY_POINTER.match(name)
+        if match and port in DATA_PORTS:
+            return match["fifo"], "gray", f"{match['side']}_ptr"
+        match = GRAY_COUNT.match(name)
+        if match and port in DATA_PORTS:
+            return match["owner"], "gray", "count"
+    for name in names:
+        match = CHAIN.match(name)
+        if not match:
+            continue
+        if port in DATA_PORTS and match["stage"] == "0":
+            return enclosing(netlist, match["instance"]), "sync", match["instance"].rsplit(".", 1)[1]
+        if port == "LSR":
+            return enclosing(netlist, match["instance"]), "reset", match["instance"].rsplit(".", 1)[1]
+    for name in names:
+        match = HANDSHAKE_DATA.match(name)
+        if match and port in DATA_PORTS + ("CE",):
+            return match["instance"], "handshake_data", "dst_data"
+        match = FIFO_READ.match(name)
+        if match and port in DATA_PORTS + ("CE",) and netlist.is_fifo(match["fifo"]):
+            return match["fifo"], "fifo_read", "rd_data"
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--table", required=True)
+    parser.add_argument("--name", default="crossing")
+    args = parser.parse_args()
+
+    try:
+        report = json.load(open(args.report))
+        netlist = Netlist(json.load(open(args.netlist)))
+    except (OSError, ValueError, KeyError, StopIteration) as error:
+        print(f"RESULT FAIL {args.name} cannot read the run: {error}")
+        return 1
+    if "detailed_net_timings" not in report:
+        print(f"RESULT FAIL {args.name} no detailed_net_timings in {args.report} (run with --detailed-timing-report)")
+        return 1
+    period = {clock: 1000.0 / figures["constraint"] for clock, figures in report.get("fmax", {}).items()
+              if figures.get("constraint")}
+
+    # CROSSING ENDPOINTS
+    rows = []
+    unclassified = []
+    for net in report["detailed_net_timings"]:
+        source = clock_of(net.get("event"))
+        for endpoint in net.get("endpoints", []):
+            target = clock_of(endpoint.get("event"))
+            if source is None or target is None or source == target:
+                continue
+            found = classify(netlist, endpoint["cell"], endpoint["port"])
+            row = {"net": net["net"], "driver": net["driver"], "cell": endpoint["cell"], "port": endpoint["port"],
+                   "source": source, "target": target, "min": endpoint["delay"][0], "max": endpoint["delay"][1]}
+            if found is None:
+                unclassified.append(row)
+                continue
+            row["group"], row["kind"], row["detail"] = found
+            rows.append(row)
+
+    missing = sorted({clock for row in rows for clock in (row["source"], row["target"]) if clock not in period})
+    if missing:
+        print(f"RESULT FAIL {args.name} clocks without a period: {', '.join(missing)}")
+        return 1
+
+    # BOUNDS
+    groups = defaultdict(list)
+    for row in rows:
+        groups[row["group"]].append(row)
+
+    status = 0
+    table = []
+    for group, members in sorted(groups.items()):
+        failures = []
+        notes = []
+        request = [row["min"] for row in members if row["kind"] == "sync" and row["detail"] == "u_req_sync"]
+        pointers = defaultdict(list)
+        for row in members:
+            source, target = period[row["source"]], period[row["target"]]
+            if row["kind"] in ("sync", "reset"):
+                row["bound"] = target
+            elif row["kind"] == "gray":
+                row["bound"] = min(source, target)
+                pointers[row["detail"]].append(row)
+            elif row["kind"] == "handshake_data":
+                if not request:
+                    failures.append("data bus without a req synchronizer")
+                    row["bound"] = 0.0
+                else:
+                    row["bound"] = target + min(request)
+            else:
+                row["bound"] = 2.0 * target
+            row["verdict"] = "PASS" if row["max"] < row["bound"] else "FAIL"
+            if row["verdict"] == "FAIL":
+                failures.append(f"{row['kind']} {row['cell']} {row['max']:.2f} ns over {row['bound']:.2f} ns")
+            table.append(row)
+        for pointer, bits in sorted(pointers.items()):
+            skew = max(row["max"] for row in bits) - min(row["min"] for row in bits)
+            limit = period[bits[0]["source"]]
+            verdict = "PASS" if skew < limit else "FAIL"
+            table.append({"group": group, "kind": "gray_skew", "detail": pointer, "cell": f"{len(bits)} bits",
+                          "port": "", "source": bits[0]["source"], "target": bits[0]["target"],
+                          "min": min(row["min"] for row in bits), "max": skew, "bound": limit, "verdict": verdict})
+            notes.append(f"{pointer} skew {skew:.2f}/{limit:.2f}")
+            if verdict == "FAIL":
+                failures.append(f"{pointer} skew {skew:.2f} ns over {limit:.2f} ns")
+        clocks = sorted({f"{short(row['source'])}->{short(row['target'])}" for row in members})
+        worst = max(members, key=lambda row: row["max"] / row["bound"] if row["bound"] else float("inf"))
+        summary = (f"{len(members)} nets {' '.join(clocks)}, worst {worst['kind']} {worst['max']:.2f}/"
+                   f"{worst['bound']:.2f} ns" + (", " + ", ".join(notes) if notes else ""))
+        if failures:
+            print(f"RESULT FAIL {args.name} {group} {summary}: {failures[0]}")
+            status = 1
+        else:
+            print(f"RESULT PASS {args.name} {group} {summary}")
+
+    for row in unclassified:
+        print(f"RESULT FAIL {args.name} unclassified {short(row['source'])}->{short(row['target'])} "
+              f"{row['cell']}.{row['port']} from {row['driver']} {row['max']:.2f} ns")
+        status = 1
+    if not rows and not unclassified:
+        print(f"RESULT FAIL {args.name} no clock crossing found in the report")
+        status = 1
+
+    # TABLE
+    with open(args.table, "w") as out:
+        out.write("group\tkind\tdetail\tfrom\tto\tendpoint\tport\tmin_ns\tmax_ns\tbound_ns\tverdict\n")
+        for row in table:
+            out.write(f"{row['group']}\t{row['kind']}\t{row['detail']}\t{short(row['source'])}\t{short(row['target'])}\t"
+                      f"{row['cell']}\t{row['port']}\t{row['min']:.3f}\t{row['max']:.3f}\t{row['bound']:.3f}\t"
+                      f"{row['verdict']}\n")
+        for row in unclassified:
+            out.write(f"unclassified\t-\t-\t{short(row['source'])}\t{short(row['target'])}\t{row['cell']}\t"
+                      f"{row['port']}\t{row['min']:.3f}\t{row['max']:.3f}\t-\tFAIL\n")
+    print(f"info: {len(table)} crossing rows, {len(unclassified)} unclassified, table in {args.table}")
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())

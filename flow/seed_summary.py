@@ -1,0 +1,108 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import re
+import subprocess
+import sys
+
+
+def short(clock):
+    return re.sub(r"^\$glbnet\$", "", clock).replace("$TRELLIS_IO_IN", "")
+
+
+def seed_figures(directory):
+    figures = {"fmax": {}, "util": {}, "results": [], "wirelength": None}
+    try:
+        report = json.load(open(os.path.join(directory, "pnr_report.json")))
+        figures["fmax"] = report.get("fmax", {})
+        figures["util"] = {name: entry["used"] for name, entry in report.get("utilization", {}).items()}
+    except (OSError, ValueError):
+        pass
+    try:
+        figures["results"] = [line.split(" ", 3) for line in open(os.path.join(directory, "checks.txt"))
+                              if line.startswith("RESULT ")]
+    except OSError:
+        pass
+    try:
+        placer = re.findall(r"wirelen = (\d+)", open(os.path.join(directory, "pnr.log")).read())
+        figures["wirelength"] = int(placer[-1]) if placer else None
+    except OSError:
+        pass
+    return figures
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--flow", required=True)
+    parser.add_argument("--committed", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("seeds", nargs="+")
+    args = parser.parse_args()
+
+    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
+    dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
+                           capture_output=True, text=True).stdout.strip()
+    seeds = {seed: seed_figures(os.path.join(args.flow, f"seed{seed}")) for seed in args.seeds}
+    clocks = sorted({clock for figures in seeds.values() for clock in figures["fmax"]}, key=short)
+
+    lines = [f"Commit {commit or 'unknown'}{' with uncommitted changes' if dirty else ''}, "
+             f"`make pnr-seeds PNR_SEEDS=\"{' '.join(args.seeds)}\"`, committed seed {args.committed}.", ""]
+
+    # UTILIZATION
+    util = seeds[args.committed]["util"] or next((f["util"] for f in seeds.values() if f["util"]), {})
+    lines += ["| resource | used |", "| --- | --- |"]
+    for name in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_IO"):
+        lines.append(f"| {name} | {util.get(name, 'not reported')} |")
+    lines.append("")
+
+    # CLOCKS
+    lines.append("| clock | target MHz | " + " | ".join(f"seed {seed}" for seed in args.seeds) + " |")
+    lines.append("| --- | --- |" + " --- |" * len(args.seeds))
+    for clock in clocks:
+        target = next(f["fmax"][clock]["constraint"] for f in seeds.values() if clock in f["fmax"])
+        cells = []
+        for seed in args.seeds:
+            entry = seeds[seed]["fmax"].get(clock)
+            if entry is None:
+                cells.append("not reported")
+            else:
+                mark = "" if entry["achieved"] >= entry["constraint"] else " FAIL"
+                cells.append(f"{entry['achieved']:.2f}{mark}")
+        lines.append(f"| {short(clock)} | {target:.2f} | " + " | ".join(cells) + " |")
+
+    # CHECKS
+    def row(label, pick):
+        return f"| {label} | | " + " | ".join(pick(seeds[seed]) for seed in args.seeds) + " |"
+
+    def hold(figures):
+        found = [r for r in figures["results"] if r[2].endswith("_hold")]
+        return "not run" if not found else ("pass" if found[0][1] == "PASS" else "FAIL: " + found[0][3].strip())
+
+    def crossings(figures):
+        found = [r for r in figures["results"] if "_crossing" in r[2]]
+        failed = [r for r in found if r[1] == "FAIL"]
+        if not found:
+            return "not run"
+        text = f"{len(found) - len(failed)} of {len(found)} groups pass"
+        return text + (f", FAIL {' '.join(r[3].split()[:1])}" if failed else "")
+
+    def verdict(figures):
+        if not figures["results"]:
+            return "no run"
+        return "FAIL" if any(r[1] == "FAIL" for r in figures["results"]) else "pass"
+
+    lines.append(row("hold", hold))
+    lines.append(row("crossings", crossings))
+    lines.append(row("placer wirelength", lambda f: str(f["wirelength"]) if f["wirelength"] else "not found"))
+    lines.append(row("all checks", verdict))
+    lines.append("")
+
+    with open(args.out, "w") as out:
+        out.write("\n".join(lines))
+    print("\n".join(lines))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
