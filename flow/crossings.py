@@ -18,6 +18,10 @@ CHAIN = re.compile(r"^(?P<instance>.+)\.chain\[(?P<stage>\d+)\]$")
 GRAY_POINTER = re.compile(r"^(?P<fifo>.+)\.g_ptr_sync\[(?P<bit>\d+)\]\.u_(?P<side>wr|rd)_ptr\.chain\[0\]$")
 GRAY_COUNT = re.compile(r"^(?P<owner>.+)\.g_gray\[(?P<bit>\d+)\]\.u_sync\.chain\[0\]$")
 HANDSHAKE_DATA = re.compile(r"^(?P<instance>.+)\.dst_(?:data|valid|update)(?:\[\d+\])?$")
+HANDSHAKE_HELD = re.compile(r"^(?P<instance>.+)\.held(?:\[\d+\])?$")
+
+# The gearbox reset leaves clock_gen on clk_osc while the edge clock is stopped
+GEAR_RESET = "u_clock_gen.link_gear_rst_TRELLIS_FF_Q"
 FIFO_READ = re.compile(r"^(?P<fifo>.+)\.rd_data(?:\[\d+\])?$")
 
 
@@ -35,7 +39,7 @@ class Netlist:
     """Every hierarchical name of every net bit, from the yosys netlist."""
 
     def __init__(self, netlist):
-        module = next(m for m in netlist["modules"].values() if m.get("cells"))
+        module = max(netlist["modules"].values(), key=lambda m: len(m.get("cells", {})))
         self.cells = module["cells"]
         self.names = defaultdict(list)
         for name, net in module.get("netnames", {}).items():
@@ -43,6 +47,7 @@ class Netlist:
             for index, bit in enumerate(bits):
                 self.names[bit].append(f"{name}[{index}]" if len(bits) > 1 else name)
         self.instances = {alias.rsplit(".", 1)[0] for aliases in self.names.values() for alias in aliases}
+        self.handshakes = {path.rsplit(".", 1)[0] for path in self.instances if path.endswith(".u_req_sync")}
 
     def output_names(self, cell):
         connections = self.cells.get(cell, {}).get("connections", {})
@@ -51,6 +56,17 @@ class Netlist:
             for bit in connections.get(port, []):
                 names += self.names.get(bit, [])
         return names
+
+    def connected_names(self, cell):
+        names = []
+        for bits in self.cells.get(cell, {}).get("connections", {}).values():
+            for bit in bits:
+                names += self.names.get(bit, [])
+        return names
+
+    def module_of(self, cell):
+        source = self.cells.get(cell, {}).get("attributes", {}).get("src", "")
+        return source.split("|")[0].split(":")[0].rsplit("/", 1)[-1]
 
     def is_fifo(self, path):
         return any(name.startswith(path + ".g_ptr_sync[") for name in self.instances)
@@ -65,31 +81,64 @@ def enclosing(netlist, instance):
     return instance
 
 
-def classify(netlist, cell, port):
+def instance_before(name, markers):
+    for marker in markers:
+        if marker in name:
+            return name[:name.index(marker)]
+    return None
+
+
+def classify(netlist, cell, port, driver):
     """Return (group, kind, detail) for a crossing endpoint, or None."""
+    # The module comes from the flop's source attribute, the instance from
+    # the nets it drives, since autoname often gives a flop a neighbour's name.
+    module = netlist.module_of(cell)
     names = netlist.output_names(cell)
-    for name in names:
-        match = GRAY_POINTER.match(name)
-        if match and port in DATA_PORTS:
-            return match["fifo"], "gray", f"{match['side']}_ptr"
-        match = GRAY_COUNT.match(name)
-        if match and port in DATA_PORTS:
-            return match["owner"], "gray", "count"
-    for name in names:
-        match = CHAIN.match(name)
-        if not match:
-            continue
-        if port in DATA_PORTS and match["stage"] == "0":
-            return enclosing(netlist, match["instance"]), "sync", match["instance"].rsplit(".", 1)[1]
-        if port == "LSR":
-            return enclosing(netlist, match["instance"]), "reset", match["instance"].rsplit(".", 1)[1]
-    for name in names:
-        match = HANDSHAKE_DATA.match(name)
-        if match and port in DATA_PORTS + ("CE",):
-            return match["instance"], "handshake_data", "dst_data"
-        match = FIFO_READ.match(name)
-        if match and port in DATA_PORTS + ("CE",) and netlist.is_fifo(match["fifo"]):
-            return match["fifo"], "fifo_read", "rd_data"
+
+    if module == "sync_bit.sv" and port in DATA_PORTS:
+        for name in names:
+            match = GRAY_POINTER.match(name)
+            if match:
+                return match["fifo"], "gray", f"{match['side']}_ptr"
+            match = GRAY_COUNT.match(name)
+            if match:
+                return match["owner"], "gray", "count"
+        for name in names:
+            match = CHAIN.match(name)
+            if match and match["stage"] == "0":
+                return enclosing(netlist, match["instance"]), "sync", match["instance"].rsplit(".", 1)[-1]
+        instance = instance_before(cell, [".chain"])
+        if instance and ".g_ptr_sync[" not in instance and ".g_gray[" not in instance:
+            return enclosing(netlist, instance), "sync", instance.rsplit(".", 1)[-1]
+        return None
+
+    if module == "reset_sync.sv" and port == "LSR":
+        for name in names:
+            match = CHAIN.match(name)
+            if match:
+                return enclosing(netlist, match["instance"]), "reset", match["instance"].rsplit(".", 1)[-1]
+        instance = instance_before(cell, [".chain"])
+        return (enclosing(netlist, instance), "reset", instance.rsplit(".", 1)[-1]) if instance else None
+
+    if module == "handshake_reg.sv" and port in DATA_PORTS + ("CE",):
+        # The instance is settled later from the clocks of each candidate's req.
+        owners = []
+        for name in names + netlist.output_names(driver) + netlist.connected_names(driver) + [driver]:
+            match = HANDSHAKE_DATA.match(name) or HANDSHAKE_HELD.match(name)
+            found = [match["instance"]] if match else [path for path in netlist.handshakes
+                                                       if name.startswith(path + ".")]
+            owners += [path for path in found if path not in owners]
+        return (owners, "handshake_data", "dst_data") if owners else None
+
+    if module == "async_fifo.sv" and port in DATA_PORTS + ("CE",):
+        for name in names:
+            match = FIFO_READ.match(name)
+            if match and netlist.is_fifo(match["fifo"]):
+                return match["fifo"], "fifo_read", "rd_data"
+        return None
+
+    if cell.endswith("$IOL") and port == "LSR" and driver == GEAR_RESET:
+        return "u_clock_gen.link_gear_rst", "gear_reset", cell.split("$", 1)[0]
     return None
 
 
@@ -122,7 +171,7 @@ def main():
             target = clock_of(endpoint.get("event"))
             if source is None or target is None or source == target:
                 continue
-            found = classify(netlist, endpoint["cell"], endpoint["port"])
+            found = classify(netlist, endpoint["cell"], endpoint["port"], net["driver"])
             row = {"net": net["net"], "driver": net["driver"], "cell": endpoint["cell"], "port": endpoint["port"],
                    "source": source, "target": target, "min": endpoint["delay"][0], "max": endpoint["delay"][1]}
             if found is None:
@@ -130,6 +179,25 @@ def main():
                 continue
             row["group"], row["kind"], row["detail"] = found
             rows.append(row)
+
+    # HANDSHAKE OWNERS
+    # A data endpoint belongs to the candidate handshake whose req crosses
+    # between the same two clocks, or to the only handshake that does.
+    request_clocks = defaultdict(set)
+    for row in rows:
+        if row["kind"] == "sync" and row["detail"] == "u_req_sync":
+            request_clocks[row["group"]].add((row["source"], row["target"]))
+    for row in [row for row in rows if row["kind"] == "handshake_data"]:
+        pair = (row["source"], row["target"])
+        owners = [path for path in row["group"] if pair in request_clocks[path]]
+        if not owners:
+            owners = [path for path, pairs in request_clocks.items() if pair in pairs]
+            owners = owners if len(owners) == 1 else []
+        if owners:
+            row["group"] = owners[0]
+        else:
+            rows.remove(row)
+            unclassified.append(row)
 
     missing = sorted({clock for row in rows for clock in (row["source"], row["target"]) if clock not in period})
     if missing:
@@ -155,6 +223,8 @@ def main():
             elif row["kind"] == "gray":
                 row["bound"] = min(source, target)
                 pointers[row["detail"]].append(row)
+            elif row["kind"] == "gear_reset":
+                row["bound"] = 8.0 * source
             elif row["kind"] == "handshake_data":
                 if not request:
                     failures.append("data bus without a req synchronizer")
