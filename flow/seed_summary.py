@@ -12,7 +12,7 @@ def short(clock):
 
 
 def seed_figures(directory):
-    figures = {"fmax": {}, "util": {}, "results": [], "wirelength": None}
+    figures = {"fmax": {}, "util": {}, "results": [], "wirelength": None, "wires": None}
     try:
         report = json.load(open(os.path.join(directory, "pnr_report.json")))
         figures["fmax"] = report.get("fmax", {})
@@ -25,8 +25,11 @@ def seed_figures(directory):
     except OSError:
         pass
     try:
-        placer = re.findall(r"wirelen = (\d+)", open(os.path.join(directory, "pnr.log")).read())
+        log = open(os.path.join(directory, "pnr.log")).read()
+        placer = re.findall(r"wirelen = (\d+)", log)
+        router = re.findall(r"iter=\d+ wires=(\d+) overused=0 ", log)
         figures["wirelength"] = int(placer[-1]) if placer else None
+        figures["wires"] = int(router[-1]) if router else None
     except OSError:
         pass
     return figures
@@ -76,25 +79,28 @@ def main():
         return f"| {label} | | " + " | ".join(pick(seeds[seed]) for seed in args.seeds) + " |"
 
     def hold(figures):
-        found = [r for r in figures["results"] if r[2].endswith("_hold")]
-        return "not run" if not found else ("pass" if found[0][1] == "PASS" else "FAIL: " + found[0][3].strip())
+        found = [line for line in figures["results"] if line[2].endswith("_hold")]
+        return "not run" if not found else ("pass" if found[0][1] == "PASS" else "FAIL " + found[0][3].strip())
 
     def crossings(figures):
-        found = [r for r in figures["results"] if "_crossing" in r[2]]
-        failed = [r for r in found if r[1] == "FAIL"]
+        found = [line for line in figures["results"] if "_crossing" in line[2]]
+        failed = [line for line in found if line[1] == "FAIL"]
         if not found:
             return "not run"
         text = f"{len(found) - len(failed)} of {len(found)} groups pass"
-        return text + (f", FAIL {' '.join(r[3].split()[:1])}" if failed else "")
+        if failed:
+            text += ", FAIL " + " ".join(line[3].split()[0] for line in failed)
+        return text
 
     def verdict(figures):
         if not figures["results"]:
             return "no run"
-        return "FAIL" if any(r[1] == "FAIL" for r in figures["results"]) else "pass"
+        return "FAIL" if any(line[1] == "FAIL" for line in figures["results"]) else "pass"
 
     lines.append(row("hold", hold))
     lines.append(row("crossings", crossings))
     lines.append(row("placer wirelength", lambda f: str(f["wirelength"]) if f["wirelength"] else "not found"))
+    lines.append(row("routed wires", lambda f: str(f["wires"]) if f["wires"] else "not found"))
     lines.append(row("all checks", verdict))
     lines.append("")
 
