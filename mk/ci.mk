@@ -27,15 +27,15 @@ mutation:
 	python3 tests/mutation/mutate.py run --work $(BUILD)/mutation
 
 # FULL-SIZE AND RELEASE RUNS
-# Every seed is placed with the floorplan and judged on its clocks, hold and
-# crossings. The run passes when the committed seed and one other pass.
+# Every seed is placed with the same options as pnr and judged on its clocks,
+# hold and crossings. The run passes when the committed seed and one other pass.
 PNR_SEEDS ?= 1 2 3 4
 
 .PHONY: pnr-seeds
 pnr-seeds: synth
 	@for seed in $(PNR_SEEDS); do \
 	  dir=$(FLOW_DIR)/seed$$seed; rm -rf $$dir; mkdir -p $$dir; \
-	  ( $(FLOW_DEVICE) --placer static --seed $$seed --pre-place flow/floorplan.py --detailed-timing-report \
+	  ( $(FLOW_DEVICE) --placer static --seed $$seed $(FLOW_FLOORPLAN) --detailed-timing-report \
 	      --report $$dir/pnr_report.json --write $$dir/routed.json --textcfg $$dir/$(FLOW_TOP).config \
 	      -l $$dir/pnr.log > $$dir/stdout.log 2>&1; echo $$? > $$dir/exit ) & \
 	done; wait
