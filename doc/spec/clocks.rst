@@ -175,7 +175,9 @@ The reasons are these:
 - A LUT RAM word is written on the source edge that moves the pointer.
   The pointer passes three synchronizer stages and the registered
   not-empty flag before the read, so the bound of two destination periods
-  keeps one period of margin.
+  keeps one period of margin. Note that nextpnr-ecp5 does not time the
+  write clock of a LUT RAM to its read port, so the report has no such
+  endpoint and these words rest on the argument alone.
 - Block RAM words cross inside the DP16KD and have no fabric path.
 
 The check groups the endpoints by wrapper instance (a whole async_fifo, a

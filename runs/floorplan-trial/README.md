@@ -1,0 +1,93 @@
+# Floorplan trial
+
+We placed and routed today's design (netlist from `make synth` at bd9e5c6, RTL unchanged in the
+later flow commits) on seed 1, once without a floorplan and then with the region sets of
+`flow/floorplan.py`. No floorplanned run got through placement, so the floorplan stays off and
+`make pnr` and `make pnr-seeds` place the design as before. The script is kept, selected with
+`FLOW_FLOORPLAN="--pre-place flow/floorplan.py"`, for the next attempt.
+
+## Reference run without a floorplan
+
+`nextpnr-ecp5 ... --router router2 --placer static --seed 1 --detailed-timing-report` (the `make pnr`
+options), checked with `flow/pnr_report.py` and `flow/crossings.py`.
+
+```
+ERROR: Max frequency for clock               '$glbnet$clk_mem': 62.34 MHz (FAIL at 133.33 MHz)
+ERROR: Max frequency for clock '$glbnet$vid_clk$TRELLIS_IO_IN': 102.95 MHz (FAIL at 150.01 MHz)
+ERROR: Max frequency for clock              '$glbnet$clk_link': 121.07 MHz (FAIL at 150.01 MHz)
+Info: Max frequency for clock '$glbnet$usb_clk$TRELLIS_IO_IN': 122.41 MHz (PASS at 60.00 MHz)
+Info: Max frequency for clock '$glbnet$clk_osc$TRELLIS_IO_IN': 88.14 MHz (PASS at 25.00 MHz)
+Info: Max frequency for clock              '$glbnet$clk_core': 59.38 MHz (PASS at 55.00 MHz)
+```
+
+| figure | static placer, seed 1 | heap placer, seed 1 |
+| --- | --- | --- |
+| clk_core (55 MHz) | 59.38 | 51.05 |
+| clk_mem (133.33 MHz) | 62.34 | 56.37 |
+| vid_clk (150 MHz) | 102.95 | 106.25 |
+| clk_link (150 MHz) | 121.07 | 134.97 |
+| usb_clk (60 MHz) | 122.41 | 113.55 |
+| clk_osc (25 MHz) | 88.14 | 93.01 |
+| placer wirelength (last annealing line) | 342,290 | 416,995 |
+| routed wires (router2, last pass) | 958,927 | 988,509 |
+| hold violations | none | none |
+| crossing groups over their bound | 2 of 57 | 3 of 57 |
+
+The heap run used the same options with `--placer heap`, as the reference for the heap trials below.
+Every one of the 573 crossing endpoints of the static run was classified. Two groups break their bound,
+and both rows are the same synchronizer. yosys merged the write-reset synchronizers of the two link
+FIFOs (`u_link_tx.u_data_fifo.u_wr_rst_r` and `u_link_tx.u_mark_fifo.u_wr_rst_r`), and the core reset
+reaches the asynchronous reset of its two flops 8.49 and 7.70 ns after the clk_core edge, against one
+clk_link period (6.67 ns). The path starts at `u_reset_ctrl.g_domain[2].u_out` (X60/Y20), passes the
+reset fan-out LUT at X60/Y45 and ends at X12/Y21 and X7/Y13 by bank 7. The Gray pointers of both link
+FIFOs stay at 1.3 ns and under, with 0.55 ns of skew.
+
+```
+RESULT FAIL base1_crossing u_link_tx.u_data_fifo 28 nets clk_core->clk_link clk_link->clk_core, worst reset 8.49/6.67 ns, rd_ptr skew 0.68/6.67, wr_ptr skew 0.55/18.18
+RESULT FAIL base1_crossing u_link_tx.u_mark_fifo 18 nets clk_core->clk_link clk_link->clk_core, worst reset 7.70/6.67 ns, rd_ptr skew 0.51/6.67, wr_ptr skew 0.37/18.18
+```
+
+The delay of an asynchronous reset assertion does not break the FIFO, whose flush handshake waits for
+the synchronized reset. The bound marks a long route, and the fix is a clk_core reset copy inside
+link_tx, so that the reset input of the synchronizer is driven from a flop beside it.
+
+The picture is `placement.png` of the static run, one colour per unit (slice pair 0 blue, slice pair 1
+green, core control and packer cyan, speed bridge red, link orange, host purple, register file brown,
+trace pink, clocks, resets and top level grey). Without a floorplan the static placer already puts pair 0
+in the upper half, pair 1 in the lower half and the link by bank 7.
+
+## Floorplanned runs
+
+Every trial is seed 1 on the same netlist. A run that printed nothing for the time given was stopped.
+
+| trial | regions | placer | outcome |
+| --- | --- | --- | --- |
+| 1 | all eight, two rectangles for some, trace EBR row added bel by bel, carry chains constrained | static | logic legaliser silent for 17 min, stopped |
+| 2 | the six outside the pairs, as trial 1 | static | logic legaliser silent for 23 min, stopped |
+| 3 | all eight, one rectangle each, carry chains constrained | heap | `Unable to find legal placement for cell '$nextpnr_CCU2C_985$CCU2_COMB0'`, also with the regions of trial 1 |
+| 4 | the six outside the pairs, as trial 3 | heap | the same error on `$nextpnr_CCU2C_765` |
+| 5 | all eight, one rectangle each, only single cells constrained | heap | the same error on an unconstrained chain, `$nextpnr_CCU2C_1147` |
+| 6 | the six outside the pairs, as trial 5 | heap | the same error on `$nextpnr_CCU2C_1147` |
+| 7 | all eight, as trial 5 | static | analytic stage held at 22.3 % block RAM overlap (15 % needed) for 16 and for 9 min, stopped |
+| 8 | the six outside the pairs, as trial 5 | static | held at 21.3 % block RAM overlap for 8 and for 9 min, stopped |
+| 9 | link, command, capture, memory, as trial 5 | static | analytic stage passed, logic legaliser silent for 5 min, stopped to free the cores |
+
+The committed `flow/floorplan.py` is the set of trials 5 to 9. The region fill it prints for all eight
+regions is link 24 %, host 32 %, command 9 %, trace 10 % (EBR 74 %), capture 15 %, memory 54 %,
+pair 0 47 % and pair 1 44 % of the LUTs, counting only the cells it constrains.
+
+The static placer's analytic stage does not see regions, and its legaliser searches outward from the
+analytic position until it meets a bel in the cell's region. The units then start far from their
+regions, which is the likely reason for the silent legaliser in trials 1, 2 and 9. We did not find why
+trials 7 and 8 hold the block RAM overlap above 15 % when the trace region is present, while trial 9
+without it passes. The heap failures name carry chains, and they persist with every chain left free.
+
+## Not done
+
+- No floorplanned run was routed, so the comparison of clocks and wirelength with and without the
+  floorplan could not be made. The next attempt should try one narrow region at a time on the static
+  placer (link first, for the reset crossing above), and the heap placer with
+  `--placer-heap-cell-placement-timeout` raised.
+- The command region is three to four columns wide. Whether it alone stalls the legaliser was not
+  tested.
+- pnr-ci stays without a floorplan.
