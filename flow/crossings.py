@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Judge every clock-crossing net of a routed design against its bound."""
 import argparse
 import json
 import re
@@ -19,10 +18,10 @@ GRAY_POINTER = re.compile(r"^(?P<fifo>.+)\.g_ptr_sync\[(?P<bit>\d+)\]\.u_(?P<sid
 GRAY_COUNT = re.compile(r"^(?P<owner>.+)\.g_gray\[(?P<bit>\d+)\]\.u_sync\.chain\[0\]$")
 HANDSHAKE_DATA = re.compile(r"^(?P<instance>.+)\.dst_(?:data|valid|update)(?:\[\d+\])?$")
 HANDSHAKE_HELD = re.compile(r"^(?P<instance>.+)\.held(?:\[\d+\])?$")
+FIFO_READ = re.compile(r"^(?P<fifo>.+)\.rd_data(?:\[\d+\])?$")
 
 # The gearbox reset leaves clock_gen on clk_osc while the edge clock is stopped
 GEAR_RESET = "u_clock_gen.link_gear_rst_TRELLIS_FF_Q"
-FIFO_READ = re.compile(r"^(?P<fifo>.+)\.rd_data(?:\[\d+\])?$")
 
 
 def clock_of(event):

@@ -2,24 +2,20 @@ import os
 from collections import Counter, defaultdict
 
 # REGIONS
-# Rectangles in grid tiles, (x0, y0, x1, y1) inclusive. Logic columns run from
-# 2 to 124 and rows from 2 to 93. Block RAM sits in rows 22, 46, 70 and 82,
-# multipliers in rows 10, 34 and 58, so a rectangle that must hold EBRs spans
-# one of those rows.
+# One rectangle per region in grid tiles, (x0, y0, x1, y1) inclusive. Logic
+# columns run from 2 to 124 and rows from 2 to 93. Block RAM sits in rows 22,
+# 46, 70 and 82, multipliers in rows 10, 34 and 58, so a region that holds
+# EBRs spans one of those rows. Regions may overlap.
 REGIONS = {
-    "link":     [(2, 14, 13, 30)],
-    "host":     [(2, 35, 13, 50)],
-    "command":  [(2, 59, 4, 93)],
-    "trace":    [(5, 84, 46, 93)],
-    "capture":  [(90, 2, 123, 9), (96, 11, 109, 23)],
-    "memory":   [(110, 11, 124, 93)],
-    "pair0":    [(14, 24, 109, 47), (14, 2, 89, 23), (90, 11, 95, 23), (2, 2, 13, 13)],
-    "pair1":    [(14, 48, 109, 81), (47, 83, 109, 93), (5, 51, 13, 81)],
+    "link":     (2, 12, 13, 33),
+    "host":     (2, 36, 13, 56),
+    "command":  (2, 60, 5, 93),
+    "trace":    (14, 66, 75, 93),
+    "capture":  (84, 2, 123, 23),
+    "memory":   (110, 12, 124, 93),
+    "pair0":    (14, 2, 109, 47),
+    "pair1":    (6, 48, 109, 93),
 }
-
-# The trace EBRs take row 82 under pair 1, so the muxes keep rows 22 to 70.
-TRACE_EBR_ROW = 82
-TRACE_EBR_COLUMNS = (8, 107)
 
 # Cell-name prefixes of the flattened netlist, first match wins. Names come
 # from yosys autoname, which names a cell after one of its nets, so a few
@@ -62,8 +58,8 @@ def region_of(name):
 
 
 # CLUSTERS
-# Carry chains and LUT RAM are placed as one cluster, so every member must get
-# the same region. They are joined through their carry and write-port nets.
+# Carry chains and LUT RAM are placed as one cluster. Their members are found
+# through the carry and write-port nets.
 parent = {}
 
 
@@ -98,37 +94,27 @@ for name, cell in cells.items():
         members[find(name)].append(name)
 
 # ASSIGNMENT
+# Clusters stay free. With their members constrained, the heap placer failed
+# to legalise carry chains inside a region and the static one stalled.
 assigned = {}
 for root, group in members.items():
-    votes = Counter(region_of(name) for name in group)
-    votes.pop(None, None)
-    if not votes:
+    if len(group) > 1:
         continue
-    region = votes.most_common(1)[0][0]
+    region = region_of(group[0])
     if region in enabled:
-        for name in group:
-            assigned[name] = region
+        assigned[group[0]] = region
 
 # REGION BELS
 capacity = defaultdict(Counter)
 for region in enabled:
-    x0, y0, x1, y1 = REGIONS[region][0]
-    ctx.createRectangularRegion(region, x0, y0, x1, y1)
+    ctx.createRectangularRegion(region, *REGIONS[region])
 
 for bel in ctx.getBels():
     loc = ctx.getBelLocation(bel)
-    bel_type = ctx.getBelType(bel)
     for region in enabled:
-        rectangles = REGIONS[region]
-        inside = [x0 <= loc.x <= x1 and y0 <= loc.y <= y1 for x0, y0, x1, y1 in rectangles]
-        if region == "trace" and bel_type == "DP16KD" and loc.y == TRACE_EBR_ROW \
-                and TRACE_EBR_COLUMNS[0] <= loc.x <= TRACE_EBR_COLUMNS[1]:
-            ctx.addBelToRegion(region, bel)
-            capacity[region][bel_type] += 1
-        elif any(inside):
-            if not inside[0]:
-                ctx.addBelToRegion(region, bel)
-            capacity[region][bel_type] += 1
+        x0, y0, x1, y1 = REGIONS[region]
+        if x0 <= loc.x <= x1 and y0 <= loc.y <= y1:
+            capacity[region][ctx.getBelType(bel)] += 1
 
 # CONSTRAINTS
 demand = defaultdict(Counter)
