@@ -3,10 +3,10 @@ I/O timing
 
 Every external bus is registered in the I/O cells, so each interface has
 one budget from the I/O register to the far part and back. nextpnr does
-not time these paths. It leaves the pads unconstrained, it does not relate
-the forwarded SDRAM clock to clk_mem, and it sets the clock network delay
-of an ECP5 global net to zero. The budgets below are therefore worked by
-hand from three kinds of figure:
+not time these paths. The LPF gives no input or output delays, nextpnr
+does not relate the forwarded SDRAM clock to clk_mem, and it leaves the
+clock skew of the ECP5 global nets out of its analysis. The budgets below
+are therefore worked by hand from three kinds of figure:
 
 - Device figures from the Trellis timing data on this machine,
   /usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json, read
