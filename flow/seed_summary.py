@@ -3,7 +3,6 @@ import argparse
 import json
 import os
 import re
-import subprocess
 import sys
 
 
@@ -43,13 +42,16 @@ def main():
     parser.add_argument("seeds", nargs="+")
     args = parser.parse_args()
 
-    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
-    dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
-                           capture_output=True, text=True).stdout.strip()
+    # The commit is the one the seeds were placed at, as pnr-seeds wrote it.
+    try:
+        placed = open(os.path.join(args.flow, f"seed{args.committed}", "commit")).read().split("\n", 1)
+        commit, dirty = placed[0].strip(), placed[1].strip() if len(placed) > 1 else ""
+    except OSError:
+        commit, dirty = "unknown", ""
     seeds = {seed: seed_figures(os.path.join(args.flow, f"seed{seed}")) for seed in args.seeds}
     clocks = sorted({clock for figures in seeds.values() for clock in figures["fmax"]}, key=short)
 
-    lines = [f"Commit {commit or 'unknown'}{' with uncommitted changes' if dirty else ''}, "
+    lines = [f"Placed at commit {commit or 'unknown'}{' with uncommitted changes' if dirty else ''}, "
              f"`make pnr-seeds PNR_SEEDS=\"{' '.join(args.seeds)}\"`, committed seed {args.committed}.", ""]
 
     # UTILIZATION

@@ -31,25 +31,30 @@ mutation:
 # hold and crossings. The run passes when the committed seed and one other pass.
 PNR_SEEDS ?= 1 2 3 4
 
-.PHONY: pnr-seeds
+.PHONY: pnr-seeds pnr-seeds-judge
 pnr-seeds: synth
 	@for seed in $(PNR_SEEDS); do \
 	  dir=$(FLOW_DIR)/seed$$seed; rm -rf $$dir; mkdir -p $$dir; \
+	  { git rev-parse --short HEAD; git status --porcelain --untracked-files=no | head -1; } > $$dir/commit; \
 	  ( $(FLOW_DEVICE) --placer static --seed $$seed $(FLOW_FLOORPLAN) --detailed-timing-report \
 	      --report $$dir/pnr_report.json --write $$dir/routed.json --textcfg $$dir/$(FLOW_TOP).config \
 	      -l $$dir/pnr.log > $$dir/stdout.log 2>&1; echo $$? > $$dir/exit ) & \
 	done; wait
+	@$(MAKE) --no-print-directory pnr-seeds-judge
+
+# Judges the seed runs already in $(FLOW_DIR), so a change to the checks needs no new placement.
+pnr-seeds-judge:
 	@status=0; passed=0; for seed in $(PNR_SEEDS); do \
 	  dir=$(FLOW_DIR)/seed$$seed; \
 	  if test -f $$dir/routed.json; then \
-	    ( status=0; $(call FLOW_PNR_CHECKS,$$dir,pnr_seed$$seed); exit $$status ) > $$dir/checks.txt 2>&1 \
+	    ( status=0; $(call FLOW_PNR_CHECKS,$$dir,pnr_seed$${seed}); exit $$status ) > $$dir/checks.txt 2>&1 \
 	      && passed=$$((passed + 1)) || { [ $$seed != $(FLOW_SEED) ] || status=1; }; \
 	  else echo "RESULT FAIL pnr_seed$$seed nextpnr failed, see $$dir/pnr.log" > $$dir/checks.txt; \
 	    [ $$seed != $(FLOW_SEED) ] || status=1; fi; \
 	  grep '^RESULT' $$dir/checks.txt; \
 	done; \
 	python3 flow/seed_summary.py --flow $(FLOW_DIR) --committed $(FLOW_SEED) --out $(FLOW_DIR)/pnr_seeds.md $(PNR_SEEDS) \
-	  || status=1; \
+	  > /dev/null || status=1; \
 	if [ -f $(FLOW_DIR)/seed$(FLOW_SEED)/$(FLOW_TOP).config ]; then \
 	  cp $(FLOW_DIR)/seed$(FLOW_SEED)/$(FLOW_TOP).config $(FLOW_DIR)/$(FLOW_TOP).config; fi; \
 	if [ $$status = 0 ] && [ $$passed -ge 2 ]; then \
