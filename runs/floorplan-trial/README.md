@@ -56,6 +56,30 @@ green, core control and packer cyan, speed bridge red, link orange, host purple,
 trace pink, clocks, resets and top level grey). Without a floorplan the static placer already puts pair 0
 in the upper half, pair 1 in the lower half and the link by bank 7.
 
+## Four seeds without the floorplan
+
+`make pnr-seeds PNR_SEEDS="1 2 3 4"` at 66e6c09 (same netlist). The four runs were judged again
+with `make pnr-seeds-judge` from dbd3d01, which fixed the seed names of the crossing lines, with the
+checks of that commit. Seed 1 repeats the reference run exactly. No seed meets timing, so the
+target fails with 0 of 4 seeds passing.
+
+| clock | target MHz | seed 1 | seed 2 | seed 3 | seed 4 |
+| --- | --- | --- | --- | --- | --- |
+| clk_core | 55.00 | 59.38 | 61.79 | 62.51 | 60.98 |
+| clk_link | 150.01 | 121.07 FAIL | 120.60 FAIL | 139.43 FAIL | 141.00 FAIL |
+| clk_mem | 133.33 | 62.34 FAIL | 52.30 FAIL | 58.38 FAIL | 60.15 FAIL |
+| clk_osc | 25.00 | 88.14 | 90.39 | 85.01 | 90.57 |
+| usb_clk | 60.00 | 122.41 | 113.58 | 139.84 | 125.14 |
+| vid_clk | 150.01 | 102.95 FAIL | 123.55 FAIL | 124.70 FAIL | 119.37 FAIL |
+| hold | | pass | pass | pass | pass |
+| crossing groups passing | | 55 of 57 | 55 of 57 | 55 of 57 | 57 of 57 |
+| link FIFO write-reset synchronizer (ns, bound 6.67) | | 8.49, 7.70 | 6.84, 6.84 | 7.89, 10.01 | 5.93, 5.93 |
+| placer wirelength | | 342,290 | 322,108 | 336,299 | 320,795 |
+| routed wires | | 958,927 | 950,708 | 953,403 | 949,084 |
+
+Every other crossing group passes on every seed. The link FIFO write-reset synchronizer is the only
+crossing that moves across its bound with the seed.
+
 ## Floorplanned runs
 
 Every trial is seed 1 on the same netlist. A run that printed nothing for the time given was stopped.
