@@ -44,7 +44,8 @@ def write_png(path, width, height, rows):
 
 
 def main(routed_path, png_path, scale=4):
-    module = next(m for m in json.load(open(routed_path))["modules"].values() if m.get("cells"))
+    modules = json.load(open(routed_path))["modules"].values()
+    module = max(modules, key=lambda m: len(m.get("cells", {})))
 
     # TILE MAJORITY
     tiles = {}
