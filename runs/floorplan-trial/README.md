@@ -1,10 +1,10 @@
 # Floorplan trial
 
 We placed and routed today's design (netlist from `make synth` at bd9e5c6, RTL unchanged in the
-later flow commits) on seed 1, once without a floorplan and then with the region sets of
-`flow/floorplan.py`. No floorplanned run got through placement, so the floorplan stays off and
-`make pnr` and `make pnr-seeds` place the design as before. The script is kept, selected with
-`FLOW_FLOORPLAN="--pre-place flow/floorplan.py"`, for the next attempt.
+later flow commits) on seed 1, once without a floorplan and then with region sets of
+`flow/floorplan.py`. Sets of several regions did not get through placement. Single regions did, and
+each one raised the clocks of its own unit, so the committed flow applies the regions listed at the
+end of this record.
 
 ## Reference run without a floorplan
 
@@ -64,7 +64,7 @@ checks of that commit. Seed 1 repeats the reference run exactly. No seed meets t
 target fails with 0 of 4 seeds passing.
 
 | clock | target MHz | seed 1 | seed 2 | seed 3 | seed 4 |
-| --- | --- | --- | --- | --- | --- |
+| --- | --- | --- | --- | --- | --- | --- |
 | clk_core | 55.00 | 59.38 | 61.79 | 62.51 | 60.98 |
 | clk_link | 150.01 | 121.07 FAIL | 120.60 FAIL | 139.43 FAIL | 141.00 FAIL |
 | clk_mem | 133.33 | 62.34 FAIL | 52.30 FAIL | 58.38 FAIL | 60.15 FAIL |
@@ -105,6 +105,38 @@ analytic position until it meets a bel in the cell's region. The units then star
 regions, which is the likely reason for the silent legaliser in trials 1, 2 and 9. We did not find why
 trials 7 and 8 hold the block RAM overlap above 15 % when the trace region is present, while trial 9
 without it passes. The heap failures name carry chains, and they persist with every chain left free.
+
+## Single regions
+
+Later runs with one region each (static placer, seed 1, the committed `flow/floorplan.py`, selected
+with `FLOORPLAN_REGIONS`) all placed and routed.
+
+| figure | none | link | memory | capture | command |
+| --- | --- | --- | --- | --- | --- |
+| clk_core (55 MHz) | 59.38 | 59.86 | 62.39 | 58.43 | 58.23 |
+| clk_mem (133.33 MHz) | 62.34 | 57.67 | 85.89 | 85.40 | 62.54 |
+| vid_clk (150 MHz) | 102.95 | 111.37 | 113.64 | 131.80 | 111.04 |
+| clk_link (150 MHz) | 121.07 | 151.98 | 120.54 | 129.75 | 127.88 |
+| usb_clk (60 MHz) | 122.41 | 124.64 | 112.30 | 104.47 | 118.26 |
+| clk_osc (25 MHz) | 88.14 | 78.03 | 86.13 | 87.06 | 83.51 |
+| placer wirelength | 342,290 | 313,758 | 292,541 | 328,368 | 333,880 |
+| routed wires | 958,927 | 951,208 | 933,852 | 950,869 | 952,064 |
+| hold violations | none | none | none | none | none |
+| crossing groups passing | 55 of 57 | 57 of 57 | 57 of 57 | 56 of 57 | 56 of 57 |
+| link FIFO write-reset synchronizer (ns, bound 6.67) | 8.49, 7.70 | 5.07, 5.28 | 5.34, 5.34 | 6.64, 8.77 | 6.15, 7.29 |
+
+```
+Info: Max frequency for clock              '$glbnet$clk_link': 151.98 MHz (PASS at 150.01 MHz)
+ERROR: Max frequency for clock               '$glbnet$clk_mem': 85.89 MHz (FAIL at 133.33 MHz)
+ERROR: Max frequency for clock '$glbnet$vid_clk$TRELLIS_IO_IN': 131.80 MHz (FAIL at 150.01 MHz)
+```
+
+The link region alone meets clk_link and brings the reset synchronizer under its bound. The memory
+region gives clk_mem 23.5 MHz more and the capture region gives vid_clk 28.9 MHz more, and either
+also lifts the other of the two. Some other clocks lose: clk_mem drops to 57.67 MHz with the link
+region, clk_core to 58.43 MHz with the capture region (still above 55), and usb_clk by 10 to 18 MHz
+with the memory and capture regions (still above 60). The command region, which holds only the
+command-pin stage, changes clk_mem by 0.2 MHz and is left out.
 
 ## Not done
 
