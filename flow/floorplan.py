@@ -44,7 +44,11 @@ UNITS = [
 PLACEABLE = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D"}
 COUNTED = ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D")
 
-enabled = [name for name in os.environ.get("FLOORPLAN_REGIONS", ",".join(REGIONS)).split(",") if name]
+# Only the memory region is applied by default. Every region placed alone, and
+# two or more regions together stalled the static placer's legaliser.
+DEFAULT_REGIONS = "memory"
+
+enabled = [name for name in os.environ.get("FLOORPLAN_REGIONS", DEFAULT_REGIONS).split(",") if name]
 unknown = [name for name in enabled if name not in REGIONS]
 if unknown:
     raise ValueError(f"floorplan: no region named {', '.join(unknown)}")

@@ -120,10 +120,9 @@ FLOW_DEVICE = nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf constraints/
               --router router2 --json $(FLOW_DIR)/$(FLOW_TOP).json
 FLOW_PNR    = $(FLOW_DEVICE) --placer static --seed $(FLOW_SEED) $(FLOW_FLOORPLAN) --detailed-timing-report
 
-# The floorplan is off, because no region set placed this netlist (runs/floorplan-trial).
-# make pnr FLOW_FLOORPLAN="--pre-place flow/floorplan.py" applies it, and
-# FLOORPLAN_REGIONS=link,memory limits it to the named regions.
-FLOW_FLOORPLAN ?=
+# The floorplan places the memory region only (runs/floorplan-trial). FLOORPLAN_REGIONS
+# names other regions for a trial, and FLOW_FLOORPLAN= turns it off.
+FLOW_FLOORPLAN ?= --pre-place flow/floorplan.py
 
 # The checks of one routed run in $(1), named $(2). nextpnr exits non-zero on a
 # missed clock after it has written the report, so the checks run either way.
