@@ -2,9 +2,9 @@
 
 We placed and routed today's design (netlist from `make synth` at bd9e5c6, RTL unchanged in the
 later flow commits) on seed 1, once without a floorplan and then with region sets of
-`flow/floorplan.py`. Sets of several regions did not get through placement. Single regions did, and
-each one raised the clocks of its own unit, so the committed flow applies the regions listed at the
-end of this record.
+`flow/floorplan.py`. Every set of two or more regions stalled in placement. Single regions placed,
+and each of link, memory and capture raised the clocks of its own unit. From bfce5f4 on, `make pnr`
+and `make pnr-seeds` apply the memory region alone.
 
 ## Reference run without a floorplan
 
@@ -96,7 +96,8 @@ Every trial is seed 1 on the same netlist. A run that printed nothing for the ti
 | 8 | the six outside the pairs, as trial 5 | static | held at 21.3 % block RAM overlap for 8 and for 9 min, stopped |
 | 9 | link, command, capture, memory, as trial 5 | static | analytic stage passed, logic legaliser silent for 5 min, stopped to free the cores |
 
-The committed `flow/floorplan.py` is the set of trials 5 to 9. The region fill it prints for all eight
+The rectangles of the committed `flow/floorplan.py` are those of trials 5 to 9 and of the
+single-region runs below. The region fill it prints for all eight
 regions is link 24 %, host 32 %, command 9 %, trace 10 % (EBR 74 %), capture 15 %, memory 54 %,
 pair 0 47 % and pair 1 44 % of the LUTs, counting only the cells it constrains.
 
@@ -138,12 +139,15 @@ region, clk_core to 58.43 MHz with the capture region (still above 55), and usb_
 with the memory and capture regions (still above 60). The command region, which holds only the
 command-pin stage, changes clk_mem by 0.2 MHz and is left out.
 
+Two runs that combined these regions (link with memory, and link with memory and capture) stalled
+in the logic legaliser for 13 and 12 minutes like trials 1, 2 and 9, and were stopped. We
+kept the memory region, the single region with the largest gain that also keeps every crossing in
+its bound.
+
 ## Not done
 
-- No floorplanned run was routed, so the comparison of clocks and wirelength with and without the
-  floorplan could not be made. The next attempt should try one narrow region at a time on the static
-  placer (link first, for the reset crossing above), and the heap placer with
-  `--placer-heap-cell-placement-timeout` raised.
-- The command region is three to four columns wide. Whether it alone stalls the legaliser was not
-  tested.
-- pnr-ci stays without a floorplan.
+- No set of two or more regions placed, so the link and capture gains cannot be had together with
+  the memory gain yet. The cause of the stalled legaliser was not found.
+- The host, trace, pair 0 and pair 1 regions were not tried alone.
+- The heap placer was not tried with `--placer-heap-cell-placement-timeout` raised.
+- pnr-ci stays without a floorplan, because the heap placer it uses failed with every region set.
