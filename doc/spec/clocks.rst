@@ -184,9 +184,9 @@ The check groups the endpoints by wrapper instance (a whole async_fifo, a
 handshake_reg, a pulse_sync, or a single sync_bit or reset_sync) and
 prints one RESULT line per group with its worst endpoint against its
 bound. An endpoint that fits none of the kinds, or a clock without a
-period, fails the check. Paths launched from an unclocked source (a pad
-or a PLL lock output) are not clock crossings and are covered by the I/O
-budgets. The table file has one row per endpoint:
+period, fails the check. Paths launched from an unclocked source are not
+listed. A pad is covered by the I/O budgets, and the PLL lock outputs
+enter sync_bit only. The table file has one row per endpoint:
 
 ==========  ==============================================================
 column      content
