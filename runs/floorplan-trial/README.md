@@ -54,7 +54,8 @@ link_tx, so that the reset input of the synchronizer is driven from a flop besid
 The picture is `placement.png` of the static run, one colour per unit (slice pair 0 blue, slice pair 1
 green, core control and packer cyan, speed bridge red, link orange, host purple, register file brown,
 trace pink, clocks, resets and top level grey). Without a floorplan the static placer already puts pair 0
-in the upper half, pair 1 in the lower half and the link by bank 7.
+in the upper half, pair 1 in the lower half and the link by bank 7. `placement_memory.png` is seed 1
+with the memory region, where the speed bridge holds the right-hand columns.
 
 ## Four seeds without the floorplan
 
@@ -143,6 +144,36 @@ Two runs that combined these regions (link with memory, and link with memory and
 in the logic legaliser for 13 and 12 minutes like trials 1, 2 and 9, and were stopped. We
 kept the memory region, the single region with the largest gain that also keeps every crossing in
 its bound.
+
+## Four seeds with the memory region
+
+`make pnr-seeds PNR_SEEDS="1 2 3 4"` at bfce5f4, the committed flow. Every seed placed, and seed 1
+repeats the single-region run. No seed meets timing, so the target fails with 0 of 4 seeds passing,
+but every crossing group of every seed is now inside its bound.
+
+| clock | target MHz | seed 1 | seed 2 | seed 3 | seed 4 |
+| --- | --- | --- | --- | --- | --- |
+| clk_core | 55.00 | 62.39 | 63.18 | 65.47 | 64.49 |
+| clk_link | 150.01 | 120.54 FAIL | 154.82 | 122.52 FAIL | 153.09 |
+| clk_mem | 133.33 | 85.89 FAIL | 87.00 FAIL | 80.81 FAIL | 84.52 FAIL |
+| clk_osc | 25.00 | 86.13 | 74.73 | 82.73 | 79.59 |
+| usb_clk | 60.00 | 112.30 | 99.42 | 97.43 | 95.69 |
+| vid_clk | 150.01 | 113.64 FAIL | 112.31 FAIL | 99.91 FAIL | 124.55 FAIL |
+| hold | | pass | pass | pass | pass |
+| crossing groups passing | | 57 of 57 | 57 of 57 | 57 of 57 | 57 of 57 |
+| placer wirelength | | 292,541 | 294,666 | 301,381 | 289,636 |
+| routed wires | | 933,852 | 938,522 | 937,123 | 934,869 |
+
+Over the four seeds, before (66e6c09) and after (bfce5f4):
+
+| figure | without the floorplan | with the memory region |
+| --- | --- | --- |
+| clk_core (MHz) | 59.38 to 62.51 | 62.39 to 65.47 |
+| clk_mem (MHz) | 52.30 to 62.34 | 80.81 to 87.00 |
+| vid_clk (MHz) | 102.95 to 124.70 | 99.91 to 124.55 |
+| clk_link (MHz) | 120.60 to 141.00 | 120.54 to 154.82 |
+| seeds with every crossing in bound | 1 of 4 | 4 of 4 |
+| routed wires | 949,084 to 958,927 | 933,852 to 938,522 |
 
 ## Not done
 
