@@ -29,6 +29,7 @@ mutation:
 # FULL-SIZE AND RELEASE RUNS
 # Every seed is placed with the same options as pnr and judged on its clocks,
 # hold and crossings. The run passes when the committed seed and one other pass.
+# A seed is stopped after 90 minutes, because the static legaliser can stall with regions.
 PNR_SEEDS ?= 1 2 3 4
 
 .PHONY: pnr-seeds pnr-seeds-judge
@@ -36,7 +37,7 @@ pnr-seeds: synth
 	@for seed in $(PNR_SEEDS); do \
 	  dir=$(FLOW_DIR)/seed$$seed; rm -rf $$dir; mkdir -p $$dir; \
 	  { git rev-parse --short HEAD; git status --porcelain --untracked-files=no | head -1; } > $$dir/commit; \
-	  ( $(FLOW_DEVICE) --placer static --seed $$seed $(FLOW_FLOORPLAN) --detailed-timing-report \
+	  ( timeout 5400 $(FLOW_DEVICE) --placer static --seed $$seed $(FLOW_FLOORPLAN) --detailed-timing-report \
 	      --report $$dir/pnr_report.json --write $$dir/routed.json --textcfg $$dir/$(FLOW_TOP).config \
 	      -l $$dir/pnr.log > $$dir/stdout.log 2>&1; echo $$? > $$dir/exit ) & \
 	done; wait
