@@ -84,8 +84,10 @@ The RTL of 647e8f8 is the RTL of the last commit. On it:
 | encoder unit | `make unit-encoder` | 167 of 167 |
 | core unit | `make unit-core` | 78 of 78 |
 | core, full-size cases | the two `run_core.py` commands of `make unit-core-full`, each over three case lists side by side | test A 28 of 28, test B 28 of 28 |
-| encoder, full-size cases | the `run_unit.py` command of `make unit-encoder-full` with `--jobs 1`, over three case lists side by side | ENCFULL |
+| encoder, full-size cases | the `run_unit.py` command of `make unit-encoder-full` with `--jobs 1`, over three case lists side by side | 21 of 28 cases, four slices and a cut run each, all pass (below) |
 | top level | the commands of `make tb-short` with `-j 3` and `--jobs 3` | 28 model self-tests and 29 scenarios pass |
+
+The full-size encoder run was stopped for time before these seven cases had finished: `full_edges_420_6bpp_sh108`, `full_flat_420_8bpp`, `full_flat_422_8bpp`, `full_gradient_420_6bpp`, `full_noise_422_6bpp_sh108`, `full_text_420_8bpp` and `full_text_422_6bpp`. They are not run on this RTL, though test B above covers every full-size case through the whole core.
 
 Earlier, at c4b429e, test A of the full-size cases passed 28 of 28 and test B 8 of 8 before we stopped it for the later RTL. `make mutation` was not run, because no planted-fault site lies in `rtl/core`.
 
@@ -123,5 +125,6 @@ Seed 2 ends in the mode decision at phase 1, from the element lengths through th
 - The whole device was not placed again, so the clk_core figure in context is not known. The out-of-context margin is 0.88 ns on seed 1 and 1.14 ns on seed 2 at 73 MHz.
 - Yosys merges the frame-constant registers of the four encoders (they load the same `cfg`), so one copy drives all four. Its routes to the far encoders reach 12.25 ns into `enc_rate` on seed 1. The values are static during a frame, but the path is timed as a single-cycle path, and no proof or assertion covers a multicycle reading of it.
 - Two seeds per netlist. Hold was not checked, because nextpnr reports no hold analysis.
+- Seven full-size encoder cases were not finished on the final RTL (see Checks).
 - The encoder, the group former and the mux were not placed alone again (`make ooc-encoder`, `make ooc-former`, `make ooc-mux`), so their run records still show the earlier RTL.
 - The core grew by 3,112 LUT4 and 1,436 FF against 238a617, which the device-wide estimate does not yet include.
