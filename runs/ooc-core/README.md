@@ -87,9 +87,9 @@ The RTL of 647e8f8 is the RTL of the last commit. On it:
 | encoder, full-size cases | the `run_unit.py` command of `make unit-encoder-full` with `--jobs 1`, over three case lists side by side | 21 of 28 cases, four slices and a cut run each, all pass (below) |
 | top level | the commands of `make tb-short` with `-j 3` and `--jobs 3` | 28 model self-tests and 29 scenarios pass |
 
-The full-size encoder run was stopped for time before these seven cases had finished: `full_edges_420_6bpp_sh108`, `full_flat_420_8bpp`, `full_flat_422_8bpp`, `full_gradient_420_6bpp`, `full_noise_422_6bpp_sh108`, `full_text_420_8bpp` and `full_text_422_6bpp`. They are not run on this RTL, though test B above covers every full-size case through the whole core.
+The full-size encoder run was stopped for time before these seven cases had finished: `full_edges_420_6bpp_sh108`, `full_flat_420_8bpp`, `full_flat_422_8bpp`, `full_gradient_420_6bpp`, `full_noise_422_6bpp_sh108`, `full_text_420_8bpp` and `full_text_422_6bpp`. They were not finished on this RTL, though test B above covers every full-size case through the whole core.
 
-Earlier, at c4b429e, test A of the full-size cases passed 28 of 28 and test B 8 of 8 before we stopped it for the later RTL. `make mutation` was not run, because no planted-fault site lies in `rtl/core`.
+Earlier, at c4b429e, test A of the full-size cases passed 28 of 28, and test B passed the 8 cases it reached before we stopped it for the later RTL. `make mutation` was not run, because no planted-fault site lies in `rtl/core`.
 
 ### Core enable
 
