@@ -13,9 +13,7 @@ module io_in_reg #(
 );
 
 `ifdef SIMULATION
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) q <= '0;
-    else        q <= pad;
+  always_ff @(posedge clk) q <= pad;
 `else
   for (genvar i = 0; i < WIDTH; i++) begin : g_bit
     IFS1P3DX u_ff (.SCLK(clk), .SP(1'b1), .CD(1'b0), .D(pad[i]), .Q(q[i]));
