@@ -206,7 +206,15 @@ word of the slot. A word that would pass it is dropped and fails the
 commit, so a capture can never write into the other slot.
 
 Grants, commits, offers and the cadence are taken by the slot controller
-exactly as given in the section Frame handoff. The commit check on EOF
+as given in the section Frame handoff. The controller holds each slot state
+one-hot. It registers the chosen event together with its operands (the
+marker verdict, the grant rule with mem_ready, the ABORT tag match) and
+writes the table from those flops in the next clock. It chooses nothing in
+that clock, so the next choice sees the written table. An ABORT is not
+chosen in the clock a new one arrives, because the arrival replaces the
+pending tag, and a message that arrives in the clock its predecessor is
+written stays pending. ``slot_held`` and ``readout_active`` are registered
+before they cross to clk_core. The commit check on EOF
 compares the data words the DMA wrote with the count in the EOF word and
 with ``4 * L * H`` from the descriptor, which the DMA computes with a
 serial multiplier after the DESC word. The commit count that feeds
@@ -612,7 +620,9 @@ Markers are passed to the slot controller only when the gather and the
 ready register are empty, so every data word of a frame has been handed
 to the controller before its EOF is judged. A marker waits two clocks at
 the head, so the word count check on an EOF is taken from registers, and
-leaves the head one clock after the slot controller takes it. A DESC
+leaves the head one clock after the slot controller takes it. The kind and
+tag of the marker go to the controller from registers that copy the head
+every clock. A DESC
 word waits one clock, for its line size and tag match.
 
 The read side walks the four slices of the READING slot in their own

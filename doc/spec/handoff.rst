@@ -10,11 +10,15 @@ its window. The domains exchange short messages through the wrapper
 crossings, and every decision about a slot is taken in one place, the slot
 controller.
 
-We specify the slot controller as a single-cycle state machine. It reads
-the slot table and writes it back in the same clk_mem cycle and takes at
-most one event per cycle, so there is no pipeline and no bypass between
-events. The second model therefore checks the cadence counter with faults
-rather than a controller pipeline. The capture FIFO and the readout FIFOs
+We specify the slot controller as a state machine that takes one event
+at a time. Each event reads the slot table and writes it back before the
+next event is chosen, so there is no bypass between events. In the RTL the
+choice of an event is registered and the table is written in the following
+clk_mem cycle, in which no event is chosen. An event therefore takes two
+cycles and is seen by its peers one clk_mem cycle later than a choice in
+the same cycle would be, which the models already allow, as they hold every
+message for any time. The second model checks the cadence counter with
+faults rather than a controller pipeline. The capture FIFO and the readout FIFOs
 carry the bulk data, and the DMA engines count and move words without
 asking the controller.
 
@@ -166,14 +170,15 @@ slot before it sees the FS. If the FS came first, it would be refused and
 capture would ask again at the following vid_vs (see Requests that meet).
 
 The ANSWER must reach capture before the first active pixel. The round
-trip is about 4 clk_mem and 4 clk_vid cycles (under 60 ns), against 82
+trip is about 5 clk_mem and 4 clk_vid cycles (under 70 ns), against 82
 lines (1.2 ms) from vid_vs to the first active line at 4K30. A test raster
 needs at least 32 clk_vid cycles there, or capture never arms.
 
 Slot controller
 ---------------
 
-The controller takes one of these events per clk_mem cycle:
+The controller takes one of these events at a time, at most one in two
+clk_mem cycles:
 
 ============================  =========================================================
 event                         action

@@ -182,7 +182,7 @@ module speed_bridge
   logic [15:0]         arm_number_mem;
   logic [17:0]         arm_word_vid;
 
-  async_fifo #(.WIDTH(CF_WIDTH), .DEPTH(512)) u_capture_fifo (
+  async_fifo #(.WIDTH(CF_WIDTH), .DEPTH(512), .FULL_REG(1)) u_capture_fifo (
     .wr_clk (clk_vid), .wr_rst_n (rst_cap_n), .wr_en (cf_wr), .wr_data (cf_wr_data),
     .wr_full (cf_full), .wr_level (cf_level),
     .rd_clk (clk_mem), .rd_rst_n (rst_vgroup_n), .rd_en (cf_pop), .rd_data (cf_rd_data),

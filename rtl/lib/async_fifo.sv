@@ -3,7 +3,8 @@ module async_fifo #(
   parameter int WIDTH  = 8,
   parameter int DEPTH  = 16,
   parameter int STAGES = 2,
-  parameter bit OUTPUT_REG = 1'b0   // block RAM read through its output register, one clock later
+  parameter bit OUTPUT_REG = 1'b0,  // block RAM read through its output register, one clock later
+  parameter bit FULL_REG   = 1'b0   // full flag from a flop, set a clock early on a stale read pointer
 ) (
   input  logic                   wr_clk,
   input  logic                   wr_rst_n,
@@ -66,14 +67,24 @@ module async_fifo #(
     else rd_ptr_w <= to_bin(rd_ptr_gray_w);
   end
 
+  // With FULL_REG the flag is worked out for the pointer after this clock,
+  // against this clock's peer pointer, so the push into the block RAM waits
+  // on one flop instead of the pointer compare.
+  logic [AW:0] wr_ptr_step;     // wr_ptr + 1
+  logic        wr_full_next;    // full after this clock, FULL_REG only
+  wire  [AW:0] rd_ptr_far = {!rd_ptr_w[AW], rd_ptr_w[AW-1:0]};
+  wire         ptr_full   = FULL_REG ? wr_full_next : wr_ptr == rd_ptr_far;
+
   assign wr_level = wr_closed ? '0 : wr_ptr - rd_ptr_w;
-  assign wr_full  = wr_closed || (wr_ptr[AW] != rd_ptr_w[AW] && wr_ptr[AW-1:0] == rd_ptr_w[AW-1:0]);
+  assign wr_full  = wr_closed || ptr_full;
   assign wr_push  = wr_en && !wr_full;
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       wr_ptr        <= '0;
+      wr_ptr_step   <= (AW+1)'(1);
       wr_ptr_gray   <= '0;
+      wr_full_next  <= 1'b0;
       wr_flush      <= 1'b1;
       wr_flush_wait <= 1'b0;
       wr_ack        <= 1'b0;
@@ -88,11 +99,17 @@ module async_fifo #(
       end
 
       if (rd_flush_w || wr_ack) begin
-        wr_ptr      <= '0;
-        wr_ptr_gray <= '0;
-      end else if (wr_push) begin
-        wr_ptr      <= wr_ptr + 1'b1;
-        wr_ptr_gray <= to_gray(wr_ptr + 1'b1);
+        wr_ptr       <= '0;
+        wr_ptr_step  <= (AW+1)'(1);
+        wr_ptr_gray  <= '0;
+        wr_full_next <= 1'b0;
+      end else begin
+        if (wr_push) begin
+          wr_ptr      <= wr_ptr_step;
+          wr_ptr_step <= wr_ptr_step + 1'b1;
+          wr_ptr_gray <= to_gray(wr_ptr_step);
+        end
+        wr_full_next <= FULL_REG && (wr_push ? wr_ptr_step == rd_ptr_far : wr_ptr == rd_ptr_far);
       end
     end
   end
