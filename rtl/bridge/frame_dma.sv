@@ -138,10 +138,9 @@ module frame_dma
 
   wire head_marker = head_valid && (head.kind == CF_FS || head.kind == CF_EOF);
 
+  // The fields of a marker are copied from the head every clock. A marker is
+  // offered only after two clocks at the head, so the copies are its own.
   assign marker_valid   = marker_armed;
-  assign marker_eof     = head.kind == CF_EOF;
-  assign marker_tag     = head.info[1:0];
-  assign marker_request = head.info[0];
   assign head_used      = push || drop || marker_taken;
 
   // Words past the end of the slot are dropped, so the other slot is never hit
@@ -195,6 +194,9 @@ module frame_dma
       marker_seen  <= 1'b0;
       marker_armed <= 1'b0;
       marker_taken <= 1'b0;
+      marker_eof   <= 1'b0;
+      marker_tag   <= '0;
+      marker_request <= 1'b0;
       count_parts  <= '0;
       marker_pass  <= 1'b0;
       desc_match   <= 1'b0;
@@ -225,6 +227,9 @@ module frame_dma
       head_settled <= head_valid && !head_used;
       desc_line    <= line_words(head.data[47:36]);
       marker_taken <= marker_take;
+      marker_eof   <= head.kind == CF_EOF;
+      marker_tag   <= head.info[1:0];
+      marker_request <= head.info[0];
       marker_seen  <= mem_ready && head_marker && !head_used && !marker_take;
       marker_armed <= marker_seen && head_marker && !head_used && !marker_take &&
                       (!ready_valid || wr_grant) && (gather_mask == '0 || !owned);
