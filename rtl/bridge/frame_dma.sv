@@ -241,10 +241,14 @@ module frame_dma
       desc_slot    <= writing_slot;
 
       // head buffer
-      if (head_used)
-        ahead[0] <= ahead[1];
+      // Both candidates of the head are formed without head_used, which only
+      // picks between them. Entries past ahead_count may take any word.
+      if (ahead_count == '0)
+        ahead[0] <= cf_word_t'(cf_data);
+      else if (head_used)
+        ahead[0] <= ahead_count == 2'd2 ? ahead[1] : cf_word_t'(cf_data);
       if (cf_pop)
-        ahead[ahead_count - {1'b0, head_used}] <= cf_word_t'(cf_data);
+        ahead[1] <= cf_word_t'(cf_data);
       ahead_count <= ahead_count + 2'(cf_pop) - 2'(head_used);
 
       // ready burst taken by the controller
