@@ -14,6 +14,118 @@ registers. The DQ output registers are kept but drive nothing, and the forwarded
 toggles. The run therefore says nothing about the pad timing of the SDRAM read capture, which is
 budgeted in the specification (section Speed bridge, Read capture timing).
 
+## Registered slot controller, runs 26 to 28
+
+The slot controller now registers its choice of event, with the operands
+the table update needs, and writes the slot table from those flops in the
+next clock. It chooses nothing in that clock, so an event takes two clocks
+and every choice still sees the table left by the event before. The slot
+states are one-hot, so every table view is a flop, and `slot_held` and
+`readout_active` are registered before their synchronizers. The frame
+handoff keeps its meaning. The events keep their priority and are taken
+one at a time, and each is seen one clk_mem clock later than before, which
+the handoff models already allow. An ABORT is not chosen in the clock a
+new one arrives, and a message that arrives in the clock its predecessor
+is written now stays pending, where the single-cycle controller cleared it.
+
+The capture FIFO instance sets the new `FULL_REG` option of `async_fifo`,
+which forms the full flag for the pointer after this clock against this
+clock's peer pointer. The block RAM write enable then waits on one flop
+instead of the pointer compare. Every other FIFO keeps the default.
+
+Every run is `make ooc-bridge` on the commit named. Run 25b places the
+branch as it stood before this work and is the reference for the steps.
+
+| clock | seeds 1 and 2 before (25b) | seeds 1 and 2 after (best commit) | target |
+|-------|----------------------------|-----------------------------------|--------|
+| clk_vid | 163.03, 168.89 | 182.32, 187.86 (run 26) | 200 |
+| clk_mem | 140.77, 135.41 | 141.52, 152.58 (run 27) | 177 |
+
+Neither fast clock reaches its target on either seed. clk_vid gained about
+19 MHz from the FIFO flag. clk_mem gained up to 17 MHz on seed 2 and
+almost nothing on seed 1, because the slot controller loop has left the
+top of the report and the DMA head is now the limit.
+
+Run 25b, clk_mem, seed 2 (7.39 ns). Slot table through `writing_slot`,
+the ABORT arrival and the event choice back into the table.
+
+```
+clk-to-q  0.40  0.40  u_slots.eof_owner_..._TRELLIS_FF_DI_Q ... .Q
+logic     0.18  1.42  u_dma.writing_slot_LUT4_Z.F
+logic     0.18  2.17  u_abort.dst_update_..._LUT4_Z.F
+logic     0.18  4.44  u_st_readout.d_LUT4_Z_D_LUT4_Z.F
+logic     0.18  6.51  u_slots.eof_owner_..._LUT4_C_Z_LUT4_D.F
+setup     0.00  7.39  u_slots.eof_owner_..._TRELLIS_FF_DI_1_Q_TRELLIS_FF_Q_1.DI
+```
+
+Run 25b, clk_vid, seed 1 (6.13 ns, 4.66 ns routing). The converted read
+pointer of the capture FIFO through the full compare into the write
+enable and the write pointer.
+
+```
+clk-to-q  0.40  0.40  cf_level_..._TRELLIS_FF_DI.Q
+logic     0.18  2.98  cf_level_LUT4_Z_1_C_CCU2C_S1_S0_LUT4_Z_1.F
+logic     0.18  3.61  u_capture.fifo_full_LUT4_Z.F
+logic     0.18  4.63  u_capture_fifo.g_block.u_ram.wr_en_LUT4_Z.F
+logic     0.18  5.55  u_capture_fifo.g_block.u_ram.wr_en_LUT4_D.F
+setup     0.00  6.13  u_capture_fifo.g_ptr_sync[3].u_wr_ptr.d_TRELLIS_FF_Q.CE
+```
+
+Run 26, clk_mem, seed 1 (7.03 ns). The head word of the DMA (2.4 ns of
+routing from `ahead`) through the marker tag compare into the registered
+marker verdict. Run 27 offers the marker kind and tag from copies of the
+head, which the marker's two clocks at the head make exact.
+
+Run 27, clk_mem, seed 2 (6.55 ns, 4.90 ns routing). From the capture FIFO
+read side through the descriptor and data decode of the head into bit 71
+of a wide DMA bus, which we read as the shift of the head registers. Run 28 forms both candidates of the head without
+`head_used`, which then only selects between them.
+
+Run 28, clk_mem, seed 1 (7.10 ns, 5.62 ns routing). The shift left the top
+of the report, but the figure did not move. The worst path starts at a tag
+bit of the head word, whose first net alone is 2.4 ns long because the
+head drives the 64-bit gather, and runs five LUTs deep into the write side.
+
+```
+clk-to-q  0.40  0.40  u_dma.ahead_TRELLIS_FF_Q_61.Q
+routing   2.38  2.77  u_dma.ahead[65]
+logic     0.18  2.95  u_dma.desc_slot_..._LUT4_Z_6_D_LUT4_Z.F
+logic     0.18  4.62  u_dma.u_write_size.start_..._LUT4_Z_1_D_LUT4_Z.F
+logic     0.18  6.98  u_dma.u_write_size.start_..._LUT4_B_LUT4_A.F
+setup     0.00  7.10  u_dma.u_write_size.start_..._TRELLIS_FF_Q_1.DI
+```
+
+On clk_vid the worst paths of runs 27 and 28 lie in capture (the packer
+and the raster checks) and in the CF_PEAK window of the bridge, both
+outside this work. The clk_vid figures of runs 26 to 28 differ by up to
+12 MHz with no change on that clock, which is the seed spread again.
+
+### Checks
+
+- `make unit-bridge` (232 RESULT PASS, no FAIL) on the trees of 1fe826b
+  and 05d3da5, run through `run_bridge.py` with one job instead of three.
+- `make unit-lib unit-lib-selftest` at af13c6e. The library testbench
+  covers the default FIFOs only, so the FULL_REG write side was also run
+  through `tb/unit/lib/tb_async_fifo.sv` from a copy under `build/` with the
+  option set (20 x 64 and 70 x 512, every case passed), and a copy whose
+  flag ignores the push failed six of seven cases.
+- `make lint` on the whole tree.
+- The three handoff models, which this work does not change, pass with the
+  state counts of the specification (rumur with two threads). The planted
+  bugs of `make model` were not run.
+- The top-level scenarios (`make tb-short`) were not run.
+
+### Open
+
+- clk_mem is short of 177 MHz by 24 to 36 MHz on both seeds. The DMA head
+  word drives the gather, the tag and slice decode and the marker copies
+  from one register, and its first net is 2.2 to 2.4 ns long. A separate
+  copy of the slice and tag bits beside their loads is the next step.
+- clk_vid is short of 200 MHz by 12 to 29 MHz, with paths in capture and
+  in the CF_PEAK window.
+- The registered `slot_held` and `readout_active` reach STATUS one clk_mem
+  clock later than before.
+
 ## Fixed-schedule controller, runs 19 to 25
 
 The burst-length-1 controller stopped at 118 to 127 MHz on clk_mem (run 18 below). It was replaced
@@ -73,6 +185,14 @@ of ownership and the pop of a taken marker.
 | 24 | | | 2 | 121.49 | 130.31 | 177.53 | 113.56 |
 | 25 | 5528ed6 | a taken marker leaves the head a clock later | 1 | 146.86 | 134.23 | 178.76 | 117.56 |
 | 25 | | | 2 | 147.80 | 137.61 | 188.64 | 122.87 |
+| 25b | a946cde | run 25 design with the later capture, link FIFO and status work, starting point of runs 26 on | 1 | 163.03 | 140.77 | 177.68 | 123.26 |
+| 25b | | | 2 | 168.89 | 135.41 | 183.72 | 119.03 |
+| 26 | af13c6e | slot controller event choice registered, one-hot slot states, capture FIFO full flag registered | 1 | 182.32 | 142.19 | 178.06 | 107.74 |
+| 26 | | | 2 | 187.86 | 143.82 | 183.89 | 107.92 |
+| 27 | 1fe826b | marker kind and tag offered from registers | 1 | 174.95 | 141.52 | 204.83 | 121.40 |
+| 27 | | | 2 | 180.73 | 152.58 | 178.32 | 116.95 |
+| 28 | 05d3da5 | head buffer shift with head_used as the last select | 1 | 170.79 | 140.85 | 179.86 | 116.04 |
+| 28 | | | 2 | 180.02 | 144.95 | 175.72 | 114.01 |
 
 Run 20 was placed from the working tree between the two commits and is kept for its critical
 paths only. The spread between the seeds of one netlist (up to 16 MHz on clk_mem in run 23) is
