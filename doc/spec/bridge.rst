@@ -622,8 +622,7 @@ to the controller before its EOF is judged. A marker waits two clocks at
 the head, so the word count check on an EOF is taken from registers, and
 leaves the head one clock after the slot controller takes it. The kind and
 tag of the marker go to the controller from registers that copy the head
-every clock. A DESC
-word waits one clock, for its line size and tag match.
+every clock. A DESC word waits one clock, for its line size and tag match.
 
 The read side walks the four slices of the READING slot in their own
 banks. Each slice has a store of eight words, two bursts, in front of an

@@ -18,9 +18,9 @@ clk_mem cycle, in which no event is chosen. An event therefore takes two
 cycles and is seen by its peers one clk_mem cycle later than a choice in
 the same cycle would be, which the models already allow, as they hold every
 message for any time. The second model checks the cadence counter with
-faults rather than a controller pipeline. The capture FIFO and the readout FIFOs
-carry the bulk data, and the DMA engines count and move words without
-asking the controller.
+faults rather than a controller pipeline. The capture FIFO and the
+readout FIFOs carry the bulk data, and the DMA engines count and move
+words without asking the controller.
 
 Capture and readout never use the SDRAM at the same time. Capture needs
 4.98 Gb/s and readout 4.4 Gb/s, against 5.96 Gb/s usable, so the
