@@ -113,7 +113,10 @@ outside this work. The clk_vid figures of runs 26 to 28 differ by up to
 - The three handoff models, which this work does not change, pass with the
   state counts of the specification (rumur with two threads). The planted
   bugs of `make model` were not run.
-- The top-level scenarios (`make tb-short`) were not run.
+- The top-level CI scenarios at 2defe1a, through `run_scenario.py` with
+  three jobs instead of fifteen: 36 of 37 pass. `ci_reset_mem_capture`
+  fails with `sdram part 0: clock 57688: tRAS max exceeded on bank 1`, and
+  fails the same way at a946cde, so it is not caused by this work.
 
 ### Open
 
