@@ -186,12 +186,12 @@ gate-bram: $(REL_BRAM_DIR)/bram_readback.json tb/gate/tb_bram_readback.sv tb/gat
 # design as plain Verilog first, without synthesis. SIMULATION stays undefined and the
 # primitives get the models in tb/gate and tb/fourstate.
 REL_FS_DIR := $(REL_DIR)/fourstate
-REL_FS_TB  := tb/gate/ecp5_clocking.v tb/fourstate/ecp5_io_regs.v tb/fourstate/tb_fourstate.sv
+REL_FS_TB  := tb/gate/ecp5_clocking.v tb/gate/ecp5_bram.v tb/fourstate/ecp5_io_regs.v tb/fourstate/tb_fourstate.sv
 
 $(REL_FS_DIR)/swingbridge_top_rtl.v: $(REL_RTL)
 	@mkdir -p $(REL_FS_DIR)
 	@TMPDIR=/tmp yosys -q -l $(REL_FS_DIR)/convert.log \
-	  -p "read_slang $(FLOW_PKGS) $(FLOW_RTL) --top swingbridge_top; hierarchy -top swingbridge_top; proc; bwmuxmap; opt_clean; write_verilog -noattr $@.tmp" \
+	  -p "read_slang $(FLOW_PKGS) $(FLOW_RTL) --top swingbridge_top; hierarchy -top swingbridge_top; proc; bwmuxmap; opt_clean; chtype -map DP16KD DP16KD_MODEL; write_verilog -noattr $@.tmp" \
 	  > /dev/null 2>&1 || { echo "RESULT FAIL fourstate:convert see $(REL_FS_DIR)/convert.log"; exit 1; }
 	@mv $@.tmp $@
 

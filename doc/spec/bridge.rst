@@ -575,7 +575,7 @@ because the power-up wait needs a running clock.
 ====================================  =============================  =================================  =====================================================================
 pin                                   configuration                  wake-up to rst_mem_n release       initialization
 ====================================  =============================  =================================  =====================================================================
-sd_cke                                held low by a board pull-down  low                                high with the first NOP, on the fourth clk_mem edge after the release
+sd_cke                                held low by a board pull-down  low                                high with the first NOP, on the fifth clk_mem edge after the release
 sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n  not driven                     DESELECT                           NOP, PRECHARGE ALL, AUTO REFRESH, LOAD MODE REGISTER
 sd_ba, sd_a                           not driven                     0                                  0, A10 high for PRECHARGE ALL, 0x030 for the mode
 sd_dqm                                not driven                     low                                low

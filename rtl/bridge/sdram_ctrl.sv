@@ -562,6 +562,7 @@ module sdram_ctrl #(
   // DATA SIDE
   logic        transit_oe;
   logic [63:0] transit_data;
+  logic        code_cke;
   logic        transit_cke;
   (* keep *) logic        pin_cke;
   (* keep *) logic        pin_oe;
@@ -578,12 +579,15 @@ module sdram_ctrl #(
     end
   end
 
+  // CKE passes the same number of stages as the command code, so it rises with the first NOP
   always_ff @(posedge clk or negedge rst_por_n) begin
     if (!rst_por_n) begin
+      code_cke    <= 1'b0;
       transit_cke <= 1'b0;
       pin_cke     <= 1'b0;
     end else begin
-      transit_cke <= cke || cke_held;
+      code_cke    <= cke || cke_held;
+      transit_cke <= code_cke;
       pin_cke     <= transit_cke;
     end
   end

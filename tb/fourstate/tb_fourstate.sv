@@ -190,9 +190,9 @@ module tb_fourstate;
 
   // SDRAM PINS
   // Reset levels while rst_mem_n is low, then CKE high together with the first NOP
-  // on the fourth clk_mem edge after the release. DQ stays released for the whole
+  // on the fifth clk_mem edge after the release. DQ stays released for the whole
   // run, because no WRITE can come before the power-up wait ends.
-  localparam integer CKE_EDGE = 4;
+  localparam integer CKE_EDGE = 5;
 
   integer pin_errors = 0;
   integer mem_edges  = 0;
