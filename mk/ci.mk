@@ -65,4 +65,4 @@ pnr-seeds-judge:
 
 full:
 	python3 tests/run_suite.py --jobs 4 --log-dir $(BUILD)/full refmodel-check :: model-full tb-full unit-encoder-full \
-	  unit-core-full model release-checks pnr-seeds :: pack
+	  unit-core-full unit-bridge-full tb-fifo-lockstep model release-checks pnr-seeds :: pack
