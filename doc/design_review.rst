@@ -35,7 +35,7 @@ Plan review
      - major
      - Packing after the crossing gives one 40-bit pop per clk_vid cycle, 97 % of the read side, and a reduced-blanking raster overflows.
      - Pack 16 pixels into five 64-bit words in clk_vid before the crossing (61 % of read cycles).
-     - Capture FIFO sizing in the specification (section Speed bridge); tb-full at 148.5 MHz and at 150 MHz reduced blanking without overflow. Pass. The capture FIFO peak is not reported (not visible at a register).
+     - Capture FIFO sizing in the specification (section Speed bridge); tb-full at 148.5 MHz and at 150 MHz reduced blanking without overflow, CF_PEAK 24 of 512 words on the reduced-blanking frame. Pass.
    * - R4
      - critical
      - In 4:2:0 with Cb and Cr on their own substreams, odd lines have no Cb element, so a request in the line tail finds less than a mux word.
@@ -134,3 +134,40 @@ Second review
      - The enable needs four non-empty readout FIFOs, so the last groups of a frame stay in the pipeline until the next frame, or are lost at a core reset.
      - After the last pixel the enable stays asserted without input, subject only to output room, until the last packet is written. Frame done is reported only then.
      - unit-core frame-done checks, tb-short ci_last_packet. Pass. The frame is committed at the next frame start, so the source must send one.
+
+Timing review
+=============
+
+The SDRAM controller was rebuilt on a fixed schedule after the first
+place-and-route runs (see the specification, section Speed bridge). The
+review of that change added the T rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - row
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - T1
+     - major
+     - In readout bank 0 reads at clock 0 and bank 1 needs a new row for its read at clock 4. The earliest PRECHARGE at clock 1 allows ACTIVE at clock 4 and READ at clock 7, so either the rotation slips by three clocks or tRP and tRCD are broken. All four slices change rows in the same rotation, about every 2,048 words.
+     - The row change of bank b is decided two bursts ahead from its address counter. PRECHARGE goes into the burst slot of bank b-2 and ACTIVE into that of bank b-1.
+     - unit-bridge row_changes: SLOT_BASE 464 words in CI, 508 and 496 in unit-bridge-full, row changes inside a line and at a segment start seen in capture and readout, and the SDRAM model checks tRP, tRCD and tRRD on every command. slot_schedule checks the ACTIVE and PRECHARGE slots of the rotation. Pass.
+   * - T2
+     - major
+     - A WRITE at clock -4 drives data on clocks -4 to -1, refresh falls due, and PRECHARGE ALL at clock 0 breaks tWR. In readout a hidden ACTIVE at clock -1 followed by PRECHARGE ALL breaks tRAS and can lose a row not yet read, about 20 times a frame.
+     - PRECHARGE ALL waits for tWR after the last write data, tRAS after the last ACTIVE and the end of the last read burst. The hidden ACTIVE is held back when refresh is taken at the next burst boundary.
+     - unit-bridge refresh placement: PRECHARGE ALL right after the last write of a burst, right after an ACTIVE, at a line end and at a phase change, each seen at least once over REFRESH_FIRST and REFRESH_CYCLES swept in the CI builds. The SDRAM model checks tWR and tRAS. Pass.
+   * - T3
+     - major
+     - A readout FIFO write pointer steps on clk_mem edges 7.5 ns apart. With only a core period (18.2 ns) as the bound of each net, bit 0 can arrive at 9.0 ns and bit 2 at 1.0 ns, so a core edge between them samples a Gray value the pointer never held and a stale word is read. The vid to mem and usb to core crossings have the same hazard.
+     - Every bit of a Gray pointer is bounded by the smaller of the two periods, and the skew across the pointer by the source period. The run fails from the routed JSON report when either bound is broken.
+     - flow/crossings.py on the routed JSON report of every seed of make pnr-seeds, with its self-test refusing a report excerpt with a Gray bit over its bound (flow-selftest, in CI). At 08f45dd every Gray bit and every pointer skew is within its bound on seeds 1 to 3 (closest to its bound a Gray bit at 2.58 ns of 6.67 and a pointer skew at 1.76 ns of 7.50, both on seed 2). Pass for the pointers. Seed 1 fails one reset synchronizer input (section Clocks, resets and clock crossings).
+   * - T4
+     - minor
+     - Refresh is due every 1,000 clocks of elapsed time, so a capture line pays 36 to 40 clocks of refresh, not 25, and the capture budget in the rates table used another raster.
+     - The budget is recomputed over elapsed time on one named reduced-blanking raster, and the capture FIFO is sized from the longest stall (about 34 clocks, 25 words).
+     - Bus occupancy in the section Speed bridge over elapsed time: capture 64 % at 148.5 MHz and 71 % on the 2,000-clock reduced-blanking line. CF_PEAK on the 150 MHz reduced-blanking full frame (tb-full, 08f45dd): 24 of 512 words. Pass.

@@ -241,6 +241,27 @@ clk_mem             clk_mem     clk_sdram   none, clk_sdram only clocks the two 
 clk_link_e          clk_link_e  clk_link    gearbox words                                              ODDRX2F, start order above
 ==================  ==========  ==========  =========================================================  ====================================
 
+The routed figures below come from ``make pnr-seeds`` at 08f45dd, 592
+endpoints in 60 groups on each seed. The worst endpoint of each kind is
+given against its own bound.
+
+==============  =========  ==================================  ==================================  ================
+kind            endpoints  seed 1, worst against bound (ns)    seed 2, worst against bound (ns)    over the bound
+==============  =========  ==================================  ==================================  ================
+gray            170        2.56 of 7.50 (readout FIFO 2)       2.58 of 6.67 (link FIFO)            none
+gray_skew       19         1.22 of 7.50 (readout FIFO 0)       1.76 of 7.50 (readout FIFO 2)       none
+sync            103        3.01 of 6.67 (link FIFO)            4.03 of 6.67 (link soft reset)      none
+handshake_data  241        2.60 of 7.57 (ARM)                  2.87 of 7.62 (ARM)                  none
+reset           54         7.25 of 6.67 (clk_link base reset)  5.63 of 6.67 (clk_link base reset)  4 on seed 1
+gear_reset      5          2.20 of 320                         2.22 of 320                         none
+==============  =========  ==================================  ==================================  ================
+
+On seed 1 the power-on reset reaches the four asynchronous resets of the
+clk_link base reset synchronizer in reset_ctrl up to 7.25 ns after the
+clk_osc edge, over one clk_link period. The release still passes two
+clk_link flops, so the reset is not unsafe, but the source and the first
+flop are placed far apart and the run fails the check.
+
 The SDRAM read data is captured in the input registers on clk_mem. Its
 timing is an I/O budget of the speed bridge, not a clock crossing.
 

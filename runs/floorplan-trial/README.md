@@ -51,11 +51,10 @@ The delay of an asynchronous reset assertion does not break the FIFO, whose flus
 the synchronized reset. The bound marks a long route, and the fix is a clk_core reset copy inside
 link_tx, so that the reset input of the synchronizer is driven from a flop beside it.
 
-The picture is `placement.png` of the static run, one colour per unit (slice pair 0 blue, slice pair 1
-green, core control and packer cyan, speed bridge red, link orange, host purple, register file brown,
-trace pink, clocks, resets and top level grey). Without a floorplan the static placer already puts pair 0
-in the upper half, pair 1 in the lower half and the link by bank 7. `placement_memory.png` is seed 1
-with the memory region, where the speed bridge holds the right-hand columns.
+The placement pictures of these runs, one colour per unit, showed that without a floorplan the static
+placer already puts pair 0 in the upper half, pair 1 in the lower half and the link by bank 7, and that
+with the memory region the speed bridge holds the right-hand columns. They are not kept. The committed
+picture is that of the seed runs (runs/pnr-seeds).
 
 ## Four seeds without the floorplan
 

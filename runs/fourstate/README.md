@@ -117,9 +117,27 @@ RESULT FAIL fourstate:sdram_pins 539 bad samples, first at 2.002 us: sd_dq drive
 - Data buses inside the design (pixel, packet and register data) are not checked, only the strobes that
   qualify them.
 - The run is idle. No frame, register access or soft reset is made, so X that only appears with traffic
-  is not covered, and neither is the level of CKE in a memory-domain soft reset. The specification keeps
-  CKE high through such a reset, but the controller still clears the CKE register with `rst_mem_n` and
-  drops CKE for about 20 `clk_mem` cycles. The SDRAM model accepts that as power-down.
+  is not covered, and neither is the level of CKE in a memory-domain soft reset. The controller now keeps
+  CKE on the domain's power-on reset, and the bridge unit bench checks that CKE stays high through its
+  soft resets (`reset_pins`).
 - The pins during configuration, before the device wakes, are outside any simulation. The table in the
   specification relies on a board pull-down on `sd_cke` there.
 - The behavioural views under SIMULATION, which the top-level testbench uses, are not part of this run.
+
+## Fixed-schedule controller
+
+The new SDRAM controller sends the command code through one more stage than CKE, so at 08f45dd CKE
+rose one clk_mem edge before the first NOP and the pin check failed (`CKE rose with command 1111`). The
+link FIFO also instantiates DP16KD directly since 8f81041, which the conversion left without a model, so
+the compile failed until the run converted DP16KD to the project's model (`tb/gate/ecp5_bram.v`). With
+CKE through a code stage of its own (938d622) it rises with the first NOP on the fifth edge, and the
+specification's pin table says so.
+
+```
+RESULT PASS fourstate:outputs
+RESULT PASS fourstate:inouts
+RESULT PASS fourstate:controls
+RESULT PASS fourstate:sdram_pins CKE high with the first NOP on clk_mem edge 5 after the release
+RESULT PASS fourstate:alive
+RESULT PASS fourstate-selftest TB ERROR 10.000 us: output sd_cs_n is 000000000000000000000000000000000000000000000000000000000000000x
+```

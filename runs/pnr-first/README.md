@@ -14,9 +14,8 @@ used `--placer static` (accepted) and seed 1.
   does not meet timing.
 - Run C is a plain `pnr` run with router2 of a later tree.
 
-placement.png shows the placement of run C, one block per tile, white for
-an empty tile and red for a full one. It is drawn by flow/placement_png.py
-from the placer's SVG.
+A density picture of run C was kept here until the placement picture
+coloured by unit replaced it (runs/pnr-seeds).
 
 ## Utilization
 

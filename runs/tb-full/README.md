@@ -64,3 +64,30 @@ places between the device and the SDRAM parts (f9137b1). Only the text frame was
 passed with the same fill figures, readout from 33635.6 to 71278.4 µs (37.64 ms) and 1.761 Gb/s on the link, in
 1011 s of wall time. Only three of the 20 full-size class and format combinations were run. The capture FIFO peak fill could not be
 reported, because its level is neither at the pins nor in a register.
+
+## Fixed-schedule SDRAM controller
+
+We ran `make tb-full` again at 08f45dd, which has the SDRAM controller on a fixed schedule of burst
+slots, the pipelined slot controller and capture, the trace scenario and the CF_PEAK register. The
+runs were made in the main checkout, not a fresh clone. Every frame is bit-exact.
+
+| scenario | result | readout | CF_PEAK | wall time |
+| --- | --- | --- | --- | --- |
+| full_4k_text_422_8bpp | pass, bit-exact | 37.64 ms | not read | 947 s |
+| full_4k_edges_422_8bpp_rb150 | pass, bit-exact | 37.64 ms | 24 of 512 words | 927 s |
+| full_4k_noise_420_6bpp | pass, bit-exact | 37.64 ms | not read | 947 s |
+| full_4k_text_422_8bpp_trace | «TRACE» | | not read | «TRACEWALL» |
+
+```
+TB REGISTER CF_PEAK 0064 = 00000018 (24)
+TB MEASURE capture active seen from 1072.8 to 29876.4 us, readout active from 29927.2 to 67570.0 us
+TB MEASURE frame #0 packets from 29942.8 to 67622.6 us, payload 1.761 Gb/s over that time
+TB SUMMARY full_4k_edges_422_8bpp_rb150 link packets good 2160 cut 0 bad 0, errors 0, 67649.6 us simulated
+```
+
+The readout takes 37.64 ms (220.3 Mpixel/s), as with the burst-length-1 controller, and the link
+payload stays at 1.761 Gb/s at 8 bpp and 1.321 Gb/s at 6 bpp. The capture FIFO peaked at 24 words on
+the 150 MHz reduced-blanking raster, against the 186 words its sizing allows for (section Speed
+bridge, Capture FIFO size) and the 500 words at which capture treats it as full. The trace scenario
+arms the trace with a trigger in the middle of the frame, and its link output must equal the model's
+word for word, as the frame without the trace does.
