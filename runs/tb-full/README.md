@@ -76,7 +76,7 @@ runs were made in the main checkout, not a fresh clone. Every frame is bit-exact
 | full_4k_text_422_8bpp | pass, bit-exact | 37.64 ms | not read | 947 s |
 | full_4k_edges_422_8bpp_rb150 | pass, bit-exact | 37.64 ms | 24 of 512 words | 927 s |
 | full_4k_noise_420_6bpp | pass, bit-exact | 37.64 ms | not read | 947 s |
-| full_4k_text_422_8bpp_trace | «TRACE» | | not read | «TRACEWALL» |
+| full_4k_text_422_8bpp_trace | pass, bit-exact, trace triggered mid-frame | 37.64 ms | not read | 1,070 s |
 
 ```
 TB REGISTER CF_PEAK 0064 = 00000018 (24)
