@@ -115,7 +115,7 @@ launches on the rising edge, and 0.16 ns of SDRAM command setup.
 | top level, full size | 4 of 4 bit-exact at 08f45dd, with the trace triggering mid-frame in the fourth | `runs/tb-full` |
 | compression core, full size | tests A and B 28 of 28 each; slice encoder 21 of 28 cases finished, all passing | `runs/ooc-core` (647e8f8) |
 | bridge unit bench, full set | 485 of 485 at c52739f | `doc/spec/bridge.rst`, Verification |
-| smoke scenarios on the synthesized netlist | `ci_last_packet` and `ci_clock_stop` pass at f1f8e41; the self-test fails on its planted lane fault | `runs/netlist-smoke` |
+| smoke scenarios on the synthesized netlist | `ci_last_packet` and `ci_clock_stop` pass at d7c49fd and at f1f8e41; the self-test fails on its planted lane fault (f1f8e41) | `runs/netlist-smoke` |
 | four-state run from reset | 5 of 5 pass at 938d622 | `runs/fourstate` |
 | line coverage of the RTL over the CI scenarios | 98.5 % (2,930 of 2,975 lines, SIMULATION-only lines excluded) with 37 of 37 scenarios passing, at d7c49fd | `runs/coverage` |
 | crossings and hold on four seeds | hold clean on seeds 1 to 3; crossings clean on seeds 2 and 3, one reset synchronizer over its bound on seed 1; seed 4 stopped in legalisation (08f45dd) | `runs/pnr-seeds` |

@@ -164,6 +164,22 @@ box (63 of 64 words wrong) and would fail if the model read back. `gate-bridge` 
 testbench's corrupt-word self-test, and it fails at `frame_exact` on a netlist without the DP16KD model
 (the table above).
 
+## Fixed-schedule controller
+
+We ran `make netlist-smoke` again on the netlist of d7c49fd, which has the SDRAM controller on a fixed
+schedule, the pipelined core and bridge, and the link FIFO that instantiates DP16KD directly. Both
+scenarios pass with the same frames and packet counts as the RTL:
+
+```
+TB SUMMARY ci_last_packet link packets good 8 cut 0 bad 0, errors 0, 329.8 us simulated
+TB SUMMARY ci_clock_stop link packets good 24 cut 0 bad 0, errors 0, 552.8 us simulated
+RESULT PASS netlist-smoke:ci_last_packet
+RESULT PASS netlist-smoke:ci_clock_stop
+```
+
+Synthesis took 637 s, the Verilator build 1,817 s beside other runs and the two scenarios 90 s. The
+self-test was not run again on this netlist.
+
 ## Not checked
 
 - Timing. The cell models have no delays and the run is cycle-accurate only.
