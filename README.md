@@ -109,7 +109,7 @@ launches on the rising edge, and 0.16 ns of SDRAM command setup.
 
 | check | result | where |
 | --- | --- | --- |
-| `make test` (CI) | 933 passed, 0 failed at d7c49fd in 27 minutes and at 08f45dd in 29 minutes, each from a fresh clone | `runs/ci` |
+| `make test` (CI) | 933 passed, 0 failed at b19c972 in 26 minutes, at d7c49fd in 27 and at 08f45dd in 29, each from a fresh clone | `runs/ci` |
 | Murphi models (`make model`) | 3 of 3 pass and 10 of 10 planted bugs caught at 08f45dd | `doc/spec/handoff.rst` |
 | model, full size | 28 of 28 round trips bit-exact | `runs/model-full` (8f20945) |
 | top level, full size | 4 of 4 bit-exact at 08f45dd, with the trace triggering mid-frame in the fourth | `runs/tb-full` |
@@ -171,7 +171,7 @@ Each item is open. Work may land with them, and the release waits on the first f
 13. The bridge unit bench checks burst slots against the first command after LOAD MODE, which is the
     only reference visible at the pins, and runs frames of at most 3840x16. Slot bounds are checked in
     the unit bench only, because the top-level scenarios change the frame size.
-14. CI took 27 and 29 minutes in the last two trials, which ran beside other jobs, against the 20-minute aim. Synthesis (10 to 16 minutes on one core) and
+14. CI took 26 to 29 minutes in the last three trials, which ran beside other jobs, against the 20-minute aim. Synthesis (10 to 16 minutes on one core) and
     place and route without timing-driven placement are most of it.
 15. The first frame after a source fault is captured only after a whole frequency window (41 µs), so on
     the short CI rasters capture resumes several frames later. At 4K it is the next frame.

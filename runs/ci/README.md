@@ -51,6 +51,7 @@ a failure. The release runs keep the static placer with timing weights.
 | 47bf7e0 | 734 passed, 1 failed | 31 min | `pnr-ci` stopped by hand after its static placer diverged (see above), so `pack` found no routed design; every other check passed |
 | 08f45dd | 933 passed, 0 failed | 29 min | fixed-schedule SDRAM controller, pipelined core, capture, link and slot controller, flow self-tests; `impl-ci` 1,624 s beside four place-and-route seeds and the full-size runs |
 | d7c49fd | 933 passed, 0 failed | 27 min | the SDRAM CKE stage and the four-state model fix on top of 08f45dd; `impl-ci` beside the seed runs and coverage |
+| b19c972 | 933 passed, 0 failed | 26 min | run records and README only on top of d7c49fd |
 
 In the a170e01 trial the checks ran in five to six minutes, while synthesis (16 minutes beside the
 other checks) and `pnr-ci` (10 minutes) ran in the background. A clean clone also showed that
