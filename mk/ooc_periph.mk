@@ -6,7 +6,7 @@
 OOC_PERIPH_DIR   := $(BUILD)/ooc_periph
 OOC_PERIPH_SEEDS := 1 2
 OOC_PERIPH_UNITS := link host reg capture watchdog
-OOC_PERIPH_CELLS := runs/ooc-periph/io_cells_ooc.sv
+OOC_PERIPH_CELLS := flow/io_cells_ooc.sv
 OOC_PERIPH_FIFO  := rtl/lib/ecp5_cells.sv rtl/lib/sync_bit.sv rtl/lib/reset_sync.sv rtl/lib/ram_dp2c.sv rtl/lib/async_fifo.sv
 
 # top, sources, clock rates, targets

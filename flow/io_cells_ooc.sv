@@ -78,4 +78,32 @@ module io_clk_fwd (
 
 endmodule
 
+
+// The gearbox becomes a word register and a bit select on the slow clock, so
+// every bit of d stays on a timed path. eclk has no part in it.
+module io_oddrx2 (
+  input  logic       sclk,
+  input  logic       eclk,
+  input  logic       rst,
+  input  logic [3:0] d,
+  output logic       pad
+);
+
+  logic [3:0] word;
+  logic [1:0] phase;
+
+  always_ff @(posedge sclk or posedge rst) begin
+    if (rst) begin
+      word  <= '0;
+      phase <= '0;
+      pad   <= 1'b0;
+    end else begin
+      word  <= d;
+      phase <= phase + 2'd1;
+      pad   <= word[phase];
+    end
+  end
+
+endmodule
+
 /* verilator lint_on DECLFILENAME */

@@ -9,7 +9,7 @@ clk_vid 200 MHz, clk_mem 177 MHz, clk_core 55 MHz and clk_osc 25 MHz. The target
 third over the clock rates, because the full device takes that back. Runs 1 to 18 were judged
 against the earlier targets of 175 and 160 MHz.
 
-An out-of-context block has no pads, so `io_cells_ooc.sv` replaces the I/O cells with fabric
+An out-of-context block has no pads, so `flow/io_cells_ooc.sv` replaces the I/O cells with fabric
 registers. The DQ output registers are kept but drive nothing, and the forwarded clocks are plain
 toggles. The run therefore says nothing about the pad timing of the SDRAM read capture, which is
 budgeted in the specification (section Speed bridge, Read capture timing).

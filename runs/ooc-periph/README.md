@@ -16,7 +16,7 @@ judged against out-of-context aims about a third higher, because the full device
 | capture | `video_capture` | clk 150 (clk_vid) | clk 200 |
 | watchdog | `clock_watchdog` | clk_vid 150, clk_osc 25 | clk_vid 200, clk_osc 33 |
 
-An out-of-context block has no pads, so `io_cells_ooc.sv` replaces the I/O cells with fabric
+An out-of-context block has no pads, so `flow/io_cells_ooc.sv` (shared with the bridge run) replaces the I/O cells with fabric
 registers. Each gearbox becomes a word register and a bit select on clk_link, so every gearbox
 input stays on a timed path. The USB data pins are read only, and their output registers are kept
 for the paths into them. Paths from and to the unit ports are not timed.
