@@ -40,7 +40,7 @@ vid_vs before the last line is complete                    line count      3
 vid_vs while armed and before the first pixel              sync order      4
 vid_vs or vid_hs rising inside a vid_de run                sync order      4
 vid_de run without a vid_hs rising edge since the last     sync order      4
-data word, descriptor or EOF meets a full capture FIFO     FIFO overflow   5
+data word, descriptor or EOF meets an almost-full flag     FIFO overflow   5
 =========================================================  ==============  ==========
 
 A frame with too many lines is therefore aborted by its first extra pixel,
@@ -78,11 +78,19 @@ without gaps. Pixel ``j`` of a group of sixteen occupies bits
 slice line starts on a word boundary and no word holds pixels of two
 slices.
 
-Capture FIFO word
-~~~~~~~~~~~~~~~~~
+Capture FIFO
+~~~~~~~~~~~~
 
-The capture FIFO is 512 words of 70 bits, ``{kind[1:0], info[3:0],
-data[63:0]}``, in two DP16KD.
+The capture FIFO is a pair of async_fifo instances, the even and the odd
+FIFO. Each holds 512 words of 70 bits, ``{kind[1:0], info[3:0],
+data[63:0]}``, in two DP16KD, so the pair takes four DP16KD and holds
+1,024 words. Capture writes word i of its stream into the even FIFO when
+i is even and into the odd FIFO when i is odd. Each FIFO has its own Gray
+pointers, which step by one code a word. Both FIFOs are in the vid
+crossing group and flush together, and the word count of capture starts
+again at the even FIFO after every capture reset. The DMA reads the pair
+in stream order, one or two words a clk_mem cycle, so a marker word is
+never held back to wait for a partner.
 
 =====  =======  ===================  ==========================================
 kind   name     info                 data
@@ -99,27 +107,52 @@ FIFO. Tags are two bits. A DESC or DATA word is written to SDRAM only
 while its tag is the tag of the WRITING slot, so words left over from an
 aborted capture are dropped after a new grant.
 
-Capture sends the highest write level seen since its previous transfer
-through a handshake_reg, and clk_core keeps the largest value received as
-CF_PEAK, so PEAK_CLEAR takes effect in clk_core alone.
+Capture sends the highest write level of the pair (the sum of the two
+write levels) seen since its previous transfer through a handshake_reg,
+and clk_core keeps the largest value received as CF_PEAK, so PEAK_CLEAR
+takes effect in clk_core alone.
+
+Almost-full flags
+~~~~~~~~~~~~~~~~~
+
+Each FIFO registers its write level (write pointer less the synchronized
+read pointer) in every clk_vid cycle. In the next cycle it sets its
+almost-full flag from that register when the level is 508 or more, or
+when its write port was closed by a flush. Reset sets the flag. Capture
+reads the two flags directly and nothing else of the FIFO:
+
+- a word is written only while both flags are clear,
+- a DATA, DESC or EOF word that finds either flag set is an overflow,
+- an FS that finds either flag set is dropped, which is not a fault.
+
+The threshold leaves room for every word in flight. The flag in clock k
+shows the level of clock k - 2. Capture decides a write in clock k from
+that flag and registers it, and the write pointer moves at the end of
+clock k + 1. The writes of clocks k - 2 to k + 1 are therefore missing
+from the level that the flag of clock k shows. These are at most four
+words, and at most two of them go to one FIFO, because the words
+alternate. A FIFO thus holds at most 507 + 2 = 509 words, and the pair
+at most 1,018, which fits the 10 bits of CF_PEAK. A level seen with a
+stale read pointer is only ever too high.
 
 Capture FIFO size
 ~~~~~~~~~~~~~~~~~
 
 We size the FIFO from the packed line peak and the longest SDRAM stall.
-During an active line capture writes 5 words every 8 clk_vid cycles.
+During an active line capture writes 5 words every 8 clk_vid cycles. The
+DMA moves up to two words a clk_mem cycle, 133 Mword/s.
 
-==========================  ================  ================  ===================
+==========================  ================  ================  ===========================
 figure                      4400x2250 raster  reduced blanking  note
-==========================  ================  ================  ===================
+==========================  ================  ================  ===========================
 clk_vid                     148.5 MHz         150 MHz
 clocks per line             2,200             2,000             80 blanking clocks
 words in, active line       92.8 Mword/s      93.75 Mword/s     0.625 a clock
 words in, line average      81.0 Mword/s      90.0 Mword/s
 line excess at the average  153 words         48 words          1,200 - 1,920 x average
-longest stall               23 words          23 words          32 clk_mem
-crossing latency            10 words          10 words          pointer synchronizers, DMA head
-==========================  ================  ================  ===================
+longest stall               23 words          23 words          32 bus cycles, 16 clk_mem
+crossing latency            15 words          15 words          8 clk_mem and 6 clk_vid
+==========================  ================  ================  ===========================
 
 The line excess is what the FIFO would hold if the SDRAM only kept up
 with the average. The controller writes faster than the active-line peak
@@ -128,16 +161,18 @@ the stall and the latency terms are used. The longest stall is a row
 change followed at once by a refresh. The WRITE of the last burst of a
 row is followed by PRECHARGE and ACTIVE of the new row, the refresh
 falls due just after that ACTIVE and closes the bank again, and the next
-WRITE comes 32 clocks after the last one instead of 4.
+WRITE comes 32 bus cycles after the last one instead of 4. The latency
+counts the write pointer's way into clk_mem (three synchronizer stages,
+the decode, the not-empty flag, the FIFO output and the DMA head) and
+the read pointer's way back into the almost-full flag.
 
-The sum of all three terms is 186 words at 148.5 MHz. We keep 512, the
-depth the two DP16KD give at 70 bits. Capture treats the FIFO as full at
-500 words, because its fullness flag passes two registers, and that
-leaves 314 words, 2.7 times the need.
+The sum of all three terms is 191 words at 148.5 MHz. Capture stops at
+508 words in either FIFO, about 1,015 in the pair, 5.3 times the need.
 
-A 297 MHz source delivers 186 Mword/s during a line and fills the FIFO in
-about 8 µs, so a 4K60 source is stopped by an overflow abort even before
-the watchdog flags it.
+A 297 MHz source delivers 186 Mword/s during a line, about 240 words a
+line more than the SDRAM can write. It fills the pair within four lines
+(about 30 µs), so a 4K60 source is stopped by an overflow abort even
+before the watchdog window of 41 µs ends.
 
 Clock watchdog
 --------------
@@ -617,51 +652,110 @@ sdram_ctrl, rst_por_mem_n of the bridge and the reset controller).
 Frame DMA and readout rate
 --------------------------
 
-The write side takes one capture FIFO word a clock through a two-word
-head buffer. Data words of one slice are gathered into a burst at the
-position ``word within the line mod 4``. A burst is complete after its
-fourth word or after the last word of the slice line, and the words it
-did not get are masked. A complete burst moves into the ready register
-that the controller reads, and the gathering goes on behind it, so
-back-to-back WRITEs are possible. Pushing waits only when a burst is
-about to complete while the ready register is still full.
+The DMA carries two 64-bit words a clk_mem cycle on both sides.
 
-Markers are passed to the slot controller only when the gather and the
-ready register are empty, so every data word of a frame has been handed
-to the controller before its EOF is judged. A marker waits two clocks at
-the head, so the word count check on an EOF is taken from registers, and
-leaves the head one clock after the slot controller takes it. The kind and
-tag of the marker go to the controller from registers that copy the head
-every clock. A DESC word waits one clock, for its line size and tag match.
+Write side
+~~~~~~~~~~
+
+A head buffer of four words holds the capture stream in order. Whenever
+the buffer holds two words or fewer, as registered, the DMA pops the
+FIFO that holds the next stream word, and the other FIFO as well if it
+also has a word, so the pop never waits for the decode. The decode looks
+at the two oldest words and takes one or two of them a clock:
+
+- two DATA words of one slice when the first does not end its burst or
+  its slice line,
+- one word in every other case (a DATA word that ends its burst or line,
+  a DATA word followed by a word of another kind or slice, a marker, a
+  descriptor).
+
+Data words that are not written because the frame is not owned are
+dropped two at a time where both are DATA.
+
+Data words of one slice are gathered into a burst at the position ``word
+within the slice line mod 4``. A burst is complete after its fourth word
+or after the last word of the slice line, and the words it did not get
+are masked. A complete burst moves into one of two ready registers,
+which the controller takes in order, so a burst can be offered in every
+slot while the next one is gathered. Pushing waits only when a burst is
+about to complete while both ready registers are full. A grant frees its
+register in the next clock and is not counted in the clock it arrives.
+
+``wr_row`` of a bank is the row of its oldest ready burst, or of its next
+burst when none is ready, and it moves in the clock after a grant. Since
+the controller compares rows from registers, a burst is withheld
+(``wr_valid`` low) in the clock after a grant when it is for the granted
+bank and opens a new row. ``wr_current`` is the bank of the oldest ready
+burst, or of the burst being gathered when none is ready.
+
+Markers are passed to the slot controller only when the gather and both
+ready registers are empty, or the last ready burst is granted in that
+clock, so every data word of a frame has been handed to the controller
+before its EOF is judged. A marker waits two clocks as the oldest head
+word, so the word count check on an EOF is taken from registers, and
+leaves the head one clock after the slot controller takes it. The kind
+and tag of the marker go to the controller from registers that copy the
+head every clock. A DESC word waits one clock, for its line size and tag
+match.
+
+Read side
+~~~~~~~~~
 
 The read side walks the four slices of the READING slot in their own
-banks. Each slice has a store of eight words, two bursts, in front of an
-unpacker that keeps a two-word window and cuts one 20-bit pixel a clock
-from it at a 4-bit offset, so it writes its readout FIFO at up to
-133 Mpixel/s. A slice has room for a READ when the words in its store
-plus the words of its bursts in flight are at most four. Only the valid
-words of a line's last burst enter the store. sof is set on the first
-pixel of the slice and sol on the first pixel of every slice line. The
-DMA treats a readout FIFO as full at 506 entries, because the level it
-sees passes two registers. A readout starts only when every word of an
-earlier, flushed one has come back from the SDRAM.
+banks. The controller returns each burst as one or two pairs, and the
+kept words of a pair (``rd_keep``, a prefix of the pair) enter the
+slice's store in one clock, the earlier word first. Each slice has a
+store of eight words, two bursts, in front of an unpacker that keeps a
+two-word window, takes one word a clock from the store and cuts two
+20-bit pixels a clock from the window at a 4-bit offset. The two pixels
+lie in the first window word when the offset is 6 or less (24 bits) and
+need both words otherwise. A line ends on a word boundary, so a pair
+never reaches past the line's last word.
 
-==========================================  ================  ============================
+A slice has room for a READ when the words in its store plus the words
+of its bursts in flight are at most four. Only the kept words of a
+line's last burst enter the store. A readout starts only when every word
+of an earlier, flushed one has come back from the SDRAM.
+
+Readout FIFOs
+~~~~~~~~~~~~~
+
+Each slice has a readout FIFO of 512 entries of 42 bits in two DP16KD.
+An entry is one pair of pixels, ``{sof, sol, pixel0, pixel1}``, with
+pixel0 the left one. sof and sol belong to pixel0: sof marks the first
+pixel of the slice and sol the first pixel of every slice line. A slice
+line has W/4 pixels, a multiple of 48, so a pair never spans two lines.
+The unpacker writes at most one entry a clk_mem cycle. The DMA treats a
+readout FIFO as full at 506 entries, because the level it sees passes
+two registers.
+
+On the clk_core side a stage in the speed bridge turns the pairs back
+into the one-pixel core interface (``rd_valid``, ``rd_data[21:0]``,
+``rd_pop`` per slice). It presents pixel0 with its sof and sol, then
+pixel1 with sof and sol low, and pops the FIFO with the ``rd_pop`` of
+pixel1. ``rd_valid`` is the FIFO's not-empty flag for both pixels. The
+core group reset returns the stage to pixel0.
+
+Rates
+~~~~~
+
+==========================================  ================  ======================================
 figure                                      value             derivation
-==========================================  ================  ============================
+==========================================  ================  ======================================
 core demand, all slices                     220 Mpixel/s      4 x 55 MHz
 SDRAM words needed                          68.75 Mword/s     220 M x 20 / 64
-SDRAM words needed, one slice               17.2 Mword/s      one burst each 31 clk_mem
-one slice, slot limit                       33.3 Mword/s      one burst each 16 clk_mem
+SDRAM words needed, one slice               17.2 Mword/s      one burst each 15.5 clk_mem
+one slice, slot limit                       33.3 Mword/s      one burst each 8 clk_mem
 one slice, store limit                      33.3 Mword/s      room is back before the next slot of the slice
-column slots available                      130.7 Mword/s     1,000 clocks less a 20-clock refresh
-==========================================  ================  ============================
+one slice, unpacker limit                   133 Mpixel/s      two pixels a clk_mem cycle, 41.7 Mword/s
+column slots available                      130.7 Mword/s     1,000 bus cycles less a 20-cycle refresh
+==========================================  ================  ======================================
 
-The store limit holds while the unpacker runs: a burst lands in the
-store 9 to 13 clocks after its READ (READ_LATENCY 4) and the unpacker
-has taken at least one of its words by the next decision for the slice.
-A row change costs a readout nothing. The readout FIFOs are 512 pixels
-deep (one DP16KD each) and only smooth the refresh gaps.
+The store limit holds while the unpacker runs. A burst lands in the
+store within the eight clk_mem cycles to the next slot of its slice, and
+the unpacker has taken at least one of its words by then. A row change
+costs a readout nothing. The readout FIFOs hold 1,024 pixels a slice and
+only smooth the refresh gaps.
 
 Resets
 ------
@@ -696,16 +790,21 @@ board reset drives.
 Clock crossings
 ---------------
 
+The crossings are bounded with the periods of the whole device: clk_vid
+6.67 ns, clk_mem 15 ns, clk_core 18.18 ns and clk_osc 40 ns. The
+almost-full flags of the capture FIFO are formed in clk_vid from the
+synchronized read pointer and cross nothing themselves.
+
 =================  ==========  ============  ====================================  ===========================
 signal             from        to            content                               method
 =================  ==========  ============  ====================================  ===========================
-capture FIFO       clk_vid     clk_mem       DATA, FS, DESC, EOF words             async_fifo 512 x 70
+capture FIFO       clk_vid     clk_mem       DATA, FS, DESC, EOF words             2 x async_fifo 512 x 70
 ARM                clk_mem     clk_vid       tag, frame_number                     handshake_reg
 ABORT              clk_vid     clk_mem       tag, capture had started              handshake_reg
 capture active     clk_vid     clk_mem       registered CAPTURE state              sync_bit
 settings           clk_core    clk_vid       published descriptor                  handshake_reg
 capture enable     clk_core    clk_vid       CONTROL bit 0                         sync_bit
-readout FIFOs      clk_mem     clk_core      {sof, sol, y, c}                      4 x async_fifo 512 x 22
+readout FIFOs      clk_mem     clk_core      {sof, sol, pixel0, pixel1}            4 x async_fifo 512 x 42
 READY              clk_mem     clk_core      descriptor                            handshake_reg
 ACK, DONE          clk_core    clk_mem       desc_ack, frame_done                  pulse_sync
 source counter     clk_vid     clk_osc       16-bit Gray count, bit 4              sync_bit per bit

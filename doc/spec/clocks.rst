@@ -217,10 +217,10 @@ swingbridge_top     clk_core    clk_osc     LED 1 to 3 levels                   
 speed_bridge        clk_core    clk_vid     published settings, 64 bits                                handshake_reg
 speed_bridge        clk_core    clk_vid     capture enable                                             sync_bit
 speed_bridge        clk_core    clk_osc     FREQ_WINDOW, 32 bits                                       handshake_reg
-speed_bridge        clk_vid     clk_mem     capture words, 70 bits                                     async_fifo, 512 deep, block RAM
+speed_bridge        clk_vid     clk_mem     capture words, 70 bits, even and odd words                 async_fifo x2, 512 deep, block RAM
 speed_bridge        clk_mem     clk_vid     arm message, 18 bits                                       handshake_reg
 speed_bridge        clk_vid     clk_mem     abort message, 2 bits                                      handshake_reg
-speed_bridge        clk_mem     clk_core    readout pixels, 22 bits, four slices                       async_fifo x4, 512 deep, block RAM
+speed_bridge        clk_mem     clk_core    readout pixel pairs, 42 bits, four slices                  async_fifo x4, 512 deep, block RAM
 speed_bridge        clk_mem     clk_core    ready descriptor, 64 bits                                  handshake_reg
 speed_bridge        clk_core    clk_mem     descriptor taken, frame done                               pulse_sync x2
 speed_bridge        clk_mem     clk_osc     frame committed                                            pulse_sync
