@@ -11,10 +11,10 @@ module frame_dma
   input  logic                read_flush,      // core crossing group in reset
   input  logic                mem_ready,
 
-  // CAPTURE FIFO READ PORT
-  input  logic                cf_valid,
-  input  logic [CF_WIDTH-1:0] cf_data,
-  output logic                cf_pop,
+  // CAPTURE FIFO READ PORTS, EVEN AND ODD WORDS
+  input  logic [1:0]                cf_valid,
+  input  logic [1:0][CF_WIDTH-1:0]  cf_data,
+  output logic [1:0]                cf_pop,
 
   // CAPTURE SIDE OF THE SLOT CONTROLLER
   input  logic                writing_valid,   // a slot is WRITING
@@ -37,7 +37,7 @@ module frame_dma
 
   // READOUT FIFO WRITE PORTS
   output logic [3:0]          ro_wr,
-  output logic [3:0][21:0]    ro_data,
+  output logic [3:0][41:0]    ro_data,         // {sof, sol, pixel0, pixel1}
   input  logic [3:0]          ro_full,
 
   // SDRAM CONTROLLER, READOUT
@@ -49,7 +49,8 @@ module frame_dma
   input  logic [3:0]          rd_grant,
   input  logic                rd_valid,
   input  logic [1:0]          rd_bank,
-  input  logic [63:0]         rd_data,
+  input  logic [1:0]          rd_keep,         // bit 0 the earlier word
+  input  logic [1:0][63:0]    rd_data,
 
   // SDRAM CONTROLLER, CAPTURE
   output logic                wr_valid,
@@ -67,17 +68,30 @@ module frame_dma
   localparam logic [SLOT_BURST_BITS-1:0] LAST_BURST  = '1;
 
   // CAPTURE FIFO HEAD
-  // Two registers behind the block RAM output. Its clock to output delay
-  // leaves no room for the decode, and the pop must not wait for the decode.
-  cf_word_t [1:0] ahead;
-  logic     [1:0] ahead_count;
-  cf_word_t       head;
-  logic           head_valid;
-  logic           head_used;
+  // Four words in stream order behind the two block RAM outputs. The pops
+  // look only at the registered count, because the block RAM clock to output
+  // leaves no room for the decode in front of them.
+  cf_word_t [3:0] buffer;
+  logic     [2:0] buffer_count;
+  logic           cf_turn;                       // FIFO of the next stream word
+  cf_word_t       head, head_next;
+  logic           head_valid, next_valid;
+  logic     [1:0] head_used;
 
-  assign cf_pop     = cf_valid && ahead_count != 2'd2;
-  assign head       = ahead[0];
-  assign head_valid = ahead_count != '0;
+  wire pop_first  = buffer_count != 3'd4 && cf_valid[cf_turn];
+  wire pop_second = pop_first && buffer_count <= 3'd2 && cf_valid[!cf_turn];
+
+  cf_word_t arrival_first, arrival_second;
+
+  assign arrival_first  = cf_word_t'(cf_data[cf_turn]);
+  assign arrival_second = cf_word_t'(cf_data[!cf_turn]);
+
+  assign cf_pop[0]  = cf_turn ? pop_second : pop_first;
+  assign cf_pop[1]  = cf_turn ? pop_first : pop_second;
+  assign head       = buffer[0];
+  assign head_next  = buffer[1];
+  assign head_valid = buffer_count != '0;
+  assign next_valid = buffer_count >= 3'd2;
 
   // WRITE FRAME STATE
   logic                                in_frame;
@@ -89,20 +103,30 @@ module frame_dma
   logic [23:0]                         write_count;
   logic [20:0]                         slice_words;     // expected words per slice
   logic                                write_sizing;
-  logic [8:0]                          frame_line_end;  // words of a slice line less 2
+  logic [8:0]                          frame_line;      // words of a slice line
+  logic                                frame_line_one, frame_line_two;
 
-  // BURST GATHER AND READY BURST
-  logic [8:0]        segment_word;                     // word within the slice line
-  logic              segment_last;                     // next word ends the slice line
-  logic              closing;                          // next word ends its burst
+  // BURST GATHER
+  logic [1:0]        segment_position;                 // word within the slice line, mod 4
+  logic [8:0]        segment_left;                     // words of the line from the head on
+  logic              segment_one, segment_two;         // segment_left is 1, 2
   logic [2:0][63:0]  gather;
   logic [3:0]        gather_mask;
   logic [1:0]        gather_bank;
-  logic              ready_valid;
-  logic [1:0]        ready_bank;
-  logic [SLOT_BURST_BITS-1:0] ready_burst;
-  logic [3:0][63:0]  ready_data;
-  logic [3:0]        ready_mask;
+
+  // READY BURSTS
+  // Two registers taken in order, so a burst can go in every slot while the
+  // next one is gathered.
+  logic [1:0]                        ready_valid;
+  logic [1:0][1:0]                   ready_bank;
+  logic [1:0][SLOT_BURST_BITS-1:0]   ready_burst;
+  logic [1:0][3:0][63:0]             ready_data;
+  logic [1:0][3:0]                   ready_mask;
+  logic [1:0]                        ready_new_row;    // first burst of its row
+  logic                              ready_fill;       // register the next burst goes into
+  logic                              ready_take;       // register offered to the controller
+  logic                              granted;          // grant in the last clock
+  logic [1:0]                        granted_bank;
 
   // The frame ends as soon as its slot stops being WRITING under its tag
   wire slot_owned = in_frame && writing_valid && writing_tag == frame_tag;
@@ -120,11 +144,23 @@ module frame_dma
   wire       head_data  = head_valid && head.kind == CF_DATA;
   wire       head_desc  = head_valid && head_settled && head.kind == CF_DESC;
   wire [1:0] head_slice = head.info[1:0];
+  wire       pair_data  = next_valid && head_next.kind == CF_DATA && head_next.info[1:0] == head_slice;
 
-  // A burst that ends here needs the ready register empty. A grant in the
-  // same clock is not counted, to keep the controller off the head path.
-  wire push = mem_ready && head_data && owned && in_frame && (!ready_valid || !closing);
-  wire drop = mem_ready && ((head_data && !(owned && in_frame)) || head_desc);
+  // PUSH DECODE
+  // The head word closes its burst at position 3 or at the line end, and the
+  // pair closes it at position 2 or when the second word ends the line. A
+  // burst that ends here needs a free ready register. A grant in the same
+  // clock is not counted, to keep the controller off the head path.
+  wire frame_open   = owned && in_frame;
+  wire ready_free   = !ready_valid[ready_fill];
+  wire first_closes = segment_position == 2'd3 || segment_one;
+  wire pair_closes  = segment_position == 2'd2 || segment_two;
+
+  wire push     = mem_ready && head_data && frame_open && (!first_closes || ready_free);
+  wire push_two = push && pair_data && !first_closes && (!pair_closes || ready_free);
+  wire closing  = push_two ? pair_closes : first_closes;
+  wire drop     = mem_ready && ((head_data && !frame_open) || head_desc);
+  wire drop_two = drop && head_data && next_valid && head_next.kind == CF_DATA;
 
   // A marker waits two clocks at the head, so the count check on it is
   // taken from two register stages and the offer itself is a register.
@@ -137,11 +173,10 @@ module frame_dma
   wire [23:0] desc_count = {1'b0, slice_words, 2'b00};
 
   wire head_marker = head_valid && (head.kind == CF_FS || head.kind == CF_EOF);
+  wire ready_empty = ready_valid[!ready_take] == 1'b0 && (!ready_valid[ready_take] || wr_grant);
 
-  // The fields of a marker are copied from the head every clock. A marker is
-  // offered only after two clocks at the head, so the copies are its own.
-  assign marker_valid   = marker_armed;
-  assign head_used      = push || drop || marker_taken;
+  assign marker_valid = marker_armed;
+  assign head_used    = {1'b0, push || drop || marker_taken} + {1'b0, push_two || drop_two};
 
   // Words past the end of the slot are dropped, so the other slot is never hit
   wire push_kept = push && !slot_end[head_slice];
@@ -160,130 +195,178 @@ module frame_dma
   assign marker_ok = marker_pass;
 
   // CONTROLLER SIDE
-  assign wr_valid   = ready_valid;
-  assign wr_bank    = ready_bank;
-  assign wr_burst   = ready_burst[ROW_BURST_BITS-1:0];
-  assign wr_data    = ready_data;
-  assign wr_mask    = ready_mask;
-  assign wr_current = ready_valid ? ready_bank : gather_bank;
+  // A burst that opens a new row of the bank just granted is held back for a
+  // clock, because the controller's row compare still shows the granted row.
+  wire withhold = granted && granted_bank == ready_bank[ready_take] && ready_new_row[ready_take];
+
+  assign wr_valid   = ready_valid[ready_take] && !withhold;
+  assign wr_bank    = ready_bank[ready_take];
+  assign wr_burst   = ready_burst[ready_take][ROW_BURST_BITS-1:0];
+  assign wr_data    = ready_data[ready_take];
+  assign wr_mask    = ready_mask[ready_take];
+  assign wr_current = ready_valid[ready_take] ? ready_bank[ready_take] : gather_bank;
   assign wr_live    = in_frame;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      if (ready_valid && ready_bank == 2'(s))
-        wr_row[s] = {frame_slot, ready_burst[SLOT_BURST_BITS-1:ROW_BURST_BITS]};
+      if (ready_valid[ready_take] && ready_bank[ready_take] == 2'(s))
+        wr_row[s] = {frame_slot, ready_burst[ready_take][SLOT_BURST_BITS-1:ROW_BURST_BITS]};
+      else if (ready_valid[!ready_take] && ready_bank[!ready_take] == 2'(s))
+        wr_row[s] = {frame_slot, ready_burst[!ready_take][SLOT_BURST_BITS-1:ROW_BURST_BITS]};
       else
         wr_row[s] = {frame_slot, write_burst[s][SLOT_BURST_BITS-1:ROW_BURST_BITS]};
     end
   end
 
+  // HEAD BUFFER
+  // One candidate per count of words used, each formed from registers and the
+  // FIFO outputs only, so head_used just picks one. Entries past the count may
+  // take any word.
+  cf_word_t [2:0][3:0] shifted;
+
+  always_comb begin
+    for (int u = 0; u < 3; u++) begin
+      for (int i = 0; i < 4; i++) begin
+        if (i + u < 4 && 3'(i + u) < buffer_count)
+          shifted[u][i] = buffer[(i + u) % 4];
+        else if (3'(i + u) == buffer_count)
+          shifted[u][i] = arrival_first;
+        else
+          shifted[u][i] = arrival_second;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ahead        <= '0;
-      ahead_count  <= '0;
-      in_frame     <= 1'b0;
-      frame_tag    <= '0;
-      clamped      <= 1'b0;
-      frame_slot   <= 1'b0;
-      write_burst  <= '0;
-      slot_end     <= '0;
-      write_count  <= '0;
-      frame_desc   <= '0;
-      frame_line_end <= '0;
-      owned        <= 1'b0;
-      marker_seen  <= 1'b0;
-      marker_armed <= 1'b0;
-      marker_taken <= 1'b0;
-      marker_eof   <= 1'b0;
-      marker_tag   <= '0;
+      buffer       <= '0;
+      buffer_count <= '0;
+      cf_turn      <= 1'b0;
+    end else if (write_flush) begin
+      buffer_count <= '0;
+      cf_turn      <= 1'b0;
+    end else begin
+      buffer       <= shifted[head_used];
+      buffer_count <= buffer_count + 3'(pop_first) + 3'(pop_second) - 3'(head_used);
+      cf_turn      <= cf_turn ^ (pop_first && !pop_second);
+    end
+  end
+
+  // WRITE SIDE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_frame       <= 1'b0;
+      frame_tag      <= '0;
+      clamped        <= 1'b0;
+      frame_slot     <= 1'b0;
+      write_burst    <= '0;
+      slot_end       <= '0;
+      write_count    <= '0;
+      frame_desc     <= '0;
+      frame_line     <= '0;
+      frame_line_one <= 1'b0;
+      frame_line_two <= 1'b0;
+      owned          <= 1'b0;
+      marker_seen    <= 1'b0;
+      marker_armed   <= 1'b0;
+      marker_taken   <= 1'b0;
+      marker_eof     <= 1'b0;
+      marker_tag     <= '0;
       marker_request <= 1'b0;
-      count_parts  <= '0;
-      marker_pass  <= 1'b0;
-      desc_match   <= 1'b0;
-      desc_slot    <= 1'b0;
-      head_settled <= 1'b0;
-      desc_line    <= '0;
-      segment_word <= '0;
-      segment_last <= 1'b0;
-      closing      <= 1'b0;
-      gather_mask  <= '0;
-      gather_bank  <= '0;
-      ready_valid  <= 1'b0;
-      ready_bank   <= '0;
-      ready_burst  <= '0;
-      ready_mask   <= '0;
+      count_parts    <= '0;
+      marker_pass    <= 1'b0;
+      desc_match     <= 1'b0;
+      desc_slot      <= 1'b0;
+      head_settled   <= 1'b0;
+      desc_line      <= '0;
+      segment_position <= '0;
+      segment_left   <= '0;
+      segment_one    <= 1'b0;
+      segment_two    <= 1'b0;
+      gather_mask    <= '0;
+      gather_bank    <= '0;
+      ready_valid    <= '0;
+      ready_bank     <= '0;
+      ready_burst    <= '0;
+      ready_mask     <= '0;
+      ready_new_row  <= '0;
+      ready_fill     <= 1'b0;
+      ready_take     <= 1'b0;
+      granted        <= 1'b0;
+      granted_bank   <= '0;
     end else if (write_flush) begin
       owned        <= 1'b0;
       head_settled <= 1'b0;
       marker_seen  <= 1'b0;
       marker_armed <= 1'b0;
       marker_taken <= 1'b0;
-      ahead_count <= '0;
-      in_frame    <= 1'b0;
-      gather_mask <= '0;
-      ready_valid <= 1'b0;
+      in_frame     <= 1'b0;
+      gather_mask  <= '0;
+      ready_valid  <= '0;
+      ready_fill   <= 1'b0;
+      ready_take   <= 1'b0;
+      granted      <= 1'b0;
     end else begin
-      owned        <= slot_owned;
-      head_settled <= head_valid && !head_used;
-      desc_line    <= line_words(head.data[47:36]);
-      marker_taken <= marker_take;
-      marker_eof   <= head.kind == CF_EOF;
-      marker_tag   <= head.info[1:0];
+      owned          <= slot_owned;
+      head_settled   <= head_valid && head_used == '0;
+      desc_line      <= line_words(head.data[47:36]);
+      marker_taken   <= marker_take;
+      marker_eof     <= head.kind == CF_EOF;
+      marker_tag     <= head.info[1:0];
       marker_request <= head.info[0];
-      marker_seen  <= mem_ready && head_marker && !head_used && !marker_take;
-      marker_armed <= marker_seen && head_marker && !head_used && !marker_take &&
-                      (!ready_valid || wr_grant) && (gather_mask == '0 || !owned);
-      count_parts  <= {!write_sizing,
-                       write_count[23:12] == head.data[23:12], write_count[11:0] == head.data[11:0],
-                       write_count[23:12] == desc_count[23:12], write_count[11:0] == desc_count[11:0]};
-      marker_pass  <= in_frame && head.info[1:0] == frame_tag && !clamped && &count_parts;
-      desc_match   <= writing_valid && head.info[1:0] == writing_tag;
-      desc_slot    <= writing_slot;
-
-      // head buffer
-      // Both candidates of the head are formed without head_used, which only
-      // picks between them. Entries past ahead_count may take any word.
-      if (ahead_count == '0)
-        ahead[0] <= cf_word_t'(cf_data);
-      else if (head_used)
-        ahead[0] <= ahead_count == 2'd2 ? ahead[1] : cf_word_t'(cf_data);
-      if (cf_pop)
-        ahead[1] <= cf_word_t'(cf_data);
-      ahead_count <= ahead_count + 2'(cf_pop) - 2'(head_used);
+      marker_seen    <= mem_ready && head_marker && head_used == '0 && !marker_take;
+      marker_armed   <= marker_seen && head_marker && head_used == '0 && !marker_take &&
+                        ready_empty && (gather_mask == '0 || !owned);
+      count_parts    <= {!write_sizing,
+                         write_count[23:12] == head.data[23:12], write_count[11:0] == head.data[11:0],
+                         write_count[23:12] == desc_count[23:12], write_count[11:0] == desc_count[11:0]};
+      marker_pass    <= in_frame && head.info[1:0] == frame_tag && !clamped && &count_parts;
+      desc_match     <= writing_valid && head.info[1:0] == writing_tag;
+      desc_slot      <= writing_slot;
+      granted        <= wr_grant;
+      granted_bank   <= wr_bank;
 
       // ready burst taken by the controller
-      if (wr_grant)
-        ready_valid <= 1'b0;
+      if (wr_grant && ready_valid[ready_take]) begin
+        ready_valid[ready_take] <= 1'b0;
+        ready_take              <= !ready_take;
+      end
 
       // position in the slice line
       if (push) begin
-        write_count <= write_count + 24'd1;
-        if (segment_last) begin
-          segment_word <= '0;
-          segment_last <= 1'b0;
-          closing      <= 1'b0;
+        write_count <= write_count + (push_two ? 24'd2 : 24'd1);
+        if (push_two ? segment_two : segment_one) begin
+          segment_position <= '0;
+          segment_left     <= frame_line;
+          segment_one      <= frame_line_one;
+          segment_two      <= frame_line_two;
         end else begin
-          segment_word <= segment_word + 9'd1;
-          segment_last <= segment_word == frame_line_end;
-          closing      <= segment_word[1:0] == 2'd2 || segment_word == frame_line_end;
+          segment_position <= segment_position + (push_two ? 2'd2 : 2'd1);
+          segment_left     <= segment_left - (push_two ? 9'd2 : 9'd1);
+          segment_one      <= push_two ? segment_left == 9'd3 : segment_two;
+          segment_two      <= push_two ? segment_left == 9'd4 : segment_left == 9'd3;
         end
         if (!push_kept)
           clamped <= 1'b1;
       end
 
-      // gather, the last word of a burst goes straight to the ready register
+      // gather, the word or pair that ends a burst goes straight to a ready register
       if (push_kept) begin
         gather_bank <= head_slice;
         if (closing) begin
-          ready_valid <= 1'b1;
-          ready_bank  <= head_slice;
-          ready_burst <= write_burst[head_slice];
-          ready_mask  <= gather_mask | (4'b1 << segment_word[1:0]);
-          gather_mask <= '0;
-          write_burst[head_slice] <= write_burst[head_slice] + 1'b1;
-          slot_end[head_slice]    <= write_burst[head_slice] == LAST_BURST;
+          ready_valid[ready_fill]   <= 1'b1;
+          ready_bank[ready_fill]    <= head_slice;
+          ready_burst[ready_fill]   <= write_burst[head_slice];
+          ready_new_row[ready_fill] <= write_burst[head_slice][ROW_BURST_BITS-1:0] == '0;
+          ready_mask[ready_fill]    <= gather_mask | (4'b1 << segment_position) |
+                                       (push_two ? 4'b1 << (segment_position + 2'd1) : 4'b0);
+          ready_fill                <= !ready_fill;
+          gather_mask               <= '0;
+          write_burst[head_slice]   <= write_burst[head_slice] + 1'b1;
+          slot_end[head_slice]      <= write_burst[head_slice] == LAST_BURST;
         end else begin
-          gather_mask[segment_word[1:0]] <= 1'b1;
+          gather_mask <= gather_mask | (4'b1 << segment_position) |
+                         (push_two ? 4'b1 << (segment_position + 2'd1) : 4'b0);
         end
       end
 
@@ -293,27 +376,32 @@ module frame_dma
       if (in_frame && !owned) begin
         in_frame    <= 1'b0;
         gather_mask <= '0;
-        ready_valid <= 1'b0;
+        ready_valid <= '0;
+        ready_fill  <= 1'b0;
+        ready_take  <= 1'b0;
       end
 
       // descriptor word opens the frame
       if (head_desc && mem_ready) begin
-        in_frame     <= 1'b0;
-        gather_mask  <= '0;
+        in_frame    <= 1'b0;
+        gather_mask <= '0;
         if (desc_match) begin
-          in_frame     <= 1'b1;
-          owned        <= 1'b1;
-          frame_tag    <= head.info[1:0];
-          frame_slot   <= desc_slot;
-          frame_desc   <= desc_t'(head.data);
-          frame_line_end <= desc_line - 9'd2;
-          clamped      <= 1'b0;
-          write_burst  <= {4{FIRST_BURST}};
-          slot_end     <= '0;
-          write_count  <= '0;
-          segment_word <= '0;
-          segment_last <= 1'b0;
-          closing      <= 1'b0;
+          in_frame         <= 1'b1;
+          owned            <= 1'b1;
+          frame_tag        <= head.info[1:0];
+          frame_slot       <= desc_slot;
+          frame_desc       <= desc_t'(head.data);
+          frame_line       <= desc_line;
+          frame_line_one   <= desc_line == 9'd1;
+          frame_line_two   <= desc_line == 9'd2;
+          clamped          <= 1'b0;
+          write_burst      <= {4{FIRST_BURST}};
+          slot_end         <= '0;
+          write_count      <= '0;
+          segment_position <= '0;
+          segment_left     <= desc_line;
+          segment_one      <= desc_line == 9'd1;
+          segment_two      <= desc_line == 9'd2;
         end
       end
 
@@ -323,14 +411,27 @@ module frame_dma
   end
 
   // Burst data, no reset. A word dropped at the slot end may land here, but
-  // its burst is never marked ready.
+  // its burst is never marked ready. A word that does not close its burst
+  // sits at position 0 to 2, so the gather holds three words.
   always_ff @(posedge clk) begin
     if (push) begin
       if (closing) begin
-        for (int w = 0; w < 4; w++)
-          ready_data[w] <= w < 3 && segment_word[1:0] != 2'(w) ? gather[w] : head.data;
+        for (int w = 0; w < 3; w++) begin
+          if (segment_position == 2'(w))
+            ready_data[ready_fill][w] <= head.data;
+          else if (push_two && segment_position + 2'd1 == 2'(w))
+            ready_data[ready_fill][w] <= head_next.data;
+          else
+            ready_data[ready_fill][w] <= gather[w];
+        end
+        ready_data[ready_fill][3] <= push_two && segment_position == 2'd2 ? head_next.data : head.data;
       end else begin
-        gather[segment_word[1:0]] <= head.data;
+        for (int w = 0; w < 3; w++) begin
+          if (segment_position == 2'(w))
+            gather[w] <= head.data;
+          else if (push_two && segment_position + 2'd1 == 2'(w))
+            gather[w] <= head_next.data;
+        end
       end
     end
   end
@@ -349,7 +450,7 @@ module frame_dma
   // The end tests compare a counter with its last value less 2, so no
   // adder sits in front of a compare.
   logic [11:0]                     read_height_end;
-  logic [9:0]                      read_width_end;
+  logic [8:0]                      read_width_end;
   logic [6:0]                      read_line_end;
   logic                            read_width_one, read_line_one;
   logic [2:0]                      read_tail;        // words of a line's last burst
@@ -388,39 +489,43 @@ module frame_dma
 
   // UNPACKERS
   // Each slice has an eight-word store, two bursts, and a two-word window.
-  // A pixel is cut from the window at a 4-bit offset, since 20 and 64 are
-  // both multiples of 4. The window takes a word only while it has a free
-  // place as registered, which still keeps up with one pixel a clock.
+  // Both kept words of a read pair enter the store in one clock. Two pixels
+  // are cut from the window at a 4-bit offset, since 20 and 64 are both
+  // multiples of 4. The window takes a word only while it has a free place as
+  // registered, which still keeps up with two pixels a clock.
   logic [3:0][7:0][63:0] store;
   logic [3:0][2:0]       store_write, store_read;
   logic [3:0][3:0]       store_count;
   logic [3:0][1:0][63:0] window;
   logic [3:0][1:0]       window_count;
   logic [3:0][3:0]       offset;                  // in units of 4 bits
-  logic [3:0][9:0]       pixel_x;
+  logic [3:0][8:0]       pair_x;
   logic [3:0][11:0]      pixel_y;
-  logic [3:0]            line_first, frame_first;   // pixel_x is 0, both are 0
-  logic [3:0]            line_last, frame_last;     // last pixel of the line, last line
+  logic [3:0]            line_first, frame_first;   // pair_x is 0, both are 0
+  logic [3:0]            line_last, frame_last;     // last pair of the line, last line
 
   logic [3:0]            emit, consume, arrive, take;
   logic [3:0][4:0]       offset_next;
-  logic [3:0][19:0]      pixel;
+  logic [3:0][39:0]      pixels;                    // pixel0 in the low half
   logic [3:0][63:0]      store_word;
+  logic [1:0]            arrive_words;
+
+  assign arrive_words = {1'b0, rd_keep[0]} + {1'b0, rd_keep[1]};
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       logic [127:0] pair;
       pair           = {window[s][1], window[s][0]};
-      pixel[s]       = pair[{1'b0, offset[s], 2'b00} +: 20];
+      pixels[s]      = pair[{1'b0, offset[s], 2'b00} +: 40];
       arrive[s]      = rd_valid && rd_bank == 2'(s) && reading;
       take[s]        = store_count[s] != '0 && window_count[s] != 2'd2;
       store_word[s]  = store[s][store_read[s]];
       emit[s]        = reading && !ro_full[s] && window_count[s] != '0 &&
-                       (offset[s] <= 4'd11 || window_count[s] == 2'd2);
-      offset_next[s] = {1'b0, offset[s]} + 5'd5;
+                       (offset[s] <= 4'd6 || window_count[s] == 2'd2);
+      offset_next[s] = {1'b0, offset[s]} + 5'd10;
       consume[s]     = emit[s] && offset_next[s][4];
       ro_wr[s]       = emit[s];
-      ro_data[s]     = {frame_first[s], line_first[s], pixel[s]};
+      ro_data[s]     = {frame_first[s], line_first[s], pixels[s][19:0], pixels[s][39:20]};
     end
   end
 
@@ -435,7 +540,7 @@ module frame_dma
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) words_in_flight <= '0;
-    else        words_in_flight <= words_in_flight + 6'(granted_words) - 6'(rd_valid);
+    else        words_in_flight <= words_in_flight + 6'(granted_words) - (rd_valid ? 6'(arrive_words) : 6'd0);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -473,7 +578,7 @@ module frame_dma
       store_count    <= '0;
       window_count   <= '0;
       offset         <= '0;
-      pixel_x        <= '0;
+      pair_x         <= '0;
       pixel_y        <= '0;
       line_first     <= '0;
       frame_first    <= '0;
@@ -530,20 +635,20 @@ module frame_dma
 
         // store
         if (arrive[s])
-          store_write[s] <= store_write[s] + 3'd1;
+          store_write[s] <= store_write[s] + 3'(arrive_words);
         if (take[s])
           store_read[s] <= store_read[s] + 3'd1;
-        store_count[s] <= store_count[s] + 4'(arrive[s]) - 4'(take[s]);
+        store_count[s] <= store_count[s] + (arrive[s] ? 4'(arrive_words) : 4'd0) - 4'(take[s]);
 
         // window
         window_count[s] <= window_count[s] + 2'(take[s]) - 2'(consume[s]);
 
-        // pixel position, the end tests are kept in flops
+        // pair position, the end tests are kept in flops
         if (emit[s]) begin
           offset[s]      <= offset_next[s][3:0];
           frame_first[s] <= 1'b0;
           if (line_last[s]) begin
-            pixel_x[s]    <= '0;
+            pair_x[s]     <= '0;
             line_first[s] <= 1'b1;
             line_last[s]  <= read_width_one;
             pixel_y[s]    <= pixel_y[s] + 12'd1;
@@ -551,9 +656,9 @@ module frame_dma
             if (frame_last[s])
               slice_done[s] <= 1'b1;
           end else begin
-            pixel_x[s]    <= pixel_x[s] + 10'd1;
+            pair_x[s]     <= pair_x[s] + 9'd1;
             line_first[s] <= 1'b0;
-            line_last[s]  <= pixel_x[s] == read_width_end;
+            line_last[s]  <= pair_x[s] == read_width_end;
           end
         end
       end
@@ -571,9 +676,9 @@ module frame_dma
         read_live      <= 1'b0;
         read_slot_held <= start_slot;
         read_height_end <= start_height - 12'd2;
-        read_width_end  <= start_width[11:2] - 10'd2;
+        read_width_end  <= start_width[11:3] - 9'd2;
         read_line_end   <= start_bursts - 7'd2;
-        read_width_one  <= start_width[11:2] == 10'd1;
+        read_width_one  <= start_width[11:3] == 9'd1;
         read_line_one   <= start_bursts == 7'd1;
         read_tail      <= start_tail;
         read_burst     <= {4{FIRST_BURST}};
@@ -588,11 +693,11 @@ module frame_dma
         store_count    <= '0;
         window_count   <= '0;
         offset         <= '0;
-        pixel_x        <= '0;
+        pair_x         <= '0;
         pixel_y        <= '0;
         line_first     <= '1;
         frame_first    <= '1;
-        line_last      <= {4{start_width[11:2] == 10'd1}};
+        line_last      <= {4{start_width[11:3] == 9'd1}};
         frame_last     <= {4{start_height == 12'd1}};
       end
     end
@@ -601,8 +706,11 @@ module frame_dma
   // Store and window data, no reset
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
-      if (arrive[s])
-        store[s][store_write[s]] <= rd_data;
+      if (arrive[s]) begin
+        store[s][store_write[s]] <= rd_data[0];
+        if (rd_keep[1])
+          store[s][store_write[s] + 3'd1] <= rd_data[1];
+      end
       if (consume[s])
         window[s][0] <= window[s][1];
       if (take[s])

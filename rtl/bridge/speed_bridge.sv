@@ -144,8 +144,7 @@ module speed_bridge
   logic                arm_vid, abort_vid, abort_started_vid;
   logic [1:0]          arm_tag_vid, abort_tag_vid;
   logic [15:0]         arm_number_vid;
-  logic                cf_wr, cf_full;
-  logic [9:0]          cf_level;
+  logic [1:0]          cf_wr, cf_almost_full;
   logic [CF_WIDTH-1:0] cf_wr_data;
   logic [3:0]          capture_fault;
   logic                capture_armed, capture_active;
@@ -168,27 +167,50 @@ module speed_bridge
     .abort_started    (abort_started_vid),
     .fifo_wr          (cf_wr),
     .fifo_data        (cf_wr_data),
-    .fifo_full        (cf_full),
-    .fifo_level       (cf_level),
+    .fifo_almost_full (cf_almost_full),
     .fault            (capture_fault),
     .armed            (capture_armed),
     .active           (capture_active)
   );
 
   // VID-MEM GROUP
-  logic                cf_empty, cf_pop;
-  logic [CF_WIDTH-1:0] cf_rd_data;
-  logic                arm_mem, abort_mem, abort_started_mem;
-  logic [1:0]          arm_tag_mem, abort_tag_mem;
-  logic [15:0]         arm_number_mem;
-  logic [17:0]         arm_word_vid;
+  logic                     arm_mem, abort_mem, abort_started_mem;
+  logic [1:0]               arm_tag_mem, abort_tag_mem;
+  logic [15:0]              arm_number_mem;
+  logic [17:0]              arm_word_vid;
 
-  async_fifo #(.WIDTH(CF_WIDTH), .DEPTH(512), .FULL_REG(1)) u_capture_fifo (
-    .wr_clk (clk_vid), .wr_rst_n (rst_cap_n), .wr_en (cf_wr), .wr_data (cf_wr_data),
-    .wr_full (cf_full), .wr_level (cf_level),
-    .rd_clk (clk_mem), .rd_rst_n (rst_vgroup_n), .rd_en (cf_pop), .rd_data (cf_rd_data),
-    .rd_empty (cf_empty), .rd_level ()
-  );
+  // CAPTURE FIFO PAIR
+  // Even and odd words of the capture stream, each FIFO with its own Gray
+  // pointers. The almost-full flag is registered from the level of the clock
+  // before, and 508 leaves room for the four words that can still be on their
+  // way, at most two of them in one FIFO.
+  logic [1:0]                cf_empty, cf_pop;
+  logic [1:0][CF_WIDTH-1:0]  cf_rd_data;
+  logic [1:0][9:0]           cf_level;
+
+  for (genvar f = 0; f < 2; f++) begin : g_capture_fifo
+    logic       full, full_seen;
+    logic [9:0] level_seen;
+
+    async_fifo #(.WIDTH(CF_WIDTH), .DEPTH(512), .FULL_REG(1)) u_fifo (
+      .wr_clk (clk_vid), .wr_rst_n (rst_cap_n), .wr_en (cf_wr[f]), .wr_data (cf_wr_data),
+      .wr_full (full), .wr_level (cf_level[f]),
+      .rd_clk (clk_mem), .rd_rst_n (rst_vgroup_n), .rd_en (cf_pop[f]), .rd_data (cf_rd_data[f]),
+      .rd_empty (cf_empty[f]), .rd_level ()
+    );
+
+    always_ff @(posedge clk_vid or negedge rst_cap_n) begin
+      if (!rst_cap_n) begin
+        full_seen         <= 1'b1;
+        level_seen        <= '0;
+        cf_almost_full[f] <= 1'b1;
+      end else begin
+        full_seen         <= full;
+        level_seen        <= cf_level[f];
+        cf_almost_full[f] <= full_seen || level_seen >= 10'd508;
+      end
+    end
+  end
 
   // Capture has no use for the slot, so ARM crosses without it
   handshake_reg #(.WIDTH(18)) u_arm (
@@ -218,9 +240,10 @@ module speed_bridge
   logic [6:0]       wr_burst;
   logic [3:0][63:0] wr_data;
   logic [3:0]       wr_mask;
-  logic [63:0]      mem_rd_data;
+  logic [1:0][63:0] mem_rd_data;
   logic             mem_rd_valid;
   logic [1:0]       mem_rd_bank;
+  logic [1:0]       mem_rd_keep;
 
   sdram_ctrl #(
     .INIT_CYCLES    (INIT_CYCLES),
@@ -241,6 +264,7 @@ module speed_bridge
     .rd_grant   (rd_grant),
     .rd_valid   (mem_rd_valid),
     .rd_bank    (mem_rd_bank),
+    .rd_keep    (mem_rd_keep),
     .rd_data    (mem_rd_data),
     .wr_valid   (wr_valid),
     .wr_bank    (wr_bank),
@@ -272,7 +296,7 @@ module speed_bridge
   logic            read_start, read_slot, read_done;
   logic [11:0]     read_width, read_height;
   logic [3:0]      ro_wr, ro_full;
-  logic [3:0][21:0] ro_data;
+  logic [3:0][41:0] ro_data;
   logic            ready_mem, ack_mem, done_mem;
   desc_t           ready_desc_mem;
   logic            commit_mem, count_update;
@@ -287,7 +311,7 @@ module speed_bridge
     .write_flush    (!vgroup_live),
     .read_flush     (!cgroup_live_mem),
     .mem_ready      (mem_ready),
-    .cf_valid       (!cf_empty),
+    .cf_valid       (~cf_empty),
     .cf_data        (cf_rd_data),
     .cf_pop         (cf_pop),
     .writing_valid  (writing_valid),
@@ -316,6 +340,7 @@ module speed_bridge
     .rd_grant       (rd_grant),
     .rd_valid       (mem_rd_valid),
     .rd_bank        (mem_rd_bank),
+    .rd_keep        (mem_rd_keep),
     .rd_data        (mem_rd_data),
     .wr_valid       (wr_valid),
     .wr_bank        (wr_bank),
@@ -372,21 +397,30 @@ module speed_bridge
   logic  ready_core, ack_core, done_core;
   desc_t ready_desc_core;
 
-  // A readout FIFO counts as full six words early. Its level and full flag
+  // A readout FIFO counts as full six entries early. Its level and full flag
   // pass a register before the compare, because the level is a Gray decode
-  // and a subtraction inside the FIFO.
+  // and a subtraction inside the FIFO. An entry is a pixel pair, which the
+  // clk_core side hands to the core one pixel at a time.
   for (genvar s = 0; s < 4; s++) begin : g_readout
-    logic       empty, full, full_seen;
-    logic [9:0] level, level_seen;
+    logic        empty, full, full_seen;
+    logic [9:0]  level, level_seen;
+    logic [41:0] pair;                         // {sof, sol, pixel0, pixel1}
+    logic        second;                       // pixel1 is presented
 
-    async_fifo #(.WIDTH(22), .DEPTH(512)) u_fifo (
+    async_fifo #(.WIDTH(42), .DEPTH(512)) u_fifo (
       .wr_clk (clk_mem), .wr_rst_n (rst_cgroup_mem_n), .wr_en (ro_wr[s]), .wr_data (ro_data[s]),
       .wr_full (full), .wr_level (level),
-      .rd_clk (clk_core), .rd_rst_n (rst_cgroup_core_n), .rd_en (rd_pop[s]), .rd_data (rd_data[s]),
+      .rd_clk (clk_core), .rd_rst_n (rst_cgroup_core_n), .rd_en (rd_pop[s] && second), .rd_data (pair),
       .rd_empty (empty), .rd_level ()
     );
 
     assign rd_valid[s] = !empty;
+    assign rd_data[s]  = second ? {2'b00, pair[19:0]} : pair[41:20];
+
+    always_ff @(posedge clk_core or negedge rst_cgroup_core_n) begin
+      if (!rst_cgroup_core_n) second <= 1'b0;
+      else if (rd_pop[s] && !empty) second <= !second;
+    end
 
     always_ff @(posedge clk_mem or negedge rst_cgroup_mem_n) begin
       if (!rst_cgroup_mem_n) begin
@@ -511,6 +545,7 @@ module speed_bridge
   // and starts a new window at every transfer. The core side keeps the
   // highest value received, so PEAK_CLEAR needs no path back into clk_vid.
   // The vid side is on rst_vid_n, so a window survives a capture hold.
+  // The pair holds at most 1,018 words, so its level fits ten bits.
   logic [9:0] level_vid, window_peak, window_core;
   logic       window_busy, window_update;
 
@@ -519,7 +554,7 @@ module speed_bridge
       level_vid   <= '0;
       window_peak <= '0;
     end else begin
-      level_vid <= cf_level;
+      level_vid <= cf_level[0] + cf_level[1];
       if (!window_busy)
         window_peak <= level_vid;
       else if (level_vid > window_peak)

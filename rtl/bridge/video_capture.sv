@@ -18,10 +18,9 @@ module video_capture
   output logic                abort,          // one-cycle ABORT message
   output logic [1:0]          abort_tag,
   output logic                abort_started,  // the aborted frame had reached CAPTURE
-  output logic                fifo_wr,
+  output logic [1:0]          fifo_wr,        // even and odd FIFO of the pair
   output logic [CF_WIDTH-1:0] fifo_data,
-  input  logic                fifo_full,
-  input  logic [9:0]          fifo_level,
+  input  logic [1:0]          fifo_almost_full,
   output logic [3:0]          fault,          // one-cycle pulses, FAULT_* order
   output logic                armed,
   output logic                active
@@ -211,12 +210,12 @@ module video_capture
     end
   end
 
-  // The FIFO counts as full twelve words early. Its level passes a register
-  // before the compare, because the level is a Gray decode and a subtraction
-  // inside the FIFO.
-  logic       fifo_blocked;
-  logic       full_seen;
-  logic [9:0] level_seen;
+  // Only the registered almost-full flags of the pair are read here. Words
+  // alternate between the two FIFOs, starting at the even one after reset.
+  logic fifo_odd;
+
+  wire fifo_blocked = fifo_almost_full != 2'b00;
+  wire fifo_write   = want_write && !fifo_blocked;
 
   wire overflow = fifo_blocked && (take_eof || take_desc || take_data);
   wire [3:0] frame_fault = (stale ? 4'b0 : check_error) | (overflow ? 4'b1 << FAULT_OVERFLOW : 4'b0);
@@ -257,21 +256,17 @@ module video_capture
       word_count      <= '0;
       pack_bits       <= '0;
       pack_fill       <= '0;
-      fifo_wr         <= 1'b0;
+      fifo_wr         <= '0;
+      fifo_odd        <= 1'b0;
       fifo_data       <= '0;
-      fifo_blocked    <= 1'b1;
-      full_seen       <= 1'b1;
-      level_seen      <= '0;
       line_complete   <= 1'b0;
       fault           <= '0;
       abort           <= 1'b0;
       abort_tag       <= '0;
       abort_started   <= 1'b0;
     end else begin
-      fifo_wr      <= want_write && !fifo_blocked;
-      full_seen    <= fifo_full;
-      level_seen   <= fifo_level;
-      fifo_blocked <= full_seen || level_seen >= 10'd500;
+      fifo_wr      <= {fifo_write && fifo_odd, fifo_write && !fifo_odd};
+      fifo_odd     <= fifo_odd ^ fifo_write;
       if (want_write)
         fifo_data <= want_word;
       fault <= '0;
