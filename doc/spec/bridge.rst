@@ -682,11 +682,9 @@ about to complete while both ready registers are full. A grant frees its
 register in the next clock and is not counted in the clock it arrives.
 
 ``wr_row`` of a bank is the row of its oldest ready burst, or of its next
-burst when none is ready, and it moves in the clock after a grant. Since
-the controller compares rows from registers, a burst is withheld
-(``wr_valid`` low) in the clock after a grant when it is for the granted
-bank and opens a new row. ``wr_current`` is the bank of the oldest ready
-burst, or of the burst being gathered when none is ready.
+burst when none is ready, and it moves in the clock after a grant.
+``wr_current`` is the bank of the oldest ready burst, or of the burst
+being gathered when none is ready.
 
 Markers are passed to the slot controller only when the gather and both
 ready registers are empty, or the last ready burst is granted in that

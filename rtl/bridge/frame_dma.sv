@@ -122,11 +122,8 @@ module frame_dma
   logic [1:0][SLOT_BURST_BITS-1:0]   ready_burst;
   logic [1:0][3:0][63:0]             ready_data;
   logic [1:0][3:0]                   ready_mask;
-  logic [1:0]                        ready_new_row;    // first burst of its row
   logic                              ready_fill;       // register the next burst goes into
   logic                              ready_take;       // register offered to the controller
-  logic                              granted;          // grant in the last clock
-  logic [1:0]                        granted_bank;
 
   // The frame ends as soon as its slot stops being WRITING under its tag
   wire slot_owned = in_frame && writing_valid && writing_tag == frame_tag;
@@ -195,11 +192,7 @@ module frame_dma
   assign marker_ok = marker_pass;
 
   // CONTROLLER SIDE
-  // A burst that opens a new row of the bank just granted is held back for a
-  // clock, because the controller's row compare still shows the granted row.
-  wire withhold = granted && granted_bank == ready_bank[ready_take] && ready_new_row[ready_take];
-
-  assign wr_valid   = ready_valid[ready_take] && !withhold;
+  assign wr_valid   = ready_valid[ready_take];
   assign wr_bank    = ready_bank[ready_take];
   assign wr_burst   = ready_burst[ready_take][ROW_BURST_BITS-1:0];
   assign wr_data    = ready_data[ready_take];
@@ -289,11 +282,8 @@ module frame_dma
       ready_bank     <= '0;
       ready_burst    <= '0;
       ready_mask     <= '0;
-      ready_new_row  <= '0;
       ready_fill     <= 1'b0;
       ready_take     <= 1'b0;
-      granted        <= 1'b0;
-      granted_bank   <= '0;
     end else if (write_flush) begin
       owned        <= 1'b0;
       head_settled <= 1'b0;
@@ -305,7 +295,6 @@ module frame_dma
       ready_valid  <= '0;
       ready_fill   <= 1'b0;
       ready_take   <= 1'b0;
-      granted      <= 1'b0;
     end else begin
       owned          <= slot_owned;
       head_settled   <= head_valid && head_used == '0;
@@ -323,8 +312,6 @@ module frame_dma
       marker_pass    <= in_frame && head.info[1:0] == frame_tag && !clamped && &count_parts;
       desc_match     <= writing_valid && head.info[1:0] == writing_tag;
       desc_slot      <= writing_slot;
-      granted        <= wr_grant;
-      granted_bank   <= wr_bank;
 
       // ready burst taken by the controller
       if (wr_grant && ready_valid[ready_take]) begin
@@ -357,7 +344,6 @@ module frame_dma
           ready_valid[ready_fill]   <= 1'b1;
           ready_bank[ready_fill]    <= head_slice;
           ready_burst[ready_fill]   <= write_burst[head_slice];
-          ready_new_row[ready_fill] <= write_burst[head_slice][ROW_BURST_BITS-1:0] == '0;
           ready_mask[ready_fill]    <= gather_mask | (4'b1 << segment_position) |
                                        (push_two ? 4'b1 << (segment_position + 2'd1) : 4'b0);
           ready_fill                <= !ready_fill;
