@@ -255,13 +255,24 @@ SDRAM controller
 ----------------
 
 The four x16 parts share the command bus and act as one 64-bit part with
-4 banks x 8,192 rows x 512 columns. The controller runs a fixed schedule
-of burst slots, four clk_mem cycles each, and every column command moves
-one aligned burst of four words. Two ODDRX1F cells forward clk_sdram to
-sd_clk[1:0].
+4 banks x 8,192 rows x 512 columns. The bus runs at 133.33 MHz, one bus
+cycle per clk_sdram period (7.5 ns), while the controller runs on clk_mem
+at half that rate. Every SDRAM pin has a DDR cell in its IOLOGIC on
+clk_mem, so clk_mem cycle n carries two bus cycles:
+
+- bus cycle 2n (D0 of the cell), launched at the rising edge of clk_mem,
+- bus cycle 2n+1 (D1 of the cell), launched at the falling edge.
+
+The controller decides one pair of commands in every clk_mem cycle. It
+runs a fixed schedule of burst slots, each four bus cycles or two clk_mem
+cycles long (slot cycles A and B), and every column command moves one
+aligned burst of four words. Two ODDRX1F cells forward clk_sdram to
+sd_clk[1:0]. Times in this section are counted in bus cycles unless they
+name clk_mem.
 
 The mode register is 0x032: burst length 4, sequential, CAS latency 3,
-write bursts as programmed.
+write bursts as programmed. With the parameter CAS_LATENCY at 2 it is
+0x022.
 
 Initialization after every reset of the memory domain:
 
@@ -269,9 +280,16 @@ Initialization after every reset of the memory domain:
    low only until the first initialization after the power-on reset (see
    SDRAM pins from configuration).
 2. After the power-on reset only, CKE high and NOP for INIT_CYCLES
-   (26,667 clocks, 200 µs) with the clock running.
+   clk_mem cycles (13,334, 200 µs) with the clock running.
 3. PRECHARGE ALL, tRP, eight AUTO REFRESH each followed by tRFC.
-4. LOAD MODE REGISTER, tMRD, then the DMA ports open (STATUS bit 8).
+4. LOAD MODE REGISTER, tMRD, then the DMA ports open (``ready``, STATUS
+   bit 8).
+
+Every initialization command is sent in bus cycle D0 with a NOP in D1.
+PRECHARGE ALL is followed by 3 NOP cycles (4 bus cycles to the first
+AUTO REFRESH), each AUTO REFRESH by 9 (10 to the next command), and LOAD
+MODE REGISTER by 3, so slot 0 begins exactly 4 bus cycles after LOAD MODE
+REGISTER.
 
 A soft reset of the memory domain can cut a burst and leave rows open. A
 second 200 µs wait would then hold them open past the tRAS limit of
@@ -279,23 +297,27 @@ second 200 µs wait would then hold them open past the tRAS limit of
 release straight to PRECHARGE ALL. A flag cleared only by the power-on
 reset marks that the part has been initialized once.
 
-The burst slots start in the clock in which the DMA ports open. That
-clock is clock 0 of slot 0, and slot n belongs to bank ``n mod 4``.
+Slot n belongs to bank ``n mod 4``, and its bus cycle 0 is always an even
+bus cycle.
 
 Parameters
 ~~~~~~~~~~
 
 The speed bridge passes these parameters to the controller and the DMA.
 
-==============  ========  ==================================================
+==============  ========  ==================================================================
 parameter       default   meaning
-==============  ========  ==================================================
-INIT_CYCLES     26,667    power-up wait with CKE high, clocks
-REFRESH_CYCLES  1,000     refresh interval, clocks of elapsed time
-REFRESH_FIRST   1,000     clocks from the opening of the DMA ports to the first refresh due
-READ_LATENCY    4         I/O command register to DQ input register, clocks
+==============  ========  ==================================================================
+INIT_CYCLES     13,334    power-up wait with CKE high, clk_mem cycles
+REFRESH_CYCLES  500       refresh interval, clk_mem cycles of elapsed time (1,000 bus cycles)
+REFRESH_FIRST   500       clk_mem cycles from the opening of the DMA ports to the first refresh due
+CAS_LATENCY     3         CAS latency programmed in the mode register, 2 or 3
+READ_LATENCY    4         bus cycles from a READ at the pins to the IDDRX1F sample of word 0
 SLOT_BASE       0         word address of line 0 in every slot and bank, a multiple of 4
-==============  ========  ==================================================
+==============  ========  ==================================================================
+
+READ_LATENCY is CAS_LATENCY + 1 at the nominal clk_sdram phase (see SDRAM
+I/O timing). An odd value is legal and changes only the read return.
 
 Phases
 ~~~~~~
@@ -316,17 +338,17 @@ burst finished. The controller leaves initialization in capture.
 Burst slots
 ~~~~~~~~~~~
 
-Each clock of a slot has one use. A command is issued only if its
-conditions hold, otherwise the clock carries a NOP.
+Each bus cycle of a slot has one use. A command is issued only if its
+conditions hold, otherwise the bus cycle carries a NOP.
 
-=====  ============================================  =============================================
-clock  readout, slot of bank k                       capture
-=====  ============================================  =============================================
-0      READ of bank k                                WRITE of the burst ready
-1      ACTIVE of bank k+1 if its row changes         ACTIVE of the current bank, else the next bank
-2      PRECHARGE of bank k+2 if its row changes      PRECHARGE of the current bank, else the next bank
-3      PRECHARGE ALL or AUTO REFRESH, else spare     same
-=====  ============================================  =============================================
+=========  ===========  ============================================  =============================================
+bus cycle  cell half    readout, slot of bank k                       capture
+=========  ===========  ============================================  =============================================
+0          A, D0        READ of bank k                                WRITE of the burst ready
+1          A, D1        ACTIVE of bank k+1 if its row changes         ACTIVE of the current bank, else the next bank
+2          B, D0        PRECHARGE of bank k+2 if its row changes      PRECHARGE of the current bank, else the next bank
+3          B, D1        PRECHARGE ALL or AUTO REFRESH, else spare     same
+=========  ===========  ============================================  =============================================
 
 Bank numbers count modulo 4. A bank is ready for a column command when it
 is open on the row of its next burst. The controller compares the open
@@ -342,40 +364,53 @@ The conditions are:
 - PRECHARGE: the bank is open on a row other than its next burst's and
   tWR, tRAS and the last READ allow it.
 
-Every command is decided in a register one clock before it is issued,
-from registered state that includes every command issued up to two
-clocks before. The ACTIVE is picked one clock earlier still, at clock 3
-of the slot before, and moves to its decision register at clock 0. No
-command is chosen in the clock that issues it. The commands in between
+Each clk_mem cycle decides the command pair of the next slot cycle from
+registered state. In slot cycle B the controller decides the column
+command and the ACTIVE of the next slot's cycle A, and in cycle A the
+PRECHARGE and the PRECHARGE ALL or AUTO REFRESH of cycle B. The bank
+state (open, open row, the per-bank PRECHARGE counters) is written in the
+clock that registers a decision, so the next decision already sees it.
+No command is chosen in the clock that issues it. The commands in between
 never interfere, because of the slot positions:
 
-- READ or WRITE at clock 0 goes to an open bank, and ACTIVE at clock 1 to a closed one,
-- ACTIVE at clock 1 opens a closed bank, and PRECHARGE at clock 2 closes an open one,
-- PRECHARGE ALL and REFRESH at clock 3 follow a slot that has no other command.
+- READ or WRITE at bus cycle 0 goes to an open bank, and ACTIVE at bus cycle 1 to a closed one,
+- ACTIVE at bus cycle 1 opens a closed bank, and PRECHARGE at bus cycle 2 closes an open one,
+- PRECHARGE ALL and AUTO REFRESH at bus cycle 3 follow a slot that has no other command.
+
+The row of a bank's next burst (rd_row, wr_row) passes one register
+before the compare, and the compare one more. A grant moves the DMA's
+address in the clock after the grant, so the ready flag of that bank
+would be stale for the next column decision two clk_mem cycles later.
+The controller therefore marks a bank not ready for the two clocks after
+it registers a column command of the last burst of a row (column[8:2] =
+127), which is the only case in which the next burst of the same bank
+lies on another row. Every other change of a bank's next row must show on
+rd_row or wr_row at least three clk_mem cycles before a burst on the new
+row is offered, which holds because a new frame starts only after its
+descriptor word.
 
 Readout
 ~~~~~~~
 
 The banks are served in the fixed rotation 0, 1, 2, 3. Each slice gets
-one READ opportunity every 16 clocks. A slice gives up its slot, and the
-slot carries no READ, when its store has no room for a whole burst
+one READ opportunity every 16 bus cycles. A slice gives up its slot, and
+the slot carries no READ, when its store has no room for a whole burst
 counting bursts in flight, or when its stream has ended. The ACTIVE and
 PRECHARGE of the slot still go out.
 
 A READ of the last burst of a row moves the slice's address counter to
-the next row, and the bank stops being ready two clocks later. The
-PRECHARGE and the ACTIVE then go out in the slots of the next two banks,
-so the row change is decided two bursts ahead of the bank's next READ
-and costs no slot. The PRECHARGE of bank k+2 goes out while the burst of
-bank k is still on DQ, which is allowed because a PRECHARGE ends only a
-burst of its own bank. With READ of bank b at T = 0:
+the next row. The PRECHARGE and the ACTIVE then go out in the slots of
+the next two banks, so the row change is decided two bursts ahead of the
+bank's next READ and costs no slot. The PRECHARGE of bank k+2 goes out
+while the burst of bank k is still on DQ, which is allowed because a
+PRECHARGE ends only a burst of its own bank. With READ of bank b at T = 0:
 
 =====  ======================================  ============================================
 T      command                                 check
 =====  ======================================  ============================================
-0      READ of b, last burst of the old row    data at the pins in clocks 3 to 6
-10     PRECHARGE of b (slot of b+2, clock 2)   10 clocks after the READ, at least 4 needed
-13     ACTIVE of b (slot of b+3, clock 1)      tRP 3 met, ACTIVEs of any banks 4 apart (tRRD)
+0      READ of b, last burst of the old row    data at the pins in bus cycles 3 to 6
+10     PRECHARGE of b (slot of b+2, cycle 2)   10 after the READ, at least 4 needed
+13     ACTIVE of b (slot of b+3, cycle 1)      tRP 3 met, ACTIVEs of any banks 4 apart (tRRD)
 16     READ of b, first burst of the new row   tRCD 3 met
 26     earliest next PRECHARGE of b            tRAS 13 after the ACTIVE, tRC 16
 =====  ======================================  ============================================
@@ -390,198 +425,265 @@ ready, and the next bank is the one after it in raster order.
 
 A row change inside the current bank's segment is not hidden. With the
 WRITE of the last burst of a row at T = 0, the PRECHARGE goes out at
-T = 6 (clock 2 of the next slot, tWR met), the ACTIVE at T = 9 and the
-next WRITE at T = 12, so 8 clocks are lost once every 512 words of a
-bank. The next segment's bank is opened during the current segment, in
-the clock 1 and clock 2 positions the current bank does not need, so a
+T = 6 (bus cycle 2 of the next slot, tWR met), the ACTIVE at T = 9 and
+the next WRITE at T = 12, so 8 bus cycles are lost once every 512 words
+of a bank. The next segment's bank is opened during the current segment,
+in the bus cycle 1 and 2 positions the current bank does not need, so a
 segment that starts on a new row costs nothing.
 
 Refresh
 ~~~~~~~
 
-A refresh is due REFRESH_FIRST clocks after the DMA ports open and then
-every REFRESH_CYCLES clocks of elapsed time, whatever the refreshes cost.
-A refresh that is due is taken at the next slot boundary. The sequence
-is four slots long:
+A refresh is due REFRESH_FIRST clk_mem cycles after the DMA ports open
+and then every REFRESH_CYCLES clk_mem cycles of elapsed time, whatever
+the refreshes cost. A refresh that is due is taken at the next slot
+boundary. The sequence is four slots long:
 
 ======  ================================  ==============================================
-slot    clock 3                           other clocks
+slot    bus cycle 3                       other bus cycles
 ======  ================================  ==============================================
 n       PRECHARGE ALL                     no command, the ACTIVE of a row change is held back
 n+1     AUTO REFRESH                      no command
 n+2     none                              no command
 n+3     none                              no command
-n+4     rotation resumes                  ACTIVE at clock 1, 10 clocks after REFRESH (tRFC 9)
+n+4     rotation resumes                  ACTIVE at bus cycle 1, 10 after AUTO REFRESH (tRFC 9)
 ======  ================================  ==============================================
 
 PRECHARGE ALL waits for the latest of tWR after the last write data,
 tRAS after the last ACTIVE and the end of the last read burst. The slot
-positions give all three at clock 3 of slot n: the last WRITE can be at
-clock 0 of slot n-1 (7 clocks before, 5 needed), the last ACTIVE at
-clock 1 of slot n-1 (6 clocks, 6 needed) and the last READ at clock 0 of
-slot n-1 (7 clocks, 4 needed). The controller also checks these limits
-with per-bank counters and waits a further slot if one is not met.
+positions give all three at bus cycle 3 of slot n: the last WRITE can be
+at bus cycle 0 of slot n-1 (7 before, 5 needed), the last ACTIVE at bus
+cycle 1 of slot n-1 (6, 6 needed) and the last READ at bus cycle 0 of
+slot n-1 (7, 4 needed). The controller also checks these limits with
+per-bank counters and waits a further slot if one is not met.
 
 After tRFC the rows the rotation needs are opened again in the normal
 ACTIVE positions. A refresh therefore costs at most 5 column slots, 20
-clocks, because slots n to n+4 carry no column command. The bank of slot
-n+4 would have been opened in slot n+3, and in capture the current bank
-is opened at clock 1 of slot n+4 and written in slot n+5. A refresh is issued at most 12
-clocks after it is due, so two refreshes are never more than
-REFRESH_CYCLES + 12 clocks apart.
+bus cycles, because slots n to n+4 carry no column command. The bank of
+slot n+4 would have been opened in slot n+3, and in capture the current
+bank is opened at bus cycle 1 of slot n+4 and written in slot n+5.
+
+The refresh flag is read once a slot, so the AUTO REFRESH comes 11 to 17
+bus cycles after the bus cycle in which the refresh fell due. Counted at
+the pins:
+
+- the first AUTO REFRESH after LOAD MODE REGISTER comes
+  2 x REFRESH_FIRST + 11 to 2 x REFRESH_FIRST + 17 bus cycles after it,
+- later ones are 2 x REFRESH_CYCLES - 6 to 2 x REFRESH_CYCLES + 6 bus
+  cycles apart.
 
 A phase change uses the same slot n with PRECHARGE ALL, followed by one
-empty slot before the ACTIVEs of the new phase (tRP met with 6 clocks).
-A refresh due at the same time is taken in place of the empty slot.
+empty slot before the ACTIVEs of the new phase (tRP met with 6 bus
+cycles). A refresh due at the same time is taken in place of the empty
+slot.
 
 Timing
 ~~~~~~
 
 Every figure is assumed from the requirements, not taken from a datasheet.
 
-=======  ================  ============  ===============================================================
-name     assumed figure    clocks        met by
-=======  ================  ============  ===============================================================
-tRCD     20 ns             3             ACTIVE at clock 1, column command at clock 0 of a later slot (3 or more)
-tRAS     45 ns, 100 µs     6             PRECHARGE of a bank at least 9 after its ACTIVE (13 in readout), PRECHARGE ALL at least 6; rows close at every refresh
-tRP      20 ns             3             PRECHARGE at clock 2, ACTIVE at clock 1 of a later slot (3); PRECHARGE ALL to REFRESH 4, to ACTIVE 6
-tRC      67.5 ns           9             ACTIVE to ACTIVE of one bank 12 or more in capture, 16 in readout
-tRRD     15 ns             2             ACTIVE only at clock 1, so 4 or more apart
-tWR      15 ns             2             PRECHARGE at least 6 after a WRITE (3 after its last data), PRECHARGE ALL 7
-tRFC     67.5 ns           9             REFRESH at clock 3, next command at clock 1 three slots later (10)
-tMRD     2 clk             2             LOAD MODE to the opening of the DMA ports
-refresh  7.8 µs average    1,000         one every REFRESH_CYCLES of elapsed time (7.5 µs), issued within 12 clocks
-=======  ================  ============  ===============================================================
+=======  ================  ==========  ===============================================================
+name     assumed figure    bus cycles  met by
+=======  ================  ==========  ===============================================================
+tRCD     20 ns             3           ACTIVE at bus cycle 1, column command at bus cycle 0 of a later slot (3 or more)
+tRAS     45 ns, 100 µs     6           PRECHARGE of a bank at least 9 after its ACTIVE (13 in readout), PRECHARGE ALL at least 6; rows close at every refresh
+tRP      20 ns             3           PRECHARGE at bus cycle 2, ACTIVE at bus cycle 1 of a later slot (3); PRECHARGE ALL to AUTO REFRESH 4, to ACTIVE 6
+tRC      67.5 ns           9           ACTIVE to ACTIVE of one bank 12 or more in capture, 16 in readout
+tRRD     15 ns             2           ACTIVE only at bus cycle 1, so 4 or more apart
+tWR      15 ns             2           PRECHARGE at least 6 after a WRITE (3 after its last data), PRECHARGE ALL 7
+tRFC     67.5 ns           9           AUTO REFRESH at bus cycle 3, next command at bus cycle 1 three slots later (10)
+tMRD     2 clk             2           LOAD MODE REGISTER to slot 0, 4 bus cycles
+refresh  7.8 µs average    1,000       one every REFRESH_CYCLES clk_mem cycles of elapsed time (7.5 µs)
+=======  ================  ==========  ===============================================================
 
 Read data and write data never meet on DQ. The two kinds of column
 command belong to different phases, and a phase change puts at least 16
-clocks between the last READ and the first WRITE.
+bus cycles between the last READ and the first WRITE.
 
 Bus occupancy
 ~~~~~~~~~~~~~
 
-We count the refresh over elapsed time, 20 clocks every 1,000, because it
-comes due whether or not the bus is busy. A 3840-pixel line is 1,200
-words, 300 bursts. Each bank gets 300 words a line and changes row every
-512 words, so a line holds 2.34 row changes of 8 clocks in capture and
-none that cost a slot in readout.
+We count the refresh over elapsed time, 20 bus cycles every 1,000,
+because it comes due whether or not the bus is busy. A 3840-pixel line is
+1,200 words, 300 bursts. Each bank gets 300 words a line and changes row
+every 512 words, so a line holds 2.34 row changes of 8 bus cycles in
+capture and none that cost a slot in readout.
 
-=====================  ===============  ==============  =========  ==========  =========  ===========
-stream                 line time        clk_mem         data       row change  refresh    busy
-=====================  ===============  ==============  =========  ==========  =========  ===========
-capture, 148.5 MHz     2,200 clk_vid    1,975           1,200      19          40         1,259 (64 %)
-capture, 150 MHz       2,000 clk_vid    1,778           1,200      19          36         1,255 (71 %)
-readout, 220 Mpixel/s  960 clk_core     2,327           1,200      0           47         1,247 (54 %)
-=====================  ===============  ==============  =========  ==========  =========  ===========
+=====================  ===============  ==========  =========  ==========  =========  ===========
+stream                 line time        bus cycles  data       row change  refresh    busy
+=====================  ===============  ==========  =========  ==========  =========  ===========
+capture, 148.5 MHz     2,200 clk_vid    1,975       1,200      19          40         1,259 (64 %)
+capture, 150 MHz       2,000 clk_vid    1,778       1,200      19          36         1,255 (71 %)
+readout, 220 Mpixel/s  960 clk_core     2,327       1,200      0           47         1,247 (54 %)
+=====================  ===============  ==========  =========  ==========  =========  ===========
 
 The 150 MHz row is a reduced-blanking raster of 2,000 clocks per line.
-During the active part of a capture line (1,920 clk_vid, 1,724 clk_mem)
-the controller can write about 1,670 words against the 1,200 that arrive.
-A readout slice needs one burst every 31 clocks and is offered one every
-16.
+During the active part of a capture line (1,920 clk_vid, 1,724 bus
+cycles) the controller can write about 1,670 words against the 1,200
+that arrive. A readout slice needs one burst every 31 bus cycles and is
+offered one every 16.
 
 Command and data pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The decision registers reach the pins through fabric registers on each
-side of the die. The address and command pins and DQM are on bank 6 on
-the left side (constraints/swingbridge.lpf and the pin plan), DQ and CKE
-on banks 2 and 3 on the right, where the floorplan places the controller.
-DQM now changes during a write burst, so it has a fabric register placed
-by bank 6 like the command pins.
+The address and command pins and DQM are on bank 6 on the left side, DQ
+and CKE on banks 2 and 3 on the right, where the floorplan places the
+controller. Each side has a row of fabric registers placed by its pins,
+which carries the pair of the clk_mem cycle across the die.
 
-=========  =========================================  ======================================
-stage      command side                               data side
-=========  =========================================  ======================================
-decision   command and bank, one-hot                  write burst taken from the DMA
-code       command code, bank and address formed      write shift register, word 0 first
-transit    the same, on its way to bank 6             word, output enable and DQM of the clock
-pin        the same, placed by bank 6 (and DQM)       the same, placed by banks 2 and 3 (and CKE)
-I/O cell   one register per pin                       one register per pin
-=========  =========================================  ======================================
+=========  ==============================================  ==================================================
+stage      command side                                    data side
+=========  ==============================================  ==================================================
+decision   commands of the slot cycle, bank one-hot        write burst taken from the DMA
+code       command, bank and address of D0 and D1, DQM     words w0, w1 (cycle A) or w2, w3 (cycle B), enable
+pin        the same, placed by bank 6                      the same and CKE, placed by banks 2 and 3
+I/O cell   ODDRX1F per pin                                 ODDRX1F, IDDRX1F and tristate register per DQ pin
+=========  ==============================================  ==================================================
 
-A WRITE and its four data words move through the same number of stages,
-so the first word is at the pads in the clock of the command, as burst
-length 4 with no write latency requires. DQM is high on the masked words
-of a write burst and low at every other time, including every read.
+A command decided in clk_mem cycle d is at the pins in cycle d + 3. A
+WRITE and its data move through the same stages. The WRITE goes out with
+w0 in D0 of slot cycle A and w1 in D1, and w2 and w3 follow in D0 and D1
+of cycle B, as burst length 4 with no write latency requires. DQM follows
+the words in the same way, high on the masked words of a write burst and
+low at every other time, including every read. The DQ output enable is
+the tristate register of the pin, on for cycles A and B of a WRITE slot.
+It changes only at a rising clk_mem edge, so a write burst always begins
+on an even bus cycle.
 
-Read data passes one fabric register after the DQ input registers. The
-first word of a READ therefore reaches the DMA ``READ_LATENCY + 5``
-clocks after its decision register, and the other three follow in the
-next clocks. A shift register of bank tags that runs beside the command
-stages steers each word to its slice and marks the unused words of a
-line's last burst, which are dropped.
+Read return
+~~~~~~~~~~~
+
+Each DQ pin samples the pad at both edges of clk_mem in its IDDRX1F. At
+the next rising edge Q0 holds the rising-edge sample and Q1 the
+falling-edge sample, so the earlier word is in Q0. Word 0 of a READ is
+the sample READ_LATENCY bus cycles after the READ at the pins, and a
+READ is always on an even bus cycle:
+
+- READ_LATENCY even: word 0 is a rising-edge sample, and each pair of a
+  burst is Q0, Q1 of one IDDRX1F output,
+- READ_LATENCY odd: word 0 is a falling-edge sample. The pairs are
+  realigned by one word: the earlier word is Q1 of one output, held one
+  clock in the fabric, and the later word Q0 of the next output.
+
+The realignment is fixed by the parameter. The IDDRX1F outputs pass one
+fabric register, and a shift register of bank tags that runs beside the
+command stages steers each pair. If the READ is granted in clk_mem cycle
+g (rd_grant high), the first pair of its burst is on the read-return port
+in cycle g + 5 + ceil(READ_LATENCY / 2), which is g + 7 for READ_LATENCY
+3 or 4, and the second pair, if any, in the next cycle. A burst with
+rd_words 1 or 2 returns one pair and a burst with 3 or 4 returns two.
+
+=============  ===========  =============================================================
+port           width        meaning
+=============  ===========  =============================================================
+rd_valid       1            the pair holds at least one kept word
+rd_bank        2            bank, and so slice, of the burst
+rd_keep        2            bit 0 keeps the earlier word (word 0 or 2 of the burst), bit 1 the later
+rd_data        2 x 64       index 0 is the earlier word
+=============  ===========  =============================================================
+
+rd_keep is 01 for the last pair of a burst with an odd rd_words and 11
+otherwise. rd_valid is low and rd_keep 00 in every other cycle. The DMA
+drops the words with rd_keep low, which are the unused words of a line's
+last burst.
+
+The other ports of the DMA interface keep their meaning: rd_room,
+rd_live, rd_row, rd_burst, rd_words and rd_grant for the four readout
+streams, wr_valid, wr_bank, wr_burst, wr_data[3:0][63:0] (word 0 first),
+wr_mask, wr_row, wr_current, wr_live and wr_grant for capture, and
+``ready``. A grant is high for one clk_mem cycle, in the cycle that holds
+the decision, and the DMA shows the next burst from the following cycle.
 
 Under ``SIMULATION`` the controller reads the plusarg
 ``+sdram_stall_permille=N`` (default 0) and withholds a READ from any
 readout slot with probability N/1000, so a testbench can starve the
 readout FIFOs.
 
-Read capture timing
-~~~~~~~~~~~~~~~~~~~
+SDRAM I/O timing
+~~~~~~~~~~~~~~~~
 
-The 64-bit read at 133 MHz is captured in the DQ input registers on
-clk_mem. The capture edge is READ_LATENCY clk_mem edges after the edge
-that registers the READ in the I/O cell. The forwarded clock and the
-command outputs leave through the same kind of I/O register, so their
-output delays largely cancel at the SDRAM, and the read window at the
-pad moves with ``A = clock to pad + 2 x board flight - lead of
-clk_sdram``, where the lead is the time from a clk_sdram edge to the next
-clk_mem edge.
+Every SDRAM output, the forwarded clocks included, leaves through an
+ODDRX1F and an LVCMOS33 pad, so the clock and the command or write data
+have the same cell and pad delay at each corner. The clk_sdram edge that
+samples a bus cycle therefore follows its launching clk_mem edge by the
+PLL phase p at the pads. Read data is captured in the IDDRX1F on the
+clk_mem edge READ_LATENCY bus cycles after the READ's launching edge.
+Device figures are those of the section I/O timing.
 
-=========================================  =========  ==========
-item                                       value      source
-=========================================  =========  ==========
-tCK                                        7.5 ns     requirement
-tAC, CL 3                                  5.4 ns     assumed
-tOH                                        2.7 ns     assumed
-tIS, tIH (command setup and hold)          1.5, 0.8   assumed
-I/O register clock to pad, clock and data  4.0 ns     assumed
-board flight, each way                     0.5 ns     assumed
-DQ input setup and hold at the pad         1.0, 0.5   assumed
-=========================================  =========  ==========
+=========================================  ===============  ===========================================
+item                                       value (ns)       source
+=========================================  ===============  ===========================================
+tCK                                        7.5              requirement
+tAC (CL 3), tOH                            5.4, 2.7         assumed
+tIS, tIH (command, address, DQM, write)    1.5, 0.8         assumed
+ODDRX1F clock to pad                       2.56 - 2.94      0.739 - 0.743 cell, 1.819 - 2.193 pad
+IDDRX1F setup, hold at the pad             1.28, -0.72      0.305 and 0.197 at DI, 0.921 - 0.970 pad
+enable later than data at the pad          0.37             tristate register and PADDT against ODDRX1F
+board flight, each way                     0.5              assumed
+clk_mem to clk_sdram network mismatch      0.3              assumed
+clock to command flight mismatch           0.2              assumed (bank 6 against banks 2, 3)
+=========================================  ===============  ===========================================
 
-Read data is valid at the pad from ``tAC + A`` after the edge before the
-capture edge until ``tOH + A`` after it. The capture edge therefore works
-for:
+Command, address, DQM and write data at the SDRAM:
 
-- READ_LATENCY = 4: A from -2.2 to 1.1 ns,
-- READ_LATENCY = 5: A from 5.3 to 8.6 ns.
+- setup p - 0.3 - 0.2 - 1.5 = p - 2.0,
+- hold 7.5 - p - 0.3 - 0.2 - 0.8 = 6.2 - p,
+- the first word after the bus turns has 0.37 ns less setup.
 
-The clock generator sets clk_sdram 117 degrees after clk_mem, the PLL
-step nearest to 120 degrees. That is 2.44 ns after a clk_mem edge and a
-lead of 5.06 ns. With the assumed 4.0 ns clock to pad, A is -0.06 ns and
-READ_LATENCY = 4 gives:
+With CL 3 the data of word 0 reaches the FPGA pad no later than
+p + 2.94 + 1.0 + 15 + 5.4 ns after the READ's launching edge and stays
+until p + 2.56 + 1.0 + 22.5 + 2.7 ns. The capture edge of READ_LATENCY 4
+is at 30 ns, which gives:
 
-- read setup 7.5 - 5.4 + 0.06 - 1.0 = 1.16 ns and hold 2.7 - 0.06 - 0.5 = 2.14 ns,
-- command setup at the SDRAM 2.44 - 1.5 = 0.94 ns and hold 7.5 - 2.44 - 0.8 = 4.26 ns.
+- read setup 30 - (p + 24.34) - 1.28 - 0.3 = 4.08 - p,
+- read hold (p + 28.76) - 30 + 0.72 - 0.3 = p - 0.82.
 
-The fabric stages ahead of the I/O registers and behind the DQ input
-registers do not enter this budget. The four words of a burst are
-captured on four consecutive edges, each with the same window. The phase and READ_LATENCY must be
-settled against the placed design's I/O timing, which the out-of-context
-run does not cover. The window is 4.8 ns wide at the pad, so about 1 ns
-is left on each side once it is centred.
+The budget closes for p from 2.0 to 4.08 ns. The nominal phase of 3.0 ns
+(two VCO cycles) gives 1.0 ns of command setup, 3.2 ns of command hold,
+0.63 ns of setup for the first write word, 1.08 ns of read setup and
+2.18 ns of read hold. CL 2 with READ_LATENCY 3 gives the same read
+margins. All figures rest on the assumed pad, board and part figures and
+must be checked against the placed design.
 
 SDRAM pins from configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every SDRAM pin except the two clocks leaves through an I/O register
-that rst_mem_n clears or presets. The pins therefore take their reset
-levels when the device wakes up, before any clock runs, and keep them
-until rst_mem_n is released. The clocks do not wait for the reset,
-because the power-up wait needs a running clock.
+Every SDRAM pin has a DDR cell. The ODDRX1F reset clears Q to 0, and
+all-zero command pins are LOAD MODE REGISTER, so the command, address and
+DQM cells have no reset. Their D0 and D1 come from the pin registers in
+the fabric, which rst_mem_n presets to DESELECT with address 0 and DQM
+low. The cells pass that state on from the first clk_mem edge of a reset.
 
-====================================  =============================  =================================  =====================================================================
-pin                                   configuration                  wake-up to rst_mem_n release       initialization
-====================================  =============================  =================================  =====================================================================
-sd_cke                                held low by a board pull-down  low                                high with the first NOP, on the fifth clk_mem edge after the release
-sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n  not driven                     DESELECT                           NOP, PRECHARGE ALL, AUTO REFRESH, LOAD MODE REGISTER
-sd_ba, sd_a                           not driven                     0                                  0, A10 high for PRECHARGE ALL, 0x030 for the mode
-sd_dqm                                not driven                     low                                low
-sd_dq                                 not driven                     released (enable off, data 0)      released
-sd_clk[1:0]                           not driven                     low, clk_sdram once PLL_MEM locks  clk_sdram
-====================================  =============================  =================================  =====================================================================
+====================================  ===========================================  ==============================  ==========================
+pin                                   I/O cell                                     cell reset                      D0 and D1 from
+====================================  ===========================================  ==============================  ==========================
+sd_clk[1:0]                           ODDRX1F on clk_sdram                         none                            constants 1 and 0
+sd_cke                                ODDRX1F on clk_mem                           rst_por_mem_n, to low           register on rst_por_mem_n
+sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n  ODDRX1F on clk_mem                           none                            pin registers, DESELECT
+sd_ba, sd_a                           ODDRX1F on clk_mem                           none                            pin registers, 0
+sd_dqm                                ODDRX1F on clk_mem                           none                            pin registers, low
+sd_dq                                 ODDRX1F, IDDRX1F and tristate register,      rst_mem_n, output released      pin registers
+                                      one IOLOGIC (mode IDDRX1_ODDRX1)
+====================================  ===========================================  ==============================  ==========================
+
+The pin states from configuration to the end of initialization:
+
+====================================  ================  ===============================  ================================  =====================================================================
+pin                                   configuration     wake-up to first clk_mem edge    rst_mem_n asserted, clk_mem runs  initialization
+====================================  ================  ===============================  ================================  =====================================================================
+sd_cke                                board pull-down   low                              low, high after a soft reset      high with the first NOP, on the fourth clk_mem edge after the release
+sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n  not driven        low (cell holds 0)               DESELECT                          DESELECT, then NOP, PRECHARGE ALL, AUTO REFRESH, LOAD MODE REGISTER
+sd_ba, sd_a                           not driven        0                                0                                 0, A10 high for PRECHARGE ALL, the mode word for LOAD MODE REGISTER
+sd_dqm                                not driven        low                              low                               low
+sd_dq                                 not driven        released                         released                          released
+sd_clk[1:0]                           not driven        low                              clk_sdram                         clk_sdram
+====================================  ================  ===============================  ================================  =====================================================================
+
+clk_sdram starts with clk_mem, when PLL_MEM locks. Between wake-up and
+the first clk_mem edge the command cells show all zeros, which is LOAD
+MODE REGISTER, but CKE is low and the SDRAM has no clock, so it ignores
+them. Both D0 and D1 carry the same pin state in reset, so no pin
+changes between the two halves of a clk_mem cycle.
 
 The SDRAM needs CKE low while its supply and clock come up, and the FPGA
 drives nothing until it wakes, so the board must pull sd_cke low. With
@@ -601,10 +703,9 @@ reasons are:
   low at an edge, it turns an access into clock suspend, an idle part into
   power-down, and a REFRESH into self refresh, none of which the
   controller tracks.
-- DESELECT alone stops the SDRAM. A partial command that the asynchronous
-  preset of the command pins may show at one edge is overwritten by the
-  PRECHARGE ALL and LOAD MODE REGISTER that follow, and a stray READ finds
-  DQ released on the FPGA side.
+- DESELECT alone stops the SDRAM. The command pins change to DESELECT
+  at the first clk_mem edge of the reset, together with their pin
+  registers, and a stray READ finds DQ released on the FPGA side.
 
 The CKE register must therefore be cleared only by the memory domain's
 power-on reset (the domain's base reset in reset_ctrl, without the

@@ -16,7 +16,7 @@ clock       source                                 frequency   used by
 clk_osc     pin A6 (ULC_GPLL1T_IN, bank 0)         25 MHz      PLL reference, reset controller, gearbox start, source watchdog, commit count, LEDs
 clk_vid     pin vid_clk, B12 (PCLKT1_0, bank 1)    148.5 MHz   video capture
 clk_usb     pin usb_clk, G2 (PCLKT6_1, bank 6)     60 MHz      USB FIFO interface of the host bridge
-clk_mem     PLL_MEM CLKOP                          133.33 MHz  SDRAM controller, frame DMA, slot controller
+clk_mem     PLL_MEM CLKOP                          66.67 MHz   SDRAM controller, frame DMA, slot controller, SDRAM I/O cells
 clk_sdram   PLL_MEM CLKOS                          133.33 MHz  the two forwarded SDRAM clocks only
 clk_core    PLL_CORE CLKOP                         55 MHz      compression core, register file, trace, host and link core sides
 clk_link_e  PLL_LINK CLKOP through ECLKSYNCB       300 MHz     ECLK of the four ODDRX2F gearboxes and the clock lane
@@ -39,23 +39,35 @@ LPF_RESISTOR 8) are those ecppll gives for these ratios.
 ========  ========  =========  =========  ===========  =========  ============
 PLL       CLKI_DIV  CLKFB_DIV  CLKOP_DIV  PFD          VCO        CLKOP
 ========  ========  =========  =========  ===========  =========  ============
-PLL_MEM   3         16         5          8.333 MHz    666.7 MHz  133.333 MHz
+PLL_MEM   3         8          10         8.333 MHz    666.7 MHz  66.667 MHz
 PLL_CORE  5         11         11         5 MHz        605 MHz    55.000 MHz
 PLL_LINK  1         12         2          25 MHz       600 MHz    300.000 MHz
 ========  ========  =========  =========  ===========  =========  ============
 
-PLL_MEM also drives CLKOS (CLKOS_DIV 5) for clk_sdram. The phase of CLKOS
-after CLKOP is (CLKOS_CPHASE - CLKOP_CPHASE + CLKOS_FPHASE / 8) VCO
-cycles. One VCO cycle is 1.5 ns, or 72 degrees of the 7.5 ns clock, and
-the fine step is 9 degrees (187.5 ps). We use CLKOP_CPHASE 2,
-CLKOS_CPHASE 3 and CLKOS_FPHASE 5, so clk_sdram trails clk_mem by 1.625
-VCO cycles (117 degrees, 2.4375 ns), a lead of 5.06 ns on the next
-clk_mem edge. The SDRAM timing budget in the speed bridge specification
-asks for 120 degrees, and 117 degrees is the nearest step that keeps the
-lead at 5.0 ns or more, the side that moves the read data toward the
-middle of its capture window.
-That budget rests on an assumed 4.0 ns clock to pad, so the phase must be
-checked again against the placed design.
+PLL_MEM also drives CLKOS with CLKOS_DIV 5, so clk_sdram runs at
+exactly twice clk_mem from the same VCO. One clk_sdram period is one SDRAM
+bus cycle, and a clk_mem cycle holds two of them. The phase of CLKOS after
+CLKOP is (CLKOS_CPHASE - CLKOP_CPHASE + CLKOS_FPHASE / 8) VCO cycles. A VCO
+cycle is 1.5 ns and the fine step 187.5 ps. Because the CLKOS period is
+half the CLKOP period, every clk_sdram rising edge falls the same time
+after a clk_mem edge, rising or falling.
+
+The phase is the parameter SDRAM_PHASE of clock_gen, in fine steps. It
+gives CLKOS_CPHASE = CLKOP_CPHASE + SDRAM_PHASE / 8 and CLKOS_FPHASE =
+SDRAM_PHASE mod 8, with CLKOP_CPHASE 4 as ecppll sets it for CLKOP_DIV 10.
+
+=============  =======  ============  ============  ===========================
+SDRAM_PHASE    steps    CLKOS_CPHASE  CLKOS_FPHASE  clk_sdram after clk_mem
+=============  =======  ============  ============  ===========================
+nominal        16       6             0             3.0 ns (two VCO cycles)
+earliest       11       5             3             2.0625 ns
+latest         21       6             5             3.9375 ns
+=============  =======  ============  ============  ===========================
+
+The nominal value and the range come from the budget in the section SDRAM
+I/O timing of the speed bridge, which closes from 2.0 to 4.08 ns. The earliest and latest
+rows are the PLL steps inside that range, and a change of board or part
+must keep the phase between them.
 
 The three PLLs share the reference. PLL_LINK must be on the left side
 next to bank 7, because its output feeds the bank 7 ECLKSYNCB.
@@ -83,7 +95,11 @@ Simulation view
 
 Under SIMULATION, clock_gen measures the period of clk_osc at every
 rising edge and derives each output period from it with the PLL ratios,
-so a testbench that drifts clk_osc drifts every clock with it. The
+so a testbench that drifts clk_osc drifts every clock with it. clk_sdram
+rises the phase after every clk_mem edge, rising or falling, and falls a
+quarter of the clk_mem period after that. The phase is SDRAM_PHASE x 187.5 ps unless the plusarg
+``+sdram_phase_ps=N`` gives it in picoseconds, so a test can run at
+either end of the range above. The
 outputs start 64 clk_osc cycles after clk_osc first toggles (the lock
 delay), and they stop, with lock low, when clk_osc has not toggled for
 more than two periods. ECLKSYNCB and CLKDIVF are modelled with the same
@@ -262,8 +278,8 @@ clk_osc edge, over one clk_link period. The release still passes two
 clk_link flops, so the reset is not unsafe, but the source and the first
 flop are placed far apart and the run fails the check.
 
-The SDRAM read data is captured in the input registers on clk_mem. Its
-timing is an I/O budget of the speed bridge, not a clock crossing.
+The SDRAM read data is captured in IDDRX1F cells on clk_mem. Its timing
+is an I/O budget (section I/O timing), not a clock crossing.
 
 The two link FIFOs carry one packet between them, the words in one and
 its end mark in the other. The mark is written two core cycles (36 ns)
