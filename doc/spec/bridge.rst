@@ -850,9 +850,9 @@ one slice, unpacker limit                   133 Mpixel/s      two pixels a clk_m
 column slots available                      130.7 Mword/s     1,000 bus cycles less a 20-cycle refresh
 ==========================================  ================  ======================================
 
-The store limit holds while the unpacker runs. A burst lands in the
-store within the eight clk_mem cycles to the next slot of its slice, and
-the unpacker has taken at least one of its words by then. A row change
+The store limit holds while the unpacker runs, because the unpacker
+empties the store at up to 0.625 words a clk_mem cycle, faster than one
+burst in eight cycles fills it. A row change
 costs a readout nothing. The readout FIFOs hold 1,024 pixels a slice and
 only smooth the refresh gaps.
 
