@@ -267,6 +267,71 @@ module ODDRX1F #(
 
 endmodule
 
+// 1:2 INPUT REGISTER
+// The pad is sampled at both edges, and the next rising edge shows the rising
+// sample on Q0 and the falling sample on Q1.
+module IDDRX1F #(
+  parameter GSR = "ENABLED"
+) (
+  input  D,
+  input  SCLK,
+  input  RST,
+  output Q0,
+  output Q1
+);
+
+  reg rise_sample = 1'b0;
+  reg fall_sample = 1'b0;
+  reg q0_q = 1'b0;
+  reg q1_q = 1'b0;
+
+  always @(posedge SCLK or posedge RST) begin
+    if (RST) begin
+      rise_sample <= 1'b0;
+      q0_q        <= 1'b0;
+      q1_q        <= 1'b0;
+    end else begin
+      rise_sample <= D;
+      q0_q        <= rise_sample;
+      q1_q        <= fall_sample;
+    end
+  end
+
+  always @(negedge SCLK or posedge RST) begin
+    if (RST) fall_sample <= 1'b0;
+    else     fall_sample <= D;
+  end
+
+  assign Q0 = q0_q;
+  assign Q1 = q1_q;
+
+endmodule
+
+// INPUT DELAY
+// 25 ps a tap, the nominal step, as a transport delay.
+module DELAYG #(
+  parameter DEL_MODE  = "USER_DEFINED",
+  parameter DEL_VALUE = 0
+) (
+  input  A,
+  output Z
+);
+
+  reg delayed = 1'b0;
+
+  initial begin
+    if (DEL_MODE != "USER_DEFINED") begin
+      $display("TB ERROR DELAYG %m: delay mode %0s is not modelled", DEL_MODE);
+      $finish;
+    end
+  end
+
+  always @(A) delayed <= #(DEL_VALUE * 25.0) A;
+
+  assign Z = delayed;
+
+endmodule
+
 // MULTIPLIER
 // synth_ecp5 maps only combinational products, so every register stage must be NONE.
 module MULT18X18D #(
