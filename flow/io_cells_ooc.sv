@@ -106,4 +106,68 @@ module io_oddrx2 (
 
 endmodule
 
+// The DDR cells take both words at the rising edge, so two registers on the
+// rising edge stand in for them and every path into d0 and d1 stays timed.
+module io_ddr_out #(
+  parameter int WIDTH = 1,
+  parameter bit RESET = 1'b0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d0,
+  input  logic [WIDTH-1:0] d1,
+  output logic [WIDTH-1:0] pad
+);
+
+  (* keep *) logic [WIDTH-1:0] second;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pad    <= '0;
+      second <= '0;
+    end else begin
+      pad    <= d0;
+      second <= d1;
+    end
+  end
+
+endmodule
+
+
+module io_ddr_bidir #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d0,
+  input  logic [WIDTH-1:0] d1,
+  input  logic             oe,
+  output logic [WIDTH-1:0] q0,
+  output logic [WIDTH-1:0] q1,
+  inout  wire  [WIDTH-1:0] pad
+);
+
+  (* keep *) logic [WIDTH-1:0] first, second;
+  (* keep *) logic             oe_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first  <= '0;
+      second <= '0;
+      oe_q   <= 1'b0;
+    end else begin
+      first  <= d0;
+      second <= d1;
+      oe_q   <= oe;
+    end
+  end
+
+  // q1 takes the inverted pad, so synthesis keeps the two registers apart
+  always_ff @(posedge clk) begin
+    q0 <= pad;
+    q1 <= ~pad;
+  end
+
+endmodule
+
 /* verilator lint_on DECLFILENAME */

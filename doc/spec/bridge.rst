@@ -804,7 +804,7 @@ The read side walks the four slices of the READING slot in their own
 banks. The controller returns each burst as one or two pairs, and the
 kept words of a pair (``rd_keep``, a prefix of the pair) enter the
 slice's store in one clock, the earlier word first. Each slice has a
-store of eight words, two bursts, in front of an unpacker that keeps a
+store of twelve words, three bursts, in front of an unpacker that keeps a
 two-word window, takes one word a clock from the store and cuts two
 20-bit pixels a clock from the window at a 4-bit offset. The two pixels
 lie in the first window word when the offset is 6 or less (24 bits) and
@@ -812,8 +812,12 @@ need both words otherwise. A line ends on a word boundary, so a pair
 never reaches past the line's last word.
 
 A slice has room for a READ when the words in its store plus the words
-of its bursts in flight are at most four. Only the kept words of a
-line's last burst enter the store. A readout starts only when every word
+of its bursts in flight are at most eight, counted after the grants and
+takes of the clock. A burst returns seven clk_mem cycles after its grant,
+a cycle before the next slot of its slice, so the store must hold the
+burst in flight and the one that has landed. A store of two bursts would
+lose every other slot of a slice, and the readout would fall below the
+core demand. Only the kept words of a line's last burst enter the store. A readout starts only when every word
 of an earlier, flushed one has come back from the SDRAM.
 
 Readout FIFOs
@@ -832,8 +836,12 @@ On the clk_core side a stage in the speed bridge turns the pairs back
 into the one-pixel core interface (``rd_valid``, ``rd_data[21:0]``,
 ``rd_pop`` per slice). It presents pixel0 with its sof and sol, then
 pixel1 with sof and sol low, and pops the FIFO with the ``rd_pop`` of
-pixel1. ``rd_valid`` is the FIFO's not-empty flag for both pixels. The
-core group reset returns the stage to pixel0.
+pixel1. ``rd_valid`` is the FIFO's not-empty flag for both pixels, except
+for an entry with sof. That entry is presented only once the FIFO holds at
+least 12 entries (the read level, registered), because a burst returns
+about 120 ns after its READ, and a slot lost to a refresh at the start of
+a readout would otherwise leave the core without pixels after the first
+burst. The core group reset returns the stage to pixel0.
 
 Rates
 ~~~~~
@@ -852,7 +860,8 @@ column slots available                      130.7 Mword/s     1,000 bus cycles l
 
 The store limit holds while the unpacker runs, because the unpacker
 empties the store at up to 0.625 words a clk_mem cycle, faster than one
-burst in eight cycles fills it. A row change
+burst in eight cycles fills it, and the store keeps room for the burst
+still in flight. A row change
 costs a readout nothing. The readout FIFOs hold 1,024 pixels a slice and
 only smooth the refresh gaps.
 
@@ -950,10 +959,9 @@ pins.
 - Every READ of one initialization has the same ``(slot - bank) mod 4``,
   and in readout the slot of bank k carries ACTIVE only to bank k+1 and
   PRECHARGE only to bank k+2.
-- The first AUTO REFRESH comes ``REFRESH_FIRST + 2`` to
-  ``REFRESH_FIRST + 16`` clocks after LOAD MODE (tMRD, then at most 12
-  clocks for the refresh, and 2 clocks for the pipeline), and later ones
-  ``REFRESH_CYCLES`` ± 12 clocks apart.
+- The first AUTO REFRESH comes ``2 * REFRESH_FIRST + 11`` to
+  ``2 * REFRESH_FIRST + 17`` bus cycles after LOAD MODE, and later ones
+  ``2 * REFRESH_CYCLES`` ± 6 bus cycles apart (section Refresh).
 - A PRECHARGE ALL lies between the last column command of one phase and
   the first of the next, and a READ and a WRITE are at least 16 clocks
   apart in either order (checked by the model).
@@ -962,17 +970,18 @@ Builds and runs
 ~~~~~~~~~~~~~~~
 
 The speed bridge parameters that place rows and refreshes are set per
-build. INIT_CYCLES is 2,000 and READ_LATENCY 4 in every build.
+build, REFRESH_FIRST and REFRESH_CYCLES in clk_mem cycles. INIT_CYCLES
+is 2,000 and READ_LATENCY 4 in every build.
 
 ============  =========  =============  ==============  =====================================
 build         SLOT_BASE  REFRESH_FIRST  REFRESH_CYCLES  set
 ============  =========  =============  ==============  =====================================
-default       0          1,000          1,000           unit-bridge
-rows          464        0              97              unit-bridge
-row_end       508        3              997             unit-bridge-full
-refresh_251   4          1              251             unit-bridge-full
-refresh_1003  496        2              1,003           unit-bridge-full
-slot_end      2,097,024  1,000          1,000           unit-bridge-full
+default       0          500            500             unit-bridge
+rows          464        0              49              unit-bridge
+row_end       508        3              499             unit-bridge-full
+refresh_251   4          1              125             unit-bridge-full
+refresh_1003  496        2              501             unit-bridge-full
+slot_end      2,097,024  500            500             unit-bridge-full
 ============  =========  =============  ==============  =====================================
 
 With SLOT_BASE 464, a 576-pixel frame (L = 45, P = 48) starts line 1
@@ -987,7 +996,7 @@ run                build         frame         other settings
 =================  ============  ============  ==================================================
 base               default       384x8
 stall              default       384x8         SDRAM READs withheld 30 %, core pops 40 %
-late_clock         default       384x8         clk_sdram 5.625 ns after clk_mem
+late_clock         default       384x8         clk_sdram 5.625 ns after each clk_mem edge
 wide               default       3840x2
 wide_stall         default       3840x2        SDRAM READs withheld 30 %
 slice_stall        default       384x8         slices popped on their own, each 30 % gaps, SDRAM READs 20 %
@@ -1006,10 +1015,10 @@ rows_960           rows          960x6         L = 75, last burst 3 words (full 
 slice_stall_rows   rows          576x12        slices on their own, each 30 % gaps (full set only)
 =================  ============  ============  ==================================================
 
-The testbench pads have no delay. clk_sdram trails clk_mem by 5.0 ns by
-default, so the capture edge is the one that 117 degrees gives with the
-assumed pad delays, and by 5.625 ns in the late_clock run.
-READ_LATENCY = 4 holds in both.
+The testbench pads have no delay. Every clk_sdram rising edge trails a
+clk_mem edge by 5.0 ns by default and by 5.625 ns in the late_clock run.
+With pads of no delay, READ_LATENCY = 4 holds for a delay from 4.8 to
+6.7 ns (read window and command hold at the SDRAM).
 
 Cases
 ~~~~~

@@ -452,6 +452,7 @@ module frame_dma
   logic [3:0][6:0]                 line_burst;       // burst within the slice line
   logic [3:0]                      line_end;         // next burst ends the slice line
   logic [3:0][3:0]                 reserved;         // words in the store or in flight
+  logic [3:0][3:0]                 reserved_next;
   logic [3:0]                      slice_done;
 
   serial_multiplier #(.A_BITS(9), .B_BITS(12)) u_read_size (
@@ -474,14 +475,24 @@ module frame_dma
   end
 
   // UNPACKERS
-  // Each slice has an eight-word store, two bursts, and a two-word window.
-  // Both kept words of a read pair enter the store in one clock. Two pixels
-  // are cut from the window at a 4-bit offset, since 20 and 64 are both
-  // multiples of 4. The window takes a word only while it has a free place as
-  // registered, which still keeps up with two pixels a clock.
-  logic [3:0][7:0][63:0] store;
-  logic [3:0][2:0]       store_write, store_read;
+  // Each slice has a store of twelve words, three bursts, and a two-word
+  // window. A burst returns seven clocks after its grant, a clock before the
+  // next slot of its slice, so the store holds the burst in flight, the one
+  // that landed and what the window has not yet taken. Both kept words of a
+  // read pair enter the store in one clock. Two pixels are cut from the
+  // window at a 4-bit offset, since 20 and 64 are both multiples of 4. The
+  // window takes a word only while it has a free place as registered, which
+  // still keeps up with two pixels a clock.
+  localparam int STORE_WORDS = 12;
+
+  function automatic logic [3:0] store_next(input logic [3:0] place, input logic [3:0] step);
+    return place + step >= 4'(STORE_WORDS) ? place + step - 4'(STORE_WORDS) : place + step;
+  endfunction
+
+  logic [3:0][STORE_WORDS-1:0][63:0] store;
+  logic [3:0][3:0]       store_write, store_read;
   logic [3:0][3:0]       store_count;
+  logic [3:0][3:0]       store_second;            // place of the later word of a pair
   logic [3:0][1:0][63:0] window;
   logic [3:0][1:0]       window_count;
   logic [3:0][3:0]       offset;                  // in units of 4 bits
@@ -506,6 +517,7 @@ module frame_dma
       arrive[s]      = rd_valid && rd_bank == 2'(s) && reading;
       take[s]        = store_count[s] != '0 && window_count[s] != 2'd2;
       store_word[s]  = store[s][store_read[s]];
+      store_second[s] = store_next(store_write[s], 4'd1);
       emit[s]        = reading && !ro_full[s] && window_count[s] != '0 &&
                        (offset[s] <= 4'd6 || window_count[s] == 2'd2);
       offset_next[s] = {1'b0, offset[s]} + 5'd10;
@@ -513,6 +525,13 @@ module frame_dma
       ro_wr[s]       = emit[s];
       ro_data[s]     = {frame_first[s], line_first[s], pixels[s][19:0], pixels[s][39:20]};
     end
+  end
+
+  // The room flag is formed from the count after this clock, so it follows a
+  // grant and a take at once.
+  always_comb begin
+    for (int s = 0; s < 4; s++)
+      reserved_next[s] = reserved[s] + (rd_grant[s] ? {1'b0, rd_words[s]} : 4'd0) - 4'(take[s]);
   end
 
   // Grants are one-hot
@@ -616,14 +635,14 @@ module frame_dma
             line_end[s]   <= line_burst[s] == read_line_end;
           end
         end
-        reserved[s] <= reserved[s] + (rd_grant[s] ? {1'b0, rd_words[s]} : 4'd0) - 4'(take[s]);
-        rd_room[s]  <= read_live && has_left[s] && reserved[s] <= 4'd4;
+        reserved[s] <= reserved_next[s];
+        rd_room[s]  <= read_live && has_left[s] && reserved_next[s] <= 4'd8;
 
         // store
         if (arrive[s])
-          store_write[s] <= store_write[s] + 3'(arrive_words);
+          store_write[s] <= store_next(store_write[s], 4'(arrive_words));
         if (take[s])
-          store_read[s] <= store_read[s] + 3'd1;
+          store_read[s] <= store_next(store_read[s], 4'd1);
         store_count[s] <= store_count[s] + (arrive[s] ? 4'(arrive_words) : 4'd0) - 4'(take[s]);
 
         // window
@@ -695,7 +714,7 @@ module frame_dma
       if (arrive[s]) begin
         store[s][store_write[s]] <= rd_data[0];
         if (rd_keep[1])
-          store[s][store_write[s] + 3'd1] <= rd_data[1];
+          store[s][store_second[s]] <= rd_data[1];
       end
       if (consume[s])
         window[s][0] <= window[s][1];

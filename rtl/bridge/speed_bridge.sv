@@ -3,10 +3,11 @@ module speed_bridge
   import dsc_pkg::*;
   import bridge_pkg::*;
 #(
-  parameter int INIT_CYCLES    = 26_667,
-  parameter int REFRESH_CYCLES = 1_000,
-  parameter int REFRESH_FIRST  = 1_000,
-  parameter int READ_LATENCY   = 4,
+  parameter int INIT_CYCLES    = 13_334,
+  parameter int REFRESH_CYCLES = 500,
+  parameter int REFRESH_FIRST  = 500,
+  parameter int CAS_LATENCY    = 3,
+  parameter int READ_LATENCY   = CAS_LATENCY + 1,
   parameter int SLOT_BASE      = 0
 ) (
   input  logic              clk_vid,
@@ -249,6 +250,7 @@ module speed_bridge
     .INIT_CYCLES    (INIT_CYCLES),
     .REFRESH_CYCLES (REFRESH_CYCLES),
     .REFRESH_FIRST  (REFRESH_FIRST),
+    .CAS_LATENCY    (CAS_LATENCY),
     .READ_LATENCY   (READ_LATENCY)
   ) u_sdram (
     .clk        (clk_mem),
@@ -406,20 +408,32 @@ module speed_bridge
     logic [9:0]  level, level_seen;
     logic [41:0] pair;                         // {sof, sol, pixel0, pixel1}
     logic        second;                       // pixel1 is presented
+    logic [9:0]  entries;
+    logic        primed;                       // 12 entries or more, as registered
 
     async_fifo #(.WIDTH(42), .DEPTH(512)) u_fifo (
       .wr_clk (clk_mem), .wr_rst_n (rst_cgroup_mem_n), .wr_en (ro_wr[s]), .wr_data (ro_data[s]),
       .wr_full (full), .wr_level (level),
       .rd_clk (clk_core), .rd_rst_n (rst_cgroup_core_n), .rd_en (rd_pop[s] && second), .rd_data (pair),
-      .rd_empty (empty), .rd_level ()
+      .rd_empty (empty), .rd_level (entries)
     );
 
-    assign rd_valid[s] = !empty;
+    // The first pixel of a slice waits for twelve entries. A burst returns
+    // about 120 ns after its READ, so a slot lost to a refresh at the start
+    // of a readout would otherwise leave the core without pixels after the
+    // first burst.
+    assign rd_valid[s] = !empty && (second || !pair[41] || primed);
     assign rd_data[s]  = second ? {2'b00, pair[19:0]} : pair[41:20];
 
     always_ff @(posedge clk_core or negedge rst_cgroup_core_n) begin
-      if (!rst_cgroup_core_n) second <= 1'b0;
-      else if (rd_pop[s] && !empty) second <= !second;
+      if (!rst_cgroup_core_n) begin
+        second <= 1'b0;
+        primed <= 1'b0;
+      end else begin
+        primed <= entries >= 10'd12;
+        if (rd_pop[s] && rd_valid[s])
+          second <= !second;
+      end
     end
 
     always_ff @(posedge clk_mem or negedge rst_cgroup_mem_n) begin

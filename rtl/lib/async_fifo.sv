@@ -34,10 +34,12 @@ module async_fifo #(
     return bin ^ (bin >> 1);
   endfunction
 
+  // Each bit is the XOR of the Gray bits at and above it, written as its own
+  // reduction. The running form bin[i+1] ^ gray[i] was mapped as a chain of
+  // one LUT per bit, nine levels on the clk_vid side of the capture FIFO.
   function automatic logic [AW:0] to_bin(input logic [AW:0] gray);
     logic [AW:0] bin;
-    bin[AW] = gray[AW];
-    for (int i = AW - 1; i >= 0; i--) bin[i] = bin[i+1] ^ gray[i];
+    for (int i = 0; i <= AW; i++) bin[i] = ^(gray >> i);
     return bin;
   endfunction
 

@@ -1,5 +1,5 @@
 ctx.addClock("clk_vid", 150)
-ctx.addClock("clk_mem", 133.33)
+ctx.addClock("clk_mem", 66.67)
 ctx.addClock("clk_sdram", 133.33)
 ctx.addClock("clk_core", 55)
 ctx.addClock("clk_osc", 25)

@@ -16,10 +16,10 @@ CHECKS = ["frame_exact", "cadence", "clock_stop", "extra_lines", "stale_words", 
 # Each build sets the speed bridge parameters that place rows and refreshes.
 BUILDS = {
     "default": {},
-    "rows": {"SLOT_BASE": 464, "REFRESH_FIRST": 0, "REFRESH_CYCLES": 97},
-    "row_end": {"SLOT_BASE": 508, "REFRESH_FIRST": 3, "REFRESH_CYCLES": 997},
-    "refresh_251": {"SLOT_BASE": 4, "REFRESH_FIRST": 1, "REFRESH_CYCLES": 251},
-    "refresh_1003": {"SLOT_BASE": 496, "REFRESH_FIRST": 2, "REFRESH_CYCLES": 1003},
+    "rows": {"SLOT_BASE": 464, "REFRESH_FIRST": 0, "REFRESH_CYCLES": 49},
+    "row_end": {"SLOT_BASE": 508, "REFRESH_FIRST": 3, "REFRESH_CYCLES": 499},
+    "refresh_251": {"SLOT_BASE": 4, "REFRESH_FIRST": 1, "REFRESH_CYCLES": 125},
+    "refresh_1003": {"SLOT_BASE": 496, "REFRESH_FIRST": 2, "REFRESH_CYCLES": 501},
     "slot_end": {"SLOT_BASE": (1 << 21) - 128},
 }
 

@@ -2,8 +2,8 @@
 `timescale 1ps/1ps
 module tb_bridge #(
   parameter int SLOT_BASE      = 0,
-  parameter int REFRESH_FIRST  = 1_000,
-  parameter int REFRESH_CYCLES = 1_000
+  parameter int REFRESH_FIRST  = 500,
+  parameter int REFRESH_CYCLES = 500
 );
   import dsc_pkg::*;
   import tb_pkg::*;
@@ -42,14 +42,14 @@ module tb_bridge #(
     else             clk_vid = 1'b0;
   end
 
-  // clk_sdram trails clk_mem by +sdram_lag_ps (5 ns by default, close to the
-  // edge pairing of 117 degrees with the assumed pad delays)
+  // Every clk_sdram rising edge trails a clk_mem edge by +sdram_lag_ps. With
+  // pads of no delay, READ_LATENCY 4 holds from 4.8 to 6.7 ns.
   int sdram_lag_ps = 5000;
 
   initial begin
     #1000;
     forever begin
-      clk_mem = 1; #3750; clk_mem = 0; #3750;
+      clk_mem = 1; #7500; clk_mem = 0; #7500;
     end
   end
 
@@ -65,11 +65,17 @@ module tb_bridge #(
   always #20000 clk_osc  = !clk_osc;      // 25 MHz
 
   // RESETS
-  logic rst_vid_n = 0, rst_mem_n = 0, rst_osc_n = 0, rst_core_n = 0;
-  logic rst_por_mem_n = 0;
+  // The memory resets fall at 1 ps, so the pin registers are preset before
+  // the first clk_mem edge loads the DDR cells, as the asynchronous preset
+  // does in the device.
+  logic rst_vid_n = 0, rst_mem_n = 1, rst_osc_n = 0, rst_core_n = 0;
+  logic rst_por_mem_n = 1;
 
   initial begin
-    #200_000;
+    #1;
+    rst_mem_n     = 0;
+    rst_por_mem_n = 0;
+    #199_999;
     @(posedge clk_vid)  rst_vid_n  <= 1;
     @(posedge clk_mem)  begin rst_mem_n <= 1; rst_por_mem_n <= 1; end
     @(posedge clk_osc)  rst_osc_n  <= 1;
@@ -126,7 +132,7 @@ module tb_bridge #(
   // The power-up wait is checked against INIT_CYCLES, not the 200 us of the full design
   logic mem_in_reset = 1'b0;
 
-  sdram_model #(.POWERUP(INIT_CYCLES * 7500.0)) u_sdram (
+  sdram_model #(.POWERUP(INIT_CYCLES * 15000.0)) u_sdram (
     .sd_clk, .sd_cke, .sd_cs_n, .sd_ras_n, .sd_cas_n, .sd_we_n, .sd_ba, .sd_a, .sd_dqm, .sd_dq,
     .expect_deselect (mem_in_reset)
   );
@@ -451,14 +457,14 @@ module tb_bridge #(
           check_position("AUTO REFRESH", 3);
           if (first_refresh_pending) begin
             first_refresh_gaps.push_back(int'(pin_clock - mode_clock));
-            if (pin_clock - mode_clock < REFRESH_FIRST + 2 || pin_clock - mode_clock > REFRESH_FIRST + 16)
+            if (pin_clock - mode_clock < 2 * REFRESH_FIRST + 11 || pin_clock - mode_clock > 2 * REFRESH_FIRST + 17)
               refresh_error($sformatf("first AUTO REFRESH %0d clocks after LOAD MODE, %0d to %0d expected",
-                                      pin_clock - mode_clock, REFRESH_FIRST + 2, REFRESH_FIRST + 16));
+                                      pin_clock - mode_clock, 2 * REFRESH_FIRST + 11, 2 * REFRESH_FIRST + 17));
           end else if (last_refresh_clock >= 0 &&
-                       (pin_clock - last_refresh_clock > REFRESH_CYCLES + 12 ||
-                        pin_clock - last_refresh_clock < REFRESH_CYCLES - 12)) begin
+                       (pin_clock - last_refresh_clock > 2 * REFRESH_CYCLES + 6 ||
+                        pin_clock - last_refresh_clock < 2 * REFRESH_CYCLES - 6)) begin
             refresh_error($sformatf("AUTO REFRESH %0d clocks after the last, %0d to %0d expected",
-                                    pin_clock - last_refresh_clock, REFRESH_CYCLES - 12, REFRESH_CYCLES + 12));
+                                    pin_clock - last_refresh_clock, 2 * REFRESH_CYCLES - 6, 2 * REFRESH_CYCLES + 6));
           end
           first_refresh_pending = 0;
           last_refresh_clock = pin_clock;
@@ -596,11 +602,12 @@ module tb_bridge #(
     end
   endtask
 
-  // The model is told at the edge that asserts the reset, and checks the pins in it
+  // The DDR cells still send the pair they took at the edge that asserts the
+  // reset, so the model is told one clock later and checks the pins after that
   task automatic pulse_mem_reset();
     @(posedge clk_mem) rst_mem_n <= 0;
-    u_sdram.expect_reinit_now();
-    repeat (3) @(posedge clk_mem);
+    @(posedge clk_mem) u_sdram.expect_reinit_now();
+    repeat (2) @(posedge clk_mem);
     mem_in_reset = 1'b1;
     repeat (5) @(posedge clk_mem);
     mem_in_reset = 1'b0;
