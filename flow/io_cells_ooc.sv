@@ -79,6 +79,84 @@ module io_clk_fwd (
 endmodule
 
 
+// A DDR cell takes both halves at the rising edge, so each becomes a rising-edge
+// flop here and the paths into D0 and D1 keep their full period.
+module io_ddr_out #(
+  parameter int WIDTH = 1,
+  parameter bit RESET = 1'b0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d0,
+  input  logic [WIDTH-1:0] d1,
+  output logic [WIDTH-1:0] pad
+);
+
+  (* keep *) logic [WIDTH-1:0] second;
+  wire                         clear = RESET && !rst_n;
+
+  always_ff @(posedge clk or posedge clear) begin
+    if (clear) begin
+      pad    <= '0;
+      second <= '0;
+    end else begin
+      pad    <= d0;
+      second <= d1;
+    end
+  end
+
+endmodule
+
+
+module io_ddr_bidir #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d0,
+  input  logic [WIDTH-1:0] d1,
+  input  logic             oe,
+  output logic [WIDTH-1:0] q0,
+  output logic [WIDTH-1:0] q1,
+  inout  wire  [WIDTH-1:0] pad
+);
+
+  (* keep *) logic [WIDTH-1:0] first, second;
+  (* keep *) logic             oe_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first  <= '0;
+      second <= '0;
+      oe_q   <= 1'b0;
+    end else begin
+      first  <= d0;
+      second <= d1;
+      oe_q   <= oe;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    q0 <= pad;
+    q1 <= pad;
+  end
+
+endmodule
+
+
+module io_in_delay #(
+  parameter int WIDTH     = 1,
+  parameter int DEL_VALUE = 0
+) (
+  input  logic [WIDTH-1:0] pad,
+  output logic [WIDTH-1:0] z
+);
+
+  assign z = pad;
+
+endmodule
+
+
 // The gearbox becomes a word register and a bit select on the slow clock, so
 // every bit of d stays on a timed path. eclk has no part in it.
 module io_oddrx2 (

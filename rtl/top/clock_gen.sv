@@ -1,9 +1,11 @@
 // Board clock to the memory, core and link clocks, with the link gearbox start.
-module clock_gen (
+module clock_gen #(
+  parameter int SDRAM_PHASE = 16  // clk_sdram after each clk_mem edge, 187.5 ps steps
+) (
   input  logic clk_osc,       // 25 MHz
   input  logic rst_osc_n,     // power-on reset in clk_osc
-  output logic clk_mem,       // 133.33 MHz
-  output logic clk_sdram,     // 133.33 MHz, 117 degrees after clk_mem
+  output logic clk_mem,       // 66.67 MHz
+  output logic clk_sdram,     // 133.33 MHz, rising SDRAM_PHASE steps after either clk_mem edge
   output logic clk_core,      // 55 MHz
   output logic clk_link_e,    // 300 MHz edge clock
   output logic clk_link,      // 150 MHz, clk_link_e / 2
@@ -107,7 +109,7 @@ module clock_gen (
   logic edge_q = 1'b0;
 
   initial forever begin
-    #(osc_period * 3.0 / 32.0);   // 25 MHz * 16 / 3
+    #(osc_period * 3.0 / 16.0);   // 25 MHz * 8 / 3
     mem_q = osc_lock ? !mem_q : 1'b0;
   end
 
@@ -124,8 +126,21 @@ module clock_gen (
   assign clk_mem  = mem_q;
   assign clk_core = core_q;
 
-  // clk_sdram trails clk_mem by 117 degrees (1.625 VCO cycles of 8).
-  always @(mem_q) clk_sdram <= #(osc_period * 3.0 / 16.0 * 0.325) mem_q;
+  // clk_sdram rises the phase after every clk_mem edge and stays high a
+  // quarter of the clk_mem period. The phase follows the VCO, 3 / 640 of a
+  // clk_osc period a step, unless +sdram_phase_ps gives it in picoseconds.
+  int   sdram_phase_ps = -1;
+  logic sdram_q        = 1'b0;
+
+  initial void'($value$plusargs("sdram_phase_ps=%d", sdram_phase_ps));
+
+  always @(mem_q) begin
+    sdram_q <= #(sdram_phase_ps >= 0 ? sdram_phase_ps * 1ps : osc_period * 3.0 / 640.0 * SDRAM_PHASE) 1'b1;
+    sdram_q <= #((sdram_phase_ps >= 0 ? sdram_phase_ps * 1ps : osc_period * 3.0 / 640.0 * SDRAM_PHASE) +
+                 osc_period * 3.0 / 32.0) 1'b0;
+  end
+
+  assign clk_sdram = sdram_q;
 
   // ECLKSYNCB and CLKDIVF; clk_link rises with clk_link_e.
   logic divider_q = 1'b0;
@@ -151,18 +166,20 @@ module clock_gen (
   // Unused PLL outputs stay open
   /* verilator lint_off PINCONNECTEMPTY */
 
-  (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "133.333", FREQUENCY_PIN_CLKOS = "133.333",
+  // Both outputs share the VCO at 666.7 MHz. CLKOS runs at twice CLKOP, so
+  // its phase after CLKOP holds after either clk_mem edge.
+  (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "66.6667", FREQUENCY_PIN_CLKOS = "133.333",
      ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
     .CLKI_DIV    (3),
-    .CLKFB_DIV   (16),
-    .CLKOP_DIV   (5),
-    .CLKOP_CPHASE(2),
+    .CLKFB_DIV   (8),
+    .CLKOP_DIV   (10),
+    .CLKOP_CPHASE(4),
     .CLKOP_FPHASE(0),
     .CLKOS_ENABLE("ENABLED"),
     .CLKOS_DIV   (5),
-    .CLKOS_CPHASE(3),
-    .CLKOS_FPHASE(5),
+    .CLKOS_CPHASE(4 + SDRAM_PHASE / 8),
+    .CLKOS_FPHASE(SDRAM_PHASE % 8),
     .FEEDBK_PATH ("CLKOP")
   ) u_pll_mem (
     .CLKI(clk_osc), .CLKFB(clk_mem_pll), .RST(1'b0), .STDBY(1'b0),

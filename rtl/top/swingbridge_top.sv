@@ -92,7 +92,13 @@ module swingbridge_top
   logic [9:0]       cf_peak;
   logic             peak_clear;
 
-  speed_bridge u_speed_bridge (
+  // 200 us of power-up wait and one refresh every 7.5 us, in clk_mem cycles
+  speed_bridge #(
+    .INIT_CYCLES    (13_334),
+    .REFRESH_CYCLES (500),
+    .REFRESH_FIRST  (500),
+    .READ_LATENCY   (4)
+  ) u_speed_bridge (
     .clk_vid         (vid_clk),
     .rst_vid_n       (rst_vid_n),
     .clk_mem         (clk_mem),

@@ -189,10 +189,12 @@ module tb_fourstate;
   always @(posedge lvds_clk) lvds_clk_edges = lvds_clk_edges + 1;
 
   // SDRAM PINS
-  // Reset levels while rst_mem_n is low, then CKE high together with the first NOP
-  // on the fifth clk_mem edge after the release. DQ stays released for the whole
-  // run, because no WRITE can come before the power-up wait ends.
-  localparam integer CKE_EDGE = 5;
+  // The command cells have no reset and hold 0 until the first clk_mem edge, with
+  // CKE low. From that edge the pins show DESELECT while rst_mem_n is low, then CKE
+  // rises together with the first NOP on the fourth clk_mem edge after the release.
+  // DQ stays released for the whole run, because no WRITE can come before the
+  // power-up wait ends.
+  localparam integer CKE_EDGE = 4;
 
   integer pin_errors = 0;
   integer mem_edges  = 0;
@@ -209,8 +211,12 @@ module tb_fourstate;
     end
   endtask
 
-  always @(posedge dut.clk_mem)
+  reg mem_running = 1'b0;
+
+  always @(posedge dut.clk_mem) begin
     if (checking && dut.rst_mem_n === 1'b1) mem_edges = mem_edges + 1;
+    mem_running <= 1'b1;
+  end
 
   // Also called every nanosecond, because clk_mem does not run for the first part of the reset
   task automatic reset_levels;
@@ -218,10 +224,11 @@ module tb_fourstate;
       if (sd_dq !== {64{1'bz}})
         pin_error($sformatf("sd_dq driven (%h)", sd_dq));
       if (dut.rst_mem_n !== 1'b1 &&
-          ({sd_cke, sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n} !== 5'b01111 || {sd_ba, sd_a} !== 15'd0 ||
-           sd_dqm !== 8'd0))
-        pin_error($sformatf("in reset, cke %b command %b%b%b%b address %h dqm %h", sd_cke, sd_cs_n,
-                            sd_ras_n, sd_cas_n, sd_we_n, {sd_ba, sd_a}, sd_dqm));
+          ({sd_cke, sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n} !== {1'b0, mem_running ? 4'b1111 : 4'b0000} ||
+           {sd_ba, sd_a} !== 15'd0 || sd_dqm !== 8'd0))
+        pin_error($sformatf("in reset, cke %b command %b%b%b%b address %h dqm %h, clk_mem %0s", sd_cke,
+                            sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n, {sd_ba, sd_a}, sd_dqm,
+                            mem_running ? "running" : "not started"));
     end
   endtask
 

@@ -110,19 +110,24 @@ module tb_clock_reset #(
     report("clock_power_on");
 
     // Frequencies from a 25 MHz reference
-    check_period("mem", 7500.0);
+    check_period("mem", 15000.0);
     check_period("sdram", 7500.0);
     check_period("core", 200000.0 / 11.0);
     check_period("link_e", 40000.0 / 12.0);
     check_period("link", 40000.0 / 6.0);
     report("clock_frequencies");
 
-    // clk_sdram 117 degrees after clk_mem, clk_link rising with clk_link_e
+    // clk_sdram 3.0 ns after both clk_mem edges, clk_link rising with clk_link_e
     @(posedge clk_mem);
     mem_edge = $realtime;
     @(posedge clk_sdram);
-    if ($realtime - mem_edge < 2437 || $realtime - mem_edge > 2438)
-      fail($sformatf("clk_sdram %0.1f ps after clk_mem", $realtime - mem_edge));
+    if ($realtime - mem_edge < 2999 || $realtime - mem_edge > 3001)
+      fail($sformatf("clk_sdram %0.1f ps after the rising clk_mem edge", $realtime - mem_edge));
+    @(negedge clk_mem);
+    mem_edge = $realtime;
+    @(posedge clk_sdram);
+    if ($realtime - mem_edge < 2999 || $realtime - mem_edge > 3001)
+      fail($sformatf("clk_sdram %0.1f ps after the falling clk_mem edge", $realtime - mem_edge));
     @(posedge clk_link);
     if (!clk_link_e) fail("clk_link rose while clk_link_e was low");
     report("clock_phases");
@@ -131,7 +136,7 @@ module tb_clock_reset #(
     osc_half = 20400;
     #10us;
     check_period("core", 200000.0 / 11.0 * 1.02);
-    check_period("mem", 7500.0 * 1.02);
+    check_period("mem", 15000.0 * 1.02);
     report("clock_follow_reference");
     osc_half = 20000;
     #10us;
