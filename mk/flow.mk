@@ -191,6 +191,45 @@ flow-selftest:
 	  else echo "RESULT FAIL flow_selftest_$$1 expected $$2, see $$dir/$$1.out"; status=1; fi; \
 	done; exit $$status
 
+# DQ PIN PACKING
+# One DQ pin from the DDR wrapper is placed and routed alone on the ball of sd_dq[0],
+# and its text configuration must show the DDR output, the DDR input and the tristate
+# register in one IOLOGIC. The self-test moves the tristate flop into the fabric.
+FLOW_DQ_DIR  = $(FLOW_DIR)/dq_pin
+FLOW_DQ_BALL = $(shell sed -n 's/^LOCATE COMP "sd_dq\[0\]" SITE "\([A-Z0-9]*\)";.*/\1/p' constraints/swingbridge.lpf)
+
+# Builds the pin with the I/O cells in $(1) into $(2) and checks it as $(3)
+define FLOW_DQ_PIN
+mkdir -p $(2); \
+printf 'LOCATE COMP "pad" SITE "%s";\nIOBUF PORT "pad" IO_TYPE=LVCMOS33;\n' $(FLOW_DQ_BALL) > $(2)/dq_pin.lpf; \
+TMPDIR=/tmp yosys -q -l $(2)/synth.log -p "read_slang rtl/lib/ecp5_cells.sv $(1) tests/cases/gate/dq_pin.sv --top dq_pin; \
+  synth_ecp5 -top dq_pin -json $(2)/dq_pin.json" > /dev/null 2>&1 \
+  || { echo "RESULT FAIL $(3) synthesis failed, see $(2)/synth.log"; exit 1; }; \
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(2)/dq_pin.json --lpf $(2)/dq_pin.lpf \
+  --lpf-allow-unconstrained --placer static --textcfg $(2)/dq_pin.config -l $(2)/pnr.log > /dev/null 2>&1 \
+  || { echo "RESULT FAIL $(3) nextpnr failed, see $(2)/pnr.log"; exit 1; }; \
+python3 flow/iologic_check.py --config $(2)/dq_pin.config --iodb $(FLOW_IODB) --ball $(FLOW_DQ_BALL) --name $(3)
+endef
+
+.PHONY: iologic-check iologic-check-selftest
+
+iologic-check:
+	@test -n "$(FLOW_DQ_BALL)" || { echo "RESULT FAIL dq_pin_iologic no ball for sd_dq[0] in the LPF"; exit 1; }
+	@$(call FLOW_DQ_PIN,rtl/lib/io_cells.sv,$(FLOW_DQ_DIR)/good,dq_pin_iologic)
+
+iologic-check-selftest:
+	@test -n "$(FLOW_DQ_BALL)" || { echo "RESULT FAIL iologic_check_selftest no ball for sd_dq[0] in the LPF"; exit 1; }
+	@mkdir -p $(FLOW_DQ_DIR)/fabric
+	@sed 's/^    OFS1P3BX u_oe  (.SCLK(clk), .SP(1.b1), .PD(!rst_n), .D(!oe), .Q(tristate_q));$$/    always_ff @(posedge clk or negedge rst_n) if (!rst_n) tristate_q <= 1'"'"'b1; else tristate_q <= !oe;/' \
+	  rtl/lib/io_cells.sv > $(FLOW_DQ_DIR)/fabric/io_cells.sv
+	@! cmp -s rtl/lib/io_cells.sv $(FLOW_DQ_DIR)/fabric/io_cells.sv \
+	  || { echo "RESULT FAIL iologic_check_selftest mutation did not apply"; exit 1; }
+	@( $(call FLOW_DQ_PIN,$(FLOW_DQ_DIR)/fabric/io_cells.sv,$(FLOW_DQ_DIR)/fabric,dq_pin_fabric) ) \
+	  > $(FLOW_DQ_DIR)/fabric/check.out 2>&1; result=$$?; \
+	if [ $$result != 0 ] && grep -q '^RESULT FAIL dq_pin_fabric ball' $(FLOW_DQ_DIR)/fabric/check.out; then \
+	  echo "RESULT PASS iologic_check_selftest refused: $$(grep -m1 '^RESULT FAIL' $(FLOW_DQ_DIR)/fabric/check.out | cut -d: -f2- | cut -c1-120)"; \
+	else echo "RESULT FAIL iologic_check_selftest a tristate flop in the fabric passed, see $(FLOW_DQ_DIR)/fabric/check.out"; exit 1; fi
+
 # BITSTREAM
 pack:
 	@test -f $(FLOW_DIR)/$(FLOW_TOP).config || { echo "RESULT FAIL pack no routed design, run pnr first"; exit 1; }
