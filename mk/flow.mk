@@ -268,6 +268,30 @@ ooc:
 	  [print(f\"fmax {c} {f['achieved']:.1f} MHz for {f['constraint']:.1f}\") for c,f in r['fmax'].items()]; \
 	  print(('RESULT FAIL ooc_$(UNIT) ' + bad[0] + ' short') if bad else 'RESULT PASS ooc_$(UNIT) at $(FREQ) MHz'); sys.exit(1 if bad else 0)"
 
+# SDRAM CONTROLLER ALONE
+# Two seeds side by side against 89 MHz, a third above clk_mem, with the I/O cells
+# as fabric stand-ins.
+OOC_SDRAM_DIR   = $(FLOW_DIR)/ooc_sdram
+OOC_SDRAM_SEEDS = 1 2
+
+.PHONY: ooc-sdram
+ooc-sdram:
+	@mkdir -p $(OOC_SDRAM_DIR)
+	@TMPDIR=/tmp yosys -q -l $(OOC_SDRAM_DIR)/synth.log -p "read_slang flow/io_cells_ooc.sv rtl/bridge/sdram_ctrl.sv \
+	  --top sdram_ctrl; synth_ecp5 -nowidelut -top sdram_ctrl -json $(OOC_SDRAM_DIR)/sdram_ctrl.json" > /dev/null 2>&1 \
+	  || { echo "RESULT FAIL ooc_sdram synthesis failed, see $(OOC_SDRAM_DIR)/synth.log"; exit 1; }
+	@for seed in $(OOC_SDRAM_SEEDS); do \
+	  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --timing-allow-fail --placer static \
+	    --seed $$seed --pre-pack runs/ooc-sdram/clocks.py --json $(OOC_SDRAM_DIR)/sdram_ctrl.json \
+	    --report $(OOC_SDRAM_DIR)/report_$$seed.json --log $(OOC_SDRAM_DIR)/pnr_$$seed.log > /dev/null 2>&1 & \
+	done; wait
+	@fail=0; for seed in $(OOC_SDRAM_SEEDS); do \
+	  f=$$(grep -E "Max frequency for clock +'clk'" $(OOC_SDRAM_DIR)/pnr_$$seed.log 2>/dev/null | tail -1 | sed -n 's/.*: \([0-9.]*\) MHz.*/\1/p'); \
+	  if [ -z "$$f" ]; then echo "RESULT FAIL ooc_sdram:seed$$seed no timing report"; fail=1; \
+	  elif awk "BEGIN{exit !($$f >= 89)}"; then echo "RESULT PASS ooc_sdram:seed$$seed clk_mem $$f MHz"; \
+	  else echo "RESULT FAIL ooc_sdram:seed$$seed clk_mem $$f MHz below 89"; fail=1; fi; \
+	done; exit $$fail
+
 # CLOCK GENERATOR AND RESET CONTROLLER
 FLOW_CLOCK_RTL := tb/unit/top/tb_clock_reset.sv rtl/top/clock_gen.sv rtl/top/reset_ctrl.sv \
                   rtl/lib/sync_bit.sv rtl/lib/reset_sync.sv rtl/lib/pulse_sync.sv

@@ -378,16 +378,15 @@ never interfere, because of the slot positions:
 - PRECHARGE ALL and AUTO REFRESH at bus cycle 3 follow a slot that has no other command.
 
 The row of a bank's next burst (rd_row, wr_row) passes one register
-before the compare, and the compare one more. A grant moves the DMA's
-address in the clock after the grant, so the ready flag of that bank
-would be stale for the next column decision two clk_mem cycles later.
-The controller therefore marks a bank not ready for the two clocks after
-it registers a column command of the last burst of a row (column[8:2] =
-127), which is the only case in which the next burst of the same bank
-lies on another row. Every other change of a bank's next row must show on
-rd_row or wr_row at least three clk_mem cycles before a burst on the new
-row is offered, which holds because a new frame starts only after its
-descriptor word.
+before the compare, and the compare result is registered too. The DMA
+moves a stream to its next burst in the clock after a grant, which is
+also the clock that decides the next column command, so the ready flag
+of the granted bank is stale for two clocks. The controller therefore
+holds a bank not ready for the two clocks after it registers a column
+command of the last burst of a row (column[8:2] = 127), the only case in
+which the next burst of the same stream lies on another row. Any other
+change of a bank's next row must show on rd_row or wr_row at least two
+clk_mem cycles before a burst on the new row is offered.
 
 Readout
 ~~~~~~~
