@@ -24,7 +24,7 @@ the same clock, so its paths are longer, and it has about twice the flip-flops b
 stage carries a pair of bus cycles.
 
 On seed 1 the worst path runs from the READ decision register through the capture WRITE choice and
-the bank state update into a clock enable, four LUT levels with 1.48 ns of logic and 4.58 ns of
+the bank state update into a clock enable, six LUT levels with 1.48 ns of logic and 4.58 ns of
 routing (6.06 ns).
 
 ## What the run does not cover
