@@ -3,8 +3,10 @@
 // The I/O cells share one file by project convention.
 /* verilator lint_off DECLFILENAME */
 
+// A placed block has no pads, so DELAY has no cell to set here.
 module io_in_reg #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter int DELAY = 0
 ) (
   input  logic             clk,
   input  logic [WIDTH-1:0] pad,
@@ -37,7 +39,8 @@ endmodule
 // An out-of-context block has no tristate pads, so DQ is read only here and
 // the output registers are kept for their input paths.
 module io_bidir_reg #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter int DELAY = 0
 ) (
   input  logic             clk,
   input  logic             rst_n,

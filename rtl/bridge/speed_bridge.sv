@@ -7,7 +7,8 @@ module speed_bridge
   parameter int REFRESH_CYCLES = 1_000,
   parameter int REFRESH_FIRST  = 1_000,
   parameter int READ_LATENCY   = 4,
-  parameter int SLOT_BASE      = 0
+  parameter int SLOT_BASE      = 0,
+  parameter int VIDEO_IN_DELAY = 0
 ) (
   input  logic              clk_vid,
   input  logic              rst_vid_n,
@@ -150,7 +151,7 @@ module speed_bridge
   logic [3:0]          capture_fault;
   logic                capture_armed, capture_active;
 
-  video_capture u_capture (
+  video_capture #(.IN_DELAY(VIDEO_IN_DELAY)) u_capture (
     .clk              (clk_vid),
     .rst_n            (rst_cap_n),
     .vid_data         (vid_data),

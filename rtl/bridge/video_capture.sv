@@ -2,7 +2,9 @@
 module video_capture
   import dsc_pkg::*;
   import bridge_pkg::*;
-(
+#(
+  parameter int IN_DELAY = 0              // DELAYG steps on every bus pin
+) (
   input  logic                clk,
   input  logic                rst_n,
   input  logic [39:0]         vid_data,
@@ -31,7 +33,7 @@ module video_capture
   logic [39:0] pad_data;
   logic        pad_hs, pad_vs, pad_de;
 
-  io_in_reg #(.WIDTH(43)) u_pads (
+  io_in_reg #(.WIDTH(43), .DELAY(IN_DELAY)) u_pads (
     .clk (clk),
     .pad ({vid_de, vid_vs, vid_hs, vid_data}),
     .q   ({pad_de, pad_vs, pad_hs, pad_data})

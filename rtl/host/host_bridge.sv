@@ -1,5 +1,7 @@
 // USB host port: framed commands in, register bus master, tagged replies out.
-module host_bridge (
+module host_bridge #(
+  parameter int USB_IN_DELAY = 0          // DELAYG steps on the ten USB inputs
+) (
   input  logic        clk_usb,
   input  logic        rst_usb_n,
   input  logic        clk_core,
@@ -36,7 +38,7 @@ module host_bridge (
 
   assign rx_room = !rx_full && rx_level <= 5'(CMD_DEPTH - 4);
 
-  usb_fifo_if u_usb (
+  usb_fifo_if #(.IN_DELAY(USB_IN_DELAY)) u_usb (
     .clk       (clk_usb),
     .rst_n     (rst_usb_n),
     .usb_data  (usb_data),

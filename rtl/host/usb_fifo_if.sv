@@ -1,5 +1,7 @@
 // Synchronous FIFO port of the USB bridge chip, one byte stream each way.
-module usb_fifo_if (
+module usb_fifo_if #(
+  parameter int IN_DELAY = 0
+) (
   input  logic       clk,
   input  logic       rst_n,
 
@@ -34,10 +36,10 @@ module usb_fifo_if (
     .clk(clk), .rst_n(rst_n),
     .d({oe_n_next, rd_n_next, wr_n_next}), .pad({usb_oe_n, usb_rd_n, usb_wr_n}));
 
-  io_bidir_reg #(.WIDTH(8)) u_data (
+  io_bidir_reg #(.WIDTH(8), .DELAY(IN_DELAY)) u_data (
     .clk(clk), .rst_n(rst_n), .d(out_next), .oe(drive_next), .q(in_q), .pad(usb_data));
 
-  io_in_reg #(.WIDTH(2)) u_flags (
+  io_in_reg #(.WIDTH(2), .DELAY(IN_DELAY)) u_flags (
     .clk(clk), .pad({usb_rxf_n, usb_txe_n}), .q({rxf_n_q, txe_n_q}));
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -20,6 +20,11 @@ module OFS1P3BX (input logic PD, D, SP, SCLK, output logic Q);
 endmodule
 
 (* blackbox *)
+module DELAYG #(parameter string DEL_MODE = "USER_DEFINED", parameter int DEL_VALUE = 0) (
+  input logic A, output logic Z);
+endmodule
+
+(* blackbox *)
 module BB (input logic I, T, output logic O, inout wire B);
 endmodule
 

@@ -5,18 +5,32 @@
 
 // INPUT REGISTER
 module io_in_reg #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter int DELAY = 0     // DELAYG steps in front of each flop, 0 for none
 ) (
   input  logic             clk,
   input  logic [WIDTH-1:0] pad,
   output logic [WIDTH-1:0] q
 );
 
+  if (DELAY < 0 || DELAY > 127) begin : g_bad_delay
+    $error("io_in_reg: DELAY must lie in 0 to 127");
+  end
+
 `ifdef SIMULATION
+  // The input delay is not modelled, so the flop samples the pad at the edge.
   always_ff @(posedge clk) q <= pad;
 `else
   for (genvar i = 0; i < WIDTH; i++) begin : g_bit
-    IFS1P3DX u_ff (.SCLK(clk), .SP(1'b1), .CD(1'b0), .D(pad[i]), .Q(q[i]));
+    logic delayed;
+
+    if (DELAY == 0) begin : g_direct
+      assign delayed = pad[i];
+    end else begin : g_delay
+      DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(DELAY)) u_delay (.A(pad[i]), .Z(delayed));
+    end
+
+    IFS1P3DX u_ff (.SCLK(clk), .SP(1'b1), .CD(1'b0), .D(delayed), .Q(q[i]));
   end
 `endif
 
@@ -55,7 +69,8 @@ endmodule
 // BIDIRECTIONAL REGISTERS
 // Reset releases the pad, with the output enable off and the output data 0.
 module io_bidir_reg #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter int DELAY = 0     // DELAYG steps in front of the input flop, 0 for none
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -64,6 +79,10 @@ module io_bidir_reg #(
   output logic [WIDTH-1:0] q,
   inout  wire  [WIDTH-1:0] pad
 );
+
+  if (DELAY < 0 || DELAY > 127) begin : g_bad_delay
+    $error("io_bidir_reg: DELAY must lie in 0 to 127");
+  end
 
 `ifdef SIMULATION
   logic [WIDTH-1:0] out_q;
@@ -89,13 +108,20 @@ module io_bidir_reg #(
     logic out_q;
     logic tristate_q;
     logic in_d;
+    logic in_delayed;
 
     // The buffer takes an active-high tristate, so the enable flop is preset
     OFS1P3DX u_out (.SCLK(clk), .SP(1'b1), .CD(!rst_n), .D(d[i]), .Q(out_q));
     OFS1P3BX u_oe  (.SCLK(clk), .SP(1'b1), .PD(!rst_n), .D(!oe), .Q(tristate_q));
     // The three flops of a pin share one IOLOGIC set/reset line, so the input flop takes the reset too
-    IFS1P3DX u_in  (.SCLK(clk), .SP(1'b1), .CD(!rst_n), .D(in_d), .Q(q[i]));
+    IFS1P3DX u_in  (.SCLK(clk), .SP(1'b1), .CD(!rst_n), .D(in_delayed), .Q(q[i]));
     BB       u_pad (.I(out_q), .T(tristate_q), .O(in_d), .B(pad[i]));
+
+    if (DELAY == 0) begin : g_direct
+      assign in_delayed = in_d;
+    end else begin : g_delay
+      DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(DELAY)) u_delay (.A(in_d), .Z(in_delayed));
+    end
   end
 `endif
 

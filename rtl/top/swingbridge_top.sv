@@ -1,7 +1,13 @@
 // Top level of the compression subsystem prototype on the LFE5U-85F.
 module swingbridge_top
   import dsc_pkg::*;
-(
+#(
+  // DELAYG steps on the video and USB inputs. 127 is the largest setting,
+  // about 3.2 ns at an assumed 25 ps a step, and the closest to the middle of
+  // the video window.
+  parameter int VIDEO_IN_DELAY = 127,
+  parameter int USB_IN_DELAY   = 127
+) (
   input  logic        clk_osc,
   input  logic        rst_n,
   input  logic        vid_clk,
@@ -92,7 +98,7 @@ module swingbridge_top
   logic [9:0]       cf_peak;
   logic             peak_clear;
 
-  speed_bridge u_speed_bridge (
+  speed_bridge #(.VIDEO_IN_DELAY(VIDEO_IN_DELAY)) u_speed_bridge (
     .clk_vid         (vid_clk),
     .rst_vid_n       (rst_vid_n),
     .clk_mem         (clk_mem),
@@ -209,7 +215,7 @@ module swingbridge_top
   logic [31:0] trace_wdata, trace_rdata;
   logic        pll_locked_core;
 
-  host_bridge u_host_bridge (
+  host_bridge #(.USB_IN_DELAY(USB_IN_DELAY)) u_host_bridge (
     .clk_usb      (usb_clk),
     .rst_usb_n    (rst_usb_n),
     .clk_core     (clk_core),
