@@ -45,28 +45,47 @@ module link_framer (
   assign start    = state == S_IDLE && !mark_empty && !mark_drop && !data_empty && start_ok;
 
   // FIFO READS
-  // The read enables come from registers only, because the FIFO status and the
-  // block RAM clock-to-out already take most of the 150 MHz period. A read of an
-  // empty FIFO is ignored by the FIFO, and hold loads only a word that was there.
-  // The reads of a started packet wait for its second sync word.
+  // data_pop is a flop, loaded with the read that the next state will make, so
+  // the link FIFO block RAM enables see no framer logic. A read of an empty FIFO
+  // is ignored by the FIFO, and hold loads only a word that was there. The
+  // reads of a started packet wait for its second sync word.
+  logic       data_take;
+  logic       drop_seen_next;
+  logic       hold_end_next;
+  logic       drop_pop_next;
+  logic       data_pop_next;
+
+  assign data_take      = data_pop && !data_empty;
+  assign drop_seen_next = drop_seen || data_take;
+  assign hold_end_next  = data_take ? data_word[64] : hold[64];
+  assign drop_pop_next  = !(drop_seen_next && hold_end_next);
+
   always_comb begin
-    data_pop = 1'b0;
     mark_pop = 1'b0;
     case (state)
       S_IDLE: mark_pop = !mark_empty && mark_drop;
-      S_SYNC: begin
-        mark_pop = 1'b1;
-        data_pop = 1'b1;
-      end
-      S_BODY: data_pop = part == 2'd3 && !hold[64];
-      S_DROP: data_pop = !(drop_seen && hold[64]);
+      S_SYNC: mark_pop = 1'b1;
       default: ;
     endcase
   end
 
+  always_comb begin
+    case (state)
+      S_IDLE:  data_pop_next = (!mark_empty && mark_drop) || start;
+      S_BODY:  data_pop_next = part == 2'd2 && !hold[64];
+      S_DROP:  data_pop_next = !((drop_seen && hold[64]) || data_empty) && drop_pop_next;
+      default: data_pop_next = 1'b0;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) data_pop <= 1'b0;
+    else        data_pop <= data_pop_next;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) hold <= '0;
-    else if (data_pop && !data_empty) hold <= data_word;
+    else if (data_take) hold <= data_word;
   end
 
   // WORD SEQUENCE
@@ -135,7 +154,7 @@ module link_framer (
         end
 
         S_DROP: begin
-          if (data_pop && !data_empty) drop_seen <= 1'b1;
+          if (data_take) drop_seen <= 1'b1;
           if ((drop_seen && hold[64]) || data_empty) state <= S_IDLE;
         end
 
