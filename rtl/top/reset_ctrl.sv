@@ -43,9 +43,22 @@ module reset_ctrl #(
     end
   end
 
-  wire por_n = rst_n && por_done;
+  // POWER-ON RELEASE
+  // Each synchronizer below takes its reset straight from a clk_osc flop of its
+  // own, so the placer can put the two side by side. A shared net had reached the
+  // clk_link synchronizer 7.25 ns after the clk_osc edge.
+  // The copies are kept apart by their own feedback, because yosys merges flops
+  // with equal inputs even under keep.
+  localparam int POR_CORE = 5;
 
-  reset_sync u_rst_por_core (.clk(clk_core), .arst_n(por_n), .rst_n(rst_por_core_n));
+  logic [5:0] por_hold;                  // domains 0 to 4, then rst_por_core_n
+
+  always_ff @(posedge clk_osc or negedge rst_osc_n) begin
+    if (!rst_osc_n) por_hold <= '1;
+    else            por_hold <= por_hold & {6{!por_done}};
+  end
+
+  reset_sync u_rst_por_core (.clk(clk_core), .arst_n(!por_hold[POR_CORE]), .rst_n(rst_por_core_n));
 
   // DOMAIN RESETS
   // Each soft reset pulse crosses from clk_core on logic held only by the
@@ -62,7 +75,7 @@ module reset_ctrl #(
     logic soft_pulse;
     logic [$clog2(STRETCH_CYCLES+1)-1:0] stretch;
 
-    reset_sync u_base (.clk(domain_clk[k]), .arst_n(por_n), .rst_n(base_n));
+    reset_sync u_base (.clk(domain_clk[k]), .arst_n(!por_hold[k]), .rst_n(base_n));
 
     if (k == 1) begin : g_mem_base
       assign mem_base_n = base_n;
