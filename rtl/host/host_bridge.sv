@@ -32,11 +32,26 @@ module host_bridge #(
   logic       rx_full;
   logic [4:0] rx_level;
   logic       rx_room;
+  logic       cmd_push;
+  logic [8:0] cmd_word;
   logic [7:0] tx_data;
   logic       tx_empty;
   logic       tx_pop;
 
-  assign rx_room = !rx_full && rx_level <= 5'(CMD_DEPTH - 4);
+  // The command FIFO is placed by the core, across the die from the USB pins, so
+  // the push and the room flag each pass a flop on the way. The room threshold
+  // covers the two bytes this adds to the three a read strobe has in flight.
+  always_ff @(posedge clk_usb or negedge rst_usb_n) begin
+    if (!rst_usb_n) begin
+      cmd_push <= 1'b0;
+      cmd_word <= '0;
+      rx_room  <= 1'b0;
+    end else begin
+      cmd_push <= rx_push;
+      cmd_word <= rx_data;
+      rx_room  <= !rx_full && rx_level <= 5'(CMD_DEPTH - 6);
+    end
+  end
 
   usb_fifo_if #(.IN_DELAY(USB_IN_DELAY)) u_usb (
     .clk       (clk_usb),
@@ -71,8 +86,8 @@ module host_bridge #(
   async_fifo #(.WIDTH(9), .DEPTH(CMD_DEPTH)) u_cmd_fifo (
     .wr_clk   (clk_usb),
     .wr_rst_n (rst_usb_n),
-    .wr_en    (rx_push),
-    .wr_data  (rx_data),
+    .wr_en    (cmd_push),
+    .wr_data  (cmd_word),
     .wr_full  (rx_full),
     .wr_level (rx_level),
     .rd_clk   (clk_core),

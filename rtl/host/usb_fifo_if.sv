@@ -14,7 +14,7 @@ module usb_fifo_if #(
 
   output logic       rx_push,         // byte or gap mark to the command FIFO
   output logic [8:0] rx_data,         // {gap, byte}
-  input  logic       rx_room,         // at least four entries free
+  input  logic       rx_room,         // from a flop, room for every byte in flight
   input  logic [7:0] tx_data,         // reply FIFO head
   input  logic       tx_empty,
   output logic       tx_pop
