@@ -355,3 +355,18 @@ module TRELLIS_IO_MODEL #(
   endgenerate
 
 endmodule
+
+
+// INPUT DELAY
+// The delay is left out, as in the simulation view of io_in_reg.
+module DELAYG #(
+  parameter DEL_MODE  = "USER_DEFINED",
+  parameter DEL_VALUE = 0
+) (
+  input  A,
+  output Z
+);
+
+  assign Z = A;
+
+endmodule
