@@ -113,6 +113,12 @@ Power-on finishes 1,024 clk_osc cycles (41 us) after the board reset is
 released and clock_gen reports lock. A later loss of lock does not
 reset anything. It only shows in STATUS bit 0 and on LED 0.
 
+Every reset_sync that power-on releases takes its asynchronous reset
+straight from a clk_osc flop of its own (``por_hold`` in reset_ctrl), so
+the placer can put the source beside the synchronizer. The board reset
+sets those flops through rst_osc_n and still asserts every domain at
+once.
+
 A soft reset pulse from the register file crosses from clk_core to its
 domain through pulse_sync, and there a counter holds the domain reset for
 16 cycles of that domain. The soft reset logic itself runs on the

@@ -51,7 +51,8 @@ Chip port cycle rules
 Every FPGA output (``usb_oe_n``, ``usb_rd_n``, ``usb_wr_n``, the data
 drivers and their enable) comes from a register in the I/O cell, and
 ``usb_rxf_n``, ``usb_txe_n`` and ``usb_data`` are registered in the I/O
-cell at the rising edge of ``usb_clk``. A model of the chip must follow
+cell at the rising edge of ``usb_clk``, each behind a DELAYG of
+``USB_IN_DELAY`` steps (a parameter of the top level, 127 by default). A model of the chip must follow
 these rules, all at the rising edge of ``usb_clk``:
 
 - The chip sees the pin levels as they were just before the edge.
@@ -84,7 +85,11 @@ Command handling
 ----------------
 
 Bytes cross into the core clock through a 16-entry FIFO, 9 bits wide. The
-ninth bit marks a gap. ``usb_fifo_if`` counts the clocks in which the chip
+ninth bit marks a gap. The FIFO is placed near the core, far from the USB
+pins, so its write and its room flag each pass a ``usb_clk`` register
+in ``host_bridge``. A read strobe then has up to five bytes behind it
+that the room flag has not yet counted, and reading continues only while
+at most 10 entries are in use. ``usb_fifo_if`` counts the clocks in which the chip
 reports ``usb_rxf_n`` high, restarts at every byte, and places one gap
 mark in the stream after 4,097 such clocks. A pause of 4,096 clocks or
 less never separates two bytes of one command. The count also starts

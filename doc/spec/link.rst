@@ -166,14 +166,23 @@ flags one clock late, which never opens the port early, because every
 flag that closes an open port rises with a reset that has already set it.
 After a reset the port re-opens one clock after its flags have cleared.
 
+The framer's data read enable (``data_pop``) is a flop. Each clock the
+framer works out the read that its next state will make and loads it, so
+the block RAM clock enables (``CEB`` and ``OCEB``) are formed inside the
+FIFO from flops alone, in three and two LUT levels. The framer keeps its
+word sequence cycle for cycle. A yosys equivalence proof
+(``equiv_make``, ``equiv_simple``, ``equiv_induct``) of the framer
+against its version with a combinational read enable proves all 111
+compared signal bits equal.
+
 ``make ooc-periph-link`` places ``link_tx`` alone (nextpnr-ecp5
 ``--out-of-context``, ``--placer static``, seeds 1 and 2) with a fabric
-word register and bit select in place of each gearbox. At commit 8f81041
-it reaches 212.9 and 207.1 MHz on ``clk_link`` against an out-of-context
-aim of 200 MHz, and 137.4 and 134.4 MHz on ``clk_core``. The longest
-``clk_link`` path now runs from the framer state through the FIFO read
-enable into the read pointer enables. The gearbox and pad timing is
-checked in the full design only.
+word register and bit select in place of each gearbox. At commit d90d95e
+it reaches 213.5 and 209.3 MHz on ``clk_link`` against an out-of-context
+aim of 200 MHz, and 132.5 and 139.6 MHz on ``clk_core``. The longest
+``clk_link`` paths run inside the FIFOs, from the mark FIFO's LUT RAM
+read and from the data FIFO's read-side flags. The gearbox and pad
+timing is checked in the full design only.
 
 Verification
 ------------
