@@ -204,3 +204,163 @@ FAULT_STICKY bit after reset, and six trace cases fail), not only the register f
   in a vendor simulation model.
 - Clock crossings are not constrained. Paths from and to ports, I/O and pad timing are not timed.
 - Seeds other than 1 and 2.
+
+## Input delays, link read enable, reset sources and usb_clk
+
+This round works on four items of the half-rate change: input delays on the video and USB pins,
+the link FIFO read enable, the source of the clk_link base reset and the usb_clk paths of the
+whole device. The RTL is that of e4e4210.
+
+### Input delays
+
+`io_in_reg` and `io_bidir_reg` now have a `DELAY` parameter. A value from 1 to 127 places a
+DELAYG (`DEL_MODE` USER_DEFINED, `DEL_VALUE` = DELAY) between the pad buffer and the input flop,
+and 0 leaves it out. The simulation view does not model the delay. Every video pin (43 through
+`video_capture`) and every USB input (`usb_rxf_n`, `usb_txe_n` and the eight `usb_data` pins)
+takes it from the top-level parameters `VIDEO_IN_DELAY` and `USB_IN_DELAY`, so the I/O budget
+sets them in one place.
+
+The Trellis timing data holds no figure for DELAYG, so we assume 25 ps a step and use the largest
+setting, 127 steps or 3.175 ns. With the I/O budget figures for a source that launches on the
+rising edge:
+
+| input | delay needed (ns) | hold left (ns) | setup left (ns) |
+| --- | --- | --- | --- |
+| video | 2.71 to 4.10 | 0.47 | 0.93 |
+| USB | 2.31 to 10.80 | 0.87 | 7.63 |
+
+For video the lower bound is 3.31 + 0.2 - 0.8 and the upper bound 6.67 + 1.13 - 3.5 - 0.2. For
+USB they are 3.31 - 1.0 and 16.67 + 1.13 - 7.0. The step size must be taken from the device
+datasheet before these values are trusted, and the video value is only right for a rising-edge
+source.
+
+We checked the packing on a small design with two inputs (DELAY 100) and two bidirectional pins
+(DELAY 77) on the LFE5U-85F, placed with nextpnr-ecp5 0.11.1 and written with `--textcfg`. Each
+delay lands in the IOLOGIC of its pin, next to the input flop, and for the bidirectional pins
+beside the output and tristate registers too:
+
+```
+Info: IOLOGIC component u_in.g_bit[1].g_delay.u_delay connected to PIO Bel X78/Y0/PIOA
+.tile MIB_R1C78:PICT0   word: IOLOGICA.DELAY.DEL_VALUE 1100100
+.tile MIB_R1C78:PICT0   enum: IOLOGICA.FF.INREGMODE FF
+.tile MIB_R1C79:PICT1   word: IOLOGICB.DELAY.DEL_VALUE 1001101
+.tile MIB_R1C79:PICT1   enum: IOLOGICB.OUTREG.OUTREGMODE FF
+.tile MIB_R1C79:PICT1   enum: IOLOGICB.TSREG.OUTREGMODE FF
+```
+
+### Link FIFO read enable
+
+The framer's `data_pop` was a decode of its state, part counter and hold register, and it fed the
+read latch and output register enables of the four link FIFO block RAMs. It is now a flop loaded
+with the read of the next state. A yosys proof (`async2sync`, `equiv_make`, `equiv_simple -seq 5`,
+`equiv_induct -seq 5`) of the new framer against the old one proves all 111 compared signal bits
+equal, `data_pop`, `mark_pop`, `kind` and `word` among them. In the synthesized link netlist the
+logic in front of the block RAM pins shrank, and the rest of it is inside `async_fifo`:
+
+| pin | LUT levels before | after | sources after |
+| --- | --- | --- | --- |
+| CEB | 4 | 3 | FIFO read-side flops, framer `data_pop` flop |
+| OCEB | 3 | 2 | FIFO read-side flops, framer `data_pop` flop |
+
+Out of context (`make ooc-periph-link`, seeds 1 and 2 side by side):
+
+| clock | 6020c86, seed 1 | seed 2 | d90d95e, seed 1 | seed 2 | aim |
+| --- | --- | --- | --- | --- | --- |
+| clk_link | 215.75 | 217.91 | 213.54 | 209.25 | 200 |
+| clk_core | 128.19 | 127.94 | 132.49 | 139.59 | 73 |
+
+The link was not limited by this path out of context, so the figure did not rise. Before, the
+worst path on seed 1 ran from the framer state into the read pointer enables. Now the worst paths
+are inside the FIFOs, on seed 1 the mark FIFO LUT RAM read and on seed 2 a read-side flag through
+the block RAM enable logic:
+
+```
+clk-to-q  0.40  0.40 Source u_framer.state_TRELLIS_FF_Q.Q                   (6020c86, seed 1)
+setup     0.00  4.64 Source u_data_fifo.g_ptr_sync[5].u_rd_ptr.d_..._TRELLIS_FF_Q.CE
+clk-to-q  0.40  0.40 Source u_data_fifo.rd_flush_LUT4_B_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.Q   (d90d95e, seed 2)
+setup     0.00  4.78 Source u_framer.data_pop_next_TRELLIS_FF_DI_Q_LUT4_C_Z_TRELLIS_FF_Q_1.DI
+```
+
+### Power-on reset sources
+
+On seed 1 of 08f45dd the power-on reset went through one LUT of `rst_n` and `por_done` at
+(47,48) and then 2.55 ns of routing to the clk_link base synchronizer at (66,31):
+
+```
+routing  4.52  4.52 Net rst_n$TRELLIS_IO_IN (6,0) -> (47,48)
+routing  2.55  7.25 Net rst_n_LUT4_D_Z (47,48) -> (66,31)
+Sink u_reset_ctrl.g_domain[3].u_base.chain_TRELLIS_FF_Q.LSR
+```
+
+`reset_ctrl` now has six clk_osc flops (`por_hold`), one for each domain base synchronizer and
+one for `rst_por_core_n`, preset by `rst_osc_n` and cleared once `por_done` is set. Each drives
+the LSR of its synchronizer with no LUT between, as the synthesized `reset_ctrl` shows. yosys
+merges flops with equal inputs even when they carry `keep`, so each copy holds its own state
+(`por_hold & ~por_done`). The board reset still asserts every domain at once through
+`rst_osc_n`, and the release comes one clk_osc cycle later than before. `flow/crossings.py`
+classifies by the synchronizer endpoint and needs no change.
+
+### usb_clk
+
+The worst usb_clk path of each seed of 08f45dd ran from the command FIFO in `host_bridge`,
+which the placer put near the core at x = 69 to 99, to the USB pin logic at x = 2 to 8 and, on
+seeds 2 and 3, back again:
+
+| seed | MHz | path | routing (ns) |
+| --- | --- | --- | --- |
+| 1 | 81.84 | FIFO level, `rx_room`, `rd_n_next`, `oe_n_next`, `usb_oe_n` IOLOGIC | 9.96 of 12.22 |
+| 2 | 76.06 | write port peer reset synchronizer, `wr_full`, `rx_room`, `gap_push`, `rx_push`, `wr_push`, write pointer CE | 11.31 of 13.15 |
+| 3 | 68.25 | the same as seed 2 | 12.82 of 14.65 |
+
+```
+routing  4.32  7.53 Net u_host_bridge.u_cmd_fifo.wr_en_TRELLIS_FF_CE_Q[2] (98,92) -> (5,85)
+routing  2.04 11.01 Net u_host_bridge.u_usb.rd_n_next (2,85) -> (2,52)
+routing  0.93 12.12 Net u_host_bridge.u_usb.oe_n_next (2,52) -> (0,50)
+```
+
+Every USB pad register was already in its IOLOGIC. The fix puts a usb_clk flop on each leg in
+`host_bridge`: the push and its 9-bit word pass one register on the way to the FIFO, and the
+room flag is registered from the level. A read strobe then has up to five bytes that the flag has
+not yet counted, so reading stops at 10 entries in use instead of 12, with the one entry of spare
+kept. Out of context (`make ooc-periph-host`, seeds 1 and 2 side by side):
+
+| clock | 6020c86, seed 1 | seed 2 | e4e4210, seed 1 | seed 2 | aim |
+| --- | --- | --- | --- | --- | --- |
+| clk_usb | 150.90 | 176.99 | 232.13 | 247.34 | 80 |
+| clk_core | 123.14 | 126.94 | 112.01 | 113.20 | 73 |
+
+The worst clk_usb path is now inside the command FIFO, its full compare into its own write
+pointer enable (4.04 and 4.31 ns). clk_core was not changed and moves with placement.
+
+### Checks run
+
+At e4e4210 with the model and specification changes of 6433c3c and 1a34871:
+
+| check | result |
+| --- | --- |
+| `make lint`, both views | pass |
+| `make unit-periph` | 51 of 51, bad-input runs of the link, host, register file and trace testbenches fail 9, 12, 2 and 4 cases as they should |
+| `make unit-top` | 7 of 7 |
+| `make unit-lib` | 27 of 27 |
+| `make unit-bridge` | pass, every case set and both self-tests |
+| 37 CI scenarios of `make tb-short` | 37 of 37 |
+| `make mutation` | 4 of 4 planted faults caught |
+| `make fourstate` | 5 of 5 |
+| `make synth` | pass, 53 DELAYG at DEL_VALUE 127, 94 DP16KD, 29,605 TRELLIS_FF |
+
+tb-short was built with `-j 3` and run through `run_scenario.py` with two scenarios at a time
+instead of the target's 15, and the mutation run used two jobs, to stay within the machine share.
+The before figures of the out-of-context tables come from a copy of 6020c86 placed at the same
+time as the new RTL.
+
+### Not checked
+
+- The DELAYG step size is assumed (25 ps), and nextpnr does not time the delay. The simulation
+  views, the netlist model and the four-state model all leave the delay out, so no test sees it.
+- The video delay is right only for a source that launches on the rising edge. A source that
+  launches on the falling edge has 0.76 ns of setup without a delay, so for it the parameter must
+  be 0.
+- The block RAM enables of the link FIFO still pass two or three LUT levels inside `async_fifo`,
+  whose read-side flags feed them. Taking them to a flop needs a change of the FIFO read port.
+- The reply FIFO read (`tx_pop`, `tx_empty`) still crosses from the USB pin logic to the FIFO
+  through logic. It was not in the worst paths of any seed.
