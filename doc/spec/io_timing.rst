@@ -5,8 +5,10 @@ Every external bus is registered in the I/O cells, so each interface has
 one budget from the I/O register to the far part and back. nextpnr does
 not time these paths. The LPF gives no input or output delays, nextpnr
 does not relate the forwarded SDRAM clock to clk_mem, and it leaves the
-clock skew of the ECP5 global nets out of its analysis. The budgets below
-are therefore worked by hand from three kinds of figure:
+clock skew of the ECP5 global nets out of its analysis. It derives
+133.3 MHz for clk_sdram and reports no path on it, because that clock
+only drives the two sd_clk output cells. The budgets below are therefore
+worked by hand from four kinds of figure:
 
 - Device figures from the Trellis timing data on this machine,
   /usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json, read
@@ -14,6 +16,10 @@ are therefore worked by hand from three kinds of figure:
 - The clock network delay from a clock pin or PLL output to an I/O cell,
   which that file does not hold. We assume 1.5 to 3.0 ns, and 0.3 ns
   between two global clocks of the same PLL.
+- Clock figures of PLL_MEM that are not in the timing data: a duty-cycle
+  error of clk_mem of 0.375 ns, which moves every falling edge by up to
+  that much, and 0.1 ns of jitter between any two PLL_MEM edges. Both
+  are assumed.
 - Board and far-part figures, all assumed, because no board or part has
   been chosen. Each must be replaced by its datasheet value before
   release.
@@ -30,6 +36,7 @@ LVCMOS33 output, PADDO to pad       1.819 - 2.193   PIO:IOTYPE=LVCMOS33, PADDO t
 LVCMOS33 enable, PADDT to pad       2.113 - 2.542   PIO:IOTYPE=LVCMOS33, PADDT to PAD
 LVDS output, PADDO to pad           0.957 - 0.959   PIO:IOTYPE=LVDS, PADDO to PAD
 input register setup, hold (DI)     0.317, 0.258    IOLOGIC:MODE=IREG
+IDDRX1F setup, hold (DI)            0.305, 0.197    IOLOGIC:MODE=IDDRX1F
 output register clock to IOLDO      1.018           IOLOGIC:MODE=OREG
 enable register clock to IOLTO      0.763           IOLOGIC:MODE=TSREG
 ODDRX1F clock to IOLDO              0.739 - 0.743   IOLOGIC:MODE=ODDRX1F
@@ -42,100 +49,194 @@ Two pins of the same I/O type change at the same process corner, so
 where a clock output and a data output are compared, their pad delays
 are taken from the same column and cancel.
 
+The timing data has no entry for the DELAYG input delay cell. We assume
+25 ps per step of DEL_VALUE (0 to 127, so at most 3.175 ns), the figure
+usually quoted for the ECP5 delay line. It is not taken from a document
+held with this design, so it stays marked assumed, and each budget below
+states the smallest step at which it still closes.
+
 An input register clocked from a clock pin samples late. Its clock passes
 the pin buffer and the global network (2.33 to 3.88 ns with LVCMOS25),
-while the data passes only the pin buffer. Relative to the rising edge at
-the clock pin, the register therefore needs its data at the data pin
-steady from ``t_in_clk + t_net - t_su - t_in_data`` to
-``t_in_clk + t_net + t_h - t_in_data``.
+while the data passes only the pin buffer and any DELAYG. Relative to the
+rising edge at the clock pin, a register behind a delay d therefore needs
+its data at the data pin steady from
+``t_in_clk + t_net - t_su - t_in_data - d`` to
+``t_in_clk + t_net + t_h - t_in_data - d``. Without a delay that window
+is 1.13 to 3.31 ns after the clock edge for both LVCMOS25 and LVCMOS33.
 
 Video input
 -----------
 
-The 44 bus pins are captured in IREG cells on vid_clk, which enters on
-B12 (PCLKT1_0). The LPF constrains vid_clk at 150 MHz (6.67 ns), with
-margin over the 148.5 MHz pixel clock. All pins are LVCMOS25.
+The 44 bus pins pass a DELAYG into IREG cells on vid_clk, which enters
+on B12 (PCLKT1_0) without a delay. The LPF constrains vid_clk at 150 MHz
+(6.67 ns), with margin over the 148.5 MHz pixel clock. All pins are
+LVCMOS25.
 
 =============================================  ============  =====================================
 item                                           value (ns)    source
 =============================================  ============  =====================================
-window needed at the pins after the clock      1.13 - 3.31   device figures, clock network assumed
+window needed at the pins, no delay            1.13 - 3.31   device figures, clock network assumed
+source launch edge                             rising        assumed
 source output delay after its clock edge       0.8 - 3.5     assumed
 clock to data skew on the board                0.2           assumed
+DELAYG step                                    0.025         assumed
 =============================================  ============  =====================================
 
-A source that launches on the rising edge changes its data 0.8 to 3.5 ns
-after that edge, inside the window, so the register would see a mix of
-two pixels. Such a source fails hold by up to
-3.31 + 0.2 - 0.8 = 2.71 ns and needs an input delay of at least that
-on every bus pin, which io_in_reg does not yet provide.
+The source changes its data 0.8 to 3.5 ns after its rising edge, inside
+the window, so without a delay the register would see a mix of two
+pixels. Each value is held at the pins from 3.5 + 0.2 - 6.67 = -2.97 ns
+to 0.8 - 0.2 = 0.60 ns around the rising edge that must take it. The
+delay must therefore move the window by at least 3.31 - 0.60 = 2.71 ns
+for hold and by at most 1.13 + 2.97 = 4.10 ns for setup. The centre of
+that range (3.40 ns) is beyond the longest delay, so every video input
+uses the longest one:
 
-A source that launches on the falling edge (data centred on the rising
-edge) holds each value from 3.33 + 3.5 - 6.67 = 0.17 ns to
-3.33 + 0.8 = 4.13 ns after the rising edge. That gives:
+==================  ==========
+item                value
+==================  ==========
+DEL_VALUE           127
+delay               3.175 ns
+setup               0.93 ns
+hold                0.47 ns
+==================  ==========
 
-- setup 1.13 - 0.17 - 0.2 = 0.76 ns,
-- hold 4.13 - 3.31 - 0.2 = 0.62 ns.
+Hold stays positive down to a step of 21.3 ps, 15 % below the assumed
+step. A source that launches on the falling edge (data centred on the
+rising edge) must instead run without a delay (DEL_VALUE 0), which leaves
+0.76 ns of setup and 0.62 ns of hold, so the launch edge must be settled
+with the board before the value is frozen.
 
-The launch edge of the video source must therefore be settled with the
-board, and the RTL needs input delays if it is the rising edge.
+SDRAM bus
+---------
 
-SDRAM write
------------
+The SDRAM runs at 133.33 MHz (7.5 ns per bus cycle) while the memory
+fabric runs on clk_mem at 66.67 MHz (15.0 ns). Both clocks come from the
+PLL_MEM VCO at 666.67 MHz, and clk_sdram rises a fixed phase p after each
+clk_mem edge. Every pin except the two clocks is driven on clk_mem:
 
-Command, address, CKE and DQ leave through OREG cells on clk_mem, and the
-DQ output enable through a TSREG cell. Each SDRAM clock is an ODDRX1F on
-clk_sdram, which trails clk_mem by 2.4375 ns (clock generator section).
-Every command and its write data leave on the same clk_mem edge. DQM is
-held low by its output register and has no budget.
+- Command, address, bank, CKE and DQM leave through an ODDRX1F. Bus cycle
+  2n is D0, launched at the clk_mem rising edge, and bus cycle 2n+1 is
+  D1, launched at the falling edge.
+- Each DQ pin has an ODDRX1F for write data, an IDDRX1F for read data
+  and a tristate register in one IOLOGIC. The enable changes only at a
+  rising edge, so every burst starts on an even bus cycle.
+- sd_clk[1:0] is an ODDRX1F on clk_sdram with D0 high and D1 low, so the
+  SDRAM samples on every clk_sdram rising edge.
 
-At the pads, measured from the clk_mem edge at the I/O cells, a command
-changes at 1.018 ns plus the pad delay, and the SDRAM clock rises at
-2.4375 + 0.741 ns plus the same pad delay. The clock edge therefore
-follows the command by 2.16 ns at every corner.
+All times below are measured from a clk_mem rising edge at the I/O cells.
+Every output leaves through an ODDRX1F and an LVCMOS33 pad, so the cell
+and pad delays of a command and of sd_clk cancel (to 4 ps), and a command
+edge reaches the SDRAM p before the clock edge that samples it, less the
+mismatches below. The falling clk_mem edge, which launches the odd bus
+cycles and samples every second read word, carries the duty-cycle error.
 
 =============================================  ==========  ==================================
 item                                           value (ns)  source
 =============================================  ==========  ==================================
-clock edge after the command change, at pads   2.16        device figures and PLL phase
 clk_mem to clk_sdram network mismatch          0.3         assumed
 clock to command flight mismatch on the board  0.2         assumed (bank 6 against banks 2, 3)
-tIS, tIH (command, address, CKE)               1.5, 0.8    assumed, as in the speed bridge
+flight each way, clock and DQ                  0.5         assumed
+tIS, tIH (command, address, CKE, DQM)          1.5, 0.8    assumed
 tDS, tDH (write data)                          1.5, 0.8    assumed
-DQ enable later than DQ data at the pads       0.09        TSREG and PADDT against OREG and PADDO
+tAC (CL 3), tOH                                5.4, 2.7    assumed, as in the speed bridge
+DQ enable later than DQ data at the pads       0.37        TSREG and PADDT against ODDRX1F and PADDO
+clk_mem duty-cycle error                       0.375       assumed
+PLL_MEM edge jitter                            0.1         assumed
 =============================================  ==========  ==================================
 
-The command is sampled on the clock edge that follows it, and the next
-command comes one clk_mem period (7.5 ns) after it:
+Commands and write data
+~~~~~~~~~~~~~~~~~~~~~~~
 
-- command setup 2.16 - 0.3 - 0.2 - 1.5 = 0.16 ns,
-- command hold 7.5 - 2.16 - 0.3 - 0.2 - 0.8 = 4.04 ns,
-- write data setup 0.16 ns, or 0.07 ns for the first word after the bus
-  turns, whose enable reaches the pad 0.09 ns after the data,
-- write data hold 4.04 ns.
+The SDRAM samples the command of bus cycle 2n on the clk_sdram edge at p
+and that of bus cycle 2n+1 on the edge at p + 7.5 ns. The odd cycle
+starts up to 0.375 ns late, and the even cycle ends up to 0.375 ns early,
+because both meet at the falling edge. That gives:
 
-Note that the 0.16 ns setup rests on the two assumed mismatches. The
-speed bridge budget gives 0.94 ns for the same setup because it takes
-one clock to pad figure for both outputs. The device figures show that
-the ODDRX1F is 0.28 ns faster than the OREG, which takes that much from
-the setup. One fine phase step later (CLKOS_FPHASE 6, 2.625 ns) would
-give a setup of 0.35 ns and a hold of 3.85 ns, at the cost of 0.19 ns
-of read setup.
+- setup p - 0.3 - 0.2 - 1.5 - 0.375 - 0.1 = p - 2.475 ns (odd cycles),
+- hold 7.5 - 0.375 - p - 0.3 - 0.2 - 0.8 - 0.1 = 5.725 - p ns (even
+  cycles).
 
-SDRAM read capture
-------------------
+Write data has the same figures. Its first word after the bus turns is
+always a D0 word, whose enable reaches the pad up to 0.37 ns after the
+data, so its setup is p - 2.1 - 0.37 = p - 2.473 ns. The commands alone
+would close best at p = 4.1 ns.
 
-The read capture budget is the one of the speed bridge specification,
-section Read capture timing, with READ_LATENCY 4 and the same assumed
-SDRAM and board figures. The device figures refine two of its assumed
-items. Measured from the I/O cell clock, the SDRAM clock reaches its pad
-2.56 to 2.94 ns after the clk_sdram edge instead of the assumed 4.0 ns,
-and the DQ input register needs 1.29 ns of setup and -0.66 ns of hold at
-the pad instead of 1.0 and 0.5 ns. Both clocks share the network delay,
-which cancels, and the 0.3 ns mismatch is added on each side. With
-those figures A lies between -1.50 and -1.12 ns, inside the -2.2 to
-1.1 ns range of READ_LATENCY 4, and the capture has 1.64 ns of setup and
-1.56 ns of hold.
+Read data
+~~~~~~~~~
+
+With CAS latency 3 a word is driven tAC after the second clk_sdram edge
+following the READ and held until tOH after the third. From the
+clk_sdram edge to the IDDRX1F input the word passes the ODDRX1F of
+sd_clk, its pad, two board flights and the DQ input pad, 4.48 to 4.91 ns
+in all, and the network mismatch moves the clk_sdram edge by 0.3 ns
+against the sampling clock. For a READ in bus cycle 0, word 0 is
+therefore steady at the IDDRX1F input from p + 15 + 4.91 + 5.4 + 0.3 =
+p + 25.61 ns until p + 15 + 4.48 + 7.5 + 2.7 - 0.3 = p + 29.38 ns. The
+rising clk_mem edge at 30 ns takes it, and the next three words follow
+on the next three clk_mem edges, two of them falling. Taking the duty
+error on every sample:
+
+- read setup 30 - 0.305 - 0.375 - 0.1 - (p + 25.61) = 3.614 - p ns,
+- read hold p + 29.38 - 30 - 0.197 - 0.375 - 0.1 = p - 1.293 ns.
+
+One phase closes the read side together with the commands, so the DQ
+inputs have no DELAYG. One is added only if a placed design shows a
+figure that needs it.
+
+Phase
+~~~~~
+
+Taking the three sides together, every budget closes for a clk_sdram
+phase from 2.48 to 3.61 ns after the clk_mem edge, limited by command
+setup at the low end and read setup at the high end. We use 3.0 ns, two
+VCO cycles of 666.67 MHz, which is a PLL step and lies 0.52 ns inside the
+low end and 0.61 ns inside the high end.
+
+==================  ==========  ==========  ==========
+margin (ns)         p = 2.48    p = 3.0     p = 3.61
+==================  ==========  ==========  ==========
+command setup       0.00        0.53        1.13
+command hold        3.25        2.73        2.12
+first write setup   0.01        0.53        1.14
+read setup          1.13        0.61        0.00
+read hold           1.19        1.71        2.32
+==================  ==========  ==========  ==========
+
+Across the whole range word 0 of a CAS latency 3 burst is sampled on the
+clk_mem edge four bus cycles after the READ, so the read latency is 4,
+which is even, and the IDDRX1F pairs need no realignment. With the test
+setting CAS latency 2 every word arrives one bus cycle earlier, the read
+latency is 3 (odd) and the one-word realignment is used. The margins are
+the same, because the duty error is already taken on every sample. Note
+that CAS latency 2 at 133 MHz is outside the usual SDRAM speed grades and
+serves only to exercise the odd latency in simulation.
+
+The top-level testbench runs the behavioural clock at both ends of the
+range with the board delays below. The delay from a clk_sdram edge to the
+DQ input is the one above with the network mismatch added on the side
+that is critical at that end. In every corner the SDRAM model keeps the
+old word until tOH = 2.7 ns after its clock edge and drives the new one
+tAC = 5.4 ns after it.
+
+==============  ====================  =========================
+corner          +sdram_phase_ps       clk_sdram to DQ input
+==============  ====================  =========================
+low end         2480                  4.18 ns
+nominal         3000                  4.70 ns
+high end        3610                  5.21 ns
+==============  ====================  =========================
+
+SDRAM pins before clk_mem runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The command, address and DQM ODDRX1F cells have no reset, because the
+ODDRX1F reset clears its output and an all-zero command is LOAD MODE
+REGISTER. Their D0 and D1 come from fabric flops that rst_mem_n presets
+to DESELECT, so a memory-domain reset in the middle of a burst puts DESELECT on the
+pins from the next clk_mem edge and never LOAD MODE. Until clk_mem
+runs the command pins are undefined. Only CKE keeps the power-on reset
+(rst_por_mem_n), and the board pull-down holds it low until clk_mem
+runs, so the SDRAM ignores the undefined command pins.
 
 LVDS output
 -----------
@@ -175,35 +276,42 @@ USB FIFO
 --------
 
 The USB bridge chip drives usb_clk at 60 MHz (16.67 ns) into G2
-(PCLKT6_1). Its flags and read data are captured in IREG cells, and the
-strobes and write data leave through OREG cells, all LVCMOS33, on
+(PCLKT6_1). Its flags and read data pass a DELAYG into IREG cells, and
+the strobes and write data leave through OREG cells, all LVCMOS33, on
 usb_clk. The chip launches on the rising edge and samples on the next
 rising edge.
 
 =============================================  ============  =====================================
 item                                           value (ns)    source
 =============================================  ============  =====================================
-window needed at the pins after the clock      1.13 - 3.31   device figures, clock network assumed
+window needed at the pins, no delay            1.13 - 3.31   device figures, clock network assumed
 output at the pads after the clock pin edge    5.26 - 7.18   device figures, clock network assumed
 chip output delay after its clock edge         1.0 - 7.0     assumed
 chip input setup, hold                         7.5, 0        assumed
 flight each way, clock and data alike          0.5           assumed
+DELAYG step                                    0.025         assumed
 =============================================  ============  =====================================
 
 The clock and the chip outputs have the same flight to the FPGA, which
-cancels. For the inputs:
+cancels. Each input value is held from 7.0 - 16.67 = -9.67 ns to 1.0 ns
+around the rising edge that takes it, so the delay must be at least
+3.31 - 1.0 = 2.31 ns for hold and at most 1.13 + 9.67 = 10.80 ns for
+setup. The longest delay is again the best one:
 
-- setup 16.67 + 1.13 - 7.0 = 10.80 ns,
-- hold 1.0 - 3.31 = -2.31 ns.
+==================  ==========
+item                value
+==================  ==========
+DEL_VALUE           127
+delay               3.175 ns
+setup               7.63 ns
+hold                0.87 ns
+==================  ==========
+
+Hold stays positive down to a step of 18.2 ps. The chip datasheet figure
+for its output hold must still confirm the 1.0 ns before release.
 
 For the outputs, which the chip sees one flight after its own clock
 and one flight before it samples:
 
 - setup 16.67 - 7.18 - 0.5 - 0.5 - 7.5 = 0.99 ns,
 - hold 5.26 + 0.5 + 0.5 - 0 = 6.26 ns.
-
-The input hold fails with these assumptions for the same reason as at
-the video input: the clock network delay makes the input register sample
-after the chip may already change its outputs. The chip datasheet figure
-for its output hold and an input delay on the ten input pins must settle
-this before release.
