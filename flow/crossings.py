@@ -5,6 +5,8 @@ import re
 import sys
 from collections import defaultdict
 
+from pnr_report import CLOCK_TARGETS, matches
+
 # Wrapper children that mark the enclosing crossing instance
 FIFO_CHILDREN = {"u_rd_flush_w", "u_rd_ack_w", "u_wr_flush_r", "u_wr_ack_r", "u_rd_rst_w", "u_wr_rst_r"}
 HANDSHAKE_CHILDREN = {"u_req_sync", "u_ack_sync", "u_stale_sync"}
@@ -158,8 +160,16 @@ def main():
     if "detailed_net_timings" not in report:
         print(f"RESULT FAIL {args.name} no detailed_net_timings in {args.report} (run with --detailed-timing-report)")
         return 1
-    period = {clock: 1000.0 / figures["constraint"] for clock, figures in report.get("fmax", {}).items()
-              if figures.get("constraint")}
+    # A constraint that differs from the design target fails, because every
+    # bound on that clock would rest on the wrong period.
+    period = {}
+    for clock, figures in sorted(report.get("fmax", {}).items()):
+        target = CLOCK_TARGETS.get(short(clock))
+        if target is None or not matches(figures.get("constraint", 0.0), target):
+            print(f"RESULT FAIL {args.name} clock {short(clock)} constrained at {figures.get('constraint', 0.0):.2f} MHz, "
+                  f"design target {target if target else 'none'}")
+            return 1
+        period[clock] = 1000.0 / figures["constraint"]
 
     # CROSSING ENDPOINTS
     rows = []

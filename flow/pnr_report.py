@@ -5,6 +5,32 @@ import json
 import re
 import sys
 
+# TARGETS
+# Clock targets of the whole device in MHz. nextpnr takes each constraint from
+# the LPF or derives it from the PLL and CLKDIVF settings, so a constraint that
+# differs from this table means the netlist or the LPF does not match the design.
+# clk_sdram and clk_link_e only clock I/O cells with constant or ECLK inputs,
+# have no interior paths, and are checked on their derived constraint.
+CLOCK_TARGETS = {
+    "clk_osc": 25.0,
+    "vid_clk": 150.0,
+    "usb_clk": 60.0,
+    "clk_mem": 66.67,
+    "clk_sdram": 133.33,
+    "clk_core": 55.0,
+    "clk_link_e": 300.0,
+    "clk_link": 150.0,
+}
+UNTIMED = ("clk_sdram", "clk_link_e")
+
+
+def short(clock):
+    return re.sub(r"^\$glbnet\$", "", clock).replace("$TRELLIS_IO_IN", "")
+
+
+def matches(constraint, target):
+    return abs(constraint - target) <= 0.001 * target + 0.05
+
 
 def check_hold(name, log):
     # nextpnr prints the hold list after the post-route path reports, and only
@@ -34,6 +60,44 @@ def check_hold(name, log):
     return 1
 
 
+def check_clocks(name, fmax, log):
+    status = 0
+    if not fmax:
+        print(f"RESULT FAIL {name}_timing no clock in the report")
+        return 1
+    seen = set()
+    for clock, figures in sorted(fmax.items()):
+        label = short(clock)
+        achieved, target = figures.get("achieved", 0.0), figures.get("constraint", 0.0)
+        tag = f"{name}_clock_{re.sub(r'[^A-Za-z0-9_]', '_', clock)}"
+        seen.add(label)
+        if label not in CLOCK_TARGETS:
+            print(f"RESULT FAIL {tag} clock {label} has no design target")
+            status = 1
+        elif not matches(target, CLOCK_TARGETS[label]):
+            print(f"RESULT FAIL {tag} constrained at {target:.2f} MHz, design target {CLOCK_TARGETS[label]:.2f} MHz")
+            status = 1
+        else:
+            verdict = "PASS" if achieved >= target else "FAIL"
+            print(f"RESULT {verdict} {tag} {achieved:.1f} MHz for {target:.1f} MHz")
+            status |= verdict == "FAIL"
+    for label, target in CLOCK_TARGETS.items():
+        if label in UNTIMED:
+            derived = re.findall(rf"Derived frequency constraint of ([0-9.]+) MHz for net {re.escape(label)}$", log, re.M)
+            if not derived:
+                print(f"RESULT FAIL {name}_clock_{label} no derived constraint in the log")
+                status = 1
+            elif not all(matches(float(value), target) for value in derived):
+                print(f"RESULT FAIL {name}_clock_{label} derived at {derived[0]} MHz, design target {target:.2f} MHz")
+                status = 1
+            else:
+                print(f"RESULT PASS {name}_clock_{label} derived at {derived[0]} MHz, no interior path")
+        elif label not in seen:
+            print(f"RESULT FAIL {name}_clock_{label} not in the report")
+            status = 1
+    return status
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report")
@@ -41,6 +105,7 @@ def main():
     parser.add_argument("--routed")
     parser.add_argument("--name", default="pnr")
     parser.add_argument("--hold-only", action="store_true")
+    parser.add_argument("--clocks-only", action="store_true")
     args = parser.parse_args()
 
     try:
@@ -48,6 +113,12 @@ def main():
     except OSError as error:
         print(f"RESULT FAIL {args.name} cannot read the log: {error}")
         return 1
+    if args.clocks_only:
+        try:
+            return check_clocks(args.name, json.load(open(args.report)).get("fmax", {}), log)
+        except (OSError, TypeError, json.JSONDecodeError) as error:
+            print(f"RESULT FAIL {args.name} cannot read the report: {error}")
+            return 1
     status = check_hold(args.name, log)
     if args.hold_only:
         return status
@@ -70,16 +141,7 @@ def main():
             print(f"util {cell} {used[cell]} of {avail[cell]}")
 
     # CLOCKS
-    fmax = report.get("fmax", {})
-    if not fmax:
-        print(f"RESULT FAIL {args.name}_timing no clock in the report")
-        status = 1
-    for clock, figures in sorted(fmax.items()):
-        achieved, target = figures.get("achieved", 0.0), figures.get("constraint", 0.0)
-        verdict = "PASS" if achieved >= target else "FAIL"
-        print(f"RESULT {verdict} {args.name}_clock_{re.sub(r'[^A-Za-z0-9_]', '_', clock)} "
-              f"{achieved:.1f} MHz for {target:.1f} MHz")
-        status |= verdict == "FAIL"
+    status |= check_clocks(args.name, report.get("fmax", {}), log)
 
     # I/O REGISTERS
     # A register wrapper flop left in the fabric still carries syn_useioff.

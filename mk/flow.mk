@@ -172,15 +172,25 @@ flow-selftest:
 	sed '/Routing complete/d' $$hold > $$dir/hold_unrouted.log; \
 	sed 's/9\.630/3.630/; s/9\.512/3.512/' $$report > $$dir/crossing_repaired.json; \
 	sed '/g_ptr_sync\[1\]\.u_wr_ptr\.chain"/d' $$netlist > $$dir/crossing_unnamed.json; \
+	sed 's/"constraint": 150.01/"constraint": 133.33/' $$report > $$dir/crossing_wrong_period.json; \
+	clocks=tests/cases/pnr_clocks.json; clocks_log=tests/cases/pnr_clocks.log; \
+	sed '/clk_mem/s/"constraint": 66.67/"constraint": 133.33/' $$clocks > $$dir/clocks_full_rate_mem.json; \
+	sed '/net clk_sdram$$/d' $$clocks_log > $$dir/clocks_no_sdram.log; \
 	status=0; \
 	for case in "hold_violation fail pnr_report $$hold" "hold_clean pass pnr_report $$dir/hold_clean.log" \
 	            "hold_unrouted fail pnr_report $$dir/hold_unrouted.log" \
 	            "crossing_over_bound fail crossings $$report $$netlist" \
 	            "crossing_repaired pass crossings $$dir/crossing_repaired.json $$netlist" \
-	            "crossing_unclassified fail crossings $$report $$dir/crossing_unnamed.json"; do \
+	            "crossing_unclassified fail crossings $$report $$dir/crossing_unnamed.json" \
+	            "crossing_wrong_period fail crossings $$dir/crossing_wrong_period.json $$netlist" \
+	            "clocks_design pass clocks $$clocks $$clocks_log" \
+	            "clocks_full_rate_mem fail clocks $$dir/clocks_full_rate_mem.json $$clocks_log" \
+	            "clocks_no_sdram fail clocks $$clocks $$dir/clocks_no_sdram.log"; do \
 	  set -- $$case; \
 	  if [ $$3 = pnr_report ]; then \
 	    python3 flow/pnr_report.py --name selftest --hold-only --log $$4 > $$dir/$$1.out 2>&1; result=$$?; \
+	  elif [ $$3 = clocks ]; then \
+	    python3 flow/pnr_report.py --name selftest --clocks-only --report $$4 --log $$5 > $$dir/$$1.out 2>&1; result=$$?; \
 	  else \
 	    python3 flow/crossings.py --name selftest --report $$4 --netlist $$5 --table $$dir/$$1.tsv > $$dir/$$1.out 2>&1; result=$$?; \
 	  fi; \
