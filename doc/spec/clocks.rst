@@ -16,7 +16,7 @@ clock       source                                 frequency   used by
 clk_osc     pin A6 (ULC_GPLL1T_IN, bank 0)         25 MHz      PLL reference, reset controller, gearbox start, source watchdog, commit count, LEDs
 clk_vid     pin vid_clk, B12 (PCLKT1_0, bank 1)    148.5 MHz   video capture
 clk_usb     pin usb_clk, G2 (PCLKT6_1, bank 6)     60 MHz      USB FIFO interface of the host bridge
-clk_mem     PLL_MEM CLKOP                          133.33 MHz  SDRAM controller, frame DMA, slot controller
+clk_mem     PLL_MEM CLKOP                          66.67 MHz   SDRAM controller, frame DMA, slot controller, SDRAM I/O cells
 clk_sdram   PLL_MEM CLKOS                          133.33 MHz  the two forwarded SDRAM clocks only
 clk_core    PLL_CORE CLKOP                         55 MHz      compression core, register file, trace, host and link core sides
 clk_link_e  PLL_LINK CLKOP through ECLKSYNCB       300 MHz     ECLK of the four ODDRX2F gearboxes and the clock lane
@@ -217,10 +217,10 @@ swingbridge_top     clk_core    clk_osc     LED 1 to 3 levels                   
 speed_bridge        clk_core    clk_vid     published settings, 64 bits                                handshake_reg
 speed_bridge        clk_core    clk_vid     capture enable                                             sync_bit
 speed_bridge        clk_core    clk_osc     FREQ_WINDOW, 32 bits                                       handshake_reg
-speed_bridge        clk_vid     clk_mem     capture words, 70 bits                                     async_fifo, 512 deep, block RAM
+speed_bridge        clk_vid     clk_mem     capture words, 70 bits, even and odd words                 async_fifo x2, block RAM
 speed_bridge        clk_mem     clk_vid     arm message, 18 bits                                       handshake_reg
 speed_bridge        clk_vid     clk_mem     abort message, 2 bits                                      handshake_reg
-speed_bridge        clk_mem     clk_core    readout pixels, 22 bits, four slices                       async_fifo x4, 512 deep, block RAM
+speed_bridge        clk_mem     clk_core    readout pixel pairs, four slices                           async_fifo x4, block RAM
 speed_bridge        clk_mem     clk_core    ready descriptor, 64 bits                                  handshake_reg
 speed_bridge        clk_core    clk_mem     descriptor taken, frame done                               pulse_sync x2
 speed_bridge        clk_mem     clk_osc     frame committed                                            pulse_sync
@@ -237,13 +237,49 @@ host_bridge         clk_core    clk_usb     reply bytes, 8 bits                 
 link_tx             clk_core    clk_link    link FIFO words with eop, 65 bits                          async_fifo, 1,024 deep, block RAM
 link_tx             clk_core    clk_link    packet end marks with drop, 1 bit                          async_fifo, 32 deep, LUT RAM
 link_tx             clk_link    clk_core    link quiet, link sending                                   sync_bit x2
-clk_mem             clk_mem     clk_sdram   none, clk_sdram only clocks the two ODDRX1F clock outputs  same PLL, fixed phase
+clk_mem             clk_mem     clk_sdram   none, clk_sdram only clocks the two ODDRX1F clock outputs  same PLL, fixed phase (I/O timing)
 clk_link_e          clk_link_e  clk_link    gearbox words                                              ODDRX2F, start order above
 ==================  ==========  ==========  =========================================================  ====================================
 
-The routed figures below come from ``make pnr-seeds`` at 08f45dd, 592
-endpoints in 60 groups on each seed. The worst endpoint of each kind is
-given against its own bound.
+Every Gray pointer steps by one code per clock of its own side.
+A pointer that counted two entries in one clock would go, for example,
+from 6 to 8 and change Gray bits 0 and 3 together. With a spread of up
+to one source period between them, the far side can take the code of 9,
+a value the pointer never held, and read a stale entry of the previous
+lap. The FIFOs of the memory side are therefore built so that no port
+moves more than one entry per clock:
+
+- The capture stream crosses in two FIFOs of one word per entry. Capture
+  writes word i into FIFO i mod 2, and the DMA reads one or two words per
+  clk_mem cycle in stream order, so a marker word never waits for a
+  partner.
+- Each readout FIFO entry holds a pixel pair {sof, sol, pixel0, pixel1},
+  written at most once per clk_mem cycle. A stage in the speed bridge
+  gives the core one pixel per clk_core cycle as before.
+
+With clk_mem at 66.67 MHz the bounds of the Gray pointers are these
+(ns):
+
+=================  =========  ====================  ===========  ============
+FIFO               pointer    from, to              bit bound    skew bound
+=================  =========  ====================  ===========  ============
+capture, x2        write      clk_vid, clk_mem      6.67         6.67
+capture, x2        read       clk_mem, clk_vid      6.67         15.00
+readout, x4        write      clk_mem, clk_core     15.00        15.00
+readout, x4        read       clk_core, clk_mem     15.00        18.18
+host command       write      clk_usb, clk_core     16.67        16.67
+host command       read       clk_core, clk_usb     16.67        18.18
+host reply         write      clk_core, clk_usb     16.67        18.18
+host reply         read       clk_usb, clk_core     16.67        16.67
+link data, mark    write      clk_core, clk_link    6.67         18.18
+link data, mark    read       clk_link, clk_core    6.67         6.67
+watchdog count     count      clk_vid, clk_osc      6.67         6.67
+=================  =========  ====================  ===========  ============
+
+A sync, reset or handshake endpoint in clk_mem now has 15.0 ns. The
+routed figures below come from ``make pnr-seeds`` at 08f45dd, with
+clk_mem still at 133.33 MHz, 592 endpoints in 60 groups on each seed.
+The worst endpoint of each kind is given against its own bound.
 
 ==============  =========  ==================================  ==================================  ================
 kind            endpoints  seed 1, worst against bound (ns)    seed 2, worst against bound (ns)    over the bound
@@ -262,8 +298,8 @@ clk_osc edge, over one clk_link period. The release still passes two
 clk_link flops, so the reset is not unsafe, but the source and the first
 flop are placed far apart and the run fails the check.
 
-The SDRAM read data is captured in the input registers on clk_mem. Its
-timing is an I/O budget of the speed bridge, not a clock crossing.
+The SDRAM read data is captured in IDDRX1F cells on clk_mem. Its timing is
+an I/O budget (section I/O timing), not a clock crossing.
 
 The two link FIFOs carry one packet between them, the words in one and
 its end mark in the other. The mark is written two core cycles (36 ns)
