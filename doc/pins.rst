@@ -35,10 +35,9 @@ Placement rules
 
 Note that the SDRAM address, command and byte masks leave from bank 6 on
 the left edge while the data is on the right edge, 126 columns away. The
-output registers of both are in the I/O cells, so the controller logic
-that feeds them must reach both edges within one clk_mem cycle, or it
-needs a pipeline stage in front of the bank 6 registers.
-
+output cells of both are in the I/O cells, so the controller logic that
+feeds them must reach both edges within one clk_mem cycle (15.0 ns), or
+it needs a pipeline stage in front of the bank 6 cells.
 
 - Each SDRAM clock is in the bank of the data of the two parts it
   clocks, near the middle of their 32 data balls (sd_clk[0] on K16,
@@ -60,6 +59,60 @@ needs a pipeline stage in front of the bank 6 registers.
   data while the device configures, so the board must keep the USB
   bridge off the bus until configuration is done (a pull-up on usb_oe_n
   holds its outputs disabled).
+
+I/O cells
+---------
+
+Every bus pin is registered in its I/O cell. The SDRAM side runs two bus
+cycles per clk_mem cycle through DDR cells, and every video and USB input
+passes a DELAYG in front of its register. The delay values and the
+clk_sdram phase come from the budgets in the specification, section
+I/O timing.
+
+=================================  ===================================  ==========  ============  ===========================================
+ports                              cells                                clock       input delay   reset level
+=================================  ===================================  ==========  ============  ===========================================
+vid_data, vid_hs, vid_vs, vid_de   DELAYG, IREG                         vid_clk     127           none
+usb_rxf_n, usb_txe_n               DELAYG, IREG                         usb_clk     127           none
+usb_data                           DELAYG, IREG, OREG, TSREG            usb_clk     127           released
+usb_rd_n, usb_wr_n, usb_oe_n       OREG                                 usb_clk                   high
+sd_cs_n, sd_ras_n, sd_cas_n,       ODDRX1F without reset                clk_mem                   DESELECT from fabric flops (rst_mem_n)
+sd_we_n, sd_a, sd_ba, sd_dqm
+sd_cke                             ODDRX1F                              clk_mem                   low (rst_por_mem_n)
+sd_dq                              ODDRX1F, IDDRX1F, tristate register  clk_mem     none          released
+sd_clk                             ODDRX1F, D0 high and D1 low          clk_sdram                 none
+lvds_data, lvds_clk                ODDRX2F                              clk_link_e                link_gear_rst
+status_led                         OREG                                 clk_osc                   low
+=================================  ===================================  ==========  ============  ===========================================
+
+The input delay is the DEL_VALUE of the DELAYG, 25 ps per step
+(assumed). clk_sdram rises 3.0 ns after each clk_mem edge. The clock
+inputs clk_osc, vid_clk and usb_clk and the board reset rst_n have no
+register and no delay.
+
+SDRAM pins before clk_mem runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The command, address and byte mask cells have no reset, because the
+ODDRX1F reset clears its output and all-zero command pins are LOAD MODE
+REGISTER. They show the output of fabric flops that rst_mem_n presets to
+DESELECT, so a memory-domain reset gives DESELECT from the next clk_mem
+edge on. Before clk_mem runs, the command pins are undefined:
+
+=================================  =====================  ========================  =======================
+pins                               configuration          wake-up to clk_mem        first clk_mem edges
+=================================  =====================  ========================  =======================
+sd_cke                             board pull-down, low   low (rst_por_mem_n)       low until initialization
+sd_cs_n, sd_ras_n, sd_cas_n,       not driven             undefined                 DESELECT
+sd_we_n, sd_a, sd_ba, sd_dqm
+sd_dq                              not driven             released                  released
+sd_clk                             not driven             low                       clk_sdram
+=================================  =====================  ========================  =======================
+
+The board must therefore pull sd_cke low. With CKE low the SDRAM ignores
+the command pins until the controller has put DESELECT on them. The levels
+from wake-up assume that every I/O cell starts at its reset level, which
+no simulation covers, because configuration is not simulated.
 
 Pin check
 ---------

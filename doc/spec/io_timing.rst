@@ -67,7 +67,7 @@ is 1.13 to 3.31 ns after the clock edge for both LVCMOS25 and LVCMOS33.
 Video input
 -----------
 
-The 44 bus pins pass a DELAYG into IREG cells on vid_clk, which enters
+The 43 bus pins pass a DELAYG into IREG cells on vid_clk, which enters
 on B12 (PCLKT1_0) without a delay. The LPF constrains vid_clk at 150 MHz
 (6.67 ns), with margin over the 148.5 MHz pixel clock. All pins are
 LVCMOS25.
