@@ -11,7 +11,9 @@ def short(clock):
 
 
 def seed_figures(directory):
-    figures = {"fmax": {}, "util": {}, "results": [], "wirelength": None, "wires": None}
+    figures = {"fmax": {}, "util": {}, "results": [], "wirelength": None, "wires": None,
+               "exit": None, "seconds": None, "routed": os.path.exists(os.path.join(directory, "routed.json")),
+               "tail": []}
     try:
         report = json.load(open(os.path.join(directory, "pnr_report.json")))
         figures["fmax"] = report.get("fmax", {})
@@ -23,8 +25,14 @@ def seed_figures(directory):
                               if line.startswith("RESULT ")]
     except OSError:
         pass
+    for name in ("exit", "seconds"):
+        try:
+            figures[name] = int(open(os.path.join(directory, name)).read().split()[0])
+        except (OSError, ValueError, IndexError):
+            pass
     try:
         log = open(os.path.join(directory, "pnr.log")).read()
+        figures["tail"] = log.rstrip("\n").split("\n")[-5:]
         placer = re.findall(r"wirelen = (\d+)", log)
         router = re.findall(r"iter=\d+ wires=(\d+) overused=0 ", log)
         figures["wirelength"] = int(placer[-1]) if placer else None
@@ -39,6 +47,7 @@ def main():
     parser.add_argument("--flow", required=True)
     parser.add_argument("--committed", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--limit-minutes", type=int, required=True)
     parser.add_argument("seeds", nargs="+")
     args = parser.parse_args()
 
@@ -94,17 +103,37 @@ def main():
             text += ", FAIL " + " ".join(line[3].split()[0] for line in failed)
         return text
 
+    def outcome(figures):
+        minutes = f" after {figures['seconds'] / 60:.0f} min" if figures["seconds"] is not None else ""
+        if figures["routed"]:
+            return "routed" + minutes
+        if figures["exit"] in (124, 137):
+            return f"stopped at the {args.limit_minutes}-minute limit"
+        if figures["exit"] is None:
+            return "no exit status"
+        return f"FAIL, exit status {figures['exit']}{minutes}"
+
     def verdict(figures):
         if not figures["results"]:
             return "no run"
         return "FAIL" if any(line[1] == "FAIL" for line in figures["results"]) else "pass"
 
+    lines.append(row("run", outcome))
     lines.append(row("hold", hold))
     lines.append(row("crossings", crossings))
     lines.append(row("placer wirelength", lambda f: str(f["wirelength"]) if f["wirelength"] else "not found"))
     lines.append(row("routed wires", lambda f: str(f["wires"]) if f["wires"] else "not found"))
     lines.append(row("all checks", verdict))
     lines.append("")
+
+    # UNFINISHED SEEDS
+    for seed in args.seeds:
+        figures = seeds[seed]
+        if figures["routed"]:
+            continue
+        lines += [f"Seed {seed} did not route ({outcome(figures)}). Last lines of its log:", "", "```"]
+        lines += figures["tail"] or ["(no log)"]
+        lines += ["```", ""]
 
     with open(args.out, "w") as out:
         out.write("\n".join(lines))

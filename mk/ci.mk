@@ -29,17 +29,21 @@ mutation:
 # FULL-SIZE AND RELEASE RUNS
 # Every seed is placed with the same options as pnr and judged on its clocks,
 # hold and crossings. The run passes when the committed seed and one other pass.
-# A seed is stopped after 90 minutes, because the static legaliser can stall with regions.
+# A seed still running at PNR_SEED_MINUTES is stopped and fails with the end of
+# its log, because the static legaliser can stall without printing anything.
 PNR_SEEDS ?= 1 2 3 4
+PNR_SEED_MINUTES ?= 90
 
 .PHONY: pnr-seeds pnr-seeds-judge
 pnr-seeds: synth
 	@for seed in $(PNR_SEEDS); do \
 	  dir=$(FLOW_DIR)/seed$$seed; rm -rf $$dir; mkdir -p $$dir; \
 	  { git rev-parse --short HEAD; git status --porcelain --untracked-files=no | head -1; } > $$dir/commit; \
-	  ( timeout 5400 $(FLOW_DEVICE) --placer static --seed $$seed $(FLOW_FLOORPLAN) --detailed-timing-report \
-	      --report $$dir/pnr_report.json --write $$dir/routed.json --textcfg $$dir/$(FLOW_TOP).config \
-	      -l $$dir/pnr.log > $$dir/stdout.log 2>&1; echo $$? > $$dir/exit ) & \
+	  ( start=$$(date +%s); \
+	    timeout -k 60 $$(( $(PNR_SEED_MINUTES) * 60 )) $(FLOW_DEVICE) --placer static --seed $$seed $(FLOW_FLOORPLAN) \
+	      --detailed-timing-report --report $$dir/pnr_report.json --write $$dir/routed.json \
+	      --textcfg $$dir/$(FLOW_TOP).config -l $$dir/pnr.log > $$dir/stdout.log 2>&1; \
+	    echo $$? > $$dir/exit; echo $$(( $$(date +%s) - start )) > $$dir/seconds ) & \
 	done; wait
 	@$(MAKE) --no-print-directory pnr-seeds-judge
 
@@ -50,12 +54,20 @@ pnr-seeds-judge:
 	  if test -f $$dir/routed.json; then \
 	    ( status=0; $(call FLOW_PNR_CHECKS,$$dir,pnr_seed$${seed}); exit $$status ) > $$dir/checks.txt 2>&1 \
 	      && passed=$$((passed + 1)) || { [ $$seed != $(FLOW_SEED) ] || status=1; }; \
-	  else echo "RESULT FAIL pnr_seed$$seed nextpnr failed, see $$dir/pnr.log" > $$dir/checks.txt; \
+	  else \
+	    code=$$(cat $$dir/exit 2>/dev/null); \
+	    case "$$code" in \
+	      124|137) why="stopped at the $(PNR_SEED_MINUTES)-minute limit";; \
+	      "") why="no exit status, nextpnr did not run";; \
+	      *) why="nextpnr failed with exit status $$code";; \
+	    esac; \
+	    { echo "RESULT FAIL pnr_seed$$seed $$why, last lines of $$dir/pnr.log:"; \
+	      tail -n 5 $$dir/pnr.log 2>&1 | sed 's/^/log:   /'; } > $$dir/checks.txt; \
 	    [ $$seed != $(FLOW_SEED) ] || status=1; fi; \
-	  grep '^RESULT' $$dir/checks.txt; \
+	  grep '^RESULT\|^log:   ' $$dir/checks.txt; \
 	done; \
-	python3 flow/seed_summary.py --flow $(FLOW_DIR) --committed $(FLOW_SEED) --out $(FLOW_DIR)/pnr_seeds.md $(PNR_SEEDS) \
-	  > /dev/null || status=1; \
+	python3 flow/seed_summary.py --flow $(FLOW_DIR) --committed $(FLOW_SEED) --limit-minutes $(PNR_SEED_MINUTES) \
+	  --out $(FLOW_DIR)/pnr_seeds.md $(PNR_SEEDS) > /dev/null || status=1; \
 	if [ -f $(FLOW_DIR)/seed$(FLOW_SEED)/$(FLOW_TOP).config ]; then \
 	  cp $(FLOW_DIR)/seed$(FLOW_SEED)/$(FLOW_TOP).config $(FLOW_DIR)/$(FLOW_TOP).config; fi; \
 	if [ $$status = 0 ] && [ $$passed -ge 2 ]; then \
