@@ -4,49 +4,26 @@ from collections import Counter, defaultdict
 # REGIONS
 # One rectangle per region in grid tiles, (x0, y0, x1, y1) inclusive. Logic
 # columns run from 2 to 124 and rows from 2 to 93. Block RAM sits in rows 22,
-# 46, 70 and 82, multipliers in rows 10, 34 and 58, so a region that holds
-# EBRs spans one of those rows. Regions may overlap.
+# 46, 70 and 82, multipliers in rows 10, 34 and 58.
+#
+# The capture region spans the columns of the video balls (54 to 121 on the top
+# edge) down to the block RAM row 22, so the capture FIFO EBRs sit next to the
+# packer that writes them. A further region is added only after a trial run on
+# the full netlist has shown that the set places.
 REGIONS = {
-    "link":     (2, 12, 13, 33),
-    "host":     (2, 36, 13, 56),
-    "command":  (2, 60, 5, 93),
-    "trace":    (14, 66, 75, 93),
-    "capture":  (84, 2, 123, 23),
-    "memory":   (110, 12, 124, 93),
-    "pair0":    (14, 2, 109, 47),
-    "pair1":    (6, 48, 109, 93),
+    "capture": (54, 2, 121, 22),
 }
 
-# Cell-name prefixes of the flattened netlist, first match wins. Names come
-# from yosys autoname, which names a cell after one of its nets, so a few
-# cells carry the prefix of a neighbouring unit.
+# Cell-name prefixes of the flattened netlist and the clock that marks the
+# cells of the region. The prefix takes video capture and every capture FIFO.
 UNITS = [
-    ("u_dsc_core.g_pair[0].", "pair0"),
-    ("u_dsc_core.g_pair[1].", "pair1"),
-    ("u_link_tx.", "link"),
-    ("u_host_bridge.", "host"),
-    ("u_trace_capture.", "trace"),
-    ("u_speed_bridge.u_sdram.pin_cmd", "command"),
-    ("u_speed_bridge.u_sdram.pin_addr", "command"),
-    ("u_speed_bridge.u_sdram.code", "command"),
-    ("u_speed_bridge.u_capture.", "capture"),
-    ("u_speed_bridge.u_capture_fifo.", "capture"),
-    ("u_speed_bridge.u_watchdog.", "capture"),
-    ("u_speed_bridge.u_settings.", "capture"),
-    ("u_speed_bridge.u_enable.", "capture"),
-    ("u_speed_bridge.u_window.", "capture"),
-    ("u_speed_bridge.u_arm.", "capture"),
-    ("u_speed_bridge.u_abort.", "capture"),
-    ("u_speed_bridge.u_rst_cap.", "capture"),
-    ("u_speed_bridge.", "memory"),
+    ("u_speed_bridge.u_capture", "capture", "vid_clk"),
 ]
 
 PLACEABLE = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D"}
 COUNTED = ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D")
 
-# Only the memory region is applied by default. Every region placed alone, and
-# two or more regions together stalled the static placer's legaliser.
-DEFAULT_REGIONS = "memory"
+DEFAULT_REGIONS = "capture"
 
 enabled = [name for name in os.environ.get("FLOORPLAN_REGIONS", DEFAULT_REGIONS).split(",") if name]
 unknown = [name for name in enabled if name not in REGIONS]
@@ -54,11 +31,11 @@ if unknown:
     raise ValueError(f"floorplan: no region named {', '.join(unknown)}")
 
 
-def region_of(name):
-    for prefix, region in UNITS:
+def unit_of(name):
+    for prefix, region, clock in UNITS:
         if name.startswith(prefix):
-            return region
-    return None
+            return region, clock
+    return None, None
 
 
 # CLUSTERS
@@ -97,6 +74,46 @@ for name, cell in cells.items():
     if cell.type in PLACEABLE:
         members[find(name)].append(name)
 
+
+# CLOCK OF EACH CELL
+# Only the side of a FIFO on the region's clock belongs to the region, so a
+# flop goes by its clock and a LUT by the clocks of the flops and block RAM
+# ports it feeds. A LUT that feeds only other LUTs stays free.
+def net_name(cell, port):
+    for key, value in cell.ports:
+        if key == port:
+            return value.net.name if value.net is not None else None
+    return None
+
+
+def ram_clock(cell, port):
+    side = "B" if port.rstrip("0123456789").endswith("B") else "A"
+    return net_name(cell, "CLK" + side)
+
+
+def clocks_fed(cell):
+    found = set()
+    for port, info in cell.ports:
+        driver = info.net.driver if info.net is not None else None
+        if driver is None or driver.cell is None or driver.cell.name != cell.name or driver.port != port:
+            continue
+        for user in list(info.net.users):
+            if user.cell.type == "TRELLIS_FF":
+                found.add(net_name(user.cell, "CLK"))
+            elif user.cell.type == "DP16KD":
+                found.add(ram_clock(user.cell, user.port))
+    return found
+
+
+def on_clock(cell, clock):
+    if cell.type == "DP16KD":
+        return True
+    if cell.type == "TRELLIS_FF":
+        return clock in (net_name(cell, "CLK") or "")
+    fed = clocks_fed(cell)
+    return bool(fed) and all(clock in (name or "") for name in fed)
+
+
 # ASSIGNMENT
 # Clusters stay free. With their members constrained, the heap placer failed
 # to legalise carry chains inside a region and the static one stalled.
@@ -104,8 +121,8 @@ assigned = {}
 for root, group in members.items():
     if len(group) > 1:
         continue
-    region = region_of(group[0])
-    if region in enabled:
+    region, clock = unit_of(group[0])
+    if region in enabled and on_clock(cells[group[0]], clock):
         assigned[group[0]] = region
 
 # REGION BELS
@@ -121,6 +138,8 @@ for bel in ctx.getBels():
             capacity[region][ctx.getBelType(bel)] += 1
 
 # CONSTRAINTS
+clocks = Counter(net_name(cells[name], "CLK") for name in assigned if cells[name].type == "TRELLIS_FF")
+print("floorplan: flops by clock: " + ", ".join(f"{name} {count}" for name, count in clocks.items()))
 demand = defaultdict(Counter)
 for name, region in assigned.items():
     ctx.constrainCellToRegion(name, region)
@@ -139,3 +158,5 @@ for region in enabled:
 print(f"floorplan: {len(assigned)} of {len(cells)} cells constrained to {len(enabled)} regions")
 if overfull:
     raise RuntimeError("floorplan: region over capacity: " + ", ".join(overfull))
+if enabled and not assigned:
+    raise RuntimeError("floorplan: no cell matched the region prefixes")

@@ -127,8 +127,8 @@ FLOW_DEVICE = nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf constraints/
               --router router2 --json $(FLOW_DIR)/$(FLOW_TOP).json
 FLOW_PNR    = $(FLOW_DEVICE) --placer static --seed $(FLOW_SEED) $(FLOW_FLOORPLAN) --detailed-timing-report
 
-# The floorplan places the memory region only (runs/floorplan-trial). FLOORPLAN_REGIONS
-# names other regions for a trial, and FLOW_FLOORPLAN= turns it off.
+# The floorplan places the capture region only (runs/floorplan-trial). FLOORPLAN_REGIONS
+# selects among the regions of flow/floorplan.py, and FLOW_FLOORPLAN= turns it off.
 FLOW_FLOORPLAN ?= --pre-place flow/floorplan.py
 
 # The checks of one routed run in $(1), named $(2). nextpnr exits non-zero on a
