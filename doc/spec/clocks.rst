@@ -259,13 +259,49 @@ host_bridge         clk_core    clk_usb     reply bytes, 8 bits                 
 link_tx             clk_core    clk_link    link FIFO words with eop, 65 bits                          async_fifo, 1,024 deep, block RAM
 link_tx             clk_core    clk_link    packet end marks with drop, 1 bit                          async_fifo, 32 deep, LUT RAM
 link_tx             clk_link    clk_core    link quiet, link sending                                   sync_bit x2
-clk_mem             clk_mem     clk_sdram   none, clk_sdram only clocks the two ODDRX1F clock outputs  same PLL, fixed phase
+clk_mem             clk_mem     clk_sdram   none, clk_sdram only clocks the two ODDRX1F clock outputs  same PLL, fixed phase (I/O timing)
 clk_link_e          clk_link_e  clk_link    gearbox words                                              ODDRX2F, start order above
 ==================  ==========  ==========  =========================================================  ====================================
 
-The routed figures below come from ``make pnr-seeds`` at 08f45dd, 592
-endpoints in 60 groups on each seed. The worst endpoint of each kind is
-given against its own bound.
+Every Gray pointer steps by one code per clock of its own side.
+A pointer that counted two entries in one clock would go, for example,
+from 6 to 8 and change Gray bits 0 and 3 together. With a spread of up
+to one source period between them, the far side can take the code of 9,
+a value the pointer never held, and read a stale entry of the previous
+lap. The FIFOs of the memory side are therefore built so that no port
+moves more than one entry per clock:
+
+- The capture stream crosses in two FIFOs of one word per entry. Capture
+  writes word i into FIFO i mod 2, and the DMA reads one or two words per
+  clk_mem cycle in stream order, so a marker word never waits for a
+  partner.
+- Each readout FIFO entry holds a pixel pair {sof, sol, pixel0, pixel1},
+  written at most once per clk_mem cycle. A stage in the speed bridge
+  gives the core one pixel per clk_core cycle as before.
+
+With clk_mem at 66.67 MHz the bounds of the Gray pointers are these
+(ns):
+
+=================  =========  ====================  ===========  ============
+FIFO               pointer    from, to              bit bound    skew bound
+=================  =========  ====================  ===========  ============
+capture, x2        write      clk_vid, clk_mem      6.67         6.67
+capture, x2        read       clk_mem, clk_vid      6.67         15.00
+readout, x4        write      clk_mem, clk_core     15.00        15.00
+readout, x4        read       clk_core, clk_mem     15.00        18.18
+host command       write      clk_usb, clk_core     16.67        16.67
+host command       read       clk_core, clk_usb     16.67        18.18
+host reply         write      clk_core, clk_usb     16.67        18.18
+host reply         read       clk_usb, clk_core     16.67        16.67
+link data, mark    write      clk_core, clk_link    6.67         18.18
+link data, mark    read       clk_link, clk_core    6.67         6.67
+watchdog count     count      clk_vid, clk_osc      6.67         6.67
+=================  =========  ====================  ===========  ============
+
+A sync, reset or handshake endpoint in clk_mem now has 15.0 ns. The
+routed figures below come from ``make pnr-seeds`` at 08f45dd, with
+clk_mem still at 133.33 MHz, 592 endpoints in 60 groups on each seed.
+The worst endpoint of each kind is given against its own bound.
 
 ==============  =========  ==================================  ==================================  ================
 kind            endpoints  seed 1, worst against bound (ns)    seed 2, worst against bound (ns)    over the bound
