@@ -147,19 +147,6 @@ module io_ddr_bidir #(
 endmodule
 
 
-module io_in_delay #(
-  parameter int WIDTH     = 1,
-  parameter int DEL_VALUE = 0
-) (
-  input  logic [WIDTH-1:0] pad,
-  output logic [WIDTH-1:0] z
-);
-
-  assign z = pad;
-
-endmodule
-
-
 // The gearbox becomes a word register and a bit select on the slow clock, so
 // every bit of d stays on a timed path. eclk has no part in it.
 module io_oddrx2 (

@@ -37,13 +37,6 @@ module IDDRX1F (input logic D, SCLK, RST, output logic Q0, Q1);
 endmodule
 
 (* blackbox *)
-module DELAYG #(
-  parameter string DEL_MODE  = "USER_DEFINED",
-  parameter int    DEL_VALUE = 0
-) (input logic A, output logic Z);
-endmodule
-
-(* blackbox *)
 module ODDRX2F (input logic SCLK, ECLK, RST, D0, D1, D2, D3, output logic Q);
 endmodule
 

@@ -247,28 +247,6 @@ module io_ddr_bidir #(
 endmodule
 
 
-// INPUT DELAY
-// A fixed DELAYG in front of an input register. DEL_VALUE counts delay taps of
-// 25 ps nominal, a figure the Trellis timing data does not hold.
-module io_in_delay #(
-  parameter int WIDTH     = 1,
-  parameter int DEL_VALUE = 0   // 0 to 127
-) (
-  input  logic [WIDTH-1:0] pad,
-  output logic [WIDTH-1:0] z
-);
-
-`ifdef SIMULATION
-  always @(pad) z <= #(DEL_VALUE * 25ps) pad;
-`else
-  for (genvar i = 0; i < WIDTH; i++) begin : g_bit
-    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(DEL_VALUE)) u_delay (.A(pad[i]), .Z(z[i]));
-  end
-`endif
-
-endmodule
-
-
 // 4:1 OUTPUT GEARBOX
 // d[3] leaves the pin first and d[0] last, so a link nibble maps straight across.
 module io_oddrx2 (

@@ -307,31 +307,6 @@ module IDDRX1F #(
 
 endmodule
 
-// INPUT DELAY
-// 25 ps a tap, the nominal step, as a transport delay.
-module DELAYG #(
-  parameter DEL_MODE  = "USER_DEFINED",
-  parameter DEL_VALUE = 0
-) (
-  input  A,
-  output Z
-);
-
-  reg delayed = 1'b0;
-
-  initial begin
-    if (DEL_MODE != "USER_DEFINED") begin
-      $display("TB ERROR DELAYG %m: delay mode %0s is not modelled", DEL_MODE);
-      $finish;
-    end
-  end
-
-  always @(A) delayed <= #(DEL_VALUE * 25.0) A;
-
-  assign Z = delayed;
-
-endmodule
-
 // MULTIPLIER
 // synth_ecp5 maps only combinational products, so every register stage must be NONE.
 module MULT18X18D #(
