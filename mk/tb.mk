@@ -69,8 +69,16 @@ tb-models: $(TB_SELFTEST_BINS) refmodel
 	@cat $(TB_SELFTEST)/results.txt
 	@! grep -q '^RESULT FAIL' $(TB_SELFTEST)/results.txt
 
+# The core's abort contract check must stop a run whose first frame is cut without a flush
+TB_ABORT_PLANT := tests/cases/tb/selftest_abort_contract.txt
+
 tb-short: tb-models tb-build refmodel
-	@$(TB_RUN) --jobs 15 $(TB_SHORT)
+	@status=0; $(TB_RUN) --jobs 15 $(TB_SHORT) || status=1; \
+	result=$$($(TB_RUN) $(TB_ABORT_PLANT)); \
+	case "$$result" in \
+	  "RESULT FAIL "*"abort contract broken"*) echo "RESULT PASS tb:abort_contract_selftest planted abort reported";; \
+	  *) echo "RESULT FAIL tb:abort_contract_selftest planted abort not reported: $$result"; status=1;; \
+	esac; exit $$status
 
 tb-full: tb-build refmodel
 	@$(TB_RUN) --jobs 3 --wall-limit 36000 $(TB_LONG)

@@ -242,4 +242,23 @@ module core_ctrl
     end
   end
 
+`ifdef SIMULATION
+  // ABORT CONTRACT
+  // A frame cut before a slice took its sof word leaves that word to start the
+  // next frame, unless the bridge flushed the readout FIFOs with the abort. So
+  // until the next descriptor, no such slice may offer a word.
+  logic [3:0] untaken;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) untaken <= '0;
+    else if (abort_taken) untaken <= ~(armed | push);
+    else if (desc_ack) untaken <= '0;
+  end
+
+  always_ff @(posedge clk)
+    if (rst_n && (untaken & rd_valid) != '0)
+      $error("core_ctrl: abort contract broken, readout word on slices %b of a frame cut before their first pixel",
+             untaken & rd_valid);
+`endif
+
 endmodule

@@ -163,6 +163,94 @@ module tb_top;
     join_none
   endtask
 
+  // READOUT ABORTS
+  // A mem soft reset is placed on a point of the core's readout by forcing the register file's reset
+  // pulse for one core clock, because a host write leaves it 256 core clocks later. At frame_sent the
+  // core's abort input is forced instead, in the clock that reports the last packet written.
+  task automatic abort_readout(string point);
+    int  pixels, half;
+    bit  offered;
+    realtime deadline;
+    @(posedge dut.u_dsc_core.u_ctrl.desc_ack);
+    offered = 1'b0;
+    pixels = 0;
+    half = int'(dut.u_dsc_core.u_ctrl.cfg.width) * int'(dut.u_dsc_core.u_ctrl.cfg.height) / 8;
+    case (point)
+      "first_word": ;
+      "mid_frame": while (pixels < half) begin
+        @(posedge dut.clk_core);
+        if (dut.u_dsc_core.u_ctrl.pix_valid) pixels++;
+      end
+      "last_word": wait (dut.u_dsc_core.u_ctrl.state_probe == 3'd3);
+      "frame_sent": begin
+        @(negedge dut.clk_core iff dut.u_dsc_core.u_ctrl.frame_sent);
+        force dut.frame_abort = 1'b1;
+        #1;
+        if (dut.u_dsc_core.u_ctrl.abort_taken) tb_error("tb", "abort in the frame_sent clock was taken");
+        @(negedge dut.clk_core);
+        release dut.frame_abort;
+        if (!dut.u_dsc_core.u_ctrl.frame_done) tb_error("tb", "no frame_done after an abort in the frame_sent clock");
+        else tb_note("tb", $sformatf("abort in the frame_sent clock of frame %0d ignored, frame_done given",
+                                     dut.u_dsc_core.u_ctrl.cfg.frame_number));
+        return;
+      end
+      default: begin
+        tb_error("tb", {"unknown abort point ", point});
+        return;
+      end
+    endcase
+
+    sdram.expect_reinit_pending();
+    @(negedge dut.clk_core);
+    force dut.soft_reset = 5'b00010;
+    @(negedge dut.clk_core);
+    release dut.soft_reset;
+    board.mark_time = $realtime;
+    fork
+      begin
+        #(20.0e6);
+        sdram.expect_reinit_confirm();
+      end
+    join_none
+
+    // The abort must reach the core at the point asked for
+    deadline = $realtime + 2.0e6;
+    while (!dut.u_dsc_core.u_ctrl.abort_taken && $realtime < deadline) begin
+      @(posedge dut.clk_core);
+      offered |= |dut.rd_valid;
+    end
+    if (!dut.u_dsc_core.u_ctrl.abort_taken)
+      tb_error("tb", {"no abort reached the core at ", point});
+    else if (point == "first_word" && (offered || dut.u_dsc_core.u_ctrl.armed != 4'h0))
+      tb_error("tb", "abort at first_word came after the readout offered a word");
+    else if (point == "mid_frame" && (dut.u_dsc_core.u_ctrl.state_probe != 3'd2 || dut.u_dsc_core.u_ctrl.armed != 4'hF))
+      tb_error("tb", "abort at mid_frame did not land in the frame");
+    else if (point == "last_word" && dut.u_dsc_core.u_ctrl.state_probe != 3'd3)
+      tb_error("tb", "abort at last_word did not land in the flush");
+    else
+      tb_note("tb", $sformatf("abort at %s taken in core state %0d with slices armed %b, frame %0d", point,
+                              dut.u_dsc_core.u_ctrl.state_probe, dut.u_dsc_core.u_ctrl.armed,
+                              dut.u_dsc_core.u_ctrl.cfg.frame_number));
+
+    // A cut frame reports no frame_done
+    fork
+      begin
+        @(posedge dut.u_dsc_core.u_ctrl.frame_done or posedge dut.u_dsc_core.u_ctrl.desc_ack);
+        if (dut.u_dsc_core.u_ctrl.frame_done) tb_error("tb", {"frame_done for the frame cut at ", point});
+      end
+    join_none
+  endtask
+
+  // +plant_abort cuts the first frame in its settle time without a flush, which the core's
+  // abort contract check must report
+  initial if ($test$plusargs("plant_abort")) begin
+    @(posedge dut.u_dsc_core.u_ctrl.desc_ack);
+    repeat (4) @(negedge dut.clk_core);
+    force dut.frame_abort = 1'b1;
+    @(negedge dut.clk_core);
+    release dut.frame_abort;
+  end
+
   // STATUS polled in the background for the capture and readout times
   realtime capture_first = -1.0, capture_last = -1.0, readout_first = -1.0, readout_last = -1.0;
 
@@ -350,6 +438,10 @@ module tb_top;
       "soft_reset": begin
         void'($sscanf(line, "%s %h", word, a0));
         soft_reset(a0[4:0]);
+      end
+      "abort_readout": begin
+        void'($sscanf(line, "%s %s", word, s0));
+        abort_readout(s0);
       end
       "host_partial": begin
         void'($sscanf(line, "%s %d %h %h %d", word, a0, a1, value, a2));
