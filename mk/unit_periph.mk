@@ -63,13 +63,13 @@ periph-link: $(PERIPH_DIR)/link/Vtb_link
 	$(call periph_run,link,$<,10)
 
 periph-host: $(PERIPH_DIR)/host/Vtb_host
-	$(call periph_run,host,$<,12)
+	$(call periph_run,host,$<,13)
 
 periph-reg: $(PERIPH_DIR)/reg/Vtb_reg_file
-	$(call periph_run,reg,$<,13)
+	$(call periph_run,reg,$<,19)
 
 periph-trace: $(PERIPH_DIR)/trace/Vtb_trace
-	$(call periph_run,trace,$<,8)
+	$(call periph_run,trace,$<,12)
 
 # Each testbench run once with its bad-input switch must report a failing case.
 periph-bad-input: $(PERIPH_DIR)/link/Vtb_link $(PERIPH_DIR)/host/Vtb_host \

@@ -65,6 +65,18 @@ module tb_host;
   end
   always @(posedge clk_usb or posedge usb_hold) rst_usb_n <= usb_hold ? 1'b0 : 1'b1;
 
+  // Shortest time between two register accesses
+  int access_gap = 1000;
+  int last_access = -1;
+  int core_clocks = 0;
+  always @(posedge clk_core) begin
+    core_clocks <= core_clocks + 1;
+    if (reg_req) begin
+      if (last_access >= 0 && core_clocks - last_access < access_gap) access_gap = core_clocks - last_access;
+      last_access = core_clocks;
+    end
+  end
+
   // BAD-INPUT SWITCH
   // +break_tag makes the checker expect the wrong tag in every reply.
   bit break_tag;
@@ -282,6 +294,29 @@ module tb_host;
       end
       txe_busy_percent = 0;
       result("host_every_tag_back_to_back", why == "", why);
+    end
+
+    // commits back to back are each checked and counted, because the bridge spaces its accesses
+    // by more than the 14 clocks of the settings check
+    begin
+      bytes_t burst;
+      logic [31:0] earlier, later;
+      host_read(16'h0028, earlier, why);
+      access_gap = 1000;
+      for (int t = 0; t < 32; t++) begin
+        bytes_t c;
+        c = write_command(8'(t), 16'h0024, 32'd1);
+        foreach (c[i]) burst.push_back(c[i]);
+      end
+      send(burst);
+      get_replies(32, 20000, replies);
+      if (why == "" && replies.size() != 32) why = $sformatf("%0d replies", replies.size());
+      if (why == "") host_read(16'h0028, later, why);
+      if (why == "" && (later[31:16] != earlier[31:16] + 32 || later[1]))
+        why = $sformatf("SETTINGS_STATUS %h after 32 commits from %h", later, earlier);
+      if (why == "" && access_gap < 16) why = $sformatf("accesses %0d clocks apart", access_gap);
+      result("host_commit_spacing", why == "", why);
+      $display("host accesses at least %0d core clocks apart", access_gap);
     end
 
     // bad CRC: not executed, no reply, fault flagged; the next command runs

@@ -48,10 +48,10 @@ module tb_reg_file;
   int slow_acks = 0;
   logic last_err;
 
-  task automatic access(input bit write, input logic [15:0] address, input logic [31:0] data,
-                        output logic [31:0] value);
+  // Places the request in the current cycle, at a falling edge
+  task automatic access_now(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] value);
     int cycles = 1;
-    @(negedge clk);
     reg_req = 1; reg_we = write; reg_addr = address; reg_wdata = data;
     @(negedge clk);
     reg_req = 0;
@@ -62,6 +62,12 @@ module tb_reg_file;
     if (cycles > 4) slow_acks++;
     value = reg_rdata;
     last_err = reg_err;
+  endtask
+
+  task automatic access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                        output logic [31:0] value);
+    @(negedge clk);
+    access_now(write, address, data, value);
   endtask
 
   task automatic write_reg(input logic [15:0] address, input logic [31:0] data);
@@ -420,6 +426,149 @@ module tb_reg_file;
              $sformatf("pre %0d depth %0d", pre, depth));
       result("reg_unmapped", unmapped == 0 && err_unmapped && err_misaligned && value == 0,
              "unmapped answer");
+    end
+
+    // a commit written during the check of another restarts the check with the later set
+    begin
+      logic [31:0] earlier, after;
+      read_reg(16'h0028, earlier);
+      write_reg(16'h0010, 1920);
+      write_reg(16'h0014, 1080);
+      write_reg(16'h0018, 12'h800);
+      write_reg(16'h001C, 0);
+      write_reg(16'h0020, 0);
+      write_reg(16'h0024, 1);
+      write_reg(16'h0010, 3840);
+      write_reg(16'h0024, 1);
+      repeat (20) @(negedge clk);
+      read_reg(16'h0028, after);
+      result("reg_commit_restart",
+             after[31:16] == earlier[31:16] + 1 && after[1] == 0 && published.width == 3840 && published.height == 1080,
+             $sformatf("count %0d to %0d, status %h, published width %0d", earlier[31:16], after[31:16], after,
+                       published.width));
+    end
+
+    // a read in the cycle the check ends returns the state before it
+    begin
+      logic [31:0] at_done, after_done, high_at_done;
+      write_reg(16'h0010, 768);
+      write_reg(16'h0024, 1);
+      while (!dut.check_done) @(negedge clk);
+      access_now(0, 16'h0028, 0, at_done);
+      read_reg(16'h0028, after_done);
+      write_reg(16'h0010, 1152);
+      write_reg(16'h0024, 1);
+      while (!dut.check_done) @(negedge clk);
+      access_now(0, 16'h0030, 0, high_at_done);
+      result("reg_read_at_check_done",
+             after_done[31:16] == at_done[31:16] + 1 && high_at_done[15:4] == 768 && published.width == 1152,
+             $sformatf("count %0d then %0d, published width %0d in the done cycle", at_done[31:16],
+                       after_done[31:16], high_at_done[15:4]));
+    end
+
+    // a second write in the cycle the pending pulse leaves postpones it, and both writes' bits leave together
+    begin
+      int pulses = 0;
+      int first_at = -1;
+      logic [4:0] seen = 0;
+      logic [31:0] unused_value;
+      write_reg(16'h000C, 32'b00010);
+      while (dut.reset_wait != 9'd1) @(negedge clk);
+      reg_req = 1; reg_we = 1; reg_addr = 16'h000C; reg_wdata = 32'b00100;
+      @(negedge clk);
+      reg_req = 0;
+      for (int k = 0; k < 400; k++) begin
+        if (soft_reset != 0) begin
+          pulses++;
+          seen = soft_reset;
+          if (first_at < 0) first_at = k;
+        end
+        @(negedge clk);
+      end
+      result("reg_soft_reset_rewrite", pulses == 1 && seen == 5'b00110 && first_at == 256,
+             $sformatf("%0d pulses, bits %b, at clock %0d after the second write", pulses, seen, first_at));
+    end
+
+    // an access in the cycle a soft reset pulse leaves completes as usual
+    begin
+      logic [31:0] width;
+      logic [4:0]  pulse;
+      int answer_cycles;
+      write_reg(16'h000C, 32'b11111);
+      while (dut.reset_wait != 9'd1) @(negedge clk);
+      fork
+        access_now(0, 16'h0010, 0, width);
+        begin
+          @(negedge clk);
+          pulse = soft_reset;
+        end
+      join
+      result("reg_access_at_soft_reset", width == 1152 && pulse == 5'b11111 && !last_err,
+             $sformatf("FRAME_WIDTH %0d, pulse %b", width, pulse));
+    end
+
+    // a counter read in the cycle of an increment returns the count before it
+    begin
+      logic [31:0] earlier, at_event, after;
+      read_reg(16'h0044, earlier);
+      @(negedge clk);
+      core_frame_done = 1;
+      fork
+        access_now(0, 16'h0044, 0, at_event);
+        begin
+          @(negedge clk);
+          core_frame_done = 0;
+        end
+      join
+      read_reg(16'h0044, after);
+      result("reg_frames_encoded_read", at_event == earlier && after == earlier + 1,
+             $sformatf("reads %0d, %0d in the increment cycle, then %0d", earlier, at_event, after));
+    end
+
+    // a read returns an input as it is in the request cycle
+    begin
+      logic [31:0] committed, measured, peak, status;
+      @(negedge clk);
+      frames_committed = 32'hAAAA_0001;
+      fork
+        access_now(0, 16'h0040, 0, committed);
+        begin
+          @(negedge clk);
+          frames_committed = 32'hAAAA_0002;
+        end
+      join
+      @(negedge clk);
+      freq_measured = 16'd6001;
+      fork
+        access_now(0, 16'h004C, 0, measured);
+        begin
+          @(negedge clk);
+          freq_measured = 16'd6002;
+        end
+      join
+      @(negedge clk);
+      cf_peak = 10'd301;
+      fork
+        access_now(0, 16'h0064, 0, peak);
+        begin
+          @(negedge clk);
+          cf_peak = 10'd302;
+        end
+      join
+      @(negedge clk);
+      bridge_status = 16'h0004;
+      fork
+        access_now(0, 16'h0034, 0, status);
+        begin
+          @(negedge clk);
+          bridge_status = 16'h0000;
+        end
+      join
+      cf_peak = 0;
+      result("reg_read_request_cycle",
+             committed == 32'hAAAA_0001 && measured == 6001 && peak == 301 && status[2] == 1'b1,
+             $sformatf("FRAMES_COMMITTED %h FREQ_MEASURED %0d CF_PEAK %0d STATUS %h", committed, measured, peak,
+                       status));
     end
 
     result("reg_ack_latency", slow_acks == 0, $sformatf("%0d answers after more than 4 cycles", slow_acks));

@@ -248,6 +248,82 @@ module tb_trace;
     end
     result("trace_reset_mid_capture", why == "", why);
 
+    // arm and stop in one write: the arm wins; stop and force in one write: the stop wins
+    begin
+      logic [31:0] armed_status, stopped_status;
+      set_level(R_L1, '1, PATTERN, 1);
+      write_reg(R_PRE, 0);
+      write_reg(R_CONTROL, 3);
+      read_reg(R_STATUS, armed_status);
+      write_reg(R_CONTROL, 6);
+      repeat (20) @(negedge clk);
+      read_reg(R_STATUS, stopped_status);
+      result("trace_control_bits_together", armed_status[3:0] == 4'b0001 && stopped_status[3:0] == 4'b0000,
+             $sformatf("status %h after arm with stop, %h after stop with force", armed_status, stopped_status));
+    end
+
+    // a DATA_LO read in the clock that completes a capture reads 0 and keeps READ_INDEX
+    begin
+      logic [31:0] low, index, first_low;
+      set_level(R_L1, '0, '0, 1);
+      set_level(R_L2, '0, '0, 1);
+      write_reg(R_PRE, 10);
+      arm(arm_cycle);
+      while (!(dut.take && dut.triggered && dut.post_left == 14'd1)) @(negedge clk);
+      req = 1; we = 0; addr = R_DATA_LO;
+      @(negedge clk);
+      req = 0;
+      while (!ack) @(negedge clk);
+      low = rdata;
+      read_reg(R_INDEX, index);
+      read_reg(R_DATA_LO, first_low);
+      why = (low == 0 && index == 0) ? "" : $sformatf("read %h in the done clock, READ_INDEX %0d", low, index);
+      if (why == "" && first_low != arm_cycle + 1 + (break_sample ? 1 : 0))
+        why = $sformatf("first sample from cycle %h", first_low);
+      result("trace_read_at_done", why == "", why);
+    end
+
+    // an arm in the clock that completes a capture starts a new one, and done is never set
+    begin
+      logic [31:0] status;
+      arm(arm_cycle);
+      while (!(dut.take && dut.triggered && dut.post_left == 14'd1)) @(negedge clk);
+      req = 1; we = 1; addr = R_CONTROL; wdata = 1;
+      arm_cycle = cycle;
+      @(negedge clk);
+      req = 0;
+      while (!ack) @(negedge clk);
+      read_reg(R_STATUS, status);
+      why = (status[3:0] == 4'b0001) ? "" : $sformatf("status %h after an arm in the done clock", status);
+      if (why == "") begin
+        wait_done();
+        check_samples(arm_cycle + 1, 20, why);
+      end
+      result("trace_arm_at_done", why == "", why);
+    end
+
+    // force trigger in the clock a level fires leaves the level's trigger
+    begin
+      logic [31:0] level_cycle, sample;
+      write_reg(R_PRE, 100);
+      set_level(R_L2, '0, '0, 1);
+      arm(arm_cycle);
+      level_cycle = arm_cycle + 500;
+      set_level(R_L1, 64'h0000_0000_FFFF_FFFF, 64'(level_cycle), 1);
+      while (!(dut.take && dut.fire)) @(negedge clk);
+      req = 1; we = 1; addr = R_CONTROL; wdata = 4;
+      @(negedge clk);
+      req = 0;
+      while (!ack) @(negedge clk);
+      wait_done();
+      read_reg(R_TRIGGER, trigger);
+      write_reg(R_INDEX, trigger);
+      read_reg(R_DATA_LO, sample);
+      why = (trigger == 100 && sample == level_cycle + 1 + (break_sample ? 1 : 0)) ? ""
+          : $sformatf("trigger index %0d holds cycle %h, level matched cycle %h", trigger, sample, level_cycle);
+      result("trace_force_at_fire", why == "", why);
+    end
+
     result("trace_ack_latency", slow_acks == 0, $sformatf("%0d answers later than 4 cycles", slow_acks));
 
     if (failures != 0) $fatal(1, "%0d trace cases failed", failures);
