@@ -165,8 +165,10 @@ module tb_top;
 
   // READOUT ABORTS
   // A mem soft reset is placed on a point of the core's readout by forcing the register file's reset
-  // pulse for one core clock, because a host write leaves it 256 core clocks later. At frame_sent the
-  // core's abort input is forced instead, in the clock that reports the last packet written.
+  // pulse for one core clock, because a host write leaves it 256 core clocks later. At eop_write and
+  // frame_sent the core's abort input is forced instead, in the clock that writes the frame's last eop
+  // word or in the next one, which reports it. The bridge does not see a forced abort, so after
+  // eop_write its port waits for a frame_done that never comes until a mem reset.
   task automatic abort_readout(string point);
     int  pixels, half;
     bit  offered;
@@ -182,6 +184,24 @@ module tb_top;
         if (dut.u_dsc_core.u_ctrl.pix_valid) pixels++;
       end
       "last_word": wait (dut.u_dsc_core.u_ctrl.state_probe == 3'd3);
+      "eop_write": begin
+        @(negedge dut.clk_core iff (dut.u_dsc_core.u_packer.lf_wr && dut.u_dsc_core.u_packer.lf_eop
+                                    && dut.u_dsc_core.u_packer.out_frame_last && !dut.u_dsc_core.u_packer.lf_drop));
+        force dut.frame_abort = 1'b1;
+        #1;
+        if (!dut.u_dsc_core.u_ctrl.abort_taken) tb_error("tb", "abort in the eop_write clock was not taken");
+        else tb_note("tb", $sformatf("abort in the eop_write clock of frame %0d taken",
+                                     dut.u_dsc_core.u_ctrl.cfg.frame_number));
+        @(negedge dut.clk_core);
+        release dut.frame_abort;
+        fork
+          begin
+            @(posedge dut.u_dsc_core.u_ctrl.frame_done or posedge dut.u_dsc_core.u_ctrl.desc_ack);
+            if (dut.u_dsc_core.u_ctrl.frame_done) tb_error("tb", "frame_done for the frame cut at eop_write");
+          end
+        join_none
+        return;
+      end
       "frame_sent": begin
         @(negedge dut.clk_core iff dut.u_dsc_core.u_ctrl.frame_sent);
         force dut.frame_abort = 1'b1;
