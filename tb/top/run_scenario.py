@@ -178,6 +178,10 @@ class Scenario:
                 self.frame_files(arguments[0], int(arguments[1]))
             frame_number = -1 if arguments[2] == "*" else int(arguments[2])
             self.plan.append("expect %s_%s %d" % (arguments[0], arguments[1], frame_number))
+        elif command == "candidates":
+            first, _, last = arguments[1].partition("-")
+            for index in range(int(first), int(last or first) + 1):
+                self.frame_files(arguments[0], index)
         elif command == "forbid":
             self.frame_files(arguments[0], int(arguments[1]))
             self.plan.append("forbid %s_%s" % (arguments[0], arguments[1]))
