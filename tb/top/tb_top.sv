@@ -164,6 +164,8 @@ module tb_top;
   endtask
 
   // READOUT ABORTS
+  // Each forced pulse is followed by one clock forced to the idle value, because a released variable
+  // keeps the forced value until its driver assigns it again.
   // A mem soft reset is placed on a point of the core's readout by forcing the register file's reset
   // pulse for one core clock, because a host write leaves it 256 core clocks later. At eop_write and
   // frame_sent the core's abort input is forced instead, in the clock that writes the frame's last eop
@@ -193,6 +195,8 @@ module tb_top;
         else tb_note("tb", $sformatf("abort in the eop_write clock of frame %0d taken",
                                      dut.u_dsc_core.u_ctrl.cfg.frame_number));
         @(negedge dut.clk_core);
+        force dut.frame_abort = 1'b0;
+        @(negedge dut.clk_core);
         release dut.frame_abort;
         fork
           begin
@@ -208,10 +212,12 @@ module tb_top;
         #1;
         if (dut.u_dsc_core.u_ctrl.abort_taken) tb_error("tb", "abort in the frame_sent clock was taken");
         @(negedge dut.clk_core);
-        release dut.frame_abort;
+        force dut.frame_abort = 1'b0;
         if (!dut.u_dsc_core.u_ctrl.frame_done) tb_error("tb", "no frame_done after an abort in the frame_sent clock");
         else tb_note("tb", $sformatf("abort in the frame_sent clock of frame %0d ignored, frame_done given",
                                      dut.u_dsc_core.u_ctrl.cfg.frame_number));
+        @(negedge dut.clk_core);
+        release dut.frame_abort;
         return;
       end
       default: begin
@@ -223,6 +229,8 @@ module tb_top;
     sdram.expect_reinit_pending();
     @(negedge dut.clk_core);
     force dut.soft_reset = 5'b00010;
+    @(negedge dut.clk_core);
+    force dut.soft_reset = 5'b00000;
     @(negedge dut.clk_core);
     release dut.soft_reset;
     board.mark_time = $realtime;
@@ -268,8 +276,30 @@ module tb_top;
     repeat (4) @(negedge dut.clk_core);
     force dut.frame_abort = 1'b1;
     @(negedge dut.clk_core);
+    force dut.frame_abort = 1'b0;
+    @(negedge dut.clk_core);
     release dut.frame_abort;
   end
+
+  // PEAK CLEAR AGAINST A NEW PEAK
+  // The clear pulse is forced for one core clock in which slice 0's encoder buffer level is above its
+  // peak, so the clear and an update of that peak fall in the same clock.
+  task automatic peak_clear_at_rise();
+    logic [15:0] level;
+    @(negedge dut.clk_core iff (dut.u_dsc_core.g_pair[0].u_pair.u_mux.g_lane[0].u_lane.eb_level
+                                > dut.u_dsc_core.g_pair[0].u_pair.u_mux.g_lane[0].u_lane.ebuf_peak));
+    force dut.peak_clear = 1'b1;
+    @(negedge dut.clk_core);
+    force dut.peak_clear = 1'b0;
+    level = 16'(dut.u_dsc_core.g_pair[0].u_pair.u_mux.g_lane[0].u_lane.eb_level);
+    if (dut.bal_peak != '0 || dut.ebuf_peak != '0)
+      tb_error("tb", $sformatf("peaks %h %h after a clear in the clock of a new peak", dut.bal_peak, dut.ebuf_peak));
+    @(negedge dut.clk_core);
+    if (dut.ebuf_peak[0] != level)
+      tb_error("tb", $sformatf("EBUF peak of slice 0 is %0d a clock after the clear, level %0d", dut.ebuf_peak[0], level));
+    else tb_note("tb", $sformatf("peak clear in an update clock: all peaks 0, then slice 0 EBUF peak %0d", level));
+    release dut.peak_clear;
+  endtask
 
   // STATUS polled in the background for the capture and readout times
   realtime capture_first = -1.0, capture_last = -1.0, readout_first = -1.0, readout_last = -1.0;
@@ -459,6 +489,7 @@ module tb_top;
         void'($sscanf(line, "%s %h", word, a0));
         soft_reset(a0[4:0]);
       end
+      "peak_clear_at_rise": peak_clear_at_rise();
       "abort_readout": begin
         void'($sscanf(line, "%s %s", word, s0));
         abort_readout(s0);
