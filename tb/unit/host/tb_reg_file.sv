@@ -448,6 +448,19 @@ module tb_reg_file;
                        published.width));
     end
 
+    // a shadow write during the check leaves the set being checked alone
+    begin
+      logic [31:0] status;
+      write_reg(16'h0010, 1536);
+      write_reg(16'h0024, 1);
+      write_reg(16'h0010, 100);
+      repeat (20) @(negedge clk);
+      read_reg(16'h0028, status);
+      result("reg_shadow_during_check", published.width == 1536 && !status[1],
+             $sformatf("published width %0d, status %h", published.width, status));
+      write_reg(16'h0010, 3840);
+    end
+
     // a read in the cycle the check ends returns the state before it
     begin
       logic [31:0] at_done, after_done, high_at_done;
