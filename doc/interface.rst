@@ -124,19 +124,162 @@ captured frame counts again if it is dropped as well. A mem soft reset
 loses the frame in flight without counting it, and so can a vid soft
 reset in the first few cycles of a frame. The counter stops at 0xFFFF.
 
-Collisions on one register:
+Every soft reset leaves 256 core clocks (4.6 µs) after its write, and bits
+written together leave in one pulse. The reply to the write therefore
+leaves the host bridge first, provided the USB chip accepts it within that
+time.
 
-- A host write of 1 to a FAULT_STICKY bit in the same cycle as a
-  hardware set of that bit leaves it set.
-- A read of FAULT_COUNT in the same cycle as an increment returns the
-  value before the increment and clears the counter to 1, so no event is
-  lost.
-- A commit in the same cycle as a capture arm is ordered after the arm.
-  The arming capture takes the previous set.
-- SOFT_RESET bits written together reset their domains together. Every
-  soft reset starts 256 core clocks (4.6 µs) after its write, so the reply
-  to the write leaves the host bridge first, provided the USB chip accepts
-  it within that time.
+Requests that meet
+==================
+
+The register bus has one master. The host bridge runs one access at a
+time and leaves at least 23 core clocks between two accesses
+(``host_commit_spacing``, at commit e39aa3e), so two bus requests never
+meet. What can meet in one clock is a bus access and a hardware event on
+the same register, or two events inside the core. The tables below give
+the outcome of each meeting, or say that the order is free, with the test
+that checks it. The unit tests of the register file, the host bridge and
+the trace unit place both requests in the same clock. The top-level
+scenarios are used where the requests come from different clock domains.
+
+Registers
+---------
+
+ID, VERSION and TRACE_DEPTH are constants, and an unmapped address has
+nothing to meet.
+
+==================  ==============================  ===================================================  ============================
+register            meets                           outcome                                              test
+==================  ==============================  ===================================================  ============================
+CONTROL bit 0       a capture in progress           The frame in flight is committed and read out.       ``ci_capture_disable``
+                                                    No request is made while the bit is clear.
+CONTROL bit 1       a trace sample                  The enable is registered with the probe word and     ``trace_enable_gates_capture``
+                                                    gates the sample of the next clock.
+SOFT_RESET          a second write before the       The bits are merged, and one pulse leaves 256        ``reg_soft_reset_rewrite``
+                    pulse leaves, up to its last    clocks after the later write.
+                    clock
+SOFT_RESET          any access in the clock the     The access completes. The register file is on the    ``reg_access_at_soft_reset``
+                    pulse leaves                    power-on reset only.
+FRAME_WIDTH to      a write during the commit       The check works on the copy taken at the commit.     ``reg_shadow_during_check``
+RC_SET              check                           The write waits for the next commit.
+SETTINGS_COMMIT     a second commit during the      The check restarts with the later set. The first     ``reg_commit_restart``,
+                    14-clock check                  commit is neither published, refused nor counted.    ``host_commit_spacing``
+                                                    The host port cannot do this (see above).
+SETTINGS_COMMIT     a capture grant                 Order free. The published set reaches capture        ``ci_commit_at_arm``,
+                                                    whole, some clocks after the check ends. A grant     ``reg_commit_after_arm``
+                                                    takes the set that capture holds before its clock,
+                                                    old or new, never a mix.
+SETTINGS_STATUS,    a read in the clock the check   The read returns the state before the check.         ``reg_read_at_check_done``
+PUBLISHED_LO/HI     ends
+STATUS,             a read against a change         The read returns the value in its request clock.     ``reg_read_request_cycle``
+FRAMES_COMMITTED,                                   FRAMES_COMMITTED, FREQ_MEASURED and CF_PEAK
+FREQ_MEASURED,                                      change as whole words. STATUS bits are
+CF_PEAK                                             synchronized one by one and may come from
+                                                    different instants.
+FAULT_STICKY        a write of 1 against a          The bit stays set.                                   ``reg_sticky_collision``
+                    hardware set of that bit
+FAULT_COUNT         a read against an increment     The read returns the count before the increment,     ``reg_fault_count``
+                                                    and the counter restarts at 1, so no event is lost.
+FRAMES_ENCODED      a read against an increment     The read returns the count before the increment,     ``reg_frames_encoded_read``
+                                                    and the increment is kept.
+FREQ_WINDOW         a write while the source runs   Order free. The limits cross to clk_osc and apply    none (see below)
+                                                    from the next window compare.
+BAL_PEAK_01 to      PEAK_CLEAR in the clock of a    The clear wins, and the peaks grow again from the    ``ci_peak_clear_collision``
+EBUF_PEAK_23        new peak                        next clock. A BAL peak is taken from fills three
+                                                    clocks old, so a fill up to three clocks before the
+                                                    clear can reappear after it.
+CF_PEAK             PEAK_CLEAR against a transfer   The clear wins over a level that arrives in its      ``ci_cf_peak`` (clear while
+                    from clk_vid                    clock. A level of the window still being collected   the source is idle)
+                                                    can reappear (see Register map).
+==================  ==============================  ===================================================  ============================
+
+Trace buffer
+------------
+
+========================================  ===========================================================  ===============================
+meeting                                   outcome                                                      test
+========================================  ===========================================================  ===============================
+arm and stop in one write                 The arm wins and a capture starts.                           ``trace_control_bits_together``
+stop and force in one write               The stop wins and the force is dropped.                      ``trace_control_bits_together``
+arm in the clock that completes a         A new capture starts and done is never set for the old one.  ``trace_arm_at_done``
+capture
+DATA_LO read in the clock that completes  The read returns 0 and READ_INDEX stays. The next read        ``trace_read_at_done``
+a capture                                 returns the oldest sample.
+force in the clock a level fires          The level's sample is the trigger.                           ``trace_force_at_fire``
+re-arm during a readout                   Done, COUNT, TRIGGER_INDEX and READ_INDEX clear at once.     ``trace_untorn_rearm``
+                                          DATA_HI keeps the half latched before.
+level match among the first PRE samples   Ignored, and not counted towards the level's COUNT.          ``trace_pre_trigger_wait``
+level match on the arming clock, PRE 0    Counted, because that probe word is sample 0.                ``trace_trigger_at_arm``
+level registers written while capturing   Used from the next sample.                                   ``trace_force_at_fire``
+TRACE_PRE written while capturing         Not allowed. The unit does not guard against it.             none
+core reset during a capture               Capture stops, every register returns to its reset value,    ``trace_reset_mid_capture``
+                                          and an access in the first clock after the reset answers.
+========================================  ===========================================================  ===============================
+
+Soft resets and commands
+------------------------
+
+A command is in flight when its bytes are in the host bridge at the
+moment the reset pulse leaves.
+
+=====================  ========================================================  ================================
+reset                  command in flight                                         test
+=====================  ========================================================  ================================
+vid, mem, link         Completes and is answered. Only the reset domain          ``ci_reset_command_in_flight``,
+                       restarts.                                                 ``reg_access_at_soft_reset``
+core                   The parser and bus master restart, so the command gets    ``host_core_reset_mid_burst``
+                       no reply. A reply still in the reply FIFO can be cut.
+usb                    The bytes on their way are lost, and a partial command    ``host_usb_reset_mid_burst``,
+                       is dropped at the first gap mark.                         ``host_usb_soft_reset``
+=====================  ========================================================  ================================
+
+Readout aborts
+--------------
+
+A mem reset flushes the mem-core crossing group, which empties the
+readout FIFOs and aborts the frame that the core is reading. The link
+then shows:
+
+==========================================  ================================================  ====================  =======================
+abort lands                                 link output                                       frame_done            test
+==========================================  ================================================  ====================  =======================
+before the frame's first readout word       nothing of the frame                              no                    ``ci_abort_readout``
+in the middle of the frame                  whole packets of the lines done, a started        no                    ``ci_abort_readout``
+                                            packet closed as cut
+after the last word, before the last        the packets written before the abort              no                    ``ci_abort_readout``
+packet is written
+in the clock that writes the last eop       the whole frame                                   no                    ``ci_abort_readout``
+word
+in the clock after it                       the whole frame                                   yes                   ``ci_abort_readout``
+==========================================  ================================================  ====================  =======================
+
+The last two rows use an abort forced at the core's input, because a mem
+reset cannot be placed on one clock. Note that in the fourth row the whole
+frame reaches the link but FRAMES_ENCODED does not count it, because the
+core takes an abort until the clock after the last eop word is written.
+
+The core takes each slice's first readout word as that slice's start of
+frame. It relies on the bridge to abort only a frame whose first word
+every slice has taken, or to flush the readout FIFOs with the abort, so
+that a cut frame's first word never starts the next frame. A
+simulation-only check in the core control stops the run when a slice
+that had not taken its first word offers a word between the abort and
+the next descriptor. ``make tb-short`` runs it once more on a planted
+abort without a flush and expects it to fire.
+
+Not checked
+-----------
+
+- A FREQ_WINDOW write while the source runs. Scenarios write the window
+  only before the source starts.
+- PEAK_CLEAR in the clock that a CF_PEAK level arrives from clk_vid.
+  ``ci_cf_peak`` clears with the source idle.
+- A SETTINGS_COMMIT that meets a grant in one clock is placed by timing
+  host writes, so a change in the bridge's latency can move it. In the
+  run of ``ci_commit_at_arm`` at commit cc93a97, a monitor that is not
+  kept in the testbench saw the new set reach capture one clock before the
+  grant in two frames (new set taken), in the grant's clock in one frame
+  (old set taken), and 2 to 153 clocks after it in the others.
 
 Host command framing
 ====================
