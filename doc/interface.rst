@@ -132,11 +132,14 @@ time.
 Requests that meet
 ==================
 
-The register bus has one master. The host bridge runs one access at a
-time and leaves at least 23 core clocks between two accesses
-(``host_commit_spacing``, at commit e39aa3e), so two bus requests never
-meet. What can meet in one clock is a bus access and a hardware event on
-the same register, or two events inside the core. The tables below give
+The register bus has one master, so two bus requests never meet. The host
+bridge runs one access at a time. Between two accesses it sends the
+nine-byte reply and then takes the next command one byte per clock, so a
+write (11 bytes) reaches the bus at least 22 core clocks after the access
+before it. Commits sent back to back in ``host_commit_spacing`` were 23
+clocks apart at commit e39aa3e. What can meet in one clock is a bus
+access and a hardware event on the same register, or two events inside
+the core. The tables below give
 the outcome of each meeting, or say that the order is free, with the test
 that checks it. The unit tests of the register file, the host bridge and
 the trace unit place both requests in the same clock. The top-level
@@ -164,7 +167,8 @@ FRAME_WIDTH to      a write during the commit       The check works on the copy 
 RC_SET              check                           The write waits for the next commit.
 SETTINGS_COMMIT     a second commit during the      The check restarts with the later set. The first     ``reg_commit_restart``,
                     14-clock check                  commit is neither published, refused nor counted.    ``host_commit_spacing``
-                                                    The host port cannot do this (see above).
+                                                    The host port cannot do this, because its writes
+                                                    are at least 22 clocks apart.
 SETTINGS_COMMIT     a capture grant                 Order free. The published set reaches capture        ``ci_commit_at_arm``,
                                                     whole, some clocks after the check ends. A grant     ``reg_commit_after_arm``
                                                     takes the set that capture holds before its clock,
