@@ -139,11 +139,13 @@ write (11 bytes) reaches the bus at least 22 core clocks after the access
 before it. Commits sent back to back in ``host_commit_spacing`` were 23
 clocks apart at commit e39aa3e. What can meet in one clock is a bus
 access and a hardware event on the same register, or two events inside
-the core. The tables below give
-the outcome of each meeting, or say that the order is free, with the test
-that checks it. The unit tests of the register file, the host bridge and
-the trace unit place both requests in the same clock. The top-level
-scenarios are used where the requests come from different clock domains.
+the core.
+
+The tables below give the outcome of each meeting, or say that the order
+is free, with the test that checks it. The unit tests of the register
+file, the host bridge and the trace unit place both requests in the same
+clock. Top-level scenarios cover the meetings that span clock domains or
+involve the core.
 
 Registers
 ---------
@@ -156,8 +158,9 @@ register            meets                           outcome                     
 ==================  ==============================  ===================================================  ============================
 CONTROL bit 0       a capture in progress           The frame in flight is committed and read out.       ``ci_capture_disable``
                                                     No request is made while the bit is clear.
-CONTROL bit 1       a trace sample                  The enable is registered with the probe word and     ``trace_enable_gates_capture``
-                                                    gates the sample of the next clock.
+CONTROL bit 1       a trace sample                  Order free. The enable is registered with the        ``trace_enable_gates_capture``
+                                                    probe word, so each sample is gated by the enable
+                                                    of its own clock.
 SOFT_RESET          a second write before the       The bits are merged, and one pulse leaves 256        ``reg_soft_reset_rewrite``
                     pulse leaves, up to its last    clocks after the later write.
                     clock
@@ -229,8 +232,8 @@ moment the reset pulse leaves.
 =====================  ========================================================  ================================
 reset                  command in flight                                         test
 =====================  ========================================================  ================================
-vid, mem, link         Completes and is answered. Only the reset domain          ``ci_reset_command_in_flight``,
-                       restarts.                                                 ``reg_access_at_soft_reset``
+vid, mem, link         Completes and is answered, because neither the host       ``ci_reset_command_in_flight``,
+                       bridge nor the register file is in that reset.            ``reg_access_at_soft_reset``
 core                   The parser and bus master restart, so the command gets    ``host_core_reset_mid_burst``
                        no reply. A reply still in the reply FIFO can be cut.
 usb                    The bytes on their way are lost, and a partial command    ``host_usb_reset_mid_burst``,
@@ -248,8 +251,8 @@ then shows:
 abort lands                                 link output                                       frame_done            test
 ==========================================  ================================================  ====================  =======================
 before the frame's first readout word       nothing of the frame                              no                    ``ci_abort_readout``
-in the middle of the frame                  whole packets of the lines done, a started        no                    ``ci_abort_readout``
-                                            packet closed as cut
+in the middle of the frame                  the packets finished before the abort, and the    no                    ``ci_abort_readout``
+                                            packet being written is dropped unsent
 after the last word, before the last        the packets written before the abort              no                    ``ci_abort_readout``
 packet is written
 in the clock that writes the last eop       the whole frame                                   no                    ``ci_abort_readout``
