@@ -212,6 +212,8 @@ arm in the clock that completes a         A new capture starts and done is never
 capture
 DATA_LO read in the clock that completes  The read returns 0 and READ_INDEX stays. The next read        ``trace_read_at_done``
 a capture                                 returns the oldest sample.
+TRACE_COUNT read in the clock that        The read returns 0, the count before the capture ends.       ``trace_count_at_done``
+completes a capture
 force in the clock a level fires          The level's sample is the trigger.                           ``trace_force_at_fire``
 re-arm during a readout                   Done, COUNT, TRIGGER_INDEX and READ_INDEX clear at once.     ``trace_untorn_rearm``
                                           DATA_HI keeps the half latched before.

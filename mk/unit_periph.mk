@@ -69,7 +69,7 @@ periph-reg: $(PERIPH_DIR)/reg/Vtb_reg_file
 	$(call periph_run,reg,$<,20)
 
 periph-trace: $(PERIPH_DIR)/trace/Vtb_trace
-	$(call periph_run,trace,$<,12)
+	$(call periph_run,trace,$<,13)
 
 # Each testbench run once with its bad-input switch must report a failing case.
 periph-bad-input: $(PERIPH_DIR)/link/Vtb_link $(PERIPH_DIR)/host/Vtb_host \

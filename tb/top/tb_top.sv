@@ -164,13 +164,12 @@ module tb_top;
   endtask
 
   // READOUT ABORTS
-  // Each forced pulse is followed by one clock forced to the idle value, because a released variable
-  // keeps the forced value until its driver assigns it again.
-  // A mem soft reset is placed on a point of the core's readout by forcing the register file's reset
-  // pulse for one core clock, because a host write leaves it 256 core clocks later. At eop_write and
-  // frame_sent the core's abort input is forced instead, in the clock that writes the frame's last eop
-  // word or in the next one, which reports it. The bridge does not see a forced abort, so after
-  // eop_write its port waits for a frame_done that never comes until a mem reset.
+  // A mem soft reset is placed on a point of the readout by forcing the register file's reset pulse for
+  // one core clock, because a host write leaves it 256 core clocks later. At eop_write and frame_sent the
+  // core's abort input is forced instead. The bridge never sees that abort, and after eop_write its port
+  // waits for a frame_done until the next mem reset.
+  // A released variable keeps its forced value until its driver assigns it again, so every forced pulse
+  // ends with one clock forced idle.
   task automatic abort_readout(string point);
     int  pixels, half;
     bit  offered;

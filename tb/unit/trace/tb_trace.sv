@@ -283,6 +283,21 @@ module tb_trace;
       result("trace_read_at_done", why == "", why);
     end
 
+    // TRACE_COUNT read in the clock that completes a capture returns the count before it
+    begin
+      logic [31:0] at_done, after_done;
+      arm(arm_cycle);
+      while (!(dut.take && dut.triggered && dut.post_left == 14'd1)) @(negedge clk);
+      req = 1; we = 0; addr = R_COUNT;
+      @(negedge clk);
+      req = 0;
+      while (!ack) @(negedge clk);
+      at_done = rdata;
+      read_reg(R_COUNT, after_done);
+      result("trace_count_at_done", at_done == 0 && after_done == DEPTH,
+             $sformatf("TRACE_COUNT %0d in the done clock, then %0d", at_done, after_done));
+    end
+
     // an arm in the clock that completes a capture starts a new one, and done is never set
     begin
       logic [31:0] status;
