@@ -189,7 +189,7 @@ FAULT_COUNT         a read against an increment     The read returns the count b
                                                     and the counter restarts at 1, so no event is lost.
 FRAMES_ENCODED      a read against an increment     The read returns the count before the increment,     ``reg_frames_encoded_read``
                                                     and the increment is kept.
-FREQ_WINDOW         a write while the source runs   Order free. The limits cross to clk_osc and apply    none (see below)
+FREQ_WINDOW         a write while the source runs   Order free. The limits cross to clk_osc and apply    ``ci_freq_window_live``
                                                     from the next window compare.
 BAL_PEAK_01 to      PEAK_CLEAR in the clock of a    The clear wins, and the peaks grow again from the    ``ci_peak_clear_collision``
 EBUF_PEAK_23        new peak                        next clock. A BAL peak is taken from fills three
@@ -224,6 +224,9 @@ TRACE_PRE written while capturing         Not allowed. The unit does not guard a
 core reset during a capture               Capture stops, every register returns to its reset value,    ``trace_reset_mid_capture``
                                           and an access in the first clock after the reset answers.
 ========================================  ===========================================================  ===============================
+
+A read of any trace register returns its value from before the update in
+the request clock, as the two rows on a completing capture show.
 
 Soft resets and commands
 ------------------------
@@ -279,8 +282,6 @@ abort without a flush and expects it to fire.
 Not checked
 -----------
 
-- A FREQ_WINDOW write while the source runs. Scenarios write the window
-  only before the source starts.
 - PEAK_CLEAR in the clock that a CF_PEAK level arrives from clk_vid.
   ``ci_cf_peak`` clears with the source idle.
 - A SETTINGS_COMMIT that meets a grant in one clock is placed by timing
