@@ -1,12 +1,21 @@
 # Aggregate targets. Each listed target prints RESULT lines of its own.
+# CI_LONG starts at once and runs beside every stage at normal priority, and
+# CI_LAST waits for it. CI_FIRST builds what later checks share. A check that
+# takes longer than the whole CI_CHECKS stage belongs in CI_LONG.
+CI_LONG   := impl-ci
 CI_FIRST  := refmodel-check docs-check
 CI_CHECKS := lint pincheck pincheck-selftest unit-lib unit-lib-selftest unit-top unit-top-selftest unit-encoder unit-core unit-bridge unit-periph model-selftest model-test tb-short mutation
-CI_IMPL   := impl-ci
 CI_LAST   := synth-selftest
+
+# The stage targets share 13 make job slots and run at niceness 10, so
+# synthesis and place and route keep a core of their own on 15. A target is
+# stopped after 90 minutes.
+CI_SLOTS := 13
 
 .PHONY: test full docs-check refmodel-check
 test:
-	python3 tests/run_suite.py --log-dir $(BUILD)/ci $(CI_FIRST) :: $(CI_CHECKS) $(CI_IMPL) :: $(CI_LAST)
+	python3 tests/run_suite.py --log-dir $(BUILD)/ci --beside "$(CI_LONG)" --jobs 0 --slots $(CI_SLOTS) \
+	  --nice 10 --limit 5400 $(CI_FIRST) :: $(CI_CHECKS) :: $(CI_LAST)
 
 docs-check:
 	@fail=0; for f in doc/*.rst; do \
