@@ -1,21 +1,54 @@
 # Aggregate targets. Each listed target prints RESULT lines of its own.
 # CI_LONG starts at once and runs beside every stage at normal priority, and
-# CI_LAST waits for it. CI_FIRST builds what later checks share. A check that
-# takes longer than the whole CI_CHECKS stage belongs in CI_LONG.
+# CI_LAST waits for it. CI_FIRST builds what later checks share. A new check
+# goes in CI_CHECKS, or in CI_LAST if it reads the netlist of impl-ci.
 CI_LONG   := impl-ci
 CI_FIRST  := refmodel-check docs-check
 CI_CHECKS := lint pincheck pincheck-selftest unit-lib unit-lib-selftest unit-top unit-top-selftest unit-encoder unit-core unit-bridge unit-periph model-selftest model-test tb-short mutation
 CI_LAST   := synth-selftest
 
 # The stage targets share 13 make job slots and run at niceness 10, so
-# synthesis and place and route keep a core of their own on 15. A target is
-# stopped after 90 minutes.
+# synthesis and place and route keep one of the 15 cores. A target is stopped
+# after 90 minutes.
 CI_SLOTS := 13
 
 .PHONY: test full docs-check refmodel-check
 test:
 	python3 tests/run_suite.py --log-dir $(BUILD)/ci --beside "$(CI_LONG)" --jobs 0 --slots $(CI_SLOTS) \
 	  --nice 10 --limit 5400 $(CI_FIRST) :: $(CI_CHECKS) :: $(CI_LAST)
+
+# RUNNER SELF-TEST
+# A time-out, a missing target and a target without a verdict must each count
+# as one failure, and the sample case as one pass.
+CI_CHECKS += suite-selftest
+SUITE_SELFTEST_DIR := $(BUILD)/suite_selftest
+
+.PHONY: suite-selftest suite-selftest-stall suite-selftest-silent suite-selftest-sample
+suite-selftest:
+	@rm -rf $(SUITE_SELFTEST_DIR); mkdir -p $(SUITE_SELFTEST_DIR)
+	@out=$(SUITE_SELFTEST_DIR)/run.txt; \
+	python3 tests/run_suite.py --log-dir $(SUITE_SELFTEST_DIR) --jobs 0 --slots 2 --nice 10 --limit 3 \
+	  --beside suite-selftest-stall suite-selftest-sample suite-selftest-missing :: suite-selftest-silent > $$out 2>&1; \
+	code=$$?; status=0; \
+	for case in "time_out:FAIL suite-selftest-stall stopped after 3 s" \
+	            "missing_target:FAIL suite-selftest-missing exit 2 without a failing case" \
+	            "silent_target:FAIL suite-selftest-silent ran no test case" \
+	            "totals:^1 passed, 3 failed$$"; do \
+	  if grep -q "$${case#*:}" $$out; then echo "RESULT PASS suite_selftest_$${case%%:*}"; \
+	  else echo "RESULT FAIL suite_selftest_$${case%%:*} not reported, see $$out"; status=1; fi; \
+	done; \
+	if [ $$code = 1 ]; then echo "RESULT PASS suite_selftest_exit_code"; \
+	else echo "RESULT FAIL suite_selftest_exit_code $$code"; status=1; fi; \
+	exit $$status
+
+suite-selftest-stall:
+	@sleep 60
+
+suite-selftest-silent:
+	@true
+
+suite-selftest-sample:
+	@echo "RESULT PASS suite_selftest_sample"
 
 docs-check:
 	@fail=0; for f in doc/*.rst; do \

@@ -144,22 +144,24 @@ def main():
     suite = Suite(args.log_dir, args.nice, args.limit, jobserver)
     stages = split_stages(args.stages)
 
-    # LONG TARGETS
-    # They keep the normal priority, because the checks beside them can fill
-    # every core and the longest target decides the wall time.
-    beside = [threading.Thread(target=suite.run, args=(target,)) for target in args.beside.split()]
-    for thread in beside:
-        thread.start()
+    try:
+        # LONG TARGETS
+        # They keep the normal priority, because the checks beside them can
+        # fill every core and the longest target decides the wall time.
+        beside = [threading.Thread(target=suite.run, args=(target,)) for target in args.beside.split()]
+        for thread in beside:
+            thread.start()
 
-    # STAGES
-    for stage in stages[:-1]:
-        suite.run_stage(stage, args.jobs)
-    for thread in beside:
-        thread.join()
-    suite.run_stage(stages[-1], args.jobs)
+        # STAGES
+        for stage in stages[:-1]:
+            suite.run_stage(stage, args.jobs)
+        for thread in beside:
+            thread.join()
+        suite.run_stage(stages[-1], args.jobs)
+    finally:
+        if jobserver:
+            jobserver.close()
 
-    if jobserver:
-        jobserver.close()
     suite.write_times()
     print(f"{suite.total_pass} passed, {suite.total_fail} failed")
     return 1 if suite.total_fail else 0
