@@ -1,8 +1,87 @@
 # CI runs
 
-`.ci/run` installs its Debian packages and calls `make test`, which runs the checks side by side in
-three stages (`tests/run_suite.py`) and ends with the pass and fail totals. We ran it from fresh clones,
-with an empty HOME and `CI=true`, as CI does.
+`.ci/run` calls `make test`, which runs the checks through `tests/run_suite.py` and ends with the pass
+and fail totals. apt runs only when a tool or docutils is missing. We ran it from fresh clones, with an
+empty HOME and `CI=true`, as CI does.
+
+## Schedule
+
+The wall time of CI is set by one chain of single-core tools: synthesis, place and route without
+timing-driven placement (`pnr-ci`) and pack, all inside `impl-ci`. Every other check is short next to
+it, so the suite is arranged around that chain:
+
+- `CI_LONG` (`impl-ci`) starts at once, at normal priority, and runs beside every stage.
+- `CI_FIRST` builds the reference model, which most checks share, so that no two checks build it at
+  the same time. It takes 14 s.
+- `CI_CHECKS` then start together at niceness 10, so they never take the core of the chain. They
+  share one make jobserver with 13 slots beyond the one slot each make has, and make runs with output
+  sync per target, so the RESULT lines of parallel recipes stay whole.
+- `CI_LAST` (`synth-selftest`) reads the synthesis log, so it waits for `impl-ci`.
+
+Verilator calls its own make without `-j`, and that make takes slots from the jobserver. The serial
+Verilator builds inside `unit-core`, `unit-lib` and the model self-tests of `tb-short` therefore now
+compile in parallel. A build that passes its own `-j` (the top-level testbench, `-j 8`) keeps it.
+
+A new check needs only its list entry. A check that reads the netlist of `impl-ci` goes in `CI_LAST`,
+and one that runs longer than the whole check stage goes in `CI_LONG`. The runner stops a target after
+90 minutes and counts it as failed, as it does a target that exits non-zero without a failing case or
+prints no RESULT line. `make suite-selftest` plants each of these once (5 cases). Each trial writes the
+start and end of every target to `build/ci/times.tsv`.
+
+## Critical path
+
+We timed the old schedule at 6020c86 and the new one at 990cdd1 and a55fff3, from the logs of each
+target and of the tools. Other work shared the machine in every run, so all figures are slower than
+CI alone would be. The load average over 1 minute was 25 to 45 during the 6020c86 run, whose place and
+route overlapped the 990cdd1 trial. It was about 53 during synthesis and 29 during place and route at
+990cdd1, and 50 and 31 at a55fff3.
+
+| step (s from the start of the suite) | 6020c86 | 990cdd1 | a55fff3 |
+| --- | --- | --- | --- |
+| `impl-ci` starts | 255 | 0 | 0 |
+| synthesis ends | 1,285 | 558 | 587 |
+| `pnr-ci` ends | 2,645 | 1,832 | 1,830 |
+| pack and `synth-selftest` end | 2,652 | 1,838 | 1,836 |
+| longest check (`tb-short`) ends | 1,073 | 739 | 722 |
+
+The old runner started the stage's targets six at a time in list order, and `impl-ci` came last, so
+synthesis waited 255 s for ten checks to finish. It then shared the machine with the full stage at
+the same priority and took 1,022 s of wall time for 435 s of CPU time. yosys reported:
+
+```
+6020c86: End of script. ... time: 1021.95s, user: 435.20s, system: 4.55s, MEM: 1691.10 MB peak
+990cdd1: End of script. ... time: 552.92s, user: 422.48s, system: 4.92s, MEM: 1713.29 MB peak
+a55fff3: End of script. ... time: 582.55s, user: 453.47s, system: 5.03s, MEM: 1696.89 MB peak
+```
+
+Place and route is now most of the path. It ran after the checks had finished and still took 1,274 s
+at 990cdd1 and 1,243 s at a55fff3, because the load from other work stayed near 30:
+
+```
+990cdd1: Info: HeAP Placer Time: 355.66s   Info: SA placement time 481.90s   Info: Router2 time 333.54s
+a55fff3: Info: HeAP Placer Time: 366.62s   Info: SA placement time 485.50s   Info: Router2 time 297.22s
+```
+
+The checks that ran longest, and how the shared jobserver changed them:
+
+| check | 6020c86 | 990cdd1 | a55fff3 |
+| --- | --- | --- | --- |
+| `tb-short` | 966 | 725 | 709 |
+| `unit-bridge` | 826 | 480 | 485 |
+| `unit-core` | 707 | 193 | 187 |
+| `mutation` | 385 | 503 | 501 |
+| `unit-lib` | 284 | 120 | 117 |
+| `unit-periph` | 207 | 216 | 215 |
+
+`mutation` got slower, probably because its four copies now compete with every other check from the start.
+The check stage now ends about 18 minutes before the chain does, so none of these checks is on the
+critical path.
+
+Synthesis needs 7 to 7.5 minutes of CPU time. The 20-minute aim is met if place and route takes
+under about 12 minutes, which we could not confirm on a shared machine. The largest part left is the
+simulated-annealing refinement that the heap placer runs after HeAP (448 to 486 s). nextpnr could
+run it in parallel (`--parallel-refine` or `--threads`), but the project keeps nextpnr on one core,
+so that was not tried.
 
 ## Place and route for CI
 
@@ -52,6 +131,9 @@ a failure. The release runs keep the static placer with timing weights.
 | 08f45dd | 933 passed, 0 failed | 29 min | fixed-schedule SDRAM controller, pipelined core, capture, link and slot controller, flow self-tests; `impl-ci` 1,624 s beside four place-and-route seeds and the full-size runs |
 | d7c49fd | 933 passed, 0 failed | 27 min | the SDRAM CKE stage and the four-state model fix on top of 08f45dd; `impl-ci` beside the seed runs and coverage |
 | b19c972 | 933 passed, 0 failed | 26 min | run records and README only on top of d7c49fd |
+| 6020c86 | 933 passed, 0 failed | 44 min | old schedule, timed for comparison under other work, and beside the 990cdd1 trial for its last 22 minutes |
+| 990cdd1 | 933 passed, 0 failed | 31 min | `impl-ci` from the start, checks niced on a shared jobserver, load average 36 on average and 61 at most |
+| a55fff3 | 938 passed, 0 failed | 31 min | apt skipped, runner self-test added (5 cases), load average 37 on average and 60 at most, at most 18.8 GB of memory in use |
 
 In the a170e01 trial the checks ran in five to six minutes, while synthesis (16 minutes beside the
 other checks) and `pnr-ci` (10 minutes) ran in the background. A clean clone also showed that
