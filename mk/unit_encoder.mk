@@ -32,6 +32,7 @@ ooc-encoder:
 	@mkdir -p $(ENC_OOC_DIR)
 	yosys -q -l $(ENC_OOC_DIR)/synth.log -p "read_slang $(ENC_RTL) --top slice_encoder; \
 	  synth_ecp5 -nowidelut -top slice_encoder -json $(ENC_OOC_DIR)/slice_encoder.json"
+	rm -f $(ENC_OOC_DIR)/pnr_*.log
 	for seed in $(ENC_OOC_SEEDS); do \
 	  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq $(ENC_OOC_FREQ) --placer static \
 	    --json $(ENC_OOC_DIR)/slice_encoder.json --seed $$seed --report $(ENC_OOC_DIR)/pnr_$$seed.json \
@@ -39,10 +40,15 @@ ooc-encoder:
 	done; wait
 	python3 $(ENC_TB)/ooc_summary.py --freq $(ENC_OOC_FREQ) --synth-log $(ENC_OOC_DIR)/synth.log $(foreach s,$(ENC_OOC_SEEDS),$(ENC_OOC_DIR)/pnr_$(s).log)
 
-# Full-size frames, not part of CI: about two minutes per case on four jobs.
+# FULL-SIZE CASES
+# Not part of CI. One slice of a full frame takes about 90 s alone, so the
+# five runs of each case are spread over the jobs with the other cases.
 ENC_FULL_CASES := $(sort $(wildcard tests/cases/full_*.case))
+ENC_FULL_JOBS  ?= 6
+ENC_FULL_WALL  ?= 1800
 
 .PHONY: unit-encoder-full
 unit-encoder-full: refmodel $(ENC_SIM)
 	python3 $(ENC_TB)/run_unit.py --sim $(ENC_SIM) --model $(BUILD)/model/sbdsc \
-	  --work $(ENC_DIR)/full --stall $(ENC_STALL) --jobs 4 --clean $(ENC_FULL_CASES)
+	  --work $(ENC_DIR)/full --stall $(ENC_STALL) --jobs $(ENC_FULL_JOBS) --wall-limit $(ENC_FULL_WALL) \
+	  --clean $(ENC_FULL_CASES)

@@ -7,6 +7,7 @@ import pathlib
 import shutil
 import subprocess
 import sys
+import threading
 
 
 def case_frames(path):
@@ -20,8 +21,11 @@ def case_frames(path):
     return frames
 
 
+WALL_LIMIT = 3600
+
+
 def run(command):
-    return subprocess.run(command, capture_output=True, text=True, timeout=3600)
+    return subprocess.run(command, capture_output=True, text=True, timeout=WALL_LIMIT)
 
 
 def prepare(model, case, work):
@@ -55,7 +59,7 @@ def simulate(sim, name, case, slice_index, stall, trace, frames, cut=0, more=())
     try:
         result = run(command)
     except subprocess.TimeoutExpired:
-        return f"RESULT FAIL {name} simulation timed out"
+        return f"RESULT FAIL {name} simulation stopped at the wall limit of {WALL_LIMIT} s"
     lines = [l for l in result.stdout.splitlines() if l.startswith("RESULT ")]
     if len(lines) != 1:
         return f"RESULT FAIL {name} simulator exit {result.returncode} without one result line"
@@ -97,36 +101,51 @@ def main():
     parser.add_argument("--model", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--stall", type=int, default=200, help="stall clocks per 1000")
-    parser.add_argument("--jobs", type=int, default=1, help="slices simulated at once")
+    parser.add_argument("--jobs", type=int, default=1, help="simulations at once")
+    parser.add_argument("--wall-limit", type=int, default=3600, help="seconds per simulation")
     parser.add_argument("--clean", action="store_true", help="remove the files of a passing case")
     parser.add_argument("cases", nargs="+")
     args = parser.parse_args()
+    global WALL_LIMIT
+    WALL_LIMIT = args.wall_limit
 
-    failed = False
-    checked_wrong = False
-    prepared = []
-    for number, case in enumerate(pathlib.Path(c) for c in args.cases):
+    wrong_lock = threading.Lock()
+    checked_wrong = []
+
+    def run_case(number, case, sims):
         work = pathlib.Path(args.work) / case.stem
         frames, trace, error = prepare(args.model, case, work)
-        results = []
         if error:
-            results = [f"RESULT FAIL unit-encoder:{case.stem}:s{s} {error}" for s in range(4)]
-        else:
-            prepared.append((case, trace, frames))
-            with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-                runs = [pool.submit(simulate, args.sim, f"unit-encoder:{case.stem}:s{s}", case, s,
-                                    args.stall, trace, frames) for s in range(4)]
-                runs.append(pool.submit(simulate, args.sim, f"unit-encoder:{case.stem}:cut", case,
-                                        number % 4, args.stall, trace, frames, cut_point(frames[0])))
-                results = [r.result() for r in runs]
-            if not checked_wrong:
-                results.append(wrong_trace(args.sim, work, case, args.stall, trace, frames))
-                checked_wrong = True
-        for line in results:
-            print(line, flush=True)
-            failed |= not line.startswith("RESULT PASS")
+            return None, [f"RESULT FAIL unit-encoder:{case.stem}:s{s} {error}" for s in range(4)]
+        runs = [sims.submit(simulate, args.sim, f"unit-encoder:{case.stem}:s{s}", case, s,
+                            args.stall, trace, frames) for s in range(4)]
+        runs.append(sims.submit(simulate, args.sim, f"unit-encoder:{case.stem}:cut", case,
+                                number % 4, args.stall, trace, frames, cut_point(frames[0])))
+        with wrong_lock:
+            first = not checked_wrong
+            checked_wrong.append(case)
+        if first:
+            runs.append(sims.submit(wrong_trace, args.sim, work, case, args.stall, trace, frames))
+        results = [r.result() for r in runs]
         if args.clean and all(line.startswith("RESULT PASS") for line in results):
             shutil.rmtree(work, ignore_errors=True)
+        return (case, trace, frames), results
+
+    # A few cases are prepared ahead of the simulations, not all of them,
+    # because each full-size case leaves about 0.5 GB of frames and traces.
+    failed = False
+    prepared = []
+    ahead = 1 if args.jobs == 1 else args.jobs // 5 + 2
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as sims, \
+            concurrent.futures.ThreadPoolExecutor(max_workers=ahead) as cases:
+        for entry, results in cases.map(lambda item: run_case(item[0], item[1], sims),
+                                        enumerate(pathlib.Path(c) for c in args.cases)):
+            if entry:
+                prepared.append(entry)
+            for line in results:
+                print(line, flush=True)
+                failed |= not line.startswith("RESULT PASS")
+
     # Every case back to back on one instance, so each frame follows one of
     # other settings with only the settling clocks between them.
     if not args.clean and len(prepared) > 1:
