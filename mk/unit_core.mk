@@ -70,51 +70,45 @@ unit-core-full: $(UNIT_CORE_SIM_A) $(UNIT_CORE_SIM_B) $(MODEL_BIN)
 	  --work $(UNIT_CORE_DIR)/full --figures $(UNIT_CORE_DIR)/fill_full_b.txt $(UNIT_CORE_FULL) || status=1; \
 	exit $$status
 
-# OUT-OF-CONTEXT TIMING OF THE SUBSTREAM MUX
+# OUT-OF-CONTEXT TIMING OF THE SUBSTREAM MUX AND GROUP FORMER
+# One synthesis, then one nextpnr per seed side by side.
 OOC_MUX_DIR   := $(BUILD)/ooc_mux
 OOC_MUX_RTL   := rtl/pkg/dsc_pkg.sv rtl/lib/ram_sdp.sv rtl/core/mux_fifo.sv rtl/core/mux_lane.sv \
                  rtl/core/substream_mux.sv
-OOC_MUX_SEEDS := 1 2 3
+OOC_GF_DIR    := $(BUILD)/ooc_mux/former
+OOC_GF_RTL    := rtl/pkg/dsc_pkg.sv rtl/core/group_former.sv
+OOC_MUX_SEEDS ?= 1 2 3
+OOC_MUX_FREQ  ?= 73
 
-.PHONY: ooc-mux
+.PHONY: ooc-mux ooc-former
 
-$(OOC_MUX_DIR)/substream_mux.json: $(OOC_MUX_RTL)
-	@mkdir -p $(OOC_MUX_DIR)
-	yosys -l $(OOC_MUX_DIR)/synth.log -p "read_slang $(OOC_MUX_RTL); \
-	  synth_ecp5 -nowidelut -top substream_mux -json $@" > /dev/null
+# $(1) target, $(2) top module, $(3) folder, $(4) sources
+define ooc_unit
+$(3)/$(2).json: $(4)
+	@mkdir -p $(3)
+	yosys -q -l $(3)/synth.log -p "read_slang $(4) --top $(2); synth_ecp5 -nowidelut -top $(2) -json $$@.tmp" > /dev/null
+	mv $$@.tmp $$@
 
-$(OOC_MUX_DIR)/seed%.log: $(OOC_MUX_DIR)/substream_mux.json
-	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 73 --seed $* \
-	  --json $< --report $(OOC_MUX_DIR)/seed$*.json --log $@ > /dev/null 2>&1
+$(1): $(3)/$(2).json
+	@rm -f $(3)/seed*.log
+	@for seed in $(OOC_MUX_SEEDS); do \
+	  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq $(OOC_MUX_FREQ) --placer static \
+	    --seed $$$$seed --json $$< --report $(3)/seed$$$$seed.json --detailed-timing-report \
+	    -l $(3)/seed$$$$seed.log > /dev/null 2>&1 & \
+	done; wait
+	@fail=0; for seed in $(OOC_MUX_SEEDS); do \
+	  log=$(3)/seed$$$$seed.log; \
+	  f=$$$$(grep "Max frequency for clock 'clk'" $$$$log | tail -1 | sed -n 's/.*: \([0-9.]*\) MHz.*/\1/p'); \
+	  use=$$$$(for cell in "Total LUT4s" TRELLIS_FF DP16KD; do \
+	    printf '%s=%s ' "$$$${cell#Total }" "$$$$(grep -m1 "$$$$cell:" $$$$log | sed 's/.*: *\([0-9]*\)\/.*/\1/')"; done); \
+	  if [ -z "$$$$f" ] || ! grep -q "Routing complete" $$$$log; then echo "RESULT FAIL $(1):seed$$$$seed not routed, see $$$$log"; fail=1; \
+	  elif awk "BEGIN{exit !($$$$f >= $(OOC_MUX_FREQ))}"; then echo "RESULT PASS $(1):seed$$$$seed $$$$f MHz $$$$use"; \
+	  else echo "RESULT FAIL $(1):seed$$$$seed $$$$f MHz below $(OOC_MUX_FREQ) $$$$use"; fail=1; fi; \
+	done; exit $$$$fail
+endef
 
-ooc-mux: $(foreach s,$(OOC_MUX_SEEDS),$(OOC_MUX_DIR)/seed$(s).log)
-	@fail=0; for s in $(OOC_MUX_SEEDS); do \
-	  f=$$(grep "Max frequency for clock 'clk'" $(OOC_MUX_DIR)/seed$$s.log | tail -1 | sed -n 's/.*: \([0-9.]*\) MHz.*/\1/p'); \
-	  if [ -z "$$f" ]; then echo "RESULT FAIL ooc_mux:seed$$s no timing report"; fail=1; \
-	  elif awk "BEGIN{exit !($$f >= 73)}"; then echo "RESULT PASS ooc_mux:seed$$s $$f MHz"; \
-	  else echo "RESULT FAIL ooc_mux:seed$$s $$f MHz below 73"; fail=1; fi; \
-	done; exit $$fail
-
-# OUT-OF-CONTEXT TIMING OF THE GROUP FORMER
-OOC_GF_DIR := $(BUILD)/ooc_mux/former
-
-.PHONY: ooc-former
-
-$(OOC_GF_DIR)/group_former.json: rtl/pkg/dsc_pkg.sv rtl/core/group_former.sv
-	@mkdir -p $(OOC_GF_DIR)
-	yosys -l $(OOC_GF_DIR)/synth.log -p "read_slang $^; synth_ecp5 -nowidelut -top group_former -json $@" > /dev/null
-
-$(OOC_GF_DIR)/seed%.log: $(OOC_GF_DIR)/group_former.json
-	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 73 --seed $* \
-	  --json $< --log $@ > /dev/null 2>&1
-
-ooc-former: $(foreach s,$(OOC_MUX_SEEDS),$(OOC_GF_DIR)/seed$(s).log)
-	@fail=0; for s in $(OOC_MUX_SEEDS); do \
-	  f=$$(grep "Max frequency for clock 'clk'" $(OOC_GF_DIR)/seed$$s.log | tail -1 | sed -n 's/.*: \([0-9.]*\) MHz.*/\1/p'); \
-	  if [ -z "$$f" ]; then echo "RESULT FAIL ooc_former:seed$$s no timing report"; fail=1; \
-	  elif awk "BEGIN{exit !($$f >= 73)}"; then echo "RESULT PASS ooc_former:seed$$s $$f MHz"; \
-	  else echo "RESULT FAIL ooc_former:seed$$s $$f MHz below 73"; fail=1; fi; \
-	done; exit $$fail
+$(eval $(call ooc_unit,ooc-mux,substream_mux,$(OOC_MUX_DIR),$(OOC_MUX_RTL)))
+$(eval $(call ooc_unit,ooc-former,group_former,$(OOC_GF_DIR),$(OOC_GF_RTL)))
 
 # OUT-OF-CONTEXT TIMING OF THE WHOLE CORE
 # Seeds run side by side, one nextpnr each.

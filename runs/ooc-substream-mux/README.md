@@ -1,6 +1,34 @@
 # Substream mux, out-of-context timing
 
-The substream mux of one slice pair (`substream_mux`, two `mux_lane` with their balance FIFOs, request queues and encoder buffers) was synthesized alone with `synth_ecp5 -nowidelut` and placed and routed with `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 73` on seeds 1, 2 and 3. The target is 73 MHz so that the mux keeps about 30 % margin over the 55 MHz core clock once it sits in the full design. `make ooc-mux` repeats the run and prints one RESULT line per seed. The group former and the slice encoders are not part of this run.
+The substream mux of one slice pair (`substream_mux`, two `mux_lane` with their balance FIFOs, request queues and encoder buffers) is synthesized alone with `synth_ecp5 -nowidelut` and placed and routed with `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 73 --placer static`, seeds 1, 2 and 3 side by side (`make ooc-mux`). The group former is placed alone the same way (`make ooc-former`). The target is 73 MHz so that each unit keeps about 30 % margin over the 55 MHz core clock once it sits in the full design. Each target prints one RESULT line per seed. The slice encoders are not part of these runs.
+
+## Pipelined core
+
+Both units were placed again on the RTL of 647e8f8, which is unchanged up to 6020c86. That RTL has the registered `eb_room` flag, the select, data and count copies of the lane set a clock ahead, the priority-chain request path and the group former without a shifted prefix (`runs/ooc-core`, second round). The targets now run the seeds side by side with `--placer static`. The earlier rows were placed one seed after another with the default heap placer, so part of the change can come from the placer.
+
+| unit | netlist | LUT4 | CCU2C | FF | DP16KD | seed 1 (MHz) | seed 2 (MHz) | seed 3 (MHz) |
+|---|---|---|---|---|---|---|---|---|
+| mux | one accumulator load (below) | 3,399 | 338 | 1,730 | 18 | 100.13 | 98.53 | 98.20 |
+| mux | 647e8f8 | 3,480 | 356 | 1,848 | 18 | 128.11 | 128.88 | 128.77 |
+| group former | parallel suffix shifts (below) | 2,823 | 76 | 1,275 | 0 | 75.17 | 76.68 | 73.04 |
+| group former | 647e8f8 | 2,164 | 36 | 1,205 | 0 | 117.83 | 118.55 | 117.12 |
+
+LUT4, CCU2C and FF are from the yosys statistics. nextpnr counts 4,192 LUT4 for the mux and 2,236 for the group former, logic and carry LUTs together.
+
+```
+RESULT PASS ooc-mux:seed1 128.11 MHz LUT4s=4192 TRELLIS_FF=1848 DP16KD=18
+RESULT PASS ooc-former:seed3 117.12 MHz LUT4s=2236 TRELLIS_FF=1205 DP16KD=0
+```
+
+The mux now ends in its own bookkeeping, not in the element path. Seed 1 runs from the encoder buffer write pointer through the fill count into the compare that sets `eb_room` (7.81 ns). Seeds 2 and 3 run from a request queue read pointer through the full compare of `mux_fifo` and the write enable into the write pointer (7.76 and 7.77 ns):
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_lane[0].u_lane.u_queue.rd_ptr_TRELLIS_FF_Q.Q
+Info:      setup  0.00  7.76 Source g_lane[0].u_lane.u_queue.write_..._TRELLIS_FF_Q.DI
+Info: 2.88 ns logic, 4.88 ns routing
+```
+
+The group former ends in its first stage on every seed, from the stage handshake flop `pick_hold_next` through the suffix mask (`(1 << size) - 1`) and the suffix shifts into `built` (8.44 to 8.54 ns, 2.48 to 2.60 ns of logic). Its LUT count fell by 659 with the unshifted prefix.
 
 ## First run
 
@@ -42,7 +70,7 @@ The path starts at the lane's pending-substream mask or element register, select
 
 ## Group former
 
-The group former feeds the lanes and builds all elements of a group in one pass, so it was placed alone the same way (`make ooc-former`). The first version did the whole element in one clock and closed at 54.06 MHz on seed 1, below the core clock. Its critical path ran from an output valid flag through the arbitration and the whole builder into the element register, with 6.63 ns of logic and 11.87 ns of routing.
+The group former feeds the lanes and builds all elements of a group in one pass. The first version did the whole element in one clock and closed at 54.06 MHz on seed 1, below the core clock. Its critical path ran from an output valid flag through the arbitration and the whole builder into the element register, with 6.63 ns of logic and 11.87 ns of routing.
 
 Three changes brought it to the 73 MHz target:
 
@@ -69,5 +97,6 @@ The unit tests (A, room, B, abort and reset) were rerun after every step and pas
 
 ## Not covered
 
-- The LUT count is still above the 2,600 LUTs estimated for the mux of a pair. The shift network costs about 380 LUT4 per lane, and the rest is spread over the indexed reads of the accumulators, elements and pointers.
-- Timing here is for the mux and the group former alone. A placement of the whole `dsc_core` with the slice encoders (one seed, 55 MHz, on a netlist from before both fixes) was stopped in routing after about 90 minutes. Its placement estimate was 33.15 MHz, and no path report was reached, so it is not known which unit limits it.
+- The mux of a pair is still above the 2,600 LUTs estimated for it. The shift network costs about 380 LUT4 per lane, and the rest is spread over the indexed reads of the accumulators, elements and pointers.
+- These figures are for the units alone, with no constraint on their ports. The whole `dsc_core` closes at 78.01 and 79.61 MHz out of context (`runs/ooc-core`). There the two group formers come third among the endpoint groups (11.61 to 12.36 ns, against at most 8.54 ns alone), and the mux is not among the groups named.
+- Hold was not checked, because nextpnr reports no hold analysis.
