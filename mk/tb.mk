@@ -72,8 +72,35 @@ tb-models: $(TB_SELFTEST_BINS) refmodel
 tb-short: tb-models tb-build refmodel
 	@$(TB_RUN) --jobs 15 $(TB_SHORT)
 
-tb-full: tb-build refmodel
-	@$(TB_RUN) --jobs 3 --wall-limit 36000 $(TB_LONG)
+# FULL-SIZE FRAMES
+# A frame takes 750 to 1,100 s alone and about 3,000 s beside other long jobs.
+TB_FULL_WORK  := $(TB_DIR)/full
+TB_FULL_JOBS  ?= 14
+TB_FULL_WALL  ?= 7200
+TB_FULL_CASES := $(sort $(wildcard tests/cases/full_*.case))
+TB_FULL_CHECK := $(TB_DIR)/full_selftest
+
+.PHONY: tb-full-selftest
+
+tb-full: tb-full-selftest tb-build refmodel
+	@python3 tb/top/full_scenarios.py --check --out tests/cases/tb $(TB_FULL_CASES)
+	@rm -rf $(TB_FULL_WORK)
+	@status=0; \
+	python3 tb/top/run_scenario.py --binary $(TB_BIN) --model $(BUILD)/model/sbdsc --work $(TB_FULL_WORK) \
+	  --jobs $(TB_FULL_JOBS) --wall-limit $(TB_FULL_WALL) $(TB_LONG) || status=1; \
+	python3 tb/top/full_summary.py --work $(TB_FULL_WORK) --out runs/tb-full/summary.md $(TB_LONG) || status=1; \
+	exit $$status
+
+# A planted seed change must make the scenario check fail
+tb-full-selftest:
+	@python3 tb/top/full_summary.py --self-test
+	@rm -rf $(TB_FULL_CHECK); mkdir -p $(TB_FULL_CHECK)
+	@python3 tb/top/full_scenarios.py --out $(TB_FULL_CHECK) $(TB_FULL_CASES) > /dev/null
+	@sed -i 's/ seed=/ seed=9/' $(TB_FULL_CHECK)/full_4k_flat_422_8bpp.txt
+	@if python3 tb/top/full_scenarios.py --check --out $(TB_FULL_CHECK) $(TB_FULL_CASES) > $(TB_FULL_CHECK)/check.txt; \
+	then echo "RESULT FAIL tb-full-scenarios-selftest altered seed not caught"; exit 1; \
+	elif grep -q "full_4k_flat_422_8bpp.txt differs" $(TB_FULL_CHECK)/check.txt; then echo "RESULT PASS tb-full-scenarios-selftest"; \
+	else echo "RESULT FAIL tb-full-scenarios-selftest $$(cat $(TB_FULL_CHECK)/check.txt)"; exit 1; fi
 
 # Faults planted in copies of the RTL, each must make its scenario fail
 TB_PLANT := tb/top/plant_fault.sh
