@@ -1,32 +1,46 @@
 # Slice encoder, out-of-context timing
 
-The slice encoder was synthesized alone with `synth_ecp5 -nowidelut` and placed and routed with
+The slice encoder is synthesized alone with `synth_ecp5 -nowidelut` and placed and routed with
 `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 73 --placer static` on
-seeds 1, 2 and 3 (`make ooc-encoder`). 73 MHz is a third above the 55 MHz core clock. The
-results below are for the encoder RTL of commit 9c2cce7.
+seeds 1, 2 and 3 side by side (`make ooc-encoder`). 73 MHz is a third above the 55 MHz core clock.
 
-| seed | LUT4 | TRELLIS_COMB | TRELLIS_FF | DP16KD | MULT18X18D | Fmax (MHz) |
-|------|------|--------------|------------|--------|------------|------------|
-| 1    | 7,315 | 8,251       | 3,138      | 2      | 1          | 89.36      |
-| 2    | 7,315 | 8,251       | 3,138      | 2      | 1          | 88.46      |
-| 3    | 7,315 | 8,251       | 3,138      | 2      | 1          | 77.80      |
+## Pipelined RTL
 
-LUT4 is the count of logic and carry LUTs that nextpnr reports before packing. It equals the
-yosys figure of 4,841 LUT4 plus 1,237 CCU2C at two LUT4 each.
+We placed the encoder again on the RTL of 647e8f8, which is unchanged up to 6020c86. Against
+9c2cce7 it forms `q` and the MPP value in every quantizer at phase 5, prepares the rate-control
+gaps at phase 4 and compares the step levels of all eight ranges at phase 2, sums the element
+lengths as a tree and runs the median compares beside the add (`runs/ooc-core`, second round).
+
+| netlist | LUT4 | TRELLIS_COMB | TRELLIS_FF | DP16KD | MULT18X18D | seed 1 (MHz) | seed 2 (MHz) | seed 3 (MHz) |
+|---------|------|--------------|------------|--------|------------|--------------|--------------|--------------|
+| 9c2cce7 | 7,315 | 8,251 | 3,138 | 2 | 1 | 89.36 | 88.46 | 77.80 |
+| 647e8f8 | 8,279 | 9,381 | 3,475 | 2 | 1 | 95.17 | 100.31 | 96.69 |
 
 ```
-Info:     Total LUT4s:      7315/83640     8%
-Info:         logic LUTs:   4841/83640     5%
-Info:         carry LUTs:   2474/83640     2%
-Info: 	              DP16KD:       2/    208     0%
-Info: 	          MULT18X18D:       1/    156     0%
-Info: 	          TRELLIS_FF:    3138/  83640     3%
-Info: 	        TRELLIS_COMB:    8251/  83640     9%
-Info: Max frequency for clock 'clk': 79.61 MHz (PASS at 73.00 MHz)     (seed 3, after placement)
-Info: Max frequency for clock 'clk': 77.80 MHz (PASS at 73.00 MHz)     (seed 3, after routing)
+Info:     Total LUT4s:      8279/83640     9%
+Info:         logic LUTs:   5395/83640     6%
+Info:         carry LUTs:   2884/83640     3%
+Info: 	          TRELLIS_FF:    3475/  83640     4%
+Info: Max frequency for clock 'clk': 96.02 MHz (PASS at 73.00 MHz)     (seed 2, after placement)
+Info: Max frequency for clock 'clk': 100.31 MHz (PASS at 73.00 MHz)    (seed 2, after routing)
 ```
 
-## Critical paths
+The worst seed gained 18.89 MHz, and the encoder costs 964 LUT4 and 337 FF more. All three
+seeds now end at the element lengths of phase 0 (9.97 to 10.51 ns, 2.90 to 3.11 ns of logic).
+The path runs through 14 to 18 LUT levels and ends in the subtraction of the predicted size
+(`slice_encoder.sv` line 574, the only source line the report names). In the whole core the same
+group (12.00 to 12.62 ns) comes behind the block-prediction search and the mode decision.
+
+```
+Info:      setup  0.00  10.51 Source mpp_bits_..._TRELLIS_FF_Q_2.DI
+Info: 2.90 ns logic, 7.61 ns routing
+```
+
+## Earlier netlists
+
+The rest of this record covers the RTL up to 9c2cce7, before the core was pipelined.
+
+### Critical paths of 9c2cce7
 
 | seed | from | to | logic (ns) | routing (ns) |
 |------|------|----|------------|--------------|
@@ -38,7 +52,7 @@ Routing is 65 to 75 % of every path. The MPP decision fans out to 120 reconstruc
 and the size state. The rate control finish is one 14-bit add, seven compares with T, the
 one-hot range, the target select and the step compare.
 
-## Cause and fix
+### Cause and fix
 
 The first netlist had nine MULT18X18D, because yosys turned every constant multiply (3s,
 6(10 - ql), bpp x 6, W x 171) into a multiplier block. These became shifts and adds.
@@ -66,7 +80,7 @@ instead of preparing nine saturated thresholds on the group size.
 | shifts registered with QP (19b9a4b, reverted) | 8,289 | 3,279 | 79.25 / 79.73 / 78.51 |
 | flatness, K(0) and search differences (2dec5ef) | 7,773 | 3,209 | 86.98 / 88.50 / 87.41 |
 | range and stuffing from F(g) itself (5d7da5b) | 7,451 | 3,138 | 83.91 / 91.52 / 88.52 |
-| size of q without a subtractor (9c2cce7, this record) | 7,315 | 3,138 | 89.36 / 88.46 / 77.80 |
+| size of q without a subtractor (9c2cce7) | 7,315 | 3,138 | 89.36 / 88.46 / 77.80 |
 
 Registering the shift, its half and its mask with the QP choice moved the critical path into
 the QP choice itself and cost 119 LUT4, so it was reverted. Taking the range and stuffing from
@@ -77,9 +91,10 @@ step compares can be made for all eight ranges in parallel with the range compar
 
 ## Open
 
-- The unit is at 7,315 LUT4 against the 5,900 LUT estimate. Twelve sample datapaths, four
-  predictors and the search must all finish inside one six-clock group period. In synthesis
-  of each module alone they come to 5,023 LUT4 (quantizers 2,100, predictors 1,604, search
-  1,319, counting a CCU2C as two LUT4).
-- The in-system run at 55 MHz with the real I/O was not done here. These figures are for the
-  unit alone, with no constraint on its ports.
+- The unit is at 8,279 LUT4 against the 5,900 LUT estimate. Twelve sample datapaths, four
+  predictors and the search must all finish inside one six-clock group period. At 9c2cce7,
+  synthesized module by module, they came to 5,023 LUT4 (quantizers 2,100, predictors 1,604,
+  search 1,319, counting a CCU2C as two LUT4). This split was not taken again.
+- These figures are for the unit alone, with no constraint on its ports. In the whole device,
+  clk_core reached 66.02 to 73.82 MHz on three seeds of 08f45dd (`runs/pnr-seeds`).
+- Hold was not checked, because nextpnr reports no hold analysis.
