@@ -87,7 +87,7 @@ The RTL of 647e8f8 is the RTL of the last commit. On it:
 | encoder, full-size cases | the `run_unit.py` command of `make unit-encoder-full` with `--jobs 1`, over three case lists side by side | 21 of 28 cases, four slices and a cut run each, all pass (below) |
 | top level | the commands of `make tb-short` with `-j 3` and `--jobs 3` | 28 model self-tests and 29 scenarios pass |
 
-The full-size encoder run was stopped for time before these seven cases had finished: `full_edges_420_6bpp_sh108`, `full_flat_420_8bpp`, `full_flat_422_8bpp`, `full_gradient_420_6bpp`, `full_noise_422_6bpp_sh108`, `full_text_420_8bpp` and `full_text_422_6bpp`. They were not finished on this RTL, though test B above covers every full-size case through the whole core.
+The full-size encoder run was stopped for time before these seven cases had finished: `full_edges_420_6bpp_sh108`, `full_flat_420_8bpp`, `full_flat_422_8bpp`, `full_gradient_420_6bpp`, `full_noise_422_6bpp_sh108`, `full_text_420_8bpp` and `full_text_422_6bpp`. They were finished later on the same RTL after the runner was changed, and all 28 cases pass (`runs/ooc-slice-encoder`, section Full-size cases). The encoder, the group former and the mux were also placed alone again on this RTL (`runs/ooc-slice-encoder`, `runs/ooc-substream-mux`).
 
 Earlier, at c4b429e, test A of the full-size cases passed 28 of 28, and test B passed the 8 cases it reached before we stopped it for the later RTL. `make mutation` was not run, because no planted-fault site lies in `rtl/core`.
 
@@ -122,9 +122,7 @@ Seed 2 ends in the mode decision at phase 1, from the element lengths through th
 
 ## Open
 
-- The whole device was not placed again, so the clk_core figure in context is not known. The out-of-context margin is 0.88 ns on seed 1 and 1.14 ns on seed 2 at 73 MHz.
+- The out-of-context margin is 0.88 ns on seed 1 and 1.14 ns on seed 2 at 73 MHz. In the whole device clk_core reached 66.02 to 73.82 MHz on three seeds of 08f45dd (`runs/pnr-seeds`).
 - Yosys merges the frame-constant registers of the four encoders (they load the same `cfg`), so one copy drives all four. Its routes to the far encoders reach 12.25 ns into `enc_rate` on seed 1. The values are static during a frame, but the path is timed as a single-cycle path, and no proof or assertion covers a multicycle reading of it.
 - Two seeds per netlist. Hold was not checked, because nextpnr reports no hold analysis.
-- Seven full-size encoder cases were not finished on the final RTL (see Checks).
-- The encoder, the group former and the mux were not placed alone again (`make ooc-encoder`, `make ooc-former`, `make ooc-mux`), so their run records still show the earlier RTL.
 - The core grew by 3,112 LUT4 and 1,436 FF against 238a617, which the device-wide estimate does not yet include.

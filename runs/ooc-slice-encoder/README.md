@@ -1,4 +1,4 @@
-# Slice encoder, out-of-context timing
+# Slice encoder, out-of-context timing and full-size cases
 
 The slice encoder is synthesized alone with `synth_ecp5 -nowidelut` and placed and routed with
 `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 73 --placer static` on
@@ -35,6 +35,68 @@ group (12.00 to 12.62 ns) comes behind the block-prediction search and the mode 
 Info:      setup  0.00  10.51 Source mpp_bits_..._TRELLIS_FF_Q_2.DI
 Info: 2.90 ns logic, 7.61 ns routing
 ```
+
+## Full-size cases
+
+`make unit-encoder-full` runs every `tests/cases/full_*.case` through the encoder testbench, each slice of the
+3840x2160 frame against the model's trace group by group, with 200 stall clocks per 1,000. Every case also has a cut
+run, a frame stopped a few lines in and then the whole case again after `pix_sof`. The first case also runs with one
+wrong trace field, which must fail.
+
+### Cause of the unfinished run
+
+The earlier run on this RTL (`runs/ooc-core`) finished 21 of the 28 cases and was stopped for time. Its record lists
+no failure and no time-out, so the run was simply too long. The target ran the cases one after another with four
+simulations at a time, so the cut run of each case waited for a free slot, and the model preparation ran between
+cases with nothing else going on. One slice of a full frame takes about 90 s alone, so we estimate about 100 minutes
+for the set on a quiet machine, and the earlier run, with one simulation per case list, needed longer.
+
+The runner now keeps one pool of simulations (`ENC_FULL_JOBS`, default 6) across the cases and prepares the next
+cases while the simulations of the earlier ones run. A few cases are prepared ahead, not all, because each leaves
+about 0.5 GB of frames and traces until it passes. The wall limit per simulation is `ENC_FULL_WALL` (1,800 s). CI
+calls the runner with one job, and its order and output are unchanged (`make unit-encoder` 167 of 167).
+
+### Results
+
+We ran `make unit-encoder-full ENC_FULL_JOBS=3` on the RTL of 647e8f8 with the runner of b14bb98, at a load of 20
+to 60 on the 15 cores. When the top-level runs beside it had finished, 50 minutes in, a second run of the same
+command over cases 21 to 28 was started, and the first was stopped after its 20th case (75 minutes). The second took
+26 minutes. All 28 cases pass, 140 simulations and both wrong-trace checks. At the default of six jobs on a quiet
+machine we expect about 35 minutes for the set, which was not measured.
+
+| case | slices 0 to 3 | cut run |
+|------|---------------|---------|
+| full_edges_420_6bpp | pass | pass |
+| full_edges_420_6bpp_sh108 | pass | pass |
+| full_edges_420_8bpp | pass | pass |
+| full_edges_420_8bpp_sh108 | pass | pass |
+| full_edges_422_6bpp | pass | pass |
+| full_edges_422_6bpp_sh108 | pass | pass |
+| full_edges_422_8bpp | pass | pass |
+| full_edges_422_8bpp_sh108 | pass | pass |
+| full_flat_420_6bpp | pass | pass |
+| full_flat_420_8bpp | pass | pass |
+| full_flat_422_6bpp | pass | pass |
+| full_flat_422_8bpp | pass | pass |
+| full_gradient_420_6bpp | pass | pass |
+| full_gradient_420_8bpp | pass | pass |
+| full_gradient_422_6bpp | pass | pass |
+| full_gradient_422_8bpp | pass | pass |
+| full_noise_420_6bpp | pass | pass |
+| full_noise_420_6bpp_sh108 | pass | pass |
+| full_noise_420_8bpp | pass | pass |
+| full_noise_420_8bpp_sh108 | pass | pass |
+| full_noise_422_6bpp | pass | pass |
+| full_noise_422_6bpp_sh108 | pass | pass |
+| full_noise_422_8bpp | pass | pass |
+| full_noise_422_8bpp_sh108 | pass | pass |
+| full_text_420_6bpp | pass | pass |
+| full_text_420_8bpp | pass | pass |
+| full_text_422_6bpp | pass | pass |
+| full_text_422_8bpp | pass | pass |
+
+Together with tests A and B of the core (`runs/ooc-core`, 28 of 28 each), every full-size case now passes through
+the encoder alone and through the whole core on this RTL.
 
 ## Earlier netlists
 
