@@ -110,6 +110,16 @@ endef
 $(eval $(call ooc_unit,ooc-mux,substream_mux,$(OOC_MUX_DIR),$(OOC_MUX_RTL)))
 $(eval $(call ooc_unit,ooc-former,group_former,$(OOC_GF_DIR),$(OOC_GF_RTL)))
 
+# The verdict must fail on a target the former cannot reach
+.PHONY: ooc-former-selftest
+ooc-former-selftest:
+	@mkdir -p $(BUILD)/ooc_former_selftest
+	@if $(MAKE) --no-print-directory ooc-former OOC_MUX_SEEDS=1 OOC_MUX_FREQ=400 OOC_GF_DIR=$(BUILD)/ooc_former_selftest \
+	  > $(BUILD)/ooc_former_selftest/result.txt 2>&1; then echo "RESULT FAIL ooc-former-selftest 400 MHz passed"; exit 1; \
+	elif grep -q "^RESULT FAIL ooc-former:seed1 [0-9.]* MHz below 400" $(BUILD)/ooc_former_selftest/result.txt; \
+	then echo "RESULT PASS ooc-former-selftest"; \
+	else echo "RESULT FAIL ooc-former-selftest $$(grep -m1 RESULT $(BUILD)/ooc_former_selftest/result.txt)"; exit 1; fi
+
 # OUT-OF-CONTEXT TIMING OF THE WHOLE CORE
 # Seeds run side by side, one nextpnr each.
 OOC_CORE_DIR   := $(BUILD)/ooc_core

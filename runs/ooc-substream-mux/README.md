@@ -1,6 +1,6 @@
 # Substream mux, out-of-context timing
 
-The substream mux of one slice pair (`substream_mux`, two `mux_lane` with their balance FIFOs, request queues and encoder buffers) is synthesized alone with `synth_ecp5 -nowidelut` and placed and routed with `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 73 --placer static`, seeds 1, 2 and 3 side by side (`make ooc-mux`). The group former is placed alone the same way (`make ooc-former`). The target is 73 MHz so that each unit keeps about 30 % margin over the 55 MHz core clock once it sits in the full design. Each target prints one RESULT line per seed. The slice encoders are not part of these runs.
+The substream mux of one slice pair (`substream_mux`, two `mux_lane` with their balance FIFOs, request queues and encoder buffers) is synthesized alone with `synth_ecp5 -nowidelut` and placed and routed with `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 73 --placer static`, seeds 1, 2 and 3 side by side (`make ooc-mux`). The group former is placed alone the same way (`make ooc-former`). The target is 73 MHz so that each unit keeps about 30 % margin over the 55 MHz core clock once it sits in the full design. Each target prints one RESULT line per seed, and `make ooc-former-selftest` checks that the verdict fails when the former is run against 400 MHz. The slice encoders are not part of these runs.
 
 ## Pipelined core
 
