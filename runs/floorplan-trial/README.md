@@ -1,10 +1,73 @@
 # Floorplan trial
 
-We placed and routed today's design (netlist from `make synth` at bd9e5c6, RTL unchanged in the
-later flow commits) on seed 1, once without a floorplan and then with region sets of
-`flow/floorplan.py`. Every set of two or more regions stalled in placement. Single regions placed,
-and each of link, memory and capture raised the clocks of its own unit. From bfce5f4 on, `make pnr`
-and `make pnr-seeds` apply the memory region alone.
+The committed floorplan holds one region, capture by the top banks (section Capture region below).
+The earlier sections record how we got there. Every set of two or more regions stalled the static
+placer in those trials, single regions placed, and from bfce5f4 to 6020c86 `make pnr` and
+`make pnr-seeds` applied the memory region alone.
+
+## Capture region by the top banks
+
+At half rate the memory-side logic no longer sits by one edge, so the memory region was dropped.
+`flow/floorplan.py` now has the single region `capture` at X54 to X121, Y2 to Y22, under the columns
+of the video balls and down to block RAM row 22. It takes the cells of every
+`u_speed_bridge.u_capture*` instance (video capture and the capture FIFO) that belong to the vid_clk
+side: the vid_clk flops, the LUTs that feed only vid_clk flops or EBR write ports, and the FIFO EBRs.
+Carry chains stay free as before.
+
+```
+floorplan: flops by clock: $glbnet$vid_clk$TRELLIS_IO_IN 575
+floorplan: region capture: TRELLIS_COMB 390/10336 (4 %), TRELLIS_FF 575/10336 (6 %), DP16KD 2/29 (7 %)
+floorplan: 967 of 93443 cells constrained to 1 regions
+```
+
+We placed and routed the netlist of 08f45dd (the latest synthesized main netlist, full-rate clk_mem)
+on seeds 1 and 2 side by side with the `make pnr-seeds` options, once with the capture region and
+once without a floorplan. The load average of the machine was 35 to 60 on 15 cores, so the wall times
+of 35 to 49 minutes are long. Every run placed and routed, and no legaliser stalled. The memory-region
+columns are the committed seeds of `runs/pnr-seeds` on the same netlist.
+
+| figure | memory region, seed 1 | seed 2 | no floorplan, seed 1 | seed 2 | capture region, seed 1 | seed 2 |
+| --- | --- | --- | --- | --- | --- | --- |
+| clk_core (55 MHz) | 72.27 | 66.02 | 69.83 | **51.45** | 67.85 | 72.22 |
+| clk_mem (133.33 MHz in this netlist) | 86.27 | 90.03 | 63.57 | 57.02 | 67.15 | 98.88 |
+| vid_clk (150 MHz) | 139.43 | 142.78 | 141.28 | 125.69 | 132.84 | **160.93** |
+| clk_link (150 MHz) | 151.03 | 151.24 | 92.30 | 116.12 | 92.06 | 110.62 |
+| usb_clk (60 MHz) | 81.84 | 76.06 | 144.11 | 107.32 | 122.77 | 127.29 |
+| clk_osc (25 MHz) | 86.93 | 89.32 | 96.26 | 86.68 | 74.92 | 87.07 |
+| placer wirelength | 326,502 | 332,081 | 334,496 | 332,114 | 345,585 | 332,026 |
+| routed wires | 1,033,740 | 1,036,697 | 1,045,343 | 1,050,827 | 1,049,534 | 1,045,395 |
+| wall time (min) | about 30 | about 30 | 37.1 | 49.0 | 34.8 | 40.3 |
+| hold violations | none | none | none | none | none | none |
+| crossing groups passing | 59 of 60 | 60 of 60 | 58 of 60 | 58 of 60 | 58 of 60 | 58 of 60 |
+
+The capture cells stay in the region (15 of 1,674 outside it on seed 1, the free chains), and the
+capture FIFO EBRs land at X89 to X116 in row 22. On seed 2 vid_clk meets 150 MHz, 35 MHz above the
+run without a floorplan. On seed 1 it is 8 MHz below that run, and its worst path stays inside the
+capture packer, five LUT levels with 6.2 ns of routing between X94 and X105. Two seeds are too few to
+call the region a gain for vid_clk. It does not cost the other clocks anything that the run without a
+floorplan keeps, and clk_core misses 55 MHz only in the run without a floorplan (seed 2).
+
+clk_link falls to 92 and 111 MHz. Its worst path is the known one from the framer into the link FIFO
+block RAM clock enable, and the link FIFO EBRs are placed far from the link: X118 and X120 of row 22
+on seed 1 (4.7 ns on the last net), X78 and X87 on seed 2 (3.7 ns). The run without a floorplan shows
+the same drop (92.30 MHz on seed 1, EBR at X71), so the capture region does not cause it. The memory
+region happened to leave the link EBRs at X31 to X69. The framer change planned with the half-rate work
+takes the logic off that path, and a link region is the next candidate once a trial shows that it places
+together with the capture region.
+
+```
+ERROR: Max frequency for clock '$glbnet$vid_clk$TRELLIS_IO_IN': 132.84 MHz (FAIL at 150.01 MHz)   seed 1
+Info: Max frequency for clock '$glbnet$vid_clk$TRELLIS_IO_IN': 160.93 MHz (PASS at 150.01 MHz)    seed 2
+ERROR: Max frequency for clock              '$glbnet$clk_link': 92.06 MHz (FAIL at 150.01 MHz)   seed 1
+```
+
+The crossing groups were judged with `flow/crossings.py` of 6020c86, because the check of this
+branch refuses the 133.33 MHz clk_mem constraint of a full-rate netlist (as `flow/pnr_report.py` now
+does). Both failing groups on every run are the link FIFO write-reset synchronizer (7.29 to 10.62 ns
+against 6.67), which the memory region had kept in bound.
+
+Not checked: the clock figures belong to the full-rate netlist, and the half-rate netlist will change
+the memory-side paths. `make pnr-seeds` on four seeds with this floorplan waits for that netlist.
 
 ## Reference run without a floorplan
 
