@@ -44,8 +44,9 @@ The capture cells stay in the region (15 of 1,674 outside it on seed 1, the free
 capture FIFO EBRs land at X89 to X116 in row 22. On seed 2 vid_clk meets 150 MHz, 35 MHz above the
 run without a floorplan. On seed 1 it is 8 MHz below that run, and its worst path stays inside the
 capture packer, five LUT levels with 6.2 ns of routing between X94 and X105. Two seeds are too few to
-call the region a gain for vid_clk. It does not cost the other clocks anything that the run without a
-floorplan keeps, and clk_core misses 55 MHz only in the run without a floorplan (seed 2).
+call the region a gain for vid_clk. Every clock that passes without a floorplan still passes with the
+region, although usb_clk and clk_osc lose about 21 MHz on seed 1, and clk_core misses 55 MHz only in
+the run without a floorplan (seed 2).
 
 clk_link falls to 92 and 111 MHz. Its worst path is the known one from the framer into the link FIFO
 block RAM clock enable, and the link FIFO EBRs are placed far from the link: X118 and X120 of row 22
