@@ -75,7 +75,10 @@ module link_tx (
 
   reset_sync u_gear_reset (.clk(clk_link), .arst_n(!link_gear_rst), .rst_n(gear_rst_n));
 
-  assign framer_rst_n = rst_link_n && gear_rst_n;
+  // The framer and FIFO read side take their reset from a synchronizer of their
+  // own, because the gearbox one is placed by the LVDS pins and its gated output
+  // crossed the die into every read-side flop (8.0 ns on one whole-device seed).
+  reset_sync u_framer_reset (.clk(clk_link), .arst_n(rst_link_n && gear_rst_n), .rst_n(framer_rst_n));
 
   // LINK FIFO
   // The drop flag travels with the end mark, not with the data words.
