@@ -266,7 +266,10 @@ On seed 1 the power-on reset reaches the four asynchronous resets of the
 clk_link base reset synchronizer in reset_ctrl up to 7.25 ns after the
 clk_osc edge, over one clk_link period. The release still passes two
 clk_link flops, so the reset is not unsafe, but the source and the first
-flop are placed far apart and the run fails the check.
+flop are placed far apart and the run fails the check. With a source flop
+for each synchronizer (section Resets) the same endpoint is reached in
+0.86 ns on seed 1 and 1.06 ns on seed 2 of commit e4e4210, and both seeds
+pass all 61 crossing groups.
 
 The SDRAM read data is captured in the input registers on clk_mem. Its
 timing is an I/O budget of the speed bridge, not a clock crossing.

@@ -133,6 +133,13 @@ lost. The gearbox reset, synchronized to ``clk_link``, also resets the
 framer, so a clock restart after a loss of lock never runs a packet into
 a lane stage that has just left reset.
 
+The framer and both FIFO read sides take their reset from a second
+``reset_sync`` (``u_framer_reset``) on the AND of ``rst_link_n`` and the
+synchronized gearbox reset. The gearbox synchronizer is placed by the
+LVDS pins, and its output had run across the die into every read-side
+flop. The framer therefore leaves reset two ``clk_link`` cycles after the
+lane stage.
+
 Clock crossings
 ---------------
 
@@ -177,12 +184,10 @@ compared signal bits equal.
 
 ``make ooc-periph-link`` places ``link_tx`` alone (nextpnr-ecp5
 ``--out-of-context``, ``--placer static``, seeds 1 and 2) with a fabric
-word register and bit select in place of each gearbox. At commit d90d95e
-it reaches 213.5 and 209.3 MHz on ``clk_link`` against an out-of-context
-aim of 200 MHz, and 132.5 and 139.6 MHz on ``clk_core``. The longest
-``clk_link`` paths run inside the FIFOs, from the mark FIFO's LUT RAM
-read and from the data FIFO's read-side flags. The gearbox and pad
-timing is checked in the full design only.
+word register and bit select in place of each gearbox. At commit ced7ca1
+it reaches 229.3 and 228.8 MHz on ``clk_link`` against an
+out-of-context aim of 200 MHz, and 135.6 and 147.3 MHz on ``clk_core``.
+The gearbox and pad timing is checked in the full design only.
 
 Verification
 ------------

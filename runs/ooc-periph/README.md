@@ -209,7 +209,8 @@ FAULT_STICKY bit after reset, and six trace cases fail), not only the register f
 
 This round works on four items of the half-rate change: input delays on the video and USB pins,
 the link FIFO read enable, the source of the clk_link base reset and the usb_clk paths of the
-whole device. The RTL is that of e4e4210.
+whole device. The RTL is that of e4e4210, and the link reset change of ced7ca1 follows from the
+whole-device run.
 
 ### Input delays
 
@@ -332,13 +333,71 @@ kept. Out of context (`make ooc-periph-host`, seeds 1 and 2 side by side):
 The worst clk_usb path is now inside the command FIFO, its full compare into its own write
 pointer enable (4.04 and 4.31 ns). clk_core was not changed and moves with placement.
 
+### Whole device, seeds 1 and 2
+
+`make synth` and `make pnr-seeds PNR_SEEDS="1 2"` ran on the RTL of e4e4210 with the flow's
+options (router2, `--placer static`, the memory-region floorplan, no `--timing-allow-fail`). A
+seed 3 started later was stopped in the strict legaliser. We judged both seeds with
+`flow/pnr_report.py` and `flow/crossings.py` as `pnr-seeds-judge` does:
+
+| item | 08f45dd, seed 1 | seed 2 | e4e4210, seed 1 | seed 2 |
+| --- | --- | --- | --- | --- |
+| usb_clk (MHz, target 60) | 81.84 | 76.06 | 132.61 | 124.30 |
+| clk_link (MHz, target 150) | 151.03 | 151.24 | 154.97 | **124.92** |
+| clk_core (MHz, target 55) | 72.27 | 66.02 | 65.35 | 70.68 |
+| clk_mem (MHz, target 133.33) | **86.27** | **90.03** | **86.31** | **80.04** |
+| vid_clk (MHz, target 150) | **139.43** | **142.78** | **115.42** | **121.18** |
+| clk_osc (MHz, target 25) | 86.93 | 89.32 | 88.39 | 91.40 |
+| clk_link base reset synchronizer (ns, bound 6.67) | **7.25** | 5.63 | 0.86 | 1.06 |
+| crossing groups over their bound | 1 of 60 | 0 of 60 | 0 of 61 | 0 of 61 |
+| hold | no violation | no violation | no violation | no violation |
+
+Every power-on synchronizer now receives its reset 0.85 to 1.09 ns after the clk_osc edge on both
+seeds. All 53 delays show up in the routed configuration as `DELAY.DEL_VALUE 1111111`. On seed 2
+the worst usb_clk path is the registered room flag, placed by the FIFO, crossing to the pin logic
+once. On seed 1 it is the USB domain reset into the new push register (7.54 ns).
+
+```
+clk-to-q  0.40  0.40 Source u_host_bridge.u_usb.u_flags.g_bit[1].u_ff_Q_TRELLIS_FF_Q.Q
+routing   3.91  4.31 Net u_host_bridge.rx_push_TRELLIS_FF_CE_Q[1] (100,84) -> (2,84)
+routing   2.63  7.12 Net u_host_bridge.u_usb.oe_n_next_LUT4_Z_B[1] (2,84) -> (2,50)
+setup     0.10  8.05 Source usb_oe_n$tr_io$IOL.TXDATA0
+```
+
+clk_mem and vid_clk belong to units outside this record and move with placement. On seed 2
+clk_link fell below its target. Its worst path is no longer the framer read enable but the link
+reset: the
+gearbox reset synchronizer sits by the LVDS pins at (6,19), and its output, gated with
+`rst_link_n` in one LUT, runs to the asynchronous resets of the whole FIFO read side:
+
+```
+clk-to-q  0.40  0.40 Source u_link_tx.u_gear_reset.chain_TRELLIS_FF_DI.Q
+routing   2.79  3.19 Net u_link_tx.u_gear_reset.chain_TRELLIS_FF_DI_Q (6,19) -> (52,9)
+routing   4.35  7.72 Net u_link_tx.u_mark_fifo.u_wr_rst_r.chain_TRELLIS_FF_DI_Q[1] (52,9) -> (27,21)
+setup     0.29  8.01 Source u_link_tx.u_mark_fifo.rd_data_..._TRELLIS_FF_Q_1.LSR
+```
+
+The framer and the two FIFO read sides now take their reset from a synchronizer of their own
+(`u_framer_reset`, ced7ca1), fed by the same AND of `rst_link_n` and the gearbox reset. The long
+route then ends at two flops, and the synchronizer output can be placed by the link. The framer
+leaves reset two clk_link cycles after the lane stage. This change was placed out of context
+only:
+
+| clock | d90d95e, seed 1 | seed 2 | ced7ca1, seed 1 | seed 2 | aim |
+| --- | --- | --- | --- | --- | --- |
+| clk_link | 213.54 | 209.25 | 229.25 | 228.83 | 200 |
+| clk_core | 132.49 | 139.59 | 135.61 | 147.34 | 73 |
+
 ### Checks run
 
-At e4e4210 with the model and specification changes of 6433c3c and 1a34871:
+At e4e4210 with the model and specification changes of 6433c3c and 1a34871, and again where
+the last column says so at ced7ca1:
 
 | check | result |
 | --- | --- |
 | `make lint`, both views | pass |
+| link testbench and the four peripheral lint runs at ced7ca1 | 10 of 10, 4 of 4 |
+| 37 CI scenarios of `make tb-short` at ced7ca1 | 37 of 37 |
 | `make unit-periph` | 51 of 51, bad-input runs of the link, host, register file and trace testbenches fail 9, 12, 2 and 4 cases as they should |
 | `make unit-top` | 7 of 7 |
 | `make unit-lib` | 27 of 27 |
@@ -348,8 +407,8 @@ At e4e4210 with the model and specification changes of 6433c3c and 1a34871:
 | `make fourstate` | 5 of 5 |
 | `make synth` | pass, 53 DELAYG at DEL_VALUE 127, 94 DP16KD, 29,605 TRELLIS_FF |
 
-tb-short was built with `-j 3` and run through `run_scenario.py` with two scenarios at a time
-instead of the target's 15, and the mutation run used two jobs, to stay within the machine share.
+tb-short was built with `-j 3` (`-j 1` at ced7ca1) and run through `run_scenario.py` with two
+or three scenarios at a time instead of the target's 15, and the mutation run used two jobs, to stay within the machine share.
 The before figures of the out-of-context tables come from a copy of 6020c86 placed at the same
 time as the new RTL.
 
@@ -362,5 +421,8 @@ time as the new RTL.
   be 0.
 - The block RAM enables of the link FIFO still pass two or three LUT levels inside `async_fifo`,
   whose read-side flags feed them. Taking them to a flop needs a change of the FIFO read port.
+- The link reset change of ced7ca1 was placed out of context only. Whether clk_link meets 150 MHz
+  on the whole device again is open, and seed 2 of e4e4210 fails it.
+- `make unit-periph`, `make mutation` and `make fourstate` were not repeated at ced7ca1.
 - The reply FIFO read (`tx_pop`, `tx_empty`) still crosses from the USB pin logic to the FIFO
   through logic. It was not in the worst paths of any seed.
