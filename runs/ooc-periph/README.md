@@ -396,7 +396,7 @@ the last column says so at ced7ca1:
 | check | result |
 | --- | --- |
 | `make lint`, both views | pass |
-| link testbench and the four peripheral lint runs at ced7ca1 | 10 of 10, 4 of 4 |
+| `make unit-periph` at ced7ca1 | 51 of 51 |
 | 37 CI scenarios of `make tb-short` at ced7ca1 | 37 of 37 |
 | `make unit-periph` | 51 of 51, bad-input runs of the link, host, register file and trace testbenches fail 9, 12, 2 and 4 cases as they should |
 | `make unit-top` | 7 of 7 |
@@ -423,6 +423,7 @@ time as the new RTL.
   whose read-side flags feed them. Taking them to a flop needs a change of the FIFO read port.
 - The link reset change of ced7ca1 was placed out of context only. Whether clk_link meets 150 MHz
   on the whole device again is open, and seed 2 of e4e4210 fails it.
-- `make unit-periph`, `make mutation` and `make fourstate` were not repeated at ced7ca1.
+- `make mutation`, `make fourstate`, `make unit-lib` and `make unit-bridge` were not repeated at
+  ced7ca1.
 - The reply FIFO read (`tx_pop`, `tx_empty`) still crosses from the USB pin logic to the FIFO
   through logic. It was not in the worst paths of any seed.
