@@ -43,7 +43,8 @@ tb-models: $(TB_SELFTEST_BINS) refmodel
 	@{ \
 	for c in good burst4 trcd:tRCD tras:tRAS trp:tRP twr:tWR trrd:tRRD trfc:tRFC tmrd:tMRD noinit:ACTIVE \
 	         powerup:power-up order:initial refresh:REFRESH deselect:DESELECT cas:CAS \
-	         setup:time wrdata:differ share:share powerdown:burst slot:outside padding:padding; do \
+	         setup:time wrdata:differ share:share powerdown:burst slot:outside padding:padding \
+	         lmr_late:outside cke_low_pins gap_cycle contention:contention turnaround:contention write_no_oe:enable; do \
 	  name=$${c%%:*}; want=$$(echo $$c | sed -n 's/.*://p'); \
 	  $(TB_SELFTEST)/sdram_selftest/Vsdram_selftest +case=$$name $${want:++expect=$$want} | grep '^RESULT' \
 	    || echo "RESULT FAIL sdram_model_$$name no verdict"; \

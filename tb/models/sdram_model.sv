@@ -3,7 +3,8 @@ module sdram_model #(
   parameter realtime DQ_IN_DELAY  = 0.0,     // controller pad to part, write data
   parameter realtime DQ_OUT_DELAY = 0.0,     // part to controller pad, read data
   parameter realtime POWERUP      = 200.0e6, // wait after CKE rises, before PRECHARGE ALL
-  parameter bit      POWER_DOWN   = 1'b0     // CKE may fall after initialization
+  parameter bit      POWER_DOWN   = 1'b0,    // CKE may fall after initialization
+  parameter bit      DQ_OE_PROBE  = 1'b0     // dq_oe carries the controller's enable, else write words stand for it
 ) (
   input  logic [1:0]  sd_clk,
   input  logic        sd_cke,
@@ -15,16 +16,17 @@ module sdram_model #(
   input  logic [12:0] sd_a,
   input  logic [7:0]  sd_dqm,
   inout  wire  [63:0] sd_dq,
+  input  logic        dq_oe,          // controller output enable at its DQ pads
   input  logic        expect_deselect
 );
 
   // Parts 0 and 1 run on sd_clk[0], parts 2 and 3 on sd_clk[1]
   for (genvar p = 0; p < 4; p++) begin : part
     sdram_part #(.INDEX(p), .DQ_IN_DELAY(DQ_IN_DELAY), .DQ_OUT_DELAY(DQ_OUT_DELAY), .POWERUP(POWERUP),
-                 .POWER_DOWN(POWER_DOWN)) device (
+                 .POWER_DOWN(POWER_DOWN), .DQ_OE_PROBE(DQ_OE_PROBE)) device (
       .clk(sd_clk[p / 2]), .cke(sd_cke), .cs_n(sd_cs_n), .ras_n(sd_ras_n), .cas_n(sd_cas_n), .we_n(sd_we_n),
       .ba(sd_ba), .a(sd_a), .dqm(sd_dqm[2 * p +: 2]), .dq(sd_dq[16 * p +: 16]),
-      .expect_deselect(expect_deselect));
+      .dq_oe(dq_oe), .expect_deselect(expect_deselect));
   end
 
   function automatic int initializations();

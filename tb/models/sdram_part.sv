@@ -4,7 +4,8 @@ module sdram_part #(
   parameter realtime DQ_IN_DELAY  = 0.0,
   parameter realtime DQ_OUT_DELAY = 0.0,
   parameter realtime POWERUP      = 200.0e6,
-  parameter bit      POWER_DOWN   = 1'b0
+  parameter bit      POWER_DOWN   = 1'b0,
+  parameter bit      DQ_OE_PROBE  = 1'b0
 ) (
   input  logic        clk,
   input  logic        cke,
@@ -16,6 +17,7 @@ module sdram_part #(
   input  logic [12:0] a,
   input  logic [1:0]  dqm,
   inout  wire  [15:0] dq,
+  input  logic        dq_oe,
   input  logic        expect_deselect
 );
   import tb_pkg::*;
@@ -119,14 +121,28 @@ module sdram_part #(
   assign dq[7:0]  = dq_drive[0] ? dq_value[7:0] : 'z;
   assign dq[15:8] = dq_drive[1] ? dq_value[15:8] : 'z;
 
-  // Write data as it arrives at the part
+  // Write data and the controller's enable as they arrive at the part
   logic [15:0] dq_seen;
   logic [1:0]  drive_seen;
-  task automatic delay_dq(logic [15:0] value, logic [1:0] driven);
-    fork begin #(DQ_IN_DELAY); dq_seen = value; drive_seen = driven; end join_none
+  logic        host_seen = 1'b0;
+  task automatic delay_dq(logic [15:0] value, logic [1:0] driven, logic host);
+    fork begin #(DQ_IN_DELAY); dq_seen = value; drive_seen = driven; host_seen = host; end join_none
   endtask
 
-  always @(dq or dq_drive) delay_dq(dq, dq_drive);
+  always @(dq or dq_drive or dq_oe) delay_dq(dq, dq_drive, dq_oe === 1'b1);
+
+  // BUS OWNERSHIP
+  // A bus cycle runs from one clock edge to the next. The part and the controller must never drive DQ in
+  // the same cycle, and both are judged at the edge that closes it. Without the enable probe (a netlist
+  // has no such node) the controller counts as driving in the cycle of every unmasked write word.
+  logic   part_drove = 1'b0;
+  logic   host_drove = 1'b0;
+  logic   word_written = 1'b0;
+  logic   word_unowned = 1'b0;         // written with the controller's enable off
+  longint contentions = 0;
+
+  always @(dq_drive) if (dq_drive != 2'b00) part_drove = 1'b1;
+  always @(host_seen) if (host_seen && DQ_OE_PROBE) host_drove = 1'b1;
 
   int unsigned random_state = 32'h1234_5678 + INDEX;
 
@@ -262,6 +278,8 @@ module sdram_part #(
     end
     check_slot("WRITE", write_bank, write_row, col, 1'b0);
     if (dq_drive != 2'b00) fail($sformatf("WRITE bank %0d column %0d while the part drives DQ", write_bank, col));
+    if (DQ_OE_PROBE && !host_seen) word_unowned = 1'b1;
+    word_written = 1'b1;
     for (int lane = 0; lane < 2; lane++)
       if (!dqm[lane]) begin
         if ($isunknown(dq_seen[8 * lane +: 8]))
@@ -341,10 +359,14 @@ module sdram_part #(
     realtime period;
     int col;
     logic selected;
+    logic suspended;
     realtime quiet_since;
 
     period = (last_edge_time >= 0.0) ? $realtime - last_edge_time : 0.0;
     edge_index++;
+    word_written = 1'b0;
+    word_unowned = 1'b0;
+
     selected = (cs_n == 1'b0);
     command = selected ? command_t'({1'b0, ras_n, cas_n, we_n}) : CMD_NOP;
     dqm_history[edge_index] = dqm;
@@ -378,6 +400,10 @@ module sdram_part #(
     if (cke === 1'b1 && cke_previous !== 1'b1 && init_state == INIT_DONE && command != CMD_NOP)
       fail("command on the power-down exit edge");
     powered_down = (cke !== 1'b1 || cke_previous !== 1'b1) && init_state == INIT_DONE;
+
+    // No command is registered on an edge that follows a low CKE sample. Before the first initialization
+    // the board holds CKE low while the command pins are still undefined.
+    suspended = powered_down || cke_previous !== 1'b1;
     cke_previous = cke;
 
     settle_auto_precharge();
@@ -424,12 +450,15 @@ module sdram_part #(
     if (command != CMD_NOP && init_state == INIT_DONE && edge_index - lmr_edge < MRD_CLOCKS)
       fail("tMRD violated");
 
-    case (powered_down ? CMD_NOP : command)
+    case (suspended ? CMD_NOP : command)
       CMD_NOP: ;
 
       CMD_LMR: begin
-        if (init_state == INIT_POWERUP || (init_state == INIT_PRECHARGED && init_refreshes < INIT_REFRESHES))
-          fail($sformatf("LOAD MODE REGISTER after %0d of %0d initial AUTO REFRESH", init_refreshes, INIT_REFRESHES));
+        if (init_state == INIT_DONE)
+          fail("LOAD MODE REGISTER outside initialization, the part is already initialized");
+        else if (init_state == INIT_POWERUP || init_refreshes < INIT_REFRESHES)
+          fail($sformatf("LOAD MODE REGISTER outside initialization, after %0d of %0d initial AUTO REFRESH",
+                         init_state == INIT_POWERUP ? 0 : init_refreshes, INIT_REFRESHES));
         all_banks_idle("LOAD MODE REGISTER");
         check_gap(last_ref_time, t_rfc, "tRFC before LOAD MODE REGISTER");
         if (write_active || read_pipe.size() != 0) fail("LOAD MODE REGISTER during a burst");
@@ -574,6 +603,14 @@ module sdram_part #(
 
       default: ;
     endcase
+
+    if (part_drove && (host_drove || word_written)) begin
+      contentions++;
+      if (contentions <= 4) fail("DQ contention, the controller and the part drove in the bus cycle before this edge");
+    end
+    if (word_unowned) fail("write data taken with the controller's DQ enable off");
+    part_drove = dq_drive != 2'b00;
+    host_drove = host_seen && DQ_OE_PROBE;
 
     drive_read_data();
   end

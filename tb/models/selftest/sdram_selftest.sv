@@ -18,9 +18,9 @@ module sdram_selftest;
   assign dq = dq_oe ? dq_out : 'z;
 
   // The planted power-down cases need CKE to fall after initialization
-  sdram_model #(.POWER_DOWN(1'b1)) memory (
+  sdram_model #(.POWER_DOWN(1'b1), .DQ_OE_PROBE(1'b1)) memory (
     .sd_clk({clk, clk}), .sd_cke(cke), .sd_cs_n(cs_n), .sd_ras_n(ras_n), .sd_cas_n(cas_n), .sd_we_n(we_n),
-    .sd_ba(ba), .sd_a(a), .sd_dqm(dqm), .sd_dq(dq), .expect_deselect(in_reset));
+    .sd_ba(ba), .sd_a(a), .sd_dqm(dqm), .sd_dq(dq), .dq_oe(dq_oe), .expect_deselect(in_reset));
 
   always #(PERIOD / 2) clk = ~clk;
 
@@ -76,9 +76,10 @@ module sdram_selftest;
   endfunction
 
   // Word i of the burst is masked on all lanes when mask[i] is set
-  task automatic write4(logic [1:0] bank, int col, logic [63:0] seed, logic [3:0] mask = 4'b0000);
+  task automatic write4(logic [1:0] bank, int col, logic [63:0] seed, logic [3:0] mask = 4'b0000,
+                        logic drive = 1'b1);
     issue(4'b0100, bank, 13'(col));
-    dq_oe = 1'b1;
+    dq_oe = drive;
     for (int i = 0; i < 4; i++) begin
       if (i > 0) nop();
       dq_out = pattern(seed, i);
@@ -300,9 +301,10 @@ module sdram_selftest;
         nop(4);
       end
       "tmrd": begin
-        initialize(200.0e6, 13'h032);
-        issue(4'b0010, 2'd0, 13'h400);
+        nop(int'(200.0e6 / PERIOD) + 2);
+        issue(4'b0010, 2'b00, 13'h400);
         nop(3);
+        repeat (8) refresh();
         issue(4'b0000, 2'b00, 13'h032);
         issue(4'b0011, 2'd0, 13'd9);
         nop(4);
@@ -338,6 +340,62 @@ module sdram_selftest;
         write_burst(2'd1, 8, 64'h0123_4567_89AB_CDEF);
         nop(2);
         read_check(2'd1, 8, 64'h0123_4567_89AB_CDEF);
+      end
+      "lmr_late": begin
+        initialize(200.0e6, 13'h032);
+        nop(4);
+        issue(4'b0000, 2'b00, 13'h032);
+        nop(4);
+      end
+      "cke_low_pins": begin
+        // all-zero command pins, which decode as LOAD MODE, while the board holds CKE low
+        @(negedge clk) cke = 1'b0;
+        @(negedge clk) {cs_n, ras_n, cas_n, we_n} = 4'b0000;
+        repeat (12) @(negedge clk);
+        {cs_n, ras_n, cas_n, we_n} = 4'b0111;
+        repeat (2) @(negedge clk);
+        cke = 1'b1;
+        initialize(200.0e6, 13'h032);
+        nop(4);
+      end
+      "contention": begin
+        initialize(200.0e6, 13'h032);
+        issue(4'b0011, 2'd1, 13'd9);
+        nop(3);
+        issue(4'b0101, 2'd1, 13'd0);
+        nop(3);
+        dq_oe = 1'b1;
+        nop(1);
+        dq_oe = 1'b0;
+        nop(6);
+      end
+      "turnaround": begin
+        // WRITE one clock after the last word of a READ, with no idle bus cycle between
+        initialize(200.0e6, 13'h032);
+        memory.set_share_gap(0.0);
+        issue(4'b0011, 2'd1, 13'd9);
+        nop(3);
+        issue(4'b0101, 2'd1, 13'd0);
+        nop(6);
+        write4(2'd1, 4, 64'h1, 4'b0000, 1'b0);
+        nop(4);
+      end
+      "gap_cycle": begin
+        initialize(200.0e6, 13'h032);
+        memory.set_share_gap(0.0);
+        issue(4'b0011, 2'd1, 13'd9);
+        nop(3);
+        issue(4'b0101, 2'd1, 13'd0);
+        nop(7);
+        write4(2'd1, 4, 64'h1);
+        nop(4);
+      end
+      "write_no_oe": begin
+        initialize(200.0e6, 13'h032);
+        issue(4'b0011, 2'd1, 13'd9);
+        nop(3);
+        write4(2'd1, 4, 64'h1, 4'b0000, 1'b0);
+        nop(4);
       end
       default: tb_error("selftest", {"unknown case ", test_case});
     endcase

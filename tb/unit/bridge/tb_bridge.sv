@@ -126,9 +126,9 @@ module tb_bridge #(
   // The power-up wait is checked against INIT_CYCLES, not the 200 us of the full design
   logic mem_in_reset = 1'b0;
 
-  sdram_model #(.POWERUP(INIT_CYCLES * 7500.0)) u_sdram (
+  sdram_model #(.POWERUP(INIT_CYCLES * 7500.0), .DQ_OE_PROBE(1'b1)) u_sdram (
     .sd_clk, .sd_cke, .sd_cs_n, .sd_ras_n, .sd_cas_n, .sd_we_n, .sd_ba, .sd_a, .sd_dqm, .sd_dq,
-    .expect_deselect (mem_in_reset)
+    .dq_oe (dut.u_sdram.u_dq.oe_q), .expect_deselect (mem_in_reset)
   );
 
   // A phase change leaves at least 16 clocks between a READ and a WRITE
