@@ -27,13 +27,20 @@ unit-lib:
 	  grep '^RESULT' $$dir.log; \
 	  test $$(grep -c '^RESULT PASS' $$dir.log) -eq 6 || status=1; \
 	else echo "RESULT FAIL sync_cells_build see $$dir.build.log"; status=1; fi; \
+	dir=$(FLOW_DIR)/unit/fifo_crossing; \
+	if $(FLOW_VERILATOR) --top-module tb_fifo_crossing -Mdir $$dir -o tb tb/unit/lib/tb_fifo_crossing.sv $(LIB_FIFO_RTL) \
+	     > $$dir.build.log 2>&1; then \
+	  $$dir/tb > $$dir.log 2>&1 || status=1; \
+	  grep '^RESULT' $$dir.log; \
+	  test $$(grep -c '^RESULT PASS' $$dir.log) -eq 22 || status=1; \
+	else echo "RESULT FAIL fifo_crossing_build see $$dir.build.log"; status=1; fi; \
 	exit $$status
 
 # The tests run against broken copies: a FIFO read pointer that survives a
 # write reset, a FIFO read latch that keeps its word after moving it to the
 # output register, a pulse_sync without its reset masking, and a handshake_reg
 # that does not re-send after a destination reset. Each must be caught.
-unit-lib-selftest:
+unit-lib-selftest: unit-lib-crossing-selftest
 	@mkdir -p $(FLOW_DIR)/unit/mutant
 	@sed 's/^        rd_ptr            <= .0;$$/        rd_ptr            <= rd_ptr;/' rtl/lib/async_fifo.sv > $(FLOW_DIR)/unit/mutant/async_fifo.sv
 	@sed 's/else if (advance || rd_closed)   latch_valid/else if (rd_closed)   latch_valid/' rtl/lib/async_fifo.sv > $(FLOW_DIR)/unit/mutant/async_fifo_latch.sv
@@ -58,6 +65,37 @@ unit-lib-selftest:
 	  log=$${pair%%:*}; case=$${pair#*:}; \
 	  if grep -q "^RESULT FAIL $$case" $(FLOW_DIR)/unit/mutant/$$log.log; then echo "RESULT PASS selftest_$$case"; \
 	  else echo "RESULT FAIL selftest_$$case broken copy not caught"; status=1; fi; \
+	done; exit $$status
+
+# The crossing bench against a read side that fetches one entry past the
+# write pointer, a full flag one word late and a write pointer left in binary.
+# Each copy must fail its check in every FIFO shape of the bench.
+CROSSING_MUTANT := $(FLOW_DIR)/unit/crossing_mutant
+CROSSING_CASES  := early_fetch:stale late_full:order binary_pointer:gray_step
+
+.PHONY: unit-lib-crossing-selftest
+unit-lib-crossing-selftest:
+	@mkdir -p $(CROSSING_MUTANT)
+	@sed 's/^          ptr_differ        <= wr_ptr_gray_r != rd_ptr_gray_next1;$$/          ptr_differ        <= wr_ptr_gray_r != rd_ptr_gray;/' \
+	  rtl/lib/async_fifo.sv > $(CROSSING_MUTANT)/early_fetch.sv
+	@sed "s/^  wire  \[AW:0\] rd_ptr_far = {!rd_ptr_w\[AW\], rd_ptr_w\[AW-1:0\]};$$/  wire  [AW:0] rd_ptr_far = {!rd_ptr_w[AW], rd_ptr_w[AW-1:0]} + 1'b1;/" \
+	  rtl/lib/async_fifo.sv > $(CROSSING_MUTANT)/late_full.sv
+	@sed 's/^          wr_ptr_gray <= to_gray(wr_ptr_step);$$/          wr_ptr_gray <= wr_ptr_step;/' \
+	  rtl/lib/async_fifo.sv > $(CROSSING_MUTANT)/binary_pointer.sv
+	@for pair in $(CROSSING_CASES); do \
+	  ! cmp -s rtl/lib/async_fifo.sv $(CROSSING_MUTANT)/$${pair%%:*}.sv \
+	    || { echo "RESULT FAIL selftest_crossing_$${pair%%:*} mutation did not apply"; exit 1; }; \
+	done
+	@for pair in $(CROSSING_CASES); do \
+	  copy=$(CROSSING_MUTANT)/$${pair%%:*}; \
+	  ( $(FLOW_VERILATOR) --top-module tb_fifo_crossing -Mdir $$copy -o tb tb/unit/lib/tb_fifo_crossing.sv $$copy.sv \
+	      $(filter-out rtl/lib/async_fifo.sv,$(LIB_FIFO_RTL)) > $$copy.build.log 2>&1 && $$copy/tb > $$copy.log 2>&1 ) & \
+	done; wait
+	@status=0; for pair in $(CROSSING_CASES); do \
+	  name=$${pair%%:*}; check=$${pair#*:}; \
+	  caught=$$(grep -c "^RESULT FAIL fifo_[a-z_]*_$$check " $(CROSSING_MUTANT)/$$name.log 2> /dev/null); \
+	  if [ "$${caught:-0}" -eq 4 ]; then echo "RESULT PASS selftest_crossing_$$name fails $$check in 4 of 4 FIFO shapes"; \
+	  else echo "RESULT FAIL selftest_crossing_$$name fails $$check in $${caught:-0} of 4 FIFO shapes"; status=1; fi; \
 	done; exit $$status
 
 # SOURCES
