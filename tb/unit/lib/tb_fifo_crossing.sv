@@ -6,7 +6,7 @@ module fifo_crossing_bench #(
   parameter int    LANES      = 1,      // 2: word i goes to FIFO i mod 2, read back in stream order
   parameter bit    OUTPUT_REG = 1'b0,
   parameter bit    FULL_REG   = 1'b0,
-  parameter int    FLAG_SLACK = 6,      // room left by the registered almost-full flag, LANES 2 only
+  parameter int    FLAG_SLACK = 4,      // almost full at DEPTH - FLAG_SLACK, LANES 2 only
   parameter int    SEGMENTS   = 24,
   parameter string NAME       = "fifo"
 ) (
@@ -93,38 +93,66 @@ module fifo_crossing_bench #(
   endtask
 
   // WRITER
-  // One word per write clock at most. The lane of a word is its stream index mod LANES, and a word
-  // waits for room in its own lane.
-  int unsigned wr_sequence = 1;         // sequence number of the next word
-  int          wr_lane = 0;             // lane of the next word
-  bit          wr_want = 1'b0;
-  logic        almost_full = 1'b0;      // from the levels one clock earlier
-  longint      near_full = 0;           // write clocks held off by a full lane or the flag
-  longint      writes = 0;
+  // One word per write clock at most. The lane of a word is its stream index mod LANES. A word offered
+  // against wr_full waits for room in its own lane. Under the flag the writer follows capture: each
+  // lane's level is registered, the almost-full flag is set from that register a clock later, and a
+  // write decided from the flags is registered before it reaches the FIFO.
+  int unsigned      wr_sequence = 1;    // sequence number of the next word
+  int               wr_lane = 0;        // lane of the next word
+  bit               wr_want = 1'b0;
+  logic [AW:0]      level_q [LANES];
+  logic             almost_full = 1'b1; // any lane, flag mode only
+  logic             decided = 1'b0;     // write registered from the flags
+  int               decided_lane = 0;
+  logic [WIDTH-1:0] decided_data;
+  bit               flag_armed = 1'b0;  // every lane below the threshold since the flag took over
+  int               flag_peak = 0;      // most words in one lane under the flag
+  longint           near_full = 0;      // write clocks held off by a full lane or the flag
+  longint           writes = 0;
+  int               lane_words [LANES]; // words in a lane's memory, from the pointers
+
+  for (genvar l = 0; l < LANES; l++) begin : occupancy
+    assign lane_words[l] = int'(lane[l].fifo.wr_ptr - lane[l].fifo.rd_ptr);
+  end
 
   always_comb begin
     wr_en   = '0;
-    wr_data = encode(wr_sequence);
-    if (wr_want && !(use_flag && almost_full)) wr_en[wr_lane] = 1'b1;
+    wr_data = decided ? decided_data : encode(wr_sequence);
+    if (decided) wr_en[decided_lane] = 1'b1;
+    else if (wr_want && !use_flag) wr_en[wr_lane] = 1'b1;
   end
 
   // A closed port during a flush shows full with a zero level and is not an overflow.
   always @(posedge wr_clk) begin
     bit stalled, level_high;
-    stalled = wr_want && (use_flag ? almost_full : wr_full[wr_lane]);
-    if (wr_want && use_flag && !almost_full && wr_full[wr_lane] && wr_level[wr_lane] != '0)
-      note(flag_errors, flag_first, $sformatf("lane %0d full below the almost-full flag", wr_lane));
-    if (|(wr_en & ~wr_full)) begin
+
+    stalled = wr_want && (use_flag ? almost_full : wr_full[wr_lane] || decided);
+    if (decided && wr_full[decided_lane] && wr_level[decided_lane] != '0)
+      note(flag_errors, flag_first, $sformatf("lane %0d full below the almost-full flag", decided_lane));
+    if (|(wr_en & ~wr_full)) writes++;
+    if (!decided && !use_flag && wr_en[wr_lane] && !wr_full[wr_lane]) begin
       wr_sequence <= wr_sequence + 1;
       wr_lane <= (wr_lane + 1) % LANES;
-      writes++;
     end
     if (stalled) near_full++;
 
     level_high = 1'b0;
-    for (int l = 0; l < LANES; l++) if (int'(wr_level[l]) >= DEPTH - FLAG_SLACK) level_high = 1'b1;
+    for (int l = 0; l < LANES; l++) begin
+      if (int'(level_q[l]) >= DEPTH - FLAG_SLACK || (wr_full[l] && wr_level[l] == '0)) level_high = 1'b1;
+      level_q[l] <= wr_level[l];
+      if (flag_armed && lane_words[l] > flag_peak) flag_peak = lane_words[l];
+    end
     almost_full <= level_high;
-    if (!stalled) wr_want <= $urandom_range(999) < wr_permille;
+    flag_armed <= use_flag && (flag_armed || !level_high);
+
+    decided <= use_flag && wr_want && !almost_full;
+    if (use_flag && wr_want && !almost_full) begin
+      decided_lane <= wr_lane;
+      decided_data <= encode(wr_sequence);
+      wr_sequence <= wr_sequence + 1;
+      wr_lane <= (wr_lane + 1) % LANES;
+    end
+    if (!stalled || use_flag) wr_want <= $urandom_range(999) < wr_permille;
   end
 
   // READER
@@ -204,12 +232,13 @@ module fifo_crossing_bench #(
 
   // RESETS
   // A reset of either side flushes every lane. The words still unread are lost, and both ends restart
-  // at lane 0 with the next word the writer offers.
+  // at lane 0 with the next word the writer offers. The writes decided under the flag before it sees
+  // the closed port are lost as well, so the new count starts four write clocks into the reset.
   task automatic reset_side(input bit write_side, input int cycles);
     #($urandom_range(write_side ? wr_half : rd_half) + 1);
     if (write_side) wr_rst_n = 1'b0;
     else            rd_rst_n = 1'b0;
-    @(negedge wr_clk);
+    repeat (4) @(negedge wr_clk);
     wr_lane = 0;
     rd_lane = 0;
     rd_expected = wr_sequence;
@@ -306,6 +335,7 @@ module fifo_crossing_bench #(
 
     $display("%s: %0d writes, %0d reads, %0d read as pairs, %0d heads read alone before their partner showed",
              NAME, writes, reads, pairs, singles_partner_late);
+    if (LANES == 2) $display("%s: at most %0d words in a lane under the almost-full flag", NAME, flag_peak);
     result("order", order_errors == 0 && reads > 20 * DEPTH,
            $sformatf("%0d errors in %0d reads, first %s", order_errors, reads, order_first));
     result("stale", stale_errors == 0, $sformatf("%0d stale or unwritten words read, first %s", stale_errors,
@@ -317,8 +347,9 @@ module fifo_crossing_bench #(
     result("near_empty", empty_events == empty_segments,
            $sformatf("%0d of %0d draining segments ran empty", empty_events, empty_segments));
     if (LANES == 2) begin
-      result("almost_full", flag_errors == 0,
-             $sformatf("%0d writes met a full lane, first %s", flag_errors, flag_first));
+      result("almost_full", flag_errors == 0 && flag_peak > 0 && flag_peak <= DEPTH - FLAG_SLACK + 1,
+             $sformatf("%0d writes met a full lane, at most %0d words in a lane, first %s", flag_errors, flag_peak,
+                       flag_first));
       result("pairs", pairs > 0 && singles_partner_late > 0,
              $sformatf("%0d pairs, %0d heads read while the partner was not yet visible", pairs, singles_partner_late));
     end
@@ -333,7 +364,7 @@ module tb_fifo_crossing;
 
   bit [3:0] done;
 
-  fifo_crossing_bench #(.WIDTH(70), .DEPTH(256), .LANES(2), .FULL_REG(1'b1), .NAME("fifo_capture_pair"))
+  fifo_crossing_bench #(.WIDTH(70), .DEPTH(512), .LANES(2), .FULL_REG(1'b1), .NAME("fifo_capture_pair"))
     capture (.done(done[0]));
   fifo_crossing_bench #(.WIDTH(42), .DEPTH(512), .NAME("fifo_readout_pair")) readout (.done(done[1]));
   fifo_crossing_bench #(.WIDTH(65), .DEPTH(1024), .OUTPUT_REG(1'b1), .NAME("fifo_link")) link (.done(done[2]));
