@@ -29,6 +29,18 @@ module sdram_model #(
       .dq_oe(dq_oe), .expect_deselect(expect_deselect));
   end
 
+  // A testbench may move the DQ flight times at the start of a run
+  function automatic void set_dq_delays(realtime write_delay, realtime read_delay);
+    part[0].device.dq_in_delay = write_delay;
+    part[1].device.dq_in_delay = write_delay;
+    part[2].device.dq_in_delay = write_delay;
+    part[3].device.dq_in_delay = write_delay;
+    part[0].device.dq_out_delay = read_delay;
+    part[1].device.dq_out_delay = read_delay;
+    part[2].device.dq_out_delay = read_delay;
+    part[3].device.dq_out_delay = read_delay;
+  endfunction
+
   function automatic int initializations();
     return part[0].device.initializations;
   endfunction
@@ -45,6 +57,13 @@ module sdram_model #(
     part[1].device.expect_reinit_confirm();
     part[2].device.expect_reinit_confirm();
     part[3].device.expect_reinit_confirm();
+  endfunction
+
+  function automatic void expect_reset_cut();
+    part[0].device.expect_reset_cut();
+    part[1].device.expect_reset_cut();
+    part[2].device.expect_reset_cut();
+    part[3].device.expect_reset_cut();
   endfunction
 
   function automatic void expect_reinit_now();
@@ -82,6 +101,11 @@ module sdram_model #(
 
   function automatic longint slot_words_masked();
     return part[0].device.slot_words_masked;
+  endfunction
+
+  function automatic longint contentions();
+    return part[0].device.contentions + part[1].device.contentions + part[2].device.contentions +
+           part[3].device.contentions;
   endfunction
 
   function automatic longint refreshes();

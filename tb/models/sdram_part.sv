@@ -41,7 +41,6 @@ module sdram_part #(
   localparam realtime TOLERANCE = 10.0;
   localparam int MRD_CLOCKS = 2;
   localparam int INIT_REFRESHES = 8;
-  localparam int CL = 3;
 
   typedef enum logic [3:0] {
     CMD_LMR = 4'b0000, CMD_REF = 4'b0001, CMD_PRE = 4'b0010, CMD_ACT = 4'b0011,
@@ -90,6 +89,7 @@ module sdram_part #(
   logic    ras_max_reported [4] = '{default: 1'b0};
 
   // MODE REGISTER
+  int   cl = 3;
   int   burst_length = 1;
   logic burst_interleaved = 1'b0;
   logic write_single = 1'b0;
@@ -121,12 +121,16 @@ module sdram_part #(
   assign dq[7:0]  = dq_drive[0] ? dq_value[7:0] : 'z;
   assign dq[15:8] = dq_drive[1] ? dq_value[15:8] : 'z;
 
+  // BOARD DELAYS
+  realtime dq_in_delay  = DQ_IN_DELAY;
+  realtime dq_out_delay = DQ_OUT_DELAY;
+
   // Write data and the controller's enable as they arrive at the part
   logic [15:0] dq_seen;
   logic [1:0]  drive_seen;
   logic        host_seen = 1'b0;
   task automatic delay_dq(logic [15:0] value, logic [1:0] driven, logic host);
-    fork begin #(DQ_IN_DELAY); dq_seen = value; drive_seen = driven; host_seen = host; end join_none
+    fork begin #(dq_in_delay); dq_seen = value; drive_seen = driven; host_seen = host; end join_none
   endtask
 
   always @(dq or dq_drive or dq_oe) delay_dq(dq, dq_drive, dq_oe === 1'b1);
@@ -207,7 +211,17 @@ module sdram_part #(
   // A testbench that drives the memory-domain reset itself restarts the initialization at once. A part
   // that has been initialized before is powered and needs no second power-up wait. Bursts in flight are
   // dropped, since the controller restarts with PRECHARGE ALL.
+  // The command cells keep no reset, so the pair the controller registered at the reset edge still
+  // reaches the pins while DQ is already released. That pair is ordinary traffic, and its write
+  // words need no enable.
+  logic reset_cut = 1'b0;
+
+  function automatic void expect_reset_cut();
+    reset_cut = 1'b1;
+  endfunction
+
   function automatic void expect_reinit_now();
+    reset_cut = 1'b0;
     reinit = initializations > 0;
     init_state = INIT_POWERUP;
     init_refreshes = 0;
@@ -278,7 +292,7 @@ module sdram_part #(
     end
     check_slot("WRITE", write_bank, write_row, col, 1'b0);
     if (dq_drive != 2'b00) fail($sformatf("WRITE bank %0d column %0d while the part drives DQ", write_bank, col));
-    if (DQ_OE_PROBE && !host_seen) word_unowned = 1'b1;
+    if (DQ_OE_PROBE && !host_seen && !reset_cut) word_unowned = 1'b1;
     word_written = 1'b1;
     for (int lane = 0; lane < 2; lane++)
       if (!dqm[lane]) begin
@@ -464,7 +478,8 @@ module sdram_part #(
         if (write_active || read_pipe.size() != 0) fail("LOAD MODE REGISTER during a burst");
         if (ba != 2'b00 || a[12:10] != 3'b000 || a[8:7] != 2'b00)
           fail($sformatf("LOAD MODE REGISTER reserved bits set, BA %b A %b", ba, a));
-        if (a[6:4] != 3'd3) fail($sformatf("CAS latency %0d programmed, 3 required", a[6:4]));
+        if (a[6:4] != 3'd2 && a[6:4] != 3'd3) fail($sformatf("CAS latency %0d programmed, 2 or 3 required", a[6:4]));
+        else cl = int'(a[6:4]);
         case (a[2:0])
           3'b000: burst_length = 1;
           3'b001: burst_length = 2;
@@ -518,7 +533,7 @@ module sdram_part #(
           init_state = INIT_PRECHARGED;
           init_refreshes = 0;
         end
-        if (read_pipe.size() != 0) stop_read_from(edge_index + CL, 1'b0, a[10] ? 4'b1111 : 4'(1 << ba));
+        if (read_pipe.size() != 0) stop_read_from(edge_index + cl, 1'b0, a[10] ? 4'b1111 : 4'(1 << ba));
         if (write_active && (a[10] || ba == 2'(write_bank))) end_write();
         if (a[10]) for (int b = 0; b < 4; b++) precharge_bank(b);
         else precharge_bank(ba);
@@ -555,10 +570,10 @@ module sdram_part #(
         else last_write_time = $realtime;
         end_write();
         if (command == CMD_READ) begin
-          stop_read_from(edge_index + CL, 1'b0);
+          stop_read_from(edge_index + cl, 1'b0);
           for (int i = 0; i < burst_length; i++) begin
             read_word_t word;
-            word.data_edge = edge_index + CL + i;
+            word.data_edge = edge_index + cl + i;
             word.bank = ba;
             word.row = bank_row[ba];
             word.col = burst_column(a[8:0], i);
@@ -598,7 +613,7 @@ module sdram_part #(
 
       CMD_BST: begin
         end_write();
-        stop_read_from(edge_index + CL - 1, 1'b0);
+        stop_read_from(edge_index + cl - 1, 1'b0);
       end
 
       default: ;
@@ -640,7 +655,7 @@ module sdram_part #(
     end
     fork
       begin
-        #(t_oh + DQ_OUT_DELAY);
+        #(t_oh + dq_out_delay);
         if ((have_next != 2'b00 || have_current != 2'b00) && epoch == drive_epoch) begin
           random_state = random_state * 1103515245 + 12345;
           dq_value = random_state[31:16];

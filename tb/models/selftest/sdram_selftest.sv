@@ -202,7 +202,7 @@ module sdram_selftest;
         issue(4'b0010, 2'b00, 13'h400);
         nop(3);
         repeat (8) refresh();
-        issue(4'b0000, 2'b00, 13'b000_0_00_010_0_011);
+        issue(4'b0000, 2'b00, 13'b000_0_00_001_0_011);
         nop(4);
       end
       "setup": begin

@@ -10,16 +10,18 @@ from concurrent.futures import ThreadPoolExecutor
 CHECKS = ["frame_exact", "cadence", "clock_stop", "extra_lines", "stale_words", "done_order",
           "core_reset", "core_reset_burst", "mem_reset", "vid_reset", "fast_source", "slice_hold", "vid_stop_burst",
           "mem_reset_write", "mem_reset_read", "mem_reset_init", "no_bad_frame", "sdram_protocol", "slot_bounds",
-          "dqm_use", "reset_pins", "slot_schedule", "phase_change", "refresh_timing"]
+          "dqm_use", "reset_pins", "slot_schedule", "pair_halves", "phase_change", "turnaround", "refresh_timing"]
 
 # BUILDS
-# Each build sets the speed bridge parameters that place rows and refreshes.
+# Each build sets the speed bridge parameters that place rows and refreshes, in clk_mem cycles. An odd
+# REFRESH_CYCLES lets the refresh fall due in both cycles of a slot.
 BUILDS = {
     "default": {},
-    "rows": {"SLOT_BASE": 464, "REFRESH_FIRST": 0, "REFRESH_CYCLES": 97},
-    "row_end": {"SLOT_BASE": 508, "REFRESH_FIRST": 3, "REFRESH_CYCLES": 997},
-    "refresh_251": {"SLOT_BASE": 4, "REFRESH_FIRST": 1, "REFRESH_CYCLES": 251},
-    "refresh_1003": {"SLOT_BASE": 496, "REFRESH_FIRST": 2, "REFRESH_CYCLES": 1003},
+    "rows": {"SLOT_BASE": 464, "REFRESH_FIRST": 0, "REFRESH_CYCLES": 49},
+    "odd_latency": {"READ_LATENCY": 3},
+    "row_end": {"SLOT_BASE": 508, "REFRESH_FIRST": 1, "REFRESH_CYCLES": 499},
+    "refresh_125": {"SLOT_BASE": 4, "REFRESH_FIRST": 1, "REFRESH_CYCLES": 125},
+    "refresh_501": {"SLOT_BASE": 496, "REFRESH_FIRST": 1, "REFRESH_CYCLES": 501},
     "slot_end": {"SLOT_BASE": (1 << 21) - 128},
 }
 
@@ -31,7 +33,9 @@ ROWS_BOTH = ROWS_NARROW + ["row_change_capture_line_start", "row_change_readout_
 CI_RUNS = {
     "base": ("default", [], CHECKS + ["readout_rate", "partial_burst"], []),
     "stall": ("default", ["+sdram_stall_permille=300", "+core_stall_permille=400"], CHECKS + ["partial_burst"], []),
-    "late_clock": ("default", ["+sdram_lag_ps=5625"], CHECKS + ["partial_burst"], []),
+    "late_clock": ("default", ["+sdram_phase_ps=6250"], CHECKS + ["partial_burst"], []),
+    "odd_latency": ("odd_latency", ["+sdram_phase_ps=1800"], CHECKS + ["readout_rate", "partial_burst"], []),
+    "narrow_192": ("default", ["+width=192", "+height=16"], CHECKS + ["readout_rate", "partial_burst"], []),
     "wide": ("default", ["+width=3840", "+height=2"], CHECKS + ["readout_rate"], []),
     "wide_stall": ("default", ["+width=3840", "+height=2", "+sdram_stall_permille=300"],
                    CHECKS + ["readout_rate"], []),
@@ -48,12 +52,16 @@ FULL_RUNS.update({
     "row_end": ("row_end", [], CHECKS + ["readout_rate", "partial_burst", "first_access"], ROWS_NARROW),
     "row_end_wide": ("row_end", ["+width=3840", "+height=16", "+limit_ms=80"],
                      CHECKS + ["readout_rate", "first_access"], ROWS_NARROW),
-    "refresh_251": ("refresh_251", ["+width=576", "+height=12"], CHECKS + ["partial_burst", "first_access"], []),
-    "refresh_251_wide": ("refresh_251", ["+width=3840", "+height=4"], CHECKS + ["first_access"], []),
-    "refresh_1003": ("refresh_1003", ["+width=576", "+height=12"],
-                     CHECKS + ["readout_rate", "partial_burst", "first_access"], ROWS_BOTH),
+    "refresh_125": ("refresh_125", ["+width=576", "+height=12"], CHECKS + ["partial_burst", "first_access"], []),
+    "refresh_125_wide": ("refresh_125", ["+width=3840", "+height=4"], CHECKS + ["first_access"], []),
+    "refresh_501": ("refresh_501", ["+width=576", "+height=12"],
+                    CHECKS + ["readout_rate", "partial_burst", "first_access"], ROWS_BOTH),
     "slot_overflow": ("slot_end", ["+slot_overflow"], ["slot_overflow", "sdram_protocol"], []),
-    "narrow_192": ("default", ["+width=192", "+height=16"], CHECKS + ["readout_rate", "partial_burst"], []),
+    "odd_latency_rows": ("odd_latency", ["+width=576", "+height=12", "+sdram_phase_ps=1800"],
+                         CHECKS + ["readout_rate", "partial_burst"], []),
+    "odd_latency_wide": ("odd_latency", ["+width=3840", "+height=2", "+sdram_phase_ps=1800",
+                                         "+sdram_stall_permille=300"], CHECKS + ["readout_rate"], []),
+    "narrow_960": ("default", ["+width=960", "+height=6"], CHECKS + ["readout_rate", "partial_burst"], []),
     "rows_960": ("rows", ["+width=960", "+height=6"], CHECKS + ["readout_rate", "partial_burst", "first_access"],
                  ROWS_NARROW),
     "slice_stall_wide": ("default", ["+width=3840", "+height=2", "+slice_stall_permille=500"], CHECKS, []),
@@ -67,7 +75,9 @@ for _, _, checks, _ in FULL_RUNS.values():
         if check not in checks:
             checks.append(check)
 
-REFRESH_EVENTS = ["refresh_after_write", "refresh_after_active", "refresh_line_end", "refresh_phase_change"]
+# Placements that some run of the set must show
+REFRESH_EVENTS = ["refresh_after_write", "refresh_after_active", "refresh_line_end", "refresh_phase_change",
+                  "refresh_due_cycle_a", "refresh_due_cycle_b", "eof_even", "eof_odd"]
 
 VERILATOR = ["verilator", "--binary", "--timing", "--timescale", "1ps/1ps", "-O2", "-DSIMULATION", "--assert",
              "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "tb_bridge", "-o", "Vtb_bridge"]

@@ -2,8 +2,9 @@
 `timescale 1ps/1ps
 module tb_bridge #(
   parameter int SLOT_BASE      = 0,
-  parameter int REFRESH_FIRST  = 1_000,
-  parameter int REFRESH_CYCLES = 1_000
+  parameter int REFRESH_FIRST  = 500,      // clk_mem cycles
+  parameter int REFRESH_CYCLES = 500,      // clk_mem cycles
+  parameter int READ_LATENCY   = 4         // bus cycles
 );
   import dsc_pkg::*;
   import tb_pkg::*;
@@ -14,6 +15,7 @@ module tb_bridge #(
   localparam int HS_CLOCKS    = 8;
   localparam int BLANK_LINES  = 4;
   localparam int INIT_CYCLES  = 2_000;
+  localparam realtime BUS_PS  = 7500.0;
 
   int WIDTH       = 384;
   int HEIGHT      = 8;
@@ -42,20 +44,21 @@ module tb_bridge #(
     else             clk_vid = 1'b0;
   end
 
-  // clk_sdram trails clk_mem by +sdram_lag_ps (5 ns by default, close to the
-  // edge pairing of 117 degrees with the assumed pad delays)
-  int sdram_lag_ps = 5000;
+  // clk_mem runs at 66.67 MHz and clk_sdram at twice that. Every clk_sdram rising edge comes
+  // +sdram_phase_ps after a clk_mem edge. The pads have no delay here, so READ_LATENCY 4 needs a phase
+  // from 4.8 to 6.7 ns and READ_LATENCY 3 one from 1.5 to 2.1 ns with the model's tAC and tOH.
+  int sdram_phase_ps = 5000;
 
   initial begin
     #1000;
     forever begin
-      clk_mem = 1; #3750; clk_mem = 0; #3750;
+      clk_mem = 1; #7500; clk_mem = 0; #7500;
     end
   end
 
   initial begin
-    void'($value$plusargs("sdram_lag_ps=%d", sdram_lag_ps));
-    #(1000 + sdram_lag_ps);
+    void'($value$plusargs("sdram_phase_ps=%d", sdram_phase_ps));
+    #(1000 + sdram_phase_ps);
     forever begin
       clk_sdram = 1; #3750; clk_sdram = 0; #3750;
     end
@@ -110,7 +113,7 @@ module tb_bridge #(
 
   speed_bridge #(
     .INIT_CYCLES (INIT_CYCLES), .REFRESH_CYCLES (REFRESH_CYCLES), .REFRESH_FIRST (REFRESH_FIRST),
-    .READ_LATENCY (4), .SLOT_BASE (SLOT_BASE)
+    .READ_LATENCY (READ_LATENCY), .SLOT_BASE (SLOT_BASE)
   ) dut (
     .clk_vid, .rst_vid_n, .clk_mem, .rst_mem_n, .rst_por_mem_n, .clk_sdram, .clk_osc, .rst_osc_n, .clk_core, .rst_core_n,
     .vid_data, .vid_hs, .vid_vs, .vid_de,
@@ -126,7 +129,7 @@ module tb_bridge #(
   // The power-up wait is checked against INIT_CYCLES, not the 200 us of the full design
   logic mem_in_reset = 1'b0;
 
-  sdram_model #(.POWERUP(INIT_CYCLES * 7500.0), .DQ_OE_PROBE(1'b1)) u_sdram (
+  sdram_model #(.POWERUP(INIT_CYCLES * 2.0 * BUS_PS), .DQ_OE_PROBE(1'b1)) u_sdram (
     .sd_clk, .sd_cke, .sd_cs_n, .sd_ras_n, .sd_cas_n, .sd_we_n, .sd_ba, .sd_a, .sd_dqm, .sd_dq,
     .dq_oe (dut.u_sdram.u_dq.oe_q), .expect_deselect (mem_in_reset)
   );
@@ -134,7 +137,7 @@ module tb_bridge #(
   // A phase change leaves at least 16 clocks between a READ and a WRITE
   initial begin
     #1;
-    u_sdram.set_share_gap(16 * 7500.0);
+    u_sdram.set_share_gap(16 * BUS_PS);
     u_sdram.set_geometry(WIDTH, HEIGHT, SLOT_BASE);
   end
 
@@ -356,6 +359,7 @@ module tb_bridge #(
   bit            pre_all_since_column = 0;
 
   longint        last_refresh_clock = -1;
+  int            refreshes_since_mode = 0;
   bit            first_refresh_pending = 0;
   int            refresh_errors = 0;
   string         refresh_first_error = "";
@@ -365,6 +369,8 @@ module tb_bridge #(
   int            phase_errors = 0;
   string         phase_first_error = "";
   int            phase_changes = 0;
+  int            write_after_read_least = 1 << 30;  // bus cycles from the last READ to the first WRITE
+  int            read_after_write_least = 1 << 30;  // and from the last WRITE to the first READ
 
   // Refresh placement and row changes seen
   longint        refresh_for_phase = -1;    // AUTO REFRESH just after a PRECHARGE ALL
@@ -423,9 +429,39 @@ module tb_bridge #(
     end
   endfunction
 
+  // Command pair halves. The sd_clk edge after a rising clk_mem edge samples D0 (even bus cycle), the
+  // one after a falling edge D1. In the slots READ, WRITE and PRECHARGE belong in D0, ACTIVE, PRECHARGE
+  // ALL and AUTO REFRESH in D1, and every initialization command up to LOAD MODE in D0.
+  int    half_errors = 0;
+  string half_first = "";
+  int    half_counts [string];
+
+  function automatic void check_half(input string name, input bit odd_expected);
+    bit odd;
+    odd = clk_mem == 1'b0;
+    half_counts[{name, odd ? "_d1" : "_d0"}] = half_counts.exists({name, odd ? "_d1" : "_d0"}) ?
+                                               half_counts[{name, odd ? "_d1" : "_d0"}] + 1 : 1;
+    if (odd != odd_expected) begin
+      half_errors++;
+      if (half_first == "") half_first = $sformatf("bus cycle %0d: %s in D%0d", pin_clock, name, odd);
+    end
+  endfunction
+
   always @(posedge sd_clk[0]) begin
     pin_clock++;
     if (sd_cke !== 1'b1 || !rst_mem_n) mode_clock = -1;
+    if (sd_cke === 1'b1 && sd_cs_n === 1'b0 && rst_mem_n) begin
+      case ({sd_ras_n, sd_cas_n, sd_we_n})
+        3'b000:       check_half("LOAD_MODE", 1'b0);
+        3'b001:       check_half(mode_clock >= 0 ? "AUTO_REFRESH" : "INIT_REFRESH", mode_clock >= 0);
+        3'b010:       check_half(!sd_a[10] ? "PRECHARGE" : mode_clock >= 0 ? "PRECHARGE_ALL" : "INIT_PRECHARGE_ALL",
+                                 sd_a[10] && mode_clock >= 0);
+        3'b011:       check_half("ACTIVE", 1'b1);
+        3'b101:       check_half("READ", 1'b0);
+        3'b100:       check_half("WRITE", 1'b0);
+        default: ;
+      endcase
+    end
     if (sd_cke === 1'b1 && sd_cs_n === 1'b0) begin
       if (first_command_pending && {sd_ras_n, sd_cas_n, sd_we_n} != 3'b111) begin
         string name;
@@ -440,6 +476,7 @@ module tb_bridge #(
           slot_origin = -1;
           rotation = -1;
           last_refresh_clock = -1;
+          refreshes_since_mode = 0;
           first_refresh_pending = 1;
           first_command_pending = 1;
           last_column_kind = KIND_NONE;
@@ -451,15 +488,21 @@ module tb_bridge #(
           check_position("AUTO REFRESH", 3);
           if (first_refresh_pending) begin
             first_refresh_gaps.push_back(int'(pin_clock - mode_clock));
-            if (pin_clock - mode_clock < REFRESH_FIRST + 2 || pin_clock - mode_clock > REFRESH_FIRST + 16)
-              refresh_error($sformatf("first AUTO REFRESH %0d clocks after LOAD MODE, %0d to %0d expected",
-                                      pin_clock - mode_clock, REFRESH_FIRST + 2, REFRESH_FIRST + 16));
+            if (pin_clock - mode_clock < 2 * REFRESH_FIRST + 11 || pin_clock - mode_clock > 2 * REFRESH_FIRST + 17)
+              refresh_error($sformatf("first AUTO REFRESH %0d bus cycles after LOAD MODE, %0d to %0d expected",
+                                      pin_clock - mode_clock, 2 * REFRESH_FIRST + 11, 2 * REFRESH_FIRST + 17));
           end else if (last_refresh_clock >= 0 &&
-                       (pin_clock - last_refresh_clock > REFRESH_CYCLES + 12 ||
-                        pin_clock - last_refresh_clock < REFRESH_CYCLES - 12)) begin
-            refresh_error($sformatf("AUTO REFRESH %0d clocks after the last, %0d to %0d expected",
-                                    pin_clock - last_refresh_clock, REFRESH_CYCLES - 12, REFRESH_CYCLES + 12));
+                       (pin_clock - last_refresh_clock > 2 * REFRESH_CYCLES + 6 ||
+                        pin_clock - last_refresh_clock < 2 * REFRESH_CYCLES - 6)) begin
+            refresh_error($sformatf("AUTO REFRESH %0d bus cycles after the last, %0d to %0d expected",
+                                    pin_clock - last_refresh_clock, 2 * REFRESH_CYCLES - 6, 2 * REFRESH_CYCLES + 6));
           end
+
+          // Refresh k after LOAD MODE fell due REFRESH_FIRST + k REFRESH_CYCLES clk_mem cycles after the
+          // ports opened, which is slot cycle A or B by its parity
+          count(((REFRESH_FIRST + refreshes_since_mode * REFRESH_CYCLES) % 2 == 0) ? "refresh_due_cycle_a"
+                                                                                 : "refresh_due_cycle_b");
+          refreshes_since_mode++;
           first_refresh_pending = 0;
           last_refresh_clock = pin_clock;
 
@@ -512,6 +555,13 @@ module tb_bridge #(
           // a phase change closes every bank first
           if (last_column_kind != KIND_NONE && kind != last_column_kind) begin
             phase_changes++;
+            if (kind == KIND_WRITE) begin
+              if (pin_clock - last_column_clock < write_after_read_least)
+                write_after_read_least = int'(pin_clock - last_column_clock);
+            end else begin
+              if (pin_clock - last_column_clock < read_after_write_least)
+                read_after_write_least = int'(pin_clock - last_column_clock);
+            end
             if (!pre_all_since_column)
               phase_error($sformatf("%s after %s without PRECHARGE ALL", name, last_name));
             if (refresh_for_phase >= 0 && pin_clock - refresh_for_phase <= 24) count("refresh_phase_change");
@@ -596,11 +646,13 @@ module tb_bridge #(
     end
   endtask
 
-  // The model is told at the edge that asserts the reset, and checks the pins in it
+  // The pair registered at the edge that asserts the reset still leaves through the command cells, so
+  // the model restarts its initialization one clk_mem edge later and checks the pins after that
   task automatic pulse_mem_reset();
     @(posedge clk_mem) rst_mem_n <= 0;
-    u_sdram.expect_reinit_now();
-    repeat (3) @(posedge clk_mem);
+    u_sdram.expect_reset_cut();
+    @(posedge clk_mem) u_sdram.expect_reinit_now();
+    repeat (2) @(posedge clk_mem);
     mem_in_reset = 1'b1;
     repeat (5) @(posedge clk_mem);
     mem_in_reset = 1'b0;
@@ -657,9 +709,9 @@ module tb_bridge #(
 
     rate = 1.0;
     foreach (delivered[i]) if (delivered[i].rate < rate) rate = delivered[i].rate;
-    $display("bridge: lowest readout rate %0.3f pixels per core clock and slice", rate);
+    $display("bridge: lowest readout rate %0.4f pixels per core clock and slice", rate);
     if (stall_permille == 0 && slice_stall_permille == 0)
-      result("readout_rate", rate > 0.99, $sformatf("%0.3f pixels per core clock", rate));
+      result("readout_rate", rate > 0.99, $sformatf("%0.4f pixels per core clock", rate));
 
     // source clock stopped in a captured frame
     mark = delivered.size();
@@ -917,19 +969,34 @@ module tb_bridge #(
     result("phase_change", phase_errors == 0 && phase_changes > 0,
            $sformatf("%0d errors in %0d changes, first: %s", phase_errors, phase_changes, phase_first_error));
 
+    // Both turns of the bus, each at least 16 bus cycles after the other kind, and the model saw no DQ
+    // driven from both sides
+    result("turnaround",
+           write_after_read_least >= 16 && write_after_read_least < (1 << 30) &&
+           read_after_write_least >= 16 && read_after_write_least < (1 << 30) && u_sdram.contentions() == 0,
+           $sformatf("closest WRITE %0d bus cycles after a READ, READ %0d after a WRITE, %0d DQ contentions",
+                     write_after_read_least, read_after_write_least, u_sdram.contentions()));
+
+    result("pair_halves", half_errors == 0 && half_counts.exists("ACTIVE_d1") && half_counts.exists("PRECHARGE_ALL_d1"),
+           $sformatf("%0d commands in the wrong half of their pair, first: %s, seen %p", half_errors, half_first,
+                     half_counts));
+
     result("refresh_timing", refresh_errors == 0 && first_refresh_gaps.size() >= 4,
            $sformatf("%0d errors, %0d initializations with a refresh, first: %s", refresh_errors,
                      first_refresh_gaps.size(), refresh_first_error));
 
     // With the first refresh due at the opening of the DMA ports, the refresh is the first access
-    if (REFRESH_FIRST < 4) begin
+    if (REFRESH_FIRST < 2) begin
       ok = first_commands.size() >= 4;
       foreach (first_commands[i]) if (first_commands[i].substr(0, 12) != "PRECHARGE_ALL") ok = 0;
       result("first_access", ok && refresh_errors == 0,
              $sformatf("first commands after LOAD MODE: %p, refresh errors %0d", first_commands, refresh_errors));
     end
 
-    $display("bridge: first AUTO REFRESH after LOAD MODE at %p clocks", first_refresh_gaps);
+    $display("bridge: first AUTO REFRESH after LOAD MODE at %p bus cycles", first_refresh_gaps);
+    $display("bridge: commands by pair half %p", half_counts);
+    $display("bridge: closest phase changes, WRITE %0d bus cycles after a READ, READ %0d after a WRITE",
+             write_after_read_least, read_after_write_least);
     $display("bridge: first commands after LOAD MODE %p", first_commands);
     foreach (counts[name]) $display("COUNT %s %0d", name, counts[name]);
 
@@ -1023,6 +1090,12 @@ module tb_bridge #(
              drops, captures, frames_committed, captures_lost);
     $display("bridge: core resets in a capture %0d, CF_PEAK highest %0d", core_resets_in_capture, cf_peak_max);
   endtask
+
+  // EOF WORDS BY CAPTURE FIFO
+  // The stream index of an EOF decides whether it enters the even or the odd FIFO
+  always @(posedge clk_vid)
+    for (int f = 0; f < 2; f++)
+      if (dut.cf_wr[f] && dut.cf_wr_data[69:68] == 2'd3) count(f == 0 ? "eof_even" : "eof_odd");
 
 `ifdef BRIDGE_TRACE
   // EVENT TRACE
