@@ -48,8 +48,21 @@ module tb_top;
 
   // The FPGA pads have no delay in simulation, so the board adds the assumed output clock to pad and
   // flight time of the read capture budget to every line into the parts. Read data comes back one
-  // flight time later inside the part model.
+  // flight time later inside the part model. A scenario can set each delay by plusarg (ps) to sit at
+  // one end of the SDRAM I/O budget, and clock_gen takes the clk_sdram phase from +sdram_phase_ps.
   localparam realtime SDRAM_OUT_DELAY = 4500.0;
+  realtime board_clock_ps   = SDRAM_OUT_DELAY;
+  realtime board_command_ps = SDRAM_OUT_DELAY;
+  realtime board_write_ps   = SDRAM_OUT_DELAY;
+  realtime board_read_ps    = 500.0;
+
+  initial begin
+    void'($value$plusargs("board_clock_ps=%f", board_clock_ps));
+    void'($value$plusargs("board_command_ps=%f", board_command_ps));
+    void'($value$plusargs("board_write_ps=%f", board_write_ps));
+    void'($value$plusargs("board_read_ps=%f", board_read_ps));
+    sdram.set_dq_delays(board_write_ps, board_read_ps);
+  end
   logic [1:0]  board_sd_clk;
   logic        board_cke, board_cs_n, board_ras_n, board_cas_n, board_we_n;
   logic [1:0]  board_ba;
@@ -59,15 +72,15 @@ module tb_top;
   // Transport delays through a forked copy of the value, because an inertial delay longer than half
   // a clock period swallows the clock
   task automatic delay_clock(logic [1:0] value);
-    fork begin #(SDRAM_OUT_DELAY); board_sd_clk = value; end join_none
+    fork begin #(board_clock_ps); board_sd_clk = value; end join_none
   endtask
 
   task automatic delay_command(logic [4:0] value);
-    fork begin #(SDRAM_OUT_DELAY); {board_cke, board_cs_n, board_ras_n, board_cas_n, board_we_n} = value; end join_none
+    fork begin #(board_command_ps); {board_cke, board_cs_n, board_ras_n, board_cas_n, board_we_n} = value; end join_none
   endtask
 
   task automatic delay_address(logic [22:0] value);
-    fork begin #(SDRAM_OUT_DELAY); {board_ba, board_a, board_dqm} = value; end join_none
+    fork begin #(board_command_ps); {board_ba, board_a, board_dqm} = value; end join_none
   endtask
 
   always @(sd_clk) delay_clock(sd_clk);
@@ -165,6 +178,8 @@ module tb_top;
 
   // STATUS polled in the background for the capture and readout times
   realtime capture_first = -1.0, capture_last = -1.0, readout_first = -1.0, readout_last = -1.0;
+  realtime capture_starts [$], readout_starts [$], readout_ends [$];
+  logic    capture_seen = 1'b0, readout_seen = 1'b0;
 
   task automatic monitor_status(real interval_us);
     logic [31:0] status;
@@ -178,8 +193,35 @@ module tb_top;
         if (readout_first < 0.0) readout_first = $realtime;
         readout_last = $realtime;
       end
+      if (status[2] && !capture_seen) capture_starts.push_back($realtime);
+      if (status[3] && !readout_seen) readout_starts.push_back($realtime);
+      if (!status[3] && readout_seen) readout_ends.push_back($realtime);
+      capture_seen = status[2];
+      readout_seen = status[3];
       if (status[2] && status[3]) tb_error("tb", $sformatf("STATUS %08h shows capture and readout active together", status));
       #(interval_us * 1.0e6);
+    end
+  endtask
+
+  // Capture j must start after the readout of capture j - 1 has begun, that is after its commit, and
+  // every finished readout must last between the two limits
+  task automatic expect_cadence(real readout_min_us, real readout_max_us);
+    if (capture_starts.size() < 2 || readout_ends.size() < 1)
+      tb_error("tb", $sformatf("cadence: %0d captures and %0d finished readouts seen, 2 and 1 needed",
+                               capture_starts.size(), readout_ends.size()));
+    for (int j = 1; j < capture_starts.size(); j++)
+      if (j - 1 >= readout_starts.size() || capture_starts[j] <= readout_starts[j - 1])
+        tb_error("tb", $sformatf("cadence: capture %0d at %0.1f us before the commit of capture %0d", j,
+                                 capture_starts[j] / 1.0e6, j - 1));
+    foreach (readout_ends[i]) begin
+      realtime length_us;
+      length_us = (readout_ends[i] - readout_starts[i]) / 1.0e6;
+      $display("tb: readout %0d from %0.1f us for %0.1f us, capture %0d started at %0.1f us", i,
+               readout_starts[i] / 1.0e6, length_us, i + 1,
+               i + 1 < capture_starts.size() ? capture_starts[i + 1] / 1.0e6 : -1.0);
+      if (length_us < readout_min_us || length_us > readout_max_us)
+        tb_error("tb", $sformatf("cadence: readout %0d took %0.1f us, %0.1f to %0.1f us expected", i, length_us,
+                                 readout_min_us, readout_max_us));
     end
   endtask
 
@@ -412,6 +454,10 @@ module tb_top;
         wait_source(a0, a1);
       end
       "wait_source_done": while (!video.finished) #(1.0e6);
+      "expect_cadence": begin
+        void'($sscanf(line, "%s %f %f", word, r0, r1));
+        expect_cadence(r0, r1);
+      end
       "monitor_status": begin
         void'($sscanf(line, "%s %f", word, r0));
         fork monitor_status(r0); join_none
