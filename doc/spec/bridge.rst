@@ -928,12 +928,29 @@ The unit testbench (``make unit-bridge``) drives the video pins with a
 short raster, plays the core and uses the same SDRAM model as the
 top-level testbench. Each pixel carries its source frame number, so the
 core side knows which source frame it received and checks every pixel,
-sof and sol. The core normally pops the four slices in step.
+sof and sol. The core normally pops the four slices in step. clk_mem runs
+at 66.67 MHz, and every clk_sdram rising edge follows a clk_mem edge by
+the phase given with ``+sdram_phase_ps``.
 
 The SDRAM model checks every command against the timing table, the
 initialization order, the refresh interval and the DQ bus, and takes the
-burst length from LOAD MODE. The testbench gives it W, H and SLOT_BASE,
-and it then checks every column access:
+burst length and CAS latency (2 or 3) from LOAD MODE REGISTER. It
+registers no command on an edge that follows a low CKE sample, so the
+all-zero command pins before the first clk_mem edge pass unseen. Two
+checks guard the half-rate pins:
+
+- a LOAD MODE REGISTER is an error anywhere but after the eight AUTO
+  REFRESH of an initialization, which catches a command cell cleared by
+  a reset,
+- the part and the controller must never drive DQ in the same bus cycle.
+  The unit testbench gives the model the controller's DQ output enable,
+  and the model also fails a write word taken with that enable off. The
+  top-level testbench runs on the netlist as well, which has no such
+  node, so there every unmasked write word stands for the controller's
+  drive.
+
+The testbench gives the model W, H and SLOT_BASE, and it then checks
+every column access:
 
 - every unmasked word of a READ or WRITE lies inside
   ``[SLOT_BASE, SLOT_BASE + H * P)`` of its slot,
@@ -941,39 +958,50 @@ and it then checks every column access:
 - every burst starts on a burst boundary and holds at least one line word.
 
 A monitor at the SDRAM pins checks the burst slots against the section
-SDRAM controller. Slot clocks are counted from the first command after
-LOAD MODE, because the opening of the DMA ports is not visible at the
-pins.
+SDRAM controller, counting bus cycles at sd_clk. Slot positions are
+counted from the first command after LOAD MODE REGISTER, because the
+opening of the DMA ports is not visible at the pins.
 
-- READ and WRITE at slot clock 0, ACTIVE at 1, PRECHARGE at 2, PRECHARGE
-  ALL and AUTO REFRESH at 3.
+- READ and WRITE at slot bus cycle 0, ACTIVE at 1, PRECHARGE at 2,
+  PRECHARGE ALL and AUTO REFRESH at 3.
+- The half of the command pair is taken from the clk_mem level at the
+  sd_clk edge. READ, WRITE and PRECHARGE must be in D0, ACTIVE, PRECHARGE
+  ALL and AUTO REFRESH of the slots in D1, and every initialization
+  command in D0.
 - Every READ of one initialization has the same ``(slot - bank) mod 4``,
   and in readout the slot of bank k carries ACTIVE only to bank k+1 and
   PRECHARGE only to bank k+2.
-- The first AUTO REFRESH comes ``REFRESH_FIRST + 2`` to
-  ``REFRESH_FIRST + 16`` clocks after LOAD MODE (tMRD, then at most 12
-  clocks for the refresh, and 2 clocks for the pipeline), and later ones
-  ``REFRESH_CYCLES`` ± 12 clocks apart.
+- The AUTO REFRESH commands keep the limits counted at the pins in the
+  section Refresh.
 - A PRECHARGE ALL lies between the last column command of one phase and
-  the first of the next, and a READ and a WRITE are at least 16 clocks
-  apart in either order (checked by the model).
+  the first of the next, and a READ and a WRITE are at least 16 bus
+  cycles apart in either order (checked by the model).
+
+A memory reset is asserted at a clk_mem edge. The pair the controller
+registered at that edge still leaves through the command cells, which
+have no reset, while DQ is already released. The testbench therefore
+tells the model at that edge that the burst may end undriven, and
+restarts the model's initialization one clk_mem edge later.
 
 Builds and runs
 ~~~~~~~~~~~~~~~
 
 The speed bridge parameters that place rows and refreshes are set per
-build. INIT_CYCLES is 2,000 and READ_LATENCY 4 in every build.
+build, in clk_mem cycles. INIT_CYCLES is 2,000 in every build. An odd
+REFRESH_CYCLES lets the refresh fall due in cycle A of one slot and in
+cycle B of another.
 
-============  =========  =============  ==============  =====================================
-build         SLOT_BASE  REFRESH_FIRST  REFRESH_CYCLES  set
-============  =========  =============  ==============  =====================================
-default       0          1,000          1,000           unit-bridge
-rows          464        0              97              unit-bridge
-row_end       508        3              997             unit-bridge-full
-refresh_251   4          1              251             unit-bridge-full
-refresh_1003  496        2              1,003           unit-bridge-full
-slot_end      2,097,024  1,000          1,000           unit-bridge-full
-============  =========  =============  ==============  =====================================
+============  =========  =============  ==============  ============  =====================================
+build         SLOT_BASE  REFRESH_FIRST  REFRESH_CYCLES  READ_LATENCY  set
+============  =========  =============  ==============  ============  =====================================
+default       0          500            500             4             unit-bridge
+rows          464        0              49              4             unit-bridge
+odd_latency   0          500            500             3             unit-bridge
+row_end       508        1              499             4             unit-bridge-full
+refresh_125   4          1              125             4             unit-bridge-full
+refresh_501   496        1              501             4             unit-bridge-full
+slot_end      2,097,024  500            500             4             unit-bridge-full
+============  =========  =============  ==============  ============  =====================================
 
 With SLOT_BASE 464, a 576-pixel frame (L = 45, P = 48) starts line 1
 at word 512, a row change at a segment boundary, and word 1024 falls
@@ -982,34 +1010,44 @@ inside line 1. With SLOT_BASE 508 the first burst of a frame is the last
 burst of a row. The short refresh intervals put hundreds of refreshes
 into a run, so the refresh lands at many places in the schedule.
 
+The testbench pads have no delay. Word 0 of a READ is then valid at the
+pad from p + 20.4 ns to p + 25.2 ns after the READ's launching edge (tAC
+5.4 ns and tOH 2.7 ns of the model), and the command pins need p of at
+least 1.5 ns (tIS) and at most 6.7 ns (tIH before the next half at
+7.5 ns). READ_LATENCY 4 samples at 30 ns and works for p from 4.8 to
+6.7 ns, and READ_LATENCY 3 samples at 22.5 ns, a falling clk_mem edge,
+and works for p from 1.5 to 2.1 ns. The runs use 5.0 ns by default,
+6.25 ns in late_clock and 1.8 ns with READ_LATENCY 3. L mod 4 gives the
+words of the last burst of a line: 2 at W = 384, 1 at 576 and 3 at 192
+and 960.
+
 =================  ============  ============  ==================================================
 run                build         frame         other settings
 =================  ============  ============  ==================================================
 base               default       384x8
 stall              default       384x8         SDRAM READs withheld 30 %, core pops 40 %
-late_clock         default       384x8         clk_sdram 5.625 ns after clk_mem
+late_clock         default       384x8         phase 6.25 ns
+odd_latency        odd_latency   384x8         phase 1.8 ns
+narrow_192         default       192x16        L = 15, last burst 3 words
 wide               default       3840x2
 wide_stall         default       3840x2        SDRAM READs withheld 30 %
 slice_stall        default       384x8         slices popped on their own, each 30 % gaps, SDRAM READs 20 %
 narrow_rows        rows          384x8
-rows               rows          576x12
+rows               rows          576x12        L = 45, last burst 1 word
 rows_stall         rows          576x12        SDRAM READs 30 %, core pops 20 % (full set only)
 row_end            row_end       384x8         full set only
 row_end_wide       row_end       3840x16       full set only
-refresh_251        refresh_251   576x12        full set only
-refresh_251_wide   refresh_251   3840x4        full set only
-refresh_1003       refresh_1003  576x12        full set only
+refresh_125        refresh_125   576x12        full set only
+refresh_125_wide   refresh_125   3840x4        full set only
+refresh_501        refresh_501   576x12        full set only
 slot_overflow      slot_end      384x8         full set only, slot_overflow and sdram_protocol only
+odd_latency_rows   odd_latency   576x12        phase 1.8 ns (full set only)
+odd_latency_wide   odd_latency   3840x2        phase 1.8 ns, SDRAM READs 30 % (full set only)
+narrow_960         default       960x6         L = 75, last burst 3 words (full set only)
 slice_stall_wide   default       3840x2        slices on their own, each 50 % gaps (full set only)
-narrow_192         default       192x16        L = 15, last burst 3 words (full set only)
 rows_960           rows          960x6         L = 75, last burst 3 words (full set only)
 slice_stall_rows   rows          576x12        slices on their own, each 30 % gaps (full set only)
 =================  ============  ============  ==================================================
-
-The testbench pads have no delay. clk_sdram trails clk_mem by 5.0 ns by
-default, so the capture edge is the one that 117 degrees gives with the
-assumed pad delays, and by 5.625 ns in the late_clock run.
-READ_LATENCY = 4 holds in both.
 
 Cases
 ~~~~~
@@ -1028,7 +1066,7 @@ extra_lines       four frames with two extra lines: flagged, none delivered
 stale_words       armed frame without pixels, then three one-line frames: none delivered
 done_order        frame_done held until the next frame commits: both slots held, older freed first
 core_reset        core reset in mid-readout: ports closed in the first cycle, same frame delivered whole
-core_reset_burst  core reset 0, 2, 4 and 6 memory clocks after a READ at the pins: each time the same frame
+core_reset_burst  core reset 0, 2, 4 and 6 clk_mem cycles after a READ at the pins: each time the same frame
                   delivered whole
 mem_reset         mem reset in mid-readout: table cleared, one abort, delivery resumes
 vid_reset         vid reset in a captured frame: that frame lost, delivery resumes
@@ -1038,50 +1076,144 @@ slice_hold        slice 2 stops popping after half a line while the others run: 
                   valid, then the frame completes pixel-exact
 vid_stop_burst    clk_vid stopped 3 µs right after a WRITE at the pins during an active line: loss flagged,
                   a later frame delivered
-mem_reset_write   mem reset one clock after a WRITE at the pins: one new initialization, the next two
-                  frames delivered are newer than the source frame sent at the reset
-mem_reset_read    mem reset one clock after a READ at the pins: one new initialization, one abort, the next
-                  two frames delivered are newer than the source frame sent at the reset
+mem_reset_write   mem reset at the clk_mem edge after a WRITE at the pins, so it cuts the burst before words
+                  2 and 3: one new initialization, the next two frames delivered are newer than the source
+                  frame sent at the reset
+mem_reset_read    mem reset at the clk_mem edge after a READ at the pins, with the burst still to return: one
+                  new initialization, one abort, the next two frames delivered are newer than the source
+                  frame sent at the reset
 mem_reset_init    mem reset, then a second one at the first AUTO REFRESH of the initialization: one
                   completed initialization, the next two frames delivered are newer than the source frame
                   sent at the first reset
 no_bad_frame      every delivered frame whole and from a clean source frame, numbers in order
-sdram_protocol    no timing, initialization, DQ or slot error in the SDRAM model, refreshes seen
+sdram_protocol    no timing, initialization, LOAD MODE, DQ or slot error in the SDRAM model, refreshes seen
 slot_bounds       no slot error and at least one word checked
 partial_burst     runs with L not a multiple of 4: masked write words seen, no slot error
 dqm_use           with CKE high, DQM is either low or high on all eight lanes for a padding word of a
                   write burst, and masked words are seen where L is not a multiple of 4
-reset_pins        CKE low and CS_n high in every memory clock of a memory reset after the first three
-slot_schedule     no monitor error on slot clocks, READ rotation and readout banks
+reset_pins        CKE high and CS_n high in every clk_mem cycle of a memory reset after the first three
+slot_schedule     no monitor error on slot positions, READ rotation and readout banks
+pair_halves       every command in the half of its pair given above, ACTIVE and PRECHARGE ALL seen in D1
 phase_change      every phase change has its PRECHARGE ALL, at least one change seen
+turnaround        both turns of the bus seen, each at least 16 bus cycles after the other kind, and no
+                  bus cycle with DQ driven from both sides
 refresh_timing    first and later AUTO REFRESH within the limits above, at least four initializations
-first_access      builds with REFRESH_FIRST below 4: the first command after every LOAD MODE is the
+first_access      builds with REFRESH_FIRST 0 or 1: the first command after every LOAD MODE REGISTER is the
                   PRECHARGE ALL of a refresh, and refresh_timing holds
 slot_overflow     SLOT_BASE 128 words below the slot end, 256 words a slice: twelve source frames with
                   no commit, no delivery and no slot error
-row_changes       runs of the rows, row_end and refresh_1003 builds: row changes seen in capture and in
+row_changes       runs of the rows, row_end and refresh_501 builds: row changes seen in capture and in
                   readout inside a line, and at a line start where the frame has one
 ================  ==========================================================================================
 
-The script also counts where each refresh falls and fails if one of these
-placements is not seen in any run of the set:
+The script also counts the placements below and fails if one is not seen
+in any run of the set.
 
-================  ==========================================================================
-placement         PRECHARGE ALL of the refresh
-================  ==========================================================================
-after_write       7 clocks after a WRITE, the shortest distance the slots allow (tWR)
-after_active      6 clocks after an ACTIVE, the shortest distance the slots allow (tRAS)
-line_end          7 clocks after the column command of the last burst of a slice line
-phase_change      its AUTO REFRESH at most 24 clocks before the first column command of a new phase
-================  ==========================================================================
+=================  ==========================================================================
+placement          event
+=================  ==========================================================================
+after_write        PRECHARGE ALL of a refresh 7 bus cycles after a WRITE, the shortest the slots allow (tWR)
+after_active       PRECHARGE ALL of a refresh 6 bus cycles after an ACTIVE (tRAS)
+line_end           PRECHARGE ALL of a refresh 7 bus cycles after the column command of a line's last burst
+phase_change       AUTO REFRESH at most 24 bus cycles before the first column command of a new phase
+due_cycle_a        a refresh that fell due in slot cycle A
+due_cycle_b        a refresh that fell due in slot cycle B
+eof_even, eof_odd  an EOF written to the even and to the odd capture FIFO
+=================  ==========================================================================
 
 The corrupt run flips one stored bit and must fail no_bad_frame, which
-shows that the pixel check sees a single bad word.
+shows that the pixel check sees a single bad word. The skip_drop run
+leaves one drop pulse uncounted and must fail the drop check.
 
-``make unit-bridge`` runs the default and rows builds, three builds or
-runs at a time. ``make unit-bridge-full`` adds the other builds and runs
-and is not part of ``make test``.
+``make unit-bridge`` runs the default, rows and odd_latency builds, three
+builds or runs at a time. ``make unit-bridge-full`` adds the other builds
+and runs and is not part of ``make test``.
 
-The tiny frames are shorter than one frequency window, so the testbench
-does not show that a 297 MHz frame is never committed. At 3840x2160 the
-window ends inside the frame and the FIFO overflows first.
+Limits of the bench:
+
+- The tiny frames are shorter than one frequency window, so the
+  testbench does not show that a 297 MHz frame is never committed. At
+  3840x2160 the window ends inside the frame and the FIFO overflows
+  first.
+- Capture is not armed while a committed frame waits for the core, so
+  the bus never turns from READ to WRITE soon after a read. The closest
+  in the CI runs is 1,872 bus cycles, against 100 for the other turn.
+  The shortest turn (16 bus cycles) is covered by the model self-test
+  only, where a WRITE one bus cycle after the last read word must fail
+  and one with an idle cycle between must pass.
+- CAS latency 2 is not run, because the speed bridge does not pass
+  CAS_LATENCY to the controller. The odd READ_LATENCY comes from
+  CAS latency 3 at an early phase instead.
+
+FIFO crossings
+~~~~~~~~~~~~~~
+
+``make unit-lib`` runs every clock-crossing FIFO shape of the design in
+one bench, each with its own pair of clocks. Every segment draws new
+write and read periods (1.6 to 12 ns half periods, one segment in three
+at the clk_vid to clk_mem or clk_mem to clk_core rates) and stretches
+each half period by up to 5 %. Filling segments offer the reader about
+70 % of the writer's words and draining ones about 250 %, and every
+fifth segment resets one side. Each word carries a serial number and a
+hash of it, so a word from an earlier lap, a flushed word or an entry
+never written cannot pass.
+
+===================  ================================  ====================================================
+shape                FIFOs                             read side
+===================  ================================  ====================================================
+fifo_capture_pair    2 x 512 x 70, FULL_REG            stream order, one or two words a clock, never
+                                                       waiting for the partner, writer on the almost-full
+                                                       flags in one filling segment in two
+fifo_readout_pair    512 x 42                          one entry a clock
+fifo_link            1,024 x 65, OUTPUT_REG            one word a clock
+fifo_host            16 x 9, LUT RAM                   one word a clock
+===================  ================================  ====================================================
+
+The writer on the flags follows capture: the level is registered, the
+flag is set at 508 from that register a clock later, and the write
+decided from the flag is registered once more. The checks are:
+
+- order: every word read is the next one written, and more than 20
+  depths of words went through,
+- stale: no word from an earlier lap, a flush or an unwritten entry,
+- gray_step: every pointer change flips one bit or returns to zero,
+- near_full and near_empty: every filling segment was held off by a
+  full FIFO or its flag, and every draining one found it empty,
+- almost_full (capture pair): no write decided from the flags meets a
+  full FIFO, and a FIFO holds at most 509 words,
+- pairs (capture pair): pairs were read, and heads were read alone
+  while the partner was not yet visible.
+
+``make unit-lib-selftest`` builds the bench against three broken FIFOs
+and each must fail its check in all four shapes: a read side that
+fetches one entry past the write pointer (stale), a full flag one word
+late (order) and a write pointer left in binary (gray_step). The
+one-bit mark FIFO of the link carries no serial number and is not in the
+bench.
+
+Top-level scenarios
+~~~~~~~~~~~~~~~~~~~
+
+The top-level testbench adds the board delays by plusarg (ps) and passes
+``+sdram_phase_ps`` to the clock generator, so a scenario can sit at one
+end of the budget in the section SDRAM I/O timing. The pads of the
+simulated device have no delay and no setup or hold, so each end is set
+by the delays that use up its margin.
+
+===========================  ==========  ==============================================  ==========
+scenario                     phase (ns)  board delays                                    set
+===========================  ==========  ==============================================  ==========
+ci_sdram_phase_early         2.0625      clock 3.06, command and write data 3.56,        CI
+                                         read 0.5, so command setup at the part is
+                                         1.5625 against tIS 1.5
+ci_sdram_phase_late          3.9375      clock 3.44, command and write data 2.94,        CI
+                                         read 2.08 (flight, capture setup and clock
+                                         mismatch), so word 0 arrives 0.14 ns before
+                                         its capture edge
+full_4k_cadence_422_8bpp     nominal     defaults                                        full
+===========================  ==========  ==============================================  ==========
+
+The full-size scenario sends four 3840x2160 frames on the 4400x2250
+raster. It polls STATUS every 50 µs and fails unless the capture of
+frame 3 starts after the readout of frame 0 has begun (its commit) and
+every readout takes 35.8 to 39.6 ms, against 37.7 ms at 220 Mpixel/s.
