@@ -804,7 +804,7 @@ The read side walks the four slices of the READING slot in their own
 banks. The controller returns each burst as one or two pairs, and the
 kept words of a pair (``rd_keep``, a prefix of the pair) enter the
 slice's store in one clock, the earlier word first. Each slice has a
-store of eight words, two bursts, in front of an unpacker that keeps a
+store of twelve words, three bursts, in front of an unpacker that keeps a
 two-word window, takes one word a clock from the store and cuts two
 20-bit pixels a clock from the window at a 4-bit offset. The two pixels
 lie in the first window word when the offset is 6 or less (24 bits) and
@@ -812,8 +812,12 @@ need both words otherwise. A line ends on a word boundary, so a pair
 never reaches past the line's last word.
 
 A slice has room for a READ when the words in its store plus the words
-of its bursts in flight are at most four. Only the kept words of a
-line's last burst enter the store. A readout starts only when every word
+of its bursts in flight are at most eight, counted after the grants and
+takes of the clock. A burst returns seven clk_mem cycles after its grant,
+a cycle before the next slot of its slice, so the store must hold the
+burst in flight and the one that has landed. A store of two bursts would
+lose every other slot of a slice, and the readout would fall below the
+core demand. Only the kept words of a line's last burst enter the store. A readout starts only when every word
 of an earlier, flushed one has come back from the SDRAM.
 
 Readout FIFOs
@@ -832,8 +836,12 @@ On the clk_core side a stage in the speed bridge turns the pairs back
 into the one-pixel core interface (``rd_valid``, ``rd_data[21:0]``,
 ``rd_pop`` per slice). It presents pixel0 with its sof and sol, then
 pixel1 with sof and sol low, and pops the FIFO with the ``rd_pop`` of
-pixel1. ``rd_valid`` is the FIFO's not-empty flag for both pixels. The
-core group reset returns the stage to pixel0.
+pixel1. ``rd_valid`` is the FIFO's not-empty flag for both pixels, except
+for an entry with sof. That entry is presented only once the FIFO holds at
+least 12 entries (the read level, registered), because a burst returns
+about 120 ns after its READ, and a slot lost to a refresh at the start of
+a readout would otherwise leave the core without pixels after the first
+burst. The core group reset returns the stage to pixel0.
 
 Rates
 ~~~~~
@@ -852,7 +860,8 @@ column slots available                      130.7 Mword/s     1,000 bus cycles l
 
 The store limit holds while the unpacker runs, because the unpacker
 empties the store at up to 0.625 words a clk_mem cycle, faster than one
-burst in eight cycles fills it. A row change
+burst in eight cycles fills it, and the store keeps room for the burst
+still in flight. A row change
 costs a readout nothing. The readout FIFOs hold 1,024 pixels a slice and
 only smooth the refresh gaps.
 

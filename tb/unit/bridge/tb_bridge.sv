@@ -68,11 +68,17 @@ module tb_bridge #(
   always #20000 clk_osc  = !clk_osc;      // 25 MHz
 
   // RESETS
-  logic rst_vid_n = 0, rst_mem_n = 0, rst_osc_n = 0, rst_core_n = 0;
-  logic rst_por_mem_n = 0;
+  // The memory resets fall at 1 ps, so the pin registers are preset before
+  // the first clk_mem edge loads the DDR cells, as the asynchronous preset
+  // does in the device.
+  logic rst_vid_n = 0, rst_mem_n = 1, rst_osc_n = 0, rst_core_n = 0;
+  logic rst_por_mem_n = 1;
 
   initial begin
-    #200_000;
+    #1;
+    rst_mem_n     = 0;
+    rst_por_mem_n = 0;
+    #199_999;
     @(posedge clk_vid)  rst_vid_n  <= 1;
     @(posedge clk_mem)  begin rst_mem_n <= 1; rst_por_mem_n <= 1; end
     @(posedge clk_osc)  rst_osc_n  <= 1;
