@@ -71,7 +71,33 @@ tb-models: $(TB_SELFTEST_BINS) refmodel
 	@! grep -q '^RESULT FAIL' $(TB_SELFTEST)/results.txt
 
 tb-short: tb-models tb-build refmodel
-	@$(TB_RUN) --jobs 15 $(TB_SHORT)
+	@status=0; $(TB_RUN) --jobs 15 $(TB_SHORT) || status=1; \
+	$(MAKE) --no-print-directory tb-phase-selftest || status=1; exit $$status
+
+# The SDRAM phase scenarios one PLL step outside the budget, and the cadence
+# check against a readout time the short frames never reach, must each fail
+TB_PHASE_DIR := $(TB_DIR)/phase_selftest
+
+.PHONY: tb-phase-selftest
+tb-phase-selftest: tb-build refmodel
+	@rm -rf $(TB_PHASE_DIR); mkdir -p $(TB_PHASE_DIR)
+	@sed 's/+sdram_phase_ps=2062/+sdram_phase_ps=1875/' tests/cases/tb/ci_sdram_phase_early.txt \
+	  > $(TB_PHASE_DIR)/selftest_phase_early.txt
+	@sed 's/+sdram_phase_ps=3938/+sdram_phase_ps=4125/' tests/cases/tb/ci_sdram_phase_late.txt \
+	  > $(TB_PHASE_DIR)/selftest_phase_late.txt
+	@sed -e 's/^video_start$$/video_start\nmonitor_status 5/' \
+	  -e 's/^sdram_initializations 1$$/expect_cadence 30000 40000\nsdram_initializations 1/' \
+	  tests/cases/tb/ci_sdram_phase_early.txt > $(TB_PHASE_DIR)/selftest_cadence.txt
+	@! cmp -s tests/cases/tb/ci_sdram_phase_early.txt $(TB_PHASE_DIR)/selftest_phase_early.txt \
+	  && ! cmp -s tests/cases/tb/ci_sdram_phase_late.txt $(TB_PHASE_DIR)/selftest_phase_late.txt \
+	  && grep -q '^expect_cadence' $(TB_PHASE_DIR)/selftest_cadence.txt \
+	  || { echo "RESULT FAIL tb:phase-selftest a planted change did not apply"; exit 1; }
+	@$(TB_RUN) --jobs 3 $(TB_PHASE_DIR)/selftest_phase_early.txt $(TB_PHASE_DIR)/selftest_phase_late.txt \
+	  $(TB_PHASE_DIR)/selftest_cadence.txt > $(TB_PHASE_DIR)/results.txt 2>&1; true
+	@status=0; for name in selftest_phase_early selftest_phase_late selftest_cadence; do \
+	  if grep -q "^RESULT FAIL tb:$$name" $(TB_PHASE_DIR)/results.txt; then echo "RESULT PASS tb:$$name fails as planted"; \
+	  else echo "RESULT FAIL tb:$$name planted fault not caught, see $(TB_PHASE_DIR)/results.txt"; status=1; fi; \
+	done; exit $$status
 
 tb-full: tb-build refmodel
 	@$(TB_RUN) --jobs 3 --wall-limit 36000 $(TB_LONG)
