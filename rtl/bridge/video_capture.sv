@@ -127,8 +127,8 @@ module video_capture
 
   // SLICE OF EACH WORD
   logic [1:0] slice;
-  logic [8:0] segment_word;
-  logic       segment_last;                  // segment_word is the last of its slice line
+  logic [8:0] segment_left;                  // words of the slice line after this one
+  logic       segment_last;                  // this word is the last of its slice line
 
   // CHECK STAGE
   // The checks and the word candidates of a pixel are registered here, and the
@@ -358,24 +358,35 @@ module video_capture
   end
 
   // The last word of a slice line is known a word ahead, so word_out only
-  // selects between flops.
+  // selects between flops. The count runs down and its reload value is a
+  // flop of its own, because the adder and compare of an upward count in
+  // front of segment_last was the worst clk_vid path.
+  logic [8:0] segment_reload;                // words per slice line, less one
+  logic       segment_single;                // one word per slice line
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slice        <= '0;
-      segment_word <= '0;
-      segment_last <= 1'b0;
-    end else if (de_rise) begin
-      slice        <= '0;
-      segment_word <= '0;
-      segment_last <= segment_words == 9'd1;
-    end else if (word_out) begin
-      if (segment_last) begin
-        slice        <= slice + 2'd1;
-        segment_word <= '0;
-        segment_last <= segment_words == 9'd1;
-      end else begin
-        segment_word <= segment_word + 9'd1;
-        segment_last <= segment_word + 9'd2 == segment_words;
+      slice          <= '0;
+      segment_left   <= '0;
+      segment_last   <= 1'b0;
+      segment_reload <= '0;
+      segment_single <= 1'b0;
+    end else begin
+      segment_reload <= segment_words - 9'd1;
+      segment_single <= segment_words == 9'd1;
+      if (de_rise) begin
+        slice        <= '0;
+        segment_left <= segment_reload;
+        segment_last <= segment_single;
+      end else if (word_out) begin
+        if (segment_last) begin
+          slice        <= slice + 2'd1;
+          segment_left <= segment_reload;
+          segment_last <= segment_single;
+        end else begin
+          segment_left <= segment_left - 9'd1;
+          segment_last <= segment_left == 9'd1;
+        end
       end
     end
   end
