@@ -2,17 +2,77 @@
 
 We synthesized `speed_bridge` with yosys (`synth_ecp5 -nowidelut`) and placed and routed it with
 `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context`, with the five clocks given in
-`clocks.py` (clk_vid 150 MHz, clk_mem and clk_sdram 133.33 MHz, clk_core 55 MHz, clk_osc 25 MHz).
-`make ooc-bridge` places the current netlist with seeds 1 and 2 side by side (`--placer static`,
-one core each) and prints one RESULT line per seed and clock against the out-of-context targets:
-clk_vid 200 MHz, clk_mem 177 MHz, clk_core 55 MHz and clk_osc 25 MHz. The targets keep about a
-third over the clock rates, because the full device takes that back. Runs 1 to 18 were judged
-against the earlier targets of 175 and 160 MHz.
+`clocks.py` (clk_vid 150 MHz, clk_mem 66.67 MHz, clk_sdram 133.33 MHz, clk_core 55 MHz, clk_osc
+25 MHz). `make ooc-bridge` places the current netlist with seeds 1 and 2 side by side (`--placer
+static`, one core each) and prints one RESULT line per seed and clock against the out-of-context
+targets: clk_vid 200 MHz, clk_mem 89 MHz, clk_core 55 MHz and clk_osc 25 MHz. The targets keep
+about a third over the clock rates, because the full device takes that back. Runs 1 to 28 placed
+the full-rate memory side (clk_mem 133.33 MHz) and were judged against clk_mem targets of 160, 175
+and 177 MHz.
 
 An out-of-context block has no pads, so `flow/io_cells_ooc.sv` replaces the I/O cells with fabric
-registers. The DQ output registers are kept but drive nothing, and the forwarded clocks are plain
-toggles. The run therefore says nothing about the pad timing of the SDRAM read capture, which is
-budgeted in the specification (section Speed bridge, Read capture timing).
+registers. The DDR cells become two rising-edge registers, and the forwarded clocks are plain
+toggles. The run therefore says nothing about the pad timing of the SDRAM interface, which is
+budgeted in the specification (section Speed bridge, SDRAM I/O timing).
+
+## Half-rate memory side, runs 29 and 30
+
+The memory side now runs at 66.67 MHz with DDR cells on the SDRAM pins. The DMA carries two words a
+clk_mem cycle, the capture FIFO is an even and an odd FIFO with registered almost-full flags, and
+the readout FIFOs hold pixel pairs. Run 29 places the bridge merged with the half-rate controller
+(commit 7de146d). clk_mem passes with about 10 MHz to spare, and clk_vid does not.
+
+| clock | run 28 (05d3da5, full rate) | run 29 (7de146d) | run 30 (010ecd2) | target |
+|-------|-----------------------------|------------------|------------------|--------|
+| clk_vid | 170.79, 180.02 | 160.57, 159.31 | **189.18, 185.77** | 200 |
+| clk_mem | 140.85, 144.95 | 101.40, 99.30 | 104.53, 99.35 | 89 (177 for run 28) |
+| clk_core | | 157.63, 158.25 | 160.10, 153.26 | 55 |
+| clk_osc | | 111.69, 116.88 | 118.02, 108.10 | 25 |
+
+Run 30 synthesizes to 13,623 LUT4, 545 CCU2C, 9,631 flip-flops and 12 DP16KD (four for the
+capture FIFO pair and eight for the readout FIFOs, against two and four before).
+
+In run 29 the worst clk_vid path on both seeds (6.23 and 6.28 ns) ran from the first-pixel flops
+of capture through an adder and a compare (`segment_word + 2 == segment_words`) into
+`segment_last`, about ten LUT levels with a carry chain. Commit 010ecd2 counts the words of a slice
+line down from a reload value kept in a flop, so `segment_last` takes a compare of a counter with 1.
+
+```
+clk-to-q  0.40  0.40  u_capture.pad_de_LUT4_C_Z_TRELLIS_FF_DI.Q
+logic     0.18  2.05  u_capture.slice_..._CCU2C_B0_S1_LUT4_Z.F
+logic     0.18  4.24  u_capture.slice_..._CCU2C_CIN_COUT_CCU2C_CIN_S1_LUT4_Z.F
+logic     0.18  6.11  u_capture.slice_..._S1_LUT4_D_Z_LUT4_D.F
+setup     0.00  6.23  u_capture.slice_..._S1_LUT4_D_Z_LUT4_D_Z_TRELLIS_FF_DI.DI
+```
+
+An earlier trial placement of the working tree, which was not committed and whose figures were not
+kept, had the Gray to binary decode of the capture FIFO's read pointer as the worst clk_vid path.
+The running form `bin[i] = bin[i+1] ^ gray[i]` was mapped as a chain of nine LUTs. `async_fifo`
+now forms each bit as its own XOR reduction (commit eaa6487), and the decode no longer appears.
+
+In run 30 the worst clk_vid path (5.29 and 5.38 ns) is the pixel packer of capture, from the fill
+flops through the shift of the pixel pair into `pack_bits`, five LUT levels with 3.8 to 4.1 ns of
+routing. The worst clk_mem path (9.57 and 10.06 ns, 2.2 to 2.4 ns of logic) starts at a flop that
+yosys named after the capture FIFO read side and crosses cells named after the slot controller, the
+DMA and the controller's write mask. The names come from autoname, so only the ends and the
+routing share (about three quarters) were read.
+
+```
+clk-to-q  0.40  0.40  u_capture.pad_hs_..._TRELLIS_FF_Q.Q
+logic     0.18  1.07  u_capture.pad_hs_..._LUT4_Z.F
+logic     0.18  2.94  u_capture.slice_TRELLIS_FF_Q_CE_LUT4_Z_D_LUT4_Z_D_LUT4_Z.F
+logic     0.18  3.90  u_capture.pack_next_..._LUT4_Z_63_D_LUT4_Z_D_LUT4_Z.F
+logic     0.18  5.17  u_capture.pack_next_..._LUT4_Z_63.F
+setup     0.00  5.29  u_capture.pack_next_..._TRELLIS_FF_Q.DI
+```
+
+### Failed or not checked
+
+- clk_vid misses 200 MHz by 11 to 14 MHz on both seeds of run 30. The packer path was read but not
+  changed. Precomputing the shifted pixel pair one stage earlier is the next step.
+- The pad timing of the SDRAM DDR cells and the video inputs, which needs the placed top level.
+- Crossings are not constrained here, and only the worst path of each clock pair was read.
+- Seeds other than 1 and 2.
 
 ## Registered slot controller, runs 26 to 28
 
