@@ -30,7 +30,7 @@ UNITS = [
     ("u_speed_bridge.u_sdram.pin_addr", "command"),
     ("u_speed_bridge.u_sdram.code", "command"),
     ("u_speed_bridge.u_capture.", "capture"),
-    ("u_speed_bridge.u_capture_fifo.", "capture"),
+    ("u_speed_bridge.g_capture_fifo[", "capture"),
     ("u_speed_bridge.u_watchdog.", "capture"),
     ("u_speed_bridge.u_settings.", "capture"),
     ("u_speed_bridge.u_enable.", "capture"),
