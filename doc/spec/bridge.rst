@@ -527,15 +527,16 @@ Command and data pipeline
 
 The address and command pins and DQM are on bank 6 on the left side, DQ
 and CKE on banks 2 and 3 on the right, where the floorplan places the
-controller. Each side has a row of fabric registers placed by its pins,
-which carries the pair of the clk_mem cycle across the die.
+controller. The pin stage is the last row of fabric registers before the
+DDR cells, so the path from the controller to bank 6 crosses the die
+between two registers and has a whole clk_mem period (15 ns).
 
 =========  ==============================================  ==================================================
 stage      command side                                    data side
 =========  ==============================================  ==================================================
 decision   commands of the slot cycle, bank one-hot        write burst taken from the DMA
 code       command, bank and address of D0 and D1, DQM     words w0, w1 (cycle A) or w2, w3 (cycle B), enable
-pin        the same, placed by bank 6                      the same and CKE, placed by banks 2 and 3
+pin        the same, preset to DESELECT                    the same and CKE
 I/O cell   ODDRX1F per pin                                 ODDRX1F, IDDRX1F and tristate register per DQ pin
 =========  ==============================================  ==================================================
 
