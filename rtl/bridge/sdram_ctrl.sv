@@ -77,6 +77,13 @@ module sdram_ctrl #(
   // A burst's first pair reaches the port this many clocks after its grant
   localparam int RETURN_DELAY = 5 + (READ_LATENCY + 1) / 2;
 
+  if (CAS_LATENCY != 2 && CAS_LATENCY != 3) begin : g_bad_cas
+    $error("sdram_ctrl: CAS_LATENCY %0d, 2 or 3 expected", CAS_LATENCY);
+  end
+  if (READ_LATENCY < CAS_LATENCY) begin : g_bad_latency
+    $error("sdram_ctrl: READ_LATENCY %0d below CAS_LATENCY %0d", READ_LATENCY, CAS_LATENCY);
+  end
+
   // INITIALIZATION STATE
   typedef enum logic [2:0] {INIT_WAIT, INIT_PRE, INIT_REFRESH, INIT_MODE, RUN} init_t;
 
