@@ -1,6 +1,6 @@
 # Aggregate targets. Each listed target prints RESULT lines of its own.
 CI_FIRST  := refmodel-check docs-check
-CI_CHECKS := lint pincheck pincheck-selftest iologic-check iologic-check-selftest unit-lib unit-lib-selftest unit-top unit-top-selftest unit-encoder unit-core unit-bridge unit-periph model-selftest model-test tb-short mutation
+CI_CHECKS := lint pincheck pincheck-selftest iologic-check iologic-check-selftest io-views io-views-selftest unit-lib unit-lib-selftest unit-top unit-top-selftest unit-encoder unit-core unit-bridge unit-periph model-selftest model-test tb-short mutation
 CI_IMPL   := impl-ci
 CI_LAST   := synth-selftest
 

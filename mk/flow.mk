@@ -60,6 +60,40 @@ unit-lib-selftest:
 	  else echo "RESULT FAIL selftest_$$case broken copy not caught"; status=1; fi; \
 	done; exit $$status
 
+# SIMULATION VIEWS OF THE I/O WRAPPERS
+# Each DDR and delay wrapper runs in its SIMULATION view beside a copy of its
+# technology view on the cell models of tb/gate and tb/fourstate. The self-test
+# swaps the two input samples in the SIMULATION view of io_ddr_bidir.
+IO_VIEWS_DIR   = $(FLOW_DIR)/io_views
+IO_VIEWS_CELLS := tb/gate/ecp5_clocking.v tb/fourstate/ecp5_io_regs.v
+
+# The wrappers in $(1), built and run in $(2)
+define FLOW_IO_VIEWS
+mkdir -p $(2); \
+sed -e 's/^`ifdef SIMULATION$$/`ifdef CELL_VIEW_ONLY/' -e 's/^module io_/module cell_io_/' $(1) > $(2)/cell_io_cells.sv; \
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DSIMULATION --top-module tb_io_views -Mdir $(2)/obj -o tb \
+  $(1) $(2)/cell_io_cells.sv $(IO_VIEWS_CELLS) tb/unit/lib/tb_io_views.sv > $(2)/build.log 2>&1 \
+  || { echo "RESULT FAIL io_views build failed, see $(2)/build.log"; exit 1; }; \
+$(2)/obj/tb > $(2)/run.log 2>&1
+endef
+
+.PHONY: io-views io-views-selftest
+
+io-views:
+	@$(call FLOW_IO_VIEWS,rtl/lib/io_cells.sv,$(IO_VIEWS_DIR)/good); \
+	grep '^RESULT' $(IO_VIEWS_DIR)/good/run.log || echo "RESULT FAIL io_views no verdict, see $(IO_VIEWS_DIR)/good/run.log"; \
+	grep -q '^RESULT PASS io_views' $(IO_VIEWS_DIR)/good/run.log && ! grep -q '^RESULT FAIL' $(IO_VIEWS_DIR)/good/run.log
+
+io-views-selftest:
+	@mkdir -p $(IO_VIEWS_DIR)/swapped
+	@sed 's/^      q0          <= rise_sample;$$/      q0          <= fall_sample;/' rtl/lib/io_cells.sv > $(IO_VIEWS_DIR)/swapped/io_cells.sv
+	@! cmp -s rtl/lib/io_cells.sv $(IO_VIEWS_DIR)/swapped/io_cells.sv \
+	  || { echo "RESULT FAIL io_views_selftest mutation did not apply"; exit 1; }
+	@$(call FLOW_IO_VIEWS,$(IO_VIEWS_DIR)/swapped/io_cells.sv,$(IO_VIEWS_DIR)/swapped); \
+	if grep -q '^RESULT FAIL io_views_ddr_bidir_q' $(IO_VIEWS_DIR)/swapped/run.log; then \
+	  echo "RESULT PASS io_views_selftest $$(grep -m1 '^RESULT FAIL' $(IO_VIEWS_DIR)/swapped/run.log | cut -d' ' -f3-)"; \
+	else echo "RESULT FAIL io_views_selftest swapped input samples not caught, see $(IO_VIEWS_DIR)/swapped/run.log"; exit 1; fi
+
 # SOURCES
 # Packages first, then every other RTL file.
 FLOW_PKGS := rtl/pkg/dsc_pkg.sv $(filter-out rtl/pkg/%,$(sort $(wildcard rtl/*/*_pkg.sv)))
