@@ -56,18 +56,18 @@ The phase is the parameter SDRAM_PHASE of clock_gen, in fine steps. It
 gives CLKOS_CPHASE = CLKOP_CPHASE + SDRAM_PHASE / 8 and CLKOS_FPHASE =
 SDRAM_PHASE mod 8, with CLKOP_CPHASE 4 as ecppll sets it for CLKOP_DIV 10.
 
-=============  =======  ============  ============  ===========================
-SDRAM_PHASE    steps    CLKOS_CPHASE  CLKOS_FPHASE  clk_sdram after clk_mem
-=============  =======  ============  ============  ===========================
-nominal        16       6             0             3.0 ns (two VCO cycles)
-earliest       11       5             3             2.0625 ns
-latest         21       6             5             3.9375 ns
-=============  =======  ============  ============  ===========================
+=========  ===========  ============  ============  ===========================
+setting    SDRAM_PHASE  CLKOS_CPHASE  CLKOS_FPHASE  clk_sdram after clk_mem
+=========  ===========  ============  ============  ===========================
+nominal    16           6             0             3.0 ns (two VCO cycles)
+earliest   11           5             3             2.0625 ns
+latest     21           6             5             3.9375 ns
+=========  ===========  ============  ============  ===========================
 
-The nominal value and the range come from the budget in the section SDRAM
-I/O timing of the speed bridge, which closes from 2.0 to 4.08 ns. The earliest and latest
-rows are the PLL steps inside that range, and a change of board or part
-must keep the phase between them.
+The nominal value and the range come from the budget in the section
+SDRAM I/O timing of the speed bridge, which closes from 2.0 to 4.08 ns.
+The earliest and latest rows are the PLL steps inside that range, and a
+change of board or part must keep the phase between them.
 
 The three PLLs share the reference. PLL_LINK must be on the left side
 next to bank 7, because its output feeds the bank 7 ECLKSYNCB.
