@@ -98,6 +98,40 @@ unit-lib-crossing-selftest:
 	  else echo "RESULT FAIL selftest_crossing_$$name fails $$check in $${caught:-0} of 4 FIFO shapes"; status=1; fi; \
 	done; exit $$status
 
+# SIMULATION VIEWS OF THE I/O WRAPPERS
+# Each DDR and delay wrapper runs in its SIMULATION view beside a copy of its
+# technology view on the cell models of tb/gate and tb/fourstate. The self-test
+# swaps the two input samples in the SIMULATION view of io_ddr_bidir.
+IO_VIEWS_DIR   = $(FLOW_DIR)/io_views
+IO_VIEWS_CELLS := tb/gate/ecp5_clocking.v tb/fourstate/ecp5_io_regs.v
+
+# The wrappers in $(1), built and run in $(2)
+define FLOW_IO_VIEWS
+mkdir -p $(2); \
+sed -e 's/^`ifdef SIMULATION$$/`ifdef CELL_VIEW_ONLY/' -e 's/^module io_/module cell_io_/' $(1) > $(2)/cell_io_cells.sv; \
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DSIMULATION --top-module tb_io_views -Mdir $(2)/obj -o tb \
+  $(1) $(2)/cell_io_cells.sv $(IO_VIEWS_CELLS) tb/unit/lib/tb_io_views.sv > $(2)/build.log 2>&1 \
+  || { echo "RESULT FAIL io_views build failed, see $(2)/build.log"; exit 1; }; \
+$(2)/obj/tb > $(2)/run.log 2>&1
+endef
+
+.PHONY: io-views io-views-selftest
+
+io-views:
+	@$(call FLOW_IO_VIEWS,rtl/lib/io_cells.sv,$(IO_VIEWS_DIR)/good); \
+	grep '^RESULT' $(IO_VIEWS_DIR)/good/run.log || echo "RESULT FAIL io_views no verdict, see $(IO_VIEWS_DIR)/good/run.log"; \
+	grep -q '^RESULT PASS io_views' $(IO_VIEWS_DIR)/good/run.log && ! grep -q '^RESULT FAIL' $(IO_VIEWS_DIR)/good/run.log
+
+io-views-selftest:
+	@mkdir -p $(IO_VIEWS_DIR)/swapped
+	@sed 's/^      q0          <= rise_sample;$$/      q0          <= fall_sample;/' rtl/lib/io_cells.sv > $(IO_VIEWS_DIR)/swapped/io_cells.sv
+	@! cmp -s rtl/lib/io_cells.sv $(IO_VIEWS_DIR)/swapped/io_cells.sv \
+	  || { echo "RESULT FAIL io_views_selftest mutation did not apply"; exit 1; }
+	@$(call FLOW_IO_VIEWS,$(IO_VIEWS_DIR)/swapped/io_cells.sv,$(IO_VIEWS_DIR)/swapped); \
+	if grep -q '^RESULT FAIL io_views_ddr_bidir_q' $(IO_VIEWS_DIR)/swapped/run.log; then \
+	  echo "RESULT PASS io_views_selftest $$(grep -m1 '^RESULT FAIL' $(IO_VIEWS_DIR)/swapped/run.log | cut -d' ' -f3-)"; \
+	else echo "RESULT FAIL io_views_selftest swapped input samples not caught, see $(IO_VIEWS_DIR)/swapped/run.log"; exit 1; fi
+
 # SOURCES
 # Packages first, then every other RTL file.
 FLOW_PKGS := rtl/pkg/dsc_pkg.sv $(filter-out rtl/pkg/%,$(sort $(wildcard rtl/*/*_pkg.sv)))
@@ -305,6 +339,30 @@ ooc:
 	  bad=[c for c,f in r['fmax'].items() if f['achieved'] < f['constraint']]; \
 	  [print(f\"fmax {c} {f['achieved']:.1f} MHz for {f['constraint']:.1f}\") for c,f in r['fmax'].items()]; \
 	  print(('RESULT FAIL ooc_$(UNIT) ' + bad[0] + ' short') if bad else 'RESULT PASS ooc_$(UNIT) at $(FREQ) MHz'); sys.exit(1 if bad else 0)"
+
+# SDRAM CONTROLLER ALONE
+# Two seeds side by side against 89 MHz, a third above clk_mem, with the I/O cells
+# as fabric stand-ins.
+OOC_SDRAM_DIR   = $(FLOW_DIR)/ooc_sdram
+OOC_SDRAM_SEEDS = 1 2
+
+.PHONY: ooc-sdram
+ooc-sdram:
+	@mkdir -p $(OOC_SDRAM_DIR)
+	@TMPDIR=/tmp yosys -q -l $(OOC_SDRAM_DIR)/synth.log -p "read_slang flow/io_cells_ooc.sv rtl/bridge/sdram_ctrl.sv \
+	  --top sdram_ctrl; synth_ecp5 -nowidelut -top sdram_ctrl -json $(OOC_SDRAM_DIR)/sdram_ctrl.json" > /dev/null 2>&1 \
+	  || { echo "RESULT FAIL ooc_sdram synthesis failed, see $(OOC_SDRAM_DIR)/synth.log"; exit 1; }
+	@for seed in $(OOC_SDRAM_SEEDS); do \
+	  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --timing-allow-fail --placer static \
+	    --seed $$seed --pre-pack runs/ooc-sdram/clocks.py --json $(OOC_SDRAM_DIR)/sdram_ctrl.json \
+	    --report $(OOC_SDRAM_DIR)/report_$$seed.json --log $(OOC_SDRAM_DIR)/pnr_$$seed.log > /dev/null 2>&1 & \
+	done; wait
+	@fail=0; for seed in $(OOC_SDRAM_SEEDS); do \
+	  f=$$(grep -E "Max frequency for clock +'clk'" $(OOC_SDRAM_DIR)/pnr_$$seed.log 2>/dev/null | tail -1 | sed -n 's/.*: \([0-9.]*\) MHz.*/\1/p'); \
+	  if [ -z "$$f" ]; then echo "RESULT FAIL ooc_sdram:seed$$seed no timing report"; fail=1; \
+	  elif awk "BEGIN{exit !($$f >= 89)}"; then echo "RESULT PASS ooc_sdram:seed$$seed clk_mem $$f MHz"; \
+	  else echo "RESULT FAIL ooc_sdram:seed$$seed clk_mem $$f MHz below 89"; fail=1; fi; \
+	done; exit $$fail
 
 # CLOCK GENERATOR AND RESET CONTROLLER
 FLOW_CLOCK_RTL := tb/unit/top/tb_clock_reset.sv rtl/top/clock_gen.sv rtl/top/reset_ctrl.sv \
