@@ -1000,17 +1000,18 @@ build, in clk_mem cycles. INIT_CYCLES is 2,000 in every build. An odd
 REFRESH_CYCLES lets the refresh fall due in cycle A of one slot and in
 cycle B of another.
 
-============  =========  =============  ==============  ============  =====================================
-build         SLOT_BASE  REFRESH_FIRST  REFRESH_CYCLES  READ_LATENCY  set
-============  =========  =============  ==============  ============  =====================================
-default       0          500            500             4             unit-bridge
-rows          464        0              49              4             unit-bridge
-odd_latency   0          500            500             3             unit-bridge
-row_end       508        1              499             4             unit-bridge-full
-refresh_125   4          1              125             4             unit-bridge-full
-refresh_501   496        1              501             4             unit-bridge-full
-slot_end      2,097,024  500            500             4             unit-bridge-full
-============  =========  =============  ==============  ============  =====================================
+============  =========  =============  ==============  ===========  ============  ================
+build         SLOT_BASE  REFRESH_FIRST  REFRESH_CYCLES  CAS_LATENCY  READ_LATENCY  set
+============  =========  =============  ==============  ===========  ============  ================
+default       0          500            500             3            4             unit-bridge
+rows          464        0              49              3            4             unit-bridge
+odd_latency   0          500            500             2            3             unit-bridge
+early_sample  0          500            500             3            3             unit-bridge-full
+row_end       508        1              499             3            4             unit-bridge-full
+refresh_125   4          1              125             3            4             unit-bridge-full
+refresh_501   496        1              501             3            4             unit-bridge-full
+slot_end      2,097,024  500            500             3            4             unit-bridge-full
+============  =========  =============  ==============  ===========  ============  ================
 
 With SLOT_BASE 464, a 576-pixel frame (L = 45, P = 48) starts line 1
 at word 512, a row change at a segment boundary, and word 1024 falls
@@ -1019,16 +1020,17 @@ inside line 1. With SLOT_BASE 508 the first burst of a frame is the last
 burst of a row. The short refresh intervals put hundreds of refreshes
 into a run, so the refresh lands at many places in the schedule.
 
-The testbench pads have no delay. Word 0 of a READ is then valid at the
-pad from p + 20.4 ns to p + 25.2 ns after the READ's launching edge (tAC
-5.4 ns and tOH 2.7 ns of the model), and the command pins need p of at
-least 1.5 ns (tIS) and at most 6.7 ns (tIH before the next half at
-7.5 ns). READ_LATENCY 4 samples at 30 ns and works for p from 4.8 to
-6.7 ns, and READ_LATENCY 3 samples at 22.5 ns, a falling clk_mem edge,
-and works for p from 1.5 to 2.1 ns. The runs use 5.0 ns by default,
-6.25 ns in late_clock and 1.8 ns with READ_LATENCY 3. L mod 4 gives the
-words of the last burst of a line: 2 at W = 384, 1 at 576 and 3 at 192
-and 960.
+The testbench pads have no delay. With CAS latency 3, word 0 of a READ
+is then valid at the pad from p + 20.4 ns to p + 25.2 ns after the
+READ's launching edge (tAC 5.4 ns and tOH 2.7 ns of the model), 7.5 ns
+earlier with CAS latency 2. The command pins need p of at least 1.5 ns
+(tIS) and at most 6.7 ns (tIH before the next half at 7.5 ns). A
+READ_LATENCY of CAS latency + 1 therefore works for p from 4.8 to
+6.7 ns, and one equal to the CAS latency for p from 1.5 to 2.1 ns. The
+runs use 5.0 ns by default, 6.25 ns in late_clock and 1.8 ns in the
+early_sample runs, and odd_latency samples word 0 on a falling clk_mem
+edge. L mod 4 gives the words of the last burst of a line: 2 at W = 384,
+1 at 576 and 3 at 192 and 960.
 
 =================  ============  ============  ==================================================
 run                build         frame         other settings
@@ -1036,7 +1038,7 @@ run                build         frame         other settings
 base               default       384x8
 stall              default       384x8         SDRAM READs withheld 30 %, core pops 40 %
 late_clock         default       384x8         phase 6.25 ns
-odd_latency        odd_latency   384x8         phase 1.8 ns
+odd_latency        odd_latency   384x8
 narrow_192         default       192x16        L = 15, last burst 3 words
 wide               default       3840x2
 wide_stall         default       3840x2        SDRAM READs withheld 30 %
@@ -1050,8 +1052,9 @@ refresh_125        refresh_125   576x12        full set only
 refresh_125_wide   refresh_125   3840x4        full set only
 refresh_501        refresh_501   576x12        full set only
 slot_overflow      slot_end      384x8         full set only, slot_overflow and sdram_protocol only
-odd_latency_rows   odd_latency   576x12        phase 1.8 ns (full set only)
-odd_latency_wide   odd_latency   3840x2        phase 1.8 ns, SDRAM READs 30 % (full set only)
+odd_latency_wide   odd_latency   3840x2        SDRAM READs 30 % (full set only)
+early_sample       early_sample  384x8         phase 1.8 ns (full set only)
+early_sample_rows  early_sample  576x12        phase 1.8 ns (full set only)
 narrow_960         default       960x6         L = 75, last burst 3 words (full set only)
 slice_stall_wide   default       3840x2        slices on their own, each 50 % gaps (full set only)
 rows_960           rows          960x6         L = 75, last burst 3 words (full set only)
@@ -1146,13 +1149,11 @@ Limits of the bench:
   first.
 - Capture is not armed while a committed frame waits for the core, so
   the bus never turns from READ to WRITE soon after a read. The closest
-  in the CI runs is 1,872 bus cycles, against 100 for the other turn.
+  in the CI runs of 48870fd is 1,032 bus cycles (stall), against 100 for
+  the other turn.
   The shortest turn (16 bus cycles) is covered by the model self-test
   only, where a WRITE one bus cycle after the last read word must fail
   and one with an idle cycle between must pass.
-- CAS latency 2 is not run, because the speed bridge does not pass
-  CAS_LATENCY to the controller. The odd READ_LATENCY comes from
-  CAS latency 3 at an early phase instead.
 
 FIFO crossings
 ~~~~~~~~~~~~~~
@@ -1221,6 +1222,11 @@ ci_sdram_phase_late          3.9375      clock 3.44, command and write data 2.94
                                          its capture edge
 full_4k_cadence_422_8bpp     nominal     defaults                                        full
 ===========================  ==========  ==============================================  ==========
+
+``make tb-short`` also runs both phase scenarios one PLL step outside
+the range (1.875 and 4.125 ns), which must fail on command setup and on
+read data, and the cadence check with a readout limit of 30 to 40 ms,
+which the short frames must fail.
 
 The full-size scenario sends four 3840x2160 frames on the 4400x2250
 raster. It polls STATUS every 50 µs and fails unless the capture of

@@ -4,7 +4,8 @@ module tb_bridge #(
   parameter int SLOT_BASE      = 0,
   parameter int REFRESH_FIRST  = 500,      // clk_mem cycles
   parameter int REFRESH_CYCLES = 500,      // clk_mem cycles
-  parameter int READ_LATENCY   = 4         // bus cycles
+  parameter int CAS_LATENCY    = 3,
+  parameter int READ_LATENCY   = CAS_LATENCY + 1   // bus cycles
 );
   import dsc_pkg::*;
   import tb_pkg::*;
@@ -45,8 +46,8 @@ module tb_bridge #(
   end
 
   // clk_mem runs at 66.67 MHz and clk_sdram at twice that. Every clk_sdram rising edge comes
-  // +sdram_phase_ps after a clk_mem edge. The pads have no delay here, so READ_LATENCY 4 needs a phase
-  // from 4.8 to 6.7 ns and READ_LATENCY 3 one from 1.5 to 2.1 ns with the model's tAC and tOH.
+  // +sdram_phase_ps after a clk_mem edge. The pads have no delay here, so READ_LATENCY = CAS_LATENCY + 1
+  // needs a phase from 4.8 to 6.7 ns, and READ_LATENCY = CAS_LATENCY one from 1.5 to 2.1 ns.
   int sdram_phase_ps = 5000;
 
   initial begin
@@ -119,7 +120,7 @@ module tb_bridge #(
 
   speed_bridge #(
     .INIT_CYCLES (INIT_CYCLES), .REFRESH_CYCLES (REFRESH_CYCLES), .REFRESH_FIRST (REFRESH_FIRST),
-    .READ_LATENCY (READ_LATENCY), .SLOT_BASE (SLOT_BASE)
+    .CAS_LATENCY (CAS_LATENCY), .READ_LATENCY (READ_LATENCY), .SLOT_BASE (SLOT_BASE)
   ) dut (
     .clk_vid, .rst_vid_n, .clk_mem, .rst_mem_n, .rst_por_mem_n, .clk_sdram, .clk_osc, .rst_osc_n, .clk_core, .rst_core_n,
     .vid_data, .vid_hs, .vid_vs, .vid_de,
