@@ -18,6 +18,7 @@ REGIONS = {
 # cells of the region. The prefix takes video capture and every capture FIFO.
 UNITS = [
     ("u_speed_bridge.u_capture", "capture", "vid_clk"),
+    ("u_speed_bridge.g_capture_fifo[", "capture", "vid_clk"),
 ]
 
 PLACEABLE = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D"}

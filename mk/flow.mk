@@ -27,13 +27,20 @@ unit-lib:
 	  grep '^RESULT' $$dir.log; \
 	  test $$(grep -c '^RESULT PASS' $$dir.log) -eq 6 || status=1; \
 	else echo "RESULT FAIL sync_cells_build see $$dir.build.log"; status=1; fi; \
+	dir=$(FLOW_DIR)/unit/fifo_crossing; \
+	if $(FLOW_VERILATOR) --top-module tb_fifo_crossing -Mdir $$dir -o tb tb/unit/lib/tb_fifo_crossing.sv $(LIB_FIFO_RTL) \
+	     > $$dir.build.log 2>&1; then \
+	  $$dir/tb > $$dir.log 2>&1 || status=1; \
+	  grep '^RESULT' $$dir.log; \
+	  test $$(grep -c '^RESULT PASS' $$dir.log) -eq 22 || status=1; \
+	else echo "RESULT FAIL fifo_crossing_build see $$dir.build.log"; status=1; fi; \
 	exit $$status
 
 # The tests run against broken copies: a FIFO read pointer that survives a
 # write reset, a FIFO read latch that keeps its word after moving it to the
 # output register, a pulse_sync without its reset masking, and a handshake_reg
 # that does not re-send after a destination reset. Each must be caught.
-unit-lib-selftest:
+unit-lib-selftest: unit-lib-crossing-selftest
 	@mkdir -p $(FLOW_DIR)/unit/mutant
 	@sed 's/^        rd_ptr            <= .0;$$/        rd_ptr            <= rd_ptr;/' rtl/lib/async_fifo.sv > $(FLOW_DIR)/unit/mutant/async_fifo.sv
 	@sed 's/else if (advance || rd_closed)   latch_valid/else if (rd_closed)   latch_valid/' rtl/lib/async_fifo.sv > $(FLOW_DIR)/unit/mutant/async_fifo_latch.sv
@@ -59,6 +66,71 @@ unit-lib-selftest:
 	  if grep -q "^RESULT FAIL $$case" $(FLOW_DIR)/unit/mutant/$$log.log; then echo "RESULT PASS selftest_$$case"; \
 	  else echo "RESULT FAIL selftest_$$case broken copy not caught"; status=1; fi; \
 	done; exit $$status
+
+# The crossing bench against a read side that fetches one entry past the
+# write pointer, a full flag one word late and a write pointer left in binary.
+# Each copy must fail its check in every FIFO shape of the bench.
+CROSSING_MUTANT := $(FLOW_DIR)/unit/crossing_mutant
+CROSSING_CASES  := early_fetch:stale late_full:order binary_pointer:gray_step
+
+.PHONY: unit-lib-crossing-selftest
+unit-lib-crossing-selftest:
+	@mkdir -p $(CROSSING_MUTANT)
+	@sed 's/^          ptr_differ        <= wr_ptr_gray_r != rd_ptr_gray_next1;$$/          ptr_differ        <= wr_ptr_gray_r != rd_ptr_gray;/' \
+	  rtl/lib/async_fifo.sv > $(CROSSING_MUTANT)/early_fetch.sv
+	@sed "s/^  wire  \[AW:0\] rd_ptr_far = {!rd_ptr_w\[AW\], rd_ptr_w\[AW-1:0\]};$$/  wire  [AW:0] rd_ptr_far = {!rd_ptr_w[AW], rd_ptr_w[AW-1:0]} + 1'b1;/" \
+	  rtl/lib/async_fifo.sv > $(CROSSING_MUTANT)/late_full.sv
+	@sed 's/^          wr_ptr_gray <= to_gray(wr_ptr_step);$$/          wr_ptr_gray <= wr_ptr_step;/' \
+	  rtl/lib/async_fifo.sv > $(CROSSING_MUTANT)/binary_pointer.sv
+	@for pair in $(CROSSING_CASES); do \
+	  ! cmp -s rtl/lib/async_fifo.sv $(CROSSING_MUTANT)/$${pair%%:*}.sv \
+	    || { echo "RESULT FAIL selftest_crossing_$${pair%%:*} mutation did not apply"; exit 1; }; \
+	done
+	@for pair in $(CROSSING_CASES); do \
+	  copy=$(CROSSING_MUTANT)/$${pair%%:*}; \
+	  ( $(FLOW_VERILATOR) --top-module tb_fifo_crossing -Mdir $$copy -o tb tb/unit/lib/tb_fifo_crossing.sv $$copy.sv \
+	      $(filter-out rtl/lib/async_fifo.sv,$(LIB_FIFO_RTL)) > $$copy.build.log 2>&1 && $$copy/tb > $$copy.log 2>&1 ) & \
+	done; wait
+	@status=0; for pair in $(CROSSING_CASES); do \
+	  name=$${pair%%:*}; check=$${pair#*:}; \
+	  caught=$$(grep -c "^RESULT FAIL fifo_[a-z_]*_$$check " $(CROSSING_MUTANT)/$$name.log 2> /dev/null); \
+	  if [ "$${caught:-0}" -eq 4 ]; then echo "RESULT PASS selftest_crossing_$$name fails $$check in 4 of 4 FIFO shapes"; \
+	  else echo "RESULT FAIL selftest_crossing_$$name fails $$check in $${caught:-0} of 4 FIFO shapes"; status=1; fi; \
+	done; exit $$status
+
+# SIMULATION VIEWS OF THE I/O WRAPPERS
+# Each DDR and delay wrapper runs in its SIMULATION view beside a copy of its
+# technology view on the cell models of tb/gate and tb/fourstate. The self-test
+# swaps the two input samples in the SIMULATION view of io_ddr_bidir.
+IO_VIEWS_DIR   = $(FLOW_DIR)/io_views
+IO_VIEWS_CELLS := tb/gate/ecp5_clocking.v tb/fourstate/ecp5_io_regs.v
+
+# The wrappers in $(1), built and run in $(2)
+define FLOW_IO_VIEWS
+mkdir -p $(2); \
+sed -e 's/^`ifdef SIMULATION$$/`ifdef CELL_VIEW_ONLY/' -e 's/^module io_/module cell_io_/' $(1) > $(2)/cell_io_cells.sv; \
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DSIMULATION --top-module tb_io_views -Mdir $(2)/obj -o tb \
+  $(1) $(2)/cell_io_cells.sv $(IO_VIEWS_CELLS) tb/unit/lib/tb_io_views.sv > $(2)/build.log 2>&1 \
+  || { echo "RESULT FAIL io_views build failed, see $(2)/build.log"; exit 1; }; \
+$(2)/obj/tb > $(2)/run.log 2>&1
+endef
+
+.PHONY: io-views io-views-selftest
+
+io-views:
+	@$(call FLOW_IO_VIEWS,rtl/lib/io_cells.sv,$(IO_VIEWS_DIR)/good); \
+	grep '^RESULT' $(IO_VIEWS_DIR)/good/run.log || echo "RESULT FAIL io_views no verdict, see $(IO_VIEWS_DIR)/good/run.log"; \
+	grep -q '^RESULT PASS io_views' $(IO_VIEWS_DIR)/good/run.log && ! grep -q '^RESULT FAIL' $(IO_VIEWS_DIR)/good/run.log
+
+io-views-selftest:
+	@mkdir -p $(IO_VIEWS_DIR)/swapped
+	@sed 's/^      q0          <= rise_sample;$$/      q0          <= fall_sample;/' rtl/lib/io_cells.sv > $(IO_VIEWS_DIR)/swapped/io_cells.sv
+	@! cmp -s rtl/lib/io_cells.sv $(IO_VIEWS_DIR)/swapped/io_cells.sv \
+	  || { echo "RESULT FAIL io_views_selftest mutation did not apply"; exit 1; }
+	@$(call FLOW_IO_VIEWS,$(IO_VIEWS_DIR)/swapped/io_cells.sv,$(IO_VIEWS_DIR)/swapped); \
+	if grep -q '^RESULT FAIL io_views_ddr_bidir_q' $(IO_VIEWS_DIR)/swapped/run.log; then \
+	  echo "RESULT PASS io_views_selftest $$(grep -m1 '^RESULT FAIL' $(IO_VIEWS_DIR)/swapped/run.log | cut -d' ' -f3-)"; \
+	else echo "RESULT FAIL io_views_selftest swapped input samples not caught, see $(IO_VIEWS_DIR)/swapped/run.log"; exit 1; fi
 
 # SOURCES
 # Packages first, then every other RTL file.

@@ -43,7 +43,8 @@ tb-models: $(TB_SELFTEST_BINS) refmodel
 	@{ \
 	for c in good burst4 trcd:tRCD tras:tRAS trp:tRP twr:tWR trrd:tRRD trfc:tRFC tmrd:tMRD noinit:ACTIVE \
 	         powerup:power-up order:initial refresh:REFRESH deselect:DESELECT cas:CAS \
-	         setup:time wrdata:differ share:share powerdown:burst slot:outside padding:padding; do \
+	         setup:time wrdata:differ share:share powerdown:burst slot:outside padding:padding \
+	         lmr_late:outside cke_low_pins gap_cycle contention:contention turnaround:contention write_no_oe:enable; do \
 	  name=$${c%%:*}; want=$$(echo $$c | sed -n 's/.*://p'); \
 	  $(TB_SELFTEST)/sdram_selftest/Vsdram_selftest +case=$$name $${want:++expect=$$want} | grep '^RESULT' \
 	    || echo "RESULT FAIL sdram_model_$$name no verdict"; \
@@ -72,8 +73,34 @@ tb-models: $(TB_SELFTEST_BINS) refmodel
 # The core's abort contract check must stop a run whose first frame is cut without a flush
 TB_ABORT_PLANT := tests/cases/tb/selftest_abort_contract.txt
 
+# The SDRAM phase scenarios one PLL step outside the budget, and the cadence
+# check against a readout time the short frames never reach, must each fail
+TB_PHASE_DIR := $(TB_DIR)/phase_selftest
+
+.PHONY: tb-phase-selftest
+tb-phase-selftest: tb-build refmodel
+	@rm -rf $(TB_PHASE_DIR); mkdir -p $(TB_PHASE_DIR)
+	@sed 's/+sdram_phase_ps=2062/+sdram_phase_ps=1875/' tests/cases/tb/ci_sdram_phase_early.txt \
+	  > $(TB_PHASE_DIR)/selftest_phase_early.txt
+	@sed 's/+sdram_phase_ps=3938/+sdram_phase_ps=4125/' tests/cases/tb/ci_sdram_phase_late.txt \
+	  > $(TB_PHASE_DIR)/selftest_phase_late.txt
+	@sed -e 's/^video_start$$/video_start\nmonitor_status 5/' \
+	  -e 's/^sdram_initializations 1$$/expect_cadence 30000 40000\nsdram_initializations 1/' \
+	  tests/cases/tb/ci_sdram_phase_early.txt > $(TB_PHASE_DIR)/selftest_cadence.txt
+	@! cmp -s tests/cases/tb/ci_sdram_phase_early.txt $(TB_PHASE_DIR)/selftest_phase_early.txt \
+	  && ! cmp -s tests/cases/tb/ci_sdram_phase_late.txt $(TB_PHASE_DIR)/selftest_phase_late.txt \
+	  && grep -q '^expect_cadence' $(TB_PHASE_DIR)/selftest_cadence.txt \
+	  || { echo "RESULT FAIL tb:phase-selftest a planted change did not apply"; exit 1; }
+	@$(TB_RUN) --jobs 3 $(TB_PHASE_DIR)/selftest_phase_early.txt $(TB_PHASE_DIR)/selftest_phase_late.txt \
+	  $(TB_PHASE_DIR)/selftest_cadence.txt > $(TB_PHASE_DIR)/results.txt 2>&1; true
+	@status=0; for name in selftest_phase_early selftest_phase_late selftest_cadence; do \
+	  if grep -q "^RESULT FAIL tb:$$name" $(TB_PHASE_DIR)/results.txt; then echo "RESULT PASS tb:$$name fails as planted"; \
+	  else echo "RESULT FAIL tb:$$name planted fault not caught, see $(TB_PHASE_DIR)/results.txt"; status=1; fi; \
+	done; exit $$status
+
 tb-short: tb-models tb-build refmodel
 	@status=0; $(TB_RUN) --jobs 15 $(TB_SHORT) || status=1; \
+	$(MAKE) --no-print-directory tb-phase-selftest || status=1; \
 	result=$$($(TB_RUN) $(TB_ABORT_PLANT)); \
 	case "$$result" in \
 	  "RESULT FAIL "*"abort contract broken"*) echo "RESULT PASS tb:abort_contract_selftest planted abort reported";; \
