@@ -1,4 +1,4 @@
-// The SIMULATION views of the DDR and delay wrappers against their cells, sampled every 0.5 ns.
+// The SIMULATION views of the DDR wrappers and the delayed input register against their cells, sampled every 0.5 ns.
 `timescale 1ps / 1fs
 
 module tb_io_views;
@@ -52,8 +52,8 @@ module tb_io_views;
     .clk, .rst_n, .d0 (d0[0]), .d1 (d1[0]), .oe, .q0 (q0_prim), .q1 (q1_prim), .pad (dq_prim)
   );
 
-  io_in_delay #(.DEL_VALUE(40)) view_delay (.pad (line), .z (delay_view));
-  cell_io_in_delay #(.DEL_VALUE(40)) cell_delay (.pad (line), .z (delay_prim));
+  io_in_reg #(.DELAY(40)) view_delay (.clk, .pad (line), .q (delay_view));
+  cell_io_in_reg #(.DELAY(40)) cell_delay (.clk, .pad (line), .q (delay_prim));
 
   // COMPARE
   int samples = 0;
