@@ -448,8 +448,10 @@ module sdram_ctrl #(
   logic [3:0]       write_keep;
   logic             write_second;
 
+  // The burst is taken in every clock that decides a cycle A, written or not,
+  // so the 260 enables hang on one flop and not on the WRITE choice.
   always_ff @(posedge clk) begin
-    if (take_write) begin
+    if (!deciding_b) begin
       write_words <= wr_data;
       write_keep  <= wr_mask;
     end
