@@ -80,9 +80,9 @@ TB_PHASE_DIR := $(TB_DIR)/phase_selftest
 .PHONY: tb-phase-selftest
 tb-phase-selftest: tb-build refmodel
 	@rm -rf $(TB_PHASE_DIR); mkdir -p $(TB_PHASE_DIR)
-	@sed 's/+sdram_phase_ps=2062/+sdram_phase_ps=1875/' tests/cases/tb/ci_sdram_phase_early.txt \
+	@sed 's/+sdram_phase_ps=2480/+sdram_phase_ps=2293/' tests/cases/tb/ci_sdram_phase_early.txt \
 	  > $(TB_PHASE_DIR)/selftest_phase_early.txt
-	@sed 's/+sdram_phase_ps=3938/+sdram_phase_ps=4125/' tests/cases/tb/ci_sdram_phase_late.txt \
+	@sed 's/+sdram_phase_ps=3610/+sdram_phase_ps=3798/' tests/cases/tb/ci_sdram_phase_late.txt \
 	  > $(TB_PHASE_DIR)/selftest_phase_late.txt
 	@sed -e 's/^video_start$$/video_start\nmonitor_status 5/' \
 	  -e 's/^sdram_initializations 1$$/expect_cadence 30000 40000\nsdram_initializations 1/' \

@@ -639,46 +639,12 @@ SDRAM I/O timing
 
 Every SDRAM output, the forwarded clocks included, leaves through an
 ODDRX1F and an LVCMOS33 pad, so the clock and the command or write data
-have the same cell and pad delay at each corner. The clk_sdram edge that
-samples a bus cycle therefore follows its launching clk_mem edge by the
-PLL phase p at the pads. Read data is captured in the IDDRX1F on the
-clk_mem edge READ_LATENCY bus cycles after the READ's launching edge.
-Device figures are those of the section I/O timing.
-
-=========================================  ===============  ===========================================
-item                                       value (ns)       source
-=========================================  ===============  ===========================================
-tCK                                        7.5              requirement
-tAC (CL 3), tOH                            5.4, 2.7         assumed
-tIS, tIH (command, address, DQM, write)    1.5, 0.8         assumed
-ODDRX1F clock to pad                       2.56 - 2.94      0.739 - 0.743 cell, 1.819 - 2.193 pad
-IDDRX1F setup, hold at the pad             1.28, -0.72      0.305 and 0.197 at DI, 0.921 - 0.970 pad
-enable later than data at the pad          0.37             tristate register and PADDT against ODDRX1F
-board flight, each way                     0.5              assumed
-clk_mem to clk_sdram network mismatch      0.3              assumed
-clock to command flight mismatch           0.2              assumed (bank 6 against banks 2, 3)
-=========================================  ===============  ===========================================
-
-Command, address, DQM and write data at the SDRAM:
-
-- setup p - 0.3 - 0.2 - 1.5 = p - 2.0,
-- hold 7.5 - p - 0.3 - 0.2 - 0.8 = 6.2 - p,
-- the first word after the bus turns has 0.37 ns less setup.
-
-With CL 3 the data of word 0 reaches the FPGA pad no later than
-p + 2.94 + 1.0 + 15 + 5.4 ns after the READ's launching edge and stays
-until p + 2.56 + 1.0 + 22.5 + 2.7 ns. The capture edge of READ_LATENCY 4
-is at 30 ns, which gives:
-
-- read setup 30 - (p + 24.34) - 1.28 - 0.3 = 4.08 - p,
-- read hold (p + 28.76) - 30 + 0.72 - 0.3 = p - 0.82.
-
-The budget closes for p from 2.0 to 4.08 ns. The nominal phase of 3.0 ns
-(two VCO cycles) gives 1.0 ns of command setup, 3.2 ns of command hold,
-0.63 ns of setup for the first write word, 1.08 ns of read setup and
-2.18 ns of read hold. CL 2 with READ_LATENCY 3 gives the same read
-margins. All figures rest on the assumed pad, board and part figures and
-must be checked against the placed design.
+have the same cell and pad delay. The clk_sdram edge that samples a bus
+cycle therefore follows its launching clk_mem edge by the PLL phase p at
+the pads. Read data is captured in the IDDRX1F on the clk_mem edge
+READ_LATENCY bus cycles after the READ's launching edge. The budget, its
+assumed figures and the closing range of p (2.48 to 3.61 ns) are given
+once, in the section I/O timing.
 
 SDRAM pins from configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1206,19 +1172,19 @@ Top-level scenarios
 
 The top-level testbench adds the board delays by plusarg (ps) and passes
 ``+sdram_phase_ps`` to the clock generator, so a scenario can sit at one
-end of the budget in the section SDRAM I/O timing. The pads of the
+end of the budget in the section I/O timing. The pads of the
 simulated device have no delay and no setup or hold, so each end is set
 by the delays that use up its margin.
 
 ===========================  ==========  ==============================================  ==========
 scenario                     phase (ns)  board delays                                    set
 ===========================  ==========  ==============================================  ==========
-ci_sdram_phase_early         2.0625      clock 3.06, command and write data 3.56,        CI
-                                         read 0.5, so command setup at the part is
-                                         1.5625 against tIS 1.5
-ci_sdram_phase_late          3.9375      clock 3.44, command and write data 2.94,        CI
-                                         read 2.08 (flight, capture setup and clock
-                                         mismatch), so word 0 arrives 0.14 ns before
+ci_sdram_phase_early         2.48        clock 3.06, command and write data 4.035,       CI
+                                         read 1.12, so command setup at the part is
+                                         1.505 ns against tIS 1.5
+ci_sdram_phase_late          3.61        clock 3.44, command and write data 2.94,        CI
+                                         read 2.546 (flight, capture setup, duty error
+                                         and jitter), so word 0 arrives 4 ps before
                                          its capture edge
 full_4k_cadence_422_8bpp     nominal     defaults                                        full
 ===========================  ==========  ==============================================  ==========

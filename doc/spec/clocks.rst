@@ -60,12 +60,12 @@ SDRAM_PHASE mod 8, with CLKOP_CPHASE 4 as ecppll sets it for CLKOP_DIV 10.
 setting    SDRAM_PHASE  CLKOS_CPHASE  CLKOS_FPHASE  clk_sdram after clk_mem
 =========  ===========  ============  ============  ===========================
 nominal    16           6             0             3.0 ns (two VCO cycles)
-earliest   11           5             3             2.0625 ns
-latest     21           6             5             3.9375 ns
+earliest   14           5             6             2.625 ns
+latest     19           6             3             3.5625 ns
 =========  ===========  ============  ============  ===========================
 
-The nominal value and the range come from the budget in the section
-SDRAM I/O timing of the speed bridge, which closes from 2.0 to 4.08 ns.
+The nominal value and the range come from the SDRAM budget in the
+section I/O timing, which closes from 2.48 to 3.61 ns.
 The earliest and latest rows are the PLL steps inside that range, and a
 change of board or part must keep the phase between them.
 

@@ -212,19 +212,26 @@ that CAS latency 2 at 133 MHz is outside the usual SDRAM speed grades and
 serves only to exercise the odd latency in simulation.
 
 The top-level testbench runs the behavioural clock at both ends of the
-range with the board delays below. The delay from a clk_sdram edge to the
-DQ input is the one above with the network mismatch added on the side
-that is critical at that end. In every corner the SDRAM model keeps the
-old word until tOH = 2.7 ns after its clock edge and drives the new one
-tAC = 5.4 ns after it.
+range. Its pads have no delay and its clocks no duty error, so the board
+delays of each corner carry the allowances that use up the margin at that
+end. At the low end the command and write data trail the clock by the
+network and board mismatches, the duty error and the jitter (0.975 ns).
+At the high end the read delay carries the flight, the network mismatch,
+the IDDRX1F setup, the duty error and the jitter, so word 0 reaches the
+pad 4 ps before its capture edge. In every corner the SDRAM model keeps
+the old word until tOH = 2.7 ns after its clock edge and drives the new
+one tAC = 5.4 ns after it.
 
-==============  ====================  =========================
-corner          +sdram_phase_ps       clk_sdram to DQ input
-==============  ====================  =========================
-low end         2480                  4.18 ns
-nominal         3000                  4.70 ns
-high end        3610                  5.21 ns
-==============  ====================  =========================
+=========  ===============  =========  ==================  =========  ==========================
+corner     +sdram_phase_ps  clock      command and write   read       margin left in simulation
+=========  ===============  =========  ==================  =========  ==========================
+low end    2480             3.06 ns    4.035 ns            1.12 ns    command setup 0.005 ns
+nominal    3000             default    default             default
+high end   3610             3.44 ns    2.94 ns             2.546 ns   read setup 0.004 ns
+=========  ===============  =========  ==================  =========  ==========================
+
+One PLL step outside the range (2.293 and 3.798 ns) the same scenarios
+must fail, and ``tb-phase-selftest`` checks that they do.
 
 SDRAM pins before clk_mem runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
