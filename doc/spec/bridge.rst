@@ -1097,6 +1097,10 @@ mem_reset_read    mem reset at the clk_mem edge after a READ at the pins, with t
 mem_reset_init    mem reset, then a second one at the first AUTO REFRESH of the initialization: one
                   completed initialization, the next two frames delivered are newer than the source frame
                   sent at the first reset
+drops             with the source held idle at the end: frame_dropped pulses equal the captures less the
+                  commits and the captures lost to memory resets, and at least one is seen
+cf_peak           CF_PEAK above 0 after the first capture and never above the 1,018 words the pair can
+                  hold, above 0 before PEAK_CLEAR with the source idle and 0 after it
 no_bad_frame      every delivered frame whole and from a clean source frame, numbers in order
 sdram_protocol    no timing, initialization, LOAD MODE, DQ or slot error in the SDRAM model, refreshes seen
 slot_bounds       no slot error and at least one word checked

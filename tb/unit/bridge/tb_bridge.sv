@@ -1089,7 +1089,7 @@ module tb_bridge #(
       @(posedge clk_core);
       if (int'(cf_peak) > peak_after) peak_after = int'(cf_peak);
     end
-    result("cf_peak", cf_peak_first > 0 && cf_peak_max <= 512 && peak_before > 0 && peak_after == 0,
+    result("cf_peak", cf_peak_first > 0 && cf_peak_max <= 1018 && peak_before > 0 && peak_after == 0,
            $sformatf("%0d after the first capture, highest %0d, %0d before the clear, %0d after",
                      cf_peak_first, cf_peak_max, peak_before, peak_after));
 
