@@ -1145,6 +1145,28 @@ leaves one drop pulse uncounted and must fail the drop check.
 builds or runs at a time. ``make unit-bridge-full`` adds the other builds
 and runs and is not part of ``make test``.
 
+Results
+~~~~~~~
+
+=======================================  ========  =====================================================
+run                                      commit    result
+=======================================  ========  =====================================================
+``make unit-bridge``                     769b8c5   312 of 312 in 3.7 minutes
+``make unit-bridge-full``                5c32f3e   713 of 713 in 13.1 minutes, beside other jobs
+``make unit-lib``, crossing bench        769b8c5   22 of 22, and 3 of 3 broken FIFOs caught
+top-level CI scenarios                   769b8c5   39 of 39 with both phase scenarios, and 3 of 3 planted
+                                                   phase and cadence faults fail
+full_4k_cadence_422_8bpp                 48870fd   pass, readouts of 37.64 and 37.69 ms, capture of frame
+                                                   3 at 101.5 ms after the first readout began at 33.6 ms,
+                                                   2,446 s of wall time
+=======================================  ========  =====================================================
+
+Before the CF_PEAK bound followed the pair, the full set failed cf_peak
+in rows_stall, row_end_wide and slice_stall_rows with peaks of 872, 562
+and 864 words, all below the 1,018 the pair can hold. The rows build
+refreshes every 98 bus cycles, so capture there runs close to the bus
+limit.
+
 Limits of the bench:
 
 - The tiny frames are shorter than one frequency window, so the
@@ -1153,8 +1175,8 @@ Limits of the bench:
   first.
 - Capture is not armed while a committed frame waits for the core, so
   the bus never turns from READ to WRITE soon after a read. The closest
-  in the CI runs of 48870fd is 1,032 bus cycles (stall), against 100 for
-  the other turn.
+  in the full set at 5c32f3e is 1,032 bus cycles (stall), against 100
+  for the other turn.
   The shortest turn (16 bus cycles) is covered by the model self-test
   only, where a WRITE one bus cycle after the last read word must fail
   and one with an idle cycle between must pass.
