@@ -1152,6 +1152,7 @@ Results
 run                                      commit    result
 =======================================  ========  =====================================================
 ``make unit-bridge``                     769b8c5   312 of 312 in 3.7 minutes
+``make unit-bridge``                     9c658d4   312 of 312 in 4.4 minutes, both phase scenarios pass
 ``make unit-bridge-full``                5c32f3e   713 of 713 in 13.1 minutes, beside other jobs
 ``make unit-lib``, crossing bench        769b8c5   22 of 22, and 3 of 3 broken FIFOs caught
 top-level CI scenarios                   769b8c5   39 of 39 with both phase scenarios, and 3 of 3 planted
