@@ -138,6 +138,14 @@ module frame_dma
   logic       head_settled;
   logic [8:0] desc_line;
 
+  // The controller's ready flag sits by the command pins on the far side of
+  // the die, so the write side takes it from a local copy one clock late.
+  logic ready_seen;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) ready_seen <= 1'b0;
+    else        ready_seen <= mem_ready;
+
   wire       head_data  = head_valid && head.kind == CF_DATA;
   wire       head_desc  = head_valid && head_settled && head.kind == CF_DESC;
   wire [1:0] head_slice = head.info[1:0];
@@ -153,10 +161,10 @@ module frame_dma
   wire first_closes = segment_position == 2'd3 || segment_one;
   wire pair_closes  = segment_position == 2'd2 || segment_two;
 
-  wire push     = mem_ready && head_data && frame_open && (!first_closes || ready_free);
+  wire push     = ready_seen && head_data && frame_open && (!first_closes || ready_free);
   wire push_two = push && pair_data && !first_closes && (!pair_closes || ready_free);
   wire closing  = push_two ? pair_closes : first_closes;
-  wire drop     = mem_ready && ((head_data && !frame_open) || head_desc);
+  wire drop     = ready_seen && ((head_data && !frame_open) || head_desc);
   wire drop_two = drop && head_data && next_valid && head_next.kind == CF_DATA;
 
   // A marker waits two clocks at the head, so the count check on it is
@@ -179,7 +187,7 @@ module frame_dma
   wire push_kept = push && !slot_end[head_slice];
 
   serial_multiplier #(.A_BITS(9), .B_BITS(12)) u_write_size (
-    .clk (clk), .rst_n (rst_n), .start (head_desc && mem_ready && !write_flush),
+    .clk (clk), .rst_n (rst_n), .start (head_desc && ready_seen && !write_flush),
     .a (desc_line), .b (head.data[35:24]),
     .product (slice_words), .busy (write_sizing)
   );
@@ -303,7 +311,7 @@ module frame_dma
       marker_eof     <= head.kind == CF_EOF;
       marker_tag     <= head.info[1:0];
       marker_request <= head.info[0];
-      marker_seen    <= mem_ready && head_marker && head_used == '0 && !marker_take;
+      marker_seen    <= ready_seen && head_marker && head_used == '0 && !marker_take;
       marker_armed   <= marker_seen && head_marker && head_used == '0 && !marker_take &&
                         ready_empty && (gather_mask == '0 || !owned);
       count_parts    <= {!write_sizing,
@@ -368,7 +376,7 @@ module frame_dma
       end
 
       // descriptor word opens the frame
-      if (head_desc && mem_ready) begin
+      if (head_desc && ready_seen) begin
         in_frame    <= 1'b0;
         gather_mask <= '0;
         if (desc_match) begin

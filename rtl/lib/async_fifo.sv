@@ -59,7 +59,18 @@ module async_fifo #(
 
   reset_sync u_rd_rst_w (.clk(wr_clk), .arst_n(rd_rst_n), .rst_n(rd_rst_w_n));
 
-  always_comb wr_closed = wr_flush || wr_flush_wait || rd_flush_w || wr_ack || !rd_rst_w_n;
+  // The write port closes from one flop, as the read port does, so the peer
+  // reset synchronizer and the flush flags stay off the push and pointer
+  // enables. Every flag that closes an open port rises with a reset that has
+  // already set the flop.
+  logic wr_closed_rst_n;
+
+  assign wr_closed_rst_n = wr_rst_n && rd_rst_w_n;
+
+  always_ff @(posedge wr_clk or negedge wr_closed_rst_n) begin
+    if (!wr_closed_rst_n) wr_closed <= 1'b1;
+    else wr_closed <= wr_flush || wr_flush_wait || rd_flush_w || wr_ack;
+  end
 
   // The converted peer pointer is registered, which takes the Gray decode off
   // the full flag and the level. A pointer one clock old can only make the
