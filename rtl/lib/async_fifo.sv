@@ -34,12 +34,25 @@ module async_fifo #(
     return bin ^ (bin >> 1);
   endfunction
 
-  // Each bit is the XOR of the Gray bits at and above it, written as its own
-  // reduction. The running form bin[i+1] ^ gray[i] was mapped as a chain of
-  // one LUT per bit, nine levels on the clk_vid side of the capture FIFO.
-  function automatic logic [AW:0] to_bin(input logic [AW:0] gray);
+  // GRAY DECODE
+  // The peer pointer is decoded in two register stages, the upper half first.
+  // ABC maps the decode as a chain of one LUT per bit whatever form it is
+  // written in, and nine levels did not fit a clk_vid cycle beside the
+  // capture FIFO. The extra clock of pointer age can only make the FIFO look
+  // fuller to the writer and emptier to the reader.
+  localparam int HALF = (AW + 1) / 2;
+
+  function automatic logic [AW:0] to_bin_upper(input logic [AW:0] gray);
+    logic [AW:0] part;
+    part = gray;
+    for (int i = AW - 1; i >= HALF; i--) part[i] = part[i + 1] ^ gray[i];
+    return part;
+  endfunction
+
+  function automatic logic [AW:0] to_bin_lower(input logic [AW:0] part);
     logic [AW:0] bin;
-    for (int i = 0; i <= AW; i++) bin[i] = ^(gray >> i);
+    bin = part;
+    for (int i = HALF - 1; i >= 0; i--) bin[i] = bin[i + 1] ^ part[i];
     return bin;
   endfunction
 
@@ -59,25 +72,38 @@ module async_fifo #(
 
   reset_sync u_rd_rst_w (.clk(wr_clk), .arst_n(rd_rst_n), .rst_n(rd_rst_w_n));
 
-  // The write port closes from one flop, as the read port does, so the peer
-  // reset synchronizer and the flush flags stay off the push and pointer
-  // enables. Every flag that closes an open port rises with a reset that has
-  // already set the flop.
-  logic wr_closed_rst_n;
+  // The local flush flags are collected in one flop from their next values,
+  // so the closed flag is a single LUT of three flops and stays short on the
+  // push and pointer enables. wr_hold equals wr_flush, wr_flush_wait and
+  // wr_ack together in every clock.
+  logic wr_hold;
 
-  assign wr_closed_rst_n = wr_rst_n && rd_rst_w_n;
-
-  always_ff @(posedge wr_clk or negedge wr_closed_rst_n) begin
-    if (!wr_closed_rst_n) wr_closed <= 1'b1;
-    else wr_closed <= wr_flush || wr_flush_wait || rd_flush_w || wr_ack;
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) wr_hold <= 1'b1;
+    else wr_hold <= wr_flush || (wr_flush_wait && rd_ack_w) || rd_flush_w;
   end
+
+  always_comb wr_closed = wr_hold || rd_flush_w || !rd_rst_w_n;
+
+`ifdef SIMULATION
+  always_ff @(posedge wr_clk)
+    if (wr_rst_n && wr_hold != (wr_flush || wr_flush_wait || wr_ack))
+      $error("async_fifo: wr_hold differs from the flush flags");
+`endif
 
   // The converted peer pointer is registered, which takes the Gray decode off
   // the full flag and the level. A pointer one clock old can only make the
   // FIFO look fuller, never emptier.
+  logic [AW:0] rd_ptr_part_w;
+
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-    if (!wr_rst_n) rd_ptr_w <= '0;
-    else rd_ptr_w <= to_bin(rd_ptr_gray_w);
+    if (!wr_rst_n) begin
+      rd_ptr_part_w <= '0;
+      rd_ptr_w      <= '0;
+    end else begin
+      rd_ptr_part_w <= to_bin_upper(rd_ptr_gray_w);
+      rd_ptr_w      <= to_bin_lower(rd_ptr_part_w);
+    end
   end
 
   // With FULL_REG the flag is worked out for the pointer after this clock,
@@ -162,9 +188,16 @@ module async_fifo #(
     else rd_closed <= rd_flush || rd_flush_wait || wr_flush_r || rd_ack;
   end
 
+  logic [AW:0] wr_ptr_part_r;
+
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
-    if (!rd_rst_n) wr_ptr_r <= '0;
-    else wr_ptr_r <= to_bin(wr_ptr_gray_r);
+    if (!rd_rst_n) begin
+      wr_ptr_part_r <= '0;
+      wr_ptr_r      <= '0;
+    end else begin
+      wr_ptr_part_r <= to_bin_upper(wr_ptr_gray_r);
+      wr_ptr_r      <= to_bin_lower(wr_ptr_part_r);
+    end
   end
 
   // With OUTPUT_REG a word passes the read latch and then the output register,

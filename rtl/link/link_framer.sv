@@ -20,9 +20,6 @@ module link_framer (
 
   import link_defs_pkg::*;
 
-  localparam logic [6:0] IDLE_AFTER_RESET  = 7'd64;
-  localparam logic [6:0] IDLE_AFTER_PACKET = 7'd4;
-
   typedef enum logic [2:0] {
     S_IDLE, S_SYNC, S_BODY, S_CRC_HIGH, S_CRC_LOW, S_DROP
   } state_t;
@@ -34,14 +31,28 @@ module link_framer (
   logic        after_reset;
   logic        drop_seen;             // hold has a word of the dropped packet
 
-  logic [6:0] idle_need;
   logic       start_ok;
   logic       start;
 
-  assign idle_need = after_reset ? IDLE_AFTER_RESET : IDLE_AFTER_PACKET;
-
   // A packet follows an idle 0x0000, so every lane shows 1111 0000 before 0001 1011.
-  assign start_ok = idle_out && idle_low && idle_count >= idle_need - 7'd1;
+  // The idle runs after a reset and after a packet (64 and 4 words) are
+  // checked as counts of 63 and 3 written out bit by bit, because the
+  // compare against the selected one was mapped as a carry chain on the start path.
+  logic idle_enough;
+
+  assign idle_enough = after_reset ? idle_count[6] || &idle_count[5:0] : |idle_count[6:2] || &idle_count[1:0];
+  assign start_ok    = idle_out && idle_low && idle_enough;
+
+`ifdef SIMULATION
+  localparam logic [6:0] IDLE_AFTER_RESET  = 7'd64;
+  localparam logic [6:0] IDLE_AFTER_PACKET = 7'd4;
+
+  wire [6:0] idle_need = after_reset ? IDLE_AFTER_RESET : IDLE_AFTER_PACKET;
+
+  always_ff @(posedge clk)
+    if (rst_n && idle_enough != (idle_count >= idle_need - 7'd1))
+      $error("link_framer: idle threshold differs from its constants");
+`endif
   assign start    = state == S_IDLE && !mark_empty && !mark_drop && !data_empty && start_ok;
 
   // FIFO READS
