@@ -70,7 +70,17 @@ module async_fifo #(
   logic        wr_closed;
   logic        wr_push;
 
-  reset_sync u_rd_rst_w (.clk(wr_clk), .arst_n(rd_rst_n), .rst_n(rd_rst_w_n));
+  // Each peer reset synchronizer takes its clear from a flop of the other
+  // domain that has no other load, so the placer puts that flop beside it and
+  // the crossing net stays short. The domain's own reset net spreads over
+  // every flop of its side and once ran 7.2 ns to the link FIFO.
+  logic rd_rst_copy_n;
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n)
+    if (!rd_rst_n) rd_rst_copy_n <= 1'b0;
+    else           rd_rst_copy_n <= 1'b1;
+
+  reset_sync u_rd_rst_w (.clk(wr_clk), .arst_n(rd_rst_copy_n), .rst_n(rd_rst_w_n));
 
   // The local flush flags are collected in one flop from their next values,
   // so the closed flag is a single LUT of three flops and stays short on the
@@ -173,7 +183,13 @@ module async_fifo #(
   logic        ptr_differ;      // a word in memory, from the write pointer one cycle back
   logic [AW:0] rd_ptr_gray_next1;
 
-  reset_sync u_wr_rst_r (.clk(rd_clk), .arst_n(wr_rst_n), .rst_n(wr_rst_r_n));
+  logic wr_rst_copy_n;
+
+  always_ff @(posedge wr_clk or negedge wr_rst_n)
+    if (!wr_rst_n) wr_rst_copy_n <= 1'b0;
+    else           wr_rst_copy_n <= 1'b1;
+
+  reset_sync u_wr_rst_r (.clk(rd_clk), .arst_n(wr_rst_copy_n), .rst_n(wr_rst_r_n));
 
   // The read port closes from one flop, so the peer reset synchronizer drives
   // only a reset pin and stays off the fetch and pointer enables. The flop takes
