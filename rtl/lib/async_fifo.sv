@@ -96,9 +96,12 @@ module async_fifo #(
   always_comb wr_closed = wr_hold || rd_flush_w || !rd_rst_w_n;
 
 `ifdef SIMULATION
+  // The check reads the reset as data, on purpose
+  /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge wr_clk)
     if (wr_rst_n && wr_hold != (wr_flush || wr_flush_wait || wr_ack))
       $error("async_fifo: wr_hold differs from the flush flags");
+  /* verilator lint_on SYNCASYNCNET */
 `endif
 
   // The converted peer pointer is registered, which takes the Gray decode off

@@ -49,9 +49,12 @@ module link_framer (
 
   wire [6:0] idle_need = after_reset ? IDLE_AFTER_RESET : IDLE_AFTER_PACKET;
 
+  // The check reads the reset as data, on purpose
+  /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge clk)
     if (rst_n && idle_enough != (idle_count >= idle_need - 7'd1))
       $error("link_framer: idle threshold differs from its constants");
+  /* verilator lint_on SYNCASYNCNET */
 `endif
   assign start    = state == S_IDLE && !mark_empty && !mark_drop && !data_empty && start_ok;
 
