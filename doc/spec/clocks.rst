@@ -298,30 +298,30 @@ link data, mark    read       clk_link, clk_core    6.67         6.67
 watchdog count     count      clk_vid, clk_osc      6.67         6.67
 =================  =========  ====================  ===========  ============
 
-A sync, reset or handshake endpoint in clk_mem now has 15.0 ns. The
-routed figures below come from ``make pnr-seeds`` at 08f45dd, with
-clk_mem still at 133.33 MHz, 592 endpoints in 60 groups on each seed.
-The worst endpoint of each kind is given against its own bound.
+A sync, reset or handshake endpoint in clk_mem has 15.0 ns. The routed
+figures below come from ``make pnr-seeds`` at de69429, the half-rate
+netlist, with 610 endpoints in 62 groups on each seed. The worst endpoint
+of each kind is given against its own bound, and no endpoint of any seed is
+over its bound.
 
-==============  =========  ==================================  ==================================  ================
-kind            endpoints  seed 1, worst against bound (ns)    seed 2, worst against bound (ns)    over the bound
-==============  =========  ==================================  ==================================  ================
-gray            170        2.56 of 7.50 (readout FIFO 2)       2.58 of 6.67 (link FIFO)            none
-gray_skew       19         1.22 of 7.50 (readout FIFO 0)       1.76 of 7.50 (readout FIFO 2)       none
-sync            103        3.01 of 6.67 (link FIFO)            4.03 of 6.67 (link soft reset)      none
-handshake_data  241        2.60 of 7.57 (ARM)                  2.87 of 7.62 (ARM)                  none
-reset           54         7.25 of 6.67 (clk_link base reset)  5.63 of 6.67 (clk_link base reset)  4 on seed 1
-gear_reset      5          2.20 of 320                         2.22 of 320                         none
-==============  =========  ==================================  ==================================  ================
+==============  =========  ==================================  ==================================
+kind            endpoints  seed 1, worst against bound (ns)    seed 2, worst against bound (ns)
+==============  =========  ==================================  ==================================
+gray            190        1.69 of 6.67 (link FIFO)            1.61 of 6.67 (source counter)
+gray_skew       21         0.86 of 6.67 (source counter)       0.91 of 6.67 (source counter)
+sync            107        2.10 of 6.67 (capture FIFO 0)       1.53 of 6.67 (capture FIFO 0)
+handshake_data  241        2.06 of 7.75 (ARM)                  2.42 of 7.98 (ARM)
+reset           46         2.92 of 6.67 (link FIFO)            4.19 of 6.67 (link FIFO)
+gear_reset      5          2.14 of 320                         1.73 of 320
+==============  =========  ==================================  ==================================
 
-On seed 1 the power-on reset reaches the four asynchronous resets of the
-clk_link base reset synchronizer in reset_ctrl up to 7.25 ns after the
-clk_osc edge, over one clk_link period. The release still passes two
-clk_link flops, so the reset is not unsafe, but the source and the first
-flop are placed far apart and the run fails the check. With a source flop
-for each synchronizer (section Resets) the same endpoint is reached in
-0.86 ns on seed 1 and 1.06 ns on seed 2 of commit e4e4210, and both seeds
-pass all 61 crossing groups.
+Seeds 3 and 4 are within every bound as well, the closest a capture FIFO
+Gray bit at 3.73 ns of 6.67 on seed 4. Each power-on reset synchronizer
+takes its clear from a clk_osc flop of its own, and each peer reset
+synchronizer of an async FIFO from a one-load flop of the other domain, so
+the reset nets that crossed the die in earlier runs (7.25 ns to the
+clk_link base reset at 08f45dd, 7.18 ns to the link FIFO write reset at
+21af359) now stay short.
 
 The SDRAM read data is captured in IDDRX1F cells on clk_mem. Its timing
 is an I/O budget (section I/O timing), not a clock crossing.

@@ -15,6 +15,7 @@ an ASIC team writes it: every memory, clock source and I/O register goes through
 | `doc/specification.rst` | data path, rates, coding, every unit, clocks, resets, crossings, verification plan |
 | `doc/interface.rst` | frame descriptor, register map, host command framing, output link format, exchange files |
 | `doc/pins.rst` | pin and bank plan |
+| `doc/floorplan.rst` | floorplan regions, their reasons and the region sets that did not place |
 | `doc/design_review.rst` | review findings with the fix and the test that covers each |
 | `runs/` | one record for each run that decided something |
 
@@ -26,12 +27,12 @@ Python 3. `.ci/run` installs the Debian packages it uses and then calls the test
 | command | what it does | time |
 | --- | --- | --- |
 | `make test` | the CI suite: lint, pin check, wrapper, unit and model tests, the top-level testbench on short frames, planted faults, flow self-tests, synthesis, place and route, pack | 25 to 30 min |
-| `make full` | full-size runs outside CI (model on every full-size case, full frames through the top level, long unit runs, Murphi models, coverage, netlist and four-state runs, timing on four seeds) | hours |
+| `make full` | full-size runs outside CI (model on every full-size case, the 30 full frames through the top level, long unit runs, Murphi models, coverage, netlist and four-state runs, timing on four seeds, pack) | hours |
 | `make pnr-seeds` | place and route on seeds 1 to 4 side by side with the floorplan, judged on clocks, hold and every crossing | about 45 min after synthesis |
-| `make ooc-core`, `make ooc-bridge`, `make ooc-periph` | units placed and routed alone against targets a third above their clocks | 10 to 30 min |
+| `make ooc-core`, `make ooc-bridge`, `make ooc-sdram`, `make ooc-periph`, `make ooc-encoder`, `make ooc-mux`, `make ooc-former` | units placed and routed alone against targets a third above their clocks | 10 to 30 min |
 | `make model` | the Murphi models of the frame-buffer handoff | about 3 min |
 | `make refmodel` | builds `build/model/sbdsc` | |
-| `make tb-short`, `make tb-full` | top-level testbench, CI scenarios or full frames | |
+| `make tb-short`, `make tb-full` | top-level testbench, CI scenarios or the 30 full frames side by side (`TB_FULL_JOBS`, default 14), with `runs/tb-full/summary.md` written from the logs | tb-full about 1 to 2 h |
 | `make synth`, `make pnr`, `make pack` | the implementation flow | |
 
 `make test` ends with a line `N passed, N failed`. Every check prints one `RESULT PASS` or `RESULT FAIL`
