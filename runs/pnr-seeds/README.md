@@ -1,66 +1,79 @@
 # Whole device on four seeds
 
-`make pnr-seeds` placed and routed commit 08f45dd on seeds 1 to 4 side by side (`--placer static`,
-router2, the memory-region floorplan of `flow/floorplan.py`, `--detailed-timing-report`, no
-`--timing-allow-fail`), after `make synth`. The run was made in the main checkout with no local
-change. The design has the SDRAM controller on a fixed schedule, the pipelined core, capture, link and
-slot controller, and the frame_dropped and CF_PEAK additions. The later commit 938d622 adds one flop to
-the SDRAM CKE path and was not placed.
+`make pnr-seeds` placed and routed commit de69429 on seeds 1 to 4 side by side (`--placer static`,
+router2, the capture-region floorplan of `flow/floorplan.py`, `--detailed-timing-report`, no
+`--timing-allow-fail`), after `make synth`, in a checkout with no local change. This is the half-rate
+memory side: clk_mem at 66.67 MHz with DDR cells on every SDRAM pin, the capture FIFO as two
+single-word FIFOs, readout FIFOs of pixel pairs and DELAYG on the video and USB inputs. The region set
+is the single capture region (X54 to X121, Y2 to Y22). No seed stalled. The machine ran the full-size
+testbench and other checks beside the run, so the wall times of 35 to 44 minutes are long.
 
 ## Utilization
 
 ```
-Info:     Total LUT4s:     58182/83640    69%
-Info:      Total DFFs:     29584/83640    35%
+Info:     Total LUT4s:     68019/83640    81%
+Info:      Total DFFs:     31459/83640    37%
 ```
 
-94 DP16KD of 208, 3 MULT18X18D of 156, 163 I/O of 365, 104 IOLOGIC and 55 SIOLOGIC.
+100 DP16KD of 208, 3 MULT18X18D of 156, 163 I/O of 365, 104 IOLOGIC and 55 SIOLOGIC. Synthesis gave
+53,510 LUT4 and 7,254 CCU2C.
 
-## Clocks
+## Clocks, hold and crossings
 
-| clock | target MHz | seed 1 | seed 2 | seed 3 | seed 4 | second run (75c1cfb, seed 1) |
+| clock | target MHz | seed 1 | seed 2 | seed 3 | seed 4 |
+| --- | --- | --- | --- | --- | --- |
+| clk_core | 55.00 | 67.14 | 69.43 | 66.81 | 66.00 |
+| clk_mem | 66.67 | **62.32** | 66.78 | **57.01** | **66.21** |
+| vid_clk | 150.00 | **142.98** | 153.26 | **138.85** | **141.84** |
+| clk_link | 150.00 | 155.67 | 165.29 | **140.29** | **122.31** |
+| usb_clk | 60.00 | 144.63 | 135.81 | 144.89 | 166.09 |
+| clk_osc | 25.00 | 88.64 | 85.77 | 95.95 | 84.30 |
+| clk_sdram, clk_link_e | 133.33, 300.00 | no interior path | no interior path | no interior path | no interior path |
+| hold | | no violation | no violation | no violation | no violation |
+| crossing groups over their bound | | 0 of 62 | 0 of 62 | 0 of 62 | 0 of 62 |
+
+The run ends with `RESULT FAIL pnr_seeds 1 of 4 seeds pass (seed 1 must be one)`. Seed 2 meets every
+clock, hold and every crossing bound. Every seed is clean on hold and on all 610 crossing endpoints
+(the worst a capture FIFO Gray bit at 3.73 ns of 6.67 on seed 4), and usb_clk is back at 136 to 166 MHz.
+`placement.png` is seed 1: slice pair 0 blue, slice pair 1 green, core control cyan, speed bridge red,
+link orange, host purple, register file brown, trace pink, clocks and top level grey.
+
+## What limits each failing clock
+
+clk_mem fails by up to 2.5 ns. On seeds 1, 3 and 4 the worst path leaves the read side of the odd
+capture FIFO, passes the DMA head decode (ten LUT levels) and ends on the enable of a write-burst
+register of the controller, with 13 to 15 ns of routing, because the DMA logic spreads from the DQ
+columns towards the command side:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_speed_bridge.g_capture_fifo[1].u_fifo.fetch_..._TRELLIS_FF_DI_1.Q
+Info:    routing  2.23  3.91 Net u_speed_bridge.u_sdram.ready_TRELLIS_FF_DI_Q[3] (122,8) -> (111,31)
+Info:    routing  3.05 11.16 Net u_speed_bridge.u_sdram.wr_mask_..._LUT4_Z_B[2] (119,31) -> (46,31)
+Info:    routing  2.96 16.05 Net u_speed_bridge.u_sdram.wr_mask_..._LUT4_D_5 ...
+Info: 2.19 ns logic, 13.85 ns routing                                                  (seed 1)
+```
+
+vid_clk misses by 0.3 to 0.5 ns on the same path on every failing seed: the capture FIFO's closed and
+full flags, its push, which is placed by the EBR on row 22, and back to the flop of the next full flag,
+with 5.5 ns of its 7.0 ns in routing. clk_link fails on seeds 3 and 4 in the framer's start decision
+(idle word, start and next state, seven to nine LUT levels).
+
+## Half-rate runs
+
+Three runs on the half-rate design, each after a fix read from the one before. The first two were
+placed from the integration branch before it landed; their commits are in the history.
+
+| run | commit | seeds | clk_mem | vid_clk | clk_link | fix that followed |
 | --- | --- | --- | --- | --- | --- | --- |
-| clk_core | 55.00 | 72.27 | 66.02 | 73.82 | stopped | 54.76 |
-| clk_mem | 133.33 | **86.27** | **90.03** | **89.98** | stopped | 72.80 |
-| vid_clk | 150.00 | **139.43** | **142.78** | **112.45** | stopped | 114.97 |
-| clk_link | 150.00 | 151.03 | 151.24 | 157.53 | stopped | 141.34 |
-| usb_clk | 60.00 | 81.84 | 76.06 | 68.25 | stopped | 125.98 |
-| clk_osc | 25.00 | 86.93 | 89.32 | 86.57 | stopped | 80.80 |
-| hold | | no violation | no violation | no violation | not run | not checked |
-| crossing groups over their bound | | 1 of 60 | 0 of 60 | 0 of 60 | not run | 1 of 18 clock pairs |
+| 1 | ff19d14 | 1, 2 | 59.36, 58.07 | 144.47, 138.97 | 175.01, 154.77 | write-burst flops off the WRITE choice (controller), two-word DMA head finished |
+| 2 | 21af359 | 1, 2, 3 | 67.40, 65.38, 56.25 | 123.99, 147.86, 147.99 | 151.65, 161.06, 127.50 | DMA takes `ready` from a local copy (4.8 ns on that net); FIFO closed flag from one flop; Gray decode in two stages; framer threshold off the carry chain; peer reset synchronizers cleared from a one-load flop (link FIFO write reset at 7.18 ns) |
+| 3 | de69429 | 1 to 4 | 62.32, 66.78, 57.01, 66.21 | 142.98, 153.26, 138.85, 141.84 | 155.67, 165.29, 140.29, 122.31 | this record |
 
-Seed 4 spent about 35 minutes in the static placer's strict legalisation without finishing, so we
-stopped it by hand to let the judging step run. Seeds 3 and 4 had both stalled there for over 20
-minutes, and seed 3 then went on. The run ends with `RESULT FAIL pnr_seeds 0 of 4 seeds pass`.
-
-clk_core now meets 55 MHz with 11 to 19 MHz to spare and clk_link meets 150 MHz on all three
-finished seeds. clk_mem and vid_clk fail on every seed. The worst clk_mem path of seed 1 leaves the DMA's capture FIFO head
-word (a tag bit) and crosses the tall memory region three times before it ends in the write-size
-logic, with 10.3 ns of its 11.6 ns in routing:
-
-```
-Info:   clk-to-q  0.40  0.40 Source u_speed_bridge.u_dma.ahead_TRELLIS_FF_Q_18.Q
-Info:    routing  2.93  3.33 Net u_speed_bridge.u_dma.ahead[65] (112,20) -> (116,60)
-Info:    routing  1.93  6.07 Net u_speed_bridge.u_dma.u_write_size.start_..._Z[0] (116,60) -> (117,39)
-Info:      setup  0.00  11.59 Source u_speed_bridge.u_dma.u_write_size.start_..._TRELLIS_FF_DI.C
-Info: 1.29 ns logic, 10.30 ns routing
-```
-
-The worst vid_clk path runs from the capture FIFO's write acknowledge through its fill level and full
-flag into the capture side, 7.17 ns against 6.67 ns, with 5.70 ns of routing. The memory region spans
-rows 12 to 93 by the right banks, so the bridge spreads over most of the die's height
-(`placement.png`: slice pair 0 blue, slice pair 1 green, core control cyan, speed bridge red, link
-orange, host purple, register file brown, trace pink, clocks and top level grey).
-
-## Crossings and hold
-
-`flow/crossings.py` classified all 592 crossing endpoints on each seed into 60 groups. Every Gray bit
-and every pointer skew is within its bound on the three finished seeds, and seeds 2 and 3 pass every group. On seed 1 the power-on reset
-reaches the clk_link base reset synchronizer 7.25 ns after its clk_osc edge, over one clk_link period,
-so the seed fails the crossing check. The table is in the specification (section Clocks, resets and
-clock crossings). nextpnr reported no hold violation on any finished seed.
+Run 2 failed the crossing check on seeds 1 and 3 (link FIFO write reset, 6.69 to 7.18 ns against 6.67);
+run 3 is within every bound. Run 1 was not judged on crossings. Before the half-rate change the best
+whole-device clk_mem was 90.03 MHz against 133.33 (08f45dd).
 
 ## Not checked
 
-Timing of the pads, which the I/O budgets of the specification cover with assumed figures, and the
-CKE flop of 938d622.
+Pad timing, which the I/O budget of the specification covers with assumed figures. The clk_sdram and
+clk_link_e constraints are checked only as derived clocks, because nextpnr finds no path inside them.
