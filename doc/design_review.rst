@@ -179,8 +179,8 @@ The whole device reached only 86 to 90 MHz on clk_mem, because every
 memory-side path that meets the SDRAM pins crosses the die. The memory
 fabric was therefore moved to half the bus rate, with DDR cells at the
 pins (see the specification, sections Speed bridge and I/O timing). The
-review of that plan added the H rows. Their tests are planned and not
-yet run.
+review of that plan added the H rows. The results name the commit they
+were run at.
 
 .. list-table::
    :header-rows: 1
@@ -195,24 +195,24 @@ yet run.
      - major
      - A memory-domain soft reset arrives in the middle of a capture with CKE high. The ODDRX1F reset clears its output, so CS#, RAS#, CAS#, WE# and the address all go to 0. That is LOAD MODE REGISTER with mode 0, issued on every bus cycle for the 32 bus cycles of the reset, while the cut burst has left rows open.
      - The command, address and DQM ODDRX1F cells have no reset. Their D0 and D1 come from fabric flops that the memory-domain reset presets to DESELECT. Only CKE keeps the power-on reset, and the board pull-down on CKE covers the time before clk_mem runs.
-     - tb-short ci_reset_mem_write and ci_reset_mem_read (memory-domain reset in a write and in a read burst), with the SDRAM model flagging any LOAD MODE REGISTER outside initialization. The four-state run and the pin plan (section SDRAM pins before clk_mem runs) give the command pins before clk_mem runs. Not yet run.
+     - Bridge unit cases mem_reset_write and mem_reset_read (memory-domain reset one clk_mem edge after a WRITE and after a READ at the pins, cutting the burst), with the SDRAM model failing any LOAD MODE REGISTER outside initialization (seen to fail in its self-test). The pin plan (section SDRAM pins before clk_mem runs) gives the command pins before clk_mem runs. unit-bridge 312 of 312 at de69429. Pass.
    * - H2
      - major
      - A readout FIFO written with two pixels per clk_mem cycle and a pointer that counts pixels goes from Gray(6) to Gray(8), which changes bits 0 and 3 together. With up to one source period of skew, clk_core can take Gray(9) and read a stale entry of the previous lap. A capture FIFO read pointer stepping by two fails the same way towards clk_vid.
      - Every Gray pointer steps by one code. Each readout FIFO entry holds a pixel pair, and the capture stream crosses in two single-word FIFOs.
-     - flow/crossings.py bounds every bit and the skew of each pointer on every seed of make pnr-seeds. unit-lib runs every FIFO configuration near empty and near full with random clock ratios. Not yet run.
+     - flow/crossings.py bounds every bit and the skew of each pointer on every seed of make pnr-seeds: 190 Gray bits and 21 pointer skews within their bounds on all four seeds of de69429. unit-lib runs the capture FIFO pair, the pair readout FIFO, the link and the host FIFOs near empty and near full with random clock periods, and its self-test catches an early fetch, a late full flag and a binary pointer in all four shapes (de69429). Pass.
    * - H3
      - major
      - With the clk_sdram phase set for the commands (about 4.1 ns after clk_mem) and the read sample moved by DELAYG, read setup fails by 0.04 ns plus the duty-cycle error. The next read window would need 4.2 ns of delay, against 3.2 ns for 127 steps, so no DELAYG value works for phases between 4.1 and 5.1 ns.
      - One phase is chosen from the command, write and read budgets together. 3.0 ns leaves about 0.5 ns of command setup and 0.6 ns of read setup with 0.375 ns of duty-cycle error. The DQ inputs have no DELAYG unless a placed figure needs one. Duty-cycle error and jitter are marked as assumed figures.
-     - The I/O timing section gives the closing range (2.48 to 3.61 ns). tb-short runs the top level with +sdram_phase_ps=2480 and 3610 and the board delays of that section. Not yet run.
+     - The I/O timing section gives the closing range (2.48 to 3.61 ns). tb-short runs ci_sdram_phase_early and ci_sdram_phase_late at 2480 and 3610 ps with the board delays of that section, and tb-phase-selftest shows both fail one PLL step outside the range. Pass at de69429. The pad and IDDRX1F timing are stood in for by fixed board delays.
    * - H4
      - major
      - The capture, link and memory regions together stalled the static placer's legaliser for 12 to 23 minutes, and the heap placer failed on a carry chain with every region set.
      - The committed floorplan holds one region, capture by the top banks. A further region is added only after a run shows that the set places, and the run record names that run.
-     - runs/floorplan-trial, the capture region on two seeds of the full netlist. make pnr-seeds with the committed floorplan on four seeds. Not yet run at half rate.
+     - runs/floorplan-trial, the capture region on two seeds of the full netlist. make pnr-seeds with the committed capture region on four seeds of de69429: every seed placed without a stall (35 to 44 minutes), runs/pnr-seeds names the set. Pass for placement. Timing closes on seed 2 only (Timing in the README).
    * - H5
      - minor
      - With a capture FIFO read in pairs, the EOF of a full frame falls at an even index and waits for a partner word until the next FS, 33.3 ms later. Commit slips, readout ends after the third frame start, and capture drops to one frame in four.
      - The capture FIFO is two single-word FIFOs (even and odd words), and the read side takes one or two words in stream order, so a marker is never held back.
-     - tb-full full-size frames keep capture at one frame in three with readout at 37.7 ms. Not yet run.
+     - full_4k_cadence_422_8bpp checks that the capture of frame k+3 follows the commit of frame k: pass at 48870fd with readouts of 37.64 and 37.69 ms. eof_even and eof_odd in the bridge unit bench see EOFs in both capture FIFOs. The full-size set of tb-full on the final RTL is in runs/tb-full.
