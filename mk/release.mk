@@ -17,7 +17,7 @@ $(REL_COV_BIN): $(REL_RTL) $(REL_TB_FILES)
 	@mkdir -p $(REL_COV_DIR)
 	@test -n "$(TB_VFLAGS)" || { echo "RESULT FAIL coverage:build no testbench flags, mk/tb.mk not read"; exit 1; }
 	@start=$$(date +%s); \
-	verilator $(TB_VFLAGS) --coverage-line --top-module tb_top -Mdir $(REL_COV_DIR)/obj $(TB_RTL) $(TB_MODELS) \
+	verilator $(filter-out -j 8,$(TB_VFLAGS)) -j 4 --coverage-line --top-module tb_top -Mdir $(REL_COV_DIR)/obj $(TB_RTL) $(TB_MODELS) \
 	  tb/top/tb_top.sv > $(REL_COV_DIR)/build.log 2>&1 \
 	  || { echo "RESULT FAIL coverage:build see $(REL_COV_DIR)/build.log"; exit 1; }; \
 	echo "build $$(( $$(date +%s) - start )) s" > $(REL_COV_DIR)/build.time
@@ -25,7 +25,7 @@ $(REL_COV_BIN): $(REL_RTL) $(REL_TB_FILES)
 coverage: $(REL_COV_BIN) refmodel
 	@rm -rf $(REL_COV_DIR)/run
 	@python3 tb/top/run_scenario.py --coverage --binary $(REL_COV_BIN) --model $(BUILD)/model/sbdsc \
-	  --work $(REL_COV_DIR)/run --jobs 15 $(TB_SHORT) > $(REL_COV_DIR)/results.txt; true
+	  --work $(REL_COV_DIR)/run --jobs 6 $(TB_SHORT) > $(REL_COV_DIR)/results.txt; true
 	@python3 flow/release_coverage.py --work $(REL_COV_DIR) --bar $(COVERAGE_BAR) \
 	  --commit "$(RELEASE_COMMIT)" --scenarios $(words $(TB_SHORT)) $(TB_RTL)
 
@@ -73,11 +73,17 @@ $(REL_NET_DIR)/bad/swingbridge_top.v: $(REL_NET_DIR)/swingbridge_top.v
 	@sed 's/^    \.D0(\\u_link_tx\.u_lanes\.out_word \[11\]),$$/    .D0(1'"'"'h0),/' $< > $@
 	@! cmp -s $< $@ || { echo "RESULT FAIL netlist-smoke-selftest the lane bit was not found"; rm -f $@; exit 1; }
 
+# The scenario tasks that probe or force nets inside the design are stubbed in a copy of the testbench
+$(REL_NET_DIR)/tb_top.sv: tb/top/tb_top.sv tb/gate/top_bench.py
+	@mkdir -p $(REL_NET_DIR)
+	@python3 tb/gate/top_bench.py --bench $< --out $@ > $(REL_NET_DIR)/tb_top.log \
+	  || { cat $(REL_NET_DIR)/tb_top.log; exit 1; }
+
 define rel_net_build
-$(1)/obj/Vtb_top: $(1)/swingbridge_top.v $(REL_GATE_TB) $(REL_TB_FILES)
+$(1)/obj/Vtb_top: $(1)/swingbridge_top.v $(REL_NET_DIR)/tb_top.sv $(REL_GATE_TB) $(REL_TB_FILES)
 	@test -n "$$(TB_VFLAGS)" || { echo "RESULT FAIL netlist-smoke:build no testbench flags"; exit 1; }
 	@start=$$$$(date +%s); \
-	verilator $$(REL_NET_FLAGS) -Mdir $(1)/obj $$(TB_MODELS) tb/top/tb_top.sv $(1)/swingbridge_top.v \
+	verilator $$(REL_NET_FLAGS) -Mdir $(1)/obj $$(TB_MODELS) $(REL_NET_DIR)/tb_top.sv $(1)/swingbridge_top.v \
 	  $(REL_CELLS)/cells_sim.v $(REL_GATE_TB) > $(1)/build.log 2>&1 \
 	  || { echo "RESULT FAIL netlist-smoke:build see $(1)/build.log"; exit 1; }; \
 	echo "build $$$$(( $$$$(date +%s) - start )) s" > $(1)/build.time
@@ -109,16 +115,25 @@ netlist-smoke-selftest: $(REL_NET_DIR)/bad/obj/Vtb_top refmodel
 	else echo "RESULT FAIL netlist-smoke-selftest a netlist with a stuck lane bit passed"; exit 1; fi
 
 # BRIDGE NETLIST
-# The speed bridge alone, synthesized with the flow script and the unit testbench's
-# parameters, under the unit testbench. Synthesis flattens the design and recodes
-# the capture state machine, so the copy of the testbench waits on the registered
-# armed flag instead of the state, and checks the memory reset by mem_ready alone.
-REL_GBR_DIR := $(REL_DIR)/gate_bridge
-REL_GBR_SRC := $(sort $(wildcard rtl/pkg/*.sv rtl/bridge/*.sv rtl/lib/*.sv))
+# The speed bridge alone, synthesized with the flow script and the parameters of
+# the unit testbench, under a copy of that testbench whose probes name nets of the
+# netlist. The copy counts pushes into the capture FIFOs where the RTL bench counts
+# write requests, and checks the memory reset by mem_ready alone, because the slot
+# table's free flags are recoded.
+REL_GBR_DIR    := $(REL_DIR)/gate_bridge
+REL_GBR_SRC    := $(sort $(wildcard rtl/pkg/*.sv rtl/bridge/*.sv rtl/lib/*.sv))
+REL_GBR_MODELS := tb/models/tb_pkg.sv tb/models/sdram_part.sv tb/models/sdram_model.sv
 
-$(REL_GBR_DIR)/speed_bridge.json: $(REL_GBR_SRC) flow/synth.tcl mk/unit_bridge.mk
+# Only the runs of the default build take a given simulator, so the refresh period
+# is made odd here, as in the refresh_501 build, to let refreshes fall due in both
+# cycles of a slot. Testbench and netlist must carry the same value.
+REL_GBR_REFRESH := 499
+REL_GBR_PARAMS  := -G INIT_CYCLES=2000 -G REFRESH_CYCLES=$(REL_GBR_REFRESH) -G REFRESH_FIRST=500 \
+                   -G CAS_LATENCY=3 -G READ_LATENCY=4 -G SLOT_BASE=0
+
+$(REL_GBR_DIR)/speed_bridge.json: $(REL_GBR_SRC) flow/synth.tcl mk/unit_bridge.mk mk/release.mk
 	@mkdir -p $(REL_GBR_DIR)
-	@TMPDIR=/tmp FLOW_FILES="-G INIT_CYCLES=2000 $(UNIT_BRIDGE_RTL) rtl/lib/ecp5_cells.sv" FLOW_TOP=speed_bridge \
+	@TMPDIR=/tmp FLOW_FILES="$(REL_GBR_PARAMS) $(UNIT_BRIDGE_RTL) rtl/lib/ecp5_cells.sv" FLOW_TOP=speed_bridge \
 	  FLOW_JSON=$@.tmp yosys -q -l $(REL_GBR_DIR)/synth.log -c flow/synth.tcl > /dev/null 2>&1 \
 	  || { echo "RESULT FAIL gate-bridge:synth see $(REL_GBR_DIR)/synth.log"; exit 1; }
 	@mv $@.tmp $@
@@ -129,24 +144,35 @@ $(REL_GBR_DIR)/speed_bridge.v: $(REL_GBR_DIR)/speed_bridge.json
 	@! grep -q '^ *\(DP16KD\|TRELLIS_IO\) ' $@.tmp || { echo "RESULT FAIL gate-bridge:write a cell was not renamed"; exit 1; }
 	@mv $@.tmp $@
 
-$(REL_GBR_DIR)/tb_bridge.sv: tb/unit/bridge/tb_bridge.sv
-	@mkdir -p $(REL_GBR_DIR)
-	@sed -e 's/speed_bridge #(.INIT_CYCLES(INIT_CYCLES), .REFRESH_CYCLES(1_000), .READ_LATENCY(4)) dut (/speed_bridge dut (/' \
-	  -e "s/dut\.u_capture\.state == 2'd2/dut.\\\\u_capture.armed  == 1'b1/" \
-	  -e 's/dut\.u_slots\.is_free == 2.b11 && !dut\.mem_ready/!dut.mem_ready/' $< > $@
-	@! grep -q "speed_bridge #\|u_capture\.state == 2'd2\|u_slots\.is_free ==" $@ \
-	  || { echo "RESULT FAIL gate-bridge:testbench the copy still names the RTL hierarchy"; rm -f $@; exit 1; }
+$(REL_GBR_DIR)/tb_bridge.sv: tb/unit/bridge/tb_bridge.sv tb/gate/bridge_bench.py $(REL_GBR_DIR)/speed_bridge.v
+	@python3 tb/gate/bridge_bench.py --netlist $(REL_GBR_DIR)/speed_bridge.v --bench $< --out $@
 
-$(REL_GBR_DIR)/obj/Vtb_bridge: $(REL_GBR_DIR)/speed_bridge.v $(REL_GBR_DIR)/tb_bridge.sv $(REL_GATE_TB) tb/unit/bridge/sdram_model.sv
-	@verilator --binary --timing --timescale 1ps/1fs -O2 -DSIMULATION --assert -Wno-fatal -Wno-lint -Wno-style \
-	  -Wno-INITIALDLY -j 2 -I$(REL_CELLS) --Mdir $(REL_GBR_DIR)/obj --top-module tb_bridge -o Vtb_bridge \
-	  rtl/pkg/dsc_pkg.sv tb/unit/bridge/sdram_model.sv $(REL_GBR_DIR)/tb_bridge.sv $(REL_GBR_DIR)/speed_bridge.v \
-	  $(REL_CELLS)/cells_sim.v $(REL_GATE_TB) > $(REL_GBR_DIR)/build.log 2>&1 \
-	  || { echo "RESULT FAIL gate-bridge:build see $(REL_GBR_DIR)/build.log"; exit 1; }
+$(REL_GBR_DIR)/obj/Vtb_bridge: $(REL_GBR_DIR)/speed_bridge.v $(REL_GBR_DIR)/tb_bridge.sv $(REL_GATE_TB) $(REL_GBR_MODELS)
+	@start=$$(date +%s); \
+	verilator --binary --timing --timescale 1ps/1fs -O2 -DSIMULATION --assert -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-INITIALDLY -j 4 -I$(REL_CELLS) -GREFRESH_CYCLES=$(REL_GBR_REFRESH) --Mdir $(REL_GBR_DIR)/obj \
+	  --top-module tb_bridge -o Vtb_bridge rtl/pkg/dsc_pkg.sv $(REL_GBR_MODELS) $(REL_GBR_DIR)/tb_bridge.sv \
+	  $(REL_GBR_DIR)/speed_bridge.v $(REL_CELLS)/cells_sim.v $(REL_GATE_TB) > $(REL_GBR_DIR)/build.log 2>&1 \
+	  || { echo "RESULT FAIL gate-bridge:build see $(REL_GBR_DIR)/build.log"; exit 1; }; \
+	echo "build $$(( $$(date +%s) - start )) s" > $(REL_GBR_DIR)/build.time
 
+# The self-tests after the runs: a probe whose net has lost its driver must stop the
+# testbench copy, and one DQ enable held off must fail the enable check
 gate-bridge: $(REL_GBR_DIR)/obj/Vtb_bridge
-	@python3 tb/unit/bridge/run_bridge.py --sim $< --log-dir $(REL_GBR_DIR) | sed 's/^RESULT \(PASS\|FAIL\) bridge_/RESULT \1 gate-bridge:/'; \
-	  exit $${PIPESTATUS[0]}
+	@python3 tb/unit/bridge/run_bridge.py --sim $< --jobs 3 --work $(REL_GBR_DIR) \
+	  | sed 's/^RESULT \(PASS\|FAIL\) bridge_/RESULT \1 gate-bridge:/' > $(REL_GBR_DIR)/results.txt; true
+	@sed '/^  assign \\u_capture\.armed  = /d' $(REL_GBR_DIR)/speed_bridge.v > $(REL_GBR_DIR)/no_driver.v
+	@if python3 tb/gate/bridge_bench.py --netlist $(REL_GBR_DIR)/no_driver.v --bench tb/unit/bridge/tb_bridge.sv \
+	      --out $(REL_GBR_DIR)/no_driver.sv | grep -q 'probe .u_capture.armed is not driven'; then \
+	  echo "RESULT PASS gate-bridge:selftest_probe_driver"; \
+	else echo "RESULT FAIL gate-bridge:selftest_probe_driver a probe without a driver was taken"; fi >> $(REL_GBR_DIR)/results.txt
+	@rm -f $(REL_GBR_DIR)/no_driver.v
+	@$< +run=base +split_dq > $(REL_GBR_DIR)/split_dq.log 2>&1; \
+	if grep -q '^RESULT FAIL bridge_base_dq_enable' $(REL_GBR_DIR)/split_dq.log; then \
+	  echo "RESULT PASS gate-bridge:selftest_split_dq $$(grep -m1 '^RESULT FAIL bridge_base_dq_enable' $(REL_GBR_DIR)/split_dq.log | cut -d' ' -f4-)"; \
+	else echo "RESULT FAIL gate-bridge:selftest_split_dq one DQ enable held off passed the enable check"; fi >> $(REL_GBR_DIR)/results.txt
+	@cat $(REL_GBR_DIR)/results.txt
+	@grep -q '^RESULT PASS' $(REL_GBR_DIR)/results.txt && ! grep -q '^RESULT FAIL' $(REL_GBR_DIR)/results.txt
 
 # BLOCK RAM READBACK
 # A 512x36 two-clock RAM is synthesized with the flow script and read back in the

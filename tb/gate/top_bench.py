@@ -1,0 +1,53 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+# The netlist keeps no hierarchy, and synthesis drops or renames top-level nets
+# such as frame_abort. Every task or plusarg block of the top-level testbench
+# that reaches into the design or forces one of its nets is replaced by an error,
+# so a scenario that needs it fails on the netlist instead of passing without it.
+# Signals of dut that every scenario reads (clocks, resets) must stay.
+
+INTERNAL = re.compile(r"\bdut\.(\w+\.|\\)|\b(force|release) dut\.")
+TASK = re.compile(r"^(  task automatic (\w+)\(.*?\);\n)(.*?)^(  endtask)$", re.DOTALL | re.MULTILINE)
+PLUSARG = re.compile(r'^(  initial if \(\$test\$plusargs\("(\w+)"\)\)) begin\n(.*?)^  end$', re.DOTALL | re.MULTILINE)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--bench", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    text = open(args.bench).read()
+    stubbed = []
+
+    def task(match):
+        if not INTERNAL.search(match.group(3)):
+            return match.group(0)
+        stubbed.append(match.group(2))
+        return (f"{match.group(1)}    tb_error(\"tb\", \"{match.group(2)} reaches into the RTL hierarchy, "
+                f"which the netlist does not keep\");\n{match.group(4)}")
+
+    def plusarg(match):
+        if not INTERNAL.search(match.group(3)):
+            return match.group(0)
+        stubbed.append("+" + match.group(2))
+        return (f"{match.group(1)}\n    tb_error(\"tb\", \"+{match.group(2)} reaches into the RTL hierarchy, "
+                f"which the netlist does not keep\");")
+
+    text = TASK.sub(task, text)
+    text = PLUSARG.sub(plusarg, text)
+
+    left = [number for number, line in enumerate(text.splitlines(), 1) if INTERNAL.search(line)]
+    if left:
+        print(f"RESULT FAIL netlist-smoke:testbench lines {left[:5]} of the copy still reach into the design")
+        return 1
+    with open(args.out, "w") as handle:
+        handle.write(text)
+    print("stubbed for the netlist: " + ", ".join(stubbed))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
