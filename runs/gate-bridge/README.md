@@ -1,0 +1,97 @@
+# Bridge unit testbench on the synthesized speed bridge
+
+`make gate-bridge` synthesizes `speed_bridge` alone with the flow script and runs the bridge unit
+testbench on the netlist in place of the RTL. The netlist is written as Verilog with DP16KD and
+TRELLIS_IO renamed to the models in `tb/gate`, as in the smoke run of the top level
+(`runs/netlist-smoke`), and the SDRAM is the testbench's own model (`tb/models/sdram_part.sv`,
+`tb/models/sdram_model.sv`).
+
+## Netlist
+
+The netlist is built with the testbench's parameters, so the two must agree:
+
+| parameter | value |
+| --- | --- |
+| INIT_CYCLES | 2000 |
+| REFRESH_FIRST | 500 |
+| REFRESH_CYCLES | 499, the testbench is built with the same value |
+| CAS_LATENCY, READ_LATENCY | 3, 4 |
+| SLOT_BASE | 0 |
+
+A given simulator takes only the runs of the default build (`base`, `stall`, `late_clock`,
+`narrow_192`, `wide`, `wide_stall`, `slice_stall` and the two self-tests `corrupt` and
+`skip_drop`). With the default period of 500 every refresh falls due in slot cycle A, and the set
+fails `refresh_due_cycle_b` for that reason alone. We therefore build the netlist and the testbench
+at 499, an odd period like that of the `refresh_501` build.
+
+| cells at de69429 | count |
+| --- | ---: |
+| LUT4 | 16,685 |
+| TRELLIS_FF | 9,636 |
+| CCU2C | 545 |
+| DP16KD | 12 |
+| ODDRX1F | 94 |
+| IDDRX1F | 64 |
+| TRELLIS_IO (DQ) | 64 |
+
+Synthesis takes about 100 s, the Verilator build 726 s on the shared machine.
+
+## Testbench copy
+
+Synthesis flattens the design, so `tb/gate/bridge_bench.py` writes a copy of `tb_bridge.sv` whose
+probes name nets of the netlist. Each edit must match once, and each net it names must be driven by
+a cell output or an assign in the netlist. The written netlist also keeps names on nets that nothing
+drives, and Verilator reads those as 0 without complaint.
+
+| RTL bench reads | netlist copy reads | effect |
+| --- | --- | --- |
+| `u_sdram.u_dq.oe_q` | the 64 `u_sdram.u_dq.g_bit[i].tristate_q` flops, enabled when all are low | the SDRAM model judges contention and write ownership from the real enables, and a new check (`dq_enable`) fails any clk_mem cycle in which the 64 differ |
+| `u_capture.state == ARMED` | `u_capture.armed` | the registered flag rises one clk_vid cycle later |
+| `u_slots.is_free == 2'b11 && !mem_ready` | `!mem_ready` | synthesis recodes the free flags of the slot table, so `mem_reset` no longer sees the table cleared |
+| `cf_wr[f]` | `g_capture_fifo[f].u_fifo.wr_push` | EOF words are counted as they enter a FIFO, not as they are offered |
+
+The `BRIDGE_TRACE` block still names the RTL hierarchy and cannot be built on the netlist.
+
+## Result
+
+| run | refresh period | result |
+| --- | --- | --- |
+| first, netlist of de69429 | 500 | 222 of 223, `refresh_due_cycle_b never seen in the ci runs` |
+| second, netlist of de69429 | 499 | 225 of 225, with the two self-tests below |
+
+Both runs simulate the RTL of de69429. The second was made with the release checks of c5ce38f, the
+first with the same testbench copy at the default period and without the target's own self-tests. The `base`
+run of the second netlist counted 178 refreshes due in cycle A and 176 in cycle B, and every run of the
+set passed each of its checks, `dq_enable` among them. The whole target took 22 minutes from
+synthesis, of which the seven runs and four self-tests took about 8 on 3 jobs.
+
+```
+RESULT PASS gate-bridge:base_sdram_protocol
+RESULT PASS gate-bridge:base_reset_pins
+RESULT PASS gate-bridge:base_dq_enable
+RESULT PASS gate-bridge:refresh_due_cycle_a seen 2210 times
+RESULT PASS gate-bridge:refresh_due_cycle_b seen 2193 times
+RESULT PASS gate-bridge:selftest_corrupt
+RESULT PASS gate-bridge:selftest_skip_drop
+RESULT PASS gate-bridge:selftest_probe_driver
+RESULT PASS gate-bridge:selftest_split_dq the 64 DQ enables differed in 21069 clk_mem cycles
+```
+
+## Check on a bad input
+
+Besides the unit testbench's own `corrupt` and `skip_drop` self-tests, the target runs two of its
+own after the set:
+
+- `selftest_probe_driver` deletes the assign that drives `u_capture.armed` in a copy of the
+  netlist, and the copy of the testbench must be refused.
+- `selftest_split_dq` runs `base` with `+split_dq`, which holds the enable of DQ 5 off in the
+  testbench, and `dq_enable` must fail.
+
+## Not checked
+
+- Timing. The cell models have no delays.
+- The runs of every other build (`rows`, `odd_latency`, `early_sample`, `row_end`, `refresh_125`,
+  `refresh_501`, `slot_end`) and the full set. Each would need a netlist of its own.
+- The SDRAM-side stall of `stall` and `wide_stall`. The stall hook exists under SIMULATION only, so
+  these runs stall the core side alone on the netlist.
+- The slot table in `mem_reset`, as above.
