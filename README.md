@@ -73,8 +73,8 @@ the unit's clock, because the full device takes margin back.
 | substream mux | 128.11, 128.88, 128.77 | 73 | met | `runs/ooc-substream-mux` (647e8f8) |
 | group former | 117.83, 118.55, 117.12 | 73 | met | `runs/ooc-substream-mux` (647e8f8) |
 | compression core (four encoders, two formers and muxes, interleaver, packer) | clk_core 78.01, 79.61 | 73 | met | `runs/ooc-core` (647e8f8) |
-| speed bridge, memory side | clk_mem 104.53, 99.35 | 89 | met | `runs/ooc-bridge` run 30 (010ecd2) |
-| speed bridge, capture side | clk_vid 189.18, 185.77 in the whole bridge | 200 | **not met** | `runs/ooc-bridge` run 30 (010ecd2) |
+| speed bridge, memory side | clk_mem 104.19, 103.28 | 89 | met | `runs/ooc-bridge` run 31 (de69429) |
+| speed bridge, capture side | clk_vid 185.60, 182.52 in the whole bridge (best 189.18, 185.77 in run 30) | 200 | **not met** | `runs/ooc-bridge` run 31 (de69429) |
 | SDRAM controller alone | clk_mem 176.34, 171.06 | 89 | met | `runs/ooc-sdram` (6839401) |
 | link transmitter | clk_link 229.25, 228.83 | 200 | met | `runs/ooc-periph` (ced7ca1) |
 | host bridge | clk_usb 232.13, 247.34 | 80 | met | `runs/ooc-periph` (e4e4210) |
@@ -136,9 +136,9 @@ Each item is open. Work may land with them.
 2. **The floorplan holds one region**, capture by the top banks. Every set of two or more regions
    stalled the static placer's legaliser for 5 to 23 minutes or failed in the heap placer
    (`doc/floorplan.rst`, `runs/floorplan-trial`). A memory-side region was not tried at half rate.
-3. **The capture side alone misses its aim.** The whole bridge reaches 189.18 and 185.77 MHz on clk_vid
-   against 200 (010ecd2), limited by the capture pixel packer, and was not placed alone again after the
-   FIFO changes of ab9208e.
+3. **The capture side alone misses its aim.** The whole bridge reaches 185.60 and 182.52 MHz on clk_vid
+   against 200 (de69429, best 189.18 at 010ecd2), limited by the capture pixel packer from the
+   registered vid_de.
 4. **I/O budgets rest on assumed figures.** The SDRAM margins are about 0.5 to 0.6 ns at the 3.0 ns phase
    and rest on assumed network and board mismatches, duty-cycle error (0.375 ns) and jitter (0.1 ns).
    The DELAYG tap of 25 ps is not in the Trellis timing data, nextpnr does not time the delay and no

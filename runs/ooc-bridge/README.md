@@ -22,12 +22,18 @@ clk_mem cycle, the capture FIFO is an even and an odd FIFO with registered almos
 the readout FIFOs hold pixel pairs. Run 29 places the bridge merged with the half-rate controller
 (commit 7de146d). clk_mem passes with about 10 MHz to spare, and clk_vid does not.
 
-| clock | run 28 (05d3da5, full rate) | run 29 (7de146d) | run 30 (010ecd2) | target |
-|-------|-----------------------------|------------------|------------------|--------|
-| clk_vid | 170.79, 180.02 | 160.57, 159.31 | **189.18, 185.77** | 200 |
-| clk_mem | 140.85, 144.95 | 101.40, 99.30 | 104.53, 99.35 | 89 (177 for run 28) |
-| clk_core | | 157.63, 158.25 | 160.10, 153.26 | 55 |
-| clk_osc | | 111.69, 116.88 | 118.02, 108.10 | 25 |
+| clock | run 28 (05d3da5, full rate) | run 29 (7de146d) | run 30 (010ecd2) | run 31 (de69429) | target |
+|-------|-----------------------------|------------------|------------------|------------------|--------|
+| clk_vid | 170.79, 180.02 | 160.57, 159.31 | **189.18, 185.77** | **185.60, 182.52** | 200 |
+| clk_mem | 140.85, 144.95 | 101.40, 99.30 | 104.53, 99.35 | 104.19, 103.28 | 89 (177 for run 28) |
+| clk_core | | 157.63, 158.25 | 160.10, 153.26 | 155.67, 164.37 | 55 |
+| clk_osc | | 111.69, 116.88 | 118.02, 108.10 | 110.53, 112.91 | 25 |
+
+Run 31 places the integrated RTL of de69429, with the async FIFO's closed flag from one flop, its
+two-stage Gray decode and the peer reset copies, and the DMA's local copy of `ready`. The FIFO
+changes took the capture FIFO paths out of the worst list, and clk_vid is again limited by capture
+itself (seed 1: from the registered vid_de through the packer, 5.38 ns, 1.29 ns of logic and 4.09 ns
+of routing). The machine ran the full-size testbench beside it.
 
 Run 30 synthesizes to 13,623 LUT4, 545 CCU2C, 9,631 flip-flops and 12 DP16KD (four for the
 capture FIFO pair and eight for the readout FIFOs, against two and four before).
