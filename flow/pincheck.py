@@ -20,9 +20,10 @@ CONFIG_RELEASE = {"SLAVE_SPI_PORT": "DISABLE", "MASTER_SPI_PORT": "DISABLE",
 
 
 def read_ports(top_path):
-    """Bit-level port names of the top module, from its ANSI header."""
-    text = open(top_path).read()
-    header = re.search(r"module\s+\w+\s*(?:import[^;]*;\s*)*\((.*?)\);", text, re.S)
+    """Bit-level port names of the top module, from its ANSI header after any parameter list."""
+    text = re.sub(r"//[^\n]*", "", open(top_path).read())
+    header = re.search(r"module\s+\w+\s*(?:import[^;]*;\s*)*(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?\((.*?)\);",
+                       text, re.S)
     if not header:
         raise ValueError(f"no module header in {top_path}")
     ports = []
