@@ -131,8 +131,14 @@ REL_GBR_REFRESH := 499
 REL_GBR_PARAMS  := -G INIT_CYCLES=2000 -G REFRESH_CYCLES=$(REL_GBR_REFRESH) -G REFRESH_FIRST=500 \
                    -G CAS_LATENCY=3 -G READ_LATENCY=4 -G SLOT_BASE=0
 
-$(REL_GBR_DIR)/speed_bridge.json: $(REL_GBR_SRC) flow/synth.tcl mk/unit_bridge.mk mk/release.mk
+FORCE:
+
+# The parameters go into a file that changes only with them, so synthesis reruns when they do
+$(REL_GBR_DIR)/parameters: FORCE
 	@mkdir -p $(REL_GBR_DIR)
+	@echo "$(REL_GBR_PARAMS)" | cmp -s - $@ || echo "$(REL_GBR_PARAMS)" > $@
+
+$(REL_GBR_DIR)/speed_bridge.json: $(REL_GBR_SRC) flow/synth.tcl mk/unit_bridge.mk $(REL_GBR_DIR)/parameters
 	@TMPDIR=/tmp FLOW_FILES="$(REL_GBR_PARAMS) $(UNIT_BRIDGE_RTL) rtl/lib/ecp5_cells.sv" FLOW_TOP=speed_bridge \
 	  FLOW_JSON=$@.tmp yosys -q -l $(REL_GBR_DIR)/synth.log -c flow/synth.tcl > /dev/null 2>&1 \
 	  || { echo "RESULT FAIL gate-bridge:synth see $(REL_GBR_DIR)/synth.log"; exit 1; }
@@ -160,7 +166,9 @@ $(REL_GBR_DIR)/obj/Vtb_bridge: $(REL_GBR_DIR)/speed_bridge.v $(REL_GBR_DIR)/tb_b
 # testbench copy, and one DQ enable held off must fail the enable check
 gate-bridge: $(REL_GBR_DIR)/obj/Vtb_bridge
 	@python3 tb/unit/bridge/run_bridge.py --sim $< --jobs 3 --work $(REL_GBR_DIR) \
-	  | sed 's/^RESULT \(PASS\|FAIL\) bridge_/RESULT \1 gate-bridge:/' > $(REL_GBR_DIR)/results.txt; true
+	  | sed 's/^RESULT \(PASS\|FAIL\) bridge_/RESULT \1 gate-bridge:/' > $(REL_GBR_DIR)/results.txt; \
+	status=$${PIPESTATUS[0]}; \
+	[ $$status = 0 ] || echo "RESULT FAIL gate-bridge:set run_bridge.py exit status $$status" >> $(REL_GBR_DIR)/results.txt
 	@sed '/^  assign \\u_capture\.armed  = /d' $(REL_GBR_DIR)/speed_bridge.v > $(REL_GBR_DIR)/no_driver.v
 	@if python3 tb/gate/bridge_bench.py --netlist $(REL_GBR_DIR)/no_driver.v --bench tb/unit/bridge/tb_bridge.sv \
 	      --out $(REL_GBR_DIR)/no_driver.sv | grep -q 'probe .u_capture.armed is not driven'; then \
