@@ -58,12 +58,19 @@ The `BRIDGE_TRACE` block still names the RTL hierarchy and cannot be built on th
 | --- | --- | --- |
 | first, netlist of de69429 | 500 | 222 of 223, `refresh_due_cycle_b never seen in the ci runs` |
 | second, netlist of de69429 | 499 | 225 of 225, with the two self-tests below |
+| third, the same binary with the target of fbddb44 | 499 | FAIL, `wide` stopped at the 900 s wall-clock limit of `run_bridge.py`, the other 195 lines pass |
 
 Both runs simulate the RTL of de69429. The second was made with the release checks of c5ce38f, the
 first with the same testbench copy at the default period and without the target's own self-tests. The `base`
 run of the second netlist counted 178 refreshes due in cycle A and 176 in cycle B, and every run of the
 set passed each of its checks, `dq_enable` among them. The whole target took 22 minutes from
 synthesis, of which the seven runs and four self-tests took about 8 on 3 jobs.
+
+The third run checked the target's new exit-status rule on the binary of the second. It ran beside the
+top netlist build with the machine loaded to about 45 runnable jobs on 15 cores, and `wide` (3840x2)
+did not finish within the runner's 900 s, where it had finished in about 5 minutes in the second run.
+That is a run-time limit of the runner, not a check of the design, but the target fails on it as it
+must, with 29 `no result` lines and `RESULT FAIL gate-bridge:set run_bridge.py exit status 1`.
 
 ```
 RESULT PASS gate-bridge:base_sdram_protocol

@@ -65,12 +65,21 @@ refuses a copy that still reaches into the design. The smoke scenarios use none 
 | `ci_last_packet` | 316cc7e | FAIL, time-out, the DP16KD black box |
 | both scenarios | f1f8e41, d7c49fd | PASS, 8 and 24 packets bit-exact |
 | build on the half-rate RTL with `tb_top.sv` unchanged | de69429 | FAIL, `Can't find definition of 'u_dsc_core'` from `tb_top.sv` line 190 on, until Verilator stopped at 50 errors |
-| both scenarios with the testbench copy | de69429 | not finished, see below |
+| both scenarios with the testbench copy | de69429 | PASS, 8 and 24 packets bit-exact |
 
-On the RTL of de69429 with the release checks of c5ce38f, synthesis took 577 s and the copy of the
-testbench passed Verilator's elaboration of the netlist. The C++ compile had not finished after 43
-minutes on a machine loaded to about 45 runnable jobs on 15 cores, so neither scenario has a verdict
-on the half-rate netlist yet. The last verdicts are those of d7c49fd.
+On the RTL of de69429 with the release checks of c5ce38f, both scenarios pass with the frames and
+packet counts of the earlier runs:
+
+```
+TB SUMMARY ci_last_packet link packets good 8 cut 0 bad 0, errors 0, 329.6 us simulated
+TB SUMMARY ci_clock_stop frames: #0 A_0, #1 A_7, #2 A_10
+TB SUMMARY ci_clock_stop link packets good 24 cut 0 bad 0, errors 0, 551.6 us simulated
+RESULT PASS netlist-smoke:ci_last_packet
+RESULT PASS netlist-smoke:ci_clock_stop
+```
+
+Synthesis took 577 s, the Verilator build 3,842 s on a machine loaded to about 45 runnable jobs on
+15 cores, and the two scenarios 216 s side by side.
 
 ## Check on a bad input
 
@@ -86,7 +95,8 @@ TB ERROR 3322.500 ns lvds receiver: lane 2 shows 0111 between packets
 RESULT PASS netlist-smoke-selftest tb:ci_last_packet lvds receiver: lane 2 shows 0111 between packets
 ```
 
-The self-test was not run on the half-rate netlist, because the good netlist has no verdict yet.
+On the half-rate netlist the self-test has no verdict. Its build was stopped by hand after 48 minutes,
+still compiling, when this record was written.
 
 ## Not checked
 
