@@ -117,7 +117,10 @@ that launches on its rising edge.
 | top level, full size | see `runs/tb-full` | `runs/tb-full` |
 | slice encoder, full size | 28 of 28 cases pass (647e8f8 RTL) | `runs/ooc-slice-encoder` |
 | compression core, full size | tests A and B 28 of 28 each | `runs/ooc-core` (647e8f8) |
-| release checks (coverage, netlist smoke, four-state run) | see their records | `runs/coverage`, `runs/netlist-smoke`, `runs/fourstate` |
+| line coverage of the RTL over the CI scenarios | 98.5 % (3,013 of 3,058 lines, SIMULATION-only lines excluded) with 45 of 45 scenarios passing, at de69429 | `runs/coverage` |
+| smoke scenarios on the synthesized netlist | `ci_last_packet` and `ci_clock_stop` pass on the netlist of de69429; its self-test was not run (the build was stopped after 48 minutes under load) | `runs/netlist-smoke` |
+| bridge unit bench on the speed-bridge netlist | 225 of 225 at a refresh period of 499 (de69429); a repeat under load failed `wide` on the runner's 900 s wall limit | `runs/gate-bridge` |
+| four-state run from reset | 5 of 5 and the self-test pass at de69429, with the ODDRX1F, IDDRX1F and DELAYG cells of the half-rate pins | `runs/fourstate` |
 | crossings and hold on four seeds | hold clean, 0 of 62 crossing groups over their bound on every seed (de69429) | `runs/pnr-seeds` |
 
 ## Known issues
@@ -187,16 +190,26 @@ Each item is open. Work may land with them.
 20. The readout FIFO holds back its first pixel until 12 entries are in, tuned to the present read
     latency, and the capture FIFO's almost-full threshold (508) relies on capture writing at most one
     word a clock.
-21. The FIFO lockstep run (`make tb-fifo-lockstep`) compares the library FIFO with a registered-flag
+21. The four-state models of ODDRX1F and IDDRX1F start at their GSR value, so an unknown in the DDR
+    pin cells before the first clk_mem edge would not show, and `ci_abort_readout` and
+    `ci_peak_clear_collision` cannot run on the netlist because the testbench reaches into the core.
+    The bridge netlist run covers the default build only, without SDRAM stalls.
+22. The FIFO lockstep run (`make tb-fifo-lockstep`) compares the library FIFO with a registered-flag
     variant from the history; the library FIFO changed at ab9208e and 160760f (closed flag, two-stage
     Gray decode, reset copies) and the run was not repeated.
-22. The DP16KD output register used by the link FIFO is simulated only with the project's model.
-23. The SDRAM phase arbitration switches only when the phase in use has no burst ready. The cadence rule
+23. The DP16KD output register used by the link FIFO is simulated only with the project's model.
+24. The SDRAM phase arbitration switches only when the phase in use has no burst ready. The cadence rule
     keeps capture and readout apart, so this never starves capture in operation.
-24. The slot table in the specification lists has_desc and words fields that the slot controller does
+25. The slot table in the specification lists has_desc and words fields that the slot controller does
     not hold as such.
-25. The SDRAM model's rule that CKE must not fall after initialization has no standing self-test.
-26. Yosys merges the frame-constant registers of the four slice encoders into one copy, and their routes
+26. The SDRAM model's rule that CKE must not fall after initialization has no standing self-test.
+27. Yosys merges the frame-constant registers of the four slice encoders into one copy, and their routes
     into the other encoders are timed as single-cycle paths.
-27. The link FIFO and framer block RAM enables still pass two to three LUT levels inside `async_fifo`,
+28. The link FIFO and framer block RAM enables still pass two to three LUT levels inside `async_fifo`,
     and the USB reply FIFO read crosses the die through logic (not a worst path on any seed).
+29. The mutation runner counts a planted fault as caught when its check fails, without first running the
+    check on the unmodified design. From ad32ffc, where the top level gained a parameter list, to the
+    pincheck fix after de69429, `make pincheck` failed on the unmodified design and the planted LPF fault
+    counted as caught for that reason. CI runs pincheck on its own as well, which is how it was found.
+30. The netlist smoke self-test and `make tb-fifo-lockstep` were not run on the half-rate RTL, and
+    `run_bridge.py` limits each run by wall-clock time, so a loaded machine can fail `gate-bridge`.
