@@ -211,5 +211,5 @@ Each item is open. Work may land with them.
     check on the unmodified design. From ad32ffc, where the top level gained a parameter list, to the
     pincheck fix after de69429, `make pincheck` failed on the unmodified design and the planted LPF fault
     counted as caught for that reason. CI runs pincheck on its own as well, which is how it was found.
-30. The netlist smoke self-test and `make tb-fifo-lockstep` were not run on the half-rate RTL, and
-    `run_bridge.py` limits each run by wall-clock time, so a loaded machine can fail `gate-bridge`.
+30. The netlist smoke self-test was not run on the half-rate RTL, and `run_bridge.py` limits each run
+    by wall-clock time, so a loaded machine can fail `gate-bridge`.
