@@ -37,9 +37,15 @@ def collect(scenario, work):
     found = {key: re.findall(pattern, text, re.M) for key, pattern in PATTERNS.items()}
     for register in REGISTERS:
         found[register] = re.findall(r"^TB REGISTER %s [0-9a-f]{4} = ([0-9a-f]{8})" % register, text, re.M)
-    missing = [key for key, hits in found.items() if not hits]
-    if len(found["payload"]) > 1:
-        missing.append("one frame (%d seen)" % len(found["payload"]))
+
+    # A scenario is held to the registers it reads and the frames it expects
+    plan_text = scenario.read_text()
+    wanted = [register for register in REGISTERS
+              if re.search(r"^read_(show|expect) %s\b" % register, plan_text, re.M)]
+    frames = len(re.findall(r"^expect \S+ \d+ \d+\s*$", plan_text, re.M)) or 1
+    missing = [key for key in PATTERNS if not found[key]] + [register for register in wanted if not found[register]]
+    if found["payload"] and len(found["payload"]) != frames:
+        missing.append("%d frames (%d seen)" % (frames, len(found["payload"])))
 
     cells = [name]
     if found["verdict"]:
