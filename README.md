@@ -26,7 +26,7 @@ Python 3. `.ci/run` installs the Debian packages it uses and then calls the test
 
 | command | what it does | time |
 | --- | --- | --- |
-| `make test` | the CI suite: lint, pin check, wrapper, unit and model tests, the top-level testbench on short frames, planted faults, flow self-tests, synthesis, place and route, pack | 25 to 30 min |
+| `make test` | the CI suite: lint, pin check, wrapper, unit and model tests, the top-level testbench on short frames, planted faults, flow self-tests, synthesis, place and route, pack | 32 min in the last trial, beside other runs |
 | `make full` | full-size runs outside CI (model on every full-size case, the 30 full frames through the top level, long unit runs, Murphi models, coverage, netlist and four-state runs, timing on four seeds, pack) | hours |
 | `make pnr-seeds` | place and route on seeds 1 to 4 side by side with the floorplan, judged on clocks, hold and every crossing | about 45 min after synthesis |
 | `make ooc-core`, `make ooc-bridge`, `make ooc-sdram`, `make ooc-periph`, `make ooc-encoder`, `make ooc-mux`, `make ooc-former` | units placed and routed alone against targets a third above their clocks | 10 to 30 min |
@@ -50,13 +50,13 @@ design figures are those of commit de69429 (the half-rate memory side) unless a 
 
 | requirement | state | evidence |
 | --- | --- | --- |
-| bit-exact to the model on gradients, noise, text, flat fields and slice-edge stress, both chroma formats, 8 and 6 bpp | met in simulation | `make test` (CI, Checks below); `runs/tb-full` (the 28 full-size cases, the 150 MHz reduced-blanking frame, the trace frame and the cadence frame through the top level) |
+| bit-exact to the model on gradients, noise, text, flat fields and slice-edge stress, both chroma formats, 8 and 6 bpp | met in simulation | `make test` (1,083 passed, 0 failed at e8fab84); `runs/tb-full`: 31 of 31 full-size scenarios bit-exact at de69429 (the 28 model cases, the 150 MHz reduced-blanking frame, the trace frame and the four-frame cadence frame) |
 | image quality from the model only | met | `runs/model-full/summary.md`, 28 full-size cases |
-| peak balance FIFO and encoder buffer fill against capacity on worst-case frames | met | model: balance 2,792 of 6,144 bits (bound 4,278), rate buffer 3,246 of 4,373 bits; RTL: balance and encoder buffer peaks per frame in `runs/tb-full` |
-| capture FIFO peak against capacity | met in simulation | CF_PEAK per full frame in `runs/tb-full` against the 1,018 words of the capture FIFO pair |
+| peak balance FIFO and encoder buffer fill against capacity on worst-case frames | met | model: balance 2,792 of 6,144 bits (bound 4,278), rate buffer 3,246 of 4,373 bits; RTL: balance 2,815 bits and encoder buffer 283 of 2,048 words at most over the 30 single-frame scenarios (`runs/tb-full`, de69429) |
+| capture FIFO peak against capacity | met in simulation | CF_PEAK 24 words (25 on the 150 MHz reduced-blanking frame) of the 1,018 words of the capture FIFO pair (`runs/tb-full`, de69429) |
 | loss of the source clock recovers without a reset | met in simulation | `ci_clock_stop`, `ci_vid_297mhz`, `ci_extra_lines`, the bridge unit cases clock_stop and vid_stop_burst |
 | trace on and trace off give identical output | met in simulation | `ci_trace`, and `full_4k_text_422_8bpp_trace` at full size |
-| readout 220 Mpixel/s, output 1.76 Gb/s at 8 bpp | met in simulation | `runs/tb-full`: readout time and link payload rate of every full frame |
+| readout 220 Mpixel/s, output 1.76 Gb/s at 8 bpp | met in simulation | `runs/tb-full` (de69429): readout 37.66 ms (220.2 Mpixel/s), link payload 1.761 Gb/s at 8 bpp and 1.321 Gb/s at 6 bpp; capture of frame k+3 follows the commit of frame k |
 | core closed at 55 MHz, every clock met | **not met** | clk_core meets 55 MHz on all four seeds (66.0 to 69.4 MHz); seed 2 meets every clock, seeds 1, 3 and 4 miss clk_mem, vid_clk and two of them clk_link (Timing below) |
 | about 45,000 LUTs, 130 block RAMs, 8 multipliers | over on LUTs | 53,510 LUT4 and 7,254 CCU2C in synthesis, 68,019 LUT4 (81 %) and 31,459 FF placed, 100 DP16KD, 3 MULT18X18D (de69429) |
 | every port has its pin and I/O standard | met | `make pincheck` against the device database, 163 port bits (`doc/pins.rst`) |
@@ -109,12 +109,12 @@ that launches on its rising edge.
 
 | check | result | where |
 | --- | --- | --- |
-| `make test` (CI) | see `runs/ci` for the latest clean-clone trial | `runs/ci` |
+| `make test` (CI) | 1,083 passed, 0 failed at e8fab84 from a fresh clone with an empty HOME, in 32 minutes beside the full-size runs (load 17 to 48) | `runs/ci` |
 | bridge unit bench | 312 of 312 in CI at de69429; the full set 713 of 713 at 5c32f3e | `doc/spec/bridge.rst`, Verification |
 | top-level CI scenarios | 91 results, all passing, with the SDRAM phase corners, the abort contract and their self-tests (de69429) | `make tb-short` |
 | Murphi models (`make model`) | 3 of 3 pass and 10 of 10 planted bugs caught at 08f45dd | `doc/spec/handoff.rst` |
 | model, full size | 28 of 28 round trips bit-exact | `runs/model-full` (8f20945) |
-| top level, full size | see `runs/tb-full` | `runs/tb-full` |
+| top level, full size | 31 of 31 scenarios bit-exact at de69429 | `runs/tb-full` |
 | slice encoder, full size | 28 of 28 cases pass (647e8f8 RTL) | `runs/ooc-slice-encoder` |
 | compression core, full size | tests A and B 28 of 28 each | `runs/ooc-core` (647e8f8) |
 | line coverage of the RTL over the CI scenarios | 98.5 % (3,013 of 3,058 lines, SIMULATION-only lines excluded) with 45 of 45 scenarios passing, at de69429 | `runs/coverage` |
@@ -170,8 +170,9 @@ Each item is open. Work may land with them.
     capture and readout never overlap; the 16-cycle bus turnaround is checked only in the SDRAM model's
     self-test. The unit bench judges DQ contention from an internal enable probe, the top level and
     the netlist only from write words.
-12. CI took 31 minutes in the last trial of the branch that restructured it, beside other jobs, against
-    the 20-minute aim. Synthesis and place and route are the critical path (`runs/ci`).
+12. CI took 32 minutes in the last clean-clone trial (e8fab84), beside the full-size runs at a load of 17
+    to 48, against the 20-minute aim. Every check finishes within 14 minutes, and synthesis followed by
+    place and route (about 32 minutes under that load) is the whole critical path (`runs/ci`).
 13. The first frame after a source fault is captured only after a whole frequency window (41 µs), so on
     the short CI rasters capture resumes several frames later. At 4K it is the next frame.
 14. The parameter sets are not tuned: 4:2:2 text at 6 bpp decodes at 23.8 dB luma and 19 dB chroma.

@@ -134,6 +134,9 @@ a failure. The release runs keep the static placer with timing weights.
 | 6020c86 | 933 passed, 0 failed | 44 min | old schedule, timed for comparison under other work, and beside the 990cdd1 trial for its last 22 minutes |
 | 990cdd1 | 933 passed, 0 failed | 31 min | `impl-ci` from the start, checks niced on a shared jobserver, load average 36 on average and 61 at most |
 | a55fff3 | 938 passed, 0 failed | 31 min | apt skipped, runner self-test added (5 cases), load average 37 on average and 60 at most, at most 18.8 GB of memory in use |
+| c354d78 | stopped after 9 min | | half-rate memory side merged: `mutation` failed, because the framer line of its table row had moved, and `pincheck` failed, because it could not read a top-level port list after a parameter list; both fixed, and the run stopped |
+| aeefdff | stopped after 10 min | | mutation row fixed; `pincheck` still failed on the parameter list, fixed in the next commit, and the run stopped |
+| e8fab84 | 1,083 passed, 0 failed | 32 min | half-rate memory side with the pincheck fix; checks done at 813 s (`tb-short`), `impl-ci` 1,944 s beside 12 full-size frames and other checks at a load of 17 to 48 |
 
 In the a170e01 trial the checks ran in five to six minutes, while synthesis (16 minutes beside the
 other checks) and `pnr-ci` (10 minutes) ran in the background. A clean clone also showed that
