@@ -69,8 +69,8 @@ placed from the integration branch before it landed; their commits are in the hi
 | 2 | 21af359 | 1, 2, 3 | 67.40, 65.38, 56.25 | 123.99, 147.86, 147.99 | 151.65, 161.06, 127.50 | DMA takes `ready` from a local copy (4.8 ns on that net); FIFO closed flag from one flop; Gray decode in two stages; framer threshold off the carry chain; peer reset synchronizers cleared from a one-load flop (link FIFO write reset at 7.18 ns) |
 | 3 | de69429 | 1 to 4 | 62.32, 66.78, 57.01, 66.21 | 142.98, 153.26, 138.85, 141.84 | 155.67, 165.29, 140.29, 122.31 | this record |
 
-Run 2 failed the crossing check on seeds 1 and 3 (link FIFO write reset, 6.69 to 7.18 ns against 6.67);
-run 3 is within every bound. Run 1 was not judged on crossings. Before the half-rate change the best
+Runs 1 and 2 failed the crossing check on the link FIFO write-reset synchronizer (7.33 to 8.23 ns on both
+seeds of run 1, 6.69 to 7.18 ns on seeds 1 and 3 of run 2, against 6.67); run 3 is within every bound. Before the half-rate change the best
 whole-device clk_mem was 90.03 MHz against 133.33 (08f45dd).
 
 ## Not checked
