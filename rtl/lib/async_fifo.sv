@@ -105,8 +105,8 @@ module async_fifo #(
 `endif
 
   // The converted peer pointer is registered, which takes the Gray decode off
-  // the full flag and the level. A pointer one clock old can only make the
-  // FIFO look fuller, never emptier.
+  // the full flag and the level. An older pointer can only make the FIFO look
+  // fuller, never emptier.
   logic [AW:0] rd_ptr_part_w;
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
