@@ -8,7 +8,7 @@ does not relate the forwarded SDRAM clock to clk_mem, and it leaves the
 clock skew of the ECP5 global nets out of its analysis. It derives
 133.3 MHz for clk_sdram and reports no path on it, because that clock
 only drives the two sd_clk output cells. The budgets below are therefore
-worked by hand from four kinds of figure:
+worked outside the tools from four kinds of figure:
 
 - Device figures from the Trellis timing data on this machine,
   /usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json, read
@@ -23,6 +23,16 @@ worked by hand from four kinds of figure:
 - Board and far-part figures, all assumed, because no board or part has
   been chosen. Each must be replaced by its datasheet value before
   release.
+
+The figures of the budgets below are held with their formulas in
+flow/io_budget.py, which ``make io-budget`` runs in CI. It reads the
+device figures from the timing data, the clk_sdram phase, the PLL
+dividers, the DELAYG settings and the read latency from the RTL, and the
+clock frequencies and I/O types from the LPF. It fails when a margin is
+negative, when the design differs from the figures below, or when a
+figure printed here differs from the computed one by more than 0.01 ns.
+The command delay of the high-end testbench corner (2.94 ns) has no
+formula here and is only compared with its scenario.
 
 Device figures
 --------------
@@ -96,14 +106,14 @@ item                value
 ==================  ==========
 DEL_VALUE           127
 delay               3.175 ns
-setup               0.93 ns
+setup               0.92 ns
 hold                0.47 ns
 ==================  ==========
 
 Hold stays positive down to a step of 21.3 ps, 15 % below the assumed
 step. A source that launches on the falling edge (data centred on the
 rising edge) must instead run without a delay (DEL_VALUE 0), which leaves
-0.76 ns of setup and 0.62 ns of hold, so the launch edge must be settled
+0.77 ns of setup and 0.63 ns of hold, so the launch edge must be settled
 with the board before the value is frozen.
 
 SDRAM bus
