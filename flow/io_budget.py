@@ -321,13 +321,13 @@ class Rtl:
             overrides = {}
             end = match.end()
             if match.group(1):
-                close = balanced(text, end - 1)
-                for item in split_top(text[end:close - 1]):
+                closing = balanced(text, end - 1)
+                for item in split_top(text[end:closing - 1]):
                     bind = re.fullmatch(r"\.(\w+)\s*\((.*)\)", item, re.S)
                     if not bind:
                         raise Failure(f"unparsed parameter {item} of {child} in {parent}")
                     overrides[bind.group(1)] = evaluate(bind.group(2), env)
-                end = close
+                end = closing
             if re.match(rf"\s*{name}\s*\(", text[end:]):
                 return overrides
         raise Failure(f"no {child} {name} in {parent}")
