@@ -363,6 +363,13 @@ def read_design(rtl_dir, lpf_path):
     design["sdram_phase"] = (cycles * 1000 / vco) % design["sdram_period"]
     design["phase_step"] = 1000 / vco / 8
 
+    # The behavioural clock_gen must step the phase as the PLL does, because the phase scenarios use it
+    model = re.findall(r"osc_period\s*\*\s*([\d.]+)\s*/\s*([\d.]+)\s*\*\s*SDRAM_PHASE", rtl.text("clock_gen"))
+    if not model:
+        raise Failure("no behavioural clk_sdram phase in clock_gen")
+    steps = {1000 / frequency["clk_osc"] * float(times) / float(over) for times, over in model}
+    design["model_phase_step"] = max(steps, key=lambda step: abs(step - design["phase_step"]))
+
     # Link edge clock
     link = rtl.walk("swingbridge_top", [("clock_gen", "u_clock_gen"), ("EHXPLLL", "u_pll_link")])
     divider = rtl.walk("swingbridge_top", [("clock_gen", "u_clock_gen"), ("CLKDIVF", "u_link_div")])
@@ -422,6 +429,8 @@ CHOSEN = {
     "mem_period": ("clk_mem period", 15.0, "ns"),
     "sdram_period": ("clk_sdram period", 7.5, "ns"),
     "sdram_phase": ("clk_sdram phase", 3.0, "ns"),
+    "phase_step": ("PLL_MEM phase step", 0.1875, "ns"),
+    "model_phase_step": ("behavioural clk_sdram phase step", 0.1875, "ns"),
     "link_eclk_mhz": ("link edge clock", 300.0, "MHz"),
     "link_sclk_mhz": ("link system clock", 150.0, "MHz"),
     "gear_cycles": ("clk_osc cycles from gearbox reset to edge clock", 8, ""),
@@ -855,6 +864,7 @@ def judge_text(fig, design, sections, report):
         ],
         "Phase": [
             ("phase from {} to {} ns after the clk_mem edge", [low, high]),
+            (f"limited by {fig.limits[0][1]} at the low end and {fig.limits[1][1]} at the high end", []),
             ("We use {} ns, two VCO cycles of {} MHz", [phase, digits(design["vco_mhz"], 2)]),
             ("lies {} ns inside the low end and {} ns inside the high end", [phase - low, high - phase]),
             ("the duty error and the jitter ({} ns)", [v["tb_command_lag"]]),
@@ -904,6 +914,8 @@ def slug(text):
 PLANTS = [
     ("phase_outside_range", "rtl/top/clock_gen.sv", "SDRAM_PHASE = 16", "SDRAM_PHASE = 20", "sdram_phase_range"),
     ("phase_fine_step", "rtl/top/clock_gen.sv", "(SDRAM_PHASE % 8)", "(SDRAM_PHASE % 8 + 3)", "design_sdram_phase"),
+    ("model_phase_step", "rtl/top/clock_gen.sv", "3.0 / 640.0 * SDRAM_PHASE) 1'b1", "3.0 / 600.0 * SDRAM_PHASE) 1'b1",
+     "design_model_phase_step"),
     ("pll_feedback_divider", "rtl/top/clock_gen.sv", ".CLKFB_DIV   (8)", ".CLKFB_DIV   (9)", "design_vco_mhz"),
     ("video_delay", "rtl/top/swingbridge_top.sv", "VIDEO_IN_DELAY = 127", "VIDEO_IN_DELAY = 100", "video"),
     ("usb_flag_delay", "rtl/host/usb_fifo_if.sv", ".DELAY(IN_DELAY)) u_flags", ".DELAY(0)) u_flags", "usb_inputs"),
