@@ -91,79 +91,79 @@ def span(columns):
 def budget(cells, design):
     """Every figure of the I/O timing section, with the design values in place of the chosen ones."""
     fig = Figures()
-    d, a, r = fig.device, fig.assumed, fig.derived
+    device, assumed, derived = fig.device, fig.assumed, fig.derived
 
     # Device figures
-    pad_in = {t: d(f"pad_in_{t}", span(cells.path_delay(f"PIO:IOTYPE={t}", "PAD", "PADDI")))
+    pad_in = {t: device(f"pad_in_{t}", span(cells.path_delay(f"PIO:IOTYPE={t}", "PAD", "PADDI")))
               for t in ("LVCMOS25", "LVCMOS33")}
     pad_out33_columns = cells.path_delay("PIO:IOTYPE=LVCMOS33", "PADDO", "PAD")
     pad_enable33_columns = cells.path_delay("PIO:IOTYPE=LVCMOS33", "PADDT", "PAD")
-    pad_out33 = d("pad_out_LVCMOS33", span(pad_out33_columns))
-    d("pad_enable_LVCMOS33", span(pad_enable33_columns))
-    pad_out_lvds = d("pad_out_LVDS", span(cells.path_delay("PIO:IOTYPE=LVDS", "PADDO", "PAD")))
-    ireg = d("ireg_setup_hold", cells.setup_hold("IOLOGIC:MODE=IREG", "DI", "CLK"))
-    iddr = d("iddr_setup_hold", cells.setup_hold("IOLOGIC:MODE=IDDRX1F", "DI", "CLK"))
-    oreg = d("oreg_clock_out", max(cells.path_delay("IOLOGIC:MODE=OREG", "CLK", "IOLDO")))
-    tsreg = d("tsreg_clock_out", max(cells.path_delay("IOLOGIC:MODE=TSREG", "CLK", "IOLTO")))
-    oddr1 = d("oddrx1_clock_out", span(cells.path_delay("IOLOGIC:MODE=ODDRX1F", "CLK", "IOLDO")))
-    oddr2 = d("oddrx2_eclk_out", span(cells.path_delay("IOLOGIC:MODE=ODDRX2F", "ECLK", "IOLDO")))
+    pad_out33 = device("pad_out_LVCMOS33", span(pad_out33_columns))
+    device("pad_enable_LVCMOS33", span(pad_enable33_columns))
+    pad_out_lvds = device("pad_out_LVDS", span(cells.path_delay("PIO:IOTYPE=LVDS", "PADDO", "PAD")))
+    ireg = device("ireg_setup_hold", cells.setup_hold("IOLOGIC:MODE=IREG", "DI", "CLK"))
+    iddr = device("iddr_setup_hold", cells.setup_hold("IOLOGIC:MODE=IDDRX1F", "DI", "CLK"))
+    oreg = device("oreg_clock_out", max(cells.path_delay("IOLOGIC:MODE=OREG", "CLK", "IOLDO")))
+    tsreg = device("tsreg_clock_out", max(cells.path_delay("IOLOGIC:MODE=TSREG", "CLK", "IOLTO")))
+    oddr1 = device("oddrx1_clock_out", span(cells.path_delay("IOLOGIC:MODE=ODDRX1F", "CLK", "IOLDO")))
+    oddr2 = device("oddrx2_eclk_out", span(cells.path_delay("IOLOGIC:MODE=ODDRX2F", "ECLK", "IOLDO")))
     txdata = [cells.setup_hold("IOLOGIC:MODE=ODDRX2F", f"TXDATA{i}", "CLK") for i in range(4)]
-    d("oddrx2_txdata_setup_hold", (max(s for s, _ in txdata), max(h for _, h in txdata)))
-    d("oddrx2_sclk_setup_hold", cells.setup_hold("IOLOGIC:MODE=ODDRX2F", ["posedge", "CLK"], "ECLK"))
+    device("oddrx2_txdata_setup_hold", (max(s for s, _ in txdata), max(h for _, h in txdata)))
+    device("oddrx2_sclk_setup_hold", cells.setup_hold("IOLOGIC:MODE=ODDRX2F", ["posedge", "CLK"], "ECLK"))
 
     # Clock network and DELAYG
-    network = a("clock_network", (1.5, 3.0))
-    global_mismatch = a("global_mismatch", 0.3)
-    step = a("delay_step", 0.025)
-    longest = a("delay_steps_max", 127)
-    r("delay_max", longest * step)
+    network = assumed("clock_network", (1.5, 3.0))
+    global_mismatch = assumed("global_mismatch", 0.3)
+    step = assumed("delay_step", 0.025)
+    longest = assumed("delay_steps_max", 127)
+    derived("delay_max", longest * step)
 
     windows = {}
     for io_type, pad in pad_in.items():
-        clock = r(f"input_clock_{io_type}", (pad[0] + network[0], pad[1] + network[1]))
-        windows[io_type] = r(f"input_window_{io_type}",
+        clock = derived(f"input_clock_{io_type}", (pad[0] + network[0], pad[1] + network[1]))
+        windows[io_type] = derived(f"input_window_{io_type}",
                              (clock[0] - ireg[0] - pad[1], clock[1] + ireg[1] - pad[0]))
 
     # Video input
     window = windows["LVCMOS25"]
-    vid_period = r("vid_period", 1000 / design["vid_clk_mhz"])
-    a("pixel_clock_mhz", 148.5)
-    a("video_launch_edge", "rising")
-    source = a("video_source_delay", (0.8, 3.5))
-    skew = a("video_board_skew", 0.2)
-    held = r("video_held", (source[1] + skew - vid_period, source[0] - skew))
-    need = r("video_delay_range", (window[1] - held[1], window[0] - held[0]))
-    r("video_delay_centre", sum(need) / 2)
-    delay = r("video_delay", design["video_delay"] * step)
-    r("video_setup", need[1] - delay)
-    r("video_hold", delay - need[0])
-    r("video_hold_step_ps", need[0] / max(design["video_delay"], 1) * 1000)
-    r("video_hold_step_below", 100 * (1 - need[0] / max(design["video_delay"], 1) / step))
+    vid_period = derived("vid_period", 1000 / design["vid_clk_mhz"])
+    assumed("pixel_clock_mhz", 148.5)
+    assumed("video_launch_edge", "rising")
+    source = assumed("video_source_delay", (0.8, 3.5))
+    skew = assumed("video_board_skew", 0.2)
+    held = derived("video_held", (source[1] + skew - vid_period, source[0] - skew))
+    need = derived("video_delay_range", (window[1] - held[1], window[0] - held[0]))
+    derived("video_delay_centre", sum(need) / 2)
+    delay = derived("video_delay", design["video_delay"] * step)
+    derived("video_setup", need[1] - delay)
+    derived("video_hold", delay - need[0])
+    derived("video_hold_step_ps", need[0] / max(design["video_delay"], 1) * 1000)
+    derived("video_hold_step_below", 100 * (1 - need[0] / max(design["video_delay"], 1) / step))
     falling = vid_period / 2
-    r("video_falling_setup", window[0] - (source[1] + skew - falling))
-    r("video_falling_hold", (falling + source[0] - skew) - window[1])
+    derived("video_falling_setup", window[0] - (source[1] + skew - falling))
+    derived("video_falling_hold", (falling + source[0] - skew) - window[1])
 
     # SDRAM bus
-    bus = r("bus_period", design["sdram_period"])
-    r("mem_period", design["mem_period"])
-    board_mismatch = a("sdram_board_mismatch", 0.2)
-    flight = a("sdram_flight", 0.5)
-    t_is, t_ih = a("sdram_tis_tih", (1.5, 0.8))
-    t_ds, t_dh = a("sdram_tds_tdh", (1.5, 0.8))
-    t_ac, t_oh = a("sdram_tac_toh", (5.4, 2.7))
-    duty = a("mem_duty_error", 0.375)
-    jitter = a("mem_jitter", 0.1)
-    r("oddrx1_spread", oddr1[1] - oddr1[0])
+    bus = derived("bus_period", design["sdram_period"])
+    derived("mem_period", design["mem_period"])
+    board_mismatch = assumed("sdram_board_mismatch", 0.2)
+    flight = assumed("sdram_flight", 0.5)
+    t_is, t_ih = assumed("sdram_tis_tih", (1.5, 0.8))
+    t_ds, t_dh = assumed("sdram_tds_tdh", (1.5, 0.8))
+    t_ac, t_oh = assumed("sdram_tac_toh", (5.4, 2.7))
+    duty = assumed("mem_duty_error", 0.375)
+    jitter = assumed("mem_jitter", 0.1)
+    derived("oddrx1_spread", oddr1[1] - oddr1[0])
 
     # The two pads of one pin share a column, the ODDRX1F spread is taken whole.
-    enable_lag = r("dq_enable_lag", tsreg - oddr1[0] +
+    enable_lag = derived("dq_enable_lag", tsreg - oddr1[0] +
                    max(t - o for t, o in zip(pad_enable33_columns, pad_out33_columns)))
-    read_path = r("read_path", (oddr1[0] + pad_out33[0] + 2 * flight + pad_in["LVCMOS33"][0],
+    read_path = derived("read_path", (oddr1[0] + pad_out33[0] + 2 * flight + pad_in["LVCMOS33"][0],
                                 oddr1[1] + pad_out33[1] + 2 * flight + pad_in["LVCMOS33"][1]))
     cas = design["cas_latency"]
-    capture = r("read_capture", design["read_latency"] * bus)
-    read_start = r("read_start", (cas - 1) * bus + read_path[1] + t_ac + global_mismatch)
-    read_end = r("read_end", (cas - 1) * bus + read_path[0] + bus + t_oh - global_mismatch)
+    capture = derived("read_capture", design["read_latency"] * bus)
+    read_start = derived("read_start", (cas - 1) * bus + read_path[1] + t_ac + global_mismatch)
+    read_end = derived("read_end", (cas - 1) * bus + read_path[0] + bus + t_oh - global_mismatch)
 
     margins = {
         "command setup": lambda p: p - global_mismatch - board_mismatch - t_is - duty - jitter,
@@ -178,47 +178,47 @@ def budget(cells, design):
     falling = [(m(0), name) for name, m in margins.items() if m(1) < m(0)]
     low = max(rising, key=lambda limit: limit[0])
     high = min(falling, key=lambda limit: limit[0])
-    r("phase_low", low[0])
-    r("phase_high", high[0])
-    r("command_best_phase", (margins["command hold"](0) - margins["command setup"](0)) / 2)
+    derived("phase_low", low[0])
+    derived("phase_high", high[0])
+    derived("command_best_phase", (margins["command hold"](0) - margins["command setup"](0)) / 2)
     fig.margins, fig.limits = margins, (low, high)
 
     # Testbench corners
-    r("tb_command_lag", global_mismatch + board_mismatch + duty + jitter)
-    r("tb_clock_low", oddr1[0] + pad_out33[0] + flight)
-    r("tb_clock_high", oddr1[1] + pad_out33[1] + flight)
-    r("tb_read_low", flight + pad_in["LVCMOS33"][0] - global_mismatch)
+    derived("tb_command_lag", global_mismatch + board_mismatch + duty + jitter)
+    derived("tb_clock_low", oddr1[0] + pad_out33[0] + flight)
+    derived("tb_clock_high", oddr1[1] + pad_out33[1] + flight)
+    derived("tb_read_low", flight + pad_in["LVCMOS33"][0] - global_mismatch)
 
     # LVDS link
-    bit = r("lvds_bit", 1000 / (2 * design["link_eclk_mhz"]))
-    spread = r("lvds_lane_spread", (oddr2[1] - oddr2[0]) + (pad_out_lvds[1] - pad_out_lvds[0]))
-    eclk_skew = a("lvds_eclk_skew", 0.10)
-    pair_skew = a("lvds_pair_skew", 0.10)
-    link_jitter = a("lvds_jitter", 0.10)
-    receiver = a("lvds_receiver_window", 0.50)
-    eye = r("lvds_eye", bit - spread - eclk_skew - pair_skew - link_jitter - receiver)
-    r("lvds_half_eye", eye / 2)
-    recovery = a("gear_reset_recovery", 1.0)
-    gear_time = r("gear_reset_time", design["gear_cycles"] * 1000 / design["osc_mhz"])
-    r("gear_reset_margin", gear_time - recovery)
+    bit = derived("lvds_bit", 1000 / (2 * design["link_eclk_mhz"]))
+    spread = derived("lvds_lane_spread", (oddr2[1] - oddr2[0]) + (pad_out_lvds[1] - pad_out_lvds[0]))
+    eclk_skew = assumed("lvds_eclk_skew", 0.10)
+    pair_skew = assumed("lvds_pair_skew", 0.10)
+    link_jitter = assumed("lvds_jitter", 0.10)
+    receiver = assumed("lvds_receiver_window", 0.50)
+    eye = derived("lvds_eye", bit - spread - eclk_skew - pair_skew - link_jitter - receiver)
+    derived("lvds_half_eye", eye / 2)
+    recovery = assumed("gear_reset_recovery", 1.0)
+    gear_time = derived("gear_reset_time", design["gear_cycles"] * 1000 / design["osc_mhz"])
+    derived("gear_reset_margin", gear_time - recovery)
 
     # USB FIFO
     window = windows["LVCMOS33"]
-    usb_period = r("usb_period", 1000 / design["usb_clk_mhz"])
-    out = r("usb_output", (pad_in["LVCMOS33"][0] + network[0] + oreg + pad_out33[0],
+    usb_period = derived("usb_period", 1000 / design["usb_clk_mhz"])
+    out = derived("usb_output", (pad_in["LVCMOS33"][0] + network[0] + oreg + pad_out33[0],
                            pad_in["LVCMOS33"][1] + network[1] + oreg + pad_out33[1]))
-    chip = a("usb_chip_output", (1.0, 7.0))
-    chip_setup, chip_hold = a("usb_chip_setup_hold", (7.5, 0.0))
-    usb_flight = a("usb_flight", 0.5)
-    held = r("usb_held", (chip[1] - usb_period, chip[0]))
-    need = r("usb_delay_range", (window[1] - held[1], window[0] - held[0]))
-    delay = r("usb_delay", design["usb_delay"] * step)
+    chip = assumed("usb_chip_output", (1.0, 7.0))
+    chip_setup, chip_hold = assumed("usb_chip_setup_hold", (7.5, 0.0))
+    usb_flight = assumed("usb_flight", 0.5)
+    held = derived("usb_held", (chip[1] - usb_period, chip[0]))
+    need = derived("usb_delay_range", (window[1] - held[1], window[0] - held[0]))
+    delay = derived("usb_delay", design["usb_delay"] * step)
     steps = (design["usb_delay"], design["usb_flag_delay"])
-    r("usb_setup", need[1] - max(steps) * step)
-    r("usb_hold", min(steps) * step - need[0])
-    r("usb_hold_step_ps", need[0] / max(min(steps), 1) * 1000)
-    r("usb_out_setup", usb_period - out[1] - 2 * usb_flight - chip_setup)
-    r("usb_out_hold", out[0] + 2 * usb_flight - chip_hold)
+    derived("usb_setup", need[1] - max(steps) * step)
+    derived("usb_hold", min(steps) * step - need[0])
+    derived("usb_hold_step_ps", need[0] / max(min(steps), 1) * 1000)
+    derived("usb_out_setup", usb_period - out[1] - 2 * usb_flight - chip_setup)
+    derived("usb_out_hold", out[0] + 2 * usb_flight - chip_hold)
     return fig
 
 
@@ -464,7 +464,7 @@ def judge_design(design, lpf_path, report):
         report.result(f"design_{key}", same, f"{text} {shown(value)} {unit}".rstrip() +
                       ("" if same else f", budget worked with {shown(chosen)}"))
 
-    locate, iobuf, _, problems = read_lpf(lpf_path)
+    _, iobuf, _, problems = read_lpf(lpf_path)
     if problems:
         raise Failure(f"LPF: {problems[0]}")
     for name, pattern, io_type, count in IO_TYPES:
@@ -656,7 +656,6 @@ def judge_document(fig, design, cells, doc_path, case_dir, report):
         return values, ("assumed" if kinds == {"assumed"} else "derived")
 
     # Video input
-    window25, window33 = v["input_window_LVCMOS25"], v["input_window_LVCMOS33"]
     rows, _ = find_table(sections, "Video input", "item")
     check_rows(report, "video_figures", rows, {
         "window needed at the pins, no delay": row("input_window_LVCMOS25"),
@@ -791,10 +790,10 @@ def judge_text(fig, design, sections, report):
     phase = design["sdram_phase"]
     m = fig.margins
     bus, cas = v["bus_period"], design["cas_latency"]
-    w25, w33 = v["input_window_LVCMOS25"], v["input_window_LVCMOS33"]
+    window25, window33 = v["input_window_LVCMOS25"], v["input_window_LVCMOS33"]
     net = v["clock_network"]
     lag = v["dq_enable_lag"]
-    mm, board, duty, jitter = v["global_mismatch"], v["sdram_board_mismatch"], v["mem_duty_error"], v["mem_jitter"]
+    mismatch, board, duty, jitter = v["global_mismatch"], v["sdram_board_mismatch"], v["mem_duty_error"], v["mem_jitter"]
     tis, tih = v["sdram_tis_tih"]
     tac, toh = v["sdram_tac_toh"]
     iddr_setup, iddr_hold = v["iddr_setup_hold"]
@@ -809,7 +808,7 @@ def judge_text(fig, design, sections, report):
 
     texts = {
         "I/O timing": [
-            ("We assume {} to {} ns, and {} ns between two global clocks", [*net, mm]),
+            ("We assume {} to {} ns, and {} ns between two global clocks", [*net, mismatch]),
             ("a duty-cycle error of clk_mem of {} ns", [duty]),
             ("and {} ns of jitter between any two PLL_MEM edges", [jitter]),
         ],
@@ -817,8 +816,8 @@ def judge_text(fig, design, sections, report):
             ("We assume {} ps per step of DEL_VALUE ({} to {}, so at most {} ns)",
              [digits(step_ps, 0), digits(0, 0), digits(v["delay_steps_max"], 0), v["delay_max"]]),
             ("global network ({} to {} ns with LVCMOS25)", list(v["input_clock_LVCMOS25"])),
-            ("Without a delay that window is {} to {} ns after the clock edge", list(w25)),
-            ("Without a delay that window is {} to {} ns after the clock edge", list(w33)),
+            ("Without a delay that window is {} to {} ns after the clock edge", list(window25)),
+            ("Without a delay that window is {} to {} ns after the clock edge", list(window33)),
         ],
         "Video input": [
             ("The {} bus pins", [digits(design["video_width"], 0)]),
@@ -828,7 +827,7 @@ def judge_text(fig, design, sections, report):
             ("held at the pins from {} + {} - {} = {} ns to {} - {} = {} ns",
              [vid_source[1], vid_skew, vid_period, vid_held[0], vid_source[0], vid_skew, vid_held[1]]),
             ("by at least {} - {} = {} ns for hold and by at most {} + {} = {} ns for setup",
-             [w25[1], vid_held[1], vid_need[0], w25[0], -vid_held[0], vid_need[1]]),
+             [window25[1], vid_held[1], vid_need[0], window25[0], -vid_held[0], vid_need[1]]),
             ("The centre of that range ({} ns)", [v["video_delay_centre"]]),
             ("down to a step of {} ps, {} % below the assumed step",
              [digits(v["video_hold_step_ps"], 1), digits(v["video_hold_step_below"], 0)]),
@@ -844,17 +843,17 @@ def judge_text(fig, design, sections, report):
         "Commands and write data": [
             ("that of bus cycle 2n+1 on the edge at p + {} ns", [bus]),
             ("starts up to {} ns late, and the even cycle ends up to {} ns early", [duty, duty]),
-            ("setup p - {} - {} - {} - {} - {} = p - {} ns", [mm, board, tis, duty, jitter, -m["command setup"](0)]),
+            ("setup p - {} - {} - {} - {} - {} = p - {} ns", [mismatch, board, tis, duty, jitter, -m["command setup"](0)]),
             ("hold {} - {} - p - {} - {} - {} - {} = {} - p ns",
-             [bus, duty, mm, board, tih, jitter, m["command hold"](0)]),
+             [bus, duty, mismatch, board, tih, jitter, m["command hold"](0)]),
             ("up to {} ns after the data, so its setup is p - {} - {} = p - {} ns",
-             [lag, mm + board + v["sdram_tds_tdh"][0] + jitter, lag, -m["first write setup"](0)]),
+             [lag, mismatch + board + v["sdram_tds_tdh"][0] + jitter, lag, -m["first write setup"](0)]),
             ("would close best at p = {} ns", [v["command_best_phase"]]),
         ],
         "Read data": [
-            ("{} to {} ns in all, and the network mismatch moves the clk_sdram edge by {} ns", [*path, mm]),
+            ("{} to {} ns in all, and the network mismatch moves the clk_sdram edge by {} ns", [*path, mismatch]),
             ("from p + {} + {} + {} + {} = p + {} ns until p + {} + {} + {} + {} - {} = p + {} ns",
-             [(cas - 1) * bus, path[1], tac, mm, v["read_start"], (cas - 1) * bus, path[0], bus, toh, mm,
+             [(cas - 1) * bus, path[1], tac, mismatch, v["read_start"], (cas - 1) * bus, path[0], bus, toh, mismatch,
               v["read_end"]]),
             ("The rising clk_mem edge at {} ns takes it", [v["read_capture"]]),
             ("read setup {} - {} - {} - {} - (p + {}) = {} - p ns",
@@ -890,7 +889,7 @@ def judge_text(fig, design, sections, report):
             ("drives usb_clk at {} MHz ({} ns)", [digits(design["usb_clk_mhz"], 0), usb_period]),
             ("held from {} - {} = {} ns to {} ns", [v["usb_chip_output"][1], usb_period, *usb_held]),
             ("at least {} - {} = {} ns for hold and at most {} + {} = {} ns for setup",
-             [w33[1], usb_held[1], usb_need[0], w33[0], -usb_held[0], usb_need[1]]),
+             [window33[1], usb_held[1], usb_need[0], window33[0], -usb_held[0], usb_need[1]]),
             ("down to a step of {} ps", [digits(v["usb_hold_step_ps"], 1)]),
             ("setup {} - {} - {} - {} - {} = {} ns",
              [usb_period, usb_out[1], usb_flight, usb_flight, v["usb_chip_setup_hold"][0], v["usb_out_setup"]]),
