@@ -5,15 +5,17 @@ LIB_FIFO_RTL  := rtl/lib/async_fifo.sv rtl/lib/sync_bit.sv rtl/lib/reset_sync.sv
 .PHONY: unit-lib unit-lib-selftest
 
 # UNIT TESTS OF THE WRAPPERS
-# Three FIFOs, in LUT RAM, in block RAM and in block RAM read through its
-# output register, then the pulse and held-register crossings.
+# Four FIFOs, in LUT RAM, in block RAM, in block RAM read through its output
+# register and in the capture FIFO form with its registered full flag and
+# write stage, then the pulse and held-register crossings.
 LIB_SYNC_RTL := rtl/lib/sync_bit.sv rtl/lib/pulse_sync.sv rtl/lib/handshake_reg.sv
 
 unit-lib:
 	@mkdir -p $(FLOW_DIR)/unit
-	@status=0; for size in "20 16 0" "20 64 0" "65 1024 1"; do \
-	  set -- $$size; dir=$(FLOW_DIR)/unit/fifo_w$$1_d$$2_r$$3; \
-	  $(FLOW_VERILATOR) -GWIDTH=$$1 -GDEPTH=$$2 -GOUTPUT_REG=$$3 --top-module tb_async_fifo -Mdir $$dir -o tb \
+	@status=0; for size in "20 16 0 0 0" "20 64 0 0 0" "65 1024 1 0 0" "70 512 0 1 1"; do \
+	  set -- $$size; dir=$(FLOW_DIR)/unit/fifo_w$$1_d$$2_r$$3$$4$$5; \
+	  $(FLOW_VERILATOR) -GWIDTH=$$1 -GDEPTH=$$2 -GOUTPUT_REG=$$3 -GFULL_REG=$$4 -GWRITE_REG=$$5 --top-module tb_async_fifo \
+	    -Mdir $$dir -o tb \
 	    tb/unit/lib/tb_async_fifo.sv $(LIB_FIFO_RTL) > $$dir.build.log 2>&1 \
 	    || { echo "RESULT FAIL fifo_build_w$$1_d$$2 see $$dir.build.log"; status=1; continue; }; \
 	  $$dir/tb > $$dir.log 2>&1 || status=1; \
@@ -68,10 +70,13 @@ unit-lib-selftest: unit-lib-crossing-selftest
 	done; exit $$status
 
 # The crossing bench against a read side that fetches one entry past the
-# write pointer, a full flag one word late and a write pointer left in binary.
-# Each copy must fail its check in every FIFO shape of the bench.
+# write pointer, a full flag one word late and a write pointer left in binary,
+# each of which must fail its check in every FIFO shape of the bench, and a
+# write stage whose pointer is sent with the push instead of with the word,
+# which must fail in the capture pair, the one shape with the stage. The
+# copies run with an error limit, so the stage assertion lets the bench report.
 CROSSING_MUTANT := $(FLOW_DIR)/unit/crossing_mutant
-CROSSING_CASES  := early_fetch:stale late_full:order binary_pointer:gray_step
+CROSSING_CASES  := early_fetch:stale:4 late_full:order:4 binary_pointer:gray_step:4 early_pointer:stale:1
 
 .PHONY: unit-lib-crossing-selftest
 unit-lib-crossing-selftest:
@@ -82,6 +87,7 @@ unit-lib-crossing-selftest:
 	  rtl/lib/async_fifo.sv > $(CROSSING_MUTANT)/late_full.sv
 	@sed 's/^          wr_ptr_gray <= to_gray(wr_ptr_step);$$/          wr_ptr_gray <= wr_ptr_step;/' \
 	  rtl/lib/async_fifo.sv > $(CROSSING_MUTANT)/binary_pointer.sv
+	@sed 's/\.d(wr_ptr_sent\[b\])/.d(wr_ptr_gray[b])/' rtl/lib/async_fifo.sv > $(CROSSING_MUTANT)/early_pointer.sv
 	@for pair in $(CROSSING_CASES); do \
 	  ! cmp -s rtl/lib/async_fifo.sv $(CROSSING_MUTANT)/$${pair%%:*}.sv \
 	    || { echo "RESULT FAIL selftest_crossing_$${pair%%:*} mutation did not apply"; exit 1; }; \
@@ -89,13 +95,14 @@ unit-lib-crossing-selftest:
 	@for pair in $(CROSSING_CASES); do \
 	  copy=$(CROSSING_MUTANT)/$${pair%%:*}; \
 	  ( $(FLOW_VERILATOR) --top-module tb_fifo_crossing -Mdir $$copy -o tb tb/unit/lib/tb_fifo_crossing.sv $$copy.sv \
-	      $(filter-out rtl/lib/async_fifo.sv,$(LIB_FIFO_RTL)) > $$copy.build.log 2>&1 && $$copy/tb > $$copy.log 2>&1 ) & \
+	      $(filter-out rtl/lib/async_fifo.sv,$(LIB_FIFO_RTL)) > $$copy.build.log 2>&1 \
+	    && $$copy/tb +verilator+error+limit+1000000 > $$copy.log 2>&1 ) & \
 	done; wait
 	@status=0; for pair in $(CROSSING_CASES); do \
-	  name=$${pair%%:*}; check=$${pair#*:}; \
+	  set -- $$(echo $$pair | tr : ' '); name=$$1; check=$$2; shapes=$$3; \
 	  caught=$$(grep -c "^RESULT FAIL fifo_[a-z_]*_$$check " $(CROSSING_MUTANT)/$$name.log 2> /dev/null); \
-	  if [ "$${caught:-0}" -eq 4 ]; then echo "RESULT PASS selftest_crossing_$$name fails $$check in 4 of 4 FIFO shapes"; \
-	  else echo "RESULT FAIL selftest_crossing_$$name fails $$check in $${caught:-0} of 4 FIFO shapes"; status=1; fi; \
+	  if [ "$${caught:-0}" -eq $$shapes ]; then echo "RESULT PASS selftest_crossing_$$name fails $$check in $$shapes of $$shapes FIFO shapes"; \
+	  else echo "RESULT FAIL selftest_crossing_$$name fails $$check in $${caught:-0} of $$shapes FIFO shapes"; status=1; fi; \
 	done; exit $$status
 
 # SIMULATION VIEWS OF THE I/O WRAPPERS

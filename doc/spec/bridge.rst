@@ -135,6 +135,15 @@ alternate. A FIFO thus holds at most 507 + 2 = 509 words, and the pair
 at most 1,018, which fits the 10 bits of CF_PEAK. A level seen with a
 stale read pointer is only ever too high.
 
+Each FIFO writes its block RAM from a register stage, so the word
+accepted at the end of clock k + 1 is in the RAM at the end of clock
+k + 2. The write pointer and the level count the word from the end of
+clock k + 1, when it enters the stage, so the stage adds no word outside
+the level and the bound of 509 stands. The stage holds at most one word,
+and it takes an entry that the full flag has already given to it. The
+RAM and the stage of a FIFO therefore hold at most 509 words of its 512
+entries, and 508 stays the threshold.
+
 Capture FIFO size
 ~~~~~~~~~~~~~~~~~
 
@@ -151,7 +160,7 @@ words in, active line       92.8 Mword/s      93.75 Mword/s     0.625 a clock
 words in, line average      81.0 Mword/s      90.0 Mword/s
 line excess at the average  153 words         48 words          1,200 - 1,920 x average
 longest stall               23 words          23 words          32 bus cycles, 16 clk_mem
-crossing latency            15 words          15 words          8 clk_mem and 6 clk_vid
+crossing latency            16 words          16 words          8 clk_mem and 7 clk_vid
 ==========================  ================  ================  ===========================
 
 The line excess is what the FIFO would hold if the SDRAM only kept up
@@ -162,11 +171,11 @@ change followed at once by a refresh. The WRITE of the last burst of a
 row is followed by PRECHARGE and ACTIVE of the new row, the refresh
 falls due just after that ACTIVE and closes the bank again, and the next
 WRITE comes 32 bus cycles after the last one instead of 4. The latency
-counts the write pointer's way into clk_mem (three synchronizer stages,
-the decode, the not-empty flag, the FIFO output and the DMA head) and
-the read pointer's way back into the almost-full flag.
+counts the write stage, the write pointer's way into clk_mem (three
+synchronizer stages, the decode, the not-empty flag, the FIFO output and
+the DMA head) and the read pointer's way back into the almost-full flag.
 
-The sum of all three terms is 191 words at 148.5 MHz. Capture stops at
+The sum of all three terms is 192 words at 148.5 MHz. Capture stops at
 508 words in either FIFO, about 1,015 in the pair, 5.3 times the need.
 
 A 297 MHz source delivers 186 Mword/s during a line, about 240 words a
@@ -1154,7 +1163,8 @@ FIFO crossings
 ``make unit-lib`` runs every clock-crossing FIFO shape of the design in
 one bench, each with its own pair of clocks. Every segment draws new
 write and read periods (1.6 to 12 ns half periods, one segment in three
-at the clk_vid to clk_mem or clk_mem to clk_core rates) and stretches
+at the clk_vid to clk_mem or clk_mem to clk_core rates, and one in six
+at 12 ns on the write side and 1.6 ns on the read side) and stretches
 each half period by up to 5 %. Filling segments offer the reader about
 70 % of the writer's words and draining ones about 250 %, and every
 fifth segment resets one side. Each word carries a serial number and a
@@ -1164,8 +1174,8 @@ never written cannot pass.
 ===================  ================================  ====================================================
 shape                FIFOs                             read side
 ===================  ================================  ====================================================
-fifo_capture_pair    2 x 512 x 70, FULL_REG            stream order, one or two words a clock, never
-                                                       waiting for the partner, writer on the almost-full
+fifo_capture_pair    2 x 512 x 70, FULL_REG,           stream order, one or two words a clock, never
+                     WRITE_REG                         waiting for the partner, writer on the almost-full
                                                        flags in one filling segment in two
 fifo_readout_pair    512 x 42                          one entry a clock
 fifo_link            1,024 x 65, OUTPUT_REG            one word a clock
@@ -1179,7 +1189,8 @@ decided from the flag is registered once more. The checks are:
 - order: every word read is the next one written, and more than 20
   depths of words went through,
 - stale: no word from an earlier lap, a flush or an unwritten entry,
-- gray_step: every pointer change flips one bit or returns to zero,
+- gray_step: every change of a pointer that crosses flips one bit or
+  returns to zero,
 - near_full and near_empty: every filling segment was held off by a
   full FIFO or its flag, and every draining one found it empty,
 - almost_full (capture pair): no write decided from the flags meets a
@@ -1190,9 +1201,10 @@ decided from the flag is registered once more. The checks are:
 ``make unit-lib-selftest`` builds the bench against three broken FIFOs
 and each must fail its check in all four shapes: a read side that
 fetches one entry past the write pointer (stale), a full flag one word
-late (order) and a write pointer left in binary (gray_step). The
-one-bit mark FIFO of the link carries no serial number and is not in the
-bench.
+late (order) and a write pointer left in binary (gray_step). A fourth
+copy sends the write pointer with the push instead of after the write
+stage and must fail stale in the capture pair. The one-bit mark FIFO of
+the link carries no serial number and is not in the bench.
 
 Top-level scenarios
 ~~~~~~~~~~~~~~~~~~~

@@ -341,6 +341,47 @@ cycles of its own clock). A pulse_sync likewise drops, rather than
 invents, a pulse at a reset of either side, and it needs a source reset
 of at least one destination cycle to see it.
 
+Capture FIFO write stage
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two capture FIFOs write their block RAM from a register stage
+(async_fifo parameter WRITE_REG). The push is a LUT of the write request
+and the full and closed flags, and without the stage it drove the write
+enable of the DP16KD, so that LUT sat by the block RAM, away from the
+pointer flops it also feeds. With the stage the DP16KD takes its write
+enable, address and data from flops, and the push drives only flops
+beside the write pointer.
+
+A push loads the stage and moves the write pointer on one clk_vid edge,
+and the stage writes the word into the RAM on the next edge. The Gray
+pointer that crosses to the read side is a register of the write
+pointer's Gray code, loaded on that next edge. The pointer that covers a
+word therefore leaves in the clock in which the word is written, as it
+does in a FIFO without the stage, and the read side fetches the entry
+only after that pointer has passed three synchronizer stages and the
+registered not-empty flag. A word can never be read before it is
+written. The write pointer, the full flag and the write level count a
+word from its push, so they are those of a FIFO without the stage, and
+the stage only takes an entry that the read side has freed.
+
+Flush and reset keep their behaviour:
+
+- The crossing pointer is cleared in the same clock as the write pointer,
+  so the flush handshake sees zero at the same time as before.
+- A word still in the stage when a flush starts is written into an entry
+  that the cleared pointers no longer cover, and it is overwritten before
+  the write pointer covers that entry again.
+- A write reset clears the stage enable asynchronously, and the word is
+  lost with the rest of the FIFO. A read reset closes the write port at
+  once through the peer reset synchronizer, as before.
+
+Under SIMULATION the FIFO stops with an error when the read side fetches
+the entry that waits in the stage. The crossing bench runs the capture
+pair with the stage, with one segment in six at a slow writer and a
+reader that waits on every word. A copy that sends the pointer with the
+push instead of with the word fails the bench there (section Speed
+bridge, FIFO crossings).
+
 Reset of one domain
 -------------------
 

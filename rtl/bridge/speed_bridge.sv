@@ -185,7 +185,8 @@ module speed_bridge
   // Even and odd words of the capture stream, each FIFO with its own Gray
   // pointers. The almost-full flag is registered from the level of the clock
   // before, and 508 leaves room for the four words that can still be on their
-  // way, at most two of them in one FIFO.
+  // way, at most two of them in one FIFO. The write stage keeps the push off
+  // the block RAM pins. Its word is already counted in the level.
   logic [1:0]                cf_empty, cf_pop;
   logic [1:0][CF_WIDTH-1:0]  cf_rd_data;
   logic [1:0][9:0]           cf_level;
@@ -194,7 +195,7 @@ module speed_bridge
     logic       full, full_seen;
     logic [9:0] level_seen;
 
-    async_fifo #(.WIDTH(CF_WIDTH), .DEPTH(512), .FULL_REG(1)) u_fifo (
+    async_fifo #(.WIDTH(CF_WIDTH), .DEPTH(512), .FULL_REG(1), .WRITE_REG(1)) u_fifo (
       .wr_clk (clk_vid), .wr_rst_n (rst_cap_n), .wr_en (cf_wr[f]), .wr_data (cf_wr_data),
       .wr_full (full), .wr_level (cf_level[f]),
       .rd_clk (clk_mem), .rd_rst_n (rst_vgroup_n), .rd_en (cf_pop[f]), .rd_data (cf_rd_data[f]),

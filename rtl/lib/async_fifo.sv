@@ -4,7 +4,8 @@ module async_fifo #(
   parameter int DEPTH  = 16,
   parameter int STAGES = 2,
   parameter bit OUTPUT_REG = 1'b0,  // block RAM read through its output register, one clock later
-  parameter bit FULL_REG   = 1'b0   // full flag from a flop, set a clock early on a stale read pointer
+  parameter bit FULL_REG   = 1'b0,  // full flag from a flop, set a clock early on a stale read pointer
+  parameter bit WRITE_REG  = 1'b0   // memory written from a register stage, pointer sent a clock later
 ) (
   input  logic                   wr_clk,
   input  logic                   wr_rst_n,
@@ -59,6 +60,7 @@ module async_fifo #(
   // WRITE SIDE
   logic [AW:0] wr_ptr;
   logic [AW:0] wr_ptr_gray;
+  logic [AW:0] wr_ptr_sent;     // Gray write pointer as the read side sees it
   logic [AW:0] rd_ptr_gray_w;
   logic [AW:0] rd_ptr_w;
   logic        wr_flush;        // own flush flag
@@ -165,6 +167,40 @@ module async_fifo #(
       end
     end
   end
+
+  // WRITE STAGE
+  // With WRITE_REG the memory takes its write enable, address and data from
+  // flops, so the push stays among the pointer flops instead of running to
+  // the block RAM and back. The word reaches the memory a clock after the
+  // push, and the pointer is sent with it, so the read side never sees a
+  // pointer ahead of the memory.
+  logic             ram_wr_en;
+  logic [AW-1:0]    ram_wr_addr;
+  logic [WIDTH-1:0] ram_wr_data;
+
+  generate
+    if (WRITE_REG) begin : g_write_reg
+      always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+        if (!wr_rst_n) begin
+          ram_wr_en   <= 1'b0;
+          wr_ptr_sent <= '0;
+        end else begin
+          ram_wr_en   <= wr_push;
+          wr_ptr_sent <= rd_flush_w || wr_ack ? '0 : wr_ptr_gray;
+        end
+      end
+
+      always_ff @(posedge wr_clk) begin
+        ram_wr_addr <= wr_ptr[AW-1:0];
+        ram_wr_data <= wr_data;
+      end
+    end else begin : g_write_direct
+      assign ram_wr_en   = wr_push;
+      assign ram_wr_addr = wr_ptr[AW-1:0];
+      assign ram_wr_data = wr_data;
+      assign wr_ptr_sent = wr_ptr_gray;
+    end
+  endgenerate
 
   // READ SIDE
   logic [AW:0] rd_ptr;
@@ -276,6 +312,15 @@ module async_fifo #(
     end
   end
 
+`ifdef SIMULATION
+  // A fetch of the entry still waiting in the write stage
+  if (WRITE_REG) begin : g_write_check
+    always_ff @(posedge rd_clk)
+      if (fetch && ram_wr_en && ram_wr_addr == rd_ptr[AW-1:0])
+        $error("async_fifo: read of entry %0d before its write", ram_wr_addr);
+  end
+`endif
+
   // CROSSINGS
   sync_bit #(.STAGES(STAGES)) u_rd_flush_w (
     .clk(wr_clk), .rst_n(wr_rst_n), .d(rd_flush), .q(rd_flush_w));
@@ -290,7 +335,7 @@ module async_fifo #(
     sync_bit #(.STAGES(STAGES + 1)) u_rd_ptr (
       .clk(wr_clk), .rst_n(wr_rst_n), .d(rd_ptr_gray[b]), .q(rd_ptr_gray_w[b]));
     sync_bit #(.STAGES(STAGES + 1)) u_wr_ptr (
-      .clk(rd_clk), .rst_n(rd_rst_n), .d(wr_ptr_gray[b]), .q(wr_ptr_gray_r[b]));
+      .clk(rd_clk), .rst_n(rd_rst_n), .d(wr_ptr_sent[b]), .q(wr_ptr_gray_r[b]));
   end
 
   // STORAGE
@@ -301,7 +346,7 @@ module async_fifo #(
       (* ram_style = "distributed" *) logic [WIDTH-1:0] mem [DEPTH];
 
       always_ff @(posedge wr_clk) begin
-        if (wr_push) mem[wr_ptr[AW-1:0]] <= wr_data;
+        if (ram_wr_en) mem[ram_wr_addr] <= ram_wr_data;
       end
 
       always_ff @(posedge rd_clk) begin
@@ -310,9 +355,9 @@ module async_fifo #(
     end else begin : g_block
       ram_dp2c #(.WIDTH(WIDTH), .DEPTH(DEPTH), .OUTPUT_REG(OUTPUT_REG)) u_ram (
         .wr_clk   (wr_clk),
-        .wr_en    (wr_push),
-        .wr_addr  (wr_ptr[AW-1:0]),
-        .wr_data  (wr_data),
+        .wr_en    (ram_wr_en),
+        .wr_addr  (ram_wr_addr),
+        .wr_data  (ram_wr_data),
         .rd_clk   (rd_clk),
         .rd_en    (fetch),
         .rd_out_en(advance),

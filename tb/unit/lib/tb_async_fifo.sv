@@ -4,7 +4,9 @@
 module tb_async_fifo #(
   parameter int WIDTH      = 20,
   parameter int DEPTH      = 16,
-  parameter bit OUTPUT_REG = 1'b0
+  parameter bit OUTPUT_REG = 1'b0,
+  parameter bit FULL_REG   = 1'b0,
+  parameter bit WRITE_REG  = 1'b0
 );
 
   localparam int AW = $clog2(DEPTH);
@@ -22,7 +24,8 @@ module tb_async_fifo #(
   logic             rd_empty;
   logic [AW:0]      rd_level;
 
-  async_fifo #(.WIDTH(WIDTH), .DEPTH(DEPTH), .OUTPUT_REG(OUTPUT_REG)) dut (.*);
+  async_fifo #(.WIDTH(WIDTH), .DEPTH(DEPTH), .OUTPUT_REG(OUTPUT_REG), .FULL_REG(FULL_REG), .WRITE_REG(WRITE_REG))
+    dut (.*);
 
 `ifdef COMPARE_REGISTERED_FLAGS
   // LOCKSTEP WITH THE REGISTERED-FLAG VARIANT
@@ -159,6 +162,8 @@ module tb_async_fifo #(
     string tag;
     tag = $sformatf("w%0d_d%0d", WIDTH, DEPTH);
     if (OUTPUT_REG) tag = {tag, "_outreg"};
+    if (FULL_REG)   tag = {tag, "_fullreg"};
+    if (WRITE_REG)  tag = {tag, "_writereg"};
 
     #20000;
     fork

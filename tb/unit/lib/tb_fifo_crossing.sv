@@ -6,6 +6,7 @@ module fifo_crossing_bench #(
   parameter int    LANES      = 1,      // 2: word i goes to FIFO i mod 2, read back in stream order
   parameter bit    OUTPUT_REG = 1'b0,
   parameter bit    FULL_REG   = 1'b0,
+  parameter bit    WRITE_REG  = 1'b0,
   parameter int    FLAG_SLACK = 4,      // almost full at DEPTH - FLAG_SLACK, LANES 2 only
   parameter int    SEGMENTS   = 24,
   parameter string NAME       = "fifo"
@@ -47,7 +48,7 @@ module fifo_crossing_bench #(
   logic [AW:0]            rd_level [LANES];
 
   for (genvar l = 0; l < LANES; l++) begin : lane
-    async_fifo #(.WIDTH(WIDTH), .DEPTH(DEPTH), .OUTPUT_REG(OUTPUT_REG), .FULL_REG(FULL_REG)) fifo (
+    async_fifo #(.WIDTH(WIDTH), .DEPTH(DEPTH), .OUTPUT_REG(OUTPUT_REG), .FULL_REG(FULL_REG), .WRITE_REG(WRITE_REG)) fifo (
       .wr_clk, .wr_rst_n, .wr_en(wr_en[l]), .wr_data, .wr_full(wr_full[l]), .wr_level(wr_level[l]),
       .rd_clk, .rd_rst_n, .rd_en(rd_en[l]), .rd_data(rd_data[l]), .rd_empty(rd_empty[l]),
       .rd_level(rd_level[l]));
@@ -208,14 +209,14 @@ module fifo_crossing_bench #(
   end
 
   // GRAY POINTERS
-  // Every pointer moves by exactly one code, or returns to zero in a flush.
+  // Every pointer the other side samples moves by exactly one code, or returns to zero in a flush.
   logic [AW:0] wr_gray_last [LANES];
   logic [AW:0] rd_gray_last [LANES];
 
   for (genvar l = 0; l < LANES; l++) begin : gray
     always @(negedge wr_clk) begin
       logic [AW:0] now;
-      now = lane[l].fifo.wr_ptr_gray;
+      now = lane[l].fifo.wr_ptr_sent;
       if (now != wr_gray_last[l] && now != '0 && $countones(now ^ wr_gray_last[l]) != 1)
         note(gray_errors, gray_first, $sformatf("lane %0d write pointer %b after %b", l, now, wr_gray_last[l]));
       wr_gray_last[l] = now;
@@ -259,6 +260,7 @@ module fifo_crossing_bench #(
     case (segment % 6)
       0: begin wr_half = 3367; rd_half = 7500; end    // video to memory
       1: begin wr_half = 7500; rd_half = 9091; end    // memory to core
+      3: begin wr_half = 12000; rd_half = 1600; end   // slow writer, reader waiting on every word
       default: begin
         wr_half = $urandom_range(12000, 1600);
         rd_half = $urandom_range(12000, 1600);
@@ -364,7 +366,8 @@ module tb_fifo_crossing;
 
   bit [3:0] done;
 
-  fifo_crossing_bench #(.WIDTH(70), .DEPTH(512), .LANES(2), .FULL_REG(1'b1), .NAME("fifo_capture_pair"))
+  fifo_crossing_bench #(.WIDTH(70), .DEPTH(512), .LANES(2), .FULL_REG(1'b1), .WRITE_REG(1'b1),
+                       .NAME("fifo_capture_pair"))
     capture (.done(done[0]));
   fifo_crossing_bench #(.WIDTH(42), .DEPTH(512), .NAME("fifo_readout_pair")) readout (.done(done[1]));
   fifo_crossing_bench #(.WIDTH(65), .DEPTH(1024), .OUTPUT_REG(1'b1), .NAME("fifo_link")) link (.done(done[2]));
