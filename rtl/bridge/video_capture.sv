@@ -112,20 +112,66 @@ module video_capture
   end
 
   // PACKER
-  logic [103:0] pack_bits;
-  logic [6:0]   pack_fill;
-  logic [103:0] pack_next;
-  logic [39:0]  pixel_pair;
+  // The fill runs through 0, 40, 16, 56, 32, 8, 48 and 24 bits and is held
+  // one-hot (bit p for 8p bits), so every bit of the next pack and of the
+  // word is an AND-OR of phase flops and data flops, and the pixel only
+  // enables the registers. Bits of pack_bits at and above the fill are never
+  // read and are left undefined.
+  logic [7:0]  pack_phase;
+  logic        pack_full;                    // fill of 24 bits or more
+  logic [55:0] pack_bits;
+  logic [55:0] pack_load;                    // pack_bits after this pixel
+  logic [63:0] pack_word;                    // word completed by this pixel
+  logic [39:0] pixel_pair;
 
   // Pixel {y, c} takes 20 bits, the left pixel in the lower half
   assign pixel_pair = {pixel_data[29:20], pixel_data[39:30], pixel_data[9:0], pixel_data[19:10]};
-  // The fill is always a multiple of 8 below 64, so bits 5 to 3 carry it and
-  // a fill of 24 or more is a test of those bits.
-  assign pack_next  = pack_bits | ({64'd0, pixel_pair} << {pack_fill[5:3], 3'b000});
+
+  for (genvar i = 0; i < 56; i++) begin : g_pack_load
+    logic [7:0] term;
+
+    for (genvar p = 0; p < 8; p++) begin : g_phase
+      if (p < 3 && i < 8 * p) begin : g_held
+        assign term[p] = pack_phase[p] && pack_bits[i];
+      end else if (p < 3 && i < 8 * p + 40) begin : g_pair
+        assign term[p] = pack_phase[p] && pixel_pair[i - 8 * p];
+      end else if (p >= 3 && i < 8 * p - 24) begin : g_rest
+        assign term[p] = pack_phase[p] && pixel_pair[64 - 8 * p + i];
+      end else begin : g_none
+        assign term[p] = 1'b0;
+      end
+    end
+
+    assign pack_load[i] = |term;
+  end
+
+  for (genvar j = 0; j < 64; j++) begin : g_pack_word
+    logic [7:0] term;
+    logic [7:0] from_pair;
+    logic       held;
+
+    for (genvar p = 0; p < 8; p++) begin : g_phase
+      if (p >= 3 && j >= 8 * p) begin : g_pair
+        assign from_pair[p] = pack_phase[p];
+        assign term[p]      = pack_phase[p] && pixel_pair[j - 8 * p];
+      end else begin : g_none
+        assign from_pair[p] = 1'b0;
+        assign term[p]      = 1'b0;
+      end
+    end
+
+    if (j < 56) begin : g_held
+      assign held = pack_bits[j];
+    end else begin : g_none
+      assign held = 1'b0;
+    end
+
+    assign pack_word[j] = |term || (held && from_pair == '0);
+  end
 
   // A frame with an error is dropped whole, so the packer does not wait for the checks
   wire pixel_in = de_now && (state == CAPTURE || first_pixel);
-  wire word_out = pixel_in && (pack_fill[5] || pack_fill[4:3] == 2'b11);
+  wire word_out = pixel_in && pack_full;
 
   // SLICE OF EACH WORD
   logic [1:0] slice;
@@ -172,7 +218,7 @@ module video_capture
       check_desc   <= first_pixel && !vs_rise && error == '0;
       check_data   <= word_out && !vs_rise;
       check_slice  <= slice;
-      check_bits   <= pack_next[63:0];
+      check_bits   <= pack_word;
       check_count  <= word_count;
     end
   end
@@ -257,7 +303,8 @@ module video_capture
       line_start_seen <= 1'b0;
       word_count      <= '0;
       pack_bits       <= '0;
-      pack_fill       <= '0;
+      pack_phase      <= 8'd1;
+      pack_full       <= 1'b0;
       fifo_wr         <= '0;
       fifo_odd        <= 1'b0;
       fifo_data       <= '0;
@@ -294,15 +341,12 @@ module video_capture
 
       // packing
       if (pixel_in) begin
-        if (word_out) begin
-          pack_bits  <= pack_next >> 64;
-          pack_fill  <= pack_fill - 7'd24;
-          word_count <= word_count + 24'd1;
-        end else begin
-          pack_bits <= pack_next;
-          pack_fill <= pack_fill + 7'd40;
-        end
+        pack_bits  <= pack_load;
+        pack_phase <= {pack_phase[2:0], pack_phase[7:3]};
+        pack_full  <= pack_phase[0] || pack_phase[1] || pack_phase[2] || pack_phase[6] || pack_phase[7];
       end
+      if (word_out)
+        word_count <= word_count + 24'd1;
 
       // state
       case (state)
@@ -348,8 +392,8 @@ module video_capture
           lines_done         <= 1'b0;
           line_last          <= settings.width[11:1] - 11'd1;
           segment_words      <= segment_of(settings.width);
-          pack_bits          <= '0;
-          pack_fill          <= '0;
+          pack_phase         <= 8'd1;
+          pack_full          <= 1'b0;
         end else begin
           abort         <= 1'b1;
           abort_tag     <= arm_tag;
