@@ -1130,6 +1130,12 @@ run                                      commit    result
 ``make unit-bridge``                     9c658d4   312 of 312 in 4.4 minutes, both phase scenarios pass
 ``make unit-bridge-full``                5c32f3e   713 of 713 in 13.1 minutes, beside other jobs
 ``make unit-lib``, crossing bench        769b8c5   22 of 22, and 3 of 3 broken FIFOs caught
+``make unit-bridge``                     fd70bcd   312 of 312 with the capture write stage and the
+                                                   one-hot packer, two jobs instead of three
+``make unit-lib``, crossing bench        fd70bcd   22 of 22, at most 509 words in a capture FIFO
+                                                   under the flags, and 4 of 4 broken FIFOs caught
+``make tb-short``                        fd70bcd   91 of 91, the 45 CI scenarios bit-exact, four jobs
+                                                   instead of fifteen
 top-level CI scenarios                   769b8c5   39 of 39 with both phase scenarios, and 3 of 3 planted
                                                    phase and cadence faults fail
 full_4k_cadence_422_8bpp                 48870fd   pass, readouts of 37.64 and 37.69 ms, capture of frame

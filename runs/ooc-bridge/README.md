@@ -15,6 +15,63 @@ registers. The DDR cells become two rising-edge registers, and the forwarded clo
 toggles. The run therefore says nothing about the pad timing of the SDRAM interface, which is
 budgeted in the specification (section Speed bridge, SDRAM I/O timing).
 
+## Capture write stage and packer, run 32
+
+Run 31 left clk_vid limited by capture, and the whole device (pnr-seeds at de69429) showed two
+vid_clk paths of its own. On seeds 1 and 4 the capture FIFO push, a LUT of the write request and
+the full and closed flags, was placed by the DP16KD at (108,21) because it drives the block RAM
+write enable, and the path from the peer reset synchronizer through the push back to the level and
+full flops at (117,7) crossed that distance twice (7.0 ns, 5.5 ns of routing). On seed 3 and in both
+out-of-context seeds the packer was the limit, from the frame state and the registered vid_de
+through the fill compare and the 104-bit shift into `pack_next`.
+
+The capture FIFOs now set the new `WRITE_REG` option of `async_fifo`. The DP16KD takes its write
+enable, address and data from a register stage, and the Gray write pointer crosses a clock later,
+with the word, so the push drives only flops beside the pointers. The packer keeps its fill one-hot
+in eight phase flops and its 56 live bits, so every bit of the next pack and of the word is an
+AND-OR of phase and data flops, and the pixel only enables the registers. What reaches the FIFO is
+unchanged.
+
+Run 31b places the tree of b8b374f, whose RTL differs from de69429 only in a comment, and gives the
+figures of run 31 again. Run 32 places fd70bcd, with the write stage and the packer.
+
+| clock | run 31b (b8b374f) | run 32 (fd70bcd) | target |
+|-------|-------------------|------------------|--------|
+| clk_vid | 185.60, 182.52 | **189.79, 188.93** | 200 |
+| clk_mem | 104.19, 103.28 | 98.98, 93.91 | 89 |
+| clk_core | 155.67, 164.37 | 159.03, 156.45 | 55 |
+| clk_osc | 110.53, 112.91 | 110.50, 118.79 | 25 |
+
+Synthesis gives 13,488 LUT4 and 9,806 flip-flops against 13,575 and 9,740. The two FIFOs share one
+data stage, because both take the same write data.
+
+The packer and the FIFO write side are gone from the clk_vid report. Seed 1 now ends in the CF_PEAK
+window, where the sum of the two write levels is formed from the levels as the FIFOs give them, a
+subtraction and an addition on carry chains in series (5.27 ns). Seed 2 runs six LUT levels
+through the almost-full test and `frame_abort` into the frame control of capture (5.29 ns). Its
+ends carry autoname names, so only the `frame_abort` cell in the middle is certain.
+
+```
+clk-to-q  0.40  0.40  u_capture.armed_..._TRELLIS_FF_Q_2.Q
+logic     0.18  1.28  g_capture_fifo[1].full_..._LUT4_Z.F
+logic     0.18  3.17  u_capture.frame_abort_LUT4_Z.F
+logic     0.18  5.18  u_capture.armed_TRELLIS_FF_Q_DI_LUT4_D_Z_LUT4_Z.F
+setup     0.00  5.29  u_capture.armed_..._TRELLIS_FF_Q.DI
+1.48 ns logic, 3.82 ns routing
+```
+
+clk_mem lost 5 to 9 MHz with no change on that clock. Its worst paths on both seeds start in the
+DMA gather and end on the DMA descriptor slot and the controller write mask, with 2.19 ns of logic
+and 7.9 to 8.5 ns of routing, against 7.4 to 7.5 ns in run 31b.
+
+### Failed or not checked
+
+- clk_vid still misses 200 MHz by 10 to 11 MHz. The CF_PEAK sum can take the registered levels of
+  the almost-full logic, and the abort decision can be split from the frame state update. Neither
+  was tried.
+- The full device was not placed with these changes.
+- Seeds other than 1 and 2.
+
 ## Half-rate memory side, runs 29 and 30
 
 The memory side now runs at 66.67 MHz with DDR cells on the SDRAM pins. The DMA carries two words a
