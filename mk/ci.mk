@@ -4,7 +4,7 @@
 # goes in CI_CHECKS, or in CI_LAST if it reads the netlist of impl-ci.
 CI_LONG   := impl-ci
 CI_FIRST  := refmodel-check docs-check
-CI_CHECKS := lint pincheck pincheck-selftest iologic-check iologic-check-selftest io-views io-views-selftest unit-lib unit-lib-selftest unit-top unit-top-selftest unit-encoder unit-core unit-bridge unit-periph model-selftest model-test tb-short mutation
+CI_CHECKS := lint pincheck pincheck-selftest iologic-check iologic-check-selftest io-views io-views-selftest unit-lib unit-lib-selftest unit-top unit-top-selftest unit-encoder unit-core unit-bridge unit-periph model-selftest model-test tb-short mutation flow-selftest
 CI_LAST   := synth-selftest
 
 # The stage targets share 13 make job slots and run at niceness 10, so

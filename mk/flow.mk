@@ -402,11 +402,10 @@ unit-top-selftest:
 
 # CI IMPLEMENTATION
 # Synthesis, then place and route through timing failures so that ecppack has a
-# routed design to pack.
+# routed design to pack. flow-selftest runs among the checks, off this chain.
 .PHONY: impl-ci pnr-ci
 impl-ci:
-	@status=0; $(MAKE) --no-print-directory flow-selftest || status=1; \
-	$(MAKE) --no-print-directory synth || exit 1; \
+	@status=0; $(MAKE) --no-print-directory synth || exit 1; \
 	$(MAKE) --no-print-directory pnr-ci || status=1; \
 	$(MAKE) --no-print-directory pack || status=1; exit $$status
 
