@@ -413,13 +413,18 @@ impl-ci:
 # the run time. Its clock figures are printed but not judged, because timing is
 # judged by pnr. The static placer diverged on this netlist without timing
 # weights, so CI uses the heap placer, and a run past 45 minutes fails.
+# Unlike the release runs, pnr-ci refines the placement on PNR_CI_THREADS
+# threads, because it is the only long step of its chain and the checks beside
+# it have ended by the time refinement starts.
+PNR_CI_THREADS ?= 8
+
 pnr-ci:
 	@test -f $(FLOW_DIR)/$(FLOW_TOP).json || { echo "RESULT FAIL pnr-ci no netlist, run synth first"; exit 1; }
-	@timeout 2700 $(FLOW_DEVICE) --placer heap --seed $(FLOW_SEED) \
+	@timeout 2700 $(FLOW_DEVICE) --placer heap --seed $(FLOW_SEED) --threads $(PNR_CI_THREADS) --parallel-refine \
 	  --no-tmdriv --timing-allow-fail --textcfg $(FLOW_DIR)/$(FLOW_TOP).config \
 	  --report $(FLOW_DIR)/pnr_ci_report.json -l $(FLOW_DIR)/pnr_ci.log > /dev/null 2>&1 \
 	  || { echo "RESULT FAIL pnr-ci nextpnr failed, see $(FLOW_DIR)/pnr_ci.log"; exit 1; }
 	@grep -q "Program finished normally" $(FLOW_DIR)/pnr_ci.log \
 	  || { echo "RESULT FAIL pnr-ci no normal finish in $(FLOW_DIR)/pnr_ci.log"; exit 1; }
 	@grep "Max frequency for clock" $(FLOW_DIR)/pnr_ci.log | tail -6 | sed 's/^[A-Za-z]*: /info: /'
-	@echo "RESULT PASS pnr-ci routed without timing-driven placement (heap placer), clocks not judged"
+	@echo "RESULT PASS pnr-ci routed without timing-driven placement (heap placer, $(PNR_CI_THREADS) refine threads), clocks not judged"
