@@ -427,4 +427,5 @@ pnr-ci:
 	@grep -q "Program finished normally" $(FLOW_DIR)/pnr_ci.log \
 	  || { echo "RESULT FAIL pnr-ci no normal finish in $(FLOW_DIR)/pnr_ci.log"; exit 1; }
 	@grep "Max frequency for clock" $(FLOW_DIR)/pnr_ci.log | tail -6 | sed 's/^[A-Za-z]*: /info: /'
-	@echo "RESULT PASS pnr-ci routed without timing-driven placement (heap placer, $(PNR_CI_THREADS) refine threads), clocks not judged"
+	@threads=$$(sed -n 's/^Info: Running parallel refinement with \([0-9]*\) threads.*/\1/p' $(FLOW_DIR)/pnr_ci.log); \
+	echo "RESULT PASS pnr-ci routed without timing-driven placement (heap placer, refined on $${threads:-1} threads), clocks not judged"

@@ -6,8 +6,9 @@ empty HOME and `CI=true`, as CI does.
 
 ## Schedule
 
-The wall time of CI is set by one chain of single-core tools: synthesis, place and route without
-timing-driven placement (`pnr-ci`) and pack, all inside `impl-ci`. Every other check is short next to
+The wall time of CI is set by one chain of tools: synthesis, place and route without timing-driven
+placement (`pnr-ci`) and pack, all inside `impl-ci`. Only the placement refinement of `pnr-ci` runs
+on more than two threads (see below). Every other check is short next to
 it, so the suite is arranged around that chain:
 
 - `CI_LONG` (`impl-ci`) starts at once, at normal priority, and runs beside every stage.
@@ -79,9 +80,8 @@ critical path.
 
 Synthesis needs 7 to 7.5 minutes of CPU time. The 20-minute aim is met if place and route takes
 under about 12 minutes, which we could not confirm on a shared machine. The largest part left is the
-simulated-annealing refinement that the heap placer runs after HeAP (448 to 486 s). nextpnr could
-run it in parallel (`--parallel-refine` or `--threads`), but the project keeps nextpnr on one core,
-so that was not tried.
+simulated-annealing refinement that the heap placer runs after HeAP (448 to 486 s). Its parallel
+form is measured in the section on threads below.
 
 ## Place and route for CI
 
@@ -118,6 +118,84 @@ timing weights converged after 552 iterations. We stopped the diverging runs and
 
 `pnr-ci` now uses the heap placer without timing weights, under a 45-minute time-out that counts as
 a failure. The release runs keep the static placer with timing weights.
+
+## Threads in pnr-ci
+
+The release runs keep nextpnr on one core and run their seeds side by side. `pnr-ci` is the only long
+step of its chain, and the checks beside it have ended by the time its refinement starts, so it alone
+refines the placement on 8 threads (`--threads 8 --parallel-refine`, set by `PNR_CI_THREADS`). The
+45-minute time-out still counts as a failure.
+
+We placed and routed the netlist synthesized at de69429 with each variant of the `pnr-ci` command
+(heap placer, seed 1, `--no-tmdriv --timing-allow-fail`). The RTL at b8b374f, where the variants
+ran, differs from it only in a comment. The variants of one batch started together, beside other
+work. The load average over 1 minute, sampled every 30 s, was 17 on average and 25 at most in the
+first batch and 15 and 33 in the second. Times are in seconds.
+
+| batch | options added | HeAP | refinement | router2 | router1 | whole run |
+| --- | --- | --- | --- | --- | --- | --- |
+| 1 | none (the old command) | 324 | 757, serial, 36 iterations | 369 | 18 | 1,547 |
+| 1 | `--threads 4 --parallel-refine` | 326 | 671, 43 iterations | 375 | 20 | 1,461 |
+| 1 | `--threads 8 --parallel-refine` | 323 | 641, 40 iterations | 357 | 19 | 1,412 |
+| 2 | `--threads 4` | 326 | 515, serial, 36 iterations | 421 | 21 | 1,365 |
+| 2 | `--threads 8` | 327 | 517, serial, 36 iterations | 419 | 22 | 1,370 |
+| 2 | `--threads 8 --parallel-refine --placer-heap-alpha 0.3` | 345 | stopped at iteration 15 | | | |
+
+- HeAP is the same in every variant with the default anchor weight, down to the wirelength at every
+  iteration. It solves the x and y axes on two threads whatever `--threads` says.
+- `--threads` alone changes nothing. The serial refinement ends at the same wirelength (454,442) and
+  router2 needs the same 39 iterations as without it.
+- The parallel refinement ends at a lower wirelength (441,292 on 4 threads and 442,586 on 8) but saves
+  only 86 to 116 s of the serial 757 s. Every iteration also repartitions the design and runs a
+  timing analysis on one thread, and the user time of the whole run rose only from 1,684 s to
+  1,753 s, so the 8 threads were idle most of the time.
+- A larger anchor weight for HeAP (`--placer-heap-alpha 0.3`) left a legal wirelength of 677,000
+  against 518,000 after 19 iterations, and the refinement was still at 584,000 after 15 iterations.
+  We stopped it.
+- The routed design of the 8-thread run packs (`ecppack --compress`, 11 s).
+
+The two batches ran under different loads, so only variants of one batch can be compared. The serial
+refinement took 515 s in the second batch and 757 s in the first, which shows how much the load
+from other work moves these figures.
+
+The other steps of the chain are short:
+
+| step | time | change |
+| --- | --- | --- |
+| tool and docutils check of `.ci/run`, nothing missing | 0.06 s | none |
+| `flow-selftest` | 11 s under load | moved from `impl-ci` to the checks |
+| `read_slang` of the whole design | 5 s of CPU | none, it is part of synthesis |
+| synthesis report | 0.5 s | none |
+| `pack` | 6 to 11 s | none |
+
+Synthesis itself takes 466 to 516 s of CPU time, and its script is shared with the release flow, so
+it is unchanged.
+
+We then ran `make impl-ci` once with the chosen variant, at c87a353 (b8b374f with the two changes
+above). The load average was 13 on average and 31 at most. It took 1,674 s and passed every
+case, and `synth-selftest` passed on its synthesis log.
+
+| step of `impl-ci` | time (s) |
+| --- | --- |
+| synthesis | 527 |
+| `pnr-ci` in all | 1,140 |
+| HeAP | 249 |
+| parallel refinement, 8 threads | 381 |
+| router2 and router1 | 405 and 22 |
+| `pack` | 6 |
+
+```
+End of script. Logfile hash: badccc4c5a, time: 526.92s, user: 466.17s, system: 5.84s, MEM: 1913.49 MB peak
+Info: Running parallel refinement with 8 threads.
+Info: Placement refine time 381.46s
+Info: Router2 time 405.32s
+RESULT PASS pack build/flow/swingbridge_top.bit
+```
+
+The saving of about 2 minutes does not bring CI under 20 minutes. In the a55fff3 trial synthesis
+ended at 587 s and place and route took 1,243 s. Less this saving, that chain would still end after
+about 28 minutes, which a trial from a clean clone has yet to confirm. After 25 iterations either refinement improves the
+wirelength by less than 0.1 %, but nextpnr 0.11.1 has no option to stop it sooner or to skip it.
 
 ## Trials
 
