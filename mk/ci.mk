@@ -68,6 +68,41 @@ rtl-build-check:
 mutation:
 	python3 tests/mutation/mutate.py run --work $(BUILD)/mutation
 
+# PLANTED-FAULT RUNNER SELF-TEST
+# Rows 1 and 3 change the probe file under a check that reads it, and must be
+# caught from one shared baseline run. Row 2 names a check that fails on every
+# design, which must fail its baseline and leave the row uncounted.
+CI_CHECKS += mutation-selftest
+MUTATION_SELFTEST_DIR := $(BUILD)/mutation_selftest
+
+.PHONY: mutation-selftest mutation-probe mutation-probe-broken
+mutation-selftest:
+	@rm -rf $(MUTATION_SELFTEST_DIR); mkdir -p $(MUTATION_SELFTEST_DIR)
+	@out=$(MUTATION_SELFTEST_DIR)/run.txt; \
+	python3 tests/mutation/mutate.py run --table tests/mutation/selftest.csv --work $(MUTATION_SELFTEST_DIR) \
+	  --jobs 3 --timeout 300 > $$out 2>&1; \
+	code=$$?; status=0; \
+	for case in "failing_baseline:^RESULT FAIL mutation:baseline:mutation-probe-broken fails on the unmodified design" \
+	            "row_not_counted:^RESULT FAIL mutation:2:.* not judged, mutation-probe-broken already fails" \
+	            "caught:^RESULT PASS mutation:1:.* caught by mutation-probe$$" \
+	            "shared_baseline:^RESULT PASS mutation:baseline:mutation-probe passes .* named by 2 of 3 rows$$"; do \
+	  if grep -q "$${case#*:}" $$out; then echo "RESULT PASS mutation_selftest_$${case%%:*}"; \
+	  else echo "RESULT FAIL mutation_selftest_$${case%%:*} not reported, see $$out"; status=1; fi; \
+	done; \
+	runs=$$(ls $(MUTATION_SELFTEST_DIR)/baseline_*.log 2> /dev/null | wc -l); \
+	if [ $$runs = 2 ]; then echo "RESULT PASS mutation_selftest_baseline_runs 2 for 3 rows"; \
+	else echo "RESULT FAIL mutation_selftest_baseline_runs $$runs baseline runs for 2 checks"; status=1; fi; \
+	if [ $$code = 1 ]; then echo "RESULT PASS mutation_selftest_exit_code"; \
+	else echo "RESULT FAIL mutation_selftest_exit_code $$code"; status=1; fi; \
+	exit $$status
+
+mutation-probe:
+	@if grep -qx 'probe = 1' tests/mutation/probe.txt; then echo "RESULT PASS mutation_probe"; \
+	else echo "RESULT FAIL mutation_probe reads $$(head -c 40 tests/mutation/probe.txt)"; exit 1; fi
+
+mutation-probe-broken:
+	@echo "RESULT FAIL mutation_probe_broken fails on every design"; exit 1
+
 # FULL-SIZE AND RELEASE RUNS
 # Every seed is placed with the same options as pnr and judged on its clocks,
 # hold and crossings. The run passes when the committed seed and one other pass.

@@ -7,6 +7,7 @@ import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
 
@@ -117,10 +118,10 @@ def is_code(text, path):
     return True
 
 
-def read_table():
-    if not os.path.exists(TABLE):
+def read_table(path=TABLE):
+    if not os.path.exists(path):
         return []
-    with open(TABLE, newline="") as handle:
+    with open(path, newline="") as handle:
         return list(csv.DictReader(handle))
 
 
@@ -165,8 +166,8 @@ def draw(args):
     write_table(rows)
 
 
-def make_copy(row, work):
-    target = os.path.join(work, "mutant" + row["id"])
+def make_copy(name, work):
+    target = os.path.join(work, name)
     if os.path.exists(target):
         shutil.rmtree(target)
     for path in tracked("."):
@@ -178,6 +179,8 @@ def make_copy(row, work):
 
 def apply(row, copy_root):
     path = os.path.join(copy_root, row["file"])
+    if not os.path.isfile(path):
+        return False
     with open(path) as handle:
         lines = handle.readlines()
     index = int(row["line"]) - 1
@@ -190,40 +193,80 @@ def apply(row, copy_root):
     return True
 
 
-def run_one(row, work, args):
-    name = f"mutation:{row['id']}:{row['file']}:{row['line']}:{row['operator']}"
-    copy_root = make_copy(row, work)
+# A check runs in its own process group, so a time-out stops every tool it started
+def run_check(copy_root, check, log_path, timeout):
+    proc = subprocess.Popen(["make", "--no-print-directory", check], cwd=copy_root, stdout=subprocess.PIPE,
+                            stderr=subprocess.STDOUT, text=True, errors="replace", start_new_session=True)
+    try:
+        output, _ = proc.communicate(timeout=timeout)
+        code = proc.returncode
+    except subprocess.TimeoutExpired:
+        os.killpg(proc.pid, signal.SIGKILL)
+        output, _ = proc.communicate()
+        code = None
+    with open(log_path, "w") as handle:
+        handle.write(output)
+    return output, code
+
+
+# BASELINE
+# Every check named in the selection runs once on an unmodified copy. A row is
+# judged only against a check that passed there.
+def run_baseline(check, work, args):
+    copy_root = make_copy(f"baseline_{check}", work)
+    log_path = os.path.join(work, f"baseline_{check}.log")
+    try:
+        output, code = run_check(copy_root, check, log_path, args.timeout)
+    finally:
+        if not args.keep:
+            shutil.rmtree(copy_root, ignore_errors=True)
+    if code is None:
+        return False, f"timed out after {args.timeout} s on the unmodified design (log {log_path})"
+    if code != 0 or "RESULT FAIL" in output:
+        return False, f"fails on the unmodified design, exit {code} (log {log_path})"
+    if "RESULT PASS" not in output:
+        return False, f"reports no passing case on the unmodified design (log {log_path})"
+    return True, f"passes on the unmodified design (log {log_path})"
+
+
+# A mutant that builds: None where its check ran to a verdict, else the reason it did not
+def run_mutant(row, work, args):
+    copy_root = make_copy("mutant" + row["id"], work)
     try:
         if not apply(row, copy_root):
-            return f"RESULT FAIL {name} line no longer matches; redraw and mark the row 'line gone'"
-        log_path = os.path.join(work, f"mutant{row['id']}.log")
+            return "line gone", "line no longer matches; redraw and mark the row 'line gone'"
         if row["file"].endswith(".sv"):
             build = subprocess.run(["make", "--no-print-directory", "rtl-build-check"], cwd=copy_root,
                                    stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
             if build.returncode != 0:
-                return f"RESULT FAIL {name} does not build; the row leaves the table and another is drawn"
-        try:
-            proc = subprocess.run(["make", "--no-print-directory", row["check"]], cwd=copy_root,
-                                  stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                                  timeout=args.timeout)
-            output, code = proc.stdout, proc.returncode
-        except subprocess.TimeoutExpired as error:
-            output = error.stdout.decode() if isinstance(error.stdout, bytes) else (error.stdout or "")
-            code = None
-        with open(log_path, "w") as handle:
-            handle.write(output)
+                return "no build", "does not build; the row leaves the table and another is drawn"
+        log_path = os.path.join(work, f"mutant{row['id']}.log")
+        output, code = run_check(copy_root, row["check"], log_path, args.timeout)
         if code is None:
-            return f"RESULT FAIL {name} check {row['check']} timed out after {args.timeout} s"
+            return "time-out", f"check {row['check']} timed out after {args.timeout} s"
         if code != 0 or "RESULT FAIL" in output:
-            return f"RESULT PASS {name} caught by {row['check']}"
-        return f"RESULT FAIL {name} survived {row['check']} (log {log_path})"
+            return "failed", log_path
+        return "passed", log_path
     finally:
         if not args.keep:
             shutil.rmtree(copy_root, ignore_errors=True)
 
 
+def judge(row, mutant, baseline):
+    name = f"mutation:{row['id']}:{row['file']}:{row['line']}:{row['operator']}"
+    outcome, detail = mutant
+    if outcome in ("line gone", "no build", "time-out"):
+        return f"RESULT FAIL {name} {detail}"
+    clean, _ = baseline
+    if not clean:
+        return f"RESULT FAIL {name} not judged, {row['check']} already fails on the unmodified design"
+    if outcome == "failed":
+        return f"RESULT PASS {name} caught by {row['check']}"
+    return f"RESULT FAIL {name} survived {row['check']} (log {detail})"
+
+
 def run(args):
-    rows = read_table()
+    rows = read_table(args.table)
     selected = [row for row in rows if row["status"] == "drawn"]
     if args.ids:
         selected = [row for row in selected if row["id"] in args.ids.split(",")]
@@ -232,8 +275,22 @@ def run(args):
         return 1
     work = os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
+    checks = sorted({row["check"] for row in selected})
+
+    # The baselines are queued ahead of the mutants and share their job slots
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        outcomes = list(pool.map(lambda row: run_one(row, work, args), selected))
+        baseline_jobs = {check: pool.submit(run_baseline, check, work, args) for check in checks}
+        mutant_jobs = [pool.submit(run_mutant, row, work, args) for row in selected]
+        baselines = {check: job.result() for check, job in baseline_jobs.items()}
+        mutants = [job.result() for job in mutant_jobs]
+
+    outcomes = []
+    for check in checks:
+        clean, detail = baselines[check]
+        rows_named = sum(1 for row in selected if row["check"] == check)
+        outcomes.append(f"RESULT {'PASS' if clean else 'FAIL'} mutation:baseline:{check} {detail}, "
+                        f"named by {rows_named} of {len(selected)} rows")
+    outcomes += [judge(row, mutant, baselines[row["check"]]) for row, mutant in zip(selected, mutants)]
     for line in outcomes:
         print(line)
     failures = sum(1 for line in outcomes if line.startswith("RESULT FAIL"))
@@ -250,6 +307,7 @@ def main():
     draw_parser.add_argument("--kind", choices=["rtl", "lpf"], default="rtl")
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--ids")
+    run_parser.add_argument("--table", default=TABLE)
     run_parser.add_argument("--work", default="build/mutation")
     run_parser.add_argument("--timeout", type=int, default=1500)
     run_parser.add_argument("--keep", action="store_true")
