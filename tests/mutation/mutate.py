@@ -229,7 +229,7 @@ def run_baseline(check, work, args):
     return True, f"passes on the unmodified design (log {log_path})"
 
 
-# A mutant that builds: None where its check ran to a verdict, else the reason it did not
+# One mutant: whether its check failed or passed, or why it gave no verdict
 def run_mutant(row, work, args):
     copy_root = make_copy("mutant" + row["id"], work)
     try:
