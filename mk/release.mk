@@ -44,9 +44,19 @@ coverage-selftest:
 # the capture reset is asserted and released again through the clock watchdog.
 REL_NET_DIR   := $(REL_DIR)/netlist
 REL_NET_CASES := tests/cases/tb/ci_last_packet.txt tests/cases/tb/ci_clock_stop.txt
-REL_CELLS     := /usr/local/share/yosys/ecp5
-REL_NET_FLAGS  = $(filter-out -j 8,$(TB_VFLAGS)) -j 4 --timescale 1ps/1fs -I$(REL_CELLS) --top-module tb_top
+REL_CELLS     := $(shell yosys-config --datdir 2> /dev/null)/ecp5
 REL_GATE_TB   := tb/gate/ecp5_clocking.v tb/gate/ecp5_bram.v
+
+# NETLIST BUILD FLAGS
+# Verilator groups its C++ files into as many units as build jobs, which left a
+# few huge units for the netlist, so grouping is off and every split file
+# compiles on its own at -O1. Under a make jobserver the C++ compile takes its
+# slots, otherwise it runs four at a time.
+REL_NET_JOBS   ?= 4
+REL_NET_BUILD   = --verilate-jobs $(REL_NET_JOBS) --output-split 20000 --output-split-cfuncs 2000 --output-groups 0 \
+                  $(if $(findstring jobserver-auth,$(MAKEFLAGS)),,--build-jobs $(REL_NET_JOBS))
+REL_NET_FLAGS   = $(filter-out -j 8 -MAKEFLAGS OPT_FAST=-O2,$(TB_VFLAGS)) $(REL_NET_BUILD) -MAKEFLAGS OPT_FAST=-O1 \
+                  --timescale 1ps/1fs -I$(REL_CELLS) --top-module tb_top
 
 $(REL_NET_DIR)/swingbridge_top.json: $(REL_RTL) flow/synth.tcl
 	@mkdir -p $(REL_NET_DIR)
@@ -67,29 +77,20 @@ $(REL_NET_DIR)/swingbridge_top.v: $(REL_NET_DIR)/swingbridge_top.json
 	@! grep -q '^ *\(DP16KD\|TRELLIS_IO\) ' $@.tmp || { echo "RESULT FAIL netlist-smoke:write a cell was not renamed"; exit 1; }
 	@mv $@.tmp $@
 
-# One bit of link lane 2 held low in every word
-$(REL_NET_DIR)/bad/swingbridge_top.v: $(REL_NET_DIR)/swingbridge_top.v
-	@mkdir -p $(REL_NET_DIR)/bad
-	@sed 's/^    \.D0(\\u_link_tx\.u_lanes\.out_word \[11\]),$$/    .D0(1'"'"'h0),/' $< > $@
-	@! cmp -s $< $@ || { echo "RESULT FAIL netlist-smoke-selftest the lane bit was not found"; rm -f $@; exit 1; }
-
 # The scenario tasks that probe or force nets inside the design are stubbed in a copy of the testbench
 $(REL_NET_DIR)/tb_top.sv: tb/top/tb_top.sv tb/gate/top_bench.py
 	@mkdir -p $(REL_NET_DIR)
 	@python3 tb/gate/top_bench.py --bench $< --out $@ > $(REL_NET_DIR)/tb_top.log \
 	  || { cat $(REL_NET_DIR)/tb_top.log; exit 1; }
 
-define rel_net_build
-$(1)/obj/Vtb_top: $(1)/swingbridge_top.v $(REL_NET_DIR)/tb_top.sv $(REL_GATE_TB) $(REL_TB_FILES)
-	@test -n "$$(TB_VFLAGS)" || { echo "RESULT FAIL netlist-smoke:build no testbench flags"; exit 1; }
-	@start=$$$$(date +%s); \
-	verilator $$(REL_NET_FLAGS) -Mdir $(1)/obj $$(TB_MODELS) $(REL_NET_DIR)/tb_top.sv $(1)/swingbridge_top.v \
-	  $(REL_CELLS)/cells_sim.v $(REL_GATE_TB) > $(1)/build.log 2>&1 \
-	  || { echo "RESULT FAIL netlist-smoke:build see $(1)/build.log"; exit 1; }; \
-	echo "build $$$$(( $$$$(date +%s) - start )) s" > $(1)/build.time
-endef
-$(eval $(call rel_net_build,$(REL_NET_DIR)))
-$(eval $(call rel_net_build,$(REL_NET_DIR)/bad))
+$(REL_NET_DIR)/obj/Vtb_top: $(REL_NET_DIR)/swingbridge_top.v $(REL_NET_DIR)/tb_top.sv $(REL_GATE_TB) $(REL_TB_FILES)
+	@test -n "$(TB_VFLAGS)" || { echo "RESULT FAIL netlist-smoke:build no testbench flags"; exit 1; }
+	@test -f $(REL_CELLS)/cells_sim.v || { echo "RESULT FAIL netlist-smoke:build no yosys cell library in $(REL_CELLS)"; exit 1; }
+	@start=$$(date +%s); \
+	verilator $(REL_NET_FLAGS) -Mdir $(REL_NET_DIR)/obj $(TB_MODELS) $(REL_NET_DIR)/tb_top.sv $(REL_NET_DIR)/swingbridge_top.v \
+	  $(REL_CELLS)/cells_sim.v $(REL_GATE_TB) > $(REL_NET_DIR)/build.log 2>&1 \
+	  || { echo "RESULT FAIL netlist-smoke:build see $(REL_NET_DIR)/build.log"; exit 1; }; \
+	echo "build $$(( $$(date +%s) - start )) s" > $(REL_NET_DIR)/build.time
 
 netlist-smoke: $(REL_NET_DIR)/obj/Vtb_top refmodel
 	@rm -rf $(REL_NET_DIR)/run
@@ -103,16 +104,23 @@ netlist-smoke: $(REL_NET_DIR)/obj/Vtb_top refmodel
 	@test $$(grep -c '^RESULT PASS' $(REL_NET_DIR)/results.txt) -eq $(words $(REL_NET_CASES)) \
 	  && ! grep -q '^RESULT FAIL' $(REL_NET_DIR)/results.txt
 
-# A fault planted in a netlist that fails already proves nothing, so the good run must have passed
-netlist-smoke-selftest: $(REL_NET_DIR)/bad/obj/Vtb_top refmodel
+# The same binary runs the first case with link lane 2 held low on the board, and
+# the receiver must refuse it. A bad input is judged only against a netlist that
+# has passed both cases, so the clean run comes first.
+REL_NET_SELFTEST := $(REL_NET_DIR)/selftest
+
+netlist-smoke-selftest: $(REL_NET_DIR)/obj/Vtb_top refmodel
 	@test $$(grep -c '^RESULT PASS' $(REL_NET_DIR)/results.txt 2> /dev/null) -eq $(words $(REL_NET_CASES)) \
 	  || { echo "RESULT FAIL netlist-smoke-selftest the unchanged netlist has not passed, run make netlist-smoke first"; exit 1; }
-	@rm -rf $(REL_NET_DIR)/bad/run
-	@python3 tb/top/run_scenario.py --binary $< --model $(BUILD)/model/sbdsc --work $(REL_NET_DIR)/bad/run \
-	  --jobs 1 --wall-limit 14400 $(firstword $(REL_NET_CASES)) > $(REL_NET_DIR)/bad/results.txt; true
-	@if grep -q '^RESULT FAIL' $(REL_NET_DIR)/bad/results.txt; then \
-	  echo "RESULT PASS netlist-smoke-selftest $$(cut -d' ' -f3- $(REL_NET_DIR)/bad/results.txt | head -c 200)"; \
-	else echo "RESULT FAIL netlist-smoke-selftest a netlist with a stuck lane bit passed"; exit 1; fi
+	@test $(REL_NET_DIR)/results.txt -nt $< \
+	  || { echo "RESULT FAIL netlist-smoke-selftest the smoke results are older than the netlist binary, run make netlist-smoke first"; exit 1; }
+	@rm -rf $(REL_NET_SELFTEST); mkdir -p $(REL_NET_SELFTEST)
+	@{ cat $(firstword $(REL_NET_CASES)); echo "plusarg +lvds_lane_low=2"; } > $(REL_NET_SELFTEST)/selftest_lane_low.txt
+	@python3 tb/top/run_scenario.py --binary $< --model $(BUILD)/model/sbdsc --work $(REL_NET_SELFTEST)/run \
+	  --jobs 1 --wall-limit 14400 $(REL_NET_SELFTEST)/selftest_lane_low.txt > $(REL_NET_SELFTEST)/results.txt; true
+	@if grep -q '^RESULT FAIL tb:selftest_lane_low .*lane 2' $(REL_NET_SELFTEST)/results.txt; then \
+	  echo "RESULT PASS netlist-smoke-selftest $$(cut -d' ' -f3- $(REL_NET_SELFTEST)/results.txt | head -c 200)"; \
+	else echo "RESULT FAIL netlist-smoke-selftest lane 2 held low was not refused by the receiver: $$(head -c 200 $(REL_NET_SELFTEST)/results.txt)"; exit 1; fi
 
 # BRIDGE NETLIST
 # The speed bridge alone, synthesized with the flow script and the parameters of

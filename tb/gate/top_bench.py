@@ -13,6 +13,20 @@ INTERNAL = re.compile(r"\bdut\.(\w+\.|\\)|\b(force|release) dut\.")
 TASK = re.compile(r"^(  task automatic (\w+)\(.*?\);\n)(.*?)^(  endtask)$", re.DOTALL | re.MULTILINE)
 PLUSARG = re.compile(r'^(  initial if \(\$test\$plusargs\("(\w+)"\)\)) begin\n(.*?)^  end$', re.DOTALL | re.MULTILINE)
 
+# The self-test holds one link lane low on the board, between the netlist's
+# pin and the receiver, so it runs on the binary of the smoke run itself.
+RECEIVER = "  lvds_receiver receiver (.lvds_data(lvds_data), .lvds_clk(lvds_clk));\n"
+HELD_LANE = """\
+  // +lvds_lane_low=N holds link lane N low between the pin and the receiver
+  logic [3:0] lvds_pass = '1;
+  initial begin
+    int lane;
+    if ($value$plusargs("lvds_lane_low=%d", lane)) lvds_pass[lane] = 1'b0;
+  end
+
+  lvds_receiver receiver (.lvds_data(lvds_data & lvds_pass), .lvds_clk(lvds_clk));
+"""
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -38,6 +52,12 @@ def main():
 
     text = TASK.sub(task, text)
     text = PLUSARG.sub(plusarg, text)
+
+    if text.count(RECEIVER) != 1:
+        print(f"RESULT FAIL netlist-smoke:testbench the receiver instance appears {text.count(RECEIVER)} times, "
+              "expected once")
+        return 1
+    text = text.replace(RECEIVER, HELD_LANE)
 
     left = [number for number, line in enumerate(text.splitlines(), 1) if INTERNAL.search(line)]
     if left:
