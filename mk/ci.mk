@@ -152,6 +152,14 @@ pnr-seeds-judge:
 	else echo "RESULT FAIL pnr_seeds $$passed of $(words $(PNR_SEEDS)) seeds pass (seed $(FLOW_SEED) must be one), table in $(FLOW_DIR)/pnr_seeds.md"; \
 	  exit 1; fi
 
+# The stage starts four targets at a time in list order, so the two longest
+# chains come first: release-checks synthesizes and simulates the bridge and
+# top-level netlists one after the other, and pnr-seeds synthesizes before its
+# seeds start. The targets share a jobserver of FULL_SLOTS, which the netlist
+# C++ compile takes.
+FULL_SLOTS ?= 6
+
 full:
-	python3 tests/run_suite.py --jobs 4 --log-dir $(BUILD)/full refmodel-check :: model-full tb-full unit-encoder-full \
-	  unit-core-full unit-bridge-full tb-fifo-lockstep model release-checks pnr-seeds :: pack
+	python3 tests/run_suite.py --jobs 4 --slots $(FULL_SLOTS) --log-dir $(BUILD)/full refmodel-check :: \
+	  release-checks pnr-seeds tb-full model-full unit-encoder-full unit-core-full unit-bridge-full tb-fifo-lockstep \
+	  model :: pack

@@ -13,6 +13,11 @@ RELEASE_COMMIT ?= $(shell git rev-parse --short HEAD 2> /dev/null)
 REL_COV_DIR  := $(REL_DIR)/coverage
 REL_COV_BIN  := $(REL_COV_DIR)/obj/Vtb_top
 
+# Every scenario ends itself at its simulated time-out. The wall limit is four
+# times the longest scenario of the last run (about 5 minutes with coverage on),
+# because the release runs share the machine with the full-size frames.
+REL_COV_WALL ?= 3600
+
 $(REL_COV_BIN): $(REL_RTL) $(REL_TB_FILES)
 	@mkdir -p $(REL_COV_DIR)
 	@test -n "$(TB_VFLAGS)" || { echo "RESULT FAIL coverage:build no testbench flags, mk/tb.mk not read"; exit 1; }
@@ -25,7 +30,7 @@ $(REL_COV_BIN): $(REL_RTL) $(REL_TB_FILES)
 coverage: $(REL_COV_BIN) refmodel
 	@rm -rf $(REL_COV_DIR)/run
 	@python3 tb/top/run_scenario.py --coverage --binary $(REL_COV_BIN) --model $(BUILD)/model/sbdsc \
-	  --work $(REL_COV_DIR)/run --jobs 6 $(TB_SHORT) > $(REL_COV_DIR)/results.txt; true
+	  --work $(REL_COV_DIR)/run --jobs 6 --wall-limit $(REL_COV_WALL) $(TB_SHORT) > $(REL_COV_DIR)/results.txt; true
 	@python3 flow/release_coverage.py --work $(REL_COV_DIR) --bar $(COVERAGE_BAR) \
 	  --commit "$(RELEASE_COMMIT)" --scenarios $(words $(TB_SHORT)) $(TB_RTL)
 
