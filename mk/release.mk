@@ -175,10 +175,20 @@ $(REL_GBR_DIR)/obj/Vtb_bridge: $(REL_GBR_DIR)/speed_bridge.v $(REL_GBR_DIR)/tb_b
 	  || { echo "RESULT FAIL gate-bridge:build see $(REL_GBR_DIR)/build.log"; exit 1; }; \
 	echo "build $$(( $$(date +%s) - start )) s" > $(REL_GBR_DIR)/build.time
 
+# WALL LIMIT
+# Every run of the bench stops itself with a timeout verdict after 20 ms of
+# simulated time, so the wall limit only has to catch a simulator whose time
+# stands still. The netlist ran at 36 to 47 us/s beside other work and below
+# 11 us/s on a machine loaded three times over, and 4,000 s lets a run reach
+# 20 ms at 5 us/s, so a slow machine still gets the bench's own verdict.
+REL_GBR_WALL ?= 4000
+REL_GBR_JOBS ?= 3
+
 # The self-tests after the runs: a probe whose net has lost its driver must stop the
-# testbench copy, and one DQ enable held off must fail the enable check
+# testbench copy, one DQ enable held off must fail the enable check, and a run
+# given 1 ms of simulated time must end with the bench's timeout verdict
 gate-bridge: $(REL_GBR_DIR)/obj/Vtb_bridge
-	@python3 tb/unit/bridge/run_bridge.py --sim $< --jobs 3 --work $(REL_GBR_DIR) \
+	@python3 tb/unit/bridge/run_bridge.py --sim $< --jobs $(REL_GBR_JOBS) --work $(REL_GBR_DIR) --wall-limit $(REL_GBR_WALL) \
 	  | sed 's/^RESULT \(PASS\|FAIL\) bridge_/RESULT \1 gate-bridge:/' > $(REL_GBR_DIR)/results.txt; \
 	status=$${PIPESTATUS[0]}; \
 	[ $$status = 0 ] || echo "RESULT FAIL gate-bridge:set run_bridge.py exit status $$status" >> $(REL_GBR_DIR)/results.txt
@@ -188,10 +198,14 @@ gate-bridge: $(REL_GBR_DIR)/obj/Vtb_bridge
 	  echo "RESULT PASS gate-bridge:selftest_probe_driver"; \
 	else echo "RESULT FAIL gate-bridge:selftest_probe_driver a probe without a driver was taken"; fi >> $(REL_GBR_DIR)/results.txt
 	@rm -f $(REL_GBR_DIR)/no_driver.v
-	@$< +run=base +split_dq > $(REL_GBR_DIR)/split_dq.log 2>&1; \
+	@timeout -k 60 $(REL_GBR_WALL) $< +run=base +split_dq > $(REL_GBR_DIR)/split_dq.log 2>&1; \
 	if grep -q '^RESULT FAIL bridge_base_dq_enable' $(REL_GBR_DIR)/split_dq.log; then \
 	  echo "RESULT PASS gate-bridge:selftest_split_dq $$(grep -m1 '^RESULT FAIL bridge_base_dq_enable' $(REL_GBR_DIR)/split_dq.log | cut -d' ' -f4-)"; \
 	else echo "RESULT FAIL gate-bridge:selftest_split_dq one DQ enable held off passed the enable check"; fi >> $(REL_GBR_DIR)/results.txt
+	@timeout -k 60 $(REL_GBR_WALL) $< +run=base +limit_ms=1 > $(REL_GBR_DIR)/sim_limit.log 2>&1; \
+	if grep -q '^RESULT FAIL bridge_base_timeout' $(REL_GBR_DIR)/sim_limit.log; then \
+	  echo "RESULT PASS gate-bridge:selftest_sim_limit $$(grep -m1 '^RESULT FAIL bridge_base_timeout' $(REL_GBR_DIR)/sim_limit.log | cut -d' ' -f4-)"; \
+	else echo "RESULT FAIL gate-bridge:selftest_sim_limit a run cut to 1 ms of simulated time gave no timeout verdict"; fi >> $(REL_GBR_DIR)/results.txt
 	@cat $(REL_GBR_DIR)/results.txt
 	@grep -q '^RESULT PASS' $(REL_GBR_DIR)/results.txt && ! grep -q '^RESULT FAIL' $(REL_GBR_DIR)/results.txt
 

@@ -113,11 +113,11 @@ def build(name, sources, work, build_jobs):
     return binary, ok
 
 
-def run(binary, name, args, work):
+def run(binary, name, args, work, wall_limit):
     log_path = f"{work}/{name}.log"
     try:
         proc = subprocess.run([binary, f"+run={name}"] + args, stdout=subprocess.PIPE,
-                              stderr=subprocess.STDOUT, text=True, timeout=900)
+                              stderr=subprocess.STDOUT, text=True, timeout=wall_limit)
         output, code = proc.stdout, proc.returncode
     except subprocess.TimeoutExpired as error:
         output, code = (error.stdout or b"").decode(errors="replace"), "timeout"
@@ -140,6 +140,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--work", "--log-dir", dest="work", required=True)
     parser.add_argument("--sim", help="a simulator already built with the default parameters")
+    parser.add_argument("--wall-limit", type=int, default=900, help="seconds of wall time for one run")
     parser.add_argument("sources", nargs="*")
     args = parser.parse_args()
     runs = CI_RUNS if args.set == "ci" else FULL_RUNS
@@ -167,7 +168,7 @@ def main():
     jobs.append(("skip_drop", "default", ["+skip_drop"]))
     with ThreadPoolExecutor(args.jobs) as pool:
         outcomes = dict(zip([job[0] for job in jobs],
-                            pool.map(lambda job: run(built[job[1]][0], job[0], job[2], args.work)
+                            pool.map(lambda job: run(built[job[1]][0], job[0], job[2], args.work, args.wall_limit)
                                      if built[job[1]][1] else ({}, {}, "no build", ""), jobs)))
 
     totals = {event: 0 for event in REFRESH_EVENTS}
