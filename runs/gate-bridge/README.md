@@ -59,6 +59,7 @@ The `BRIDGE_TRACE` block still names the RTL hierarchy and cannot be built on th
 | first, netlist of de69429 | 500 | 222 of 223, `refresh_due_cycle_b never seen in the ci runs` |
 | second, netlist of de69429 | 499 | 225 of 225, with the two self-tests below |
 | third, the same binary with the target of fbddb44 | 499 | FAIL, `wide` stopped at the 900 s wall-clock limit of `run_bridge.py`, the other 195 lines pass |
+| fourth, netlist of b8b374f with the target of 2ae2fab | 499 | 226 of 226, with the simulated-time self-test below |
 
 Both runs simulate the RTL of de69429. The second was made with the release checks of c5ce38f, the
 first with the same testbench copy at the default period and without the target's own self-tests. The `base`
@@ -84,6 +85,28 @@ RESULT PASS gate-bridge:selftest_probe_driver
 RESULT PASS gate-bridge:selftest_split_dq the 64 DQ enables differed in 21069 clk_mem cycles
 ```
 
+## Wall limit
+
+Each run of the bench stops itself after 20 ms of simulated time (`+limit_ms`) and reports
+`bridge_<run>_timeout`, so a run that never finishes its frames fails with the bench's own verdict. The
+wall limit of `run_bridge.py` only has to catch a simulator whose time stands still. It used to be a
+fixed 900 s, which `wide` exceeded under load in the third run although nothing was wrong. The target
+now passes `--wall-limit` from `REL_GBR_WALL`, set from the simulation speeds the netlist reached:
+
+| run | load | simulated | wall | speed |
+| --- | --- | --- | --- | --- |
+| `base` to `slice_stall`, fourth run | 8 to 24 | 3 ms each | 58 to 76 s | 36 to 47 µs/s |
+| `wide`, `wide_stall`, fourth run | 8 to 24 | 10 ms each | 245 and 261 s | 41 µs/s |
+| `wide`, third run | about 45 | under 10 ms | over 900 s | under 11 µs/s |
+
+The limit is 4,000 s, the time to reach the 20 ms limit at 5 µs/s, about half the slowest speed seen. The
+unit bench on the RTL keeps the default of 900 s.
+
+The fourth run, on the RTL of b8b374f (that of de69429 but for one comment), was made with the limit
+at 14,400 s, before the figure was set from the table above, on one job beside the top-level netlist
+build. A separate run of the same binary through `run_bridge.py` with `--wall-limit 20` failed all 215
+lines of the set, each as `no result (exit timeout)`, so a run that the wall limit stops still fails.
+
 ## Check on a bad input
 
 Besides the unit testbench's own `corrupt` and `skip_drop` self-tests, the target runs two of its
@@ -93,6 +116,23 @@ own after the set:
   netlist, and the copy of the testbench must be refused.
 - `selftest_split_dq` runs `base` with `+split_dq`, which holds the enable of DQ 5 off in the
   testbench, and `dq_enable` must fail.
+- `selftest_sim_limit` runs `base` with `+limit_ms=1`, and the bench must end it with
+  `bridge_base_timeout`. It shows that the simulated-time limit the wall limit relies on still works.
+
+In the fourth run every one of them passed:
+
+```
+RESULT PASS gate-bridge:refresh_due_cycle_a seen 2210 times
+RESULT PASS gate-bridge:refresh_due_cycle_b seen 2193 times
+RESULT PASS gate-bridge:selftest_corrupt
+RESULT PASS gate-bridge:selftest_skip_drop
+RESULT PASS gate-bridge:selftest_probe_driver
+RESULT PASS gate-bridge:selftest_split_dq the 64 DQ enables differed in 21069 clk_mem cycles
+RESULT PASS gate-bridge:selftest_sim_limit simulation did not finish
+```
+
+Synthesis of the fourth netlist took under 3 minutes and the Verilator build 809 s on three jobs. The
+seven runs and five self-tests took 1,079 s on one job.
 
 ## Not checked
 

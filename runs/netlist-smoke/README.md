@@ -58,6 +58,40 @@ refuses a copy that still reaches into the design. The smoke scenarios use none 
 | `peak_clear_at_rise` (probes an encoder buffer level, forces `soft_reset`) | `ci_peak_clear_collision` |
 | `+plant_abort` | the core abort contract self-test |
 
+The copy also places a mask between `lvds_data` and the receiver. It passes every lane unless
+`+lvds_lane_low=N` is given, which holds lane N low on the board side of the pin. The self-test below
+uses it, and the copy is refused if the receiver instance is not found exactly once.
+
+## Build
+
+The netlist build used to take the top-level testbench flags with `-j 4`. Verilator 5.046 then groups
+the generated C++ into as many units as build jobs (four fast and four slow units), so a few very large
+files were compiled at -O2 one per job. The build now sets:
+
+| flag | reason |
+| --- | --- |
+| `--output-groups 0` | every split file is compiled on its own, 436 files for the netlist |
+| `--output-split 20000 --output-split-cfuncs 2000` | large functions are split, so no single file dominates |
+| `-MAKEFLAGS OPT_FAST=-O1` | a gate netlist gains little from -O2 |
+| `--verilate-jobs REL_NET_JOBS` (4) | threads for Verilator itself |
+| `--build-jobs REL_NET_JOBS` only without a make jobserver | under `make full` the C++ compile takes the jobserver slots |
+
+| build | flags | load | time |
+| --- | --- | --- | --- |
+| de69429, release checks of c5ce38f | grouped, -O2, `-j 4` | about 45 runnable jobs on 15 cores | 3,842 s |
+| b8b374f RTL, release checks of c12e802 | as above, `REL_NET_JOBS=3` | 12 to 24 | 1,152 s |
+
+Verilator reported for the second build:
+
+```
+- Verilator: Built from 430.648 MB sources in 75 modules, into 249.920 MB in 436 C++ files needing 0.018 MB
+- Verilator: Walltime 1149.865 s (elab=33.832, cvt=445.363, bld=612.202); cpu 543.275 s on 3 threads; allocated 4435.672 MB
+```
+
+The two builds ran at different loads and job counts, so the gain cannot be split between the flags
+and the quieter machine. The old flags were not built again under the same load. The run time did
+not suffer from -O1: both scenarios took 130 s side by side, against 216 s at -O2 under the heavier load.
+
 ## Result
 
 | run | commit | result |
@@ -66,6 +100,7 @@ refuses a copy that still reaches into the design. The smoke scenarios use none 
 | both scenarios | f1f8e41, d7c49fd | PASS, 8 and 24 packets bit-exact |
 | build on the half-rate RTL with `tb_top.sv` unchanged | de69429 | FAIL, `Can't find definition of 'u_dsc_core'` from `tb_top.sv` line 190 on, until Verilator stopped at 50 errors |
 | both scenarios with the testbench copy | de69429 | PASS, 8 and 24 packets bit-exact |
+| both scenarios, build flags above | b8b374f | PASS, 8 and 24 packets bit-exact |
 
 On the RTL of de69429 with the release checks of c5ce38f, both scenarios pass with the frames and
 packet counts of the earlier runs:
@@ -81,22 +116,39 @@ RESULT PASS netlist-smoke:ci_clock_stop
 Synthesis took 577 s, the Verilator build 3,842 s on a machine loaded to about 45 runnable jobs on
 15 cores, and the two scenarios 216 s side by side.
 
+The RTL of b8b374f differs from de69429 by one comment. With the release checks of c12e802 it passed
+both scenarios again with the same packet counts and frames. Synthesis took 699 s and the build
+1,152 s at a load of 12 to 24, and the scenarios ran at 4.3 and 4.9 µs of simulated time per second.
+
+```
+TB SUMMARY ci_last_packet link packets good 8 cut 0 bad 0, errors 0, 329.6 us simulated
+TB SUMMARY ci_clock_stop link packets good 24 cut 0 bad 0, errors 0, 551.6 us simulated
+RESULT PASS netlist-smoke:ci_last_packet
+RESULT PASS netlist-smoke:ci_clock_stop
+```
+
 ## Check on a bad input
 
-`make netlist-smoke-selftest` holds bit 11 of the link word low in the netlist (D0 of the lane 2
-gearbox, the first bit of that lane in every word), builds it and runs `ci_last_packet`, which must
-fail. It refuses to run until the unchanged netlist has passed both scenarios.
+`make netlist-smoke-selftest` runs `ci_last_packet` on the smoke binary with `+lvds_lane_low=2`, so
+link lane 2 reads 0 at the receiver, and the case must fail on lane 2. It refuses to run until the
+unchanged netlist has passed both scenarios, and when the smoke results are older than the binary.
 
-At f1f8e41 the good netlist passed first, and the planted fault failed as it should. The receiver
-refused lane 2 from the first idle words on, 3.3 µs after power-on:
+The self-test used to hold bit 11 of the link word low inside a second copy of the netlist (D0 of the
+lane 2 output cell) and build that copy. On the half-rate netlist the second build was stopped after
+48 minutes, so the self-test had no verdict. That variant placed a one-bit fault on the netlist side of
+the pin, which the present one does not. It was dropped, because the smoke run itself already shows
+the netlist's output cells carrying every bit, the fault only has to show that the receiver judges the
+pins, and the edit named a net of the link RTL (`u_link_tx.u_lanes.out_word`) that changes with it.
+
+With the release checks of c12e802 on the binary above, the receiver refused lane 2 from the first idle
+words on, 3.3 µs after power-on, and the target took 267 s:
 
 ```
-TB ERROR 3322.500 ns lvds receiver: lane 2 shows 0111 between packets
-RESULT PASS netlist-smoke-selftest tb:ci_last_packet lvds receiver: lane 2 shows 0111 between packets
+TB ERROR 3322.500 ns lvds receiver: lane 2 idle does not alternate
+RESULT PASS netlist-smoke-selftest tb:selftest_lane_low lvds receiver: lane 2 idle does not alternate
 ```
 
-On the half-rate netlist the self-test has no verdict. Its build was stopped by hand after 48 minutes,
-still compiling, when this record was written.
+At f1f8e41 the earlier planted netlist failed in the same way (`lane 2 shows 0111 between packets`).
 
 ## Not checked
 
@@ -108,3 +160,6 @@ still compiling, when this record was written.
   from the other port is not known to match the silicon.
 - Only two scenarios run on the top netlist. `ci_readout_stalls` needs the SDRAM stall hook, which exists
   under SIMULATION only, and the three stubbed tasks above cannot run.
+- The self-test holds a whole lane low on the board. No fault inside the netlist is planted.
+- The build through the jobserver of `make full` was not run. The build above had no jobserver and
+  compiled three files at a time.
