@@ -13,9 +13,9 @@ RELEASE_COMMIT ?= $(shell git rev-parse --short HEAD 2> /dev/null)
 REL_COV_DIR  := $(REL_DIR)/coverage
 REL_COV_BIN  := $(REL_COV_DIR)/obj/Vtb_top
 
-# Every scenario ends itself at its simulated time-out. The wall limit is four
-# times the longest scenario of the last run (about 5 minutes with coverage on),
-# because the release runs share the machine with the full-size frames.
+# Every scenario ends itself at its simulated time-out. The 45 took about 5
+# minutes together in the last run, and one scenario may take twelve times
+# that, because the release runs share the machine with the full-size frames.
 REL_COV_WALL ?= 3600
 
 $(REL_COV_BIN): $(REL_RTL) $(REL_TB_FILES)
