@@ -14,9 +14,13 @@ unit-bridge: unit-bridge-lint
 	@mkdir -p $(UNIT_BRIDGE_DIR)
 	@python3 tb/unit/bridge/run_bridge.py --set ci --jobs 3 --work $(UNIT_BRIDGE_DIR) $(UNIT_BRIDGE_RTL) $(UNIT_BRIDGE_TB)
 
+# row_end_wide ends at 32 ms of simulated time (274 s beside other work) and may run to its 80 ms
+# limit, about 700 s at the 110 to 140 us/s of the RTL bench, so the full set allows five times that
+# in place of the default 900 s
 unit-bridge-full: unit-bridge-lint
 	@mkdir -p $(UNIT_BRIDGE_DIR)
-	@python3 tb/unit/bridge/run_bridge.py --set full --jobs 3 --work $(UNIT_BRIDGE_DIR) $(UNIT_BRIDGE_RTL) $(UNIT_BRIDGE_TB)
+	@python3 tb/unit/bridge/run_bridge.py --set full --jobs 3 --wall-limit 3600 --work $(UNIT_BRIDGE_DIR) \
+	  $(UNIT_BRIDGE_RTL) $(UNIT_BRIDGE_TB)
 
 unit-bridge-lint:
 	@mkdir -p $(UNIT_BRIDGE_DIR)
