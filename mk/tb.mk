@@ -155,21 +155,47 @@ tb-planted: tb-build refmodel
 	@cat $(TB_DIR)/planted.txt
 	@! grep -q '^RESULT FAIL' $(TB_DIR)/planted.txt
 
-# The library FIFO in lockstep with its registered-flag variant from the history
-TB_FIFO_DIR := $(TB_DIR)/fifo_lockstep
+# The library FIFO in lockstep with its registered-flag variant from the history,
+# the variant's full flag one write clock later as the two-stage decode makes it
+TB_FIFO_DIR   := $(TB_DIR)/fifo_lockstep
+TB_FIFO_BUILD  = verilator --binary --timing -Wno-fatal -DSIMULATION -DCOMPARE_REGISTERED_FLAGS --top-module tb_async_fifo
 
-.PHONY: tb-fifo-lockstep
+.PHONY: tb-fifo-lockstep tb-fifo-lockstep-selftest
 tb-fifo-lockstep:
 	@mkdir -p $(TB_FIFO_DIR)
 	@status=0; for size in "20 16" "20 64" "70 512"; do \
 	  set -- $$size; dir=$(TB_FIFO_DIR)/w$$1_d$$2; \
-	  verilator --binary --timing -Wno-fatal -DSIMULATION -DCOMPARE_REGISTERED_FLAGS -GWIDTH=$$1 -GDEPTH=$$2 \
-	    --top-module tb_async_fifo -Mdir $$dir -o tb tb/unit/lib/tb_async_fifo.sv tb/unit/lib/async_fifo_registered_flags.sv \
-	    $(LIB_FIFO_RTL) > $$dir.build.log 2>&1 \
+	  $(TB_FIFO_BUILD) -GWIDTH=$$1 -GDEPTH=$$2 -Mdir $$dir -o tb tb/unit/lib/tb_async_fifo.sv \
+	    tb/unit/lib/async_fifo_registered_flags.sv $(LIB_FIFO_RTL) > $$dir.build.log 2>&1 \
 	    || { echo "RESULT FAIL fifo_lockstep_build_w$$1_d$$2 see $$dir.build.log"; status=1; continue; }; \
 	  $$dir/tb > $$dir.log 2>&1 || status=1; \
 	  grep '^RESULT' $$dir.log; \
 	  test $$(grep -c '^RESULT PASS' $$dir.log) -eq 8 || status=1; \
+	done; exit $$status
+
+# The lockstep against the variant without the extra clock of pointer age, and
+# against a variant whose full flag rises one word late. Each must fail the
+# lockstep case alone, with the library cases still passing.
+TB_FIFO_PLANT := $(TB_FIFO_DIR)/plant
+
+tb-fifo-lockstep-selftest:
+	@mkdir -p $(TB_FIFO_PLANT)
+	@cp tb/unit/lib/async_fifo_registered_flags.sv $(TB_FIFO_PLANT)/variant.sv
+	@sed 's/^        ptr_full          <= wr_ptr_gray_next1 == full_gray(rd_ptr_gray_full);$$/        ptr_full          <= wr_ptr_gray == full_gray(rd_ptr_gray_full);/' \
+	  tb/unit/lib/async_fifo_registered_flags.sv > $(TB_FIFO_PLANT)/late_full.sv
+	@! cmp -s $(TB_FIFO_PLANT)/variant.sv $(TB_FIFO_PLANT)/late_full.sv \
+	  || { echo "RESULT FAIL selftest_fifo_lockstep_late_full mutation did not apply"; exit 1; }
+	@for plant in pointer_age:variant:0 late_full:late_full:1; do \
+	  set -- $$(echo $$plant | tr : ' '); dir=$(TB_FIFO_PLANT)/$$1; \
+	  ( $(TB_FIFO_BUILD) -GWIDTH=20 -GDEPTH=16 -GVARIANT_PTR_AGE=$$3 -Mdir $$dir -o tb tb/unit/lib/tb_async_fifo.sv \
+	      $(TB_FIFO_PLANT)/$$2.sv $(LIB_FIFO_RTL) > $$dir.build.log 2>&1 && $$dir/tb > $$dir.log 2>&1 ) & \
+	done; wait
+	@status=0; for name in pointer_age late_full; do \
+	  log=$(TB_FIFO_PLANT)/$$name.log; \
+	  if [ $$(grep -c '^RESULT PASS fifo_' $$log 2> /dev/null) -eq 7 ] \
+	     && grep -q '^RESULT FAIL fifo_registered_flags_lockstep_' $$log; then \
+	    echo "RESULT PASS selftest_fifo_lockstep_$$name $$(grep -o '[0-9]* differences, first write side [^,]*' $$log)"; \
+	  else echo "RESULT FAIL selftest_fifo_lockstep_$$name planted variant not caught, see $$log"; status=1; fi; \
 	done; exit $$status
 
 # Line coverage of the RTL over the CI scenarios

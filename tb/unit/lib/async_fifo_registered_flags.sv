@@ -2,7 +2,8 @@
 module async_fifo_registered_flags #(
   parameter int WIDTH  = 8,
   parameter int DEPTH  = 16,
-  parameter int STAGES = 2
+  parameter int STAGES = 2,
+  parameter int FULL_PTR_AGE = 0  // write clocks of extra read-pointer age on the full flag
 ) (
   input  logic                   wr_clk,
   input  logic                   wr_rst_n,
@@ -66,6 +67,25 @@ module async_fifo_registered_flags #(
 
   reset_sync u_rd_rst_w (.clk(wr_clk), .arst_n(rd_rst_n), .rst_n(rd_rst_w_n));
 
+  // Read pointer as the full flag sees it
+  logic [AW:0] rd_ptr_gray_full;
+
+  if (FULL_PTR_AGE == 0) begin : g_full_ptr_now
+    assign rd_ptr_gray_full = rd_ptr_gray_w;
+  end else begin : g_full_ptr_late
+    logic [AW:0] late [FULL_PTR_AGE];
+
+    always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+      if (!wr_rst_n) late <= '{default: '0};
+      else begin
+        late[0] <= rd_ptr_gray_w;
+        for (int i = 1; i < FULL_PTR_AGE; i++) late[i] <= late[i - 1];
+      end
+    end
+
+    assign rd_ptr_gray_full = late[FULL_PTR_AGE - 1];
+  end
+
   always_comb wr_closed = wr_flush || wr_flush_wait || rd_flush_w || wr_ack || !rd_rst_w_n;
 
   assign rd_ptr_w = to_bin(rd_ptr_gray_w);
@@ -103,9 +123,9 @@ module async_fifo_registered_flags #(
         wr_ptr            <= wr_ptr + 1'b1;
         wr_ptr_gray       <= wr_ptr_gray_next1;
         wr_ptr_gray_next1 <= to_gray(wr_ptr + (AW+1)'(2));
-        ptr_full          <= wr_ptr_gray_next1 == full_gray(rd_ptr_gray_w);
+        ptr_full          <= wr_ptr_gray_next1 == full_gray(rd_ptr_gray_full);
       end else begin
-        ptr_full          <= wr_ptr_gray == full_gray(rd_ptr_gray_w);
+        ptr_full          <= wr_ptr_gray == full_gray(rd_ptr_gray_full);
       end
     end
   end

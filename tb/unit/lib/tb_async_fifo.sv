@@ -2,9 +2,10 @@
 `timescale 1ps / 1ps
 
 module tb_async_fifo #(
-  parameter int WIDTH      = 20,
-  parameter int DEPTH      = 16,
-  parameter bit OUTPUT_REG = 1'b0
+  parameter int WIDTH           = 20,
+  parameter int DEPTH           = 16,
+  parameter bit OUTPUT_REG      = 1'b0,
+  parameter int VARIANT_PTR_AGE = 1  // lockstep only
 );
 
   localparam int AW = $clog2(DEPTH);
@@ -26,17 +27,22 @@ module tb_async_fifo #(
 
 `ifdef COMPARE_REGISTERED_FLAGS
   // LOCKSTEP WITH THE REGISTERED-FLAG VARIANT
-  // The variant takes the same stimulus, and its flags and data must match the library FIFO on every edge.
-  // The library FIFO registers the converted peer pointer for its levels, so its write level may only be
-  // higher and its read level only lower than the variant's.
+  // The library decodes the peer pointer in two register stages, so its full flag sees the read pointer one
+  // write clock later than the variant's registered compare does. The variant gets that clock added
+  // (VARIANT_PTR_AGE), and then its flags and data must match the library FIFO on every edge. The levels
+  // still come from a younger pointer in the variant, so its write level may only be lower and its read
+  // level only higher than the library's.
+  // The variant has no reset copies. They delay only the release of the peer reset synchronizer, and the
+  // flush handshake keeps the port closed for longer, so no flag edge may move.
   logic             variant_full, variant_empty;
   logic [WIDTH-1:0] variant_data;
   logic [AW:0]      variant_wr_level, variant_rd_level;
   int               variant_differences = 0;
   int               level_lags = 0;
-  string            first_difference = "";
+  string            first_write_difference = "";
+  string            first_read_difference = "";
 
-  async_fifo_registered_flags #(.WIDTH(WIDTH), .DEPTH(DEPTH)) variant (
+  async_fifo_registered_flags #(.WIDTH(WIDTH), .DEPTH(DEPTH), .FULL_PTR_AGE(VARIANT_PTR_AGE)) variant (
     .wr_clk, .wr_rst_n, .wr_en, .wr_data, .wr_full(variant_full), .wr_level(variant_wr_level),
     .rd_clk, .rd_rst_n, .rd_en, .rd_data(variant_data), .rd_empty(variant_empty), .rd_level(variant_rd_level));
 
@@ -44,24 +50,19 @@ module tb_async_fifo #(
     if (variant_wr_level != wr_level) level_lags++;
     if (variant_full !== wr_full || variant_wr_level > wr_level) begin
       variant_differences++;
-      if (first_difference == "")
-        first_difference = $sformatf("at %0t full %b/%b wr_level %0d/%0d", $time, wr_full, variant_full, wr_level,
-                                     variant_wr_level);
+      if (first_write_difference == "")
+        first_write_difference = $sformatf("at %0t full %b/%b wr_level %0d/%0d", $time, wr_full, variant_full,
+                                           wr_level, variant_wr_level);
     end
   end
 
   always @(posedge rd_clk) begin
-    if (variant_empty !== rd_empty || (!rd_empty && variant_data !== rd_data)) begin
-      variant_differences++;
-      if (first_difference == "")
-        first_difference = $sformatf("at %0t empty %b/%b data %0d/%0d", $time, rd_empty, variant_empty, rd_data,
-                                     variant_data);
-    end
     if (variant_rd_level != rd_level) level_lags++;
-    if (variant_rd_level < rd_level) begin
+    if (variant_empty !== rd_empty || (!rd_empty && variant_data !== rd_data) || variant_rd_level < rd_level) begin
       variant_differences++;
-      if (first_difference == "")
-        first_difference = $sformatf("at %0t rd_level %0d, variant %0d", $time, rd_level, variant_rd_level);
+      if (first_read_difference == "")
+        first_read_difference = $sformatf("at %0t empty %b/%b data %0d/%0d rd_level %0d/%0d", $time, rd_empty,
+                                          variant_empty, rd_data, variant_data, rd_level, variant_rd_level);
     end
   end
 `endif
@@ -238,11 +239,13 @@ module tb_async_fifo #(
 
 `ifdef COMPARE_REGISTERED_FLAGS
     if (variant_differences == 0)
-      $display("RESULT PASS fifo_registered_flags_lockstep_%s flags and data equal, levels one clock behind in %0d edges",
+      $display("RESULT PASS fifo_registered_flags_lockstep_%s flags and data equal, levels behind in %0d edges",
                tag, level_lags);
     else begin
-      $display("RESULT FAIL fifo_registered_flags_lockstep_%s %0d differences, first %s", tag, variant_differences,
-               first_difference);
+      // After the first difference the two FIFOs hold different words, so only the first of each side says much
+      $display("RESULT FAIL fifo_registered_flags_lockstep_%s %0d differences, first write side %s, first read side %s",
+               tag, variant_differences, first_write_difference == "" ? "none" : first_write_difference,
+               first_read_difference == "" ? "none" : first_read_difference);
       case_errors++;
     end
 `endif
