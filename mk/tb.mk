@@ -155,28 +155,39 @@ tb-planted: tb-build refmodel
 	@cat $(TB_DIR)/planted.txt
 	@! grep -q '^RESULT FAIL' $(TB_DIR)/planted.txt
 
-# The library FIFO in lockstep with its registered-flag variant from the history,
-# the variant's full flag one write clock later as the two-stage decode makes it
+# The library FIFO beside its registered-flag variant from the history, in
+# lockstep with the variant's full flag one write clock later as the two-stage
+# decode makes it, and one-sided against the variant as it was
 TB_FIFO_DIR   := $(TB_DIR)/fifo_lockstep
 TB_FIFO_BUILD  = verilator --binary --timing -Wno-fatal -DSIMULATION -DCOMPARE_REGISTERED_FLAGS --top-module tb_async_fifo
+TB_FIFO_MODES := lockstep:1:0 one_sided:0:1
 
 .PHONY: tb-fifo-lockstep tb-fifo-lockstep-selftest
 tb-fifo-lockstep:
 	@mkdir -p $(TB_FIFO_DIR)
-	@status=0; for size in "20 16" "20 64" "70 512"; do \
-	  set -- $$size; dir=$(TB_FIFO_DIR)/w$$1_d$$2; \
-	  $(TB_FIFO_BUILD) -GWIDTH=$$1 -GDEPTH=$$2 -Mdir $$dir -o tb tb/unit/lib/tb_async_fifo.sv \
-	    tb/unit/lib/async_fifo_registered_flags.sv $(LIB_FIFO_RTL) > $$dir.build.log 2>&1 \
-	    || { echo "RESULT FAIL fifo_lockstep_build_w$$1_d$$2 see $$dir.build.log"; status=1; continue; }; \
-	  $$dir/tb > $$dir.log 2>&1 || status=1; \
-	  grep '^RESULT' $$dir.log; \
-	  test $$(grep -c '^RESULT PASS' $$dir.log) -eq 8 || status=1; \
+	@for size in "20 16" "20 64" "70 512"; do \
+	  for mode in $(TB_FIFO_MODES); do \
+	    set -- $$size $$(echo $$mode | tr : ' '); dir=$(TB_FIFO_DIR)/$$3_w$$1_d$$2; rm -f $$dir.log; \
+	    ( $(TB_FIFO_BUILD) -GWIDTH=$$1 -GDEPTH=$$2 -GVARIANT_PTR_AGE=$$4 -GONE_SIDED=$$5 -Mdir $$dir -o tb \
+	        tb/unit/lib/tb_async_fifo.sv tb/unit/lib/async_fifo_registered_flags.sv $(LIB_FIFO_RTL) > $$dir.build.log 2>&1 \
+	      && $$dir/tb > $$dir.log 2>&1 ) & \
+	  done; wait; \
+	done
+	@status=0; for size in w20_d16 w20_d64 w70_d512; do \
+	  for mode in $(TB_FIFO_MODES); do \
+	    log=$(TB_FIFO_DIR)/$${mode%%:*}_$$size.log; \
+	    if [ ! -s $$log ]; then echo "RESULT FAIL fifo_$${mode%%:*}_build_$$size see $${log%.log}.build.log"; status=1; continue; fi; \
+	    grep '^RESULT' $$log; \
+	    test $$(grep -c '^RESULT PASS' $$log) -eq 8 || status=1; \
+	  done; \
 	done; exit $$status
 
-# The lockstep against the variant without the extra clock of pointer age, and
-# against a variant whose full flag rises one word late. Each must fail the
-# lockstep case alone, with the library cases still passing.
+# Three planted variants, each must fail its comparison alone while the library
+# cases pass: the variant without the added clock of pointer age and one whose
+# full flag rises a word late, in lockstep, and one with two clocks of age,
+# which shows full before the library, in the one-sided run.
 TB_FIFO_PLANT := $(TB_FIFO_DIR)/plant
+TB_FIFO_PLANTS := pointer_age:variant:0:0 late_full:late_full:1:0 early_full:variant:2:1
 
 tb-fifo-lockstep-selftest:
 	@mkdir -p $(TB_FIFO_PLANT)
@@ -185,15 +196,15 @@ tb-fifo-lockstep-selftest:
 	  tb/unit/lib/async_fifo_registered_flags.sv > $(TB_FIFO_PLANT)/late_full.sv
 	@! cmp -s $(TB_FIFO_PLANT)/variant.sv $(TB_FIFO_PLANT)/late_full.sv \
 	  || { echo "RESULT FAIL selftest_fifo_lockstep_late_full mutation did not apply"; exit 1; }
-	@for plant in pointer_age:variant:0 late_full:late_full:1; do \
-	  set -- $$(echo $$plant | tr : ' '); dir=$(TB_FIFO_PLANT)/$$1; \
-	  ( $(TB_FIFO_BUILD) -GWIDTH=20 -GDEPTH=16 -GVARIANT_PTR_AGE=$$3 -Mdir $$dir -o tb tb/unit/lib/tb_async_fifo.sv \
-	      $(TB_FIFO_PLANT)/$$2.sv $(LIB_FIFO_RTL) > $$dir.build.log 2>&1 && $$dir/tb > $$dir.log 2>&1 ) & \
+	@for plant in $(TB_FIFO_PLANTS); do \
+	  set -- $$(echo $$plant | tr : ' '); dir=$(TB_FIFO_PLANT)/$$1; rm -f $$dir.log; \
+	  ( $(TB_FIFO_BUILD) -GWIDTH=20 -GDEPTH=16 -GVARIANT_PTR_AGE=$$3 -GONE_SIDED=$$4 -Mdir $$dir -o tb \
+	      tb/unit/lib/tb_async_fifo.sv $(TB_FIFO_PLANT)/$$2.sv $(LIB_FIFO_RTL) > $$dir.build.log 2>&1 && $$dir/tb > $$dir.log 2>&1 ) & \
 	done; wait
-	@status=0; for name in pointer_age late_full; do \
-	  log=$(TB_FIFO_PLANT)/$$name.log; \
-	  if [ $$(grep -c '^RESULT PASS fifo_' $$log 2> /dev/null) -eq 7 ] \
-	     && grep -q '^RESULT FAIL fifo_registered_flags_lockstep_' $$log; then \
+	@status=0; for plant in $(TB_FIFO_PLANTS); do \
+	  name=$${plant%%:*}; log=$(TB_FIFO_PLANT)/$$name.log; \
+	  if [ "$$(grep -c '^RESULT PASS fifo_' $$log 2> /dev/null)" = 7 ] \
+	     && grep -q '^RESULT FAIL fifo_registered_flags_' $$log; then \
 	    echo "RESULT PASS selftest_fifo_lockstep_$$name $$(grep -o '[0-9]* differences, first write side [^,]*' $$log)"; \
 	  else echo "RESULT FAIL selftest_fifo_lockstep_$$name planted variant not caught, see $$log"; status=1; fi; \
 	done; exit $$status

@@ -5,7 +5,8 @@ module tb_async_fifo #(
   parameter int WIDTH           = 20,
   parameter int DEPTH           = 16,
   parameter bit OUTPUT_REG      = 1'b0,
-  parameter int VARIANT_PTR_AGE = 1  // lockstep only
+  parameter int VARIANT_PTR_AGE = 1,    // lockstep only
+  parameter bit ONE_SIDED       = 1'b0  // lockstep only
 );
 
   localparam int AW = $clog2(DEPTH);
@@ -28,27 +29,34 @@ module tb_async_fifo #(
 `ifdef COMPARE_REGISTERED_FLAGS
   // LOCKSTEP WITH THE REGISTERED-FLAG VARIANT
   // The library decodes the peer pointer in two register stages, so its full flag sees the read pointer one
-  // write clock later than the variant's registered compare does. The variant gets that clock added
-  // (VARIANT_PTR_AGE), and then its flags and data must match the library FIFO on every edge. The levels
-  // still come from a younger pointer in the variant, so its write level may only be lower and its read
-  // level only higher than the library's.
-  // The variant has no reset copies. They delay only the release of the peer reset synchronizer, and the
-  // flush handshake keeps the port closed for longer, so no flag edge may move.
+  // write clock later than the variant's registered compare does. With that clock added to the variant
+  // (VARIANT_PTR_AGE 1) its flags and data must match the library FIFO on every edge. With ONE_SIDED the
+  // library may show full or empty where the variant does not, never the other way round, which holds the
+  // library to the variant as it was (VARIANT_PTR_AGE 0). The levels come from a younger pointer in the
+  // variant in both modes, so its write level may only be lower and its read level only higher.
+  // The variant has no reset copies. They delay only the release of the peer reset synchronizer, which the
+  // flush handshake outlasts, so no flag edge may move.
+  // The variant takes only the words the library takes and pops when the library pops, so the two hold the
+  // same words after a flag difference.
   logic             variant_full, variant_empty;
   logic [WIDTH-1:0] variant_data;
   logic [AW:0]      variant_wr_level, variant_rd_level;
   int               variant_differences = 0;
   int               level_lags = 0;
+  int               full_alone = 0;
+  int               empty_alone = 0;
   string            first_write_difference = "";
   string            first_read_difference = "";
 
   async_fifo_registered_flags #(.WIDTH(WIDTH), .DEPTH(DEPTH), .FULL_PTR_AGE(VARIANT_PTR_AGE)) variant (
-    .wr_clk, .wr_rst_n, .wr_en, .wr_data, .wr_full(variant_full), .wr_level(variant_wr_level),
-    .rd_clk, .rd_rst_n, .rd_en, .rd_data(variant_data), .rd_empty(variant_empty), .rd_level(variant_rd_level));
+    .wr_clk, .wr_rst_n, .wr_en(wr_en && !wr_full), .wr_data, .wr_full(variant_full), .wr_level(variant_wr_level),
+    .rd_clk, .rd_rst_n, .rd_en(rd_en && !rd_empty), .rd_data(variant_data), .rd_empty(variant_empty),
+    .rd_level(variant_rd_level));
 
   always @(posedge wr_clk) begin
     if (variant_wr_level != wr_level) level_lags++;
-    if (variant_full !== wr_full || variant_wr_level > wr_level) begin
+    if (wr_full && !variant_full) full_alone++;
+    if ((ONE_SIDED ? variant_full && !wr_full : variant_full !== wr_full) || variant_wr_level > wr_level) begin
       variant_differences++;
       if (first_write_difference == "")
         first_write_difference = $sformatf("at %0t full %b/%b wr_level %0d/%0d", $time, wr_full, variant_full,
@@ -58,7 +66,9 @@ module tb_async_fifo #(
 
   always @(posedge rd_clk) begin
     if (variant_rd_level != rd_level) level_lags++;
-    if (variant_empty !== rd_empty || (!rd_empty && variant_data !== rd_data) || variant_rd_level < rd_level) begin
+    if (rd_empty && !variant_empty) empty_alone++;
+    if ((ONE_SIDED ? variant_empty && !rd_empty : variant_empty !== rd_empty) || (!rd_empty && variant_data !== rd_data)
+        || variant_rd_level < rd_level) begin
       variant_differences++;
       if (first_read_difference == "")
         first_read_difference = $sformatf("at %0t empty %b/%b data %0d/%0d rd_level %0d/%0d", $time, rd_empty,
@@ -238,13 +248,15 @@ module tb_async_fifo #(
     report({"fifo_first_cycle_write_", tag});
 
 `ifdef COMPARE_REGISTERED_FLAGS
-    if (variant_differences == 0)
-      $display("RESULT PASS fifo_registered_flags_lockstep_%s flags and data equal, levels behind in %0d edges",
-               tag, level_lags);
+    tag = {ONE_SIDED ? "one_sided_" : "lockstep_", tag};
+    if (variant_differences == 0 && ONE_SIDED)
+      $display("RESULT PASS fifo_registered_flags_%s data equal, library alone full on %0d and empty on %0d edges",
+               tag, full_alone, empty_alone);
+    else if (variant_differences == 0)
+      $display("RESULT PASS fifo_registered_flags_%s flags and data equal, levels behind in %0d edges", tag, level_lags);
     else begin
-      // After the first difference the two FIFOs hold different words, so only the first of each side says much
-      $display("RESULT FAIL fifo_registered_flags_lockstep_%s %0d differences, first write side %s, first read side %s",
-               tag, variant_differences, first_write_difference == "" ? "none" : first_write_difference,
+      $display("RESULT FAIL fifo_registered_flags_%s %0d differences, first write side %s, first read side %s", tag,
+               variant_differences, first_write_difference == "" ? "none" : first_write_difference,
                first_read_difference == "" ? "none" : first_read_difference);
       case_errors++;
     end
