@@ -495,16 +495,69 @@ top-level CI scenarios on the RTL of cca24c6, all but ci_trace_levels and ci_res
 
 ``make tb-fifo-lockstep`` runs the FIFO testbench with the variant
 (``tb/unit/lib/async_fifo_registered_flags.sv``) beside the library FIFO
-on the same stimulus, resets included. ``wr_full``, ``rd_empty`` and the
-read data are equal on every edge at all three sizes. Only the levels
-differ, by one clock of pointer age, and the library's levels are the
-more cautious ones (a higher write level, a lower read level). A
-flag-timing fault of the variant would therefore also stop the current
-library, which passes every bridge unit case and every CI scenario. The
-check fails when the variant is replaced by the version with a
-combinational full flag. The stop is most likely from a working tree
-that differed from every commit, but the record does not show it, so its
-cause stays unknown.
+on the same clocks, stimulus and resets. The variant takes only the
+words the library takes and pops when the library pops, so the two hold
+the same words even after a flag difference. Two comparisons are run at
+each size:
+
+- In lockstep the variant's full flag sees the read pointer one write
+  clock later (``FULL_PTR_AGE`` of 1), which is the age the library's
+  two-stage Gray decode adds. ``wr_full``, ``rd_empty`` and the read
+  data must then be equal on every edge.
+- In the one-sided run the variant is as it was committed. The library
+  may show full or empty where the variant does not, never the other
+  way round, and its read data must equal the variant's whenever it is
+  not empty.
+
+In both runs the library's write level must be at least, and its read
+level at most, the variant's, because the library takes its levels from
+the decoded pointers. The results below are from the run at 23633e1 on
+the RTL of b8b374f. The library was never empty where the variant was
+not.
+
+==========  =====================  ==================================================
+FIFO        lockstep               one-sided, write edges with the library alone full
+==========  =====================  ==================================================
+20 x 16     8 of 8 cases pass      8 of 8 cases pass, 3,138
+20 x 64     8 of 8 cases pass      8 of 8 cases pass, 2,060
+70 x 512    8 of 8 cases pass      8 of 8 cases pass, 1,622
+==========  =====================  ==================================================
+
+Against the unchanged variant with equal stimulus, the run failed at all
+three sizes (7,158, 4,317 and 3,646 differences at b8b374f). The first
+difference, at 495 ns on the 20 x 16 FIFO, is the library still showing
+full one write clock after the variant has cleared it. The variant then
+took a word that the library refused, and every later difference
+followed from the two FIFOs holding different words. The other changes
+of the library since the last comparison move no flag edge. The closed
+flag from ``wr_hold`` equals the flush flags in every clock, which the
+FIFO's own simulation check confirms on every write clock. The reset
+copies delay only the release of each peer reset synchronizer, and the
+flush handshake keeps the port closed for longer, so the variant passes
+the lockstep without them. Raising the variant's ``STAGES`` to 3 is no
+model of the change, because it also slows the flag crossings of the
+flush handshake (the variant then opens later than the library, first
+at 235 ns).
+
+The read sides of the variant and the library are equal edge for edge,
+and the write sides differ only by that clock of pointer age. The
+comparison therefore still rules out a fault in the variant's flags
+other than the earlier release of its full flag as the cause of the
+stop. A stop that depends on that earlier release is not covered. The
+stop is most likely from a working tree that differed from every commit,
+but the record does not show it, so its cause stays unknown.
+
+``make tb-fifo-lockstep-selftest`` runs three planted variants at
+20 x 16. Each must fail its comparison while the seven library cases
+pass.
+
+=========================================  ==========  ===========================
+planted variant                            run         caught
+=========================================  ==========  ===========================
+no added clock of pointer age              lockstep    3,138 differences, 495 ns
+full flag set one word late                lockstep    3,145 differences, 495 ns
+two added clocks of pointer age            one-sided   5,254 differences, 505 ns
+=========================================  ==========  ===========================
 
 Limits
 ------
