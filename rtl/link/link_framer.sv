@@ -11,7 +11,8 @@ module link_framer (
   output logic        mark_pop,
 
   input  logic        idle_out,       // lane stage sends an idle word now
-  input  logic        idle_low,       // and that word is 0x0000
+  input  logic        idle_next,      // it sends idle in the next clock if kind is K_IDLE then
+  input  logic        idle_next_low,  // and that word is 0x0000
   output link_defs_pkg::kind_t kind,
   output logic [15:0] word,
   output logic        sending,
@@ -31,32 +32,56 @@ module link_framer (
   logic        after_reset;
   logic        drop_seen;             // hold has a word of the dropped packet
 
-  logic       start_ok;
-  logic       start;
+  logic       start;                  // decided in the clock before
 
+  // START DECISION
   // A packet follows an idle 0x0000, so every lane shows 1111 0000 before 0001 1011.
-  // The idle runs after a reset and after a packet (64 and 4 words) are
-  // checked as counts of 63 and 3 written out bit by bit, because the
-  // compare against the selected one was mapped as a carry chain on the start path.
-  logic idle_enough;
+  // The start is worked out one clock ahead and held in a flop, so the state,
+  // word and read enables see a single flop. In S_IDLE nothing is read, so the
+  // packet and its mark seen in one clock are still there in the next, unless a
+  // flush empties both FIFOs, and then the packet is cut after its sync words.
+  // The idle runs after a reset and after a packet (64 and 4 words) are checked
+  // as counts of 63 and 3 in the next clock, written out bit by bit, because a
+  // compare against the selected count was mapped as a carry chain.
+  logic idle_enough_next;
+  logic start_next;
 
-  assign idle_enough = after_reset ? idle_count[6] || &idle_count[5:0] : |idle_count[6:2] || &idle_count[1:0];
-  assign start_ok    = idle_out && idle_low && idle_enough;
+  assign idle_enough_next = after_reset
+      ? idle_count[6] || (&idle_count[5:1] && (idle_count[0] || idle_out))
+      : |idle_count[6:2] || (idle_count[1] && (idle_count[0] || idle_out));
+  assign start_next = state == S_IDLE && !start && !mark_empty && !mark_drop && !data_empty
+                   && idle_next && idle_next_low && idle_enough_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) start <= 1'b0;
+    else        start <= start_next;
+  end
 
 `ifdef SIMULATION
   localparam logic [6:0] IDLE_AFTER_RESET  = 7'd64;
   localparam logic [6:0] IDLE_AFTER_PACKET = 7'd4;
 
   wire [6:0] idle_need = after_reset ? IDLE_AFTER_RESET : IDLE_AFTER_PACKET;
+  logic      waited;                  // last clock in S_IDLE without a start
+  logic      enough_ahead;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waited       <= 1'b0;
+      enough_ahead <= 1'b0;
+    end else begin
+      waited       <= state == S_IDLE && !start;
+      enough_ahead <= idle_enough_next;
+    end
+  end
 
   // The check reads the reset as data, on purpose
   /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge clk)
-    if (rst_n && idle_enough != (idle_count >= idle_need - 7'd1))
+    if (rst_n && waited && enough_ahead != (idle_count >= idle_need - 7'd1))
       $error("link_framer: idle threshold differs from its constants");
   /* verilator lint_on SYNCASYNCNET */
 `endif
-  assign start    = state == S_IDLE && !mark_empty && !mark_drop && !data_empty && start_ok;
 
   // FIFO READS
   // data_pop is a flop, loaded with the read that the next state will make, so

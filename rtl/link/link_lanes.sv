@@ -7,7 +7,8 @@ module link_lanes (
   input  link_defs_pkg::kind_t kind,
   input  logic [15:0] word,
   output logic        idle_out,
-  output logic        idle_low,
+  output logic        idle_next,      // idle in the next clock if kind is K_IDLE then
+  output logic        idle_next_low,  // and that word is 0x0000
   output logic [3:0]  lvds_data,
   output logic        lvds_clk
 );
@@ -28,10 +29,49 @@ module link_lanes (
   logic        idle_high;        // next idle word is 0xFFFF
 
   logic        cut;
+  logic        idle_toggle;
 
-  assign cut      = !closing && in_packet && kind == K_IDLE;
-  assign idle_out = !closing && !cut && kind == K_IDLE;
-  assign idle_low = !idle_high;
+  assign cut         = !closing && in_packet && kind == K_IDLE;
+  assign idle_out    = !closing && !cut && kind == K_IDLE;
+  assign idle_toggle = !closing && !cut && !(kind inside {K_SYNC, K_BODY, K_CRC_HIGH, K_CRC_LOW});
+
+  // The framer decides a start one clock ahead, so it reads whether the word
+  // after this one would be idle, and which idle word, if it sends K_IDLE then.
+  always_comb begin
+    if (closing)                idle_next = 1'b1;
+    else if (cut)               idle_next = 1'b0;
+    else if (kind == K_SYNC)    idle_next = 1'b0;
+    else if (kind == K_CRC_LOW) idle_next = 1'b1;
+    else                        idle_next = !in_packet;
+  end
+
+  assign idle_next_low = idle_toggle ? idle_high : !idle_high;
+
+`ifdef SIMULATION
+  logic ahead_valid;
+  logic idle_ahead;
+  logic idle_ahead_low;
+
+  always_ff @(posedge clk_link or negedge rst_n) begin
+    if (!rst_n) begin
+      ahead_valid    <= 1'b0;
+      idle_ahead     <= 1'b0;
+      idle_ahead_low <= 1'b0;
+    end else begin
+      ahead_valid    <= 1'b1;
+      idle_ahead     <= idle_next;
+      idle_ahead_low <= idle_next_low;
+    end
+  end
+
+  // The check reads the reset as data, on purpose
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk_link)
+    if (rst_n && ahead_valid && kind == K_IDLE
+        && (idle_out != idle_ahead || (idle_out && idle_high == idle_ahead_low)))
+      $error("link_lanes: idle word differs from the one announced a clock before");
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
   always_ff @(posedge clk_link or negedge rst_n) begin
     if (!rst_n) begin

@@ -128,25 +128,27 @@ module link_tx (
   kind_t       kind;
   logic [15:0] word;
   logic        idle_out;
-  logic        idle_low;
+  logic        idle_next;
+  logic        idle_next_low;
   logic        sending;
   logic        quiet;
 
   link_framer u_framer (
-    .clk        (clk_link),
-    .rst_n      (framer_rst_n),
-    .data_word  (data_word),
-    .data_empty (data_empty),
-    .data_pop   (data_pop),
-    .mark_drop  (mark_drop),
-    .mark_empty (mark_empty),
-    .mark_pop   (mark_pop),
-    .idle_out   (idle_out),
-    .idle_low   (idle_low),
-    .kind       (kind),
-    .word       (word),
-    .sending    (sending),
-    .quiet      (quiet)
+    .clk           (clk_link),
+    .rst_n         (framer_rst_n),
+    .data_word     (data_word),
+    .data_empty    (data_empty),
+    .data_pop      (data_pop),
+    .mark_drop     (mark_drop),
+    .mark_empty    (mark_empty),
+    .mark_pop      (mark_pop),
+    .idle_out      (idle_out),
+    .idle_next     (idle_next),
+    .idle_next_low (idle_next_low),
+    .kind          (kind),
+    .word          (word),
+    .sending       (sending),
+    .quiet         (quiet)
   );
 
   link_lanes u_lanes (
@@ -157,7 +159,8 @@ module link_tx (
     .kind          (kind),
     .word          (word),
     .idle_out      (idle_out),
-    .idle_low      (idle_low),
+    .idle_next     (idle_next),
+    .idle_next_low (idle_next_low),
     .lvds_data     (lvds_data),
     .lvds_clk      (lvds_clk)
   );

@@ -271,6 +271,10 @@ module tb_link;
     wait_link_quiet();
     parse_stream(mark);
     why = compare(sent, 4);
+    // the second and third lines wait whole in the FIFO, so the gap is the minimum
+    for (int p = 1; p < 3 && why == "" && p < received.size(); p++)
+      if (received[p].idle_before != 4)
+        why = $sformatf("packet %0d after %0d idle words, 4 expected", p, received[p].idle_before);
     result("link_full_lines", why == "" && fault_seen == 0,
            why != "" ? why : "overflow fault without an overflow");
 
