@@ -308,13 +308,22 @@ module async_fifo #(
         if (fetch) rd_data <= mem[rd_ptr[AW-1:0]];
       end
     end else begin : g_block
+      // With OUTPUT_REG the read latch is enabled whenever it is free or moving
+      // on (advance), not only on a fetch, so the block RAM clock enable is a
+      // single LUT of four flops, because the block can be placed far from the
+      // reader. A word read into a free latch without a fetch is never marked
+      // valid.
+      logic latch_en;
+
+      assign latch_en = OUTPUT_REG ? !latch_valid || (!rd_closed && (!out_valid || rd_en)) : fetch;
+
       ram_dp2c #(.WIDTH(WIDTH), .DEPTH(DEPTH), .OUTPUT_REG(OUTPUT_REG)) u_ram (
         .wr_clk   (wr_clk),
         .wr_en    (wr_push),
         .wr_addr  (wr_ptr[AW-1:0]),
         .wr_data  (wr_data),
         .rd_clk   (rd_clk),
-        .rd_en    (fetch),
+        .rd_en    (latch_en),
         .rd_out_en(advance),
         .rd_addr  (rd_ptr[AW-1:0]),
         .rd_data  (rd_data)
