@@ -76,7 +76,6 @@ module link_lanes (
   always_ff @(posedge clk_link or negedge rst_n) begin
     if (!rst_n) begin
       out_word  <= '0;
-      crc       <= '1;
       in_packet <= 1'b0;
       closing   <= 1'b0;
       idle_high <= 1'b1;
@@ -92,13 +91,9 @@ module link_lanes (
       case (kind)
         K_SYNC: begin
           out_word  <= word;
-          crc       <= '1;
           in_packet <= 1'b1;
         end
-        K_BODY: begin
-          out_word <= word;
-          crc      <= crc32_word(crc, word);
-        end
+        K_BODY: out_word <= word;
         K_CRC_HIGH: out_word <= ~crc[31:16];
         K_CRC_LOW: begin
           out_word  <= ~crc[15:0];
@@ -111,6 +106,46 @@ module link_lanes (
       endcase
     end
   end
+
+  // CRC
+  // The register has an enable and a set of its own, decoded from kind. Each
+  // bit of the update is the parity of its own taps of {crc, word}, because
+  // the update written as a loop mapped one or two LUT levels deeper.
+  function automatic logic [47:0] crc_taps(input logic [4:0] index);
+    logic [47:0] taps;
+    logic [31:0] column;
+    for (int j = 0; j < 48; j++) begin
+      column  = j < 16 ? crc32_word('0, 16'(1) << j) : crc32_word(32'(1) << (j - 16), '0);
+      taps[j] = column[index];
+    end
+    return taps;
+  endfunction
+
+  logic [47:0] crc_in;
+  logic [31:0] crc_body;
+  logic        crc_start;
+  logic        crc_step;
+
+  assign crc_in    = {crc, word};
+  assign crc_start = !closing && kind == K_SYNC;
+  assign crc_step  = !closing && kind == K_BODY;
+
+  for (genvar b = 0; b < 32; b++) begin : g_crc
+    localparam logic [47:0] TAPS = crc_taps(5'(b));
+    assign crc_body[b] = ^(crc_in & TAPS);
+  end
+
+  always_ff @(posedge clk_link or negedge rst_n) begin
+    if (!rst_n)         crc <= '1;
+    else if (crc_start) crc <= '1;
+    else if (crc_step)  crc <= crc_body;
+  end
+
+`ifdef SIMULATION
+  always_ff @(posedge clk_link)
+    if (crc_step && crc_body != crc32_word(crc, word))
+      $error("link_lanes: CRC taps differ from the CRC function");
+`endif
 
   // GEARBOXES
   // Lane l sends bits 4l+3 down to 4l, and io_oddrx2 sends d[3] first.
