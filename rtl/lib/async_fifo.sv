@@ -310,7 +310,7 @@ module async_fifo #(
     end else begin : g_block
       // With OUTPUT_REG the read latch is enabled whenever it is free or moving
       // on (advance), not only on a fetch, so the block RAM clock enable is a
-      // single LUT of four flops, because the block can be placed far from the
+      // function of four flops, because the block can be placed far from the
       // reader. A word read into a free latch without a fetch is never marked
       // valid.
       logic latch_en;
