@@ -173,21 +173,50 @@ flags one clock late, which never opens the port early, because every
 flag that closes an open port rises with a reset that has already set it.
 After a reset the port re-opens one clock after its flags have cleared.
 
-The framer's data read enable (``data_pop``) is a flop. Each clock the
-framer works out the read that its next state will make and loads it, so
-the block RAM clock enables (``CEB`` and ``OCEB``) are formed inside the
-FIFO from flops alone, in three and two LUT levels. The framer keeps its
-word sequence cycle for cycle. A yosys equivalence proof
-(``equiv_make``, ``equiv_simple``, ``equiv_induct``) of the framer
-against its version with a combinational read enable proves all 111
-compared signal bits equal.
+The framer decides a start one clock ahead and holds it in a flop
+(``start``), so the state, the word and the read enables see one flop
+instead of the idle count, the lane phase and the FIFO heads. The
+decision takes the FIFO flags and the head mark of the clock before,
+the idle count of the next clock, and from the lane stage whether the
+next word would be idle and 0x0000 if the framer sends idle
+(``idle_next``, ``idle_next_low``). In ``S_IDLE`` the framer reads
+neither FIFO, so a packet and its mark seen in one clock are still there
+in the next, unless a flush empties both FIFOs. The packet is then cut
+after its two sync words and closed like any other cut packet.
+
+Compared with a start decided in its own clock, a start can come two
+clocks later, at the next 0x0000, when the mark arrives while the framer
+waits or when the packet follows a dropped one. A packet that waits in
+the FIFO still follows the one before after exactly 4 idle words, so the
+packet length and the rate above do not change. The simulation checks
+both predictions in every clock, the lane stage against its next word
+and the framer against the idle count.
+
+The framer's data read enable (``data_pop``) is a flop, loaded each clock
+with the read that its next state will make. The data FIFO enables its
+read latch (``CEB``) in every clock except when the latch holds a word
+that stays, and a word read into a free latch without a fetch is never
+marked valid. ``CEB`` and ``OCEB`` are then each a function of four
+flops: the latch and output valid flags, the closed flag and
+``data_pop``. ABC still maps them in two and one LUT levels in the link
+synthesized alone and in three and two in the whole device (``make
+synth`` at 16f9902), because its
+area recovery reuses the nodes of the fetch logic wherever a path has
+slack against the deepest logic of the netlist.
+
+Each CRC bit is updated as the parity of its own taps of {crc, word}
+(at most 20 of the 48 bits), with an enable and a set decoded from
+``kind``. The loop form of the same update mapped one or two levels
+deeper.
 
 ``make ooc-periph-link`` places ``link_tx`` alone (nextpnr-ecp5
-``--out-of-context``, ``--placer static``, seeds 1 and 2) with a fabric
-word register and bit select in place of each gearbox. At commit ced7ca1
-it reaches 229.3 and 228.8 MHz on ``clk_link`` against an
-out-of-context aim of 200 MHz, and 135.6 and 147.3 MHz on ``clk_core``.
-The gearbox and pad timing is checked in the full design only.
+``--out-of-context``, ``--placer static``) with a fabric word register
+and bit select in place of each gearbox. At commit 16f9902 with
+``OOC_PERIPH_SEEDS="1 2 3"`` it reaches
+248.3, 236.2 and 242.4 MHz on ``clk_link`` on seeds 1 to 3 against an
+out-of-context aim of 200 MHz, and 150.2, 145.2 and 148.0 MHz on
+``clk_core``. The gearbox and pad timing is checked in the full design
+only.
 
 Verification
 ------------
@@ -197,11 +226,11 @@ every bit time, rebuilds the link words, checks the clock lane, splits
 the stream into idle runs and packets, reads each packet with the length
 from its header and checks the CRC, the idle alternation, the idle count
 before each packet and the 0x0000 before each sync. It covers packets of
-several sizes, three full 8 bpp lines back to back against ``lf_full``,
-store-and-forward, a dropped packet, the overflow flag, 40 packets of
-random size with random drops and write gaps, a core reset and
-a link reset in the middle of a packet (closing words and idle checked,
-and the next packet written from the first cycle after the reset) and a
-link reset while the core writes a packet, and a gearbox reset in the
-middle of a packet. Run with
+several sizes, three full 8 bpp lines back to back against ``lf_full``
+(the second and third after exactly 4 idle words), store-and-forward, a
+dropped packet, the overflow flag, 40 packets of random size with random
+drops and write gaps, a core reset and a link reset in the middle of a
+packet (closing words and idle checked, and the next packet written from
+the first cycle after the reset) and a link reset while the core writes
+a packet, and a gearbox reset in the middle of a packet. Run with
 ``+break_crc``, the checker reports bad CRCs on good packets.

@@ -427,3 +427,104 @@ time as the new RTL.
   ced7ca1.
 - The reply FIFO read (`tx_pop`, `tx_empty`) still crosses from the USB pin logic to the FIFO
   through logic. It was not in the worst paths of any seed.
+
+## Link start decision and block RAM read enable
+
+The whole-device run of de69429 (`make pnr-seeds`, four seeds) missed clk_link on seeds 3 and 4.
+On seed 4 the worst path ran through the framer's start decision, from the idle count and lane
+phase through the FIFO heads into the state, in 8 LUT levels. On seed 3 the framer `data_pop` flop
+went through the FIFO's `advance` and `CEB` logic next to the framer and then 3.09 ns across the die
+to a DP16KD. On seed 1 the state ran through `data_pop_next` in 7 levels.
+
+```
+routing  2.85  5.46 Net u_link_tx.u_framer.idle_low_..._LUT4_Z_5_C[2] (5,17) -> (4,17)      (seed 4)
+setup    0.00  8.18 Source u_link_tx.u_framer.sending_..._TRELLIS_FF_Q.DI
+routing  3.09  6.87 Net u_link_tx.u_data_fifo.g_block.u_ram.g_output_reg.g_block[0].u_bram_CEB (6,21) -> (71,22)   (seed 3)
+```
+
+We counted LUT levels in front of every flop and block RAM pin of the synthesized netlists, both
+the link alone (`synth_ecp5 -nowidelut` as in `make ooc-periph-link`) and the whole device
+(`make synth`), with a short script over the netlist JSON that is not in the repository and that
+counts a carry chain as one level where it is entered. The whole-device netlist is much deeper than the link alone, because ABC area
+recovery lengthens every path that has slack against the deepest logic of the design.
+
+### Changes
+
+- The framer decides a start one clock ahead into a flop (`start`). The decision reads the FIFO
+  flags and head mark of the clock before, the idle count of the next clock, and from the lane
+  stage whether the next word would be idle and 0x0000 (`idle_next`, `idle_next_low`). Both
+  predictions are compared in simulation with what happens in the next clock.
+- The data FIFO (`async_fifo` with OUTPUT_REG) enables its read latch in every clock except when
+  it holds a word that stays, so `CEB` is a function of four flops instead of the fetch decode.
+- Each lane-stage CRC bit is the parity of its own taps of {crc, word}, with an enable and a set
+  decoded from `kind`, and it is compared with the loop form in simulation.
+
+A start now waits for a clock in which the framer was already idle with the packet and its mark
+present. Over the link testbench (105 packets) the packets are the same word for word, except the
+one cut by the core reset, which is cut one word later. 20 of the 106 idle runs changed by two
+words, where a mark arrived while the framer waited or a packet followed a dropped one. Packets
+that wait whole in the FIFO still follow each other after exactly 4 idle words, which the link
+testbench now checks.
+
+### Levels
+
+| logic | link alone, b8b374f | link alone, new | whole device, de69429 | whole device, new |
+| --- | --- | --- | --- | --- |
+| framer flops | 4 | 4 | 6 | 5 |
+| lane stage (CRC, word) | 5 | 5 (one bit) | 7 | 5 |
+| data FIFO `CEB` | 4 | 2 | 4 | 3 |
+| data FIFO `OCEB` | 3 | 1 | 3 | 2 |
+| data FIFO read side | 5 | 5 | 6 (1 endpoint) | 6 (34 endpoints) |
+
+"New" is the RTL of 16f9902. The whole-device columns are the netlist of the de69429 run and
+`make synth` of this tree. A third whole-device synthesis, of the new link with the `async_fifo`
+of b8b374f, gave 6, 3, 2 and 5 levels for the framer, `CEB`, `OCEB` and the read side, so in the
+whole device ABC moves these counts by a level from one netlist to the next, and the `async_fifo`
+change alone did not lower `CEB` there.
+
+### Out of context
+
+`make ooc-periph-link` with `OOC_PERIPH_SEEDS="1 2 3"`, seeds side by side, static placer:
+
+| clock | b8b374f, seed 1 | seed 2 | seed 3 | 16f9902, seed 1 | seed 2 | seed 3 | aim |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| clk_link | 221.34 | 218.96 | 220.02 | 248.32 | 236.18 | 242.37 | 200 |
+| clk_core | 136.13 | 148.10 | 140.57 | 150.17 | 145.18 | 147.99 | 73 |
+
+ced7ca1, the last committed figures, gave 229.25 and 228.83 MHz on seeds 1 and 2. `make
+periph-ooc-link` (seeds 1 to 3 in turn, default placer, judged at the plain 150 MHz) gave 227.1,
+232.1 and 220.8 MHz at b8b374f and 219.4, 245.5 and 228.4 MHz at 16f9902. The worst clk_link
+paths at 16f9902 are 4.0 to 4.2 ns, 2.9 to 3.0 ns of it routing: on seed 1 a framer flop into the
+lane word register (4 levels), on seed 2 a CRC bit into another (5 levels), and on seed 3 the mark
+FIFO head through the drop read into the mark read pointer enable (4 levels).
+
+### Checks run
+
+At 16f9902, with the changes above in the working tree for the specification only:
+
+| check | result |
+| --- | --- |
+| `make lint`, both views | pass |
+| `make unit-periph` | 64 of 64, the bad-input runs of the link, host, register file and trace testbenches fail as they should |
+| `make unit-lib`, `make unit-lib-selftest` | 49 of 49, every planted copy caught |
+| 45 CI scenarios of `make tb-short` | 45 of 45, the phase self-tests fail as planted and the planted abort is reported |
+| `make mutation` | 4 of 4 planted faults caught, row 1 at its new line 105 |
+| `make synth` | pass, 53,589 LUT4, 100 DP16KD |
+| `make periph-ooc-link` | 3 of 3 seeds |
+
+tb-short was run through `run_scenario.py` with four scenarios at a time and a testbench built with
+`-j 4`, and the mutation run used three jobs, to stay within the machine share.
+
+### Not checked
+
+- The whole device was not placed. Whether clk_link now meets 150 MHz on every seed is open.
+- `CEB` is still two LUT levels in the link alone and three in the whole device, not one. A
+  single LUT needs a flop that holds "latch and output register both full" and a `CEB` in
+  `ram_dp2c` taken from the latch enable alone, or a hierarchy boundary around the enable, so that
+  ABC cannot share the fetch nodes.
+- In the whole-device netlist the data FIFO read side (read pointer and fetch enables from its own
+  flags and `data_pop`) is 6 levels deep at 34 endpoints, where one endpoint was at 6 before.
+- The two start prediction checks and the CRC tap check were each seen to stop the link
+  testbench once on a planted copy (a wrong idle threshold, an inverted idle phase, one tap
+  flipped), by hand. These self-tests are not in a Makefile.
+- The intermediate commits were not tested one by one, only the last.
