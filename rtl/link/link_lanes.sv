@@ -7,7 +7,8 @@ module link_lanes (
   input  link_defs_pkg::kind_t kind,
   input  logic [15:0] word,
   output logic        idle_out,
-  output logic        idle_low,
+  output logic        idle_next,      // idle in the next clock if kind is K_IDLE then
+  output logic        idle_next_low,  // and that word is 0x0000
   output logic [3:0]  lvds_data,
   output logic        lvds_clk
 );
@@ -28,15 +29,53 @@ module link_lanes (
   logic        idle_high;        // next idle word is 0xFFFF
 
   logic        cut;
+  logic        idle_toggle;
 
-  assign cut      = !closing && in_packet && kind == K_IDLE;
-  assign idle_out = !closing && !cut && kind == K_IDLE;
-  assign idle_low = !idle_high;
+  assign cut         = !closing && in_packet && kind == K_IDLE;
+  assign idle_out    = !closing && !cut && kind == K_IDLE;
+  assign idle_toggle = !closing && !cut && !(kind inside {K_SYNC, K_BODY, K_CRC_HIGH, K_CRC_LOW});
+
+  // The framer decides a start one clock ahead, so it reads whether the word
+  // after this one would be idle, and which idle word, if it sends K_IDLE then.
+  always_comb begin
+    if (closing)                idle_next = 1'b1;
+    else if (cut)               idle_next = 1'b0;
+    else if (kind == K_SYNC)    idle_next = 1'b0;
+    else if (kind == K_CRC_LOW) idle_next = 1'b1;
+    else                        idle_next = !in_packet;
+  end
+
+  assign idle_next_low = idle_toggle ? idle_high : !idle_high;
+
+`ifdef SIMULATION
+  logic ahead_valid;
+  logic idle_ahead;
+  logic idle_ahead_low;
+
+  always_ff @(posedge clk_link or negedge rst_n) begin
+    if (!rst_n) begin
+      ahead_valid    <= 1'b0;
+      idle_ahead     <= 1'b0;
+      idle_ahead_low <= 1'b0;
+    end else begin
+      ahead_valid    <= 1'b1;
+      idle_ahead     <= idle_next;
+      idle_ahead_low <= idle_next_low;
+    end
+  end
+
+  // The check reads the reset as data, on purpose
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk_link)
+    if (rst_n && ahead_valid && kind == K_IDLE
+        && (idle_out != idle_ahead || (idle_out && idle_high == idle_ahead_low)))
+      $error("link_lanes: idle word differs from the one announced a clock before");
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
   always_ff @(posedge clk_link or negedge rst_n) begin
     if (!rst_n) begin
       out_word  <= '0;
-      crc       <= '1;
       in_packet <= 1'b0;
       closing   <= 1'b0;
       idle_high <= 1'b1;
@@ -52,13 +91,9 @@ module link_lanes (
       case (kind)
         K_SYNC: begin
           out_word  <= word;
-          crc       <= '1;
           in_packet <= 1'b1;
         end
-        K_BODY: begin
-          out_word <= word;
-          crc      <= crc32_word(crc, word);
-        end
+        K_BODY: out_word <= word;
         K_CRC_HIGH: out_word <= ~crc[31:16];
         K_CRC_LOW: begin
           out_word  <= ~crc[15:0];
@@ -71,6 +106,46 @@ module link_lanes (
       endcase
     end
   end
+
+  // CRC
+  // The register has an enable and a set of its own, decoded from kind. Each
+  // bit of the update is the parity of its own taps of {crc, word}, because
+  // the update written as a loop mapped one or two LUT levels deeper.
+  function automatic logic [47:0] crc_taps(input logic [4:0] index);
+    logic [47:0] taps;
+    logic [31:0] column;
+    for (int j = 0; j < 48; j++) begin
+      column  = j < 16 ? crc32_word('0, 16'(1) << j) : crc32_word(32'(1) << (j - 16), '0);
+      taps[j] = column[index];
+    end
+    return taps;
+  endfunction
+
+  logic [47:0] crc_in;
+  logic [31:0] crc_body;
+  logic        crc_start;
+  logic        crc_step;
+
+  assign crc_in    = {crc, word};
+  assign crc_start = !closing && kind == K_SYNC;
+  assign crc_step  = !closing && kind == K_BODY;
+
+  for (genvar b = 0; b < 32; b++) begin : g_crc
+    localparam logic [47:0] TAPS = crc_taps(5'(b));
+    assign crc_body[b] = ^(crc_in & TAPS);
+  end
+
+  always_ff @(posedge clk_link or negedge rst_n) begin
+    if (!rst_n)         crc <= '1;
+    else if (crc_start) crc <= '1;
+    else if (crc_step)  crc <= crc_body;
+  end
+
+`ifdef SIMULATION
+  always_ff @(posedge clk_link)
+    if (crc_step && crc_body != crc32_word(crc, word))
+      $error("link_lanes: CRC taps differ from the CRC function");
+`endif
 
   // GEARBOXES
   // Lane l sends bits 4l+3 down to 4l, and io_oddrx2 sends d[3] first.
