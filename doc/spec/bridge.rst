@@ -742,26 +742,32 @@ dropped two at a time where both are DATA.
 Data words of one slice are gathered into a burst at the position ``word
 within the slice line mod 4``. A burst is complete after its fourth word
 or after the last word of the slice line, and the words it did not get
-are masked. A complete burst moves into one of two ready registers,
-which the controller takes in order, so a burst can be offered in every
-slot while the next one is gathered. Pushing waits only when a burst is
-about to complete while both ready registers are full. A grant frees its
-register in the next clock and is not counted in the clock it arrives.
+are masked. A complete burst stays in the gather for one clock as the
+closed burst and then moves into one of two ready registers, which the
+controller takes in order, so a burst can be offered in every slot while
+the next one is gathered. The words of the next burst may enter the
+gather in the clock the closed burst leaves. The ready registers load
+only from the closed burst, on an enable from flops, because their
+outputs cross the die to the controller. A burst may complete only when
+a ready register will be free in the next clock, which takes one free
+register while no burst is closed and both while one is. A grant frees
+its register in the next clock and is not counted in the clock it
+arrives.
 
-``wr_row`` of a bank is the row of its oldest ready burst, or of its next
-burst when none is ready, and it moves in the clock after a grant.
-``wr_current`` is the bank of the oldest ready burst, or of the burst
-being gathered when none is ready.
+``wr_row`` of a bank is the row of its oldest ready or closed burst, or
+of its next burst when none is ready or closed, and it moves in the clock
+after a grant. ``wr_current`` is the bank of the oldest ready burst, or of
+the burst last gathered when none is ready.
 
-Markers are passed to the slot controller only when the gather and both
-ready registers are empty, or the last ready burst is granted in that
-clock, so every data word of a frame has been handed to the controller
-before its EOF is judged. A marker waits two clocks as the oldest head
-word, so the word count check on an EOF is taken from registers, and
-leaves the head one clock after the slot controller takes it. The kind
-and tag of the marker go to the controller from registers that copy the
-head every clock. A DESC word waits one clock, for its line size and tag
-match.
+Markers are passed to the slot controller only when the gather, the
+closed burst and both ready registers are empty, or the last ready burst
+is granted in that clock, so every data word of a frame has been handed
+to the controller before its EOF is judged. A marker waits two clocks as
+the oldest head word, so the word count check on an EOF is taken from
+registers, and leaves the head one clock after the slot controller takes
+it. The kind and tag of the marker go to the controller from registers
+that copy the head every clock. A DESC word waits one clock, for its line
+size and tag match.
 
 Read side
 ~~~~~~~~~

@@ -110,9 +110,18 @@ module frame_dma
   logic [1:0]        segment_position;                 // word within the slice line, mod 4
   logic [8:0]        segment_left;                     // words of the line from the head on
   logic              segment_one, segment_two;         // segment_left is 1, 2
-  logic [2:0][63:0]  gather;
+  logic [3:0][63:0]  gather;
   logic [3:0]        gather_mask;
   logic [1:0]        gather_bank;
+
+  // CLOSED BURST
+  // A burst that closes stays in the gather for one clock and moves to a
+  // ready register in the next, so the ready registers load from flops on an
+  // enable from flops. The next burst can be gathered in that clock.
+  logic                        closed;
+  logic [1:0]                  closed_bank;
+  logic [SLOT_BURST_BITS-1:0]  closed_burst;
+  logic [3:0]                  closed_mask;
 
   // READY BURSTS
   // Two registers taken in order, so a burst can go in every slot while the
@@ -154,15 +163,16 @@ module frame_dma
   // PUSH DECODE
   // The head word closes its burst at position 3 or at the line end, and the
   // pair closes it at position 2 or when the second word ends the line. A
-  // burst that ends here needs a free ready register. A grant in the same
-  // clock is not counted, to keep the controller off the head path.
+  // burst that ends here needs a ready register free in the next clock, so
+  // both must be empty while a closed burst waits. A grant in the same clock
+  // is not counted, to keep the controller off the head path.
   wire frame_open   = owned && in_frame;
-  wire ready_free   = !ready_valid[ready_fill];
+  wire burst_room   = closed ? ready_valid == '0 : !ready_valid[ready_fill];
   wire first_closes = segment_position == 2'd3 || segment_one;
   wire pair_closes  = segment_position == 2'd2 || segment_two;
 
-  wire push     = ready_seen && head_data && frame_open && (!first_closes || ready_free);
-  wire push_two = push && pair_data && !first_closes && (!pair_closes || ready_free);
+  wire push     = ready_seen && head_data && frame_open && (!first_closes || burst_room);
+  wire push_two = push && pair_data && !first_closes && (!pair_closes || burst_room);
   wire closing  = push_two ? pair_closes : first_closes;
   wire drop     = ready_seen && ((head_data && !frame_open) || head_desc);
   wire drop_two = drop && head_data && next_valid && head_next.kind == CF_DATA;
@@ -178,7 +188,7 @@ module frame_dma
   wire [23:0] desc_count = {1'b0, slice_words, 2'b00};
 
   wire head_marker = head_valid && (head.kind == CF_FS || head.kind == CF_EOF);
-  wire ready_empty = ready_valid[!ready_take] == 1'b0 && (!ready_valid[ready_take] || wr_grant);
+  wire ready_empty = !closed && !ready_valid[!ready_take] && (!ready_valid[ready_take] || wr_grant);
 
   assign marker_valid = marker_armed;
   assign head_used    = {1'b0, push || drop || marker_taken} + {1'b0, push_two || drop_two};
@@ -214,6 +224,8 @@ module frame_dma
         wr_row[s] = {frame_slot, ready_burst[ready_take][SLOT_BURST_BITS-1:ROW_BURST_BITS]};
       else if (ready_valid[!ready_take] && ready_bank[!ready_take] == 2'(s))
         wr_row[s] = {frame_slot, ready_burst[!ready_take][SLOT_BURST_BITS-1:ROW_BURST_BITS]};
+      else if (closed && closed_bank == 2'(s))
+        wr_row[s] = {frame_slot, closed_burst[SLOT_BURST_BITS-1:ROW_BURST_BITS]};
       else
         wr_row[s] = {frame_slot, write_burst[s][SLOT_BURST_BITS-1:ROW_BURST_BITS]};
     end
@@ -286,6 +298,10 @@ module frame_dma
       segment_two    <= 1'b0;
       gather_mask    <= '0;
       gather_bank    <= '0;
+      closed         <= 1'b0;
+      closed_bank    <= '0;
+      closed_burst   <= '0;
+      closed_mask    <= '0;
       ready_valid    <= '0;
       ready_bank     <= '0;
       ready_burst    <= '0;
@@ -300,6 +316,7 @@ module frame_dma
       marker_taken <= 1'b0;
       in_frame     <= 1'b0;
       gather_mask  <= '0;
+      closed       <= 1'b0;
       ready_valid  <= '0;
       ready_fill   <= 1'b0;
       ready_take   <= 1'b0;
@@ -327,6 +344,16 @@ module frame_dma
         ready_take              <= !ready_take;
       end
 
+      // closed burst to a ready register
+      closed <= 1'b0;
+      if (closed) begin
+        ready_valid[ready_fill] <= 1'b1;
+        ready_bank[ready_fill]  <= closed_bank;
+        ready_burst[ready_fill] <= closed_burst;
+        ready_mask[ready_fill]  <= closed_mask;
+        ready_fill              <= !ready_fill;
+      end
+
       // position in the slice line
       if (push) begin
         write_count <= write_count + (push_two ? 24'd2 : 24'd1);
@@ -345,16 +372,15 @@ module frame_dma
           clamped <= 1'b1;
       end
 
-      // gather, the word or pair that ends a burst goes straight to a ready register
+      // gather
       if (push_kept) begin
         gather_bank <= head_slice;
         if (closing) begin
-          ready_valid[ready_fill]   <= 1'b1;
-          ready_bank[ready_fill]    <= head_slice;
-          ready_burst[ready_fill]   <= write_burst[head_slice];
-          ready_mask[ready_fill]    <= gather_mask | (4'b1 << segment_position) |
+          closed                    <= 1'b1;
+          closed_bank               <= head_slice;
+          closed_burst              <= write_burst[head_slice];
+          closed_mask               <= gather_mask | (4'b1 << segment_position) |
                                        (push_two ? 4'b1 << (segment_position + 2'd1) : 4'b0);
-          ready_fill                <= !ready_fill;
           gather_mask               <= '0;
           write_burst[head_slice]   <= write_burst[head_slice] + 1'b1;
           slot_end[head_slice]      <= write_burst[head_slice] == LAST_BURST;
@@ -370,6 +396,7 @@ module frame_dma
       if (in_frame && !owned) begin
         in_frame    <= 1'b0;
         gather_mask <= '0;
+        closed      <= 1'b0;
         ready_valid <= '0;
         ready_fill  <= 1'b0;
         ready_take  <= 1'b0;
@@ -405,29 +432,21 @@ module frame_dma
   end
 
   // Burst data, no reset. A word dropped at the slot end may land here, but
-  // its burst is never marked ready. A word that does not close its burst
-  // sits at position 0 to 2, so the gather holds three words.
+  // its burst is never marked ready. The words of the next burst may enter
+  // the gather in the clock its closed burst leaves, since only the loaded
+  // places change.
   always_ff @(posedge clk) begin
     if (push) begin
-      if (closing) begin
-        for (int w = 0; w < 3; w++) begin
-          if (segment_position == 2'(w))
-            ready_data[ready_fill][w] <= head.data;
-          else if (push_two && segment_position + 2'd1 == 2'(w))
-            ready_data[ready_fill][w] <= head_next.data;
-          else
-            ready_data[ready_fill][w] <= gather[w];
-        end
-        ready_data[ready_fill][3] <= push_two && segment_position == 2'd2 ? head_next.data : head.data;
-      end else begin
-        for (int w = 0; w < 3; w++) begin
-          if (segment_position == 2'(w))
-            gather[w] <= head.data;
-          else if (push_two && segment_position + 2'd1 == 2'(w))
-            gather[w] <= head_next.data;
-        end
+      for (int w = 0; w < 4; w++) begin
+        if (segment_position == 2'(w))
+          gather[w] <= head.data;
+        else if (push_two && segment_position + 2'd1 == 2'(w))
+          gather[w] <= head_next.data;
       end
     end
+
+    if (closed)
+      ready_data[ready_fill] <= gather;
   end
 
   // READ STATE
