@@ -455,7 +455,12 @@ Capture
 The DMA offers one burst at a time. A burst is ready when its four words
 are waiting, or the last words of a line are. The current bank is the
 bank of the burst ready, or of the burst being gathered when none is
-ready, and the next bank is the one after it in raster order.
+ready, and the next bank is the one after it in raster order. The
+controller registers wr_current together with the rows of the next
+bursts, so the choice of the bank to open or close sees DMA state of one
+age. A stale current bank can only change the order of ACTIVE and
+PRECHARGE commands, because a WRITE still needs the row of its own
+burst.
 
 A row change inside the current bank's segment is not hidden. With the
 WRITE of the last burst of a row at T = 0, the PRECHARGE goes out at

@@ -147,14 +147,19 @@ module sdram_ctrl #(
 `endif
 
   // ROW COMPARE
+  // The current bank is registered with the rows, so the bank choice works
+  // from DMA state of the same age and not through the DMA's ready muxes.
   logic [3:0][12:0] next_row;
   logic [3:0]       live;
+  logic [3:0]       current_hot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      next_row <= '0;
-      live     <= '0;
+      next_row    <= '0;
+      live        <= '0;
+      current_hot <= 4'b0001;
     end else begin
+      current_hot <= 4'b1 << wr_current;
       for (int b = 0; b < 4; b++) begin
         next_row[b] <= capture ? wr_row[b] : rd_row[b];
         live[b]     <= capture ? wr_live : rd_live[b];
@@ -192,7 +197,6 @@ module sdram_ctrl #(
   wire decide_a = running && !deciding_b && mode == SLOT_RUN;
   wire decide_b = running && deciding_b;
 
-  logic [3:0]  current_hot;
   logic [3:0]  can_open, can_close;
   logic        close_ok;
   logic [3:0]  take_read, take_act, take_pre;
@@ -200,7 +204,6 @@ module sdram_ctrl #(
   logic [12:0] take_row;
 
   always_comb begin
-    current_hot = 4'b1 << wr_current;
     for (int b = 0; b < 4; b++) begin
       can_open[b]  = !open[b] && rfc_wait <= 4'd3 && live[b];
       can_close[b] = open[b] && !row_ready[b] && pre_wait[b] <= 4'd2;
