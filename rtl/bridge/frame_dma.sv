@@ -110,6 +110,7 @@ module frame_dma
   logic [1:0]        segment_position;                 // word within the slice line, mod 4
   logic [8:0]        segment_left;                     // words of the line from the head on
   logic              segment_one, segment_two;         // segment_left is 1, 2
+  logic              first_closes, pair_closes;        // the head word, the pair ends the burst
   logic [3:0][63:0]  gather;
   logic [3:0]        gather_mask;
   logic [1:0]        gather_bank;
@@ -162,14 +163,13 @@ module frame_dma
 
   // PUSH DECODE
   // The head word closes its burst at position 3 or at the line end, and the
-  // pair closes it at position 2 or when the second word ends the line. A
-  // burst that ends here needs a ready register free in the next clock, so
-  // both must be empty while a closed burst waits. A grant in the same clock
-  // is not counted, to keep the controller off the head path.
+  // pair closes it at position 2 or when the second word ends the line. Both
+  // tests are kept in flops beside the position. A burst that ends here needs
+  // a ready register free in the next clock, so both must be empty while a
+  // closed burst waits. A grant in the same clock is not counted, to keep the
+  // controller off the head path.
   wire frame_open   = owned && in_frame;
   wire burst_room   = closed ? ready_valid == '0 : !ready_valid[ready_fill];
-  wire first_closes = segment_position == 2'd3 || segment_one;
-  wire pair_closes  = segment_position == 2'd2 || segment_two;
 
   wire push     = ready_seen && head_data && frame_open && (!first_closes || burst_room);
   wire push_two = push && pair_data && !first_closes && (!pair_closes || burst_room);
@@ -296,6 +296,8 @@ module frame_dma
       segment_left   <= '0;
       segment_one    <= 1'b0;
       segment_two    <= 1'b0;
+      first_closes   <= 1'b0;
+      pair_closes    <= 1'b0;
       gather_mask    <= '0;
       gather_bank    <= '0;
       closed         <= 1'b0;
@@ -362,11 +364,17 @@ module frame_dma
           segment_left     <= frame_line;
           segment_one      <= frame_line_one;
           segment_two      <= frame_line_two;
+          first_closes     <= frame_line_one;
+          pair_closes      <= frame_line_two;
         end else begin
           segment_position <= segment_position + (push_two ? 2'd2 : 2'd1);
           segment_left     <= segment_left - (push_two ? 9'd2 : 9'd1);
           segment_one      <= push_two ? segment_left == 9'd3 : segment_two;
           segment_two      <= push_two ? segment_left == 9'd4 : segment_left == 9'd3;
+          first_closes     <= push_two ? segment_position == 2'd1 || segment_left == 9'd3 :
+                                         segment_position == 2'd2 || segment_two;
+          pair_closes      <= push_two ? segment_position == 2'd0 || segment_left == 9'd4 :
+                                         segment_position == 2'd1 || segment_left == 9'd3;
         end
         if (!push_kept)
           clamped <= 1'b1;
@@ -423,6 +431,8 @@ module frame_dma
           segment_left     <= desc_line;
           segment_one      <= desc_line == 9'd1;
           segment_two      <= desc_line == 9'd2;
+          first_closes     <= desc_line == 9'd1;
+          pair_closes      <= desc_line == 9'd2;
         end
       end
 
