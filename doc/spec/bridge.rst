@@ -1131,9 +1131,12 @@ run                                      commit    result
 ``make unit-bridge``                     769b8c5   312 of 312 in 3.7 minutes
 ``make unit-bridge``                     9c658d4   312 of 312 in 4.4 minutes, both phase scenarios pass
 ``make unit-bridge-full``                5c32f3e   713 of 713 in 13.1 minutes, beside other jobs
+``make unit-bridge``, two jobs           49a502d   312 of 312 in 6.6 minutes, beside other jobs
 ``make unit-lib``, crossing bench        769b8c5   22 of 22, and 3 of 3 broken FIFOs caught
 top-level CI scenarios                   769b8c5   39 of 39 with both phase scenarios, and 3 of 3 planted
                                                    phase and cadence faults fail
+top-level CI scenarios                   49a502d   45 of 45, 3 of 3 planted phase and cadence faults
+                                                   fail, and the planted abort is reported
 full_4k_cadence_422_8bpp                 48870fd   pass, readouts of 37.64 and 37.69 ms, capture of frame
                                                    3 at 101.5 ms after the first readout began at 33.6 ms,
                                                    2,446 s of wall time

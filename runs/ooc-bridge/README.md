@@ -15,6 +15,51 @@ registers. The DDR cells become two rising-edge registers, and the forwarded clo
 toggles. The run therefore says nothing about the pad timing of the SDRAM interface, which is
 budgeted in the specification (section Speed bridge, SDRAM I/O timing).
 
+## Closed burst in the DMA, runs 32 and 33
+
+On the whole device (seeds 1, 3 and 4 of the pnr-seeds run at de69429) clk_mem missed 66.67 MHz on a
+path from the capture FIFO read side through the DMA head decode to the enable of a write-burst
+register, with 13 to 15 ns of routing between the video side and the DQ side. The burst registers
+that the controller reads were loaded straight from the decode, so a deep enable net spread over
+the die. Placing the RTL of b8b374f again gave the run 31 figures exactly, and both seeds showed
+ten LUT levels (the cell names come from autoname, so only the ends and the named groups were read):
+
+- seed 1, 9.60 ns (2.19 ns logic): from a flop named after the capture FIFO fetch, through cells
+  named after the DMA head and the controller's `ready` and `go_write`, into a DMA register,
+- seed 2, 9.68 ns (2.19 ns logic): from a DMA flop enabled by the grant, through cells named after
+  the write mask, `take_act` and `take_row`, into a row register of the controller.
+
+Commit 16da14b keeps a closed burst in the gather for one clock and moves it to a ready register in
+the next, so the ready registers load from flops on an enable from flops. Commit 801e9b3 registers
+the current bank in the controller beside the next rows, and 49a502d keeps the two burst-close
+tests of the head decode in flops.
+
+| clock | run 31 (de69429) | run 32 (16da14b) | run 33 (49a502d) | target |
+|-------|------------------|------------------|------------------|--------|
+| clk_vid | 185.60, 182.52 | 168.38, 187.16 | 186.95, 182.78 | 200 |
+| clk_mem | 104.19, 103.28 | 112.49, 109.94 | 109.95, 110.66 | 89 |
+| clk_core | 155.67, 164.37 | 155.47, 148.52 | 168.10, 155.57 | 55 |
+| clk_osc | 110.53, 112.91 | 115.34, 116.59 | 106.86, 114.53 | 25 |
+
+In run 32 the worst clk_mem path on both seeds (8.89 and 9.10 ns) runs from a capture FIFO block
+RAM output through five LUTs of the head buffer shift into a buffer register, 4.10 ns of it the
+block RAM clock to output. In run 33 both seeds end in the DMA head itself, so the controller is
+off the worst path:
+
+```
+seed 1  9.10 ns  2.78 ns logic  flop named after the FIFO fetch, 6 LUTs, a short carry chain, 3 LUTs, DMA register
+seed 2  9.04 ns  2.38 ns logic  flop named after the FIFO fetch, 11 LUTs, the same flop group
+```
+
+The clk_vid logic is unchanged in these commits, so its spread (168 to 187 MHz) is the placement.
+
+### Failed or not checked
+
+- clk_vid misses 200 MHz on both seeds of runs 32 and 33, as before.
+- The head decode still spans nine to eleven LUT levels from the head buffer back to itself. It is
+  local to the DMA, but it does not meet a limit of four levels.
+- The block RAM output still feeds the head buffer shift through five LUTs.
+
 ## Half-rate memory side, runs 29 and 30
 
 The memory side now runs at 66.67 MHz with DDR cells on the SDRAM pins. The DMA carries two words a
