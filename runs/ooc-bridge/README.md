@@ -58,7 +58,11 @@ The clk_vid logic is unchanged in these commits, so its spread (168 to 187 MHz) 
 - clk_vid misses 200 MHz on both seeds of runs 32 and 33, as before.
 - The head decode still spans nine to eleven LUT levels from the head buffer back to itself. It is
   local to the DMA, but it does not meet a limit of four levels.
-- The block RAM output still feeds the head buffer shift through five LUTs.
+- The block RAM output still feeds the head buffer shift through five LUTs. A trial placement of
+  the working tree on top of 49a502d (not committed) kept the head kind and pair flags in flops,
+  chosen from one candidate per count of words used. It passed unit-bridge, but clk_mem fell to
+  107.38 and 103.48 MHz, because the block RAM output then reaches those flags through six and
+  seven LUTs (9.31 and 9.66 ns). The FIFO read data has to be registered before that helps.
 
 ## Half-rate memory side, runs 29 and 30
 
