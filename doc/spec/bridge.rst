@@ -464,7 +464,12 @@ Capture
 The DMA offers one burst at a time. A burst is ready when its four words
 are waiting, or the last words of a line are. The current bank is the
 bank of the burst ready, or of the burst being gathered when none is
-ready, and the next bank is the one after it in raster order.
+ready, and the next bank is the one after it in raster order. The
+controller registers wr_current together with the rows of the next
+bursts, so the choice of the bank to open or close sees DMA state of one
+age. A stale current bank can only change the order of ACTIVE and
+PRECHARGE commands, because a WRITE still needs the row of its own
+burst.
 
 A row change inside the current bank's segment is not hidden. With the
 WRITE of the last burst of a row at T = 0, the PRECHARGE goes out at
@@ -751,26 +756,32 @@ dropped two at a time where both are DATA.
 Data words of one slice are gathered into a burst at the position ``word
 within the slice line mod 4``. A burst is complete after its fourth word
 or after the last word of the slice line, and the words it did not get
-are masked. A complete burst moves into one of two ready registers,
-which the controller takes in order, so a burst can be offered in every
-slot while the next one is gathered. Pushing waits only when a burst is
-about to complete while both ready registers are full. A grant frees its
-register in the next clock and is not counted in the clock it arrives.
+are masked. A complete burst stays in the gather for one clock as the
+closed burst and then moves into one of two ready registers, which the
+controller takes in order, so a burst can be offered in every slot while
+the next one is gathered. The words of the next burst may enter the
+gather in the clock the closed burst leaves. The ready registers load
+only from the closed burst, on an enable from flops, because their
+outputs cross the die to the controller. A burst may complete only when
+a ready register will be free in the next clock, which takes one free
+register while no burst is closed and both while one is. A grant frees
+its register in the next clock and is not counted in the clock it
+arrives.
 
-``wr_row`` of a bank is the row of its oldest ready burst, or of its next
-burst when none is ready, and it moves in the clock after a grant.
-``wr_current`` is the bank of the oldest ready burst, or of the burst
-being gathered when none is ready.
+``wr_row`` of a bank is the row of its oldest ready or closed burst, or
+of its next burst when none is ready or closed, and it moves in the clock
+after a grant. ``wr_current`` is the bank of the oldest ready burst, or of
+the burst last gathered when none is ready.
 
-Markers are passed to the slot controller only when the gather and both
-ready registers are empty, or the last ready burst is granted in that
-clock, so every data word of a frame has been handed to the controller
-before its EOF is judged. A marker waits two clocks as the oldest head
-word, so the word count check on an EOF is taken from registers, and
-leaves the head one clock after the slot controller takes it. The kind
-and tag of the marker go to the controller from registers that copy the
-head every clock. A DESC word waits one clock, for its line size and tag
-match.
+Markers are passed to the slot controller only when the gather, the
+closed burst and both ready registers are empty, or the last ready burst
+is granted in that clock, so every data word of a frame has been handed
+to the controller before its EOF is judged. A marker waits two clocks as
+the oldest head word, so the word count check on an EOF is taken from
+registers, and leaves the head one clock after the slot controller takes
+it. The kind and tag of the marker go to the controller from registers
+that copy the head every clock. A DESC word waits one clock, for its line
+size and tag match.
 
 Read side
 ~~~~~~~~~
@@ -1129,6 +1140,7 @@ run                                      commit    result
 ``make unit-bridge``                     769b8c5   312 of 312 in 3.7 minutes
 ``make unit-bridge``                     9c658d4   312 of 312 in 4.4 minutes, both phase scenarios pass
 ``make unit-bridge-full``                5c32f3e   713 of 713 in 13.1 minutes, beside other jobs
+``make unit-bridge``, two jobs           49a502d   312 of 312 in 6.6 minutes, beside other jobs
 ``make unit-lib``, crossing bench        769b8c5   22 of 22, and 3 of 3 broken FIFOs caught
 ``make unit-bridge``                     fd70bcd   312 of 312 with the capture write stage and the
                                                    one-hot packer, two jobs instead of three
@@ -1138,6 +1150,8 @@ run                                      commit    result
                                                    instead of fifteen
 top-level CI scenarios                   769b8c5   39 of 39 with both phase scenarios, and 3 of 3 planted
                                                    phase and cadence faults fail
+top-level CI scenarios                   49a502d   45 of 45, 3 of 3 planted phase and cadence faults
+                                                   fail, and the planted abort is reported
 full_4k_cadence_422_8bpp                 48870fd   pass, readouts of 37.64 and 37.69 ms, capture of frame
                                                    3 at 101.5 ms after the first readout began at 33.6 ms,
                                                    2,446 s of wall time
