@@ -78,6 +78,14 @@ without gaps. Pixel ``j`` of a group of sixteen occupies bits
 slice line starts on a word boundary and no word holds pixels of two
 slices.
 
+The fill of the packer runs through eight phases (0, 40, 16, 56, 32, 8,
+48 and 24 bits held), one pixel pair a phase, and a word leaves in the
+five phases that hold 24 bits or more. The phase is kept one-hot in
+eight flops beside 56 bits of held pixels, so every bit of the next held
+value and of the word leaving is an AND-OR of phase and data flops, and
+the pixel valid (``pixel_in``) only enables the registers. The words are
+those of the layout above.
+
 Capture FIFO
 ~~~~~~~~~~~~
 
@@ -463,8 +471,9 @@ Capture
 
 The DMA offers one burst at a time. A burst is ready when its four words
 are waiting, or the last words of a line are. The current bank is the
-bank of the burst ready, or of the burst being gathered when none is
-ready, and the next bank is the one after it in raster order. The
+bank of the oldest ready burst, or of the burst last gathered (closed or
+still open) when none is ready, and the next bank is the one after it in
+raster order. The
 controller registers wr_current together with the rows of the next
 bursts, so the choice of the bank to open or close sees DMA state of one
 age. A stale current bank can only change the order of ACTIVE and
@@ -1129,7 +1138,12 @@ leaves one drop pulse uncounted and must fail the drop check.
 
 ``make unit-bridge`` runs the default, rows and odd_latency builds, three
 builds or runs at a time. ``make unit-bridge-full`` adds the other builds
-and runs and is not part of ``make test``.
+and runs and is not part of ``make test``. Every run ends itself at its
+simulated time limit with a timeout verdict. The runner also stops a run
+after a wall-clock limit and counts it as failed, to catch a simulator
+whose time stands still. The limit is 900 s in ``make unit-bridge`` and
+3,600 s in ``make unit-bridge-full``, whose row_end_wide took 274 s for
+32 ms of simulated time beside other work and may run to 80 ms.
 
 Results
 ~~~~~~~
@@ -1140,6 +1154,8 @@ run                                      commit    result
 ``make unit-bridge``                     769b8c5   312 of 312 in 3.7 minutes
 ``make unit-bridge``                     9c658d4   312 of 312 in 4.4 minutes, both phase scenarios pass
 ``make unit-bridge-full``                5c32f3e   713 of 713 in 13.1 minutes, beside other jobs
+``make unit-bridge-full``                029a2f1   713 of 713 in 641 s with the 3,600 s wall limit
+                                                   (RTL of b8b374f)
 ``make unit-bridge``, two jobs           49a502d   312 of 312 in 6.6 minutes, beside other jobs
 ``make unit-lib``, crossing bench        769b8c5   22 of 22, and 3 of 3 broken FIFOs caught
 ``make unit-bridge``                     fd70bcd   312 of 312 with the capture write stage and the
