@@ -67,7 +67,7 @@ address  name                access  contents
 0x0058   EBUF_PEAK_01        RO      peak encoder buffer fill in 48-bit words, slices 0 and 1
 0x005C   EBUF_PEAK_23        RO      the same for slices 2 and 3
 0x0060   PEAK_CLEAR          WO      write 1 to clear the five peak registers
-0x0064   CF_PEAK             RO      peak capture FIFO write level in words of 512, bits 9:0
+0x0064   CF_PEAK             RO      peak capture FIFO level, both FIFOs together, in words, bits 9:0
 0x0100   TRACE_*             --      trace capture, see the specification (section Trace)
 =======  ==================  ======  ====================================================
 
@@ -77,7 +77,9 @@ FREQ_WINDOW resets to 5,900 to 6,300 (148.5 MHz gives 6,083).
 
 The peak registers (BAL_PEAK_01 to EBUF_PEAK_23 and CF_PEAK) hold the
 highest fill since power-on, the last PEAK_CLEAR or the last core soft
-reset. CF_PEAK is kept in the core clock from levels that the capture
+reset. CF_PEAK is the sum of the write levels of the two capture FIFOs
+(at most 1,018 words, see the specification, section Speed bridge). It
+is kept in the core clock from levels that the capture
 domain sends in turn, each the highest since the one before. One
 transfer takes about 7 clk_vid and 6 clk_core cycles (0.16 µs at
 148.5 MHz and 55 MHz), and a level can wait one transfer before it is
