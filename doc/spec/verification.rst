@@ -141,25 +141,29 @@ frame of a dropped source frame may appear at all.
 Running
 -------
 
-=========================  ============================================================================
-target                     action
-=========================  ============================================================================
-``make tb-build``          Verilator build of ``tb_top`` with the whole RTL in ``build/tb/obj``
-``make tb-models``         model self-tests, each against a small counterpart and a bad input
-``make tb-short``          ``tb-models`` and every ``tests/cases/tb/ci_*.txt`` scenario, 15 in parallel
-``make tb-full``           every ``tests/cases/tb/full_*.txt`` scenario
-``make tb-planted``        faults planted in copies of the RTL, outside CI
-``make tb-coverage``       CI scenarios on a ``--coverage-line`` build, RTL coverage summary
-``make tb-fifo-lockstep``  the library FIFO beside its registered-flag variant
-=========================  ============================================================================
+==================================  ============================================================================
+target                              action
+==================================  ============================================================================
+``make tb-build``                   Verilator build of ``tb_top`` with the whole RTL in ``build/tb/obj``
+``make tb-models``                  model self-tests, each against a small counterpart and a bad input
+``make tb-short``                   ``tb-models``, every ``tests/cases/tb/ci_*.txt`` scenario (15 in parallel),
+                                    ``tb-phase-selftest`` and the planted abort of the core's abort contract
+``make tb-full``                    every ``tests/cases/tb/full_*.txt`` scenario
+``make tb-planted``                 faults planted in copies of the RTL, outside CI
+``make tb-coverage``                CI scenarios on a ``--coverage-line`` build, RTL coverage summary
+``make tb-fifo-lockstep``           the library FIFO beside its registered-flag variant
+``make tb-fifo-lockstep-selftest``  three planted variants that the lockstep must catch
+``make tb-phase-selftest``          SDRAM phase and cadence checks on planted scenarios
+==================================  ============================================================================
 
 Every scenario prints one ``RESULT`` line. A scenario fails on any model
 error, a time-out, a missing or extra frame, a model run that fails, a
 simulation that ends without a verdict or a post-check that fails. The
 simulation log, plan and received packet file are kept in
 ``build/tb/run/<scenario>/``. A CI scenario simulates 0.3 ms to 0.7 ms of
-device time in 4 s to 15 s. From a clean clone, ``tb-short`` takes about
-3.5 minutes with its builds.
+device time in 4 s to 15 s. In the CI trial of e8fab84, beside the
+full-size runs, ``tb-short`` was the last check to end, 813 s after the
+suite started (CI run record).
 
 Scenario files
 --------------
@@ -257,7 +261,7 @@ ci_armed_no_pixels            armed frame ended by vid_vs before its first pixel
 ci_settings_count             SETTINGS_STATUS count 0 after power-on, power-on set published,     R14
                               only accepted commits counted
 ci_capture_overflow           3840x4 frame at 297 MHz inside a widened window, FIFO overflow      R2, R3
-                              only, one count, CF_PEAK 500 to 512, next frame at once
+                              only, one count, CF_PEAK 1,010 to 1,018, next frame at once
 ci_cf_peak                    CF_PEAK 0 before the source runs, 1 to 500 after frames, 0 after    R3
                               PEAK_CLEAR and after a core reset with the source idle
 full_4k_text_422_8bpp         one 3840x2160 frame on the 4400x2250 raster at 148.5 MHz            R3, R10
@@ -355,8 +359,11 @@ CF_PEAK is read in ``ci_cf_peak`` before the source starts, after
 captured frames, and after PEAK_CLEAR and a core soft reset with the
 source idle. It is also read at the end
 of ``full_4k_edges_422_8bpp_rb150``, where the active lines come at
-93.75 Mword/s. The full-size scenario fails above 500 words, the level at
-which capture treats the 512-word FIFO as full.
+93.75 Mword/s. CF_PEAK counts both capture FIFOs, and capture stops at
+508 words in either of them, so an overflow shows as 1,010 to 1,018
+(``ci_capture_overflow``). The full-size scenario fails above 500 words,
+well above the need from which the FIFO is sized (section Speed bridge,
+Capture FIFO size) and well below an overflow.
 
 Results
 -------
@@ -379,8 +386,8 @@ full_4k_text_422_8bpp_trace   pass         bit-exact, received file equal to the
 ============================  ===========  ========================================================
 
 The CF_PEAK of 22 words at 150 MHz with reduced blanking is within the
-30 words of stall and crossing latency that the capture FIFO sizing
-allows for, and 478 words below the level at which capture treats the
+30 words of stall and crossing latency that the capture FIFO sizing of
+that commit allowed for, and 478 words below the level at which capture treats the
 FIFO as full. ``full_4k_text_422_8bpp_trace`` passed on the RTL of bd9e5c6
 as well, and there its received packet file equals the model's packet
 file line for line.
