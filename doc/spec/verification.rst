@@ -460,6 +460,14 @@ result left out, it is 95.8 % (1,496 of 1,562 points). The trace unit is
 at 82 % (73 of 89) with ``ci_trace_levels``, and the slot controller is
 still at 87 %.
 
+The release check ``make coverage`` counts source lines of ``rtl/``
+instead of blocks. A line counts when any Verilator line or branch block
+over it ran, in any instance, and lines compiled only under
+``SIMULATION`` are left out. It holds the same 90 % bar and never passes
+a run with a failed scenario. On the RTL of de69429 it gave 98.5 %
+(3,013 of 3,058 lines) over the 45 CI scenarios, with the trace unit
+lowest at 89.6 % (coverage run record).
+
 Planted faults
 --------------
 
@@ -480,6 +488,20 @@ trace_count         level 2 fires one match early                ci_trace_levels
 
 A luma shift changed at QP 0 and 1 instead was not caught by
 ci_420_8bpp, because no group of that frame is coded below QP 2.
+
+``make mutation`` runs in CI on the committed table
+``tests/mutation/table.csv``, whose rows name a file, a line, its text,
+the change and the check that must catch it. Each row is built in a copy
+of the tree and then runs its check. Every check that a row names is
+first run once on an unmodified copy, shared by all its rows, and a row
+counts as caught only when that baseline passed and the check failed on
+the mutant. A baseline that fails fails the target by name and leaves
+its rows unjudged, so a check that fails on every design no longer
+catches every fault. ``make mutation-selftest`` runs a table of three
+rows on a probe file. Rows 1 and 3 must be caught from one shared
+baseline, row 2 names a check that fails on every design and must be
+left unjudged, exactly two baseline runs must be made, and the runner
+must exit with a failure.
 
 Library FIFO with registered flags
 ----------------------------------
@@ -554,6 +576,13 @@ stop. A stop that depends on that earlier release is not covered. The
 stop is most likely from a working tree that differed from every commit,
 but the record does not show it, so its cause stays unknown.
 
+The library changes after b8b374f, the write stage and the read latch
+enable of ``OUTPUT_REG``, sit behind parameters that the three sizes
+leave at 0, so at these sizes the FIFO of 52497a6 is the one that was
+compared. The capture FIFO form (``FULL_REG``, ``WRITE_REG``) and the
+link FIFO form (``OUTPUT_REG``) are not in the lockstep. They run in the
+crossing bench of ``make unit-lib`` only.
+
 ``make tb-fifo-lockstep-selftest`` runs three planted variants at
 20 x 16. Each must fail its comparison while the seven library cases
 pass.
@@ -565,6 +594,116 @@ no added clock of pointer age              lockstep    3,138 differences, 495 ns
 full flag set one word late                lockstep    3,145 differences, 495 ns
 two added clocks of pointer age            one-sided   5,254 differences, 505 ns
 =========================================  ==========  ===========================
+
+CI and release checks
+---------------------
+
+``make test`` is the CI suite, which ``.ci/run`` calls. The runner
+(``tests/run_suite.py``) builds the reference model and runs
+``docs-check`` first, then starts every check at once at niceness 10 on a
+shared make jobserver of 13 slots, and runs ``synth-selftest`` last,
+because it reads the synthesis log. ``impl-ci`` (synthesis, ``pnr-ci``
+and ``pack``) starts with the first stage at normal priority and runs
+beside the others. A target counts as failed when it prints a failing
+case, runs past 90 minutes, exits non-zero without a failing case or
+prints no ``RESULT`` line, and the suite ends with ``N passed, N failed``.
+
+==============================================  ================================================================
+CI target                                       what it checks
+==============================================  ================================================================
+``docs-check``                                  every document builds with docutils without a warning
+``lint``                                        Verilator lint of the RTL in its technology and simulation views
+``pincheck``, ``pincheck-selftest``             the LPF against the device database (pin plan)
+``iologic-check``, ``iologic-check-selftest``   the DQ pin cells land in the IOLOGIC tile, not in the fabric
+``io-views``, ``io-views-selftest``             simulation views of the I/O wrappers against their cell views
+``io-budget``, ``io-budget-selftest``           every I/O budget recomputed and held to section I/O timing
+``unit-lib``, ``unit-lib-selftest``             FIFO and crossing benches (section Speed bridge, FIFO crossings)
+``unit-top``, ``unit-top-selftest``             clock generator and reset controller
+``unit-encoder``, ``unit-core``                 slice encoder and compression core against the model
+``unit-bridge``, ``unit-periph``                speed bridge, host, register file, trace and link benches
+``model-selftest``, ``model-test``              reference model round trips, refusals and the Python crosscheck
+``tb-short``                                    top-level CI scenarios and their self-tests
+``mutation``, ``mutation-selftest``             planted faults of the committed table (see Planted faults)
+``flow-selftest``                               checks of the routed reports on planted report excerpts
+``suite-selftest``                              the runner's own verdicts on a time-out, a missing target and a
+                                                target without a verdict
+``impl-ci``                                     synthesis, ``pnr-ci`` and ``pack`` of the whole device
+``synth-selftest``                              the RAM mapping check on a synthesis log with one RAM moved
+==============================================  ================================================================
+
+``pnr-ci`` only shows that the design places, routes and packs. It uses
+the heap placer without timing weights under a 45-minute limit, prints
+the clock figures without judging them, and refines the placement on 8
+threads (``PNR_CI_THREADS``), because it is the only long step of its
+chain once the checks have ended. Timing is judged by ``make pnr`` and
+``make pnr-seeds``, which keep nextpnr on one core. ``make impl-ci`` at
+c87a353 (the RTL of b8b374f) took 1,674 s beside other work, 381 s of it
+in the parallel refinement (CI run record).
+
+``make io-budget`` reads the device figures from the Trellis timing
+data, the clk_sdram phase, PLL dividers, DELAYG values and read latency
+from the RTL, and the clock frequencies and I/O types from the LPF. It
+fails when a margin is negative, when the design differs from the figures
+of section I/O timing, or when a printed figure differs from the computed
+one by more than 0.01 ns. Its self-test runs 14 planted edits of copies of
+the RTL, LPF, section and phase scenarios, an unchanged copy and a
+missing timing file, and each planted copy must fail on its own check. On
+52497a6 the check passes 51 of 51 and the self-test 16 of 16.
+
+``make full`` runs the full-size and release work outside CI. Its runner
+starts four targets at a time in list order on a jobserver of 6 slots,
+after the reference model and before ``pack``:
+
+- ``release-checks`` and ``pnr-seeds`` first, the two longest chains,
+- then ``tb-full``, ``model-full``, ``unit-encoder-full``,
+  ``unit-core-full``, ``unit-bridge-full``, ``tb-fifo-lockstep``,
+  ``tb-fifo-lockstep-selftest``, ``model``, ``pincheck`` and
+  ``io-budget``.
+
+``release-checks`` runs its targets one after the other:
+
+==========================  ================================================================  ============================
+target                      what it checks                                                    its self-test
+==========================  ================================================================  ============================
+``coverage``                line coverage of the RTL over the CI scenarios, bar 90 %, and     the bar raised to 101 % must
+                            every scenario must pass                                          fail the same run
+``gate-bram``               a DP16KD read back through the yosys cell library (must fail,     the failing view is the test
+                            the black box) and through the project's model (must pass)
+``gate-bridge``             the bridge unit bench on the synthesized speed bridge             a probe net without driver,
+                                                                                              one DQ enable held off, a run
+                                                                                              cut to 1 ms of simulated time
+``netlist-smoke``           ``ci_last_packet`` and ``ci_clock_stop`` on the synthesized       ``ci_last_packet`` with link
+                            top level                                                         lane 2 held low on the board
+``fourstate``               no X or Z on a pin or unit control net after reset (Icarus)       ``sd_cs_n`` forced to X
+==========================  ================================================================  ============================
+
+A run that stands still is caught by wall limits that leave room for a
+loaded machine. Each ``coverage`` scenario gets 3,600 s, because the 45
+took about 5 minutes together in the last run and the release runs share
+the machine with the full-size frames. Each ``gate-bridge`` run ends
+itself with a timeout verdict after 20 ms of simulated time, and its wall
+limit of 4,000 s lets it reach that at 5 µs/s, where the netlist ran at
+36 to 47 µs/s beside other work. The self-test of ``netlist-smoke`` uses
+the smoke binary itself and the testbench plusarg ``+lvds_lane_low=2``,
+so it needs no second netlist build, and it refuses to run until the
+unchanged netlist has passed both scenarios with results newer than the
+binary.
+
+======================================  ========  ============================================================
+release run                             commit    result
+======================================  ========  ============================================================
+``coverage``, ``coverage-selftest``     de69429   45 of 45 scenarios, 98.5 % (3,013 of 3,058 lines), the 101 %
+                                                  bar refused
+``gate-bridge``                         b8b374f   226 of 226 with its three self-tests (target of 2ae2fab)
+``netlist-smoke``, its self-test        b8b374f   both scenarios bit-exact, lane 2 refused from the first idle
+                                                  words (release checks of c12e802)
+``fourstate``, ``fourstate-selftest``   de69429   5 of 5, and the forced X seen at the pins
+======================================  ========  ============================================================
+
+These runs were made on the RTL of de69429 and b8b374f, which differ by
+one comment. None of them has been repeated on the RTL of 52497a6 (the
+capture write stage, the one-hot packer, the closed-burst stage of the
+DMA and the link changes).
 
 Limits
 ------
