@@ -35,7 +35,7 @@ Plan review
      - major
      - Packing after the crossing gives one 40-bit pop per clk_vid cycle, 97 % of the read side, and a reduced-blanking raster overflows.
      - Pack 16 pixels into five 64-bit words in clk_vid before the crossing (61 % of read cycles).
-     - Capture FIFO sizing in the specification (section Speed bridge); tb-full at 148.5 MHz and at 150 MHz reduced blanking without overflow, CF_PEAK 24 of 512 words on the reduced-blanking frame. Pass.
+     - Capture FIFO sizing in the specification (section Speed bridge); tb-full at 148.5 MHz and at 150 MHz reduced blanking without overflow, CF_PEAK 25 of the 1,018 words of the FIFO pair on the reduced-blanking frame (runs/tb-full, de69429, before the capture write stage). Pass.
    * - R4
      - critical
      - In 4:2:0 with Cb and Cr on their own substreams, odd lines have no Cb element, so a request in the line tail finds less than a mux word.
@@ -65,7 +65,7 @@ Plan review
      - major
      - A stuck VS or an extra line wrote past the slot into the committed frame, and an abort marker could not enter a full FIFO.
      - Window-limited writes, abort out of band, addresses clamped to the slot, commit on marker, count and tag, ordered flush.
-     - tb-short ci_extra_lines, ci_raster_faults, ci_handoff_stale_words. Pass. The SDRAM model does not check slot bounds.
+     - tb-short ci_extra_lines, ci_raster_faults, ci_handoff_stale_words. Pass. The SDRAM model checks slot bounds only in the bridge unit bench (slot_bounds, slot_overflow), which gives it the frame geometry.
    * - R10
      - major
      - A 32-bit output path has no cycle for headers at 8 bpp, and the link runs dry inside a packet.
@@ -195,12 +195,12 @@ were run at.
      - major
      - A memory-domain soft reset arrives in the middle of a capture with CKE high. The ODDRX1F reset clears its output, so CS#, RAS#, CAS#, WE# and the address all go to 0. That is LOAD MODE REGISTER with mode 0, issued on every bus cycle for the 32 bus cycles of the reset, while the cut burst has left rows open.
      - The command, address and DQM ODDRX1F cells have no reset. Their D0 and D1 come from fabric flops that the memory-domain reset presets to DESELECT. Only CKE keeps the power-on reset, and the board pull-down on CKE covers the time before clk_mem runs.
-     - Bridge unit cases mem_reset_write and mem_reset_read (memory-domain reset one clk_mem edge after a WRITE and after a READ at the pins, cutting the burst), with the SDRAM model failing any LOAD MODE REGISTER outside initialization (seen to fail in its self-test). The pin plan (section SDRAM pins before clk_mem runs) gives the command pins before clk_mem runs. unit-bridge 312 of 312 at de69429. Pass.
+     - Bridge unit cases mem_reset_write and mem_reset_read (memory-domain reset one clk_mem edge after a WRITE and after a READ at the pins, cutting the burst), with the SDRAM model failing any LOAD MODE REGISTER outside initialization (seen to fail in its self-test). The pin plan (section SDRAM pins before clk_mem runs) gives the command pins before clk_mem runs. unit-bridge 312 of 312 at de69429 and at fd70bcd. Pass.
    * - H2
      - major
      - A readout FIFO written with two pixels per clk_mem cycle and a pointer that counts pixels goes from Gray(6) to Gray(8), which changes bits 0 and 3 together. With up to one source period of skew, clk_core can take Gray(9) and read a stale entry of the previous lap. A capture FIFO read pointer stepping by two fails the same way towards clk_vid.
      - Every Gray pointer steps by one code. Each readout FIFO entry holds a pixel pair, and the capture stream crosses in two single-word FIFOs.
-     - flow/crossings.py bounds every bit and the skew of each pointer on every seed of make pnr-seeds: 190 Gray bits and 21 pointer skews within their bounds on all four seeds of de69429. unit-lib runs the capture FIFO pair, the pair readout FIFO, the link and the host FIFOs near empty and near full with random clock periods, and its self-test catches an early fetch, a late full flag and a binary pointer in all four shapes (de69429). Pass.
+     - flow/crossings.py bounds every bit and the skew of each pointer on every seed of make pnr-seeds: 190 Gray bits and 21 pointer skews within their bounds on all four seeds of de69429. unit-lib runs the capture FIFO pair, the pair readout FIFO, the link and the host FIFOs near empty and near full with random clock periods, and its self-test catches an early fetch, a late full flag and a binary pointer in all four shapes (de69429). At fd70bcd the capture pair runs with its write stage, 22 of 22 pass, and a fourth broken FIFO that sends the write pointer with the push instead of with the word is caught as well. Pass.
    * - H3
      - major
      - With the clk_sdram phase set for the commands (about 4.1 ns after clk_mem) and the read sample moved by DELAYG, read setup fails by 0.04 ns plus the duty-cycle error. The next read window would need 4.2 ns of delay, against 3.2 ns for 127 steps, so no DELAYG value works for phases between 4.1 and 5.1 ns.

@@ -1173,6 +1173,11 @@ full_4k_cadence_422_8bpp                 48870fd   pass, readouts of 37.64 and 3
                                                    2,446 s of wall time
 =======================================  ========  =====================================================
 
+The capture write stage and packer (fd70bcd) and the closed-burst stage
+and registered current bank (49a502d) were each run on their own branch
+before the merge. No bench result is recorded for the two together, which
+is the RTL of 52497a6.
+
 Before the CF_PEAK bound followed the pair, the full set failed cf_peak
 in rows_stall, row_end_wide and slice_stall_rows with peaks of 872, 562
 and 864 words, all below the 1,018 the pair can hold. The rows build

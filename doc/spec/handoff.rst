@@ -164,8 +164,8 @@ frame start that was granted, and a grant kept across a vid_vs would let
 one request stand for two frames. The frame had no pixel, so it is not a
 dropped frame and FAULT_COUNT does not change. An abort leaves cadence
 alone, so the next frame can be armed at once. The FS takes the capture
-FIFO path (pointer synchronizer, registered flags, DMA head), which is
-longer than the ABORT handshake, so the controller normally frees the
+FIFO path (write stage, pointer synchronizer, registered flags, DMA
+head), which is longer than the ABORT handshake, so the controller normally frees the
 slot before it sees the FS. If the FS came first, it would be refused and
 capture would ask again at the following vid_vs (see Requests that meet).
 

@@ -694,7 +694,7 @@ release run                             commit    result
 ======================================  ========  ============================================================
 ``coverage``, ``coverage-selftest``     de69429   45 of 45 scenarios, 98.5 % (3,013 of 3,058 lines), the 101 %
                                                   bar refused
-``gate-bridge``                         b8b374f   226 of 226 with its three self-tests (target of 2ae2fab)
+``gate-bridge``                         b8b374f   226 of 226, every self-test passing (target of 2ae2fab)
 ``netlist-smoke``, its self-test        b8b374f   both scenarios bit-exact, lane 2 refused from the first idle
                                                   words (release checks of c12e802)
 ``fourstate``, ``fourstate-selftest``   de69429   5 of 5, and the forced X seen at the pins
