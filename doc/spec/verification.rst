@@ -613,7 +613,7 @@ CI target                                       what it checks
 ==============================================  ================================================================
 ``docs-check``                                  every document builds with docutils without a warning
 ``lint``                                        Verilator lint of the RTL in its technology and simulation views
-``pincheck``, ``pincheck-selftest``             the LPF against the device database (pin plan)
+``pincheck``, ``pincheck-selftest``             the LPF against the device database (pin and bank plan)
 ``iologic-check``, ``iologic-check-selftest``   the DQ pin cells land in the IOLOGIC tile, not in the fabric
 ``io-views``, ``io-views-selftest``             simulation views of the I/O wrappers against their cell views
 ``io-budget``, ``io-budget-selftest``           every I/O budget recomputed and held to section I/O timing
@@ -667,8 +667,8 @@ target                      what it checks                                      
 ==========================  ================================================================  ============================
 ``coverage``                line coverage of the RTL over the CI scenarios, bar 90 %, and     the bar raised to 101 % must
                             every scenario must pass                                          fail the same run
-``gate-bram``               a DP16KD read back through the yosys cell library (must fail,     the failing view is the test
-                            the black box) and through the project's model (must pass)
+``gate-bram``               a DP16KD read back through the yosys cell library (must fail,     the cell library view is
+                            the black box) and through the project's model (must pass)        the bad input
 ``gate-bridge``             the bridge unit bench on the synthesized speed bridge             a probe net without driver,
                                                                                               one DQ enable held off, a run
                                                                                               cut to 1 ms of simulated time
@@ -684,10 +684,10 @@ the machine with the full-size frames. Each ``gate-bridge`` run ends
 itself with a timeout verdict after 20 ms of simulated time, and its wall
 limit of 4,000 s lets it reach that at 5 µs/s, where the netlist ran at
 36 to 47 µs/s beside other work. The self-test of ``netlist-smoke`` uses
-the smoke binary itself and the testbench plusarg ``+lvds_lane_low=2``,
-so it needs no second netlist build, and it refuses to run until the
-unchanged netlist has passed both scenarios with results newer than the
-binary.
+the smoke binary itself with ``+lvds_lane_low=2``, a plusarg that only
+the netlist copy of the testbench has, so it needs no second netlist
+build. It refuses to run until the unchanged netlist has passed both
+scenarios with results newer than the binary.
 
 ======================================  ========  ============================================================
 release run                             commit    result
