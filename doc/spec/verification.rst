@@ -264,9 +264,27 @@ ci_capture_overflow           3840x4 frame at 297 MHz inside a widened window, F
                               only, one count, CF_PEAK 1,010 to 1,018, next frame at once
 ci_cf_peak                    CF_PEAK 0 before the source runs, 1 to 500 after frames, 0 after    R3
                               PEAK_CLEAR and after a core reset with the source idle
+ci_capture_disable            capture enable cleared in a captured frame, which is committed
+                              and read whole, none while clear, then the next frame number
+ci_freq_window_live           FREQ_WINDOW written while the source runs, bit 1 and STATUS bit 7   R2
+                              within two windows, capture back with the default window
+ci_commit_at_arm              SETTINGS_COMMIT timed from one clk_vid edge before the grant to     S2
+                              one after it, every frame bit-exact under one of two sets
+ci_peak_clear_collision       PEAK_CLEAR in the clock of a new encoder buffer peak, clear wins    R16
+ci_reset_command_in_flight    vid, mem and link resets with a register read in flight, every      R6, R7
+                              read answered, frames whole afterwards
+ci_abort_readout              mem resets on a readout, core aborts at and before the last         R6
+                              packet, abort contract kept, no frame_done for a cut frame
+ci_sdram_phase_early          clk_sdram at 2.48 ns with the board delays of the section Speed     H3
+                              bridge, Top-level scenarios
+ci_sdram_phase_late           clk_sdram at 3.61 ns, board delays of the same section              H3
 full_4k_text_422_8bpp         one 3840x2160 frame on the 4400x2250 raster at 148.5 MHz            R3, R10
 full_4k_text_422_8bpp_trace   the same frame, trace armed at output line 1000, trigger at 1081    R16
 full_4k_edges_422_8bpp_rb150  3840x2160 at 150 MHz on a 2000x2222 raster, CF_PEAK at most 500     R3
+full_4k_<class>_...           the other 27 full-size model cases on the 4400x2250 raster,         R3, R10
+                              written from the case files, peak registers read
+full_4k_cadence_422_8bpp      four frames, capture of frame 3 after the commit of frame 0,        R8
+                              readout time checked (section Speed bridge, Top-level scenarios)
 ============================  ==================================================================  ========
 
 Every CI scenario also runs the SDRAM checks over all of its traffic
