@@ -266,8 +266,8 @@ ci_cf_peak                    CF_PEAK 0 before the source runs, 1 to 500 after f
                               PEAK_CLEAR and after a core reset with the source idle
 ci_capture_disable            capture enable cleared in a captured frame, which is committed
                               and read whole, none while clear, then the next frame number
-ci_freq_window_live           FREQ_WINDOW written while the source runs, bit 1 and STATUS bit 7   R2
-                              within two windows, capture back with the default window
+ci_freq_window_live           FREQ_WINDOW changed while the source runs, FAULT_STICKY bit 1 set   R2
+                              and STATUS bit 7 clear within two windows, back with the default
 ci_commit_at_arm              SETTINGS_COMMIT timed from one clk_vid edge before the grant to     S2
                               one after it, every frame bit-exact under one of two sets
 ci_peak_clear_collision       PEAK_CLEAR in the clock of a new encoder buffer peak, clear wins    R16
