@@ -207,7 +207,9 @@ slack against the deepest logic of the netlist.
 Each CRC bit is updated as the parity of its own taps of {crc, word}
 (at most 20 of the 48 bits), with an enable and a set decoded from
 ``kind``. The loop form of the same update mapped one or two levels
-deeper.
+deeper. Under ``SIMULATION`` the lane stage compares every tap update
+with the loop form (``crc32_word``) and stops with an error when they
+differ.
 
 ``make ooc-periph-link`` places ``link_tx`` alone (nextpnr-ecp5
 ``--out-of-context``, ``--placer static``) with a fabric word register
