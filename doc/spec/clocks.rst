@@ -239,7 +239,7 @@ swingbridge_top     clk_core    clk_osc     LED 1 to 3 levels                   
 speed_bridge        clk_core    clk_vid     published settings, 64 bits                                handshake_reg
 speed_bridge        clk_core    clk_vid     capture enable                                             sync_bit
 speed_bridge        clk_core    clk_osc     FREQ_WINDOW, 32 bits                                       handshake_reg
-speed_bridge        clk_vid     clk_mem     capture words, 70 bits, even and odd words                 async_fifo x2, 512 deep, block RAM
+speed_bridge        clk_vid     clk_mem     capture words, 70 bits, even and odd words                 async_fifo x2, 512 deep, block RAM, write stage
 speed_bridge        clk_mem     clk_vid     arm message, 18 bits                                       handshake_reg
 speed_bridge        clk_vid     clk_mem     abort message, 2 bits                                      handshake_reg
 speed_bridge        clk_mem     clk_core    readout pixel pairs, 42 bits, four slices                  async_fifo x4, 512 deep, block RAM
@@ -256,7 +256,7 @@ speed_bridge        clk_osc     clk_core    clock lost, frequency off window (bi
 clock_watchdog      clk_vid     clk_osc     16-bit Gray cycle count, one toggling bit                  sync_bit per bit
 host_bridge         clk_usb     clk_core    command bytes, 9 bits                                      async_fifo, 16 deep, LUT RAM
 host_bridge         clk_core    clk_usb     reply bytes, 8 bits                                        async_fifo, 16 deep, LUT RAM
-link_tx             clk_core    clk_link    link FIFO words with eop, 65 bits                          async_fifo, 1,024 deep, block RAM
+link_tx             clk_core    clk_link    link FIFO words with eop, 65 bits                          async_fifo, 1,024 deep, block RAM, output register
 link_tx             clk_core    clk_link    packet end marks with drop, 1 bit                          async_fifo, 32 deep, LUT RAM
 link_tx             clk_link    clk_core    link quiet, link sending                                   sync_bit x2
 clk_mem             clk_mem     clk_sdram   none, clk_sdram only clocks the two ODDRX1F clock outputs  same PLL, fixed phase (I/O timing)
