@@ -1178,6 +1178,22 @@ and registered current bank (49a502d) were each run on their own branch
 before the merge. No bench result is recorded for the two together, which
 is the RTL of 52497a6.
 
+``make ooc-bridge`` places the speed bridge alone on seeds 1 and 2 with
+fabric registers in place of its I/O cells, against out-of-context aims
+of 200 MHz on clk_vid and 89 MHz on clk_mem. The same two branches were
+placed apart (out-of-context record of the speed bridge):
+
+==========  ============================  ============================  ==========
+clock       run 32, fd70bcd (MHz)         run 34, 49a502d (MHz)         aim (MHz)
+==========  ============================  ============================  ==========
+clk_vid     189.79, 188.93                186.95, 182.78                200
+clk_mem     98.98, 93.91                  109.95, 110.66                89
+==========  ============================  ============================  ==========
+
+Both runs start from the 185.60 and 182.52 MHz on clk_vid and 104.19 and
+103.28 MHz on clk_mem of b8b374f. clk_vid misses its aim on both
+branches, and the merged RTL has not been placed alone.
+
 Before the CF_PEAK bound followed the pair, the full set failed cf_peak
 in rows_stall, row_end_wide and slice_stall_rows with peaks of 872, 562
 and 864 words, all below the 1,018 the pair can hold. The rows build
