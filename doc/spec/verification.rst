@@ -509,8 +509,9 @@ ci_420_8bpp, because no group of that frame is coded below QP 2.
 
 ``make mutation`` runs in CI on the committed table
 ``tests/mutation/table.csv``, whose rows name a file, a line, its text,
-the change and the check that must catch it. Each row is built in a copy
-of the tree and then runs its check. Every check that a row names is
+the change and the check that must catch it. Each row is applied to a
+copy of the tracked tree. An RTL row must still pass the build check,
+and the named check then runs on the copy. Every check that a row names is
 first run once on an unmodified copy, shared by all its rows, and a row
 counts as caught only when that baseline passed and the check failed on
 the mutant. A baseline that fails fails the target by name and leaves
@@ -622,9 +623,10 @@ CI and release checks
 shared make jobserver of 13 slots, and runs ``synth-selftest`` last,
 because it reads the synthesis log. ``impl-ci`` (synthesis, ``pnr-ci``
 and ``pack``) starts with the first stage at normal priority and runs
-beside the others. A target counts as failed when it prints a failing
-case, runs past 90 minutes, exits non-zero without a failing case or
-prints no ``RESULT`` line, and the suite ends with ``N passed, N failed``.
+beside the others. Every ``RESULT`` line counts as one case. A target
+that runs past 90 minutes, exits non-zero without a failing case or
+prints no ``RESULT`` line counts as one failed case, and the suite ends
+with ``N passed, N failed``.
 
 ==============================================  ================================================================
 CI target                                       what it checks
