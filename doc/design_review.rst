@@ -2,12 +2,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in
-it and were given only the requirements and the plan. Each finding below
-was worked through as a concrete case and the plan was fixed. A second
-review of the plan added the S rows. The last column says which test or
-run covers the case and its result at the commit named in the README. Later changes to the
-architecture get the same review and add rows here.
+Each finding of the plan's review is listed below. We worked each one
+through as a concrete case and fixed the plan. A second review of the plan
+added the S rows. The last column says which test or run covers the case
+and its result at the commit named in the README. Later changes to the
+architecture get the same treatment and add rows here.
 
 Plan review
 ===========
