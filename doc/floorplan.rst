@@ -39,8 +39,14 @@ Placement
 ---------
 
 ``make pnr-seeds`` writes a placement picture of the committed seed, one
-colour per unit (``flow/placement_png.py``). The copy of the latest run is
-``runs/pnr-seeds/placement.png``, and the run record names its commit.
+colour per unit (``flow/placement_png.py``). The copy in
+``runs/pnr-seeds/placement.png`` is seed 1 of the release run at 52497a6,
+which met every clock with this floorplan on seeds 1, 3 and 4. Slice pair 0
+(blue) takes the left and upper part of the die and pair 1 (green) the
+middle and lower part. The speed bridge (red) runs down the right edge, from
+the video balls on the top banks along the SDRAM data on banks 2 and 3, and
+has a second patch on the left by bank 6, where the SDRAM command and
+address registers sit with the row and burst registers that feed them.
 
 Region sets that did not place
 ------------------------------

@@ -1175,24 +1175,24 @@ full_4k_cadence_422_8bpp                 48870fd   pass, readouts of 37.64 and 3
 
 The capture write stage and packer (fd70bcd) and the closed-burst stage
 and registered current bank (49a502d) were each run on their own branch
-before the merge. No bench result is recorded for the two together, which
-is the RTL of 52497a6.
+before the merge. Together, at 52497a6, ``make unit-bridge`` gave 312 of
+312 in CI and ``make unit-bridge-full`` 713 of 713 in the release run.
 
 ``make ooc-bridge`` places the speed bridge alone on seeds 1 and 2 with
 fabric registers in place of its I/O cells, against out-of-context aims
 of 200 MHz on clk_vid and 89 MHz on clk_mem. The same two branches were
 placed apart (out-of-context record of the speed bridge):
 
-==========  ============================  ============================  ==========
-clock       run 32, fd70bcd (MHz)         run 34, 49a502d (MHz)         aim (MHz)
-==========  ============================  ============================  ==========
-clk_vid     189.79, 188.93                186.95, 182.78                200
-clk_mem     98.98, 93.91                  109.95, 110.66                89
-==========  ============================  ============================  ==========
+==========  ======================  ======================  ======================  ==========
+clock       run 32, fd70bcd (MHz)   run 34, 49a502d (MHz)   run 35, 52497a6 (MHz)   aim (MHz)
+==========  ======================  ======================  ======================  ==========
+clk_vid     189.79, 188.93          186.95, 182.78          200.64, 189.90          200
+clk_mem     98.98, 93.91            109.95, 110.66          112.52, 100.19          89
+==========  ======================  ======================  ======================  ==========
 
-Both runs start from the 185.60 and 182.52 MHz on clk_vid and 104.19 and
-103.28 MHz on clk_mem of b8b374f. clk_vid misses its aim on both
-branches, and the merged RTL has not been placed alone.
+The runs start from the 185.60 and 182.52 MHz on clk_vid and 104.19 and
+103.28 MHz on clk_mem of b8b374f. Run 35 places the merged RTL, and its
+seed 2 still misses the clk_vid aim.
 
 Before the CF_PEAK bound followed the pair, the full set failed cf_peak
 in rows_stall, row_end_wide and slice_stall_rows with peaks of 872, 562

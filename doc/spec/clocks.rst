@@ -299,29 +299,30 @@ watchdog count     count      clk_vid, clk_osc      6.67         6.67
 =================  =========  ====================  ===========  ============
 
 A sync, reset or handshake endpoint in clk_mem has 15.0 ns. The routed
-figures below come from ``make pnr-seeds`` at de69429, the half-rate
-netlist, with 610 endpoints in 62 groups on each seed. The worst endpoint
-of each kind is given against its own bound, and no endpoint of any seed is
-over its bound.
+figures below come from the release run at 52497a6 (``make pnr-seeds``
+inside ``make full``), with 610 endpoints in 62 groups on each seed. The
+worst endpoint of each kind is given against its own bound, and no
+endpoint of any seed is over its bound.
 
 ==============  =========  ==================================  ==================================
 kind            endpoints  seed 1, worst against bound (ns)    seed 2, worst against bound (ns)
 ==============  =========  ==================================  ==================================
-gray            190        1.69 of 6.67 (link FIFO)            1.61 of 6.67 (source counter)
-gray_skew       21         0.86 of 6.67 (source counter)       0.91 of 6.67 (source counter)
-sync            107        2.10 of 6.67 (capture FIFO 0)       1.53 of 6.67 (capture FIFO 0)
-handshake_data  241        2.06 of 7.75 (ARM)                  2.42 of 7.98 (ARM)
-reset           46         2.92 of 6.67 (link FIFO)            4.19 of 6.67 (link FIFO)
-gear_reset      5          2.14 of 320                         1.73 of 320
+gray            190        1.84 of 6.67 (capture FIFO 0)       1.45 of 6.67 (capture FIFO 1)
+gray_skew       21         0.91 of 6.67 (link FIFO)            0.72 of 6.67 (capture FIFO 0)
+sync            107        1.80 of 6.67 (capture FIFO 0)       1.79 of 6.67 (link FIFO)
+handshake_data  241        3.34 of 7.58 (ARM)                  2.17 of 7.96 (ARM)
+reset           46         2.94 of 6.67 (link FIFO)            5.52 of 6.67 (link FIFO)
+gear_reset      5          2.72 of 320                         2.31 of 320
 ==============  =========  ==================================  ==================================
 
-Seeds 3 and 4 are within every bound as well, the closest a capture FIFO
-Gray bit at 3.73 ns of 6.67 on seed 4. Each power-on reset synchronizer
+Seeds 3 and 4 are within every bound as well, the closest the link FIFO
+write reset at 3.48 ns of 6.67 on seed 4. Each power-on reset synchronizer
 takes its clear from a clk_osc flop of its own, and each peer reset
 synchronizer of an async FIFO from a one-load flop of the other domain, so
 the reset nets that crossed the die in earlier runs (7.25 ns to the
 clk_link base reset at 08f45dd, 7.18 ns to the link FIFO write reset at
-21af359) now stay short.
+21af359) now stay short. The link FIFO write reset is still the closest
+endpoint of its kind on every seed.
 
 The SDRAM read data is captured in IDDRX1F cells on clk_mem. Its timing
 is an I/O budget (section I/O timing), not a clock crossing.

@@ -709,21 +709,24 @@ the netlist copy of the testbench has, so it needs no second netlist
 build. It refuses to run until the unchanged netlist has passed both
 scenarios with results newer than the binary.
 
-======================================  ========  ============================================================
-release run                             commit    result
-======================================  ========  ============================================================
-``coverage``, ``coverage-selftest``     de69429   45 of 45 scenarios, 98.5 % (3,013 of 3,058 lines), the 101 %
-                                                  bar refused
-``gate-bridge``                         b8b374f   226 of 226, every self-test passing (target of 2ae2fab)
-``netlist-smoke``, its self-test        b8b374f   both scenarios bit-exact, lane 2 refused from the first idle
-                                                  words (release checks of c12e802)
-``fourstate``, ``fourstate-selftest``   de69429   5 of 5, and the forced X seen at the pins
-======================================  ========  ============================================================
+The release run of 52497a6 (``make full`` from a fresh clone) gave the
+results below. Its record is ``runs/release-1.0``.
 
-These runs were made on the RTL of de69429 and b8b374f, which differ by
-one comment. None of them has been repeated on the RTL of 52497a6 (the
-capture write stage, the one-hot packer, the closed-burst stage of the
-DMA and the link changes).
+======================================  ============================================================
+release check                           result at 52497a6
+======================================  ============================================================
+``coverage``, ``coverage-selftest``     45 of 45 scenarios, 98.3 % (3,053 of 3,105 lines), the 101 %
+                                        bar refused
+``gate-bram``                           the black box reproduced, the project model without mismatch
+``gate-bridge``                         226 of 226
+``netlist-smoke``, its self-test        both scenarios bit-exact, lane 2 held low refused
+``fourstate``, ``fourstate-selftest``   5 of 5, and the forced X seen at the pins
+``pnr-seeds``                           seeds 1, 3 and 4 meet every clock and hold, seed 2 misses
+                                        clk_mem, no crossing over its bound on any seed
+``tb-full``                             31 of 31 full-size scenarios bit-exact
+``pincheck``, ``io-budget``             163 ports on 163 balls, 51 of 51 budget checks
+``pack``                                the routed design of seed 1 packed
+======================================  ============================================================
 
 Limits
 ------

@@ -60,6 +60,10 @@ The SDRAM pin levels are sampled each nanosecond and on every falling edge of `c
 
 ## Result
 
+In the release run (`make full` from a fresh clone of 52497a6) all five checks passed (outputs, inouts,
+controls, SDRAM pins with CKE high at the first NOP on clk_mem edge 4 after the release, and the alive check),
+and the self-test caught the X forced onto `sd_cs_n`.
+
 The run passes every check on the RTL of de69429, with the release checks of c5ce38f (`make fourstate`,
 about 2 minutes of conversion and compile and 2 minutes of simulation on the shared machine). The
 converted design places the CKE cell's reset on `rst_por_n` of `sdram_ctrl` and ties the reset of the

@@ -54,6 +54,9 @@ The `BRIDGE_TRACE` block still names the RTL hierarchy and cannot be built on th
 
 ## Result
 
+In the release run (`make full` from a fresh clone of 52497a6) the bench gave 226 of 226 on the speed-bridge
+netlist of that commit, with the wall limit of 4,000 s per run. The Verilator build took 445 s.
+
 | run | refresh period | result |
 | --- | --- | --- |
 | first, netlist of de69429 | 500 | 222 of 223, `refresh_due_cycle_b never seen in the ci runs` |

@@ -94,6 +94,11 @@ not suffer from -O1: both scenarios took 130 s side by side, against 216 s at -O
 
 ## Result
 
+In the release run (`make full` from a fresh clone of 52497a6) both scenarios passed on the netlist of that
+commit with the packet counts of the earlier runs (8 and 24 packets, no cut or bad packet), and the self-test
+failed `ci_last_packet` with lane 2 held low (`lvds receiver: lane 2 idle does not alternate`), as it should.
+Synthesis took 493 s, the Verilator build 900 s through the run's jobserver, and the scenarios 129 s.
+
 | run | commit | result |
 | --- | --- | --- |
 | `ci_last_packet` | 316cc7e | FAIL, time-out, the DP16KD black box |

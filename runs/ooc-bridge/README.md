@@ -15,6 +15,35 @@ registers. The DDR cells become two rising-edge registers, and the forwarded clo
 toggles. The run therefore says nothing about the pad timing of the SDRAM interface, which is
 budgeted in the specification (section Speed bridge, SDRAM I/O timing).
 
+## Release commit, run 35
+
+Run 35 places the bridge of the release commit 52497a6, which holds the capture write stage and packer
+of run 32 together with the DMA and controller changes of runs 33 and 34. The machine was running the
+end of the release run beside it (load 5 to 15).
+
+| clock | run 32 (fd70bcd) | run 34 (49a502d) | run 35 (52497a6) | target |
+|-------|------------------|------------------|------------------|--------|
+| clk_vid | 189.79, 188.93 | 186.95, 182.78 | 200.64, **189.90** | 200 |
+| clk_mem | 98.98, 93.91 | 109.95, 110.66 | 112.52, 100.19 | 89 |
+| clk_core | 159.03, 156.45 | 168.10, 155.57 | 159.90, 162.00 | 55 |
+| clk_osc | 110.50, 118.79 | 106.86, 114.53 | 113.80, 114.14 | 25 |
+
+Synthesis gives 13,266 LUT4 and 9,902 flip-flops. `make ooc-bridge` fails on seed 2's clk_vid. On both
+seeds the worst clk_vid path now runs through the capture FIFO's flush flags into its write side (4.98
+and 5.27 ns, 1.65 ns of logic), and the packer is no longer in the report. On seed 1 the worst clk_mem
+path leaves the capture FIFO block RAM (4.10 ns clock to output) and ends in the DMA head buffer; on
+seed 2 it starts at the write-reset synchronizer of the odd capture FIFO (2.38 ns logic, 7.61 ns
+routing), and its end carries an autoname name.
+
+```
+seed 2 clk_vid  clk-to-q  0.40  0.40  g_capture_fifo[1].u_fifo.u_rd_rst_w.chain_TRELLIS_FF_DI.Q
+                setup     0.00  5.27  g_capture_fifo[0].u_fifo.wr_flush_..._TRELLIS_FF_Q.DI
+                1.65 ns logic, 3.61 ns routing
+seed 1 clk_mem  clk-to-q  4.10  4.10  g_capture_fifo[0].u_fifo.g_block.u_ram.g_latch.block_mem.0.1.DOA14
+                setup     0.00  8.89  u_dma.buffer_TRELLIS_FF_Q_16.DI
+                5.00 ns logic, 3.89 ns routing
+```
+
 ## Closed burst in the DMA, runs 33 and 34
 
 On the whole device (seeds 1, 3 and 4 of the pnr-seeds run at de69429) clk_mem missed 66.67 MHz on a

@@ -25,6 +25,29 @@ and a log without its payload line, and each must be caught.
 A frame took 750 to 1,100 s of wall time alone. Beside other long jobs, at a load of 20 to 60 on the 15 cores, the
 three frames below took 3,020 to 3,060 s each. The wall limit per scenario is therefore 7,200 s (`TB_FULL_WALL`).
 
+## Release run
+
+The release run (`make full` from a fresh clone of 52497a6, with an empty HOME) ran every scenario 14 at a time
+beside place and route on four seeds, the netlist runs and the long unit runs, at a load of 5 to 38. The only
+local change in the clone was `runs/model-full/summary.md`, written by `model-full` earlier in the same run, which
+is why `summary.md` names a working tree with local changes. `make tb-full` gave 35 passed, 0 failed (the 31
+scenarios, the scenario file check and the summary) in 5,664 s.
+
+All 31 scenarios pass bit-exact with 2160 packets a frame, no CRC, framing, idle or SDRAM timing error,
+FAULT_STICKY 0 and FRAMES_ENCODED 1 (2 for the cadence frame).
+
+| figure | 52497a6 | de69429 | expected |
+| --- | --- | --- | --- |
+| readout (STATUS bit 3) | 37.66 ms, 220.2 Mpixel/s | 37.66 ms, 220.2 Mpixel/s | 37.7 ms at 220 Mpixel/s |
+| link payload, first to last packet | 1.761 Gb/s at 8 bpp, 1.321 Gb/s at 6 bpp | the same | 1.76 and 1.32 Gb/s |
+| CF_PEAK | 26 words (27 on the 150 MHz reduced-blanking frame) | 24 (25) | capacity 1,018 words of the FIFO pair |
+| BAL_PEAK, largest slice | 2,815 bits | 2,815 bits | bound 4,278, capacity 6,144 |
+| EBUF_PEAK, largest slice | 283 words | 283 words | capacity 2,048 |
+
+CF_PEAK grew by two words. The capture FIFO write stage holds each word a clock longer before the reader sees it,
+and the DMA's closed-burst stage hands a burst to the controller a clock later; the two were not measured apart. The wall time per frame
+was 1,183 to 2,711 s, and 4,534 s for the four-frame cadence scenario.
+
 ## Run on the half-rate RTL
 
 `make tb-full TB_FULL_JOBS=12` ran every scenario on the testbench built from de69429, the half-rate memory
