@@ -33,7 +33,7 @@ Python 3. `.ci/run` installs the Debian packages it uses and then calls the test
 | `make ooc-core`, `make ooc-bridge`, `make ooc-sdram`, `make ooc-periph`, `make ooc-encoder`, `make ooc-mux`, `make ooc-former` | units placed and routed alone against targets a third above their clocks | 10 to 30 min |
 | `make model` | the Murphi models of the frame-buffer handoff | about 3 min |
 | `make refmodel` | builds `build/model/sbdsc` | |
-| `make tb-short`, `make tb-full` | top-level testbench, CI scenarios or the 30 full frames side by side (`TB_FULL_JOBS`, default 14), with `runs/tb-full/summary.md` written from the logs | tb-full about 1 to 2 h |
+| `make tb-short`, `make tb-full` | top-level testbench, CI scenarios or the 31 full-size scenarios side by side (`TB_FULL_JOBS`, default 14), with `runs/tb-full/summary.md` written from the logs | tb-full 1 h 35 min in the release run |
 | `make synth`, `make pnr`, `make pack` | the implementation flow | |
 
 `make test` ends with a line `N passed, N failed`. Every check prints one `RESULT PASS` or `RESULT FAIL`
@@ -154,8 +154,8 @@ Each item is open. Work may land with them.
    The DELAYG tap of 25 ps is not in the Trellis timing data, nextpnr does not time the delay and no
    simulation models it. The video value is already the largest (127), so video hold has no room left
    if the tap is more than 15 % shorter, and a source that launches on its falling edge needs 0.
-5. LUTs exceed the estimates: 53,510 LUT4 and 7,254 CCU2C in synthesis against about 45,000. The core
-   grew when it was pipelined for 73 MHz, and the speed bridge is 13,623 LUT4 alone (estimate 3,800):
+5. LUTs exceed the estimates: 53,254 LUT4 and 7,249 CCU2C in synthesis at 52497a6 against about 45,000.
+   The core grew when it was pipelined for 73 MHz, and the speed bridge is 13,266 LUT4 alone (estimate 3,800):
    the DMA carries two words a clock, keeps twelve-word stores per slice and cuts two pixels a clock.
 6. Netlist simulation needs the project's DP16KD model (`tb/gate/ecp5_bram.v`), because the yosys cell
    library declares DP16KD as an empty black box. A read on one port while the other writes the same
