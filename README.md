@@ -26,7 +26,7 @@ Python 3. `.ci/run` installs the Debian packages it uses and then calls the test
 
 | command | what it does | time |
 | --- | --- | --- |
-| `make test` | the CI suite: lint, pin check, I/O budgets, wrapper, unit and model tests, the top-level testbench on short frames, planted faults, flow self-tests, synthesis, place and route, pack | 27 min in the last trial, beside the release run |
+| `make test` | the CI suite: lint, pin check, I/O budgets, wrapper, unit and model tests, the top-level testbench on short frames, planted faults, flow self-tests, synthesis, place and route, pack | 25 min in the last trial |
 | `make full` | the release run outside CI: model on every full-size case, the full frames through the top level, long unit runs, the FIFO lockstep and its self-test, Murphi models, coverage, netlist and four-state runs, timing on four seeds, pin check, I/O budgets, pack | 1 h 52 min in the release run |
 | `make io-budget` | recomputes every I/O budget of the specification from the device timing data, the RTL parameters and the LPF, and compares the section's printed margins with it | seconds |
 | `make pnr-seeds` | place and route on seeds 1 to 4 side by side with the floorplan, judged on clocks, hold and every crossing | about 45 min after synthesis |
@@ -115,7 +115,7 @@ launches on its rising edge.
 
 | check | result | where |
 | --- | --- | --- |
-| `make test` (CI) | 1,166 passed, 0 failed at 52497a6 from a fresh clone with an empty HOME, in 27 minutes beside the release run (load 26 to 38) | `runs/ci` |
+| `make test` (CI) | 1,166 passed, 0 failed at 52497a6 beside the release run (27 minutes) and at 82a1cd6 (25 minutes), each from a fresh clone with an empty HOME | `runs/ci` |
 | `make full` (release) | 1,621 passed, 1 failed at 52497a6 from a fresh clone with an empty HOME, in 6,747 s; the failure is seed 2's clk_mem | `runs/release-1.0` |
 | bridge unit bench | 312 of 312 in CI and the full set 713 of 713 at 52497a6 | `doc/spec/bridge.rst`, Verification |
 | top-level CI scenarios | 91 results, all passing, with the SDRAM phase corners, the abort contract and their self-tests (52497a6) | `make tb-short` |
@@ -177,11 +177,11 @@ Each item is open. Work may land with them.
     capture and readout never overlap; the 16-cycle bus turnaround is checked only in the SDRAM model's
     self-test. The unit bench judges DQ contention from an internal enable probe, the top level and
     the netlist only from write words.
-12. CI took 27 minutes in the clean-clone trial of the release commit (52497a6), beside the release
-    run at a load of 26 to 38, against the 20-minute aim. Every check finishes within 12 minutes, and
-    synthesis followed by place and route (1,641 s under that load) is the whole critical path. The
-    CI place and route refines its placement on 8 threads, the only nextpnr run on more than one core,
-    which saved 86 to 116 s in a side-by-side trial (`runs/ci`).
+12. CI takes 25 minutes against the 20-minute aim: 1,483 s in the clean-clone trial of 82a1cd6 on an
+    otherwise idle machine, and 27 minutes for the release commit beside the release run. Every check
+    finishes within 10 minutes, and synthesis (595 s) followed by place and route is the whole critical
+    path. The CI place and route refines its placement on 8 threads, the only nextpnr run on more than
+    one core, which saved 86 to 116 s in a side-by-side trial (`runs/ci`).
 13. The first frame after a source fault is captured only after a whole frequency window (41 µs), so on
     the short CI rasters capture resumes several frames later. At 4K it is the next frame.
 14. The parameter sets are not tuned: 4:2:2 text at 6 bpp decodes at 23.8 dB luma and 19 dB chroma.

@@ -216,6 +216,7 @@ wirelength by less than 0.1 %, but nextpnr 0.11.1 has no option to stop it soone
 | aeefdff | stopped after 10 min | | mutation row fixed; `pincheck` still failed on the parameter list, fixed in the next commit, and the run stopped |
 | e8fab84 | 1,083 passed, 0 failed | 32 min | half-rate memory side with the pincheck fix; checks done at 813 s (`tb-short`), `impl-ci` 1,944 s beside 12 full-size frames and other checks at a load of 17 to 48 |
 | 52497a6 | 1,166 passed, 0 failed | 27 min | release candidate with `pnr-ci` refined on 8 threads; checks done at 677 s (`tb-short`), `impl-ci` 1,641 s beside the release run (`make full`) at a load of 26 to 38 |
+| 82a1cd6 | 1,166 passed, 0 failed | 25 min | release records on top of 52497a6, on a machine otherwise idle after the release run (load 1 to 18); checks done at 543 s (`tb-short`), synthesis 595 s, HeAP 266 s, router2 301 s, `impl-ci` 1,482 s |
 
 In the a170e01 trial the checks ran in five to six minutes, while synthesis (16 minutes beside the
 other checks) and `pnr-ci` (10 minutes) ran in the background. A clean clone also showed that
