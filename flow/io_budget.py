@@ -655,6 +655,14 @@ def judge_document(fig, design, cells, doc_path, case_dir, report):
         kinds = {k[name] for name in names}
         return values, ("assumed" if kinds == {"assumed"} else "derived")
 
+    def delay_result(prefix):
+        return {
+            "DEL_VALUE": ([design[prefix + "_delay"]], "derived"),
+            "delay": ([v[prefix + "_delay"]], "derived"),
+            "setup": ([v[prefix + "_setup"]], "derived"),
+            "hold": ([v[prefix + "_hold"]], "derived"),
+        }
+
     # Video input
     rows, _ = find_table(sections, "Video input", "item")
     check_rows(report, "video_figures", rows, {
@@ -664,12 +672,8 @@ def judge_document(fig, design, cells, doc_path, case_dir, report):
         "clock to data skew on the board": row("video_board_skew"),
         "DELAYG step": row("delay_step"),
     })
-    check_rows(report, "video_result", find_table_index(sections, "Video input", 1), {
-        "DEL_VALUE": ([design["video_delay"]], "derived"),
-        "delay": ([v["video_delay"]], "derived"),
-        "setup": ([v["video_setup"]], "derived"),
-        "hold": ([v["video_hold"]], "derived"),
-    }, sources=False)
+    check_rows(report, "video_result", find_table_index(sections, "Video input", 1), delay_result("video"),
+               sources=False)
 
     # SDRAM figures
     rows, _ = find_table(sections, "SDRAM bus", "item")
@@ -767,12 +771,8 @@ def judge_document(fig, design, cells, doc_path, case_dir, report):
         "flight each way, clock and data alike": row("usb_flight"),
         "DELAYG step": row("delay_step"),
     })
-    check_rows(report, "usb_result", find_table_index(sections, "USB FIFO", 1), {
-        "DEL_VALUE": ([design["usb_delay"]], "derived"),
-        "delay": ([v["usb_delay"]], "derived"),
-        "setup": ([v["usb_setup"]], "derived"),
-        "hold": ([v["usb_hold"]], "derived"),
-    }, sources=False)
+    check_rows(report, "usb_result", find_table_index(sections, "USB FIFO", 1), delay_result("usb"),
+               sources=False)
 
     judge_text(fig, design, sections, report)
 
