@@ -8,7 +8,7 @@ LOCATE COMP "rst_n" SITE "E6";
 IOBUF PORT "rst_n" IO_TYPE=LVCMOS25 PULLMODE=UP;
 
 # VIDEO BUS, BANKS 0 AND 1, CLK_VID
-FREQUENCY PORT "vid_clk" 150 MHZ;
+FREQUENCY PORT "vid_clk" 151 MHZ;
 LOCATE COMP "vid_clk" SITE "B12";
 IOBUF PORT "vid_clk" IO_TYPE=LVCMOS25;
 LOCATE COMP "vid_data[0]" SITE "C9";

@@ -82,7 +82,9 @@ reading it back (a release 1.0 unit reads that address as 0).
 
 The power-on values of the shadow settings are 3840, 2160, 4:2:2 at
 8 bpp, slice height 0 and set 0, and they are published at power-on.
-FREQ_WINDOW resets to 5,900 to 6,300 (148.5 MHz gives 6,083).
+FREQ_WINDOW resets to 5,900 to 6,182 (148.5 MHz gives 6,083). A host-written
+high limit must stay at or below 6,182, the highest count inside the
+151 MHz at which vid_clk is timed (specification, section Clock watchdog).
 
 The peak registers (BAL_PEAK_01 to EBUF_PEAK_23 and CF_PEAK) hold the
 highest fill since power-on, the last PEAK_CLEAR or the last core soft

@@ -127,7 +127,6 @@ def budget(cells, design):
     # Video input
     window = windows["LVCMOS25"]
     vid_period = derived("vid_period", 1000 / design["vid_clk_mhz"])
-    assumed("pixel_clock_mhz", 148.5)
     assumed("video_launch_edge", "rising")
     source = assumed("video_source_delay", (0.8, 3.5))
     skew = assumed("video_board_skew", 0.2)
@@ -423,7 +422,7 @@ def read_frequencies(lpf_path):
 # Figures the budget was worked with, which the design must keep
 CHOSEN = {
     "osc_mhz": ("clk_osc frequency", 25.0, "MHz"),
-    "vid_clk_mhz": ("vid_clk frequency", 150.0, "MHz"),
+    "vid_clk_mhz": ("vid_clk frequency", 151.0, "MHz"),
     "usb_clk_mhz": ("usb_clk frequency", 60.0, "MHz"),
     "vco_mhz": ("PLL_MEM VCO", 2000 / 3, "MHz"),
     "mem_period": ("clk_mem period", 15.0, "ns"),
@@ -821,8 +820,8 @@ def judge_text(fig, design, sections, report):
         ],
         "Video input": [
             ("The {} bus pins", [digits(design["video_width"], 0)]),
-            ("The LPF constrains vid_clk at {} MHz ({} ns), with margin over the {} MHz pixel clock",
-             [digits(design["vid_clk_mhz"], 0), vid_period, digits(v["pixel_clock_mhz"], 1)]),
+            ("The LPF constrains vid_clk at {} MHz ({} ns), above the highest source clock that the default",
+             [digits(design["vid_clk_mhz"], 0), vid_period]),
             ("The source changes its data {} to {} ns after its rising edge", list(vid_source)),
             ("held at the pins from {} + {} - {} = {} ns to {} - {} = {} ns",
              [vid_source[1], vid_skew, vid_period, vid_held[0], vid_source[0], vid_skew, vid_held[1]]),

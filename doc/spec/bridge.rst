@@ -199,15 +199,21 @@ Clock watchdog
 
 The watchdog runs on clk_osc (25 MHz) and never on the source clock.
 
-- A 16-bit counter runs on clk_vid and is reset by rst_vid_n only, not by
-  the capture reset. Bit 4 changes every 16 clk_vid cycles and crosses
+- A 16-bit counter runs on clk_vid and is reset only by the power-on
+  reset of the domain, so a vid soft reset never breaks a window. Bit 4 changes every 16 clk_vid cycles and crosses
   through a two-flop synchronizer. No change for 32 clk_osc cycles
   (1.28 µs) is a clock loss. A faster bit would alias, because a 75 MHz
   toggle sampled at 25 MHz looks constant.
 - The Gray-coded counter crosses bit by bit and is sampled every 1,024
   clk_osc cycles (40.96 µs). The difference is FREQ_MEASURED: 6,083 at
-  148.5 MHz, 6,144 at 150 MHz and 12,165 at 297 MHz. The reset window
-  5,900 to 6,300 accepts 144.0 to 153.8 MHz.
+  148.5 MHz, 6,144 at 150 MHz and 12,165 at 297 MHz. Each sample may lag
+  the count by one, so a reading is at most one away from the number of
+  clk_vid edges in 1,024 clk_osc cycles, rounded either way. A high limit
+  H therefore passes no clock at or above (H + 2) x 25 MHz / 1,024. The
+  reset window 5,900 to 6,182 passes 148.5 and 150 MHz and nothing at or
+  above 150.98 MHz, under the 151 MHz at which vid_clk is timed, and
+  100 ppm of oscillator error moves that bound by 0.015 MHz. A window
+  that the host writes must keep its high limit at or below 6,182.
 - A window counts only when the clock was present for all of it and the
   one before it set the start sample.
 

@@ -23,8 +23,9 @@ clk_link_e  PLL_LINK CLKOP through ECLKSYNCB       300 MHz     ECLK of the four 
 clk_link    CLKDIVF of clk_link_e, divide by 2     150 MHz     link framer and the gearbox SCLK
 ==========  =====================================  ==========  ==============================================
 
-The LPF constrains the three pin clocks (clk_osc 25 MHz, vid_clk 150 MHz
-with margin over 148.5 MHz, usb_clk 60 MHz). nextpnr derives the PLL and
+The LPF constrains the three pin clocks (clk_osc 25 MHz, vid_clk 151 MHz,
+usb_clk 60 MHz). vid_clk is timed above the highest source clock that the
+default watchdog window accepts (Speed bridge, Clock watchdog). nextpnr derives the PLL and
 CLKDIVF outputs from the cell parameters.
 
 PLL settings

@@ -78,8 +78,9 @@ Video input
 -----------
 
 The 43 bus pins pass a DELAYG into IREG cells on vid_clk, which enters
-on B12 (PCLKT1_0) without a delay. The LPF constrains vid_clk at 150 MHz
-(6.67 ns), with margin over the 148.5 MHz pixel clock. All pins are
+on B12 (PCLKT1_0) without a delay. The LPF constrains vid_clk at 151 MHz
+(6.62 ns), above the highest source clock that the default watchdog
+window accepts (150.98 MHz, section Clock watchdog). All pins are
 LVCMOS25.
 
 =============================================  ============  =====================================
@@ -94,11 +95,11 @@ DELAYG step                                    0.025         assumed
 
 The source changes its data 0.8 to 3.5 ns after its rising edge, inside
 the window, so without a delay the register would see a mix of two
-pixels. Each value is held at the pins from 3.5 + 0.2 - 6.67 = -2.97 ns
+pixels. Each value is held at the pins from 3.5 + 0.2 - 6.62 = -2.92 ns
 to 0.8 - 0.2 = 0.60 ns around the rising edge that must take it. The
 delay must therefore move the window by at least 3.31 - 0.60 = 2.71 ns
-for hold and by at most 1.13 + 2.97 = 4.10 ns for setup. The centre of
-that range (3.40 ns) is beyond the longest delay, so every video input
+for hold and by at most 1.13 + 2.92 = 4.06 ns for setup. The centre of
+that range (3.38 ns) is beyond the longest delay, so every video input
 uses the longest one:
 
 ==================  ==========
@@ -106,14 +107,14 @@ item                value
 ==================  ==========
 DEL_VALUE           127
 delay               3.175 ns
-setup               0.92 ns
+setup               0.88 ns
 hold                0.47 ns
 ==================  ==========
 
 Hold stays positive down to a step of 21.3 ps, 15 % below the assumed
 step. A source that launches on the falling edge (data centred on the
 rising edge) must instead run without a delay (DEL_VALUE 0), which leaves
-0.77 ns of setup and 0.63 ns of hold, so the launch edge must be settled
+0.74 ns of setup and 0.60 ns of hold, so the launch edge must be settled
 with the board before the value is frozen.
 
 SDRAM bus

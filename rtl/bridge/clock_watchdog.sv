@@ -4,7 +4,7 @@ module clock_watchdog #(
   parameter int WINDOW_CYCLES = 1024
 ) (
   input  logic        clk_vid,
-  input  logic        rst_vid_n,       // not the capture reset, so the counter keeps running
+  input  logic        rst_por_vid_n,   // power-on only, so a vid soft reset never breaks a window
   input  logic        clk_osc,
   input  logic        rst_osc_n,
   input  logic [31:0] freq_window,     // {high, low}
@@ -20,8 +20,8 @@ module clock_watchdog #(
   logic [15:0] vid_count;
   logic [15:0] vid_gray;
 
-  always_ff @(posedge clk_vid or negedge rst_vid_n) begin
-    if (!rst_vid_n) begin
+  always_ff @(posedge clk_vid or negedge rst_por_vid_n) begin
+    if (!rst_por_vid_n) begin
       vid_count <= '0;
       vid_gray  <= '0;
     end else begin

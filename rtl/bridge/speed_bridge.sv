@@ -61,7 +61,7 @@ module speed_bridge
   input  logic              peak_clear
 );
 
-  localparam logic [31:0] WINDOW_DEFAULT = {16'd6300, 16'd5900};
+  localparam logic [31:0] WINDOW_DEFAULT = {16'd6182, 16'd5900};
 
   // Status outputs of the crossings that nothing here needs are left open
   /* verilator lint_off PINCONNECTEMPTY */
@@ -99,7 +99,7 @@ module speed_bridge
 
   clock_watchdog u_watchdog (
     .clk_vid       (clk_vid),
-    .rst_vid_n     (rst_vid_n),
+    .rst_por_vid_n (rst_por_vid_n),
     .clk_osc       (clk_osc),
     .rst_osc_n     (rst_osc_n),
     .freq_window   (window_valid ? window_osc : WINDOW_DEFAULT),

@@ -77,20 +77,25 @@ module video_capture
   desc_t       frame;
   logic [1:0]  tag;
   logic [10:0] line_last;                    // clocks per active line, less one
-  logic [8:0]  segment_words;                // words per slice line
+  logic [8:0]  segment_reload;               // words per slice line, less one
   logic [10:0] pixel_left;                   // clocks of the line still to come
   logic        line_complete;                // pixel_left has reached zero
   logic [11:0] lines_left;
   logic        lines_done;
+  logic        line_final;                   // the line in progress is the last one
   logic        line_start_seen;
   logic [23:0] word_count;
 
   wire ready = capture_enable && settings_valid;
 
-  // Words per slice line, W/4 pixels of 20 bits
-  function automatic logic [8:0] segment_of(input logic [11:0] width);
-    return 9'(({1'b0, width, 2'b00} + {3'b000, width}) >> 6);
+  // Words per slice line less one, W/4 pixels of 20 bits
+  function automatic logic [8:0] segment_less_one(input logic [11:0] width);
+    return 9'(({2'b00, width, 2'b00} + {4'b0000, width} - 16'd64) >> 6);
   endfunction
+
+  // The fall of the last line's vid_de completes the frame in its own clock,
+  // so a vid_vs registered with it ends the frame cleanly.
+  wire lines_complete = lines_done || (de_fall && line_final);
 
   // RASTER CHECKS
   wire in_frame = state == ARMED || state == CAPTURE;
@@ -105,7 +110,7 @@ module video_capture
       if (hs_rise && de_now)                           error[FAULT_ORDER]  = 1'b1;
       if (de_rise && !line_start_seen)                 error[FAULT_ORDER]  = 1'b1;
       if (de_rise && lines_done)                       error[FAULT_COUNT]  = 1'b1;
-      if (vs_rise && state == CAPTURE && !lines_done)  error[FAULT_COUNT]  = 1'b1;
+      if (vs_rise && state == CAPTURE && !lines_complete) error[FAULT_COUNT] = 1'b1;
       if (de_run && line_complete)                     error[FAULT_LENGTH] = 1'b1;
       if (de_fall && !line_complete)                   error[FAULT_LENGTH] = 1'b1;
     end
@@ -183,7 +188,7 @@ module video_capture
   // write choice, the abort and the fault pulse are made from these flops one
   // clock later. The state has not left the frame in the clock after a fault,
   // so what that clock registers is discarded (stale).
-  wire end_of_frame = vs_rise && state == CAPTURE && lines_done;
+  wire end_of_frame = vs_rise && state == CAPTURE && lines_complete;
 
   logic [3:0]  check_error;
   logic        check_failed;
@@ -300,10 +305,11 @@ module video_capture
       frame           <= '0;
       tag             <= '0;
       line_last       <= '0;
-      segment_words   <= '0;
+      segment_reload  <= '0;
       pixel_left      <= '0;
       lines_left      <= '0;
       lines_done      <= 1'b0;
+      line_final      <= 1'b0;
       line_start_seen <= 1'b0;
       word_count      <= '0;
       pack_bits       <= '0;
@@ -338,7 +344,8 @@ module video_capture
       end
       if (de_fall && state == CAPTURE) begin
         lines_left <= lines_left - 12'd1;
-        if (lines_left == 12'd1)
+        line_final <= lines_left == 12'd2;
+        if (line_final)
           lines_done <= 1'b1;
       end
 
@@ -392,8 +399,9 @@ module video_capture
             frame.slice_height <= settings.height;
           lines_left         <= settings.height;
           lines_done         <= 1'b0;
+          line_final         <= settings.height == 12'd1;
           line_last          <= settings.width[11:1] - 11'd1;
-          segment_words      <= segment_of(settings.width);
+          segment_reload     <= segment_less_one(settings.width);
           pack_phase         <= 8'd1;
           pack_full          <= 1'b0;
         end else begin
@@ -405,31 +413,27 @@ module video_capture
   end
 
   // The last word of a slice line is known a word ahead, so word_out only
-  // selects between flops. The count runs down and its reload value is a
-  // flop of its own, because the adder and compare of an upward count in
-  // front of segment_last was the worst clk_vid path.
-  logic [8:0] segment_reload;                // words per slice line, less one
-  logic       segment_single;                // one word per slice line
-
+  // selects between flops. The count runs down from a reload value that the
+  // ARM writes, because the adder and compare of an upward count in front of
+  // segment_last was the worst clk_vid path. The first pixel can come in the
+  // clock after the ARM, so the reload is loaded there directly. A slice line
+  // has at least 30 words over the legal widths, so a line never starts on
+  // its last word.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slice          <= '0;
       segment_left   <= '0;
       segment_last   <= 1'b0;
-      segment_reload <= '0;
-      segment_single <= 1'b0;
     end else begin
-      segment_reload <= segment_words - 9'd1;
-      segment_single <= segment_words == 9'd1;
       if (de_rise) begin
         slice        <= '0;
         segment_left <= segment_reload;
-        segment_last <= segment_single;
+        segment_last <= 1'b0;
       end else if (word_out) begin
         if (segment_last) begin
           slice        <= slice + 2'd1;
           segment_left <= segment_reload;
-          segment_last <= segment_single;
+          segment_last <= 1'b0;
         end else begin
           segment_left <= segment_left - 9'd1;
           segment_last <= segment_left == 9'd1;

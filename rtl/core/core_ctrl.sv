@@ -24,6 +24,7 @@ module core_ctrl
   input  logic             frame_sent,
   input  logic             frame_last,
   input  logic             closing,
+  input  logic             lf_drained,      // the link FIFO holds no word and no end mark
 
   output desc_t            cfg,
   output logic [7:0]       chunk_words,
@@ -39,7 +40,7 @@ module core_ctrl
   output logic             busy
 );
 
-  typedef enum logic [2:0] {IDLE, SETTLE, RUN, FLUSH, DRAIN} state_t;
+  typedef enum logic [2:0] {IDLE, SETTLE, RUN, FLUSH, DRAIN, TAIL} state_t;
 
   state_t      state;
   state_t      state_next;
@@ -127,7 +128,7 @@ module core_ctrl
   // FRAME STATE
   logic abort_taken;
 
-  assign abort_taken = abort && state != IDLE && state != DRAIN
+  assign abort_taken = abort && state != IDLE && state != DRAIN && state != TAIL
                     && !(state == FLUSH && (frame_last || frame_sent || sent));
 
   always_comb begin
@@ -136,11 +137,15 @@ module core_ctrl
       IDLE:    if (desc_req) state_next = SETTLE;
       SETTLE:  if (count == 9'(SETTLE_CYCLES - 1)) state_next = RUN;
       RUN:     if (pix_valid && left_one) state_next = FLUSH;
-      FLUSH:   if (frame_sent || sent) state_next = IDLE;
+      FLUSH:   if (frame_sent || sent) state_next = TAIL;
+      TAIL:    if (lf_drained) state_next = IDLE;
       default: if (count >= 9'(DRAIN_CYCLES - 1) && !closing) state_next = IDLE;
     endcase
     // An abort is ignored from the clock that writes the frame's last eop
     // word, so every frame that leaves whole reports frame_done.
+    // frame_done waits in TAIL until the link FIFO has sent the frame's last
+    // packet, because a core reset flushes that FIFO and the slot must then
+    // still hold the frame to read it again.
     if (abort_taken) state_next = DRAIN;
   end
 
@@ -228,9 +233,11 @@ module core_ctrl
           end
         end
 
-        FLUSH: begin
+        TAIL: begin
           if (state_next == IDLE) frame_done <= 1'b1;
         end
+
+        FLUSH: ;
 
         default: begin
           count <= count + 9'd1;

@@ -23,6 +23,7 @@ module dsc_core
   output logic             lf_eop,
   output logic             lf_drop,
   input  logic             lf_full,
+  input  logic             lf_drained,
 
   output logic [3:0][15:0] bal_peak,
   output logic [3:0][15:0] ebuf_peak,
@@ -65,6 +66,7 @@ module dsc_core
     .frame_sent  (frame_sent),
     .frame_last  (frame_last),
     .closing     (closing),
+    .lf_drained  (lf_drained),
     .cfg         (cfg),
     .chunk_words (chunk_words),
     .en          (en),

@@ -113,7 +113,7 @@ module reg_file (
       shadow_slice  <= 12'd0;
       shadow_rc_set <= 2'd0;
       control       <= 2'b00;
-      freq_window   <= {16'd6300, 16'd5900};
+      freq_window   <= {16'd6182, 16'd5900};
     end else begin
       if (is_write(A_FRAME_WIDTH))  shadow_width  <= reg_wdata[11:0];
       if (is_write(A_FRAME_HEIGHT)) shadow_height <= reg_wdata[11:0];

@@ -8,6 +8,7 @@ module link_tx (
   input  logic        lf_eop,
   input  logic        lf_drop,
   output logic        lf_full,
+  output logic        lf_drained,
   input  logic        clk_link,
   input  logic        clk_link_e,
   input  logic        rst_link_n,
@@ -65,6 +66,13 @@ module link_tx (
       drop_delay          <= {drop_delay[0], lf_drop};
       link_fault_overflow <= lf_wr && lf_full;
     end
+  end
+
+  // The levels count a word until the read side's pointer is back here, so
+  // an empty FIFO pair means the link has taken every word and end mark.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) lf_drained <= 1'b0;
+    else lf_drained <= data_level == '0 && mark_level == '0 && end_delay == '0 && !data_push;
   end
 
   // LINK-SIDE RESETS

@@ -157,7 +157,7 @@ module swingbridge_top
   // COMPRESSION CORE
   logic             lf_wr;
   logic [63:0]      lf_data;
-  logic             lf_sop, lf_eop, lf_drop, lf_full;
+  logic             lf_sop, lf_eop, lf_drop, lf_full, lf_drained;
   logic [3:0][15:0] bal_peak;
   logic [3:0][15:0] ebuf_peak;
   logic             fault_request_short, fault_ebuf_overflow;
@@ -180,6 +180,7 @@ module swingbridge_top
     .lf_eop             (lf_eop),
     .lf_drop            (lf_drop),
     .lf_full            (lf_full),
+    .lf_drained         (lf_drained),
     .bal_peak           (bal_peak),
     .ebuf_peak          (ebuf_peak),
     .peak_clear         (peak_clear),
@@ -203,6 +204,7 @@ module swingbridge_top
     .lf_eop             (lf_eop),
     .lf_drop            (lf_drop),
     .lf_full            (lf_full),
+    .lf_drained         (lf_drained),
     .clk_link           (clk_link),
     .clk_link_e         (clk_link_e),
     .rst_link_n         (rst_link_n),

@@ -183,6 +183,18 @@ module tb_top;
   // both points, so the frame ends with frame_done.
   // A released variable keeps its forced value until its driver assigns it again, so every forced pulse
   // ends with one clock forced idle.
+  // frame_done follows once the link FIFO has sent the frame's last packet
+  task automatic done_after_abort(string point);
+    realtime deadline = $realtime + 200us;
+    while (!dut.u_dsc_core.u_ctrl.frame_done && $realtime < deadline) begin
+      @(negedge dut.clk_core);
+      if (dut.u_dsc_core.u_ctrl.abort_taken) tb_error("tb", {"abort taken after the ", point, " clock"});
+    end
+    if (!dut.u_dsc_core.u_ctrl.frame_done) tb_error("tb", {"no frame_done after an abort in the ", point, " clock"});
+    else tb_note("tb", $sformatf("abort in the %s clock of frame %0d ignored, frame_done given", point,
+                                 dut.u_dsc_core.u_ctrl.cfg.frame_number));
+  endtask
+
   task automatic abort_readout(string point);
     int  pixels, half;
     bit  offered;
@@ -208,9 +220,7 @@ module tb_top;
         force dut.frame_abort = 1'b0;
         @(negedge dut.clk_core);
         release dut.frame_abort;
-        if (!dut.u_dsc_core.u_ctrl.frame_done) tb_error("tb", "no frame_done after an abort in the eop_write clock");
-        else tb_note("tb", $sformatf("abort in the eop_write clock of frame %0d ignored, frame_done given",
-                                     dut.u_dsc_core.u_ctrl.cfg.frame_number));
+        done_after_abort("eop_write");
         return;
       end
       "frame_sent": begin
@@ -220,11 +230,9 @@ module tb_top;
         if (dut.u_dsc_core.u_ctrl.abort_taken) tb_error("tb", "abort in the frame_sent clock was taken");
         @(negedge dut.clk_core);
         force dut.frame_abort = 1'b0;
-        if (!dut.u_dsc_core.u_ctrl.frame_done) tb_error("tb", "no frame_done after an abort in the frame_sent clock");
-        else tb_note("tb", $sformatf("abort in the frame_sent clock of frame %0d ignored, frame_done given",
-                                     dut.u_dsc_core.u_ctrl.cfg.frame_number));
         @(negedge dut.clk_core);
         release dut.frame_abort;
+        done_after_abort("frame_sent");
         return;
       end
       default: begin

@@ -129,7 +129,7 @@ module tb_bridge #(
     .rd_valid, .rd_data, .rd_pop,
     .desc_req, .desc, .desc_ack, .frame_done, .abort,
     .capture_enable (1'b1), .published, .published_valid (1'b1),
-    .freq_window ({16'd6300, 16'd5900}),
+    .freq_window ({16'd6182, 16'd5900}),
     .status, .fault_set, .frames_committed, .freq_measured,
     .frame_dropped, .cf_peak, .peak_clear
   );

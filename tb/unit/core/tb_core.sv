@@ -36,7 +36,7 @@ module tb_core;
     .desc_req (desc_req), .desc (desc), .desc_ack (desc_ack), .frame_done (frame_done),
     .abort (abort),
     .lf_wr (lf_wr), .lf_data (lf_data), .lf_sop (lf_sop), .lf_eop (lf_eop), .lf_drop (lf_drop),
-    .lf_full (lf_full),
+    .lf_full (lf_full), .lf_drained (1'b1),
     .bal_peak (bal_peak), .ebuf_peak (ebuf_peak), .peak_clear (peak_clear),
     .fault_request_short (fault_request_short), .fault_ebuf_overflow (fault_ebuf_overflow),
     .busy (busy), .probes (probes)

@@ -278,7 +278,7 @@ module tb_host;
     begin
       bytes_t burst;
       logic [15:0] addresses[4] = '{16'h0000, 16'h0004, 16'h0010, 16'h0048};
-      logic [31:0] expected[4] = '{32'h5342_4453, 32'h0001_0000, 32'd1920, {16'd6300, 16'd5900}};
+      logic [31:0] expected[4] = '{32'h5342_4453, 32'h0001_0000, 32'd1920, {16'd6182, 16'd5900}};
       txe_busy_percent = 30;
       for (int t = 0; t < 256; t++) begin
         bytes_t c;

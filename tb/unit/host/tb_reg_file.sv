@@ -215,7 +215,7 @@ module tb_reg_file;
       else if ({high, low} != 64'(expected) || published != expected || !published_valid)
         why = $sformatf("published %h", {high, low});
       else if (status != 32'h1) why = $sformatf("SETTINGS_STATUS %h", status);
-      else if (window != {16'd6300, 16'd5900} || freq_window != window) why = "FREQ_WINDOW";
+      else if (window != {16'd6182, 16'd5900} || freq_window != window) why = "FREQ_WINDOW";
       result("reg_power_on", why == "", why);
     end
 
