@@ -59,7 +59,7 @@ address  name                access  contents
 0x0038   FAULT_STICKY        RW1C    see below
 0x003C   FAULT_COUNT         RC      started frames lost before their commit, 16 bits
 0x0040   FRAMES_COMMITTED    RO      committed frames, 32 bits
-0x0044   FRAMES_ENCODED      RO      frames whose last packet entered the link FIFO, 32 bits
+0x0044   FRAMES_ENCODED      RO      frames whose last packet has left the link FIFO, 32 bits
 0x0048   FREQ_WINDOW         RW      bits 15:0 low limit, 31:16 high limit, clk_vid cycles per 1,024 clk_osc cycles
 0x004C   FREQ_MEASURED       RO      last clk_vid count per 1,024 clk_osc cycles
 0x0050   BAL_PEAK_01         RO      peak balance FIFO fill in bits, slice 0 (15:0) and 1 (31:16)
@@ -182,12 +182,13 @@ only once it has left the capture FIFO behind the frame's last words.
 The counter stops at 0xFFFF.
 
 A committed frame that a mem soft reset removes from its slot before the
-core has given frame_done for it is counted by neither FAULT_COUNT nor
-FRAMES_ENCODED. With the source idle, no readout and no committed frame
+core has written its last eop word to the link FIFO is counted by neither
+FAULT_COUNT nor FRAMES_ENCODED. With the source idle, no readout and no committed frame
 held (STATUS bits 2 to 5 clear), FRAMES_COMMITTED less FRAMES_ENCODED is
 therefore the number of committed frames that mem soft resets have
 removed since power-on. FRAMES_ENCODED counts exactly the frames whose
-every packet was written to the link FIFO (see Readout aborts).
+every packet was written to the link FIFO and has left it (see Readout
+aborts).
 
 Every soft reset leaves 256 core clocks (4.6 µs) after its write, and bits
 written together leave in one pulse. The reply to the write therefore
@@ -376,7 +377,8 @@ The last two rows use an abort forced at the core's input, because a mem
 reset cannot be placed on one clock. The core ignores an abort from the
 clock that writes the frame's last eop word on. frame_done, and with it
 FRAMES_ENCODED, therefore follows a frame exactly when every packet of
-the frame is in the link FIFO.
+the frame is in the link FIFO. It is given once the link FIFO has sent
+the last packet.
 
 The core takes each slice's first readout word as that slice's start of
 frame. It relies on the bridge to abort only a frame whose first word

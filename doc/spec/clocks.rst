@@ -481,7 +481,9 @@ clk_mem    The slot table is cleared and both crossing groups flush. Capture abo
            and a started capture is counted in FAULT_COUNT.
 clk_core   The readout port returns to idle and a slot being read goes back to committed, so
            the frame is read again whole. The link FIFO flushes, and a packet in flight on the
-           link is closed with an inverted CRC. The host bridge restarts its parser and a
+           link is closed with an inverted CRC. The core gives frame_done only once the link
+           FIFO has sent the frame's last packet, so a frame that the flush cuts is still
+           held in its slot and is read again. The host bridge restarts its parser and a
            command in progress gets no reply. Trace capture returns to idle. The register file
            keeps its contents.
 clk_link   The link FIFO flushes (the core sees lf_full until the flush ends), a packet in

@@ -327,9 +327,12 @@ expects them. A mismatch sets a sticky probe bit.
 
 After the frame's last pixel, the enable stays asserted without pixels,
 subject only to room in the encoder buffers, so the encoders, mux lanes
-and interleaver finish the frame. ``frame_done`` is pulsed after the
-packer has written the eop word of the last line into the link FIFO, and
-the control returns to idle.
+and interleaver finish the frame. Once the packer has written the eop
+word of the last line into the link FIFO, the control waits until the
+link FIFO holds no word and no end mark, pulses ``frame_done`` and
+returns to idle. A core reset flushes the link FIFO, so a frame is only
+reported done once a reset can no longer cut it, and a frame that a
+core reset cuts is read again whole.
 
 Words at the head of a readout FIFO that are not a frame's first pixel
 are dropped one slice at a time whenever no frame is running, and while
@@ -429,7 +432,7 @@ that group. Both are given side by side in the unit test figures.
 probes     contents
 =========  ===================================================================
 0          enable
-3:1        control state (0 idle, 1 settle, 2 run, 3 flush, 4 drain)
+3:1        control state (0 idle, 1 settle, 2 run, 3 flush, 4 drain, 5 tail)
 4          pixel valid
 5          sticky protocol error: readout sync, group overrun or long stream
 6, 7       ``lf_wr``, ``lf_full``

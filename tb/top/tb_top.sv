@@ -669,7 +669,7 @@ module tb_top;
       end
       if (trace_samples[i][6] && !trace_samples[i][7]) words++;
       line = trace_samples[i][19:8];
-      if (trace_samples[i][3:1] > 3'd4)
+      if (trace_samples[i][3:1] > 3'd5)
         tb_error("tb", $sformatf("trace sample %0d holds control state %0d", i, trace_samples[i][3:1]));
       if (i > 0) begin
         previous = trace_samples[i - 1][19:8];
