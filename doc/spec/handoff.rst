@@ -128,22 +128,28 @@ register file and the CONTROL capture enable. It is ready when the copy is
 valid (not stale) and capture is enabled. It keeps at most one request
 open, from the FS that carries it until its ANSWER is taken.
 
+Only a vid reset makes the settings copy stale, until the register file
+sends the set again. A core reset keeps the copy in capture, because the
+register file keeps the published set and the first word it sends after
+the reset is already valid. Capture therefore keeps requesting through a
+core reset, and a frame whose vid_vs falls inside it is armed and
+captured with the set in force.
+
 =========  ==============================================================================
 state      behaviour
 =========  ==============================================================================
 IDLE       At vid_vs, writes FS with request = 1 if ready and no request is open, and goes to WAIT. Otherwise writes FS with request = 0.
-WAIT       A granted ANSWER goes to ARMED if the settings copy is still valid, and is declined otherwise. A refused one goes to IDLE. The first active pixel goes to IDLE with the request still open. vid_vs writes FS with request = 0.
+WAIT       A granted ANSWER goes to ARMED. A refused one goes to IDLE. The first active pixel goes to IDLE with the request still open, and a granted ANSWER in its clock is declined. vid_vs writes FS with request = 0.
 ARMED      The first active pixel writes DESC and goes to CAPTURE.
 CAPTURE    Writes DATA. At vid_vs after the last active line, writes EOF and goes to IDLE.
 =========  ==============================================================================
 
-A granted ANSWER taken in IDLE (its frame was missed), or in WAIT after a
-core reset has made the settings copy stale, is declined at once with
-ABORT carrying its tag. A refused one is dropped. An ANSWER in ARMED
-or CAPTURE cannot happen.
+A granted ANSWER taken in IDLE or in the clock of the first active pixel
+has missed its frame and is declined at once with ABORT carrying its tag.
+A refused one is dropped. An ANSWER in ARMED or CAPTURE cannot happen.
 
 The descriptor is built when the ANSWER is taken, from the settings copy
-and the frame_number in the ANSWER. A settings copy that goes stale later
+and the frame_number in the ANSWER. A new settings copy that arrives later
 does not affect the frame in flight, and clearing capture enable only
 stops new requests.
 
@@ -169,10 +175,40 @@ head), which is longer than the ABORT handshake, so the controller normally free
 slot before it sees the FS. If the FS came first, it would be refused and
 capture would ask again at the following vid_vs (see Requests that meet).
 
-The ANSWER must reach capture before the first active pixel. The round
-trip is about 5 clk_mem and 4 clk_vid cycles (under 70 ns), against 82
-lines (1.2 ms) from vid_vs to the first active line at 4K30. A test raster
-needs at least 32 clk_vid cycles there, or capture never arms.
+The ANSWER must reach capture at least one clock before the first active
+pixel, both taken after the edge register. The FS and the ANSWER take the
+path below. The figures are derived from the RTL and counted from the
+clock in which the registered vid_vs edge is seen.
+
+================================================  =========  =========
+stage                                             clk_vid    clk_mem
+================================================  =========  =========
+check stage and FIFO write choice                 2
+FIFO push and write stage, pointer sent           2
+write pointer synchronizer, three flops                      2 + phase
+not-empty flag and FIFO output                               2
+DMA head buffer, marker seen and offered                     3
+controller choice and table write (ARM)                      2 to 4
+ARM handshake source, load and request                       2
+ARM synchronizer, two flops, and update           2 + phase
+================================================  =========  =========
+
+A phase is the wait for the first sampling edge of a synchronizer, up to
+one period of the receiving clock. The controller takes 2 clk_mem unless
+it chooses a DONE just ahead of the marker, which adds up to 2. The ANSWER
+therefore reaches capture 6 clk_vid and 11 clk_mem plus the two phases
+after the registered vid_vs edge. That is 31 to 34 clk_vid clocks at
+150.98 MHz (205 to 225 ns) and 31 to 33 at 148.5 MHz (209 to 222 ns),
+and up to 38 clocks (252 ns at 150.98 MHz) behind a DONE. A probe on the
+speed bridge unit bench measured 31 to 33 clocks at 148.5 MHz and 31 to
+34 at 150.97 MHz, over 44 grants each and none behind a DONE.
+
+The first active pixel must therefore come at least 39 clk_vid clocks
+after vid_vs rises, which arms capture in every case up to 150.98 MHz,
+the top of the accepted frequency window. Both edges pass the same two registers (I/O cell and
+edge register), so the count is the same at the pins. With fewer, capture
+may miss the frame, which is then neither written nor counted. The 4K30
+raster has 82 lines (1.2 ms) there.
 
 Slot controller
 ---------------
@@ -311,11 +347,11 @@ reset   effect
 vid     Capture to IDLE with no request open, settings copy stale. The vid group flushes and the controller frees a WRITING slot.
 osc     The watchdog restarts and holds the vid domain in reset until the source clock is seen again, so it acts as a vid reset.
 mem     Slot table cleared, both slots FREE, cadence 3, next_tag 0. Both groups flush. Capture aborts its frame and the port pulses abort to the core. The commit count in clk_osc is kept.
-core    Port to IDLE, the settings copy in vid marked stale. The core group flushes and the controller puts the newest READING or READ_DONE slot back to COMMITTED and frees an older one.
+core    Port to IDLE, the settings copy in vid kept. The core group flushes and the controller puts the newest READING or READ_DONE slot back to COMMITTED and frees an older one.
 ======  ===================================================================
 
 Capture does not request until it holds a valid settings copy, so after a
-core or vid reset it waits for the re-send.
+vid reset it waits for the re-send.
 
 Counters live in a domain that the counted event does not reset. The
 cadence count lives in mem, since a source fault resets vid, and the
@@ -335,7 +371,7 @@ that the design does not control.
 meeting                                        outcome
 =============================================  ==================================================
 ABORT after a new FS request                   The FS finds the slot still WRITING and is refused. Capture asks again at the next vid_vs.
-granted ANSWER after the first active pixel    Capture is in IDLE and declines with ABORT. The slot is freed.
+granted ANSWER at or after the first pixel     Capture declines it with ABORT. The slot is freed.
 stale DESC or DATA after a new grant           Dropped by its tag (see Counterexamples).
 vid reset with EOF in the capture FIFO         The flush drops the EOF, the slot is freed and the frame is lost.
 vid reset after the EOF was taken              The slot is already COMMITTED. The flush finds no WRITING slot and changes nothing.
@@ -485,6 +521,8 @@ What the models leave out
   extra pixel, so the model never sends more words than a frame, and the
   controller's count check is exercised only through aborts.
 - Settings values and SETTINGS_COMMIT. Only the valid bit of the settings
-  copy is modelled.
+  copy is modelled. The model also clears it at a core reset, which the
+  RTL does not do, so it checks a decline in WAIT that the RTL never
+  takes.
 - The watchdog's frequency window. A clock out of its window is the same
   event as a stopped clock.
