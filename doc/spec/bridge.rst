@@ -24,26 +24,37 @@ readout_port         clk_core  desc_req, desc_ack, frame_done, abort
 Video capture
 -------------
 
-The 44 bus pins are registered in the I/O cells on clk_vid. Capture
-follows the raster rules of the top-level ports: a frame starts at the
-rising edge of vid_vs, a line at the rising edge of vid_hs, and the
-active pixels of a line are one vid_de run. A frame is checked only while
-capture is armed for it or capturing it. The first violation aborts the
-frame, sends ABORT with the frame's tag and pulses one FAULT_STICKY bit.
+The 44 bus pins are registered in the I/O cells on clk_vid. vid_data[19:0]
+carries the left pixel and vid_data[39:20] the right, each with Y in its
+low 10 bits and C in its high 10 bits. A frame starts at the rising edge
+of vid_vs, and its first active pixel is the first rising edge of vid_de
+after that vid_vs. A line starts at the rising edge of vid_hs, and the
+active pixels of a line are one vid_de run.
 
-=========================================================  ==============  ==========
-violation                                                  fault           bit
-=========================================================  ==============  ==========
-vid_de run longer or shorter than width/2 clocks           line length     2
-vid_de run after the last line, before the next vid_vs     line count      3
-vid_vs before the last line is complete                    line count      3
-vid_vs while armed and before the first pixel              sync order      4
-vid_vs or vid_hs rising inside a vid_de run                sync order      4
-vid_de run without a vid_hs rising edge since the last     sync order      4
-data word, descriptor or EOF meets an almost-full flag     FIFO overflow   5
-=========================================================  ==============  ==========
+A frame is checked only while capture is armed for it or capturing it.
+The first failing sample aborts the frame, sends ABORT with the frame's
+tag and pulses the FAULT_STICKY bit of every rule that the sample breaks.
+A vid_vs that rises inside a vid_de run before the last line, for
+example, breaks the line count and the sync order rules at once. It sets
+bits 3 and 4 together, and the frame is aborted and counted once.
 
-A frame with too many lines is therefore aborted by its first extra pixel,
+=================================================================================  ==============  ==========
+violation                                                                          fault           bit
+=================================================================================  ==============  ==========
+vid_de run longer or shorter than width/2 clocks                                   line length     2
+vid_de run after the last line, before the next vid_vs                             line count      3
+vid_vs before the last line is complete                                            line count      3
+vid_vs while armed and before the first pixel                                      sync order      4
+vid_vs rising inside a vid_de run                                                  sync order      4
+vid_hs rising in a clock with vid_de high, a line's first pixel included           sync order      4
+vid_de run without a vid_hs rising edge since the last                             sync order      4
+data word, descriptor or EOF meets an almost-full flag                             FIFO overflow   5
+=================================================================================  ==============  ==========
+
+Sync pulses may be one clock long. vid_hs must rise in a clock with vid_de
+low, after the line before has ended, and a line needs no other blanking.
+
+A frame with too many lines is aborted by its first extra pixel,
 which comes before the vid_vs that would carry its EOF. The vid_vs that
 ends an armed frame without pixels is also the next frame start, and
 capture takes it as a new request (section Frame handoff, Capture).
@@ -69,7 +80,8 @@ a failed first pixel never shows CAPTURE.
 Packing
 ~~~~~~~
 
-A pixel is 20 bits, ``Y << 10 | C``. Sixteen pixels fill five 64-bit words
+A pixel is 20 bits, ``Y << 10 | C``, so capture swaps the two halves of
+each pixel on the bus. Sixteen pixels fill five 64-bit words
 without gaps. Pixel ``j`` of a group of sixteen occupies bits
 ``20j + 19`` down to ``20j`` of the 320-bit group, and word ``k`` is bits
 ``64k + 63`` down to ``64k``, so the left pixel sits in the low bits. A
@@ -204,6 +216,8 @@ The watchdog runs on clk_osc (25 MHz) and never on the source clock.
   through a two-flop synchronizer. No change for 32 clk_osc cycles
   (1.28 µs) is a clock loss. A faster bit would alias, because a 75 MHz
   toggle sampled at 25 MHz looks constant.
+  A clock that has not run since power-on is not a loss, so FAULT_STICKY
+  bit 0 stays clear and FREQ_MEASURED reads 0.
 - The Gray-coded counter crosses bit by bit and is sampled every 1,024
   clk_osc cycles (40.96 µs). The difference is FREQ_MEASURED: 6,083 at
   148.5 MHz, 6,144 at 150 MHz and 12,165 at 297 MHz. The reset window
