@@ -66,8 +66,8 @@ these rules, all at the rising edge of ``usb_clk``:
 - A byte moves from the FPGA to the chip at an edge where ``usb_wr_n``
   and the chip's own ``usb_txe_n`` are both low. A byte presented while
   ``usb_txe_n`` is high is not taken, and the FPGA presents it again.
-- The chip drives ``usb_data`` from the edge after it sees ``usb_oe_n``
-  low up to the edge after it sees ``usb_oe_n`` high.
+- The chip drives ``usb_data`` from just after the edge at which it sees
+  ``usb_oe_n`` low until just after the edge at which it sees it high.
 
 The FPGA keeps to the following sequence:
 
