@@ -36,8 +36,8 @@ The register bus is 32 bits wide with byte addresses, and every register
 is word aligned. It runs in the core clock domain. Status from the video,
 memory and link domains is read from core-domain copies, so a read always
 completes, whether or not the other clocks run. Unmapped addresses read
-as 0 and ignore writes. The register file is cleared only by the power-on
-reset.
+as 0 and ignore writes. A read of a WO register returns 0 with status
+0x00. The register file is cleared only by the power-on reset.
 
 =======  ==================  ======  ====================================================
 address  name                access  contents
@@ -80,13 +80,15 @@ stream with slice checksums by its slice_check header bit (section Output
 link), and a trace unit with a third level by writing TRACE_L3_COUNT and
 reading it back (a release 1.0 unit reads that address as 0).
 
-The power-on values of the shadow settings are 3840, 2160, 4:2:2 at
+CONTROL is 0 at power-on, so capture and the trace probes start
+disabled. The shadow settings start as 3840, 2160, 4:2:2 at
 8 bpp, slice height 0 and set 0, and they are published at power-on.
 FREQ_WINDOW resets to 5,900 to 6,300 (148.5 MHz gives 6,083).
 
 The peak registers (BAL_PEAK_01 to EBUF_PEAK_23 and CF_PEAK) hold the
 highest fill since power-on, the last PEAK_CLEAR or the last core soft
-reset. CF_PEAK is the sum of the write levels of the two capture FIFOs
+reset. A BAL_PEAK field is never below the model's balance_peak of its
+slice, in any substream. CF_PEAK is the sum of the write levels of the two capture FIFOs
 (at most 1,018 words, see the specification, section Speed bridge). It
 is kept in the core clock from levels that the capture
 domain sends in turn, each the highest since the one before. One
