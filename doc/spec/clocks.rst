@@ -134,8 +134,8 @@ A stop of clk_osc lengthens the watchdog window in progress, while the
 source counter keeps running. With the power-on window a stop of more
 than about 0.7 µs at 148.5 MHz therefore reads high (the 99 counts from
 6,083 to the limit of 6,182 take 0.67 µs), sets FAULT_STICKY bit 1 and
-holds capture until the next clean window. A stop of 400 µs or more
-wraps the 16-bit count and may read inside the window.
+holds capture until the next clean window. A stop of more than about
+400 µs wraps the 16-bit count, which may then read inside the window.
 
 Every reset_sync that power-on releases takes its asynchronous reset
 straight from a clk_osc flop of its own (``por_hold`` in reset_ctrl), so
