@@ -67,11 +67,10 @@ READING     readout DMA           last word read (READ_DONE), core reset (COMMIT
 READ_DONE   core                  DONE (FREE), core reset (COMMITTED or FREE)
 ==========  ====================  ==========================================
 
-A core reset puts the newest frame in READING or READ_DONE back to
-COMMITTED, and it is read again from its first word. If both slots are in
-READING or READ_DONE, the older one is freed instead, because the core
-took the newer frame only after it had finished the older. Apart from
-that, a committed frame leaves its slot only through DONE or a mem reset.
+A core reset puts every slot in READING or READ_DONE back to COMMITTED,
+and each frame is read again from its first word, in commit order. A
+frame whose DONE the reset lost is therefore sent twice. Apart from that,
+a committed frame leaves its slot only through DONE or a mem reset.
 The DMA writes only the WRITING slot and reads only the READING slot.
 
 Each slot is one half of the memory, selected by the top row address bit.
@@ -230,7 +229,7 @@ ACK                           offer_slot to READING, start the readout DMA
 last word read                READING to READ_DONE
 DONE                          the oldest READ_DONE slot to FREE
 vid group reset seen          a WRITING slot to FREE, a dropped frame if capture had started
-core group reset seen         the newest READING or READ_DONE slot to COMMITTED, an older one to FREE, clear offered
+core group reset seen         every READING or READ_DONE slot to COMMITTED, the one read first as oldest, clear offered
 ============================  =========================================================
 
 Grant rule. At an FS with request = 1 the controller grants when all of
@@ -347,7 +346,7 @@ reset   effect
 vid     Capture to IDLE with no request open, settings copy stale. The vid group flushes and the controller frees a WRITING slot.
 osc     The watchdog restarts and holds the vid domain in reset until the source clock is seen again, so it acts as a vid reset.
 mem     Slot table cleared, both slots FREE, cadence 3, next_tag 0. Both groups flush. Capture aborts its frame and the port pulses abort to the core. The commit count in clk_osc is kept.
-core    Port to IDLE, the settings copy in vid kept. The core group flushes and the controller puts the newest READING or READ_DONE slot back to COMMITTED and frees an older one.
+core    Port to IDLE, the settings copy in vid kept. The core group flushes and the controller puts every READING or READ_DONE slot back to COMMITTED, the one read first as oldest.
 ======  ===================================================================
 
 Capture does not request until it holds a valid settings copy, so after a
@@ -376,10 +375,10 @@ stale DESC or DATA after a new grant           Dropped by its tag (see Counterex
 vid reset with EOF in the capture FIFO         The flush drops the EOF, the slot is freed and the frame is lost.
 vid reset after the EOF was taken              The slot is already COMMITTED. The flush finds no WRITING slot and changes nothing.
 core reset in READING or READ_DONE             The slot goes back to COMMITTED and is read again whole, before any newer frame.
-core reset with both slots in readout          The older slot is freed and only the newer frame is read again (see Counterexamples).
+core reset with both slots in readout          Both slots go back to COMMITTED and both frames are read again, older first (see Counterexamples).
 core reset in READ_DONE, other slot WRITING    The older frame waits for the capture to end. Both are then read oldest first.
 both slots READ_DONE when DONE arrives         DONE frees the older one, since the core finishes frames in commit order.
-DONE lost in a core reset                      The frame is read again, so the core can see the newest frame twice, never an older one.
+DONE lost in a core reset                      The frame is read again, so the core can see the last frame it finished twice, never an older one.
 mem reset during capture or readout            Both groups flush, capture aborts, the core gets abort, committed frames are lost. A started capture counts as dropped.
 =============================================  ==================================================
 
@@ -497,7 +496,9 @@ under ``tests/cases/tb``.
 - Re-reading both slots after a core reset. Frame A was finished by the
   core and B was read out, and a core reset lost both DONE pulses. The
   controller put both slots back to COMMITTED and offered A again after B.
-  A core reset now frees the older of two slots in readout.
+  The RTL now marks the slot read first as the oldest, so A is offered
+  again before B. The messages model frees the older slot instead, which
+  keeps the same order property with one frame fewer sent twice.
   (handoff_core_reset_order)
 - The planted bugs give handoff_readout_guard,
   handoff_offer_after_core_reset, handoff_vid_reset_cadence,
