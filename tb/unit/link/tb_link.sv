@@ -19,7 +19,7 @@ module tb_link;
   logic        lf_wr = 1'b0;
   logic [63:0] lf_data = '0;
   logic        lf_sop = 1'b0, lf_eop = 1'b0, lf_drop = 1'b0;
-  logic        lf_full;
+  logic        lf_full, lf_drained;
   logic [3:0]  lvds_data;
   logic        lvds_clk;
   logic        link_idle, link_fault_overflow, link_sending;
