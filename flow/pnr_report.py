@@ -13,7 +13,7 @@ import sys
 # have no interior paths, and are checked on their derived constraint.
 CLOCK_TARGETS = {
     "clk_osc": 25.0,
-    "vid_clk": 150.0,
+    "vid_clk": 151.0,
     "usb_clk": 60.0,
     "clk_mem": 66.67,
     "clk_sdram": 133.33,
