@@ -328,8 +328,9 @@ expects them. A mismatch sets a sticky probe bit.
 After the frame's last pixel, the enable stays asserted without pixels,
 subject only to room in the encoder buffers, so the encoders, mux lanes
 and interleaver finish the frame. Once the packer has written the eop
-word of the last line into the link FIFO, the control waits until the
-link FIFO holds no word and no end mark, pulses ``frame_done`` and
+word of the last line into the link FIFO, the control waits in its tail
+state until the link FIFO holds no word and no end mark, pulses
+``frame_done`` and
 returns to idle. A core reset flushes the link FIFO, so a frame is only
 reported done once a reset can no longer cut it, and a frame that a
 core reset cuts is read again whole.
