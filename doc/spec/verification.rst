@@ -86,7 +86,9 @@ power-up                     200 µs of CKE high, NOP or DESELECT and a steady c
 Capture and readout never use the memory at the same time, so a READ
 within 1 µs of a WRITE, or a WRITE within 1 µs of a READ, is an error.
 The short rasters leave at least 3 µs between the last write of a
-capture and the first read of its readout. The model also rejects
+capture and the first read of its readout. A raster without blanking
+after its last line leaves less, so its scenario lowers the gap with
+``+sdram_share_gap_ns``. The model also rejects
 commands before initialization, ACTIVE to an open
 bank, access to an idle bank, a WRITE that cuts a READ without DQM on the
 read data, reserved mode bits and any command other than DESELECT while
@@ -202,7 +204,9 @@ statement                                   meaning
 ``source N a-b [key=value]``                queue source frames a to b of stream N, with mhz, ppm,
                                             extra_lines, short_line, short_clocks, long_line,
                                             long_clocks, stuck_vs, stop_line, stop_clock, stop_us,
-                                            cut_lines (the next frame start follows that many lines)
+                                            cut_lines (the next frame start follows that many lines),
+                                            vs_lead (a one-clock vid_vs that many clocks before the
+                                            first active line, in place of the sync and back porch)
 ``video_start``                             start the source on its queue
 ``expect N i k``                            frame i of stream N must arrive complete as frame number k
                                             (``*`` for any frame or any rising number)
@@ -245,6 +249,13 @@ statement                                   meaning
                                             the clock after it, CF_PEAK 0 until the next level
 ``monitor_cf_stale``,                       STATUS bit 10 against the level arrivals in every core
 ``expect_cf_stale_edges n``                 clock, and at least n rises and n falls
+``arm_mark``, ``expect_arm_hits n``         place the ARMs after the mark against their frame's first
+                                            pixel in clk_vid edges, up to the first that capture can
+                                            take, and at least n marks ended one edge after the pixel
+``watch reg mask low high us``              poll a register in the background, the masked value must
+                                            stay inside the inclusive range
+``core_reset_in_packet n words``            core reset pulse once good packet n lacks that many link
+                                            words at the receiver
 ==========================================  =========================================================
 
 Scenarios

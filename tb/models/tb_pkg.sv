@@ -60,6 +60,7 @@ package tb_pkg;
     int    stop_line, stop_clock_index;
     int    cut_lines;            // the next frame starts after this many active lines, -1 for none
     real   stop_us;
+    int    vs_lead;              // clocks from a one-clock vid_vs to the first active line, 0 for whole sync lines
   } video_frame_t;
 
   // Packets from the link receiver to the scoreboard

@@ -78,6 +78,7 @@ module video_source (
     frame.stuck_vs = 1'b0;
     frame.stop_line = -1; frame.stop_clock_index = 0; frame.stop_us = 0.0;
     frame.cut_lines = -1;
+    frame.vs_lead = 0;
     return frame;
   endfunction
 
@@ -154,7 +155,14 @@ module video_source (
         active_lines = frame.cut_lines;
         total_lines = frame.v_sync + frame.v_back + frame.cut_lines + 1;
       end
-      for (int line = 0; line < total_lines; line++) begin
+      // A short sync run stands for the sync and back porch lines
+      if (frame.vs_lead > 0) begin
+        line_index = 0;
+        clock_index = 0;
+        for (int c = 0; c < frame.vs_lead; c++) clock_out(1'b0, c == 0, 1'b0, '0);
+      end
+
+      for (int line = frame.vs_lead > 0 ? frame.v_sync + frame.v_back : 0; line < total_lines; line++) begin
         int active_line;
         int active_clocks;
         logic vs;
@@ -193,7 +201,11 @@ module video_source (
     // One more frame start closes the last frame
     if (close_with_vs) begin
       frame_index++;
-      for (int line = 0; line < last.v_sync + last.v_back; line++) begin
+      line_index = 0;
+      clock_index = 0;
+      if (last.vs_lead > 0)
+        for (int c = 0; c < last.vs_lead; c++) clock_out(1'b0, c == 0, 1'b0, '0);
+      else for (int line = 0; line < last.v_sync + last.v_back; line++) begin
         line_index = line;
         clock_index = 0;
         for (int c = 0; c < last.h_total; c++) clock_out(c < last.h_sync, line < last.v_sync, 1'b0, '0);

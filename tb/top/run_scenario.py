@@ -28,6 +28,7 @@ STATUS_READY = (1 << 0) | (1 << 6) | (1 << 7) | (1 << 8)
 FRAME_DEFAULTS = {
     "mhz": 0.0, "ppm": 0.0, "extra_lines": 0, "short_line": -1, "short_clocks": 0, "long_line": -1,
     "long_clocks": 0, "stuck_vs": 0, "stop_line": -1, "stop_clock": 0, "stop_us": 0.0, "cut_lines": -1,
+    "vs_lead": 0,
 }
 
 RASTER_DEFAULTS = {"h_total": 0, "h_sync": 8, "h_back": 16, "v_total": 0, "v_sync": 1, "v_back": 3}
@@ -132,7 +133,8 @@ class Scenario:
                 "frame", base + ".sbf", h_total, h_active, raster["h_sync"], raster["h_back"], v_total, height,
                 raster["v_sync"], raster["v_back"], frame["mhz"], frame["ppm"], frame["extra_lines"],
                 frame["short_line"], frame["short_clocks"], frame["long_line"], frame["long_clocks"],
-                frame["stuck_vs"], frame["stop_line"], frame["stop_clock"], frame["stop_us"], frame["cut_lines"]]))
+                frame["stuck_vs"], frame["stop_line"], frame["stop_clock"], frame["stop_us"], frame["cut_lines"],
+                frame["vs_lead"]]))
 
     def prepare(self):
         with open(self.path) as source:
@@ -195,6 +197,9 @@ class Scenario:
         elif command == "wait_status":
             self.plan.append("wait_status %s %s %s" % (hexa(number(arguments[0])), hexa(number(arguments[1])),
                                                         arguments[2]))
+        elif command == "watch":
+            address, mask, low, high = (number(a) for a in arguments[:4])
+            self.plan.append("watch %s %s %d %d %s" % (hexa(address), hexa(mask), low, high, arguments[4]))
         elif command == "soft_reset":
             self.plan.append("soft_reset %s" % hexa(number(arguments[0])))
         elif command == "trace_read":

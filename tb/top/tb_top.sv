@@ -50,11 +50,13 @@ module tb_top;
   // flight time of the read capture budget to every line into the parts. Read data comes back one
   // flight time later inside the part model. A scenario can set each delay by plusarg (ps) to sit at
   // one end of the SDRAM I/O budget, and clock_gen takes the clk_sdram phase from +sdram_phase_ps.
+  // +sdram_share_gap_ns sets the shortest time the SDRAM model allows between a WRITE and a READ.
   localparam realtime SDRAM_OUT_DELAY = 4500.0;
   realtime board_clock_ps   = SDRAM_OUT_DELAY;
   realtime board_command_ps = SDRAM_OUT_DELAY;
   realtime board_write_ps   = SDRAM_OUT_DELAY;
   realtime board_read_ps    = 500.0;
+  realtime share_gap_ns     = 1000.0;
 
   initial begin
     void'($value$plusargs("board_clock_ps=%f", board_clock_ps));
@@ -62,6 +64,7 @@ module tb_top;
     void'($value$plusargs("board_write_ps=%f", board_write_ps));
     void'($value$plusargs("board_read_ps=%f", board_read_ps));
     sdram.set_dq_delays(board_write_ps, board_read_ps);
+    if ($value$plusargs("sdram_share_gap_ns=%f", share_gap_ns)) sdram.set_share_gap(share_gap_ns * 1.0e3);
   end
   logic [1:0]  board_sd_clk;
   logic        board_cke, board_cs_n, board_ras_n, board_cas_n, board_we_n;
@@ -482,6 +485,146 @@ module tb_top;
     end
   endtask
 
+  // ARM AGAINST THE FIRST PIXEL
+  // The ARM at capture's handshake output and the first vid_de of its frame are counted in the clk_vid
+  // edges that take them, the pixel at the pad register. An ARM one edge after the pixel is taken in the
+  // clock before capture sees the pixel's registered edge, and one two or more edges after it is
+  // declined. After an arm_mark the offsets are kept up to the first ARM that capture can take, so a
+  // scenario can show where the first frame armed after an event met its pixel. The probe starts at the
+  // first arm_mark and takes frames from the next vid_vs on.
+  logic    arm_probe_running = 1'b0;
+  logic    arm_marked = 1'b0;
+  int      arm_offsets [int];
+  int      marked_offsets [$];
+
+  function automatic void arm_record(int offset);
+    arm_offsets[offset] = arm_offsets.exists(offset) ? arm_offsets[offset] + 1 : 1;
+    if (arm_marked) marked_offsets.push_back(offset);
+    if (offset <= 1) arm_marked = 1'b0;
+  endfunction
+
+  task automatic arm_probe();
+    int   edge_index, pixel_edge, arm_waiting;
+    logic vs_sampled, de_sampled, in_frame;
+    edge_index = 0;
+    pixel_edge = -1;
+    arm_waiting = -1;
+    vs_sampled = vid_vs;
+    de_sampled = vid_de;
+    in_frame = 1'b0;
+    forever begin
+      @(negedge vid_clk);
+      edge_index++;
+      if (vid_vs && !vs_sampled) begin
+        in_frame = 1'b1;
+        pixel_edge = -1;
+        arm_waiting = -1;
+      end
+      if (in_frame && vid_de && !de_sampled && pixel_edge < 0) begin
+        pixel_edge = edge_index;
+        if (arm_waiting >= 0) arm_record(arm_waiting - pixel_edge);
+        arm_waiting = -1;
+      end
+      if (in_frame && dut.u_speed_bridge.arm_vid) begin
+        if (pixel_edge >= 0) arm_record(edge_index - pixel_edge);
+        else arm_waiting = edge_index;
+      end
+      vs_sampled = vid_vs;
+      de_sampled = vid_de;
+    end
+  endtask
+
+  task automatic arm_mark();
+    arm_marked = 1'b1;
+    if (!arm_probe_running) fork arm_probe(); join_none
+    arm_probe_running = 1'b1;
+  endtask
+
+  function automatic string arm_histogram();
+    string text;
+    text = "";
+    foreach (arm_offsets[offset]) text = {text, $sformatf(" %0d:%0d", offset, arm_offsets[offset])};
+    return text;
+  endfunction
+
+  task automatic expect_arm_hits(int least);
+    int hits;
+    string offsets;
+    hits = 0;
+    offsets = "";
+    foreach (marked_offsets[i]) begin
+      hits += marked_offsets[i] == 1;
+      offsets = {offsets, $sformatf(" %0d", marked_offsets[i])};
+    end
+    if (hits < least)
+      tb_error("tb", $sformatf("%0d marked ARMs one edge after the first pixel, at least %0d expected (offsets%s)",
+                               hits, least, offsets));
+    else tb_note("tb", $sformatf("%0d of %0d marked ARMs one edge after the first pixel (offsets%s), all ARMs%s",
+                                 hits, marked_offsets.size(), offsets, arm_histogram()));
+  endtask
+
+  // REGISTER WATCH
+  // Polled in the background until the first read outside the range
+  task automatic watch_register(logic [15:0] address, logic [31:0] mask, logic [31:0] low, logic [31:0] high,
+                                real interval_us);
+    logic [31:0] value;
+    logic        in_range;
+    in_range = 1'b1;
+    while (in_range) begin
+      host.reg_read(address, value);
+      in_range = (value & mask) >= low && (value & mask) <= high;
+      if (!in_range)
+        tb_error("tb", $sformatf("register %04h reads %08h while watched, %0d to %0d expected under mask %08h",
+                                 address, value, low, high, mask));
+      else #(interval_us * 1.0e6);
+    end
+  endtask
+
+  task automatic start_watch(logic [15:0] address, logic [31:0] mask, logic [31:0] low, logic [31:0] high,
+                             real interval_us);
+    fork watch_register(address, mask, low, high, interval_us); join_none
+  endtask
+
+  // CORE RESET AT A PACKET END
+  // The register file's core reset pulse is forced for one core clock once the receiver is words_left
+  // link words short of the end of packet `packet` (counted from 0 over the good ones), because a host
+  // write leaves 256 core clocks later. The reset then meets the packet's final words in the link FIFO,
+  // and the frame's last eop word must already have been written.
+  task automatic core_reset_in_packet(int packet, int words_left);
+    int received, length;
+    realtime last_eop_time, deadline;
+    last_eop_time = -1.0;
+    deadline = $realtime + 2000.0e6;
+    fork
+      forever @(negedge dut.clk_core)
+        if (dut.u_dsc_core.u_packer.lf_wr && dut.u_dsc_core.u_packer.lf_eop &&
+            dut.u_dsc_core.u_packer.out_frame_last && !dut.u_dsc_core.u_packer.lf_drop)
+          last_eop_time = $realtime;
+    join_none
+    while (!(receiver.packets_good == packet && receiver.in_packet && receiver.packet_length > 0 &&
+             receiver.packet_length - receiver.packet_words.size() <= words_left)) begin
+      if (receiver.packets_good > packet || $realtime > deadline) begin
+        tb_error("tb", $sformatf("no point %0d words before the end of packet %0d", words_left, packet));
+        return;
+      end
+      #(1.0e3);
+    end
+    received = receiver.packet_words.size();
+    length = receiver.packet_length;
+    @(negedge dut.clk_core);
+    force dut.soft_reset = 5'b00100;
+    @(negedge dut.clk_core);
+    force dut.soft_reset = 5'b00000;
+    @(negedge dut.clk_core);
+    release dut.soft_reset;
+    board.mark_time = $realtime;
+    if (last_eop_time < 0.0)
+      tb_error("tb", $sformatf("core reset in packet %0d before the frame's last eop word was written", packet));
+    else tb_note("tb", $sformatf("core reset with %0d of %0d link words of packet %0d received, %0.2f us after %s",
+                                 received, length, packet, ($realtime - last_eop_time) / 1.0e6,
+                                 "the last eop write"));
+  endtask
+
   // MEM RESET AT A COMMIT
   // The mem reset is asserted right after the clk_mem edge that commits a frame, by forcing the reset net,
   // because neither a host write nor the register file's pulse can be placed on one clk_mem clock.
@@ -816,6 +959,19 @@ module tb_top;
         vid_reset_near_pixel(a0, a1, a2);
       end
       "mem_reset_at_commit": mem_reset_at_commit();
+      "arm_mark": arm_mark();
+      "watch": begin
+        void'($sscanf(line, "%s %h %h %d %d %f", word, a0, value, a1, a2, r0));
+        start_watch(a0[15:0], value, a1, a2, r0);
+      end
+      "core_reset_in_packet": begin
+        void'($sscanf(line, "%s %d %d", word, a0, a1));
+        core_reset_in_packet(a0, a1);
+      end
+      "expect_arm_hits": begin
+        void'($sscanf(line, "%s %d", word, a0));
+        expect_arm_hits(a0);
+      end
       "reset_after_start": begin
         void'($sscanf(line, "%s %s %d", word, s0, a0));
         reset_after_start(s0, a0);
@@ -895,11 +1051,11 @@ module tb_top;
         video_frame_t frame;
         int stuck;
         frame = video.default_frame();
-        void'($sscanf(line, "%s %s %d %d %d %d %d %d %d %d %f %f %d %d %d %d %d %d %d %d %f %d", word, s0,
+        void'($sscanf(line, "%s %s %d %d %d %d %d %d %d %d %f %f %d %d %d %d %d %d %d %d %f %d %d", word, s0,
                       frame.h_total, frame.h_active, frame.h_sync, frame.h_back, frame.v_total, frame.v_active,
                       frame.v_sync, frame.v_back, frame.mhz, frame.ppm, frame.extra_lines, frame.short_line,
                       frame.short_clocks, frame.long_line, frame.long_clocks, stuck, frame.stop_line,
-                      frame.stop_clock_index, frame.stop_us, frame.cut_lines));
+                      frame.stop_clock_index, frame.stop_us, frame.cut_lines, frame.vs_lead));
         frame.path = s0;
         frame.stuck_vs = (stuck != 0);
         video.queue_frame(frame);
@@ -982,6 +1138,7 @@ module tb_top;
       $display("TB MEASURE capture active seen from %0.1f to %0.1f us, readout active from %0.1f to %0.1f us",
                capture_first / 1.0e6, capture_last / 1.0e6, readout_first / 1.0e6, readout_last / 1.0e6);
     board.report_rates();
+    if (arm_offsets.size() > 0) $display("TB MEASURE ARM edges after the first pixel, offset:count%s", arm_histogram());
     $display("TB SUMMARY %s link packets good %0d cut %0d bad %0d, errors %0d, %0.1f us simulated", scenario,
              receiver.packets_good, receiver.packets_cut, receiver.packets_bad, error_count, $realtime / 1.0e6);
     $display("TB SUMMARY %s slice checksums checked %0d failing %0d", scenario, receiver.slices_checked,
