@@ -357,6 +357,14 @@ ci_ck_full_stream             1152x4 text, slice height 1, one slice of frame 0 
 ci_ck_abort_slice_end         576x4 noise, core aborts after slice 0's end token, meeting the
                               end token, the checksum load and the checksum write, each
                               followed by a mem reset, the next two frames whole
+ci_arm_first_pixel_power_up   384x8, vid_vs 32 clocks before the first line, the first ARM
+                              after power-up one edge after the first pixel, every frame
+                              sent bit-exact
+ci_arm_first_pixel_mem_reset  the same raster, four mem resets with capture off, the first ARM
+                              after two of them one edge after the first pixel
+ci_arm_first_pixel_width      the same raster at 384x8 and 768x6, four width changes to 768
+                              with capture off, the first ARM after three of them one edge
+                              after the first pixel
 full_4k_text_422_8bpp         one 3840x2160 frame on the 4400x2250 raster at 148.5 MHz            R3, R10
 full_4k_text_422_8bpp_trace   the same frame, three trace levels armed at output line 1000,       R16
                               trigger at 1082
