@@ -365,6 +365,8 @@ ci_arm_first_pixel_mem_reset  the same raster, four mem resets with capture off,
 ci_arm_first_pixel_width      the same raster at 384x8 and 768x6, four width changes to 768
                               with capture off, the first ARM after three of them one edge
                               after the first pixel
+ci_vs_after_last_pixel        384x8 with vid_vs in the clock after the last pixel, frames 0, 3
+                              and 6 committed and bit-exact, no fault bit
 full_4k_text_422_8bpp         one 3840x2160 frame on the 4400x2250 raster at 148.5 MHz            R3, R10
 full_4k_text_422_8bpp_trace   the same frame, three trace levels armed at output line 1000,       R16
                               trigger at 1082
