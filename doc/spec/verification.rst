@@ -367,6 +367,8 @@ ci_arm_first_pixel_width      the same raster at 384x8 and 768x6, four width cha
                               after the first pixel
 ci_vs_after_last_pixel        384x8 with vid_vs in the clock after the last pixel, frames 0, 3
                               and 6 committed and bit-exact, no fault bit
+ci_vid_reset_window           six vid resets between captures at points of the watchdog window,
+                              STATUS bit 7 and FREQ_MEASURED watched, no fault, no frame lost
 full_4k_text_422_8bpp         one 3840x2160 frame on the 4400x2250 raster at 148.5 MHz            R3, R10
 full_4k_text_422_8bpp_trace   the same frame, three trace levels armed at output line 1000,       R16
                               trigger at 1082
