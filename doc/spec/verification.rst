@@ -369,6 +369,10 @@ ci_vs_after_last_pixel        384x8 with vid_vs in the clock after the last pixe
                               and 6 committed and bit-exact, no fault bit
 ci_vid_reset_window           six vid resets between captures at points of the watchdog window,
                               STATUS bit 7 and FREQ_MEASURED watched, no fault, no frame lost
+ci_core_reset_last_packet     3840x4, host core reset once the last packet is on the lanes,
+                              a whole copy of the frame after the reset
+ci_core_reset_packet_tail     the same with the reset pulse 24 link words before the end of
+                              the last packet, a whole copy after the reset
 full_4k_text_422_8bpp         one 3840x2160 frame on the 4400x2250 raster at 148.5 MHz            R3, R10
 full_4k_text_422_8bpp_trace   the same frame, three trace levels armed at output line 1000,       R16
                               trigger at 1082
