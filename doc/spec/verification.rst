@@ -373,6 +373,10 @@ ci_core_reset_last_packet     3840x4, host core reset once the last packet is on
                               a whole copy of the frame after the reset
 ci_core_reset_packet_tail     the same with the reset pulse 24 link words before the end of
                               the last packet, a whole copy after the reset
+ci_vid_151m3_refused          source at 151.3 MHz, FREQ_WINDOW reads 0x1826_170C, bit 1 set,
+                              STATUS bit 7 clear, nothing committed
+ci_vid_150m9                  source at 150.9 MHz, FREQ_MEASURED 6,179 to 6,183, frames 0, 3
+                              and 6 bit-exact
 full_4k_text_422_8bpp         one 3840x2160 frame on the 4400x2250 raster at 148.5 MHz            R3, R10
 full_4k_text_422_8bpp_trace   the same frame, three trace levels armed at output line 1000,       R16
                               trigger at 1082
