@@ -36,8 +36,8 @@ The register bus is 32 bits wide with byte addresses, and every register
 is word aligned. It runs in the core clock domain. Status from the video,
 memory and link domains is read from core-domain copies, so a read always
 completes, whether or not the other clocks run. Unmapped addresses read
-as 0 and ignore writes. The register file is cleared only by the power-on
-reset.
+as 0 and ignore writes. A read of a WO register returns 0 with status
+0x00. The register file is cleared only by the power-on reset.
 
 =======  ==================  ======  ====================================================
 address  name                access  contents
@@ -59,7 +59,7 @@ address  name                access  contents
 0x0038   FAULT_STICKY        RW1C    see below
 0x003C   FAULT_COUNT         RC      started frames lost before their commit, 16 bits
 0x0040   FRAMES_COMMITTED    RO      committed frames, 32 bits
-0x0044   FRAMES_ENCODED      RO      frames whose last packet entered the link FIFO, 32 bits
+0x0044   FRAMES_ENCODED      RO      frames whose last packet has left the link FIFO, 32 bits
 0x0048   FREQ_WINDOW         RW      bits 15:0 low limit, 31:16 high limit, clk_vid cycles per 1,024 clk_osc cycles
 0x004C   FREQ_MEASURED       RO      last clk_vid count per 1,024 clk_osc cycles
 0x0050   BAL_PEAK_01         RO      peak balance FIFO fill in bits, slice 0 (15:0) and 1 (31:16)
@@ -80,13 +80,17 @@ stream with slice checksums by its slice_check header bit (section Output
 link), and a trace unit with a third level by writing TRACE_L3_COUNT and
 reading it back (a release 1.0 unit reads that address as 0).
 
-The power-on values of the shadow settings are 3840, 2160, 4:2:2 at
+CONTROL is 0 at power-on, so capture and the trace probes start
+disabled. The shadow settings start as 3840, 2160, 4:2:2 at
 8 bpp, slice height 0 and set 0, and they are published at power-on.
-FREQ_WINDOW resets to 5,900 to 6,300 (148.5 MHz gives 6,083).
+FREQ_WINDOW resets to 5,900 to 6,182 (148.5 MHz gives 6,083). A host-written
+high limit must stay at or below 6,182, the highest count inside the
+151 MHz at which vid_clk is timed (specification, section Clock watchdog).
 
 The peak registers (BAL_PEAK_01 to EBUF_PEAK_23 and CF_PEAK) hold the
 highest fill since power-on, the last PEAK_CLEAR or the last core soft
-reset. CF_PEAK is the sum of the write levels of the two capture FIFOs
+reset. A BAL_PEAK field is never below the model's balance_peak of its
+slice, in any substream. CF_PEAK is the sum of the write levels of the two capture FIFOs
 (at most 1,018 words, see the specification, section Speed bridge). It
 is kept in the core clock from levels that the capture
 domain sends in turn, each the highest since the one before. One
@@ -180,12 +184,13 @@ only once it has left the capture FIFO behind the frame's last words.
 The counter stops at 0xFFFF.
 
 A committed frame that a mem soft reset removes from its slot before the
-core has given frame_done for it is counted by neither FAULT_COUNT nor
-FRAMES_ENCODED. With the source idle, no readout and no committed frame
+core has written its last eop word to the link FIFO is counted by neither
+FAULT_COUNT nor FRAMES_ENCODED. With the source idle, no readout and no committed frame
 held (STATUS bits 2 to 5 clear), FRAMES_COMMITTED less FRAMES_ENCODED is
 therefore the number of committed frames that mem soft resets have
 removed since power-on. FRAMES_ENCODED counts exactly the frames whose
-every packet was written to the link FIFO (see Readout aborts).
+every packet was written to the link FIFO and has left it (see Readout
+aborts).
 
 Every soft reset leaves 256 core clocks (4.6 µs) after its write, and bits
 written together leave in one pulse. The reply to the write therefore
@@ -374,7 +379,8 @@ The last two rows use an abort forced at the core's input, because a mem
 reset cannot be placed on one clock. The core ignores an abort from the
 clock that writes the frame's last eop word on. frame_done, and with it
 FRAMES_ENCODED, therefore follows a frame exactly when every packet of
-the frame is in the link FIFO.
+the frame is in the link FIFO. It is given once the link FIFO has sent
+the last packet.
 
 The core takes each slice's first readout word as that slice's start of
 frame. It relies on the bridge to abort only a frame whose first word

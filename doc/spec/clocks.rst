@@ -23,8 +23,9 @@ clk_link_e  PLL_LINK CLKOP through ECLKSYNCB       300 MHz     ECLK of the four 
 clk_link    CLKDIVF of clk_link_e, divide by 2     150 MHz     link framer and the gearbox SCLK
 ==========  =====================================  ==========  ==============================================
 
-The LPF constrains the three pin clocks (clk_osc 25 MHz, vid_clk 150 MHz
-with margin over 148.5 MHz, usb_clk 60 MHz). nextpnr derives the PLL and
+The LPF constrains the three pin clocks (clk_osc 25 MHz, vid_clk 151 MHz,
+usb_clk 60 MHz). vid_clk is timed above the highest source clock that the
+default watchdog window accepts (Speed bridge, Clock watchdog). nextpnr derives the PLL and
 CLKDIVF outputs from the cell parameters.
 
 PLL settings
@@ -129,6 +130,13 @@ rst_usb_n        clk_usb     power-on, SOFT_RESET bit 4
 Power-on finishes 1,024 clk_osc cycles (41 us) after the board reset is
 released and clock_gen reports lock. A later loss of lock does not
 reset anything. It only shows in STATUS bit 0 and on LED 0.
+
+A stop of clk_osc lengthens the watchdog window in progress, while the
+source counter keeps running. With the power-on window a stop of more
+than about 0.7 µs at 148.5 MHz therefore reads high (the 99 counts from
+6,083 to the limit of 6,182 take 0.67 µs), sets FAULT_STICKY bit 1 and
+holds capture until the next clean window. A stop of more than about
+400 µs wraps the 16-bit count, which may then read inside the window.
 
 Every reset_sync that power-on releases takes its asynchronous reset
 straight from a clk_osc flop of its own (``por_hold`` in reset_ctrl), so
@@ -480,7 +488,9 @@ clk_mem    The slot table is cleared and both crossing groups flush. Capture abo
            and a started capture is counted in FAULT_COUNT.
 clk_core   The readout port returns to idle and a slot being read goes back to committed, so
            the frame is read again whole. The link FIFO flushes, and a packet in flight on the
-           link is closed with an inverted CRC. The host bridge restarts its parser and a
+           link is closed with an inverted CRC. The core gives frame_done only once the link
+           FIFO has sent the frame's last packet, so a frame that the flush cuts is still
+           held in its slot and is read again. The host bridge restarts its parser and a
            command in progress gets no reply. Trace capture returns to idle. The register file
            keeps its contents.
 clk_link   The link FIFO flushes (the core sees lf_full until the flush ends), a packet in
