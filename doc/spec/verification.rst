@@ -86,7 +86,9 @@ power-up                     200 µs of CKE high, NOP or DESELECT and a steady c
 Capture and readout never use the memory at the same time, so a READ
 within 1 µs of a WRITE, or a WRITE within 1 µs of a READ, is an error.
 The short rasters leave at least 3 µs between the last write of a
-capture and the first read of its readout. The model also rejects
+capture and the first read of its readout. A raster without blanking
+after its last line leaves less, so its scenario lowers the gap with
+``+sdram_share_gap_ns``. The model also rejects
 commands before initialization, ACTIVE to an open
 bank, access to an idle bank, a WRITE that cuts a READ without DQM on the
 read data, reserved mode bits and any command other than DESELECT while
@@ -202,7 +204,9 @@ statement                                   meaning
 ``source N a-b [key=value]``                queue source frames a to b of stream N, with mhz, ppm,
                                             extra_lines, short_line, short_clocks, long_line,
                                             long_clocks, stuck_vs, stop_line, stop_clock, stop_us,
-                                            cut_lines (the next frame start follows that many lines)
+                                            cut_lines (the next frame start follows that many lines),
+                                            vs_lead (a one-clock vid_vs that many clocks before the
+                                            first active line, in place of the sync and back porch)
 ``video_start``                             start the source on its queue
 ``expect N i k``                            frame i of stream N must arrive complete as frame number k
                                             (``*`` for any frame or any rising number)
@@ -245,6 +249,13 @@ statement                                   meaning
                                             the clock after it, CF_PEAK 0 until the next level
 ``monitor_cf_stale``,                       STATUS bit 10 against the level arrivals in every core
 ``expect_cf_stale_edges n``                 clock, and at least n rises and n falls
+``arm_mark``, ``expect_arm_hits n``         place the ARMs after the mark against their frame's first
+                                            pixel in clk_vid edges, up to the first that capture can
+                                            take, and at least n marks ended one edge after the pixel
+``watch reg mask low high us``              poll a register in the background, the masked value must
+                                            stay inside the inclusive range
+``core_reset_in_packet n words``            core reset pulse once good packet n lacks that many link
+                                            words at the receiver
 ==========================================  =========================================================
 
 Scenarios
@@ -346,6 +357,26 @@ ci_ck_full_stream             1152x4 text, slice height 1, one slice of frame 0 
 ci_ck_abort_slice_end         576x4 noise, core aborts after slice 0's end token, meeting the
                               end token, the checksum load and the checksum write, each
                               followed by a mem reset, the next two frames whole
+ci_arm_first_pixel_power_up   384x8, vid_vs 32 clocks before the first line, the first ARM
+                              after power-up one edge after the first pixel, every frame
+                              sent bit-exact
+ci_arm_first_pixel_mem_reset  the same raster, four mem resets with capture off, the first ARM
+                              after two of them one edge after the first pixel
+ci_arm_first_pixel_width      the same raster at 384x8 and 768x6, four width changes to 768
+                              with capture off, the first ARM after three of them one edge
+                              after the first pixel
+ci_vs_after_last_pixel        384x8 with vid_vs in the clock after the last pixel, frames 0, 3
+                              and 6 committed and bit-exact, no fault bit
+ci_vid_reset_window           six vid resets between captures at points of the watchdog window,
+                              STATUS bit 7 and FREQ_MEASURED watched, no fault, no frame lost
+ci_core_reset_last_packet     3840x4, host core reset once the last packet is on the lanes,
+                              a whole copy of the frame after the reset
+ci_core_reset_packet_tail     the same with the reset pulse 24 link words before the end of
+                              the last packet, a whole copy after the reset
+ci_vid_151m3_refused          source at 151.3 MHz, FREQ_WINDOW reads 0x1826_170C, bit 1 set,
+                              STATUS bit 7 clear, nothing committed
+ci_vid_150m9                  source at 150.9 MHz, FREQ_MEASURED 6,179 to 6,183, frames 0, 3
+                              and 6 bit-exact
 full_4k_text_422_8bpp         one 3840x2160 frame on the 4400x2250 raster at 148.5 MHz            R3, R10
 full_4k_text_422_8bpp_trace   the same frame, three trace levels armed at output line 1000,       R16
                               trigger at 1082
