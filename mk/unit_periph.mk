@@ -64,7 +64,7 @@ define periph_run
 endef
 
 periph-link: $(PERIPH_DIR)/link/Vtb_link
-	$(call periph_run,link,$<,10)
+	$(call periph_run,link,$<,12)
 
 periph-host: $(PERIPH_DIR)/host/Vtb_host
 	$(call periph_run,host,$<,13)
@@ -90,13 +90,15 @@ periph-trace-release:
 	@tb/unit/trace/release_compare.sh $(PERIPH_DIR)/trace_release $(PERIPH_RELEASE) \
 	  "three_levels  <= wdata[3];" "three_levels  <= three_levels | wdata[3];"
 
-# Each testbench run once with its bad-input switch must report a failing case.
+# Each testbench run once with its bad-input switch must report a failing case, or
+# the case named third when one is.
 periph-bad-input: $(PERIPH_BINS)
 	@fail=0; \
 	for run in "link/Vtb_link +break_crc" "host/Vtb_host +break_tag" "reg/Vtb_reg_file +break_rules" \
-	           "trace/Vtb_trace +break_sample" "trace_levels/Vtb_trace_levels +break_levels"; do \
-	  set -- $$run; name=$$(basename $$1); \
-	  count=$$($(PERIPH_DIR)/$$1 $$2 2>/dev/null | grep -c '^RESULT FAIL'); \
+	           "trace/Vtb_trace +break_sample" "trace_levels/Vtb_trace_levels +break_levels" \
+	           "link/Vtb_link +break_drained link_drained_flag"; do \
+	  set -- $$run; name=$$(basename $$1)$${3:+_$${2#+}}; \
+	  count=$$($(PERIPH_DIR)/$$1 $$2 2>/dev/null | grep -c "^RESULT FAIL $${3:-}"); \
 	  if [ "$$count" -gt 0 ]; then echo "RESULT PASS periph_bad_input_$$name $$count cases failed as they should"; \
 	  else echo "RESULT FAIL periph_bad_input_$$name the checks passed a bad input"; fail=1; fi; \
 	done; exit $$fail

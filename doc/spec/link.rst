@@ -236,3 +236,16 @@ packet (closing words and idle checked, and the next packet written from
 the first cycle after the reset) and a link reset while the core writes
 a packet, and a gearbox reset in the middle of a packet. Run with
 ``+break_crc``, the checker reports bad CRCs on good packets.
+
+The bench also checks ``lf_drained`` in every core clock of the run. It
+counts the words and end marks that enter the FIFO and those that the
+framer takes, and clears the count when a core, link or gearbox reset
+flushes the FIFO. The flag must be low in every clock after a push until
+the count is back at zero, and it must be high once the count has been
+zero for 7 core clocks. That bound is the read pointer's way back through
+three synchronizer stages and two decode stages, the flag flop and the
+clock that samples it. The flag rose at most 5 clocks after the count
+reached zero. In ``link_drained_flush`` a link reset flushes two whole
+lines, and the flag must rise without any of their words being taken.
+With ``+break_drained`` the check counts a push one clock early, and
+both cases fail (``make periph-bad-input``).

@@ -26,10 +26,13 @@ module tb_link;
 
   link_tx dut (.*);
 
-  // BAD-INPUT SWITCH
+  // BAD-INPUT SWITCHES
   // +break_crc makes the receiver expect a wrong CRC, to show the check fails.
+  // +break_drained makes the lf_drained check expect the flag one clock early.
   bit break_crc;
+  bit break_drained;
   initial break_crc = $test$plusargs("break_crc");
+  initial break_drained = $test$plusargs("break_drained");
 
   // RECEIVER
   // Each lane is sampled in the middle of its four bit times per link clock.
@@ -47,6 +50,74 @@ module tb_link;
     if (recording) begin
       if (lane_bits[4] !== 4'b1100) clock_errors++;
       stream.push_back({lane_bits[3], lane_bits[2], lane_bits[1], lane_bits[0]});
+    end
+  end
+
+  // DRAINED FLAG CHECK
+  // Words and end marks are counted in at the push and out when the framer takes
+  // them, and a flush clears the count. lf_drained may be high only in a clock
+  // after which nothing is left, and must be high once nothing has been left for
+  // DRAIN_CLOCKS clocks, which covers the read pointer's three synchronizer
+  // stages, its two decode stages, the flag flop and the sampling clock.
+  localparam int DRAIN_CLOCKS = 7;
+
+  int words_in = 0;
+  int marks_in = 0;
+  int clocks_out = 0;                // core clocks with nothing in the FIFO
+  int drained_falls = 0;
+  int drained_rises = 0;
+  int latest_rise = 0;
+  int flushes_held = 0;              // flushes with words or marks in the FIFO
+  int drained_errors = 0;
+  string drained_notes[$];
+  logic drained_before = 1'b0;
+
+  function automatic void drained_error(input string why);
+    drained_notes.push_back($sformatf("%s at %0t", why, $time));
+    drained_errors++;
+  endfunction
+
+  always @(posedge clk_link) begin
+    if (dut.data_pop && !dut.data_empty) words_in--;
+    if (dut.mark_pop && !dut.mark_empty) marks_in--;
+    if (words_in < 0 || marks_in < 0) drained_error("framer took a word or mark that was flushed");
+  end
+
+  always @(negedge rst_link_n or posedge link_gear_rst or negedge rst_core_n) begin
+    if (words_in != 0 || marks_in != 0) flushes_held++;
+    words_in = 0;
+    marks_in = 0;
+  end
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      clocks_out = 0;
+      drained_before = 1'b0;
+    end else begin
+      int bound;
+      bound = break_drained ? DRAIN_CLOCKS - 1 : DRAIN_CLOCKS;
+
+      // the push of this clock counts from the next one
+      if (break_drained && dut.data_push) begin
+        words_in++;
+        if (lf_eop) marks_in++;
+      end
+      clocks_out = (words_in == 0 && marks_in == 0) ? clocks_out + 1 : 0;
+      if (lf_drained && clocks_out == 0)
+        drained_error($sformatf("lf_drained high with %0d words and %0d marks in the FIFO", words_in, marks_in));
+      if (!lf_drained && clocks_out >= bound)
+        drained_error($sformatf("lf_drained low %0d clocks after the FIFO emptied", clocks_out));
+      if (!break_drained && dut.data_push) begin
+        words_in++;
+        if (lf_eop) marks_in++;
+      end
+
+      if (lf_drained && !drained_before) begin
+        drained_rises++;
+        if (clocks_out > latest_rise) latest_rise = clocks_out;
+      end
+      if (!lf_drained && drained_before) drained_falls++;
+      drained_before = lf_drained;
     end
   end
 
@@ -438,6 +509,59 @@ module tb_link;
       why = compare(sent, 60);
       result("link_gear_reset", why == "", why);
     end
+
+    // link reset with two whole lines waiting: the flag rises on the flush, and
+    // the flushed words are never taken
+    begin
+      int held_words, held_marks, flushes_before, errors_before, wait_clocks;
+      bit low_before;
+      errors_before = drained_errors;
+      sent.delete();
+      sent.push_back(make_packet(81, 8));
+      send_packet(make_packet(80, 960), 0);
+      send_packet(make_packet(82, 960), 0);
+      wait (link_sending);
+      repeat (100) @(posedge clk_core);
+      held_words = words_in;
+      held_marks = marks_in;
+      low_before = !lf_drained;
+      flushes_before = flushes_held;
+      @(negedge clk_link);
+      rst_link_n = 1'b0;
+      wait_clocks = 0;
+      while (!lf_drained && wait_clocks < 50) begin
+        @(posedge clk_core);
+        wait_clocks++;
+      end
+      repeat (20) @(posedge clk_link);
+      rst_link_n = 1'b1;
+      why = "";
+      if (!low_before || held_words < 2 || held_marks < 1)
+        why = $sformatf("before the reset lf_drained %0d with %0d words and %0d marks held", !low_before,
+                        held_words, held_marks);
+      else if (flushes_held != flushes_before + 1)
+        why = "flush not counted";
+      else if (!lf_drained)
+        why = $sformatf("lf_drained low %0d core clocks after the flush", wait_clocks);
+      if (why == "") begin
+        int reset_end;
+        reset_end = stream.size();
+        send_packet(sent[0], 0);
+        wait_link_quiet();
+        parse_stream(reset_end);
+        why = compare(sent, 64);
+      end
+      if (why == "" && drained_errors != errors_before)
+        why = $sformatf("%0d clocks of lf_drained wrong, first: %s", drained_errors - errors_before,
+                        drained_notes[errors_before]);
+      result("link_drained_flush", why == "", why);
+    end
+
+    result("link_drained_flag", drained_errors == 0 && drained_falls > 10 && flushes_held >= 5,
+           drained_errors != 0 ? $sformatf("%0d clocks wrong, first: %s", drained_errors, drained_notes[0])
+                               : $sformatf("%0d falls and %0d flushes with words held", drained_falls, flushes_held));
+    $display("tb_link: lf_drained fell %0d times and rose %0d times, at most %0d clocks after the FIFO emptied, %0d flushes held words",
+             drained_falls, drained_rises, latest_rise, flushes_held);
 
     if (failures != 0) $fatal(1, "%0d link cases failed", failures);
     $finish;
