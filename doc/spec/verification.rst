@@ -330,6 +330,10 @@ ci_fault_count_core_reset     vid and core reset in one write during a capture, 
                               reaches the register file in the core reset, counted once
 ci_abort_eop_encoded          aborts in three eop_write clocks and a mem reset at the last        R6
                               word, FRAMES_ENCODED equals the whole frames received
+ci_abort_tail                 3840x4 gradient, core aborts forced in the tail state of two        R6
+                              frames and a mem reset placed in that of a third, with packets
+                              still in the link FIFO, all ignored, every frame whole with
+                              frame_done once the FIFO is empty, each counted once
 ci_cf_peak_clear_level        clear pulse in and one clock after a CF_PEAK level's arrival        R3, R16
 ci_cf_peak_stale              STATUS bit 10 in every core clock, source clock stopped twice and   R3, R16
                               a core reset while it is stopped
@@ -419,6 +423,12 @@ therefore place them by hierarchical name:
   after a clk_vid edge counted from the start, for 24 clk_mem cycles.
 - ``abort_readout eop_write`` forces the core's abort input in the clock
   in which the packer writes the frame's last eop word.
+- ``abort_readout tail`` forces the core's abort input in the first clock
+  of the tail state (probe state 5), and ``abort_readout tail_mem``
+  forces the register file's mem reset pulse there. Both log the link
+  FIFO level when the abort reaches the core, and then expect the core to
+  stay in the tail state until frame_done, the FIFO to be empty at
+  frame_done, FRAMES_ENCODED to step by one and the frame to arrive whole.
 - ``cf_peak_clear_at_level`` finds a level's arrival clock from
   ``window_update`` in the bridge and forces the register file's clear
   pulse. ``reg_peak_clear_clock`` checks in the register file bench that

@@ -180,7 +180,9 @@ module tb_top;
   // A mem soft reset is placed on a point of the readout by forcing the register file's reset pulse for
   // one core clock, because a host write leaves it 256 core clocks later. At eop_write and frame_sent the
   // core's abort input is forced instead. The bridge never sees that abort, and the core ignores it at
-  // both points, so the frame ends with frame_done.
+  // both points, so the frame ends with frame_done. At tail the abort input is forced, and at tail_mem a
+  // mem reset is placed, in the first clock of the core's tail state (probe state 5), while the link FIFO
+  // still holds packets of the frame. Both are ignored, and the frame must leave whole.
   // A released variable keeps its forced value until its driver assigns it again, so every forced pulse
   // ends with one clock forced idle.
   // frame_done follows once the link FIFO has sent the frame's last packet
@@ -233,6 +235,98 @@ module tb_top;
         @(negedge dut.clk_core);
         release dut.frame_abort;
         done_after_abort("frame_sent");
+        return;
+      end
+      "tail", "tail_mem": begin
+        int words, left, number, encoded, clocks;
+        bit received;
+        @(negedge dut.clk_core iff dut.u_dsc_core.u_ctrl.state_probe == 3'd5);
+        if (point == "tail") begin
+          force dut.frame_abort = 1'b1;
+          #1;
+        end else begin
+          sdram.expect_reinit_pending();
+          force dut.soft_reset = 5'b00010;
+          @(negedge dut.clk_core);
+          force dut.soft_reset = 5'b00000;
+          @(negedge dut.clk_core);
+          release dut.soft_reset;
+          board.mark_time = $realtime;
+          fork
+            begin
+              #(20.0e6);
+              sdram.expect_reinit_confirm();
+            end
+          join_none
+          deadline = $realtime + 2.0e6;
+          while (!dut.frame_abort && $realtime < deadline) @(negedge dut.clk_core);
+          if (!dut.frame_abort) begin
+            tb_error("tb", "the mem reset in the tail state gave the core no abort");
+            return;
+          end
+        end
+
+        // where the abort lands
+        words = int'(dut.u_link_tx.data_level);
+        number = int'(dut.u_dsc_core.u_ctrl.cfg.frame_number);
+        board.drain();
+        left = int'(dut.u_dsc_core.u_ctrl.cfg.height);
+        if (board.current != null && board.current.frame_number == number && !board.current.complete)
+          left -= board.current.lines;
+        encoded = int'(dut.u_reg_file.frames_encoded);
+        if (dut.u_dsc_core.u_ctrl.abort_taken) tb_error("tb", {"abort at ", point, " was taken"});
+        if (dut.u_dsc_core.u_ctrl.state_probe != 3'd5 || words == 0)
+          tb_error("tb", $sformatf("abort at %s reached the core in state %0d with %0d link FIFO words", point,
+                                   dut.u_dsc_core.u_ctrl.state_probe, words));
+        else
+          tb_note("tb", $sformatf("abort at %s reached the core in state 5 with %0d words in the link FIFO (%0d on its read side), %0d of the %0d packets of frame %0d not yet received",
+                                  point, words, dut.u_link_tx.u_data_fifo.rd_level, left,
+                                  dut.u_dsc_core.u_ctrl.cfg.height, number));
+
+        // frame_done once the link FIFO is empty, never an abort
+        clocks = 0;
+        deadline = $realtime + 200us;
+        while (!dut.u_dsc_core.u_ctrl.frame_done && $realtime < deadline) begin
+          if (dut.u_dsc_core.u_ctrl.abort_taken) tb_error("tb", {"abort taken after the ", point, " point"});
+          if (dut.u_dsc_core.u_ctrl.state_probe != 3'd5) begin
+            tb_error("tb", $sformatf("core left the tail state for state %0d without frame_done",
+                                     dut.u_dsc_core.u_ctrl.state_probe));
+            if (point == "tail") release dut.frame_abort;
+            return;
+          end
+          @(negedge dut.clk_core);
+          clocks++;
+          if (point == "tail" && clocks == 1) force dut.frame_abort = 1'b0;
+        end
+        if (!dut.u_dsc_core.u_ctrl.frame_done) begin
+          tb_error("tb", {"no frame_done after an abort at ", point});
+          if (point == "tail") release dut.frame_abort;
+          return;
+        end
+        if (dut.u_link_tx.u_data_fifo.rd_level != '0 || dut.u_link_tx.u_mark_fifo.rd_level != '0
+            || dut.u_link_tx.data_level != '0 || dut.u_link_tx.mark_level != '0)
+          tb_error("tb", $sformatf("frame_done with %0d words and %0d end marks in the link FIFO",
+                                   dut.u_link_tx.u_data_fifo.rd_level, dut.u_link_tx.u_mark_fifo.rd_level));
+        @(negedge dut.clk_core);
+        if (point == "tail") release dut.frame_abort;
+        if (int'(dut.u_reg_file.frames_encoded) != encoded + 1)
+          tb_error("tb", $sformatf("FRAMES_ENCODED went from %0d to %0d at frame_done", encoded,
+                                   dut.u_reg_file.frames_encoded));
+
+        // the frame on the link, whole and equal to a model frame
+        received = 1'b0;
+        deadline = $realtime + 50.0e6;
+        while (!received && $realtime < deadline) begin
+          #(1.0e6);
+          board.drain();
+          foreach (board.frames[i])
+            if (board.frames[i].frame_number == number && board.frames[i].complete
+                && board.frames[i].matching.size() > 0) received = 1'b1;
+        end
+        if (!received) tb_error("tb", $sformatf("frame %0d not received whole after an abort at %s: %s", number,
+                                               point, board.summary()));
+        else tb_note("tb", $sformatf("frame %0d: frame_done %0d clocks after the abort at %s, FRAMES_ENCODED %0d, received whole",
+                                     number, clocks, point, dut.u_reg_file.frames_encoded));
         return;
       end
       default: begin
