@@ -182,6 +182,12 @@ tb-planted: tb-build refmodel
 	  ci_abort_eop_encoded & \
 	$(TB_PLANT) encoded_twice host/reg_file.sv "frames_encoded <= frames_encoded + 32'd1" \
 	  "frames_encoded <= frames_encoded + 32'd2" ci_abort_eop_encoded & \
+	wait; \
+	$(TB_PLANT) abort_in_tail core/core_ctrl.sv "state != DRAIN && state != TAIL" "state != DRAIN" ci_abort_tail & \
+	$(TB_PLANT) done_before_drained core/core_ctrl.sv "TAIL:    if (lf_drained) state_next = IDLE;" \
+	  "TAIL:    state_next = IDLE;" ci_abort_tail & \
+	$(TB_PLANT) encoded_twice_tail host/reg_file.sv "frames_encoded <= frames_encoded + 32'd1" \
+	  "frames_encoded <= frames_encoded + 32'd2" ci_abort_tail & \
 	wait; } > $(TB_DIR)/planted.txt
 	@cat $(TB_DIR)/planted.txt
 	@! grep -q '^RESULT FAIL' $(TB_DIR)/planted.txt

@@ -737,7 +737,15 @@ cf_level_beats_clear    a level arriving with the clear is kept      ci_cf_peak_
 cf_stale_at_32          STATUS bit 10 from bit 5 of the age          ci_cf_peak_stale           bit 10 set 33 clocks after a level
 abort_at_eop_write      abort taken in the eop_write clock           ci_abort_eop_encoded       abort taken, no frame_done
 encoded_twice           FRAMES_ENCODED steps by 2                    ci_abort_eop_encoded       FRAMES_ENCODED 18, 9 frames
+abort_in_tail           abort taken in the tail state                ci_abort_tail              abort taken, core left the tail
+                                                                                                state for the drain
+done_before_drained     tail state left without lf_drained           ci_abort_tail              frame_done with 527 words in the
+                                                                                                link FIFO
+encoded_twice_tail      FRAMES_ENCODED steps by 2                    ci_abort_tail              FRAMES_ENCODED from 0 to 2 at
+                                                                                                frame_done
 ======================  ===========================================  =========================  ===================================
+
+The three ci_abort_tail rows were run on the RTL of 1bb4f88.
 
 The three trace rows were last run on the three-level RTL of dd7b79a,
 where the first two plant the same faults in its shared level counter.
