@@ -341,6 +341,10 @@ ci_fault_count_core_reset     vid and core reset in one write during a capture, 
                               reaches the register file in the core reset, counted once
 ci_abort_eop_encoded          aborts in three eop_write clocks and a mem reset at the last        R6
                               word, FRAMES_ENCODED equals the whole frames received
+ci_abort_tail                 3840x4 gradient, core aborts forced in the tail state of two        R6
+                              frames and a mem reset placed in that of a third, with packets
+                              still in the link FIFO, all ignored, every frame whole with
+                              frame_done once the FIFO is empty, each counted once
 ci_cf_peak_clear_level        clear pulse in and one clock after a CF_PEAK level's arrival        R3, R16
 ci_cf_peak_stale              STATUS bit 10 in every core clock, source clock stopped twice and   R3, R16
                               a core reset while it is stopped
@@ -450,6 +454,12 @@ therefore place them by hierarchical name:
   after a clk_vid edge counted from the start, for 24 clk_mem cycles.
 - ``abort_readout eop_write`` forces the core's abort input in the clock
   in which the packer writes the frame's last eop word.
+- ``abort_readout tail`` forces the core's abort input in the first clock
+  of the tail state (probe state 5), and ``abort_readout tail_mem``
+  forces the register file's mem reset pulse there. Both log the link
+  FIFO level when the abort reaches the core, and then expect the core to
+  stay in the tail state until frame_done, the FIFO to be empty at
+  frame_done, FRAMES_ENCODED to step by one and the frame to arrive whole.
 - ``cf_peak_clear_at_level`` finds a level's arrival clock from
   ``window_update`` in the bridge and forces the register file's clear
   pulse. ``reg_peak_clear_clock`` checks in the register file bench that
@@ -758,7 +768,15 @@ cf_level_beats_clear    a level arriving with the clear is kept      ci_cf_peak_
 cf_stale_at_32          STATUS bit 10 from bit 5 of the age          ci_cf_peak_stale           bit 10 set 33 clocks after a level
 abort_at_eop_write      abort taken in the eop_write clock           ci_abort_eop_encoded       abort taken, no frame_done
 encoded_twice           FRAMES_ENCODED steps by 2                    ci_abort_eop_encoded       FRAMES_ENCODED 18, 9 frames
+abort_in_tail           abort taken in the tail state                ci_abort_tail              abort taken, core left the tail
+                                                                                                state for the drain
+done_before_drained     tail state left without lf_drained           ci_abort_tail              frame_done with 527 words in the
+                                                                                                link FIFO
+encoded_twice_tail      FRAMES_ENCODED steps by 2                    ci_abort_tail              FRAMES_ENCODED from 0 to 2 at
+                                                                                                frame_done
 ======================  ===========================================  =========================  ===================================
+
+The three ci_abort_tail rows were run on the RTL of 1bb4f88.
 
 The three trace rows were last run on the three-level RTL of dd7b79a,
 where the first two plant the same faults in its shared level counter.
