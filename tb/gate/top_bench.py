@@ -4,7 +4,7 @@ import re
 import sys
 
 # The netlist keeps no hierarchy, and synthesis drops or renames top-level nets
-# such as frame_abort. Every task or plusarg block of the top-level testbench
+# such as frame_abort. Every task, plusarg block or monitor of the top-level testbench
 # that reaches into the design or forces one of its nets is replaced by an error,
 # so a scenario that needs it fails on the netlist instead of passing without it.
 # Signals of dut that every scenario reads (clocks, resets) must stay.
@@ -12,6 +12,8 @@ import sys
 INTERNAL = re.compile(r"\bdut\.(\w+\.|\\)|\b(force|release) dut\.")
 TASK = re.compile(r"^(  task automatic (\w+)\(.*?\);\n)(.*?)^(  endtask)$", re.DOTALL | re.MULTILINE)
 PLUSARG = re.compile(r'^(  initial if \(\$test\$plusargs\("(\w+)"\)\)) begin\n(.*?)^  end$', re.DOTALL | re.MULTILINE)
+# A monitor is an always block at module level, ended by a blank line
+MONITOR = re.compile(r"^(  always @\((.*?)\).*?\n)(?=\n)", re.DOTALL | re.MULTILINE)
 
 # The self-test holds one link lane low on the board, between the netlist's
 # pin and the receiver, so it runs on the binary of the smoke run itself.
@@ -50,8 +52,17 @@ def main():
         return (f"{match.group(1)}\n    tb_error(\"tb\", \"+{match.group(2)} reaches into the RTL hierarchy, "
                 f"which the netlist does not keep\");")
 
+    # A monitor that reads the design is left out, so the counts it keeps stay
+    # at zero and a scenario that checks them fails on the netlist.
+    def monitor(match):
+        if not INTERNAL.search(match.group(1)):
+            return match.group(0)
+        stubbed.append("always @(" + match.group(2) + ")")
+        return "  // monitor left out, it reads the RTL hierarchy\n"
+
     text = TASK.sub(task, text)
     text = PLUSARG.sub(plusarg, text)
+    text = MONITOR.sub(monitor, text)
 
     if text.count(RECEIVER) != 1:
         print(f"RESULT FAIL netlist-smoke:testbench the receiver instance appears {text.count(RECEIVER)} times, "
