@@ -180,6 +180,24 @@ whole device.
 | STATUS bit 10 shows a CF_PEAK window held back, and a level in the clock of PEAK_CLEAR is discarded | `ci_cf_peak_stale`, `ci_cf_peak_clear_level`, two planted faults | part of the CF_PEAK item |
 | CI frames that code at QP 0 and 1 in both chroma formats | `low-qp`, `ci_qp01_422_8bpp`, `ci_qp01_420_8bpp`, the planted `ql_low_qp` caught | the luma shift at QP 0 and 1 not caught in CI |
 
+### Mends of four defects and the video clock window
+
+Main also holds mends of four defects found at the top-level ports, with a test for each that fails on
+e505306 and passes now, and the video clock timed at the top of the accepted window:
+
+| mend | tests |
+| --- | --- |
+| a frame armed one clock before its first pixel is sliced from a reload value that the ARM writes, so its first line is stored exactly | `ci_arm_first_pixel_power_up`, `ci_arm_first_pixel_mem_reset`, `ci_arm_first_pixel_width` |
+| vid_vs in the clock after the last pixel ends the frame cleanly, because the last line is complete at its own vid_de fall | `ci_vs_after_last_pixel` |
+| the watchdog's clk_vid counter runs on the power-on vid reset, so a vid soft reset never reads as a frequency fault | `ci_vid_reset_window` |
+| the core gives frame_done only once the link FIFO has sent the frame's last packet, so a core reset in the tail reads the frame again | `ci_core_reset_last_packet`, `ci_core_reset_packet_tail`, `ci_abort_tail`, `link_drained_flag`, `link_drained_flush` |
+| FREQ_WINDOW resets to 5,900 to 6,182, which passes no clock at or above 150.98 MHz, and vid_clk is timed at 151 MHz | `ci_vid_150m9`, `ci_vid_151m3_refused`, `make io-budget` |
+
+The documents were corrected beside them (request round trip and least blanking, fault bits per
+sample, settings copy across a core reset, video bus layout and the other reader gaps of the
+specification and register map). The whole device was placed again from this RTL on seeds 1 to 4
+(`runs/pnr-seeds`, section Mends); `make full` has not been run on it.
+
 ## Known issues
 
 Each item is open. Work may land with them.
@@ -279,6 +297,22 @@ Each item is open. Work may land with them.
     synchronizer.
 27. The mux and trace units placed alone were run at a6327a2 and dd7b79a, whose unit RTL is that of
     abbc498. The substream mux alone now ends in the CRC path on seed 2 (122.38 MHz against 73).
+29. **Whole device after the mends: clk_mem is missed on every routed seed.** The RTL of main placed on
+    seeds 1 to 4 gave clk_mem 59.09, 64.75 and 65.73 MHz on seeds 1, 2 and 4 against 66.67 (seed 1 also
+    clk_link 135.34 against 150), hold clean and 62 of 62 crossing groups inside their bounds, and seed 3
+    had not converged in router2 when stopped after 28 minutes. The worst paths are the DMA head
+    decision (seeds 1 and 4) and the clk_mem reset net through its inverter LUT, 12.35 ns of routing
+    (seed 2). A reset synchronizer that drives LSR without the inverter was tried and taken back: the
+    placer ended 1.5 to 4 % longer on all four seeds and router2 diverged on three (`runs/pnr-seeds`).
+    The release rule (committed seed and one other) is therefore not met by main.
+30. A link soft reset while a frame waits in the core's tail state flushes the link FIFO, so frame_done
+    follows and FRAMES_ENCODED counts a frame that did not leave whole, and the frame is not read again.
+    Fault pulses that arrive during a core soft reset are lost before FAULT_STICKY, and the CF_PEAK
+    window age restarts at 0 after a core reset. The messages model frees the older slot at a core reset
+    with both slots in readout, where the RTL reads both again in commit order.
+31. `make full`, the netlist smoke run and CI were not run from a fresh clone on main after the mends.
+    The netlist testbench copy had been refused since release 1.1 because of the frame-loss monitors,
+    and is mended, but not yet run.
 28. The RTL changes made since release 1.1 (frame-loss counting, the abort at the last eop word, the
     settings commit flag, the CF_PEAK status bit and the TRACE_PRE guard) have not been placed on the
     whole device. Their new paths (lf_full to the abort decision in clk_core, the memory-domain reset as

@@ -105,3 +105,26 @@ that of release 1.0, and `make pincheck` passes on 163 ports in the release run.
 Pad timing, which the I/O budget of the specification covers with assumed figures (`make io-budget`).
 The clk_sdram and clk_link_e constraints are checked only as derived clocks, because nextpnr finds no
 path inside them.
+
+## Mends
+
+The RTL with the capture, watchdog, frame-end and window mends (vid_clk at 151 MHz) was placed with
+`make pnr-seeds` alone on the machine, seeds side by side:
+
+| clock | target MHz | seed 1 | seed 2 | seed 3 | seed 4 |
+| --- | --- | --- | --- | --- | --- |
+| clk_core | 55.00 | 67.80 | 71.14 | not routed | 61.90 |
+| clk_link | 150.01 | **135.34** | 166.89 | not routed | 174.16 |
+| clk_mem | 66.67 | **59.09** | **64.75** | not routed | **65.73** |
+| vid_clk | 151.01 | 164.31 | 152.93 | not routed | 162.76 |
+| hold, crossings | | pass, 62 of 62 | pass, 62 of 62 | not run | pass, 62 of 62 |
+| placer wirelength | | 348697 | 350654 | 348522 | 345890 |
+
+Seed 3 was stopped by hand after 28 minutes with router2 at 40 overused wires after 690 iterations.
+Seeds 1 and 4 miss on the DMA head decision (16.92 ns on seed 1, 14.44 ns of routing across the die),
+seed 2 on the clk_mem reset net, whose inverter LUT at (72,26) drives 1,841 LSR pins with 12.35 ns of
+routing. A reset synchronizer holding its chain high, so that the releasing flop drives LSR directly,
+was placed next: seed 3 met every clock (clk_mem 72.13, clk_core 56.63) with one crossing 0.21 ns over
+its bound (the mark FIFO read-side reset, 6.88 ns against 6.67), but the placer ended at 355,236 to
+365,821 on the four seeds and router2 diverged on seeds 1, 2 and 4 (1,449 to 2,758 overused wires,
+stopped after 36 minutes). That change was taken back, so main is the first netlist of this table.
