@@ -298,10 +298,8 @@ Each item is open. Work may land with them.
 27. The mux and trace units placed alone were run at a6327a2 and dd7b79a, whose unit RTL is that of
     abbc498. The substream mux alone now ends in the CRC path on seed 2 (122.38 MHz against 73).
 28. The RTL changes made since release 1.1 (frame-loss counting, the abort at the last eop word, the
-    settings commit flag, the CF_PEAK status bit and the TRACE_PRE guard) have not been placed on the
-    whole device. Their new paths (lf_full to the abort decision in clk_core, the memory-domain reset as
-    data into the drop flops in clk_mem) and the new crossings of the frame-loss pulses are therefore not
-    timed or bounded from a routed report.
+    settings commit flag, the CF_PEAK status bit and the TRACE_PRE guard) were placed on the whole device
+    only together with the mends, with the result of item 29.
 29. **Whole device after the mends: clk_mem is missed on every routed seed.** The RTL of main placed on
     seeds 1 to 4 gave clk_mem 59.09, 64.75 and 65.73 MHz on seeds 1, 2 and 4 against 66.67 (seed 1 also
     clk_link 135.34 against 150), hold clean and 62 of 62 crossing groups inside their bounds, and seed 3
