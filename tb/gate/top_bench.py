@@ -12,8 +12,10 @@ import sys
 INTERNAL = re.compile(r"\bdut\.(\w+\.|\\)|\b(force|release) dut\.")
 TASK = re.compile(r"^(  task automatic (\w+)\(.*?\);\n)(.*?)^(  endtask)$", re.DOTALL | re.MULTILINE)
 PLUSARG = re.compile(r'^(  initial if \(\$test\$plusargs\("(\w+)"\)\)) begin\n(.*?)^  end$', re.DOTALL | re.MULTILINE)
-# A monitor is an always block at module level, ended by a blank line
-MONITOR = re.compile(r"^(  always @\((.*?)\).*?\n)(?=\n)", re.DOTALL | re.MULTILINE)
+# A monitor is an always block at module level: its body is indented further or
+# is the closing end, and a blank line follows. A block of any other shape is not
+# matched, so a read of the design in it stays and the copy is refused.
+MONITOR = re.compile(r"^(  always @\(([^\n]*?)\)[^\n]*\n(?:    [^\n]*\n|  end\n)*)(?=\n)", re.MULTILINE)
 
 # The self-test holds one link lane low on the board, between the netlist's
 # pin and the receiver, so it runs on the binary of the smoke run itself.
