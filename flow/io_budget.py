@@ -917,7 +917,7 @@ PLANTS = [
     ("pll_feedback_divider", "rtl/top/clock_gen.sv", ".CLKFB_DIV   (8)", ".CLKFB_DIV   (9)", "design_vco_mhz"),
     ("video_delay", "rtl/top/swingbridge_top.sv", "VIDEO_IN_DELAY = 127", "VIDEO_IN_DELAY = 100", "video"),
     ("usb_flag_delay", "rtl/host/usb_fifo_if.sv", ".DELAY(IN_DELAY)) u_flags", ".DELAY(0)) u_flags", "usb_inputs"),
-    ("vid_clk_period", "constraints/swingbridge.lpf", '"vid_clk" 150 MHZ', '"vid_clk" 148.5 MHZ',
+    ("vid_clk_period", "constraints/swingbridge.lpf", '"vid_clk" 151 MHZ', '"vid_clk" 148.5 MHZ',
      "design_vid_clk_mhz"),
     ("dq_io_type", "constraints/swingbridge.lpf", '"sd_dq[7]" IO_TYPE=LVCMOS33', '"sd_dq[7]" IO_TYPE=LVCMOS25',
      "lpf_io_type_sdram"),

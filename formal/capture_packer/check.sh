@@ -22,8 +22,11 @@ cp rtl/pkg/dsc_pkg.sv rtl/bridge/bridge_pkg.sv rtl/lib/io_cells.sv rtl/bridge/vi
 
 # SHIFT FORM FROM HISTORY
 # The packer change is reversed on the current file, so the two copies differ
-# in the packer alone even if the rest of the capture has changed since.
-git diff "$commit^" "$commit" -- rtl/bridge/video_capture.sv > "$work/packer.patch" 2> "$work/git.log" \
+# in the packer alone even if the rest of the capture has changed since. The
+# patch has no context lines, so a change next to a packer line since then
+# does not stop it; each removed line must still match exactly, and on the
+# file at e505306 it gives the same copy as a patch with three lines.
+git diff -U0 "$commit^" "$commit" -- rtl/bridge/video_capture.sv > "$work/packer.patch" 2> "$work/git.log" \
   || fail "git cannot read commit $commit: $(head -c 200 "$work/git.log")"
 [ -s "$work/packer.patch" ] || fail "commit $commit does not change rtl/bridge/video_capture.sv"
 cp rtl/bridge/video_capture.sv "$work/src/video_capture_shift.sv"
