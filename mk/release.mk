@@ -83,9 +83,9 @@ $(REL_NET_DIR)/swingbridge_top.v: $(REL_NET_DIR)/swingbridge_top.json
 	@mv $@.tmp $@
 
 # The scenario tasks that probe or force nets inside the design are stubbed in a copy of the testbench
-$(REL_NET_DIR)/tb_top.sv: tb/top/tb_top.sv tb/gate/top_bench.py
+$(REL_NET_DIR)/tb_top.sv: tb/top/tb_top.sv tb/gate/top_bench.py $(REL_NET_DIR)/swingbridge_top.v
 	@mkdir -p $(REL_NET_DIR)
-	@python3 tb/gate/top_bench.py --bench $< --out $@ > $(REL_NET_DIR)/tb_top.log \
+	@python3 tb/gate/top_bench.py --bench $< --netlist $(REL_NET_DIR)/swingbridge_top.v --out $@ > $(REL_NET_DIR)/tb_top.log \
 	  || { cat $(REL_NET_DIR)/tb_top.log; exit 1; }
 
 $(REL_NET_DIR)/obj/Vtb_top: $(REL_NET_DIR)/swingbridge_top.v $(REL_NET_DIR)/tb_top.sv $(REL_GATE_TB) $(REL_TB_FILES)
