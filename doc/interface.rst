@@ -373,9 +373,11 @@ packet is written
 in the clock that writes the last eop       the whole frame                                   yes                   ``ci_abort_readout``
 word
 in the clock after it                       the whole frame                                   yes                   ``ci_abort_readout``
+while the last packets wait in the link     the whole frame                                   yes, once the FIFO    ``ci_abort_tail``
+FIFO                                                                                          has drained
 ==========================================  ================================================  ====================  =======================
 
-The last two rows use an abort forced at the core's input, because a mem
+The last three rows use an abort forced at the core's input, because a mem
 reset cannot be placed on one clock. The core ignores an abort from the
 clock that writes the frame's last eop word on. frame_done, and with it
 FRAMES_ENCODED, therefore follows a frame exactly when every packet of
