@@ -87,6 +87,17 @@ module speed_bridge
   reset_sync u_rst_cgroup_m (.clk(clk_mem),  .arst_n(cgroup_arst_n), .rst_n(rst_cgroup_mem_n));
   reset_sync u_rst_cgroup_c (.clk(clk_core), .arst_n(cgroup_arst_n), .rst_n(rst_cgroup_core_n));
 
+  // The SDRAM controller, the DMA and the slot table each take a copy of the
+  // memory reset, released together one clock after it.
+  // They are also sampled as data, by the simulation checks of the blocks.
+  /* verilator lint_off SYNCASYNCNET */
+  logic rst_sdram_n, rst_dma_n, rst_slots_n;
+  /* verilator lint_on SYNCASYNCNET */
+
+  reset_copy u_rst_sdram (.clk(clk_mem), .rst_n(rst_mem_n), .rst_copy_n(rst_sdram_n));
+  reset_copy u_rst_dma   (.clk(clk_mem), .rst_n(rst_mem_n), .rst_copy_n(rst_dma_n));
+  reset_copy u_rst_slots (.clk(clk_mem), .rst_n(rst_mem_n), .rst_copy_n(rst_slots_n));
+
   sync_bit u_vgroup_live (.clk(clk_mem),  .rst_n(rst_mem_n),  .d(rst_vgroup_n),      .q(vgroup_live));
   sync_bit u_cgroup_mem  (.clk(clk_mem),  .rst_n(rst_mem_n),  .d(rst_cgroup_mem_n),  .q(cgroup_live_mem));
   sync_bit u_cgroup_core (.clk(clk_core), .rst_n(rst_core_n), .d(rst_cgroup_core_n), .q(cgroup_live_core));
@@ -258,7 +269,7 @@ module speed_bridge
     .READ_LATENCY   (READ_LATENCY)
   ) u_sdram (
     .clk        (clk_mem),
-    .rst_n      (rst_mem_n),
+    .rst_n      (rst_sdram_n),
     .rst_por_n  (rst_por_mem_n),
     .clk_sdram  (clk_sdram),
     .ready      (mem_ready),
@@ -312,7 +323,7 @@ module speed_bridge
 
   frame_dma #(.SLOT_BASE (SLOT_BASE)) u_dma (
     .clk            (clk_mem),
-    .rst_n          (rst_mem_n),
+    .rst_n          (rst_dma_n),
     .write_flush    (!vgroup_live),
     .read_flush     (!cgroup_live_mem),
     .mem_ready      (mem_ready),
@@ -360,7 +371,7 @@ module speed_bridge
 
   slot_ctrl u_slots (
     .clk              (clk_mem),
-    .rst_n            (rst_mem_n),
+    .rst_n            (rst_slots_n),
     .mem_ready        (mem_ready),
     .vid_flush        (!vgroup_live),
     .core_flush       (!cgroup_live_mem),

@@ -20,6 +20,10 @@ module OFS1P3BX (input logic PD, D, SP, SCLK, output logic Q);
 endmodule
 
 (* blackbox *)
+module FD1S3BX (input logic D, CK, PD, output logic Q);
+endmodule
+
+(* blackbox *)
 module DELAYG #(parameter string DEL_MODE = "USER_DEFINED", parameter int DEL_VALUE = 0) (
   input logic A, output logic Z);
 endmodule

@@ -7,6 +7,14 @@
 /* verilator lint_off MULTITOP */
 
 // INPUT AND OUTPUT REGISTERS
+// The fabric flop of the reset copies, preset while PD is high.
+module FD1S3BX (input D, CK, PD, output reg Q);
+  always @(posedge CK or posedge PD) begin
+    if (PD) Q <= 1'b1;
+    else    Q <= D;
+  end
+endmodule
+
 module IFS1P3DX (input CD, D, SP, SCLK, output reg Q);
   always @(posedge SCLK or posedge CD) begin
     if (CD)      Q <= 1'b0;
