@@ -144,6 +144,13 @@ the placer can put the source beside the synchronizer. The board reset
 sets those flops through rst_osc_n and still asserts every domain at
 once.
 
+The SDRAM controller, the frame DMA and the slot controller each take a
+copy of rst_mem_n from a flop of their own (reset_copy in reset_sync),
+asserted with it and released one clk_mem cycle after it, all three in
+the same clock. The copy flop holds the reset high, so it drives the
+flop reset pins of its block with no LUT between, and each copy is a net
+of its own near its block.
+
 A soft reset pulse from the register file crosses from clk_core to its
 domain through pulse_sync, and there a counter holds the domain reset for
 16 cycles of that domain. The soft reset logic itself runs on the
@@ -296,8 +303,8 @@ With clk_mem at 66.67 MHz the bounds of the Gray pointers are these
 =================  =========  ====================  ===========  ============
 FIFO               pointer    from, to              bit bound    skew bound
 =================  =========  ====================  ===========  ============
-capture, x2        write      clk_vid, clk_mem      6.67         6.67
-capture, x2        read       clk_mem, clk_vid      6.67         15.00
+capture, x2        write      clk_vid, clk_mem      6.62         6.62
+capture, x2        read       clk_mem, clk_vid      6.62         15.00
 readout, x4        write      clk_mem, clk_core     15.00        15.00
 readout, x4        read       clk_core, clk_mem     15.00        18.18
 host command       write      clk_usb, clk_core     16.67        16.67
@@ -306,7 +313,7 @@ host reply         write      clk_core, clk_usb     16.67        18.18
 host reply         read       clk_usb, clk_core     16.67        16.67
 link data, mark    write      clk_core, clk_link    6.67         18.18
 link data, mark    read       clk_link, clk_core    6.67         6.67
-watchdog count     count      clk_vid, clk_osc      6.67         6.67
+watchdog count     count      clk_vid, clk_osc      6.62         6.62
 =================  =========  ====================  ===========  ============
 
 A sync, reset or handshake endpoint in clk_mem has 15.0 ns. The routed
