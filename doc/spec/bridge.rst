@@ -736,7 +736,7 @@ The pin states from configuration to the end of initialization:
 ====================================  ================  ===============================  ================================  =====================================================================
 pin                                   configuration     wake-up to first clk_mem edge    rst_mem_n asserted, clk_mem runs  initialization
 ====================================  ================  ===============================  ================================  =====================================================================
-sd_cke                                board pull-down   low                              low, high after a soft reset      high with the first NOP, on the fourth clk_mem edge after the release
+sd_cke                                board pull-down   low                              low, high after a soft reset      high with the first NOP, on the fifth clk_mem edge after the release
 sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n  not driven        low (cell holds 0)               DESELECT                          DESELECT, then NOP, PRECHARGE ALL, AUTO REFRESH, LOAD MODE REGISTER
 sd_ba, sd_a                           not driven        0                                0                                 0, A10 high for PRECHARGE ALL, the mode word for LOAD MODE REGISTER
 sd_dqm                                not driven        low                              low                               low

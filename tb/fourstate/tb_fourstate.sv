@@ -191,10 +191,11 @@ module tb_fourstate;
   // SDRAM PINS
   // The command cells have no reset and hold 0 until the first clk_mem edge, with
   // CKE low. From that edge the pins show DESELECT while rst_mem_n is low, then CKE
-  // rises together with the first NOP on the fourth clk_mem edge after the release.
+  // rises together with the first NOP on the fifth clk_mem edge after the release,
+  // because the SDRAM controller's reset copy releases one clock after rst_mem_n.
   // DQ stays released for the whole run, because no WRITE can come before the
   // power-up wait ends.
-  localparam integer CKE_EDGE = 4;
+  localparam integer CKE_EDGE = 5;
 
   integer pin_errors = 0;
   integer mem_edges  = 0;

@@ -310,9 +310,12 @@ Each item is open. Work may land with them.
     The release rule (committed seed and one other) is therefore not met by main.
 30. A link soft reset while a frame waits in the core's tail state flushes the link FIFO, so frame_done
     follows and FRAMES_ENCODED counts a frame that did not leave whole, and the frame is not read again.
-    Fault pulses that arrive during a core soft reset are lost before FAULT_STICKY, and the CF_PEAK
-    window age restarts at 0 after a core reset. The messages model frees the older slot at a core reset
-    with both slots in readout, where the RTL reads both again in commit order.
+31. Fault pulses that arrive during a core soft reset are lost before FAULT_STICKY.
+32. The CF_PEAK window age restarts at 0 after a core reset.
+33. The messages model frees the older slot at a core reset with both slots in readout, where the RTL
+    reads both again in commit order (`doc/spec/handoff.rst`).
+34. `ci_vs_after_last_pixel` runs with the SDRAM model's read-after-write gap at 500 ns instead of 1 µs
+    (`+sdram_share_gap_ns=500`), because its raster has no blanking after the last line.
 31. `make full`, the netlist smoke run and CI were not run from a fresh clone on main after the mends.
     The netlist testbench copy had been refused since release 1.1 because of the frame-loss monitors,
     and is mended, but not yet run.

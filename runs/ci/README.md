@@ -248,6 +248,8 @@ release runs is another.
 | f860b03 | 1,425 passed, 0 failed | 20.2 min | frame-loss status, abort at the last eop word, settings and TRACE_PRE flags, QP 0 and 1 frames, `pnr-ci` with timing weights; beside the 855eb3c trial; synthesis in parts 392 s, HeAP 212 s, refinement 199 s, router2 329 s, `impl-ci` 1,213 s |
 | fd95d97 | 1,425 passed, 0 failed | 18.1 min | CI records on top of f860b03, on an otherwise idle machine; checks done at 430 s (`tb-short`), synthesis in parts 272 s beside the checks, HeAP 195 s, refinement 183 s, router2 350 s, `impl-ci` 1,082 s |
 | 1304045 | 1,425 passed, 0 failed | 20.1 min | CI record on top of fd95d97, on an otherwise idle machine; synthesis in parts 281 s, HeAP 214 s, refinement 218 s, router2 413 s (96 iterations against 75 at fd95d97 on the same netlist, since the parallel refinement does not repeat exactly), `impl-ci` 1,207 s |
+| 2c2cd54 | 1,434 passed, 4 failed | 16.7 min | the mends; `formal-packer` (prove, cover and self-test) could not reverse the packer change of fd70bcd on the mended capture file, whose ARM reload line sits next to a packer line, and the I/O budget self-test planted its vid_clk edit on the old 150 MHz line; both mended in 610e233 |
+| 7514789 | 1,438 passed, 0 failed | 22.8 min | the mends and the memory reset copies, beside `make full` of the same commit (load 35 to 40); `tb-short` 474 s, `impl-ci` 1,368 s |
 
 In the a170e01 trial the checks ran in five to six minutes, while synthesis (16 minutes beside the
 other checks) and `pnr-ci` (10 minutes) ran in the background. A clean clone also showed that

@@ -55,7 +55,7 @@ The SDRAM pin levels are sampled each nanosecond and on every falling edge of `c
 | `fourstate:outputs` | every output port | never X or Z |
 | `fourstate:inouts` | `sd_dq`, `usb_data` | never X, Z allowed (the testbench drives nothing) |
 | `fourstate:controls` | the six clocks and `locked`, the seven resets, `soft_reset`, readout `rd_valid` and `rd_pop`, descriptor `desc_req` and `desc_ack`, `frame_done`, `frame_abort`, `capture_enable`, `published_valid`, the core enable `en`, the link FIFO write port, `peak_clear`, the register and trace buses' strobes, link status and every fault pulse | never X or Z |
-| `fourstate:sdram_pins` | the SDRAM pins, `rst_mem_n`, `clk_mem` | the levels of the specification's table of SDRAM pins from configuration: while `rst_mem_n` is low CKE low, address and DQM 0, `sd_dq` released, and the command pins at 0 until clk_mem runs, DESELECT from its first edge; CKE high together with the first NOP on the fourth `clk_mem` edge after the release and never low again; `sd_dq` released for the whole run |
+| `fourstate:sdram_pins` | the SDRAM pins, `rst_mem_n`, `clk_mem` | the levels of the specification's table of SDRAM pins from configuration: while `rst_mem_n` is low CKE low, address and DQM 0, `sd_dq` released, and the command pins at 0 until clk_mem runs, DESELECT from its first edge; CKE high together with the first NOP on the fifth `clk_mem` edge after the release (the fourth before the memory reset copies) and never low again; `sd_dq` released for the whole run |
 | `fourstate:alive` | `status_led[0]`, every domain reset, `lvds_clk` | PLLs locked, all domains out of reset and more than 100 link clock edges by 60 µs |
 
 ## Result
