@@ -317,30 +317,29 @@ watchdog count     count      clk_vid, clk_osc      6.62         6.62
 =================  =========  ====================  ===========  ============
 
 A sync, reset or handshake endpoint in clk_mem has 15.0 ns. The routed
-figures below come from the release run at 52497a6 (``make pnr-seeds``
-inside ``make full``), with 610 endpoints in 62 groups on each seed. The
-worst endpoint of each kind is given against its own bound, and no
-endpoint of any seed is over its bound.
+figures below come from the run at 7514789 (``make pnr-seeds`` inside
+``make full``), with 610 endpoints in 62 groups on each seed. The worst
+endpoint of each kind is given against its own bound, and no endpoint of
+any seed is over its bound.
 
 ==============  =========  ==================================  ==================================
 kind            endpoints  seed 1, worst against bound (ns)    seed 2, worst against bound (ns)
 ==============  =========  ==================================  ==================================
-gray            190        1.84 of 6.67 (capture FIFO 0)       1.45 of 6.67 (capture FIFO 1)
-gray_skew       21         0.91 of 6.67 (link FIFO)            0.72 of 6.67 (capture FIFO 0)
-sync            107        1.80 of 6.67 (capture FIFO 0)       1.79 of 6.67 (link FIFO)
-handshake_data  241        3.34 of 7.58 (ARM)                  2.17 of 7.96 (ARM)
-reset           46         2.94 of 6.67 (link FIFO)            5.52 of 6.67 (link FIFO)
-gear_reset      5          2.72 of 320                         2.31 of 320
+gray            190        1.95 of 6.62 (capture FIFO 1)       2.33 of 6.62 (capture FIFO 1)
+gray_skew       21         0.85 of 6.62 (capture FIFO 0)       0.96 of 6.62 (capture FIFO 1)
+sync            108        1.75 of 6.67 (link soft reset)      1.80 of 6.62 (capture FIFO 0)
+handshake_data  240        2.35 of 7.74 (ARM)                  2.33 of 7.48 (ARM)
+reset           46         2.74 of 6.62 (capture reset)        3.42 of 6.67 (link FIFO)
+gear_reset      5          2.35 of 320                         2.49 of 320
 ==============  =========  ==================================  ==================================
 
-Seeds 3 and 4 are within every bound as well, the closest the link FIFO
-write reset at 3.48 ns of 6.67 on seed 4. Each power-on reset synchronizer
+Seeds 3 and 4 are within every bound as well, the closest a link data FIFO
+reset endpoint at 3.53 ns of 6.67 on seed 3. Each power-on reset synchronizer
 takes its clear from a clk_osc flop of its own, and each peer reset
 synchronizer of an async FIFO from a one-load flop of the other domain, so
 the reset nets that crossed the die in earlier runs (7.25 ns to the
 clk_link base reset at 08f45dd, 7.18 ns to the link FIFO write reset at
-21af359) now stay short. The link FIFO write reset is still the closest
-endpoint of its kind on every seed.
+21af359) now stay short.
 
 The SDRAM read data is captured in IDDRX1F cells on clk_mem. Its timing
 is an I/O budget (section I/O timing), not a clock crossing.

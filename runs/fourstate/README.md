@@ -64,6 +64,13 @@ In the release run (`make full` from a fresh clone of 52497a6) all five checks p
 controls, SDRAM pins with CKE high at the first NOP on clk_mem edge 4 after the release, and the alive check),
 and the self-test caught the X forced onto `sd_cs_n`.
 
+With the memory reset copies (7514789) the SDRAM controller leaves reset one clk_mem cycle after
+rst_mem_n, and CKE rises with the first NOP on edge 5. The four-state run inside `make full` of 7514789
+failed the SDRAM pin check on exactly that (`CKE high on clk_mem edge 5 after the release, expected 4`,
+every other check and the self-test passing). The expected edge moved to 5 in 8adadf8, and `make fourstate
+fourstate-selftest` from a fresh clone of 8adadf8 with an empty HOME passes 5 of 5 (`CKE high with the first
+NOP on clk_mem edge 5 after the release`) and catches the X forced onto `sd_cs_n`.
+
 The run passes every check on the RTL of de69429, with the release checks of c5ce38f (`make fourstate`,
 about 2 minutes of conversion and compile and 2 minutes of simulation on the shared machine). The
 converted design places the CKE cell's reset on `rst_por_n` of `sdram_ctrl` and ties the reset of the

@@ -108,8 +108,8 @@ path inside them.
 
 ## Mends
 
-The RTL with the capture, watchdog, frame-end and window mends (vid_clk at 151 MHz) was placed with
-`make pnr-seeds` alone on the machine, seeds side by side:
+The RTL with the capture, watchdog, frame-end and window mends (vid_clk at 151 MHz), that of 2c2cd54,
+was placed with `make pnr-seeds` alone on the machine, seeds side by side:
 
 | clock | target MHz | seed 1 | seed 2 | seed 3 | seed 4 |
 | --- | --- | --- | --- | --- | --- |
@@ -127,4 +127,52 @@ routing. A reset synchronizer holding its chain high, so that the releasing flop
 was placed next: seed 3 met every clock (clk_mem 72.13, clk_core 56.63) with one crossing 0.21 ns over
 its bound (the mark FIFO read-side reset, 6.88 ns against 6.67), but the placer ended at 355,236 to
 365,821 on the four seeds and router2 diverged on seeds 1, 2 and 4 (1,449 to 2,758 overused wires,
-stopped after 36 minutes). That change was taken back, so main is the first netlist of this table.
+stopped after 36 minutes). That change was taken back.
+
+## Memory reset copies
+
+The SDRAM controller, the DMA and the slot table then took each a copy of rst_mem_n from a flop
+primitive of its own (`reset_copy`), released one clk_mem cycle after it. Yosys merges identical flops
+written in RTL, even with a keep attribute on the net or the instance, so the copy is an FD1S3BX,
+which it does not merge. The synthesized netlist has three reset nets driven straight by flops where
+there was one of 1,841 pins behind a LUT: the DMA's (1,131 pins), the controller's (400) and the slot
+table's; the copy flops themselves take the old net through one inverter. This is 7514789, placed
+inside `make full` from a fresh clone (`runs/full-mends`), beside the full-size testbench:
+
+| clock | target MHz | seed 1 | seed 2 (committed) | seed 3 | seed 4 |
+| --- | --- | --- | --- | --- | --- |
+| clk_core | 55.00 | 61.14 | 63.80 | 65.18 | 63.25 |
+| clk_link | 150.01 | 166.42 | 178.41 | 166.67 | 169.89 |
+| clk_mem | 66.67 | 69.36 | 70.52 | 71.03 | **65.94** |
+| clk_osc | 25.00 | 79.93 | 88.61 | 97.23 | 97.34 |
+| usb_clk | 60.00 | 136.05 | 145.90 | 144.43 | 162.39 |
+| vid_clk | 151.01 | 161.89 | 164.88 | 165.84 | 163.05 |
+| run | | routed after 31 min | routed after 26 min | routed after 25 min | routed after 27 min |
+| hold | | pass | pass | pass | pass |
+| crossings | | 62 of 62 groups pass | 62 of 62 groups pass | 62 of 62 groups pass | 62 of 62 groups pass |
+| placer wirelength | | 346356 | 362273 | 340359 | 354625 |
+| routed wires | | 1209873 | 1215339 | 1206083 | 1211321 |
+| all checks | | pass | pass | pass | **fail** |
+
+```
+Info:     Total LUT4s:     68055/83640    81%
+Info:      Total DFFs:     31833/83640    38%
+```
+
+`pnr_seeds` passes: seed 2 and two others meet every clock, hold and all 62 crossing groups (290
+passed, 1 failed). The same RTL placed before its commit, in a worktree alone on the machine, gave every
+figure of this table to the last digit. Seed 4 misses clk_mem by 0.17 ns on the DMA head decision: from
+a capture FIFO read-side flop at (124,4) through the SDRAM ready term, the slot marker and the write-size
+start logic, then 6.81 ns of routing from (115,19) to the descriptor slot logic at (6,33), 15.17 ns in
+all over nine logic stages (2.02 ns logic, 13.15 ns routing). `placement.png` is seed 2 of this run, in the colours given above.
+
+The worst endpoint of each crossing kind against its own bound, on the four seeds:
+
+| kind | endpoints | seed 1 | seed 2 | seed 3 | seed 4 |
+| --- | --- | --- | --- | --- | --- |
+| gray | 190 | 1.95 of 6.62 | 2.33 of 6.62 | 1.86 of 6.67 | 1.60 of 6.67 |
+| gray_skew | 21 | 0.85 of 6.62 | 0.96 of 6.62 | 0.65 of 6.62 | 0.59 of 6.62 |
+| sync | 108 | 1.75 of 6.67 | 1.80 of 6.62 | 2.67 of 6.67 | 2.05 of 6.67 |
+| reset | 46 | 2.74 of 6.62 | 3.42 of 6.67 | 3.53 of 6.67 | 2.24 of 6.62 |
+| handshake_data | 240 | 2.35 of 7.74 | 2.33 of 7.48 | 2.86 of 7.47 | 2.55 of 7.50 |
+| gear_reset | 5 | 2.35 of 320 | 2.49 of 320 | 2.53 of 320 | 2.66 of 320 |
