@@ -1,7 +1,7 @@
 Model full-size run
 ===================
 
-Run on commit abbc498. The working tree was clean.
+Run on commit 7514789. The working tree was clean.
 
 Every case is one 3840x2160 frame, generated, encoded, decoded from its packet file and compared with the encoder reconstruction. PSNR is in dB from the decoder output against the generated frame. Coded bytes count the group bits without stuffing, and payload bytes are the fixed output size. The balance peak is the largest fill in bits over all slices and substreams (bound 4278, capacity 6144). F is the peak rate-buffer fullness over all slices against T[6] + MAXG + 15 * X. No trace is written in this run.
 

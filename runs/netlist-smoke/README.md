@@ -48,15 +48,15 @@ cell output.
 
 ## Testbench copy
 
-`tb_top.sv` reaches into the design in two scenario tasks and one plusarg block, which the netlist
-cannot build. `tb/gate/top_bench.py` writes a copy in which each of them reports an error instead, and
-refuses a copy that still reaches into the design. The smoke scenarios use none of them.
-
-| stubbed | used by |
-| --- | --- |
-| `abort_readout` (probes the core controller and packer, forces `frame_abort`) | `ci_abort_readout` |
-| `peak_clear_at_rise` (probes an encoder buffer level, forces `soft_reset`) | `ci_peak_clear_collision` |
-| `+plant_abort` | the core abort contract self-test |
+`tb_top.sv` reaches into the design in scenario tasks, plusarg blocks and module-level monitors, which
+the netlist cannot build. `tb/gate/top_bench.py` writes a copy in which each such task or plusarg block
+reports an error instead and each such monitor is left out, so the counts it keeps stay at zero. A
+block reaches into the design when it names a path below `dut`, forces a net of `dut`, or reads a
+top-level net of `dut` that the netlist does not declare. The script refuses a copy that still reaches
+into the design, and a netlist whose declarations it cannot read. The smoke scenarios use none of the
+stubbed blocks. At 7514789 the copy stubs ten tasks (among them `abort_readout`, `peak_clear_at_rise`,
+`core_reset_in_packet` and `arm_probe`), `+plant_abort`, and the monitors of frame starts, frame drops
+(`dut.frame_dropped`, which the netlist does not keep) and late drops.
 
 The copy also places a mask between `lvds_data` and the receiver. It passes every lane unless
 `+lvds_lane_low=N` is given, which holds lane N low on the board side of the pin. The self-test below
@@ -106,6 +106,8 @@ Synthesis took 493 s, the Verilator build 900 s through the run's jobserver, and
 | build on the half-rate RTL with `tb_top.sv` unchanged | de69429 | FAIL, `Can't find definition of 'u_dsc_core'` from `tb_top.sv` line 190 on, until Verilator stopped at 50 errors |
 | both scenarios with the testbench copy | de69429 | PASS, 8 and 24 packets bit-exact |
 | both scenarios, build flags above | b8b374f | PASS, 8 and 24 packets bit-exact |
+| build with the frame-loss monitors in the copy | 610e233 | FAIL, `Can't find definition of 'frame_dropped'`: the monitor read a top-level net that the netlist does not keep, which the copy did not count as inside the design |
+| both scenarios, the copy leaving that monitor out, and the self-test | 7514789 | PASS; the exchanged gearbox inputs fail both (`lvds receiver: lane 1 shows 0001 between packets`), inside `make full` (`runs/full-mends`) |
 
 On the RTL of de69429 with the release checks of c5ce38f, both scenarios pass with the frames and
 packet counts of the earlier runs:
