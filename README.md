@@ -27,9 +27,9 @@ Python 3. `.ci/run` installs the Debian packages it uses and then calls the test
 | command | what it does | time |
 | --- | --- | --- |
 | `make test` | the CI suite: lint, pin check, I/O budgets, wrapper, unit and model tests, the top-level testbench on short frames, planted faults, flow self-tests, synthesis, place and route, pack | 18 to 20 min in the last two trials, on an idle machine |
-| `make full` | the release run outside CI: model on every full-size case, the full frames through the top level, long unit runs, the FIFO lockstep and its self-test, Murphi models, coverage, netlist and four-state runs, timing on four seeds, pin check, I/O budgets, unit sizes, pack | 1 h 27 min in the release 1.1 run |
+| `make full` | the release run outside CI: model on every full-size case, the full frames through the top level, long unit runs, the FIFO lockstep and its self-test, Murphi models, coverage, netlist and four-state runs, timing on four seeds, pin check, I/O budgets, unit sizes, pack | 56 min at 7514789, 1 h 27 min in the release 1.1 run |
 | `make io-budget` | recomputes every I/O budget of the specification from the device timing data, the RTL parameters and the LPF, and compares the section's printed margins with it | seconds |
-| `make pnr-seeds` | place and route on seeds 1 to 4 side by side with the floorplan, judged on clocks, hold and every crossing | about 45 min after synthesis |
+| `make pnr-seeds` | place and route on seeds 1 to 4 side by side with the floorplan, judged on clocks, hold and every crossing | 25 to 45 min after synthesis |
 | `make ooc-core`, `make ooc-bridge`, `make ooc-sdram`, `make ooc-periph`, `make ooc-encoder`, `make ooc-mux`, `make ooc-former`, `make ooc-trace` | units placed and routed alone against targets a third above their clocks | 10 to 30 min |
 | `make model` | the Murphi models of the frame-buffer handoff | about 3 min |
 | `make refmodel` | builds `build/model/sbdsc` | |
@@ -49,29 +49,35 @@ from committed files by the make targets above.
 **Release 1.1 is commit abbc498.** It adds the design change of the requirements to release 1.0
 (52497a6): a CRC-16 checksum word at the end of every slice of the mux words, marked by bit 32 of
 header word 1, and a third trace trigger level chosen by bit 3 of the arming write. `make full` ran
-from a fresh clone of abbc498 with an empty HOME and gave 2,214 passed and 1 failed (`runs/release-1.1`). The one
-failure is clk_mem on seed 1, which the release rule allows, and the committed seed is now 2. Figures
-below name the run that made them, and the records in `runs/` name their commits. The design figures
-are those of abbc498 unless a row names another.
+from a fresh clone of abbc498 with an empty HOME and gave 2,214 passed and 1 failed (`runs/release-1.1`).
+
+**Main adds the work since release 1.1, four mends and the video clock window, and the memory reset
+copies** (sections below). `make full` ran from a fresh clone of 7514789 with an empty HOME and gave
+2,213 passed and 2 failed (`runs/full-mends`): seed 4 misses clk_mem, which the release rule allows
+because the committed seed 2 and seeds 1 and 3 meet every clock, and the four-state check expected CKE
+one clk_mem edge too early, since moved (8adadf8) and passing from a fresh clone. The commits after
+7514789 change the four-state testbench, documents and records only. Figures below name the run that
+made them, and the records in `runs/` name their commits. The design figures are those of 7514789
+unless a row names another.
 
 ### Requirements
 
 | requirement | state | evidence |
 | --- | --- | --- |
-| bit-exact to the model on gradients, noise, text, flat fields and slice-edge stress, both chroma formats, 8 and 6 bpp | met in simulation | `make test` (1,376 passed, 0 failed at abbc498); `runs/tb-full`: 31 of 31 full-size scenarios bit-exact at abbc498, with 736 slice checksums checked by the link receiver and none failing (the 28 model cases, the 150 MHz reduced-blanking frame, the trace frame and the four-frame cadence frame) |
-| image quality from the model only | met, unchanged from release 1.0 | `runs/model-full`: 28 full-size cases at abbc498, every figure equal to the release 1.0 summary, every stream equal to the release 1.0 stream but for one checksum word per slice and header bit 32 (720 slices) |
-| peak balance FIFO and encoder buffer fill against capacity on worst-case frames | met | model: balance 2,792 of 6,144 bits (bound 4,278), rate buffer 3,246 of 4,373 bits; RTL: balance 2,815 bits and encoder buffer 284 of 2,048 words at most over the 30 single-frame scenarios (`runs/tb-full`, abbc498) |
-| capture FIFO peak against capacity | met in simulation | CF_PEAK 26 words (27 on the 150 MHz reduced-blanking frame) of the 1,018 words of the capture FIFO pair (`runs/tb-full`, abbc498) |
+| bit-exact to the model on gradients, noise, text, flat fields and slice-edge stress, both chroma formats, 8 and 6 bpp | met in simulation | `make test` (1,438 passed, 0 failed at 7514789); `runs/tb-full`: 31 of 31 full-size scenarios bit-exact at 7514789, with 736 slice checksums checked by the link receiver and none failing (the 28 model cases, the 150 MHz reduced-blanking frame, the trace frame and the four-frame cadence frame) |
+| image quality from the model only | met, unchanged from release 1.0 | `runs/model-full`: 28 full-size cases at 7514789, every figure equal to the release 1.0 summary, every stream equal to the release 1.0 stream but for one checksum word per slice and header bit 32 (720 slices) |
+| peak balance FIFO and encoder buffer fill against capacity on worst-case frames | met | model: balance 2,792 of 6,144 bits (bound 4,278), rate buffer 3,246 of 4,373 bits; RTL: balance 2,815 bits and encoder buffer 284 of 2,048 words at most over the 30 single-frame scenarios (`runs/tb-full`, 7514789) |
+| capture FIFO peak against capacity | met in simulation | CF_PEAK 26 words (27 on the 150 MHz reduced-blanking frame) of the 1,018 words of the capture FIFO pair (`runs/tb-full`, 7514789) |
 | loss of the source clock recovers without a reset | met in simulation | `ci_clock_stop`, `ci_vid_297mhz`, `ci_extra_lines`, the bridge unit cases clock_stop and vid_stop_burst |
 | trace on and trace off give identical output | met in simulation | `ci_trace`, `ci_trace_three_neutral` (three levels armed mid-frame), and `full_4k_text_422_8bpp_trace` at full size with three levels armed at line 1,000 |
-| readout 220 Mpixel/s, output 1.76 Gb/s at 8 bpp | met in simulation | `runs/tb-full` (abbc498): readout 37.66 ms (220.2 Mpixel/s), link payload 1.761 Gb/s at 8 bpp and 1.321 Gb/s at 6 bpp; capture of frame k+3 follows the commit of frame k |
-| core closed at 55 MHz, every clock met on the committed seed and one other | met | seeds 2 (committed), 3 and 4 meet every clock and hold; seed 1 misses clk_mem at 54.64 MHz against 66.67 (Timing below) |
-| each changed unit grows by under a tenth | met | substream muxes +7.2 % and +6.1 %, trace capture -7.4 % (LUT4 plus CCU2C in the whole-device synthesis against 52497a6, Design change below) |
-| closed again on the same pins | met | the LOCATE and IOBUF lines of `constraints/swingbridge.lpf` are those of 52497a6 (`git diff 52497a6 abbc498 -- constraints` is empty) |
+| readout 220 Mpixel/s, output 1.76 Gb/s at 8 bpp | met in simulation | `runs/tb-full` (7514789): readout 37.66 ms (220.2 Mpixel/s), link payload 1.761 Gb/s at 8 bpp and 1.321 Gb/s at 6 bpp; capture of frame k+3 follows the commit of frame k |
+| core closed at 55 MHz, every clock met on the committed seed and one other | met | seeds 1, 2 (committed) and 3 meet every clock and hold at 7514789, clk_core 61.14 to 65.18 MHz; seed 4 misses clk_mem at 65.94 MHz against 66.67 (Timing below) |
+| each changed unit grows by under a tenth | met | substream muxes +6.8 % and +6.1 %, trace capture -7.2 % at 7514789 (+7.2 %, +6.1 % and -7.4 % at abbc498; LUT4 plus CCU2C in the whole-device synthesis against 52497a6, Design change below) |
+| closed again on the same pins | met | the LOCATE and IOBUF lines of `constraints/swingbridge.lpf` are those of 52497a6; since abbc498 only the vid_clk FREQUENCY line changed (150 to 151 MHz) |
 | every port has its pin and I/O standard | met | `make pincheck` against the device database, 163 ports on 163 balls (`doc/pins.rst`) |
-| about 45,000 LUTs, 130 block RAMs, 8 multipliers | over on LUTs | 53,438 LUT4 and 7,240 CCU2C in synthesis, 67,960 LUT4 (81 %) and 31,823 FF placed on seed 2, 100 DP16KD, 3 MULT18X18D (abbc498) |
-| each external interface has a timing budget, its assumed figures marked | met, on assumed figures | `make io-budget`: 51 of 51 at abbc498 (`doc/spec/io_timing.rst`) |
-| protocol of the frame-buffer handoff model-checked | met | `make model`: three Murphi models pass, ten planted protocol bugs caught (abbc498) |
+| about 45,000 LUTs, 130 block RAMs, 8 multipliers | over on LUTs | 53,533 LUT4 and 7,240 CCU2C in synthesis, 68,055 LUT4 (81 %) and 31,833 FF placed on seed 2, 100 DP16KD, 3 MULT18X18D (7514789) |
+| each external interface has a timing budget, its assumed figures marked | met, on assumed figures | `make io-budget`: 51 of 51 at 7514789, video inputs worked at 151 MHz (`doc/spec/io_timing.rst`) |
+| protocol of the frame-buffer handoff model-checked | met | `make model`: three Murphi models pass, ten planted protocol bugs caught (7514789) |
 
 ### Design change
 
@@ -111,25 +117,29 @@ the unit's clock, because the full device takes margin back.
 
 ### Timing
 
-The release run placed and routed abbc498 on seeds 1 to 4 side by side with the capture-region
-floorplan (`make pnr-seeds` inside `make full`, `runs/pnr-seeds`). The committed seed (2) and seeds 3
-and 4 meet every clock, hold and every crossing bound, so the target passes with 3 of 4 seeds. Seed 1
-misses clk_mem on the DMA head decision. All 62 crossing groups are inside their bounds on every seed.
+The run of 7514789 placed and routed the design on seeds 1 to 4 side by side with the capture-region
+floorplan (`make pnr-seeds` inside `make full`, `runs/pnr-seeds`, section Memory reset copies). The
+committed seed (2) and seeds 1 and 3 meet every clock, hold and every crossing bound, so the target
+passes with 3 of 4 seeds. Seed 4 misses clk_mem by 0.17 ns on the DMA head decision. All 62 crossing
+groups are inside their bounds on every seed.
 
 | clock | target MHz | seed 1 | seed 2 (committed) | seed 3 | seed 4 |
 | --- | --- | --- | --- | --- | --- |
-| clk_core | 55.00 | 69.57 | 57.45 | 68.57 | 70.88 |
-| clk_mem | 66.67 | **54.64** | 74.74 | 76.30 | 66.89 |
-| vid_clk | 150.00 | 160.88 | 162.13 | 168.98 | 150.58 |
-| clk_link | 150.00 | 190.99 | 181.23 | 167.53 | 168.27 |
-| usb_clk | 60.00 | 143.12 | 142.67 | 153.35 | 138.66 |
-| clk_osc | 25.00 | 95.64 | 80.99 | 80.80 | 83.32 |
+| clk_core | 55.00 | 61.14 | 63.80 | 65.18 | 63.25 |
+| clk_mem | 66.67 | 69.36 | 70.52 | 71.03 | **65.94** |
+| vid_clk | 151.01 | 161.89 | 164.88 | 165.84 | 163.05 |
+| clk_link | 150.01 | 166.42 | 178.41 | 166.67 | 169.89 |
+| usb_clk | 60.00 | 136.05 | 145.90 | 144.43 | 162.39 |
+| clk_osc | 25.00 | 79.93 | 88.61 | 97.23 | 97.34 |
 | hold violations | | none | none | none | none |
 | crossing groups over their bound | | 0 of 62 | 0 of 62 | 0 of 62 | 0 of 62 |
 
-Loading the DMA's closed-burst registers every clock, without an enable, took the path that failed
-seed 2 in release 1.0 away: on the release 1.0 core every seed then met clk_mem (69.24 to 75.48 MHz,
-36e32db). On the release 1.1 netlist the next path, the DMA head decision, failed seed 1.
+The same RTL without the reset copies (2c2cd54) missed clk_mem on every routed seed (59.09, 64.75 and
+65.73 MHz; seed 3 did not converge), seed 2 on the memory reset net, which one inverter LUT drove to
+1,841 flop reset pins across the die. The SDRAM controller, the DMA and the slot table now take each a
+copy of rst_mem_n from a flop of their own, released one clk_mem cycle after it, so each reset net is
+driven by a flop near its block (specification, section Clocks, Resets). The DMA head decision is the
+worst clk_mem path on seed 4 (known issue 1).
 
 Hold is checked from nextpnr's own analysis, which leaves clock skew on the global nets out. The I/O
 timing of each external interface is a budget in the specification (section I/O timing) from assumed
@@ -142,34 +152,34 @@ launches on its rising edge.
 
 | check | result | where |
 | --- | --- | --- |
-| `make test` (CI) | 1,376 passed, 0 failed at abbc498 beside the release run (1,477 s) and at 855eb3c (1,162 s); 1,425 passed, 0 failed at f860b03, since release 1.1 (1,214 s), and at fd95d97 and 1304045 on an idle machine (1,083 and 1,208 s); each from a fresh clone with an empty HOME | `runs/ci` |
-| `make full` (release) | 2,214 passed and 1 failed at abbc498 from a fresh clone with an empty HOME, in 5,196 s; the failure is seed 1's clk_mem | `runs/release-1.1` |
+| `make test` (CI) | 1,438 passed, 0 failed at 7514789 beside its `make full` (1,369 s); 1,434 passed, 4 failed at 2c2cd54 (the packer proof and an I/O budget self-test plant could not apply to the mended files, mended in 610e233); 1,376 passed, 0 failed at abbc498; each from a fresh clone with an empty HOME | `runs/ci` |
+| `make full` | 2,213 passed and 2 failed at 7514789 from a fresh clone with an empty HOME, in 3,346 s: seed 4's clk_mem and the four-state CKE edge (moved in 8adadf8, then 5 of 5); 2,214 passed and 1 failed at abbc498 (release 1.1) | `runs/full-mends`, `runs/release-1.1` |
 | slice checksum, model | 39 of 39 CI streams and 28 of 28 full-size streams differ from the release 1.0 model's only in one word per slice and header bit 32; a flipped bit in the first, a stuffing, the last and the checksum word of slices 0 and 3 is reported for exactly that slice, none on the clean stream, and a 1.0-format stream decodes with the check off (`model-selftest`, `model-full`, abbc498) | `runs/model-full`, `doc/spec/verification.rst` |
 | slice checksum, RTL | the lane CRC against a bit-serial reference (`ck-crc` 10 of 10 and its self-test), cuts at the end token, the checksum load and the checksum write with an abort and a core reset (`unit-core`), the guard, 4:2:0, last-group and full-length cases at unit and top level, and every slice of every top-level frame checked by the link receiver (abbc498) | `doc/spec/verification.rst` |
 | third trigger level | `tb_trace_levels` 18 of 18 with its bad input, two-level programs after three-level captures equal to the trace unit of 52497a6 (`periph-trace-release` 2 of 2), `ci_trace_three_levels` and `ci_trace_three_neutral` (abbc498) | `doc/spec/trace.rst`, Verification |
-| bridge unit bench | 312 of 312 in CI and the full set 713 of 713 at abbc498 | `doc/spec/bridge.rst`, Verification |
-| top-level CI scenarios | 101 results, all passing, with the SDRAM phase corners, the abort contract, the planted slice flip and their self-tests (abbc498) | `make tb-short` |
-| Murphi models (`make model`) | 3 of 3 pass and 10 of 10 planted bugs caught at abbc498 | `doc/spec/handoff.rst` |
-| model, full size | 28 of 28 round trips bit-exact at abbc498, figures unchanged from release 1.0 | `runs/model-full` |
-| top level, full size | 31 of 31 scenarios bit-exact at abbc498 | `runs/tb-full` |
-| slice encoder, full size | 28 of 28 cases at abbc498 (141 results with the wrong-trace case) | `runs/release-1.1` |
-| compression core, full size | tests A and B 28 of 28 each at abbc498 | `runs/release-1.1` |
-| FIFO lockstep | 570 of 570 (the plain, registered full flag, write stage and output register forms on seeds 1 to 5, and the output-register read of an entry being written) and 4 of 4 planted variants caught at abbc498 | `doc/spec/verification.rst` |
-| line coverage of the RTL over the CI scenarios | 98.2 % (3,074 of 3,130 lines, SIMULATION-only lines excluded) with 52 of 52 scenarios passing, at abbc498 | `runs/coverage` |
-| smoke scenarios on the synthesized netlist | `ci_last_packet` and `ci_clock_stop` pass on the netlist of abbc498, and the self-test, which swaps two gearbox inputs of lane 1 inside a copy of the netlist, is caught by both | `runs/netlist-smoke` |
-| bridge unit bench on the speed-bridge netlist | 226 of 226 at abbc498 | `runs/gate-bridge` |
-| block RAM model | the yosys black box reproduced, the project's model 64 of 64 words, port collisions within 3 ns read as X and five collision cases with their self-test, four-state runs of the link, capture and readout FIFOs (8 of 8 at abbc498) | `doc/spec/clocks.rst` |
-| four-state run from reset | 5 of 5 and the self-test pass at abbc498 | `runs/fourstate` |
-| crossings and hold on four seeds | hold clean, 0 of 62 crossing groups over their bound on every seed (abbc498) | `runs/pnr-seeds` |
-| capture packer against the shift form it replaced | sby PDR proof passes, cover of every fill state at step 14, a broken copy fails (`formal-packer` in CI, abbc498) | `doc/spec/verification.rst` |
-| SDRAM model CKE rule | 3 of 3, both drop cases caught (`sdram-cke-selftest` in CI, abbc498) | `doc/spec/verification.rst` |
-| planted faults in CI | 4 of 4 table rows caught, each after its check passed on the unmodified design, and the runner's self-test (abbc498) | `runs/ci` |
+| bridge unit bench | 312 of 312 in CI and the full set 713 of 713 at 7514789 | `doc/spec/bridge.rst`, Verification |
+| top-level CI scenarios | 119 results, all passing, with the SDRAM phase corners, the abort contract, the planted slice flip and their self-tests (7514789) | `make tb-short` |
+| Murphi models (`make model`) | 3 of 3 pass and 10 of 10 planted bugs caught at 7514789 | `doc/spec/handoff.rst` |
+| model, full size | 28 of 28 round trips bit-exact at 7514789, figures unchanged from release 1.0 | `runs/model-full` |
+| top level, full size | 31 of 31 scenarios bit-exact at 7514789, every figure but the wall times equal to abbc498 | `runs/tb-full` |
+| slice encoder, full size | 28 of 28 cases at 7514789 (141 results with the wrong-trace case) | `runs/full-mends` |
+| compression core, full size | tests A and B 28 of 28 each at 7514789 | `runs/full-mends` |
+| FIFO lockstep | 570 of 570 (the plain, registered full flag, write stage and output register forms on seeds 1 to 5, and the output-register read of an entry being written) and 4 of 4 planted variants caught at 7514789 | `doc/spec/verification.rst` |
+| line coverage of the RTL over the CI scenarios | 98.4 % (3,098 of 3,149 lines, SIMULATION-only lines excluded) with 70 of 70 scenarios passing, at 7514789 | `runs/coverage` |
+| smoke scenarios on the synthesized netlist | `ci_last_packet` and `ci_clock_stop` pass on the netlist of 7514789, and the self-test, which swaps two gearbox inputs of lane 1 inside a copy of the netlist, is caught by both | `runs/netlist-smoke` |
+| bridge unit bench on the speed-bridge netlist | 226 of 226 at 7514789 | `runs/gate-bridge` |
+| block RAM model | the yosys black box reproduced, the project's model 64 of 64 words, port collisions within 3 ns read as X and five collision cases with their self-test, four-state runs of the link, capture and readout FIFOs (8 of 8 at 7514789) | `doc/spec/clocks.rst` |
+| four-state run from reset | 5 of 5 and the self-test pass at 8adadf8 (RTL of 7514789) from a fresh clone | `runs/fourstate` |
+| crossings and hold on four seeds | hold clean, 0 of 62 crossing groups over their bound on every seed (7514789) | `runs/pnr-seeds` |
+| capture packer against the shift form it replaced | sby PDR proof passes, cover of every fill state at step 14, a broken copy fails (`formal-packer` in CI, 7514789) | `doc/spec/verification.rst` |
+| SDRAM model CKE rule | 3 of 3, both drop cases caught (`sdram-cke-selftest` in CI, 7514789) | `doc/spec/verification.rst` |
+| planted faults in CI | 4 of 4 table rows caught, each after its check passed on the unmodified design, and the runner's self-test (7514789) | `runs/ci` |
 
 ### Since release 1.1
 
-Main holds work on top of release 1.1 that is not yet in a release. It has passed CI at f860b03
-(1,425 passed, 0 failed, `runs/ci`) but no `make full` run, and its RTL has not been placed on the
-whole device.
+Main holds work on top of release 1.1 that is not yet in a release. It passed CI at f860b03 (1,425
+passed, 0 failed) and, with the mends below, at 7514789 (1,438 passed, 0 failed, `runs/ci`), and
+`make full` ran on 7514789 (`runs/full-mends`).
 
 | change | tests | closes |
 | --- | --- | --- |
@@ -191,41 +201,43 @@ e505306 and passes now, and the video clock timed at the top of the accepted win
 | vid_vs in the clock after the last pixel ends the frame cleanly, because the last line is complete at its own vid_de fall | `ci_vs_after_last_pixel` |
 | the watchdog's clk_vid counter runs on the power-on vid reset, so a vid soft reset never reads as a frequency fault | `ci_vid_reset_window` |
 | the core gives frame_done only once the link FIFO has sent the frame's last packet, so a core reset in the tail reads the frame again | `ci_core_reset_last_packet`, `ci_core_reset_packet_tail`, `ci_abort_tail`, `link_drained_flag`, `link_drained_flush` |
-| FREQ_WINDOW resets to 5,900 to 6,182, which passes no clock at or above 150.98 MHz, and vid_clk is timed at 151 MHz | `ci_vid_150m9`, `ci_vid_151m3_refused`, `make io-budget` |
+| FREQ_WINDOW resets to 5,900 to 6,182, which passes no clock at or above 150.98 MHz, and vid_clk is timed at 151 MHz (met on all four seeds at 7514789, 161.89 to 165.84 MHz) | `ci_vid_150m9`, `ci_vid_151m3_refused`, `make io-budget` |
 
 The documents were corrected beside them (request round trip and least blanking, fault bits per
 sample, settings copy across a core reset, video bus layout and the other reader gaps of the
-specification and register map). The whole device was placed again from this RTL on seeds 1 to 4
-(`runs/pnr-seeds`, section Mends); `make full` has not been run on it.
+specification and register map). Placed on the whole device, this RTL missed clk_mem on every routed
+seed (`runs/pnr-seeds`, section Mends). The memory reset copies followed (Timing above), and `make full`
+ran on the result (7514789, `runs/full-mends`).
 
 ## Known issues
 
 Each item is open. Work may land with them.
 
-1. **clk_mem misses on seed 1.** In the release 1.1 run (abbc498) seeds 2 (committed), 3 and 4 meet
-   every clock, and seed 1 reaches 54.64 MHz on clk_mem against 66.67. Its path runs from a capture FIFO
-   read-side flop through eight LUT levels of the DMA head decision, across the die to the command
-   registers by the left banks and back (2.02 ns logic, 16.28 ns routing). Seed 4 passes by 0.05 ns
-   (66.89 MHz). The committed seed moved from 1 to 2 for this release (`runs/pnr-seeds`).
+1. **clk_mem misses on seed 4.** In the run of 7514789 seeds 1, 2 (committed) and 3 meet every clock,
+   and seed 4 reaches 65.94 MHz on clk_mem against 66.67. Its path runs from a capture FIFO read-side
+   flop by the top banks through the SDRAM ready term, the slot marker and the write-size start logic of
+   the DMA head decision, then 6.81 ns across the die to the descriptor slot logic (2.02 ns logic,
+   13.15 ns routing). In release 1.1 seed 1 missed on the same decision (54.64 MHz), and before the
+   memory reset copies every routed seed missed (`runs/pnr-seeds`).
 2. **The DMA head decision spans eight to eleven LUT levels** from the capture FIFO read side and the
    head buffer back to the head registers, and it is the worst clk_mem path wherever clk_mem is close.
    A two-word stage register per capture FIFO, with the head tests formed a clock ahead, took it off
    the worst path of the bridge alone, but on the whole device router2 did not converge on three of four
-   seeds with it, so it is not in this release (`runs/pnr-seeds`).
+   seeds with it, so it is not in the design (`runs/pnr-seeds`).
 3. **The floorplan holds one region**, capture by the top banks. Every set of two or more regions
    stalled the static placer's legaliser for 5 to 23 minutes or failed in the heap placer
    (`doc/floorplan.rst`, `runs/floorplan-trial`). A memory-side region was not tried at half rate.
 4. **The capture side alone misses its aim on one seed.** The bridge of release 1.0 reaches 200.64 and
    189.90 MHz on clk_vid against 200 out of context (run 35, 52497a6), on the capture FIFO's flush flags
-   into its write side. The bridge was not placed alone again for release 1.1, whose bridge differs only
-   in the closed-burst registers. On the whole device vid_clk reaches 150.58 to 168.98 MHz against 150,
-   with 0.03 ns of slack on seed 4.
+   into its write side. The bridge was not placed alone again since, although the closed-burst
+   registers, the mends and the reset copies changed it. On the whole device vid_clk reaches 161.89 to
+   165.84 MHz against 151 at 7514789.
 5. **I/O budgets rest on assumed figures.** The SDRAM margins are about 0.5 to 0.6 ns at the 3.0 ns phase
    and rest on assumed network and board mismatches, duty-cycle error (0.375 ns) and jitter (0.1 ns).
    The DELAYG tap of 25 ps is not in the Trellis timing data, nextpnr does not time the delay and no
    simulation models it. The video value is already the largest (127), so video hold has no room left
    if the tap is more than 15 % shorter, and a source that launches on its falling edge needs 0.
-6. LUTs exceed the estimates: 53,438 LUT4 and 7,240 CCU2C in synthesis at abbc498 against about 45,000.
+6. LUTs exceed the estimates: 53,533 LUT4 and 7,240 CCU2C in synthesis at 7514789 against about 45,000.
    The core grew when it was pipelined for 73 MHz, and the speed bridge is 16,858 LUT4 plus CCU2C in the
    whole-device synthesis (estimate 3,800): the DMA carries two words a clock, keeps twelve-word stores
    per slice and cuts two pixels a clock (`runs/unit-sizes`).
@@ -243,7 +255,7 @@ Each item is open. Work may land with them.
    FRAMES_COMMITTED less FRAMES_ENCODED once the source is idle (`doc/interface.rst`).
 10. The vid_vs that ends an armed frame without pixels is flagged before the FS it writes only because
     the ABORT path is shorter. The margin was derived with clk_mem at 133.33 MHz and was not derived
-    again at 66.67 MHz; `ci_handoff_stale_words`, which depends on it, passes at abbc498.
+    again at 66.67 MHz; `ci_handoff_stale_words`, which depends on it, passes at 7514789.
 11. CF_PEAK is sent from clk_vid in windows of about 0.16 µs. Levels in the last window before a vid
     soft reset are lost, and a level reached just before PEAK_CLEAR can reappear after it. Since release
     1.1 STATUS bit 10 shows a window held back by a stopped source clock, and a level that arrives in the
@@ -255,8 +267,8 @@ Each item is open. Work may land with them.
     the netlist only from write words.
 13. CI is at its 20-minute aim with no margin: 1,083 s at fd95d97 and 1,208 s at 1304045, both on an
     otherwise idle machine, because the parallel placement refinement does not repeat exactly and router2
-    then took 75 and 96 iterations on the same netlist, and 1,214 s at f860b03 and 1,162 s at 855eb3c, the two run side by side from fresh clones, and 1,477 s at abbc498
-    beside the release run. Synthesis runs in parts side by side (`make synth-parts`), and place and
+    then took 75 and 96 iterations on the same netlist; 1,477 s at abbc498 and 1,369 s at 7514789, each
+    beside a `make full` run. Synthesis runs in parts side by side (`make synth-parts`), and place and
     route is most of the chain. CI places a different netlist from the release runs, the joined parts,
     with about 350 LUT4 and 150 CCU2C more. `pnr-ci` fills the heap placement to 70 % and places with
     timing weights, because router2 diverged at the default 90 % on the release 1.1 netlist and, without
@@ -297,25 +309,17 @@ Each item is open. Work may land with them.
     synchronizer.
 27. The mux and trace units placed alone were run at a6327a2 and dd7b79a, whose unit RTL is that of
     abbc498. The substream mux alone now ends in the CRC path on seed 2 (122.38 MHz against 73).
-28. The RTL changes made since release 1.1 (frame-loss counting, the abort at the last eop word, the
-    settings commit flag, the CF_PEAK status bit and the TRACE_PRE guard) were placed on the whole device
-    only together with the mends, with the result of item 29.
-29. **Whole device after the mends: clk_mem is missed on every routed seed.** The RTL of main placed on
-    seeds 1 to 4 gave clk_mem 59.09, 64.75 and 65.73 MHz on seeds 1, 2 and 4 against 66.67 (seed 1 also
-    clk_link 135.34 against 150), hold clean and 62 of 62 crossing groups inside their bounds, and seed 3
-    had not converged in router2 when stopped after 28 minutes. The worst paths are the DMA head
-    decision (seeds 1 and 4) and the clk_mem reset net through its inverter LUT, 12.35 ns of routing
-    (seed 2). A reset synchronizer that drives LSR without the inverter was tried and taken back: the
-    placer ended 1.5 to 4 % longer on all four seeds and router2 diverged on three (`runs/pnr-seeds`).
-    The release rule (committed seed and one other) is therefore not met by main.
-30. A link soft reset while a frame waits in the core's tail state flushes the link FIFO, so frame_done
+28. A link soft reset while a frame waits in the core's tail state flushes the link FIFO, so frame_done
     follows and FRAMES_ENCODED counts a frame that did not leave whole, and the frame is not read again.
-31. Fault pulses that arrive during a core soft reset are lost before FAULT_STICKY.
-32. The CF_PEAK window age restarts at 0 after a core reset.
-33. The messages model frees the older slot at a core reset with both slots in readout, where the RTL
+29. Fault pulses that arrive during a core soft reset are lost before FAULT_STICKY.
+30. The CF_PEAK window age restarts at 0 after a core reset.
+31. The messages model frees the older slot at a core reset with both slots in readout, where the RTL
     reads both again in commit order (`doc/spec/handoff.rst`).
-34. `ci_vs_after_last_pixel` runs with the SDRAM model's read-after-write gap at 500 ns instead of 1 µs
+32. `ci_vs_after_last_pixel` runs with the SDRAM model's read-after-write gap at 500 ns instead of 1 µs
     (`+sdram_share_gap_ns=500`), because its raster has no blanking after the last line.
-31. `make full`, the netlist smoke run and CI were not run from a fresh clone on main after the mends.
-    The netlist testbench copy had been refused since release 1.1 because of the frame-loss monitors,
-    and is mended, but not yet run.
+33. The units were not placed alone after release 1.1; the Units table names the commit of each figure.
+    `tb-planted`, `tb-coverage` and `model-deep` are not part of `make full` and were not run at 7514789.
+34. The memory reset copies release the SDRAM controller, the DMA and the slot table one clk_mem cycle
+    after the other users of rst_mem_n (the group resets, their synchronizers and the commit count
+    crossing). No test places an event in that one clock; the unit, top-level, netlist and four-state
+    runs pass with it.
