@@ -107,8 +107,8 @@ the unit's clock, because the full device takes margin back.
 | substream mux | 131.41, 122.38, 129.23 (128.11, 128.88, 128.77 in release 1.0) | 73 | met | `runs/ooc-substream-mux` (a6327a2) |
 | group former | 117.83, 118.55, 117.12 | 73 | met | `runs/ooc-substream-mux` (647e8f8) |
 | compression core (four encoders, two formers and muxes, interleaver, packer) | clk_core 78.01, 79.61 | 73 | met | `runs/ooc-core` (647e8f8) |
-| speed bridge, memory side | clk_mem 112.52, 100.19 | 89 | met | `runs/ooc-bridge` run 35 (52497a6) |
-| speed bridge, capture side | clk_vid 200.64, 189.90 in the whole bridge | 200 | **not met** on seed 2 | `runs/ooc-bridge` run 35 (52497a6) |
+| speed bridge, memory side | clk_mem 113.19, 108.20 (112.52, 100.19 at 52497a6) | 89 | met | `runs/ooc-bridge` run 36 (7514789) |
+| speed bridge, capture side | clk_vid 175.84, 208.99 in the whole bridge (200.64, 189.90 at 52497a6) | 200 | **not met** on seed 1 | `runs/ooc-bridge` run 36 (7514789) |
 | SDRAM controller alone | clk_mem 176.34, 171.06 | 89 | met | `runs/ooc-sdram` (6839401) |
 | link transmitter | clk_link 248.32, 236.18, 242.37 | 200 | met | `runs/ooc-periph` (16f9902, the link RTL of the release) |
 | host bridge | clk_usb 232.13, 247.34 | 80 | met | `runs/ooc-periph` (e4e4210) |
@@ -227,11 +227,10 @@ Each item is open. Work may land with them.
 3. **The floorplan holds one region**, capture by the top banks. Every set of two or more regions
    stalled the static placer's legaliser for 5 to 23 minutes or failed in the heap placer
    (`doc/floorplan.rst`, `runs/floorplan-trial`). A memory-side region was not tried at half rate.
-4. **The capture side alone misses its aim on one seed.** The bridge of release 1.0 reaches 200.64 and
-   189.90 MHz on clk_vid against 200 out of context (run 35, 52497a6), on the capture FIFO's flush flags
-   into its write side. The bridge was not placed alone again since, although the closed-burst
-   registers, the mends and the reset copies changed it. On the whole device vid_clk reaches 161.89 to
-   165.84 MHz against 151 at 7514789.
+4. **The capture side alone misses its aim on one seed.** The bridge of 7514789 reaches 175.84 and
+   208.99 MHz on clk_vid against 200 out of context (run 36; 200.64 and 189.90 at 52497a6), on the
+   capture FIFO's flush flags, full flag and CF level into its write side. On the whole device vid_clk
+   reaches 161.89 to 165.84 MHz against 151 at 7514789.
 5. **I/O budgets rest on assumed figures.** The SDRAM margins are about 0.5 to 0.6 ns at the 3.0 ns phase
    and rest on assumed network and board mismatches, duty-cycle error (0.375 ns) and jitter (0.1 ns).
    The DELAYG tap of 25 ps is not in the Trellis timing data, nextpnr does not time the delay and no
@@ -317,7 +316,8 @@ Each item is open. Work may land with them.
     reads both again in commit order (`doc/spec/handoff.rst`).
 32. `ci_vs_after_last_pixel` runs with the SDRAM model's read-after-write gap at 500 ns instead of 1 µs
     (`+sdram_share_gap_ns=500`), because its raster has no blanking after the last line.
-33. The units were not placed alone after release 1.1; the Units table names the commit of each figure.
+33. Of the units only the speed bridge was placed alone after release 1.1; the Units table names the
+    commit of each figure.
     `tb-planted`, `tb-coverage` and `model-deep` are not part of `make full` and were not run at 7514789.
 34. The memory reset copies release the SDRAM controller, the DMA and the slot table one clk_mem cycle
     after the other users of rst_mem_n (the group resets, their synchronizers and the commit count

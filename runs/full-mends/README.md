@@ -61,5 +61,5 @@ The CI trial of 7514789 from its own fresh clone, with an empty HOME and `CI=tru
 
 ## Not run
 
-`tb-planted`, `tb-coverage` and `model-deep` are not part of `make full` and were not run. The units were
-not placed alone again (README, Units).
+`tb-planted`, `tb-coverage` and `model-deep` are not part of `make full` and were not run. Of the units
+only the speed bridge was placed alone again (`runs/ooc-bridge`, run 36).

@@ -15,6 +15,27 @@ registers. The DDR cells become two rising-edge registers, and the forwarded clo
 toggles. The run therefore says nothing about the pad timing of the SDRAM interface, which is
 budgeted in the specification (section Speed bridge, SDRAM I/O timing).
 
+## Mends and memory reset copies, run 36
+
+Run 36 places the bridge of 7514789: the closed-burst registers of release 1.1, the capture and
+watchdog mends and the memory reset copies. The machine ran a CI trial beside it (load about 15 to
+30). `clocks.py` still gives clk_vid at 150 MHz, which only weights the placer; the aim stays 200 MHz,
+a third over the 151 MHz constraint of the whole device.
+
+| clock | run 35 (52497a6) | run 36 (7514789) | target |
+|-------|------------------|------------------|--------|
+| clk_vid | 200.64, 189.90 | **175.84**, 208.99 | 200 |
+| clk_mem | 112.52, 100.19 | 113.19, 108.20 | 89 |
+| clk_core | 159.90, 162.00 | 151.79, 164.69 | 55 |
+| clk_osc | 113.80, 114.14 | 106.70, 108.07 | 25 |
+
+The placed block has 14,368 LUT4 and 9,910 flip-flops. `make ooc-bridge` fails on seed 1's clk_vid, on
+the path of run 35: from the read-side reset synchronizer of the odd capture FIFO through its flush
+flag, the full flag, the push and the CF level adder into the flush register of the write side (5.69
+ns, 1.65 ns logic, 4.03 ns routing, seven LUT levels). clk_mem keeps more than its third on both seeds.
+On the whole device vid_clk reaches 161.89 to 165.84 MHz against 151 on all four seeds of the same RTL
+(`runs/pnr-seeds`).
+
 ## Release commit, run 35
 
 Run 35 places the bridge of the release commit 52497a6, which holds the capture write stage and packer
