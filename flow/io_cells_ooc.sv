@@ -3,11 +3,6 @@
 // The I/O cells share one file by project convention.
 /* verilator lint_off DECLFILENAME */
 
-// The fabric flop primitive of the reset copies, mapped by synth_ecp5.
-(* blackbox *)
-module FD1S3BX (input logic D, CK, PD, output logic Q);
-endmodule
-
 // A placed block has no pads, so DELAY has no cell to set here.
 module io_in_reg #(
   parameter int WIDTH = 1,

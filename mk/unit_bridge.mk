@@ -42,7 +42,8 @@ unit-bridge-lint:
 # the out-of-context targets, which keep a margin over the clock rates
 # because the full device takes margin back.
 OOC_BRIDGE_DIR     := $(BUILD)/ooc_bridge
-OOC_BRIDGE_RTL     := $(subst rtl/lib/io_cells.sv,flow/io_cells_ooc.sv,$(UNIT_BRIDGE_RTL))
+# The primitive declarations come from rtl/lib/ecp5_cells.sv, as in the device build.
+OOC_BRIDGE_RTL     := $(subst rtl/lib/io_cells.sv,flow/io_cells_ooc.sv,$(UNIT_BRIDGE_RTL)) rtl/lib/ecp5_cells.sv
 OOC_BRIDGE_SEEDS   := 1 2
 OOC_BRIDGE_TARGETS := clk_vid:200 clk_mem:89 clk_core:55 clk_osc:25
 
