@@ -323,3 +323,8 @@ Each item is open. Work may land with them.
     after the other users of rst_mem_n (the group resets, their synchronizers and the commit count
     crossing). No test places an event in that one clock; the unit, top-level, netlist and four-state
     runs pass with it.
+35. Reset copies exist only for the three large clk_mem blocks, placed in the speed bridge. The other
+    domain resets still leave their synchronizer through one inverter LUT: in the synthesis of 7514789
+    the clk_core reset drives 21,526 flop reset pins that way, the capture reset 749 and the readout FIFO
+    pointer resets 537 and 431. clk_core meets 55 MHz on every seed, so they were left; copies made in
+    the reset controller for every domain would be the general form, and would need a new placement.
