@@ -251,6 +251,7 @@ release runs is another.
 | 2c2cd54 | 1,434 passed, 4 failed | 16.7 min | the mends; `formal-packer` (prove, cover and self-test) could not reverse the packer change of fd70bcd on the mended capture file, whose ARM reload line sits next to a packer line, and the I/O budget self-test planted its vid_clk edit on the old 150 MHz line; both mended in 610e233 |
 | 7514789 | 1,438 passed, 0 failed | 22.8 min | the mends and the memory reset copies, beside `make full` of the same commit (load 35 to 40); `tb-short` 474 s, `impl-ci` 1,368 s |
 | 26884f5 | 1,438 passed, 0 failed | 15.2 min | records and README on top of 7514789 with the four-state edge moved, beside the out-of-context bridge run (two nextpnr processes); `tb-short` 327 s, `impl-ci` 911 s |
+| 4a5a6cf | 1,438 passed, 0 failed | 13.2 min | the out-of-context primitive declaration taken from one file, on an otherwise idle machine |
 
 In the a170e01 trial the checks ran in five to six minutes, while synthesis (16 minutes beside the
 other checks) and `pnr-ci` (10 minutes) ran in the background. A clean clone also showed that
