@@ -442,18 +442,20 @@ impl-ci:
 # timing failures. Its clock figures are printed but not judged, because timing
 # is judged by pnr and pnr-seeds. Without timing weights the heap placement of
 # the frame-loss netlist left router2 diverging at densities of 0.5, 0.6 and
-# 0.7, and with them it converged at 0.7 (runs/ci). A run past 45 minutes fails.
-# Unlike the release runs, pnr-ci refines the placement on PNR_CI_THREADS
-# threads, because it is the only long step of its chain and the checks beside
-# it have ended by the time refinement starts.
-PNR_CI_THREADS ?= 8
+# 0.7, and with them it converged at 0.7 (runs/ci).
+# Three seeds are placed side by side, each refined on one thread, and the
+# first that routes is packed (flow/pnr_race.py). The parallel refinement used
+# before does not repeat exactly, and on one netlist it converged in one CI
+# trial and left router2 diverging in the CI run and in one of two later runs,
+# while the serial refinement repeats exactly and routed on all three seeds
+# (runs/ci). A race with no seed routed after 45 minutes fails.
+PNR_CI_SEEDS ?= 1 2 3
 
 # The heap placer packs cells up to 90 % of a region by default. On the netlist
 # of the three-level trace and slice checksum, router2 then diverged, its
 # overuse rising from iteration 60 on seed 1 and from iteration 25 on seed 2
 # until both were stopped. At 70 % seed 1 converged after 45 (runs/ci).
 PNR_CI_DENSITY ?= 0.7
-PNR_CI_SEED    ?= 1
 
 # The slice encoders, group formers, substream muxes, speed bridge and trace
 # capture are synthesized each on its own and beside the rest of the device,
@@ -471,16 +473,35 @@ synth-parts:
 pnr-ci: FLOW_NETLIST = $(SYNTH_PARTS_DIR)/$(FLOW_TOP).json
 pnr-ci:
 	@test -f $(FLOW_NETLIST) || { echo "RESULT FAIL pnr-ci no netlist, run synth-parts first"; exit 1; }
-	@timeout 2700 $(FLOW_DEVICE) --placer heap --placer-heap-beta $(PNR_CI_DENSITY) --seed $(PNR_CI_SEED) \
-	  --threads $(PNR_CI_THREADS) --parallel-refine \
-	  --timing-allow-fail --textcfg $(FLOW_DIR)/$(FLOW_TOP).config \
-	  --report $(FLOW_DIR)/pnr_ci_report.json -l $(FLOW_DIR)/pnr_ci.log > /dev/null 2>&1 \
-	  || { echo "RESULT FAIL pnr-ci nextpnr failed, see $(FLOW_DIR)/pnr_ci.log"; exit 1; }
-	@grep -q "Program finished normally" $(FLOW_DIR)/pnr_ci.log \
-	  || { echo "RESULT FAIL pnr-ci no normal finish in $(FLOW_DIR)/pnr_ci.log"; exit 1; }
+	@rm -f $(FLOW_DIR)/$(FLOW_TOP).config
+	@python3 flow/pnr_race.py --name pnr-ci --dir $(FLOW_DIR)/pnr_ci --seeds $(PNR_CI_SEEDS) --timeout 2700 \
+	  --log $(FLOW_DIR)/pnr_ci.log --report $(FLOW_DIR)/pnr_ci_report.json --config $(FLOW_DIR)/$(FLOW_TOP).config \
+	  -- $(FLOW_DEVICE) --placer heap --placer-heap-beta $(PNR_CI_DENSITY) --timing-allow-fail
 	@grep "Max frequency for clock" $(FLOW_DIR)/pnr_ci.log | tail -6 | sed 's/^[A-Za-z]*: /info: /'
-	@threads=$$(sed -n 's/^Info: Running parallel refinement with \([0-9]*\) threads.*/\1/p' $(FLOW_DIR)/pnr_ci.log); \
-	echo "RESULT PASS pnr-ci routed (heap placer at density $(PNR_CI_DENSITY), refined on $${threads:-1} threads), clocks not judged"
+
+# The race on planted runs: a stand-in for nextpnr that routes forever, fails,
+# or exits without finishing its log must lose, and one that finishes must win.
+CI_CHECKS += pnr-race-selftest
+PNR_RACE_SELFTEST_DIR := $(FLOW_DIR)/pnr_race_selftest
+
+.PHONY: pnr-race-selftest
+pnr-race-selftest:
+	@rm -rf $(PNR_RACE_SELFTEST_DIR); mkdir -p $(PNR_RACE_SELFTEST_DIR)
+	@dir=$(PNR_RACE_SELFTEST_DIR); status=0; \
+	for case in "one_routes pass 102:101 102 103 104" "every_seed_fails fail failed:103 104" \
+	            "no_seed_finishes fail 4 s:101" "seed_named_twice fail twice:102 102"; do \
+	  set -- $${case%%:*}; name=$$1; want=$$2; shift 2; expect="$$*"; seeds=$${case#*:}; \
+	  python3 flow/pnr_race.py --name race_$$name --dir $$dir/$$name --seeds $$seeds --timeout 4 --poll 0.5 \
+	    --log $$dir/$$name.log --report $$dir/$$name.json --config $$dir/$$name.config \
+	    -- tests/cases/pnr_fake.sh > $$dir/$$name.out 2>&1; result=$$?; \
+	  if [ $$want = pass ] && [ $$result = 0 ] && grep -q "^RESULT PASS race_$$name seed $$expect routed first" $$dir/$$name.out \
+	     && grep -qx config $$dir/$$name.config; then \
+	    echo "RESULT PASS pnr_race_selftest_$$name $$(grep -m1 '^RESULT' $$dir/$$name.out | cut -d' ' -f4-)"; \
+	  elif [ $$want = fail ] && [ $$result != 0 ] && grep -q "^RESULT FAIL race_$$name .*$$expect" $$dir/$$name.out \
+	     && [ ! -e $$dir/$$name.config ]; then \
+	    echo "RESULT PASS pnr_race_selftest_$$name refused: $$(grep -m1 '^RESULT' $$dir/$$name.out | cut -d' ' -f4-)"; \
+	  else echo "RESULT FAIL pnr_race_selftest_$$name expected $$want, see $$dir/$$name.out"; status=1; fi; \
+	done; exit $$status
 
 # UNIT SIZES
 # The whole device synthesized with its unit boundaries kept, now and at the
