@@ -1201,6 +1201,7 @@ CI target                                       what it checks
 ``tb-short``                                    top-level CI scenarios and their self-tests
 ``mutation``, ``mutation-selftest``             planted faults of the committed table (see Planted faults)
 ``flow-selftest``                               checks of the routed reports on planted report excerpts
+``pnr-race-selftest``                           the CI placement race on a stand-in for nextpnr (see below)
 ``suite-selftest``                              the runner's own verdicts on a time-out, a missing target and a
                                                 target without a verdict
 ``sdram-cke-selftest``                          the SDRAM model with power-down off reports CKE falling after
@@ -1211,14 +1212,19 @@ CI target                                       what it checks
 ``synth-selftest``                              the RAM mapping check on a synthesis log with one RAM moved
 ==============================================  ================================================================
 
-``pnr-ci`` only shows that the design places, routes and packs. It uses
-the heap placer without timing weights under a 45-minute limit, prints
-the clock figures without judging them, and refines the placement on 8
-threads (``PNR_CI_THREADS``), because it is the only long step of its
-chain once the checks have ended. Timing is judged by ``make pnr`` and
-``make pnr-seeds``, which keep nextpnr on one core. ``make impl-ci`` at
-c87a353 (the RTL of b8b374f) took 1,674 s beside other work, 381 s of it
-in the parallel refinement (CI run record).
+``pnr-ci`` only shows that the design places, routes and packs. It
+places seeds 1, 2 and 3 side by side with the heap placer and its timing
+weights at a density of 0.7, each refined on one thread, packs the first
+seed that routes and stops the others (``flow/pnr_race.py``). It prints
+the clock figures of that seed without judging them, and fails when no
+seed has routed after 45 minutes. The serial refinement repeats exactly,
+so a trial of a commit shows which seeds route in CI; the parallel
+refinement does not, and on the same netlist it left router2 diverging
+in one CI run and routed in another (CI run record).
+``pnr-race-selftest`` runs the race on a stand-in for nextpnr that
+routes forever, fails, exits without finishing its log, or finishes, and
+on a seed named twice. Timing is judged by ``make pnr`` and ``make
+pnr-seeds``, which keep nextpnr on one core with the static placer.
 
 ``make io-budget`` reads the device figures from the Trellis timing
 data, the clk_sdram phase, PLL dividers, DELAYG values and read latency

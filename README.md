@@ -26,7 +26,7 @@ Python 3. `.ci/run` installs the Debian packages it uses and then calls the test
 
 | command | what it does | time |
 | --- | --- | --- |
-| `make test` | the CI suite: lint, pin check, I/O budgets, wrapper, unit and model tests, the top-level testbench on short frames, planted faults, flow self-tests, synthesis, place and route, pack | 18 to 20 min in the last two trials, on an idle machine |
+| `make test` | the CI suite: lint, pin check, I/O budgets, wrapper, unit and model tests, the top-level testbench on short frames, planted faults, flow self-tests, synthesis, place and route, pack | 18 min at 5eb6bb6, on an idle machine |
 | `make full` | the release run outside CI: model on every full-size case, the full frames through the top level, long unit runs, the FIFO lockstep and its self-test, Murphi models, coverage, netlist and four-state runs, timing on four seeds, pin check, I/O budgets, unit sizes, pack | 56 min at 7514789, 1 h 27 min in the release 1.1 run |
 | `make io-budget` | recomputes every I/O budget of the specification from the device timing data, the RTL parameters and the LPF, and compares the section's printed margins with it | seconds |
 | `make pnr-seeds` | place and route on seeds 1 to 4 side by side with the floorplan, judged on clocks, hold and every crossing | 25 to 45 min after synthesis |
@@ -56,7 +56,7 @@ copies** (sections below). `make full` ran from a fresh clone of 7514789 with an
 2,213 passed and 2 failed (`runs/full-mends`): seed 4 misses clk_mem, which the release rule allows
 because the committed seed 2 and seeds 1 and 3 meet every clock, and the four-state check expected CKE
 one clk_mem edge too early, since moved (8adadf8) and passing from a fresh clone. The commits after
-7514789 change the four-state testbench, documents and records only. Figures below name the run that
+7514789 change the four-state testbench, the CI placement (5eb6bb6), documents and records only. Figures below name the run that
 made them, and the records in `runs/` name their commits. The design figures are those of 7514789
 unless a row names another.
 
@@ -64,7 +64,7 @@ unless a row names another.
 
 | requirement | state | evidence |
 | --- | --- | --- |
-| bit-exact to the model on gradients, noise, text, flat fields and slice-edge stress, both chroma formats, 8 and 6 bpp | met in simulation | `make test` (1,438 passed, 0 failed at 7514789 and 26884f5); `runs/tb-full`: 31 of 31 full-size scenarios bit-exact at 7514789, with 736 slice checksums checked by the link receiver and none failing (the 28 model cases, the 150 MHz reduced-blanking frame, the trace frame and the four-frame cadence frame) |
+| bit-exact to the model on gradients, noise, text, flat fields and slice-edge stress, both chroma formats, 8 and 6 bpp | met in simulation | `make test` (1,442 passed, 0 failed at 5eb6bb6; 1,438 passed, 0 failed at 7514789); `runs/tb-full`: 31 of 31 full-size scenarios bit-exact at 7514789, with 736 slice checksums checked by the link receiver and none failing (the 28 model cases, the 150 MHz reduced-blanking frame, the trace frame and the four-frame cadence frame) |
 | image quality from the model only | met, unchanged from release 1.0 | `runs/model-full`: 28 full-size cases at 7514789, every figure equal to the release 1.0 summary, every stream equal to the release 1.0 stream but for one checksum word per slice and header bit 32 (720 slices) |
 | peak balance FIFO and encoder buffer fill against capacity on worst-case frames | met | model: balance 2,792 of 6,144 bits (bound 4,278), rate buffer 3,246 of 4,373 bits; RTL: balance 2,815 bits and encoder buffer 284 of 2,048 words at most over the 30 single-frame scenarios (`runs/tb-full`, 7514789) |
 | capture FIFO peak against capacity | met in simulation | CF_PEAK 26 words (27 on the 150 MHz reduced-blanking frame) of the 1,018 words of the capture FIFO pair (`runs/tb-full`, 7514789) |
@@ -152,7 +152,7 @@ launches on its rising edge.
 
 | check | result | where |
 | --- | --- | --- |
-| `make test` (CI) | 1,438 passed, 0 failed at 26884f5 (912 s) and at 7514789 beside its `make full` (1,369 s); 1,434 passed, 4 failed at 2c2cd54 (the packer proof and an I/O budget self-test plant could not apply to the mended files, mended in 610e233); 1,376 passed, 0 failed at abbc498; each from a fresh clone with an empty HOME | `runs/ci` |
+| `make test` (CI) | 1,442 passed, 0 failed at 5eb6bb6 (1,071 s, seed 2 of the placement race routed first); the CI run of b13b910 (the records of 4a5a6cf) failed with 1,436 passed, 2 failed, its placement diverging until the 45-minute limit (mended in 5eb6bb6); 1,438 passed, 0 failed at 26884f5 (912 s) and at 7514789 beside its `make full` (1,369 s); 1,434 passed, 4 failed at 2c2cd54 (the packer proof and an I/O budget self-test plant could not apply to the mended files, mended in 610e233); 1,376 passed, 0 failed at abbc498; each from a fresh clone with an empty HOME | `runs/ci` |
 | `make full` | 2,213 passed and 2 failed at 7514789 from a fresh clone with an empty HOME, in 3,346 s: seed 4's clk_mem and the four-state CKE edge (moved in 8adadf8, then 5 of 5); 2,214 passed and 1 failed at abbc498 (release 1.1) | `runs/full-mends`, `runs/release-1.1` |
 | slice checksum, model | 39 of 39 CI streams and 28 of 28 full-size streams differ from the release 1.0 model's only in one word per slice and header bit 32; a flipped bit in the first, a stuffing, the last and the checksum word of slices 0 and 3 is reported for exactly that slice, none on the clean stream, and a 1.0-format stream decodes with the check off (`model-selftest`, `model-full`, abbc498) | `runs/model-full`, `doc/spec/verification.rst` |
 | slice checksum, RTL | the lane CRC against a bit-serial reference (`ck-crc` 10 of 10 and its self-test), cuts at the end token, the checksum load and the checksum write with an abort and a core reset (`unit-core`), the guard, 4:2:0, last-group and full-length cases at unit and top level, and every slice of every top-level frame checked by the link receiver (abbc498) | `doc/spec/verification.rst` |
@@ -178,7 +178,7 @@ launches on its rising edge.
 ### Since release 1.1
 
 Main holds work on top of release 1.1 that is not yet in a release. It passed CI at f860b03 (1,425
-passed, 0 failed) and, with the mends below, at 7514789 (1,438 passed, 0 failed, `runs/ci`), and
+passed, 0 failed) and, with the mends below, at 7514789 (1,438 passed, 0 failed, `runs/ci`) and 5eb6bb6 (1,442 passed, 0 failed), and
 `make full` ran on 7514789 (`runs/full-mends`).
 
 | change | tests | closes |
@@ -264,15 +264,17 @@ Each item is open. Work may land with them.
     capture and readout never overlap; the 16-cycle bus turnaround is checked only in the SDRAM model's
     self-test. The unit bench judges DQ contention from an internal enable probe, the top level and
     the netlist only from write words.
-13. CI is at its 20-minute aim with no margin: 1,083 s at fd95d97 and 1,208 s at 1304045, both on an
-    otherwise idle machine, because the parallel placement refinement does not repeat exactly and router2
-    then took 75 and 96 iterations on the same netlist; 1,477 s at abbc498 and 1,369 s at 7514789, each
-    beside a `make full` run. Synthesis runs in parts side by side (`make synth-parts`), and place and
-    route is most of the chain. CI places a different netlist from the release runs, the joined parts,
-    with about 350 LUT4 and 150 CCU2C more. `pnr-ci` fills the heap placement to 70 % and places with
-    timing weights, because router2 diverged at the default 90 % on the release 1.1 netlist and, without
-    timing weights, at 70 %, 60 % and 50 % on the netlist with the frame-loss status, so a later netlist
-    may need the density tried again (`runs/ci`).
+13. CI leaves little margin on its 20-minute aim: 1,071 s at 5eb6bb6 on an otherwise idle machine,
+    1,369 s at 7514789 beside a `make full` run. Place and route is most of the chain. `pnr-ci` places
+    seeds 1, 2 and 3 side by side with the serial refinement, which repeats exactly, and packs the
+    first seed that routes. On the netlist of 4a5a6cf seeds 1, 2 and 3 routed after 73, 60 and 125
+    router2 iterations; the parallel refinement used before left router2 diverging on two of four
+    placements of that netlist, one of them the CI run of b13b910, which failed. CI
+    fails when all three seeds diverge on a later netlist, and a trial shows that before it lands. CI
+    places a different netlist from the release runs, the joined parts, with about 350 LUT4 and 150
+    CCU2C more. `pnr-ci` fills the heap placement to 70 % and places with timing weights, because
+    router2 diverged at the default 90 % on the release 1.1 netlist and, without timing weights, at
+    70 %, 60 % and 50 % on the netlist with the frame-loss status (`runs/ci`).
 14. The first frame after a source fault is captured only after a whole frequency window (41 µs), so on
     the short CI rasters capture resumes several frames later. At 4K it is the next frame.
 15. The parameter sets are not tuned: 4:2:2 text at 6 bpp decodes at 23.8 dB luma and 19 dB chroma.

@@ -116,15 +116,16 @@ timing weights converged after 552 iterations. We stopped the diverging runs and
 | static, seed 1 | yes | converged, 526 s of annealing, still routing after 20 minutes | |
 | heap, seed 1 | no | finished normally, router2 207 s | 17 min |
 
-`pnr-ci` now uses the heap placer without timing weights, under a 45-minute time-out that counts as
-a failure. The release runs keep the static placer with timing weights.
+`pnr-ci` then took the heap placer without timing weights, under a 45-minute time-out that counts as
+a failure (timing weights came back at f860b03, section Trials). The release runs keep the static
+placer with timing weights.
 
 ## Threads in pnr-ci
 
 The release runs keep nextpnr on one core and run their seeds side by side. `pnr-ci` is the only long
 step of its chain, and the checks beside it have ended by the time its refinement starts, so it alone
-refines the placement on 8 threads (`--threads 8 --parallel-refine`, set by `PNR_CI_THREADS`). The
-45-minute time-out still counts as a failure.
+refined the placement on 8 threads (`--threads 8 --parallel-refine`) until the seed race below
+replaced that. The 45-minute time-out still counts as a failure.
 
 We placed and routed the netlist synthesized at de69429 with each variant of the `pnr-ci` command
 (heap placer, seed 1, `--no-tmdriv --timing-allow-fail`). The RTL at b8b374f, where the variants
@@ -219,8 +220,35 @@ diverged on the heap placement of `pnr-ci`: its overuse fell to 50 by iteration 
 12,368 by iteration 102 on seed 1, and rose from iteration 25 on seed 2, until both were stopped. With
 `--placer-heap-beta 0.7` (the heap placer fills a region to 70 % instead of 90 %) seed 1 converged after
 45 iterations and the whole run took 758 s under a load of 25 (HeAP 152 s, refinement 229 s, router2
-295 s). `pnr-ci` now uses 0.7 and keeps seed 1 (`PNR_CI_SEED`), also where the committed seed of the
-release runs is another.
+295 s). `pnr-ci` uses 0.7 from then on; its seeds are given in section Seed race.
+
+## Seed race
+
+The CI run of b13b910 (netlist of 4a5a6cf, same RTL as 7514789) failed: `pnr-ci` was stopped at its
+45-minute limit, so `pack` found no routed design (1,436 passed, 2 failed, 2,907 s). The trial of
+4a5a6cf had routed the same netlist (the joined parts have the same MD5 in both clones) after 82 router2
+iterations, with two overused wires left from iteration 72 to 81. The parallel refinement does not
+repeat exactly, so the placement that CI routed was not the one that the trial routed.
+
+On that netlist, five runs were started side by side on an otherwise idle machine (load 6 to 13), each
+with the `pnr-ci` options and the heap placer at density 0.7:
+
+| run | refinement | HeAP | router2 iterations | whole run | clk_mem, clk_core, clk_link (not judged) |
+| --- | --- | --- | --- | --- | --- |
+| seed 1, run a | parallel, 3 threads, 361 s | 156 s | diverging: 148 overused wires at iteration 60, 625 at 80, 1,227 at 85, stopped | stopped | 48.31, 56.18, 201.86 MHz (placement estimate) |
+| seed 1, run b | parallel, 3 threads, 373 s | 158 s | 112 | 930 s | 60.77, 65.16, 146.26 |
+| seed 1 | serial | 157 s | 73 | 854 s | 51.94, 68.34, 175.59 |
+| seed 2 | serial | 170 s | 60 | 834 s | 53.73, 63.81, 173.85 |
+| seed 3 | serial | 155 s | 125 | 929 s | 51.22, 54.12, 149.79 |
+
+The parallel refinement on 3 threads took as long as the serial one, and of four routings of its
+placements on this netlist (two trials, the CI run, run a) two diverged. `pnr-ci` now places seeds 1,
+2 and 3 side by side with the serial refinement and packs the first that routes (`flow/pnr_race.py`).
+The serial refinement repeats exactly (section Threads in pnr-ci), so a trial shows which seeds route
+in CI, and the race fails only when all three diverge or fail. `pnr-race-selftest` runs the race on a
+stand-in for nextpnr (`tests/cases/pnr_fake.sh`). With the check for a finished log removed from the
+race, its cases `one_routes` and `every_seed_fails` failed; with the time limit removed, the self-test
+ran until it was stopped after 60 s.
 
 ## Trials
 
@@ -252,6 +280,8 @@ release runs is another.
 | 7514789 | 1,438 passed, 0 failed | 22.8 min | the mends and the memory reset copies, beside `make full` of the same commit (load 35 to 40); `tb-short` 474 s, `impl-ci` 1,368 s |
 | 26884f5 | 1,438 passed, 0 failed | 15.2 min | records and README on top of 7514789 with the four-state edge moved, beside the out-of-context bridge run (two nextpnr processes); `tb-short` 327 s, `impl-ci` 911 s |
 | 4a5a6cf | 1,438 passed, 0 failed | 13.2 min | the out-of-context primitive declaration taken from one file, on an otherwise idle machine |
+| b13b910 | 1,436 passed, 2 failed | 48.5 min | the CI run: `pnr-ci` stopped at its 45-minute limit on the netlist that the 4a5a6cf trial routed, so `pack` found no routed design (section Seed race) |
+| 5eb6bb6 | 1,442 passed, 0 failed | 17.9 min | the seed race, on an otherwise idle machine; `tb-short` 318 s, seed 2 routed first at 875 s of the race (60 router2 iterations, the same iteration lines as the earlier serial run of seed 2), seeds 1 and 3 stopped at iterations 68 and 65, `impl-ci` 1,071 s |
 
 In the a170e01 trial the checks ran in five to six minutes, while synthesis (16 minutes beside the
 other checks) and `pnr-ci` (10 minutes) ran in the background. A clean clone also showed that
