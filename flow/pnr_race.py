@@ -84,8 +84,21 @@ def main():
     for path in (args.log, args.report, args.config):
         if os.path.exists(path):
             os.remove(path)
-    start = time.monotonic()
     seeds = {}
+
+    def stop_all():
+        for run in seeds.values():
+            stop(run["proc"])
+
+    def interrupted(signum, _frame):
+        stop_all()
+        print(f"RESULT FAIL {args.name} stopped by signal {signum}")
+        sys.exit(1)
+
+    signal.signal(signal.SIGTERM, interrupted)
+    signal.signal(signal.SIGINT, interrupted)
+
+    start = time.monotonic()
     for seed in args.seeds:
         folder = os.path.join(args.dir, f"seed{seed}")
         shutil.rmtree(folder, ignore_errors=True)
@@ -101,19 +114,9 @@ def main():
                                         start_new_session=True)
             except OSError as error:
                 print(f"RESULT FAIL {args.name} seed {seed} did not start: {error}")
-                for other in seeds.values():
-                    stop(other["proc"])
+                stop_all()
                 return 1
         seeds[seed] = {"proc": proc, "files": files, "state": "running"}
-
-    def interrupted(signum, _frame):
-        for run in seeds.values():
-            stop(run["proc"])
-        print(f"RESULT FAIL {args.name} stopped by signal {signum}")
-        sys.exit(1)
-
-    signal.signal(signal.SIGTERM, interrupted)
-    signal.signal(signal.SIGINT, interrupted)
 
     winner = None
     while winner is None:
@@ -142,14 +145,16 @@ def main():
         time.sleep(args.poll)
 
     elapsed = time.monotonic() - start
+    timed_out = False
     for seed, run in seeds.items():
         if run["state"] == "running":
+            timed_out = True
             stop(run["proc"])
             run["state"] = f"stopped at {elapsed:.0f} s, {where(run['files']['log'])}"
         print(f"info: {args.name} seed {seed} {run['state']}")
 
     if winner is None:
-        reason = "every seed failed" if elapsed <= args.timeout else f"no seed finished in {args.timeout:.0f} s"
+        reason = f"no seed finished in {args.timeout:.0f} s" if timed_out else "every seed failed"
         print(f"RESULT FAIL {args.name} {reason}, logs in {args.dir}")
         return 1
     files = seeds[winner]["files"]

@@ -473,7 +473,6 @@ synth-parts:
 pnr-ci: FLOW_NETLIST = $(SYNTH_PARTS_DIR)/$(FLOW_TOP).json
 pnr-ci:
 	@test -f $(FLOW_NETLIST) || { echo "RESULT FAIL pnr-ci no netlist, run synth-parts first"; exit 1; }
-	@rm -f $(FLOW_DIR)/$(FLOW_TOP).config
 	@python3 flow/pnr_race.py --name pnr-ci --dir $(FLOW_DIR)/pnr_ci --seeds $(PNR_CI_SEEDS) --timeout 2700 \
 	  --log $(FLOW_DIR)/pnr_ci.log --report $(FLOW_DIR)/pnr_ci_report.json --config $(FLOW_DIR)/$(FLOW_TOP).config \
 	  -- $(FLOW_DEVICE) --placer heap --placer-heap-beta $(PNR_CI_DENSITY) --timing-allow-fail
