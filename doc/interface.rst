@@ -59,7 +59,7 @@ address  name                access  contents
 0x0038   FAULT_STICKY        RW1C    see below
 0x003C   FAULT_COUNT         RC      started frames lost before their commit, 16 bits
 0x0040   FRAMES_COMMITTED    RO      committed frames, 32 bits
-0x0044   FRAMES_ENCODED      RO      frames whose last packet has left the link FIFO, 32 bits
+0x0044   FRAMES_ENCODED      RO      frame_done pulses of the core, 32 bits (see below)
 0x0048   FREQ_WINDOW         RW      bits 15:0 low limit, 31:16 high limit, clk_vid cycles per 1,024 clk_osc cycles
 0x004C   FREQ_MEASURED       RO      last clk_vid count per 1,024 clk_osc cycles
 0x0050   BAL_PEAK_01         RO      peak balance FIFO fill in bits, slice 0 (15:0) and 1 (31:16)
@@ -183,14 +183,31 @@ FAULT_STICKY bit 0. An end of frame that fails the commit check counts
 only once it has left the capture FIFO behind the frame's last words.
 The counter stops at 0xFFFF.
 
-A committed frame that a mem soft reset removes from its slot before the
-core has written its last eop word to the link FIFO is counted by neither
-FAULT_COUNT nor FRAMES_ENCODED. With the source idle, no readout and no committed frame
-held (STATUS bits 2 to 5 clear), FRAMES_COMMITTED less FRAMES_ENCODED is
-therefore the number of committed frames that mem soft resets have
-removed since power-on. FRAMES_ENCODED counts exactly the frames whose
-every packet was written to the link FIFO and has left it (see Readout
-aborts).
+FRAMES_ENCODED steps one core clock after each frame_done. The core gives
+frame_done once every packet of the frame has been written to the link
+FIFO and the FIFO holds nothing of the frame, whether the link sent the
+packets or a link reset flushed them (see Readout aborts). A committed
+frame that a mem soft reset removes from its slot before the core has
+written its last eop word to the link FIFO is counted by neither
+FAULT_COUNT nor FRAMES_ENCODED.
+
+A core reset sends a frame twice when its domain reset falls after the
+link framer has taken the frame's last word and before the slot
+controller has taken the frame's DONE (frame handoff specification,
+section Slot table). FRAMES_ENCODED counts such a frame once if the
+reset falls before the core clock edge that counts the first copy, and
+twice if it falls after that edge. The edge comes 74 to 92 ns after the
+framer's take, so 4, at most 5, core clock edges lie between. Counted
+from the RTL at 55 MHz core and 150 MHz link clocks: the framer takes a
+word 8 link clocks after the link FIFO's read side has fetched it, and
+frame_done is set 6 core clocks after the first core clock edge that
+follows the fetch (three synchronizer flops, two decode registers and
+lf_drained), one clock before the count.
+
+With the source idle, no readout and no committed frame held (STATUS bits
+2 to 5 clear), FRAMES_COMMITTED less FRAMES_ENCODED is the number of
+committed frames that mem soft resets have removed since power-on, less
+one for each frame that a core reset had counted twice.
 
 Every soft reset leaves 256 core clocks (4.6 µs) after its write, and bits
 written together leave in one pulse. The reply to the write therefore
@@ -379,10 +396,10 @@ FIFO                                                                            
 
 The last three rows use an abort forced at the core's input, because a mem
 reset cannot be placed on one clock. The core ignores an abort from the
-clock that writes the frame's last eop word on. frame_done, and with it
-FRAMES_ENCODED, therefore follows a frame exactly when every packet of
-the frame is in the link FIFO. It is given once the link FIFO has sent
-the last packet.
+clock that writes the frame's last eop word on. Under an abort,
+frame_done, and with it the FRAMES_ENCODED step, therefore follows a
+frame exactly when every packet of the frame is in the link FIFO. It is
+given once the link FIFO holds nothing of the frame.
 
 The core takes each slice's first readout word as that slice's start of
 frame. It relies on the bridge to abort only a frame whose first word

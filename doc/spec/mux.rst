@@ -402,8 +402,11 @@ shows the write of the frame's last eop word in its own clock
 (``frame_last``) and reports ``frame_sent`` one clock later. The control
 ignores an abort from the clock of that write on, because every packet
 of the frame is then whole in the link FIFO and leaves on the link. The
-frame ends with ``frame_done`` as usual, so FRAMES_ENCODED counts every
-frame that leaves whole and no other (``ci_abort_readout``).
+frame ends with ``frame_done`` as usual, so an abort neither cuts nor
+leaves uncounted a frame whose packets are all written, and a frame that
+it cuts is not counted (``ci_abort_readout``). Core and link resets in
+the tail are counted as the interface specification, section Register
+map, gives.
 
 Note that a cut frame's ``sof`` word that is still in a readout FIFO
 cannot be told from the next frame's. We rely on the bridge to abort only

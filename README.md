@@ -251,7 +251,8 @@ Each item is open. Work may land with them.
    show LOAD MODE for the first clk_mem cycle, which the SDRAM model ignores while CKE is low.
 9. FAULT_COUNT counts every frame that capture started and lost before its commit, since release 1.1,
    but a committed frame that a memory-domain reset removes is not counted. The host finds it as
-   FRAMES_COMMITTED less FRAMES_ENCODED once the source is idle (`doc/interface.rst`).
+   FRAMES_COMMITTED less FRAMES_ENCODED once the source is idle, less one for each frame that a core
+   reset had counted twice (see 36, `doc/interface.rst`).
 10. The vid_vs that ends an armed frame without pixels is flagged before the FS it writes only because
     the ABORT path is shorter. The margin was derived with clk_mem at 133.33 MHz and was not derived
     again at 66.67 MHz; `ci_handoff_stale_words`, which depends on it, passes at 7514789.
@@ -330,3 +331,9 @@ Each item is open. Work may land with them.
     the clk_core reset drives 21,526 flop reset pins that way, the capture reset 749 and the readout FIFO
     pointer resets 537 and 431. clk_core meets 55 MHz on every seed, so they were left; copies made in
     the reset controller for every domain would be the general form, and would need a new placement.
+36. A core reset whose domain reset falls after the link framer has taken a frame's last word and before
+    the slot controller has taken the frame's DONE sends the frame twice. FRAMES_ENCODED counts it once
+    when the reset falls before the core clock edge that counts the first copy, 74 to 92 ns after that
+    take, and twice when it falls after that edge, so FRAMES_COMMITTED less FRAMES_ENCODED can fall
+    below the mem-reset losses and below zero (`doc/interface.rst`, Register map). The window is counted
+    from the RTL; no test of the suite places a core reset in it.
