@@ -69,7 +69,7 @@ READ_DONE   core                  DONE (FREE), core reset (COMMITTED or FREE)
 
 A core reset puts every slot in READING or READ_DONE back to COMMITTED,
 and each frame is read again from its first word, in commit order. A
-frame whose last packet has left the link FIFO but whose DONE the
+frame whose last word the link framer has taken but whose DONE the
 controller has not taken is therefore sent twice, whether the reset
 came before or after frame_done (interface specification, section
 Register map, for how FRAMES_ENCODED counts it). Apart from that,
