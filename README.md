@@ -152,7 +152,7 @@ launches on its rising edge.
 
 | check | result | where |
 | --- | --- | --- |
-| `make test` (CI) | 1,442 passed, 0 failed at 5eb6bb6 (1,071 s), 7466a6c (1,110 s) and 61b4c85 (1,156 s), seed 2 of the placement race routing first in the first two and seed 1 in the third; the CI run of b13b910 (the records of 4a5a6cf) failed with 1,436 passed, 2 failed, its placement diverging until the 45-minute limit (mended in 5eb6bb6); 1,438 passed, 0 failed at 26884f5 (912 s) and at 7514789 beside its `make full` (1,369 s); 1,434 passed, 4 failed at 2c2cd54 (the packer proof and an I/O budget self-test plant could not apply to the mended files, mended in 610e233); 1,376 passed, 0 failed at abbc498; each from a fresh clone with an empty HOME | `runs/ci` |
+| `make test` (CI) | 1,442 passed, 0 failed at 5eb6bb6 (1,071 s), 7466a6c (1,110 s), 61b4c85 (1,156 s) and a6396ce (1,065 s), seed 2 of the placement race routing first in all but 61b4c85, where seed 1 did; the CI run of b13b910 (the records of 4a5a6cf) failed with 1,436 passed, 2 failed, its placement diverging until the 45-minute limit (mended in 5eb6bb6); 1,438 passed, 0 failed at 26884f5 (912 s) and at 7514789 beside its `make full` (1,369 s); 1,434 passed, 4 failed at 2c2cd54 (the packer proof and an I/O budget self-test plant could not apply to the mended files, mended in 610e233); 1,376 passed, 0 failed at abbc498; each from a fresh clone with an empty HOME | `runs/ci` |
 | `make full` | 2,213 passed and 2 failed at 7514789 from a fresh clone with an empty HOME, in 3,346 s: seed 4's clk_mem and the four-state CKE edge (moved in 8adadf8, then 5 of 5); 2,214 passed and 1 failed at abbc498 (release 1.1) | `runs/full-mends`, `runs/release-1.1` |
 | slice checksum, model | 39 of 39 CI streams and 28 of 28 full-size streams differ from the release 1.0 model's only in one word per slice and header bit 32; a flipped bit in the first, a stuffing, the last and the checksum word of slices 0 and 3 is reported for exactly that slice, none on the clean stream, and a 1.0-format stream decodes with the check off (`model-selftest`, `model-full`, abbc498) | `runs/model-full`, `doc/spec/verification.rst` |
 | slice checksum, RTL | the lane CRC against a bit-serial reference (`ck-crc` 10 of 10 and its self-test), cuts at the end token, the checksum load and the checksum write with an abort and a core reset (`unit-core`), the guard, 4:2:0, last-group and full-length cases at unit and top level, and every slice of every top-level frame checked by the link receiver (abbc498) | `doc/spec/verification.rst` |

@@ -284,6 +284,7 @@ ran until it was stopped after 60 s.
 | 5eb6bb6 | 1,442 passed, 0 failed | 17.9 min | the seed race, on an otherwise idle machine; `tb-short` 318 s, seed 2 routed first at 875 s of the race (60 router2 iterations, the same iteration lines as the earlier serial run of seed 2), seeds 1 and 3 stopped at iterations 68 and 65, `impl-ci` 1,071 s |
 | 7466a6c | 1,442 passed, 0 failed | 18.5 min | records and documents of the seed race on top of 5eb6bb6, on an otherwise idle machine; `tb-short` 347 s, seed 2 routed first at 880 s of the race, seed 1 stopped at iteration 73 with no overused wire left, seed 3 at iteration 78, `impl-ci` 1,109 s |
 | 61b4c85 | 1,442 passed, 0 failed | 19.3 min | the race's failure reason and signal handler tidied, on an otherwise idle machine; seed 1 routed first at 940 s of the race, with seed 2 at its last iteration (60, no overused wire left) and seed 3 at iteration 78, `impl-ci` 1,155 s |
+| a6396ce | 1,442 passed, 0 failed | 17.8 min | FRAMES_ENCODED documents only, on an otherwise idle machine; `tb-short` 359 s, seed 2 routed first at 850 s of the race, seed 1 stopped at iteration 73 with no overused wire left, seed 3 at iteration 85, `impl-ci` 1,064 s |
 
 In the a170e01 trial the checks ran in five to six minutes, while synthesis (16 minutes beside the
 other checks) and `pnr-ci` (10 minutes) ran in the background. A clean clone also showed that
